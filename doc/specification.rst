@@ -1,0 +1,730 @@
+=====================================
+Hillock-CSC specification
+=====================================
+
+1 Design
+========
+
+Hillock-CSC is the per-connection state cache of one 400GbE port of a
+full-offload TCP SmartNIC. The offload pipeline has four stages, each of which
+keeps a 112-bit context per connection: stage 0 processes received segments,
+stage 1 handles ACKs and window updates, stage 2 schedules transmission and
+stage 3 times retransmissions. Each stage looks up its own context in a stage
+bank. A directory tracks which banks hold each connection, keeps the banks
+inclusive of it, and forwards writes of the fields that several stages share.
+The top level routes traffic between the banks and the directory, stages the
+fills and write-backs that cross the memory link, and holds the control
+registers. The design is implemented in ASAP7 and runs at 1.06 GHz (943 ps) at
+the SS corner (0.63 V, 100 C).
+
+The design has three levels, whose module and instance names below are used
+by the constraints and the sign-off configurations.
+
+========== ================= ================================================ ================
+Level      Instances         Macros                                           Estimated cells
+========== ================= ================================================ ================
+csc_bank   u_bank0 to        1 fakeram_256x64 (tags), 4 fakeram_256x128       19,000 each
+           u_bank3           (data, one per way)
+csc_dir    u_dir             2 fakeram_256x128                                22,000
+csc_top    the top           2 fakeram7_64x256 (staging buffer)               11,000
+========== ================= ================================================ ================
+
+The design holds about 109,000 placed cells and 24 macros. Every partition
+port and message, the stored formats, the routing in the top, the register map
+and the top ports are fixed in the partition interface document (Hillock-CSC
+partition interfaces). What is seen at the top ports, with the outcome of
+every case in which requests meet, is specified in the interface specification
+(Hillock-CSC interface specification). The bank's internal structure is
+described in the bank micro-architecture document, and the coherence protocol
+with its model results in the protocol document.
+
+Three ideas come from the partitioned last-level cache described in "M7:
+Oracle's Next-Generation Sparc Processor" (IEEE Micro, 2015), section "L3
+cache": the strictly inclusive directory that tracks the inner caches, the
+serial access that reads the tags first and then only the selected data way,
+and the miss buffer that chains requests to one address behind its one
+outstanding fill.
+
+1.1 Stage banks
+---------------
+
+A bank is 4-way set-associative over 256 sets. A connection ID splits into the
+set index (bits 7:0) and the tag (bits 19:8). The tag macro holds one word per
+set with the four ways' tags and is read first. Its result selects one way,
+and only that way's data macro is read. A data entry holds the 112-bit context
+as two 56-bit words with seven SEC-DED check bits each. Word 1 (context bits
+111:56) is the shared word in the owner bank and its copy in a reader bank.
+The dirty flags (256 sets by 4 ways) are flip-flops, so a write never reads a
+macro to learn them. No SRAM of the kit has a write mask, so every macro write
+carries a whole entry.
+
+1.2 Directory
+-------------
+
+The directory is 8-way set-associative over the same 256 sets and holds, for
+every cached connection, its tag, a presence bit and a dirty bit for each
+bank, and the way that each bank uses. Ways 0 to 3 lie in one fakeram_256x128
+and ways 4 to 7 in the other, at the same address, so one access reads a whole
+set. The directory is strictly inclusive: a connection held by any bank has a
+directory entry, and a directory eviction invalidates the connection in every
+bank that holds it. The fill tracker holds one entry for each connection with
+directory work outstanding.
+
+1.3 Top
+-------
+
+The top holds the port registers, the routing between the partitions, the
+staging buffer (64 entries of 512 bits in two fakeram7_64x256 at one address),
+its free lists, the east FIFO of fill requests and write-backs, the clock
+divider, the shift-mode clock mux, the reset synchronizers and the control
+registers on the register clock. Every SRAM, clock gate, divider, clock mux
+and synchronizer is instantiated through a wrapper module.
+
+2 Pipeline and latency
+======================
+
+2.1 Lookup pipeline
+-------------------
+
+The bank pipeline is listed below by clock edge, counted from the edge at
+which a request is transferred at the west pins.
+
+===== ====== ===================================================================
+Edge  Stage  Work
+===== ====== ===================================================================
+0     L0     Bank input register, loaded from the lookup port, a replay, or a
+             fill or invalidation step
+1     L1     Tag macro read and the miss table compare (pending connections and
+             victims, including the request in L2)
+2     L2     Tag compare and way select, compare with L3 to L5, the write
+             buffer and the pending-update table, owner update sent
+3     L3     Data macro read of the selected way, skipped when a newer copy is
+             forwarded
+4     L4     SEC-DED syndrome of both words
+5     L5     Correction, merge of forwarded data and write data, bank response
+             register
+6     E6     Top response register at the east pins
+===== ====== ===================================================================
+
+The write buffer (8 whole entries) is the only writer of the data macros. It
+drains one entry in each cycle in which L3 does not read that entry's macro,
+and entries for the same set and way merge. A lookup in L2 takes the youngest
+matching operation in L3 to L5 or the youngest matching buffer entry instead of
+the macro.
+
+A write always carries the full context. In a bank that keeps no copy of the
+shared word (the owner and stage 0 by default) it writes all 112 bits and needs
+no read. In a reader bank it keeps the stored word 1 and therefore takes the
+stored entry by forwarding or by an L3 read.
+
+2.2 Latency
+-----------
+
+The latencies of the design are given below against the specification's
+limits.
+
+================================= ====== ====== =================================
+Path                              Cycles Limit  Count
+================================= ====== ====== =================================
+Hit, west pin to east pin         6      9      edges 0 to 6 of section 2.1
+Shared-word update, owner's west  8      11     owner L2 at edge 2, bank output
+pin to a reader bank's input                    register 3, directory input 4,
+register (dch), no wait                         directory read 5, directory
+                                                output 6, top hop register 7,
+                                                reader bank input 8
+Same, with the longest            10     11     the directory delays an update
+directory wait                                  by at most 2 cycles (section 5)
+================================= ====== ====== =================================
+
+The 3 spare cycles of the hit path and the 1 spare cycle of the update path are
+kept for timing. If a stage is added, this table is changed with it. How soon
+a lookup at a reader's west pin returns the new word follows from these counts
+and is stated in the interface specification, section 6.4.
+
+3 Throughput and port-cycle budget
+==================================
+
+A stage accepts one lookup per cycle while it hits, which is 1.06 G lookups/s
+per stage. Minimum-size frames on a 400GbE port arrive at 595 Mpps
+(400 Gb/s over 84 bytes of frame, preamble and gap), which is 0.56 per cycle,
+so each stage has 1.78 times the line rate.
+
+The lookup rate is limited by the single port of each macro, not by the L0
+slots. The cost of each operation in L0 slots and macro port cycles is listed
+below. A data macro serves one read or one buffer drain per cycle.
+
+=========================== ======== ============== ============================
+Operation                   L0 slots Tag macro      Data macro of the way
+=========================== ======== ============== ============================
+Read hit                    1        1 read         1 read, none if forwarded
+Write hit, no shared copy   1        1 read         1 write
+Write hit, reader bank      1        1 read         1 read (none if forwarded)
+                                                    and 1 write
+Replay of a chained request 1        1 read         as the request
+Fill                        2        read, write    1 write
+Invalidation (INVAL, evict) 2        read, write    1 read if dirty (write-back)
+Update at a reader bank     0        none           none if it patches a write
+                                                    in L3 to L5 or a buffer
+                                                    entry, else 1 read and
+                                                    1 write
+=========================== ======== ============== ============================
+
+A stage that reads a connection and then writes it costs one read and one
+write per pair, because the write takes the entry forwarded from the read. The
+tag macro is read once per L0 slot and is never over its budget. The data
+macros are the limit. Fills choose an invalid way starting from a rotating
+position, so the traffic of a stage spreads over its four data macros.
+
+For example, at one lookup per cycle on every stage and with the owner writing
+at the line-rate share of 0.56 per cycle, the owner bank needs 0.56 writes and
+0.44 reads per cycle, which one macro can serve even if every lookup falls in
+one way. A reader stage that reads and then writes each connection needs 1.0
+access per cycle for its lookups and up to 1.12 for the owner's updates. Spread
+over four ways this is 0.53 per macro. A reader stage whose lookups and
+updates all fall in one way exceeds that macro's port, and its lookup port then
+slows. The workload run measures this case (section 14.2).
+
+The directory serves one set access per cycle. An update costs one read, and
+a fill, an eviction, a dirty notice or an invalidation step costs a read and a
+write. The staging buffer serves one 512-bit access per cycle: one read per
+FILL cycle (shared by every bank that waits for that beat), one write per fill
+beat, and one write and one read per write-back.
+
+4 Misses and fills
+==================
+
+Each bank has a miss table of MISS_ENTRIES entries, each holding one request
+(connection ID, opcode, write data, chain link, a pending shared word, and for
+the first request to a connection the victim's tag and way). The first miss to
+a connection chooses a victim way: an invalid way first, else round-robin
+among the ways without a pending fill. It writes the victim back if the victim
+is dirty and sends a MISS with the victim to the directory. From then on the
+victim is gone from the bank. A request to the victim's connection misses and
+fetches it again behind the write-back, and a request never hits a reserved
+way. Every later request to the pending connection, hits included, is chained
+behind the first until the chain drains, so one connection's requests complete
+in order. The L1 compare includes the request in L2, which may be allocating
+in that cycle. When the miss table is full, or every way of a set is reserved,
+a new miss waits and the lookup port stalls.
+
+The directory keeps the fill tracker (TRACKER_ENTRIES = 4 x MISS_ENTRIES
+entries). An incoming connection ID is compared with every tracker entry in one
+cycle, the entry allocated in the previous cycle included, so misses of several
+banks to one connection share one memory fill. A fill request always asks for
+all four stage contexts, which return as one 512-bit beat. Tracker entry i owns
+staging entry i, which is allocated before the request enters the east FIFO,
+so a fill never waits for a staging entry and write-backs cannot take the last
+entry that a fill needs.
+
+When the beat arrives the directory sends FILL to each waiting bank. The bank
+writes the tag and the data and replays its chain ahead of new lookups. A
+reader bank takes word 1 from the owner's slot of the same beat, or from the
+newer word that an update left in its miss entry.
+
+A bank that writes a connection back while a fill of that connection is
+outstanding could otherwise rejoin that fill and receive data older than its
+own write-back. The tracker entry is therefore marked when a bank writes the
+connection back during the fill. That bank, if it asks for the connection
+again, and, when the writer is the owner, every reader that takes word 1 from
+the fill, are served by a second fill requested behind the write-back. The
+DMA engine serves the memory link in order (interface specification, section
+4.3), so the second fill returns the written-back data.
+
+5 Shared fields and the directory
+=================================
+
+5.1 Shared word
+---------------
+
+Stage 1 owns word 1 of its context (unacknowledged sequence and peer window).
+Stages 2 and 3 keep a copy of it as their own word 1, which their own writes
+leave unchanged. The control register SHARE names the owner and the reader
+mask (by default owner 1, readers 2 and 3) and can be changed only while the
+cache is disabled. The top applies a new value to the banks and the directory
+only when no lookup is in flight (interface specification, section 5.3), and
+enables the cache again only after that.
+
+The owner bank sends an update (connection ID and word) from L2 for every
+write, hit or miss. The directory reads the entry and forwards the update to
+every reader bank whose presence bit is set (with that bank's way) or that
+waits for a fill of the connection. A reader that waits keeps the newest word
+in its miss entry and applies it over the fill data. A reader with the entry
+patches every matching write in L3 to L5 and every matching buffer entry. An
+update that patches only reads, or nothing, stays in the pending-update table,
+is forwarded to lookups at L2, and completes through a read of the entry in an
+idle cycle of its macro, when it is matched again against L3 to L5 and the
+buffer. This keeps an update from being lost behind a read and from writing an
+old word 0 over a newer write.
+
+When the owner holds or waits for the connection, the directory sends REFRESH
+to the owner before it sends FILL to a reader, and fills the reader only after
+the answer. Every REFRESH and INVAL is answered. The owner answers REFRESH with
+the newest word of its entry or its chained writes, or with "not held", after
+which the directory requests the reader's fill again behind the owner's
+write-back.
+
+The protocol rests on four ordering rules, which the protocol model checks.
+
+1. All messages from the directory side to one bank (FILL, UPD, INVAL, REFRESH)
+   travel one ordered channel.
+2. A bank's write-back enters the staging buffer before any later message of
+   that bank leaves.
+3. Fill requests and write-backs leave through one FIFO, and the DMA engine
+   serves them in order.
+4. An update for a connection that a bank waits for is held in its miss entry
+   and never dropped.
+
+5.2 Directory arbitration
+-------------------------
+
+Updates have priority for the directory's macro port. Other work (fills,
+evictions, dirty notices, REFRESH and INVAL answers, CONN_INVAL steps) takes
+the cycles in which no update waits. Once other work has waited 8 cycles, it is
+granted one read-modify-write (two cycles). Updates to one connection that
+wait together merge.
+
+To keep updates from queueing behind a read-modify-write, the directory
+lowers the owner's dupd_ready for two cycles ahead of each one, which stops the
+owner's lookup port for two cycles, as the partition interface document
+(section 6) sets out. No write is then accepted whose update would meet the
+read-modify-write, so an update waits at most 2 cycles. Under a continuous
+backlog of other work the owner's lookup port accepts at most 6 lookups in 8
+cycles (0.75 per cycle), above the line-rate share of 0.56. A longer burst of
+owner writes above that rate is slowed by lk_ready on the owner's port.
+
+5.3 Eviction and invalidation
+-----------------------------
+
+Allocating into a full directory set evicts a way that has no fill outstanding
+and sends INVAL to each bank that holds it. The bank drops the connection,
+writes it back if dirty, and answers. The register CONN_INVAL uses the same
+path for one connection. An evict opcode at a lookup port drops that stage's
+entry, writes it back if dirty and reports the drop to the directory.
+
+6 Resets
+========
+
+The core domain (everything on clk) is reset by rst_n, and the register domain
+(the AXI4-Lite registers on clk_reg and the clock divider) by s_axi_aresetn.
+Both pins are asserted asynchronously. Each is passed through a reset
+synchronizer, and the flip-flops of each domain take a reset that is also
+asserted at a clock edge, so every flip-flop of a domain clears at the same
+edge. The partitions receive the core reset already synchronized by the top.
+No port accepts a transfer while the logic behind it is in reset.
+
+A reset request is also synchronized into the other domain, where it first
+blocks the signals that cross between the domains (register load strobes into
+the core, event pulses into the counters). The domain's own flip-flops clear
+only after that block is in place. A mix of new and reset bits therefore never
+crosses into the domain that keeps running.
+
+A core reset alone clears the banks, the directory, the staging free lists,
+the east FIFO and all traffic in flight. Dirty contexts not yet written back
+are lost. The reset epoch bit toggles. The outstanding marks of the fill
+entries are kept, because they are cleared only while both resets are asserted.
+A beat of a request made before the reset is therefore always accepted and
+dropped, and its staging entry is not reused until that beat has arrived, so
+the one-bit epoch cannot be mistaken after two core resets. After release each
+bank and the directory write all 256 sets invalid, the core's copies of CTRL
+and SHARE are loaded from the registers, and only then do the lookup ports
+accept requests. The register domain keeps running and keeps its values.
+
+A register reset alone returns the registers to their reset values and holds
+the clock divider. The divider is released through a synchronizer on clk and
+restarts in a known phase, and the register logic is then released through a
+synchronizer on clk_reg. The core keeps its own copies of CTRL and SHARE, which
+only rst_n resets and which load only on a register write (SHARE only while
+the cache is disabled), so a register reset alone does not change what the
+core does. When the register domain is released, CTRL and SHARE are loaded from
+the core's copies, so that they show the values in use.
+
+The port-visible outcome of each reset is given in the interface
+specification, section 7.
+
+7 Floorplan
+===========
+
+7.1 Partition areas
+-------------------
+
+The first estimate of the outline is derived from the cell estimates and the
+macro areas at 54% utilization, counted as cell area plus macro area over the
+partition area. The macro areas are listed below.
+
+================= ================ ========== ======= ============
+Macro             Size (um)        Area (um2) Count   Total (um2)
+================= ================ ========== ======= ============
+fakeram_256x128   16.72 x 84.0     1,404.5    18      25,280.6
+fakeram_256x64    16.72 x 42.0     702.2      4       2,809.0
+fakeram7_64x256   33.25 x 46.8     1,556.1    2       3,112.2
+================= ================ ========== ======= ============
+
+The estimate takes a mean cell area of 0.13 um2, which is 1.5 times a
+NAND2x1 (0.087 um2) and allows for about one scan flip-flop (0.365 um2) in
+seven cells. The partition areas that follow are listed below.
+
+========== ============ ============ ================ ============================
+Level      Cells (um2)  Macros (um2) At 54% (um2)     Shape (um)
+========== ============ ============ ================ ============================
+csc_bank   2,470        6,320.2      16,278           185 x 88 (height set by the
+                                                      84 um data macros)
+csc_dir    2,860        2,809.0      10,498           55 x 190 (two data macros
+                                                      stacked)
+csc_top    1,430        3,112.2      8,411            the band, spine and channels
+========== ============ ============ ================ ============================
+
+The outline is recomputed from the first synthesis. A bank in which a quarter
+of the cells are flip-flops averages about 0.17 um2 per cell, which widens each
+bank to about 201 um and the die to about 290 x 435 um. The partition scripts
+compute each partition's width from its netlist area at its fixed height.
+
+7.2 Outline
+-----------
+
+The outline is 1.5:1 with the long side north-south. The four 88 um bank rows,
+four channels of 5 um (between the banks and below the band), the 25 um north
+band and a 5 um south margin set the height at 402 um, and the ratio then sets
+the width at 268 um. The width holds the 5 um west margin, a 185 um bank, the
+10 um vertical channel, the 55 um directory and a 13 um strip of port
+registers. The die is 107,736 um2, and its overall density (42%) is lower
+than the partitions' because the bank stack sets the height.
+
+The regions of the die are listed below, with the origin at the south-west
+corner.
+
+==================== ============ ============ =====================================
+Region               x (um)       y (um)       Contents
+==================== ============ ============ =====================================
+Bank 3 (u_bank3)     5 to 190     5 to 93      stage 3
+Bank 2 (u_bank2)     5 to 190     98 to 186    stage 2
+Bank 1 (u_bank1)     5 to 190     191 to 279   stage 1
+Bank 0 (u_bank0)     5 to 190     284 to 372   stage 0
+North band           0 to 190     377 to 402   fill link entry, AXI4-Lite logic,
+                                               registers, clock divider
+Vertical channel     190 to 200   0 to 402     top routing and clock branches
+Directory (u_dir)    200 to 255   106 to 296   directory partition
+East strip           255 to 268   0 to 402     port registers of the east pins
+Spine north          200 to 255   296 to 402   staging macros and their logic
+Spine south          200 to 255   0 to 106     top logic
+==================== ============ ============ =====================================
+
+Inside a bank the data macros stand upright in mirrored pairs whose pins face
+a shared logic channel, the tag macro lies on the west (input) side, and the
+ECC and output logic on the east side. The directory's two macros are stacked
+with their pins facing its logic. The staging macros stand upright and stacked
+in the spine north region, which reaches the die's north edge, with their pins
+facing a logic channel of 10 to 12 um next to the memory link pins. The north
+band spans the bank column only, so that the staging macros (93.6 um stacked)
+fit beside it. Plain channels are at most 12 um wide.
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7, with M7 over the partitions, and uses M8 and M9 for power.
+Responses 1 and 2 pass the directory to the east pins through the vertical
+channel and on M7.
+
+8 Pins
+======
+
+The top's 2,299 pins are placed by edge as listed below. West and east pins
+use the horizontal layers M4 and M6, and north and south pins the vertical
+layers M5 and M7. At every second track of M4 and M6 an edge holds 18 pins per
+um.
+
+====== ================================== ====== ==================================
+Edge   Group                              Pins   Place
+====== ================================== ====== ==================================
+West   lookups 0 to 3 (lkS\_)             544    each group at its bank's height
+West   fill link (fill\_)                 541    north 30 um, beside the band
+East   memory link (mem\_)                546    north part, next to the staging
+                                                 macros' logic channel
+East   responses 0 to 3 (rspS\_)          540    south of the memory link, in
+                                                 stage order
+North  AXI4-Lite (s_axi\_), csr_phase     99     over the band
+South  clk, rst_n, s_axi_aresetn,         29     clk at the middle (x = 134 um),
+       test_mode, scan_en, scan_in,              the rest beside it
+       scan_out
+====== ================================== ====== ==================================
+
+Each bank has its lookup pins on its west edge, 5 um from the die's west pins,
+and its other pins and its clock pin on its east edge facing the vertical
+channel. The directory has its pins and its clock pin on its west edge.
+
+9 Clocking
+==========
+
+9.1 Clocks and modes
+--------------------
+
+The clocks are listed below. No clock is asynchronous to another.
+
+========== ========== ====================================================
+Clock      Period     Source
+========== ========== ====================================================
+clk        943 ps     port clk, middle of the south edge
+clk_reg    1,886 ps   clk divided by two in the top, synchronous to clk;
+                      clocks the AXI4-Lite registers only
+shift clk  10 ns      port clk in scan shift (100 MHz)
+========== ========== ====================================================
+
+The modes are functional and scan shift. In shift mode test_mode and scan_en
+are 1, and the clock mux replaces clk_reg with clk, so every flip-flop shifts
+on clk. Register outputs are retimed into clk before they reach a partition,
+so every partition port is a clk port. The output csr_phase, a clk register,
+is high in the clk cycle that ends with a rising edge of clk_reg, so the AXI
+master can align to the divided clock.
+
+9.2 Clock latency budget
+------------------------
+
+The clock enters at the middle of the south edge. The top's trunk runs to the
+vertical channel at mid-height (y = 201 um) and splits there into a north and a
+south branch of equal length, with taps at each partition's clock pin (the
+banks' on their east edges, the directory's on its west edge) and at the top's
+own regions. SRAM clock pins hang on the register tree of their level and have
+no tree of their own. The latency budget at SS is listed below for each
+partition and macro class.
+
+============================= ============================== ================
+Segment                       Sinks                          Latency at SS
+============================= ============================== ================
+Top, clk port to partition    csc_bank and csc_dir clock     230 ± 10 ps
+clock pins and to the top's   pins, top region taps
+region taps
+csc_bank, clock pin to sinks  flip-flops, fakeram_256x64,    280 ± 10 ps
+                              fakeram_256x128
+csc_dir, clock pin to sinks   flip-flops, fakeram_256x128    280 ± 10 ps
+csc_top, region tap to sinks  flip-flops, fakeram7_64x256    280 ± 10 ps
+Every clk sink                                               500 to 540 ps
+clk_reg: early tap, divider   clk_reg flip-flops             500 to 540 ps
+and clock mux (at most
+370 ps), tree (at most
+170 ps)
+============================= ============================== ================
+
+Every clk sink lies between 500 and 540 ps against the specification's limit
+of 595 ps, and every clk_reg sink against its limit of 714 ps. The divider sits
+in the north band on an early tap. Keeping clk_reg sinks in the same window as
+clk sinks lets the register outputs be retimed into clk without skew of their
+own.
+
+The specification's skew limit is 100 ps, measured flat across the core domain
+with the port registers included. The budget's window is 40 ps, and the other
+60 ps are kept for the difference between a partition's timing model and its
+routed tree. The top's tree is balanced to the internal latency that each
+partition's timing model gives. The SRAM figures rest on the macros' typical
+timing view, their only one (clock-to-output 218 ps, setup and hold 50 ps),
+and are estimates.
+
+10 Timing budgets
+=================
+
+10.1 Partition budgets
+----------------------
+
+Every partition input is registered on the partition's side with at most one
+gate between the pin and the flip-flop, and every output is driven by a
+flip-flop through at most one gate. The period is therefore split with 80% for
+the outside and 20% for the inside, counted from the mean clock arrival at the
+partition's registers. The budgets are listed below.
+
+================================= =========== ==============================
+Item                              Functional  Shift
+================================= =========== ==============================
+Period                            943 ps      10,000 ps
+Input and output delay, maximum   754 ps      8,000 ps
+(outside share, 80%)
+Inside share                      189 ps      2,000 ps
+Setup uncertainty in the inside   28 ps       28 ps
+share
+Left for clock-to-output and one  161 ps      1,972 ps
+gate, or one gate and setup
+Input and output delay, minimum   0 ps        0 ps
+================================= =========== ==============================
+
+The top gets the wire. A path from one partition's output register to another
+partition's input register has 943 - 28 - 161 - 161 = 593 ps, of which up to
+40 ps go to the difference between the two partitions' clock arrivals under
+the latency budget. This leaves 553 ps for the top's wire and repeaters (493 ps
+if the difference reached the 100 ps skew limit).
+
+On the hold side the minimum delays of 0 ps make each partition hold its own
+inside with the outside counted from its mean arrival. Across the top, a path
+holds when the launching flip-flop's clock-to-output plus the top's wire is at
+least the capture side's later clock arrival plus the 8 ps hold uncertainty
+and the flip-flop's hold time (about -5 ps for SDFHx1 at FF). SDFHx1's
+clock-to-output at FF is about 29 ps. Within the 40 ps window the top's wire
+must add at most 40 + 8 - 5 - 29 = 14 ps, and at the 100 ps skew limit 74 ps.
+The top adds hold buffers on its wires where the flat run shows a shortfall,
+within the specification's 10% of cell area.
+
+10.2 Top port budgets
+---------------------
+
+The top's port budgets come from the specification's limits and count from the
+mean clock arrival at the registers, because the chip balances its clock to
+that arrival. Every port is driven by BUFx2_ASAP7_75t_L and loaded with 4 fF.
+The share left inside the top is listed below, after the 28 ps setup
+uncertainty.
+
+================ ========== ============ ============== ===========================
+Ports            Clock      Outside      Inside         Inside path
+================ ========== ============ ============== ===========================
+lkS\_ inputs     clk        380 ps       374 ps         wire to the bank's L0
+                                                        register (bank keeps 161)
+lkS_ready        clk        380 ps       374 ps         bank register (161), the
+                                                        top's reset gate and wire
+rspS\_           clk        425 ps       490 ps         top response register to
+                                                        pin
+csr_phase        clk        425 ps       490 ps         register to pin
+fill\_           clk        520 ps       395 ps         both ways
+mem\_            clk        520 ps       395 ps         both ways
+s_axi\_          clk_reg    940 ps       918 ps         both ways
+scan\_           shift clk  4,000 ps     5,972 ps       both ways
+================ ========== ============ ============== ===========================
+
+11 Power
+========
+
+There is one supply pair, VDD and VSS. Partitions have M1 and M2 rails, M5
+and M6 straps, grids over their macros and supply pins on M6. The top adds M7
+straps and an M8 and M9 mesh fed from a bump array, which sign-off takes as the
+power sources.
+
+The macros are counted at 8 mW for each fakeram_256x128 and fakeram7_64x256 and
+5 mW for each fakeram_256x64 (estimates), 180 mW in all. The estimated total
+is about 3 W/mm2 over the die, of which the SRAMs give 1.67 W/mm2. In the bank
+column the density is higher, about 3.8 W/mm2 (37 mW of SRAM and about 25 mW of
+logic in each 16,280 um2 bank).
+
+The IR-drop limit is 3% per rail for the whole hierarchy. Drops of the levels
+add, and the top carries the whole current from the bumps, so the limit is
+shared as 0.5% inside each partition and 2.5% at the top. At the typical corner
+(0.7 V), which the drop check uses, this is 3.5 mV in a partition and 17.5 mV at
+the top.
+
+The bump pitch is derived from the top's share. A quarter of it (4.4 mV) is
+given to the M8 and M9 mesh, and the rest to the via stacks from M9 down to
+the partitions' M6 pins and to the top's own rails, because a single cut of V6
+to V8 is 6 to 8 ohms in the kit's extraction rules. The straps of each rail
+cover 10% of M8 and of M9, which gives the mesh 3.5 ohms per square (M8 and M9
+are 0.34 and 0.36 ohms per square). A strap fed at two bumps p apart and
+carrying the whole current density J drops by J p² R / 8 at the middle. With J
+= 5.4 uA/um2 (3.8 W/mm2 at 0.7 V) the pitch is
+
+    p = sqrt(8 x 4.4 mV / (5.4 uA/um2 x 3.5 ohms)) = 43 um,
+
+so the bumps of each rail are placed at about 45 um. This figure and the power
+behind it are estimates, and the sign-off drop check at every level judges
+them.
+
+12 Scan
+=======
+
+Each partition has two scan chains and the top has two, 12 in all, each inside
+one level. The chains' ports at the top are listed in the partition interface
+document, section 8. The scan flip-flops are SDFH cells, whose QN output
+inverts the chain. Chains are stitched by location after the first global
+placement, and the two chains of a level differ in length by at most one
+flip-flop. No chain ends on a synchronizer's first stage. Clock gates are ICG
+cells with their test enable on scan_en, and scan_en has its own buffer tree.
+In shift mode test_mode holds every reset synchronizer released, so shifting
+never clears a flip-flop.
+
+13 Sizing parameter
+===================
+
+MISS_ENTRIES, the number of miss entries per bank, moves the size more than any
+other parameter. It is planned at 8 and accepted from 4 to 12. It sets how many
+misses each stage keeps in flight, the fill tracker size (4 x MISS_ENTRIES) and
+the number of staging entries kept for fills, the rest serving write-backs. It
+is a package constant, because a hardened block is instantiated without
+parameter overrides. The first synthesis records the cells of each level at 8,
+and MISS_ENTRIES is then set within its range to come nearest the planned
+sizes. The partition ports that carry a tracker or staging index are sized for
+8 (32 fill entries), so any other value changes them too.
+
+14 Verification
+===============
+
+14.1 Models
+-----------
+
+The coherence protocol is model-checked in Murphi before the bank and
+directory coherence RTL is written, in two models at the smallest size at which
+requests collide: one of the messages between the banks, the directory, the
+staging buffer and an in-order memory, and one of the bank pipeline cycle by
+cycle with its tables and only the stalls and bypasses stated here. They check
+ownership, data, order and deadlock. make model runs them. What they leave out,
+what they found and what their writer had to decide are recorded in the
+protocol document. A Python reference model follows this specification and
+the interface specification, and the testbench compares the design with it.
+
+14.2 Testbench runs
+-------------------
+
+The self-checking top-level testbench plays the DMA engine and the AXI master
+and runs each case as a plusarg run. The runs are listed below.
+
+================== ==========================================================
+Run                Cases
+================== ==========================================================
+workload           all four stages at one lookup per cycle, owner writes at
+                   the line-rate share, a same-way mix, power activity
+write_read         back-to-back requests to one connection, write then read at
+                   1 to 4 cycles on every stage
+miss_chain         misses, chaining, hit under miss
+conflict           conflict misses in one set, writes and reads of victims
+evict_inclusion    evict opcodes, directory evictions, CONN_INVAL, REFRESH
+                   answers, rejoining an outstanding fill after a write-back
+shared_race        owner write against reader write at offsets 0 to 10, update
+                   against pending fill, sustained owner bursts while other
+                   stages miss
+ecc                ECC_INJECT, corrected and detected, on a hit, a fill and a
+                   victim
+backpressure       fill_ready and mem_ready held low while misses and dirty
+                   evictions continue
+core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
+                   a row, stale beats after it, SHARE changed before it, an
+                   access in the first cycle after it
+reg_reset          s_axi_aresetn alone in mid-traffic after SHARE was changed,
+                   an AXI access in the first cycle after it
+regmap             every register, reset values and access rules
+================== ==========================================================
+
+The workload run prints three figures, which the top's limits hold.
+
+======================== ======= =================================================
+Figure                   Limit   Definition
+======================== ======= =================================================
+lookups_per_cycle        >= 1.0  hit lookups accepted per cycle, the lowest of the
+                                 four stages, over a phase in which every lookup
+                                 hits and every held line is already dirty
+hit_latency_max          <= 9    cycles from a hit's transfer at the west pins to
+                                 its response at the east pins
+update_latency_max       <= 11   cycles from the owner's write transfer at its
+                                 west pin to the edge at which the update is held
+                                 in the dch input register of every reader bank
+                                 that holds or waits for the connection
+======================== ======= =================================================
+
+The update figure is taken at the reader bank's input register, because a
+lookup already in L3 to L5 is patched by an arriving update and would hide a
+late one.
+
+14.3 Sign-off and the project's checks
+--------------------------------------
+
+Sign-off runs at csc_bank, csc_dir and csc_top. It covers the testbench on RTL
+and netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at the slow and fast corners with extracted parasitics
+and 5% OCV (10% on the typical-only macros), port budgets and skew at the port
+registers, slew, capacitance and fanout, placement, routing, the power grid,
+static IR drop, DRC and LVS. The project's own scripts cover the rest: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, a flat timing run across both levels
+with each partition's parasitics (setup and hold at SS and FF, insertion delay
+at every flip-flop and SRAM clock pin, skew across the core domain), the
+hold-buffer area, the SLVT share (at most 32% of cells), utilization, channel
+widths and the outline ratio, and a CI check of the placed design against the
+floorplan and scan targets. Which of these have run, and with what result, is
+recorded in the design review table and in the run records.
