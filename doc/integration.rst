@@ -101,15 +101,8 @@ s_axi_aresetn.
 ======
 
 The block has 12 scan chains, two in each bank, two in the directory and two
-in the top, each inside one level. Their ports are listed below.
-
-============== =================================================================
-Bits           Chain
-============== =================================================================
-1:0            top
-2b+3 to 2b+2   bank b (b = 0 to 3)
-11:10          directory
-============== =================================================================
+in the top, each inside one level. They enter at scan_in and leave at
+scan_out, in the bit order given in the interface specification, section 2.4.
 
 Shift runs with test_mode and scan_en at 1 and clk at 100 MHz, with 4.0 ns
 budgets on the scan ports. The chains use SDFH cells, whose QN output inverts,

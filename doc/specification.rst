@@ -65,7 +65,7 @@ The directory is 8-way set-associative over the same 256 sets and holds, for
 every cached connection, its tag, a presence bit and a dirty bit for each
 bank, and the way that each bank uses. Ways 0 to 3 lie in one fakeram_256x128
 and ways 4 to 7 in the other, at the same address, so one access reads a whole
-set. The directory is strictly inclusive: a connection held by any bank has a
+set. The directory is strictly inclusive. A connection held by any bank has a
 directory entry, and a directory eviction invalidates the connection in every
 bank that holds it. The fill tracker holds one entry for each connection with
 directory work outstanding.
@@ -133,7 +133,7 @@ register (dch), no wait                         directory read 5, directory
                                                 output 6, top hop register 7,
                                                 reader bank input 8
 Same, with the longest            10     11     the directory delays an update
-directory wait                                  by at most 2 cycles (section 5)
+directory wait                                  by at most 2 cycles (section 5.2)
 ================================= ====== ====== =================================
 
 The 3 spare cycles of the hit path and the 1 spare cycle of the update path are
@@ -161,6 +161,7 @@ Write hit, no shared copy   1        1 read         1 write
 Write hit, reader bank      1        1 read         1 read (none if forwarded)
                                                     and 1 write
 Replay of a chained request 1        1 read         as the request
+First miss, dirty victim    1        1 read         1 read of the victim
 Fill                        2        read, write    1 write
 Invalidation (INVAL, evict) 2        read, write    1 read if dirty (write-back)
 Update at a reader bank     0        none           none if it patches a write
@@ -196,8 +197,9 @@ beat, and one write and one read per write-back.
 Each bank has a miss table of MISS_ENTRIES entries, each holding one request
 (connection ID, opcode, write data, chain link, a pending shared word, and for
 the first request to a connection the victim's tag and way). The first miss to
-a connection chooses a victim way: an invalid way first, else round-robin
-among the ways without a pending fill. It writes the victim back if the victim
+a connection takes an invalid way as its victim if the set has one, and
+otherwise the next way in round-robin order among those without a pending
+fill. It writes the victim back if the victim
 is dirty and sends a MISS with the victim to the directory. From then on the
 victim is gone from the bank. A request to the victim's connection misses and
 fetches it again behind the write-back, and a request never hits a reserved
@@ -461,8 +463,8 @@ The clocks are listed below. No clock is asynchronous to another.
 Clock      Period     Source
 ========== ========== ====================================================
 clk        943 ps     port clk, middle of the south edge
-clk_reg    1,886 ps   clk divided by two in the top, synchronous to clk;
-                      clocks the AXI4-Lite registers only
+clk_reg    1,886 ps   clk divided by two in the top, synchronous to clk,
+                      clocking only the AXI4-Lite registers
 shift clk  10 ns      port clk in scan shift (100 MHz)
 ========== ========== ====================================================
 
@@ -553,7 +555,8 @@ holds when the launching flip-flop's clock-to-output plus the top's wire is at
 least the capture side's later clock arrival plus the 8 ps hold uncertainty
 and the flip-flop's hold time (about -5 ps for SDFHx1 at FF). SDFHx1's
 clock-to-output at FF is about 29 ps. Within the 40 ps window the top's wire
-must add at most 40 + 8 - 5 - 29 = 14 ps, and at the 100 ps skew limit 74 ps.
+therefore needs at most 40 + 8 - 5 - 29 = 14 ps of delay of its own, and at
+the 100 ps skew limit 74 ps.
 The top adds hold buffers on its wires where the flat run shows a shortfall,
 within the specification's 10% of cell area.
 
@@ -627,8 +630,7 @@ inverts the chain. Chains are stitched by location after the first global
 placement, and the two chains of a level differ in length by at most one
 flip-flop. No chain ends on a synchronizer's first stage. Clock gates are ICG
 cells with their test enable on scan_en, and scan_en has its own buffer tree.
-In shift mode test_mode holds every reset synchronizer released, so shifting
-never clears a flip-flop.
+Both reset pins are held high during shift.
 
 13 Sizing parameter
 ===================
