@@ -1,0 +1,105 @@
+# ============================================================================
+# csc_bank.sdc : stage bank timing in function and shift mode
+# ============================================================================
+
+# Mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 943   [get_ports clk]
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only, so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# ============================================================================
+# Mode pins
+# ============================================================================
+# Held by mode: scan shift opens the chains and the clock gates.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]   ;# shift: flip-flops load SI
+  set_case_analysis 1 [get_ports test_mode] ;# shift: test clocking
+} else {
+  set_case_analysis 0 [get_ports scan_en]   ;# function: flip-flops load D
+  set_case_analysis 0 [get_ports test_mode] ;# function: mission clocking
+}
+
+# ============================================================================
+# Port environment
+# ============================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load         4                                  [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Partition budget: 80% of the period, the top keeps the wire
+if {$mode eq "shift"} {
+  set budget_max 8000
+} else {
+  set budget_max 754
+}
+set budget_min 0
+
+proc port_budget {pattern max min} {
+  upvar outside outside
+  set inputs  [get_ports -quiet -filter "direction == input"  $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $inputs]} {
+    set_input_delay  {*}$outside -max $max $inputs
+    set_input_delay  {*}$outside -min $min $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $max $outputs
+    set_output_delay {*}$outside -min $min $outputs
+  }
+}
+
+# ============================================================================
+# Interfaces on clk
+# ============================================================================
+# Lookup, west
+port_budget lk_*     $budget_max $budget_min
+
+# Response, east
+port_budget rsp_*    $budget_max $budget_min
+
+# Directory requests and owner updates, east
+port_budget dreq_*   $budget_max $budget_min
+port_budget dupd_*   $budget_max $budget_min
+
+# Directory channel, east
+port_budget dch_*    $budget_max $budget_min
+
+# Write-back, east
+port_budget wb_*     $budget_max $budget_min
+
+# Configuration, east
+port_budget cfg_*    $budget_max $budget_min
+
+# Core reset, synchronized by the top
+port_budget rst_n    $budget_max $budget_min
+
+# Scan chains
+port_budget scan_in  $budget_max $budget_min
+port_budget scan_out $budget_max $budget_min
