@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk : stage bank layout settings
+# ============================================================================
+
+export DESIGN_NAME          = csc_bank
+export DESIGN_NICKNAME      = csc_bank
+export PLATFORM             = asap7
+export FLOW_DIR            ?= $(PROJECT_ROOT)/flow
+
+# ============================================================================
+# Libraries and corner
+# ============================================================================
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_bank.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline is sized from the netlist's area in the floorplan's first hook.
+export OUTLINE_HEIGHT       = 88.0
+export OUTLINE_UTILIZATION  = 0.54
+export CORE_MARGIN_UM       = 0.54
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_bank/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/csc_bank/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(FLOW_DIR)/pdn_partition.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY        = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
+export SCAN_CHAINS          = 2
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5

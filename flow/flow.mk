@@ -1,0 +1,114 @@
+# ============================================================================
+# flow.mk : synthesis, equivalence and placement of every level
+# ============================================================================
+#
+# Included by the top Makefile after tools/tools.mk, which defines the
+# commands used here. Every stage keeps a stamp that holds the hash of its
+# inputs' content and is rewritten only when that hash changes, so a stage is
+# redone when an input changes and not when a file is merely touched.
+
+FLOW_BUILD    := $(BUILD)/flow
+FLOW_THREADS  ?= 6
+PROJECT_ROOT  := $(CURDIR)
+ABSOLUTE_BUILD = $(realpath $(BUILD))
+
+RTL_SOURCES   := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+BLACKBOXES_csc_bank :=
+BLACKBOXES_csc_dir  :=
+BLACKBOXES_csc_top  := csc_bank csc_dir
+
+PLACE_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+               do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
+               do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+               do-3_4_place_resized do-3_5_place_dp
+
+LAYOUT_COMMON := flow/outline.tcl flow/pdn_partition.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                 flow/placed_timing.tcl flow/write_placed.tcl flow/flow.mk
+
+.PHONY: FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(call content_stamp,STAMP,FILES,TEXT)
+content_stamp = mkdir -p $(dir $(1)); \
+                { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
+                if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# ============================================================================
+# Rules of one level
+# ============================================================================
+define level_rules
+
+$(1)_SYNTH_DIR  := $(FLOW_BUILD)/$(1)/synth
+$(1)_NETLIST    := $$($(1)_SYNTH_DIR)/$(1).v
+$(1)_ORFS_DIR   := $(FLOW_BUILD)/$(1)/orfs
+$(1)_RESULTS    := $$($(1)_ORFS_DIR)/results/asap7/$(1)/base
+$(1)_PLACE_DIR  := $(FLOW_BUILD)/$(1)/place
+$(1)_PLACED_DEF := $$($(1)_PLACE_DIR)/$(1).def
+
+# Synthesis
+$$($(1)_SYNTH_DIR)/inputs.sha: FORCE
+	@$$(call content_stamp,$$@,$(RTL_SOURCES) constraints/$(1).sdc $(SYNTHESIS_INPUTS),$(TOOL_VERSIONS) $(BLACKBOXES_$(1)))
+
+$$($(1)_NETLIST): $$($(1)_SYNTH_DIR)/inputs.sha
+	rm -rf $$($(1)_SYNTH_DIR)/stages $$@
+	$$(call synthesize,$(1),$$($(1)_SYNTH_DIR),constraints/$(1).sdc,$(BLACKBOXES_$(1)),$(RTL_SOURCES))
+	@grep -E '^(cells|registers|area|worst slack)' $$($(1)_SYNTH_DIR)/results.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $$($(1)_NETLIST)
+
+# Floorplan and global placement
+$$($(1)_PLACE_DIR)/inputs.sha: $$($(1)_NETLIST) FORCE
+	@$$(call content_stamp,$$@,$$($(1)_NETLIST) constraints/$(1).sdc flow/$(1)/* $(LAYOUT_COMMON),$(TOOL_VERSIONS) $(FLOW_THREADS))
+
+$$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
+	rm -rf $$($(1)_ORFS_DIR) $$($(1)_PLACE_DIR)/$(1).*
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST)        $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/$(1).sdc    $$($(1)_RESULTS)/1_2_yosys.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+	  WORK_HOME=$$(abspath $$($(1)_ORFS_DIR)) NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
+	  $(PLACE_STEPS) > $$($(1)_ORFS_DIR)/flow.log 2>&1 \
+	  || { tail -30 $$($(1)_ORFS_DIR)/flow.log; exit 1; }
+	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb PLACED_OUT=$$(abspath $$($(1)_PLACE_DIR))/$(1) \
+	  $$(call router_script,flow/write_placed.tcl,$$($(1)_PLACE_DIR)/write.log)
+	@grep -E "^(tns|worst slack)" $$($(1)_ORFS_DIR)/reports/asap7/$(1)/base/3_5_place_dp_timing.rpt
+
+.PHONY: place-$(1) def-$(1)
+place-$(1): $$($(1)_PLACED_DEF)
+def-$(1): $$($(1)_PLACED_DEF)
+
+# Floorplan and scan targets held against the placed design
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_PLACED_DEF)
+	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_PLACED_DEF) --config flow/$(1)/config.mk
+
+endef
+
+$(foreach level,csc_bank csc_dir csc_top,$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Equivalence of the synthesized stage bank
+# ============================================================================
+EQUIVALENCE_DIR = $(ABSOLUTE_BUILD)/flow/csc_bank/equivalence
+
+$(FLOW_BUILD)/csc_bank/equivalence.sha: $(csc_bank_NETLIST) FORCE
+	@$(call content_stamp,$@,$(csc_bank_NETLIST) $(RTL_SOURCES) $(EQUIVALENCE_INPUTS),$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/csc_bank/equivalence.pass: $(FLOW_BUILD)/csc_bank/equivalence.sha
+	rm -rf $(EQUIVALENCE_DIR) $@
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call equivalence_reference,csc_bank,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_SOURCES)) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	cp $(csc_bank_NETLIST) $(EQUIVALENCE_DIR)/in/
+	cp -r $(csc_bank_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/
+	$(call equivalence_job,csc_bank,csc_bank.v,$(EQUIVALENCE_DIR))
+	$(call equivalence_check,$(EQUIVALENCE_DIR))
+	touch $@
+
+.PHONY: eqcheck-bank
+eqcheck-bank: $(FLOW_BUILD)/csc_bank/equivalence.pass

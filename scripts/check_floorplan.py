@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ============================================================================
+"""Hold a placed DEF and the level's layout settings to the floorplan targets.
+
+Exits 1 on any miss, 2 when an input can't be read.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+# Utilization is cells, taps and macros over the core. The tolerance allows
+# for the port buffers and repair of global placement.
+UTILIZATION_TOLERANCE = 0.03
+CLOCK_PIN_TOLERANCE_UM = 5.0
+MAX_CHANNEL_UM = 12.0
+
+TARGETS = {
+    "csc_bank": {
+        "utilization": 0.54,
+        "halo_um": 2.0,
+        "max_layer": "M6",
+        "supply_layer": "M6",
+        "chains": 2,
+        "west": ["lk_*"],
+        "east": ["*"],
+        "clock_edge": "east",
+        # Macros from west to east: tag, then two mirrored data pairs
+        "macros": [
+            ("fakeram_256x64", "FN"),
+            ("fakeram_256x128", "FN"),
+            ("fakeram_256x128", "N"),
+            ("fakeram_256x128", "FN"),
+            ("fakeram_256x128", "N"),
+        ],
+        "macro_order": "x",
+        # Pairs whose pins face a shared logic channel, by position above
+        "pin_channels": [(1, 2), (3, 4)],
+        "plain_channels": [(2, 3)],
+    },
+    "csc_dir": {
+        "utilization": 0.54,
+        "halo_um": 2.0,
+        "max_layer": "M6",
+        "supply_layer": "M6",
+        "chains": 2,
+        "west": ["*"],
+        "east": [],
+        "clock_edge": "west",
+        # Two macros stacked on the east side, pins west towards the logic
+        "macros": [
+            ("fakeram_256x128", "N"),
+            ("fakeram_256x128", "N"),
+        ],
+        "macro_order": "y",
+        "pin_channels": [],
+        "plain_channels": [],
+    },
+}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif master and words[:2] == ["END", master]:
+                    master = None
+    return sizes
+
+
+def def_sections(text):
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        sections[name] = match.group(1) if match else ""
+    return sections
+
+
+def statements(section):
+    for chunk in section.split(";"):
+        chunk = chunk.strip()
+        if chunk.startswith("-"):
+            yield chunk[1:].split()
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count_x * max(step_x, 1)) / units, y / units + 0.27))
+
+    sections = def_sections(text)
+
+    components = {}
+    for words in statements(sections["COMPONENTS"]):
+        name, master = unescape(words[0]), words[1]
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM"):
+                place = (int(words[index + 2]) / units, int(words[index + 3]) / units, words[index + 5])
+        components[name] = (master, place)
+
+    pins = {}
+    for words in statements(sections["PINS"]):
+        name = unescape(words[0])
+        layers = [words[index + 1] for index, word in enumerate(words) if word == "LAYER"]
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else ""
+        special = "SPECIAL" in words
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (int(words[index + 2]) / units, int(words[index + 3]) / units)
+        pins[name] = {"layers": layers, "direction": direction, "special": special, "place": place}
+
+    nets = {}
+    for words in statements(sections["NETS"]):
+        name = unescape(words[0])
+        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words[1:]))
+        nets[name] = [(unescape(inst), pin) for inst, pin in connections]
+
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, passed, text):
+        print("%s  %s" % ("pass" if passed else "MISS", text))
+        if not passed:
+            self.misses += 1
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+
+
+def check_settings(report, target, settings):
+    report.check(settings.get("MAX_ROUTING_LAYER") == target["max_layer"],
+                 "routing layers end at %s (MAX_ROUTING_LAYER = %s)"
+                 % (target["max_layer"], settings.get("MAX_ROUTING_LAYER")))
+    utilization = float(settings.get("OUTLINE_UTILIZATION", "nan"))
+    report.check(abs(utilization - target["utilization"]) < 1e-6,
+                 "outline sized for %.0f%% utilization (OUTLINE_UTILIZATION = %s)"
+                 % (100 * target["utilization"], settings.get("OUTLINE_UTILIZATION")))
+    for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+        value = float(settings.get(key, "0"))
+        report.check(value >= target["halo_um"], "macro keep-out %s = %s um, at least %.1f"
+                     % (key, settings.get(key), target["halo_um"]))
+    report.check(settings.get("SCAN_CHAINS") == str(target["chains"]),
+                 "scan chains set to %d (SCAN_CHAINS = %s)" % (target["chains"], settings.get("SCAN_CHAINS")))
+
+
+def check_utilization(report, target, design, sizes):
+    rows = design["rows"]
+    core_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rows)
+    rows_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_box_area = (rows_box[2] - rows_box[0]) * (rows_box[3] - rows_box[1])
+    used = 0.0
+    for master, place in design["components"].values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        used += width * height
+    utilization = used / core_box_area
+    low = target["utilization"] - UTILIZATION_TOLERANCE
+    high = target["utilization"] + UTILIZATION_TOLERANCE
+    report.check(low <= utilization <= high,
+                 "utilization %.1f%% within %.0f%% +/- %.0f points (cells, taps and macros over %.0f um2 of core)"
+                 % (100 * utilization, 100 * target["utilization"], 100 * UTILIZATION_TOLERANCE, core_box_area))
+    return core_area
+
+
+def macro_boxes(design, sizes):
+    boxes = []
+    for name, (master, place) in design["components"].items():
+        if master.startswith("fakeram"):
+            width, height = sizes[master]
+            x, y, orientation = place
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((name, master, orientation, (x, y, x + width, y + height)))
+    return boxes
+
+
+def check_macros(report, target, design, sizes):
+    boxes = macro_boxes(design, sizes)
+    axis = 0 if target["macro_order"] == "x" else 1
+    boxes.sort(key=lambda entry: entry[3][axis])
+    found = [(master, orientation) for _, master, orientation, _ in boxes]
+    report.check(found == target["macros"],
+                 "macros and orientations in %s order: %s" % (target["macro_order"], found))
+    die = design["die"]
+    for name, master, orientation, box in boxes:
+        inside = box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
+        report.check(inside, "macro %s inside the die" % name)
+    if found != target["macros"]:
+        return boxes
+    for first, second in target["pin_channels"] + target["plain_channels"]:
+        gap = boxes[second][3][axis] - boxes[first][3][axis + 2]
+        report.check(0 < gap <= MAX_CHANNEL_UM + 1e-6,
+                     "channel between %s and %s is %.2f um, at most %.0f"
+                     % (boxes[first][0], boxes[second][0], gap, MAX_CHANNEL_UM))
+    for first, second in target["pin_channels"]:
+        facing = boxes[first][2] == "FN" and boxes[second][2] == "N"
+        report.check(facing, "pins of %s and %s face their shared channel" % (boxes[first][0], boxes[second][0]))
+    return boxes
+
+
+def check_keepouts(report, target, design, sizes, boxes):
+    halo = target["halo_um"]
+    bad_rows = 0
+    for x1, y1, x2, y2 in design["rows"]:
+        for _, _, _, (mx1, my1, mx2, my2) in boxes:
+            if x1 < mx2 + halo - 1e-3 and x2 > mx1 - halo + 1e-3 and y1 < my2 + halo - 1e-3 and y2 > my1 - halo + 1e-3:
+                bad_rows += 1
+    report.check(bad_rows == 0, "no placement row within the %.1f um keep-out of a macro (%d found)" % (halo, bad_rows))
+    inside = 0
+    for name, (master, place) in design["components"].items():
+        if master.startswith("fakeram") or place is None:
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        cx, cy = place[0] + width / 2, place[1] + height / 2
+        for _, _, _, (mx1, my1, mx2, my2) in boxes:
+            if mx1 < cx < mx2 and my1 < cy < my2:
+                inside += 1
+    report.check(inside == 0, "no cell centre on a macro (%d found)" % inside)
+
+
+def check_pins(report, target, design):
+    die = design["die"]
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["place"] is None:
+            continue
+        x, y = pin["place"]
+        side = "west" if abs(x - die[0]) < 0.5 else "east" if abs(x - die[2]) < 0.5 else \
+               "south" if abs(y - die[1]) < 0.5 else "north"
+        wanted = "west" if matches(name, target["west"]) else "east" if matches(name, target["east"]) else None
+        if wanted and side != wanted:
+            wrong.append("%s on %s" % (name, side))
+    report.check(not wrong, "pins on their edges (%d misplaced%s)"
+                 % (len(wrong), ": " + ", ".join(wrong[:5]) if wrong else ""))
+
+    clock = design["pins"].get("clk")
+    if clock and clock["place"]:
+        x, y = clock["place"]
+        edge_x = die[2] if target["clock_edge"] == "east" else die[0]
+        middle = (die[1] + die[3]) / 2
+        report.check(abs(x - edge_x) < 0.5 and abs(y - middle) <= CLOCK_PIN_TOLERANCE_UM,
+                     "clk at (%.2f, %.2f), on the %s edge within %.0f um of its middle"
+                     % (x, y, target["clock_edge"], CLOCK_PIN_TOLERANCE_UM))
+    else:
+        report.check(False, "clk pin placed")
+
+    top = LAYER_ORDER.index(target["max_layer"])
+    high = [name for name, pin in design["pins"].items()
+            if not pin["special"] and any(LAYER_ORDER.index(layer) > top for layer in pin["layers"])]
+    report.check(not high, "signal pins at or below %s (%d above)" % (target["max_layer"], len(high)))
+
+    supplies = {name: pin for name, pin in design["pins"].items() if pin["special"]}
+    supply_ok = bool(supplies) and all(set(pin["layers"]) == {target["supply_layer"]} for pin in supplies.values())
+    report.check(supply_ok, "supply pins %s on %s only"
+                 % (sorted(supplies), target["supply_layer"]))
+
+
+def check_chains(report, target, design):
+    components = design["components"]
+    plain = [name for name, (master, _) in components.items() if re.match(r"DFFHQN", master)]
+    scan = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    report.check(not plain, "no plain flip-flop left out of scan (%d found)" % len(plain))
+
+    loads = design["nets"]
+    inst_nets = {}
+    pin_net = {}
+    for net, connections in loads.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_net[pin] = net
+            else:
+                inst_nets[(inst, pin)] = net
+
+    def reach(net):
+        """Scan inputs and ports behind a net, through buffers and inverters."""
+        flops, ports, seen, todo = [], [], set(), [net]
+        while todo:
+            current = todo.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == "SI" and inst in scan:
+                    flops.append(inst)
+                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV")):
+                    todo.append(inst_nets.get((inst, "Y")))
+        return flops, ports
+
+    covered = set()
+    for chain in range(target["chains"]):
+        net = pin_net.get("scan_in[%d]" % chain)
+        length = 0
+        visited = set()
+        end_found = False
+        while net is not None:
+            flops, ports = reach(net)
+            if "scan_out[%d]" % chain in ports:
+                end_found = True
+            if len(flops) != 1 or flops[0] in visited:
+                break
+            visited.add(flops[0])
+            length += 1
+            net = inst_nets.get((flops[0], "QN"))
+        covered |= visited
+        report.check(length > 0 and end_found,
+                     "chain %d from scan_in[%d] through %d scan flip-flops to scan_out[%d]"
+                     % (chain, chain, length, chain))
+    report.check(covered == scan, "chains cover all %d scan flip-flops (%d covered)" % (len(scan), len(covered)))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms", "asap7", "lef"))
+    args = parser.parse_args()
+
+    try:
+        lefs = glob.glob(os.path.join(args.lef_dir, "*.lef"))
+        if not lefs:
+            raise OSError("no LEF files in %s" % args.lef_dir)
+        sizes = read_lef_sizes(lefs)
+        design = read_def(args.def_file)
+        settings = read_config(args.config)
+    except (OSError, AttributeError, ValueError, IndexError) as error:
+        print("ERROR  can't read the inputs: %s" % error)
+        return 2
+
+    target = TARGETS[args.level]
+    report = Report()
+    print("Floorplan check of %s: %s" % (args.level, args.def_file))
+    check_settings(report, target, settings)
+    check_utilization(report, target, design, sizes)
+    boxes = check_macros(report, target, design, sizes)
+    check_keepouts(report, target, design, sizes, boxes)
+    check_pins(report, target, design)
+    check_chains(report, target, design)
+
+    print("FLOORPLAN %s: %d misses" % ("PASS" if report.misses == 0 else "FAIL", report.misses))
+    return 0 if report.misses == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
