@@ -5,10 +5,10 @@ Hillock-CSC design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and each finding below was shown with a failing
-case. DR-01 to DR-14 come from the first review and DR-15 to DR-20 from a
-second one. The plan and the specification carry every fix. A finding stays
+The findings below come from two reviews of the plan, made before design work
+from the requirements and the plan alone, and each was shown with a failing
+case. DR-01 to DR-14 come from the first review and DR-15 to DR-20 from the
+second. The plan and the specification carry every fix. A finding stays
 open until the test or run that covers it exists and passes. Bench runs are
 named by their plusarg (+test=NAME), and the models are the protocol and
 pipeline Murphi models.
@@ -16,7 +16,7 @@ pipeline Murphi models.
 The findings are listed below.
 
 ====== ======================================== ======== ========================================== ================================ ======
-ID     Failing case                             Severity Fix, or reason for none                    Covered by                       Status
+ID     Failing case                             Severity Fix, or reason for none                    Test or run                      Status
 ====== ======================================== ======== ========================================== ================================ ======
 DR-01  A write of connection X at edge 0 and a  high     L2 compares set and way with L3 to L5 and  +test=write_read, pipeline model open
        read of X at edge 1. The write is still           the write buffer and takes the youngest

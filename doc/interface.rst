@@ -225,17 +225,19 @@ Offset    Name          Reset      Access Fields
 0x00      CTRL          0x1        RW     0 ENABLE
 0x04      STATUS        see below  RO     0 INIT_DONE, 1 INVAL_BUSY, 2 CORE_IN_RESET
 0x08      SHARE         0xC1       RW     1:0 OWNER, 7:4 READERS
-0x0C      CONN_INVAL    0x0        RW     19:0 connection; a write starts an
+0x0C      CONN_INVAL    0x0        RW     19:0 connection, and a write starts an
                                           invalidation
 0x10      ECC_INJECT    0x0        RW     13:0 check-bit mask (6:0 word 0, 13:7
-                                          word 1), 17:16 stage; a write arms it
+                                          word 1) and 17:16 stage, and a write
+                                          arms it
 0x20+4s   HIT_COUNT s   0x0        RC     responses of stage s with rspS_hit set
 0x30+4s   MISS_COUNT s  0x0        RC     responses of stage s with rspS_hit clear
 0x40      ECC_CORR      0x0        RC     corrected words, all banks
 0x44      ECC_DET       0x0        RC     uncorrectable words, all banks
 ========= ============= ========== ====== ==========================================
 
-RW registers read back what was last written. RO registers ignore writes and
+RW registers read back the last value that a write set in them (for CTRL and
+SHARE after a register reset, see section 7.2). RO registers ignore writes and
 answer OKAY. An RC register is a 32-bit counter that wraps, and any write with
 at least one strobe set clears it. A write changes only the bytes whose strobe
 is set, and a write that starts an action (CONN_INVAL, ECC_INJECT) acts with
