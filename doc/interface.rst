@@ -416,22 +416,27 @@ transfer while the logic behind it is in reset.
 7.1 Core reset alone
 --------------------
 
-The effect of rst_n with s_axi_aresetn high is listed below.
+The core clears a few cycles after rst_n falls, once the crossings into the
+register domain are blocked. Until then its ports work as before. The effect of
+rst_n with s_axi_aresetn high is listed below.
 
 ================= ==============================================================
 Port or state     Outcome
 ================= ==============================================================
-lkS_ready         low at every edge at which rst_n is low, then until the core
-                  is released and INIT_DONE is 1, at most 300 cycles after rst_n
+First 6 cycles    lookups, beats and memory requests can still be transferred.
+after rst_n       Lookups accepted then are lost, responses that leave then are
+falls             correct, and a memory request transferred then is valid.
+lkS_ready         low from the 6th edge after rst_n falls until the core is
+                  released and INIT_DONE is 1, at most 300 cycles after rst_n
                   rises
-Requests in       lost without a response, except responses that leave in the
-flight            first 3 cycles after rst_n falls, which are correct
-rspS_valid        low from 3 cycles after rst_n falls until new requests are
-                  answered
-mem_valid         low from 3 cycles after rst_n falls. A request presented but
-                  not transferred is withdrawn. Requests not yet sent are lost.
-fill_ready        low while the core is in reset, high after its release. Beats
-                  of requests made before the reset are accepted and dropped.
+rspS_valid        low from the 6th edge after rst_n falls until new requests
+                  are answered. Requests without a response by then are lost.
+mem_valid         low from the 6th edge after rst_n falls. A request presented
+                  but not transferred is withdrawn, and requests not yet sent
+                  are lost.
+fill_ready        low from the 6th edge after rst_n falls until the core is
+                  released. Beats of requests made before the reset are then
+                  accepted and dropped.
 Cached contexts   all dropped. Dirty data not written back by a transferred
                   write-back is lost.
 Epoch             toggles
@@ -442,8 +447,9 @@ CTRL, SHARE       the core's copies are reloaded from the registers before any
                   lkS_ready rises
 ECC_INJECT arm,   cancelled. INVAL_BUSY falls.
 CONN_INVAL
-Registers, AXI    unchanged and working. CORE_IN_RESET is 1 during the reset,
-                  INIT_DONE is 0 until the sets are cleared.
+Registers, AXI    unchanged and working. CORE_IN_RESET is 1 while the core is
+                  held in reset, and INIT_DONE is 0 until the sets are cleared.
+                  Counters do not count the lost requests.
 ================= ==============================================================
 
 The first lookup accepted after a core reset misses, and its fill returns what
@@ -459,9 +465,11 @@ The effect of s_axi_aresetn with rst_n high is listed below.
 ================= ==============================================================
 Port or state     Outcome
 ================= ==============================================================
-s_axi_awready,    low while s_axi_aresetn is low and until the register logic
-wready, arready,  is released, at most 12 clk cycles after s_axi_aresetn rises.
-bvalid, rvalid    A transaction in progress is abandoned without a response.
+s_axi_awready,    low from the 4th clk edge after s_axi_aresetn falls until the
+wready, arready,  register logic is released, at most 12 clk cycles after
+bvalid, rvalid    s_axi_aresetn rises. clk_reg stops within those 4 edges, so
+                  no AXI transfer takes place after them. A transaction in
+                  progress is abandoned without a response.
 csr_phase         low while the divider is held, then marks the first clk_reg
                   edges after the divider restarts
 Registers         reset values, except that CTRL and SHARE are loaded from the
@@ -474,7 +482,7 @@ Core              unchanged. Lookups, responses, fills, updates, a CONN_INVAL or
 ================= ==============================================================
 
 The first AXI access after a register reset can be presented in the first
-clk_reg cycle after s_axi_aresetn rises. It is accepted when the ready signals
+cycle after s_axi_aresetn rises. It is accepted when the ready signals
 rise and is performed like any other.
 
 7.3 Both resets
