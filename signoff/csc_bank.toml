@@ -1,0 +1,39 @@
+# ============================================================================
+# csc_bank.toml : sign-off configuration of the stage bank
+# ============================================================================
+
+include = "signoff/csc_bank.limits.toml"
+design  = "designs/csc_bank.json"
+patience = 2
+
+[files]
+synth = "build/csc_bank/synth/csc_bank.v"
+def   = "build/csc_bank/final/csc_bank.def"
+gds   = "build/csc_bank/final/csc_bank.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/csc_bank.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csc_bank.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"

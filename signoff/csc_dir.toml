@@ -1,0 +1,35 @@
+# ============================================================================
+# csc_dir.toml : sign-off configuration of the directory
+# ============================================================================
+
+include = "signoff/csc_dir.limits.toml"
+design  = "designs/csc_dir.json"
+patience = 2
+
+[files]
+synth = "build/csc_dir/synth/csc_dir.v"
+def   = "build/csc_dir/final/csc_dir.def"
+gds   = "build/csc_dir/final/csc_dir.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/csc_dir.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csc_dir.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"

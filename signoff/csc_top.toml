@@ -1,0 +1,59 @@
+# ============================================================================
+# csc_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/csc_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+# Clocks of one source
+related_clocks = [["clk", "clk_reg"]]
+
+[files]
+synth = "build/csc_top/synth/csc_top.v"
+def   = "build/csc_top/final/csc_top.def"
+gds   = "build/csc_top/final/csc_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/csc_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csc_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Hardened partitions
+[[macro]]
+name = "csc_bank"
+lef  = "build/csc_bank/views/csc_bank.lef"
+gds  = "build/csc_bank/final/csc_bank.gds"
+lib  = { slow = "build/csc_bank/views/csc_bank_slow.lib", typical = "build/csc_bank/views/csc_bank_typical.lib", fast = "build/csc_bank/views/csc_bank_fast.lib" }
+
+[[macro]]
+name = "csc_dir"
+lef  = "build/csc_dir/views/csc_dir.lef"
+gds  = "build/csc_dir/final/csc_dir.gds"
+lib  = { slow = "build/csc_dir/views/csc_dir_slow.lib", typical = "build/csc_dir/views/csc_dir_typical.lib", fast = "build/csc_dir/views/csc_dir_fast.lib" }
+
+# SRAMs, at this level and inside the partitions
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
