@@ -1,0 +1,43 @@
+// ============================================================================
+// csc_top_response.sv : response registers at the east pins
+// ============================================================================
+
+module csc_top_response
+  import csc_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+
+  // Banks
+  input  logic [NUM_STAGES-1:0]        bank_valid,
+  input  logic [NUM_STAGES*CONN_W-1:0] bank_conn_id,
+  input  logic [NUM_STAGES-1:0]        bank_hit,
+  input  logic [NUM_STAGES-1:0]        bank_err,
+  input  logic [NUM_STAGES*CTX_W-1:0]  bank_data,
+
+  // Pins
+  output logic [NUM_STAGES-1:0]        rsp_valid,
+  output logic [NUM_STAGES*CONN_W-1:0] rsp_conn_id,
+  output logic [NUM_STAGES-1:0]        rsp_hit,
+  output logic [NUM_STAGES-1:0]        rsp_err,
+  output logic [NUM_STAGES*CTX_W-1:0]  rsp_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rsp_valid <= '0;
+      rsp_hit   <= '0;
+      rsp_err   <= '0;
+    end else begin
+      rsp_valid <= bank_valid;
+      rsp_hit   <= bank_hit;
+      rsp_err   <= bank_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_conn_id <= bank_conn_id;
+    rsp_data    <= bank_data;
+  end
+
+endmodule
