@@ -18,13 +18,18 @@ BLACKBOXES_csc_bank :=
 BLACKBOXES_csc_dir  :=
 BLACKBOXES_csc_top  := csc_bank csc_dir
 
+# The top places the partitions by the views of their placed layouts
+VIEWS_DIR           := $(FLOW_BUILD)/views
+PLACE_INPUTS_csc_top := $(VIEWS_DIR)/csc_bank.lef $(VIEWS_DIR)/csc_bank.lib \
+                        $(VIEWS_DIR)/csc_dir.lef $(VIEWS_DIR)/csc_dir.lib
+
 PLACE_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
                do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
                do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                do-3_4_place_resized do-3_5_place_dp
 
 LAYOUT_COMMON := flow/outline.tcl flow/pdn_partition.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-                 flow/placed_timing.tcl flow/write_placed.tcl flow/flow.mk
+                 flow/placed_timing.tcl flow/write_placed.tcl flow/write_abstract.tcl flow/flow.mk
 
 .PHONY: FORCE
 
@@ -61,8 +66,8 @@ $$($(1)_NETLIST): $$($(1)_SYNTH_DIR)/inputs.sha
 synth-$(1): $$($(1)_NETLIST)
 
 # Floorplan and global placement
-$$($(1)_PLACE_DIR)/inputs.sha: $$($(1)_NETLIST) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_NETLIST) constraints/$(1).sdc flow/$(1)/* $(LAYOUT_COMMON),$(TOOL_VERSIONS) $(FLOW_THREADS))
+$$($(1)_PLACE_DIR)/inputs.sha: $$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) FORCE
+	@$$(call content_stamp,$$@,$$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) constraints/$(1).sdc flow/$(1)/* $(LAYOUT_COMMON),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
 $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 	rm -rf $$($(1)_ORFS_DIR) $$($(1)_PLACE_DIR)/$(1).*
@@ -71,7 +76,8 @@ $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 	cp constraints/$(1).sdc    $$($(1)_RESULTS)/1_2_yosys.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-	  WORK_HOME=$$(abspath $$($(1)_ORFS_DIR)) NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
+	  WORK_HOME=$$(abspath $$($(1)_ORFS_DIR)) BLOCK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
 	  $(PLACE_STEPS) > $$($(1)_ORFS_DIR)/flow.log 2>&1 \
 	  || { tail -30 $$($(1)_ORFS_DIR)/flow.log; exit 1; }
 	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb PLACED_OUT=$$(abspath $$($(1)_PLACE_DIR))/$(1) \
@@ -82,10 +88,21 @@ $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 place-$(1): $$($(1)_PLACED_DEF)
 def-$(1): $$($(1)_PLACED_DEF)
 
+# LEF and SS timing view of the placed layout, for the top
+$(VIEWS_DIR)/$(1).lib: $$($(1)_PLACED_DEF)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/2_floorplan.sdc > $(VIEWS_DIR)/$(1).sdc
+	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb VIEW_SDC=$(abspath $(VIEWS_DIR))/$(1).sdc \
+	  VIEW_OUT=$(abspath $(VIEWS_DIR))/$(1) VIEW_NAME=$(1) \
+	  $$(call router_script,flow/write_abstract.tcl,$(VIEWS_DIR)/$(1).log)
+
+$(VIEWS_DIR)/$(1).lef: $(VIEWS_DIR)/$(1).lib
+
 # Floorplan and scan targets held against the placed design
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$($(1)_PLACED_DEF)
-	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_PLACED_DEF) --config flow/$(1)/config.mk
+	python3 scripts/check_floorplan.py --level $(1) --def $$($(1)_PLACED_DEF) --config flow/$(1)/config.mk \
+	  $(foreach lef,$(filter %.lef,$(PLACE_INPUTS_$(1))),--lef $(lef))
 
 endef
 

@@ -29,8 +29,7 @@ TARGETS = {
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": 2,
-        "west": ["lk_*"],
-        "east": ["*"],
+        "sides": [("lk_*", "west"), ("*", "east")],
         "clock_edge": "east",
         # Macros from west to east: tag, then two mirrored data pairs
         "macros": [
@@ -51,8 +50,7 @@ TARGETS = {
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": 2,
-        "west": ["*"],
-        "east": [],
+        "sides": [("*", "west")],
         "clock_edge": "west",
         # Two macros stacked on the east side, pins west towards the logic
         "macros": [
@@ -62,6 +60,28 @@ TARGETS = {
         "macro_order": "y",
         "pin_channels": [],
         "plain_channels": [],
+    },
+    "csc_top": {
+        "utilization": None,
+        "halo_um": 2.0,
+        "max_layer": "M7",
+        "supply_layer": None,
+        "chains": 2,
+        "sides": [("lk*", "west"), ("fill_*", "west"), ("mem_*", "east"), ("rsp*", "east"),
+                  ("s_axi_aresetn", "south"), ("s_axi_*", "north"), ("csr_phase", "north"), ("*", "south")],
+        "clock_edge": "south",
+        # Partitions and staging macros by instance
+        "placed": [
+            ("u_bank0", "csc_bank", "N"),
+            ("u_bank1", "csc_bank", "N"),
+            ("u_bank2", "csc_bank", "N"),
+            ("u_bank3", "csc_bank", "N"),
+            ("u_dir", "csc_dir", "N"),
+        ],
+        "staging": ("fakeram7_64x256", "FN", 2),
+        # Plain channels: between banks (vertical stack) and west of the directory
+        "channels": [("u_bank0", "u_bank1", "y"), ("u_bank1", "u_bank2", "y"), ("u_bank2", "u_bank3", "y"),
+                     ("u_bank1", "u_dir", "x")],
     },
 }
 
@@ -181,10 +201,11 @@ def check_settings(report, target, settings):
     report.check(settings.get("MAX_ROUTING_LAYER") == target["max_layer"],
                  "routing layers end at %s (MAX_ROUTING_LAYER = %s)"
                  % (target["max_layer"], settings.get("MAX_ROUTING_LAYER")))
-    utilization = float(settings.get("OUTLINE_UTILIZATION", "nan"))
-    report.check(abs(utilization - target["utilization"]) < 1e-6,
-                 "outline sized for %.0f%% utilization (OUTLINE_UTILIZATION = %s)"
-                 % (100 * target["utilization"], settings.get("OUTLINE_UTILIZATION")))
+    if target["utilization"]:
+        utilization = float(settings.get("OUTLINE_UTILIZATION", "nan"))
+        report.check(abs(utilization - target["utilization"]) < 1e-6,
+                     "outline sized for %.0f%% utilization (OUTLINE_UTILIZATION = %s)"
+                     % (100 * target["utilization"], settings.get("OUTLINE_UTILIZATION")))
     for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
         value = float(settings.get(key, "0"))
         report.check(value >= target["halo_um"], "macro keep-out %s = %s um, at least %.1f"
@@ -194,8 +215,9 @@ def check_settings(report, target, settings):
 
 
 def check_utilization(report, target, design, sizes):
+    if not target["utilization"]:
+        return
     rows = design["rows"]
-    core_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rows)
     rows_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     core_box_area = (rows_box[2] - rows_box[0]) * (rows_box[3] - rows_box[1])
     used = 0.0
@@ -210,13 +232,12 @@ def check_utilization(report, target, design, sizes):
     report.check(low <= utilization <= high,
                  "utilization %.1f%% within %.0f%% +/- %.0f points (cells, taps and macros over %.0f um2 of core)"
                  % (100 * utilization, 100 * target["utilization"], 100 * UTILIZATION_TOLERANCE, core_box_area))
-    return core_area
 
 
 def macro_boxes(design, sizes):
     boxes = []
     for name, (master, place) in design["components"].items():
-        if master.startswith("fakeram"):
+        if master.startswith(("fakeram", "csc_")):
             width, height = sizes[master]
             x, y, orientation = place
             if orientation in ("E", "W", "FE", "FW"):
@@ -225,7 +246,39 @@ def macro_boxes(design, sizes):
     return boxes
 
 
+def check_top_macros(report, target, design, sizes):
+    boxes = macro_boxes(design, sizes)
+    by_name = {name: (master, orientation, box) for name, master, orientation, box in boxes}
+    for name, master, orientation in target["placed"]:
+        found = by_name.get(name)
+        report.check(found is not None and found[0] == master and found[1] == orientation,
+                     "%s is a %s at %s (found %s)" % (name, master, orientation, found[:2] if found else None))
+    master, orientation, count = target["staging"]
+    staging = [entry for entry in boxes if entry[1] == master]
+    report.check(len(staging) == count and all(entry[2] == orientation for entry in staging),
+                 "%d %s at %s, pins towards the memory link" % (count, master, orientation))
+    if len(staging) == count:
+        staging.sort(key=lambda entry: entry[3][1])
+        stacked = all(abs(staging[i][3][0] - staging[i + 1][3][0]) < 0.01 for i in range(count - 1))
+        report.check(stacked, "staging macros stacked")
+    for first, second, axis in target["channels"]:
+        if first not in by_name or second not in by_name:
+            report.check(False, "channel between %s and %s" % (first, second))
+            continue
+        low, high = sorted([by_name[first][2], by_name[second][2]], key=lambda box: box[0 if axis == "x" else 1])
+        gap = high[0] - low[2] if axis == "x" else high[1] - low[3]
+        report.check(0 < gap <= MAX_CHANNEL_UM + 1e-6,
+                     "channel between %s and %s is %.2f um, at most %.0f" % (first, second, gap, MAX_CHANNEL_UM))
+    die = design["die"]
+    for name, master, orientation, box in boxes:
+        inside = box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
+        report.check(inside, "%s inside the die" % name)
+    return boxes
+
+
 def check_macros(report, target, design, sizes):
+    if "placed" in target:
+        return check_top_macros(report, target, design, sizes)
     boxes = macro_boxes(design, sizes)
     axis = 0 if target["macro_order"] == "x" else 1
     boxes.sort(key=lambda entry: entry[3][axis])
@@ -259,7 +312,7 @@ def check_keepouts(report, target, design, sizes, boxes):
     report.check(bad_rows == 0, "no placement row within the %.1f um keep-out of a macro (%d found)" % (halo, bad_rows))
     inside = 0
     for name, (master, place) in design["components"].items():
-        if master.startswith("fakeram") or place is None:
+        if master.startswith(("fakeram", "csc_")) or place is None:
             continue
         width, height = sizes.get(master, (0.0, 0.0))
         cx, cy = place[0] + width / 2, place[1] + height / 2
@@ -278,7 +331,7 @@ def check_pins(report, target, design):
         x, y = pin["place"]
         side = "west" if abs(x - die[0]) < 0.5 else "east" if abs(x - die[2]) < 0.5 else \
                "south" if abs(y - die[1]) < 0.5 else "north"
-        wanted = "west" if matches(name, target["west"]) else "east" if matches(name, target["east"]) else None
+        wanted = next((edge for pattern, edge in target["sides"] if matches(name, [pattern])), None)
         if wanted and side != wanted:
             wrong.append("%s on %s" % (name, side))
     report.check(not wrong, "pins on their edges (%d misplaced%s)"
@@ -287,11 +340,16 @@ def check_pins(report, target, design):
     clock = design["pins"].get("clk")
     if clock and clock["place"]:
         x, y = clock["place"]
-        edge_x = die[2] if target["clock_edge"] == "east" else die[0]
-        middle = (die[1] + die[3]) / 2
-        report.check(abs(x - edge_x) < 0.5 and abs(y - middle) <= CLOCK_PIN_TOLERANCE_UM,
+        edge = target["clock_edge"]
+        if edge in ("east", "west"):
+            on_edge = abs(x - (die[2] if edge == "east" else die[0])) < 0.5
+            off_middle = abs(y - (die[1] + die[3]) / 2)
+        else:
+            on_edge = abs(y - (die[3] if edge == "north" else die[1])) < 0.5
+            off_middle = abs(x - (die[0] + die[2]) / 2)
+        report.check(on_edge and off_middle <= CLOCK_PIN_TOLERANCE_UM,
                      "clk at (%.2f, %.2f), on the %s edge within %.0f um of its middle"
-                     % (x, y, target["clock_edge"], CLOCK_PIN_TOLERANCE_UM))
+                     % (x, y, edge, CLOCK_PIN_TOLERANCE_UM))
     else:
         report.check(False, "clk pin placed")
 
@@ -300,10 +358,10 @@ def check_pins(report, target, design):
             if not pin["special"] and any(LAYER_ORDER.index(layer) > top for layer in pin["layers"])]
     report.check(not high, "signal pins at or below %s (%d above)" % (target["max_layer"], len(high)))
 
-    supplies = {name: pin for name, pin in design["pins"].items() if pin["special"]}
-    supply_ok = bool(supplies) and all(set(pin["layers"]) == {target["supply_layer"]} for pin in supplies.values())
-    report.check(supply_ok, "supply pins %s on %s only"
-                 % (sorted(supplies), target["supply_layer"]))
+    if target["supply_layer"]:
+        supplies = {name: pin for name, pin in design["pins"].items() if pin["special"]}
+        supply_ok = bool(supplies) and all(set(pin["layers"]) == {target["supply_layer"]} for pin in supplies.values())
+        report.check(supply_ok, "supply pins %s on %s only" % (sorted(supplies), target["supply_layer"]))
 
 
 def check_chains(report, target, design):
@@ -371,10 +429,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as partition views")
     args = parser.parse_args()
 
     try:
-        lefs = glob.glob(os.path.join(args.lef_dir, "*.lef"))
+        lefs = glob.glob(os.path.join(args.lef_dir, "*.lef")) + args.lef
         if not lefs:
             raise OSError("no LEF files in %s" % args.lef_dir)
         sizes = read_lef_sizes(lefs)

@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk : top layout settings
+# ============================================================================
+
+export DESIGN_NAME          = csc_top
+export DESIGN_NICKNAME      = csc_top
+export PLATFORM             = asap7
+export FLOW_DIR            ?= $(PROJECT_ROOT)/flow
+
+# ============================================================================
+# Libraries, partition views and corner
+# ============================================================================
+# The partitions come as the LEF and SS timing views of their placed layouts.
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                              $(BLOCK_VIEWS_DIR)/csc_bank.lef \
+                              $(BLOCK_VIEWS_DIR)/csc_dir.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                              $(BLOCK_VIEWS_DIR)/csc_bank.lib \
+                              $(BLOCK_VIEWS_DIR)/csc_dir.lib
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline follows from the partitions' sizes in the floorplan's first hook.
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/csc_top/outline.tcl
+
+# The pin regions follow the partitions, so the pin script places the
+# partitions and macros first, in the floorplan step.
+export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_top/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(FLOW_DIR)/csc_top/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY        = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
+export SCAN_CHAINS          = 2
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
