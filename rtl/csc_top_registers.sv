@@ -176,6 +176,7 @@ module csc_top_registers
     case (aw_word_q)
       WORD_CTRL,
       WORD_STATUS,
+      WORD_SHARE,
       WORD_CONN_INVAL,
       WORD_ECC_INJECT,
       WORD_ECC_CORR,

@@ -3,11 +3,13 @@
 // ============================================================================
 
 // Each bank has one holding register, armed with a free write-back entry
-// before wb_ready rises, so a write-back can always be queued at once. The
-// queue takes one write-back per cycle in rotating order, so each one enters
-// the east FIFO within four cycles of its transfer. The directory cannot turn
-// the request that reports it into a fill request that soon, so a fill request
-// caused by a later request of the bank always queues behind the write-back.
+// before wb_ready rises, so a write-back never waits for an entry. The holders
+// enter the east FIFO one per cycle in rotating order, so a write-back
+// transferred at edge k is queued by edge k+4. The bank's request that reports
+// it reaches the directory's input register at edge k+1 at the earliest, and a
+// fill request that follows from it is registered here and queued at edge k+4
+// at the earliest. A write-back and a fill request queued at one edge enter in
+// that order, so the fill request always lies behind the write-back.
 module csc_top_writeback
   import csc_pkg::*;
 #(
