@@ -46,17 +46,17 @@ EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT, \
                     $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
                     $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# $(call equivalence_reference,TOP,OUT_FILE,SOURCES)
+# $(call equivalence_reference,TOP,OUT_FILE,SOURCES,REMOVED_OUTPUTS)
 equivalence_reference = $(SYNTHESIS_EXE) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
-                          -o $(2) $(3)
+                          $(foreach port,$(4),--remove-port $(port)) -o $(2) $(3)
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIVALENCE_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)')))
 
-# $(call equivalence_job,TOP,NETLIST,WORK_DIR): the job file from its template
-equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@NETLIST@|$(2)|g" \
+# $(call equivalence_job,TOP,NETLIST,WORK_DIR,HINTS): the job file from its template
+equivalence_job = sed -e "s|@TOP@|$(1)|g" -e "s|@NETLIST@|$(2)|g" -e "s|@HINTS@|$(4)|" \
                       -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
                       $(TOOLS_DIR)/eqcheck_job.yaml > $(3)/job.yaml
 
