@@ -21,7 +21,10 @@ if {$mode eq "shift"} {
 
 # Register clock, divided by two at the output buffer of the divider
 if {$mode ne "shift"} {
-  set divider_output [get_pins -hierarchical *u_output_buffer/Y]
+  set divider_output [get_pins -hierarchical *u_clock_divider*u_output_buffer/Y]
+  if {[llength $divider_output] != 1} {
+    error "clk_reg: expected one divider output, found [llength $divider_output]"
+  }
   create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 $divider_output
 }
 

@@ -109,23 +109,41 @@ endef
 $(foreach level,csc_bank csc_dir csc_top,$(eval $(call level_rules,$(level))))
 
 # ============================================================================
-# Equivalence of the synthesized stage bank
+# Equivalence of the stage bank with its RTL
 # ============================================================================
+# The synthesized netlist is compared with its synthesis stages as hints.
+# The placed netlist carries the stitched chains, so scan_out is taken off
+# the reference and off a copy of the netlist; function mode holds scan_en.
 EQUIVALENCE_DIR = $(ABSOLUTE_BUILD)/flow/csc_bank/equivalence
 
-$(FLOW_BUILD)/csc_bank/equivalence.sha: $(csc_bank_NETLIST) FORCE
+$(FLOW_BUILD)/csc_bank/equivalence/synth.sha: $(csc_bank_NETLIST) FORCE
 	@$(call content_stamp,$@,$(csc_bank_NETLIST) $(RTL_SOURCES) $(EQUIVALENCE_INPUTS),$(TOOL_VERSIONS))
 
-$(FLOW_BUILD)/csc_bank/equivalence.pass: $(FLOW_BUILD)/csc_bank/equivalence.sha
-	rm -rf $(EQUIVALENCE_DIR) $@
-	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(call equivalence_reference,csc_bank,$(EQUIVALENCE_DIR)/in/reference.v,$(RTL_SOURCES)) \
-	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	cp $(csc_bank_NETLIST) $(EQUIVALENCE_DIR)/in/
-	cp -r $(csc_bank_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/
-	$(call equivalence_job,csc_bank,csc_bank.v,$(EQUIVALENCE_DIR))
-	$(call equivalence_check,$(EQUIVALENCE_DIR))
+$(FLOW_BUILD)/csc_bank/equivalence/synth.pass: $(FLOW_BUILD)/csc_bank/equivalence/synth.sha
+	rm -rf $(EQUIVALENCE_DIR)/synth $@
+	mkdir -p $(EQUIVALENCE_DIR)/synth/in
+	$(call equivalence_reference,csc_bank,$(EQUIVALENCE_DIR)/synth/in/reference.v,$(RTL_SOURCES),) \
+	  > $(EQUIVALENCE_DIR)/synth/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/synth/reference.log; exit 1; }
+	cp $(csc_bank_NETLIST) $(EQUIVALENCE_DIR)/synth/in/
+	cp -r $(csc_bank_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/synth/in/
+	$(call equivalence_job,csc_bank,csc_bank.v,$(EQUIVALENCE_DIR)/synth,'in/stages')
+	$(call equivalence_check,$(EQUIVALENCE_DIR)/synth)
 	touch $@
 
-.PHONY: eqcheck-bank
-eqcheck-bank: $(FLOW_BUILD)/csc_bank/equivalence.pass
+$(FLOW_BUILD)/csc_bank/equivalence/placed.sha: $(csc_bank_PLACED_DEF) FORCE
+	@$(call content_stamp,$@,$(csc_bank_PLACE_DIR)/csc_bank.v $(RTL_SOURCES) $(EQUIVALENCE_INPUTS),$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/csc_bank/equivalence/placed.pass: $(FLOW_BUILD)/csc_bank/equivalence/placed.sha
+	rm -rf $(EQUIVALENCE_DIR)/placed $@
+	mkdir -p $(EQUIVALENCE_DIR)/placed/in
+	$(call equivalence_reference,csc_bank,$(EQUIVALENCE_DIR)/placed/in/reference.v,$(RTL_SOURCES),scan_out) \
+	  > $(EQUIVALENCE_DIR)/placed/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/placed/reference.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[1:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]*\] = .*;$$/d' \
+	  $(csc_bank_PLACE_DIR)/csc_bank.v > $(EQUIVALENCE_DIR)/placed/in/placed.v
+	$(call equivalence_job,csc_bank,placed.v,$(EQUIVALENCE_DIR)/placed,)
+	$(call equivalence_check,$(EQUIVALENCE_DIR)/placed)
+	touch $@
+
+.PHONY: eqcheck-bank eqcheck-bank-placed
+eqcheck-bank: $(FLOW_BUILD)/csc_bank/equivalence/synth.pass
+eqcheck-bank-placed: $(FLOW_BUILD)/csc_bank/equivalence/placed.pass

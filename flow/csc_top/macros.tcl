@@ -65,7 +65,7 @@ set directory_x [snap_down [expr {$margin + $bank_width + $vertical_channel}] $s
 set directory_y [snap_down [expr {($die_height - $directory_height) / 2}] $row_height]
 place_macro -macro_name [$directory getName] -location [list $directory_x $directory_y] -orientation R0
 
-# Staging macros, bits 255:0 to the south, pins east
+# Staging macros in name order, the first to the south, pins east
 set staging [instances_of fakeram7_64x256]
 if {[llength $staging] != 2} {
   error "expected two staging macros, found [llength $staging]"
