@@ -114,28 +114,28 @@ module csc_top
   logic core_request_n;
   logic core_reset_n;
   logic core_clear_start;
-  logic reg_request_n;
-  logic reg_reset_n;
+  logic register_request_n;
+  logic register_reset_n;
   logic both_reset;
 
   csc_top_reset u_reset (
-    .clk              (clk),
-    .clk_reg          (clk_reg),
-    .rst_n            (rst_n),
-    .s_axi_aresetn    (s_axi_aresetn),
-    .test_mode        (test_mode),
-    .divider_running  (divider_running),
-    .core_request_n   (core_request_n),
-    .core_reset_n     (core_reset_n),
-    .core_clear_start (core_clear_start),
-    .reg_request_n    (reg_request_n),
-    .reg_reset_n      (reg_reset_n),
-    .both_reset       (both_reset)
+    .clk                (clk),
+    .clk_reg            (clk_reg),
+    .rst_n              (rst_n),
+    .s_axi_aresetn      (s_axi_aresetn),
+    .test_mode          (test_mode),
+    .divider_running    (divider_running),
+    .core_request_n     (core_request_n),
+    .core_reset_n       (core_reset_n),
+    .core_clear_start   (core_clear_start),
+    .register_request_n (register_request_n),
+    .register_reset_n   (register_reset_n),
+    .both_reset         (both_reset)
   );
 
   csc_clock_divider u_clock_divider (
     .clk         (clk),
-    .rst_n       (reg_request_n),
+    .rst_n       (register_request_n),
     .clk_divided (clk_divided),
     .phase       (divider_phase),
     .running     (divider_running)
@@ -770,7 +770,7 @@ module csc_top
 
   csc_top_registers u_registers (
     .clk_reg                  (clk_reg),
-    .reset_n                  (reg_reset_n),
+    .reset_n                  (register_reset_n),
     .s_axi_awvalid            (s_axi_awvalid),
     .s_axi_awready            (s_axi_awready),
     .s_axi_awaddr             (s_axi_awaddr),
@@ -819,8 +819,8 @@ module csc_top
     .clk                      (clk),
     .reset_n                  (core_reset_n),
     .core_request_n           (core_request_n),
-    .reg_request_n            (reg_request_n),
-    .reg_reset_n              (reg_reset_n),
+    .register_request_n       (register_request_n),
+    .register_reset_n         (register_reset_n),
     .phase                    (divider_phase),
     .ctrl_enable              (ctrl_enable),
     .share_owner              (share_owner),

@@ -8,8 +8,8 @@ module csc_top_config
   input  logic        clk,
   input  logic        reset_n,
   input  logic        core_request_n,
-  input  logic        reg_request_n,
-  input  logic        reg_reset_n,
+  input  logic        register_request_n,
+  input  logic        register_reset_n,
   input  logic        phase,
 
   // Registers, clk_reg
@@ -67,7 +67,7 @@ module csc_top_config
   logic register_live;
   logic register_sample;
 
-  assign register_live   = reg_request_n & reg_reset_n;
+  assign register_live   = register_request_n & register_reset_n;
   assign register_sample = phase & register_live;
 
   // ==========================================================================

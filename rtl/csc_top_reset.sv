@@ -12,8 +12,8 @@
 // falls two edges after the request, so the core clears at edge 5.
 //
 // Register domain: the request stops the divider at once (no clk_reg rising
-// edge after edge 3). reg_clear_n falls one edge later, while clk_reg is
-// still, and clears the clk_reg reset synchronizer. On release reg_clear_n
+// edge after edge 3). register_clear_n falls one edge later, while clk_reg is
+// still, and clears the clk_reg reset synchronizer. On release register_clear_n
 // rises one clk cycle before the divider's first rising edge, and the register
 // logic is released two clk_reg edges later.
 module csc_top_reset (
@@ -26,8 +26,8 @@ module csc_top_reset (
   output logic core_request_n,
   output logic core_reset_n,
   output logic core_clear_start,
-  output logic reg_request_n,
-  output logic reg_reset_n,
+  output logic register_request_n,
+  output logic register_reset_n,
   output logic both_reset
 );
 
@@ -65,35 +65,35 @@ module csc_top_reset (
   // ==========================================================================
   // Register domain
   // ==========================================================================
-  logic reg_sync_n;
-  logic reg_clear_n_q;
+  logic register_sync_n;
+  logic register_clear_n_q;
 
-  csc_reset_sync u_reg_reset_sync (
+  csc_reset_sync u_register_reset_sync (
     .clk       (clk),
     .rst_n     (s_axi_aresetn),
     .test_mode (test_mode),
-    .reset_n   (reg_sync_n)
+    .reset_n   (register_sync_n)
   );
 
-  csc_sync u_reg_request_sync (
+  csc_sync u_register_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (reg_sync_n),
-    .data_out (reg_request_n)
+    .data_in  (register_sync_n),
+    .data_out (register_request_n)
   );
 
   always_ff @(posedge clk) begin
-    reg_clear_n_q <= reg_request_n | divider_running;
+    register_clear_n_q <= register_request_n | divider_running;
   end
 
-  csc_reset_sync u_reg_logic_reset_sync (
+  csc_reset_sync u_register_logic_reset_sync (
     .clk       (clk_reg),
-    .rst_n     (reg_clear_n_q),
+    .rst_n     (register_clear_n_q),
     .test_mode (test_mode),
-    .reset_n   (reg_reset_n)
+    .reset_n   (register_reset_n)
   );
 
   // Both domains
-  assign both_reset = ~core_request_n & ~reg_request_n;
+  assign both_reset = ~core_request_n & ~register_request_n;
 
 endmodule
