@@ -168,16 +168,28 @@ module csc_top_east
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      op_q   <= MEM_OP_FILL;
+      tag_q  <= '0;
+      mask_q <= '0;
+    end else if (load_request) begin
+      op_q   <= MEM_OP_FILL;
+      tag_q  <= {epoch, head_address};
+      mask_q <= '1;
+    end else if (load_writeback) begin
+      op_q   <= MEM_OP_WRITEBACK;
+      tag_q  <= {epoch, head_address};
+      mask_q <= NUM_STAGES'(1) << head.slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop) begin
-      op_q      <= head.writeback ? MEM_OP_WRITEBACK : MEM_OP_FILL;
-      tag_q     <= {epoch, head_address};
       conn_id_q <= head.conn_id;
     end
     if (load_request) begin
-      mask_q <= '1;
       data_q <= '0;
     end else if (load_writeback) begin
-      mask_q <= NUM_STAGES'(1) << head.slot;
       data_q <= staging_rdata;
     end
   end

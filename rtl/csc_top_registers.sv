@@ -186,7 +186,9 @@ module csc_top_registers
   end
 
   always_ff @(posedge clk_reg) begin
-    if (write_now) begin
+    if (!reset_n) begin
+      b_resp_q <= RESP_OKAY;
+    end else if (write_now) begin
       if (!write_mapped || (write_share && share_refused)) begin
         b_resp_q <= RESP_SLVERR;
       end else begin
@@ -377,9 +379,16 @@ module csc_top_registers
   end
 
   always_ff @(posedge clk_reg) begin
+    if (!reset_n) begin
+      r_resp_q <= RESP_OKAY;
+    end else if (ar_accept) begin
+      r_resp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
     if (ar_accept) begin
       r_data_q <= read_data;
-      r_resp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
