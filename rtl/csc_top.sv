@@ -158,23 +158,29 @@ module csc_top
   logic [NUM_STAGES*CONN_W-1:0] lk_conn_id;
   logic [NUM_STAGES*2-1:0]      lk_opcode;
   logic [NUM_STAGES*CTX_W-1:0]  lk_wdata;
+  logic [NUM_STAGES-1:0]        lookup_accepted;
   logic [NUM_STAGES-1:0]        rsp_valid;
   logic [NUM_STAGES*CONN_W-1:0] rsp_conn_id;
   logic [NUM_STAGES-1:0]        rsp_hit;
   logic [NUM_STAGES-1:0]        rsp_err;
   logic [NUM_STAGES*CTX_W-1:0]  rsp_data;
+  logic                         core_open;
+  logic                         lookup_open;
 
-  assign lk_valid   = {lk3_valid, lk2_valid, lk1_valid, lk0_valid};
+  // The lookup ports open after the core's reset and register reload, while
+  // the cache is enabled. Valid is gated as well as ready, so that a bank
+  // never takes a request that its port did not transfer.
+  assign lk_valid   = {lk3_valid, lk2_valid, lk1_valid, lk0_valid} & {NUM_STAGES{lookup_open}};
   assign lk_conn_id = {lk3_conn_id, lk2_conn_id, lk1_conn_id, lk0_conn_id};
   assign lk_opcode  = {lk3_opcode, lk2_opcode, lk1_opcode, lk0_opcode};
   assign lk_wdata   = {lk3_wdata, lk2_wdata, lk1_wdata, lk0_wdata};
 
-  // The lookup ports open only after the core's reset and register reload
-  logic core_open;
-  assign lk0_ready = lk_ready[0] & core_open;
-  assign lk1_ready = lk_ready[1] & core_open;
-  assign lk2_ready = lk_ready[2] & core_open;
-  assign lk3_ready = lk_ready[3] & core_open;
+  assign lk0_ready = lk_ready[0] & lookup_open;
+  assign lk1_ready = lk_ready[1] & lookup_open;
+  assign lk2_ready = lk_ready[2] & lookup_open;
+  assign lk3_ready = lk_ready[3] & lookup_open;
+
+  assign lookup_accepted = lk_valid & lk_ready;
 
   assign rsp0_valid   = rsp_valid[0];
   assign rsp0_conn_id = rsp_conn_id[CONN_W*0 +: CONN_W];
@@ -746,6 +752,9 @@ module csc_top
   // ==========================================================================
   // Control registers
   // ==========================================================================
+  logic        written_enable;
+  logic [1:0]  written_owner;
+  logic [3:0]  written_readers;
   logic        ctrl_enable;
   logic [1:0]  share_owner;
   logic [3:0]  share_readers;
@@ -788,9 +797,9 @@ module csc_top
     .s_axi_rready             (s_axi_rready),
     .s_axi_rdata              (s_axi_rdata),
     .s_axi_rresp              (s_axi_rresp),
-    .copy_enable              (cfg_enable),
-    .copy_owner               (cfg_owner),
-    .copy_readers             (cfg_readers),
+    .copy_enable              (written_enable),
+    .copy_owner               (written_owner),
+    .copy_readers             (written_readers),
     .core_request_n           (core_request_n),
     .status_init_done         (status_init_done),
     .status_inval_busy        (status_inval_busy),
@@ -837,6 +846,7 @@ module csc_top
     .dir_inval_busy           (dir_inval_busy),
     .bank_ecc_corrected       (bank_ecc_corrected),
     .bank_ecc_detected        (bank_ecc_detected),
+    .lookup_accepted          (lookup_accepted),
     .response_valid           (rsp_valid),
     .response_hit             (rsp_hit),
     .cfg_enable               (cfg_enable),
@@ -848,6 +858,10 @@ module csc_top
     .cfg_inval_valid          (cfg_inval_valid),
     .cfg_inval_conn_id        (cfg_inval_conn_id),
     .core_open                (core_open),
+    .lookup_open              (lookup_open),
+    .written_enable           (written_enable),
+    .written_owner            (written_owner),
+    .written_readers          (written_readers),
     .status_init_done         (status_init_done),
     .status_inval_busy        (status_inval_busy),
     .status_core_in_reset     (status_core_in_reset),

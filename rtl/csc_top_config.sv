@@ -24,12 +24,13 @@ module csc_top_config
   input  logic        inval_written,
   input  logic        inject_written,
 
-  // Partition status and events
+  // Partition status, traffic and events
   input  logic [3:0]  bank_init_done,
   input  logic        dir_init_done,
   input  logic        dir_inval_busy,
   input  logic [3:0]  bank_ecc_corrected,
   input  logic [3:0]  bank_ecc_detected,
+  input  logic [3:0]  lookup_accepted,
   input  logic [3:0]  response_valid,
   input  logic [3:0]  response_hit,
 
@@ -43,6 +44,12 @@ module csc_top_config
   output logic        cfg_inval_valid,
   output logic [19:0] cfg_inval_conn_id,
   output logic        core_open,
+  output logic        lookup_open,
+
+  // Values written, loaded into CTRL and SHARE during a register reset
+  output logic        written_enable,
+  output logic [1:0]  written_owner,
+  output logic [3:0]  written_readers,
 
   // Status and events for the registers
   output logic        status_init_done,
@@ -71,51 +78,119 @@ module csc_top_config
   assign register_sample = phase & register_live;
 
   // ==========================================================================
-  // Copies of CTRL and SHARE
+  // Quiet core
   // ==========================================================================
-  // After release the copies are reloaded from the registers before the ports
-  // open. A register domain in reset will itself load the copies' reset values.
-  logic       reload_pending_q;
-  logic       open_q;
-  logic       enable_next;
-  logic [1:0] owner_next;
-  logic [3:0] readers_next;
+  // A new SHARE reaches the partitions only once every accepted lookup has had
+  // its response, no invalidation runs and 16 cycles have passed since the
+  // last response.
+  localparam int QUIET_CYCLES = 16;
 
-  always_comb begin
-    enable_next  = cfg_enable;
-    owner_next   = cfg_owner;
-    readers_next = cfg_readers;
+  logic [3:0] accepted_q;
+  logic [6:0] outstanding_q;
+  logic [4:0] quiet_count_q;
+  logic       quiet;
+
+  function automatic logic [6:0] count_ones(input logic [3:0] bits);
+    logic [6:0] total;
+    total = '0;
+    for (int b = 0; b < 4; b++) begin
+      total = total + 7'(bits[b]);
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_next  = 1'b1;
-      owner_next   = SHARE_OWNER_RESET;
-      readers_next = SHARE_READERS_RESET;
-    end else if (reload_pending_q) begin
-      if (register_live) begin
-        enable_next  = ctrl_enable;
-        owner_next   = share_owner;
-        readers_next = share_readers;
-      end
+      accepted_q    <= '0;
+      outstanding_q <= '0;
+      quiet_count_q <= '0;
     end else begin
-      if (register_sample && ctrl_written) begin
-        enable_next = ctrl_enable;
-      end
-      if (register_sample && share_written) begin
-        owner_next   = share_owner;
-        readers_next = share_readers;
+      accepted_q    <= lookup_accepted;
+      outstanding_q <= outstanding_q + count_ones(accepted_q) - count_ones(response_valid);
+      if (|response_valid) begin
+        quiet_count_q <= '0;
+      end else if (quiet_count_q != 5'(QUIET_CYCLES)) begin
+        quiet_count_q <= quiet_count_q + 5'd1;
       end
     end
   end
 
+  assign quiet = (outstanding_q == '0) & (accepted_q == '0) & (quiet_count_q == 5'(QUIET_CYCLES)) & ~status_inval_busy;
+
+  // ==========================================================================
+  // Copies of CTRL and SHARE
+  // ==========================================================================
+  // After release the copies are reloaded from the registers before the ports
+  // open. A register domain in reset will itself load the copies' values. A
+  // written SHARE waits for a quiet core, and ENABLE stays off until then.
+  logic       reload_pending_q;
+  logic       share_pending_q;
+  logic       share_pending_next;
+  logic       written_enable_next;
+  logic [1:0] written_owner_next;
+  logic [3:0] written_readers_next;
+  logic [1:0] owner_next;
+  logic [3:0] readers_next;
+  logic       enable_next;
+
+  always_comb begin
+    written_enable_next  = written_enable;
+    written_owner_next   = written_owner;
+    written_readers_next = written_readers;
+    share_pending_next   = share_pending_q;
+    owner_next           = cfg_owner;
+    readers_next         = cfg_readers;
+    if (!reset_n) begin
+      written_enable_next  = 1'b1;
+      written_owner_next   = SHARE_OWNER_RESET;
+      written_readers_next = SHARE_READERS_RESET;
+      share_pending_next   = 1'b0;
+      owner_next           = SHARE_OWNER_RESET;
+      readers_next         = SHARE_READERS_RESET;
+    end else if (reload_pending_q) begin
+      if (register_live) begin
+        written_enable_next  = ctrl_enable;
+        written_owner_next   = share_owner;
+        written_readers_next = share_readers;
+        owner_next           = share_owner;
+        readers_next         = share_readers;
+      end
+    end else begin
+      if (register_sample && ctrl_written) begin
+        written_enable_next = ctrl_enable;
+      end
+      if (register_sample && share_written) begin
+        written_owner_next   = share_owner;
+        written_readers_next = share_readers;
+        share_pending_next   = 1'b1;
+      end else if (share_pending_q && quiet) begin
+        owner_next         = written_owner;
+        readers_next       = written_readers;
+        share_pending_next = 1'b0;
+      end
+    end
+    enable_next = written_enable_next & ~share_pending_next;
+  end
+
+  logic open_q;
+  logic lookup_open_q;
+
   always_ff @(posedge clk) begin
+    written_enable   <= written_enable_next;
+    written_owner    <= written_owner_next;
+    written_readers  <= written_readers_next;
+    share_pending_q  <= share_pending_next;
     cfg_enable       <= enable_next;
     cfg_owner        <= owner_next;
     cfg_readers      <= readers_next;
     owner_select     <= 4'b0001 << owner_next;
     reload_pending_q <= ~reset_n;
     open_q           <= core_request_n & reset_n & ~reload_pending_q;
+    lookup_open_q    <= core_request_n & reset_n & ~reload_pending_q & enable_next;
   end
 
-  assign core_open = open_q;
+  assign core_open   = open_q;
+  assign lookup_open = lookup_open_q;
 
   // ==========================================================================
   // Pulses
@@ -144,18 +219,29 @@ module csc_top_config
   // ==========================================================================
   // Status and events
   // ==========================================================================
+  // INVAL_BUSY covers the cycles between the pulse and the directory's own
+  // busy flag.
+  localparam logic [2:0] INVAL_COVER = 3'd4;
+
+  logic [2:0] inval_cover_q;
   logic [3:0] corrected_q;
   logic [3:0] detected_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      inval_cover_q     <= '0;
       status_init_done  <= 1'b0;
       status_inval_busy <= 1'b0;
       corrected_q       <= '0;
       detected_q        <= '0;
     end else begin
+      if (register_sample && inval_written) begin
+        inval_cover_q <= INVAL_COVER;
+      end else if (inval_cover_q != '0) begin
+        inval_cover_q <= inval_cover_q - 3'd1;
+      end
       status_init_done  <= &bank_init_done & dir_init_done;
-      status_inval_busy <= dir_inval_busy;
+      status_inval_busy <= dir_inval_busy | (inval_cover_q != '0);
       corrected_q       <= bank_ecc_corrected;
       detected_q        <= bank_ecc_detected;
     end

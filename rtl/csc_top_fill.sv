@@ -47,7 +47,6 @@ module csc_top_fill
   logic                  in_valid_q;
   logic [LINK_TAG_W-1:0] in_tag_q;
   logic [BEAT_W-1:0]     in_data_q;
-  logic                  ready_q;
   logic                  accept;
   logic                  in_valid_next;
 
@@ -75,10 +74,8 @@ module csc_top_fill
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_valid_q <= 1'b0;
-      ready_q    <= 1'b0;
     end else begin
       in_valid_q <= in_valid_next;
-      ready_q    <= ~in_valid_next;
     end
   end
 
@@ -89,7 +86,9 @@ module csc_top_fill
     end
   end
 
-  assign fill_ready      = ready_q & core_open;
+  // A new beat is taken while the held one leaves, so the link stops only in
+  // the cycles in which a directory read keeps a beat from the staging buffer.
+  assign fill_ready      = core_open & (~keep | staging_done);
   assign staging_request = keep;
   assign staging_index   = in_index;
   assign staging_data    = in_data_q;

@@ -41,9 +41,15 @@ module csc_top_hop
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_q <= '0;
+      valid_q      <= '0;
+      fill_q       <= '0;
+      fill_owner_q <= '0;
     end else begin
       valid_q <= dir_valid;
+      for (int s = 0; s < NUM_STAGES; s++) begin
+        fill_q[s]       <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL);
+        fill_owner_q[s] <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL) & dir_owner_word[s];
+      end
     end
   end
 
@@ -52,10 +58,6 @@ module csc_top_hop
     conn_id_q <= dir_conn_id;
     way_q     <= dir_way;
     word_q    <= dir_word;
-    for (int s = 0; s < NUM_STAGES; s++) begin
-      fill_q[s]       <= (dir_type[2*s +: 2] == DCH_FILL);
-      fill_owner_q[s] <= (dir_type[2*s +: 2] == DCH_FILL) & dir_owner_word[s];
-    end
   end
 
   // Owner's shared word

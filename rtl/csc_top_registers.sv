@@ -106,9 +106,9 @@ module csc_top_registers
   always_ff @(posedge clk_reg) begin
     if (!reset_n) begin
       aw_full_q  <= 1'b0;
-      aw_ready_q <= 1'b0;
+      aw_ready_q <= 1'b1;
       w_full_q   <= 1'b0;
-      w_ready_q  <= 1'b0;
+      w_ready_q  <= 1'b1;
       b_valid_q  <= 1'b0;
     end else begin
       aw_full_q  <= aw_full_next;
@@ -150,25 +150,33 @@ module csc_top_registers
   logic        write_corr;
   logic        write_det;
   logic        write_mapped;
+  logic        write_strobed;
   logic        share_refused;
+  logic        inval_refused;
+  logic        inval_hold;
   logic [3:0]  write_hit;
   logic [3:0]  write_miss;
 
   assign hit_word  = (aw_word_q[5:2] == WORD_HIT_COUNT[5:2]);
   assign miss_word = (aw_word_q[5:2] == WORD_MISS_COUNT[5:2]);
 
+  assign write_strobed = write_now & (|w_strb_q);
   assign write_ctrl    = write_now & (aw_word_q == WORD_CTRL);
   assign write_share   = write_now & (aw_word_q == WORD_SHARE);
   assign write_inval   = write_now & (aw_word_q == WORD_CONN_INVAL);
   assign write_inject  = write_now & (aw_word_q == WORD_ECC_INJECT);
-  assign write_corr    = write_now & (aw_word_q == WORD_ECC_CORR);
-  assign write_det     = write_now & (aw_word_q == WORD_ECC_DET);
+  assign write_corr    = write_strobed & (aw_word_q == WORD_ECC_CORR);
+  assign write_det     = write_strobed & (aw_word_q == WORD_ECC_DET);
+
+  // SHARE changes only while the cache is disabled. CONN_INVAL is refused
+  // while one is in progress, and while the core is in reset or clearing.
   assign share_refused = ctrl_enable;
+  assign inval_refused = inval_hold | status_inval_busy | status_core_in_reset | ~status_init_done;
 
   always_comb begin
     for (int s = 0; s < NUM_STAGES; s++) begin
-      write_hit[s]  = write_now & hit_word & (aw_word_q[1:0] == 2'(s));
-      write_miss[s] = write_now & miss_word & (aw_word_q[1:0] == 2'(s));
+      write_hit[s]  = write_strobed & hit_word & (aw_word_q[1:0] == 2'(s));
+      write_miss[s] = write_strobed & miss_word & (aw_word_q[1:0] == 2'(s));
     end
   end
 
@@ -189,7 +197,7 @@ module csc_top_registers
     if (!reset_n) begin
       b_resp_q <= RESP_OKAY;
     end else if (write_now) begin
-      if (!write_mapped || (write_share && share_refused)) begin
+      if (!write_mapped || (write_share && share_refused) || (write_inval && inval_refused)) begin
         b_resp_q <= RESP_SLVERR;
       end else begin
         b_resp_q <= RESP_OKAY;
@@ -240,7 +248,7 @@ module csc_top_registers
         share_owner   <= share_merged[1:0];
         share_readers <= share_merged[7:4];
       end
-      if (write_inval) begin
+      if (write_inval && !inval_refused) begin
         inval_conn_id <= inval_merged[19:0];
       end
       if (write_inject) begin
@@ -249,6 +257,22 @@ module csc_top_registers
       end
     end
   end
+
+  // INVAL_BUSY rises with an accepted CONN_INVAL write. The core's status
+  // shows the invalidation from the second clk_reg edge after it on.
+  logic [1:0] inval_hold_q;
+
+  always_ff @(posedge clk_reg) begin
+    if (!reset_n) begin
+      inval_hold_q <= '0;
+    end else if (write_inval && !inval_refused) begin
+      inval_hold_q <= 2'd2;
+    end else if (inval_hold) begin
+      inval_hold_q <= inval_hold_q - 2'd1;
+    end
+  end
+
+  assign inval_hold = (inval_hold_q != 2'd0);
 
   // Write strobes, one clk_reg cycle each
   always_ff @(posedge clk_reg) begin
@@ -260,7 +284,7 @@ module csc_top_registers
     end else begin
       ctrl_written   <= write_ctrl;
       share_written  <= write_share & ~share_refused;
-      inval_written  <= write_inval;
+      inval_written  <= write_inval & ~inval_refused;
       inject_written <= write_inject;
     end
   end
@@ -350,7 +374,7 @@ module csc_top_registers
     read_mapped = 1'b1;
     case (read_word)
       WORD_CTRL:       read_data = {31'b0, ctrl_enable};
-      WORD_STATUS:     read_data = {29'b0, status_core_in_reset, status_inval_busy, status_init_done};
+      WORD_STATUS:     read_data = {29'b0, status_core_in_reset, status_inval_busy | inval_hold, status_init_done};
       WORD_SHARE:      read_data = share_word;
       WORD_CONN_INVAL: read_data = inval_word;
       WORD_ECC_INJECT: read_data = inject_word;
@@ -370,7 +394,7 @@ module csc_top_registers
 
   always_ff @(posedge clk_reg) begin
     if (!reset_n) begin
-      ar_ready_q <= 1'b0;
+      ar_ready_q <= 1'b1;
       r_valid_q  <= 1'b0;
     end else begin
       ar_ready_q <= ~r_valid_next;
