@@ -752,9 +752,6 @@ module csc_top
   // ==========================================================================
   // Control registers
   // ==========================================================================
-  logic        written_enable;
-  logic [1:0]  written_owner;
-  logic [3:0]  written_readers;
   logic        ctrl_enable;
   logic [1:0]  share_owner;
   logic [3:0]  share_readers;
@@ -765,17 +762,17 @@ module csc_top
   logic        share_written;
   logic        inval_written;
   logic        inject_written;
-  logic        status_init_done;
-  logic        status_inval_busy;
-  logic        status_core_in_reset;
-  logic [3:0]  hit_event;
-  logic [3:0]  hit_event_previous;
-  logic [3:0]  miss_event;
-  logic [3:0]  miss_event_previous;
-  logic [3:0]  corrected_event;
-  logic [3:0]  corrected_event_previous;
-  logic [3:0]  detected_event;
-  logic [3:0]  detected_event_previous;
+  logic        view_core_request_n;
+  logic        view_enable;
+  logic [1:0]  view_owner;
+  logic [3:0]  view_readers;
+  logic        view_init_done;
+  logic        view_inval_busy;
+  logic        view_core_in_reset;
+  logic [7:0]  view_hits;
+  logic [7:0]  view_misses;
+  logic [3:0]  view_corrected;
+  logic [3:0]  view_detected;
 
   csc_top_registers u_registers (
     .clk_reg                  (clk_reg),
@@ -797,21 +794,17 @@ module csc_top
     .s_axi_rready             (s_axi_rready),
     .s_axi_rdata              (s_axi_rdata),
     .s_axi_rresp              (s_axi_rresp),
-    .copy_enable              (written_enable),
-    .copy_owner               (written_owner),
-    .copy_readers             (written_readers),
-    .core_request_n           (core_request_n),
-    .status_init_done         (status_init_done),
-    .status_inval_busy        (status_inval_busy),
-    .status_core_in_reset     (status_core_in_reset),
-    .hit_event                (hit_event),
-    .hit_event_previous       (hit_event_previous),
-    .miss_event               (miss_event),
-    .miss_event_previous      (miss_event_previous),
-    .corrected_event          (corrected_event),
-    .corrected_event_previous (corrected_event_previous),
-    .detected_event           (detected_event),
-    .detected_event_previous  (detected_event_previous),
+    .copy_enable              (view_enable),
+    .copy_owner               (view_owner),
+    .copy_readers             (view_readers),
+    .core_request_n           (view_core_request_n),
+    .status_init_done         (view_init_done),
+    .status_inval_busy        (view_inval_busy),
+    .status_core_in_reset     (view_core_in_reset),
+    .hit_events               (view_hits),
+    .miss_events              (view_misses),
+    .corrected_events         (view_corrected),
+    .detected_events          (view_detected),
     .ctrl_enable              (ctrl_enable),
     .share_owner              (share_owner),
     .share_readers            (share_readers),
@@ -859,20 +852,17 @@ module csc_top
     .cfg_inval_conn_id        (cfg_inval_conn_id),
     .core_open                (core_open),
     .lookup_open              (lookup_open),
-    .written_enable           (written_enable),
-    .written_owner            (written_owner),
-    .written_readers          (written_readers),
-    .status_init_done         (status_init_done),
-    .status_inval_busy        (status_inval_busy),
-    .status_core_in_reset     (status_core_in_reset),
-    .hit_event                (hit_event),
-    .hit_event_previous       (hit_event_previous),
-    .miss_event               (miss_event),
-    .miss_event_previous      (miss_event_previous),
-    .corrected_event          (corrected_event),
-    .corrected_event_previous (corrected_event_previous),
-    .detected_event           (detected_event),
-    .detected_event_previous  (detected_event_previous)
+    .view_core_request_n      (view_core_request_n),
+    .view_enable              (view_enable),
+    .view_owner               (view_owner),
+    .view_readers             (view_readers),
+    .view_init_done           (view_init_done),
+    .view_inval_busy          (view_inval_busy),
+    .view_core_in_reset       (view_core_in_reset),
+    .view_hits                (view_hits),
+    .view_misses              (view_misses),
+    .view_corrected           (view_corrected),
+    .view_detected            (view_detected)
   );
 
   // ==========================================================================

@@ -46,23 +46,18 @@ module csc_top_config
   output logic        core_open,
   output logic        lookup_open,
 
-  // Values written, loaded into CTRL and SHARE during a register reset
-  output logic        written_enable,
-  output logic [1:0]  written_owner,
-  output logic [3:0]  written_readers,
-
-  // Status and events for the registers
-  output logic        status_init_done,
-  output logic        status_inval_busy,
-  output logic        status_core_in_reset,
-  output logic [3:0]  hit_event,
-  output logic [3:0]  hit_event_previous,
-  output logic [3:0]  miss_event,
-  output logic [3:0]  miss_event_previous,
-  output logic [3:0]  corrected_event,
-  output logic [3:0]  corrected_event_previous,
-  output logic [3:0]  detected_event,
-  output logic [3:0]  detected_event_previous
+  // Register-side views, steady at every rising edge of clk_reg
+  output logic        view_core_request_n,
+  output logic        view_enable,
+  output logic [1:0]  view_owner,
+  output logic [3:0]  view_readers,
+  output logic        view_init_done,
+  output logic        view_inval_busy,
+  output logic        view_core_in_reset,
+  output logic [7:0]  view_hits,
+  output logic [7:0]  view_misses,
+  output logic [3:0]  view_corrected,
+  output logic [3:0]  view_detected
 );
 
   // ==========================================================================
@@ -84,6 +79,8 @@ module csc_top_config
   // its response, no invalidation runs and 16 cycles have passed since the
   // last response.
   localparam int QUIET_CYCLES = 16;
+
+  logic       status_inval_busy;
 
   logic [3:0] accepted_q;
   logic [6:0] outstanding_q;
@@ -123,6 +120,9 @@ module csc_top_config
   // After release the copies are reloaded from the registers before the ports
   // open. A register domain in reset will itself load the copies' values. A
   // written SHARE waits for a quiet core, and ENABLE stays off until then.
+  logic       written_enable;
+  logic [1:0] written_owner;
+  logic [3:0] written_readers;
   logic       reload_pending_q;
   logic       share_pending_q;
   logic       share_pending_next;
@@ -224,41 +224,80 @@ module csc_top_config
   localparam logic [2:0] INVAL_COVER = 3'd4;
 
   logic [2:0] inval_cover_q;
+  logic       init_done_q;
+  logic       inval_busy_q;
   logic [3:0] corrected_q;
   logic [3:0] detected_q;
+  logic [3:0] hit_event;
+  logic [3:0] miss_event;
+  logic [3:0] hit_previous_q;
+  logic [3:0] miss_previous_q;
+  logic [3:0] corrected_previous_q;
+  logic [3:0] detected_previous_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      inval_cover_q     <= '0;
-      status_init_done  <= 1'b0;
-      status_inval_busy <= 1'b0;
-      corrected_q       <= '0;
-      detected_q        <= '0;
+      inval_cover_q <= '0;
+      init_done_q   <= 1'b0;
+      inval_busy_q  <= 1'b0;
+      corrected_q   <= '0;
+      detected_q    <= '0;
     end else begin
       if (register_sample && inval_written) begin
         inval_cover_q <= INVAL_COVER;
       end else if (inval_cover_q != '0) begin
         inval_cover_q <= inval_cover_q - 3'd1;
       end
-      status_init_done  <= &bank_init_done & dir_init_done;
-      status_inval_busy <= dir_inval_busy | (inval_cover_q != '0);
-      corrected_q       <= bank_ecc_corrected;
-      detected_q        <= bank_ecc_detected;
+      init_done_q  <= &bank_init_done & dir_init_done;
+      inval_busy_q <= dir_inval_busy | (inval_cover_q != '0);
+      corrected_q  <= bank_ecc_corrected;
+      detected_q   <= bank_ecc_detected;
     end
   end
 
-  assign status_core_in_reset = ~open_q;
-  assign hit_event            = response_valid & response_hit;
-  assign miss_event           = response_valid & ~response_hit;
-  assign corrected_event      = corrected_q;
-  assign detected_event       = detected_q;
+  assign status_inval_busy = inval_busy_q;
+  assign hit_event         = response_valid & response_hit;
+  assign miss_event        = response_valid & ~response_hit;
 
-  // Events of the first clk cycle of each clk_reg cycle
   always_ff @(posedge clk) begin
-    hit_event_previous       <= hit_event;
-    miss_event_previous      <= miss_event;
-    corrected_event_previous <= corrected_q;
-    detected_event_previous  <= detected_q;
+    hit_previous_q       <= hit_event;
+    miss_previous_q      <= miss_event;
+    corrected_previous_q <= corrected_q;
+    detected_previous_q  <= detected_q;
+  end
+
+  // ==========================================================================
+  // Register-side views
+  // ==========================================================================
+  // Every clk register that clk_reg logic reads changes only at clk edges that
+  // are not clk_reg edges, so the clk_reg logic never meets a value launched
+  // at its own edge, in simulation as in the cells. The event counts sum the
+  // two clk cycles that end at each such edge, so every cycle is counted once.
+  function automatic logic [3:0] count_four(input logic [3:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int b = 0; b < 4; b++) begin
+      total = total + 4'(bits[b]);
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      view_core_request_n <= core_request_n;
+      view_enable         <= written_enable;
+      view_owner          <= written_owner;
+      view_readers        <= written_readers;
+      view_init_done      <= init_done_q;
+      view_inval_busy     <= inval_busy_q;
+      view_core_in_reset  <= ~open_q;
+      for (int s = 0; s < NUM_STAGES; s++) begin
+        view_hits[2*s +: 2]   <= 2'(hit_event[s]) + 2'(hit_previous_q[s]);
+        view_misses[2*s +: 2] <= 2'(miss_event[s]) + 2'(miss_previous_q[s]);
+      end
+      view_corrected <= count_four(corrected_q) + count_four(corrected_previous_q);
+      view_detected  <= count_four(detected_q) + count_four(detected_previous_q);
+    end
   end
 
 endmodule

@@ -45,14 +45,13 @@ module csc_top_fill
   // Input register
   // ==========================================================================
   logic                  in_valid_q;
-  logic [LINK_TAG_W-1:0] in_tag_q;
+  logic [TRACKER_W-1:0]  in_index_q;
   logic [BEAT_W-1:0]     in_data_q;
   logic                  accept;
   logic                  in_valid_next;
 
-  logic [TRACKER_W-1:0]  in_index;
-  logic                  in_fill_entry;
-  logic                  in_current;
+  logic                  in_fill_entry_q;
+  logic                  in_current_q;
   logic                  keep;
   logic                  drop;
   logic                  drain;
@@ -61,12 +60,21 @@ module csc_top_fill
   logic [TRACKER_ENTRIES-1:0] mark_q;
   logic [TRACKER_ENTRIES-1:0] stale_q;
 
-  assign in_index      = in_tag_q[TRACKER_W-1:0];
-  assign in_fill_entry = (in_tag_q[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
-  assign in_current    = in_fill_entry & (in_tag_q[LINK_TAG_W-1] == epoch_q) & mark_q[in_index] & ~stale_q[in_index];
-  assign keep          = in_valid_q & in_current;
-  assign drop          = in_valid_q & ~in_current;
-  assign drain         = drop | staging_done;
+  // The check is made as the beat arrives. The entry's mark, stale flag and
+  // the epoch cannot change while its beat waits here, except at a core
+  // reset, which discards the beat.
+  logic [TRACKER_W-1:0]  arriving_index;
+  logic                  arriving_fill_entry;
+  logic                  arriving_current;
+
+  assign arriving_index      = fill_tag[TRACKER_W-1:0];
+  assign arriving_fill_entry = (fill_tag[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
+  assign arriving_current    = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q)
+                               & mark_q[arriving_index] & ~stale_q[arriving_index];
+
+  assign keep  = in_valid_q & in_current_q;
+  assign drop  = in_valid_q & ~in_current_q;
+  assign drain = drop | staging_done;
 
   assign accept        = fill_valid & fill_ready;
   assign in_valid_next = accept | (in_valid_q & ~drain);
@@ -81,8 +89,10 @@ module csc_top_fill
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      in_tag_q  <= fill_tag;
-      in_data_q <= fill_data;
+      in_index_q      <= arriving_index;
+      in_data_q       <= fill_data;
+      in_fill_entry_q <= arriving_fill_entry;
+      in_current_q    <= arriving_current;
     end
   end
 
@@ -90,7 +100,7 @@ module csc_top_fill
   // the cycles in which a directory read keeps a beat from the staging buffer.
   assign fill_ready      = core_open & (~keep | staging_done);
   assign staging_request = keep;
-  assign staging_index   = in_index;
+  assign staging_index   = in_index_q;
   assign staging_data    = in_data_q;
 
   // ==========================================================================
@@ -105,7 +115,7 @@ module csc_top_fill
   end
 
   always_ff @(posedge clk) begin
-    fbeat_index <= in_index;
+    fbeat_index <= in_index_q;
   end
 
   // ==========================================================================
@@ -119,13 +129,13 @@ module csc_top_fill
   logic [TRACKER_ENTRIES-1:0] stale_next;
   logic                       beat_gone;
 
-  assign beat_gone = in_valid_q & in_fill_entry & (drain | ~reset_n);
+  assign beat_gone = in_valid_q & in_fill_entry_q & (drain | ~reset_n);
 
   always_comb begin
     set_mask   = '0;
     clear_mask = '0;
     set_mask[sent_index]  = sent_valid;
-    clear_mask[in_index]  = beat_gone;
+    clear_mask[in_index_q]  = beat_gone;
     mark_next  = (mark_q & ~clear_mask) | set_mask;
     stale_next = stale_q & ~clear_mask;
     if (clear_start) begin

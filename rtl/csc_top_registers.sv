@@ -32,19 +32,15 @@ module csc_top_registers
   input  logic [1:0]  copy_owner,
   input  logic [3:0]  copy_readers,
 
-  // Core status and events, clk registers
+  // Core status and event counts of the last two clk cycles
   input  logic        core_request_n,
   input  logic        status_init_done,
   input  logic        status_inval_busy,
   input  logic        status_core_in_reset,
-  input  logic [3:0]  hit_event,
-  input  logic [3:0]  hit_event_previous,
-  input  logic [3:0]  miss_event,
-  input  logic [3:0]  miss_event_previous,
-  input  logic [3:0]  corrected_event,
-  input  logic [3:0]  corrected_event_previous,
-  input  logic [3:0]  detected_event,
-  input  logic [3:0]  detected_event_previous,
+  input  logic [7:0]  hit_events,
+  input  logic [7:0]  miss_events,
+  input  logic [3:0]  corrected_events,
+  input  logic [3:0]  detected_events,
 
   // Register values and write strobes
   output logic        ctrl_enable,
@@ -308,23 +304,13 @@ module csc_top_registers
     core_seen_q <= ~core_request_n;
   end
 
-  function automatic logic [3:0] count_events(input logic [3:0] current,
-                                              input logic [3:0] previous);
-    logic [3:0] total;
-    total = '0;
-    for (int b = 0; b < 4; b++) begin
-      total = total + 4'(current[b]) + 4'(previous[b]);
-    end
-    return total;
-  endfunction
-
   always_comb begin
     for (int s = 0; s < NUM_STAGES; s++) begin
-      hit_increment[s]  = core_seen_q ? 2'd0 : 2'(hit_event[s]) + 2'(hit_event_previous[s]);
-      miss_increment[s] = core_seen_q ? 2'd0 : 2'(miss_event[s]) + 2'(miss_event_previous[s]);
+      hit_increment[s]  = core_seen_q ? 2'd0 : hit_events[2*s +: 2];
+      miss_increment[s] = core_seen_q ? 2'd0 : miss_events[2*s +: 2];
     end
-    corr_increment = core_seen_q ? 4'd0 : count_events(corrected_event, corrected_event_previous);
-    det_increment  = core_seen_q ? 4'd0 : count_events(detected_event, detected_event_previous);
+    corr_increment = core_seen_q ? 4'd0 : corrected_events;
+    det_increment  = core_seen_q ? 4'd0 : detected_events;
   end
 
   always_ff @(posedge clk_reg) begin

@@ -7,9 +7,9 @@
 // plain synchronizer. The resulting requests change only at clk edges, and
 // every synchronous-reset flip-flop of a domain therefore clears at one edge.
 //
-// Core domain: the request (low after edge 2) is seen by the register domain
-// within one clk_reg cycle, where it blocks the event counters. core_reset_n
-// falls two edges after the request, so the core clears at edge 5.
+// Core domain: the request (low after edge 2) reaches the register domain by
+// edge 5, where it blocks the event counters. core_reset_n falls three edges
+// after the request, so the core clears at edge 6.
 //
 // Register domain: the request stops the divider at once (no clk_reg rising
 // edge after edge 3). register_clear_n falls one edge later, while clk_reg is
@@ -36,6 +36,7 @@ module csc_top_reset (
   // ==========================================================================
   logic core_sync_n;
   logic core_stage_q;
+  logic core_block_q;
   logic core_reset_n_q;
   logic core_reset_delay_q;
 
@@ -55,7 +56,8 @@ module csc_top_reset (
 
   always_ff @(posedge clk) begin
     core_stage_q       <= core_request_n;
-    core_reset_n_q     <= core_stage_q;
+    core_block_q       <= core_stage_q;
+    core_reset_n_q     <= core_block_q;
     core_reset_delay_q <= core_reset_n_q;
   end
 
