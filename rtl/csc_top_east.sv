@@ -55,10 +55,10 @@ module csc_top_east
   localparam int ENTRY_INDEX_W = (WRITEBACK_W > TRACKER_W) ? WRITEBACK_W : TRACKER_W;
 
   typedef struct packed {
-    logic               writeback;
+    logic                     writeback;
     logic [ENTRY_INDEX_W-1:0] index;
-    logic [1:0]         slot;
-    logic [CONN_W-1:0]  conn_id;
+    logic [1:0]               slot;
+    logic [CONN_W-1:0]        conn_id;
   } entry_t;
 
   // ==========================================================================

@@ -62,14 +62,17 @@ module csc_top_fill
 
   // The check is made as the beat arrives. The entry's mark, stale flag and
   // the epoch cannot change while its beat waits here, except at a core
-  // reset, which discards the beat.
+  // reset, which discards the beat. A second beat for the entry that is held
+  // here answers no request, so it is dropped like any beat without a mark.
   logic [TRACKER_W-1:0]  arriving_index;
   logic                  arriving_fill_entry;
+  logic                  arriving_repeat;
   logic                  arriving_current;
 
   assign arriving_index      = fill_tag[TRACKER_W-1:0];
   assign arriving_fill_entry = (fill_tag[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
-  assign arriving_current    = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q)
+  assign arriving_repeat     = in_valid_q & in_fill_entry_q & (arriving_index == in_index_q);
+  assign arriving_current    = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q) & ~arriving_repeat
                                & mark_q[arriving_index] & ~stale_q[arriving_index];
 
   assign keep  = in_valid_q & in_current_q;
@@ -134,8 +137,8 @@ module csc_top_fill
   always_comb begin
     set_mask   = '0;
     clear_mask = '0;
-    set_mask[sent_index]  = sent_valid;
-    clear_mask[in_index_q]  = beat_gone;
+    set_mask[sent_index]   = sent_valid;
+    clear_mask[in_index_q] = beat_gone;
     mark_next  = (mark_q & ~clear_mask) | set_mask;
     stale_next = stale_q & ~clear_mask;
     if (clear_start) begin

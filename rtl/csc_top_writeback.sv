@@ -6,10 +6,11 @@
 // before wb_ready rises, so a write-back never waits for an entry. The holders
 // enter the east FIFO one per cycle in rotating order, so a write-back
 // transferred at edge k is queued by edge k+4. The bank's request that reports
-// it reaches the directory's input register at edge k+1 at the earliest, and a
-// fill request that follows from it is registered here and queued at edge k+4
-// at the earliest. A write-back and a fill request queued at one edge enter in
-// that order, so the fill request always lies behind the write-back.
+// it reaches the directory's input register at edge k+1 at the earliest, so a
+// fill request that follows from it leaves the directory at edge k+2 and is
+// queued at edge k+4 at the earliest. A write-back and a fill request queued
+// at one edge enter in that order, so the fill request lies behind the
+// write-back.
 module csc_top_writeback
   import csc_pkg::*;
 #(
@@ -104,7 +105,8 @@ module csc_top_writeback
   // ==========================================================================
   // Entry allocation
   // ==========================================================================
-  // One holder is armed per cycle, with the lowest free entry.
+  // One holder is armed per cycle, with the lowest free entry. A holder whose
+  // write-back completes is armed again at once.
   logic [WRITEBACK_ENTRIES-1:0] free_q;
   logic [WRITEBACK_ENTRIES-1:0] written_entry_q;
   logic                         allocate_any;
@@ -121,7 +123,7 @@ module csc_top_writeback
     end
   end
 
-  assign unarmed = ~armed_q & ~valid_q;
+  assign unarmed = (~armed_q & ~valid_q) | complete;
 
   always_comb begin
     arm = '0;
