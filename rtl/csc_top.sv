@@ -654,6 +654,7 @@ module csc_top
     .staging_index   (fill_write_index),
     .staging_data    (fill_write_data),
     .staging_done    (fill_write_done),
+    .staging_busy    (stg_rd_valid),
     .sent_valid      (sent_valid),
     .sent_index      (sent_index),
     .fbeat_valid     (fbeat_valid),

@@ -65,11 +65,18 @@ module csc_top_config
   // ==========================================================================
   // Register outputs are sampled only at a rising edge of clk_reg, and only
   // while the register domain is neither requested into reset nor held there,
-  // so a strobe or value of a domain in reset never reaches the core.
+  // so a strobe or value of a domain in reset never reaches the core. The
+  // register logic's release is taken a cycle late, before the next clk_reg
+  // edge, and its assertion comes after the request.
+  logic register_released_q;
   logic register_live;
   logic register_sample;
 
-  assign register_live   = register_request_n & register_reset_n;
+  always_ff @(posedge clk) begin
+    register_released_q <= register_reset_n;
+  end
+
+  assign register_live   = register_request_n & register_released_q;
   assign register_sample = phase & register_live;
 
   // ==========================================================================

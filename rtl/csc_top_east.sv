@@ -125,13 +125,18 @@ module csc_top_east
   // ==========================================================================
   // Memory link output registers
   // ==========================================================================
-  // A fill request moves to the output register when it is free. A write-back
+  // A fill request moves to the output register when it is empty or holds a
+  // fill request that leaves, so the data register is zero then. A write-back
   // first reads its staging entry while the output register is empty, and the
-  // read data is loaded in the next cycle.
-  logic                  read_done_q;
-  logic                  load_request;
-  logic                  load_writeback;
-  logic                  output_free;
+  // read data is loaded in the next cycle. The head's readiness for that read
+  // is registered, since the head changes only by a pop, which fills the
+  // output register, or by a push into an empty FIFO.
+  logic                   read_done_q;
+  logic                   head_ready_q;
+  logic [WRITEBACK_W-1:0] head_index_q;
+  logic                   load_request;
+  logic                   load_writeback;
+  logic                   output_free;
   logic                  valid_q;
   logic                  op_q;
   logic [LINK_TAG_W-1:0] tag_q;
@@ -140,12 +145,12 @@ module csc_top_east
   logic [BEAT_W-1:0]     data_q;
   logic [STAGING_W-1:0]  head_address;
 
-  assign output_free     = ~valid_q | mem_ready;
+  assign output_free     = ~valid_q | (mem_ready & (op_q == MEM_OP_FILL));
   assign load_request    = head_valid & ~head.writeback & output_free;
   assign load_writeback  = read_done_q;
   assign pop             = load_request | load_writeback;
-  assign staging_request = head_valid & head.writeback & entry_written[WRITEBACK_W'(head.index)] & ~valid_q & ~read_done_q;
-  assign staging_index   = WRITEBACK_W'(head.index);
+  assign staging_request = head_ready_q & ~valid_q & ~read_done_q;
+  assign staging_index   = head_index_q;
   assign release_valid   = load_writeback;
   assign release_index   = WRITEBACK_W'(head.index);
 
@@ -159,12 +164,18 @@ module csc_top_east
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_done_q <= 1'b0;
-      valid_q     <= 1'b0;
+      read_done_q  <= 1'b0;
+      head_ready_q <= 1'b0;
+      valid_q      <= 1'b0;
     end else begin
-      read_done_q <= staging_done;
-      valid_q     <= pop | (valid_q & ~mem_ready);
+      read_done_q  <= staging_done;
+      head_ready_q <= head_valid & head.writeback & entry_written[WRITEBACK_W'(head.index)];
+      valid_q      <= pop | (valid_q & ~mem_ready);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_index_q <= WRITEBACK_W'(head.index);
   end
 
   always_ff @(posedge clk) begin
@@ -187,10 +198,10 @@ module csc_top_east
     if (pop) begin
       conn_id_q <= head.conn_id;
     end
-    if (load_request) begin
-      data_q <= '0;
-    end else if (load_writeback) begin
+    if (load_writeback) begin
       data_q <= staging_rdata;
+    end else if (!valid_q) begin
+      data_q <= '0;
     end
   end
 

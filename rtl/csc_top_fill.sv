@@ -29,6 +29,7 @@ module csc_top_fill
   output logic [TRACKER_W-1:0]       staging_index,
   output logic [BEAT_W-1:0]          staging_data,
   input  logic                       staging_done,
+  input  logic                       staging_busy,
 
   // Requests sent on the memory link
   input  logic                       sent_valid,
@@ -50,34 +51,36 @@ module csc_top_fill
   logic                  accept;
   logic                  in_valid_next;
 
-  logic                  in_fill_entry_q;
-  logic                  in_current_q;
-  logic                  keep;
-  logic                  drop;
-  logic                  drain;
+  logic                       in_fill_entry_q;
+  logic [TRACKER_ENTRIES-1:0] in_select_q;
+  logic                       in_current;
+  logic                       keep;
+  logic                       drop;
+  logic                       drain;
 
   logic                       epoch_q;
   logic [TRACKER_ENTRIES-1:0] mark_q;
   logic [TRACKER_ENTRIES-1:0] stale_q;
 
-  // The check is made as the beat arrives. The entry's mark, stale flag and
-  // the epoch cannot change while its beat waits here, except at a core
-  // reset, which discards the beat. A second beat for the entry that is held
-  // here answers no request, so it is dropped like any beat without a mark.
-  logic [TRACKER_W-1:0]  arriving_index;
-  logic                  arriving_fill_entry;
-  logic                  arriving_repeat;
-  logic                  arriving_current;
+  // The tag is decoded as the beat arrives, and checked against the marks
+  // while it is held. A second beat for an entry arrives after the first has
+  // cleared the mark, so it is dropped like any beat without a mark.
+  logic [TRACKER_W-1:0]       arriving_index;
+  logic                       arriving_fill_entry;
+  logic [TRACKER_ENTRIES-1:0] arriving_select;
 
   assign arriving_index      = fill_tag[TRACKER_W-1:0];
   assign arriving_fill_entry = (fill_tag[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
-  assign arriving_repeat     = in_valid_q & in_fill_entry_q & (arriving_index == in_index_q);
-  assign arriving_current    = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q) & ~arriving_repeat
-                               & mark_q[arriving_index] & ~stale_q[arriving_index];
 
-  assign keep  = in_valid_q & in_current_q;
-  assign drop  = in_valid_q & ~in_current_q;
-  assign drain = drop | staging_done;
+  always_comb begin
+    arriving_select = '0;
+    arriving_select[arriving_index] = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q);
+  end
+
+  assign in_current = |(in_select_q & mark_q & ~stale_q);
+  assign keep       = in_valid_q & in_current;
+  assign drop       = in_valid_q & ~in_current;
+  assign drain      = drop | staging_done;
 
   assign accept        = fill_valid & fill_ready;
   assign in_valid_next = accept | (in_valid_q & ~drain);
@@ -95,13 +98,14 @@ module csc_top_fill
       in_index_q      <= arriving_index;
       in_data_q       <= fill_data;
       in_fill_entry_q <= arriving_fill_entry;
-      in_current_q    <= arriving_current;
+      in_select_q     <= arriving_select;
     end
   end
 
-  // A new beat is taken while the held one leaves, so the link stops only in
-  // the cycles in which a directory read keeps a beat from the staging buffer.
-  assign fill_ready      = core_open & (~keep | staging_done);
+  // A held beat leaves in every cycle without a directory read, kept or
+  // dropped, so the link stops only while a directory read takes the staging
+  // buffer and a beat is held.
+  assign fill_ready      = core_open & ~(in_valid_q & staging_busy);
   assign staging_request = keep;
   assign staging_index   = in_index_q;
   assign staging_data    = in_data_q;

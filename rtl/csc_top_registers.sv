@@ -304,6 +304,17 @@ module csc_top_registers
     core_seen_q <= ~core_request_n;
   end
 
+  // The increment arrives late from the core side, so only the low four bits
+  // add it, and their carry selects the upper bits or their precomputed sum.
+  function automatic logic [31:0] count_up(input logic [31:0] count,
+                                           input logic [3:0]  increment);
+    logic [4:0]  low;
+    logic [27:0] high;
+    low  = {1'b0, count[3:0]} + {1'b0, increment};
+    high = low[4] ? (count[31:4] + 28'd1) : count[31:4];
+    return {high, low[3:0]};
+  endfunction
+
   always_comb begin
     for (int s = 0; s < NUM_STAGES; s++) begin
       hit_increment[s]  = core_seen_q ? 2'd0 : hit_events[2*s +: 2];
@@ -318,23 +329,23 @@ module csc_top_registers
       if (!reset_n || write_hit[s]) begin
         hit_count_q[s] <= '0;
       end else begin
-        hit_count_q[s] <= hit_count_q[s] + 32'(hit_increment[s]);
+        hit_count_q[s] <= count_up(hit_count_q[s], 4'(hit_increment[s]));
       end
       if (!reset_n || write_miss[s]) begin
         miss_count_q[s] <= '0;
       end else begin
-        miss_count_q[s] <= miss_count_q[s] + 32'(miss_increment[s]);
+        miss_count_q[s] <= count_up(miss_count_q[s], 4'(miss_increment[s]));
       end
     end
     if (!reset_n || write_corr) begin
       corr_count_q <= '0;
     end else begin
-      corr_count_q <= corr_count_q + 32'(corr_increment);
+      corr_count_q <= count_up(corr_count_q, corr_increment);
     end
     if (!reset_n || write_det) begin
       det_count_q <= '0;
     end else begin
-      det_count_q <= det_count_q + 32'(det_increment);
+      det_count_q <= count_up(det_count_q, det_increment);
     end
   end
 
