@@ -7,6 +7,8 @@
 // plain synchronizer. The resulting requests change only at clk edges, and
 // every synchronous-reset flip-flop of a domain therefore clears at one edge.
 //
+// Edges below are counted from the fall of the reset pin.
+//
 // Core domain: the request (low after edge 2) reaches the register domain by
 // edge 5, where it blocks the event counters. core_reset_n falls three edges
 // after the request, so the core clears at edge 6.
