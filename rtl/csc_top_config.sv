@@ -82,9 +82,7 @@ module csc_top_config
   // ==========================================================================
   // Quiet core
   // ==========================================================================
-  // A new SHARE reaches the partitions only once every accepted lookup has had
-  // its response, no invalidation runs and 16 cycles have passed since the
-  // last response.
+  // No lookup outstanding, no invalidation, 16 cycles without a response
   localparam int QUIET_CYCLES = 16;
 
   logic       status_inval_busy;

@@ -164,8 +164,7 @@ module csc_top_registers
   assign write_corr    = write_strobed & (aw_word_q == WORD_ECC_CORR);
   assign write_det     = write_strobed & (aw_word_q == WORD_ECC_DET);
 
-  // SHARE changes only while the cache is disabled. CONN_INVAL is refused
-  // while one is in progress, and while the core is in reset or clearing.
+  // Refused writes
   assign share_refused = ctrl_enable;
   assign inval_refused = inval_hold | status_inval_busy | status_core_in_reset | ~status_init_done;
 
