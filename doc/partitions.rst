@@ -150,7 +150,8 @@ dch_ready           out   1       room for four more messages
 dch_type            in    2       FILL, UPD, INVAL, REFRESH
 dch_conn_id         in    20
 dch_way             in    2       UPD, INVAL: the bank's way for the connection
-dch_data            in    112     FILL: context; UPD: word in bits 111:56
+dch_data            in    112     FILL: context; UPD: word in bits 111:56,
+                                  bit 0 set when sent to a waiting bank
 wb_valid            out   1       write-back to the staging buffer
 wb_ready            in    1
 wb_conn_id          out   20
@@ -204,16 +205,20 @@ FILL             installs dch_data in the way reserved by the miss entry of
                  dch_conn_id, clean, then replays that entry's chain ahead of
                  new lookups. A shared word held in the miss entry is newer
                  and replaces word 1 of the fill data in a reader bank.
-UPD              reader banks only. Patches word 1 at (set, dch_way): every
-                 matching operation in L3 to L5, every matching write-buffer
-                 entry, else through a read of that entry in an idle cycle of
-                 its macro. A bank waiting for the connection keeps the word in
-                 its miss entry instead. An update never sets a dirty flag.
+UPD              reader banks only. With dch_data bit 0 clear, patches word 1
+                 at (set, dch_way): every matching operation in L3 to L5, every
+                 matching write-buffer entry, else through a read of that entry
+                 in an idle cycle of its macro; ignored when the bank does not
+                 hold the connection. With bit 0 set, the bank waits for the
+                 connection and keeps the word in its miss entry. An update
+                 never sets a dirty flag.
 INVAL            drops the connection from dch_way, writing it back first if
                  dirty, and answers INVAL_ACK.
-REFRESH          owner bank only. Answers REFRESH_ACK with the newest shared
-                 word of the connection (held line, pipeline, write buffer or a
-                 chained write), or not held.
+REFRESH          owner bank only, sent before every fill of a reader bank.
+                 Answers REFRESH_ACK with the newest shared word of the
+                 connection (held line, pipeline, write buffer or a chained
+                 write), or not held. The answer leaves no earlier than the
+                 dupd of every write whose word it carries.
 ================ ==============================================================
 
 4 Directory ports (csc_dir)
@@ -253,7 +258,8 @@ dch_type            out   8
 dch_conn_id         out   80
 dch_way             out   8
 dch_word            out   224     UPD word
-dch_owner_word      out   4       FILL: take word 1 from the owner's slot
+dch_owner_word      out   4       FILL: take word 1 from the owner's slot;
+                                  UPD: sent to a waiting bank
 stg_rd_valid        out   1       FILL data read of a staging entry
 stg_rd_index        out   5
 mreq_valid          out   1       memory fill request, never refused
@@ -289,10 +295,14 @@ dch                  directory output register (edge e), top hop register and
                      staging read (edge e+1), bank input register (edge e+2);
                      FILL data is slot s of the staging entry for bank s, with
                      bits 111:56 taken from the owner's slot where
-                     dch_owner_word is set
+                     dch_owner_word is set; UPD data is dch_word in bits
+                     111:56 and dch_owner_word in bit 0
 wb                   bank to the top's write-back holding register; the top
                      allocates a write-back entry, writes slot s and queues a
-                     write-back with mask 1 << s on the east FIFO
+                     write-back with mask 1 << s on the east FIFO; the FIFO
+                     entry is queued within two cycles of the wb transfer,
+                     even while the staging write waits, and the memory link
+                     sends it only after that write (ordering rule 2)
 mreq                 pushes a fill request (link tag {epoch, 0, index}) onto
                      the east FIFO and marks the entry outstanding
 fill link            a beat of the current epoch is written to its staging
@@ -330,6 +340,10 @@ lk_ready register is then low after edge e+2, so no write is transferred at the
 owner's port at edge e+3. The directory therefore plans each read-modify-write
 seven edges ahead, in the slots that the two missing transfers leave free, and
 an update never waits more than two cycles.
+
+The directory takes an owner update that reached its input register no later
+than a request of the owner bank before that request, so a REFRESH_ACK is
+never overtaken by the update of a write that its word includes.
 
 7 Control registers
 ===================
