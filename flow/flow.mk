@@ -12,7 +12,9 @@ FLOW_THREADS  ?= 6
 PROJECT_ROOT  := $(CURDIR)
 ABSOLUTE_BUILD = $(realpath $(BUILD))
 
-RTL_SOURCES   := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Packages first, csc_pkg ahead of the packages that import it
+RTL_PACKAGES  := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL_SOURCES   := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
 BLACKBOXES_csc_bank :=
 BLACKBOXES_csc_dir  :=
