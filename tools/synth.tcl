@@ -42,13 +42,15 @@ read_lef       $lef_dir/fakeram7_64x256.lef
 
 # Cells left out
 # DFFHQx4 has no scan twin, and scan cells and clock gates are placed by
-# the layout scripts and the RTL alone. SLVT is kept for timing repair.
+# the layout scripts and the RTL alone. Flip-flops stay LVT, and SLVT is
+# kept for timing repair in layout.
 set_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
   SDF*
   ICG*
   DFFHQx4*
+  DFF*_ASAP7_75t_R
   *_ASAP7_75t_SL
 }
 
