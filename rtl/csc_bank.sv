@@ -1,0 +1,1723 @@
+// ============================================================================
+// csc_bank.sv : stage bank with lookup pipeline and miss table
+// ============================================================================
+
+module csc_bank
+  import csc_pkg::*;
+  import csc_secded_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 test_mode,
+  input  logic [1:0]           scan_in,
+  output logic [1:0]           scan_out,
+
+  input  logic [1:0]           cfg_stage,
+  input  logic                 cfg_enable,
+  input  logic [1:0]           cfg_owner,
+  input  logic [3:0]           cfg_readers,
+  input  logic                 cfg_inject_valid,
+  input  logic [13:0]          cfg_inject_mask,
+  output logic                 cfg_init_done,
+  output logic                 cfg_ecc_corrected,
+  output logic                 cfg_ecc_detected,
+
+  input  logic                 lk_valid,
+  output logic                 lk_ready,
+  input  logic [CONN_W-1:0]    lk_conn_id,
+  input  logic [1:0]           lk_opcode,
+  input  logic [CTX_W-1:0]     lk_wdata,
+
+  output logic                 rsp_valid,
+  output logic [CONN_W-1:0]    rsp_conn_id,
+  output logic                 rsp_hit,
+  output logic                 rsp_err,
+  output logic [CTX_W-1:0]     rsp_data,
+
+  output logic                 dreq_valid,
+  input  logic                 dreq_ready,
+  output logic [2:0]           dreq_type,
+  output logic [CONN_W-1:0]    dreq_conn_id,
+  output logic [WAY_W-1:0]     dreq_way,
+  output logic                 dreq_victim_valid,
+  output logic [TAG_W-1:0]     dreq_victim_tag,
+  output logic                 dreq_dirty,
+  output logic                 dreq_held,
+  output logic [WORD_W-1:0]    dreq_word,
+
+  output logic                 dupd_valid,
+  input  logic                 dupd_ready,
+  output logic [CONN_W-1:0]    dupd_conn_id,
+  output logic [WORD_W-1:0]    dupd_word,
+
+  input  logic                 dch_valid,
+  output logic                 dch_ready,
+  input  logic [1:0]           dch_type,
+  input  logic [CONN_W-1:0]    dch_conn_id,
+  input  logic [WAY_W-1:0]     dch_way,
+  input  logic [CTX_W-1:0]     dch_data,
+
+  output logic                 wb_valid,
+  input  logic                 wb_ready,
+  output logic [CONN_W-1:0]    wb_conn_id,
+  output logic [CTX_W-1:0]     wb_data
+);
+
+  // ==========================================================================
+  // Codes and records
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+  localparam int OUT_ENTRIES  = 8;
+  localparam int DCH_ENTRIES  = 8;
+  localparam int PEND_ENTRIES = 4;
+  localparam int PEND_W       = 2;
+  localparam int WBUF_W       = 3;
+
+  // --------------------------------------------------------------------------
+  // Operation kinds in the pipeline
+  // --------------------------------------------------------------------------
+  localparam logic [2:0] KIND_LOOKUP  = 3'd0;
+  localparam logic [2:0] KIND_FILL    = 3'd1;
+  localparam logic [2:0] KIND_INVAL   = 3'd2;
+  localparam logic [2:0] KIND_REFRESH = 3'd3;
+  localparam logic [2:0] KIND_RETRY   = 3'd4;
+
+  // --------------------------------------------------------------------------
+  // Data source chosen at L2
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] SOURCE_NONE  = 2'd0;
+  localparam logic [1:0] SOURCE_READ  = 2'd1;
+  localparam logic [1:0] SOURCE_SNOOP = 2'd2;
+  localparam logic [1:0] SOURCE_KNOWN = 2'd3;
+
+  // --------------------------------------------------------------------------
+  // Miss entry states
+  // --------------------------------------------------------------------------
+  localparam logic [2:0] ENTRY_WAIT_WAY  = 3'd0;
+  localparam logic [2:0] ENTRY_WAIT_FILL = 3'd1;
+  localparam logic [2:0] ENTRY_FILLING   = 3'd2;
+  localparam logic [2:0] ENTRY_REPLAY    = 3'd3;
+  localparam logic [2:0] ENTRY_CHAINED   = 3'd4;
+
+  // --------------------------------------------------------------------------
+  // Operation in L0 and L1
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic                valid;
+    logic [2:0]          kind;
+    logic [1:0]          opcode;
+    logic [CONN_W-1:0]   conn;
+    logic [CTX_W-1:0]    wdata;
+    logic                replay;
+    logic                from_port;
+    logic [MISS_W-1:0]   entry;
+  } front_t;
+
+  // --------------------------------------------------------------------------
+  // Operation in L2 to L5
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic                valid;
+    logic [2:0]          kind;
+    logic [1:0]          opcode;
+    logic [CONN_W-1:0]   conn;
+    logic [WORD_W-1:0]   word0;
+    logic                merge_word0;
+    logic                replay;
+    logic [WAY_W-1:0]    way;
+    logic                carries;
+    logic [1:0]          source;
+    logic [CTX_W-1:0]    data;
+    logic                override;
+    logic [WORD_W-1:0]   override_word;
+    logic                insert;
+    logic                respond;
+    logic                hit;
+    logic                tag_write;
+    logic [TAG_WORD_W-1:0] tag_word;
+    logic                has_out;
+    logic [2:0]          out_type;
+    logic                out_victim_valid;
+    logic [TAG_W-1:0]    out_victim_tag;
+    logic                out_dirty;
+    logic                out_held;
+    logic                out_wb;
+    logic                send_update;
+  } back_t;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  // Configuration registers
+  logic [1:0]            stage_q;
+  logic                  enable_q;
+  logic [1:0]            owner_q;
+  logic [3:0]            readers_q;
+  logic                  inject_valid_q;
+  logic [13:0]           inject_mask_q;
+  logic                  dupd_ready_q;
+  logic                  is_owner;
+  logic                  is_reader;
+
+  // Reset sweep
+  logic [INDEX_W-1:0]    sweep_set;
+  logic                  init_done;
+
+  // Pipeline
+  front_t                l0;
+  front_t                l1;
+  front_t                l0_next;
+  back_t                 l2;
+  back_t                 l3;
+  back_t                 l4;
+  back_t                 l5;
+  back_t                 l2_result;
+  back_t                 l2_next;
+  back_t                 l3_next;
+  back_t                 l4_next;
+  back_t                 l5_next;
+  logic [CHECK_W-1:0]    syndrome0_q;
+  logic [CHECK_W-1:0]    syndrome1_q;
+  logic [WAYS-1:0]       l1_dirty;
+  logic [WORD_W-1:0]     l2_update_word;
+  logic [CTX_W-1:0]      l4_raw;
+  logic [CHECK_W-1:0]    l4_check0;
+  logic [CHECK_W-1:0]    l4_check1;
+  logic [CTX_W-1:0]      l5_data;
+  logic [CTX_W-1:0]      l5_corrected;
+  logic                  l5_fix0;
+  logic                  l5_fix1;
+  logic                  l5_bad0;
+  logic                  l5_bad1;
+
+  // L0 slot
+  logic                  slot_lookup_q;
+  front_t                internal_q;
+  logic                  slot_lookup_next;
+  front_t                internal_next;
+
+  // Tag macro
+  logic                  tag_ce;
+  logic                  tag_we;
+  logic [INDEX_W-1:0]    tag_addr;
+  logic [TAG_WORD_W-1:0] tag_wdata;
+  logic [TAG_WORD_W-1:0] tag_rdata;
+
+  // Data macros
+  logic [WAYS-1:0]       data_ce;
+  logic [WAYS-1:0]       data_we;
+  logic [INDEX_W-1:0]    data_addr [WAYS];
+  logic [ENTRY_W-1:0]    data_wdata;
+  logic [ENTRY_W-1:0]    data_rdata [WAYS];
+
+  // Write buffer
+  logic                  buf_valid [WBUF_ENTRIES];
+  logic [INDEX_W-1:0]    buf_set   [WBUF_ENTRIES];
+  logic [WAY_W-1:0]      buf_way   [WBUF_ENTRIES];
+  logic [CTX_W-1:0]      buf_data  [WBUF_ENTRIES];
+  logic                  buf_valid_next [WBUF_ENTRIES];
+  logic [INDEX_W-1:0]    buf_set_next   [WBUF_ENTRIES];
+  logic [WAY_W-1:0]      buf_way_next   [WBUF_ENTRIES];
+  logic [CTX_W-1:0]      buf_data_next  [WBUF_ENTRIES];
+  logic [WBUF_ENTRIES-1:0] buf_live;
+  logic [3:0]            buf_free;
+
+  // Pending updates and their read-modify-write
+  logic                  pend_valid [PEND_ENTRIES];
+  logic [INDEX_W-1:0]    pend_set   [PEND_ENTRIES];
+  logic [WAY_W-1:0]      pend_way   [PEND_ENTRIES];
+  logic [WORD_W-1:0]     pend_word  [PEND_ENTRIES];
+  logic                  pend_valid_next [PEND_ENTRIES];
+  logic [INDEX_W-1:0]    pend_set_next   [PEND_ENTRIES];
+  logic [WAY_W-1:0]      pend_way_next   [PEND_ENTRIES];
+  logic [WORD_W-1:0]     pend_word_next  [PEND_ENTRIES];
+  logic                  rmw_busy;
+  logic [PEND_W-1:0]     rmw_index;
+  logic                  rmw_busy_next;
+  logic [PEND_W-1:0]     rmw_index_next;
+
+  // Miss table
+  logic                  entry_valid       [MISS_ENTRIES];
+  logic [CONN_W-1:0]     entry_conn        [MISS_ENTRIES];
+  logic [1:0]            entry_opcode      [MISS_ENTRIES];
+  logic [CTX_W-1:0]      entry_wdata       [MISS_ENTRIES];
+  logic                  entry_head        [MISS_ENTRIES];
+  logic [2:0]            entry_state       [MISS_ENTRIES];
+  logic [WAY_W-1:0]      entry_way         [MISS_ENTRIES];
+  logic                  entry_has_next    [MISS_ENTRIES];
+  logic [MISS_W-1:0]     entry_next        [MISS_ENTRIES];
+  logic                  entry_shared_valid[MISS_ENTRIES];
+  logic [WORD_W-1:0]     entry_shared_word [MISS_ENTRIES];
+  logic                  entry_retry       [MISS_ENTRIES];
+  logic                  entry_valid_next       [MISS_ENTRIES];
+  logic [CONN_W-1:0]     entry_conn_next        [MISS_ENTRIES];
+  logic [1:0]            entry_opcode_next      [MISS_ENTRIES];
+  logic [CTX_W-1:0]      entry_wdata_next       [MISS_ENTRIES];
+  logic                  entry_head_next        [MISS_ENTRIES];
+  logic [2:0]            entry_state_next       [MISS_ENTRIES];
+  logic [WAY_W-1:0]      entry_way_next         [MISS_ENTRIES];
+  logic                  entry_has_next_next    [MISS_ENTRIES];
+  logic [MISS_W-1:0]     entry_next_next        [MISS_ENTRIES];
+  logic                  entry_shared_valid_next[MISS_ENTRIES];
+  logic [WORD_W-1:0]     entry_shared_word_next [MISS_ENTRIES];
+  logic                  entry_retry_next       [MISS_ENTRIES];
+  logic [MISS_W:0]       entry_free;
+
+  // Replay job
+  logic                  job_active;
+  logic [MISS_W-1:0]     job_next;
+  logic                  job_active_next;
+  logic [MISS_W-1:0]     job_next_next;
+
+  // Victim rotation
+  logic [WAY_W-1:0]      rotate;
+  logic [WAY_W-1:0]      rotate_next;
+
+  // Inbound messages
+  logic                  dch_head_valid;
+  logic [1:0]            dch_head_type;
+  logic [CONN_W-1:0]     dch_head_conn;
+  logic [WAY_W-1:0]      dch_head_way;
+  logic [CTX_W-1:0]      dch_head_data;
+  logic                  dch_pop;
+
+  // Outbound requests
+  logic                  out_push;
+  logic [3:0]            out_count;
+
+  // Dirty flags
+  logic                  dirty_write;
+  logic [WAY_W-1:0]      dirty_way;
+  logic                  dirty_value;
+
+  // ECC events and injection
+  logic [2:0]            corrected_count;
+  logic [2:0]            detected_count;
+  logic                  inject_armed;
+  logic [13:0]           inject_mask;
+
+  // Owner update register
+  logic                  dupd_valid_q;
+  logic [CONN_W-1:0]     dupd_conn_q;
+  logic [WORD_W-1:0]     dupd_word_q;
+
+  // Response register
+  logic                  rsp_valid_q;
+  logic [CONN_W-1:0]     rsp_conn_q;
+  logic                  rsp_hit_q;
+  logic                  rsp_err_q;
+  logic [CTX_W-1:0]      rsp_data_q;
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_q        <= '0;
+      enable_q       <= 1'b0;
+      owner_q        <= SHARE_OWNER_RESET;
+      readers_q      <= SHARE_READERS_RESET;
+      inject_valid_q <= 1'b0;
+      dupd_ready_q   <= 1'b0;
+    end else begin
+      stage_q        <= cfg_stage;
+      enable_q       <= cfg_enable;
+      owner_q        <= cfg_owner;
+      readers_q      <= cfg_readers;
+      inject_valid_q <= cfg_inject_valid;
+      dupd_ready_q   <= dupd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_mask_q <= cfg_inject_mask;
+  end
+
+  assign is_owner  = (owner_q == stage_q);
+  assign is_reader = readers_q[stage_q];
+
+  // Scan chains are stitched after placement
+  assign scan_out = 2'b00;
+
+  // ==========================================================================
+  // Reset sweep of the tag macro
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_set <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      sweep_set <= sweep_set + 1'b1;
+      if (sweep_set == INDEX_W'(SETS - 1)) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  assign cfg_init_done = init_done;
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+  csc_sram_256x64 u_tags (
+    .clk   (clk),
+    .ce    (tag_ce),
+    .we    (tag_we),
+    .addr  (tag_addr),
+    .wdata (tag_wdata),
+    .rdata (tag_rdata)
+  );
+
+  csc_sram_256x128 u_data0 (
+    .clk   (clk),
+    .ce    (data_ce[0]),
+    .we    (data_we[0]),
+    .addr  (data_addr[0]),
+    .wdata (data_wdata),
+    .rdata (data_rdata[0])
+  );
+
+  csc_sram_256x128 u_data1 (
+    .clk   (clk),
+    .ce    (data_ce[1]),
+    .we    (data_we[1]),
+    .addr  (data_addr[1]),
+    .wdata (data_wdata),
+    .rdata (data_rdata[1])
+  );
+
+  csc_sram_256x128 u_data2 (
+    .clk   (clk),
+    .ce    (data_ce[2]),
+    .we    (data_we[2]),
+    .addr  (data_addr[2]),
+    .wdata (data_wdata),
+    .rdata (data_rdata[2])
+  );
+
+  csc_sram_256x128 u_data3 (
+    .clk   (clk),
+    .ce    (data_ce[3]),
+    .we    (data_we[3]),
+    .addr  (data_addr[3]),
+    .wdata (data_wdata),
+    .rdata (data_rdata[3])
+  );
+
+  // Tag port: sweep, the L3 write of a fill or drop, else the L1 read
+  always_comb begin
+    tag_ce    = 1'b0;
+    tag_we    = 1'b0;
+    tag_addr  = l0.conn[INDEX_W-1:0];
+    tag_wdata = l2.tag_word;
+    if (!init_done) begin
+      tag_ce    = 1'b1;
+      tag_we    = 1'b1;
+      tag_addr  = sweep_set;
+      tag_wdata = '0;
+    end else if (l2.valid && l2.tag_write) begin
+      tag_ce   = 1'b1;
+      tag_we   = 1'b1;
+      tag_addr = l2.conn[INDEX_W-1:0];
+    end else if (l0.valid) begin
+      tag_ce = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Submodules
+  // ==========================================================================
+  csc_bank_dirty u_dirty (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .read_set    (l0.conn[INDEX_W-1:0]),
+    .write_valid (dirty_write),
+    .write_set   (l1.conn[INDEX_W-1:0]),
+    .write_way   (dirty_way),
+    .write_value (dirty_value),
+    .read_flags  (l1_dirty)
+  );
+
+  csc_bank_dchq u_dchq (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (init_done),
+    .dch_valid   (dch_valid),
+    .dch_type    (dch_type),
+    .dch_conn_id (dch_conn_id),
+    .dch_way     (dch_way),
+    .dch_data    (dch_data),
+    .dch_ready   (dch_ready),
+    .head_valid  (dch_head_valid),
+    .head_type   (dch_head_type),
+    .head_conn   (dch_head_conn),
+    .head_way    (dch_head_way),
+    .head_data   (dch_head_data),
+    .pop         (dch_pop)
+  );
+
+  csc_bank_outq u_outq (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .push              (out_push),
+    .push_type         (l4.out_type),
+    .push_conn         (l4.conn),
+    .push_way          (l4.way),
+    .push_victim_valid (l4.out_victim_valid),
+    .push_victim_tag   (l4.out_victim_tag),
+    .push_dirty        (l4.out_dirty),
+    .push_held         (l4.out_held),
+    .push_wb           (l4.out_wb),
+    .push_data         (l5_data),
+    .count             (out_count),
+    .dreq_valid        (dreq_valid),
+    .dreq_ready        (dreq_ready),
+    .dreq_type         (dreq_type),
+    .dreq_conn_id      (dreq_conn_id),
+    .dreq_way          (dreq_way),
+    .dreq_victim_valid (dreq_victim_valid),
+    .dreq_victim_tag   (dreq_victim_tag),
+    .dreq_dirty        (dreq_dirty),
+    .dreq_held         (dreq_held),
+    .dreq_word         (dreq_word),
+    .wb_valid          (wb_valid),
+    .wb_ready          (wb_ready),
+    .wb_conn_id        (wb_conn_id),
+    .wb_data           (wb_data)
+  );
+
+  // ==========================================================================
+  // L0: lookup port or the internal operation promised a cycle ago
+  // ==========================================================================
+  always_comb begin
+    if (slot_lookup_q) begin
+      l0_next.valid     = lk_valid;
+      l0_next.kind      = KIND_LOOKUP;
+      l0_next.opcode    = lk_opcode;
+      l0_next.conn      = lk_conn_id;
+      l0_next.wdata     = lk_wdata;
+      l0_next.replay    = 1'b0;
+      l0_next.from_port = 1'b1;
+      l0_next.entry     = '0;
+    end else begin
+      l0_next = internal_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l0 <= l0_next;
+    l1 <= l0;
+    if (!rst_n) begin
+      l0.valid <= 1'b0;
+      l1.valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // L2: tag compare, way select, miss table, forwarding
+  // ==========================================================================
+  logic [INDEX_W-1:0]    set1;
+  logic [TAG_W-1:0]      tag1;
+  logic [TAG_WORD_W-1:0] tag_word;
+  logic [WAYS-1:0]       way_valid;
+  logic [WAYS-1:0]       way_match;
+  logic [WAYS-1:0]       way_reserved;
+  logic [WAYS-1:0]       way_hit;
+  logic                  hit;
+  logic [WAY_W-1:0]      hit_way;
+  logic                  pending;
+  logic                  pending_shared_valid;
+  logic [WORD_W-1:0]     pending_shared_word;
+  logic [MISS_W-1:0]     pending_head;
+  logic [MISS_W-1:0]     tail_index;
+  logic                  alloc_found;
+  logic [MISS_W-1:0]     alloc_index;
+  logic                  victim_found;
+  logic [WAY_W-1:0]      victim_way;
+  logic [WAYS-1:0]       fwd_snoop;
+  logic [WAYS-1:0]       fwd_buffer;
+  logic [CTX_W-1:0]      fwd_buffer_data [WAYS];
+  logic [WAYS-1:0]       fwd_pending;
+  logic [WORD_W-1:0]     fwd_pending_word [WAYS];
+
+  // L2 effects on the tables
+  logic                  l2_alloc;
+  logic                  l2_alloc_head;
+  logic [2:0]            l2_alloc_state;
+  logic [WAY_W-1:0]      l2_alloc_way;
+  logic                  l2_link;
+  logic                  l2_fill;
+  logic                  l2_retry_found;
+  logic                  l2_owner_word;
+  logic [MISS_W-1:0]     l2_owner_entry;
+  logic                  l2_cancel;
+  logic [WAY_W-1:0]      l2_cancel_way;
+  logic                  l2_rotate;
+
+  assign set1 = l1.conn[INDEX_W-1:0];
+  assign tag1 = l1.conn[CONN_W-1:INDEX_W];
+
+  // Tag word, bypassing a tag write one stage ahead
+  always_comb begin
+    tag_word = tag_rdata;
+    if (l2.valid && l2.tag_write && (l2.conn[INDEX_W-1:0] == set1)) begin
+      tag_word = l2.tag_word;
+    end
+  end
+
+  // Ways: hit, reservation by a waiting fill
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [TAG_FIELD_W-1:0] field;
+      field = tag_word[TAG_FIELD_W*w +: TAG_FIELD_W];
+      way_valid[w]    = field[15];
+      way_match[w]    = field[15] && (field[14] == ^{field[15], field[11:0]}) &&
+                        (field[11:0] == tag1);
+      way_reserved[w] = 1'b0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_valid[e] && entry_head[e] &&
+            ((entry_state[e] == ENTRY_WAIT_FILL) || (entry_state[e] == ENTRY_FILLING)) &&
+            (entry_conn[e][INDEX_W-1:0] == set1) && (entry_way[e] == WAY_W'(w))) begin
+          way_reserved[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign way_hit = way_match & ~way_reserved;
+  assign hit     = |way_hit;
+
+  always_comb begin
+    hit_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_hit[w]) begin
+        hit_way = WAY_W'(w);
+      end
+    end
+  end
+
+  // Miss table compare, chain tail, free entry
+  always_comb begin
+    pending              = 1'b0;
+    pending_shared_valid = 1'b0;
+    pending_shared_word  = '0;
+    pending_head         = '0;
+    tail_index           = '0;
+    alloc_found          = 1'b0;
+    alloc_index          = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (entry_valid[e] && (entry_conn[e] == l1.conn)) begin
+        pending = 1'b1;
+        if (!entry_has_next[e]) begin
+          tail_index = MISS_W'(e);
+        end
+        if (entry_head[e]) begin
+          pending_head         = MISS_W'(e);
+          pending_shared_valid = entry_shared_valid[e];
+          pending_shared_word  = entry_shared_word[e];
+        end
+      end
+    end
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        alloc_found = 1'b1;
+        alloc_index = MISS_W'(e);
+      end
+    end
+  end
+
+  // Victim: an invalid way first, then round robin, both from rotate
+  always_comb begin
+    victim_found = 1'b0;
+    victim_way   = '0;
+    for (int i = WAYS - 1; i >= 0; i--) begin
+      logic [WAY_W-1:0] candidate;
+      candidate = rotate + WAY_W'(i);
+      if (!way_reserved[candidate]) begin
+        victim_found = 1'b1;
+        victim_way   = candidate;
+      end
+    end
+    for (int i = WAYS - 1; i >= 0; i--) begin
+      logic [WAY_W-1:0] candidate;
+      candidate = rotate + WAY_W'(i);
+      if (!way_reserved[candidate] && !way_valid[candidate]) begin
+        victim_way = candidate;
+      end
+    end
+  end
+
+  // Forwarding per way: L3 to L5, the buffer, pending updates
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      fwd_snoop[w] = (l2.valid && l2.carries && (l2.conn[INDEX_W-1:0] == set1) &&
+                      (l2.way == WAY_W'(w))) ||
+                     (l3.valid && l3.carries && (l3.conn[INDEX_W-1:0] == set1) &&
+                      (l3.way == WAY_W'(w))) ||
+                     (l4.valid && l4.carries && (l4.conn[INDEX_W-1:0] == set1) &&
+                      (l4.way == WAY_W'(w)));
+      fwd_buffer[w]       = 1'b0;
+      fwd_buffer_data[w]  = '0;
+      fwd_pending[w]      = 1'b0;
+      fwd_pending_word[w] = '0;
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        if (buf_valid[b] && (buf_set[b] == set1) && (buf_way[b] == WAY_W'(w))) begin
+          fwd_buffer[w]      = 1'b1;
+          fwd_buffer_data[w] = fwd_buffer_data[w] | buf_data[b];
+        end
+      end
+      for (int p = 0; p < PEND_ENTRIES; p++) begin
+        if (pend_valid[p] && (pend_set[p] == set1) && (pend_way[p] == WAY_W'(w))) begin
+          fwd_pending[w]      = 1'b1;
+          fwd_pending_word[w] = fwd_pending_word[w] | pend_word[p];
+        end
+      end
+    end
+  end
+
+  // Operation leaving L2
+  always_comb begin
+    logic [WAY_W-1:0] way;
+    logic             needs_data;
+    logic             drop;
+    logic             allocate;
+
+    l2_result.valid            = l1.valid;
+    l2_result.kind             = l1.kind;
+    l2_result.opcode           = l1.opcode;
+    l2_result.conn             = l1.conn;
+    l2_result.word0            = l1.wdata[WORD_W-1:0];
+    l2_result.merge_word0      = 1'b0;
+    l2_result.replay           = l1.replay;
+    l2_result.way              = hit_way;
+    l2_result.carries          = 1'b0;
+    l2_result.source           = SOURCE_NONE;
+    l2_result.data             = l1.wdata;
+    l2_result.override         = 1'b0;
+    l2_result.override_word    = '0;
+    l2_result.insert           = 1'b0;
+    l2_result.respond          = 1'b0;
+    l2_result.hit              = 1'b0;
+    l2_result.tag_write        = 1'b0;
+    l2_result.tag_word         = tag_word;
+    l2_result.has_out          = 1'b0;
+    l2_result.out_type         = DREQ_MISS;
+    l2_result.out_victim_valid = 1'b0;
+    l2_result.out_victim_tag   = '0;
+    l2_result.out_dirty        = 1'b0;
+    l2_result.out_held         = 1'b0;
+    l2_result.out_wb           = 1'b0;
+    l2_result.send_update      = l1.valid && is_owner && l1.from_port &&
+                               (l1.kind == KIND_LOOKUP) && (l1.opcode == OP_WRITE);
+
+    l2_alloc       = 1'b0;
+    l2_alloc_head  = 1'b0;
+    l2_alloc_state = ENTRY_CHAINED;
+    l2_alloc_way   = victim_way;
+    l2_link        = 1'b0;
+    l2_fill        = 1'b0;
+    l2_retry_found = 1'b0;
+    l2_owner_word  = 1'b0;
+    l2_owner_entry = pending_head;
+    l2_cancel      = 1'b0;
+    l2_cancel_way  = hit_way;
+    l2_rotate      = 1'b0;
+    dirty_write    = 1'b0;
+    dirty_way      = hit_way;
+    dirty_value    = 1'b0;
+
+    way        = hit_way;
+    needs_data = 1'b0;
+    drop       = 1'b0;
+    allocate   = 1'b0;
+
+    if (l1.valid) begin
+      case (l1.kind)
+
+        // Fill: install tag and data, then replay the chain
+        KIND_FILL: begin
+          way                   = entry_way[l1.entry];
+          l2_result.way           = way;
+          l2_result.carries       = 1'b1;
+          l2_result.source        = SOURCE_KNOWN;
+          l2_result.insert        = 1'b1;
+          l2_result.tag_write     = 1'b1;
+          l2_result.override      = is_reader && entry_shared_valid[l1.entry];
+          l2_result.override_word = entry_shared_word[l1.entry];
+          l2_result.tag_word[TAG_FIELD_W*way +: TAG_FIELD_W] =
+            {1'b1, ^{1'b1, tag1}, 2'b00, tag1};
+          l2_fill       = 1'b1;
+          l2_cancel     = 1'b1;
+          l2_cancel_way = way;
+          dirty_write   = 1'b1;
+          dirty_way     = way;
+          dirty_value   = 1'b0;
+        end
+
+        // Invalidation from the directory side
+        KIND_INVAL: begin
+          l2_result.has_out  = 1'b1;
+          l2_result.out_type = DREQ_INVAL_ACK;
+          if (hit) begin
+            l2_result.out_held  = 1'b1;
+            l2_result.out_dirty = l1_dirty[hit_way];
+            l2_result.out_wb    = l1_dirty[hit_way];
+            needs_data        = l1_dirty[hit_way];
+            drop              = 1'b1;
+          end
+        end
+
+        // Newest shared word of a held or chained connection
+        KIND_REFRESH: begin
+          l2_result.has_out  = 1'b1;
+          l2_result.out_type = DREQ_REFRESH_ACK;
+          if (pending) begin
+            l2_result.out_held = pending_shared_valid;
+            l2_result.source   = SOURCE_KNOWN;
+            l2_result.data     = {pending_shared_word, WORD_W'(0)};
+          end else if (hit) begin
+            l2_result.out_held = 1'b1;
+            needs_data       = 1'b1;
+          end
+        end
+
+        // A miss that found every way reserved tries again
+        KIND_RETRY: begin
+          if (victim_found) begin
+            l2_retry_found           = 1'b1;
+            l2_rotate                = 1'b1;
+            way                      = victim_way;
+            l2_result.way              = victim_way;
+            l2_result.has_out          = 1'b1;
+            l2_result.out_type         = DREQ_MISS;
+            l2_result.out_victim_valid = way_valid[victim_way];
+            l2_result.out_victim_tag   = tag_word[TAG_FIELD_W*victim_way +: TAG_W];
+            l2_result.out_dirty        = way_valid[victim_way] && l1_dirty[victim_way];
+            l2_result.out_wb           = way_valid[victim_way] && l1_dirty[victim_way];
+            needs_data               = way_valid[victim_way] && l1_dirty[victim_way];
+            l2_cancel                = 1'b1;
+            l2_cancel_way            = victim_way;
+            dirty_write              = 1'b1;
+            dirty_way                = victim_way;
+            dirty_value              = 1'b0;
+          end
+        end
+
+        default: begin
+          if (pending && !l1.replay) begin
+            // chain behind the connection's last entry
+            l2_result.valid = 1'b0;
+            allocate      = 1'b1;
+            l2_link       = 1'b1;
+            l2_owner_word = is_owner && (l1.opcode == OP_WRITE);
+          end else if (hit) begin
+            l2_result.respond = 1'b1;
+            l2_result.hit     = !l1.replay;
+            needs_data      = 1'b1;
+            if (l1.opcode == OP_WRITE) begin
+              l2_result.insert = 1'b1;
+              dirty_write    = 1'b1;
+              dirty_way      = hit_way;
+              dirty_value    = 1'b1;
+              if (!l1_dirty[hit_way]) begin
+                l2_result.has_out  = 1'b1;
+                l2_result.out_type = DREQ_DIRTY;
+              end
+              if (is_reader) begin
+                l2_result.merge_word0 = 1'b1;
+              end else begin
+                needs_data = 1'b0;
+              end
+            end else if (l1.opcode == OP_EVICT) begin
+              l2_result.has_out   = 1'b1;
+              l2_result.out_type  = DREQ_EVICT;
+              l2_result.out_dirty = l1_dirty[hit_way];
+              l2_result.out_wb    = l1_dirty[hit_way];
+              drop              = 1'b1;
+            end
+          end else if (l1.opcode == OP_EVICT) begin
+            // neither held nor pending
+            l2_result.respond = 1'b1;
+            l2_result.source  = SOURCE_KNOWN;
+            l2_result.data    = '0;
+          end else begin
+            // first miss: reserve a victim, or wait for a way
+            l2_result.valid  = 1'b0;
+            allocate       = 1'b1;
+            l2_alloc_head  = 1'b1;
+            l2_owner_word  = is_owner && (l1.opcode == OP_WRITE);
+            l2_owner_entry = alloc_index;
+            if (victim_found) begin
+              l2_result.valid            = 1'b1;
+              l2_alloc_state           = ENTRY_WAIT_FILL;
+              l2_rotate                = 1'b1;
+              way                      = victim_way;
+              l2_result.way              = victim_way;
+              l2_result.has_out          = 1'b1;
+              l2_result.out_type         = DREQ_MISS;
+              l2_result.out_victim_valid = way_valid[victim_way];
+              l2_result.out_victim_tag   = tag_word[TAG_FIELD_W*victim_way +: TAG_W];
+              l2_result.out_dirty        = way_valid[victim_way] && l1_dirty[victim_way];
+              l2_result.out_wb           = way_valid[victim_way] && l1_dirty[victim_way];
+              needs_data               = way_valid[victim_way] && l1_dirty[victim_way];
+              l2_cancel                = 1'b1;
+              l2_cancel_way            = victim_way;
+              dirty_write              = 1'b1;
+              dirty_way                = victim_way;
+              dirty_value              = 1'b0;
+            end else begin
+              l2_alloc_state = ENTRY_WAIT_WAY;
+            end
+          end
+        end
+      endcase
+    end
+
+    // Data of the selected way
+    if (needs_data) begin
+      l2_result.carries       = 1'b1;
+      l2_result.override      = fwd_pending[way];
+      l2_result.override_word = fwd_pending_word[way];
+      if (fwd_snoop[way]) begin
+        l2_result.source = SOURCE_SNOOP;
+      end else if (fwd_buffer[way]) begin
+        l2_result.source = SOURCE_KNOWN;
+        l2_result.data   = fwd_buffer_data[way];
+      end else begin
+        l2_result.source = SOURCE_READ;
+      end
+    end else if (l1.valid && (l1.kind == KIND_LOOKUP) && hit && (l1.opcode == OP_WRITE) &&
+                 !(pending && !l1.replay)) begin
+      // a write that keeps no copy needs no read
+      l2_result.carries = 1'b1;
+      l2_result.source  = SOURCE_KNOWN;
+      l2_result.data    = l1.wdata;
+    end
+
+    // Drop of a held line: the tag word loses the way
+    if (drop) begin
+      l2_result.tag_write = 1'b1;
+      l2_result.tag_word[TAG_FIELD_W*hit_way +: TAG_FIELD_W] = '0;
+      l2_cancel         = 1'b1;
+      l2_cancel_way     = hit_way;
+      dirty_write       = 1'b1;
+      dirty_way         = hit_way;
+      dirty_value       = 1'b0;
+    end
+
+    l2_alloc = allocate && alloc_found;
+  end
+
+  // ==========================================================================
+  // Directory-side update beside the pipeline
+  // ==========================================================================
+  logic                  upd_active;
+  logic [INDEX_W-1:0]    upd_set;
+  logic [WAY_W-1:0]      upd_way;
+  logic [WORD_W-1:0]     upd_word;
+  logic                  upd_flag;
+  logic [MISS_W-1:0]     upd_entry;
+  logic                  upd_waiting;
+  logic                  upd_reserved;
+  logic                  upd_in_buffer;
+  logic                  upd_pend_match;
+  logic [PEND_W-1:0]     upd_pend_index;
+  logic                  upd_pend_free;
+  logic [PEND_W-1:0]     upd_pend_free_index;
+  logic                  upd_take;
+  logic                  upd_patch;
+
+  assign upd_active = init_done && dch_head_valid && (dch_head_type == DCH_UPD);
+  assign upd_set    = dch_head_conn[INDEX_W-1:0];
+  assign upd_way    = dch_head_way;
+  assign upd_word   = dch_head_data[CTX_W-1:WORD_W];
+  assign upd_flag   = dch_head_data[0];
+
+  // A flagged word waits in the miss entry; a reserved way's victim is gone
+  always_comb begin
+    upd_waiting  = 1'b0;
+    upd_reserved = 1'b0;
+    upd_entry    = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      logic filling_now;
+      filling_now = l1.valid && (l1.kind == KIND_FILL) && (l1.entry == MISS_W'(e));
+      if (entry_valid[e] && entry_head[e] && !filling_now &&
+          ((entry_state[e] == ENTRY_WAIT_WAY) || (entry_state[e] == ENTRY_WAIT_FILL) ||
+           (entry_state[e] == ENTRY_FILLING))) begin
+        if (upd_flag && (entry_conn[e] == dch_head_conn)) begin
+          upd_waiting = 1'b1;
+          upd_entry   = MISS_W'(e);
+        end
+        if ((entry_state[e] != ENTRY_WAIT_WAY) &&
+            (entry_conn[e][INDEX_W-1:0] == upd_set) && (entry_way[e] == upd_way)) begin
+          upd_reserved = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    upd_in_buffer       = 1'b0;
+    upd_pend_match      = 1'b0;
+    upd_pend_index      = '0;
+    upd_pend_free       = 1'b0;
+    upd_pend_free_index = '0;
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (buf_live[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
+        upd_in_buffer = 1'b1;
+      end
+    end
+    for (int p = PEND_ENTRIES - 1; p >= 0; p--) begin
+      if (pend_valid[p] && (pend_set[p] == upd_set) && (pend_way[p] == upd_way)) begin
+        upd_pend_match = 1'b1;
+        upd_pend_index = PEND_W'(p);
+      end
+      if (!pend_valid[p]) begin
+        upd_pend_free       = 1'b1;
+        upd_pend_free_index = PEND_W'(p);
+      end
+    end
+  end
+
+  assign upd_take  = upd_active &&
+                     (upd_waiting || upd_reserved || upd_in_buffer || upd_pend_match ||
+                      upd_pend_free);
+  assign upd_patch = upd_take && !upd_waiting && !upd_reserved;
+
+  // Patch of an operation that carries the same set and way
+  function automatic logic upd_hits(input back_t op);
+    return upd_patch && op.valid && op.carries &&
+           (op.conn[INDEX_W-1:0] == upd_set) && (op.way == upd_way);
+  endfunction
+
+  // Snoop of the operation that finished L5 in the last cycle
+  function automatic logic snoop_hits(input back_t op);
+    return op.valid && (op.source == SOURCE_SNOOP) && l5.valid && l5.carries &&
+           (l5.conn[INDEX_W-1:0] == op.conn[INDEX_W-1:0]) && (l5.way == op.way);
+  endfunction
+
+  // ==========================================================================
+  // L3 to L5 registers
+  // ==========================================================================
+
+  always_comb begin
+    back_t patched;
+
+    // L2 to L3
+    patched = l2_result;
+    if (upd_hits(patched)) begin
+      patched.override      = 1'b1;
+      patched.override_word = upd_word;
+    end
+    l3_next = l2;
+    if (snoop_hits(l2)) begin
+      l3_next.data = l5.data;
+    end
+    if (upd_hits(l3_next)) begin
+      l3_next.override      = 1'b1;
+      l3_next.override_word = upd_word;
+    end
+    l2_next = patched;
+  end
+
+  // L3 to L4: the macro read of the selected way
+  always_comb begin
+    logic [ENTRY_W-1:0] entry;
+    entry     = data_rdata[l3.way];
+    l4_raw    = {entry[119:64], entry[55:0]};
+    l4_check0 = entry[62:56];
+    l4_check1 = entry[126:120];
+    l4_next   = l3;
+    if (l3.source == SOURCE_READ) begin
+      l4_next.data = l4_raw;
+    end else if (snoop_hits(l3)) begin
+      l4_next.data = l5.data;
+    end
+    if (upd_hits(l4_next)) begin
+      l4_next.override      = 1'b1;
+      l4_next.override_word = upd_word;
+    end
+  end
+
+  // L4 to L5: correction, forwarding, override, write merge
+  always_comb begin
+    l5_corrected = {correct(l4.data[CTX_W-1:WORD_W], syndrome1_q),
+                    correct(l4.data[WORD_W-1:0], syndrome0_q)};
+    l5_fix0      = (l4.source == SOURCE_READ) && corrected(syndrome0_q);
+    l5_fix1      = (l4.source == SOURCE_READ) && corrected(syndrome1_q);
+    l5_bad0      = (l4.source == SOURCE_READ) && detected(syndrome0_q);
+    l5_bad1      = (l4.source == SOURCE_READ) && detected(syndrome1_q);
+    l5_data      = l4.data;
+    if (l4.source == SOURCE_READ) begin
+      l5_data = l5_corrected;
+    end else if (snoop_hits(l4)) begin
+      l5_data = l5.data;
+    end
+    if (l4.override) begin
+      l5_data[CTX_W-1:WORD_W] = l4.override_word;
+    end
+    if (upd_hits(l4)) begin
+      l5_data[CTX_W-1:WORD_W] = upd_word;
+    end
+    if (l4.merge_word0) begin
+      l5_data[WORD_W-1:0] = l4.word0;
+    end
+    l5_next      = l4;
+    l5_next.data = l5_data;
+  end
+
+  always_ff @(posedge clk) begin
+    l2             <= l2_next;
+    l3             <= l3_next;
+    l3.send_update <= 1'b0;
+    l4             <= l4_next;
+    l5             <= l5_next;
+    l5.valid       <= l5_next.valid && l5_next.carries;
+    l2_update_word <= l1.wdata[CTX_W-1:WORD_W];
+    if (!rst_n) begin
+      l2.valid       <= 1'b0;
+      l2.send_update <= 1'b0;
+      l3.valid       <= 1'b0;
+      l4.valid       <= 1'b0;
+      l5.valid       <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    syndrome0_q <= syndrome(l4_raw[WORD_W-1:0], l4_check0);
+    syndrome1_q <= syndrome(l4_raw[CTX_W-1:WORD_W], l4_check1);
+  end
+
+  // ==========================================================================
+  // Response register, request to the directory, owner update
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= l4.valid && l4.respond;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_conn_q <= l4.conn;
+    rsp_hit_q  <= l4.hit;
+    rsp_err_q  <= l5_bad0 || l5_bad1;
+    rsp_data_q <= l5_data;
+  end
+
+  assign rsp_valid   = rsp_valid_q;
+  assign rsp_conn_id = rsp_conn_q;
+  assign rsp_hit     = rsp_hit_q;
+  assign rsp_err     = rsp_err_q;
+  assign rsp_data    = rsp_data_q;
+
+  assign out_push = l4.valid && l4.has_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dupd_valid_q <= 1'b0;
+    end else begin
+      dupd_valid_q <= l2.send_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dupd_conn_q <= l2.conn;
+    dupd_word_q <= l2_update_word;
+  end
+
+  assign dupd_valid   = dupd_valid_q;
+  assign dupd_conn_id = dupd_conn_q;
+  assign dupd_word    = dupd_word_q;
+
+  // ==========================================================================
+  // Data macro ports: L3 read, buffer drain, update read
+  // ==========================================================================
+  logic                  read_valid;
+  logic [WAY_W-1:0]      read_way;
+  logic                  drain_valid;
+  logic [WBUF_W-1:0]     drain_index;
+  logic                  rmw_issue;
+  logic [PEND_W-1:0]     rmw_issue_index;
+  logic                  pend_done;
+  logic [PEND_W-1:0]     pend_done_index;
+  logic [3:0]            writes_in_flight;
+  logic [CHECK_W-1:0]    drain_check0;
+  logic [CHECK_W-1:0]    drain_check1;
+
+  assign read_valid = l2.valid && (l2.source == SOURCE_READ);
+  assign read_way   = l2.way;
+
+  // Drain: first entry whose macro L3 leaves idle
+  always_comb begin
+    drain_valid = 1'b0;
+    drain_index = '0;
+    for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
+      if (buf_valid[b] && !(read_valid && (buf_way[b] == read_way)) &&
+          !(rmw_busy && (buf_set[b] == pend_set[rmw_index]) &&
+            (buf_way[b] == pend_way[rmw_index]))) begin
+        drain_valid = 1'b1;
+        drain_index = WBUF_W'(b);
+      end
+    end
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      buf_live[b] = buf_valid[b] && !(drain_valid && (drain_index == WBUF_W'(b)));
+    end
+  end
+
+  // Writes that may still enter the buffer
+  always_comb begin
+    writes_in_flight = '0;
+    if (slot_lookup_q || (internal_q.valid && ((internal_q.kind == KIND_FILL) ||
+                          (internal_q.opcode == OP_WRITE)))) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (l0.valid && ((l0.kind == KIND_FILL) || (l0.opcode == OP_WRITE))) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (l1.valid && ((l1.kind == KIND_FILL) || (l1.opcode == OP_WRITE))) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (l2.valid && l2.insert) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (l3.valid && l3.insert) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (l4.valid && l4.insert) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+    if (rmw_busy) begin
+      writes_in_flight = writes_in_flight + 1'b1;
+    end
+  end
+
+  always_comb begin
+    buf_free = '0;
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (!buf_valid[b]) begin
+        buf_free = buf_free + 1'b1;
+      end
+    end
+  end
+
+  // Pending update: patch a buffer entry, or read its macro when idle
+  always_comb begin
+    logic found;
+    found           = 1'b0;
+    rmw_issue       = 1'b0;
+    rmw_issue_index = '0;
+    pend_done       = 1'b0;
+    pend_done_index = '0;
+    if (!rmw_busy) begin
+      for (int p = PEND_ENTRIES - 1; p >= 0; p--) begin
+        if (pend_valid[p]) begin
+          found           = 1'b1;
+          rmw_issue_index = PEND_W'(p);
+        end
+      end
+      if (found) begin
+        for (int b = 0; b < WBUF_ENTRIES; b++) begin
+          if (buf_live[b] && (buf_set[b] == pend_set[rmw_issue_index]) &&
+              (buf_way[b] == pend_way[rmw_issue_index])) begin
+            pend_done       = 1'b1;
+            pend_done_index = rmw_issue_index;
+          end
+        end
+        if (!pend_done && !(read_valid && (read_way == pend_way[rmw_issue_index])) &&
+            !(drain_valid && (buf_way[drain_index] == pend_way[rmw_issue_index])) &&
+            (buf_free >= writes_in_flight + 4'd2)) begin
+          rmw_issue = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Drain data with its check bits, and the injected error
+  always_comb begin
+    logic [CTX_W-1:0] entry;
+    entry        = buf_data[drain_index];
+    drain_check0 = encode(entry[WORD_W-1:0]);
+    drain_check1 = encode(entry[CTX_W-1:WORD_W]);
+    if (inject_armed) begin
+      drain_check0 = drain_check0 ^ inject_mask[6:0];
+      drain_check1 = drain_check1 ^ inject_mask[13:7];
+    end
+    data_wdata = {1'b0, drain_check1, entry[CTX_W-1:WORD_W],
+                  1'b0, drain_check0, entry[WORD_W-1:0]};
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic reads;
+      logic drains;
+      logic updates;
+      reads        = read_valid && (read_way == WAY_W'(w));
+      drains       = drain_valid && (buf_way[drain_index] == WAY_W'(w));
+      updates      = rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w));
+      data_ce[w]   = reads || drains || updates;
+      data_we[w]   = drains;
+      data_addr[w] = pend_set[rmw_issue_index];
+      if (drains) begin
+        data_addr[w] = buf_set[drain_index];
+      end else if (reads) begin
+        data_addr[w] = l2.conn[INDEX_W-1:0];
+      end
+    end
+  end
+
+  // ECC injection arms on the pulse and fires on the next macro write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b0;
+    end else if (inject_valid_q) begin
+      inject_armed <= 1'b1;
+    end else if (drain_valid) begin
+      inject_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_valid_q) begin
+      inject_mask <= inject_mask_q;
+    end
+  end
+
+  // ==========================================================================
+  // Read-modify-write of a pending update
+  // ==========================================================================
+  logic [ENTRY_W-1:0]    rmw_entry;
+  logic [CHECK_W-1:0]    rmw_syndrome;
+  logic [WORD_W-1:0]     rmw_word0;
+  logic                  rmw_fix;
+  logic                  rmw_complete;
+  logic [INDEX_W-1:0]    rmw_set;
+  logic [WAY_W-1:0]      rmw_way;
+
+  assign rmw_set      = pend_set[rmw_index];
+  assign rmw_way      = pend_way[rmw_index];
+  assign rmw_entry    = data_rdata[rmw_way];
+  assign rmw_syndrome = syndrome(rmw_entry[WORD_W-1:0], rmw_entry[62:56]);
+  assign rmw_word0    = correct(rmw_entry[WORD_W-1:0], rmw_syndrome);
+  assign rmw_fix      = rmw_complete && corrected(rmw_syndrome);
+  assign rmw_complete = rmw_busy && pend_valid[rmw_index] &&
+                        !(l2_cancel && (rmw_set == set1) && (rmw_way == l2_cancel_way));
+
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+  always_comb begin
+    logic placed;
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      buf_valid_next[b] = buf_live[b];
+      buf_set_next[b]   = buf_set[b];
+      buf_way_next[b]   = buf_way[b];
+      buf_data_next[b]  = buf_data[b];
+    end
+
+    // update patch of a live entry
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (upd_patch && buf_live[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
+        buf_data_next[b][CTX_W-1:WORD_W] = upd_word;
+      end
+    end
+
+    // pending update completed by a live entry
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (pend_done && buf_live[b] && (buf_set[b] == pend_set[pend_done_index]) &&
+          (buf_way[b] == pend_way[pend_done_index])) begin
+        buf_data_next[b][CTX_W-1:WORD_W] = pend_word[pend_done_index];
+      end
+    end
+
+    // L5 entry, merged with an entry of the same set and way
+    placed = 1'b0;
+    if (l4.valid && l4.insert) begin
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        if (buf_live[b] && (buf_set[b] == l4.conn[INDEX_W-1:0]) && (buf_way[b] == l4.way)) begin
+          buf_data_next[b] = l5_data;
+          placed = 1'b1;
+        end
+      end
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        if (!placed && !buf_valid_next[b]) begin
+          buf_valid_next[b] = 1'b1;
+          buf_set_next[b]   = l4.conn[INDEX_W-1:0];
+          buf_way_next[b]   = l4.way;
+          buf_data_next[b]  = l5_data;
+          placed = 1'b1;
+        end
+      end
+    end
+
+    // read-modify-write result: word 1 only where an entry exists
+    placed = 1'b0;
+    if (rmw_complete) begin
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        if (buf_valid_next[b] && (buf_set_next[b] == rmw_set) && (buf_way_next[b] == rmw_way)) begin
+          buf_data_next[b][CTX_W-1:WORD_W] = pend_word[rmw_index];
+          placed = 1'b1;
+        end
+      end
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        if (!placed && !buf_valid_next[b]) begin
+          buf_valid_next[b] = 1'b1;
+          buf_set_next[b]   = rmw_set;
+          buf_way_next[b]   = rmw_way;
+          buf_data_next[b]  = {pend_word[rmw_index], rmw_word0};
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        buf_valid[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        buf_valid[b] <= buf_valid_next[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      buf_set[b]  <= buf_set_next[b];
+      buf_way[b]  <= buf_way_next[b];
+      buf_data[b] <= buf_data_next[b];
+    end
+  end
+
+  // ==========================================================================
+  // Pending-update table
+  // ==========================================================================
+  always_comb begin
+    for (int p = 0; p < PEND_ENTRIES; p++) begin
+      pend_valid_next[p] = pend_valid[p];
+      pend_set_next[p]   = pend_set[p];
+      pend_way_next[p]   = pend_way[p];
+      pend_word_next[p]  = pend_word[p];
+    end
+    rmw_busy_next  = rmw_issue;
+    rmw_index_next = rmw_issue ? rmw_issue_index : rmw_index;
+
+    // completed
+    if (rmw_complete) begin
+      pend_valid_next[rmw_index] = 1'b0;
+    end
+    if (pend_done) begin
+      pend_valid_next[pend_done_index] = 1'b0;
+    end
+
+    // a drop or fill of the way cancels it
+    for (int p = 0; p < PEND_ENTRIES; p++) begin
+      if (l2_cancel && pend_valid[p] && (pend_set[p] == set1) && (pend_way[p] == l2_cancel_way)) begin
+        pend_valid_next[p] = 1'b0;
+        if (rmw_issue && (rmw_issue_index == PEND_W'(p))) begin
+          rmw_busy_next = 1'b0;
+        end
+      end
+    end
+
+    // a new update, merged with one for the same set and way
+    if (upd_patch && !upd_in_buffer) begin
+      if (upd_pend_match && pend_valid_next[upd_pend_index]) begin
+        pend_word_next[upd_pend_index] = upd_word;
+      end else begin
+        pend_valid_next[upd_pend_free_index] = 1'b1;
+        pend_set_next[upd_pend_free_index]   = upd_set;
+        pend_way_next[upd_pend_free_index]   = upd_way;
+        pend_word_next[upd_pend_free_index]  = upd_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PEND_ENTRIES; p++) begin
+        pend_valid[p] <= 1'b0;
+      end
+      rmw_busy <= 1'b0;
+    end else begin
+      for (int p = 0; p < PEND_ENTRIES; p++) begin
+        pend_valid[p] <= pend_valid_next[p];
+      end
+      rmw_busy <= rmw_busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PEND_ENTRIES; p++) begin
+      pend_set[p]  <= pend_set_next[p];
+      pend_way[p]  <= pend_way_next[p];
+      pend_word[p] <= pend_word_next[p];
+    end
+    rmw_index <= rmw_index_next;
+  end
+
+  // ==========================================================================
+  // Miss table and the L0 slot
+  // ==========================================================================
+  logic                  job_ready;
+  logic                  retry_ready;
+  logic [MISS_W-1:0]     retry_index;
+  logic                  fill_found;
+  logic [MISS_W-1:0]     fill_index;
+  logic                  message_ready;
+  logic                  tag_bubble;
+  logic [3:0]            ops_in_flight;
+  logic [2:0]            allocs_in_flight;
+  logic                  room;
+  logic                  lookup_allowed;
+  logic                  take_internal;
+
+  assign job_ready = job_active &&
+                     (!entry_head[job_next] || (entry_state[job_next] == ENTRY_REPLAY));
+
+  always_comb begin
+    retry_ready = 1'b0;
+    retry_index = '0;
+    fill_found  = 1'b0;
+    fill_index  = '0;
+    entry_free  = '0;
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_valid[e] && entry_head[e] && entry_retry[e] &&
+          (entry_state[e] == ENTRY_WAIT_WAY)) begin
+        retry_ready = 1'b1;
+        retry_index = MISS_W'(e);
+      end
+      if (entry_valid[e] && entry_head[e] && (entry_state[e] == ENTRY_WAIT_FILL) &&
+          (entry_conn[e] == dch_head_conn)) begin
+        fill_found = 1'b1;
+        fill_index = MISS_W'(e);
+      end
+    end
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (!entry_valid[e]) begin
+        entry_free = entry_free + 1'b1;
+      end
+    end
+  end
+
+  assign message_ready = !job_active && dch_head_valid && (dch_head_type != DCH_UPD);
+
+  // Next slot: an empty one after a tag write, replays and messages first
+  assign tag_bubble = l0.valid && ((l0.kind == KIND_FILL) || (l0.kind == KIND_INVAL) ||
+                                   ((l0.kind == KIND_LOOKUP) && (l0.opcode == OP_EVICT)));
+
+  always_comb begin
+    ops_in_flight    = 4'(slot_lookup_q || internal_q.valid) + 4'(l0.valid) + 4'(l1.valid) +
+                       4'(l2.valid) + 4'(l3.valid) + 4'(l4.valid);
+    allocs_in_flight = 3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
+                       3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
+                       3'(l1.valid && (l1.kind == KIND_LOOKUP));
+    room             = (buf_free >= writes_in_flight + 4'd1 + 4'(rmw_issue)) &&
+                       (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd1);
+    lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) &&
+                       ((MISS_W + 1)'(entry_free) >= (MISS_W + 1)'(allocs_in_flight) + 1'b1);
+    take_internal    = init_done && !tag_bubble && room &&
+                       (job_ready || retry_ready || message_ready);
+    slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed;
+  end
+
+  // Internal operation for the next slot
+  always_comb begin
+    internal_next           = '0;
+    internal_next.kind      = KIND_LOOKUP;
+    internal_next.from_port = 1'b0;
+    dch_pop                 = 1'b0;
+    if (take_internal) begin
+      if (job_ready) begin
+        internal_next.valid  = 1'b1;
+        internal_next.kind   = KIND_LOOKUP;
+        internal_next.opcode = entry_opcode[job_next];
+        internal_next.conn   = entry_conn[job_next];
+        internal_next.wdata  = entry_wdata[job_next];
+        internal_next.replay = 1'b1;
+        internal_next.entry  = job_next;
+      end else if (retry_ready) begin
+        internal_next.valid  = 1'b1;
+        internal_next.kind   = KIND_RETRY;
+        internal_next.conn   = entry_conn[retry_index];
+        internal_next.entry  = retry_index;
+      end else begin
+        dch_pop              = 1'b1;
+        internal_next.conn   = dch_head_conn;
+        internal_next.wdata  = dch_head_data;
+        internal_next.entry  = fill_index;
+        case (dch_head_type)
+          DCH_FILL: begin
+            internal_next.valid = fill_found;
+            internal_next.kind  = KIND_FILL;
+          end
+          DCH_INVAL: begin
+            internal_next.valid = 1'b1;
+            internal_next.kind  = KIND_INVAL;
+          end
+          default: begin
+            internal_next.valid = 1'b1;
+            internal_next.kind  = KIND_REFRESH;
+          end
+        endcase
+      end
+    end
+    if (upd_take) begin
+      dch_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_lookup_q <= slot_lookup_next;
+    internal_q    <= internal_next;
+    if (!rst_n) begin
+      slot_lookup_q    <= 1'b0;
+      internal_q.valid <= 1'b0;
+    end
+  end
+
+  assign lk_ready = slot_lookup_q;
+
+  // Miss table next state: L2 first, then the slot, then updates
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      entry_valid_next[e]        = entry_valid[e];
+      entry_conn_next[e]         = entry_conn[e];
+      entry_opcode_next[e]       = entry_opcode[e];
+      entry_wdata_next[e]        = entry_wdata[e];
+      entry_head_next[e]         = entry_head[e];
+      entry_state_next[e]        = entry_state[e];
+      entry_way_next[e]          = entry_way[e];
+      entry_has_next_next[e]     = entry_has_next[e];
+      entry_next_next[e]         = entry_next[e];
+      entry_shared_valid_next[e] = entry_shared_valid[e];
+      entry_shared_word_next[e]  = entry_shared_word[e];
+      entry_retry_next[e]        = entry_retry[e];
+    end
+    job_active_next = job_active;
+    job_next_next   = job_next;
+    rotate_next     = l2_rotate ? (rotate + 1'b1) : rotate;
+
+    // L2: new entry, link, fill, retry, owner's newest word
+    if (l2_alloc) begin
+      entry_valid_next[alloc_index]        = 1'b1;
+      entry_conn_next[alloc_index]         = l1.conn;
+      entry_opcode_next[alloc_index]       = l1.opcode;
+      entry_wdata_next[alloc_index]        = l1.wdata;
+      entry_head_next[alloc_index]         = l2_alloc_head;
+      entry_state_next[alloc_index]        = l2_alloc_state;
+      entry_way_next[alloc_index]          = l2_alloc_way;
+      entry_has_next_next[alloc_index]     = 1'b0;
+      entry_shared_valid_next[alloc_index] = 1'b0;
+      entry_retry_next[alloc_index]        = 1'b0;
+    end
+    if (l2_link && l2_alloc) begin
+      entry_has_next_next[tail_index] = 1'b1;
+      entry_next_next[tail_index]     = alloc_index;
+    end
+    if (l2_owner_word && l2_alloc) begin
+      entry_shared_valid_next[l2_owner_entry] = 1'b1;
+      entry_shared_word_next[l2_owner_entry]  = l1.wdata[CTX_W-1:WORD_W];
+    end
+    if (l2_fill) begin
+      entry_state_next[l1.entry] = ENTRY_REPLAY;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_valid[e] && entry_head[e] && (entry_state[e] == ENTRY_WAIT_WAY) &&
+            (entry_conn[e][INDEX_W-1:0] == set1)) begin
+          entry_retry_next[e] = 1'b1;
+        end
+      end
+    end
+    if (l2_retry_found) begin
+      entry_state_next[l1.entry] = ENTRY_WAIT_FILL;
+      entry_way_next[l1.entry]   = victim_way;
+    end
+
+    // Slot: a replay leaves its entry, a fill starts the job
+    if (take_internal) begin
+      if (job_ready) begin
+        entry_valid_next[job_next] = 1'b0;
+        if (entry_has_next_next[job_next]) begin
+          job_next_next = entry_next_next[job_next];
+        end else begin
+          job_active_next = 1'b0;
+        end
+      end else if (retry_ready) begin
+        entry_retry_next[retry_index] = 1'b0;
+      end else if ((dch_head_type == DCH_FILL) && fill_found) begin
+        entry_state_next[fill_index] = ENTRY_FILLING;
+        job_active_next              = 1'b1;
+        job_next_next                = fill_index;
+      end
+    end
+
+    // Update for a waiting connection
+    if (upd_take && upd_waiting) begin
+      entry_shared_valid_next[upd_entry] = 1'b1;
+      entry_shared_word_next[upd_entry]  = upd_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        entry_valid[e] <= 1'b0;
+      end
+      job_active <= 1'b0;
+      rotate     <= '0;
+    end else begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        entry_valid[e] <= entry_valid_next[e];
+      end
+      job_active <= job_active_next;
+      rotate     <= rotate_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      entry_conn[e]         <= entry_conn_next[e];
+      entry_opcode[e]       <= entry_opcode_next[e];
+      entry_wdata[e]        <= entry_wdata_next[e];
+      entry_head[e]         <= entry_head_next[e];
+      entry_state[e]        <= entry_state_next[e];
+      entry_way[e]          <= entry_way_next[e];
+      entry_has_next[e]     <= entry_has_next_next[e];
+      entry_next[e]         <= entry_next_next[e];
+      entry_shared_valid[e] <= entry_shared_valid_next[e];
+      entry_shared_word[e]  <= entry_shared_word_next[e];
+      entry_retry[e]        <= entry_retry_next[e];
+    end
+    job_next <= job_next_next;
+  end
+
+  // ==========================================================================
+  // ECC event pulses, one per word
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_count   <= '0;
+      detected_count    <= '0;
+      cfg_ecc_corrected <= 1'b0;
+      cfg_ecc_detected  <= 1'b0;
+    end else begin
+      logic [2:0] corrected_sum;
+      logic [2:0] detected_sum;
+      corrected_sum = corrected_count + 3'(l4.valid && l5_fix0) + 3'(l4.valid && l5_fix1) +
+                      3'(rmw_fix);
+      detected_sum  = detected_count + 3'(l4.valid && l5_bad0) + 3'(l4.valid && l5_bad1);
+      cfg_ecc_corrected <= (corrected_sum != '0);
+      cfg_ecc_detected  <= (detected_sum != '0);
+      corrected_count   <= (corrected_sum != '0) ? (corrected_sum - 1'b1) : '0;
+      detected_count    <= (detected_sum != '0) ? (detected_sum - 1'b1) : '0;
+    end
+  end
+
+endmodule
