@@ -67,6 +67,18 @@ module csc_dir
   assign scan_unused = ^{scan_en, test_mode, scan_in};
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  // The synchronized reset is registered once more here and then fans out,
+  // so the port sees one flip-flop. Reset and its release act one cycle
+  // after the pin.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
   logic [1:0]                  owner_q;
@@ -79,7 +91,7 @@ module csc_dir
   logic [TRACKER_ENTRIES-1:0]  staging_busy_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inval_valid_q   <= 1'b0;
       channel_ready_q <= '0;
       beat_valid_q    <= 1'b0;
@@ -121,7 +133,7 @@ module csc_dir
 
     csc_dir_request_queue u_queue (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .enable     (init_done),
       .in_valid   (dreq_valid[b]),
       .in_data    (packed_request),
@@ -145,7 +157,7 @@ module csc_dir
 
   csc_dir_update_queue u_updates (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .enable        (init_done),
     .hold          (hold),
     .in_valid      (dupd_valid),
@@ -171,7 +183,7 @@ module csc_dir
 
   csc_dir_engine u_engine (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .owner          (owner_q),
     .readers        (readers_q),
     .inval_valid    (inval_valid_q),

@@ -95,7 +95,6 @@ module csc_dir_engine
   localparam int F_DIRTY    = 17;
   localparam int F_WAY      = 21;
   localparam int F_FILL     = 29;
-  localparam int F_PARITY   = 31;
 
   // --------------------------------------------------------------------------
   // Settings
@@ -164,7 +163,11 @@ module csc_dir_engine
   logic                        op_dirty;
   logic                        op_held;
   logic [WORD_W-1:0]           op_word;
-  logic [TRACKER_ENTRIES-1:0]  op_track_select;
+  logic                        op_track_valid;
+  logic [2:0]                  op_track_state;
+  logic [NUM_STAGES-1:0]       op_track_mask;
+  logic [2*NUM_STAGES-1:0]     op_track_way;
+  logic                        op_track_dropped;
   logic                        op_commit;
 
   // --------------------------------------------------------------------------
@@ -182,8 +185,14 @@ module csc_dir_engine
   // Tracker
   // --------------------------------------------------------------------------
   logic [TRACKER_ENTRIES-1:0]  action_request;
+  logic [TRACKER_ENTRIES-1:0]  action_pick;
   logic [TRACKER_ENTRIES-1:0]  action_select;
+  logic                        action_valid;
   logic [CONN_W-1:0]           action_conn_id;
+  logic [2:0]                  action_state;
+  logic [NUM_STAGES-1:0]       action_mask;
+  logic [2*NUM_STAGES-1:0]     action_way;
+  logic                        action_dropped;
   logic [TRACKER_ENTRIES-1:0]  track_hit;
   logic [TRACKER_ENTRIES-1:0]  track_victim_hit;
   logic [TRACKER_ENTRIES-1:0]  entry_select;
@@ -209,7 +218,9 @@ module csc_dir_engine
   logic                        commit;
 
   assign victim_conn_id = {op_victim_tag, op_conn_id[INDEX_W-1:0]};
-  assign entry_select   = (op_code == WORK_TRACK) ? op_track_select : track_hit;
+  // Each connection has one entry at most, so the compare also finds the
+  // entry of a tracker action, whose connection it carries.
+  assign entry_select   = track_hit;
 
   csc_dir_tracker u_tracker (
     .clk              (clk),
@@ -221,7 +232,12 @@ module csc_dir_engine
     .staging_busy     (staging_busy),
     .action_request   (action_request),
     .grant_select     (action_select),
+    .grant_valid      (action_valid),
     .grant_conn_id    (action_conn_id),
+    .grant_state      (action_state),
+    .grant_mask       (action_mask),
+    .grant_way        (action_way),
+    .grant_dropped    (action_dropped),
     .lookup_conn_id   (op_conn_id),
     .lookup_victim_id (victim_conn_id),
     .hit              (track_hit),
@@ -256,10 +272,16 @@ module csc_dir_engine
   // Grant stage
   // --------------------------------------------------------------------------
   // Updates go first while their readers are ready. Other work waits for a
-  // cycle without a grantable update and is taken round-robin. Nothing is
-  // granted behind an operation that writes the macros or changes tracker
-  // state, so every operation sees the state its predecessor left.
+  // cycle without a grantable update and is taken round-robin. Other work
+  // is not granted behind an operation that may change tracker state, so it
+  // sees the state its predecessor left. An operation's macro write follows
+  // one cycle after its decision, and an update read in between takes the
+  // written set from the pending write.
   logic                     grant_allowed;
+  logic                     other_allowed;
+  logic                     pending_valid;
+  logic [INDEX_W-1:0]       pending_index;
+  logic [DIR_FIELD_W-2:0]   pending_way [DIR_WAYS];
   logic                     update_ready;
   logic [REQUESTERS-1:0]    other_request;
   logic [REQUESTERS-1:0]    other_grant;
@@ -271,7 +293,8 @@ module csc_dir_engine
   logic [2:0]               wait_count;
   logic [1:0]               hold_count;
 
-  assign grant_allowed = init_done & ~(op_valid & (op_code != WORK_UPDATE));
+  assign grant_allowed = init_done & ~pending_valid;
+  assign other_allowed = grant_allowed & ~(op_valid & (op_code != WORK_UPDATE));
   assign squash        = op_valid & ~op_commit;
   assign update_ready  = update_valid & ((reader_mask & ~channel_ready) == '0);
 
@@ -281,7 +304,7 @@ module csc_dir_engine
                        & ((req_type[b] != DREQ_REFRESH_ACK)
                           || ((reader_mask & ~channel_ready) == '0));
     end
-    other_request[SOURCE_TRACK] = (action_request != '0);
+    other_request[SOURCE_TRACK] = (action_select != '0);
     other_request[SOURCE_CFG]   = cfg_pending & ~evictor_busy;
   end
 
@@ -306,29 +329,40 @@ module csc_dir_engine
     end
   end
 
-  // Round-robin among tracker entries
+  // Round-robin among tracker entries, registered so that the grant path
+  // starts at a flip-flop
   always_comb begin
     logic [TRACKER_ENTRIES-1:0] upper;
     logic                       found;
     upper = action_request & ~((TRACKER_ENTRIES'(1) << track_pointer) - 1'b1);
-    action_select = '0;
-    found         = 1'b0;
+    action_pick = '0;
+    found       = 1'b0;
     for (int t = 0; t < TRACKER_ENTRIES; t++) begin
       if (!found && upper[t]) begin
-        action_select[t] = 1'b1;
-        found            = 1'b1;
+        action_pick[t] = 1'b1;
+        found          = 1'b1;
       end
     end
     for (int t = 0; t < TRACKER_ENTRIES; t++) begin
       if (!found && action_request[t]) begin
-        action_select[t] = 1'b1;
-        found            = 1'b1;
+        action_pick[t] = 1'b1;
+        found          = 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_select <= '0;
+    end else if (grant_other && other_grant[SOURCE_TRACK]) begin
+      action_select <= '0;
+    end else begin
+      action_select <= action_pick;
+    end
+  end
+
   assign grant_update = grant_allowed & update_ready;
-  assign grant_other  = grant_allowed & ~update_ready & (other_request != '0);
+  assign grant_other  = other_allowed & ~update_ready & (other_request != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,7 +465,11 @@ module csc_dir_engine
     op_dirty        <= req_dirty[grant_bank];
     op_held         <= req_held[grant_bank];
     op_word         <= grant_update ? update_word : req_word[grant_bank];
-    op_track_select <= action_select;
+    op_track_valid   <= action_valid;
+    op_track_state   <= action_state;
+    op_track_mask    <= action_mask;
+    op_track_way     <= action_way;
+    op_track_dropped <= action_dropped;
   end
 
   // --------------------------------------------------------------------------
@@ -454,9 +492,16 @@ module csc_dir_engine
   logic [2*NUM_STAGES-1:0] candidate_bank_way;
   logic [TAG_W-1:0]        candidate_tag;
   logic [DIR_WAY_W-1:0]    candidate_index;
+  logic                    way_taken;
+  logic                    forward;
   logic                    evicting_conn;
+  logic                    acked_conn;
 
-  assign evicting_conn = evictor_busy & (evictor_conn_id == op_conn_id);
+  assign forward   = pending_valid & (pending_index == op_conn_id[INDEX_W-1:0]);
+  // The connection is being evicted exactly when its way is the evictor's.
+  assign evicting_conn = ((conn_match & evictor_way_select) != '0);
+  assign acked_conn    = evictor_busy & (evictor_conn_id == op_conn_id);
+  assign way_taken     = conn_found ? ~evicting_conn : (free_way != '0);
 
   always_comb begin
     logic found_free;
@@ -473,7 +518,7 @@ module csc_dir_engine
     found_free         = 1'b0;
     found_candidate    = 1'b0;
     for (int w = 0; w < DIR_WAYS; w++) begin
-      way_old[w]      = sram_rdata[DIR_FIELD_W*w +: DIR_FIELD_W];
+      way_old[w]      = forward ? {1'b0, pending_way[w]} : sram_rdata[DIR_FIELD_W*w +: DIR_FIELD_W];
       way_valid[w]    = way_old[w][F_VALID];
       way_fill[w]     = way_old[w][F_FILL];
       way_presence[w] = way_old[w][F_PRESENCE +: NUM_STAGES];
@@ -569,7 +614,9 @@ module csc_dir_engine
         cmd_set_newer = entry_valid & (entry_state == T_REFRESH);
       end
 
-      // Drop the victim, then join or start the connection's fill
+      // Drop the victim, then join or start the connection's fill. The
+      // way is taken whether or not the connection has a tracker entry, so
+      // the macro write waits for no compare.
       WORK_MISS: begin
         write_set = 1'b1;
         for (int w = 0; w < DIR_WAYS; w++) begin
@@ -580,36 +627,33 @@ module csc_dir_engine
               way_new[w] = '0;
             end
           end
+          if (conn_match[w] && !evicting_conn) begin
+            way_new[w][F_FILL] = 1'b1;
+          end
+          if (!conn_found && free_way[w]) begin
+            way_new[w]            = '0;
+            way_new[w][TAG_W-1:0] = op_conn_id[CONN_W-1:INDEX_W];
+            way_new[w][F_VALID]   = 1'b1;
+            way_new[w][F_FILL]    = 1'b1;
+          end
         end
         if (op_victim_valid && op_dirty) begin
           cmd_drop_select = track_victim_hit;
         end
         if (entry_valid) begin
           cmd_add_bank = 1'b1;
+          if ((entry_state == T_NOWAY) && way_taken) begin
+            cmd_set_state = 1'b1;
+            cmd_new_state = T_MEMORY;
+            send_mreq     = 1'b1;
+          end
         end else begin
-          need_entry = 1'b1;
-          cmd_alloc  = 1'b1;
-          if (conn_found && !evicting_conn) begin
-            for (int w = 0; w < DIR_WAYS; w++) begin
-              if (conn_match[w]) begin
-                way_new[w][F_FILL] = 1'b1;
-              end
-            end
+          need_entry      = 1'b1;
+          cmd_alloc       = 1'b1;
+          send_mreq_index = free_index;
+          if (way_taken) begin
             cmd_alloc_state = T_MEMORY;
             send_mreq       = 1'b1;
-            send_mreq_index = free_index;
-          end else if (!conn_found && (free_way != '0)) begin
-            for (int w = 0; w < DIR_WAYS; w++) begin
-              if (free_way[w]) begin
-                way_new[w]                          = '0;
-                way_new[w][TAG_W-1:0]               = op_conn_id[CONN_W-1:INDEX_W];
-                way_new[w][F_VALID]                 = 1'b1;
-                way_new[w][F_FILL]                  = 1'b1;
-              end
-            end
-            cmd_alloc_state = T_MEMORY;
-            send_mreq       = 1'b1;
-            send_mreq_index = free_index;
           end else begin
             cmd_alloc_state = T_NOWAY;
           end
@@ -644,7 +688,7 @@ module csc_dir_engine
 
       // Answer to a back-invalidation
       WORK_INVAL_ACK: begin
-        if (evicting_conn && ((evictor_due & bank_bit) != '0)) begin
+        if (acked_conn && ((evictor_due & bank_bit) != '0)) begin
           evictor_ack = 1'b1;
           write_set   = 1'b1;
           for (int w = 0; w < DIR_WAYS; w++) begin
@@ -688,13 +732,13 @@ module csc_dir_engine
 
       // Beat arrived, answer arrived, or a directory way is needed
       WORK_TRACK: begin
-        if (entry_valid && ((entry_state == T_BEAT) || (entry_state == T_FILL))) begin
-          if (entry_dropped) begin
+        if (op_track_valid && ((op_track_state == T_BEAT) || (op_track_state == T_FILL))) begin
+          if (op_track_dropped) begin
             cmd_set_state   = 1'b1;
             cmd_new_state   = T_MEMORY;
             cmd_clear_flags = 1'b1;
             send_mreq       = 1'b1;
-          end else if ((entry_state == T_BEAT) && ((entry_mask & reader_mask) != '0)) begin
+          end else if ((op_track_state == T_BEAT) && ((op_track_mask & reader_mask) != '0)) begin
             cmd_set_state   = 1'b1;
             cmd_new_state   = T_REFRESH;
             cmd_clear_flags = 1'b1;
@@ -705,25 +749,25 @@ module csc_dir_engine
             write_set = 1'b1;
             for (int w = 0; w < DIR_WAYS; w++) begin
               if (conn_match[w]) begin
-                way_new[w][F_PRESENCE +: NUM_STAGES] = way_presence[w] | entry_mask;
-                way_new[w][F_DIRTY +: NUM_STAGES]    = way_old[w][F_DIRTY +: NUM_STAGES] & ~entry_mask;
+                way_new[w][F_PRESENCE +: NUM_STAGES] = way_presence[w] | op_track_mask;
+                way_new[w][F_DIRTY +: NUM_STAGES]    = way_old[w][F_DIRTY +: NUM_STAGES] & ~op_track_mask;
                 way_new[w][F_FILL]                   = 1'b0;
                 for (int b = 0; b < NUM_STAGES; b++) begin
-                  if (entry_mask[b]) begin
-                    way_new[w][F_WAY + 2*b +: 2] = entry_way[2*b +: 2];
+                  if (op_track_mask[b]) begin
+                    way_new[w][F_WAY + 2*b +: 2] = op_track_way[2*b +: 2];
                   end
                 end
               end
             end
-            targets       = entry_mask;
-            message_valid = entry_mask;
+            targets       = op_track_mask;
+            message_valid = op_track_mask;
             message_type  = DCH_FILL;
-            message_flag  = entry_mask & reader_mask;
-            message_way   = entry_way;
+            message_flag  = op_track_mask & reader_mask;
+            message_way   = op_track_way;
             send_fill     = 1'b1;
             cmd_release   = 1'b1;
           end
-        end else if (entry_valid && (entry_state == T_NOWAY) && !evictor_busy) begin
+        end else if (op_track_valid && (op_track_state == T_NOWAY) && !evictor_busy) begin
           if (conn_found) begin
             write_set = 1'b1;
             for (int w = 0; w < DIR_WAYS; w++) begin
@@ -797,8 +841,7 @@ module csc_dir_engine
     op_commit = ((targets & ~channel_ready) == '0) & ~(need_entry & ~free_valid);
 
     for (int w = 0; w < DIR_WAYS; w++) begin
-      way_new[w][30]       = 1'b0;
-      way_new[w][F_PARITY] = ^way_new[w][30:0];
+      way_new[w][30] = 1'b0;
     end
   end
 
@@ -810,16 +853,33 @@ module csc_dir_engine
   assign commit   = op_valid & op_commit;
   assign do_write = commit & write_set;
 
-  always_comb begin
-    for (int w = 0; w < DIR_WAYS; w++) begin
-      sram_wdata[DIR_FIELD_W*w +: DIR_FIELD_W] = sweeping ? '0 : way_new[w];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= do_write;
     end
   end
 
-  assign sram_ce   = sweeping | do_write | grant_update | grant_other;
-  assign sram_we   = sweeping | do_write;
+  always_ff @(posedge clk) begin
+    if (do_write) begin
+      pending_index <= op_conn_id[INDEX_W-1:0];
+      for (int w = 0; w < DIR_WAYS; w++) begin
+        pending_way[w] <= way_new[w][DIR_FIELD_W-2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < DIR_WAYS; w++) begin
+      sram_wdata[DIR_FIELD_W*w +: DIR_FIELD_W] = sweeping ? '0 : {^pending_way[w], pending_way[w]};
+    end
+  end
+
+  assign sram_ce   = sweeping | pending_valid | grant_update | grant_other;
+  assign sram_we   = sweeping | pending_valid;
   assign sram_addr = sweeping ? sweep_index
-                   : (op_valid && (op_code != WORK_UPDATE)) ? op_conn_id[INDEX_W-1:0]
+                   : pending_valid ? pending_index
                    : grant_conn_id[INDEX_W-1:0];
 
   // --------------------------------------------------------------------------

@@ -18,7 +18,12 @@ module csc_dir_tracker
   // Action requests and the granted entry's connection
   output logic [TRACKER_ENTRIES-1:0]   action_request,
   input  logic [TRACKER_ENTRIES-1:0]   grant_select,
+  output logic                         grant_valid,
   output logic [CONN_W-1:0]            grant_conn_id,
+  output logic [2:0]                   grant_state,
+  output logic [NUM_STAGES-1:0]        grant_mask,
+  output logic [2*NUM_STAGES-1:0]      grant_way,
+  output logic                         grant_dropped,
 
   // Compare of the operation's connection and victim
   input  logic [CONN_W-1:0]            lookup_conn_id,
@@ -108,10 +113,20 @@ module csc_dir_tracker
   end
 
   always_comb begin
+    grant_valid   = 1'b0;
     grant_conn_id = '0;
+    grant_state   = '0;
+    grant_mask    = '0;
+    grant_way     = '0;
+    grant_dropped = 1'b0;
     for (int t = 0; t < TRACKER_ENTRIES; t++) begin
       if (grant_select[t]) begin
+        grant_valid   = grant_valid | valid[t];
         grant_conn_id = grant_conn_id | conn_id[t];
+        grant_state   = grant_state | state[t];
+        grant_mask    = grant_mask | mask[t];
+        grant_way     = grant_way | way[t];
+        grant_dropped = grant_dropped | dropped[t];
       end
     end
   end
@@ -134,8 +149,10 @@ module csc_dir_tracker
   // Action requests
   // --------------------------------------------------------------------------
   // An entry asks for a turn only when every bank that its action sends to
-  // is ready, so a granted action seldom fails.
-  logic [NUM_STAGES-1:0] targets [TRACKER_ENTRIES];
+  // is ready, so a granted action seldom fails. The requests are registered
+  // and so one cycle old. The engine checks the entry again when it acts.
+  logic [NUM_STAGES-1:0]      targets [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] action_next;
 
   always_comb begin
     for (int t = 0; t < TRACKER_ENTRIES; t++) begin
@@ -146,10 +163,18 @@ module csc_dir_tracker
       end else begin
         targets[t] = mask[t];
       end
-      action_request[t] = valid[t]
-                        & ((((state[t] == T_BEAT) || (state[t] == T_FILL))
-                            && ((targets[t] & ~channel_ready) == '0))
-                           || ((state[t] == T_NOWAY) && evictor_idle));
+      action_next[t] = valid[t]
+                     & ((((state[t] == T_BEAT) || (state[t] == T_FILL))
+                         && ((targets[t] & ~channel_ready) == '0))
+                        || ((state[t] == T_NOWAY) && evictor_idle));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_request <= '0;
+    end else begin
+      action_request <= action_next;
     end
   end
 

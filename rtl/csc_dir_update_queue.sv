@@ -25,8 +25,8 @@ module csc_dir_update_queue
   input  logic                 rewind
 );
 
-  // Sixteen entries: dupd_ready falls once two updates wait unissued, and
-  // up to seven more arrive before the owner's lookup port stops.
+  // Sixteen entries: dupd_ready falls once four updates are held, and up to
+  // seven more arrive before the owner's lookup port stops.
   localparam int ENTRIES = 16;
   localparam int PTR_W   = 4;
 
@@ -40,7 +40,7 @@ module csc_dir_update_queue
   logic [PTR_W-1:0]     commit_ptr;
   logic [PTR_W-1:0]     write_ptr_next;
   logic [PTR_W-1:0]     issue_ptr_next;
-  logic [PTR_W-1:0]     waiting_next;
+  logic [PTR_W-1:0]     held_next;
 
   // Input register, always accepted
   always_ff @(posedge clk) begin
@@ -95,14 +95,15 @@ module csc_dir_update_queue
   assign issue_conn_id = slot_conn_id[issue_ptr];
   assign issue_word    = slot_word[issue_ptr];
 
-  // Owner hold
-  assign waiting_next = write_ptr_next - issue_ptr_next;
+  // Owner hold, counted from the last commit so that it waits for no
+  // decision of the engine
+  assign held_next = write_ptr_next - commit_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= enable & ~hold & (waiting_next < 4'd2);
+      in_ready <= enable & ~hold & (held_next < 4'd4);
     end
   end
 
