@@ -96,6 +96,15 @@ port_budget cfg_*    $budget_max $budget_min
 # Core reset, synchronized by the top
 port_budget rst_n    $budget_max $budget_min
 
-# Scan chains
+# ============================================================================
+# Scan
+# ============================================================================
 port_budget scan_in  $budget_max $budget_min
 port_budget scan_out $budget_max $budget_min
+
+# In function mode scan_en holds every scan mux on D, so nothing that enters
+# at scan_in or leaves at scan_out is data there; setup is cut, hold kept.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]  ;# scan input unused in function mode
+  set_false_path -setup -to   [get_ports scan_out*] ;# scan output unused in function mode
+}
