@@ -2,16 +2,17 @@
 # scan_stitch.tcl : scan chains stitched by placed location
 # ============================================================================
 
-# The scan flip-flops are ordered in a serpentine over bands of rows and cut
-# into SCAN_CHAINS chains of equal length, chain 0 the southernmost. Each
-# chain runs from scan_in[k] through SI and QN (which inverts) to the
-# new buffer that drives scan_out[k].
+# The scan flip-flops are cut by location into SCAN_CHAINS chains of equal
+# length, chain 0 the southernmost, and each chain is ordered in a
+# serpentine over bands of rows. It runs from scan_in[k] through SI and QN
+# (which inverts) to a new buffer that drives scan_out[k].
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set band   [expr {round(5.4 * $dbu)}]
 set core   [$block getCoreArea]
+set middle_x [expr {[[$block getDieArea] xMax] / 2}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 proc port_net {block name} {
@@ -37,21 +38,36 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Scan flip-flops, serpentine order
+# Scan flip-flops, south to north, cut into chains of equal length
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key [$inst getName] $inst]
+    lappend flops [list $x $y [$inst getName] $inst]
   }
 }
 set flops [lsort -integer -index 1 [lsort -index 2 $flops]]
-set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 if {$count < $chains} {
   error "scan_stitch: $count scan flip-flops for $chains chains"
+}
+
+# A chain's serpentine starts in the band nearest its scan_in pin, on the
+# pin's side, and runs away from the pin
+proc serpentine {flops pin band middle_x} {
+  lassign $pin pin_x pin_y
+  set low  [lindex $flops 0 1]
+  set high [lindex $flops end 1]
+  set downward [expr {abs($high - $pin_y) < abs($low - $pin_y)}]
+  set from_east [expr {$pin_x > $middle_x}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y
+    set row [expr {$downward ? ($high - $y) / $band : ($y - $low) / $band}]
+    set east_first [expr {($row % 2 == 0) == $from_east}]
+    lappend keyed [list $row [expr {$east_first ? -$x : $x}] {*}$flop]
+  }
+  lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lrange $flop 2 end }
 }
 
 # Chains
@@ -59,8 +75,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last  [expr {($chain + 1) * $count / $chains - 1}]
 
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set pin_box [$in_term getBBox]
+  set order   [serpentine [lrange $flops $first $last] [list [$pin_box xMin] [$pin_box yMin]] $band $middle_x]
+
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach entry [lrange $flops $first $last] {
+  foreach entry $order {
     set inst [lindex $entry 3]
     set scan_input [$inst findITerm SI]
     $scan_input disconnect

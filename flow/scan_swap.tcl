@@ -5,7 +5,8 @@
 # Each DFFHQNx1-3 becomes the SDFH of the same drive and threshold, with its
 # scan enable on scan_en. The scan inputs stay open until the chains are
 # stitched after global placement. Flip-flops with an asynchronous reset
-# have no scan twin and stay out of the chains.
+# have no scan twin and stay out of the chains. A fenced flip-flop stays in
+# its fence.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   set status    [$inst getPlacementStatus]
   set location  [$inst getLocation]
+  set group     [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
@@ -40,6 +42,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   if {$status ne "NONE" && $status ne "UNPLACED"} {
     $scan_inst setLocation {*}$location
     $scan_inst setPlacementStatus $status

@@ -29,9 +29,9 @@ export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
 # The outline follows from the partitions' sizes in the floorplan's first hook.
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/csc_top/outline.tcl
 
-# The pin regions follow the partitions, so the pin script places the
-# partitions and macros first, in the floorplan step.
-export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_top/pins.tcl
+# The pin regions and fences follow the partitions, so partitions, macros,
+# pins and fences are all placed in the floorplan step.
+export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_top/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2

@@ -8,9 +8,6 @@
 # stage order. AXI4-Lite and csr_phase use the north edge over the band, and
 # clock, resets and scan the middle of the south edge.
 
-# The regions follow the partitions, so they are placed first
-source [file join [file dirname [info script]] macros.tcl]
-
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
