@@ -202,6 +202,7 @@ module csc_dir_engine
   logic [2*NUM_STAGES-1:0]     entry_way;
   logic                        entry_dropped;
   logic                        entry_newer;
+  logic                        entry_again;
   logic [TRACKER_W-1:0]        entry_index;
   logic                        free_valid;
   logic [TRACKER_W-1:0]        free_index;
@@ -212,6 +213,7 @@ module csc_dir_engine
   logic [2:0]                  cmd_new_state;
   logic                        cmd_clear_flags;
   logic                        cmd_set_newer;
+  logic                        cmd_set_again;
   logic                        cmd_release;
   logic [TRACKER_ENTRIES-1:0]  cmd_drop_select;
   logic [CONN_W-1:0]           victim_conn_id;
@@ -249,6 +251,7 @@ module csc_dir_engine
     .entry_way        (entry_way),
     .entry_dropped    (entry_dropped),
     .entry_newer      (entry_newer),
+    .entry_again      (entry_again),
     .entry_index      (entry_index),
     .free_valid       (free_valid),
     .free_index       (free_index),
@@ -262,6 +265,7 @@ module csc_dir_engine
     .new_state        (cmd_new_state),
     .clear_flags      (commit & cmd_clear_flags),
     .set_newer        (commit & cmd_set_newer),
+    .set_again        (commit & cmd_set_again),
     .release_entry    (commit & cmd_release),
     .drop_select      (commit ? cmd_drop_select : '0),
     .beat_valid       (beat_valid),
@@ -289,20 +293,23 @@ module csc_dir_engine
   logic                     grant_update;
   logic                     grant_other;
   logic                     squash;
-  logic [TRACKER_W-1:0]     track_pointer;
+  logic [TRACKER_ENTRIES-1:0] track_mask;
   logic [2:0]               wait_count;
   logic [1:0]               hold_count;
+  logic                     other_waiting;
 
   assign grant_allowed = init_done & ~pending_valid;
   assign other_allowed = grant_allowed & ~(op_valid & (op_code != WORK_UPDATE));
   assign squash        = op_valid & ~op_commit;
   assign update_ready  = update_valid & ((reader_mask & ~channel_ready) == '0);
 
+  // A REFRESH_ACK also waits until no update is queued, so every update
+  // that arrived before it is forwarded first.
   always_comb begin
     for (int b = 0; b < NUM_STAGES; b++) begin
       other_request[b] = request_valid[b]
                        & ((req_type[b] != DREQ_REFRESH_ACK)
-                          || ((reader_mask & ~channel_ready) == '0));
+                          || (((reader_mask & ~channel_ready) == '0) && !update_valid));
     end
     other_request[SOURCE_TRACK] = (action_select != '0);
     other_request[SOURCE_CFG]   = cfg_pending & ~evictor_busy;
@@ -333,21 +340,11 @@ module csc_dir_engine
   // starts at a flip-flop
   always_comb begin
     logic [TRACKER_ENTRIES-1:0] upper;
-    logic                       found;
-    upper = action_request & ~((TRACKER_ENTRIES'(1) << track_pointer) - 1'b1);
-    action_pick = '0;
-    found       = 1'b0;
-    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
-      if (!found && upper[t]) begin
-        action_pick[t] = 1'b1;
-        found          = 1'b1;
-      end
-    end
-    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
-      if (!found && action_request[t]) begin
-        action_pick[t] = 1'b1;
-        found          = 1'b1;
-      end
+    upper = action_request & track_mask;
+    if (upper != '0) begin
+      action_pick = upper & (~upper + 1'b1);
+    end else begin
+      action_pick = action_request & (~action_request + 1'b1);
     end
   end
 
@@ -366,8 +363,8 @@ module csc_dir_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin   <= '0;
-      track_pointer <= '0;
+      round_robin <= '0;
+      track_mask  <= '1;
     end else if (grant_other && !squash) begin
       for (int s = 0; s < REQUESTERS; s++) begin
         if (other_grant[s]) begin
@@ -375,11 +372,7 @@ module csc_dir_engine
         end
       end
       if (other_grant[SOURCE_TRACK]) begin
-        for (int t = 0; t < TRACKER_ENTRIES; t++) begin
-          if (action_select[t]) begin
-            track_pointer <= TRACKER_W'(t + 1);
-          end
-        end
+        track_mask <= ~(action_select | (action_select - 1'b1));
       end
     end
   end
@@ -394,7 +387,7 @@ module csc_dir_engine
       if (hold_count != 2'd0) begin
         hold_count <= hold_count - 2'd1;
       end
-      if (grant_other || (other_request == '0)) begin
+      if (grant_other || !other_waiting) begin
         wait_count <= '0;
       end else if (grant_update) begin
         if (wait_count == WAIT_LIMIT) begin
@@ -407,7 +400,8 @@ module csc_dir_engine
     end
   end
 
-  assign hold = (hold_count != 2'd0);
+  assign other_waiting = (request_valid != '0) | (action_select != '0) | (cfg_pending & ~evictor_busy);
+  assign hold          = (hold_count != 2'd0);
 
   assign update_issue  = grant_update & ~squash;
   assign update_rewind = squash;
@@ -597,6 +591,7 @@ module csc_dir_engine
     cmd_new_state    = T_MEMORY;
     cmd_clear_flags  = 1'b0;
     cmd_set_newer    = 1'b0;
+    cmd_set_again    = 1'b0;
     cmd_release      = 1'b0;
     cmd_drop_select  = '0;
 
@@ -640,12 +635,23 @@ module csc_dir_engine
         if (op_victim_valid && op_dirty) begin
           cmd_drop_select = track_victim_hit;
         end
+        // A reader that joins after the REFRESH went out needs another one,
+        // since the answer and the updates before it were not sent to it.
         if (entry_valid) begin
           cmd_add_bank = 1'b1;
           if ((entry_state == T_NOWAY) && way_taken) begin
             cmd_set_state = 1'b1;
             cmd_new_state = T_MEMORY;
             send_mreq     = 1'b1;
+          end
+          if ((bank_bit & reader_mask) != '0) begin
+            if (entry_state == T_REFRESH) begin
+              cmd_set_again = 1'b1;
+            end
+            if (entry_state == T_FILL) begin
+              cmd_set_state = 1'b1;
+              cmd_new_state = T_BEAT;
+            end
           end
         end else begin
           need_entry      = 1'b1;
@@ -717,6 +723,8 @@ module csc_dir_engine
           if (entry_dropped) begin
             cmd_new_state = T_MEMORY;
             send_mreq     = 1'b1;
+          end else if (entry_again) begin
+            cmd_new_state = T_BEAT;
           end else begin
             cmd_new_state = T_FILL;
             if (op_held && !entry_newer) begin

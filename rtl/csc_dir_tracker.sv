@@ -39,6 +39,7 @@ module csc_dir_tracker
   output logic [2*NUM_STAGES-1:0]      entry_way,
   output logic                         entry_dropped,
   output logic                         entry_newer,
+  output logic                         entry_again,
   output logic [TRACKER_W-1:0]         entry_index,
 
   // Free entry
@@ -56,6 +57,7 @@ module csc_dir_tracker
   input  logic [2:0]                   new_state,
   input  logic                         clear_flags,
   input  logic                         set_newer,
+  input  logic                         set_again,
   input  logic                         release_entry,
   input  logic [TRACKER_ENTRIES-1:0]   drop_select,
 
@@ -77,6 +79,7 @@ module csc_dir_tracker
   logic [2*NUM_STAGES-1:0]     way     [TRACKER_ENTRIES];
   logic                        dropped [TRACKER_ENTRIES];
   logic                        newer   [TRACKER_ENTRIES];
+  logic                        again   [TRACKER_ENTRIES];
 
   // --------------------------------------------------------------------------
   // Compare
@@ -98,6 +101,7 @@ module csc_dir_tracker
     entry_way     = '0;
     entry_dropped = 1'b0;
     entry_newer   = 1'b0;
+    entry_again   = 1'b0;
     entry_index   = '0;
     for (int t = 0; t < TRACKER_ENTRIES; t++) begin
       if (select[t]) begin
@@ -107,6 +111,7 @@ module csc_dir_tracker
         entry_way     = entry_way | way[t];
         entry_dropped = entry_dropped | dropped[t];
         entry_newer   = entry_newer | newer[t];
+        entry_again   = entry_again | again[t];
         entry_index   = entry_index | TRACKER_W'(t);
       end
     end
@@ -134,13 +139,19 @@ module csc_dir_tracker
   // --------------------------------------------------------------------------
   // Free entry
   // --------------------------------------------------------------------------
+  logic [TRACKER_ENTRIES-1:0] free_vector;
+  logic [TRACKER_ENTRIES-1:0] free_first;
+
   always_comb begin
-    free_valid = 1'b0;
+    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+      free_vector[t] = !valid[t] && !staging_busy[t];
+    end
+    free_first = free_vector & (~free_vector + 1'b1);
+    free_valid = (free_vector != '0);
     free_index = '0;
-    for (int t = TRACKER_ENTRIES - 1; t >= 0; t--) begin
-      if (!valid[t] && !staging_busy[t]) begin
-        free_valid = 1'b1;
-        free_index = TRACKER_W'(t);
+    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+      if (free_first[t]) begin
+        free_index = free_index | TRACKER_W'(t);
       end
     end
   end
@@ -206,6 +217,7 @@ module csc_dir_tracker
         way[t]     <= (2*NUM_STAGES)'(add_bank_way) << (2 * add_bank_index);
         dropped[t] <= 1'b0;
         newer[t]   <= 1'b0;
+        again[t]   <= 1'b0;
       end else begin
         if (set_state && select[t]) begin
           state[t] <= new_state;
@@ -225,6 +237,11 @@ module csc_dir_tracker
           newer[t] <= 1'b0;
         end else if (set_newer && select[t]) begin
           newer[t] <= 1'b1;
+        end
+        if (clear_flags && select[t]) begin
+          again[t] <= 1'b0;
+        end else if (set_again && select[t]) begin
+          again[t] <= 1'b1;
         end
       end
     end
