@@ -78,8 +78,9 @@ connection that is being invalidated waits until the way is freed.
 3 Decisions
 ===========
 
-The rules below were not fixed by the plan. Each was settled while the model
-was written, and the numbered cases of section 5 show why the others fail.
+The rules below were not fixed by the plan. D1 to D10 were settled while the
+model was written, and the numbered cases of section 5 show why the others
+fail. D11 and D12 were settled while the directory RTL was written.
 
 .. list-table:: Protocol decisions
    :header-rows: 1
@@ -144,6 +145,18 @@ was written, and the numbered cases of section 5 show why the others fail.
        INVAL_ACK but decide nothing.
      - Every dirty drop carries its own flag, so the directory never has to
        ask.
+   * - D11
+     - A reader that joins a fill after its REFRESH went out makes the
+       directory send REFRESH again before the FILL.
+     - The answer and the updates forwarded before the join did not reach
+       that reader. With one reader the model cannot show this, so it rests
+       on the directory's own directed test.
+   * - D12
+     - A REFRESH_ACK is taken only when no owner update waits, and an
+       update forwarded while the REFRESH is out marks the tracker entry, so
+       that the answer's word is not sent after a newer one.
+     - This carries D7 into the directory's update queue, in which updates
+       that arrive after the answer may be forwarded before it.
 
 4 Model
 =======
@@ -257,6 +270,10 @@ given.
        rate, while stages 2 and 3 miss in full directory sets so that INVAL
        and REFRESH meet a stalled channel.
      - Every request gets its response before the watchdog fires.
+   * - P6
+     - Stage 2 misses X, and its REFRESH goes out. Stage 3 then misses X
+       before stage 1 answers, and stage 1 writes X in between.
+     - Both stages return stage 1's newest shared word for X.
 
 6 What the model leaves out
 ===========================
