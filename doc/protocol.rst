@@ -228,11 +228,11 @@ minutes and was cut down to these two.
 5 Cases found by the model
 ==========================
 
-Each case below was a counterexample of the model before the decision named
-with it. The constants REJOIN_FIX, UPD_FLAG_FIX and REFRESH_FIX set to 0 bring
-back P1, P3 and P2. P4 and P5 came from earlier drafts of the directory rules.
-Each case is a run that the top-level testbench must include, with the outcome
-given.
+Cases P1 to P5 below were counterexamples of the model before the decision
+that closed them. The constants REJOIN_FIX, UPD_FLAG_FIX and REFRESH_FIX set to
+0 bring back P1, P3 and P2. P4 and P5 came from earlier drafts of the
+directory rules, and P6 belongs to D11. Each case is a run that the top-level
+testbench must include, with the outcome given.
 
 .. list-table:: Cases for the testbench
    :header-rows: 1
