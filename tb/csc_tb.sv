@@ -1,0 +1,2650 @@
+// ============================================================================
+// csc_tb.sv : self-checking testbench of csc_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module csc_tb;
+
+  import csc_pkg::*;
+
+  // ==========================================================================
+  // Limits and settings
+  // ==========================================================================
+  localparam int HIT_LATENCY_LIMIT    = 9;
+  localparam int UPDATE_LATENCY_LIMIT = 11;
+  localparam int SHARED_SETTLE        = 7;
+  localparam int SHARED_EARLIEST      = 10;
+  localparam int PATCH_DEPTH          = 5;
+  localparam int RUN_CYCLE_LIMIT      = 60000;
+  localparam int QUIET_CYCLE_LIMIT    = 3000;
+  localparam int REGISTER_TIMEOUT     = 400;
+  localparam int INIT_TIMEOUT         = 2000;
+  localparam int CORE_RESET_GRACE     = 6;
+  localparam int REGISTER_RESET_GRACE = 4;
+  localparam int RESET_MINIMUM        = 16;
+
+  localparam int HIT_NO   = 0;
+  localparam int HIT_YES  = 1;
+  localparam int HIT_ANY  = 2;
+
+  localparam int DATA_CONTEXT = 0;
+  localparam int DATA_ZERO    = 1;
+  localparam int DATA_EITHER  = 2;
+
+  localparam logic [7:0] REG_CTRL       = 8'h00;
+  localparam logic [7:0] REG_STATUS     = 8'h04;
+  localparam logic [7:0] REG_SHARE      = 8'h08;
+  localparam logic [7:0] REG_CONN_INVAL = 8'h0C;
+  localparam logic [7:0] REG_ECC_INJECT = 8'h10;
+  localparam logic [7:0] REG_HIT_COUNT  = 8'h20;
+  localparam logic [7:0] REG_MISS_COUNT = 8'h30;
+  localparam logic [7:0] REG_ECC_CORR   = 8'h40;
+  localparam logic [7:0] REG_ECC_DET    = 8'h44;
+
+  localparam logic [1:0] AXI_OKAY   = 2'b00;
+  localparam logic [1:0] AXI_SLVERR = 2'b10;
+
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  longint edge_count = 0;
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+  logic clk = 1'b0;
+  real  half_high;
+  real  half_low;
+
+  initial begin
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high = $floor(period_ns * 500.0) / 1000.0;
+    half_low = period_ns - half_high;
+    forever begin
+      #(half_low);
+      clk = 1'b1;
+      #(half_high);
+      clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic         rst_n;
+  logic         s_axi_aresetn;
+  logic         scan_en;
+  logic         test_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  logic         lk_valid   [NUM_STAGES];
+  logic         lk_ready   [NUM_STAGES];
+  logic [19:0]  lk_conn_id [NUM_STAGES];
+  logic [1:0]   lk_opcode  [NUM_STAGES];
+  logic [111:0] lk_wdata   [NUM_STAGES];
+
+  logic         rsp_valid   [NUM_STAGES];
+  logic [19:0]  rsp_conn_id [NUM_STAGES];
+  logic         rsp_hit     [NUM_STAGES];
+  logic         rsp_err     [NUM_STAGES];
+  logic [111:0] rsp_data    [NUM_STAGES];
+
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [6:0]   fill_tag;
+  logic [19:0]  fill_conn_id;
+  logic [511:0] fill_data;
+
+  logic         mem_valid;
+  logic         mem_ready;
+  logic         mem_op;
+  logic [6:0]   mem_tag;
+  logic [19:0]  mem_conn_id;
+  logic [3:0]   mem_mask;
+  logic [511:0] mem_data;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         csr_phase;
+
+  csc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .lk0_valid      (lk_valid[0]),
+    .lk0_ready      (lk_ready[0]),
+    .lk0_conn_id    (lk_conn_id[0]),
+    .lk0_opcode     (lk_opcode[0]),
+    .lk0_wdata      (lk_wdata[0]),
+    .lk1_valid      (lk_valid[1]),
+    .lk1_ready      (lk_ready[1]),
+    .lk1_conn_id    (lk_conn_id[1]),
+    .lk1_opcode     (lk_opcode[1]),
+    .lk1_wdata      (lk_wdata[1]),
+    .lk2_valid      (lk_valid[2]),
+    .lk2_ready      (lk_ready[2]),
+    .lk2_conn_id    (lk_conn_id[2]),
+    .lk2_opcode     (lk_opcode[2]),
+    .lk2_wdata      (lk_wdata[2]),
+    .lk3_valid      (lk_valid[3]),
+    .lk3_ready      (lk_ready[3]),
+    .lk3_conn_id    (lk_conn_id[3]),
+    .lk3_opcode     (lk_opcode[3]),
+    .lk3_wdata      (lk_wdata[3]),
+    .rsp0_valid     (rsp_valid[0]),
+    .rsp0_conn_id   (rsp_conn_id[0]),
+    .rsp0_hit       (rsp_hit[0]),
+    .rsp0_err       (rsp_err[0]),
+    .rsp0_data      (rsp_data[0]),
+    .rsp1_valid     (rsp_valid[1]),
+    .rsp1_conn_id   (rsp_conn_id[1]),
+    .rsp1_hit       (rsp_hit[1]),
+    .rsp1_err       (rsp_err[1]),
+    .rsp1_data      (rsp_data[1]),
+    .rsp2_valid     (rsp_valid[2]),
+    .rsp2_conn_id   (rsp_conn_id[2]),
+    .rsp2_hit       (rsp_hit[2]),
+    .rsp2_err       (rsp_err[2]),
+    .rsp2_data      (rsp_data[2]),
+    .rsp3_valid     (rsp_valid[3]),
+    .rsp3_conn_id   (rsp_conn_id[3]),
+    .rsp3_hit       (rsp_hit[3]),
+    .rsp3_err       (rsp_err[3]),
+    .rsp3_data      (rsp_data[3]),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_tag       (fill_tag),
+    .fill_conn_id   (fill_conn_id),
+    .fill_data      (fill_data),
+    .mem_valid      (mem_valid),
+    .mem_ready      (mem_ready),
+    .mem_op         (mem_op),
+    .mem_tag        (mem_tag),
+    .mem_conn_id    (mem_conn_id),
+    .mem_mask       (mem_mask),
+    .mem_data       (mem_data),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .csr_phase      (csr_phase)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  bit    finished = 1'b0;
+  int    error_count = 0;
+  string first_error = "";
+  string error_log [$];
+  longint error_edge [$];
+
+  function automatic void fail(string message);
+    error_count++;
+    error_log.push_back(message);
+    error_edge.push_back(edge_count);
+  endfunction
+
+  always @(negedge clk) begin
+    while (error_log.size() > 0) begin
+      if (first_error == "") begin
+        first_error = error_log[0];
+      end
+      if (error_count <= 20 || error_log.size() == 1) begin
+        $display("MISMATCH edge %0d: %s", error_edge[0], error_log[0]);
+      end
+      void'(error_log.pop_front());
+      void'(error_edge.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Memory of the DMA engine
+  // ==========================================================================
+  logic [511:0] memory [int];
+
+  function automatic logic [111:0] memory_initial(logic [19:0] conn, int stage);
+    logic [127:0] value;
+    logic [31:0]  state;
+    state = {12'd0, conn} * 32'd4 + 32'(stage) + 32'd1;
+    value = '0;
+    for (int part = 0; part < 4; part++) begin
+      state = state * 32'd1103515245 + 32'd12345;
+      value[32*part +: 32] = state;
+    end
+    return value[111:0];
+  endfunction
+
+  function automatic logic [511:0] memory_beat(logic [19:0] conn);
+    logic [511:0] beat;
+    if (memory.exists(int'(conn))) begin
+      return memory[int'(conn)];
+    end
+    beat = '0;
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      beat[SLOT_W*stage +: CTX_W] = memory_initial(conn, stage);
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [111:0] memory_slot(logic [19:0] conn, int stage);
+    logic [511:0] beat;
+    beat = memory_beat(conn);
+    return beat[SLOT_W*stage +: CTX_W];
+  endfunction
+
+  // ==========================================================================
+  // Model state
+  // ==========================================================================
+
+  // core copies of CTRL and SHARE, and the registers
+  logic       core_enable;
+  logic [1:0] core_owner;
+  logic [3:0] core_readers;
+  logic       reg_enable;
+  logic [1:0] reg_owner;
+  logic [3:0] reg_readers;
+
+  function automatic int key_of(int stage, logic [19:0] conn);
+    return (stage << 20) | int'(conn);
+  endfunction
+
+  function automatic bit is_reader(int stage);
+    return (stage != int'(core_owner)) && core_readers[stage];
+  endfunction
+
+  // contexts, versions since the last core reset, residency
+  logic [111:0] context_of [int];
+  logic [111:0] versions [int][$];
+  bit           present [int];
+  int           open_requests [int];
+  bit           noisy [int];
+  bit           conn_touched [int];
+  bit           stage_touched [int];
+  int           set_conns [SETS];
+  int           stage_set_conns [NUM_STAGES][SETS];
+
+  // shared word history per connection
+  longint       shared_edge [int][$];
+  logic [55:0]  shared_word [int][$];
+  int           shared_seen [int];
+
+  // figures
+  longint       window_start = -1;
+  longint       window_end = -1;
+  int           hit_latency_max = 0;
+  int           update_latency_max = 0;
+
+  // responses since the counters were cleared
+  int           hit_responses [NUM_STAGES];
+  int           miss_responses [NUM_STAGES];
+  int           total_responses [NUM_STAGES];
+
+  // ECC expectation
+  int           ecc_key = -1;
+  bit           ecc_may_detect = 1'b0;
+  bit           last_err [NUM_STAGES];
+  bit           last_hit [NUM_STAGES];
+  logic [111:0] last_data [NUM_STAGES];
+
+  typedef struct {
+    logic [19:0]  conn;
+    logic [1:0]   opcode;
+    longint       accepted;
+    logic [111:0] data;
+    bit           reader;
+    int           hit_rule;
+    int           data_rule;
+    longint       serial;
+  } pending_t;
+
+  pending_t pending [NUM_STAGES][$];
+  longint   serial_count = 0;
+
+  function automatic void context_start(int stage, logic [19:0] conn);
+    int key;
+    key = key_of(stage, conn);
+    if (!context_of.exists(key)) begin
+      context_of[key] = memory_slot(conn, stage);
+      versions[key].push_back(context_of[key]);
+    end
+  endfunction
+
+  // write-backs carry one of the contexts that the stage held
+  function automatic bit version_known(int key, logic [111:0] value, bit low_only);
+    if (!versions.exists(key)) begin
+      return 1'b0;
+    end
+    foreach (versions[key][index]) begin
+      if (low_only ? (versions[key][index][55:0] == value[55:0]) : (versions[key][index] == value)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void shared_start(logic [19:0] conn);
+    logic [111:0] owner_slot;
+    if (shared_edge[int'(conn)].size() == 0) begin
+      owner_slot = memory_slot(conn, int'(core_owner));
+      if (context_of.exists(key_of(int'(core_owner), conn))) begin
+        owner_slot = context_of[key_of(int'(core_owner), conn)];
+      end
+      shared_edge[int'(conn)].push_back(-1000000);
+      shared_word[int'(conn)].push_back(owner_slot[111:56]);
+    end
+  endfunction
+
+  function automatic void touch(int stage, logic [19:0] conn);
+    int key;
+    key = key_of(stage, conn);
+    if (!conn_touched.exists(int'(conn))) begin
+      conn_touched[int'(conn)] = 1'b1;
+      set_conns[conn[7:0]]++;
+    end
+    if (!stage_touched.exists(key)) begin
+      stage_touched[key] = 1'b1;
+      stage_set_conns[stage][conn[7:0]]++;
+    end
+  endfunction
+
+  function automatic bit residency_exact(int stage, logic [19:0] conn);
+    return stage_set_conns[stage][conn[7:0]] <= WAYS
+        && set_conns[conn[7:0]] <= DIR_WAYS
+        && !noisy.exists(int'(conn));
+  endfunction
+
+  function automatic void model_core_reset();
+    context_of.delete();
+    versions.delete();
+    present.delete();
+    open_requests.delete();
+    noisy.delete();
+    conn_touched.delete();
+    stage_touched.delete();
+    shared_edge.delete();
+    shared_word.delete();
+    shared_seen.delete();
+    for (int set = 0; set < SETS; set++) begin
+      set_conns[set] = 0;
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        stage_set_conns[stage][set] = 0;
+      end
+    end
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      pending[stage].delete();
+    end
+  endfunction
+
+  // A lookup transferred at this edge
+  function automatic void accept_lookup(int stage, logic [19:0] conn, logic [1:0] opcode,
+                                        logic [111:0] wdata);
+    pending_t entry;
+    int       key;
+    bit       held;
+    bit       exact;
+    logic [111:0] stored;
+
+    key = key_of(stage, conn);
+    touch(stage, conn);
+    context_start(stage, conn);
+    held = present.exists(key);
+    exact = residency_exact(stage, conn);
+    if (!open_requests.exists(key)) begin
+      open_requests[key] = 0;
+    end
+
+    entry.conn = conn;
+    entry.opcode = opcode;
+    entry.accepted = edge_count;
+    entry.reader = is_reader(stage);
+    entry.serial = serial_count++;
+    entry.data_rule = DATA_CONTEXT;
+    if (!held) begin
+      entry.hit_rule = HIT_NO;
+    end else if (exact && open_requests[key] == 0) begin
+      entry.hit_rule = HIT_YES;
+    end else begin
+      entry.hit_rule = HIT_ANY;
+    end
+
+    if (opcode == OP_WRITE) begin
+      if (stage == int'(core_owner)) begin
+        shared_start(conn);
+      end
+      stored = wdata;
+      if (entry.reader) begin
+        stored[111:56] = context_of[key][111:56];
+      end
+      context_of[key] = stored;
+      versions[key].push_back(stored);
+      if (stage == int'(core_owner)) begin
+        shared_edge[int'(conn)].push_back(edge_count);
+        shared_word[int'(conn)].push_back(wdata[111:56]);
+      end
+    end
+    entry.data = context_of[key];
+
+    if (opcode == OP_EVICT) begin
+      if (!held) begin
+        entry.data_rule = DATA_ZERO;
+      end else if (!exact) begin
+        entry.data_rule = DATA_EITHER;
+      end
+      present.delete(key);
+    end else begin
+      present[key] = 1'b1;
+    end
+
+    if (entry.hit_rule != HIT_YES) begin
+      open_requests[key]++;
+    end
+    pending[stage].push_back(entry);
+  endfunction
+
+  // Reader word 1 (interface specification, section 6.4): from the owner write
+  // transferred at least SHARED_SETTLE edges before the lookup or a later one,
+  // from no write later than SHARED_EARLIEST edges before the response, and
+  // never older than the reader returned before
+  function automatic void check_shared(int stage, pending_t entry, logic [55:0] word, bit hit);
+    int     conn;
+    int     key;
+    int     chosen;
+    int     size;
+    bit     settled;
+    longint answered;
+
+    conn = int'(entry.conn);
+    key = key_of(stage, entry.conn);
+    shared_start(entry.conn);
+    size = shared_edge[conn].size();
+    answered = edge_count - 1;
+    chosen = -1;
+    for (int index = size - 1; index >= 0; index--) begin
+      settled = (index + 1 == size) || (shared_edge[conn][index + 1] > entry.accepted - SHARED_SETTLE);
+      if (shared_word[conn][index] == word && shared_edge[conn][index] <= answered - SHARED_EARLIEST && settled) begin
+        chosen = index;
+        break;
+      end
+    end
+    if (chosen < 0) begin
+      string found;
+      found = "no owner write";
+      for (int index = 0; index < size; index++) begin
+        if (shared_word[conn][index] == word) begin
+          found = $sformatf("owner write %0d of %0d, at edge %0d", index, size - 1, shared_edge[conn][index]);
+        end
+      end
+      fail($sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
+                     stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
+                     shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0));
+      return;
+    end
+    if (shared_seen.exists(key) && chosen < shared_seen[key]) begin
+      fail($sformatf("stage %0d conn %05h lookup at edge %0d: shared word went back to an older owner write",
+                     stage, entry.conn, entry.accepted));
+    end
+    if (!shared_seen.exists(key) || chosen > shared_seen[key]) begin
+      shared_seen[key] = chosen;
+    end
+
+    // A holding reader's lookup that still returns an older word was in L5 at
+    // edge accepted + PATCH_DEPTH without the update, so the update reached
+    // the reader bank's input register after that edge.
+    if (hit) begin
+      for (int index = chosen + 1; index < size; index++) begin
+        if (shared_edge[conn][index] <= entry.accepted) begin
+          if (int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH > update_latency_max) begin
+            update_latency_max = int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_response(int stage);
+    pending_t entry;
+    int       found;
+    int       key;
+    int       latency;
+    logic [19:0]  conn;
+    logic [111:0] data;
+    bit           hit;
+    bit           err;
+    bit           zero_answer;
+
+    conn = rsp_conn_id[stage];
+    data = rsp_data[stage];
+    hit = rsp_hit[stage];
+    err = rsp_err[stage];
+    last_err[stage] = err;
+    last_hit[stage] = hit;
+    last_data[stage] = data;
+    total_responses[stage]++;
+    if (hit) begin
+      hit_responses[stage]++;
+    end else begin
+      miss_responses[stage]++;
+    end
+
+    found = -1;
+    foreach (pending[stage][index]) begin
+      if (pending[stage][index].conn == conn) begin
+        found = index;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("stage %0d: response for conn %05h that has no outstanding request", stage, conn));
+      return;
+    end
+    entry = pending[stage][found];
+    pending[stage].delete(found);
+    key = key_of(stage, conn);
+    if (entry.hit_rule != HIT_YES && open_requests.exists(key)) begin
+      open_requests[key]--;
+    end
+
+    latency = int'(edge_count - 1 - entry.accepted);
+    if (hit && entry.accepted > window_start && entry.accepted <= window_end) begin
+      accepted_hits_window[stage]++;
+    end
+    if (hit) begin
+      if (latency > hit_latency_max) begin
+        hit_latency_max = latency;
+      end
+      if (latency > HIT_LATENCY_LIMIT) begin
+        fail($sformatf("stage %0d conn %05h: hit after %0d cycles", stage, conn, latency));
+      end
+    end
+
+    if (entry.hit_rule == HIT_YES && !hit) begin
+      fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: expected a hit on a held line",
+                     stage, conn, entry.opcode, entry.accepted));
+    end
+    if (entry.hit_rule == HIT_NO && hit) begin
+      fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: hit on a line that is not held",
+                     stage, conn, entry.opcode, entry.accepted));
+    end
+
+    if (err && !(ecc_may_detect && key == ecc_key)) begin
+      fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: unexpected rsp_err",
+                     stage, conn, entry.opcode, entry.accepted));
+    end
+
+    zero_answer = entry.data_rule == DATA_ZERO
+               || (entry.data_rule == DATA_EITHER && !hit && data == '0);
+    if (zero_answer) begin
+      if (data != '0 || hit) begin
+        fail($sformatf("stage %0d conn %05h evict at edge %0d of a line not held: expected zero data and no hit, saw hit %0d data %028h",
+                       stage, conn, entry.accepted, hit, data));
+      end
+      return;
+    end
+
+    if (data[55:0] != entry.data[55:0]) begin
+      fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: word 0 expected %014h saw %014h (hit %0d)",
+                     stage, conn, entry.opcode, entry.accepted, entry.data[55:0], data[55:0], hit));
+    end
+    if (entry.reader) begin
+      check_shared(stage, entry, data[111:56], hit);
+    end else if (data[111:56] != entry.data[111:56]) begin
+      fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: word 1 expected %014h saw %014h (hit %0d)",
+                     stage, conn, entry.opcode, entry.accepted, entry.data[111:56], data[111:56], hit));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lookup drivers
+  // ==========================================================================
+  typedef struct {
+    logic [19:0]  conn;
+    logic [1:0]   opcode;
+    logic [111:0] wdata;
+  } request_t;
+
+  request_t issue_queue [NUM_STAGES][$];
+  bit       presenting [NUM_STAGES];
+  longint   accepted_count [NUM_STAGES];
+  longint   accepted_hits_window [NUM_STAGES];
+
+  function automatic logic [111:0] random_context();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  task automatic issue(int stage, logic [19:0] conn, logic [1:0] opcode, logic [111:0] wdata);
+    request_t request;
+    request.conn = conn;
+    request.opcode = opcode;
+    request.wdata = wdata;
+    issue_queue[stage].push_back(request);
+  endtask
+
+  task automatic issue_read(int stage, logic [19:0] conn);
+    issue(stage, conn, OP_READ, '0);
+  endtask
+
+  task automatic issue_write(int stage, logic [19:0] conn);
+    issue(stage, conn, OP_WRITE, random_context());
+  endtask
+
+  task automatic issue_evict(int stage, logic [19:0] conn);
+    issue(stage, conn, OP_EVICT, '0);
+  endtask
+
+  // ==========================================================================
+  // DMA engine
+  // ==========================================================================
+  typedef struct {
+    logic [6:0]   tag;
+    logic [19:0]  conn;
+    logic [511:0] data;
+    longint       due;
+    bit           stale;
+  } beat_t;
+
+  beat_t  beats [$];
+  bit     index_outstanding [64];
+  int     refetch_percent = 50;
+  bit     beat_presented = 1'b0;
+  beat_t  beat_current;
+  int     beat_delay_min = 4;
+  int     beat_delay_max = 40;
+  int     fill_idle_percent = 10;
+  bit     hold_stale_beats = 1'b0;
+  longint stale_release_edge = 0;
+  int     mem_ready_percent = 80;
+  bit     mem_ready_forced_low = 1'b0;
+  longint fill_requests = 0;
+  longint write_backs = 0;
+  longint stale_beats_returned = 0;
+  int     epoch_seen = -1;
+  int     epoch_before_reset = -1;
+  bit     core_reset_alone = 1'b0;
+
+  function automatic void mem_transfer();
+    logic [511:0] beat;
+    beat_t        entry;
+    logic [111:0] slot;
+    int           key;
+    if (mem_op == MEM_OP_FILL) begin
+      fill_requests++;
+      if (mem_mask != 4'b1111) begin
+        fail($sformatf("fill request for conn %05h with mask %b", mem_conn_id, mem_mask));
+      end
+      if (mem_data != '0) begin
+        fail($sformatf("fill request for conn %05h with non-zero data", mem_conn_id));
+      end
+      if (index_outstanding[mem_tag[5:0]]) begin
+        fail($sformatf("fill request for conn %05h with tag %02h reuses a staging entry whose beat is still due",
+                       mem_conn_id, mem_tag));
+      end
+      if (mem_tag[5]) begin
+        fail($sformatf("fill request for conn %05h names staging entry %0d, not a fill entry",
+                       mem_conn_id, mem_tag[5:0]));
+      end
+      if (!conn_touched.exists(int'(mem_conn_id))) begin
+        fail($sformatf("fill request for conn %05h that no stage asked for since the core reset",
+                       mem_conn_id));
+      end
+      if (epoch_seen < 0) begin
+        epoch_seen = int'(mem_tag[6]);
+        if (core_reset_alone && epoch_before_reset >= 0 && epoch_seen == epoch_before_reset) begin
+          fail($sformatf("fill request tag %02h: reset epoch did not change at the core reset", mem_tag));
+        end
+      end else if (int'(mem_tag[6]) != epoch_seen) begin
+        fail($sformatf("fill request tag %02h: reset epoch changed without a core reset", mem_tag));
+      end
+      index_outstanding[mem_tag[5:0]] = 1'b1;
+      entry.tag = mem_tag;
+      entry.conn = mem_conn_id;
+      entry.data = memory_beat(mem_conn_id);
+      entry.due = edge_count + beat_delay_min + $urandom_range(beat_delay_max - beat_delay_min);
+      entry.stale = 1'b0;
+      beats.push_back(entry);
+    end else begin
+      write_backs++;
+      if (!$onehot(mem_mask)) begin
+        fail($sformatf("write-back of conn %05h with mask %b", mem_conn_id, mem_mask));
+      end
+      beat = memory_beat(mem_conn_id);
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        if (mem_mask[stage]) begin
+          slot = mem_data[SLOT_W*stage +: CTX_W];
+          key = key_of(stage, mem_conn_id);
+          if (mem_data[SLOT_W*stage + CTX_W +: 16] != '0) begin
+            fail($sformatf("write-back of conn %05h slot %0d: bits above the context are not zero",
+                           mem_conn_id, stage));
+          end
+          if (!version_known(key, slot, is_reader(stage))) begin
+            fail($sformatf("write-back of conn %05h slot %0d: %028h is no context this stage held since the core reset",
+                           mem_conn_id, stage, slot));
+          end
+          beat[SLOT_W*stage +: SLOT_W] = {16'd0, slot};
+        end
+      end
+      memory[int'(mem_conn_id)] = beat;
+    end
+  endfunction
+
+  function automatic void beats_to_stale();
+    for (int index = 0; index < beats.size(); index++) begin
+      beats[index].stale = 1'b1;
+      // a stale beat that were taken would show at once
+      beats[index].data = ~beats[index].data;
+    end
+    if (beat_presented) begin
+      beat_current.stale = 1'b1;
+      beat_current.data = ~beat_current.data;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register master state
+  // ==========================================================================
+  bit          register_rose = 1'b0;
+  int          register_resets = 0;
+  logic        snap_awready;
+  logic        snap_wready;
+  logic        snap_bvalid;
+  logic [1:0]  snap_bresp;
+  logic        snap_arready;
+  logic        snap_rvalid;
+  logic [31:0] snap_rdata;
+  logic [1:0]  snap_rresp;
+
+  // ==========================================================================
+  // Sampling at the rising edge
+  // ==========================================================================
+  int     core_reset_edges = 0;
+  int     register_reset_edges = 0;
+  longint last_response_edge = 0;
+  bit     window_open = 1'b0;
+  longint window_edges = 0;
+  bit     in_core_reset;
+  longint lookups_blocked_after = -1;
+
+  always @(posedge clk) begin
+    edge_count++;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    register_reset_edges = s_axi_aresetn ? 0 : register_reset_edges + 1;
+    if (window_open) begin
+      window_edges++;
+    end
+
+    // no transfer while the logic behind a port is in reset (interface
+    // specification, sections 7.1 and 7.2)
+    in_core_reset = core_reset_edges > CORE_RESET_GRACE;
+    if (in_core_reset) begin
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        if (lk_ready[stage] !== 1'b0) begin
+          fail($sformatf("lk%0d_ready is not low during the core reset", stage));
+        end
+        if (rsp_valid[stage] !== 1'b0) begin
+          fail($sformatf("rsp%0d_valid is not low during the core reset", stage));
+        end
+      end
+      if (fill_ready !== 1'b0) begin
+        fail("fill_ready is not low during the core reset");
+      end
+      if (mem_valid !== 1'b0) begin
+        fail("mem_valid is not low during the core reset");
+      end
+    end
+    if (register_reset_edges > REGISTER_RESET_GRACE) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+          || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail("an AXI ready or valid is not low during the register reset");
+      end
+    end
+
+    // lookups
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      if (lk_valid[stage] && lk_ready[stage] === 1'b1 && presenting[stage]) begin
+        if (lookups_blocked_after >= 0 && edge_count > lookups_blocked_after) begin
+          fail($sformatf("lookup accepted on stage %0d while ENABLE is 0", stage));
+        end
+        accept_lookup(stage, lk_conn_id[stage], lk_opcode[stage], lk_wdata[stage]);
+        accepted_count[stage]++;
+        presenting[stage] = 1'b0;
+        void'(issue_queue[stage].pop_front());
+      end
+    end
+
+    // responses
+    if (!in_core_reset) begin
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        if (rsp_valid[stage] === 1'b1) begin
+          check_response(stage);
+          last_response_edge = edge_count;
+        end else if (rsp_valid[stage] !== 1'b0 && core_reset_edges == 0 && edge_count > 20) begin
+          fail($sformatf("rsp%0d_valid is unknown", stage));
+        end
+      end
+    end
+
+    // memory link
+    if (!in_core_reset && mem_valid === 1'b1 && mem_ready) begin
+      mem_transfer();
+    end
+
+    // fill link
+    if (beat_presented && fill_valid && fill_ready === 1'b1) begin
+      index_outstanding[beat_current.tag[5:0]] = 1'b0;
+      if (beat_current.stale) begin
+        stale_beats_returned++;
+      end
+      beat_presented = 1'b0;
+    end
+
+    // lookups accepted and requests made until now are lost with the core
+    if (core_reset_edges == CORE_RESET_GRACE) begin
+      core_reset_acts();
+    end
+
+    // register clock
+    register_rose = (csr_phase === 1'b1);
+    snap_awready = s_axi_awready;
+    snap_wready = s_axi_wready;
+    snap_bvalid = s_axi_bvalid;
+    snap_bresp = s_axi_bresp;
+    snap_arready = s_axi_arready;
+    snap_rvalid = s_axi_rvalid;
+    snap_rdata = s_axi_rdata;
+    snap_rresp = s_axi_rresp;
+
+    if (edge_count > RUN_CYCLE_LIMIT) begin
+      finish_run("watchdog: the run took too many cycles");
+    end
+  end
+
+  // ==========================================================================
+  // Driving at the falling edge
+  // ==========================================================================
+  always @(negedge clk) begin
+    // lookups
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      if (!presenting[stage] && issue_queue[stage].size() > 0) begin
+        lk_valid[stage] <= 1'b1;
+        lk_conn_id[stage] <= issue_queue[stage][0].conn;
+        lk_opcode[stage] <= issue_queue[stage][0].opcode;
+        lk_wdata[stage] <= issue_queue[stage][0].wdata;
+        presenting[stage] = 1'b1;
+      end else if (!presenting[stage]) begin
+        lk_valid[stage] <= 1'b0;
+      end
+    end
+
+    // memory link ready
+    if (mem_ready_forced_low) begin
+      mem_ready <= 1'b0;
+    end else begin
+      mem_ready <= ($urandom_range(99) < mem_ready_percent);
+    end
+
+    // fill link: any due beat, in any order
+    if (!beat_presented) begin
+      fill_valid <= 1'b0;
+      if (beats.size() > 0 && $urandom_range(99) >= fill_idle_percent) begin
+        int candidates [$];
+        candidates.delete();
+        for (int index = 0; index < beats.size(); index++) begin
+          if (beats[index].due <= edge_count
+              && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)) begin
+            candidates.push_back(index);
+          end
+        end
+        if (candidates.size() > 0) begin
+          int pick;
+          pick = candidates[$urandom_range(candidates.size() - 1)];
+          beat_current = beats[pick];
+          beats.delete(pick);
+          // a write-back transferred after the request may or may not be seen
+          if (!beat_current.stale && $urandom_range(99) < refetch_percent) begin
+            beat_current.data = memory_beat(beat_current.conn);
+          end
+          beat_presented = 1'b1;
+          fill_valid <= 1'b1;
+          fill_tag <= beat_current.tag;
+          fill_conn_id <= beat_current.conn;
+          fill_data <= beat_current.data;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+  // One process plays the AXI master. It changes its outputs at falling clk
+  // edges and judges the handshakes on the snapshots taken at clk edges on
+  // which clk_reg rose.
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    int          address_delay;
+    int          data_delay;
+    int          response_delay;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  axi_request_t axi_current;
+  int           axi_issued = 0;
+  int           axi_done = 0;
+  bit           axi_active = 1'b0;
+  bit           axi_address_done;
+  bit           axi_data_done;
+  int           axi_ticks;
+  logic [31:0]  axi_values [int];
+  logic [1:0]   axi_responses [int];
+  bit           axi_abandoned [int];
+
+  always @(negedge clk) begin
+    if (axi_active && !s_axi_aresetn) begin
+      axi_abandoned[axi_done] = 1'b1;
+      axi_responses[axi_done] = 2'bxx;
+      axi_done++;
+      axi_active = 1'b0;
+    end else if (axi_active && register_rose) begin
+      axi_ticks++;
+      if (axi_current.write) begin
+        if (s_axi_awvalid && snap_awready === 1'b1) begin
+          axi_address_done = 1'b1;
+        end
+        if (s_axi_wvalid && snap_wready === 1'b1) begin
+          axi_data_done = 1'b1;
+        end
+        if (s_axi_bready && snap_bvalid === 1'b1) begin
+          if (!(axi_address_done && axi_data_done)) begin
+            fail($sformatf("AXI write to %02h answered before both channels transferred", axi_current.address));
+          end
+          axi_responses[axi_done] = snap_bresp;
+          axi_active = 1'b0;
+        end
+      end else begin
+        if (s_axi_arvalid && snap_arready === 1'b1) begin
+          axi_address_done = 1'b1;
+        end
+        if (s_axi_rready && snap_rvalid === 1'b1) begin
+          axi_values[axi_done] = snap_rdata;
+          axi_responses[axi_done] = snap_rresp;
+          axi_active = 1'b0;
+        end
+      end
+      if (axi_active && axi_ticks > 200) begin
+        fail($sformatf("AXI access to %02h got no response", axi_current.address));
+        axi_responses[axi_done] = 2'bxx;
+        axi_active = 1'b0;
+      end
+      if (!axi_active) begin
+        axi_done++;
+      end
+    end else if (!axi_active && axi_requests.size() > 0 && s_axi_aresetn) begin
+      axi_current = axi_requests.pop_front();
+      axi_active = 1'b1;
+      axi_address_done = 1'b0;
+      axi_data_done = 1'b0;
+      axi_ticks = 0;
+    end
+
+    if (axi_active && axi_current.write) begin
+      s_axi_awaddr <= axi_current.address;
+      s_axi_wdata <= axi_current.value;
+      s_axi_wstrb <= axi_current.strobe;
+      s_axi_awvalid <= !axi_address_done && axi_ticks >= axi_current.address_delay;
+      s_axi_wvalid <= !axi_data_done && axi_ticks >= axi_current.data_delay;
+      s_axi_bready <= axi_ticks >= axi_current.response_delay;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+    end else if (axi_active) begin
+      s_axi_araddr <= axi_current.address;
+      s_axi_arvalid <= !axi_address_done && axi_ticks >= axi_current.address_delay;
+      s_axi_rready <= axi_ticks >= axi_current.response_delay;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+    end else begin
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+    end
+  end
+
+  task automatic axi_access(bit write, logic [7:0] address, logic [31:0] value, logic [3:0] strobe,
+                            int address_delay, int data_delay, int response_delay,
+                            output logic [31:0] read_value, output logic [1:0] response,
+                            output bit abandoned);
+    axi_request_t request;
+    int           ticket;
+    request.write = write;
+    request.address = address;
+    request.value = value;
+    request.strobe = strobe;
+    request.address_delay = address_delay;
+    request.data_delay = data_delay;
+    request.response_delay = response_delay;
+    ticket = axi_issued;
+    axi_issued++;
+    axi_requests.push_back(request);
+    wait (axi_done > ticket);
+    read_value = axi_values.exists(ticket) ? axi_values[ticket] : 32'hxxxx_xxxx;
+    response = axi_responses[ticket];
+    abandoned = axi_abandoned.exists(ticket);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] value,
+                           output logic [1:0] response);
+    logic [31:0] ignored;
+    bit          abandoned;
+    axi_access(1'b1, address, value, 4'b1111, 0, 0, 0, ignored, response, abandoned);
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] value,
+                          output logic [1:0] response);
+    bit abandoned;
+    axi_access(1'b0, address, 32'd0, 4'b0000, 0, 0, 0, value, response, abandoned);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value, logic [1:0] expected);
+    logic [1:0] response;
+    axi_write(address, value, response);
+    if (response !== expected) begin
+      fail($sformatf("AXI write of %08h to %02h: response %b, expected %b", value, address, response, expected));
+    end
+  endtask
+
+  task automatic check_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_read(address, value, response);
+    if (response !== AXI_OKAY) begin
+      fail($sformatf("AXI read of %02h: response %b", address, response));
+    end else if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("AXI read of %02h: %08h, expected %08h under mask %08h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi_read(address, value, response);
+    if (response !== AXI_OKAY) begin
+      fail($sformatf("AXI read of %02h: response %b", address, response));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      total += pending[stage].size() + issue_queue[stage].size();
+    end
+    return total;
+  endfunction
+
+  // One process judges when every request is answered and the links are
+  // quiet; a run waits for it with drain()
+  int    drain_requested = 0;
+  int    drain_served = 0;
+  string drain_where;
+  int    drain_quiet = 0;
+
+  always @(negedge clk) begin
+    if (drain_served < drain_requested) begin
+      if (outstanding() > 0) begin
+        drain_quiet = 0;
+        if (edge_count - last_response_edge > QUIET_CYCLE_LIMIT) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            if (pending[stage].size() > 0) begin
+              $display("  stage %0d oldest outstanding: conn %05h opcode %0d accepted at edge %0d",
+                       stage, pending[stage][0].conn, pending[stage][0].opcode, pending[stage][0].accepted);
+            end
+            if (issue_queue[stage].size() > 0) begin
+              $display("  stage %0d has %0d requests not accepted (lk_ready %b)",
+                       stage, issue_queue[stage].size(), lk_ready[stage]);
+            end
+          end
+          finish_run($sformatf("%s: %0d requests got no response for %0d cycles",
+                               drain_where, outstanding(), QUIET_CYCLE_LIMIT));
+        end
+      end else if (mem_valid === 1'b1 || beats.size() > 0 || beat_presented) begin
+        drain_quiet = 0;
+        if (edge_count - last_response_edge > QUIET_CYCLE_LIMIT) begin
+          finish_run($sformatf("%s: the links did not go quiet", drain_where));
+        end
+      end else begin
+        drain_quiet++;
+        if (drain_quiet >= 40) begin
+          drain_served++;
+        end
+      end
+    end
+  end
+
+  task automatic drain(string where);
+    int ticket;
+    drain_where = where;
+    last_response_edge = edge_count;
+    drain_quiet = 0;
+    drain_requested++;
+    ticket = drain_requested;
+    wait (drain_served >= ticket);
+  endtask
+
+  task automatic wait_ready(string where);
+    int waited;
+    waited = 0;
+    while (!(lk_ready[0] === 1'b1 && lk_ready[1] === 1'b1 && lk_ready[2] === 1'b1 && lk_ready[3] === 1'b1)
+           && waited < INIT_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= INIT_TIMEOUT) begin
+      finish_run($sformatf("%s: lk_ready did not rise after the reset", where));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      write_register(REG_HIT_COUNT + 8'(4 * stage), 32'd0, AXI_OKAY);
+      write_register(REG_MISS_COUNT + 8'(4 * stage), 32'd0, AXI_OKAY);
+      hit_responses[stage] = 0;
+      miss_responses[stage] = 0;
+    end
+  endtask
+
+  task automatic check_counters(string where);
+    cycles(20);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      logic [31:0] value;
+      read_register(REG_HIT_COUNT + 8'(4 * stage), value);
+      if (value !== 32'(hit_responses[stage])) begin
+        fail($sformatf("%s: HIT_COUNT of stage %0d reads %0d, %0d hits were answered", where, stage, value, hit_responses[stage]));
+      end
+      read_register(REG_MISS_COUNT + 8'(4 * stage), value);
+      if (value !== 32'(miss_responses[stage])) begin
+        fail($sformatf("%s: MISS_COUNT of stage %0d reads %0d, %0d responses without hit were answered", where, stage, value, miss_responses[stage]));
+      end
+    end
+  endtask
+
+  // Power-on: both resets fall together after two cycles, so that an
+  // asynchronous reset sees an edge
+  task automatic power_on();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      lk_valid[stage] = 1'b0;
+      lk_conn_id[stage] = '0;
+      lk_opcode[stage] = OP_READ;
+      lk_wdata[stage] = '0;
+      presenting[stage] = 1'b0;
+    end
+    fill_valid = 1'b0;
+    fill_tag = '0;
+    fill_conn_id = '0;
+    fill_data = '0;
+    mem_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    reg_enable = 1'b1;
+    reg_owner = SHARE_OWNER_RESET;
+    reg_readers = SHARE_READERS_RESET;
+    core_enable = 1'b1;
+    core_owner = SHARE_OWNER_RESET;
+    core_readers = SHARE_READERS_RESET;
+    model_core_reset();
+    cycles(2);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    cycles(RESET_MINIMUM + 4);
+    s_axi_aresetn = 1'b1;
+    cycles(3);
+    rst_n = 1'b1;
+    wait_ready("power-on");
+    last_response_edge = edge_count;
+  endtask
+
+  function automatic void core_reset_acts();
+    epoch_before_reset = epoch_seen;
+    epoch_seen = -1;
+    core_reset_alone = s_axi_aresetn;
+    model_core_reset();
+    beats_to_stale();
+    core_enable = reg_enable;
+    core_owner = reg_owner;
+    core_readers = reg_readers;
+  endfunction
+
+  // Core reset alone, asserted between clock edges
+  task automatic core_reset(int length);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    repeat ((length < RESET_MINIMUM) ? RESET_MINIMUM : length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Register reset alone, asserted between clock edges
+  task automatic register_reset(int length);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    s_axi_aresetn = 1'b0;
+    register_resets++;
+    // CTRL and SHARE are loaded from the core's copies at the release
+    reg_enable = core_enable;
+    reg_owner = core_owner;
+    reg_readers = core_readers;
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      hit_responses[stage] = 0;
+      miss_responses[stage] = 0;
+    end
+    repeat ((length < RESET_MINIMUM) ? RESET_MINIMUM : length) @(negedge clk);
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // SHARE takes effect only while the cache is disabled
+  task automatic set_share(logic [1:0] owner, logic [3:0] readers);
+    write_register(REG_CTRL, 32'd0, AXI_OKAY);
+    reg_enable = 1'b0;
+    core_enable = 1'b0;
+    write_register(REG_SHARE, {24'd0, readers, 2'd0, owner}, AXI_OKAY);
+    reg_owner = owner;
+    reg_readers = readers;
+    core_owner = owner;
+    core_readers = readers;
+    shared_edge.delete();
+    shared_word.delete();
+    shared_seen.delete();
+    write_register(REG_CTRL, 32'd1, AXI_OKAY);
+    reg_enable = 1'b1;
+    core_enable = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Connection sets
+  // ==========================================================================
+  function automatic logic [19:0] conn_at(int set, int tag);
+    return {12'(tag), 8'(set)};
+  endfunction
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+  task automatic finish_run(string reason);
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (reason != "") begin
+      fail(reason);
+    end
+    foreach (error_log[index]) begin
+      if (first_error == "") begin
+        first_error = error_log[index];
+      end
+      if (index < 20) begin
+        $display("MISMATCH edge %0d: %s", error_edge[index], error_log[index]);
+      end
+    end
+    if (error_count == 0) begin
+      $display("run %s: %0d edges, %0d fill requests, %0d write-backs, %0d stale beats returned",
+               test_name, edge_count, fill_requests, write_backs, stale_beats_returned);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("run %s: %0d mismatches", test_name, error_count);
+      $display("BENCH FAIL %s", first_error);
+      $error("%s", first_error);
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  function automatic logic [19:0] workload_conn(int index);
+    // sixteen sets, four connections each, so that every way is in use
+    return conn_at(16 + 9 * (index % 16), 1 + index / 16);
+  endfunction
+
+  function automatic logic [19:0] workload_pick();
+    // half of the lookups go to the first-filled connection of each set
+    if ($urandom_range(1) == 0) begin
+      return workload_conn($urandom_range(15));
+    end
+    return workload_conn($urandom_range(63));
+  endfunction
+
+  // The owner writes 14 of every 25 lookups (three blind writes and eleven
+  // read-write pairs), the other stages one in two
+  task automatic workload_stage_ops(int stage, int count);
+    int total;
+    int units [$];
+    logic [19:0] conn;
+    total = 0;
+    while (total < count) begin
+      units.delete();
+      for (int unit = 0; unit < 14 && !finished; unit++) begin
+        units.push_back((stage == int'(core_owner) && unit < 3) ? 1 : 2);
+      end
+      units.shuffle();
+      foreach (units[unit]) begin
+        conn = workload_pick();
+        if (units[unit] == 2) begin
+          issue_read(stage, conn);
+        end
+        issue_write(stage, conn);
+        total += units[unit];
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    int     window;
+    real    lowest;
+    logic [19:0] probe;
+
+    // warm-up: every stage fills and dirties the working set
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, workload_conn(index));
+      end
+    end
+    drain("workload fill");
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_write(stage, workload_conn(index));
+      end
+    end
+    drain("workload dirty");
+    clear_counters();
+
+    // sustained window at one lookup per cycle on every stage
+    window = 2000;
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      workload_stage_ops(stage, window + 40);
+    end
+    cycles(8);
+    window_start = edge_count;
+    window_end = edge_count + window;
+    cycles(window);
+    drain("workload window");
+
+    // probes: the owner writes one connection while both readers look it up
+    // every cycle, which measures the update latency exactly
+    for (int probe_index = 0; probe_index < 24 && !finished; probe_index++) begin
+      probe = workload_conn($urandom_range(63));
+      for (int step = 0; step < 24 && !finished; step++) begin
+        issue_read(2, probe);
+        issue_read(3, probe);
+        issue_read(0, workload_pick());
+        if (step == 4) begin
+          issue_write(1, probe);
+        end else begin
+          issue_read(1, workload_pick());
+        end
+      end
+    end
+    drain("workload probes");
+    check_counters("workload");
+
+    lowest = 1000.0;
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      real rate;
+      rate = real'(accepted_hits_window[stage]) / real'(window);
+      $display("stage %0d: %0d hit lookups accepted in %0d cycles", stage, accepted_hits_window[stage], window);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE lookups_per_cycle %0.3f", lowest);
+    $display("FIGURE hit_latency_max %0d", hit_latency_max);
+    $display("FIGURE update_latency_max %0d", update_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Run: write_read (write then read of one connection, DR-01)
+  // ==========================================================================
+  task automatic run_write_read();
+    logic [19:0] target;
+    logic [19:0] other_set;
+    logic [19:0] same_set;
+    logic [19:0] fresh;
+
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      target = conn_at(40 + stage, 1);
+      other_set = conn_at(60 + stage, 1);
+      same_set = conn_at(40 + stage, 2);
+      issue_read(stage, target);
+      issue_read(stage, other_set);
+      issue_read(stage, same_set);
+    end
+    drain("write_read warm-up");
+
+    for (int round = 0; round < 2 && !finished; round++) begin
+      for (int interval = 1; interval <= 4 && !finished; interval++) begin
+        for (int variant = 0; variant < 4 && !finished; variant++) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            target = conn_at(40 + stage, 1);
+            other_set = conn_at(60 + stage, 1);
+            same_set = conn_at(40 + stage, 2);
+            fresh = conn_at(80 + stage, 16 + 4 * interval + variant + 32 * round);
+            case (variant)
+              0: begin
+                // write, fillers in another set, read
+                issue_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) issue_read(stage, other_set);
+                issue_read(stage, target);
+              end
+              1: begin
+                // fillers in the same set, another way
+                issue_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) issue_read(stage, same_set);
+                issue_read(stage, target);
+              end
+              2: begin
+                // write, write, read
+                issue_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) issue_write(stage, same_set);
+                issue_write(stage, target);
+                issue_read(stage, target);
+              end
+              default: begin
+                // the same on a connection that misses
+                issue_write(stage, fresh);
+                for (int step = 1; step < interval && !finished; step++) issue_read(stage, other_set);
+                issue_read(stage, fresh);
+                issue_write(stage, fresh);
+                issue_read(stage, fresh);
+              end
+            endcase
+          end
+          cycles(12);
+        end
+      end
+      drain("write_read");
+    end
+
+    // every stage writes and reads one connection in the same cycles
+    for (int interval = 1; interval <= 4 && !finished; interval++) begin
+      target = conn_at(100, interval);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, target);
+      end
+      drain("write_read shared warm-up");
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_write(stage, target);
+        for (int step = 1; step < interval && !finished; step++) issue_read(stage, conn_at(101, stage));
+        issue_read(stage, target);
+        issue_write(stage, target);
+        issue_read(stage, target);
+      end
+      drain("write_read all stages");
+    end
+    check_counters("write_read");
+  endtask
+
+  // ==========================================================================
+  // Run: miss_chain (misses, chaining, hit under miss, DR-07)
+  // ==========================================================================
+  task automatic run_miss_chain();
+    logic [19:0] conn;
+    beat_delay_min = 20;
+    beat_delay_max = 200;
+
+    // chains of five requests to each missing connection
+    for (int index = 0; index < 10 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(2 + index, 1 + stage);
+        issue_read(stage, conn);
+        issue_write(stage, conn);
+        issue_read(stage, conn);
+        issue_write(stage, conn);
+        issue_evict(stage, conn);
+        issue_read(stage, conn);
+      end
+    end
+    drain("miss_chain chains");
+
+    // hits under misses: held connections answer while fills are due
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < 4 && !finished; index++) begin
+        issue_read(stage, conn_at(30 + index, 1));
+      end
+    end
+    drain("miss_chain warm-up");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn_at(40 + index, 2 + stage));
+        issue_write(stage, conn_at(30 + index % 4, 1));
+        issue_read(stage, conn_at(30 + (index + 1) % 4, 1));
+        issue_read(stage, conn_at(40 + index, 2 + stage));
+      end
+    end
+    drain("miss_chain hit under miss");
+
+    // more missing connections than miss entries, every stage on the same ones
+    beat_delay_min = 4;
+    beat_delay_max = 120;
+    for (int index = 0; index < 3 * MISS_ENTRIES && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(70 + index, 5);
+        if ((index + stage) % 3 == 0) begin
+          issue_write(stage, conn);
+        end else begin
+          issue_read(stage, conn);
+        end
+      end
+    end
+    drain("miss_chain many misses");
+
+    // one connection missed by all stages at offsets 0 to 5
+    for (int offset = 0; offset <= 5 && !finished; offset++) begin
+      conn = conn_at(120 + offset, 3);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int step = 0; step < offset * stage && !finished; step++) begin
+          issue_read(stage, conn_at(30 + stage % 4, 1));
+        end
+        issue_read(stage, conn);
+        issue_write(stage, conn);
+      end
+      drain("miss_chain shared fill");
+    end
+
+    // the owner writes every cycle while the other stages miss (DR-07); the
+    // readers read each written connection 11 and 14 cycles later
+    for (int index = 0; index < 32 && !finished; index++) begin
+      issue_read(1, conn_at(140 + index, 1));
+      issue_read(2, conn_at(140 + index, 1));
+      issue_read(3, conn_at(140 + index, 1));
+    end
+    drain("miss_chain burst warm-up");
+    for (int round = 0; round < 4 && !finished; round++) begin
+      for (int index = 0; index < 32 && !finished; index++) begin
+        issue_write(1, conn_at(140 + index, 1));
+        issue_read(0, conn_at(180 + index % 16, 10 + 8 * round + index / 16));
+      end
+      for (int step = 0; step < 11 && !finished; step++) begin
+        issue_read(2, conn_at(200, 1 + round));
+        issue_read(3, conn_at(200, 5 + round));
+      end
+      for (int index = 0; index < 32 && !finished; index++) begin
+        issue_read(2, conn_at(140 + index, 1));
+      end
+      for (int step = 0; step < 3 && !finished; step++) begin
+        issue_read(3, conn_at(200, 5 + round));
+      end
+      for (int index = 0; index < 32 && !finished; index++) begin
+        issue_read(3, conn_at(140 + index, 1));
+      end
+    end
+    drain("miss_chain owner burst");
+    check_counters("miss_chain");
+  endtask
+
+  // ==========================================================================
+  // Run: conflict (conflict misses and victims, DR-04)
+  // ==========================================================================
+  task automatic run_conflict();
+    logic [19:0] conn;
+
+    // every stage fills and dirties four ways of its own set
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int way = 0; way < 4 && !finished; way++) begin
+        issue_write(stage, conn_at(90 + stage, 1 + way));
+      end
+    end
+    drain("conflict fill");
+
+    // a fifth connection takes a victim; every old one is then written and
+    // read at once, so the victim must miss and come back with its data
+    for (int round = 0; round < 6 && !finished; round++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn_at(90 + stage, 5 + round));
+        for (int way = 0; way < 4 && !finished; way++) begin
+          conn = conn_at(90 + stage, 1 + (way + round) % 4);
+          issue_write(stage, conn);
+          if (way % 2 == round % 2) begin
+            issue_read(stage, conn);
+          end
+        end
+        for (int way = 0; way < 4 && !finished; way++) begin
+          issue_read(stage, conn_at(90 + stage, 1 + way));
+        end
+      end
+      drain("conflict victims");
+    end
+
+    // a reader drops a victim while the owner keeps writing it
+    for (int round = 0; round < 8 && !finished; round++) begin
+      for (int way = 0; way < 4 && !finished; way++) begin
+        issue_read(2, conn_at(110, 1 + way));
+        issue_read(3, conn_at(110, 1 + way));
+        issue_write(1, conn_at(110, 1 + way));
+      end
+      issue_read(2, conn_at(110, 5 + round % 2));
+      issue_read(3, conn_at(110, 6 - round % 2));
+      for (int step = 0; step < 20 && !finished; step++) begin
+        issue_write(1, conn_at(110, 1 + step % 4));
+        issue_read(2, conn_at(110, 1 + (step + round) % 4));
+        issue_read(3, conn_at(110, 1 + (step + 2) % 4));
+      end
+      drain("conflict reader victims");
+    end
+
+    // random traffic over eight connections of one set on every stage
+    for (int step = 0; step < 300 && !finished; step++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(120, 1 + $urandom_range(7));
+        case ($urandom_range(9))
+          0, 1, 2, 3: issue_read(stage, conn);
+          9:          issue_evict(stage, conn);
+          default:    issue_write(stage, conn);
+        endcase
+      end
+    end
+    drain("conflict random");
+    check_counters("conflict");
+  endtask
+
+  // ==========================================================================
+  // Run: evict_inclusion (evictions, inclusion, CONN_INVAL, DR-05)
+  // ==========================================================================
+  task automatic forget_everywhere(logic [19:0] conn);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      present.delete(key_of(stage, conn));
+    end
+  endtask
+
+  task automatic conn_inval(logic [19:0] conn, bit quiet);
+    logic [31:0] status;
+    int          polls;
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[1] === 1'b1 && polls < 100);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("STATUS.INVAL_BUSY stays set after CONN_INVAL of %05h", conn));
+    end
+    if (quiet) begin
+      forget_everywhere(conn);
+    end
+  endtask
+
+  task automatic run_evict_inclusion();
+    logic [19:0] conn;
+    logic [19:0] held_clean;
+    logic [19:0] held_dirty;
+
+    // evict of a dirty line, a clean line, an absent line and a pending line
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      held_clean = conn_at(10 + stage, 1);
+      held_dirty = conn_at(10 + stage, 2);
+      issue_read(stage, held_clean);
+      issue_write(stage, held_dirty);
+    end
+    drain("evict warm-up");
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      held_clean = conn_at(10 + stage, 1);
+      held_dirty = conn_at(10 + stage, 2);
+      conn = conn_at(10 + stage, 3);
+      issue_evict(stage, held_dirty);
+      issue_evict(stage, held_clean);
+      issue_evict(stage, held_dirty);
+      issue_evict(stage, conn_at(10 + stage, 9));
+      issue_read(stage, conn);
+      issue_evict(stage, conn);
+      issue_write(stage, conn);
+      issue_evict(stage, conn);
+      issue_read(stage, held_dirty);
+      issue_read(stage, held_clean);
+      issue_read(stage, conn);
+    end
+    drain("evict opcodes");
+
+    // the owner drops a connection while a reader misses on it (DR-05)
+    for (int offset = -3; offset <= 10 && !finished; offset++) begin
+      for (int reader = 2; reader <= 3 && !finished; reader++) begin
+        conn = conn_at(20 + offset + 3, reader);
+        issue_write(1, conn);
+      end
+      drain("DR-05 warm-up");
+      for (int reader = 2; reader <= 3 && !finished; reader++) begin
+        conn = conn_at(20 + offset + 3, reader);
+        for (int step = 0; step < ((offset < 0) ? -offset : 0) && !finished; step++) begin
+          issue_read(1, conn_at(19, 1));
+        end
+        issue_evict(1, conn);
+        for (int step = 0; step < ((offset > 0) ? offset : 0) && !finished; step++) begin
+          issue_read(reader, conn_at(19, 1));
+        end
+        issue_read(reader, conn);
+        issue_write(reader, conn);
+        issue_read(reader, conn);
+      end
+      drain("DR-05");
+    end
+
+    // twelve connections in one directory set overflow its eight ways
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < 3 && !finished; index++) begin
+        issue_write(stage, conn_at(119, 1 + 3 * stage + index));
+      end
+    end
+    drain("inclusion fill");
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < 3 && !finished; index++) begin
+        issue_read(stage, conn_at(119, 1 + 3 * stage + index));
+      end
+    end
+    drain("inclusion read-back");
+    for (int step = 0; step < 200 && !finished; step++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(119, 1 + $urandom_range(11));
+        case ($urandom_range(9))
+          0, 1, 2, 3: issue_read(stage, conn);
+          9:          issue_evict(stage, conn);
+          default:    issue_write(stage, conn);
+        endcase
+      end
+    end
+    drain("inclusion random");
+
+    // CONN_INVAL of a line held dirty by every stage, then of an absent line
+    conn = conn_at(51, 1);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      issue_write(stage, conn);
+    end
+    drain("CONN_INVAL warm-up");
+    conn_inval(conn, 1'b1);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      issue_read(stage, conn);
+      issue_read(stage, conn);
+    end
+    drain("CONN_INVAL read-back");
+    conn_inval(conn_at(52, 9), 1'b1);
+
+    // CONN_INVAL against traffic on the same connection
+    conn = conn_at(53, 1);
+    noisy[int'(conn)] = 1'b1;
+    for (int step = 0; step < 60 && !finished; step++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        case ($urandom_range(4))
+          0, 1:    issue_read(stage, conn);
+          2:       issue_evict(stage, conn);
+          default: issue_write(stage, conn);
+        endcase
+      end
+    end
+    cycles(10);
+    conn_inval(conn, 1'b0);
+    drain("CONN_INVAL under traffic");
+    check_counters("evict_inclusion");
+  endtask
+
+  // ==========================================================================
+  // Run: shared_race (DR-02, DR-03, second review cases 1 to 3)
+  // ==========================================================================
+  task automatic run_shared_race();
+    logic [19:0] conn;
+    logic [19:0] filler;
+
+    // owner and reader write one connection at offsets -10 to 10 (DR-02)
+    filler = conn_at(49, 1);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      issue_read(stage, filler);
+    end
+    for (int offset = -10; offset <= 10 && !finished; offset++) begin
+      conn = conn_at(30 + offset + 10, 1);
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+      end
+      drain("DR-02 warm-up");
+      for (int step = 0; step < ((offset > 0) ? offset : 0) && !finished; step++) begin
+        issue_read(1, filler);
+      end
+      issue_write(1, conn);
+      for (int step = 0; step < ((offset < 0) ? -offset : 0) && !finished; step++) begin
+        issue_read(2, filler);
+      end
+      issue_write(2, conn);
+      for (int step = 0; step < ((offset < 0) ? 0 : offset) && !finished; step++) begin
+        issue_read(3, filler);
+      end
+      issue_write(3, conn);
+      for (int step = 0; step < 14 && !finished; step++) begin
+        for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+          issue_read(stage, filler);
+        end
+      end
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+      end
+      drain("DR-02");
+    end
+
+    // owner write misses while the readers hold the line (DR-03)
+    beat_delay_min = 150;
+    beat_delay_max = 250;
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(70 + index, 1);
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+      end
+      drain("DR-03 warm-up");
+      issue_evict(1, conn);
+      drain("DR-03 owner drop");
+      for (int step = 0; step < 3 && !finished; step++) begin
+        issue_read(1, filler);
+      end
+      issue_write(1, conn);
+      for (int step = 0; step < 30 && !finished; step++) begin
+        issue_read(2, conn);
+        issue_read(3, conn);
+      end
+      drain("DR-03");
+    end
+    beat_delay_min = 4;
+    beat_delay_max = 40;
+
+    // case 1: a bank rejoins a fill that is older than its own write-back
+    for (int variant = 0; variant < 7 && !finished; variant++) begin
+      conn = conn_at(80 + variant, 1);
+      if (variant == 0) begin
+        issue_write(0, conn);
+      end else begin
+        issue_write(1, conn);
+      end
+      drain("case 1 warm-up");
+      mem_ready_forced_low = 1'b1;
+      cycles(2);
+      issue_read(3, conn);
+      if (variant == 0) begin
+        cycles(10);
+        issue_evict(0, conn);
+        cycles(10);
+        issue_read(0, conn);
+      end else begin
+        for (int step = 0; step < variant - 1 && !finished; step++) begin
+          issue_read(1, filler);
+        end
+        issue_evict(1, conn);
+        cycles(12);
+        issue_read(2, conn);
+      end
+      cycles(30);
+      mem_ready_forced_low = 1'b0;
+      drain("case 1");
+      issue_read(3, conn);
+      issue_read(0, conn);
+      drain("case 1 read-back");
+    end
+
+    // case 2: updates against reads in flight and against reader writes
+    conn = conn_at(90, 1);
+    for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+      issue_read(stage, conn);
+    end
+    drain("case 2 warm-up");
+    for (int step = 0; step < 24 && !finished; step++) begin
+      issue_read(2, conn);
+      if (step == 6) begin
+        issue_write(1, conn);
+      end else begin
+        issue_read(1, filler);
+      end
+    end
+    drain("case 2 reads in flight");
+    cycles(40);
+    issue_read(2, conn);
+    issue_read(3, conn);
+    drain("case 2 later read");
+    for (int offset = 0; offset <= 12 && !finished; offset++) begin
+      conn = conn_at(91 + offset, 1);
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+        issue_read(stage, conn_at(91 + offset, 2));
+      end
+      drain("case 2 warm-up");
+      issue_write(1, conn);
+      for (int step = 0; step < 16 && !finished; step++) begin
+        if (step == offset) begin
+          issue_write(2, conn);
+          issue_write(3, conn);
+        end else begin
+          issue_read(2, conn_at(91 + offset, 2));
+          issue_read(3, conn_at(91 + offset, 2));
+        end
+      end
+      cycles(30);
+      issue_read(2, conn);
+      issue_read(3, conn);
+      drain("case 2 reader writes");
+    end
+
+    // case 3: owner writes every cycle while stage 0 misses; the readers
+    // read each connection 11 and 12 cycles after the owner's write
+    for (int index = 0; index < 48 && !finished; index++) begin
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn_at(130 + index, 1));
+      end
+    end
+    drain("case 3 warm-up");
+    for (int round = 0; round < 3 && !finished; round++) begin
+      for (int step = 0; step < 11 && !finished; step++) begin
+        issue_read(2, filler);
+      end
+      for (int step = 0; step < 12 && !finished; step++) begin
+        issue_read(3, filler);
+      end
+      for (int index = 0; index < 48 && !finished; index++) begin
+        issue_write(1, conn_at(130 + index, 1));
+        issue_read(0, conn_at(130 + index, 4 + round));
+        issue_read(2, conn_at(130 + index, 1));
+        issue_read(3, conn_at(130 + index, 1));
+      end
+      drain("case 3");
+    end
+    check_counters("shared_race");
+  endtask
+
+  // ==========================================================================
+  // Run: ecc (ECC_INJECT on a hit, a fill and a victim)
+  // ==========================================================================
+  task automatic inject(int stage, logic [13:0] mask);
+    write_register(REG_ECC_INJECT, {14'd0, 2'(stage), 2'd0, mask}, AXI_OKAY);
+  endtask
+
+  task automatic ecc_counts(output int corrected, output int detected);
+    logic [31:0] value;
+    read_register(REG_ECC_CORR, value);
+    corrected = int'(value);
+    read_register(REG_ECC_DET, value);
+    detected = int'(value);
+  endtask
+
+  task automatic expect_counts(string where, int corrected_before, int detected_before,
+                               int corrected_low, int corrected_high,
+                               int detected_low, int detected_high);
+    int corrected;
+    int detected;
+    cycles(20);
+    ecc_counts(corrected, detected);
+    if (corrected - corrected_before < corrected_low || corrected - corrected_before > corrected_high) begin
+      fail($sformatf("%s: ECC_CORR rose by %0d, expected %0d to %0d", where,
+                     corrected - corrected_before, corrected_low, corrected_high));
+    end
+    if (detected - detected_before < detected_low || detected - detected_before > detected_high) begin
+      fail($sformatf("%s: ECC_DET rose by %0d, expected %0d to %0d", where,
+                     detected - detected_before, detected_low, detected_high));
+    end
+  endtask
+
+  task automatic expect_err(string where, int stage, bit expected);
+    if (last_err[stage] !== expected) begin
+      fail($sformatf("%s: rsp%0d_err %b, expected %b", where, stage, last_err[stage], expected));
+    end
+  endtask
+
+  task automatic run_ecc();
+    int          corrected;
+    int          detected;
+    logic [19:0] conn;
+
+    for (int index = 0; index < 4 && !finished; index++) begin
+      issue_read(0, conn_at(32 + index, 1));
+    end
+    issue_read(3, conn_at(36, 1));
+    issue_read(1, conn_at(36, 1));
+    drain("ecc warm-up");
+
+    // a hit, one flipped check bit of word 0: corrected
+    conn = conn_at(32, 1);
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00000000000001);
+    issue_write(0, conn);
+    drain("ecc hit corrected write");
+    issue_read(0, conn);
+    drain("ecc hit corrected read");
+    expect_err("ecc hit corrected", 0, 1'b0);
+    expect_counts("ecc hit corrected", corrected, detected, 1, 1, 0, 0);
+
+    // a hit, two flipped check bits of word 1: detected
+    conn = conn_at(33, 1);
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00000110000000);
+    ecc_key = key_of(0, conn);
+    ecc_may_detect = 1'b1;
+    issue_write(0, conn);
+    drain("ecc hit detected write");
+    issue_read(0, conn);
+    drain("ecc hit detected read");
+    expect_err("ecc hit detected", 0, 1'b1);
+    expect_counts("ecc hit detected", corrected, detected, 0, 0, 1, 1);
+    issue_write(0, conn);
+    drain("ecc rewrite");
+    ecc_may_detect = 1'b0;
+    issue_read(0, conn);
+    drain("ecc rewrite read");
+    expect_err("ecc rewrite", 0, 1'b0);
+
+    // a reader's write keeps word 1, one flipped check bit there: corrected
+    conn = conn_at(36, 1);
+    ecc_counts(corrected, detected);
+    inject(3, 14'b00000010000000);
+    issue_write(3, conn);
+    drain("ecc reader write");
+    issue_read(3, conn);
+    drain("ecc reader read");
+    expect_err("ecc reader", 3, 1'b0);
+    expect_counts("ecc reader", corrected, detected, 1, 1, 0, 0);
+
+    // a fill, corrected and detected
+    conn = conn_at(40, 1);
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00000000001000);
+    issue_read(0, conn);
+    drain("ecc fill corrected miss");
+    expect_err("ecc fill corrected miss", 0, 1'b0);
+    issue_read(0, conn);
+    drain("ecc fill corrected read");
+    expect_err("ecc fill corrected", 0, 1'b0);
+    expect_counts("ecc fill corrected", corrected, detected, 1, 2, 0, 0);
+
+    conn = conn_at(41, 1);
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00000000000101);
+    ecc_key = key_of(0, conn);
+    ecc_may_detect = 1'b1;
+    issue_read(0, conn);
+    drain("ecc fill detected miss");
+    issue_read(0, conn);
+    drain("ecc fill detected read");
+    expect_err("ecc fill detected", 0, 1'b1);
+    expect_counts("ecc fill detected", corrected, detected, 0, 0, 1, 2);
+    issue_write(0, conn);
+    drain("ecc fill rewrite");
+    ecc_may_detect = 1'b0;
+
+    // a victim, corrected: four new connections push it out of its set
+    conn = conn_at(44, 1);
+    issue_read(0, conn);
+    drain("ecc victim warm-up");
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00000000010000);
+    issue_write(0, conn);
+    drain("ecc victim write");
+    for (int way = 0; way < 4 && !finished; way++) begin
+      issue_read(0, conn_at(44, 2 + way));
+    end
+    drain("ecc victim corrected");
+    expect_counts("ecc victim corrected", corrected, detected, 1, 1, 0, 0);
+    issue_read(0, conn);
+    drain("ecc victim corrected read-back");
+    expect_err("ecc victim corrected read-back", 0, 1'b0);
+
+    // a victim, detected: the write-back still carries the stored data bits
+    conn = conn_at(45, 1);
+    issue_read(0, conn);
+    drain("ecc victim warm-up");
+    ecc_counts(corrected, detected);
+    inject(0, 14'b00011000000000);
+    issue_write(0, conn);
+    drain("ecc victim write");
+    for (int way = 0; way < 4 && !finished; way++) begin
+      issue_read(0, conn_at(45, 2 + way));
+    end
+    drain("ecc victim detected");
+    expect_counts("ecc victim detected", corrected, detected, 0, 0, 1, 1);
+    issue_read(0, conn);
+    drain("ecc victim detected read-back");
+    expect_err("ecc victim detected read-back", 0, 1'b0);
+
+    // the counters clear on a write
+    write_register(REG_ECC_CORR, 32'd0, AXI_OKAY);
+    write_register(REG_ECC_DET, 32'd0, AXI_OKAY);
+    check_register(REG_ECC_CORR, 32'd0, 32'hFFFF_FFFF);
+    check_register(REG_ECC_DET, 32'd0, 32'hFFFF_FFFF);
+    check_counters("ecc");
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure (memory and fill link back-pressure, DR-08)
+  // ==========================================================================
+  task automatic random_traffic(int steps, int conns, int set_base, int evict_percent);
+    logic [19:0] conn;
+    int          choice;
+    for (int step = 0; step < steps && !finished; step++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        choice = $urandom_range(conns - 1);
+        conn = conn_at(set_base + choice % 64, 1 + choice / 64);
+        choice = $urandom_range(99);
+        if (choice < evict_percent) begin
+          issue_evict(stage, conn);
+        end else if (choice < 50) begin
+          issue_write(stage, conn);
+        end else begin
+          issue_read(stage, conn);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_backpressure();
+    // every stage holds sixteen dirty lines
+    for (int index = 0; index < 16 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_write(stage, conn_at(64 + index, 1 + stage));
+      end
+    end
+    drain("backpressure warm-up");
+
+    // mem_ready low for 160 cycles while 64 dirty lines are evicted and
+    // 24 connections miss
+    mem_ready_forced_low = 1'b1;
+    for (int index = 0; index < 16 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_evict(stage, conn_at(64 + index, 1 + stage));
+        if (index < 6) begin
+          issue_read(stage, conn_at(128 + index, 1 + stage));
+        end
+      end
+    end
+    cycles(160);
+    mem_ready_forced_low = 1'b0;
+    drain("backpressure release");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn_at(64 + index, 1 + stage));
+      end
+    end
+    drain("backpressure read-back");
+
+    // slow memory and slow beats, with gaps on the fill link
+    beat_delay_min = 60;
+    beat_delay_max = 300;
+    fill_idle_percent = 60;
+    mem_ready_percent = 30;
+    random_traffic(150, 128, 0, 20);
+    drain("backpressure slow links");
+
+    // mem_ready low for 120 cycles in the middle of random traffic
+    beat_delay_min = 4;
+    beat_delay_max = 60;
+    fill_idle_percent = 10;
+    mem_ready_percent = 80;
+    random_traffic(200, 128, 0, 20);
+    cycles(60);
+    mem_ready_forced_low = 1'b1;
+    cycles(120);
+    mem_ready_forced_low = 1'b0;
+    drain("backpressure pause");
+    check_counters("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset (core reset alone, DR-09, second review cases 5 and 6)
+  // ==========================================================================
+  task automatic core_reset_and_check(string where, int length);
+    logic [31:0] status;
+    fork
+      core_reset(length);
+      begin
+        // the register domain keeps running during the core reset
+        cycles(8);
+        read_register(REG_STATUS, status);
+        if (status[2] !== 1'b1 || status[0] !== 1'b0) begin
+          fail($sformatf("%s: STATUS %08h during the core reset", where, status));
+        end
+        write_register(REG_CONN_INVAL, 32'h0000_0101, AXI_SLVERR);
+      end
+    join
+    // STATUS and a refused CONN_INVAL in the first cycles after the reset
+    read_register(REG_STATUS, status);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS.INIT_DONE is set right after the core reset", where));
+    end
+    write_register(REG_CONN_INVAL, 32'h0000_0101, AXI_SLVERR);
+    wait_ready(where);
+    last_response_edge = edge_count;
+  endtask
+
+  task automatic shared_owner_check(string where);
+    logic [19:0] conn;
+    // the core's SHARE decides whose writes reach the readers
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(200 + index, 1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+      end
+    end
+    drain(where);
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(200 + index, 1);
+      issue_write(index % 2, conn);
+    end
+    cycles(20);
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(200 + index, 1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        issue_read(stage, conn);
+      end
+    end
+    drain(where);
+  endtask
+
+  task automatic run_core_reset();
+    set_share(2'd0, 4'b1100);
+
+    // fills outstanding when the core reset arrives
+    beat_delay_min = 60;
+    beat_delay_max = 240;
+    random_traffic(200, 96, 0, 10);
+    cycles(160);
+    if (beats.size() == 0 && !beat_presented) begin
+      fail("core_reset: no fill was outstanding at the core reset");
+    end
+    hold_stale_beats = 1'b1;
+    stale_release_edge = edge_count + 300;
+    core_reset_and_check("core reset", 6);
+    // requests held on every lk port from the first cycle after the reset
+    drain("core reset traffic");
+    if (stale_beats_returned == 0) begin
+      fail("core_reset: no stale beat was returned after the core reset");
+    end
+    shared_owner_check("core reset owner");
+
+    // two core resets in a row with fills outstanding (case 5)
+    beat_delay_min = 100;
+    beat_delay_max = 300;
+    random_traffic(60, 64, 0, 0);
+    cycles(80);
+    stale_release_edge = edge_count + 3000;
+    core_reset(4);
+    cycles(20);
+    core_reset_and_check("second core reset", 4);
+    beat_delay_min = 4;
+    beat_delay_max = 40;
+    random_traffic(150, 64, 0, 10);
+    cycles(300);
+    stale_release_edge = edge_count;
+    drain("two core resets");
+
+    // one more reset with a request waiting, then the counters
+    random_traffic(20, 32, 0, 0);
+    cycles(30);
+    core_reset_and_check("third core reset", 3);
+    drain("third core reset");
+    clear_counters();
+    random_traffic(100, 64, 0, 10);
+    drain("after resets");
+    check_counters("core_reset");
+    shared_owner_check("owner after resets");
+  endtask
+
+  // ==========================================================================
+  // Run: reg_reset (register reset alone, DR-10, second review cases 4 and 6)
+  // ==========================================================================
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    logic [1:0]  response;
+
+    set_share(2'd0, 4'b1100);
+    random_traffic(300, 96, 0, 10);
+    cycles(150);
+    register_reset(5);
+    // AXI read in the first cycle after the register reset: SHARE and CTRL
+    // show the core's copies (owner 0)
+    axi_read(REG_SHARE, value, response);
+    if (response !== AXI_OKAY || value !== 32'h0000_00C0) begin
+      fail($sformatf("SHARE after the register reset reads %08h response %b, expected 000000c0", value, response));
+    end
+    check_register(REG_CTRL, 32'd1, 32'hFFFF_FFFF);
+    check_register(REG_CONN_INVAL, 32'd0, 32'hFFFF_FFFF);
+    drain("register reset traffic");
+    // the core keeps owner 0 although SHARE reads the reset value
+    shared_owner_check("register reset owner");
+
+    // SHARE is refused while enabled
+    write_register(REG_SHARE, 32'h0000_0032, AXI_SLVERR);
+    check_register(REG_SHARE, 32'h0000_00C0, 32'hFFFF_FFFF);
+
+    // a write racing the register reset assertion; the core then holds
+    // either the old or the new SHARE, which only a core reset replaces
+    for (int offset = 0; offset < 4 && !finished; offset++) begin
+      fork
+        begin
+          logic [1:0] ignored;
+          axi_write(REG_CTRL, 32'd1, ignored);
+        end
+        begin
+          cycles(2 + offset);
+          #(period_ns * 0.1 * offset);
+          register_reset(3);
+        end
+      join
+      cycles(4);
+      check_register(REG_CTRL, 32'd1, 32'h1);
+    end
+    random_traffic(40, 32, 0, 0);
+    drain("register reset race");
+
+    // a core reset alone reloads the core copies from the registers
+    core_reset_and_check("core reset after register reset", 4);
+    shared_owner_check("owner after core reset");
+    clear_counters();
+    random_traffic(100, 64, 0, 10);
+    drain("reg_reset counters");
+    check_counters("reg_reset");
+  endtask
+
+  // ==========================================================================
+  // Run: regmap (register map)
+  // ==========================================================================
+  task automatic axi_write_split(logic [7:0] address, logic [31:0] value, int address_delay,
+                                 int data_delay, int response_delay, logic [1:0] expected);
+    logic [31:0] ignored;
+    logic [1:0]  response;
+    bit          abandoned;
+    axi_access(1'b1, address, value, 4'b1111, address_delay, data_delay, response_delay,
+               ignored, response, abandoned);
+    if (response !== expected) begin
+      fail($sformatf("AXI write of %08h to %02h: response %b, expected %b", value, address, response, expected));
+    end
+  endtask
+
+  task automatic write_strobed(logic [7:0] address, logic [31:0] value, logic [3:0] strobe,
+                               logic [1:0] expected);
+    logic [31:0] ignored;
+    logic [1:0]  response;
+    bit          abandoned;
+    axi_access(1'b1, address, value, strobe, 0, 0, 0, ignored, response, abandoned);
+    if (response !== expected) begin
+      fail($sformatf("AXI write of %08h strobe %b to %02h: response %b, expected %b",
+                     value, strobe, address, response, expected));
+    end
+  endtask
+
+  task automatic run_regmap();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [7:0]  unmapped [6] = '{8'h14, 8'h18, 8'h1C, 8'h48, 8'h80, 8'hFC};
+    longint      blocked_from;
+
+    // reset values
+    check_register(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
+    check_register(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    check_register(REG_SHARE, 32'h0000_00C1, 32'hFFFF_FFFF);
+    check_register(REG_CONN_INVAL, 32'd0, 32'hFFFF_FFFF);
+    check_register(REG_ECC_INJECT, 32'd0, 32'hFFFF_FFFF);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      check_register(REG_HIT_COUNT + 8'(4 * stage), 32'd0, 32'hFFFF_FFFF);
+      check_register(REG_MISS_COUNT + 8'(4 * stage), 32'd0, 32'hFFFF_FFFF);
+    end
+    check_register(REG_ECC_CORR, 32'd0, 32'hFFFF_FFFF);
+    check_register(REG_ECC_DET, 32'd0, 32'hFFFF_FFFF);
+
+    // unmapped addresses, and address bits 1:0 ignored
+    foreach (unmapped[index]) begin
+      axi_read(unmapped[index], value, response);
+      if (response !== AXI_SLVERR || value !== 32'd0) begin
+        fail($sformatf("read of unmapped %02h: %08h response %b", unmapped[index], value, response));
+      end
+      write_register(unmapped[index], 32'hFFFF_FFFF, AXI_SLVERR);
+    end
+    check_register(8'h0B, 32'h0000_00C1, 32'hFFFF_FFFF);
+    check_register(8'h01, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // read-only STATUS ignores writes
+    write_register(REG_STATUS, 32'hFFFF_FFFF, AXI_OKAY);
+    check_register(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+
+    // SHARE only while disabled; unlisted bits read zero; strobes
+    write_register(REG_SHARE, 32'h0000_0032, AXI_SLVERR);
+    check_register(REG_SHARE, 32'h0000_00C1, 32'hFFFF_FFFF);
+    write_register(REG_CTRL, 32'hFFFF_FFFE, AXI_OKAY);
+    check_register(REG_CTRL, 32'd0, 32'hFFFF_FFFF);
+    write_register(REG_SHARE, 32'hFFFF_FF32, AXI_OKAY);
+    check_register(REG_SHARE, 32'h0000_0032, 32'hFFFF_FFFF);
+    write_strobed(REG_SHARE, 32'h0000_00C1, 4'b0000, AXI_OKAY);
+    check_register(REG_SHARE, 32'h0000_0032, 32'hFFFF_FFFF);
+    write_strobed(REG_SHARE, 32'hFFFF_FFC1, 4'b0001, AXI_OKAY);
+    check_register(REG_SHARE, 32'h0000_00C1, 32'hFFFF_FFFF);
+    write_register(REG_CTRL, 32'd1, AXI_OKAY);
+    check_register(REG_CTRL, 32'd1, 32'hFFFF_FFFF);
+
+    // ECC_INJECT reads back its fields; strobes pick bytes; a zero mask
+    // leaves an arm without effect
+    write_register(REG_ECC_INJECT, 32'hFFFF_FFFF, AXI_OKAY);
+    check_register(REG_ECC_INJECT, 32'h0003_3FFF, 32'hFFFF_FFFF);
+    write_strobed(REG_ECC_INJECT, 32'h0001_0000, 4'b0100, AXI_OKAY);
+    check_register(REG_ECC_INJECT, 32'h0001_3FFF, 32'hFFFF_FFFF);
+    write_strobed(REG_ECC_INJECT, 32'h0000_0000, 4'b0011, AXI_OKAY);
+    check_register(REG_ECC_INJECT, 32'h0001_0000, 32'hFFFF_FFFF);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      write_register(REG_ECC_INJECT, {14'd0, 2'(stage), 16'd0}, AXI_OKAY);
+    end
+
+    // channel orders: address first, data first, late response
+    axi_write_split(REG_ECC_CORR, 32'd0, 0, 3, 0, AXI_OKAY);
+    axi_write_split(REG_ECC_DET, 32'd0, 4, 0, 0, AXI_OKAY);
+    axi_write_split(REG_ECC_CORR, 32'd0, 1, 1, 6, AXI_OKAY);
+    axi_write_split(8'h14, 32'd5, 2, 0, 3, AXI_SLVERR);
+
+    // the counters follow the responses; a write clears them only with a strobe
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < 3 + stage && !finished; index++) begin
+        issue_read(stage, conn_at(5 + index, 1));
+        issue_read(stage, conn_at(5 + index, 1));
+        issue_write(stage, conn_at(5 + index, 1));
+      end
+    end
+    drain("regmap traffic");
+    check_counters("regmap");
+    write_strobed(REG_HIT_COUNT, 32'd0, 4'b0000, AXI_OKAY);
+    check_counters("regmap no strobe");
+    clear_counters();
+    check_counters("regmap cleared");
+
+    // CONN_INVAL reads back the connection and takes writes
+    conn_inval(conn_at(5, 1), 1'b1);
+    check_register(REG_CONN_INVAL, {12'd0, conn_at(5, 1)}, 32'hFFFF_FFFF);
+    check_register(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      issue_read(stage, conn_at(5, 1));
+    end
+    drain("regmap after CONN_INVAL");
+
+    // ENABLE 0 stops the lookup ports within 6 cycles of the write
+    random_traffic(60, 64, 0, 10);
+    cycles(20);
+    write_register(REG_CTRL, 32'd0, AXI_OKAY);
+    blocked_from = edge_count + 7;
+    lookups_blocked_after = blocked_from;
+    cycles(40);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      if (lk_ready[stage] !== 1'b0) begin
+        fail($sformatf("lk%0d_ready is high while ENABLE is 0", stage));
+      end
+    end
+    write_register(REG_CTRL, 32'd1, AXI_OKAY);
+    lookups_blocked_after = -1;
+    drain("regmap enable");
+    check_counters("regmap enable");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  bit started = 1'b0;
+
+  task automatic complete_run();
+    drain("end of run");
+    finish_run("");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    case (test_name)
+      "workload", "write_read", "miss_chain", "conflict", "evict_inclusion", "shared_race",
+      "ecc", "backpressure", "core_reset", "reg_reset", "regmap": begin
+        power_on();
+        started = 1'b1;
+      end
+      default: finish_run($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "write_read") begin
+      run_write_read();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "miss_chain") begin
+      run_miss_chain();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "conflict") begin
+      run_conflict();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "evict_inclusion") begin
+      run_evict_inclusion();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "shared_race") begin
+      run_shared_race();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      run_ecc();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reg_reset") begin
+      run_reg_reset();
+      complete_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "regmap") begin
+      run_regmap();
+      complete_run();
+    end
+  end
+
+endmodule
