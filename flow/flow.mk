@@ -22,8 +22,8 @@ BLACKBOXES_csc_top  := csc_bank csc_dir
 
 # The top places the partitions by the views of their placed layouts
 VIEWS_DIR           := $(FLOW_BUILD)/views
-PLACE_INPUTS_csc_top := $(VIEWS_DIR)/csc_bank.lef $(VIEWS_DIR)/csc_bank.lib \
-                        $(VIEWS_DIR)/csc_dir.lef $(VIEWS_DIR)/csc_dir.lib
+PLACE_INPUTS_csc_top := $(VIEWS_DIR)/csc_bank.lef $(VIEWS_DIR)/csc_bank_slow.lib \
+                        $(VIEWS_DIR)/csc_dir.lef $(VIEWS_DIR)/csc_dir_slow.lib
 
 PLACE_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
                do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc \
@@ -91,14 +91,14 @@ place-$(1): $$($(1)_PLACED_DEF)
 def-$(1): $$($(1)_PLACED_DEF)
 
 # LEF and SS timing view of the placed layout, for the top
-$(VIEWS_DIR)/$(1).lib: $$($(1)_PLACED_DEF)
+$(VIEWS_DIR)/$(1)_slow.lib: $$($(1)_PLACED_DEF)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/2_floorplan.sdc > $(VIEWS_DIR)/$(1).sdc
 	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb VIEW_SDC=$(abspath $(VIEWS_DIR))/$(1).sdc \
-	  VIEW_OUT=$(abspath $(VIEWS_DIR))/$(1) VIEW_NAME=$(1) \
+	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(1).lef VIEW_LIB=$(abspath $(VIEWS_DIR))/$(1)_slow.lib VIEW_NAME=$(1) \
 	  $$(call router_script,flow/write_abstract.tcl,$(VIEWS_DIR)/$(1).log)
 
-$(VIEWS_DIR)/$(1).lef: $(VIEWS_DIR)/$(1).lib
+$(VIEWS_DIR)/$(1).lef: $(VIEWS_DIR)/$(1)_slow.lib
 
 # Floorplan and scan targets held against the placed design
 .PHONY: check-floorplan-$(1)

@@ -23,5 +23,5 @@ source   $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).lef
-write_timing_model -library_name $::env(VIEW_NAME)_ss $::env(VIEW_OUT).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+write_timing_model -library_name $::env(VIEW_NAME)_slow $::env(VIEW_LIB)

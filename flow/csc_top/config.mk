@@ -17,8 +17,8 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                               $(BLOCK_VIEWS_DIR)/csc_bank.lef \
                               $(BLOCK_VIEWS_DIR)/csc_dir.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                              $(BLOCK_VIEWS_DIR)/csc_bank.lib \
-                              $(BLOCK_VIEWS_DIR)/csc_dir.lib
+                              $(BLOCK_VIEWS_DIR)/csc_bank_slow.lib \
+                              $(BLOCK_VIEWS_DIR)/csc_dir_slow.lib
 export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
