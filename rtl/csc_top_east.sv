@@ -3,8 +3,9 @@
 // ============================================================================
 
 // The FIFO never refuses: it holds at most one fill request per fill entry and
-// one write-back per write-back entry, 64 in all. A write-back and a fill
-// request queued in one cycle enter in that order.
+// one write-back per write-back entry, 64 in all. Write-backs take their places
+// in bank order, ahead of a fill request queued at the same edge, and write
+// their entries later. The head waits until its entry is written.
 module csc_top_east
   import csc_pkg::*;
 #(
@@ -14,42 +15,45 @@ module csc_top_east
   localparam int POINTER_W         = $clog2(DEPTH)
 )
 (
-  input  logic                         clk,
-  input  logic                         reset_n,
-  input  logic                         epoch,
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            epoch,
 
   // Directory fill requests
-  input  logic                         mreq_valid,
-  input  logic [TRACKER_W-1:0]         mreq_index,
-  input  logic [CONN_W-1:0]            mreq_conn_id,
+  input  logic                            mreq_valid,
+  input  logic [TRACKER_W-1:0]            mreq_index,
+  input  logic [CONN_W-1:0]               mreq_conn_id,
 
   // Write-backs
-  input  logic                         push_valid,
-  input  logic [WRITEBACK_W-1:0]       push_index,
-  input  logic [1:0]                   push_slot,
-  input  logic [CONN_W-1:0]            push_conn_id,
-  input  logic [WRITEBACK_ENTRIES-1:0] entry_written,
-  output logic                         release_valid,
-  output logic [WRITEBACK_W-1:0]       release_index,
+  input  logic [NUM_STAGES-1:0]           reserve,
+  output logic [NUM_STAGES*STAGING_W-1:0] reserve_position,
+  input  logic                            push_valid,
+  input  logic [STAGING_W-1:0]            push_position,
+  input  logic [WRITEBACK_W-1:0]          push_index,
+  input  logic [1:0]                      push_slot,
+  input  logic [CONN_W-1:0]               push_conn_id,
+  input  logic [WRITEBACK_ENTRIES-1:0]    entry_written,
+  output logic                            release_valid,
+  output logic [WRITEBACK_W-1:0]          release_index,
 
   // Staging read
-  output logic                         staging_request,
-  output logic [WRITEBACK_W-1:0]       staging_index,
-  input  logic                         staging_done,
-  input  logic [BEAT_W-1:0]            staging_rdata,
+  output logic                            staging_request,
+  output logic [WRITEBACK_W-1:0]          staging_index,
+  input  logic                            staging_done,
+  input  logic [BEAT_W-1:0]               staging_rdata,
 
   // Fill requests sent
-  output logic                         sent_valid,
-  output logic [TRACKER_W-1:0]         sent_index,
+  output logic                            sent_valid,
+  output logic [TRACKER_W-1:0]            sent_index,
 
   // Memory link
-  output logic                         mem_valid,
-  input  logic                         mem_ready,
-  output logic                         mem_op,
-  output logic [LINK_TAG_W-1:0]        mem_tag,
-  output logic [CONN_W-1:0]            mem_conn_id,
-  output logic [NUM_STAGES-1:0]        mem_mask,
-  output logic [BEAT_W-1:0]            mem_data
+  output logic                            mem_valid,
+  input  logic                            mem_ready,
+  output logic                            mem_op,
+  output logic [LINK_TAG_W-1:0]           mem_tag,
+  output logic [CONN_W-1:0]               mem_conn_id,
+  output logic [NUM_STAGES-1:0]           mem_mask,
+  output logic [BEAT_W-1:0]               mem_data
 );
 
   localparam int ENTRY_INDEX_W = (WRITEBACK_W > TRACKER_W) ? WRITEBACK_W : TRACKER_W;
@@ -85,6 +89,7 @@ module csc_top_east
   // FIFO
   // ==========================================================================
   entry_t             fifo_q [DEPTH];
+  logic [DEPTH-1:0]   written_q;
   logic [POINTER_W:0] write_pointer_q;
   logic [POINTER_W:0] read_pointer_q;
   logic [POINTER_W:0] request_pointer;
@@ -97,11 +102,20 @@ module csc_top_east
   assign push_entry    = '{writeback: 1'b1, index: ENTRY_INDEX_W'(push_index), slot: push_slot, conn_id: push_conn_id};
   assign request_entry = '{writeback: 1'b0, index: ENTRY_INDEX_W'(request_index_q), slot: 2'd0, conn_id: request_conn_id_q};
 
-  assign request_pointer = write_pointer_q + (POINTER_W+1)'(push_valid);
+  // Places of the write-backs reserved at this edge, then the fill request
+  always_comb begin
+    logic [POINTER_W:0] place;
+    place = write_pointer_q;
+    for (int s = 0; s < NUM_STAGES; s++) begin
+      reserve_position[STAGING_W*s +: STAGING_W] = STAGING_W'(place);
+      place = place + (POINTER_W+1)'(reserve[s]);
+    end
+    request_pointer = place;
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && write_pointer_q[POINTER_W-1:0] == POINTER_W'(i)) begin
+      if (push_valid && push_position == POINTER_W'(i)) begin
         fifo_q[i] <= push_entry;
       end else if (request_valid_q && request_pointer[POINTER_W-1:0] == POINTER_W'(i)) begin
         fifo_q[i] <= request_entry;
@@ -109,18 +123,31 @@ module csc_top_east
     end
   end
 
+  logic [DEPTH-1:0] write_mask;
+  logic [DEPTH-1:0] pop_mask;
+
+  always_comb begin
+    write_mask = '0;
+    pop_mask   = '0;
+    write_mask[push_position]                   = push_valid;
+    write_mask[request_pointer[POINTER_W-1:0]] = write_mask[request_pointer[POINTER_W-1:0]] | request_valid_q;
+    pop_mask[read_pointer_q[POINTER_W-1:0]]    = pop;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
+      written_q       <= '0;
     end else begin
       write_pointer_q <= request_pointer + (POINTER_W+1)'(request_valid_q);
       read_pointer_q  <= read_pointer_q + (POINTER_W+1)'(pop);
+      written_q       <= (written_q & ~pop_mask) | write_mask;
     end
   end
 
   assign head       = fifo_q[read_pointer_q[POINTER_W-1:0]];
-  assign head_valid = (write_pointer_q != read_pointer_q);
+  assign head_valid = (write_pointer_q != read_pointer_q) & written_q[read_pointer_q[POINTER_W-1:0]];
 
   // ==========================================================================
   // Memory link output registers

@@ -4,7 +4,9 @@
 
 // The directory's output register holds a message at edge e, this register at
 // edge e+1 and the bank's input register at edge e+2. A FILL reads its staging
-// entry at edge e+1, and the macro's output goes straight to the banks.
+// entry at edge e+1, and the macro's output goes straight to the banks. An UPD
+// carries its word in bits 111:56 and, in bit 0, the directory's flag that it
+// goes to a waiting bank.
 module csc_top_hop
   import csc_pkg::*;
 (
@@ -38,17 +40,20 @@ module csc_top_hop
   logic [223:0] word_q;
   logic [3:0]   fill_q;
   logic [3:0]   fill_owner_q;
+  logic [3:0]   update_flag_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_q      <= '0;
-      fill_q       <= '0;
-      fill_owner_q <= '0;
+      valid_q       <= '0;
+      fill_q        <= '0;
+      fill_owner_q  <= '0;
+      update_flag_q <= '0;
     end else begin
       valid_q <= dir_valid;
       for (int s = 0; s < NUM_STAGES; s++) begin
-        fill_q[s]       <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL);
-        fill_owner_q[s] <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL) & dir_owner_word[s];
+        fill_q[s]        <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL);
+        fill_owner_q[s]  <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_FILL) & dir_owner_word[s];
+        update_flag_q[s] <= dir_valid[s] & (dir_type[2*s +: 2] == DCH_UPD) & dir_owner_word[s];
       end
     end
   end
@@ -70,7 +75,7 @@ module csc_top_hop
     end
   end
 
-  // FILL data, else the UPD word in bits 111:56
+  // FILL data, else the UPD word and flag
   logic [WORD_W-1:0] slot_word0 [NUM_STAGES];
   logic [WORD_W-1:0] slot_word1 [NUM_STAGES];
   logic [WORD_W-1:0] data_word0 [NUM_STAGES];
@@ -80,7 +85,7 @@ module csc_top_hop
     for (int s = 0; s < NUM_STAGES; s++) begin
       slot_word0[s] = staging_rdata[SLOT_W*s +: WORD_W];
       slot_word1[s] = staging_rdata[SLOT_W*s + WORD_W +: WORD_W];
-      data_word0[s] = fill_q[s] ? slot_word0[s] : '0;
+      data_word0[s] = fill_q[s] ? slot_word0[s] : WORD_W'(update_flag_q[s]);
       if (fill_owner_q[s]) begin
         data_word1[s] = owner_word;
       end else if (fill_q[s]) begin

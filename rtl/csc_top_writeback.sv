@@ -3,14 +3,12 @@
 // ============================================================================
 
 // Each bank has one holding register, armed with a free write-back entry
-// before wb_ready rises, so a write-back never waits for an entry. The holders
-// enter the east FIFO one per cycle in rotating order, so a write-back
-// transferred at edge k is queued by edge k+4. The bank's request that reports
-// it reaches the directory's input register at edge k+1 at the earliest, so a
-// fill request that follows from it leaves the directory at edge k+2 and is
-// queued at edge k+4 at the earliest. A write-back and a fill request queued
-// at one edge enter in that order, so the fill request lies behind the
-// write-back.
+// before wb_ready rises, so a write-back never waits for an entry. A
+// write-back transferred at edge k takes its place in the east FIFO at edge
+// k+1, in bank order and ahead of a fill request queued at the same edge, so
+// it lies ahead of every fill request that a later request of the bank can
+// cause. The holders then write their FIFO entries one per cycle, and the
+// memory link waits at an entry until it is written.
 module csc_top_writeback
   import csc_pkg::*;
 #(
@@ -18,32 +16,35 @@ module csc_top_writeback
   localparam int WRITEBACK_W       = $clog2(WRITEBACK_ENTRIES)
 )
 (
-  input  logic                         clk,
-  input  logic                         reset_n,
+  input  logic                            clk,
+  input  logic                            reset_n,
 
   // Banks
-  input  logic [NUM_STAGES-1:0]        wb_valid,
-  output logic [NUM_STAGES-1:0]        wb_ready,
-  input  logic [NUM_STAGES*CONN_W-1:0] wb_conn_id,
-  input  logic [NUM_STAGES*CTX_W-1:0]  wb_data,
+  input  logic [NUM_STAGES-1:0]           wb_valid,
+  output logic [NUM_STAGES-1:0]           wb_ready,
+  input  logic [NUM_STAGES*CONN_W-1:0]    wb_conn_id,
+  input  logic [NUM_STAGES*CTX_W-1:0]     wb_data,
 
   // Staging write
-  output logic                         staging_request,
-  output logic [WRITEBACK_W-1:0]       staging_index,
-  output logic [1:0]                   staging_slot,
-  output logic [CTX_W-1:0]             staging_data,
-  input  logic                         staging_done,
+  output logic                            staging_request,
+  output logic [WRITEBACK_W-1:0]          staging_index,
+  output logic [1:0]                      staging_slot,
+  output logic [CTX_W-1:0]                staging_data,
+  input  logic                            staging_done,
 
   // East FIFO
-  output logic                         push_valid,
-  output logic [WRITEBACK_W-1:0]       push_index,
-  output logic [1:0]                   push_slot,
-  output logic [CONN_W-1:0]            push_conn_id,
+  output logic [NUM_STAGES-1:0]           reserve,
+  input  logic [NUM_STAGES*STAGING_W-1:0] reserve_position,
+  output logic                            push_valid,
+  output logic [STAGING_W-1:0]            push_position,
+  output logic [WRITEBACK_W-1:0]          push_index,
+  output logic [1:0]                      push_slot,
+  output logic [CONN_W-1:0]               push_conn_id,
 
   // Memory link
-  output logic [WRITEBACK_ENTRIES-1:0] entry_written,
-  input  logic                         release_valid,
-  input  logic [WRITEBACK_W-1:0]       release_index
+  output logic [WRITEBACK_ENTRIES-1:0]    entry_written,
+  input  logic                            release_valid,
+  input  logic [WRITEBACK_W-1:0]          release_index
 );
 
   // ==========================================================================
@@ -51,10 +52,12 @@ module csc_top_writeback
   // ==========================================================================
   logic [NUM_STAGES-1:0]  valid_q;
   logic [NUM_STAGES-1:0]  armed_q;
+  logic [NUM_STAGES-1:0]  reserved_q;
   logic [NUM_STAGES-1:0]  pushed_q;
   logic [NUM_STAGES-1:0]  written_q;
   logic [NUM_STAGES-1:0]  ready_q;
   logic [WRITEBACK_W-1:0] index_q [NUM_STAGES];
+  logic [STAGING_W-1:0]   position_q [NUM_STAGES];
   logic [CONN_W-1:0]      conn_id_q [NUM_STAGES];
   logic [CTX_W-1:0]       data_q [NUM_STAGES];
 
@@ -74,17 +77,19 @@ module csc_top_writeback
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_q   <= '0;
-      armed_q   <= '0;
-      pushed_q  <= '0;
-      written_q <= '0;
-      ready_q   <= '0;
+      valid_q    <= '0;
+      armed_q    <= '0;
+      reserved_q <= '0;
+      pushed_q   <= '0;
+      written_q  <= '0;
+      ready_q    <= '0;
     end else begin
-      valid_q   <= valid_next;
-      armed_q   <= armed_next;
-      pushed_q  <= (pushed_q | push_pick) & ~complete;
-      written_q <= (written_q | (write_pick & {NUM_STAGES{staging_done}})) & ~complete;
-      ready_q   <= armed_next & ~valid_next;
+      valid_q    <= valid_next;
+      armed_q    <= armed_next;
+      reserved_q <= (reserved_q | reserve) & ~complete;
+      pushed_q   <= (pushed_q | push_pick) & ~complete;
+      written_q  <= (written_q | (write_pick & {NUM_STAGES{staging_done}})) & ~complete;
+      ready_q    <= armed_next & ~valid_next;
     end
   end
 
@@ -96,6 +101,9 @@ module csc_top_writeback
       end
       if (arm[s]) begin
         index_q[s] <= allocate_index;
+      end
+      if (reserve[s]) begin
+        position_q[s] <= reserve_position[STAGING_W*s +: STAGING_W];
       end
     end
   end
@@ -161,14 +169,15 @@ module csc_top_writeback
   assign entry_written = written_entry_q;
 
   // ==========================================================================
-  // Queue and staging write, rotating order
+  // FIFO entry and staging write, rotating order
   // ==========================================================================
   logic [1:0]            push_last_q;
   logic [1:0]            write_last_q;
   logic [NUM_STAGES-1:0] push_wanted;
   logic [NUM_STAGES-1:0] write_wanted;
 
-  assign push_wanted  = valid_q & ~pushed_q;
+  assign reserve      = valid_q & ~reserved_q;
+  assign push_wanted  = reserved_q & ~pushed_q;
   assign write_wanted = valid_q & ~written_q;
 
   function automatic logic [NUM_STAGES-1:0] rotate_pick(input logic [NUM_STAGES-1:0] wanted,
@@ -216,6 +225,7 @@ module csc_top_writeback
 
   assign push_valid      = |push_pick;
   assign push_slot       = encode(push_pick);
+  assign push_position   = position_q[push_slot];
   assign push_index      = index_q[push_slot];
   assign push_conn_id    = conn_id_q[push_slot];
   assign staging_request = |write_pick;
