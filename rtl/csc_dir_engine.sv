@@ -187,8 +187,10 @@ module csc_dir_engine
   logic [TRACKER_ENTRIES-1:0]  action_request;
   logic [TRACKER_ENTRIES-1:0]  action_pick;
   logic [TRACKER_ENTRIES-1:0]  action_select;
+  logic [CONN_W-1:0]           pick_conn_id;
   logic                        action_valid;
   logic [CONN_W-1:0]           action_conn_id;
+  logic [CONN_W-1:0]           action_entry_conn_id;
   logic [2:0]                  action_state;
   logic [NUM_STAGES-1:0]       action_mask;
   logic [2*NUM_STAGES-1:0]     action_way;
@@ -233,9 +235,11 @@ module csc_dir_engine
     .evictor_idle     (~evictor_busy),
     .staging_busy     (staging_busy),
     .action_request   (action_request),
+    .pick_select      (action_pick),
+    .pick_conn_id     (pick_conn_id),
     .grant_select     (action_select),
     .grant_valid      (action_valid),
-    .grant_conn_id    (action_conn_id),
+    .grant_conn_id    (action_entry_conn_id),
     .grant_state      (action_state),
     .grant_mask       (action_mask),
     .grant_way        (action_way),
@@ -336,8 +340,10 @@ module csc_dir_engine
     end
   end
 
-  // Round-robin among tracker entries, registered so that the grant path
-  // starts at a flip-flop
+  // Round-robin among tracker entries. The pick and its connection are
+  // registered, so that the address path starts at flip-flops. The entry is
+  // read again at the grant, and the operation does nothing when the entry
+  // no longer holds that connection.
   always_comb begin
     logic [TRACKER_ENTRIES-1:0] upper;
     upper = action_request & track_mask;
@@ -356,6 +362,10 @@ module csc_dir_engine
     end else begin
       action_select <= action_pick;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    action_conn_id <= pick_conn_id;
   end
 
   assign grant_update = grant_allowed & update_ready;
@@ -459,7 +469,7 @@ module csc_dir_engine
     op_dirty        <= req_dirty[grant_bank];
     op_held         <= req_held[grant_bank];
     op_word         <= grant_update ? update_word : req_word[grant_bank];
-    op_track_valid   <= action_valid;
+    op_track_valid   <= action_valid & (action_entry_conn_id == action_conn_id);
     op_track_state   <= action_state;
     op_track_mask    <= action_mask;
     op_track_way     <= action_way;
@@ -491,7 +501,6 @@ module csc_dir_engine
   logic                    evicting_conn;
   logic                    acked_conn;
 
-  assign forward   = pending_valid & (pending_index == op_conn_id[INDEX_W-1:0]);
   // The connection is being evicted exactly when its way is the evictor's.
   assign evicting_conn = ((conn_match & evictor_way_select) != '0);
   assign acked_conn    = evictor_busy & (evictor_conn_id == op_conn_id);
@@ -867,6 +876,13 @@ module csc_dir_engine
     end else begin
       pending_valid <= do_write;
     end
+  end
+
+  // An update granted behind a writing operation of the same set reads the
+  // pending write. A failed operation squashes the update, so the select can
+  // be taken before the commit is known.
+  always_ff @(posedge clk) begin
+    forward <= op_valid & write_set & (op_conn_id[INDEX_W-1:0] == grant_conn_id[INDEX_W-1:0]);
   end
 
   always_ff @(posedge clk) begin

@@ -82,12 +82,18 @@ module csc_dir_request_queue
     end
   end
 
-  // Room for the request in the input register and one more transfer
+  // Room for one more request, counting a transfer that a high in_ready
+  // may bring in this cycle. Neither the pins nor the engine's pop are
+  // looked at, so in_ready starts at flip-flops alone.
+  logic [2:0] occupancy;
+
+  assign occupancy = {1'b0, count} + {2'b0, input_valid} + {2'b0, in_ready};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= enable & ((count_next + {1'b0, transfer}) <= 2'd1);
+      in_ready <= enable & (occupancy <= 3'd1);
     end
   end
 

@@ -15,8 +15,10 @@ module csc_dir_tracker
   input  logic                         evictor_idle,
   input  logic [TRACKER_ENTRIES-1:0]   staging_busy,
 
-  // Action requests and the granted entry's connection
+  // Action requests, the picked entry's connection and the granted entry
   output logic [TRACKER_ENTRIES-1:0]   action_request,
+  input  logic [TRACKER_ENTRIES-1:0]   pick_select,
+  output logic [CONN_W-1:0]            pick_conn_id,
   input  logic [TRACKER_ENTRIES-1:0]   grant_select,
   output logic                         grant_valid,
   output logic [CONN_W-1:0]            grant_conn_id,
@@ -113,6 +115,15 @@ module csc_dir_tracker
         entry_newer   = entry_newer | newer[t];
         entry_again   = entry_again | again[t];
         entry_index   = entry_index | TRACKER_W'(t);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_conn_id = '0;
+    for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+      if (pick_select[t]) begin
+        pick_conn_id = pick_conn_id | conn_id[t];
       end
     end
   end

@@ -25,24 +25,26 @@ module csc_dir_update_queue
   input  logic                 rewind
 );
 
-  // Sixteen entries: dupd_ready falls once four updates are held, and up to
-  // seven more arrive before the owner's lookup port stops.
+  // Sixteen entries: dupd_ready falls once three updates are held, and up to
+  // eight more arrive before the owner's lookup port stops.
   localparam int ENTRIES = 16;
   localparam int PTR_W   = 4;
 
   logic                 input_valid;
-  logic [CONN_W-1:0]    input_conn_id;
-  logic [WORD_W-1:0]    input_word;
   logic [CONN_W-1:0]    slot_conn_id [ENTRIES];
   logic [WORD_W-1:0]    slot_word [ENTRIES];
   logic [PTR_W-1:0]     write_ptr;
   logic [PTR_W-1:0]     issue_ptr;
   logic [PTR_W-1:0]     commit_ptr;
-  logic [PTR_W-1:0]     write_ptr_next;
+  logic [PTR_W-1:0]     tail;
   logic [PTR_W-1:0]     issue_ptr_next;
-  logic [PTR_W-1:0]     held_next;
+  logic [PTR_W-1:0]     held;
 
-  // Input register, always accepted
+  // The pins are written straight into the slot after the last entry in
+  // every cycle, so an update can be issued in the cycle after it arrives.
+  // Only a set input_valid makes the slot an entry.
+  assign tail      = write_ptr + {{(PTR_W-1){1'b0}}, input_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -52,16 +54,12 @@ module csc_dir_update_queue
   end
 
   always_ff @(posedge clk) begin
-    input_conn_id <= in_conn_id;
-    input_word    <= in_word;
+    slot_conn_id[tail] <= in_conn_id;
+    slot_word[tail]    <= in_word;
   end
 
   // Pointers
   always_comb begin
-    write_ptr_next = write_ptr;
-    if (input_valid) begin
-      write_ptr_next = write_ptr + 1'b1;
-    end
     issue_ptr_next = issue_ptr;
     if (rewind) begin
       issue_ptr_next = commit_ptr;
@@ -76,7 +74,7 @@ module csc_dir_update_queue
       issue_ptr  <= '0;
       commit_ptr <= '0;
     end else begin
-      write_ptr <= write_ptr_next;
+      write_ptr <= tail;
       issue_ptr <= issue_ptr_next;
       if (commit) begin
         commit_ptr <= commit_ptr + 1'b1;
@@ -84,26 +82,19 @@ module csc_dir_update_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      slot_conn_id[write_ptr] <= input_conn_id;
-      slot_word[write_ptr]    <= input_word;
-    end
-  end
-
-  assign issue_valid   = (issue_ptr != write_ptr);
+  assign issue_valid   = (issue_ptr != tail);
   assign issue_conn_id = slot_conn_id[issue_ptr];
   assign issue_word    = slot_word[issue_ptr];
 
   // Owner hold, counted from the last commit so that it waits for no
   // decision of the engine
-  assign held_next = write_ptr_next - commit_ptr;
+  assign held = tail - commit_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= enable & ~hold & (held_next < 4'd4);
+      in_ready <= enable & ~hold & (held < 4'd3);
     end
   end
 
