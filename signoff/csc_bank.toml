@@ -7,9 +7,9 @@ design  = "designs/csc_bank.json"
 patience = 2
 
 [files]
-synth = "build/csc_bank/synth/csc_bank.v"
-def   = "build/csc_bank/final/csc_bank.def"
-gds   = "build/csc_bank/final/csc_bank.gds"
+synth = "build/flow/csc_bank/synth/csc_bank.v"
+def   = "build/flow/csc_bank/final/csc_bank.def"
+gds   = "build/flow/csc_bank/final/csc_bank.gds"
 
 # Modes
 [[mode]]

@@ -7,9 +7,9 @@ design  = "designs/csc_dir.json"
 patience = 2
 
 [files]
-synth = "build/csc_dir/synth/csc_dir.v"
-def   = "build/csc_dir/final/csc_dir.def"
-gds   = "build/csc_dir/final/csc_dir.gds"
+synth = "build/flow/csc_dir/synth/csc_dir.v"
+def   = "build/flow/csc_dir/final/csc_dir.def"
+gds   = "build/flow/csc_dir/final/csc_dir.gds"
 
 # Modes
 [[mode]]

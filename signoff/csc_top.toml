@@ -10,9 +10,9 @@ patience = 4
 related_clocks = [["clk", "clk_reg"]]
 
 [files]
-synth = "build/csc_top/synth/csc_top.v"
-def   = "build/csc_top/final/csc_top.def"
-gds   = "build/csc_top/final/csc_top.gds"
+synth = "build/flow/csc_top/synth/csc_top.v"
+def   = "build/flow/csc_top/final/csc_top.def"
+gds   = "build/flow/csc_top/final/csc_top.gds"
 
 # Modes
 [[mode]]
@@ -28,15 +28,15 @@ vars = { SIGNOFF_MODE = "shift" }
 # Hardened partitions
 [[macro]]
 name = "csc_bank"
-lef  = "build/csc_bank/views/csc_bank.lef"
-gds  = "build/csc_bank/final/csc_bank.gds"
-lib  = { slow = "build/csc_bank/views/csc_bank_slow.lib", typical = "build/csc_bank/views/csc_bank_typical.lib", fast = "build/csc_bank/views/csc_bank_fast.lib" }
+lef  = "build/flow/views/csc_bank.lef"
+gds  = "build/flow/csc_bank/final/csc_bank.gds"
+lib  = { slow = "build/flow/views/csc_bank_slow.lib", typical = "build/flow/views/csc_bank_typical.lib", fast = "build/flow/views/csc_bank_fast.lib" }
 
 [[macro]]
 name = "csc_dir"
-lef  = "build/csc_dir/views/csc_dir.lef"
-gds  = "build/csc_dir/final/csc_dir.gds"
-lib  = { slow = "build/csc_dir/views/csc_dir_slow.lib", typical = "build/csc_dir/views/csc_dir_typical.lib", fast = "build/csc_dir/views/csc_dir_fast.lib" }
+lef  = "build/flow/views/csc_dir.lef"
+gds  = "build/flow/csc_dir/final/csc_dir.gds"
+lib  = { slow = "build/flow/views/csc_dir_slow.lib", typical = "build/flow/views/csc_dir_typical.lib", fast = "build/flow/views/csc_dir_fast.lib" }
 
 # SRAMs, at this level and inside the partitions
 [[macro]]

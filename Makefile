@@ -1,0 +1,67 @@
+# ============================================================================
+# Makefile : build, check and sign off every level
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD      := build
+LEVELS     := csc_bank csc_dir csc_top
+THREADS    ?= 4
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: help model bench lock-check ci signoff-early signoff-quick signoff
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make model         protocol and pipeline models (outside CI)"
+	@echo "make bench         every testbench run in the simulator"
+	@echo "make signoff       every level from a clean checkout to sign-off"
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+MODELS := $(wildcard model/murphi/*.m)
+
+model: $(MODELS)
+	@mkdir -p $(BUILD)/model
+	@status=0; \
+	for m in $(MODELS); do \
+	  name=$$(basename $$m .m); \
+	  rumur --threads $(THREADS) --output $(BUILD)/model/$$name.c $$m || status=1; \
+	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread || status=1; \
+	  timeout 300 $(BUILD)/model/$$name > $(BUILD)/model/$$name.log 2>&1; \
+	  rc=$$?; tail -5 $(BUILD)/model/$$name.log; \
+	  if [ $$rc -ne 0 ]; then echo "MODEL FAIL $$name (exit $$rc)"; status=1; else echo "MODEL PASS $$name"; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off checks of the sources
+# ----------------------------------------------------------------------------
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+
+signoff-quick:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_SOURCE_CHECKS) \
+	    --out $(BUILD)/signoff/$$level.quick || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+CI_DIR := $(BUILD)/ci
+
+ci:
+	scripts/run_checks.sh $(CI_DIR) \
+	  "sources-csc_top=signoff run signoff/csc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_top.ci" \
+	  "sources-csc_bank=signoff run signoff/csc_bank.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_bank.ci" \
+	  "sources-csc_dir=signoff run signoff/csc_dir.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_dir.ci" \
+	  "synthesis-csc_bank=$(MAKE) --no-print-directory synth-csc_bank" \
+	  "synthesis-csc_dir=$(MAKE) --no-print-directory synth-csc_dir" \
+	  "synthesis-csc_top=$(MAKE) --no-print-directory synth-csc_top" \
+	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
+	  "equivalence-csc_bank=$(MAKE) --no-print-directory eqcheck-bank-placed" \
+	  "floorplan-csc_bank=$(MAKE) --no-print-directory check-floorplan-csc_bank" \
+	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def --out $(BUILD)/signoff/csc_bank.early" \
+	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/synth/csc_dir.v --out $(BUILD)/signoff/csc_dir.early" \
+	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/synth/csc_top.v --out $(BUILD)/signoff/csc_top.early"
