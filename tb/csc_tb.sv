@@ -307,6 +307,7 @@ module csc_tb;
   // figures
   longint       window_start = -1;
   longint       window_end = -1;
+  longint       accepted_hits_window [NUM_STAGES];
   int           hit_latency_max = 0;
   int           update_latency_max = 0;
 
@@ -350,7 +351,7 @@ module csc_tb;
     if (!versions.exists(key)) begin
       return 1'b0;
     end
-    foreach (versions[key][index]) begin
+    for (int index = 0; index < versions[key].size(); index++) begin
       if (low_only ? (versions[key][index][55:0] == value[55:0]) : (versions[key][index] == value)) begin
         return 1'b1;
       end
@@ -360,7 +361,7 @@ module csc_tb;
 
   function automatic void shared_start(logic [19:0] conn);
     logic [111:0] owner_slot;
-    if (shared_edge[int'(conn)].size() == 0) begin
+    if (!shared_edge.exists(int'(conn))) begin
       owner_slot = memory_slot(conn, int'(core_owner));
       if (context_of.exists(key_of(int'(core_owner), conn))) begin
         owner_slot = context_of[key_of(int'(core_owner), conn)];
@@ -504,29 +505,33 @@ module csc_tb;
     end
     if (chosen < 0) begin
       string found;
+      int    matched;
       found = "no owner write";
+      matched = -1;
       for (int index = 0; index < size; index++) begin
         if (shared_word[conn][index] == word) begin
           found = $sformatf("owner write %0d of %0d, at edge %0d", index, size - 1, shared_edge[conn][index]);
+          matched = index;
         end
       end
       fail($sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
                      stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
                      shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0));
-      return;
-    end
-    if (shared_seen.exists(key) && chosen < shared_seen[key]) begin
-      fail($sformatf("stage %0d conn %05h lookup at edge %0d: shared word went back to an older owner write",
-                     stage, entry.conn, entry.accepted));
-    end
-    if (!shared_seen.exists(key) || chosen > shared_seen[key]) begin
-      shared_seen[key] = chosen;
+      chosen = matched;
+    end else begin
+      if (shared_seen.exists(key) && chosen < shared_seen[key]) begin
+        fail($sformatf("stage %0d conn %05h lookup at edge %0d: shared word went back to an older owner write",
+                       stage, entry.conn, entry.accepted));
+      end
+      if (!shared_seen.exists(key) || chosen > shared_seen[key]) begin
+        shared_seen[key] = chosen;
+      end
     end
 
     // A holding reader's lookup that still returns an older word was in L5 at
     // edge accepted + PATCH_DEPTH without the update, so the update reached
     // the reader bank's input register after that edge.
-    if (hit) begin
+    if (hit && chosen >= 0) begin
       for (int index = chosen + 1; index < size; index++) begin
         if (shared_edge[conn][index] <= entry.accepted) begin
           if (int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH > update_latency_max) begin
@@ -563,7 +568,7 @@ module csc_tb;
     end
 
     found = -1;
-    foreach (pending[stage][index]) begin
+    for (int index = 0; index < pending[stage].size(); index++) begin
       if (pending[stage][index].conn == conn) begin
         found = index;
         break;
@@ -589,7 +594,16 @@ module csc_tb;
         hit_latency_max = latency;
       end
       if (latency > HIT_LATENCY_LIMIT) begin
-        fail($sformatf("stage %0d conn %05h: hit after %0d cycles", stage, conn, latency));
+        string later;
+        later = "none";
+        for (int index = found; index < pending[stage].size(); index++) begin
+          if (pending[stage][index].conn == conn) begin
+            later = $sformatf("edge %0d", pending[stage][index].accepted);
+            break;
+          end
+        end
+        fail($sformatf("stage %0d conn %05h opcode %0d accepted at edge %0d: hit answered at edge %0d, after %0d cycles (next request to it accepted at %s)",
+                       stage, conn, entry.opcode, entry.accepted, edge_count - 1, latency, later));
       end
     end
 
@@ -641,7 +655,6 @@ module csc_tb;
   request_t issue_queue [NUM_STAGES][$];
   bit       presenting [NUM_STAGES];
   longint   accepted_count [NUM_STAGES];
-  longint   accepted_hits_window [NUM_STAGES];
 
   function automatic logic [111:0] random_context();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -1276,8 +1289,10 @@ module csc_tb;
     @(negedge clk);
     #(period_ns * 0.2);
     rst_n = 1'b0;
+    $display("core reset falls after edge %0d", edge_count);
     repeat ((length < RESET_MINIMUM) ? RESET_MINIMUM : length) @(negedge clk);
     rst_n = 1'b1;
+    $display("core reset rises after edge %0d", edge_count);
   endtask
 
   // Register reset alone, asserted between clock edges
@@ -1286,6 +1301,7 @@ module csc_tb;
     #(period_ns * 0.3);
     s_axi_aresetn = 1'b0;
     register_resets++;
+    $display("register reset falls after edge %0d", edge_count);
     // CTRL and SHARE are loaded from the core's copies at the release
     reg_enable = core_enable;
     reg_owner = core_owner;
@@ -1847,6 +1863,29 @@ module csc_tb;
     logic [19:0] conn;
     logic [19:0] filler;
 
+    // the owner writes while both readers wait for their fills
+    beat_delay_min = 60;
+    beat_delay_max = 80;
+    refetch_percent = 0;
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(20 + index, 1);
+      if (index % 2 == 1) begin
+        issue_read(1, conn);
+        drain("pending fill warm-up");
+      end
+      issue_read(2, conn);
+      issue_read(3, conn);
+      cycles(4 + 4 * index);
+      issue_write(1, conn);
+      cycles(100);
+      issue_read(2, conn);
+      issue_read(3, conn);
+      drain("update against a pending fill");
+    end
+    beat_delay_min = 4;
+    beat_delay_max = 40;
+    refetch_percent = 50;
+
     // owner and reader write one connection at offsets -10 to 10 (DR-02)
     filler = conn_at(49, 1);
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
@@ -1905,7 +1944,9 @@ module csc_tb;
     beat_delay_min = 4;
     beat_delay_max = 40;
 
-    // case 1: a bank rejoins a fill that is older than its own write-back
+    // case 1: a bank rejoins a fill that is older than its own write-back;
+    // the DMA engine returns what memory held when the request was taken
+    refetch_percent = 0;
     for (int variant = 0; variant < 7 && !finished; variant++) begin
       conn = conn_at(80 + variant, 1);
       if (variant == 0) begin
@@ -1937,6 +1978,7 @@ module csc_tb;
       issue_read(0, conn);
       drain("case 1 read-back");
     end
+    refetch_percent = 50;
 
     // case 2: updates against reads in flight and against reader writes
     conn = conn_at(90, 1);
@@ -2367,25 +2409,62 @@ module csc_tb;
     write_register(REG_SHARE, 32'h0000_0032, AXI_SLVERR);
     check_register(REG_SHARE, 32'h0000_00C0, 32'hFFFF_FFFF);
 
-    // a write racing the register reset assertion; the core then holds
-    // either the old or the new SHARE, which only a core reset replaces
-    for (int offset = 0; offset < 4 && !finished; offset++) begin
+    // a SHARE write racing the register reset's assertion (second review
+    // case 4): the core then holds the old or the new SHARE, never a mix, and
+    // the registers show it after the release
+    for (int offset = 0; offset < 8 && !finished; offset++) begin
+      logic [31:0] old_share;
+      logic [31:0] new_share;
+      logic [31:0] seen;
+      core_reset_and_check("register race core reset", RESET_MINIMUM);
+      old_share = {24'd0, reg_readers, 2'd0, reg_owner};
+      new_share = (offset % 2 == 0) ? 32'h0000_0033 : 32'h0000_00C1;
+      write_register(REG_CTRL, 32'd0, AXI_OKAY);
+      reg_enable = 1'b0;
+      core_enable = 1'b0;
       fork
         begin
           logic [1:0] ignored;
-          axi_write(REG_CTRL, 32'd1, ignored);
+          axi_write(REG_SHARE, new_share, ignored);
         end
         begin
-          cycles(2 + offset);
-          #(period_ns * 0.1 * offset);
-          register_reset(3);
+          cycles(1 + offset / 2);
+          #(period_ns * 0.25 * (offset % 4));
+          register_reset(RESET_MINIMUM);
         end
       join
       cycles(4);
-      check_register(REG_CTRL, 32'd1, 32'h1);
+      read_register(REG_SHARE, seen);
+      if (seen !== old_share && seen !== new_share) begin
+        fail($sformatf("SHARE write racing the register reset left %08h, neither %08h nor %08h",
+                       seen, old_share, new_share));
+      end
+      $display("register reset race %0d: SHARE %08h before, %08h written, %08h after", offset, old_share, new_share, seen);
+      check_register(REG_CTRL, 32'd0, 32'hFFFF_FFFF);
+      reg_owner = seen[1:0];
+      reg_readers = seen[7:4];
+      core_owner = seen[1:0];
+      core_readers = seen[7:4];
+      shared_edge.delete();
+      shared_word.delete();
+      shared_seen.delete();
+      write_register(REG_CTRL, 32'd1, AXI_OKAY);
+      reg_enable = 1'b1;
+      core_enable = 1'b1;
+      // every stage writes and reads fresh connections under the SHARE seen
+      for (int index = 0; index < 4 && !finished; index++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          issue_write(stage, conn_at(210 + index, 1 + offset));
+        end
+      end
+      cycles(30);
+      for (int index = 0; index < 4 && !finished; index++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          issue_read(stage, conn_at(210 + index, 1 + offset));
+        end
+      end
+      drain("register reset race");
     end
-    random_traffic(40, 32, 0, 0);
-    drain("register reset race");
 
     // a core reset alone reloads the core copies from the registers
     core_reset_and_check("core reset after register reset", 4);
