@@ -202,8 +202,9 @@ error. The checks are listed below.
 4.2 Runs
 --------
 
-The model was compiled with Rumur 2025.02.02 and ``cc -O2 -mcx16`` and run
-with two threads. The committed constants give the first row. The second row
+The model was compiled with Rumur 2025.02.02 (``rumur --threads 2 --output
+protocol.c model/murphi/protocol.m``, then ``cc -O2 -mcx16 -o protocol
+protocol.c -lpthread``) and run with two threads. The committed constants give the first row. The second row
 was run once with CONN_INVAL set to 1, MAX_VERSION to 1, MSG_DEPTH to 3 and
 WB_SLOTS to 2. The owner writing twice with CONN_INVAL included ran past five
 minutes and was cut down to these two.

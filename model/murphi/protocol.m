@@ -11,6 +11,8 @@
 -- ----------------------------------------------------------------------------
 -- Sizes and fixes
 -- ----------------------------------------------------------------------------
+-- CONN_INVAL 1 adds invalidation commands. The run then finishes within five
+-- minutes only with MAX_VERSION 1, MSG_DEPTH 3 and WB_SLOTS 2.
 const
   BANKS        : 2;
   CONNS        : 2;
