@@ -196,7 +196,8 @@ All messages to one bank travel one ordered channel. The bank accepts a message
 in every cycle in which dch_valid is high. It keeps dch_ready high while at
 least four entries of its inbound queue are free, and the directory side sends
 to a bank only after a cycle in which that bank's dch_ready was high. Up to
-three messages can be in flight when dch_ready falls.
+four messages can be in flight when dch_ready falls, since the directory
+registers dch_ready before it decides to send.
 
 ================ ==============================================================
 Type             Action
@@ -333,13 +334,15 @@ the reader bank's input register at edge k+8. A lookup of the reader at L2 sees
 the word from edge k+9, and operations in L3 to L5 are patched at the same time.
 
 The directory's macros are single-port. An update costs one read, and any other
-work a read and a write. To keep updates from queueing behind a read-modify-
-write, the directory lowers dupd_ready two cycles long ahead of each one. The
-bank registers dupd_ready at edge e+1 when it was low after edge e, and its
-lk_ready register is then low after edge e+2, so no write is transferred at the
-owner's port at edge e+3. The directory therefore plans each read-modify-write
-seven edges ahead, in the slots that the two missing transfers leave free, and
-an update never waits more than two cycles.
+work a read and, one cycle after its decision, a write. Other work starts only
+in a cycle without a waiting update, and its write delays later updates by one
+cycle, so an update whose reader banks are ready waits at most one cycle. When
+other work has waited behind eight update grants, the directory lowers
+dupd_ready for two cycles. The bank registers dupd_ready at edge e+1 when it was
+low after edge e, and its lk_ready register is then low after edge e+2, so no
+write is transferred at the owner's port at edge e+3, and the two missing
+updates leave cycles for the waiting work. The directory also keeps dupd_ready
+low while three or more updates wait in its queue of sixteen.
 
 The directory takes an owner update that reached its input register no later
 than a request of the owner bank before that request, so a REFRESH_ACK is

@@ -325,3 +325,11 @@ smallest that carries one decision of section 3.
      - Queued on the east FIFO within two cycles of the wb transfer, ahead of
        the staging write if that waits, and sent on the memory link only after
        the staging write (D8).
+   * - dch_ready
+     - Up to four messages, not three, can be in flight when it falls,
+       because the directory registers it before deciding to send.
+   * - dupd_ready
+     - Lowered for two cycles when other directory work has waited behind
+       eight update grants, and while three or more updates wait, instead of
+       ahead of every read-modify-write. An update whose reader banks are
+       ready waits at most one cycle.
