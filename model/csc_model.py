@@ -22,8 +22,21 @@ CONTEXT_BITS = 112
 SLOT_BITS = 128
 BANK_WAYS = 4
 DIRECTORY_WAYS = 8
+HIT_LATENCY = 6
 HIT_LATENCY_LIMIT = 9
 UPDATE_LATENCY_LIMIT = 11
+
+# Shared word at a reader (interface specification, section 6.4): a lookup
+# transferred at edge j returns an owner word written at j - SHARED_SETTLE or
+# later, and none written after its response edge minus SHARED_EARLIEST
+SHARED_SETTLE = 7
+SHARED_EARLIEST = 10
+
+# Resets (interface specification, section 7): ports keep working for this
+# many edges after the pin falls, and each pin is held low this long
+CORE_RESET_GRACE = 6
+REGISTER_RESET_GRACE = 4
+RESET_MINIMUM = 16
 
 OP_READ = 0
 OP_WRITE = 1
@@ -39,29 +52,80 @@ SHARE_READERS_RESET = 0b1100
 # ----------------------------------------------------------------------------
 # Register map
 # ----------------------------------------------------------------------------
-# name: (offset, reset value, writable bits, read-only)
+# name: (offset, reset value, writable bits, access)
 REGISTERS = {
-    "CTRL":       (0x00, 0x0000_0001, 0x0000_0001, False),
-    "STATUS":     (0x04, None,        0x0000_0000, True),
-    "SHARE":      (0x08, 0x0000_00C1, 0x0000_00F3, False),
-    "CONN_INVAL": (0x0C, 0x0000_0000, 0x000F_FFFF, False),
-    "ECC_INJECT": (0x10, 0x0000_0000, 0x0003_3FFF, False),
-    "ECC_CORR":   (0x40, 0x0000_0000, 0x0000_0000, False),
-    "ECC_DET":    (0x44, 0x0000_0000, 0x0000_0000, False),
+    "CTRL":       (0x00, 0x0000_0001, 0x0000_0001, "RW"),
+    "STATUS":     (0x04, 0x0000_0001, 0x0000_0000, "RO"),
+    "SHARE":      (0x08, 0x0000_00C1, 0x0000_00F3, "RW"),
+    "CONN_INVAL": (0x0C, 0x0000_0000, 0x000F_FFFF, "RW"),
+    "ECC_INJECT": (0x10, 0x0000_0000, 0x0003_3FFF, "RW"),
+    "ECC_CORR":   (0x40, 0x0000_0000, 0x0000_0000, "RC"),
+    "ECC_DET":    (0x44, 0x0000_0000, 0x0000_0000, "RC"),
 }
 for _stage in range(NUM_STAGES):
-    REGISTERS["HIT_COUNT%d" % _stage] = (0x20 + 4 * _stage, 0, 0, False)
-    REGISTERS["MISS_COUNT%d" % _stage] = (0x30 + 4 * _stage, 0, 0, False)
+    REGISTERS["HIT_COUNT%d" % _stage] = (0x20 + 4 * _stage, 0, 0, "RC")
+    REGISTERS["MISS_COUNT%d" % _stage] = (0x30 + 4 * _stage, 0, 0, "RC")
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
 
 
-def register_at(offset):
+def register_at(address):
+    """Address bits 1:0 are ignored."""
     for name, entry in REGISTERS.items():
-        if entry[0] == offset:
+        if entry[0] == address & 0xFC:
             return name
     return None
+
+
+def strobe_mask(strobe):
+    mask = 0
+    for byte in range(4):
+        if strobe >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    return mask
+
+
+class Registers:
+    """Register values and AXI answers. The core's copies of CTRL and SHARE
+    live in the cache model."""
+
+    def __init__(self):
+        self.reset(core_enable=1, core_share=0xC1)
+
+    def reset(self, core_enable, core_share):
+        """Register reset alone: reset values, except that CTRL and SHARE
+        show the core's copies."""
+        self.values = {name: entry[1] for name, entry in REGISTERS.items()}
+        self.values["CTRL"] = core_enable
+        self.values["SHARE"] = core_share
+
+    def read(self, address, status=0x1):
+        name = register_at(address)
+        if name is None:
+            return 0, RESP_SLVERR
+        if name == "STATUS":
+            return status, RESP_OKAY
+        return self.values[name], RESP_OKAY
+
+    def write(self, address, data, strobe=0xF, status=0x1):
+        name = register_at(address)
+        if name is None:
+            return RESP_SLVERR
+        offset, _, writable, access = REGISTERS[name]
+        if access == "RO":
+            return RESP_OKAY
+        if access == "RC":
+            if strobe:
+                self.values[name] = 0
+            return RESP_OKAY
+        if name == "SHARE" and self.values["CTRL"] & 1:
+            return RESP_SLVERR
+        if name == "CONN_INVAL" and (status & 0b110 or not status & 0b1):
+            return RESP_SLVERR
+        mask = strobe_mask(strobe) & writable
+        self.values[name] = (self.values[name] & ~mask) | (data & mask)
+        return RESP_OKAY
 
 
 # ----------------------------------------------------------------------------
@@ -179,14 +243,16 @@ class Cache:
 
     def allowed_shared(self, conn_id, accepted, answered):
         """Shared words that a reader may return for a lookup transferred at
-        edge `accepted` and answered at edge `answered`: the newest word
-        written at least the update limit before, and every later one."""
+        edge `accepted` whose response leaves at edge `answered`: the newest
+        word written at least SHARED_SETTLE edges before the lookup, and every
+        later one written no later than SHARED_EARLIEST edges before the
+        response. A reader also never returns an older word than before."""
         history = self.shared_history(conn_id)
         allowed = []
         for index, (edge, word) in enumerate(history):
             newer = history[index + 1][0] if index + 1 < len(history) else None
-            settled = newer is None or newer > accepted - UPDATE_LATENCY_LIMIT
-            if edge <= answered and settled:
+            settled = newer is None or newer > accepted - SHARED_SETTLE
+            if edge <= answered - SHARED_EARLIEST and settled:
                 allowed.append(word)
         return allowed
 
@@ -242,10 +308,11 @@ def self_test():
     assert word1(data) == 0xABCDEF and word0(data) == 0x456
     assert word1(cache.view(0, conn)) == word1(stage0)
 
-    # update window
+    # update window: owner write at edge 20
     old = word1(memory_initial(conn, 1))
-    assert set(cache.allowed_shared(conn, 25, 40)) == {old, 0xABCDEF}
-    assert cache.allowed_shared(conn, 31, 40) == [0xABCDEF]
+    assert set(cache.allowed_shared(conn, 25, 31)) == {old, 0xABCDEF}
+    assert cache.allowed_shared(conn, 25, 29) == [old]
+    assert cache.allowed_shared(conn, 27, 33) == [0xABCDEF]
 
     # evict of a held line returns it, of an absent line returns zero
     data, hits = cache.lookup(0, conn, OP_EVICT, 0, edge=50)
@@ -271,7 +338,26 @@ def self_test():
 
     # register map
     assert register_at(0x08) == "SHARE" and register_at(0x24) == "HIT_COUNT1"
-    assert register_at(0x14) is None
+    assert register_at(0x0B) == "SHARE" and register_at(0x14) is None
+    registers = Registers()
+    assert registers.read(0x14) == (0, RESP_SLVERR)
+    assert registers.write(0x08, 0x32) == RESP_SLVERR
+    assert registers.write(0x00, 0xFFFF_FFFE) == RESP_OKAY
+    assert registers.read(0x00) == (0, RESP_OKAY)
+    assert registers.write(0x08, 0xFFFF_FF32) == RESP_OKAY
+    assert registers.read(0x08) == (0x32, RESP_OKAY)
+    assert registers.write(0x08, 0xC1, strobe=0) == RESP_OKAY
+    assert registers.read(0x08) == (0x32, RESP_OKAY)
+    assert registers.write(0x10, 0x0001_0000, strobe=0b0100) == RESP_OKAY
+    assert registers.read(0x10) == (0x0001_0000, RESP_OKAY)
+    registers.values["HIT_COUNT0"] = 5
+    assert registers.write(0x20, 0, strobe=0) == RESP_OKAY
+    assert registers.read(0x20) == (5, RESP_OKAY)
+    assert registers.write(0x20, 0) == RESP_OKAY
+    assert registers.read(0x20) == (0, RESP_OKAY)
+    assert registers.write(0x0C, 0x101, status=0b100) == RESP_SLVERR
+    registers.reset(core_enable=1, core_share=0xC0)
+    assert registers.read(0x08) == (0xC0, RESP_OKAY)
 
     generator = random.Random(1)
     for _ in range(1000):
