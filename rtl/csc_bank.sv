@@ -121,23 +121,18 @@ module csc_bank
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic                valid;
-    logic [2:0]          kind;
-    logic [1:0]          opcode;
     logic [CONN_W-1:0]   conn;
     logic [WORD_W-1:0]   word0;
     logic                merge_word0;
-    logic                replay;
     logic [WAY_W-1:0]    way;
     logic                carries;
     logic [1:0]          source;
     logic [CTX_W-1:0]    data;
-    logic                override;
-    logic [WORD_W-1:0]   override_word;
+    logic                replace_word1;
+    logic [WORD_W-1:0]   word1;
     logic                insert;
     logic                respond;
     logic                hit;
-    logic                tag_write;
-    logic [TAG_WORD_W-1:0] tag_word;
     logic                has_out;
     logic [2:0]          out_type;
     logic                out_victim_valid;
@@ -145,12 +140,14 @@ module csc_bank
     logic                out_dirty;
     logic                out_held;
     logic                out_wb;
-    logic                send_update;
   } back_t;
 
   // ==========================================================================
   // Declarations
   // ==========================================================================
+
+  // Reset, registered once so that the port reaches a single flip-flop
+  logic                  rst_n_q;
 
   // Configuration registers
   logic [1:0]            stage_q;
@@ -174,7 +171,16 @@ module csc_bank
   back_t                 l2;
   back_t                 l3;
   back_t                 l4;
-  back_t                 l5;
+  logic                  l5_valid;
+  logic [INDEX_W-1:0]    l5_set;
+  logic [WAY_W-1:0]      l5_way;
+  logic [CTX_W-1:0]      l5_data_q;
+  logic                  l2_tag_write;
+  logic [TAG_WORD_W-1:0] l2_tag_word;
+  logic                  l2_send_update;
+  logic                  l2_tag_write_next;
+  logic [TAG_WORD_W-1:0] l2_tag_word_next;
+  logic                  l2_send_update_next;
   back_t                 l2_result;
   back_t                 l2_next;
   back_t                 l3_next;
@@ -184,6 +190,11 @@ module csc_bank
   logic [CHECK_W-1:0]    syndrome1_q;
   logic [WAYS-1:0]       l1_dirty;
   logic [WORD_W-1:0]     l2_update_word;
+  logic                  l3_buffer_hit;
+  logic [CTX_W-1:0]      l3_buffer_data;
+  logic                  read_valid;
+  logic                  read_candidate;
+  logic [WAY_W-1:0]      read_way;
   logic [CTX_W-1:0]      l4_raw;
   logic [CHECK_W-1:0]    l4_check0;
   logic [CHECK_W-1:0]    l4_check1;
@@ -225,6 +236,13 @@ module csc_bank
   logic [CTX_W-1:0]      buf_data_next  [WBUF_ENTRIES];
   logic [WBUF_ENTRIES-1:0] buf_live;
   logic [3:0]            buf_free;
+  logic [WBUF_W-1:0]     insert_free;
+  logic [WBUF_W-1:0]     rmw_free;
+  logic [WBUF_ENTRIES-1:0] insert_match;
+  logic [WBUF_ENTRIES-1:0] rmw_match;
+  logic                  insert_new;
+  logic                  rmw_same;
+  logic                  rmw_new;
 
   // Pending updates and their read-modify-write
   logic                  pend_valid [PEND_ENTRIES];
@@ -239,6 +257,8 @@ module csc_bank
   logic [PEND_W-1:0]     rmw_index;
   logic                  rmw_busy_next;
   logic [PEND_W-1:0]     rmw_index_next;
+  logic [INDEX_W-1:0]    rmw_set;
+  logic [WAY_W-1:0]      rmw_way;
 
   // Miss table
   logic                  entry_valid       [MISS_ENTRIES];
@@ -313,10 +333,14 @@ module csc_bank
   logic [CTX_W-1:0]      rsp_data_q;
 
   // ==========================================================================
-  // Configuration
+  // Reset and configuration
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
       stage_q        <= '0;
       enable_q       <= 1'b0;
       owner_q        <= SHARE_OWNER_RESET;
@@ -347,7 +371,7 @@ module csc_bank
   // Reset sweep of the tag macro
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       sweep_set <= '0;
       init_done <= 1'b0;
     end else if (!init_done) begin
@@ -413,13 +437,13 @@ module csc_bank
     tag_ce    = 1'b0;
     tag_we    = 1'b0;
     tag_addr  = l0.conn[INDEX_W-1:0];
-    tag_wdata = l2.tag_word;
+    tag_wdata = l2_tag_word;
     if (!init_done) begin
       tag_ce    = 1'b1;
       tag_we    = 1'b1;
       tag_addr  = sweep_set;
       tag_wdata = '0;
-    end else if (l2.valid && l2.tag_write) begin
+    end else if (l2_tag_write) begin
       tag_ce   = 1'b1;
       tag_we   = 1'b1;
       tag_addr = l2.conn[INDEX_W-1:0];
@@ -433,7 +457,7 @@ module csc_bank
   // ==========================================================================
   csc_bank_dirty u_dirty (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (rst_n_q),
     .read_set    (l0.conn[INDEX_W-1:0]),
     .write_valid (dirty_write),
     .write_set   (l1.conn[INDEX_W-1:0]),
@@ -444,7 +468,7 @@ module csc_bank
 
   csc_bank_dchq u_dchq (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n         (rst_n_q),
     .enable      (init_done),
     .dch_valid   (dch_valid),
     .dch_type    (dch_type),
@@ -462,7 +486,7 @@ module csc_bank
 
   csc_bank_outq u_outq (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n               (rst_n_q),
     .push              (out_push),
     .push_type         (l4.out_type),
     .push_conn         (l4.conn),
@@ -508,11 +532,12 @@ module csc_bank
     end
   end
 
+  // L0 takes the pin through the slot multiplexer alone, and is cleared by
+  // the slot registers, which reset
   always_ff @(posedge clk) begin
     l0 <= l0_next;
     l1 <= l0;
-    if (!rst_n) begin
-      l0.valid <= 1'b0;
+    if (!rst_n_q) begin
       l1.valid <= 1'b0;
     end
   end
@@ -523,6 +548,7 @@ module csc_bank
   logic [INDEX_W-1:0]    set1;
   logic [TAG_W-1:0]      tag1;
   logic [TAG_WORD_W-1:0] tag_word;
+  logic                  tag_bypass;
   logic [WAYS-1:0]       way_valid;
   logic [WAYS-1:0]       way_match;
   logic [WAYS-1:0]       way_reserved;
@@ -539,8 +565,6 @@ module csc_bank
   logic                  victim_found;
   logic [WAY_W-1:0]      victim_way;
   logic [WAYS-1:0]       fwd_snoop;
-  logic [WAYS-1:0]       fwd_buffer;
-  logic [CTX_W-1:0]      fwd_buffer_data [WAYS];
   logic [WAYS-1:0]       fwd_pending;
   logic [WORD_W-1:0]     fwd_pending_word [WAYS];
 
@@ -562,10 +586,16 @@ module csc_bank
   assign tag1 = l1.conn[CONN_W-1:INDEX_W];
 
   // Tag word, bypassing a tag write one stage ahead
+  // The operation one ahead in the same set saw every earlier write, and its
+  // own change is not in the macro yet
+  always_ff @(posedge clk) begin
+    tag_bypass <= l0.valid && l1.valid && (l0.conn[INDEX_W-1:0] == l1.conn[INDEX_W-1:0]);
+  end
+
   always_comb begin
     tag_word = tag_rdata;
-    if (l2.valid && l2.tag_write && (l2.conn[INDEX_W-1:0] == set1)) begin
-      tag_word = l2.tag_word;
+    if (tag_bypass) begin
+      tag_word = l2_tag_word;
     end
   end
 
@@ -651,7 +681,7 @@ module csc_bank
     end
   end
 
-  // Forwarding per way: L3 to L5, the buffer, pending updates
+  // Forwarding per way: L3 to L5 and pending updates
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       fwd_snoop[w] = (l2.valid && l2.carries && (l2.conn[INDEX_W-1:0] == set1) &&
@@ -660,16 +690,8 @@ module csc_bank
                       (l3.way == WAY_W'(w))) ||
                      (l4.valid && l4.carries && (l4.conn[INDEX_W-1:0] == set1) &&
                       (l4.way == WAY_W'(w)));
-      fwd_buffer[w]       = 1'b0;
-      fwd_buffer_data[w]  = '0;
       fwd_pending[w]      = 1'b0;
       fwd_pending_word[w] = '0;
-      for (int b = 0; b < WBUF_ENTRIES; b++) begin
-        if (buf_valid[b] && (buf_set[b] == set1) && (buf_way[b] == WAY_W'(w))) begin
-          fwd_buffer[w]      = 1'b1;
-          fwd_buffer_data[w] = fwd_buffer_data[w] | buf_data[b];
-        end
-      end
       for (int p = 0; p < PEND_ENTRIES; p++) begin
         if (pend_valid[p] && (pend_set[p] == set1) && (pend_way[p] == WAY_W'(w))) begin
           fwd_pending[w]      = 1'b1;
@@ -687,23 +709,20 @@ module csc_bank
     logic             allocate;
 
     l2_result.valid            = l1.valid;
-    l2_result.kind             = l1.kind;
-    l2_result.opcode           = l1.opcode;
     l2_result.conn             = l1.conn;
     l2_result.word0            = l1.wdata[WORD_W-1:0];
     l2_result.merge_word0      = 1'b0;
-    l2_result.replay           = l1.replay;
     l2_result.way              = hit_way;
     l2_result.carries          = 1'b0;
     l2_result.source           = SOURCE_NONE;
     l2_result.data             = l1.wdata;
-    l2_result.override         = 1'b0;
-    l2_result.override_word    = '0;
+    l2_result.replace_word1         = 1'b0;
+    l2_result.word1    = '0;
     l2_result.insert           = 1'b0;
     l2_result.respond          = 1'b0;
     l2_result.hit              = 1'b0;
-    l2_result.tag_write        = 1'b0;
-    l2_result.tag_word         = tag_word;
+    l2_tag_write_next        = 1'b0;
+    l2_tag_word_next         = tag_word;
     l2_result.has_out          = 1'b0;
     l2_result.out_type         = DREQ_MISS;
     l2_result.out_victim_valid = 1'b0;
@@ -711,7 +730,7 @@ module csc_bank
     l2_result.out_dirty        = 1'b0;
     l2_result.out_held         = 1'b0;
     l2_result.out_wb           = 1'b0;
-    l2_result.send_update      = l1.valid && is_owner && l1.from_port &&
+    l2_send_update_next      = l1.valid && is_owner && l1.from_port &&
                                (l1.kind == KIND_LOOKUP) && (l1.opcode == OP_WRITE);
 
     l2_alloc       = 1'b0;
@@ -745,10 +764,10 @@ module csc_bank
           l2_result.carries       = 1'b1;
           l2_result.source        = SOURCE_KNOWN;
           l2_result.insert        = 1'b1;
-          l2_result.tag_write     = 1'b1;
-          l2_result.override      = is_reader && entry_shared_valid[l1.entry];
-          l2_result.override_word = entry_shared_word[l1.entry];
-          l2_result.tag_word[TAG_FIELD_W*way +: TAG_FIELD_W] =
+          l2_tag_write_next     = 1'b1;
+          l2_result.replace_word1      = is_reader && entry_shared_valid[l1.entry];
+          l2_result.word1 = entry_shared_word[l1.entry];
+          l2_tag_word_next[TAG_FIELD_W*way +: TAG_FIELD_W] =
             {1'b1, ^{1'b1, tag1}, 2'b00, tag1};
           l2_fill       = 1'b1;
           l2_cancel     = 1'b1;
@@ -880,13 +899,10 @@ module csc_bank
     // Data of the selected way
     if (needs_data) begin
       l2_result.carries       = 1'b1;
-      l2_result.override      = fwd_pending[way];
-      l2_result.override_word = fwd_pending_word[way];
+      l2_result.replace_word1      = fwd_pending[way];
+      l2_result.word1 = fwd_pending_word[way];
       if (fwd_snoop[way]) begin
         l2_result.source = SOURCE_SNOOP;
-      end else if (fwd_buffer[way]) begin
-        l2_result.source = SOURCE_KNOWN;
-        l2_result.data   = fwd_buffer_data[way];
       end else begin
         l2_result.source = SOURCE_READ;
       end
@@ -900,8 +916,8 @@ module csc_bank
 
     // Drop of a held line: the tag word loses the way
     if (drop) begin
-      l2_result.tag_write = 1'b1;
-      l2_result.tag_word[TAG_FIELD_W*hit_way +: TAG_FIELD_W] = '0;
+      l2_tag_write_next = 1'b1;
+      l2_tag_word_next[TAG_FIELD_W*hit_way +: TAG_FIELD_W] = '0;
       l2_cancel         = 1'b1;
       l2_cancel_way     = hit_way;
       dirty_write       = 1'b1;
@@ -930,6 +946,10 @@ module csc_bank
   logic [PEND_W-1:0]     upd_pend_free_index;
   logic                  upd_take;
   logic                  upd_patch;
+  logic                  upd_late_valid;
+  logic [INDEX_W-1:0]    upd_late_set;
+  logic [WAY_W-1:0]      upd_late_way;
+  logic [WORD_W-1:0]     upd_late_word;
 
   assign upd_active = init_done && dch_head_valid && (dch_head_type == DCH_UPD);
   assign upd_set    = dch_head_conn[INDEX_W-1:0];
@@ -967,7 +987,7 @@ module csc_bank
     upd_pend_free       = 1'b0;
     upd_pend_free_index = '0;
     for (int b = 0; b < WBUF_ENTRIES; b++) begin
-      if (buf_live[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
+      if (buf_valid[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
         upd_in_buffer = 1'b1;
       end
     end
@@ -996,32 +1016,44 @@ module csc_bank
 
   // Snoop of the operation that finished L5 in the last cycle
   function automatic logic snoop_hits(input back_t op);
-    return op.valid && (op.source == SOURCE_SNOOP) && l5.valid && l5.carries &&
-           (l5.conn[INDEX_W-1:0] == op.conn[INDEX_W-1:0]) && (l5.way == op.way);
+    return op.valid && (op.source == SOURCE_SNOOP) && l5_valid &&
+           (l5_set == op.conn[INDEX_W-1:0]) && (l5_way == op.way);
   endfunction
 
   // ==========================================================================
   // L3 to L5 registers
   // ==========================================================================
 
-  always_comb begin
-    back_t patched;
-
-    // L2 to L3
-    patched = l2_result;
-    if (upd_hits(patched)) begin
-      patched.override      = 1'b1;
-      patched.override_word = upd_word;
+  always_ff @(posedge clk) begin
+    upd_late_valid <= upd_patch;
+    upd_late_set   <= upd_set;
+    upd_late_way   <= upd_way;
+    upd_late_word  <= upd_word;
+    if (!rst_n_q) begin
+      upd_late_valid <= 1'b0;
     end
+  end
+
+  always_comb begin
+    // L2 to L3: the update of the last cycle reaches the operation then in L2
     l3_next = l2;
     if (snoop_hits(l2)) begin
-      l3_next.data = l5.data;
+      l3_next.data = l5_data_q;
+    end
+    if (l3_buffer_hit) begin
+      l3_next.source = SOURCE_KNOWN;
+      l3_next.data   = l3_buffer_data;
+    end
+    if (upd_late_valid && l3_next.valid && l3_next.carries &&
+        (l3_next.conn[INDEX_W-1:0] == upd_late_set) && (l3_next.way == upd_late_way)) begin
+      l3_next.replace_word1 = 1'b1;
+      l3_next.word1         = upd_late_word;
     end
     if (upd_hits(l3_next)) begin
-      l3_next.override      = 1'b1;
-      l3_next.override_word = upd_word;
+      l3_next.replace_word1 = 1'b1;
+      l3_next.word1         = upd_word;
     end
-    l2_next = patched;
+    l2_next = l2_result;
   end
 
   // L3 to L4: the macro read of the selected way
@@ -1035,15 +1067,15 @@ module csc_bank
     if (l3.source == SOURCE_READ) begin
       l4_next.data = l4_raw;
     end else if (snoop_hits(l3)) begin
-      l4_next.data = l5.data;
+      l4_next.data = l5_data_q;
     end
     if (upd_hits(l4_next)) begin
-      l4_next.override      = 1'b1;
-      l4_next.override_word = upd_word;
+      l4_next.replace_word1      = 1'b1;
+      l4_next.word1 = upd_word;
     end
   end
 
-  // L4 to L5: correction, forwarding, override, write merge
+  // L4 to L5: correction, forwarding, replace_word1, write merge
   always_comb begin
     l5_corrected = {correct(l4.data[CTX_W-1:WORD_W], syndrome1_q),
                     correct(l4.data[WORD_W-1:0], syndrome0_q)};
@@ -1055,10 +1087,10 @@ module csc_bank
     if (l4.source == SOURCE_READ) begin
       l5_data = l5_corrected;
     end else if (snoop_hits(l4)) begin
-      l5_data = l5.data;
+      l5_data = l5_data_q;
     end
-    if (l4.override) begin
-      l5_data[CTX_W-1:WORD_W] = l4.override_word;
+    if (l4.replace_word1) begin
+      l5_data[CTX_W-1:WORD_W] = l4.word1;
     end
     if (upd_hits(l4)) begin
       l5_data[CTX_W-1:WORD_W] = upd_word;
@@ -1072,18 +1104,23 @@ module csc_bank
 
   always_ff @(posedge clk) begin
     l2             <= l2_next;
-    l3             <= l3_next;
-    l3.send_update <= 1'b0;
-    l4             <= l4_next;
-    l5             <= l5_next;
-    l5.valid       <= l5_next.valid && l5_next.carries;
+    l2_tag_write   <= l2_tag_write_next;
+    l2_tag_word    <= l2_tag_word_next;
+    l2_send_update <= l2_send_update_next;
     l2_update_word <= l1.wdata[CTX_W-1:WORD_W];
-    if (!rst_n) begin
+    l3             <= l3_next;
+    l4             <= l4_next;
+    l5_valid       <= l5_next.valid && l5_next.carries;
+    l5_set         <= l5_next.conn[INDEX_W-1:0];
+    l5_way         <= l5_next.way;
+    l5_data_q      <= l5_next.data;
+    if (!rst_n_q) begin
       l2.valid       <= 1'b0;
-      l2.send_update <= 1'b0;
+      l2_tag_write   <= 1'b0;
+      l2_send_update <= 1'b0;
       l3.valid       <= 1'b0;
       l4.valid       <= 1'b0;
-      l5.valid       <= 1'b0;
+      l5_valid       <= 1'b0;
     end
   end
 
@@ -1096,7 +1133,7 @@ module csc_bank
   // Response register, request to the directory, owner update
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= l4.valid && l4.respond;
@@ -1119,10 +1156,10 @@ module csc_bank
   assign out_push = l4.valid && l4.has_out;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       dupd_valid_q <= 1'b0;
     end else begin
-      dupd_valid_q <= l2.send_update;
+      dupd_valid_q <= l2_send_update;
     end
   end
 
@@ -1138,35 +1175,97 @@ module csc_bank
   // ==========================================================================
   // Data macro ports: L3 read, buffer drain, update read
   // ==========================================================================
-  logic                  read_valid;
-  logic [WAY_W-1:0]      read_way;
   logic                  drain_valid;
   logic [WBUF_W-1:0]     drain_index;
+  logic                  drain_pick;
+  logic [WBUF_W-1:0]     drain_pick_index;
+  logic [ENTRY_W-1:0]    drain_encoded;
+  logic                  drain_q_valid;
+  logic [WBUF_W-1:0]     drain_q_index;
+  logic [INDEX_W-1:0]    drain_q_set;
+  logic [WAY_W-1:0]      drain_q_way;
+  logic [ENTRY_W-1:0]    drain_q_data;
+  logic [WBUF_ENTRIES-1:0] buf_changed;
   logic                  rmw_issue;
   logic [PEND_W-1:0]     rmw_issue_index;
   logic                  pend_done;
+  logic                  pend_found;
   logic [PEND_W-1:0]     pend_done_index;
   logic [3:0]            writes_in_flight;
-  logic [CHECK_W-1:0]    drain_check0;
-  logic [CHECK_W-1:0]    drain_check1;
 
-  assign read_valid = l2.valid && (l2.source == SOURCE_READ);
-  assign read_way   = l2.way;
-
-  // Drain: first entry whose macro L3 leaves idle
+  // L3 takes a buffer entry of its set and way, else reads the macro
   always_comb begin
-    drain_valid = 1'b0;
-    drain_index = '0;
-    for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
-      if (buf_valid[b] && !(read_valid && (buf_way[b] == read_way)) &&
-          !(rmw_busy && (buf_set[b] == pend_set[rmw_index]) &&
-            (buf_way[b] == pend_way[rmw_index]))) begin
-        drain_valid = 1'b1;
-        drain_index = WBUF_W'(b);
+    l3_buffer_hit  = 1'b0;
+    l3_buffer_data = '0;
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (buf_valid[b] && (buf_set[b] == l2.conn[INDEX_W-1:0]) && (buf_way[b] == l2.way)) begin
+        l3_buffer_hit  = l2.valid && (l2.source == SOURCE_READ);
+        l3_buffer_data = l3_buffer_data | buf_data[b];
       end
     end
+  end
+
+  // The macro port is kept for the L3 read whether or not the buffer serves it
+  assign read_candidate = l2.valid && (l2.source == SOURCE_READ);
+  assign read_valid     = read_candidate && !l3_buffer_hit;
+  assign read_way       = l2.way;
+
+  // Entries that a writer changes in this cycle; a drain of such an entry
+  // would write old data, so it is dropped and chosen again later
+  always_comb begin
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      logic same_upd;
+      logic same_pend;
+      logic same_rmw;
+      logic same_insert;
+      same_upd    = upd_active && !upd_waiting && !upd_reserved &&
+                    (buf_set[b] == upd_set) && (buf_way[b] == upd_way);
+      same_pend   = pend_done && (buf_set[b] == pend_set[pend_done_index]) &&
+                    (buf_way[b] == pend_way[pend_done_index]);
+      same_rmw    = rmw_complete && (buf_set[b] == rmw_set) && (buf_way[b] == rmw_way);
+      same_insert = l4.valid && l4.insert && (buf_set[b] == l4.conn[INDEX_W-1:0]) &&
+                    (buf_way[b] == l4.way);
+      buf_changed[b] = buf_valid[b] && (same_upd || same_pend || same_rmw || same_insert);
+    end
+  end
+
+  // Drain, first step: choose an entry and encode it
+  always_comb begin
+    drain_pick       = 1'b0;
+    drain_pick_index = '0;
+    for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
+      if (buf_valid[b] && !(drain_q_valid && (drain_q_index == WBUF_W'(b)))) begin
+        drain_pick       = 1'b1;
+        drain_pick_index = WBUF_W'(b);
+      end
+    end
+  end
+
+  // Drain, second step: write when L3 leaves the macro idle and no update
+  // read of the same set and way is on its way
+  assign drain_valid = drain_q_valid && !buf_changed[drain_q_index] &&
+                       !(read_candidate && (read_way == drain_q_way)) &&
+                       !(rmw_busy && (drain_q_set == rmw_set) && (drain_q_way == rmw_way));
+  assign drain_index = drain_q_index;
+
+  always_comb begin
     for (int b = 0; b < WBUF_ENTRIES; b++) begin
       buf_live[b] = buf_valid[b] && !(drain_valid && (drain_index == WBUF_W'(b)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!drain_q_valid || drain_valid) begin
+      drain_q_valid <= drain_pick && !buf_changed[drain_pick_index];
+      drain_q_index <= drain_pick_index;
+      drain_q_set   <= buf_set[drain_pick_index];
+      drain_q_way   <= buf_way[drain_pick_index];
+      drain_q_data  <= drain_encoded;
+    end else if (buf_changed[drain_q_index]) begin
+      drain_q_valid <= 1'b0;
+    end
+    if (!rst_n_q) begin
+      drain_q_valid <= 1'b0;
     end
   end
 
@@ -1206,50 +1305,47 @@ module csc_bank
     end
   end
 
-  // Pending update: patch a buffer entry, or read its macro when idle
+  // Pending update: the oldest entry patches a buffer entry of its set and
+  // way, or else reads its macro in a cycle that leaves the macro idle
   always_comb begin
-    logic found;
-    found           = 1'b0;
-    rmw_issue       = 1'b0;
-    rmw_issue_index = '0;
+    pend_found      = 1'b0;
     pend_done       = 1'b0;
     pend_done_index = '0;
-    if (!rmw_busy) begin
-      for (int p = PEND_ENTRIES - 1; p >= 0; p--) begin
-        if (pend_valid[p]) begin
-          found           = 1'b1;
-          rmw_issue_index = PEND_W'(p);
-        end
+    rmw_issue_index = '0;
+    for (int p = PEND_ENTRIES - 1; p >= 0; p--) begin
+      if (pend_valid[p]) begin
+        pend_found      = !rmw_busy;
+        rmw_issue_index = PEND_W'(p);
       end
-      if (found) begin
-        for (int b = 0; b < WBUF_ENTRIES; b++) begin
-          if (buf_live[b] && (buf_set[b] == pend_set[rmw_issue_index]) &&
-              (buf_way[b] == pend_way[rmw_issue_index])) begin
-            pend_done       = 1'b1;
-            pend_done_index = rmw_issue_index;
-          end
-        end
-        if (!pend_done && !(read_valid && (read_way == pend_way[rmw_issue_index])) &&
-            !(drain_valid && (buf_way[drain_index] == pend_way[rmw_issue_index])) &&
-            (buf_free >= writes_in_flight + 4'd2)) begin
-          rmw_issue = 1'b1;
-        end
+    end
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (pend_found && buf_valid[b] && (buf_set[b] == pend_set[rmw_issue_index]) &&
+          (buf_way[b] == pend_way[rmw_issue_index])) begin
+        pend_done       = 1'b1;
+        pend_done_index = rmw_issue_index;
       end
     end
   end
 
-  // Drain data with its check bits, and the injected error
+  assign rmw_issue = pend_found && !pend_done &&
+                     !(read_candidate && (read_way == pend_way[rmw_issue_index])) &&
+                     !(drain_q_valid && (drain_q_way == pend_way[rmw_issue_index])) &&
+                     (buf_free >= writes_in_flight + 4'd2);
+
+  // Drain data with its check bits; an armed injection flips check bits
   always_comb begin
-    logic [CTX_W-1:0] entry;
-    entry        = buf_data[drain_index];
-    drain_check0 = encode(entry[WORD_W-1:0]);
-    drain_check1 = encode(entry[CTX_W-1:WORD_W]);
+    logic [CTX_W-1:0]      entry;
+    logic [SECDED_CHECK_W-1:0] check0;
+    logic [SECDED_CHECK_W-1:0] check1;
+    entry         = buf_data[drain_pick_index];
+    check0        = encode(entry[WORD_W-1:0]);
+    check1        = encode(entry[CTX_W-1:WORD_W]);
+    drain_encoded = {1'b0, check1, entry[CTX_W-1:WORD_W], 1'b0, check0, entry[WORD_W-1:0]};
+    data_wdata    = drain_q_data;
     if (inject_armed) begin
-      drain_check0 = drain_check0 ^ inject_mask[6:0];
-      drain_check1 = drain_check1 ^ inject_mask[13:7];
+      data_wdata[62:56]   = drain_q_data[62:56] ^ inject_mask[6:0];
+      data_wdata[126:120] = drain_q_data[126:120] ^ inject_mask[13:7];
     end
-    data_wdata = {1'b0, drain_check1, entry[CTX_W-1:WORD_W],
-                  1'b0, drain_check0, entry[WORD_W-1:0]};
   end
 
   always_comb begin
@@ -1258,22 +1354,22 @@ module csc_bank
       logic drains;
       logic updates;
       reads        = read_valid && (read_way == WAY_W'(w));
-      drains       = drain_valid && (buf_way[drain_index] == WAY_W'(w));
+      drains       = drain_valid && (drain_q_way == WAY_W'(w));
       updates      = rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w));
       data_ce[w]   = reads || drains || updates;
       data_we[w]   = drains;
       data_addr[w] = pend_set[rmw_issue_index];
-      if (drains) begin
-        data_addr[w] = buf_set[drain_index];
-      end else if (reads) begin
+      if (read_candidate && (read_way == WAY_W'(w))) begin
         data_addr[w] = l2.conn[INDEX_W-1:0];
+      end else if (drain_q_valid && (drain_q_way == WAY_W'(w))) begin
+        data_addr[w] = drain_q_set;
       end
     end
   end
 
   // ECC injection arms on the pulse and fires on the next macro write
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       inject_armed <= 1'b0;
     end else if (inject_valid_q) begin
       inject_armed <= 1'b1;
@@ -1296,88 +1392,87 @@ module csc_bank
   logic [WORD_W-1:0]     rmw_word0;
   logic                  rmw_fix;
   logic                  rmw_complete;
-  logic [INDEX_W-1:0]    rmw_set;
-  logic [WAY_W-1:0]      rmw_way;
-
-  assign rmw_set      = pend_set[rmw_index];
-  assign rmw_way      = pend_way[rmw_index];
   assign rmw_entry    = data_rdata[rmw_way];
   assign rmw_syndrome = syndrome(rmw_entry[WORD_W-1:0], rmw_entry[62:56]);
   assign rmw_word0    = correct(rmw_entry[WORD_W-1:0], rmw_syndrome);
   assign rmw_fix      = rmw_complete && corrected(rmw_syndrome);
-  assign rmw_complete = rmw_busy && pend_valid[rmw_index] &&
-                        !(l2_cancel && (rmw_set == set1) && (rmw_way == l2_cancel_way));
+  // A cancel in this same cycle leaves an entry for a line that a fill or a
+  // drop has replaced; the fill's own entry later overwrites it whole.
+  assign rmw_complete = rmw_busy && pend_valid[rmw_index];
 
   // ==========================================================================
   // Write buffer
   // ==========================================================================
+  // Free entries for the two writers, taken from the registered state
   always_comb begin
-    logic placed;
+    insert_free  = '0;
+    rmw_free     = '0;
+    insert_match = '0;
+    rmw_match    = '0;
+    for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
+      if (!buf_valid[b]) begin
+        insert_free = WBUF_W'(b);
+      end
+    end
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      if (!buf_valid[b]) begin
+        rmw_free = WBUF_W'(b);
+      end
+      insert_match[b] = buf_live[b] && (buf_set[b] == l4.conn[INDEX_W-1:0]) &&
+                        (buf_way[b] == l4.way);
+      rmw_match[b]    = buf_live[b] && (buf_set[b] == rmw_set) && (buf_way[b] == rmw_way);
+    end
+  end
+
+  // A read-modify-write that meets an L5 entry of its set and way leaves it
+  // alone, because that entry already carries the pending word.
+  assign insert_new = l4.valid && l4.insert && (insert_match == '0);
+  assign rmw_same   = l4.valid && l4.insert && (l4.conn[INDEX_W-1:0] == rmw_set) &&
+                      (l4.way == rmw_way);
+  assign rmw_new    = rmw_complete && !rmw_same && (rmw_match == '0);
+
+  always_comb begin
     for (int b = 0; b < WBUF_ENTRIES; b++) begin
       buf_valid_next[b] = buf_live[b];
       buf_set_next[b]   = buf_set[b];
       buf_way_next[b]   = buf_way[b];
       buf_data_next[b]  = buf_data[b];
-    end
 
-    // update patch of a live entry
-    for (int b = 0; b < WBUF_ENTRIES; b++) begin
-      if (upd_patch && buf_live[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
+      // update patch, then a pending update completed by the entry
+      if (upd_patch && buf_valid[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
         buf_data_next[b][CTX_W-1:WORD_W] = upd_word;
       end
-    end
-
-    // pending update completed by a live entry
-    for (int b = 0; b < WBUF_ENTRIES; b++) begin
-      if (pend_done && buf_live[b] && (buf_set[b] == pend_set[pend_done_index]) &&
+      if (pend_done && buf_valid[b] && (buf_set[b] == pend_set[pend_done_index]) &&
           (buf_way[b] == pend_way[pend_done_index])) begin
         buf_data_next[b][CTX_W-1:WORD_W] = pend_word[pend_done_index];
       end
-    end
 
-    // L5 entry, merged with an entry of the same set and way
-    placed = 1'b0;
-    if (l4.valid && l4.insert) begin
-      for (int b = 0; b < WBUF_ENTRIES; b++) begin
-        if (buf_live[b] && (buf_set[b] == l4.conn[INDEX_W-1:0]) && (buf_way[b] == l4.way)) begin
-          buf_data_next[b] = l5_data;
-          placed = 1'b1;
-        end
+      // read-modify-write result: word 1 where the entry exists
+      if (rmw_complete && !rmw_same && rmw_match[b]) begin
+        buf_data_next[b][CTX_W-1:WORD_W] = pend_word[rmw_index];
       end
-      for (int b = 0; b < WBUF_ENTRIES; b++) begin
-        if (!placed && !buf_valid_next[b]) begin
-          buf_valid_next[b] = 1'b1;
-          buf_set_next[b]   = l4.conn[INDEX_W-1:0];
-          buf_way_next[b]   = l4.way;
-          buf_data_next[b]  = l5_data;
-          placed = 1'b1;
-        end
+      if (rmw_new && (rmw_free == WBUF_W'(b))) begin
+        buf_valid_next[b] = 1'b1;
+        buf_set_next[b]   = rmw_set;
+        buf_way_next[b]   = rmw_way;
+        buf_data_next[b]  = {pend_word[rmw_index], rmw_word0};
       end
-    end
 
-    // read-modify-write result: word 1 only where an entry exists
-    placed = 1'b0;
-    if (rmw_complete) begin
-      for (int b = 0; b < WBUF_ENTRIES; b++) begin
-        if (buf_valid_next[b] && (buf_set_next[b] == rmw_set) && (buf_way_next[b] == rmw_way)) begin
-          buf_data_next[b][CTX_W-1:WORD_W] = pend_word[rmw_index];
-          placed = 1'b1;
-        end
+      // L5 entry, merged with an entry of the same set and way
+      if (l4.valid && l4.insert && insert_match[b]) begin
+        buf_data_next[b] = l5_data;
       end
-      for (int b = 0; b < WBUF_ENTRIES; b++) begin
-        if (!placed && !buf_valid_next[b]) begin
-          buf_valid_next[b] = 1'b1;
-          buf_set_next[b]   = rmw_set;
-          buf_way_next[b]   = rmw_way;
-          buf_data_next[b]  = {pend_word[rmw_index], rmw_word0};
-          placed = 1'b1;
-        end
+      if (insert_new && (insert_free == WBUF_W'(b))) begin
+        buf_valid_next[b] = 1'b1;
+        buf_set_next[b]   = l4.conn[INDEX_W-1:0];
+        buf_way_next[b]   = l4.way;
+        buf_data_next[b]  = l5_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int b = 0; b < WBUF_ENTRIES; b++) begin
         buf_valid[b] <= 1'b0;
       end
@@ -1441,7 +1536,7 @@ module csc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int p = 0; p < PEND_ENTRIES; p++) begin
         pend_valid[p] <= 1'b0;
       end
@@ -1461,6 +1556,10 @@ module csc_bank
       pend_word[p] <= pend_word_next[p];
     end
     rmw_index <= rmw_index_next;
+    if (rmw_issue) begin
+      rmw_set <= pend_set[rmw_issue_index];
+      rmw_way <= pend_way[rmw_issue_index];
+    end
   end
 
   // ==========================================================================
@@ -1577,7 +1676,7 @@ module csc_bank
   always_ff @(posedge clk) begin
     slot_lookup_q <= slot_lookup_next;
     internal_q    <= internal_next;
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       slot_lookup_q    <= 1'b0;
       internal_q.valid <= 1'b0;
     end
@@ -1666,7 +1765,7 @@ module csc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         entry_valid[e] <= 1'b0;
       end
@@ -1702,7 +1801,7 @@ module csc_bank
   // ECC event pulses, one per word
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       corrected_count   <= '0;
       detected_count    <= '0;
       cfg_ecc_corrected <= 1'b0;

@@ -2,6 +2,10 @@
 // csc_bank_dirty.sv : dirty flags of the 256 sets by four ways
 // ============================================================================
 
+// A write from L2 is registered and lands one edge later, so the late way
+// select reaches a single register. Reads for L1 see both the registered
+// write and the one of the same edge. The flags need no reset, because a
+// flag is read only for a valid way and every fill clears its way's flag.
 module csc_bank_dirty
   import csc_pkg::*;
 (
@@ -15,23 +19,37 @@ module csc_bank_dirty
   output logic [WAYS-1:0]      read_flags
 );
 
-  logic [WAYS-1:0] flags [SETS];
-  logic [WAYS-1:0] read_flags_next;
+  logic [WAYS-1:0]    flags [SETS];
+  logic               held_valid;
+  logic [INDEX_W-1:0] held_set;
+  logic [WAY_W-1:0]   held_way;
+  logic               held_value;
+  logic [WAYS-1:0]    read_flags_next;
 
-  // Flags
+  // Registered write
   always_ff @(posedge clk) begin
+    held_valid <= write_valid;
+    held_set   <= write_set;
+    held_way   <= write_way;
+    held_value <= write_value;
     if (!rst_n) begin
-      for (int s = 0; s < SETS; s++) begin
-        flags[s] <= '0;
-      end
-    end else if (write_valid) begin
-      flags[write_set][write_way] <= write_value;
+      held_valid <= 1'b0;
     end
   end
 
-  // Read for L1, with the write of the same edge
+  // Flags
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      flags[held_set][held_way] <= held_value;
+    end
+  end
+
+  // Read for L1, newest write last
   always_comb begin
     read_flags_next = flags[read_set];
+    if (held_valid && (held_set == read_set)) begin
+      read_flags_next[held_way] = held_value;
+    end
     if (write_valid && (write_set == read_set)) begin
       read_flags_next[write_way] = write_value;
     end

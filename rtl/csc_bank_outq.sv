@@ -48,6 +48,7 @@ module csc_bank_outq
     logic                dirty;
     logic                held;
     logic                wb;
+    logic                wb_victim;
     logic [CTX_W-1:0]    data;
   } entry_t;
 
@@ -61,9 +62,10 @@ module csc_bank_outq
   logic [3:0] count_after_pop;
   logic [3:0] count_next;
   logic [3:0] push_index;
+  logic [CONN_W-1:0] head_wb_conn;
 
   assign push_entry = {push_type, push_conn, push_way, push_victim_valid, push_victim_tag,
-                       push_dirty, push_held, push_wb, push_data};
+                       push_dirty, push_held, push_wb, (push_type == DREQ_MISS), push_data};
 
   // Handshakes
   assign wb_valid   = wb_phase & ~wb_taken;
@@ -136,9 +138,20 @@ module csc_bank_outq
   assign dreq_word         = slots[0].data[CTX_W-1:WORD_W];
   assign wb_data           = slots[0].data;
 
-  // A victim's write-back carries the victim's ID, rebuilt from its tag
-  assign wb_conn_id = (slots[0].dtype == DREQ_MISS) ?
-                      {slots[0].victim_tag, slots[0].conn[INDEX_W-1:0]} :
-                      slots[0].conn;
+  assign wb_conn_id        = head_wb_conn;
+
+  // A victim's write-back carries the victim's ID, rebuilt from its tag when
+  // the entry becomes the head
+  function automatic logic [CONN_W-1:0] wb_conn_of(input entry_t entry);
+    return entry.wb_victim ? {entry.victim_tag, entry.conn[INDEX_W-1:0]} : entry.conn;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (pop && (count > 4'd1)) begin
+      head_wb_conn <= wb_conn_of(slots[1]);
+    end else if (push && (count_after_pop == '0)) begin
+      head_wb_conn <= wb_conn_of(push_entry);
+    end
+  end
 
 endmodule

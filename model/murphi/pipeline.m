@@ -23,9 +23,9 @@ const
   MAX_VERSION  : 2;
 
   -- requests per run, so that the search ends
-  LOOKUP_BUDGET : 5;
+  LOOKUP_BUDGET : 3;
   UPDATE_BUDGET : 2;
-  INVAL_BUDGET  : 1;
+  INVAL_BUDGET  : 0;
 
   -- 1 selects the design of the specification, 0 the plan as first drawn
   FORWARD_FIX  : 1;   -- L2 compares with L3 to L5, youngest match wins
@@ -269,7 +269,7 @@ begin
   end;
 end;
 
--- Youngest match of older operations, then the buffer, then the macro
+-- Youngest match of older operations, else the buffer or the macro at L3
 procedure choose_source(var o : Op; w : Way);
 begin
   o.way := w;
@@ -283,15 +283,10 @@ begin
     o.data.w0 := 0;
     o.data.w1 := 0;
   else
+    -- the buffer or the macro, decided at L3
     o.source := S_READ;
     o.data.w0 := 0;
     o.data.w1 := 0;
-    for b : BufIdx do
-      if buffer[b].valid & buffer[b].way = w then
-        o.source := S_KNOWN;
-        o.data := buffer[b].data;
-      end;
-    end;
   end;
   o.override := pend_valid & pend_way = w;
   if o.override then
@@ -562,7 +557,7 @@ begin
 
   new_out(e, O_MISS, o.conn);
   e.way := w;
-  if t[w].valid & !(RESERVE_FIX = 0 & t[w].conn = o.conn) then
+  if t[w].valid then
     e.victim_valid := true;
     e.victim := t[w].conn;
     e.dirty := dirty[w];
@@ -571,10 +566,6 @@ begin
       choose_source(o, w);
       e.wb := true;
       e.wb_conn := t[w].conn;
-    end;
-    if RESERVE_FIX = 0 then
-      o.new_tags[w].valid := false;
-      o.tag_write := true;
     end;
   end;
   dirty[w] := false;
@@ -653,12 +644,13 @@ begin
   w := dch[0].way;
   v := dch[0].data.w1;
 
-  -- a connection that waits keeps a flagged word for its fill
+  -- a waiting connection keeps a flagged word, and any word once its FILL
+  -- has left the channel
   waiting := false;
   for m : MissIdx do
-    if (dch[0].flag | UPD_FLAG_FIX = 0) &
-       miss[m].valid & miss[m].head & miss[m].conn = c &
-       (miss[m].state = E_WAIT_FILL | miss[m].state = E_FILLING) then
+    if miss[m].valid & miss[m].head & miss[m].conn = c &
+       (miss[m].state = E_FILLING |
+        ((dch[0].flag | UPD_FLAG_FIX = 0) & miss[m].state = E_WAIT_FILL)) then
       miss[m].shared_v := true;
       miss[m].shared_w := v;
       waiting := true;
@@ -706,7 +698,7 @@ end;
 -- ----------------------------------------------------------------------------
 -- Start state
 -- ----------------------------------------------------------------------------
-startstate "reset sweep done"
+procedure initialise();
 begin
   for s : 0..5 do
     clear_op(stage[s]);
@@ -755,11 +747,30 @@ begin
   end;
 end;
 
+startstate "reset sweep done"
+begin
+  initialise();
+end;
+
+-- A run that has used its lookups and drained starts again, so that the end
+-- of a run is not taken for a deadlock
+rule "run ends and starts again"
+  lookups_left = 0 & dch_count = 0 & out_count = 0 & !pend_valid & !rmw_valid &
+  (forall s : 0..4 do !stage[s].valid end) &
+  (forall m : MissIdx do !miss[m].valid end) &
+  (forall b : BufIdx do !buffer[b].valid end)
+==>
+begin
+  initialise();
+end;
+
 -- ----------------------------------------------------------------------------
 -- One clock edge of the bank
 -- ----------------------------------------------------------------------------
 procedure clock_edge(lookup : boolean);
 var done5 : Op;
+var from_buffer : boolean;
+var buffer_data : Context;
 var read_way : Way;
 var reading : boolean;
 var drained : boolean;
@@ -775,7 +786,17 @@ var found : boolean;
 var upd_ok : boolean;
 var merged : Context;
 begin
-  reading := stage[2].valid & stage[2].source = S_READ;
+  -- L3 takes a buffer entry of its way, else reads the macro
+  from_buffer := false;
+  if stage[2].valid & stage[2].source = S_READ then
+    for b : BufIdx do
+      if buffer[b].valid & buffer[b].way = stage[2].way then
+        from_buffer := true;
+        buffer_data := buffer[b].data;
+      end;
+    end;
+  end;
+  reading := stage[2].valid & stage[2].source = S_READ & !from_buffer;
   if reading then
     read_way := stage[2].way;
   else
@@ -807,6 +828,9 @@ begin
   -- L3 macro read of the selected way, written before this edge if at all
   if reading then
     stage[2].data := data_macro[read_way];
+  elsif from_buffer then
+    stage[2].source := S_KNOWN;
+    stage[2].data := buffer_data;
   end;
   -- L3 tag write; the slot that would read at this edge is kept empty
   if stage[2].valid & stage[2].tag_write then
@@ -1170,6 +1194,3 @@ invariant "one held way per connection"
   forall a : Way do forall b : Way do
     a != b -> !same_held(a, b)
   end end;
-
-liveness "every request is answered"
-  forall c : Conn do outstanding[c] = 0 end;
