@@ -83,12 +83,13 @@ module csc_bank_dchq
     end
   end
 
-  // Four free places beyond the input register and one more in flight
+  // Room for the message in the input register and four in flight, which
+  // the directory may send after a cycle with dch_ready high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dch_ready <= 1'b0;
     end else begin
-      dch_ready <= enable && (count_next <= (PTR_W + 1)'(DCH_ENTRIES - 5));
+      dch_ready <= enable && (count_next <= (PTR_W + 1)'(DCH_ENTRIES - 6));
     end
   end
 
