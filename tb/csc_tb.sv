@@ -810,6 +810,7 @@ module csc_tb;
   bit     window_open = 1'b0;
   longint window_edges = 0;
   bit     in_core_reset;
+  bit     judging = 1'b0;
   longint lookups_blocked_after = -1;
 
   always @(posedge clk) begin
@@ -822,8 +823,8 @@ module csc_tb;
 
     // no transfer while the logic behind a port is in reset (interface
     // specification, sections 7.1 and 7.2)
-    in_core_reset = core_reset_edges > CORE_RESET_GRACE;
-    if (in_core_reset) begin
+    in_core_reset = core_reset_edges > CORE_RESET_GRACE || !judging;
+    if (in_core_reset && judging) begin
       for (int stage = 0; stage < NUM_STAGES; stage++) begin
         if (lk_ready[stage] !== 1'b0) begin
           fail($sformatf("lk%0d_ready is not low during the core reset", stage));
@@ -839,7 +840,7 @@ module csc_tb;
         fail("mem_valid is not low during the core reset");
       end
     end
-    if (register_reset_edges > REGISTER_RESET_GRACE) begin
+    if (register_reset_edges > REGISTER_RESET_GRACE && judging) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         fail("an AXI ready or valid is not low during the register reset");
@@ -877,7 +878,7 @@ module csc_tb;
     end
 
     // fill link
-    if (beat_presented && fill_valid && fill_ready === 1'b1) begin
+    if (beat_presented && fill_valid && fill_ready === 1'b1 && judging) begin
       index_outstanding[beat_current.tag[5:0]] = 1'b0;
       if (beat_current.stale) begin
         stale_beats_returned++;
@@ -1162,6 +1163,8 @@ module csc_tb;
                        stage, issue_queue[stage].size(), lk_ready[stage]);
             end
           end
+          $display("  DMA engine: %0d beats due, beat presented %0d, fill_ready %b, mem_valid %b, mem_ready %b",
+                   beats.size(), beat_presented, fill_ready, mem_valid, mem_ready);
           finish_run($sformatf("%s: %0d requests got no response for %0d cycles",
                                drain_where, outstanding(), QUIET_CYCLE_LIMIT));
         end
@@ -1262,10 +1265,24 @@ module csc_tb;
     core_owner = SHARE_OWNER_RESET;
     core_readers = SHARE_READERS_RESET;
     model_core_reset();
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      hit_responses[stage] = 0;
+      miss_responses[stage] = 0;
+      total_responses[stage] = 0;
+      accepted_count[stage] = 0;
+      accepted_hits_window[stage] = 0;
+      last_err[stage] = 1'b0;
+    end
+    for (int index = 0; index < STAGING_ENTRIES; index++) begin
+      index_outstanding[index] = 1'b0;
+    end
     cycles(2);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    cycles(RESET_MINIMUM + 4);
+    // outputs are judged once the resets have acted
+    cycles(CORE_RESET_GRACE + 2);
+    judging = 1'b1;
+    cycles(RESET_MINIMUM);
     s_axi_aresetn = 1'b1;
     cycles(3);
     rst_n = 1'b1;
