@@ -602,8 +602,8 @@ module csc_tb;
             break;
           end
         end
-        fail($sformatf("stage %0d conn %05h opcode %0d accepted at edge %0d: hit answered at edge %0d, after %0d cycles (next request to it accepted at %s)",
-                       stage, conn, entry.opcode, entry.accepted, edge_count - 1, latency, later));
+        fail($sformatf("stage %0d conn %05h: a hit left at edge %0d, %0d cycles after the oldest outstanding request to it (opcode %0d, accepted at edge %0d; the next one at %s), so it is late or passed that request",
+                       stage, conn, edge_count - 1, latency, entry.opcode, entry.accepted, later));
       end
     end
 
