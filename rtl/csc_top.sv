@@ -105,8 +105,8 @@ module csc_top
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  // The constraints create the divided clock on u_clock_divider/u_output_buffer/Y
-  // and the register clock on u_clock_mux/u_mux/Y.
+  // Generated clock points: u_clock_divider/u_output_buffer/Y (clk divided by
+  // two) and u_clock_mux/u_mux/Y (the root of every clk_reg sink).
   logic clk_divided;
   logic clk_reg;
   logic divider_phase;
