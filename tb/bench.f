@@ -1,3 +1,7 @@
+// ============================================================================
+// bench.f : file list of the testbench and its RTL
+// ============================================================================
+
 rtl/csc_pkg.sv
 rtl/csc_secded_pkg.sv
 rtl/csc_sram_256x64.sv

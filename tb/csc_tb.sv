@@ -12,14 +12,18 @@ module csc_tb;
   // Limits and settings
   // ==========================================================================
   localparam int HIT_LATENCY_LIMIT    = 9;
-  localparam int UPDATE_LATENCY_LIMIT = 11;
+
+  // shared word at a reader, interface specification section 6.4
   localparam int SHARED_SETTLE        = 7;
   localparam int SHARED_EARLIEST      = 10;
   localparam int PATCH_DEPTH          = 5;
   localparam int RUN_CYCLE_LIMIT      = 60000;
+
+  // run limits
   localparam int QUIET_CYCLE_LIMIT    = 3000;
-  localparam int REGISTER_TIMEOUT     = 400;
   localparam int INIT_TIMEOUT         = 2000;
+
+  // resets, interface specification section 7
   localparam int CORE_RESET_GRACE     = 6;
   localparam int REGISTER_RESET_GRACE = 4;
   localparam int RESET_MINIMUM        = 16;
@@ -314,14 +318,11 @@ module csc_tb;
   // responses since the counters were cleared
   int           hit_responses [NUM_STAGES];
   int           miss_responses [NUM_STAGES];
-  int           total_responses [NUM_STAGES];
 
   // ECC expectation
   int           ecc_key = -1;
   bit           ecc_may_detect = 1'b0;
   bit           last_err [NUM_STAGES];
-  bit           last_hit [NUM_STAGES];
-  logic [111:0] last_data [NUM_STAGES];
 
   typedef struct {
     logic [19:0]  conn;
@@ -558,9 +559,6 @@ module csc_tb;
     hit = rsp_hit[stage];
     err = rsp_err[stage];
     last_err[stage] = err;
-    last_hit[stage] = hit;
-    last_data[stage] = data;
-    total_responses[stage]++;
     if (hit) begin
       hit_responses[stage]++;
     end else begin
@@ -652,32 +650,31 @@ module csc_tb;
     logic [111:0] wdata;
   } request_t;
 
-  request_t issue_queue [NUM_STAGES][$];
+  request_t send_queue [NUM_STAGES][$];
   bit       presenting [NUM_STAGES];
-  longint   accepted_count [NUM_STAGES];
 
   function automatic logic [111:0] random_context();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
-  task automatic issue(int stage, logic [19:0] conn, logic [1:0] opcode, logic [111:0] wdata);
+  task automatic send(int stage, logic [19:0] conn, logic [1:0] opcode, logic [111:0] wdata);
     request_t request;
     request.conn = conn;
     request.opcode = opcode;
     request.wdata = wdata;
-    issue_queue[stage].push_back(request);
+    send_queue[stage].push_back(request);
   endtask
 
-  task automatic issue_read(int stage, logic [19:0] conn);
-    issue(stage, conn, OP_READ, '0);
+  task automatic send_read(int stage, logic [19:0] conn);
+    send(stage, conn, OP_READ, '0);
   endtask
 
-  task automatic issue_write(int stage, logic [19:0] conn);
-    issue(stage, conn, OP_WRITE, random_context());
+  task automatic send_write(int stage, logic [19:0] conn);
+    send(stage, conn, OP_WRITE, random_context());
   endtask
 
-  task automatic issue_evict(int stage, logic [19:0] conn);
-    issue(stage, conn, OP_EVICT, '0);
+  task automatic send_evict(int stage, logic [19:0] conn);
+    send(stage, conn, OP_EVICT, '0);
   endtask
 
   // ==========================================================================
@@ -807,8 +804,6 @@ module csc_tb;
   int     core_reset_edges = 0;
   int     register_reset_edges = 0;
   longint last_response_edge = 0;
-  bit     window_open = 1'b0;
-  longint window_edges = 0;
   bit     in_core_reset;
   bit     judging = 1'b0;
   longint lookups_blocked_after = -1;
@@ -817,9 +812,6 @@ module csc_tb;
     edge_count++;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     register_reset_edges = s_axi_aresetn ? 0 : register_reset_edges + 1;
-    if (window_open) begin
-      window_edges++;
-    end
 
     // no transfer while the logic behind a port is in reset (interface
     // specification, sections 7.1 and 7.2)
@@ -854,9 +846,8 @@ module csc_tb;
           fail($sformatf("lookup accepted on stage %0d while ENABLE is 0", stage));
         end
         accept_lookup(stage, lk_conn_id[stage], lk_opcode[stage], lk_wdata[stage]);
-        accepted_count[stage]++;
         presenting[stage] = 1'b0;
-        void'(issue_queue[stage].pop_front());
+        void'(send_queue[stage].pop_front());
       end
     end
 
@@ -913,11 +904,11 @@ module csc_tb;
   always @(negedge clk) begin
     // lookups
     for (int stage = 0; stage < NUM_STAGES; stage++) begin
-      if (!presenting[stage] && issue_queue[stage].size() > 0) begin
+      if (!presenting[stage] && send_queue[stage].size() > 0) begin
         lk_valid[stage] <= 1'b1;
-        lk_conn_id[stage] <= issue_queue[stage][0].conn;
-        lk_opcode[stage] <= issue_queue[stage][0].opcode;
-        lk_wdata[stage] <= issue_queue[stage][0].wdata;
+        lk_conn_id[stage] <= send_queue[stage][0].conn;
+        lk_opcode[stage] <= send_queue[stage][0].opcode;
+        lk_wdata[stage] <= send_queue[stage][0].wdata;
         presenting[stage] = 1'b1;
       end else if (!presenting[stage]) begin
         lk_valid[stage] <= 1'b0;
@@ -980,7 +971,7 @@ module csc_tb;
 
   axi_request_t axi_requests [$];
   axi_request_t axi_current;
-  int           axi_issued = 0;
+  int           axi_requested = 0;
   int           axi_done = 0;
   bit           axi_active = 1'b0;
   bit           axi_address_done;
@@ -1076,8 +1067,8 @@ module csc_tb;
     request.address_delay = address_delay;
     request.data_delay = data_delay;
     request.response_delay = response_delay;
-    ticket = axi_issued;
-    axi_issued++;
+    ticket = axi_requested;
+    axi_requested++;
     axi_requests.push_back(request);
     wait (axi_done > ticket);
     read_value = axi_values.exists(ticket) ? axi_values[ticket] : 32'hxxxx_xxxx;
@@ -1136,7 +1127,7 @@ module csc_tb;
     int total;
     total = 0;
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-      total += pending[stage].size() + issue_queue[stage].size();
+      total += pending[stage].size() + send_queue[stage].size();
     end
     return total;
   endfunction
@@ -1158,9 +1149,9 @@ module csc_tb;
               $display("  stage %0d oldest outstanding: conn %05h opcode %0d accepted at edge %0d",
                        stage, pending[stage][0].conn, pending[stage][0].opcode, pending[stage][0].accepted);
             end
-            if (issue_queue[stage].size() > 0) begin
+            if (send_queue[stage].size() > 0) begin
               $display("  stage %0d has %0d requests not accepted (lk_ready %b)",
-                       stage, issue_queue[stage].size(), lk_ready[stage]);
+                       stage, send_queue[stage].size(), lk_ready[stage]);
             end
           end
           $display("  DMA engine: %0d beats due, beat presented %0d, fill_ready %b, mem_valid %b, mem_ready %b",
@@ -1268,8 +1259,6 @@ module csc_tb;
     for (int stage = 0; stage < NUM_STAGES; stage++) begin
       hit_responses[stage] = 0;
       miss_responses[stage] = 0;
-      total_responses[stage] = 0;
-      accepted_count[stage] = 0;
       accepted_hits_window[stage] = 0;
       last_err[stage] = 1'b0;
     end
@@ -1420,9 +1409,9 @@ module csc_tb;
       foreach (units[unit]) begin
         conn = workload_pick();
         if (units[unit] == 2) begin
-          issue_read(stage, conn);
+          send_read(stage, conn);
         end
-        issue_write(stage, conn);
+        send_write(stage, conn);
         total += units[unit];
       end
     end
@@ -1436,13 +1425,13 @@ module csc_tb;
     // warm-up: every stage fills and dirties the working set
     for (int index = 0; index < 64 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, workload_conn(index));
+        send_read(stage, workload_conn(index));
       end
     end
     drain("workload fill");
     for (int index = 0; index < 64 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_write(stage, workload_conn(index));
+        send_write(stage, workload_conn(index));
       end
     end
     drain("workload dirty");
@@ -1464,13 +1453,13 @@ module csc_tb;
     for (int probe_index = 0; probe_index < 24 && !finished; probe_index++) begin
       probe = workload_conn($urandom_range(63));
       for (int step = 0; step < 24 && !finished; step++) begin
-        issue_read(2, probe);
-        issue_read(3, probe);
-        issue_read(0, workload_pick());
+        send_read(2, probe);
+        send_read(3, probe);
+        send_read(0, workload_pick());
         if (step == 4) begin
-          issue_write(1, probe);
+          send_write(1, probe);
         end else begin
-          issue_read(1, workload_pick());
+          send_read(1, workload_pick());
         end
       end
     end
@@ -1504,9 +1493,9 @@ module csc_tb;
       target = conn_at(40 + stage, 1);
       other_set = conn_at(60 + stage, 1);
       same_set = conn_at(40 + stage, 2);
-      issue_read(stage, target);
-      issue_read(stage, other_set);
-      issue_read(stage, same_set);
+      send_read(stage, target);
+      send_read(stage, other_set);
+      send_read(stage, same_set);
     end
     drain("write_read warm-up");
 
@@ -1521,30 +1510,30 @@ module csc_tb;
             case (variant)
               0: begin
                 // write, fillers in another set, read
-                issue_write(stage, target);
-                for (int step = 1; step < interval && !finished; step++) issue_read(stage, other_set);
-                issue_read(stage, target);
+                send_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) send_read(stage, other_set);
+                send_read(stage, target);
               end
               1: begin
                 // fillers in the same set, another way
-                issue_write(stage, target);
-                for (int step = 1; step < interval && !finished; step++) issue_read(stage, same_set);
-                issue_read(stage, target);
+                send_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) send_read(stage, same_set);
+                send_read(stage, target);
               end
               2: begin
                 // write, write, read
-                issue_write(stage, target);
-                for (int step = 1; step < interval && !finished; step++) issue_write(stage, same_set);
-                issue_write(stage, target);
-                issue_read(stage, target);
+                send_write(stage, target);
+                for (int step = 1; step < interval && !finished; step++) send_write(stage, same_set);
+                send_write(stage, target);
+                send_read(stage, target);
               end
               default: begin
                 // the same on a connection that misses
-                issue_write(stage, fresh);
-                for (int step = 1; step < interval && !finished; step++) issue_read(stage, other_set);
-                issue_read(stage, fresh);
-                issue_write(stage, fresh);
-                issue_read(stage, fresh);
+                send_write(stage, fresh);
+                for (int step = 1; step < interval && !finished; step++) send_read(stage, other_set);
+                send_read(stage, fresh);
+                send_write(stage, fresh);
+                send_read(stage, fresh);
               end
             endcase
           end
@@ -1558,15 +1547,15 @@ module csc_tb;
     for (int interval = 1; interval <= 4 && !finished; interval++) begin
       target = conn_at(100, interval);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, target);
+        send_read(stage, target);
       end
       drain("write_read shared warm-up");
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_write(stage, target);
-        for (int step = 1; step < interval && !finished; step++) issue_read(stage, conn_at(101, stage));
-        issue_read(stage, target);
-        issue_write(stage, target);
-        issue_read(stage, target);
+        send_write(stage, target);
+        for (int step = 1; step < interval && !finished; step++) send_read(stage, conn_at(101, stage));
+        send_read(stage, target);
+        send_write(stage, target);
+        send_read(stage, target);
       end
       drain("write_read all stages");
     end
@@ -1585,12 +1574,12 @@ module csc_tb;
     for (int index = 0; index < 10 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         conn = conn_at(2 + index, 1 + stage);
-        issue_read(stage, conn);
-        issue_write(stage, conn);
-        issue_read(stage, conn);
-        issue_write(stage, conn);
-        issue_evict(stage, conn);
-        issue_read(stage, conn);
+        send_read(stage, conn);
+        send_write(stage, conn);
+        send_read(stage, conn);
+        send_write(stage, conn);
+        send_evict(stage, conn);
+        send_read(stage, conn);
       end
     end
     drain("miss_chain chains");
@@ -1598,16 +1587,16 @@ module csc_tb;
     // hits under misses: held connections answer while fills are due
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       for (int index = 0; index < 4 && !finished; index++) begin
-        issue_read(stage, conn_at(30 + index, 1));
+        send_read(stage, conn_at(30 + index, 1));
       end
     end
     drain("miss_chain warm-up");
     for (int index = 0; index < 16 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn_at(40 + index, 2 + stage));
-        issue_write(stage, conn_at(30 + index % 4, 1));
-        issue_read(stage, conn_at(30 + (index + 1) % 4, 1));
-        issue_read(stage, conn_at(40 + index, 2 + stage));
+        send_read(stage, conn_at(40 + index, 2 + stage));
+        send_write(stage, conn_at(30 + index % 4, 1));
+        send_read(stage, conn_at(30 + (index + 1) % 4, 1));
+        send_read(stage, conn_at(40 + index, 2 + stage));
       end
     end
     drain("miss_chain hit under miss");
@@ -1619,9 +1608,9 @@ module csc_tb;
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         conn = conn_at(70 + index, 5);
         if ((index + stage) % 3 == 0) begin
-          issue_write(stage, conn);
+          send_write(stage, conn);
         end else begin
-          issue_read(stage, conn);
+          send_read(stage, conn);
         end
       end
     end
@@ -1632,10 +1621,10 @@ module csc_tb;
       conn = conn_at(120 + offset, 3);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         for (int step = 0; step < offset * stage && !finished; step++) begin
-          issue_read(stage, conn_at(30 + stage % 4, 1));
+          send_read(stage, conn_at(30 + stage % 4, 1));
         end
-        issue_read(stage, conn);
-        issue_write(stage, conn);
+        send_read(stage, conn);
+        send_write(stage, conn);
       end
       drain("miss_chain shared fill");
     end
@@ -1643,28 +1632,28 @@ module csc_tb;
     // the owner writes every cycle while the other stages miss (DR-07); the
     // readers read each written connection 11 and 14 cycles later
     for (int index = 0; index < 32 && !finished; index++) begin
-      issue_read(1, conn_at(140 + index, 1));
-      issue_read(2, conn_at(140 + index, 1));
-      issue_read(3, conn_at(140 + index, 1));
+      send_read(1, conn_at(140 + index, 1));
+      send_read(2, conn_at(140 + index, 1));
+      send_read(3, conn_at(140 + index, 1));
     end
     drain("miss_chain burst warm-up");
     for (int round = 0; round < 4 && !finished; round++) begin
       for (int index = 0; index < 32 && !finished; index++) begin
-        issue_write(1, conn_at(140 + index, 1));
-        issue_read(0, conn_at(180 + index % 16, 10 + 8 * round + index / 16));
+        send_write(1, conn_at(140 + index, 1));
+        send_read(0, conn_at(180 + index % 16, 10 + 8 * round + index / 16));
       end
       for (int step = 0; step < 11 && !finished; step++) begin
-        issue_read(2, conn_at(200, 1 + round));
-        issue_read(3, conn_at(200, 5 + round));
+        send_read(2, conn_at(200, 1 + round));
+        send_read(3, conn_at(200, 5 + round));
       end
       for (int index = 0; index < 32 && !finished; index++) begin
-        issue_read(2, conn_at(140 + index, 1));
+        send_read(2, conn_at(140 + index, 1));
       end
       for (int step = 0; step < 3 && !finished; step++) begin
-        issue_read(3, conn_at(200, 5 + round));
+        send_read(3, conn_at(200, 5 + round));
       end
       for (int index = 0; index < 32 && !finished; index++) begin
-        issue_read(3, conn_at(140 + index, 1));
+        send_read(3, conn_at(140 + index, 1));
       end
     end
     drain("miss_chain owner burst");
@@ -1680,7 +1669,7 @@ module csc_tb;
     // every stage fills and dirties four ways of its own set
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       for (int way = 0; way < 4 && !finished; way++) begin
-        issue_write(stage, conn_at(90 + stage, 1 + way));
+        send_write(stage, conn_at(90 + stage, 1 + way));
       end
     end
     drain("conflict fill");
@@ -1689,16 +1678,16 @@ module csc_tb;
     // read at once, so the victim must miss and come back with its data
     for (int round = 0; round < 6 && !finished; round++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn_at(90 + stage, 5 + round));
+        send_read(stage, conn_at(90 + stage, 5 + round));
         for (int way = 0; way < 4 && !finished; way++) begin
           conn = conn_at(90 + stage, 1 + (way + round) % 4);
-          issue_write(stage, conn);
+          send_write(stage, conn);
           if (way % 2 == round % 2) begin
-            issue_read(stage, conn);
+            send_read(stage, conn);
           end
         end
         for (int way = 0; way < 4 && !finished; way++) begin
-          issue_read(stage, conn_at(90 + stage, 1 + way));
+          send_read(stage, conn_at(90 + stage, 1 + way));
         end
       end
       drain("conflict victims");
@@ -1707,16 +1696,16 @@ module csc_tb;
     // a reader drops a victim while the owner keeps writing it
     for (int round = 0; round < 8 && !finished; round++) begin
       for (int way = 0; way < 4 && !finished; way++) begin
-        issue_read(2, conn_at(110, 1 + way));
-        issue_read(3, conn_at(110, 1 + way));
-        issue_write(1, conn_at(110, 1 + way));
+        send_read(2, conn_at(110, 1 + way));
+        send_read(3, conn_at(110, 1 + way));
+        send_write(1, conn_at(110, 1 + way));
       end
-      issue_read(2, conn_at(110, 5 + round % 2));
-      issue_read(3, conn_at(110, 6 - round % 2));
+      send_read(2, conn_at(110, 5 + round % 2));
+      send_read(3, conn_at(110, 6 - round % 2));
       for (int step = 0; step < 20 && !finished; step++) begin
-        issue_write(1, conn_at(110, 1 + step % 4));
-        issue_read(2, conn_at(110, 1 + (step + round) % 4));
-        issue_read(3, conn_at(110, 1 + (step + 2) % 4));
+        send_write(1, conn_at(110, 1 + step % 4));
+        send_read(2, conn_at(110, 1 + (step + round) % 4));
+        send_read(3, conn_at(110, 1 + (step + 2) % 4));
       end
       drain("conflict reader victims");
     end
@@ -1726,9 +1715,9 @@ module csc_tb;
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         conn = conn_at(120, 1 + $urandom_range(7));
         case ($urandom_range(9))
-          0, 1, 2, 3: issue_read(stage, conn);
-          9:          issue_evict(stage, conn);
-          default:    issue_write(stage, conn);
+          0, 1, 2, 3: send_read(stage, conn);
+          9:          send_evict(stage, conn);
+          default:    send_write(stage, conn);
         endcase
       end
     end
@@ -1771,25 +1760,25 @@ module csc_tb;
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       held_clean = conn_at(10 + stage, 1);
       held_dirty = conn_at(10 + stage, 2);
-      issue_read(stage, held_clean);
-      issue_write(stage, held_dirty);
+      send_read(stage, held_clean);
+      send_write(stage, held_dirty);
     end
     drain("evict warm-up");
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       held_clean = conn_at(10 + stage, 1);
       held_dirty = conn_at(10 + stage, 2);
       conn = conn_at(10 + stage, 3);
-      issue_evict(stage, held_dirty);
-      issue_evict(stage, held_clean);
-      issue_evict(stage, held_dirty);
-      issue_evict(stage, conn_at(10 + stage, 9));
-      issue_read(stage, conn);
-      issue_evict(stage, conn);
-      issue_write(stage, conn);
-      issue_evict(stage, conn);
-      issue_read(stage, held_dirty);
-      issue_read(stage, held_clean);
-      issue_read(stage, conn);
+      send_evict(stage, held_dirty);
+      send_evict(stage, held_clean);
+      send_evict(stage, held_dirty);
+      send_evict(stage, conn_at(10 + stage, 9));
+      send_read(stage, conn);
+      send_evict(stage, conn);
+      send_write(stage, conn);
+      send_evict(stage, conn);
+      send_read(stage, held_dirty);
+      send_read(stage, held_clean);
+      send_read(stage, conn);
     end
     drain("evict opcodes");
 
@@ -1797,21 +1786,21 @@ module csc_tb;
     for (int offset = -3; offset <= 10 && !finished; offset++) begin
       for (int reader = 2; reader <= 3 && !finished; reader++) begin
         conn = conn_at(20 + offset + 3, reader);
-        issue_write(1, conn);
+        send_write(1, conn);
       end
       drain("DR-05 warm-up");
       for (int reader = 2; reader <= 3 && !finished; reader++) begin
         conn = conn_at(20 + offset + 3, reader);
         for (int step = 0; step < ((offset < 0) ? -offset : 0) && !finished; step++) begin
-          issue_read(1, conn_at(19, 1));
+          send_read(1, conn_at(19, 1));
         end
-        issue_evict(1, conn);
+        send_evict(1, conn);
         for (int step = 0; step < ((offset > 0) ? offset : 0) && !finished; step++) begin
-          issue_read(reader, conn_at(19, 1));
+          send_read(reader, conn_at(19, 1));
         end
-        issue_read(reader, conn);
-        issue_write(reader, conn);
-        issue_read(reader, conn);
+        send_read(reader, conn);
+        send_write(reader, conn);
+        send_read(reader, conn);
       end
       drain("DR-05");
     end
@@ -1819,13 +1808,13 @@ module csc_tb;
     // twelve connections in one directory set overflow its eight ways
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       for (int index = 0; index < 3 && !finished; index++) begin
-        issue_write(stage, conn_at(119, 1 + 3 * stage + index));
+        send_write(stage, conn_at(119, 1 + 3 * stage + index));
       end
     end
     drain("inclusion fill");
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       for (int index = 0; index < 3 && !finished; index++) begin
-        issue_read(stage, conn_at(119, 1 + 3 * stage + index));
+        send_read(stage, conn_at(119, 1 + 3 * stage + index));
       end
     end
     drain("inclusion read-back");
@@ -1833,9 +1822,9 @@ module csc_tb;
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         conn = conn_at(119, 1 + $urandom_range(11));
         case ($urandom_range(9))
-          0, 1, 2, 3: issue_read(stage, conn);
-          9:          issue_evict(stage, conn);
-          default:    issue_write(stage, conn);
+          0, 1, 2, 3: send_read(stage, conn);
+          9:          send_evict(stage, conn);
+          default:    send_write(stage, conn);
         endcase
       end
     end
@@ -1844,13 +1833,13 @@ module csc_tb;
     // CONN_INVAL of a line held dirty by every stage, then of an absent line
     conn = conn_at(51, 1);
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-      issue_write(stage, conn);
+      send_write(stage, conn);
     end
     drain("CONN_INVAL warm-up");
     conn_inval(conn, 1'b1);
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-      issue_read(stage, conn);
-      issue_read(stage, conn);
+      send_read(stage, conn);
+      send_read(stage, conn);
     end
     drain("CONN_INVAL read-back");
     conn_inval(conn_at(52, 9), 1'b1);
@@ -1861,9 +1850,9 @@ module csc_tb;
     for (int step = 0; step < 60 && !finished; step++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         case ($urandom_range(4))
-          0, 1:    issue_read(stage, conn);
-          2:       issue_evict(stage, conn);
-          default: issue_write(stage, conn);
+          0, 1:    send_read(stage, conn);
+          2:       send_evict(stage, conn);
+          default: send_write(stage, conn);
         endcase
       end
     end
@@ -1874,7 +1863,7 @@ module csc_tb;
   endtask
 
   // ==========================================================================
-  // Run: shared_race (DR-02, DR-03, second review cases 1 to 3)
+  // Run: shared_race (DR-02, DR-03, DR-07, DR-15 to DR-17)
   // ==========================================================================
   task automatic run_shared_race();
     logic [19:0] conn;
@@ -1887,16 +1876,16 @@ module csc_tb;
     for (int index = 0; index < 4 && !finished; index++) begin
       conn = conn_at(20 + index, 1);
       if (index % 2 == 1) begin
-        issue_read(1, conn);
+        send_read(1, conn);
         drain("pending fill warm-up");
       end
-      issue_read(2, conn);
-      issue_read(3, conn);
+      send_read(2, conn);
+      send_read(3, conn);
       cycles(4 + 4 * index);
-      issue_write(1, conn);
+      send_write(1, conn);
       cycles(100);
-      issue_read(2, conn);
-      issue_read(3, conn);
+      send_read(2, conn);
+      send_read(3, conn);
       drain("update against a pending fill");
     end
     beat_delay_min = 4;
@@ -1906,33 +1895,33 @@ module csc_tb;
     // owner and reader write one connection at offsets -10 to 10 (DR-02)
     filler = conn_at(49, 1);
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-      issue_read(stage, filler);
+      send_read(stage, filler);
     end
     for (int offset = -10; offset <= 10 && !finished; offset++) begin
       conn = conn_at(30 + offset + 10, 1);
       for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
+        send_read(stage, conn);
       end
       drain("DR-02 warm-up");
       for (int step = 0; step < ((offset > 0) ? offset : 0) && !finished; step++) begin
-        issue_read(1, filler);
+        send_read(1, filler);
       end
-      issue_write(1, conn);
+      send_write(1, conn);
       for (int step = 0; step < ((offset < 0) ? -offset : 0) && !finished; step++) begin
-        issue_read(2, filler);
+        send_read(2, filler);
       end
-      issue_write(2, conn);
+      send_write(2, conn);
       for (int step = 0; step < ((offset < 0) ? 0 : offset) && !finished; step++) begin
-        issue_read(3, filler);
+        send_read(3, filler);
       end
-      issue_write(3, conn);
+      send_write(3, conn);
       for (int step = 0; step < 14 && !finished; step++) begin
         for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-          issue_read(stage, filler);
+          send_read(stage, filler);
         end
       end
       for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
+        send_read(stage, conn);
       end
       drain("DR-02");
     end
@@ -1943,124 +1932,124 @@ module csc_tb;
     for (int index = 0; index < 4 && !finished; index++) begin
       conn = conn_at(70 + index, 1);
       for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
+        send_read(stage, conn);
       end
       drain("DR-03 warm-up");
-      issue_evict(1, conn);
+      send_evict(1, conn);
       drain("DR-03 owner drop");
       for (int step = 0; step < 3 && !finished; step++) begin
-        issue_read(1, filler);
+        send_read(1, filler);
       end
-      issue_write(1, conn);
+      send_write(1, conn);
       for (int step = 0; step < 30 && !finished; step++) begin
-        issue_read(2, conn);
-        issue_read(3, conn);
+        send_read(2, conn);
+        send_read(3, conn);
       end
       drain("DR-03");
     end
     beat_delay_min = 4;
     beat_delay_max = 40;
 
-    // case 1: a bank rejoins a fill that is older than its own write-back;
+    // DR-15: a bank rejoins a fill that is older than its own write-back;
     // the DMA engine returns what memory held when the request was taken
     refetch_percent = 0;
     for (int variant = 0; variant < 7 && !finished; variant++) begin
       conn = conn_at(80 + variant, 1);
       if (variant == 0) begin
-        issue_write(0, conn);
+        send_write(0, conn);
       end else begin
-        issue_write(1, conn);
+        send_write(1, conn);
       end
-      drain("case 1 warm-up");
+      drain("DR-15 warm-up");
       mem_ready_forced_low = 1'b1;
       cycles(2);
-      issue_read(3, conn);
+      send_read(3, conn);
       if (variant == 0) begin
         cycles(10);
-        issue_evict(0, conn);
+        send_evict(0, conn);
         cycles(10);
-        issue_read(0, conn);
+        send_read(0, conn);
       end else begin
         for (int step = 0; step < variant - 1 && !finished; step++) begin
-          issue_read(1, filler);
+          send_read(1, filler);
         end
-        issue_evict(1, conn);
+        send_evict(1, conn);
         cycles(12);
-        issue_read(2, conn);
+        send_read(2, conn);
       end
       cycles(30);
       mem_ready_forced_low = 1'b0;
-      drain("case 1");
-      issue_read(3, conn);
-      issue_read(0, conn);
-      drain("case 1 read-back");
+      drain("DR-15");
+      send_read(3, conn);
+      send_read(0, conn);
+      drain("DR-15 read-back");
     end
     refetch_percent = 50;
 
-    // case 2: updates against reads in flight and against reader writes
+    // DR-16: updates against reads in flight and against reader writes
     conn = conn_at(90, 1);
     for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-      issue_read(stage, conn);
+      send_read(stage, conn);
     end
-    drain("case 2 warm-up");
+    drain("DR-16 warm-up");
     for (int step = 0; step < 24 && !finished; step++) begin
-      issue_read(2, conn);
+      send_read(2, conn);
       if (step == 6) begin
-        issue_write(1, conn);
+        send_write(1, conn);
       end else begin
-        issue_read(1, filler);
+        send_read(1, filler);
       end
     end
-    drain("case 2 reads in flight");
+    drain("DR-16 reads in flight");
     cycles(40);
-    issue_read(2, conn);
-    issue_read(3, conn);
-    drain("case 2 later read");
+    send_read(2, conn);
+    send_read(3, conn);
+    drain("DR-16 later read");
     for (int offset = 0; offset <= 12 && !finished; offset++) begin
       conn = conn_at(91 + offset, 1);
       for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
-        issue_read(stage, conn_at(91 + offset, 2));
+        send_read(stage, conn);
+        send_read(stage, conn_at(91 + offset, 2));
       end
-      drain("case 2 warm-up");
-      issue_write(1, conn);
+      drain("DR-16 warm-up");
+      send_write(1, conn);
       for (int step = 0; step < 16 && !finished; step++) begin
         if (step == offset) begin
-          issue_write(2, conn);
-          issue_write(3, conn);
+          send_write(2, conn);
+          send_write(3, conn);
         end else begin
-          issue_read(2, conn_at(91 + offset, 2));
-          issue_read(3, conn_at(91 + offset, 2));
+          send_read(2, conn_at(91 + offset, 2));
+          send_read(3, conn_at(91 + offset, 2));
         end
       end
       cycles(30);
-      issue_read(2, conn);
-      issue_read(3, conn);
-      drain("case 2 reader writes");
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("DR-16 reader writes");
     end
 
-    // case 3: owner writes every cycle while stage 0 misses; the readers
+    // DR-17: owner writes every cycle while stage 0 misses; the readers
     // read each connection 11 and 12 cycles after the owner's write
     for (int index = 0; index < 48 && !finished; index++) begin
       for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn_at(130 + index, 1));
+        send_read(stage, conn_at(130 + index, 1));
       end
     end
-    drain("case 3 warm-up");
+    drain("DR-17 warm-up");
     for (int round = 0; round < 3 && !finished; round++) begin
       for (int step = 0; step < 11 && !finished; step++) begin
-        issue_read(2, filler);
+        send_read(2, filler);
       end
       for (int step = 0; step < 12 && !finished; step++) begin
-        issue_read(3, filler);
+        send_read(3, filler);
       end
       for (int index = 0; index < 48 && !finished; index++) begin
-        issue_write(1, conn_at(130 + index, 1));
-        issue_read(0, conn_at(130 + index, 4 + round));
-        issue_read(2, conn_at(130 + index, 1));
-        issue_read(3, conn_at(130 + index, 1));
+        send_write(1, conn_at(130 + index, 1));
+        send_read(0, conn_at(130 + index, 4 + round));
+        send_read(2, conn_at(130 + index, 1));
+        send_read(3, conn_at(130 + index, 1));
       end
-      drain("case 3");
+      drain("DR-17");
     end
     check_counters("shared_race");
   endtask
@@ -2109,19 +2098,19 @@ module csc_tb;
     logic [19:0] conn;
 
     for (int index = 0; index < 4 && !finished; index++) begin
-      issue_read(0, conn_at(32 + index, 1));
+      send_read(0, conn_at(32 + index, 1));
     end
-    issue_read(3, conn_at(36, 1));
-    issue_read(1, conn_at(36, 1));
+    send_read(3, conn_at(36, 1));
+    send_read(1, conn_at(36, 1));
     drain("ecc warm-up");
 
     // a hit, one flipped check bit of word 0: corrected
     conn = conn_at(32, 1);
     ecc_counts(corrected, detected);
     inject(0, 14'b00000000000001);
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc hit corrected write");
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc hit corrected read");
     expect_err("ecc hit corrected", 0, 1'b0);
     expect_counts("ecc hit corrected", corrected, detected, 1, 1, 0, 0);
@@ -2132,16 +2121,16 @@ module csc_tb;
     inject(0, 14'b00000110000000);
     ecc_key = key_of(0, conn);
     ecc_may_detect = 1'b1;
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc hit detected write");
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc hit detected read");
     expect_err("ecc hit detected", 0, 1'b1);
     expect_counts("ecc hit detected", corrected, detected, 0, 0, 1, 1);
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc rewrite");
     ecc_may_detect = 1'b0;
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc rewrite read");
     expect_err("ecc rewrite", 0, 1'b0);
 
@@ -2149,9 +2138,9 @@ module csc_tb;
     conn = conn_at(36, 1);
     ecc_counts(corrected, detected);
     inject(3, 14'b00000010000000);
-    issue_write(3, conn);
+    send_write(3, conn);
     drain("ecc reader write");
-    issue_read(3, conn);
+    send_read(3, conn);
     drain("ecc reader read");
     expect_err("ecc reader", 3, 1'b0);
     expect_counts("ecc reader", corrected, detected, 1, 1, 0, 0);
@@ -2160,10 +2149,10 @@ module csc_tb;
     conn = conn_at(40, 1);
     ecc_counts(corrected, detected);
     inject(0, 14'b00000000001000);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc fill corrected miss");
     expect_err("ecc fill corrected miss", 0, 1'b0);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc fill corrected read");
     expect_err("ecc fill corrected", 0, 1'b0);
     expect_counts("ecc fill corrected", corrected, detected, 1, 2, 0, 0);
@@ -2173,47 +2162,47 @@ module csc_tb;
     inject(0, 14'b00000000000101);
     ecc_key = key_of(0, conn);
     ecc_may_detect = 1'b1;
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc fill detected miss");
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc fill detected read");
     expect_err("ecc fill detected", 0, 1'b1);
     expect_counts("ecc fill detected", corrected, detected, 0, 0, 1, 2);
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc fill rewrite");
     ecc_may_detect = 1'b0;
 
     // a victim, corrected: four new connections push it out of its set
     conn = conn_at(44, 1);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc victim warm-up");
     ecc_counts(corrected, detected);
     inject(0, 14'b00000000010000);
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc victim write");
     for (int way = 0; way < 4 && !finished; way++) begin
-      issue_read(0, conn_at(44, 2 + way));
+      send_read(0, conn_at(44, 2 + way));
     end
     drain("ecc victim corrected");
     expect_counts("ecc victim corrected", corrected, detected, 1, 1, 0, 0);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc victim corrected read-back");
     expect_err("ecc victim corrected read-back", 0, 1'b0);
 
     // a victim, detected: the write-back still carries the stored data bits
     conn = conn_at(45, 1);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc victim warm-up");
     ecc_counts(corrected, detected);
     inject(0, 14'b00011000000000);
-    issue_write(0, conn);
+    send_write(0, conn);
     drain("ecc victim write");
     for (int way = 0; way < 4 && !finished; way++) begin
-      issue_read(0, conn_at(45, 2 + way));
+      send_read(0, conn_at(45, 2 + way));
     end
     drain("ecc victim detected");
     expect_counts("ecc victim detected", corrected, detected, 0, 0, 1, 1);
-    issue_read(0, conn);
+    send_read(0, conn);
     drain("ecc victim detected read-back");
     expect_err("ecc victim detected read-back", 0, 1'b0);
 
@@ -2237,11 +2226,11 @@ module csc_tb;
         conn = conn_at(set_base + choice % 64, 1 + choice / 64);
         choice = $urandom_range(99);
         if (choice < evict_percent) begin
-          issue_evict(stage, conn);
+          send_evict(stage, conn);
         end else if (choice < 50) begin
-          issue_write(stage, conn);
+          send_write(stage, conn);
         end else begin
-          issue_read(stage, conn);
+          send_read(stage, conn);
         end
       end
     end
@@ -2251,7 +2240,7 @@ module csc_tb;
     // every stage holds sixteen dirty lines
     for (int index = 0; index < 16 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_write(stage, conn_at(64 + index, 1 + stage));
+        send_write(stage, conn_at(64 + index, 1 + stage));
       end
     end
     drain("backpressure warm-up");
@@ -2261,9 +2250,9 @@ module csc_tb;
     mem_ready_forced_low = 1'b1;
     for (int index = 0; index < 16 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_evict(stage, conn_at(64 + index, 1 + stage));
+        send_evict(stage, conn_at(64 + index, 1 + stage));
         if (index < 6) begin
-          issue_read(stage, conn_at(128 + index, 1 + stage));
+          send_read(stage, conn_at(128 + index, 1 + stage));
         end
       end
     end
@@ -2272,7 +2261,7 @@ module csc_tb;
     drain("backpressure release");
     for (int index = 0; index < 16 && !finished; index++) begin
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn_at(64 + index, 1 + stage));
+        send_read(stage, conn_at(64 + index, 1 + stage));
       end
     end
     drain("backpressure read-back");
@@ -2300,7 +2289,7 @@ module csc_tb;
   endtask
 
   // ==========================================================================
-  // Run: core_reset (core reset alone, DR-09, second review cases 5 and 6)
+  // Run: core_reset (core reset alone, DR-09, DR-19, DR-20)
   // ==========================================================================
   task automatic core_reset_and_check(string where, int length);
     logic [31:0] status;
@@ -2332,19 +2321,19 @@ module csc_tb;
     for (int index = 0; index < 4 && !finished; index++) begin
       conn = conn_at(200 + index, 1);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
+        send_read(stage, conn);
       end
     end
     drain(where);
     for (int index = 0; index < 4 && !finished; index++) begin
       conn = conn_at(200 + index, 1);
-      issue_write(index % 2, conn);
+      send_write(index % 2, conn);
     end
     cycles(20);
     for (int index = 0; index < 4 && !finished; index++) begin
       conn = conn_at(200 + index, 1);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        issue_read(stage, conn);
+        send_read(stage, conn);
       end
     end
     drain(where);
@@ -2371,7 +2360,7 @@ module csc_tb;
     end
     shared_owner_check("core reset owner");
 
-    // two core resets in a row with fills outstanding (case 5)
+    // two core resets in a row with fills outstanding (DR-19)
     beat_delay_min = 100;
     beat_delay_max = 300;
     random_traffic(60, 64, 0, 0);
@@ -2400,7 +2389,7 @@ module csc_tb;
   endtask
 
   // ==========================================================================
-  // Run: reg_reset (register reset alone, DR-10, second review cases 4 and 6)
+  // Run: reg_reset (register reset alone, DR-10, DR-18, DR-20)
   // ==========================================================================
   task automatic run_reg_reset();
     logic [31:0] value;
@@ -2426,9 +2415,9 @@ module csc_tb;
     write_register(REG_SHARE, 32'h0000_0032, AXI_SLVERR);
     check_register(REG_SHARE, 32'h0000_00C0, 32'hFFFF_FFFF);
 
-    // a SHARE write racing the register reset's assertion (second review
-    // case 4): the core then holds the old or the new SHARE, never a mix, and
-    // the registers show it after the release
+    // a SHARE write racing the register reset's assertion (DR-18): the core
+    // then holds the old or the new SHARE, never a mix, and the registers
+    // show it after the release
     for (int offset = 0; offset < 8 && !finished; offset++) begin
       logic [31:0] old_share;
       logic [31:0] new_share;
@@ -2471,13 +2460,13 @@ module csc_tb;
       // every stage writes and reads fresh connections under the SHARE seen
       for (int index = 0; index < 4 && !finished; index++) begin
         for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-          issue_write(stage, conn_at(210 + index, 1 + offset));
+          send_write(stage, conn_at(210 + index, 1 + offset));
         end
       end
       cycles(30);
       for (int index = 0; index < 4 && !finished; index++) begin
         for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-          issue_read(stage, conn_at(210 + index, 1 + offset));
+          send_read(stage, conn_at(210 + index, 1 + offset));
         end
       end
       drain("register reset race");
@@ -2588,9 +2577,9 @@ module csc_tb;
     // the counters follow the responses; a write clears them only with a strobe
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
       for (int index = 0; index < 3 + stage && !finished; index++) begin
-        issue_read(stage, conn_at(5 + index, 1));
-        issue_read(stage, conn_at(5 + index, 1));
-        issue_write(stage, conn_at(5 + index, 1));
+        send_read(stage, conn_at(5 + index, 1));
+        send_read(stage, conn_at(5 + index, 1));
+        send_write(stage, conn_at(5 + index, 1));
       end
     end
     drain("regmap traffic");
@@ -2605,7 +2594,7 @@ module csc_tb;
     check_register(REG_CONN_INVAL, {12'd0, conn_at(5, 1)}, 32'hFFFF_FFFF);
     check_register(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-      issue_read(stage, conn_at(5, 1));
+      send_read(stage, conn_at(5, 1));
     end
     drain("regmap after CONN_INVAL");
 
