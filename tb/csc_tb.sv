@@ -2376,6 +2376,19 @@ module csc_tb;
     stale_release_edge = edge_count;
     drain("two core resets");
 
+    // a core reset cancels an armed ECC injection
+    inject(0, 14'b00000110000011);
+    core_reset_and_check("armed core reset", RESET_MINIMUM);
+    for (int index = 0; index < 4 && !finished; index++) begin
+      send_write(0, conn_at(220 + index, 1));
+    end
+    drain("armed core reset writes");
+    cycles(20);
+    for (int index = 0; index < 4 && !finished; index++) begin
+      send_read(0, conn_at(220 + index, 1));
+    end
+    drain("armed core reset reads");
+
     // one more reset with a request waiting, then the counters
     random_traffic(20, 32, 0, 0);
     cycles(30);
