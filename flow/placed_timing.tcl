@@ -1,10 +1,18 @@
 # ============================================================================
-# placed_timing.tcl : setup timing of the legal placement
+# placed_timing.tcl : setup repair and timing of the legal placement
 # ============================================================================
 
 # Scan flip-flops, stitched chains and clock gates are all in place here.
-# Clocks are ideal, wires estimated from placement, and the constraints carry
-# the sign-off uncertainty and derates.
+# Clocks are ideal and wires estimated from placement, under the sign-off
+# uncertainty and derates. Only setup is repaired: hold waits for the clock
+# tree, since with ideal clocks it would only pad the scan paths.
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
 
 estimate_parasitics -placement
 

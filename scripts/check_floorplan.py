@@ -393,7 +393,7 @@ def check_chains(report, target, design):
                     ports.append(pin)
                 elif pin == "SI" and inst in scan:
                     flops.append(inst)
-                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV")):
+                elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "HB")):
                     todo.append(inst_nets.get((inst, "Y")))
         return flops, ports
 

@@ -29,7 +29,7 @@ export OUTLINE_UTILIZATION  = 0.54
 export CORE_MARGIN_UM       = 0.54
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 
-export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_bank/pins.tcl
+export FOOTPRINT_TCL        = $(FLOW_DIR)/csc_bank/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/csc_bank/macros.tcl
 export MACRO_PLACE_HALO     = 2 2
@@ -40,10 +40,10 @@ export PDN_TCL              = $(FLOW_DIR)/pdn_partition.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY        = 0.64
+export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
-export SCAN_CHAINS          = 2
+export SCAN_CHAINS           = 2
 
 # ============================================================================
 # Routing

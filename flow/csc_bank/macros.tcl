@@ -53,15 +53,26 @@ set row_height     0.27
 lassign [macro_size [lindex $data_macros 0]] data_width data_height
 lassign [macro_size [lindex $tag_macros 0]]  tag_width  tag_height
 
+# The port register fences along the edges stay clear of the macros
+set west_limit $core_lx
+set east_limit $core_ux
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  switch [$region getName] {
+    west_port_registers { set west_limit [expr {[$box xMax] / double($dbu)}] }
+    east_port_registers { set east_limit [expr {[$box xMin] / double($dbu)}] }
+  }
+}
+
 # Tag macro, west, at mid-height
-set tag_x [snap [expr {$core_lx + $halo}] $site_width]
+set tag_x [snap [expr {$west_limit + $halo}] $site_width]
 set tag_y [snap [expr {($core_ly + $core_uy - $tag_height) / 2}] $row_height]
 place_macro -macro_name [[lindex $tag_macros 0] getName] -location [list $tag_x $tag_y] -orientation MY
 
 # Data pairs: the logic left over is shared evenly between the lookup side
 # (west of the pairs) and the ECC and output side (east of them)
 set pairs_width [expr {4 * $data_width + 2 * $pin_channel + $plain_channel}]
-set free_width  [expr {$core_ux - ($tag_x + $tag_width) - $pairs_width}]
+set free_width  [expr {$east_limit - ($tag_x + $tag_width) - $pairs_width}]
 set data_x      [expr {$tag_x + $tag_width + $free_width / 2}]
 set data_y      [snap [expr {($core_ly + $core_uy - $data_height) / 2}] $row_height]
 

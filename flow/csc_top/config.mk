@@ -41,10 +41,10 @@ export PDN_TCL              = $(FLOW_DIR)/csc_top/pdn.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY        = 0.64
+export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
-export SCAN_CHAINS          = 2
+export SCAN_CHAINS           = 2
 
 # ============================================================================
 # Routing
