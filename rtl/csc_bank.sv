@@ -126,6 +126,8 @@ module csc_bank
     logic                merge_word0;
     logic [WAY_W-1:0]    way;
     logic                carries;
+    logic                takes_pending;
+    logic                cancel;
     logic [1:0]          source;
     logic [CTX_W-1:0]    data;
     logic                replace_word1;
@@ -170,7 +172,9 @@ module csc_bank
   front_t                l0_next;
   back_t                 l2;
   back_t                 l3;
+  // verilator lint_off UNUSEDSIGNAL
   back_t                 l4;
+  // verilator lint_on UNUSEDSIGNAL
   logic                  l5_valid;
   logic [INDEX_W-1:0]    l5_set;
   logic [WAY_W-1:0]      l5_way;
@@ -185,7 +189,6 @@ module csc_bank
   back_t                 l2_next;
   back_t                 l3_next;
   back_t                 l4_next;
-  back_t                 l5_next;
   logic [CHECK_W-1:0]    syndrome0_q;
   logic [CHECK_W-1:0]    syndrome1_q;
   logic [WAYS-1:0]       l1_dirty;
@@ -259,6 +262,11 @@ module csc_bank
   logic [PEND_W-1:0]     rmw_index_next;
   logic [INDEX_W-1:0]    rmw_set;
   logic [WAY_W-1:0]      rmw_way;
+  logic [62:0]           rmw_entry;
+  logic [CHECK_W-1:0]    rmw_syndrome;
+  logic [WORD_W-1:0]     rmw_word0;
+  logic                  rmw_fix;
+  logic                  rmw_complete;
 
   // Miss table
   logic                  entry_valid       [MISS_ENTRIES];
@@ -364,8 +372,13 @@ module csc_bank
   assign is_owner  = (owner_q == stage_q);
   assign is_reader = readers_q[stage_q];
 
-  // Scan chains are stitched after placement
+  // Scan chains are stitched after placement, so the scan pins are unused
   assign scan_out = 2'b00;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_scan;
+  assign unused_scan = ^{scan_en, test_mode, scan_in};
+  // verilator lint_on UNUSEDSIGNAL
 
   // ==========================================================================
   // Reset sweep of the tag macro
@@ -565,8 +578,6 @@ module csc_bank
   logic                  victim_found;
   logic [WAY_W-1:0]      victim_way;
   logic [WAYS-1:0]       fwd_snoop;
-  logic [WAYS-1:0]       fwd_pending;
-  logic [WORD_W-1:0]     fwd_pending_word [WAYS];
 
   // L2 effects on the tables
   logic                  l2_alloc;
@@ -602,11 +613,15 @@ module csc_bank
   // Ways: hit, reservation by a waiting fill
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      logic [TAG_FIELD_W-1:0] field;
-      field = tag_word[TAG_FIELD_W*w +: TAG_FIELD_W];
-      way_valid[w]    = field[15];
-      way_match[w]    = field[15] && (field[14] == ^{field[15], field[11:0]}) &&
-                        (field[11:0] == tag1);
+      logic             field_valid;
+      logic             field_parity;
+      logic [TAG_W-1:0] field_tag;
+      field_valid     = tag_word[TAG_FIELD_W*w + 15];
+      field_parity    = tag_word[TAG_FIELD_W*w + 14];
+      field_tag       = tag_word[TAG_FIELD_W*w +: TAG_W];
+      way_valid[w]    = field_valid;
+      way_match[w]    = field_valid && (field_parity == ^{field_valid, field_tag}) &&
+                        (field_tag == tag1);
       way_reserved[w] = 1'b0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         if (entry_valid[e] && entry_head[e] &&
@@ -681,7 +696,7 @@ module csc_bank
     end
   end
 
-  // Forwarding per way: L3 to L5 and pending updates
+  // Forwarding per way from L3 to L5
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       fwd_snoop[w] = (l2.valid && l2.carries && (l2.conn[INDEX_W-1:0] == set1) &&
@@ -690,14 +705,6 @@ module csc_bank
                       (l3.way == WAY_W'(w))) ||
                      (l4.valid && l4.carries && (l4.conn[INDEX_W-1:0] == set1) &&
                       (l4.way == WAY_W'(w)));
-      fwd_pending[w]      = 1'b0;
-      fwd_pending_word[w] = '0;
-      for (int p = 0; p < PEND_ENTRIES; p++) begin
-        if (pend_valid[p] && (pend_set[p] == set1) && (pend_way[p] == WAY_W'(w))) begin
-          fwd_pending[w]      = 1'b1;
-          fwd_pending_word[w] = fwd_pending_word[w] | pend_word[p];
-        end
-      end
     end
   end
 
@@ -714,6 +721,8 @@ module csc_bank
     l2_result.merge_word0      = 1'b0;
     l2_result.way              = hit_way;
     l2_result.carries          = 1'b0;
+    l2_result.takes_pending    = 1'b0;
+    l2_result.cancel           = 1'b0;
     l2_result.source           = SOURCE_NONE;
     l2_result.data             = l1.wdata;
     l2_result.replace_word1         = 1'b0;
@@ -818,8 +827,7 @@ module csc_bank
             l2_result.out_dirty        = way_valid[victim_way] && l1_dirty[victim_way];
             l2_result.out_wb           = way_valid[victim_way] && l1_dirty[victim_way];
             needs_data               = way_valid[victim_way] && l1_dirty[victim_way];
-            l2_cancel                = 1'b1;
-            l2_cancel_way            = victim_way;
+            l2_result.cancel         = 1'b1;
             dirty_write              = 1'b1;
             dirty_way                = victim_way;
             dirty_value              = 1'b0;
@@ -883,8 +891,7 @@ module csc_bank
               l2_result.out_dirty        = way_valid[victim_way] && l1_dirty[victim_way];
               l2_result.out_wb           = way_valid[victim_way] && l1_dirty[victim_way];
               needs_data               = way_valid[victim_way] && l1_dirty[victim_way];
-              l2_cancel                = 1'b1;
-              l2_cancel_way            = victim_way;
+              l2_result.cancel         = 1'b1;
               dirty_write              = 1'b1;
               dirty_way                = victim_way;
               dirty_value              = 1'b0;
@@ -899,8 +906,7 @@ module csc_bank
     // Data of the selected way
     if (needs_data) begin
       l2_result.carries       = 1'b1;
-      l2_result.replace_word1      = fwd_pending[way];
-      l2_result.word1 = fwd_pending_word[way];
+      l2_result.takes_pending = 1'b1;
       if (fwd_snoop[way]) begin
         l2_result.source = SOURCE_SNOOP;
       end else begin
@@ -918,8 +924,7 @@ module csc_bank
     if (drop) begin
       l2_tag_write_next = 1'b1;
       l2_tag_word_next[TAG_FIELD_W*hit_way +: TAG_FIELD_W] = '0;
-      l2_cancel         = 1'b1;
-      l2_cancel_way     = hit_way;
+      l2_result.cancel  = 1'b1;
       dirty_write       = 1'b1;
       dirty_way         = hit_way;
       dirty_value       = 1'b0;
@@ -1009,15 +1014,15 @@ module csc_bank
   assign upd_patch = upd_take && !upd_waiting && !upd_reserved;
 
   // Patch of an operation that carries the same set and way
-  function automatic logic upd_hits(input back_t op);
-    return upd_patch && op.valid && op.carries &&
-           (op.conn[INDEX_W-1:0] == upd_set) && (op.way == upd_way);
+  function automatic logic upd_hits(input logic valid, input logic carries,
+                                     input logic [INDEX_W-1:0] set, input logic [WAY_W-1:0] way);
+    return upd_patch && valid && carries && (set == upd_set) && (way == upd_way);
   endfunction
 
   // Snoop of the operation that finished L5 in the last cycle
-  function automatic logic snoop_hits(input back_t op);
-    return op.valid && (op.source == SOURCE_SNOOP) && l5_valid &&
-           (l5_set == op.conn[INDEX_W-1:0]) && (l5_way == op.way);
+  function automatic logic snoop_hits(input logic valid, input logic [1:0] source,
+                                       input logic [INDEX_W-1:0] set, input logic [WAY_W-1:0] way);
+    return valid && (source == SOURCE_SNOOP) && l5_valid && (l5_set == set) && (l5_way == way);
   endfunction
 
   // ==========================================================================
@@ -1035,9 +1040,17 @@ module csc_bank
   end
 
   always_comb begin
-    // L2 to L3: the update of the last cycle reaches the operation then in L2
+    // L2 to L3: a pending update of the set and way, then the update of the
+    // last cycle, which reaches the operation then in L2
     l3_next = l2;
-    if (snoop_hits(l2)) begin
+    for (int p = 0; p < PEND_ENTRIES; p++) begin
+      if (pend_valid[p] && l2.takes_pending && (pend_set[p] == l2.conn[INDEX_W-1:0]) &&
+          (pend_way[p] == l2.way)) begin
+        l3_next.replace_word1 = 1'b1;
+        l3_next.word1         = pend_word[p];
+      end
+    end
+    if (snoop_hits(l2.valid, l2.source, l2.conn[INDEX_W-1:0], l2.way)) begin
       l3_next.data = l5_data_q;
     end
     if (l3_buffer_hit) begin
@@ -1049,7 +1062,7 @@ module csc_bank
       l3_next.replace_word1 = 1'b1;
       l3_next.word1         = upd_late_word;
     end
-    if (upd_hits(l3_next)) begin
+    if (upd_hits(l3_next.valid, l3_next.carries, l3_next.conn[INDEX_W-1:0], l3_next.way)) begin
       l3_next.replace_word1 = 1'b1;
       l3_next.word1         = upd_word;
     end
@@ -1058,18 +1071,20 @@ module csc_bank
 
   // L3 to L4: the macro read of the selected way
   always_comb begin
-    logic [ENTRY_W-1:0] entry;
-    entry     = data_rdata[l3.way];
-    l4_raw    = {entry[119:64], entry[55:0]};
-    l4_check0 = entry[62:56];
-    l4_check1 = entry[126:120];
+    logic [ENTRY_W-2:64] upper;
+    logic [62:0]         lower;
+    upper     = data_rdata[l3.way][ENTRY_W-2:64];
+    lower     = data_rdata[l3.way][62:0];
+    l4_raw    = {upper[119:64], lower[55:0]};
+    l4_check0 = lower[62:56];
+    l4_check1 = upper[126:120];
     l4_next   = l3;
     if (l3.source == SOURCE_READ) begin
       l4_next.data = l4_raw;
-    end else if (snoop_hits(l3)) begin
+    end else if (snoop_hits(l3.valid, l3.source, l3.conn[INDEX_W-1:0], l3.way)) begin
       l4_next.data = l5_data_q;
     end
-    if (upd_hits(l4_next)) begin
+    if (upd_hits(l4_next.valid, l4_next.carries, l4_next.conn[INDEX_W-1:0], l4_next.way)) begin
       l4_next.replace_word1      = 1'b1;
       l4_next.word1 = upd_word;
     end
@@ -1079,27 +1094,25 @@ module csc_bank
   always_comb begin
     l5_corrected = {correct(l4.data[CTX_W-1:WORD_W], syndrome1_q),
                     correct(l4.data[WORD_W-1:0], syndrome0_q)};
-    l5_fix0      = (l4.source == SOURCE_READ) && corrected(syndrome0_q);
-    l5_fix1      = (l4.source == SOURCE_READ) && corrected(syndrome1_q);
+    l5_fix0      = (l4.source == SOURCE_READ) && syndrome0_q[6];
+    l5_fix1      = (l4.source == SOURCE_READ) && syndrome1_q[6];
     l5_bad0      = (l4.source == SOURCE_READ) && detected(syndrome0_q);
     l5_bad1      = (l4.source == SOURCE_READ) && detected(syndrome1_q);
     l5_data      = l4.data;
     if (l4.source == SOURCE_READ) begin
       l5_data = l5_corrected;
-    end else if (snoop_hits(l4)) begin
+    end else if (snoop_hits(l4.valid, l4.source, l4.conn[INDEX_W-1:0], l4.way)) begin
       l5_data = l5_data_q;
     end
     if (l4.replace_word1) begin
       l5_data[CTX_W-1:WORD_W] = l4.word1;
     end
-    if (upd_hits(l4)) begin
+    if (upd_hits(l4.valid, l4.carries, l4.conn[INDEX_W-1:0], l4.way)) begin
       l5_data[CTX_W-1:WORD_W] = upd_word;
     end
     if (l4.merge_word0) begin
       l5_data[WORD_W-1:0] = l4.word0;
     end
-    l5_next      = l4;
-    l5_next.data = l5_data;
   end
 
   always_ff @(posedge clk) begin
@@ -1110,10 +1123,10 @@ module csc_bank
     l2_update_word <= l1.wdata[CTX_W-1:WORD_W];
     l3             <= l3_next;
     l4             <= l4_next;
-    l5_valid       <= l5_next.valid && l5_next.carries;
-    l5_set         <= l5_next.conn[INDEX_W-1:0];
-    l5_way         <= l5_next.way;
-    l5_data_q      <= l5_next.data;
+    l5_valid       <= l4.valid && l4.carries;
+    l5_set         <= l4.conn[INDEX_W-1:0];
+    l5_way         <= l4.way;
+    l5_data_q      <= l5_data;
     if (!rst_n_q) begin
       l2.valid       <= 1'b0;
       l2_tag_write   <= 1'b0;
@@ -1179,17 +1192,25 @@ module csc_bank
   logic [WBUF_W-1:0]     drain_index;
   logic                  drain_pick;
   logic [WBUF_W-1:0]     drain_pick_index;
-  logic [ENTRY_W-1:0]    drain_encoded;
+  logic                  drain_a_valid;
+  logic [WBUF_W-1:0]     drain_a_index;
+  logic [INDEX_W-1:0]    drain_a_set;
+  logic [WAY_W-1:0]      drain_a_way;
+  logic [CTX_W-1:0]      drain_a_data;
   logic                  drain_q_valid;
   logic [WBUF_W-1:0]     drain_q_index;
   logic [INDEX_W-1:0]    drain_q_set;
   logic [WAY_W-1:0]      drain_q_way;
   logic [ENTRY_W-1:0]    drain_q_data;
+  logic                  drain_a_move;
   logic [WBUF_ENTRIES-1:0] buf_changed;
   logic                  rmw_issue;
   logic [PEND_W-1:0]     rmw_issue_index;
   logic                  pend_done;
   logic                  pend_found;
+  logic [WBUF_ENTRIES-1:0] pend_match [PEND_ENTRIES];
+  logic [PEND_ENTRIES-1:0] pend_hit;
+  logic [WBUF_ENTRIES-1:0] pend_done_match;
   logic [PEND_W-1:0]     pend_done_index;
   logic [3:0]            writes_in_flight;
 
@@ -1220,8 +1241,7 @@ module csc_bank
       logic same_insert;
       same_upd    = upd_active && !upd_waiting && !upd_reserved &&
                     (buf_set[b] == upd_set) && (buf_way[b] == upd_way);
-      same_pend   = pend_done && (buf_set[b] == pend_set[pend_done_index]) &&
-                    (buf_way[b] == pend_way[pend_done_index]);
+      same_pend   = pend_done && pend_done_match[b];
       same_rmw    = rmw_complete && (buf_set[b] == rmw_set) && (buf_way[b] == rmw_way);
       same_insert = l4.valid && l4.insert && (buf_set[b] == l4.conn[INDEX_W-1:0]) &&
                     (buf_way[b] == l4.way);
@@ -1229,19 +1249,20 @@ module csc_bank
     end
   end
 
-  // Drain, first step: choose an entry and encode it
+  // Drain, first step: choose an entry
   always_comb begin
     drain_pick       = 1'b0;
     drain_pick_index = '0;
     for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
-      if (buf_valid[b] && !(drain_q_valid && (drain_q_index == WBUF_W'(b)))) begin
+      if (buf_valid[b] && !(drain_q_valid && (drain_q_index == WBUF_W'(b))) &&
+          !(drain_a_valid && (drain_a_index == WBUF_W'(b)))) begin
         drain_pick       = 1'b1;
         drain_pick_index = WBUF_W'(b);
       end
     end
   end
 
-  // Drain, second step: write when L3 leaves the macro idle and no update
+  // Drain, last step: write when L3 leaves the macro idle and no update
   // read of the same set and way is on its way
   assign drain_valid = drain_q_valid && !buf_changed[drain_q_index] &&
                        !(read_candidate && (read_way == drain_q_way)) &&
@@ -1254,17 +1275,32 @@ module csc_bank
     end
   end
 
+  // Drain registers: chosen entry, then encoded entry; either is dropped
+  // when a writer changes its entry
+  assign drain_a_move = !drain_q_valid || drain_valid;
+
   always_ff @(posedge clk) begin
-    if (!drain_q_valid || drain_valid) begin
-      drain_q_valid <= drain_pick && !buf_changed[drain_pick_index];
-      drain_q_index <= drain_pick_index;
-      drain_q_set   <= buf_set[drain_pick_index];
-      drain_q_way   <= buf_way[drain_pick_index];
-      drain_q_data  <= drain_encoded;
+    if (!drain_a_valid || drain_a_move) begin
+      drain_a_valid <= drain_pick && !buf_changed[drain_pick_index];
+      drain_a_index <= drain_pick_index;
+      drain_a_set   <= buf_set[drain_pick_index];
+      drain_a_way   <= buf_way[drain_pick_index];
+      drain_a_data  <= buf_data[drain_pick_index];
+    end else if (buf_changed[drain_a_index]) begin
+      drain_a_valid <= 1'b0;
+    end
+    if (drain_a_move) begin
+      drain_q_valid <= drain_a_valid && !buf_changed[drain_a_index];
+      drain_q_index <= drain_a_index;
+      drain_q_set   <= drain_a_set;
+      drain_q_way   <= drain_a_way;
+      drain_q_data  <= {1'b0, encode(drain_a_data[CTX_W-1:WORD_W]), drain_a_data[CTX_W-1:WORD_W],
+                        1'b0, encode(drain_a_data[WORD_W-1:0]), drain_a_data[WORD_W-1:0]};
     end else if (buf_changed[drain_q_index]) begin
       drain_q_valid <= 1'b0;
     end
     if (!rst_n_q) begin
+      drain_a_valid <= 1'b0;
       drain_q_valid <= 1'b0;
     end
   end
@@ -1305,43 +1341,41 @@ module csc_bank
     end
   end
 
-  // Pending update: the oldest entry patches a buffer entry of its set and
-  // way, or else reads its macro in a cycle that leaves the macro idle
+  // Pending update: an entry patches a buffer entry of its set and way when
+  // one exists; otherwise the oldest reads its macro in a cycle that leaves
+  // the macro idle
   always_comb begin
     pend_found      = 1'b0;
     pend_done       = 1'b0;
     pend_done_index = '0;
     rmw_issue_index = '0;
     for (int p = PEND_ENTRIES - 1; p >= 0; p--) begin
+      pend_hit[p] = 1'b0;
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        pend_match[p][b] = pend_valid[p] && buf_valid[b] && (buf_set[b] == pend_set[p]) &&
+                           (buf_way[b] == pend_way[p]);
+        pend_hit[p]      = pend_hit[p] || pend_match[p][b];
+      end
       if (pend_valid[p]) begin
         pend_found      = !rmw_busy;
         rmw_issue_index = PEND_W'(p);
       end
-    end
-    for (int b = 0; b < WBUF_ENTRIES; b++) begin
-      if (pend_found && buf_valid[b] && (buf_set[b] == pend_set[rmw_issue_index]) &&
-          (buf_way[b] == pend_way[rmw_issue_index])) begin
+      if (pend_hit[p]) begin
         pend_done       = 1'b1;
-        pend_done_index = rmw_issue_index;
+        pend_done_index = PEND_W'(p);
       end
     end
+    pend_done_match = pend_match[pend_done_index];
   end
 
-  assign rmw_issue = pend_found && !pend_done &&
+  assign rmw_issue = pend_found && !pend_hit[rmw_issue_index] &&
                      !(read_candidate && (read_way == pend_way[rmw_issue_index])) &&
                      !(drain_q_valid && (drain_q_way == pend_way[rmw_issue_index])) &&
                      (buf_free >= writes_in_flight + 4'd2);
 
-  // Drain data with its check bits; an armed injection flips check bits
+  // Drain data; an armed injection flips chosen check bits
   always_comb begin
-    logic [CTX_W-1:0]      entry;
-    logic [SECDED_CHECK_W-1:0] check0;
-    logic [SECDED_CHECK_W-1:0] check1;
-    entry         = buf_data[drain_pick_index];
-    check0        = encode(entry[WORD_W-1:0]);
-    check1        = encode(entry[CTX_W-1:WORD_W]);
-    drain_encoded = {1'b0, check1, entry[CTX_W-1:WORD_W], 1'b0, check0, entry[WORD_W-1:0]};
-    data_wdata    = drain_q_data;
+    data_wdata = drain_q_data;
     if (inject_armed) begin
       data_wdata[62:56]   = drain_q_data[62:56] ^ inject_mask[6:0];
       data_wdata[126:120] = drain_q_data[126:120] ^ inject_mask[13:7];
@@ -1387,15 +1421,10 @@ module csc_bank
   // ==========================================================================
   // Read-modify-write of a pending update
   // ==========================================================================
-  logic [ENTRY_W-1:0]    rmw_entry;
-  logic [CHECK_W-1:0]    rmw_syndrome;
-  logic [WORD_W-1:0]     rmw_word0;
-  logic                  rmw_fix;
-  logic                  rmw_complete;
-  assign rmw_entry    = data_rdata[rmw_way];
+  assign rmw_entry    = data_rdata[rmw_way][62:0];
   assign rmw_syndrome = syndrome(rmw_entry[WORD_W-1:0], rmw_entry[62:56]);
   assign rmw_word0    = correct(rmw_entry[WORD_W-1:0], rmw_syndrome);
-  assign rmw_fix      = rmw_complete && corrected(rmw_syndrome);
+  assign rmw_fix      = rmw_complete && rmw_syndrome[6];
   // A cancel in this same cycle leaves an entry for a line that a fill or a
   // drop has replaced; the fill's own entry later overwrites it whole.
   assign rmw_complete = rmw_busy && pend_valid[rmw_index];
@@ -1442,8 +1471,7 @@ module csc_bank
       if (upd_patch && buf_valid[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
         buf_data_next[b][CTX_W-1:WORD_W] = upd_word;
       end
-      if (pend_done && buf_valid[b] && (buf_set[b] == pend_set[pend_done_index]) &&
-          (buf_way[b] == pend_way[pend_done_index])) begin
+      if (pend_done && pend_done_match[b]) begin
         buf_data_next[b][CTX_W-1:WORD_W] = pend_word[pend_done_index];
       end
 
@@ -1512,9 +1540,14 @@ module csc_bank
       pend_valid_next[pend_done_index] = 1'b0;
     end
 
-    // a drop or fill of the way cancels it
+    // a fill of the way cancels it at L2, a drop at L3 after taking its word
     for (int p = 0; p < PEND_ENTRIES; p++) begin
-      if (l2_cancel && pend_valid[p] && (pend_set[p] == set1) && (pend_way[p] == l2_cancel_way)) begin
+      logic fill_cancel;
+      logic drop_cancel;
+      fill_cancel = l2_cancel && (pend_set[p] == set1) && (pend_way[p] == l2_cancel_way);
+      drop_cancel = l2.valid && l2.cancel && (pend_set[p] == l2.conn[INDEX_W-1:0]) &&
+                    (pend_way[p] == l2.way);
+      if (pend_valid[p] && (fill_cancel || drop_cancel)) begin
         pend_valid_next[p] = 1'b0;
         if (rmw_issue && (rmw_issue_index == PEND_W'(p))) begin
           rmw_busy_next = 1'b0;
@@ -1575,6 +1608,9 @@ module csc_bank
   logic [3:0]            ops_in_flight;
   logic [2:0]            allocs_in_flight;
   logic                  room;
+  logic                  room_next;
+  logic                  miss_room;
+  logic                  miss_room_next;
   logic                  lookup_allowed;
   logic                  take_internal;
 
@@ -1618,10 +1654,10 @@ module csc_bank
     allocs_in_flight = 3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
                        3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
                        3'(l1.valid && (l1.kind == KIND_LOOKUP));
-    room             = (buf_free >= writes_in_flight + 4'd1 + 4'(rmw_issue)) &&
-                       (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd1);
-    lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) &&
-                       ((MISS_W + 1)'(entry_free) >= (MISS_W + 1)'(allocs_in_flight) + 1'b1);
+    room_next        = (buf_free >= writes_in_flight + 4'd3) &&
+                       (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd2);
+    miss_room_next   = ((MISS_W + 1)'(entry_free) >= (MISS_W + 1)'(allocs_in_flight) + (MISS_W + 1)'(2));
+    lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room;
     take_internal    = init_done && !tag_bubble && room &&
                        (job_ready || retry_ready || message_ready);
     slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed;
@@ -1670,6 +1706,17 @@ module csc_bank
     end
     if (upd_take) begin
       dch_pop = 1'b1;
+    end
+  end
+
+  // Room is judged a cycle early, with one more operation of margin, so
+  // that the free counts stay off the slot decision's path
+  always_ff @(posedge clk) begin
+    room      <= room_next;
+    miss_room <= miss_room_next;
+    if (!rst_n_q) begin
+      room      <= 1'b0;
+      miss_room <= 1'b0;
     end
   end
 
@@ -1743,8 +1790,10 @@ module csc_bank
     if (take_internal) begin
       if (job_ready) begin
         entry_valid_next[job_next] = 1'b0;
-        if (entry_has_next_next[job_next]) begin
-          job_next_next = entry_next_next[job_next];
+        if (l2_link && l2_alloc && (tail_index == job_next)) begin
+          job_next_next = alloc_index;
+        end else if (entry_has_next[job_next]) begin
+          job_next_next = entry_next[job_next];
         end else begin
           job_active_next = 1'b0;
         end

@@ -142,15 +142,17 @@ module csc_bank_outq
 
   // A victim's write-back carries the victim's ID, rebuilt from its tag when
   // the entry becomes the head
-  function automatic logic [CONN_W-1:0] wb_conn_of(input entry_t entry);
-    return entry.wb_victim ? {entry.victim_tag, entry.conn[INDEX_W-1:0]} : entry.conn;
+  function automatic logic [CONN_W-1:0] wb_conn_of(input logic victim,
+                                                   input logic [TAG_W-1:0] victim_tag,
+                                                   input logic [CONN_W-1:0] conn);
+    return victim ? {victim_tag, conn[INDEX_W-1:0]} : conn;
   endfunction
 
   always_ff @(posedge clk) begin
     if (pop && (count > 4'd1)) begin
-      head_wb_conn <= wb_conn_of(slots[1]);
+      head_wb_conn <= wb_conn_of(slots[1].wb_victim, slots[1].victim_tag, slots[1].conn);
     end else if (push && (count_after_pop == '0)) begin
-      head_wb_conn <= wb_conn_of(push_entry);
+      head_wb_conn <= wb_conn_of(push_entry.wb_victim, push_entry.victim_tag, push_entry.conn);
     end
   end
 

@@ -31,31 +31,35 @@ package csc_secded_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Encode
+  // Hamming bits and encode
   // ---------------------------------------------------------------------------
-  function automatic logic [SECDED_CHECK_W-1:0] encode(input logic [SECDED_DATA_W-1:0] data);
-    logic [5:0] hamming;
+  function automatic logic [5:0] hamming(input logic [SECDED_DATA_W-1:0] data);
+    logic [5:0] result;
     logic [5:0] place;
-    hamming = '0;
+    result = '0;
     for (int d = 0; d < SECDED_DATA_W; d++) begin
       place = position(d);
       for (int b = 0; b < 6; b++) begin
         if (place[b]) begin
-          hamming[b] = hamming[b] ^ data[d];
+          result[b] = result[b] ^ data[d];
         end
       end
     end
-    return {^{data, hamming}, hamming};
+    return result;
+  endfunction
+
+  function automatic logic [SECDED_CHECK_W-1:0] encode(input logic [SECDED_DATA_W-1:0] data);
+    logic [5:0] bits;
+    bits = hamming(data);
+    return {^{data, bits}, bits};
   endfunction
 
   // ---------------------------------------------------------------------------
   // Syndrome: bit 6 set when the overall parity fails
   // ---------------------------------------------------------------------------
   function automatic logic [SECDED_CHECK_W-1:0] syndrome(input logic [SECDED_DATA_W-1:0] data,
-                                                  input logic [SECDED_CHECK_W-1:0] check);
-    logic [SECDED_CHECK_W-1:0] expected;
-    expected = encode(data);
-    return {^{data, check}, expected[5:0] ^ check[5:0]};
+                                                         input logic [SECDED_CHECK_W-1:0] check);
+    return {^{data, check}, hamming(data) ^ check[5:0]};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -73,12 +77,8 @@ package csc_secded_pkg;
     return result;
   endfunction
 
-  // A single error anywhere in the codeword, the overall bit included
-  function automatic logic corrected(input logic [SECDED_CHECK_W-1:0] syn);
-    return syn[6];
-  endfunction
-
-  // Two errors, seen as a Hamming mismatch with good overall parity
+  // A single error shows as a failing overall parity (syndrome bit 6), and
+  // two errors as a Hamming mismatch with good overall parity
   function automatic logic detected(input logic [SECDED_CHECK_W-1:0] syn);
     return !syn[6] && (syn[5:0] != '0);
   endfunction

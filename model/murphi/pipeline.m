@@ -97,6 +97,7 @@ type
     override_w : Version;
     tag_write  : boolean;
     new_tags   : TagWord;
+    cancel     : boolean;
     insert     : boolean;
     respond    : boolean;
     hit        : boolean;
@@ -288,12 +289,8 @@ begin
     o.data.w0 := 0;
     o.data.w1 := 0;
   end;
-  o.override := pend_valid & pend_way = w;
-  if o.override then
-    o.override_w := pend_w;
-  else
-    o.override_w := 0;
-  end;
+  o.override := false;
+  o.override_w := 0;
 end;
 
 -- Take the result of the operation that finished L5 in the last cycle
@@ -382,6 +379,7 @@ begin
   o.override := false;
   o.override_w := 0;
   o.tag_write := false;
+  o.cancel := false;
   o.new_tags := t;
   o.insert := false;
   o.respond := false;
@@ -436,7 +434,8 @@ begin
       o.new_tags[w].valid := false;
       o.tag_write := true;
       dirty[w] := false;
-      cancel_pending(w);
+      o.way := w;
+      o.cancel := true;
     end;
     o.has_out := true;
     o.out := e;
@@ -503,7 +502,7 @@ begin
       o.new_tags[w].valid := false;
       o.tag_write := true;
       dirty[w] := false;
-      cancel_pending(w);
+      o.cancel := true;
     end;
     return;
   end;
@@ -569,7 +568,8 @@ begin
     end;
   end;
   dirty[w] := false;
-  cancel_pending(w);
+  o.way := w;
+  o.cancel := true;
   o.has_out := true;
   o.out := e;
   o.respond := false;
@@ -825,6 +825,17 @@ begin
   snoop(stage[3], stage[5]);
   snoop(stage[2], stage[5]);
 
+  -- L3 takes the pending update of its way, and a drop cancels it; a fill
+  -- cancelled it at L2
+  if stage[2].valid & stage[2].carries & stage[2].kind != K_FILL &
+     pend_valid & pend_way = stage[2].way then
+    stage[2].override := true;
+    stage[2].override_w := pend_w;
+  end;
+  if stage[2].valid & stage[2].cancel then
+    cancel_pending(stage[2].way);
+  end;
+
   -- L3 macro read of the selected way, written before this edge if at all
   if reading then
     stage[2].data := data_macro[read_way];
@@ -852,7 +863,7 @@ begin
     if !o.has_out then undefine o.out; end;
     if !o.override then undefine o.override_w; end;
     if o.source = S_SNOOP | o.source = S_NONE then undefine o.data; end;
-    if !o.carries then undefine o.way; end;
+    if !o.carries & !o.cancel then undefine o.way; end;
   end;
 
   -- shift
@@ -866,9 +877,13 @@ begin
     stage[5].way := done5.way;
     stage[5].data := done5.data;
     stage[5].tag_write := false;
+    stage[5].cancel := false;
   end;
   stage[4] := stage[3];
   stage[3] := stage[2];
+  if stage[3].valid then
+    stage[3].cancel := false;
+  end;
   if stage[3].valid & stage[3].tag_write then
     stage[3].tag_write := false;
     undefine stage[3].new_tags;
@@ -956,6 +971,7 @@ begin
         stage[0].l2 := false;
         stage[0].carries := false;
         stage[0].tag_write := false;
+        stage[0].cancel := false;
         stage[0].expect_w0 := miss[m].expect_w0;
         stage[0].rank := miss[m].rank;
         if miss[m].has_next then
@@ -975,6 +991,7 @@ begin
       stage[0].l2 := false;
       stage[0].carries := false;
       stage[0].tag_write := false;
+      stage[0].cancel := false;
       if dch[0].kind = M_FILL then
         stage[0].kind := K_FILL;
         found := false;
@@ -1058,6 +1075,7 @@ begin
   stage[0].l2 := false;
   stage[0].carries := false;
   stage[0].tag_write := false;
+  stage[0].cancel := false;
   stage[0].expect_w0 := golden_w0[c];
   stage[0].rank := outstanding[c];
   outstanding[c] := outstanding[c] + 1;

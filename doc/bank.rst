@@ -1,0 +1,598 @@
+=========================================
+Hillock-CSC stage bank micro-architecture
+=========================================
+
+1 Design
+========
+
+A stage bank (``csc_bank``) caches the 112-bit context that one pipeline stage
+owns for up to 1,024 connections, 4-way set-associative over 256 sets. Tags
+sit in one 256x64 macro, and way w of the data sits in 256x128 macro w. Every
+request passes a six-stage pipeline that reads the tag macro first and then
+only the selected data macro. A write buffer is the only writer of the data
+macros, a miss table chains the requests to a connection behind its one
+outstanding fill, and a pending-update table holds shared-word updates of
+reader banks until they reach the buffer. The ports and message meanings are
+those of the partition interface document (Hillock-CSC partition interfaces,
+section 3), and the rules between the banks and the directory are those of
+the protocol document (Hillock-CSC coherence protocol).
+
+The RTL is ``rtl/csc_bank.sv`` with three submodules and one package. Their
+contents are listed below.
+
+==================== ==========================================================
+Module               Contents
+==================== ==========================================================
+csc_bank             port registers, pipeline L0 to L5, tag and data macro
+                     ports, write buffer, pending updates, miss table, replay,
+                     ECC correction and injection
+csc_bank_dirty       256 x 4 dirty flags in flip-flops, read for L1
+csc_bank_dchq        input register and 8-entry queue of directory messages
+csc_bank_outq        8-entry queue of directory requests with their
+                     write-backs, head entry on the ports
+csc_secded_pkg       encode, syndrome and correction of one 56-bit word
+==================== ==========================================================
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+Each stage's work is done in the cycle that ends with its edge and is held in
+that edge's register. Edges count from the edge at which the request is
+transferred at the lookup port. The stages are listed below.
+
+===== ====== =================================================================
+Edge  Stage  Work
+===== ====== =================================================================
+0     L0     Input register, loaded from the lookup pins or from the internal
+             register (replay, fill, invalidation, REFRESH or a miss retry)
+1     L1     Tag macro read, dirty flags of the set
+2     L2     Tag compare with the tag word of the operation ahead, way
+             select, miss table compare and allocation, victim choice,
+             compare with L3 to L5, pending-update word, owner update
+3     L3     Buffer entry of the set and way, else data macro read
+4     L4     SEC-DED syndromes of both words
+5     L5     Correction, forwarded result, update word, write merge; response
+             register, buffer entry, directory request
+===== ====== =================================================================
+
+A hit is transferred at edge 0 and held in the bank's response register at
+edge 5, and the top's register at the east pins takes it at edge 6. The
+lookup port takes one request per cycle while requests hit.
+
+2.2 The L0 slot
+---------------
+
+The lookup port's ready (lk_ready) is a register, so the owner of each L0
+slot is decided one cycle ahead. When an internal operation is due, it is
+loaded into the internal register in the cycle in which lk_ready would have
+been raised, and L0 then takes either the pins or that register through one
+multiplexer. Internal operations are chosen in this order: the next replay of
+the chain being replayed, a retry of a miss that found every way reserved,
+then the message at the head of the inbound queue (FILL, INVAL or REFRESH).
+An update (UPD) never takes a slot.
+
+A slot is given only while the write buffer, the request queue and the miss
+table can take what every operation in flight may still need. The conditions
+are listed below. They count every operation from the slot being promised to
+L4, so they are conservative.
+
+============================== ================================================
+Resource                       A slot is given while
+============================== ================================================
+Write buffer                   free entries are at least one more than the
+                               writes and fills in flight and the update read
+                               in flight
+Request queue                  free entries are at least one more than the
+                               operations in flight
+Miss table (lookup slots only) free entries are at least one more than the
+                               lookups in the promised slot, L0 and L1
+Owner hold                     dupd_ready was high at the last edge (owner
+                               bank only)
+Enable                         cfg_enable is high (lookup slots only)
+============================== ================================================
+
+2.3 Tag word
+------------
+
+A fill, an invalidation and an evict opcode read the tag word at L1 and write
+it back changed from the L2 register, so the tag macro takes the write at
+edge t+3 for an operation in L0 at edge t. The slot at edge t+2, whose read
+would fall on the same edge, is left empty. This is the second L0 slot that a
+fill or an invalidation costs. The operation one behind (L0 at edge t+1) read
+the tag word before the write, so every operation takes the tag word of the
+operation one stage ahead when both are in the same set. That word already
+holds every earlier change of the set.
+
+2.4 Hit and reservation
+-----------------------
+
+A way hits when its valid bit is set, its parity holds and its tag matches,
+and no miss entry reserves it (section 5.1). A hit on a reserved way does not
+count, so a victim's connection misses from the cycle its miss entry is
+allocated.
+
+3 Write buffer and forwarding
+=============================
+
+3.1 Write buffer
+----------------
+
+The buffer holds 8 whole entries (set, way and 112 bits of context). It is the
+only writer of the data macros. Entries of the same set and way merge, so the
+buffer holds at most one entry for each set and way, and that entry is always
+the newest value of the line. Operations enter it at L5 (writes and fills) and
+from the update read of section 4.2.
+
+The drain takes two cycles. In the first, the lowest-numbered entry is chosen
+and its check bits are encoded into a drain register. In the second, the
+register is written to its macro when L3 does not read that macro, no update
+read of the same set and way is under way, and no writer changes that entry in
+the same cycle. Otherwise the register is held, or dropped and chosen again
+when its entry changed. The entry leaves the buffer in the cycle of its write.
+
+3.2 Forwarding
+--------------
+
+At L2 a lookup compares its set and way with the operations in L3, L4 and L5
+that carry the line's data (hits, fills, and drops that read the line). The
+data of those operations is not yet known at L2, so the lookup only records
+the match (source "snoop"). In every later cycle it takes the result of any
+operation of its set and way that finished L5 in the cycle before, from the
+L5 register, and the youngest such operation is the last one taken. A lookup
+that matched none of them decides at L3: it takes the buffer entry of its set
+and way if there is one, and reads the macro otherwise. An entry that enters
+the buffer between L2 and L3 always comes from an operation that the L2
+compare already matched.
+
+A write in a bank that keeps no shared copy (the owner and stage 0 by default)
+writes all 112 bits and needs no data. A write in a reader bank keeps word 1
+and takes the stored entry like a read, and L5 merges the new word 0.
+
+3.3 Pending-update word at L2
+-----------------------------
+
+A lookup that hits a set and way with a pending update takes its word as word
+1 at L5, over the forwarded or read data (section 4).
+
+4 Shared-word updates in a reader bank
+======================================
+
+4.1 Arrival
+-----------
+
+Updates are taken from the head of the inbound queue beside the pipeline, one
+per cycle. The flag in dch_data bit 0 (Hillock-CSC coherence protocol,
+decision D4) decides what an update means. The cases are listed below.
+
+============================================ ===================================
+Update                                       Action
+============================================ ===================================
+Flagged, the connection waits for its fill   word kept in the head miss entry
+Either kind, the connection's FILL has left  word kept in the head miss entry,
+the queue but not reached L2                 which the fill takes at L2
+Held copy, its way reserved by a waiting     ignored: it was sent before the
+fill                                         directory saw the drop of the
+                                             victim
+Any other                                    patch, described below
+============================================ ===================================
+
+A patch replaces word 1 in every operation of the set and way in L2 to L5 and
+in the buffer entry. The operation in L2 is patched one cycle later, in L3,
+which keeps the late way select off the patch path. The update is complete
+only when a buffer entry took it. Otherwise it waits in the pending-update
+table (4 entries), where a later update of the same set and way replaces its
+word. An update waits at the head of the queue while the table is full.
+
+4.2 Read-modify-write
+---------------------
+
+The oldest pending update completes by patching a buffer entry of its set and
+way when one exists. Otherwise it reads its data macro in a cycle in which L3
+and the drain leave that macro idle, and in the next cycle the corrected word
+0 and the pending word 1 enter the buffer. If an entry of that set and way
+entered the buffer in the meantime, only its word 1 is replaced, and if L5
+enters such an entry in the same cycle, that entry already carries the word.
+Drains of that set and way wait while the read is under way, because a drain
+would let the read's older word 0 follow a newer one into the macro.
+
+A drop or fill of a set and way at L2 cancels its pending update, so that an
+update of a line that is gone never reaches the line that replaces it.
+
+5 Misses, fills and replay
+==========================
+
+5.1 Miss table
+--------------
+
+The miss table holds MISS_ENTRIES entries (8), each holding one request: the
+connection, the opcode and write data, a link to the next entry of the same
+connection, and for the first request (the head) the state, the reserved way
+and a shared word. The head states are listed below.
+
+============ =================================================================
+State        Meaning
+============ =================================================================
+WAIT_WAY     every way of the set was reserved; waits for a retry
+WAIT_FILL    way reserved, MISS sent, waiting for FILL
+FILLING      FILL taken from the queue, fill step in L0 or L1
+REPLAY       fill passed L2; the chain replays from this entry
+============ =================================================================
+
+A lookup to a connection that has entries is chained behind its last entry,
+hits included, so one connection's requests complete in request order. Its
+compare is made at L2 with the table as it stands, which includes the entry
+allocated by the operation one ahead and excludes an entry that a replay left
+in the same cycle.
+
+5.2 First miss
+--------------
+
+The first miss to a connection allocates a head and chooses a victim way of
+the set: the first invalid way without a reservation, starting from a
+rotating position, and otherwise the first way without a reservation from the
+same position. The position advances at every choice, so the first fills of
+the sets spread over the four data macros. The victim's dirty flag is
+cleared, a dirty victim's entry is read through the normal data path and
+written back at L5, and MISS follows the write-back in the request queue. The
+victim's tag stays in the tag word until the fill rewrites it, and the
+reservation keeps it from hitting. When every way is reserved, the head waits
+in WAIT_WAY and sends nothing. A fill that passes L2 marks every WAIT_WAY head
+of its set, and each marked head is retried in an L0 slot, which chooses a
+victim then.
+
+5.3 Fill and replay
+-------------------
+
+A FILL at the head of the queue is taken when no replay is under way and it
+finds the connection's head in WAIT_FILL. A FILL without such a head is a
+message the bank does not expect and is dropped. The fill step writes the
+tag field (valid, parity, tag), clears the dirty flag, and enters the data at
+L5 as a buffer entry. In a reader bank a shared word held in the head
+replaces word 1 of the fill data. At L2 the head turns to REPLAY and the
+reservation ends. From then on each entry of the chain is replayed, in order,
+one per L0 slot, ahead of new lookups, and leaves the table when its replay
+enters L0. A replay answers with rsp_hit clear. A new lookup of the same
+connection that arrives during the replay is chained behind the last entry,
+and the replay sequence follows the link made in the same cycle.
+
+6 Invalidation, REFRESH and evict
+=================================
+
+An INVAL step looks up its connection like a read. If the connection is held,
+it drops it (tag field cleared, dirty flag cleared, pending update cancelled),
+writes it back if dirty and answers INVAL_ACK with held set and the dirty
+flag. Otherwise it answers INVAL_ACK with held clear.
+
+A REFRESH step, in the owner bank, answers REFRESH_ACK in pipeline order. If
+the connection has miss entries, the answer carries the newest word 1 of a
+chained write (every write of the owner that is allocated in the table writes
+the head's shared word), or held clear if none of the chained requests is a
+write. If the connection is held, the answer carries word 1 as a read would
+see it, with forwarding. Otherwise held is clear. A REFRESH step is taken only
+between replays, so a connection whose fill is being replayed has no entries
+left by then. The answer leaves at L5, after the owner update of every write
+ahead of it, which leaves from L2.
+
+An evict opcode that hits drops the line like an INVAL step, answers with the
+dropped context and rsp_hit set, and sends EVICT, after the write-back if the
+line was dirty. An evict of a connection that has entries is chained. An evict
+of a connection that is neither held nor pending answers zero data with
+rsp_hit clear and sends nothing.
+
+7 Ports
+=======
+
+7.1 Directory requests and write-backs
+--------------------------------------
+
+Requests (MISS, EVICT, DIRTY, REFRESH_ACK, INVAL_ACK) enter the request queue
+at L5 in pipeline order, each with its write-back when it has one. The head
+entry drives the ports. Its write-back is offered on wb first, and its request
+on dreq only after the write-back was taken (ordering rule 2 of the
+specification). A transfer is seen through a register one cycle later, so that
+dreq_ready and wb_ready each reach a single gate. The queue therefore sends at
+most one request every two cycles. DIRTY is sent when a write, or the replay
+of a chained write, makes a clean line dirty.
+
+7.2 Owner updates
+-----------------
+
+In the owner bank every write accepted at the lookup port, hit or miss,
+chained or not, sets an update flag at L2, and the update register drives
+dupd at edge 3 with the connection and word 1 of the write data. A replay
+sends none. A dupd_ready low after edge e is registered at edge e+1, and the
+lk_ready register is low after edge e+2, so no write is transferred at edge
+e+3 (Hillock-CSC partition interfaces, section 6).
+
+7.3 Port registers
+------------------
+
+Every input goes to a flip-flop through at most one gate. The lookup pins
+reach L0 through the slot multiplexer, dch_* reaches the inbound queue's input
+register directly, rst_n is registered once and the register resets the bank,
+and dreq_ready and wb_ready are each ANDed with their valid into a register.
+Every output comes from a flip-flop, or from two through one gate (dreq_valid,
+wb_valid). dch_ready is high while the inbound queue has room for the message
+in its input register and four more in flight.
+
+8 Reset and ECC
+===============
+
+8.1 Reset
+---------
+
+After rst_n rises the bank writes all 256 tag words zero, one per cycle, and
+then raises cfg_init_done. lk_ready and dch_ready stay low until then. The
+dirty flags are not reset, because a flag is read only for a valid way and
+every fill clears its way's flag.
+
+8.2 SEC-DED
+-----------
+
+Each 56-bit word is stored with seven check bits of an extended Hamming code.
+Data bit d sits at the d-th codeword position that is not a power of two,
+check bit b (0 to 5) is the parity of the positions with bit b set, and check
+bit 6 is the parity of the whole word and the six Hamming bits. The
+syndromes are registered at L4 and the correction is made at L5. A single
+error (overall parity fails) is corrected, and two errors (a Hamming syndrome
+with good overall parity) are reported as uncorrectable with rsp_err. The
+macro is not rewritten after a correction. cfg_ecc_corrected and
+cfg_ecc_detected pulse once for each word, from a 3-bit count that sends one
+pulse per cycle. The update read corrects its word 0 in the same way.
+
+A pulse of cfg_inject_valid arms an injection with cfg_inject_mask. The next
+drain, which is the next data macro write, flips the chosen check bits (6:0 of
+word 0, 13:7 of word 1) and disarms it.
+
+9 Port-cycle budget and throughput
+==================================
+
+Each data macro serves one access per cycle: the L3 read, a drain or an update
+read, in that order of precedence. The tag macro serves one read per L0 slot,
+and the empty slot behind a fill, an invalidation or an evict gives it the
+write. The costs are listed below.
+
+================================= ======== ============ ========================
+Operation                         L0 slots Tag macro    Data macro of the way
+================================= ======== ============ ========================
+Read hit                          1        1 read       1 read, none if
+                                                        forwarded from L3 to L5
+                                                        or the buffer
+Write hit, no shared copy         1        1 read       1 drain
+Write hit, reader bank            1        1 read       1 read (none if
+                                                        forwarded) and 1 drain
+Replay                            1        1 read       as the request
+First miss                        1        1 read       1 read of a dirty victim
+Fill                              2        read, write  1 drain
+INVAL or evict hit                2        read, write  1 read if dirty
+Update, patching a buffer entry   0        none         none
+Update, otherwise                 0        none         1 read and 1 drain
+================================= ======== ============ ========================
+
+A hit stream runs at one lookup per cycle. The smoke simulation of section 12
+took 100 lookups in 100 cycles for five resident connections. Writes
+need a drain each, and a drain waits while L3 reads its macro, so a stream in
+which every lookup and every write fall in one way runs at up to one access
+per cycle on that macro and slows the lookup port through the buffer
+condition of section 2.2.
+
+10 Decisions
+============
+
+The rules below were not fixed by the plan or the partition interface. Each
+was settled while the pipeline model or the RTL was written. The cases of
+section 11.3 show why the alternatives fail where they were checked.
+
+.. list-table:: Bank decisions
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - No.
+     - Decision
+     - Reason
+   * - B1
+     - A lookup that matches an operation in L3 to L5 takes that operation's
+       L5 result as it passes, the youngest last.
+     - The data of an operation in L3 or L4 is not known when the younger
+       lookup is at L2 (case B-A).
+   * - B2
+     - The buffer entry is taken at L3, and the L3 read is skipped then.
+     - The buffer compare at L2 came after the tag compare and missed the
+       period by about 200 ps in the first synthesis. Entries that enter
+       between L2 and L3 come from operations already matched.
+   * - B3
+     - An update completes only in a buffer entry. Patched operations in L3 to
+       L5 do not complete it.
+     - A patched read never writes the macro (case B-C).
+   * - B4
+     - The update read merges only word 1 into an entry that appeared while it
+       ran, and drains of its set and way wait.
+     - A write that passes the read would otherwise lose its word 0.
+   * - B5
+     - A drop or fill of a set and way cancels its pending update.
+     - The update would otherwise reach the line that replaces the dropped
+       one. The model found no case at its size (section 11.3).
+   * - B6
+     - A held-copy update whose way is reserved is ignored, and a waiting head
+       keeps only flagged words, or any word once its FILL left the queue.
+     - A held-copy update sent before the directory saw a drop would replace
+       the newer word of the next fill (case B-D), and an update sent after
+       the FILL would be lost (case B-E).
+   * - B7
+     - The slot two behind a fill, an invalidation or an evict is empty, and
+       every lookup takes the tag word of the operation one ahead in its set.
+     - The single-port tag macro takes the write at L3.
+   * - B8
+     - A miss that finds every way reserved waits in WAIT_WAY and is retried
+       after a fill of its set.
+     - The lookup port cannot stall a request already at L2.
+   * - B9
+     - Internal operations are chosen a cycle ahead into a register, and L0
+       takes the pins or that register through one multiplexer.
+     - Every input must reach a flip-flop through one gate.
+   * - B10
+     - The drain chooses and encodes an entry in one cycle and writes it in
+       the next, and the macro port is kept for every L3 candidate read.
+     - The drain decision, the entry multiplexer and the encoder together
+       missed the macro's setup time by about 190 ps.
+   * - B11
+     - The REFRESH answer of a pending connection carries the head's shared
+       word, which every chained write of the owner sets.
+     - The newest word of a chained write must be answered (Hillock-CSC
+       coherence protocol, section 2.3) without walking the chain.
+
+11 Pipeline model
+=================
+
+11.1 Scope
+----------
+
+``model/murphi/pipeline.m`` models one reader bank (stage 2) cycle by cycle
+with one set, two ways, three connections that all map to the set, two buffer
+entries, two miss entries and one pending update. Word 0 takes the values 0
+and 1, and word 1 is a version of the owner's shared word. Rule "clock" is
+one edge of the bank, with the lookup port's transfer (read, write or evict of
+any connection) as its parameter. It holds L0 to L5, the tag and data macros,
+the dirty flags, the buffer with its drain and merge, the pending update and
+its read, the miss table with reservation, chaining and replay, and the
+request queue with its write-backs, with only the stalls and bypasses of
+sections 2 to 6. The other rules are the directory side: it takes the bank's
+requests in order and applies write-backs to memory, and it sends FILL with
+the memory's word 0 and the newest shared word, held-copy and flagged updates
+of owner writes, and INVAL, all on one ordered channel of two places. A run
+has a budget of lookups, owner writes and invalidations, and a drained run
+starts again, so that its end is not taken for a deadlock.
+
+The checks are listed below.
+
+.. list-table:: Model checks
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Property
+   * - Data
+     - Every response carries the word 0 of the newest write to its
+       connection accepted before it. A response's word 1 is no older than
+       any update or fill word that the bank had taken before the request's
+       L2, and no older than the last word 1 returned for that connection.
+   * - Order
+     - Responses to one connection leave in request order (each request
+       carries its place among the connection's outstanding requests).
+   * - Victims
+     - No two unreserved valid ways hold one connection, the directory never
+       gets a MISS for a connection it counts as held, and a FILL always finds
+       its waiting head.
+   * - Tables
+     - The buffer holds one entry for each way, no table overflows, and a tag
+       read never meets the tag write.
+   * - Deadlock
+     - Every state has a successor other than itself (Rumur's default
+       deadlock detection). A stuck request leaves the clock as the only
+       change, which is reported once the budgets are spent.
+
+11.2 Runs
+---------
+
+The model was compiled with Rumur 2025.02.02 and ``cc -O2 -mcx16``. The
+committed constants give the first row, run with two threads. The other rows
+change only the budgets and were run once with one thread each. A run with
+five lookups, two owner writes and one invalidation ran past five minutes and
+was cut down to these three.
+
+=========================================== ========== ======= ===========
+Budget per run                              States     Time    Result
+=========================================== ========== ======= ===========
+3 lookups, 2 owner writes (committed)       3,667,261  69 s    no error
+3 lookups, 1 owner write, 1 invalidation    5,344,358  209 s   no error
+4 lookups, no owner write                   652,475    26 s    no error
+=========================================== ========== ======= ===========
+
+11.3 Cases found
+----------------
+
+Each constant FORWARD_FIX, RESERVE_FIX, UPD_DONE_FIX, CANCEL_FIX and
+UPD_FLAG_FIX set to 0 brings back the plan as first drawn for one rule. Each
+case below was a counterexample, and each is a run that the top-level
+testbench must include, with the outcome given.
+
+.. list-table:: Cases for the testbench
+   :header-rows: 1
+   :widths: 6 56 38
+
+   * - Case
+     - Sequence
+     - Expected outcome
+   * - B-A
+     - FORWARD_FIX = 0. A write of X, then a read of X 1 to 4 cycles later,
+       on every stage, while X is held.
+     - The read returns the write's context (word 1 kept in a reader bank).
+   * - B-B
+     - RESERVE_FIX = 0 (needs 4 lookups). Two misses in one set take the
+       same way, and the directory gets a MISS for a connection it counts as
+       held. At full size: five connections of one set missed in turn, with
+       a write to each victim between its MISS and the fill.
+     - Every write is read back after the misses, and every fill lands in its
+       own way.
+   * - B-C
+     - UPD_DONE_FIX = 0. A reader stage reads X, and an update of X arrives
+       while the read is in L3 to L5. Reads of X follow.
+     - The later reads return the update's word.
+   * - B-D
+     - UPD_FLAG_FIX = 0. A reader holds X, evicts it and misses on it again.
+       Stage 1 writes X twice, the first write while the reader still counts
+       as holding X. The fill of X returns after both.
+     - The reader's read returns the second write's word.
+   * - B-E
+     - Found while the flag rule was written. The fill of X and a held-copy
+       update of X follow each other on dch, the update one cycle behind.
+     - Reads of X after the fill return the update's word.
+   * - B-F
+     - CANCEL_FIX = 0 gave no counterexample at this size. At full size: an
+       update of X waits for its read while X is evicted and its way filled
+       with Y, with L3 reads keeping that macro busy.
+     - Reads of Y return Y's own word 1.
+   * - B-G
+     - Found while the update read was written. A reader write of X passes
+       an update of X that waits for its macro read.
+     - Both the write's word 0 and the update's word 1 are read back.
+
+11.4 What the model leaves out
+------------------------------
+
+The model does not cover the following, which the RTL smoke run of section 12
+and the top-level testbench must cover:
+
+* the owner bank and stage 0 (writes without a stored word 1), REFRESH, and
+  the owner hold on dupd_ready;
+* more than one set, more than two ways, a full set of reserved ways
+  (WAIT_WAY and the retry), more than two miss entries or buffer entries, and
+  a second pending update;
+* the lookup port's conditions on free entries, which are modelled, but at
+  the model's sizes, and the request queue's one request per two cycles;
+* the two-cycle drain and the L3 read kept for a candidate read, which the
+  RTL adds to the model's one-cycle drain, and the one-cycle delay of the
+  patch of the operation in L2;
+* ECC, injection, the reset sweep and back-pressure on dreq and wb.
+
+12 Status
+=========
+
+The RTL has been run in a short directed smoke simulation, which is not part
+of the repository, at stages 0, 1 and 2, with no failure. It fills connections through FILL, reads them back
+to back (one lookup per cycle, response register at edge 5), writes and reads
+one connection at 1 to 4 cycles, sends an update while a read is in L4 and
+one beside a write, a flagged update while a fill waits and a held-copy update
+behind a fill, makes conflict misses with dirty victims, invalidates a dirty
+line and one that is not held, answers REFRESH in the owner, injects a single
+and a double error, lowers dupd_ready for two cycles, and evicts. The
+top-level testbench has not been run on it.
+
+The first synthesis at SS gives about 37,600 cells, of which 8,423 are
+flip-flops, against the 19,000 of the plan, and a worst slack of -16 ps before
+layout with the SRAM timing models at typical. The flip-flops are led by the
+miss table (1,624 bits at 8 entries), the inbound queue (1,224), the request
+queue (1,240), the dirty flags (1,024) and the write buffer (984).
