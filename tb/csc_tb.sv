@@ -1181,6 +1181,7 @@ module csc_tb;
     drain_requested++;
     ticket = drain_requested;
     wait (drain_served >= ticket);
+    $display("drained: %s, edge %0d", where, edge_count);
   endtask
 
   task automatic wait_ready(string where);
@@ -1873,21 +1874,66 @@ module csc_tb;
     beat_delay_min = 60;
     beat_delay_max = 80;
     refetch_percent = 0;
-    for (int index = 0; index < 4 && !finished; index++) begin
+    for (int index = 0; index < 8 && !finished; index++) begin
       conn = conn_at(20 + index, 1);
-      if (index % 2 == 1) begin
+      if (index % 4 == 1) begin
         send_read(1, conn);
         drain("pending fill warm-up");
       end
       send_read(2, conn);
       send_read(3, conn);
-      cycles(4 + 4 * index);
+      if (index >= 4) begin
+        // the owner misses in the same cycle, and its write chains behind
+        send_read(1, conn);
+        cycles(index - 3);
+      end else begin
+        cycles(4 + 4 * index);
+      end
       send_write(1, conn);
       cycles(100);
       send_read(2, conn);
       send_read(3, conn);
       drain("update against a pending fill");
     end
+    // every stage reads, reads and writes one missing connection at once
+    for (int index = 0; index < 4 && !finished; index++) begin
+      conn = conn_at(28 + index, 1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int step = 0; step < index && !finished; step++) begin
+          send_read(stage, conn_at(28 + index, 2));
+        end
+        send_read(stage, conn);
+        send_read(stage, conn);
+        send_write(stage, conn);
+      end
+      cycles(100);
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("one missing connection on every stage");
+    end
+
+    // every stage writes a connection in the same cycle, around the cycles
+    // in which its fill beat arrives
+    beat_delay_min = 40;
+    beat_delay_max = 40;
+    mem_ready_percent = 100;
+    fill_idle_percent = 0;
+    for (int offset = 30; offset < 70 && !finished; offset += 2) begin
+      conn = conn_at(100 + offset, 7);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+      end
+      cycles(offset);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_write(stage, conn);
+      end
+      cycles(100);
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("writes of every stage around the fill");
+    end
+    mem_ready_percent = 80;
+    fill_idle_percent = 10;
     beat_delay_min = 4;
     beat_delay_max = 40;
     refetch_percent = 50;
