@@ -27,6 +27,7 @@ module csc_tb;
   localparam int CORE_RESET_GRACE     = 6;
   localparam int REGISTER_RESET_GRACE = 4;
   localparam int RESET_MINIMUM        = 16;
+  localparam int INIT_LIMIT           = 300;
 
   localparam int HIT_NO   = 0;
   localparam int HIT_YES  = 1;
@@ -806,6 +807,8 @@ module csc_tb;
   longint last_response_edge = 0;
   bit     in_core_reset;
   bit     judging = 1'b0;
+  longint core_release_edge = -1;
+  bit     ready_seen [NUM_STAGES];
   longint lookups_blocked_after = -1;
 
   always @(posedge clk) begin
@@ -836,6 +839,17 @@ module csc_tb;
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         fail("an AXI ready or valid is not low during the register reset");
+      end
+    end
+
+    // every lk_ready rises within INIT_LIMIT cycles of the core release
+    if (core_release_edge >= 0 && judging) begin
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        if (!ready_seen[stage] && lk_ready[stage] === 1'b1) begin
+          ready_seen[stage] = 1'b1;
+        end else if (!ready_seen[stage] && edge_count - core_release_edge == INIT_LIMIT + 1) begin
+          fail($sformatf("lk%0d_ready still low %0d cycles after rst_n rose", stage, INIT_LIMIT));
+        end
       end
     end
 
@@ -1276,6 +1290,10 @@ module csc_tb;
     s_axi_aresetn = 1'b1;
     cycles(3);
     rst_n = 1'b1;
+    core_release_edge = edge_count;
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      ready_seen[stage] = 1'b0;
+    end
     wait_ready("power-on");
     last_response_edge = edge_count;
   endtask
@@ -1299,6 +1317,10 @@ module csc_tb;
     $display("core reset falls after edge %0d", edge_count);
     repeat ((length < RESET_MINIMUM) ? RESET_MINIMUM : length) @(negedge clk);
     rst_n = 1'b1;
+    core_release_edge = edge_count;
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      ready_seen[stage] = 1'b0;
+    end
     $display("core reset rises after edge %0d", edge_count);
   endtask
 
