@@ -30,8 +30,13 @@ PLACE_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorpl
                do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                do-3_4_place_resized do-3_5_place_dp
 
-LAYOUT_COMMON := flow/outline.tcl flow/pdn_partition.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
-                 flow/placed_timing.tcl flow/write_placed.tcl flow/write_abstract.tcl flow/flow.mk
+LAYOUT_COMMON := flow/outline.tcl flow/pdn_partition.tcl flow/port_fences.tcl flow/scan_swap.tcl \
+                 flow/scan_stitch.tcl flow/placed_timing.tcl flow/write_placed.tcl flow/write_abstract.tcl \
+                 flow/flow.mk
+
+# The stock flow's own scripts and platform settings count as inputs too
+STOCK_FLOW    := $(FLOW_HOME)/Makefile $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) \
+                 $(FLOW_HOME)/platforms/asap7/config.mk
 
 .PHONY: FORCE
 
@@ -69,7 +74,7 @@ synth-$(1): $$($(1)_NETLIST)
 
 # Floorplan and global placement
 $$($(1)_PLACE_DIR)/inputs.sha: $$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) constraints/$(1).sdc flow/$(1)/* $(LAYOUT_COMMON),$(TOOL_VERSIONS) $(FLOW_THREADS))
+	@$$(call content_stamp,$$@,$$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) constraints/$(1).sdc flow/$(1)/* $(LAYOUT_COMMON) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
 $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 	rm -rf $$($(1)_ORFS_DIR) $$($(1)_PLACE_DIR)/$(1).*
