@@ -840,6 +840,9 @@ module csc_tb;
           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         fail("an AXI ready or valid is not low during the register reset");
       end
+      if (csr_phase !== 1'b0) begin
+        fail("csr_phase is not low while the clock divider is held");
+      end
     end
 
     // every lk_ready rises within INIT_LIMIT cycles of the core release
@@ -2375,8 +2378,9 @@ module csc_tb;
     join
     // STATUS and a refused CONN_INVAL in the first cycles after the reset
     read_register(REG_STATUS, status);
-    if (status[0] !== 1'b0) begin
-      fail($sformatf("%s: STATUS.INIT_DONE is set right after the core reset", where));
+    if (status[0] !== 1'b0 || status[1] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h right after the core reset, expected INIT_DONE and INVAL_BUSY clear",
+                     where, status));
     end
     write_register(REG_CONN_INVAL, 32'h0000_0101, AXI_SLVERR);
     wait_ready(where);
