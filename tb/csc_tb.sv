@@ -296,6 +296,7 @@ module csc_tb;
   // contexts, versions since the last core reset, residency
   logic [111:0] context_of [int];
   logic [111:0] versions [int][$];
+  int           answered_version [int];
   bit           present [int];
   int           open_requests [int];
   bit           noisy [int];
@@ -333,6 +334,7 @@ module csc_tb;
     bit           reader;
     int           hit_rule;
     int           data_rule;
+    int           version;
     longint       serial;
   } pending_t;
 
@@ -348,17 +350,20 @@ module csc_tb;
     end
   endfunction
 
-  // write-backs carry one of the contexts that the stage held
-  function automatic bit version_known(int key, logic [111:0] value, bit low_only);
+  // A write-back carries one of the contexts that the stage held, and none
+  // older than a write whose response has already left: such a write came
+  // before the drop, since a request after it waits for a fill that the
+  // memory link sends behind the write-back.
+  function automatic int version_index(int key, logic [111:0] value, bit low_only);
     if (!versions.exists(key)) begin
-      return 1'b0;
+      return -1;
     end
-    for (int index = 0; index < versions[key].size(); index++) begin
+    for (int index = versions[key].size() - 1; index >= 0; index--) begin
       if (low_only ? (versions[key][index][55:0] == value[55:0]) : (versions[key][index] == value)) begin
-        return 1'b1;
+        return index;
       end
     end
-    return 1'b0;
+    return -1;
   endfunction
 
   function automatic void shared_start(logic [19:0] conn);
@@ -395,6 +400,7 @@ module csc_tb;
   function automatic void model_core_reset();
     context_of.delete();
     versions.delete();
+    answered_version.delete();
     present.delete();
     open_requests.delete();
     noisy.delete();
@@ -438,6 +444,7 @@ module csc_tb;
     entry.reader = is_reader(stage);
     entry.serial = serial_count++;
     entry.data_rule = DATA_CONTEXT;
+    entry.version = -1;
     if (!held) begin
       entry.hit_rule = HIT_NO;
     end else if (exact && open_requests[key] == 0) begin
@@ -456,6 +463,7 @@ module csc_tb;
       end
       context_of[key] = stored;
       versions[key].push_back(stored);
+      entry.version = versions[key].size() - 1;
       if (stage == int'(core_owner)) begin
         shared_edge[int'(conn)].push_back(edge_count);
         shared_word[int'(conn)].push_back(wdata[111:56]);
@@ -580,6 +588,9 @@ module csc_tb;
     entry = pending[stage][found];
     pending[stage].delete(found);
     key = key_of(stage, conn);
+    if (entry.version >= 0 && (!answered_version.exists(key) || entry.version > answered_version[key])) begin
+      answered_version[key] = entry.version;
+    end
     if (entry.hit_rule != HIT_YES && open_requests.exists(key)) begin
       open_requests[key]--;
     end
@@ -713,6 +724,7 @@ module csc_tb;
     beat_t        entry;
     logic [111:0] slot;
     int           key;
+    int           version;
     if (mem_op == MEM_OP_FILL) begin
       fill_requests++;
       if (mem_mask != 4'b1111) begin
@@ -762,9 +774,13 @@ module csc_tb;
             fail($sformatf("write-back of conn %05h slot %0d: bits above the context are not zero",
                            mem_conn_id, stage));
           end
-          if (!version_known(key, slot, is_reader(stage))) begin
+          version = version_index(key, slot, is_reader(stage));
+          if (version < 0) begin
             fail($sformatf("write-back of conn %05h slot %0d: %028h is no context this stage held since the core reset",
                            mem_conn_id, stage, slot));
+          end else if (answered_version.exists(key) && version < answered_version[key]) begin
+            fail($sformatf("write-back of conn %05h slot %0d carries write %0d, but write %0d was already answered",
+                           mem_conn_id, stage, version, answered_version[key]));
           end
           beat[SLOT_W*stage +: SLOT_W] = {16'd0, slot};
         end
