@@ -792,7 +792,7 @@ module csc_tb;
   function automatic void beats_to_stale();
     for (int index = 0; index < beats.size(); index++) begin
       beats[index].stale = 1'b1;
-      // a stale beat that were taken would show at once
+      // inverted, so that a stale beat taken by mistake shows at once
       beats[index].data = ~beats[index].data;
     end
     if (beat_presented) begin
@@ -2509,7 +2509,7 @@ module csc_tb;
     check_register(REG_CTRL, 32'd1, 32'hFFFF_FFFF);
     check_register(REG_CONN_INVAL, 32'd0, 32'hFFFF_FFFF);
     drain("register reset traffic");
-    // the core keeps owner 0 although SHARE reads the reset value
+    // the core keeps owner 0 across the register reset
     shared_owner_check("register reset owner");
 
     // SHARE is refused while enabled
