@@ -1150,7 +1150,7 @@ module csc_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
