@@ -27,6 +27,15 @@ vars = { SIGNOFF_MODE = "shift" }
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# SRAMs of the rest of the design, for the testbench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
