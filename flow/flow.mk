@@ -118,9 +118,9 @@ $(foreach level,csc_bank csc_dir csc_top,$(eval $(call level_rules,$(level))))
 # ============================================================================
 # Equivalence of the stage bank with its RTL
 # ============================================================================
-# The synthesized netlist is compared with its synthesis stages as hints.
-# The placed netlist carries the stitched chains, so scan_out is taken off
-# the reference and off a copy of the netlist; function mode holds scan_en.
+# Both netlists are compared with the synthesis stages as hints. The placed
+# netlist carries the stitched chains, so scan_out is taken off the reference
+# and off a copy of the netlist; function mode holds scan_en.
 EQUIVALENCE_DIR = $(ABSOLUTE_BUILD)/flow/csc_bank/equivalence
 
 $(FLOW_BUILD)/csc_bank/equivalence/synth.sha: $(csc_bank_NETLIST) FORCE
@@ -138,7 +138,7 @@ $(FLOW_BUILD)/csc_bank/equivalence/synth.pass: $(FLOW_BUILD)/csc_bank/equivalenc
 	touch $@
 
 $(FLOW_BUILD)/csc_bank/equivalence/placed.sha: $(csc_bank_PLACED_DEF) FORCE
-	@$(call content_stamp,$@,$(csc_bank_PLACE_DIR)/csc_bank.v $(RTL_SOURCES) $(EQUIVALENCE_INPUTS),$(TOOL_VERSIONS))
+	@$(call content_stamp,$@,$(csc_bank_PLACE_DIR)/csc_bank.v $(csc_bank_NETLIST) $(RTL_SOURCES) $(EQUIVALENCE_INPUTS),$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/csc_bank/equivalence/placed.pass: $(FLOW_BUILD)/csc_bank/equivalence/placed.sha
 	rm -rf $(EQUIVALENCE_DIR)/placed $@
@@ -147,7 +147,8 @@ $(FLOW_BUILD)/csc_bank/equivalence/placed.pass: $(FLOW_BUILD)/csc_bank/equivalen
 	  > $(EQUIVALENCE_DIR)/placed/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/placed/reference.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[1:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]*\] = .*;$$/d' \
 	  $(csc_bank_PLACE_DIR)/csc_bank.v > $(EQUIVALENCE_DIR)/placed/in/placed.v
-	$(call equivalence_job,csc_bank,placed.v,$(EQUIVALENCE_DIR)/placed,)
+	cp -r $(csc_bank_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/placed/in/
+	$(call equivalence_job,csc_bank,placed.v,$(EQUIVALENCE_DIR)/placed,'in/stages')
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/placed)
 	touch $@
 
