@@ -71,7 +71,6 @@ module csc_dir_tracker
   localparam logic [2:0] T_NOWAY   = 3'd0;
   localparam logic [2:0] T_MEMORY  = 3'd1;
   localparam logic [2:0] T_BEAT    = 3'd2;
-  localparam logic [2:0] T_REFRESH = 3'd3;
   localparam logic [2:0] T_FILL    = 3'd4;
 
   logic                        valid   [TRACKER_ENTRIES];
