@@ -334,10 +334,15 @@ the reader bank's input register at edge k+8. A lookup of the reader at L2 sees
 the word from edge k+9, and operations in L3 to L5 are patched at the same time.
 
 The directory's macros are single-port. An update costs one read, and any other
-work a read and, one cycle after its decision, a write. Other work starts only
-in a cycle without a waiting update, and its write delays later updates by one
-cycle, so an update whose reader banks are ready waits at most one cycle. When
-other work has waited behind eight update grants, the directory lowers
+work a read and a write. Other work starts only in a cycle without a waiting
+update. Its write is held in a register from the cycle after its decision and
+is performed in the first cycle without an update read, and an update that
+reads the held set takes the entry from that register. An update whose reader
+banks are ready therefore never waits and reaches them at edge k+8. It waits
+only while a reader's dch_ready is low, and the updates queued behind it wait
+with it. A reader bank takes one UPD per cycle from its inbound queue, so that
+updates alone never lower its dch_ready. When other work, a held write
+included, has waited behind eight update grants, the directory lowers
 dupd_ready for two cycles. The bank registers dupd_ready at edge e+1 when it was
 low after edge e, and its lk_ready register is then low after edge e+2, so no
 write is transferred at the owner's port at edge e+3, and the two missing

@@ -283,10 +283,10 @@ The model is a message model. It does not cover the following, which the
 bank's pipeline model, the directory RTL and the top-level testbench must
 cover:
 
-* cycle timing, the update arbitration of the directory (an update waits at
-  most two cycles, other work is granted after waiting eight) and the owner
-  hold of dupd_ready, so starvation is checked only as reachability of a
-  drained state, not under the stated arbitration;
+* cycle timing, the update arbitration of the directory (an update whose
+  readers are ready never waits, other work is granted after waiting eight)
+  and the owner hold of dupd_ready, so starvation is checked only as
+  reachability of a drained state, not under the stated arbitration;
 * more than two banks (no second reader and no stage without a shared word),
   more than one way or miss entry per bank, and chains longer than one read
   and one write;
@@ -331,5 +331,10 @@ smallest that carries one decision of section 3.
    * - dupd_ready
      - Lowered for two cycles when other directory work has waited behind
        eight update grants, and while three or more updates wait, instead of
-       ahead of every read-modify-write. An update whose reader banks are
-       ready waits at most one cycle.
+       ahead of every read-modify-write.
+   * - Update timing
+     - The write of other directory work is held until a cycle without an
+       update read, so an update whose reader banks are ready never waits and
+       reaches them at edge k+8 (it waited up to one cycle, which made a
+       reader lookup at k+7 miss the word). A reader bank must take one UPD
+       per cycle, so that updates alone never lower its dch_ready.

@@ -282,9 +282,10 @@ module csc_dir_engine
   // Updates go first while their readers are ready. Other work waits for a
   // cycle without a grantable update and is taken round-robin. Other work
   // is not granted behind an operation that may change tracker state, so it
-  // sees the state its predecessor left. An operation's macro write follows
-  // one cycle after its decision, and an update read in between takes the
-  // written set from the pending write.
+  // sees the state its predecessor left. An operation's macro write is held
+  // in the pending register from the cycle after its decision until a cycle
+  // without an update read, so an update never waits for a write. An update
+  // read of the held set takes it from the pending register.
   logic                     grant_allowed;
   logic                     other_allowed;
   logic                     pending_valid;
@@ -302,8 +303,8 @@ module csc_dir_engine
   logic [1:0]               hold_count;
   logic                     other_waiting;
 
-  assign grant_allowed = init_done & ~pending_valid;
-  assign other_allowed = grant_allowed & ~(op_valid & (op_code != WORK_UPDATE));
+  assign grant_allowed = init_done;
+  assign other_allowed = grant_allowed & ~pending_valid & ~(op_valid & (op_code != WORK_UPDATE));
   assign squash        = op_valid & ~op_commit;
   assign update_ready  = update_valid & ((reader_mask & ~channel_ready) == '0);
 
@@ -410,7 +411,8 @@ module csc_dir_engine
     end
   end
 
-  assign other_waiting = (request_valid != '0) | (action_select != '0) | (cfg_pending & ~evictor_busy);
+  assign other_waiting = (request_valid != '0) | (action_select != '0) | (cfg_pending & ~evictor_busy)
+                       | pending_valid;
   assign hold          = (hold_count != 2'd0);
 
   assign update_issue  = grant_update & ~squash;
@@ -866,23 +868,28 @@ module csc_dir_engine
   // Macro port
   // --------------------------------------------------------------------------
   logic do_write;
+  logic write_now;
 
-  assign commit   = op_valid & op_commit;
-  assign do_write = commit & write_set;
+  assign commit    = op_valid & op_commit;
+  assign do_write  = commit & write_set;
+  assign write_now = pending_valid & ~grant_update;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else begin
-      pending_valid <= do_write;
+      pending_valid <= do_write | (pending_valid & grant_update);
     end
   end
 
-  // An update granted behind a writing operation of the same set reads the
-  // pending write. A failed operation squashes the update, so the select can
-  // be taken before the commit is known.
+  // An update granted behind a writing operation of the same set, or while
+  // a write of its set is held, reads the pending register. Only an update
+  // can be granted in either case, so its connection is compared without
+  // waiting for the round-robin. A failed operation squashes the update, so
+  // the select can be taken before the commit is known.
   always_ff @(posedge clk) begin
-    forward <= op_valid & write_set & (op_conn_id[INDEX_W-1:0] == grant_conn_id[INDEX_W-1:0]);
+    forward <= (op_valid & write_set & (op_conn_id[INDEX_W-1:0] == update_conn_id[INDEX_W-1:0]))
+             | (pending_valid & (pending_index == update_conn_id[INDEX_W-1:0]));
   end
 
   always_ff @(posedge clk) begin
@@ -900,9 +907,12 @@ module csc_dir_engine
     end
   end
 
+  // The update's address is selected last, so that the held write adds no
+  // gate to the update grant's path.
   assign sram_ce   = sweeping | pending_valid | grant_update | grant_other;
-  assign sram_we   = sweeping | pending_valid;
+  assign sram_we   = sweeping | write_now;
   assign sram_addr = sweeping ? sweep_index
+                   : grant_update ? update_conn_id[INDEX_W-1:0]
                    : pending_valid ? pending_index
                    : grant_conn_id[INDEX_W-1:0];
 
