@@ -300,6 +300,10 @@ module csc_bank
   logic [MISS_W-1:0]     job_next;
   logic                  job_active_next;
   logic [MISS_W-1:0]     job_next_next;
+  logic [INDEX_W-1:0]    job_set;
+  logic                  more;
+  logic [MISS_W-1:0]     following;
+  logic [WAY_W-1:0]      job_way;
 
   // Victim rotation
   logic [WAY_W-1:0]      rotate;
@@ -565,6 +569,7 @@ module csc_bank
   logic [WAYS-1:0]       way_valid;
   logic [WAYS-1:0]       way_match;
   logic [WAYS-1:0]       way_reserved;
+  logic [WAYS-1:0]       way_protected;
   logic [WAYS-1:0]       way_hit;
   logic                  hit;
   logic [WAY_W-1:0]      hit_way;
@@ -675,6 +680,14 @@ module csc_bank
     end
   end
 
+  // The way whose chain is being replayed is not a victim until the chain
+  // has left the table, so that no replay misses on it
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_protected[w] = job_active && (job_set == set1) && (job_way == WAY_W'(w));
+    end
+  end
+
   // Victim: an invalid way first, then round robin, both from rotate
   always_comb begin
     victim_found = 1'b0;
@@ -682,7 +695,7 @@ module csc_bank
     for (int i = WAYS - 1; i >= 0; i--) begin
       logic [WAY_W-1:0] candidate;
       candidate = rotate + WAY_W'(i);
-      if (!way_reserved[candidate]) begin
+      if (!way_reserved[candidate] && !way_protected[candidate]) begin
         victim_found = 1'b1;
         victim_way   = candidate;
       end
@@ -690,7 +703,7 @@ module csc_bank
     for (int i = WAYS - 1; i >= 0; i--) begin
       logic [WAY_W-1:0] candidate;
       candidate = rotate + WAY_W'(i);
-      if (!way_reserved[candidate] && !way_valid[candidate]) begin
+      if (!way_reserved[candidate] && !way_protected[candidate] && !way_valid[candidate]) begin
         victim_way = candidate;
       end
     end
@@ -962,7 +975,8 @@ module csc_bank
   assign upd_word   = dch_head_data[CTX_W-1:WORD_W];
   assign upd_flag   = dch_head_data[0];
 
-  // A flagged word waits in the miss entry; a reserved way's victim is gone
+  // A flagged word waits in the miss entry, and so does any word once the
+  // connection's FILL has left the queue; a reserved way's victim is gone
   always_comb begin
     upd_waiting  = 1'b0;
     upd_reserved = 1'b0;
@@ -973,7 +987,8 @@ module csc_bank
       if (entry_valid[e] && entry_head[e] && !filling_now &&
           ((entry_state[e] == ENTRY_WAIT_WAY) || (entry_state[e] == ENTRY_WAIT_FILL) ||
            (entry_state[e] == ENTRY_FILLING))) begin
-        if (upd_flag && (entry_conn[e] == dch_head_conn)) begin
+        if ((upd_flag || (entry_state[e] == ENTRY_FILLING)) &&
+            (entry_conn[e] == dch_head_conn)) begin
           upd_waiting = 1'b1;
           upd_entry   = MISS_W'(e);
         end
@@ -1342,8 +1357,8 @@ module csc_bank
   end
 
   // Pending update: an entry patches a buffer entry of its set and way when
-  // one exists; otherwise the oldest reads its macro in a cycle that leaves
-  // the macro idle
+  // one exists; otherwise the lowest other than the one in flight reads its
+  // macro in a cycle that leaves the macro idle, one read per cycle
   always_comb begin
     pend_found      = 1'b0;
     pend_done       = 1'b0;
@@ -1356,8 +1371,8 @@ module csc_bank
                            (buf_way[b] == pend_way[p]);
         pend_hit[p]      = pend_hit[p] || pend_match[p][b];
       end
-      if (pend_valid[p]) begin
-        pend_found      = !rmw_busy;
+      if (pend_valid[p] && !(rmw_busy && (rmw_index == PEND_W'(p)))) begin
+        pend_found      = 1'b1;
         rmw_issue_index = PEND_W'(p);
       end
       if (pend_hit[p]) begin
@@ -1557,8 +1572,10 @@ module csc_bank
 
     // a new update, merged with one for the same set and way
     if (upd_patch && !upd_in_buffer) begin
-      if (upd_pend_match && pend_valid_next[upd_pend_index]) begin
-        pend_word_next[upd_pend_index] = upd_word;
+      if (upd_pend_match) begin
+        // merged, or made valid again where the entry completes in this cycle
+        pend_valid_next[upd_pend_index] = 1'b1;
+        pend_word_next[upd_pend_index]  = upd_word;
       end else begin
         pend_valid_next[upd_pend_free_index] = 1'b1;
         pend_set_next[upd_pend_free_index]   = upd_set;
@@ -1644,7 +1661,9 @@ module csc_bank
 
   assign message_ready = !job_active && dch_head_valid && (dch_head_type != DCH_UPD);
 
-  // Next slot: an empty one after a tag write, replays and messages first
+  // Next slot: an empty one after a tag write, replays and messages first.
+  // No lookup enters while a chain is replayed, since a lookup that reached
+  // L2 after its connection's last entry had left would pass the replays.
   assign tag_bubble = l0.valid && ((l0.kind == KIND_FILL) || (l0.kind == KIND_INVAL) ||
                                    ((l0.kind == KIND_LOOKUP) && (l0.opcode == OP_EVICT)));
 
@@ -1660,7 +1679,8 @@ module csc_bank
     lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room;
     take_internal    = init_done && !tag_bubble && room &&
                        (job_ready || retry_ready || message_ready);
-    slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed;
+    slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed &&
+                       !job_active;
   end
 
   // Internal operation for the next slot
@@ -1749,6 +1769,9 @@ module csc_bank
     end
     job_active_next = job_active;
     job_next_next   = job_next;
+    more            = entry_has_next[job_next] || (l2_link && l2_alloc && (tail_index == job_next));
+    following       = (l2_link && l2_alloc && (tail_index == job_next)) ? alloc_index :
+                                                                          entry_next[job_next];
     rotate_next     = l2_rotate ? (rotate + 1'b1) : rotate;
 
     // L2: new entry, link, fill, retry, owner's newest word
@@ -1790,12 +1813,17 @@ module csc_bank
     if (take_internal) begin
       if (job_ready) begin
         entry_valid_next[job_next] = 1'b0;
-        if (l2_link && l2_alloc && (tail_index == job_next)) begin
-          job_next_next = alloc_index;
-        end else if (entry_has_next[job_next]) begin
-          job_next_next = entry_next[job_next];
-        end else begin
+        job_next_next = following;
+        if (!more) begin
           job_active_next = 1'b0;
+        end else if (entry_opcode[job_next] == OP_EVICT) begin
+          // the evict drops the line, so the rest of the chain misses again
+          // and waits, led by its next request, for a retry
+          job_active_next                 = 1'b0;
+          entry_head_next[following]      = 1'b1;
+          entry_state_next[following]     = ENTRY_WAIT_WAY;
+          entry_retry_next[following]     = 1'b1;
+          entry_shared_valid_next[following] = 1'b0;
         end
       end else if (retry_ready) begin
         entry_retry_next[retry_index] = 1'b0;
@@ -1844,6 +1872,10 @@ module csc_bank
       entry_retry[e]        <= entry_retry_next[e];
     end
     job_next <= job_next_next;
+    if (take_internal && !job_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
+      job_set <= entry_conn[fill_index][INDEX_W-1:0];
+      job_way <= entry_way[fill_index];
+    end
   end
 
   // ==========================================================================

@@ -34,6 +34,7 @@ module csc_bank_dchq
   logic [PTR_W:0]   count;
   logic [PTR_W:0]   count_next;
   logic             do_pop;
+  logic             do_push;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -48,12 +49,14 @@ module csc_bank_dchq
     input_msg <= {dch_type, dch_conn_id, dch_way, dch_data};
   end
 
-  // Queue
-  assign do_pop = pop && (count != '0);
+  // Queue; with the queue empty the input register is the head itself, so
+  // that an update is taken in the cycle after it arrives
+  assign do_pop  = pop && (count != '0);
+  assign do_push = input_valid && !(pop && (count == '0));
 
   always_comb begin
     count_next = count;
-    if (input_valid) begin
+    if (do_push) begin
       count_next = count_next + 1'b1;
     end
     if (do_pop) begin
@@ -67,7 +70,7 @@ module csc_bank_dchq
       write_ptr <= '0;
       count     <= '0;
     end else begin
-      if (input_valid) begin
+      if (do_push) begin
         write_ptr <= write_ptr + 1'b1;
       end
       if (do_pop) begin
@@ -78,7 +81,7 @@ module csc_bank_dchq
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
+    if (do_push) begin
       slots[write_ptr] <= input_msg;
     end
   end
@@ -93,7 +96,7 @@ module csc_bank_dchq
     end
   end
 
-  assign head_valid = (count != '0);
-  assign {head_type, head_conn, head_way, head_data} = slots[read_ptr];
+  assign head_valid = (count != '0) || input_valid;
+  assign {head_type, head_conn, head_way, head_data} = (count != '0) ? slots[read_ptr] : input_msg;
 
 endmodule
