@@ -11,6 +11,23 @@ synth = "build/flow/csc_dir/synth/csc_dir.v"
 def   = "build/flow/csc_dir/final/csc_dir.def"
 gds   = "build/flow/csc_dir/final/csc_dir.gds"
 
+# Port budgets: the specification's partition share of the period
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 # Modes
 [[mode]]
 name = "func"

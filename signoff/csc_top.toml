@@ -14,6 +14,13 @@ synth = "build/flow/csc_top/synth/csc_top.v"
 def   = "build/flow/csc_top/final/csc_top.def"
 gds   = "build/flow/csc_top/final/csc_top.gds"
 
+# Port budgets in scan shift, beyond the scan ports
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Modes
 [[mode]]
 name = "func"
