@@ -592,6 +592,7 @@ module csc_bank
   logic                  l2_link;
   logic                  l2_fill;
   logic                  l2_retry_found;
+  logic                  l2_retry_evict;
   logic                  l2_owner_word;
   logic [MISS_W-1:0]     l2_owner_entry;
   logic                  l2_cancel;
@@ -762,6 +763,7 @@ module csc_bank
     l2_link        = 1'b0;
     l2_fill        = 1'b0;
     l2_retry_found = 1'b0;
+    l2_retry_evict = 1'b0;
     l2_owner_word  = 1'b0;
     l2_owner_entry = pending_head;
     l2_cancel      = 1'b0;
@@ -826,9 +828,15 @@ module csc_bank
           end
         end
 
-        // A miss that found every way reserved tries again
+        // A miss that found every way reserved tries again. An evict that
+        // leads a chain after an earlier evict finds nothing to drop.
         KIND_RETRY: begin
-          if (victim_found) begin
+          if (l1.opcode == OP_EVICT) begin
+            l2_retry_evict   = 1'b1;
+            l2_result.respond = 1'b1;
+            l2_result.source  = SOURCE_KNOWN;
+            l2_result.data    = '0;
+          end else if (victim_found) begin
             l2_retry_found           = 1'b1;
             l2_rotate                = 1'b1;
             way                      = victim_way;
@@ -1701,6 +1709,7 @@ module csc_bank
       end else if (retry_ready) begin
         internal_next.valid  = 1'b1;
         internal_next.kind   = KIND_RETRY;
+        internal_next.opcode = entry_opcode[retry_index];
         internal_next.conn   = entry_conn[retry_index];
         internal_next.entry  = retry_index;
       end else begin
@@ -1807,6 +1816,15 @@ module csc_bank
     if (l2_retry_found) begin
       entry_state_next[l1.entry] = ENTRY_WAIT_FILL;
       entry_way_next[l1.entry]   = victim_way;
+    end
+    if (l2_retry_evict) begin
+      entry_valid_next[l1.entry] = 1'b0;
+      if (entry_has_next[l1.entry]) begin
+        entry_head_next[entry_next[l1.entry]]         = 1'b1;
+        entry_state_next[entry_next[l1.entry]]        = ENTRY_WAIT_WAY;
+        entry_retry_next[entry_next[l1.entry]]        = 1'b1;
+        entry_shared_valid_next[entry_next[l1.entry]] = 1'b0;
+      end
     end
 
     // Slot: a replay leaves its entry, a fill starts the job
