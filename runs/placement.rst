@@ -1,0 +1,132 @@
+=================================
+Placement of every level at SS
+=================================
+
+1 Run
+=====
+
+Every level was taken through floorplan, power grid, scan swap, global
+placement, scan stitching, port buffering and design repair, detailed
+placement and setup repair, at commit 4513c00 (a clean export of that
+commit), with the commands below on 6 threads.
+
+::
+
+   make synth-csc_bank synth-csc_dir synth-csc_top eqcheck-bank
+   make place-csc_bank check-floorplan-csc_bank eqcheck-bank-placed
+   make place-csc_dir  check-floorplan-csc_dir
+   make place-csc_top  check-floorplan-csc_top
+
+The top places the partitions by a LEF and an SS timing view written from
+their placed layouts (``build/flow/views``). Timing is that of the legal
+placement at SS, with ideal clocks, wires estimated from placement, 5%
+derates early and late on cells and nets, 10% on the SRAMs and 28 ps of setup
+uncertainty, as the constraints set them. All of it, synthesis and both
+equivalence checks included, took 3 minutes 35 seconds.
+
+2 Results
+=========
+
+The placed figures of each level are listed below. Utilization counts cells,
+taps and macros over the core; at the top the partitions count as macros by
+their outlines, and the top's own cells fill 9.6% of the core around them.
+The SLVT share counts placed cells without taps and macros.
+
+========== ============== ====== ======= ====== ========== ====== ==========
+Level      Outline (um)   Util.  Cells   SLVT   Scan       WNS    TNS
+                                                flip-flops (ps)   (ps)
+========== ============== ====== ======= ====== ========== ====== ==========
+csc_bank   264.8 x 88.0   56.1%  42,508  12.9%  8,553 in   +40.7  0
+                                                2 chains
+csc_dir    61.8 x 190.0   55.2%  22,683  12.1%  4,643 in   +19.2  0
+                                                2 chains
+csc_top    354.6 x 531.9  60.4%  31,784  12.9%  5,207 in   -21.4  -21.4
+                                                2 chains
+========== ============== ====== ======= ====== ========== ====== ==========
+
+The floorplan check passed at every level with no miss. The synthesized bank
+and the placed bank (its chains stitched, scan_out taken off both sides) were
+each proved equal to the RTL by ``make eqcheck-bank`` and ``make
+eqcheck-bank-placed`` (exit 0, from two ticks of rst_n low, with scan_en and
+test_mode held at 0 and the SRAMs compared at their pins).
+
+The outlines follow from the netlists. The bank is 265 um wide in place of the
+planned 185 um, because its cell area is twice the estimate (see the
+synthesis record), and the top's outline, which keeps 1.5:1 and holds a bank,
+the 10 um vertical channel, the directory and the east strip in its width,
+grows from 268 x 402 um to 354.6 x 531.9 um. The extra height goes to the
+north band.
+
+3 Cause and fix
+===============
+
+The first run at commit ec539d4 had no port register fences and no setup
+repair after detailed placement, which the stock flow leaves to the clock
+tree step. The bank then missed on its output ports:
+
+::
+
+   Startpoint: u_outq.slots[0][32]$_DFFE_PP_
+   Endpoint: wb_data[32] (output port clocked by clk)
+     -754.0  161.0   output external delay
+                             -122.9   slack (VIOLATED)
+
+The partition budget leaves 161 ps from the clock to the pin, so a port
+register can't sit away from its pin. The flow now fences every flip-flop
+that a port reaches through at most two cells into a band along that port's
+edge (``flow/port_fences.tcl``: 136 flip-flops west and 555 east in the bank,
+2,042 west in the directory), and keeps the macros clear of the bands. The
+fences alone moved the worst path inside, to weakly driven control fan-out
+(rmw_set to the write buffer, -165 ps); a setup repair after detailed
+placement, with hold left for after the clock tree, closed both. The top,
+whose worst path was the synchronized core reset fanning out over the die,
+improved the same way. The figures before and after are listed below.
+
+=================================== ============ ============ ===============
+Run                                 csc_bank     csc_top      Commit
+                                    WNS / TNS    WNS / TNS
+                                    (ps)         (ps)
+=================================== ============ ============ ===============
+No fences, no setup repair          -122.9 /     -559.5 /     ec539d4
+                                    -17,290      -149,367
+Fences, no setup repair             -165.4 /                  ec539d4
+                                    -49,507
+Fences and setup repair             +42.3 / 0                 ec539d4
+Fences and setup repair             +42.3 / 0    -31.3 / -75  5e3dc68
+Fences and setup repair             +40.7 / 0    -21.4 /      4513c00
+                                                 -21.4
+=================================== ============ ============ ===============
+
+4 What still fails
+==================
+
+At the top one path misses:
+
+::
+
+   Startpoint: u_dir (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: fill_ready (output port clocked by clk)
+                 0.0  120.4  120.4 ^ u_dir/stg_rd_valid (csc_dir)
+                     -520.0  395.0   output external delay
+                              -21.4   slack (VIOLATED)
+
+fill_ready is decided from the directory's staging read in the middle of the
+east spine and leaves at the north-west corner, about 250 um away, within the
+fill link's 395 ps. At commit 5e3dc68 rsp3_valid (-24.5 ps) and the core
+reset's one-period bound to its synchronizer (-9.6 ps) missed as well; both
+met at 4513c00. The top also reports three slew misses (up to 454 ps against
+320 ps), on the D pins of fenced response registers (rsp_valid[1],
+rsp_hit[1] and rsp_hit[2]), whose inputs cross from the banks into the east
+strip. These are left to the top's RTL and to the next layout run.
+
+5 What was not run
+==================
+
+No clock tree, hold repair or routing was run, so hold, skew and latency are
+not judged here, and the placed figures rest on ideal clocks. The partition
+views that the top reads are written at SS only, from placed (not routed)
+partitions. The placed bank's equivalence check first ran without the reset
+and without hints, and ended after 16 minutes with no answer (exit 2, "no
+relation between the registers was found; name the reset"); the setup repair
+had rebuilt 670 cones of logic. With the reset and the synthesis stages as
+hints it passes in under a minute. Sign-off's early run is in its own record.
