@@ -80,7 +80,8 @@ connection that is being invalidated waits until the way is freed.
 
 The rules below were not fixed by the plan. D1 to D10 were settled while the
 model was written, and the numbered cases of section 5 show why the others
-fail. D11 and D12 were settled while the directory RTL was written.
+fail. D11 and D12 were settled while the directory RTL was written, and
+D13 when the top-level testbench first ran with every partition.
 
 .. list-table:: Protocol decisions
    :header-rows: 1
@@ -157,6 +158,14 @@ fail. D11 and D12 were settled while the directory RTL was written.
        that the answer's word is not sent after a newer one.
      - This carries D7 into the directory's update queue, in which updates
        that arrive after the answer may be forwarded before it.
+   * - D13
+     - An owner's write that waits behind a chained evict keeps its shared
+       word for REFRESH answers after the evict has dropped the line and the
+       write has missed again.
+     - The evict's write-back carries the older word, and the readers' fill
+       is requested again behind it (D3). The write's update found no reader
+       to forward to, so only the REFRESH answer can bring its word to the
+       readers (case P7).
 
 4 Model
 =======
@@ -232,7 +241,8 @@ minutes and was cut down to these two.
 Cases P1 to P5 below were counterexamples of the model before the decision
 that closed them. The constants REJOIN_FIX, UPD_FLAG_FIX and REFRESH_FIX set to
 0 bring back P1, P3 and P2. P4 and P5 came from earlier drafts of the
-directory rules, and P6 belongs to D11. Each case is a run that the top-level
+directory rules, P6 belongs to D11, and P7 came from the top-level testbench
+(conflict run) and belongs to D13. Each case is a run that the top-level
 testbench must include, with the outcome given.
 
 .. list-table:: Cases for the testbench
@@ -275,6 +285,13 @@ testbench must include, with the outcome given.
      - Stage 2 misses X, and its REFRESH goes out. Stage 3 then misses X
        before stage 1 answers, and stage 1 writes X in between.
      - Both stages return stage 1's newest shared word for X.
+   * - P7
+     - Stage 1 misses X, and an evict and then a write of X are chained
+       behind the miss. When the fill replays the chain, the evict writes X
+       back and drops it, and the write misses again. Stage 2 misses X after
+       that write-back.
+     - Stage 2 returns stage 1's written shared word, not the written-back
+       one.
 
 6 What the model leaves out
 ===========================
