@@ -301,6 +301,9 @@ module csc_bank
   logic                  job_active_next;
   logic [MISS_W-1:0]     job_next_next;
   logic [INDEX_W-1:0]    job_set;
+  logic [CONN_W-1:0]     job_conn;
+  logic                  job_shared_valid;
+  logic [WORD_W-1:0]     job_shared_word;
   logic                  more;
   logic [MISS_W-1:0]     following;
   logic [WAY_W-1:0]      job_way;
@@ -577,6 +580,7 @@ module csc_bank
   logic                  pending_shared_valid;
   logic [WORD_W-1:0]     pending_shared_word;
   logic [MISS_W-1:0]     pending_head;
+  logic                  pending_head_found;
   logic [MISS_W-1:0]     tail_index;
   logic                  alloc_found;
   logic [MISS_W-1:0]     alloc_index;
@@ -657,6 +661,7 @@ module csc_bank
     pending_shared_valid = 1'b0;
     pending_shared_word  = '0;
     pending_head         = '0;
+    pending_head_found   = 1'b0;
     tail_index           = '0;
     alloc_found          = 1'b0;
     alloc_index          = '0;
@@ -667,6 +672,7 @@ module csc_bank
           tail_index = MISS_W'(e);
         end
         if (entry_head[e]) begin
+          pending_head_found   = 1'b1;
           pending_head         = MISS_W'(e);
           pending_shared_valid = entry_shared_valid[e];
           pending_shared_word  = entry_shared_word[e];
@@ -1800,7 +1806,7 @@ module csc_bank
       entry_has_next_next[tail_index] = 1'b1;
       entry_next_next[tail_index]     = alloc_index;
     end
-    if (l2_owner_word && l2_alloc) begin
+    if (l2_owner_word && l2_alloc && (l2_alloc_head || pending_head_found)) begin
       entry_shared_valid_next[l2_owner_entry] = 1'b1;
       entry_shared_word_next[l2_owner_entry]  = l1.wdata[CTX_W-1:WORD_W];
     end
@@ -1841,7 +1847,8 @@ module csc_bank
           entry_head_next[following]      = 1'b1;
           entry_state_next[following]     = ENTRY_WAIT_WAY;
           entry_retry_next[following]     = 1'b1;
-          entry_shared_valid_next[following] = 1'b0;
+          entry_shared_valid_next[following] = job_shared_valid;
+          entry_shared_word_next[following]  = job_shared_word;
         end
       end else if (retry_ready) begin
         entry_retry_next[retry_index] = 1'b0;
@@ -1891,8 +1898,15 @@ module csc_bank
     end
     job_next <= job_next_next;
     if (take_internal && !job_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
-      job_set <= entry_conn[fill_index][INDEX_W-1:0];
-      job_way <= entry_way[fill_index];
+      job_set          <= entry_conn[fill_index][INDEX_W-1:0];
+      job_way          <= entry_way[fill_index];
+      job_conn         <= entry_conn[fill_index];
+      job_shared_valid <= entry_shared_valid[fill_index];
+      job_shared_word  <= entry_shared_word[fill_index];
+    end else if (l2_owner_word && l2_alloc && job_active && (l1.conn == job_conn)) begin
+      // the owner's newest chained word while the chain is replayed
+      job_shared_valid <= 1'b1;
+      job_shared_word  <= l1.wdata[CTX_W-1:WORD_W];
     end
   end
 
