@@ -87,29 +87,36 @@ proc port_budget {outside pattern max min} {
   }
 }
 
+# Function-mode budget of an interface; in shift mode every port has the
+# scan budget of 4.0 ns
+proc budget {function_budget} {
+  upvar mode mode
+  expr {$mode eq "shift" ? 4000 : $function_budget}
+}
+
 # ============================================================================
 # Interfaces on clk
 # ============================================================================
 # Lookups, west
-port_budget $core_outside lk*         380 0
+port_budget $core_outside lk*         [budget 380] 0
 
 # Responses, east
-port_budget $core_outside rsp*        425 0
+port_budget $core_outside rsp*        [budget 425] 0
 
 # Fill link, west
-port_budget $core_outside fill_*      520 0
+port_budget $core_outside fill_*      [budget 520] 0
 
 # Memory link, east
-port_budget $core_outside mem_*       520 0
+port_budget $core_outside mem_*       [budget 520] 0
 
 # Register clock phase, north
-port_budget $core_outside csr_phase   425 0
+port_budget $core_outside csr_phase   [budget 425] 0
 
 # ============================================================================
 # Interfaces on clk_reg
 # ============================================================================
 # AXI4-Lite, north
-port_budget $register_outside s_axi_*   940 0
+port_budget $register_outside s_axi_*   [budget 940] 0
 
 # ============================================================================
 # Resets
