@@ -7,7 +7,9 @@ Early sign-off of the constraints
 
 Sign-off's early run holds each level's constraints to its limits in both
 modes (func and shift) and judges the taps of the placed design. It was run
-on the DEFs that the placement record describes (commit 4513c00):
+on the DEFs that the placement record describes, from the clean export of
+commit 4513c00 (``build/flow/rev-4513c00/flow/LEVEL/place/LEVEL.def``); in a
+checkout the same runs read ``build/flow/LEVEL/place/LEVEL.def``:
 
 ::
 
