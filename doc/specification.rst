@@ -18,25 +18,33 @@ registers. The design is implemented in ASAP7 and runs at 1.06 GHz (943 ps) at
 the SS corner (0.63 V, 100 C).
 
 The design has three levels, whose module and instance names below are used
-by the constraints and the sign-off configurations.
+by the constraints and the sign-off configurations. The estimated cells are
+those of the plan, and the synthesized cells come from the first synthesis of
+every level (commit 4513c00, MISS_ENTRIES = 8, in the synthesis run record).
 
-========== ================= ================================================ ================
-Level      Instances         Macros                                           Estimated cells
-========== ================= ================================================ ================
-csc_bank   u_bank0 to        1 fakeram_256x64 (tags), 4 fakeram_256x128       19,000 each
-           u_bank3           (data, one per way)
-csc_dir    u_dir             2 fakeram_256x128                                22,000
-csc_top    the top           2 fakeram7_64x256 (staging buffer)               11,000
-========== ================= ================================================ ================
+========== ================= ======================================= ========== ============
+Level      Instances         Macros                                  Estimated  Synthesized
+                                                                     cells      cells
+========== ================= ======================================= ========== ============
+csc_bank   u_bank0 to        1 fakeram_256x64 (tags) and             19,000     36,508 each
+           u_bank3           4 fakeram_256x128 (data, one per way)
+csc_dir    u_dir             2 fakeram_256x128                       22,000     20,369
+csc_top    the top           2 fakeram7_64x256 (staging buffer)      11,000     19,557
+========== ================= ======================================= ========== ============
 
-The design holds about 109,000 placed cells and 24 macros. Every partition
-port and message, the stored formats, the routing in the top, the register map
-and the top ports are fixed in the partition interface document (Hillock-CSC
-partition interfaces). What is seen at the top ports, with the outcome of
-every case in which requests meet, is specified in the interface specification
-(Hillock-CSC interface specification). The bank's internal structure is
-described in the bank micro-architecture document, and the coherence protocol
-with its model results in the protocol document.
+The design holds 24 macros. The plan estimated about 109,000 placed cells.
+The first synthesis gives 185,958 cells for the four banks, the directory and
+the top, and placement 224,499 with taps and repair buffers, mainly because
+each bank holds about twice its estimate (section 7.1).
+
+Every partition port and message, the stored formats, the routing in the top,
+the register map and the top ports are fixed in the partition interface
+document (Hillock-CSC partition interfaces). What is seen at the top ports,
+with the outcome of every case in which requests meet, is specified in the
+interface specification (Hillock-CSC interface specification). The bank's
+internal structure is described in the bank micro-architecture document
+(Hillock-CSC stage bank micro-architecture), and the coherence protocol with
+its model results in the protocol document (Hillock-CSC coherence protocol).
 
 Three ideas come from the partitioned last-level cache described in "M7:
 Oracle's Next-Generation Sparc Processor" (IEEE Micro, 2015), section "L3
@@ -92,25 +100,30 @@ which a request is transferred at the west pins.
 ===== ====== ===================================================================
 Edge  Stage  Work
 ===== ====== ===================================================================
-0     L0     Bank input register, loaded from the lookup port, a replay, or a
-             fill or invalidation step
-1     L1     Tag macro read and the miss table compare (pending connections and
-             victims, including the request in L2)
-2     L2     Tag compare and way select, compare with L3 to L5, the write
-             buffer and the pending-update table, owner update sent
-3     L3     Data macro read of the selected way, skipped when a newer copy is
-             forwarded
-4     L4     SEC-DED syndrome of both words
-5     L5     Correction, merge of forwarded data and write data, bank response
-             register
+0     L0     Bank input register, loaded from the lookup port or from the
+             internal register (a replay, a retry, or a fill, invalidation or
+             REFRESH step)
+1     L1     Tag macro read, dirty flags of the set
+2     L2     Tag compare and way select, miss table compare and allocation,
+             victim choice, compare with L3 to L5, pending-update word, owner
+             update sent
+3     L3     Buffer entry of the set and way if there is one, else the data
+             macro read of the selected way, skipped when L2 matched an
+             operation in L3 to L5
+4     L4     SEC-DED syndromes of both words
+5     L5     Correction, forwarded result, update word and write data merged,
+             bank response register, buffer entry, directory request
 6     E6     Top response register at the east pins
 ===== ====== ===================================================================
 
-The write buffer (8 whole entries) is the only writer of the data macros. It
-drains one entry in each cycle in which L3 does not read that entry's macro,
-and entries for the same set and way merge. A lookup in L2 takes the youngest
-matching operation in L3 to L5 or the youngest matching buffer entry instead of
-the macro.
+The write buffer (8 whole entries) is the only writer of the data macros.
+Entries for the same set and way merge, so the buffer holds the newest value
+of each line it holds. A drain is chosen and encoded in one cycle and written
+in the next, in a cycle in which L3 does not read that entry's macro. A lookup
+that matches an operation in L3 to L5 at L2 takes that operation's result as it
+leaves L5, the youngest last, because the data is not yet known at L2. A lookup
+that matches none takes the buffer entry of its set and way at L3, and reads
+the macro otherwise. The bank micro-architecture document gives the details.
 
 A write always carries the full context. In a bank that keeps no copy of the
 shared word (the owner and stage 0 by default) it writes all 112 bits and needs
@@ -129,17 +142,26 @@ Path                              Cycles Limit  Count
 Hit, west pin to east pin         6      9      edges 0 to 6 of section 2.1
 Shared-word update, owner's west  8      11     owner L2 at edge 2, bank output
 pin to a reader bank's input                    register 3, directory input 4,
-register (dch), no wait                         directory read 5, directory
+register (dch)                                  directory read 5, directory
                                                 output 6, top hop register 7,
                                                 reader bank input 8
-Same, with the longest            10     11     the directory delays an update
-directory wait                                  by at most 2 cycles (section 5.2)
 ================================= ====== ====== =================================
 
-The 3 spare cycles of the hit path and the 1 spare cycle of the update path are
-kept for timing. If a stage is added, this table is changed with it. How soon
-a lookup at a reader's west pin returns the new word follows from these counts
-and is stated in the interface specification, section 6.4.
+The directory never delays an update while every reader bank's dch_ready is
+high, because other directory work neither takes the macro port from an update
+nor makes it wait (section 5.2). The 3 spare cycles of each path are kept for
+timing. If a stage is added, this table is changed with it. The workload run
+measures 6 and 8 cycles (section 14.2).
+
+An update does wait while a reader bank's dch_ready is low, and the updates
+queued behind it wait with it. A bank lowers dch_ready when its inbound queue
+fills, for example with FILL messages that wait while a chain replays, since
+an UPD behind them cannot pass. The directory puts no bound on that wait, so
+the 11-cycle limit then rests on how soon the reader's queue drains, and no
+testbench run has yet measured the update latency with a reader's queue full.
+
+How soon a lookup at a reader's west pin returns the new word follows from
+these counts and is stated in the interface specification, section 6.4.
 
 3 Throughput and port-cycle budget
 ==================================
@@ -151,23 +173,23 @@ so each stage has 1.78 times the line rate.
 
 The lookup rate is limited by the single port of each macro, not by the L0
 slots. The cost of each operation in L0 slots and macro port cycles is listed
-below. A data macro serves one read or one buffer drain per cycle.
+below. A data macro serves one access per cycle: an L3 read, a buffer drain or
+an update read, in that order of precedence.
 
 =========================== ======== ============== ============================
 Operation                   L0 slots Tag macro      Data macro of the way
 =========================== ======== ============== ============================
 Read hit                    1        1 read         1 read, none if forwarded
-Write hit, no shared copy   1        1 read         1 write
+Write hit, no shared copy   1        1 read         1 drain
 Write hit, reader bank      1        1 read         1 read (none if forwarded)
-                                                    and 1 write
+                                                    and 1 drain
 Replay of a chained request 1        1 read         as the request
 First miss, dirty victim    1        1 read         1 read of the victim
-Fill                        2        read, write    1 write
+Fill                        2        read, write    1 drain
 Invalidation (INVAL, evict) 2        read, write    1 read if dirty (write-back)
-Update at a reader bank     0        none           none if it patches a write
-                                                    in L3 to L5 or a buffer
+Update at a reader bank     0        none           none if it patches a buffer
                                                     entry, else 1 read and
-                                                    1 write
+                                                    1 drain
 =========================== ======== ============== ============================
 
 A stage that reads a connection and then writes it costs one read and one
@@ -183,7 +205,12 @@ one way. A reader stage that reads and then writes each connection needs 1.0
 access per cycle for its lookups and up to 1.12 for the owner's updates. Spread
 over four ways this is 0.53 per macro. A reader stage whose lookups and
 updates all fall in one way exceeds that macro's port, and its lookup port then
-slows. The workload run measures this case (section 14.2).
+slows through the bank's write-buffer condition on its L0 slots.
+
+The workload run measures this case (section 14.2). At commit 5bde96a its
+slowest stages are the readers, with 1,191 and 1,195 hit lookups accepted in
+2,000 cycles (0.596 per cycle), against 1,758 for the owner and 1,894 for
+stage 0. The limit of 1.0 per stage is therefore not met, and this is open.
 
 The directory serves one set access per cycle. An update costs one read, and
 a fill, an eviction, a dirty notice or an invalidation step costs a read and a
@@ -195,19 +222,21 @@ beat, and one write and one read per write-back.
 ==================
 
 Each bank has a miss table of MISS_ENTRIES entries, each holding one request
-(connection ID, opcode, write data, chain link, a pending shared word, and for
-the first request to a connection the victim's tag and way). The first miss to
-a connection takes an invalid way as its victim if the set has one, and
-otherwise the next way in round-robin order among those without a pending
-fill. It writes the victim back if the victim
-is dirty and sends a MISS with the victim to the directory. From then on the
-victim is gone from the bank. A request to the victim's connection misses and
-fetches it again behind the write-back, and a request never hits a reserved
-way. Every later request to the pending connection, hits included, is chained
-behind the first until the chain drains, so one connection's requests complete
-in order. The L1 compare includes the request in L2, which may be allocating
-in that cycle. When the miss table is full, or every way of a set is reserved,
-a new miss waits and the lookup port stalls.
+(connection ID, opcode, write data and chain link, and for the first request to
+a connection, the head, its state, the reserved way and a pending shared word).
+The first miss to a connection chooses a victim way of the set: the first
+invalid way without a reservation, starting from a rotating position, and
+otherwise the first way without a reservation from the same position. It
+writes the victim back if the victim is dirty and sends a MISS with the victim
+to the directory. From then on the victim is gone from the bank. A request to
+the victim's connection misses and fetches it again behind the write-back, and
+a request never hits a reserved way. Every later request to the pending
+connection, hits included, is chained behind the first until the chain drains,
+so one connection's requests complete in order. The compare is made at L2 with
+the table as it stands, which includes the entry allocated by the operation one
+ahead. The lookup port stalls while the miss table lacks room for the lookups
+in flight. A miss that finds every way of its set reserved waits in its miss
+entry and is retried in an L0 slot after a fill of that set.
 
 The directory keeps the fill tracker (TRACKER_ENTRIES = 4 x MISS_ENTRIES
 entries). An incoming connection ID is compared with every tracker entry in one
@@ -218,19 +247,24 @@ staging entry i, which is allocated before the request enters the east FIFO,
 so a fill never waits for a staging entry and write-backs cannot take the last
 entry that a fill needs.
 
-When the beat arrives the directory sends FILL to each waiting bank. The bank
-writes the tag and the data and replays its chain ahead of new lookups. A
-reader bank takes word 1 from the owner's slot of the same beat, or from the
-newer word that an update left in its miss entry.
+When the beat arrives the directory sends REFRESH to the owner if a reader
+waits, and then FILL to each waiting bank, all from one staging read. The bank
+writes the tag and the data and replays its chain ahead of new lookups, one
+entry per L0 slot, and no new lookup enters while a chain replays. A reader
+bank takes word 1 from the owner's slot of the same beat, or from the newer
+word that an update or the REFRESH answer left in its miss entry.
 
 A bank that writes a connection back while a fill of that connection is
 outstanding could otherwise rejoin that fill and receive data older than its
-own write-back. The tracker entry is therefore marked when a bank writes the
-connection back during the fill. That bank, if it asks for the connection
-again, and, when the writer is the owner, every reader that takes word 1 from
-the fill, are served by a second fill requested behind the write-back. The
-DMA engine serves the memory link in order (interface specification, section
-4.3), so the second fill returns the written-back data.
+own write-back. A dirty drop (an evict, a MISS victim or an INVAL answer with
+the dirty flag) that reaches the directory while the connection has a tracker
+entry therefore marks that entry. When the beat has arrived, or the REFRESH
+answer, a marked entry clears the mark and requests the fill again with the
+same staging entry instead of sending FILL. The new request is queued behind
+the write-back, and the DMA engine serves the memory link in order (interface
+specification, section 4.3), so every waiting bank, the one that rejoined
+included, gets data no older than the write-back, and the readers get the
+newest shared word.
 
 5 Shared fields and the directory
 =================================
@@ -247,23 +281,33 @@ only when no lookup is in flight (interface specification, section 5.3), and
 enables the cache again only after that.
 
 The owner bank sends an update (connection ID and word) from L2 for every
-write, hit or miss. The directory reads the entry and forwards the update to
-every reader bank whose presence bit is set (with that bank's way) or that
-waits for a fill of the connection. A reader that waits keeps the newest word
-in its miss entry and applies it over the fill data. A reader with the entry
-patches every matching write in L3 to L5 and every matching buffer entry. An
-update that patches only reads, or nothing, stays in the pending-update table,
-is forwarded to lookups at L2, and completes through a read of the entry in an
-idle cycle of its macro, when it is matched again against L3 to L5 and the
-buffer. This keeps an update from being lost behind a read and from writing an
-old word 0 over a newer write.
+write accepted at its lookup port, hit or miss. The directory reads the entry
+and forwards the update to every reader bank whose presence bit is set (with
+that bank's way) or that waits for a fill of the connection. A flag tells the
+two kinds apart. A reader that waits keeps the newest flagged word in its miss
+entry and applies it over the fill data. A reader with the entry patches word
+1 of every operation of that set and way in L2 to L5 and of the matching
+buffer entry. The update is complete only when a buffer entry took it, because
+a patched read never writes the macro. Otherwise it waits in the
+pending-update table, is forwarded to lookups at L2, and completes through a
+read of the entry in an idle cycle of its macro. If an entry of that set and
+way entered the buffer while the read ran, only its word 1 is replaced, and
+drains of that set and way wait meanwhile. This keeps an update from being
+lost behind a read and from writing an old word 0 over a newer write. A drop
+or a fill of the set and way cancels a pending update.
 
-When the owner holds or waits for the connection, the directory sends REFRESH
-to the owner before it sends FILL to a reader, and fills the reader only after
-the answer. Every REFRESH and INVAL is answered. The owner answers REFRESH with
-the newest word of its entry or its chained writes, or with "not held", after
-which the directory requests the reader's fill again behind the owner's
-write-back.
+Before any fill of a reader, the directory sends REFRESH to the owner, whether
+or not the owner holds or waits for the connection, because the owner's newest
+word can sit in a miss entry whose MISS has not yet reached the directory.
+Every REFRESH and INVAL is answered. The owner answers REFRESH with the newest
+word of its line, pipeline, write buffer or chained writes, or with "not
+held". The directory sends a held answer's word at once, as a flagged update,
+to every waiting reader, and then FILL. A "not held" answer lets the fill go
+ahead with the owner's slot of the beat, unless the tracker entry was marked by
+a dirty drop (section 4), in which case the fill is requested again. A reader
+that joins the fill after the REFRESH went out makes the directory send
+REFRESH again before the FILL. The protocol document lists these decisions
+(D1 to D13) and the model cases behind them.
 
 The protocol rests on four ordering rules, which the protocol model checks.
 
@@ -279,20 +323,31 @@ The protocol rests on four ordering rules, which the protocol model checks.
 5.2 Directory arbitration
 -------------------------
 
-Updates have priority for the directory's macro port. Other work (fills,
-evictions, dirty notices, REFRESH and INVAL answers, CONN_INVAL steps) takes
-the cycles in which no update waits. Once other work has waited 8 cycles, it is
-granted one read-modify-write (two cycles). Updates to one connection that
-wait together merge.
+Updates have priority for the directory's macro port. An update costs one
+read, and other work (fills, evictions, dirty notices, REFRESH and INVAL
+answers, CONN_INVAL steps) a read and a write. Other work is granted its read
+only in a cycle in which no update is ready. Its write is held in a register
+and is performed in the first cycle without an update read, and an update
+that reads the held set takes the entry from that register. An update whose
+reader banks' dch_ready is high is therefore granted in the cycle after it
+arrives and never waits for other work. Updates are forwarded one per cycle in
+the order they arrived, and none are merged.
 
-To keep updates from queueing behind a read-modify-write, the directory
-lowers the owner's dupd_ready for two cycles ahead of each one, which stops the
-owner's lookup port for two cycles, as the partition interface document
-(section 6) sets out. No write is then accepted whose update would meet the
-read-modify-write, so an update waits at most 2 cycles. Under a continuous
-backlog of other work the owner's lookup port accepts at most 6 lookups in 8
-cycles (0.75 per cycle), above the line-rate share of 0.56. A longer burst of
-owner writes above that rate is slowed by lk_ready on the owner's port.
+Other work would then wait without bound behind a continuous stream of owner
+writes. When other work, a held write included, has waited behind eight
+update grants, the directory lowers dupd_ready for two cycles. The owner bank
+registers dupd_ready, and its lk_ready register is low in the two cycles that
+follow, so two writes, and their updates, are missing from the stream. The two
+free cycles give the waiting work its read and its write. The directory also
+keeps dupd_ready low while three or more updates wait in its queue of sixteen,
+as they do when updates cannot be forwarded while a reader's dch_ready is low. The partition interface
+document (section 6) gives the cycle counts.
+
+Under a continuous backlog of other work the owner's lookup port therefore
+loses two cycles for every eight updates, and accepts 8 writes in 10 cycles
+(0.8 per cycle), above the line-rate share of 0.56. This rate is derived from
+the rule above and has not been measured. A longer burst of owner writes above
+that rate is slowed by lk_ready on the owner's port.
 
 5.3 Eviction and invalidation
 -----------------------------
@@ -301,7 +356,9 @@ Allocating into a full directory set evicts a way that has no fill outstanding
 and sends INVAL to each bank that holds it. The bank drops the connection,
 writes it back if dirty, and answers. The register CONN_INVAL uses the same
 path for one connection. An evict opcode at a lookup port drops that stage's
-entry, writes it back if dirty and reports the drop to the directory.
+entry, writes it back if dirty and reports the drop to the directory. An evict
+of a connection that is neither held nor pending changes nothing and sends
+nothing.
 
 6 Resets
 ========
@@ -349,9 +406,12 @@ specification, section 7.
 7.1 Partition areas
 -------------------
 
-The first estimate of the outline is derived from the cell estimates and the
-macro areas at 54% utilization, counted as cell area plus macro area over the
-partition area. The macro areas are listed below.
+The outline is recomputed from the first synthesis (commit 4513c00, in the
+synthesis run record). The plan's first estimate, from the estimated cell
+counts at a mean of 0.13 um2 per cell, gave banks of 185 x 88 um, a directory
+of 55 x 190 um and a die of 268 x 402 um.
+
+The macro areas are listed below.
 
 ================= ================ ========== ======= ============
 Macro             Size (um)        Area (um2) Count   Total (um2)
@@ -361,68 +421,92 @@ fakeram_256x64    16.72 x 42.0     702.2      4       2,809.0
 fakeram7_64x256   33.25 x 46.8     1,556.1    2       3,112.2
 ================= ================ ========== ======= ============
 
-The estimate takes a mean cell area of 0.13 um2, which is 1.5 times a
-NAND2x1 (0.087 um2) and allows for about one scan flip-flop (0.365 um2) in
-seven cells. The partition areas that follow are listed below.
+A partition's height is set by its macros: 88 um for a bank, whose data
+macros are 84 um high, and 190 um for the directory, whose two data macros are
+stacked. Its width follows from its netlist at 54% utilization, counted as
+cell area plus macro area over the core area. The cell area adds to the
+synthesized cells the scan flip-flops, which replace the plain ones after the
+floorplan (0.073 um2 more each), and the tap cells. The core is the outline
+less 0.54 um on each side, and its width is rounded up to the 0.054 um site.
+The partition scripts make this computation from the netlist, and its figures
+for the first synthesis are listed below (areas in um2, lengths in um).
 
-========== ============ ============ ================ ============================
-Level      Cells (um2)  Macros (um2) At 54% (um2)     Shape (um)
-========== ============ ============ ================ ============================
-csc_bank   2,470        6,320.2      16,278           185 x 88 (height set by the
-                                                      84 um data macros)
-csc_dir    2,860        2,809.0      10,498           55 x 190 (two data macros
-                                                      stacked)
-csc_top    1,430        3,112.2      8,411            the band, spine and channels
-========== ============ ============ ================ ============================
+========== ======== ====== ====== ======== ======== ======== ======== ============
+Level      Cells    Scan   Taps   Macros   Sum      At 54%   Core     Outline
+                                                             height
+========== ======== ====== ====== ======== ======== ======== ======== ============
+csc_bank   5,314.7  623.5  116.5  6,320.2  12,374.9 22,916   86.92    264.8 x 88.0
+csc_dir    2,953.6  338.5  89.5   2,809.0  6,190.6  11,464   188.92   61.8 x 190.0
+========== ======== ====== ====== ======== ======== ======== ======== ============
 
-The outline is recomputed from the first synthesis. A bank in which a quarter
-of the cells are flip-flops averages about 0.17 um2 per cell, which widens each
-bank to about 201 um and the die to about 290 x 435 um. The partition scripts
-compute each partition's width from its netlist area at its fixed height.
+For the bank, 22,916 um2 over a core height of 86.92 um is a core width of
+263.7 um, and the margins make the outline 264.8 um wide. For the directory,
+11,464 um2 over 188.92 um is 60.7 um, and the outline is 61.8 um wide. The
+bank is 1.43 times as wide as the first estimate, because its synthesized cell
+area is more than twice the estimate (a quarter of its cells are flip-flops).
+Placement adds port buffers and repair, and the placed utilization is 56.1% in
+the bank and 55.2% in the directory, within the 3 points that the floorplan
+check allows. The top's own cells (2,880 um2 synthesized) and the staging
+macros sit in the regions around the partitions, and fill 9.6% of the top's
+core when placed.
 
 7.2 Outline
 -----------
 
-The outline is 1.5:1 with the long side north-south. The four 88 um bank rows,
-four channels of 5 um (between the banks and below the band), the 25 um north
-band and a 5 um south margin set the height at 402 um, and the ratio then sets
-the width at 268 um. The width holds the 5 um west margin, a 185 um bank, the
-10 um vertical channel, the 55 um directory and a 13 um strip of port
-registers. The die is 107,736 um2, and its overall density (42%) is lower
-than the partitions' because the bank stack sets the height.
+The outline is 1.5:1 with the long side north-south. Its width holds the 5 um
+west margin, a 264.8 um bank, the 10 um vertical channel, the 61.8 um directory
+and a 13 um strip of port registers, 354.5 um in all, which the site grid
+makes 354.6 um. The ratio then sets the height at 531.9 um. The bank stack (a
+5 um south margin, four 88 um banks with a 5 um channel above each, and a
+25 um band) needs only 402 um, so the width sets the outline, and the north
+band takes the rest of the height and is about 155 um high. The die is
+188,593 um2. The cells and macros of every level, as synthesized, cover about
+31% of it, less than the partitions' 54%, because the bank row sets the width
+and the ratio then sets the height.
 
 The regions of the die are listed below, with the origin at the south-west
-corner.
+corner, as the floorplan scripts place them for the first synthesis (rounded
+to 0.1 um).
 
-==================== ============ ============ =====================================
-Region               x (um)       y (um)       Contents
-==================== ============ ============ =====================================
-Bank 3 (u_bank3)     5 to 190     5 to 93      stage 3
-Bank 2 (u_bank2)     5 to 190     98 to 186    stage 2
-Bank 1 (u_bank1)     5 to 190     191 to 279   stage 1
-Bank 0 (u_bank0)     5 to 190     284 to 372   stage 0
-North band           0 to 190     377 to 402   fill link entry, AXI4-Lite logic,
-                                               registers, clock divider
-Vertical channel     190 to 200   0 to 402     top routing and clock branches
-Directory (u_dir)    200 to 255   106 to 296   directory partition
-East strip           255 to 268   0 to 402     port registers of the east pins
-Spine north          200 to 255   296 to 402   staging macros and their logic
-Spine south          200 to 255   0 to 106     top logic
-==================== ============ ============ =====================================
+==================== ============== ============== ===============================
+Region               x (um)         y (um)         Contents
+==================== ============== ============== ===============================
+Bank 3 (u_bank3)     5.0 to 269.8   4.9 to 92.9    stage 3
+Bank 2 (u_bank2)     5.0 to 269.8   97.8 to 185.8  stage 2
+Bank 1 (u_bank1)     5.0 to 269.8   190.9 to 278.9 stage 1
+Bank 0 (u_bank0)     5.0 to 269.8   283.8 to 371.8 stage 0
+North band           0 to 269.8     376.8 to 531.9 fill link entry, AXI4-Lite
+                                                   logic, registers, clock
+                                                   divider
+Vertical channel     269.8 to 279.7 0 to 531.9     top routing and clock branches
+Directory (u_dir)    279.7 to 341.5 170.9 to 360.9 directory partition
+East strip           341.5 to 354.6 0 to 360.9     response registers, fenced
+Spine north          279.7 to 354.6 360.9 to 531.9 staging macros at x 298.3 to
+                                                   331.5 and y 435.0 to 528.8,
+                                                   their 10 um logic channel on
+                                                   the east, memory link logic
+Spine south          279.7 to 341.5 0 to 170.9     top logic
+==================== ============== ============== ===============================
+
+Only the response registers are fenced (into the east strip, south of the
+directory's north edge). The rest of the top's logic is placed freely in the
+regions around the partitions, and the contents listed for the north band and
+the spine are where its connections draw it.
 
 Inside a bank the data macros stand upright in mirrored pairs whose pins face
 a shared logic channel, the tag macro lies on the west (input) side, and the
 ECC and output logic on the east side. The directory's two macros are stacked
 with their pins facing its logic. The staging macros stand upright and stacked
 in the spine north region, which reaches the die's north edge, with their pins
-facing a logic channel of 10 to 12 um next to the memory link pins. The north
-band spans the bank column only, so that the staging macros (93.6 um stacked)
-fit beside it. Plain channels are at most 12 um wide.
+facing a logic channel of 10 um next to the memory link pins. The north band
+spans the bank column only, so that the staging macros (93.6 um stacked) fit
+beside it. Plain channels are at most 12 um wide.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7, with M7 over the partitions, and uses M8 and M9 for power.
-Responses 1 and 2 pass the directory to the east pins through the vertical
-channel and on M7.
+The response pins of banks 0 and 1 face the directory, so their wires pass
+it to the east strip on M7 or around it through the vertical channel. Those of
+banks 2 and 3 lie south of it and reach the strip through the spine south.
 
 8 Pins
 ======
@@ -436,15 +520,19 @@ um.
 Edge   Group                              Pins   Place
 ====== ================================== ====== ==================================
 West   lookups 0 to 3 (lkS\_)             544    each group at its bank's height
-West   fill link (fill\_)                 541    north 30 um, beside the band
-East   memory link (mem\_)                546    north part, next to the staging
+West   fill link (fill\_)                 541    north 35 um, beside the band
+East   memory link (mem\_)                546    from the directory's north edge
+                                                 (y = 360.9 um) to the north
+                                                 edge, beside the staging
                                                  macros' logic channel
-East   responses 0 to 3 (rspS\_)          540    south of the memory link, in
-                                                 stage order
-North  AXI4-Lite (s_axi\_), csr_phase     99     over the band
-South  clk, rst_n, s_axi_aresetn,         29     clk at the middle (x = 134 um),
-       test_mode, scan_en, scan_in,              the rest beside it
-       scan_out
+East   responses 0 to 3 (rspS\_)          540    from y = 5 um to the directory's
+                                                 north edge, four equal spans in
+                                                 stage order, stage 0 northmost
+North  AXI4-Lite (s_axi\_), csr_phase     99     over the band (x = 0 to
+                                                 269.8 um)
+South  clk, rst_n, s_axi_aresetn,         29     clk at the middle
+       test_mode, scan_en, scan_in,              (x = 177.3 um), the rest within
+       scan_out                                  20 um of it
 ====== ================================== ====== ==================================
 
 Each bank has its lookup pins on its west edge, 5 um from the die's west pins,
@@ -478,9 +566,9 @@ master can align to the divided clock.
 9.2 Clock latency budget
 ------------------------
 
-The clock enters at the middle of the south edge. The top's trunk runs to the
-vertical channel at mid-height (y = 201 um) and splits there into a north and a
-south branch of equal length, with taps at each partition's clock pin (the
+The clock enters at the middle of the south edge (x = 177.3 um). The top's
+trunk runs to the vertical channel at mid-height (y = 266 um) and splits there
+into a north and a south branch of equal length, with taps at each partition's clock pin (the
 banks' on their east edges, the directory's on its west edge) and at the top's
 own regions. SRAM clock pins hang on the register tree of their level and have
 no tree of their own. The latency budget at SS is listed below for each
@@ -504,7 +592,11 @@ and clock mux (at most
 ============================= ============================== ================
 
 Every clk sink lies between 500 and 540 ps against the specification's limit
-of 595 ps, and every clk_reg sink against its limit of 714 ps. The divider sits
+of 595 ps, and every clk_reg sink against its limit of 714 ps. The budget was
+set for the first estimate of the outline. The recomputed outline lengthens
+the trunk from about 260 um to about 360 um (Manhattan, from the clock pin to
+the split), and no clock tree has been built yet, so the 230 ps share to the
+partition pins is still to be checked by the first clock tree run. The divider sits
 in the north band on an early tap. Keeping clk_reg sinks in the same window as
 clk sinks lets the register outputs be retimed into clk without skew of their
 own.
@@ -594,10 +686,13 @@ straps and an M8 and M9 mesh fed from a bump array, which sign-off takes as the
 power sources.
 
 The macros are counted at 8 mW for each fakeram_256x128 and fakeram7_64x256 and
-5 mW for each fakeram_256x64 (estimates), 180 mW in all. The estimated total
-is about 3 W/mm2 over the die, of which the SRAMs give 1.67 W/mm2. In the bank
-column the density is higher, about 3.8 W/mm2 (37 mW of SRAM and about 25 mW of
-logic in each 16,280 um2 bank).
+5 mW for each fakeram_256x64 (estimates), 180 mW in all. The plan gave the
+logic about 140 mW for its 109,000 cells (about 1.3 uW per cell at the
+workload). Scaled by the synthesized count of 185,958 cells, the logic draws
+about 240 mW and the total is about 420 mW, which is 2.2 W/mm2 over the
+recomputed die, of which the SRAMs give 0.95 W/mm2. The bank column is denser.
+Each bank holds 37 mW of SRAM and about 48 mW of logic (36,508 cells) in
+23,300 um2, which is about 3.6 W/mm2. All of these figures are estimates.
 
 The IR-drop limit is 3% per rail for the whole hierarchy. Drops of the levels
 add, and the top carries the whole current from the bumps, so the limit is
@@ -608,17 +703,19 @@ the top.
 The bump pitch is derived from the top's share. A quarter of it (4.4 mV) is
 given to the M8 and M9 mesh, and the rest to the via stacks from M9 down to
 the partitions' M6 pins and to the top's own rails, because a single cut of V6
-to V8 is 6 to 8 ohms in the kit's extraction rules. The straps of each rail
-cover 10% of M8 and of M9, which gives the mesh 3.5 ohms per square (M8 and M9
-are 0.34 and 0.36 ohms per square). A strap fed at two bumps p apart and
-carrying the whole current density J drops by J p² R / 8 at the middle. With J
-= 5.4 uA/um2 (3.8 W/mm2 at 0.7 V) the pitch is
+to V8 is 6 to 8 ohms in the kit's extraction rules. The top's supply script
+gives each rail one 1.6 um strap in every 21.6 um of M8 and of M9 (7.4%),
+which makes the mesh about 4.7 ohms per square (M8 and M9 are 0.34 and
+0.36 ohms per square). A strap fed at two bumps p apart and carrying the whole
+current density J drops by J p² R / 8 at the middle. With J = 5.2 uA/um2
+(3.6 W/mm2 at 0.7 V, the bank column) the pitch is
 
-    p = sqrt(8 x 4.4 mV / (5.4 uA/um2 x 3.5 ohms)) = 43 um,
+    p = sqrt(8 x 4.4 mV / (5.2 uA/um2 x 4.7 ohms)) = 38 um,
 
-so the bumps of each rail are placed at about 45 um. This figure and the power
-behind it are estimates, and the sign-off drop check at every level judges
-them.
+so the bumps of each rail are to be placed at about 38 um. The first estimate
+of the outline, with straps covering 10% and 3.8 W/mm2, gave 45 um. No bump
+array has been placed yet, and the sign-off drop check at every level, which
+has not run, judges the pitch and the power behind it.
 
 12 Scan
 =======
@@ -640,10 +737,12 @@ other parameter. It is planned at 8 and accepted from 4 to 12. It sets how many
 misses each stage keeps in flight, the fill tracker size (4 x MISS_ENTRIES) and
 the number of staging entries kept for fills, the rest serving write-backs. It
 is a package constant, because a hardened block is instantiated without
-parameter overrides. The first synthesis records the cells of each level at 8,
-and MISS_ENTRIES is then set within its range to come nearest the planned
-sizes. The partition ports that carry a tracker or staging index are sized for
-8 (32 fill entries), so any other value changes them too.
+parameter overrides. It is 8 in the RTL. The first synthesis records the cells
+of each level at 8 (section 1), and MISS_ENTRIES is then to be set within its
+range to come nearest the planned sizes. No other value has been synthesized
+yet, so that choice is still open. The partition ports that carry a tracker or
+staging index are sized for 8 (32 fill entries), so any other value changes
+them too.
 
 14 Verification
 ===============
@@ -658,8 +757,24 @@ staging buffer and an in-order memory, and one of the bank pipeline cycle by
 cycle with its tables and only the stalls and bypasses stated here. They check
 ownership, data, order and deadlock. make model runs them. What they leave out,
 what they found and what their writer had to decide are recorded in the
-protocol document. A Python reference model follows this specification and
-the interface specification, and the testbench compares the design with it.
+protocol document and in the bank micro-architecture document. A Python
+reference model follows this specification and the interface specification,
+and the testbench compares the design with it.
+
+Both models were last run on commit 5bde96a with Rumur 2025.02.02, two threads
+and cc -O2 -mcx16. Their results are listed below.
+
+=============== ================ ============== ========= =========================
+Model           Last changed     States         Time      Result
+=============== ================ ============== ========= =========================
+protocol.m      commit 667a74c   2,262,679      99 s      no error
+pipeline.m      commit 2dafcc2   3,614,896      67 s      no error
+=============== ================ ============== ========= =========================
+
+The pipeline model was last changed before the bank's later rules (one update
+read per cycle, no lookup slot while a chain replays, a replayed evict handing
+the rest of its chain to a retry, and an owner's chained word kept across a
+replayed evict), so those rules rest on the testbench alone.
 
 14.2 Testbench runs
 -------------------
@@ -674,44 +789,63 @@ workload           all four stages at one lookup per cycle, owner writes at
                    the line-rate share, a same-way mix, power activity
 write_read         back-to-back requests to one connection, write then read at
                    1 to 4 cycles on every stage
-miss_chain         misses, chaining, hit under miss
+miss_chain         misses, chaining, hit under miss, more misses than miss
+                   entries, owner writes every cycle while other stages miss
 conflict           conflict misses in one set, writes and reads of victims
-evict_inclusion    evict opcodes, directory evictions, CONN_INVAL, REFRESH
-                   answers, rejoining an outstanding fill after a write-back
-shared_race        owner write against reader write at offsets 0 to 10, update
-                   against pending fill, sustained owner bursts while other
-                   stages miss
+evict_inclusion    evict opcodes of dirty, clean, absent and pending lines, the
+                   owner dropping a line while a reader misses on it, directory
+                   evictions, CONN_INVAL alone and against traffic
+shared_race        owner write against reader write at offsets -10 to 10,
+                   update against pending fill, an owner write miss while the
+                   readers hold the line, a bank rejoining a fill older than
+                   its own write-back, updates against reads in flight and
+                   reader writes, sustained owner bursts while other stages
+                   miss
 ecc                ECC_INJECT, corrected and detected, on a hit, a fill and a
                    victim
 backpressure       fill_ready and mem_ready held low while misses and dirty
                    evictions continue
 core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
-                   access in the first cycle after it
+                   armed ECC injection cancelled, an access in the first cycle
+                   after it
 reg_reset          s_axi_aresetn alone in mid-traffic after SHARE was changed,
-                   an AXI access in the first cycle after it
+                   an AXI access in the first cycle after it, a SHARE write
+                   racing the reset's assertion at eight offsets, a core reset
+                   that reloads the core's copies
 regmap             every register, reset values and access rules
 ================== ==========================================================
 
-The workload run prints three figures, which the top's limits hold.
+The workload run prints three figures, which the top's limits hold. The
+measured values are those of the run on commit 5bde96a.
 
-======================== ======= =================================================
-Figure                   Limit   Definition
-======================== ======= =================================================
-lookups_per_cycle        >= 1.0  hit lookups accepted per cycle, the lowest of the
-                                 four stages, over a phase in which every lookup
-                                 hits and every held line is already dirty
-hit_latency_max          <= 9    cycles from a hit's transfer at the west pins to
-                                 its response at the east pins
-update_latency_max       <= 11   cycles from the owner's write transfer at its
-                                 west pin to the edge at which the update is held
-                                 in the dch input register of every reader bank
-                                 that holds or waits for the connection
-======================== ======= =================================================
+==================== ======= ======== ============================================
+Figure               Limit   Measured Definition
+==================== ======= ======== ============================================
+lookups_per_cycle    >= 1.0  0.596    hit lookups accepted per cycle, the lowest
+                                      of the four stages, over a 2,000-cycle
+                                      window in which every lookup hits and
+                                      every held line is already dirty
+hit_latency_max      <= 9    6        cycles from a hit's transfer at the west
+                                      pins to its response at the east pins
+update_latency_max   <= 11   8        cycles from the owner's write transfer at
+                                      its west pin to the edge at which the
+                                      update is held in the dch input register
+                                      of every reader bank that holds the
+                                      connection
+==================== ======= ======== ============================================
 
 The update figure is taken at the reader bank's input register, because a
 lookup already in L3 to L5 is patched by an arriving update and would hide a
-late one.
+late one. The testbench finds that edge from the pins. A hit of a holding
+reader accepted at edge j that still returns an older word was in L5 at edge
+j + 5 without the update, so the update reached the input register after that
+edge. The workload's probes make both readers look the connection up in every
+cycle around the owner's write, so the figure is exact there.
+
+All eleven runs pass on commit 5bde96a (``signoff run signoff/csc_top.toml
+--only bench``, 87 s). The lookup rate is below its limit, as section 3
+states.
 
 14.3 Sign-off and the project's checks
 --------------------------------------
