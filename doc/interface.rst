@@ -126,17 +126,21 @@ mode test_mode and scan_en must be 0.
 
 A lookup port follows the valid/ready rule. The source keeps lkS_valid and the
 request stable from the cycle in which it raises valid until the transfer, and
-valid does not depend on ready. lkS_ready can fall in any cycle, for a fill or
-invalidation step (two cycles), a replay (one cycle), a full miss table, a
-directory read-modify-write on the owner's port (two cycles), while the cache
-is disabled, and during and after a core reset (section 7).
+valid does not depend on ready. lkS_ready can fall in any cycle: for a fill,
+invalidation or evict step (two cycles), a REFRESH step or a retried miss (one
+cycle), while a chain of requests is replayed after its fill, while the miss
+table, the write buffer or the bank's request queue lacks room, on the owner's
+port for two cycles once other directory work has waited behind eight updates
+and while three or more updates wait in the directory, while the cache is
+disabled, and during and after a core reset (section 7).
 
 Every accepted request gets exactly one response, except when a core reset
 intervenes. A read returns the context. A write returns the context as stored
 after the write. An evict of a held connection returns the context that it
 drops, with rspS_hit set, and writes it back if it is dirty. An evict of a
-connection that is neither held nor waited for returns zero data with rspS_hit
-clear and has no other effect. Opcode 3 is treated as a read.
+connection that is neither held nor waited for, including one that follows an
+evict of the same connection, returns zero data with rspS_hit clear and has no
+other effect. Opcode 3 is treated as a read.
 
 rspS_hit is 1 exactly when the request found its connection held at its tag
 compare and did not wait behind a fill. A request that misses, and every
@@ -404,8 +408,11 @@ section 6.6, ECC_INJECT on the next data-macro write, and the counters within
 A staging entry is reused only after its beat has arrived, even across core
 resets, so a beat can only meet the request it answers. Fill requests and
 write-backs of one connection leave the memory link in the order that the
-cache made them. When two fills of one connection are outstanding (section
-6.5), each beat is used only for the banks that wait for it.
+cache made them. A connection has at most one fill request outstanding. When a
+stage writes the connection back while its fill is outstanding (section 6.5),
+the cache waits for that fill's beat, uses it for no stage, and then requests
+the fill again with the same tag behind the write-back. The second beat is
+installed for every stage that waits.
 
 7 Resets
 ========
