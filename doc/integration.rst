@@ -7,8 +7,9 @@ Hillock-CSC integration notes
 
 Hillock-CSC is delivered as one hard block, csc_top, with four stage banks and
 a directory hardened inside it. The chip carries two instances, one for each
-400GbE port. Each instance is a 268 x 402 um rectangle (the first estimate, recomputed
-from the first synthesis and fixed at RTL freeze) with its signal pins on all four edges and its supply fed from
+400GbE port. Each instance is a rectangle of 354.6 x 531.9 um, recomputed from
+the first synthesis (specification, section 7), and its outline is fixed at
+RTL freeze. Its signal pins lie on all four edges and its supply is fed from
 above. Its ports, registers and behaviour are given in the interface
 specification (Hillock-CSC interface specification), and its budgets and
 floorplan in the specification (Hillock-CSC specification).
@@ -16,8 +17,10 @@ floorplan in the specification (Hillock-CSC specification).
 2 Views
 =======
 
-The Makefile builds the hand-off views from a clean checkout. They are listed
-below.
+The hand-off views are listed below. The Makefile is to build them from a
+clean checkout once the block is routed. At this revision it writes only the
+partitions' LEF and SS timing views from their placed layouts, which the top's
+placement reads, and no hand-off view has been built.
 
 ================ ===============================================================
 View             Contents
@@ -33,16 +36,15 @@ SDC              the functional and shift constraints, with the port budgets
 ================ ===============================================================
 
 Timing figures that rest on the SRAM macros come from their typical view
-alone (clock-to-output 218 ps, setup and hold 50 ps) and are estimates. Which
-views have been built, and whether the design has signed off, is stated in the
-README.
+alone (clock-to-output 218 ps, setup and hold 50 ps) and are estimates. The
+design has not signed off.
 
 3 Clock
 =======
 
 The core clock enters at pin clk, at the middle of the south edge. From that
-pin every flip-flop and SRAM clock pin inside is reached in 500 to 540 ps at
-SS. The port budgets count from the mean of those arrivals, so the chip's tree
+pin every flip-flop and SRAM clock pin inside is to be reached in 500 to
+540 ps at SS, which the first clock tree run will check. The port budgets count from the mean of those arrivals, so the chip's tree
 must drive clk early by the block's mean insertion delay, which the Liberty
 view gives. The chip's skew against the block's port registers then stays
 within the budgets.
@@ -114,9 +116,11 @@ In functional mode test_mode and scan_en must be 0.
 =======
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh, and it uses
-every layer up to M9, so the chip routes nothing over it. The mesh is fed from
-bumps placed at about 45 um per rail over the block, which the drop check of
-the block takes as its sources. The block's static IR drop is within 3% per
-rail when it is fed at those points. The estimated power is about 320 mW per
-instance at the workload (about 3 W/mm2, of which 180 mW is SRAM), an estimate
-that the sign-off power check replaces.
+every layer up to M9, so the chip routes nothing over it. The mesh is to be fed
+from bumps at about 38 um per rail over the block (specification, section 11),
+which the drop check of the block takes as its sources. The block's static IR
+drop must be within 3% per rail when it is fed at those points. No bump array
+has been placed yet, and the drop check has not run. The estimated power is about
+420 mW per instance at the workload (about 2.2 W/mm2, of which 180 mW is SRAM),
+scaled from the plan by the synthesized cell count, an estimate that the
+sign-off power check replaces.
