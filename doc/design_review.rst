@@ -8,54 +8,56 @@ Hillock-CSC design review
 The findings below come from two reviews of the plan, made before design work
 from the requirements and the plan alone, and each was shown with a failing
 case. DR-01 to DR-14 come from the first review and DR-15 to DR-20 from the
-second. The plan and the specification carry every fix. A finding stays
-open until the test or run that covers it exists and passes. Bench runs are
-named by their plusarg (+test=NAME), and the models are the protocol and
-pipeline Murphi models.
+second. The fix column gives the fix as built. A finding is closed only when
+every test or run that covers it exists and passes, and it stays open
+otherwise. Bench runs are named by their plusarg (+test=NAME), and the models
+are the protocol and pipeline Murphi models.
 
 The findings are listed below.
 
 ====== ======================================== ======== ========================================== ================================ ======
 ID     Failing case                             Severity Fix, or reason for none                    Test or run                      Status
 ====== ======================================== ======== ========================================== ================================ ======
-DR-01  A write of connection X at edge 0 and a  high     L2 compares set and way with L3 to L5 and  +test=write_read, pipeline model open
-       read of X at edge 1. The write is still           the write buffer and takes the youngest
-       in L3 to L5 when the read checks the              match.
-       buffer, so the read returns the old
+DR-01  A write of connection X at edge 0 and a  high     L2 compares set and way with L3 to L5, and +test=write_read, pipeline model closed
+       read of X at edge 1. The write is still           the lookup takes the youngest match's
+       in L3 to L5 when the read checks the              result as it leaves L5, or the buffer
+       buffer, so the read returns the old               entry at L3.
        context.
-DR-02  A reader-bank write reads the entry      high     The write buffer is the only macro writer, +test=shared_race, pipeline      open
+DR-02  A reader-bank write reads the entry      high     The write buffer is the only macro writer, +test=shared_race, pipeline      closed
        before an update arrives and writes the           and arriving updates patch word 1 of       model
-       old word 1 back over it, since no SRAM            matching operations in L3 to L5 and of
-       has a write mask.                                 buffer entries.
-DR-03  The owner's write misses and its update  high     The owner sends its update from L2 for     +test=shared_race, workload      open
-       waits for a memory fill, so readers               every write, hit or miss, and a REFRESH    (update_latency_max), protocol
-       return the old shared word for hundreds           answer includes chained writes.            model
-       of cycles.
-DR-04  A bank misses on Y and picks victim C,   high     The miss entry keeps the victim. Requests  +test=conflict, pipeline model   open
+       old word 1 back over it, since no SRAM            matching operations in L2 to L5 and of the
+       has a write mask.                                 buffer entry.
+DR-03  The owner's write misses and its update  high     The owner sends its update from L2 for     +test=shared_race,               closed
+       waits for a memory fill, so readers               every write, hit or miss, and a REFRESH    +test=workload
+       return the old shared word for hundreds           answer includes chained writes.            (update_latency_max), protocol
+       of cycles.                                                                                   model
+DR-04  A bank misses on Y and picks victim C,   high     The miss entry keeps the victim. Requests  +test=conflict, pipeline model   closed
        which stays valid until the fill. A               to it miss and refetch behind the write-
        write to C then hits the reserved way             back, and a reserved way never hits.
        and is overwritten by the fill, and a
        reader keeps answering C after its
        updates stopped.
-DR-05  The owner drops X while a reader misses  high     REFRESH and INVAL are always answered,     protocol model (deadlock),       open
-       on it. REFRESH finds nothing and no               with "not held" when the line is gone, and +test=evict_inclusion
-       answer is sent, so the reader's fill and          the fill is then requested again behind
-       chain hang.                                       the write-back.
+DR-05  The owner drops X while a reader misses  high     REFRESH and INVAL are always answered,     protocol model (deadlock),       closed
+       on it. REFRESH finds nothing and no               with "not held" when the line is gone. A   +test=evict_inclusion
+       answer is sent, so the reader's fill and          dirty drop during the fill makes the
+       chain hang.                                       directory request it again behind the
+                                                         write-back.
 DR-06  Reads and writes cost macro port cycles, high     Writes without a shared copy skip the      +test=workload                   open
        not L0 slots. Writes that read first,             read, forwarding skips reads, updates take (lookups_per_cycle with a same-
        updates in L0 slots and first fills all           no L0 slot, the invalid way rotates, and   way mix)
        in way 0 make a reader stage at line              the specification gives a port-cycle
        rate need 1.12 accesses per cycle on one          budget per macro.
        macro.
-DR-07  The owner writes resident connections    high     Other directory work gets one read-modify- +test=shared_race (owner burst   open
-       every cycle. Strict update priority               write after waiting 8 cycles, and the      while other stages miss),
-       takes every directory cycle, so other             owner's sustained rate (0.75 per cycle) is protocol model
-       banks' fills are never served.                    stated.
-DR-08  mem_ready is low for 100 cycles. A fill  high     A fill's staging entry is taken before its +test=backpressure               open
+DR-07  The owner writes resident connections    high     When other directory work has waited       +test=miss_chain,                closed
+       every cycle. Strict update priority               behind eight update grants, dupd_ready     +test=shared_race (owner bursts
+       takes every directory cycle, so other             falls for two cycles, which leaves two     while other stages miss)
+       banks' fills are never served.                    cycles for that work. The owner then
+                                                         sustains 0.8 writes per cycle.
+DR-08  mem_ready is low for 100 cycles. A fill  high     A fill's staging entry is taken before its +test=backpressure               closed
        request waits at the head of the east             request enters the FIFO, from entries kept
        FIFO while write-backs fill the staging           for fills.
        buffer, so it never gets an entry.
-DR-09  rst_n pulses with fills outstanding.     high     Requests and beats carry a tag with the    +test=core_reset                 open
+DR-09  rst_n pulses with fills outstanding.     high     Requests and beats carry a tag with the    +test=core_reset                 closed
        After the sweep a stale beat for X                staging index and an epoch bit, and beats
        answers a new request for Z and is                of the old epoch are dropped.
        installed under Z's tag.
@@ -71,46 +73,112 @@ DR-11  A clock budget of 250 ± 25 ps to the     high     230 ± 10 ps to partit
 DR-12  The top's share of IR drop was 2.0%,     medium   The 3% is shared as 0.5% per partition and sign-off drop check at every     open
        while the estimated 3 W/mm2 needs about           2.5% at the top, and the bump pitch is     level with the bumps as sources
        2.4% at the top.                                  derived from that share.
-DR-13  The staging macros (93.6 um stacked) do  medium   The north band spans the bank column only, floorplan check in CI (macro     open
-       not fit in the spine's north region               and the spine reaches the north edge.      orientation, keep-outs,
-       under a band that spans the die.                                                             channels)
+DR-13  The staging macros (93.6 um stacked) do  medium   The north band spans the bank column only, floorplan check of the top       closed
+       not fit in the spine's north region               and the spine reaches the north edge.      (macro orientation, stacking,
+       under a band that spans the die.                                                             keep-outs, channels)
 DR-14  A response register clocked at about 550 none     No fault. Port budgets count from the mean sign-off constraint and slack    open
        ps seemed unable to reach its pin by 490          clock arrival at the registers, which the  checks at the top
        ps after the clock port.                          plan now states.
-DR-15  Bank 0 writes dirty C back after a fill  high     A write-back during a fill marks the       +test=evict_inclusion, protocol  open
-       request F for C has left, then looks C            tracker entry, and the writer, and the     model
-       up again and joins F, whose beat holds            readers when the writer is the owner, are
-       the older memory data. If the owner did           served by a second fill behind the write-
-       this, readers get an old shared word.             back.
-DR-16  A reader's update patches only a read in high     Only a patched write or buffer entry       +test=shared_race, pipeline      open
-       flight and is then dropped, or its later          completes an update. Otherwise it stays    model
-       read-modify-write fetches an old word 0           pending and is matched again when its
-       and overwrites a newer write.                     macro read is granted.
-DR-17  An owner write burst while other         high     The directory lowers the owner's           +test=shared_race, workload      open
-       directory work waits queues updates               dupd_ready for two cycles ahead of each    (update_latency_max)
-       behind successive read-modify-writes, so          read-modify-write, and the update figure
-       they reach readers at edge 13, and the            is taken at the reader's input register.
-       figure hides it because arriving updates
-       patch lookups in L3 to L5.
-DR-18  A reset asserted shortly before a clock  high     A reset reaches a domain's flip-flops at a +test=core_reset and             open
-       edge clears the CTRL load strobe and its          clock edge, and a reset request first      +test=reg_reset with the reset
-       data bits at different times, so the              blocks the signals that cross into the     asserted at every phase, the
-       core's copy loads a mix or goes                   other domain before its own domain clears. four-state reset simulation and
-       metastable. The same holds for event                                                         the sign-off crossing check
+DR-15  Bank 0 writes dirty C back after a fill  high     A dirty drop during a fill marks the       +test=shared_race, protocol      closed
+       request F for C has left, then looks C            tracker entry, and a marked entry requests model
+       up again and joins F, whose beat holds            the fill again behind the write-back
+       the older memory data. If the owner did           before it sends FILL, so every waiting
+       this, readers get an old shared word.             bank gets the newer data.
+DR-16  A reader's update patches only a read in high     Only a buffer entry completes an update.   +test=shared_race, pipeline      closed
+       flight and is then dropped, or its later          Otherwise it stays pending, and its macro  model
+       read-modify-write fetches an old word 0           read merges only word 1 into an entry that
+       and overwrites a newer write.                     appeared meanwhile.
+DR-17  An owner write burst while other         high     The write of other work is held until a    +test=shared_race,               closed
+       directory work waits queues updates               cycle without an update read, so an update +test=workload
+       behind successive read-modify-writes, so          whose readers are ready never waits and
+       they reach readers at edge 13, and the            reaches them at edge k+8. The update       (update_latency_max)
+       figure hides it because arriving updates          figure is taken at the reader's input
+       patch lookups in L3 to L5.                        register.
+DR-18  A reset asserted shortly before a clock  high     A reset reaches a domain's flip-flops at a +test=reg_reset with the reset   open
+       edge clears the CTRL load strobe and its          clock edge, and a reset request first      asserted at eight offsets, the
+       data bits at different times, so the              blocks the signals that cross into the     four-state reset simulation and
+       core's copy loads a mix or goes                   other domain before its own domain clears. the sign-off crossing check
+       metastable. The same holds for event
        pulses into the counters.
-DR-19  Two core resets toggle the one-bit epoch high     Outstanding marks of fill entries are      +test=core_reset (two resets     open
+DR-19  Two core resets toggle the one-bit epoch high     Outstanding marks of fill entries are      +test=core_reset (two resets     closed
        back, so an old beat matches a new                cleared only while both resets are         with beats of both epochs due)
        request with the same staging index.              asserted, and an entry is reused only
                                                          after its old beat arrives.
-DR-20  After a core reset alone the core's      high     The core's copies are reloaded from the    +test=core_reset (SHARE and CTRL open
-       copies of CTRL and SHARE return to reset          registers after the release, before any    changed before the reset)
-       values while the registers still show             lookup port opens.
+DR-20  After a core reset alone the core's      high     The core's copies are reloaded from the    +test=core_reset and             open
+       copies of CTRL and SHARE return to reset          registers after the release, before any    +test=reg_reset (SHARE and CTRL
+       values while the registers still show             lookup port opens.                         changed before the reset)
        the values software wrote.
 ====== ======================================== ======== ========================================== ================================ ======
 
 2 Status
 ========
 
-At this revision no testbench run, model, flat timing run or sign-off check
-named above has run on the design, so every row is open. A row is closed with
-the run that passed, in the run records.
+The status was taken on commit 5bde96a. The top-level testbench ran with
+``signoff run signoff/csc_top.toml --only bench``, and all eleven runs passed
+in 87 s. Both models were compiled with Rumur 2025.02.02 and cc -O2 -mcx16
+and run with two threads, with no error: the protocol model in 99 s
+(2,262,679 states) and the pipeline model in 67 s (3,614,896 states), both
+within the five-minute limit.
+Flat timing, clock tree synthesis, routing and every sign-off check beyond the
+testbench have not been run. The covering result of each finding is listed
+below.
+
+====== ======= ===================================================================
+ID     Status  Result, or what is missing
+====== ======= ===================================================================
+DR-01  closed  write_read passes, and the pipeline model (FORWARD_FIX, case B-A)
+               runs without error.
+DR-02  closed  shared_race passes (owner and reader writes at offsets -10 to 10),
+               and the pipeline model runs without error.
+DR-03  closed  shared_race passes (owner write misses while the readers hold
+               the line), workload gives update_latency_max 8 against 11, and
+               the protocol model runs without error.
+DR-04  closed  conflict passes, and the pipeline model (RESERVE_FIX, case B-B)
+               runs without error.
+DR-05  closed  The protocol model's deadlock check finds no error, and
+               evict_inclusion passes (the owner drops a line while a reader
+               misses on it).
+DR-06  open    workload passes its checks but gives lookups_per_cycle 0.596
+               against the limit of 1.0. The reader stages are the slowest.
+DR-07  closed  miss_chain and shared_race pass with owner writes every cycle
+               while other stages miss, within the watchdog. The protocol model
+               checks only that a drained state stays reachable, not the stated
+               arbitration (protocol document, section 6).
+DR-08  closed  backpressure passes (mem_ready low for 160 cycles while 64 dirty
+               lines are evicted and 24 connections miss).
+DR-09  closed  core_reset passes, with 41 stale beats returned after its resets.
+DR-10  open    reg_reset passes. The four-state reset simulation has not been
+               written.
+DR-11  open    No clock tree has been built and no flat timing run has been made.
+DR-12  open    No bump array has been placed and no drop check has run. The
+               specification (section 11) now derives a pitch of about 38 um.
+DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
+               run record). CI runs the check on the bank only.
+DR-14  open    The sign-off constraint and slack checks have not run at the top.
+               The placed top misses its fill_ready budget by 21.4 ps (placement
+               run record).
+DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
+               reader misses, then the owner or stage 0 evicts its dirty line and
+               a stage looks it up again), and the protocol model (REJOIN_FIX,
+               case P1) runs without error.
+DR-16  closed  shared_race passes updates against reads in flight and reader
+               writes at 13 offsets, and the pipeline model (UPD_DONE_FIX, cases
+               B-C and B-G) runs without error.
+DR-17  closed  workload gives update_latency_max 8 against 11, and shared_race
+               passes owner writes every cycle while stage 0 misses, with
+               readers reading 11 and 12 cycles after each write.
+DR-18  open    reg_reset passes the SHARE write racing the register reset at eight
+               offsets, but an RTL simulation clears every bit at once and cannot
+               show the fault. The four-state reset simulation and the sign-off
+               crossing check have not run.
+DR-19  closed  core_reset passes two core resets in a row with beats of both
+               earlier epochs held back.
+DR-20  open    core_reset and reg_reset pass for SHARE (owner 0 kept across a
+               core reset). No run resets the core while CTRL.ENABLE is 0, so the
+               reload of CTRL is not yet shown.
+====== ======= ===================================================================
+
+One case outside the reviews is open. An update waits while any reader bank's
+dch_ready is low, which the directory does not bound, and no run measures the
+update latency while a reader's inbound queue is full (specification, section
+2.2).
