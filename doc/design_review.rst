@@ -154,9 +154,10 @@ DR-12  open    No bump array has been placed and no drop check has run. The
                specification (section 11) now derives a pitch of about 38 um.
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on the bank only.
-DR-14  open    The sign-off constraint and slack checks have not run at the top.
-               The placed top misses its fill_ready budget by 21.4 ps (placement
-               run record).
+DR-14  open    The early sign-off passed the top's constraint checks (sdc 20 of
+               20) on the placed top (early sign-off run record). The slack check
+               needs a routed top and has not run, and the placed top misses its
+               fill_ready budget by 21.4 ps (placement run record).
 DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
                reader misses, then the owner or stage 0 evicts its dirty line and
                a stage looks it up again), and the protocol model (REJOIN_FIX,
