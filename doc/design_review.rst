@@ -52,7 +52,7 @@ DR-07  The owner writes resident connections    high     When other directory wo
        every cycle. Strict update priority               behind eight update grants, dupd_ready     +test=shared_race (owner bursts
        takes every directory cycle, so other             falls for two cycles, which leaves two     while other stages miss)
        banks' fills are never served.                    cycles for that work. The owner then
-                                                         sustains 0.8 writes per cycle.
+                                                         sustains 0.8 writes per cycle (derived).
 DR-08  mem_ready is low for 100 cycles. A fill  high     A fill's staging entry is taken before its +test=backpressure               closed
        request waits at the head of the east             request enters the FIFO, from entries kept
        FIFO while write-backs fill the staging           for fills.
