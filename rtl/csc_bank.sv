@@ -1683,7 +1683,8 @@ module csc_bank
 
   always_comb begin
     ops_in_flight    = 4'(slot_lookup_q || internal_q.valid) + 4'(l0.valid) + 4'(l1.valid) +
-                       4'(l2.valid) + 4'(l3.valid) + 4'(l4.valid);
+                       4'(l2.valid && l2.has_out) + 4'(l3.valid && l3.has_out) +
+                       4'(l4.valid && l4.has_out);
     allocs_in_flight = 3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
                        3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
                        3'(l1.valid && (l1.kind == KIND_LOOKUP));
