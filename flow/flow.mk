@@ -95,15 +95,19 @@ $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 place-$(1): $$($(1)_PLACED_DEF)
 def-$(1): $$($(1)_PLACED_DEF)
 
-# LEF and SS timing view of the placed layout, for the top
-$(VIEWS_DIR)/$(1)_slow.lib: $$($(1)_PLACED_DEF)
+# LEF and timing views of the placed layout, for the top; the top's flow
+# reads the slow view, sign-off all three
+$(VIEWS_DIR)/$(1)_%.lib: $$($(1)_PLACED_DEF)
 	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $$($(1)_RESULTS)/2_floorplan.sdc > $(VIEWS_DIR)/$(1).sdc
-	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb VIEW_SDC=$(abspath $(VIEWS_DIR))/$(1).sdc \
-	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(1).lef VIEW_LIB=$(abspath $(VIEWS_DIR))/$(1)_slow.lib VIEW_NAME=$(1) \
-	  $$(call router_script,flow/write_abstract.tcl,$(VIEWS_DIR)/$(1).log)
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/2_floorplan.sdc > $(VIEWS_DIR)/$(1)_$$*.sdc
+	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb VIEW_SDC=$(abspath $(VIEWS_DIR))/$(1)_$$*.sdc \
+	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(1).lef VIEW_LIB=$(abspath $$@) VIEW_NAME=$(1) VIEW_CORNER=$$* \
+	  $$(call router_script,flow/write_abstract.tcl,$(VIEWS_DIR)/$(1)_$$*.log)
 
 $(VIEWS_DIR)/$(1).lef: $(VIEWS_DIR)/$(1)_slow.lib
+
+.PHONY: views-$(1)
+views-$(1): $(VIEWS_DIR)/$(1)_slow.lib $(VIEWS_DIR)/$(1)_typical.lib $(VIEWS_DIR)/$(1)_fast.lib
 
 # Floorplan and scan targets held against the placed design
 .PHONY: check-floorplan-$(1)
