@@ -10,7 +10,7 @@
 FLOW_BUILD    := $(BUILD)/flow
 FLOW_THREADS  ?= 6
 PROJECT_ROOT  := $(CURDIR)
-ABSOLUTE_BUILD = $(realpath $(BUILD))
+ABSOLUTE_BUILD = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))
 
 # Packages first, csc_pkg ahead of the packages that import it
 RTL_PACKAGES  := rtl/csc_pkg.sv $(filter-out rtl/csc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
