@@ -126,7 +126,7 @@ No clock tree, hold repair or routing was run, so hold, skew and latency are
 not judged here, and the placed figures rest on ideal clocks. The partition
 views that the top reads are written at SS only, from placed (not routed)
 partitions. The placed bank's equivalence check first ran without the reset
-and without hints, and ended after 16 minutes with no answer (exit 2, "no
-relation between the registers was found; name the reset"); the setup repair
-had rebuilt 670 cones of logic. With the reset and the synthesis stages as
-hints it passes in under a minute. Sign-off's early run is in its own record.
+and without hints, and ended after 16 minutes with no answer (exit 2), having
+paired no registers, since the setup repair had rebuilt 670 cones of logic.
+With the reset named and the synthesis stages as hints it passes in under a
+minute (the check's own lines are in ``tools/log_excerpts.rst``). Sign-off's early run is in its own record.
