@@ -303,6 +303,10 @@ module csc_bank
   logic [INDEX_W-1:0]    job_set;
   logic [CONN_W-1:0]     job_conn;
   logic                  job_shared_valid;
+  logic                  owner_word_q;
+  logic                  owner_job_q;
+  logic [MISS_W-1:0]     owner_entry_q;
+  logic [WORD_W-1:0]     owner_shared_q;
   logic [WORD_W-1:0]     job_shared_word;
   logic                  more;
   logic [MISS_W-1:0]     following;
@@ -581,6 +585,8 @@ module csc_bank
   logic [WORD_W-1:0]     pending_shared_word;
   logic [MISS_W-1:0]     pending_head;
   logic                  pending_head_found;
+  logic                  head_shared_valid;
+  logic [WORD_W-1:0]     head_shared_word;
   logic [MISS_W-1:0]     tail_index;
   logic                  alloc_found;
   logic [MISS_W-1:0]     alloc_index;
@@ -605,6 +611,16 @@ module csc_bank
 
   assign set1 = l1.conn[INDEX_W-1:0];
   assign tag1 = l1.conn[CONN_W-1:INDEX_W];
+
+  // Shared word of the fill's head, with a word landing in this cycle
+  always_comb begin
+    head_shared_valid = entry_shared_valid[l1.entry];
+    head_shared_word  = entry_shared_word[l1.entry];
+    if (owner_word_q && (owner_entry_q == l1.entry)) begin
+      head_shared_valid = 1'b1;
+      head_shared_word  = owner_shared_q;
+    end
+  end
 
   // Tag word, bypassing a tag write one stage ahead
   // The operation one ahead in the same set saw every earlier write, and its
@@ -676,6 +692,10 @@ module csc_bank
           pending_head         = MISS_W'(e);
           pending_shared_valid = entry_shared_valid[e];
           pending_shared_word  = entry_shared_word[e];
+          if (owner_word_q && (owner_entry_q == MISS_W'(e))) begin
+            pending_shared_valid = 1'b1;
+            pending_shared_word  = owner_shared_q;
+          end
         end
       end
     end
@@ -795,8 +815,8 @@ module csc_bank
           l2_result.source        = SOURCE_KNOWN;
           l2_result.insert        = 1'b1;
           l2_tag_write_next     = 1'b1;
-          l2_result.replace_word1      = is_reader && entry_shared_valid[l1.entry];
-          l2_result.word1 = entry_shared_word[l1.entry];
+          l2_result.replace_word1 = is_reader && head_shared_valid;
+          l2_result.word1         = head_shared_word;
           l2_tag_word_next[TAG_FIELD_W*way +: TAG_FIELD_W] =
             {1'b1, ^{1'b1, tag1}, 2'b00, tag1};
           l2_fill       = 1'b1;
@@ -1807,9 +1827,9 @@ module csc_bank
       entry_has_next_next[tail_index] = 1'b1;
       entry_next_next[tail_index]     = alloc_index;
     end
-    if (l2_owner_word && l2_alloc && (l2_alloc_head || pending_head_found)) begin
-      entry_shared_valid_next[l2_owner_entry] = 1'b1;
-      entry_shared_word_next[l2_owner_entry]  = l1.wdata[CTX_W-1:WORD_W];
+    if (owner_word_q) begin
+      entry_shared_valid_next[owner_entry_q] = 1'b1;
+      entry_shared_word_next[owner_entry_q]  = owner_shared_q;
     end
     if (l2_fill) begin
       entry_state_next[l1.entry] = ENTRY_REPLAY;
@@ -1848,8 +1868,8 @@ module csc_bank
           entry_head_next[following]      = 1'b1;
           entry_state_next[following]     = ENTRY_WAIT_WAY;
           entry_retry_next[following]     = 1'b1;
-          entry_shared_valid_next[following] = job_shared_valid;
-          entry_shared_word_next[following]  = job_shared_word;
+          entry_shared_valid_next[following] = job_shared_valid || owner_job_q;
+          entry_shared_word_next[following]  = owner_job_q ? owner_shared_q : job_shared_word;
         end
       end else if (retry_ready) begin
         entry_retry_next[retry_index] = 1'b0;
@@ -1899,15 +1919,31 @@ module csc_bank
     end
     job_next <= job_next_next;
     if (take_internal && !job_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
-      job_set          <= entry_conn[fill_index][INDEX_W-1:0];
-      job_way          <= entry_way[fill_index];
-      job_conn         <= entry_conn[fill_index];
-      job_shared_valid <= entry_shared_valid[fill_index];
-      job_shared_word  <= entry_shared_word[fill_index];
-    end else if (l2_owner_word && l2_alloc && job_active && (l1.conn == job_conn)) begin
-      // the owner's newest chained word while the chain is replayed
+      job_set  <= dch_head_conn[INDEX_W-1:0];
+      job_way  <= entry_way[fill_index];
+      job_conn <= dch_head_conn;
+    end
+    // the head's newest word is taken when its fill passes L2, then each
+    // newer chained word of the owner while the chain is replayed
+    if (owner_job_q) begin
       job_shared_valid <= 1'b1;
-      job_shared_word  <= l1.wdata[CTX_W-1:WORD_W];
+      job_shared_word  <= owner_shared_q;
+    end else if (l2_fill) begin
+      job_shared_valid <= head_shared_valid;
+      job_shared_word  <= head_shared_word;
+    end
+  end
+
+  // The owner's newest chained word lands a cycle after L2, which keeps the
+  // late allocation off the shared-word registers; readers at L2 bypass it
+  always_ff @(posedge clk) begin
+    owner_word_q   <= l2_owner_word && l2_alloc && (l2_alloc_head || pending_head_found);
+    owner_job_q    <= l2_owner_word && l2_alloc && job_active && (l1.conn == job_conn);
+    owner_entry_q  <= l2_owner_entry;
+    owner_shared_q <= l1.wdata[CTX_W-1:WORD_W];
+    if (!rst_n_q) begin
+      owner_word_q <= 1'b0;
+      owner_job_q  <= 1'b0;
     end
   end
 
