@@ -40,7 +40,14 @@ The check found both and exited 1. Its failing lines were:
    FLOORPLAN FAIL: 2 misses
 
 With the macro order wrong, the channel and pin-facing checks of the pairs are
-not run, since the pairs can't be told apart. A broken chain, a pin on the
-wrong edge and an unreadable DEF were not tried on the real design; the chain
-trace was seen to fail on an early netlist whose repair buffers it did not
-yet follow, before it was taught to trace through buffers and inverters.
+not run, since the pairs can't be told apart. A missing DEF ends the check
+with exit 2:
+
+::
+
+   ERROR  can't read the inputs: [Errno 2] No such file or directory: '/nonexistent.def'
+
+A broken chain and a pin on the wrong edge were not put in by hand. The chain
+trace was seen to fail on a real placement whose repair buffers and hold
+cells it did not yet follow (0 of 8,164 flip-flops traced), before it was
+taught to trace through buffers, inverters and hold cells.
