@@ -49,5 +49,5 @@ with exit 2:
 
 A broken chain and a pin on the wrong edge were not put in by hand. The chain
 trace was seen to fail on a real placement whose repair buffers and hold
-cells it did not yet follow (0 of 8,164 flip-flops traced), before it was
+cells it did not yet follow (0 of 8,423 flip-flops traced), before it was
 taught to trace through buffers, inverters and hold cells.
