@@ -51,8 +51,9 @@ Edge  Stage  Work
 1     L1     Tag macro read, dirty flags of the set
 2     L2     Tag compare with the tag word of the operation ahead, way
              select, miss table compare and allocation, victim choice,
-             compare with L3 to L5, pending-update word, owner update
-3     L3     Buffer entry of the set and way, else data macro read
+             compare with L3 to L5, owner update
+3     L3     Buffer entry of the set and way, else data macro read;
+             pending-update word; a drop cancels its pending update
 4     L4     SEC-DED syndromes of both words
 5     L5     Correction, forwarded result, update word, write merge; response
              register, buffer entry, directory request
@@ -75,19 +76,21 @@ then the message at the head of the inbound queue (FILL, INVAL or REFRESH).
 An update (UPD) never takes a slot.
 
 A slot is given only while the write buffer, the request queue and the miss
-table can take what every operation in flight may still need. The conditions
-are listed below. They count every operation from the slot being promised to
-L4, so they are conservative.
+table can take what every operation in flight may still need. The free counts
+are judged a cycle early with one operation more of margin, which keeps them
+off the slot decision's path. The conditions are listed below. No lookup slot
+is given while a chain is being replayed (section 5.3).
 
 ============================== ================================================
 Resource                       A slot is given while
 ============================== ================================================
-Write buffer                   free entries are at least one more than the
-                               writes and fills in flight and the update read
-                               in flight
-Request queue                  free entries are at least one more than the
-                               operations in flight
-Miss table (lookup slots only) free entries are at least one more than the
+Write buffer                   free entries are at least three more than the
+                               writes and fills from the promised slot to L4
+                               and the update read in flight
+Request queue                  free entries are at least two more than the
+                               operations from the promised slot to L1 and
+                               those in L2 to L4 that will send a request
+Miss table (lookup slots only) free entries are at least two more than the
                                lookups in the promised slot, L0 and L1
 Owner hold                     dupd_ready was high at the last edge (owner
                                bank only)
@@ -126,12 +129,14 @@ buffer holds at most one entry for each set and way, and that entry is always
 the newest value of the line. Operations enter it at L5 (writes and fills) and
 from the update read of section 4.2.
 
-The drain takes two cycles. In the first, the lowest-numbered entry is chosen
-and its check bits are encoded into a drain register. In the second, the
-register is written to its macro when L3 does not read that macro, no update
-read of the same set and way is under way, and no writer changes that entry in
-the same cycle. Otherwise the register is held, or dropped and chosen again
-when its entry changed. The entry leaves the buffer in the cycle of its write.
+The drain takes three steps. The lowest-numbered entry not already on its way
+is chosen into a first register, its check bits are encoded into a second,
+and the second is written to its macro in a cycle in which L3 has no
+candidate read of that macro (a lookup that will read the macro or the
+buffer), no update read of the same set and way is under way, and no writer
+changes that entry. Otherwise the register is held, or dropped and chosen
+again when its entry changed. The entry leaves the buffer in the cycle of its
+write.
 
 3.2 Forwarding
 --------------
@@ -151,11 +156,14 @@ A write in a bank that keeps no shared copy (the owner and stage 0 by default)
 writes all 112 bits and needs no data. A write in a reader bank keeps word 1
 and takes the stored entry like a read, and L5 merges the new word 0.
 
-3.3 Pending-update word at L2
+3.3 Pending-update word at L3
 -----------------------------
 
-A lookup that hits a set and way with a pending update takes its word as word
-1 at L5, over the forwarded or read data (section 4).
+A lookup that carries a line's data takes, at L3, the word of a pending update
+of its set and way, and that word replaces word 1 at L5 over the forwarded or
+read data (section 4). A pending update that completes between the lookup's
+L2 and L3 is found in the buffer entry that completed it, and one that arrives
+in that cycle reaches the lookup through the patch of section 4.1.
 
 4 Shared-word updates in a reader bank
 ======================================
@@ -164,7 +172,9 @@ A lookup that hits a set and way with a pending update takes its word as word
 -----------
 
 Updates are taken from the head of the inbound queue beside the pipeline, one
-per cycle. The flag in dch_data bit 0 (Hillock-CSC coherence protocol,
+per cycle. With the queue empty the input register itself is the head, so an
+update held in the input register at edge k+8 (Hillock-CSC partition
+interfaces, section 6) is applied at edge k+9. The flag in dch_data bit 0 (Hillock-CSC coherence protocol,
 decision D4) decides what an update means. The cases are listed below.
 
 ============================================ ===================================
@@ -184,22 +194,26 @@ in the buffer entry. The operation in L2 is patched one cycle later, in L3,
 which keeps the late way select off the patch path. The update is complete
 only when a buffer entry took it. Otherwise it waits in the pending-update
 table (4 entries), where a later update of the same set and way replaces its
-word. An update waits at the head of the queue while the table is full.
+word, also in the cycle in which that entry completes. An update waits at the
+head of the queue while the table is full.
 
 4.2 Read-modify-write
 ---------------------
 
-The oldest pending update completes by patching a buffer entry of its set and
-way when one exists. Otherwise it reads its data macro in a cycle in which L3
-and the drain leave that macro idle, and in the next cycle the corrected word
-0 and the pending word 1 enter the buffer. If an entry of that set and way
+A pending update completes by patching a buffer entry of its set and way when
+one exists. Otherwise the lowest entry other than the one being read reads its
+data macro in a cycle in which L3 and the drain leave that macro idle, one
+read per cycle, and in the next cycle the corrected word 0 and the pending
+word 1 enter the buffer. If an entry of that set and way
 entered the buffer in the meantime, only its word 1 is replaced, and if L5
 enters such an entry in the same cycle, that entry already carries the word.
 Drains of that set and way wait while the read is under way, because a drain
 would let the read's older word 0 follow a newer one into the macro.
 
-A drop or fill of a set and way at L2 cancels its pending update, so that an
-update of a line that is gone never reaches the line that replaces it.
+A fill of a set and way cancels its pending update at L2, and a drop (an
+invalidation, an evict or a victim) at L3, after the dropping operation has
+taken the word. An update of a line that is gone therefore never reaches the
+line that replaces it.
 
 5 Misses, fills and replay
 ==========================
@@ -233,8 +247,9 @@ in the same cycle.
 The first miss to a connection allocates a head and chooses a victim way of
 the set: the first invalid way without a reservation, starting from a
 rotating position, and otherwise the first way without a reservation from the
-same position. The position advances at every choice, so the first fills of
-the sets spread over the four data macros. The victim's dirty flag is
+same position. The way whose chain is being replayed is not chosen until the
+chain has left the table. The position advances at every choice, so the first
+fills of the sets spread over the four data macros. The victim's dirty flag is
 cleared, a dirty victim's entry is read through the normal data path and
 written back at L5, and MISS follows the write-back in the request queue. The
 victim's tag stays in the tag word until the fill rewrites it, and the
@@ -254,9 +269,19 @@ L5 as a buffer entry. In a reader bank a shared word held in the head
 replaces word 1 of the fill data. At L2 the head turns to REPLAY and the
 reservation ends. From then on each entry of the chain is replayed, in order,
 one per L0 slot, ahead of new lookups, and leaves the table when its replay
-enters L0. A replay answers with rsp_hit clear. A new lookup of the same
-connection that arrives during the replay is chained behind the last entry,
-and the replay sequence follows the link made in the same cycle.
+enters L0. A replay answers with rsp_hit clear. No lookup slot is given while a chain is
+replayed, because a lookup that reached L2 after the last entry had left the
+table would pass the replays in flight. A lookup accepted before that is
+chained behind the last entry, and the replay sequence follows the link made
+in the same cycle.
+
+A replayed evict drops the line, so the rest of its chain would miss. The
+replay therefore stops after an evict, and the next entry becomes a head in
+WAIT_WAY, marked for a retry, which chooses a victim and sends MISS. An evict
+that leads such a chain finds nothing to drop: it answers zero data with
+rsp_hit clear, sends nothing, and hands the chain on to its next entry in the
+same way. In the owner bank the new head keeps the newest chained word of the
+whole chain for REFRESH answers.
 
 6 Invalidation, REFRESH and evict
 =================================
@@ -373,11 +398,15 @@ Update, otherwise                 0        none         1 read and 1 drain
 ================================= ======== ============ ========================
 
 A hit stream runs at one lookup per cycle. The smoke simulation of section 12
-took 100 lookups in 100 cycles for five resident connections. Writes
-need a drain each, and a drain waits while L3 reads its macro, so a stream in
-which every lookup and every write fall in one way runs at up to one access
-per cycle on that macro and slows the lookup port through the buffer
-condition of section 2.2.
+took 100 lookups in 100 cycles for five resident connections. Writes and
+update reads need a drain each, the buffer drains one entry per cycle, and a
+drain waits while L3 may read its macro, so write and update traffic fills
+the buffer and then slows the lookup port through the buffer condition of
+section 2.2. In the top-level testbench's workload run, which mixes reads,
+writes, misses and the owner's updates, that condition held the lookup port of
+a reader bank low for about 1,700 of 6,000 cycles and the miss-table
+condition for about 900, and the bench measured 0.596 lookups per cycle
+against the specification's 1.0 (section 12).
 
 10 Decisions
 ============
@@ -434,8 +463,9 @@ section 11.3 show why the alternatives fail where they were checked.
        takes the pins or that register through one multiplexer.
      - Every input must reach a flip-flop through one gate.
    * - B10
-     - The drain chooses and encodes an entry in one cycle and writes it in
-       the next, and the macro port is kept for every L3 candidate read.
+     - The drain chooses an entry, encodes it in the next cycle and writes it
+       in a later one, and the macro port is kept for every L3 candidate
+       read.
      - The drain decision, the entry multiplexer and the encoder together
        missed the macro's setup time by about 190 ps.
    * - B11
@@ -443,6 +473,24 @@ section 11.3 show why the alternatives fail where they were checked.
        word, which every chained write of the owner sets.
      - The newest word of a chained write must be answered (Hillock-CSC
        coherence protocol, section 2.3) without walking the chain.
+   * - B12
+     - The pending-update word is taken at L3, and a drop cancels its pending
+       update at L3 after taking the word. A fill still cancels at L2.
+     - The word select after the late way select missed the period by about
+       190 ps at L2. An evict that cancelled at L2 lost the word it must
+       return (case B-H). A fill that cancelled at L3 would drop an update of
+       its new line that arrived in the cycle between.
+   * - B13
+     - No lookup slot while a chain is replayed; a replay stops after an
+       evict and hands the chain to a retry; the replayed way is not a victim.
+     - A replay that misses is not chained, so a request behind it could
+       pass it (cases B-I and B-J).
+   * - B14
+     - Update reads are issued one per cycle, and a merge into a pending
+       entry that completes in the same cycle keeps the entry.
+     - With one read every two cycles the table filled under the owner's
+       line-rate writes and updates waited 85 to 450 cycles (case B-K), and
+       an update merged into a completing entry was lost.
 
 11 Pipeline model
 =================
@@ -506,10 +554,26 @@ was cut down to these three.
 =========================================== ========== ======= ===========
 Budget per run                              States     Time    Result
 =========================================== ========== ======= ===========
-3 lookups, 2 owner writes (committed)       3,667,261  69 s    no error
-3 lookups, 1 owner write, 1 invalidation    5,344,358  209 s   no error
+3 lookups, 2 owner writes (committed)       3,614,896  65 s    no error
+3 lookups, 1 owner write, 1 invalidation    5,289,837  173 s   no error
 4 lookups, no owner write                   652,475    26 s    no error
 =========================================== ========== ======= ===========
+
+With one constant set to 0, the runs below end as listed. Each error came
+within the first half million states except UPD_FLAG_FIX, and CANCEL_FIX ran
+to the end.
+
+=============== ===================== ========== ===============================
+Constant at 0   Budget                States     Result
+=============== ===================== ========== ===============================
+FORWARD_FIX     committed             396,775    read returned an older word 0
+RESERVE_FIX     4 lookups             438,719    MISS for a connection the bank
+                                                 holds
+UPD_DONE_FIX    committed             525,849    read missed a delivered update
+UPD_FLAG_FIX    committed             3,030,873  read missed a delivered update
+CANCEL_FIX      1 owner write,        5,331,186  no error
+                1 invalidation
+=============== ===================== ========== ===============================
 
 11.3 Cases found
 ----------------
@@ -559,6 +623,32 @@ testbench must include, with the outcome given.
      - Found while the update read was written. A reader write of X passes
        an update of X that waits for its macro read.
      - Both the write's word 0 and the update's word 1 are read back.
+   * - B-H
+     - Found by the model when the pending word moved to L3. A reader evicts
+       X while an update of X waits in the pending table.
+     - The evict returns the update's word.
+   * - B-I
+     - Found by the top-level testbench (evict_inclusion). Stage 0 reads X
+       (a miss), then evicts X, writes X and evicts X again, all before the
+       fill.
+     - The read and the first evict return X, the write misses again and
+       returns its own data after a second fill, and the second evict
+       returns zero data with rsp_hit clear.
+   * - B-J
+     - Found by the top-level testbench (conflict). A write of X waits for
+       its fill, and a read of X is accepted in the cycle after the fill.
+     - The write's response leaves before the read's.
+   * - B-K
+     - Found by the top-level testbench (workload, shared_race). Stage 1
+       writes different resident connections at its line-rate share while
+       stages 2 and 3 read them.
+     - Every reader lookup at least 7 cycles after an owner write returns
+       that write's word or a newer one.
+   * - B-L
+     - Found by the top-level testbench (conflict). Stage 1's chain of X
+       holds write W1, an evict and write W2; after the fill and the evict,
+       stage 2 misses on X and the directory sends REFRESH to stage 1.
+     - REFRESH answers held with W2's word, and stage 2 reads W2's word.
 
 11.4 What the model leaves out
 ------------------------------
@@ -573,26 +663,45 @@ and the top-level testbench must cover:
   a second pending update;
 * the lookup port's conditions on free entries, which are modelled, but at
   the model's sizes, and the request queue's one request per two cycles;
-* the two-cycle drain and the L3 read kept for a candidate read, which the
-  RTL adds to the model's one-cycle drain, and the one-cycle delay of the
-  patch of the operation in L2;
+* the three-step drain and the L3 read kept for a candidate read, which the
+  RTL adds to the model's one-cycle drain, the one-cycle delay of the patch
+  of the operation in L2, and the update reads issued one per cycle;
+* the rules of section 5.3 for a replayed evict, the protected way and the
+  closed lookup port during a replay, which need more lookups than the model
+  can take and which the top-level testbench covers (cases B-I and B-J);
 * ECC, injection, the reset sweep and back-pressure on dreq and wb.
 
 12 Status
 =========
 
 The RTL has been run in a short directed smoke simulation, which is not part
-of the repository, at stages 0, 1 and 2, with no failure. It fills connections through FILL, reads them back
-to back (one lookup per cycle, response register at edge 5), writes and reads
-one connection at 1 to 4 cycles, sends an update while a read is in L4 and
-one beside a write, a flagged update while a fill waits and a held-copy update
-behind a fill, makes conflict misses with dirty victims, invalidates a dirty
-line and one that is not held, answers REFRESH in the owner, injects a single
-and a double error, lowers dupd_ready for two cycles, and evicts. The
-top-level testbench has not been run on it.
+of the repository, at stages 0, 1 and 2, with no failure. It fills
+connections through FILL, reads them back to back (one lookup per cycle,
+response register at edge 5), writes and reads one connection at 1 to 4
+cycles, sends an update while a read is in L4 and one beside a write, a
+flagged update while a fill waits and a held-copy update behind a fill, makes
+conflict misses with dirty victims, invalidates a dirty line and one that is
+not held, answers REFRESH in the owner, injects a single and a double error,
+lowers dupd_ready for two cycles, and evicts.
 
-The first synthesis at SS gives about 37,600 cells, of which 8,423 are
-flip-flops, against the 19,000 of the plan, and a worst slack of -16 ps before
-layout with the SRAM timing models at typical. The flip-flops are led by the
-miss table (1,624 bits at 8 entries), the inbound queue (1,224), the request
-queue (1,240), the dirty flags (1,024) and the write buffer (984).
+The top-level testbench was also run on the bank together with the directory
+and top RTL as they stood in the working tree. All eleven runs end in BENCH
+PASS. The workload run printed the figures below.
+
+============================ ======== ============= ==========================
+Figure                       Measured Limit         Result
+============================ ======== ============= ==========================
+lookups_per_cycle            0.596    at least 1.0  missed (section 9)
+hit_latency_max              6        at most 9     met
+update_latency_max           8        at most 11    met
+============================ ======== ============= ==========================
+
+The first synthesis at SS, with the SRAM timing models at typical, gives
+37,085 cells, of which 8,701 are flip-flops, against the 19,000 of the plan,
+and a worst slack of -8 ps before layout. The flip-flops are led by the miss
+table (about 1,650 bits at 8 entries), the request queue (about 1,250), the
+inbound queue (about 1,230), the dirty flags (1,024) and the write buffer
+(984). Every port register drives its port through an inverter, because the
+kit's flip-flops have an inverted output only, and the synthesis estimate of
+the layout puts those outputs about 135 ps over the partition budget of 754
+ps outside the bank.
