@@ -174,8 +174,9 @@ in that cycle reaches the lookup through the patch of section 4.1.
 Updates are taken from the head of the inbound queue beside the pipeline, one
 per cycle. With the queue empty the input register itself is the head, so an
 update held in the input register at edge k+8 (Hillock-CSC partition
-interfaces, section 6) is applied at edge k+9. The flag in dch_data bit 0 (Hillock-CSC coherence protocol,
-decision D4) decides what an update means. The cases are listed below.
+interfaces, section 6) is applied at edge k+9. The flag in dch_data bit 0
+(Hillock-CSC coherence protocol, decision D4) decides what an update means. The
+cases are listed below.
 
 ============================================ ===================================
 Update                                       Action
@@ -202,13 +203,13 @@ head of the queue while the table is full.
 
 A pending update completes by patching a buffer entry of its set and way when
 one exists. Otherwise the lowest entry other than the one being read reads its
-data macro in a cycle in which L3 and the drain leave that macro idle, one
-read per cycle, and in the next cycle the corrected word 0 and the pending
-word 1 enter the buffer. If an entry of that set and way
-entered the buffer in the meantime, only its word 1 is replaced, and if L5
-enters such an entry in the same cycle, that entry already carries the word.
-Drains of that set and way wait while the read is under way, because a drain
-would let the read's older word 0 follow a newer one into the macro.
+data macro in a cycle in which L3 and the drain leave that macro idle, one read
+per cycle, and in the next cycle the corrected word 0 and the pending word 1
+enter the buffer. If an entry of that set and way entered the buffer in the
+meantime, only its word 1 is replaced, and if L5 enters such an entry in the
+same cycle, that entry already carries the word. Drains of that set and way
+wait while the read is under way, because a drain would let the read's older
+word 0 follow a newer one into the macro.
 
 A fill of a set and way cancels its pending update at L2, and a drop (an
 invalidation, an evict or a victim) at L3, after the dropping operation has
@@ -263,17 +264,16 @@ victim then.
 
 A FILL at the head of the queue is taken when no replay is under way and it
 finds the connection's head in WAIT_FILL. A FILL without such a head is a
-message the bank does not expect and is dropped. The fill step writes the
-tag field (valid, parity, tag), clears the dirty flag, and enters the data at
-L5 as a buffer entry. In a reader bank a shared word held in the head
-replaces word 1 of the fill data. At L2 the head turns to REPLAY and the
-reservation ends. From then on each entry of the chain is replayed, in order,
-one per L0 slot, ahead of new lookups, and leaves the table when its replay
-enters L0. A replay answers with rsp_hit clear. No lookup slot is given while a chain is
-replayed, because a lookup that reached L2 after the last entry had left the
-table would pass the replays in flight. A lookup accepted before that is
-chained behind the last entry, and the replay sequence follows the link made
-in the same cycle.
+message the bank does not expect and is dropped. The fill step writes the tag
+field (valid, parity, tag), clears the dirty flag, and enters the data at L5 as
+a buffer entry. In a reader bank a shared word held in the head replaces word 1
+of the fill data. At L2 the head turns to REPLAY and the reservation ends. From
+then on each entry of the chain is replayed, in order, one per L0 slot, ahead
+of new lookups, and leaves the table when its replay enters L0. A replay
+answers with rsp_hit clear. No lookup slot is given while a chain is replayed,
+because a lookup that reached L2 after the last entry had left the table would
+pass the replays in flight. A lookup accepted before that is chained behind the
+last entry, and the replay sequence follows the link made in the same cycle.
 
 A replayed evict drops the line, so the rest of its chain would miss. The
 replay therefore stops after an evict, and the next entry becomes a head in
@@ -293,13 +293,14 @@ flag. Otherwise it answers INVAL_ACK with held clear.
 
 A REFRESH step, in the owner bank, answers REFRESH_ACK in pipeline order. If
 the connection has miss entries, the answer carries the newest word 1 of a
-chained write (every write of the owner that is allocated in the table writes
-the head's shared word), or held clear if none of the chained requests is a
-write. If the connection is held, the answer carries word 1 as a read would
-see it, with forwarding. Otherwise held is clear. A REFRESH step is taken only
-between replays, so a connection whose fill is being replayed has no entries
-left by then. The answer leaves at L5, after the owner update of every write
-ahead of it, which leaves from L2.
+chained write, or held clear if none of the chained requests is a write. Every
+write of the owner that is allocated in the table writes the head's shared word
+one cycle after its L2, and a REFRESH in L2 in that cycle takes the word
+through a bypass. If the connection is held, the answer carries word 1 as a
+read would see it, with forwarding. Otherwise held is clear. A REFRESH step is
+taken only between replays, so a connection whose fill is being replayed has no
+entries left by then. The answer leaves at L5, after the owner update of every
+write ahead of it, which leaves from L2.
 
 An evict opcode that hits drops the line like an INVAL step, answers with the
 dropped context and rsp_hit set, and sends EVICT, after the write-back if the
