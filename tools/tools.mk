@@ -65,3 +65,10 @@ equivalence_check = cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 
                     status=$$?; tail -5 $(1)/check.log; exit $$status
 
 EQUIVALENCE_INPUTS := $(TOOLS_DIR)/eqcheck_job.yaml $(TOOLS_DIR)/tools.mk
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+# $(call four_state_simulation,FILE_LIST,TOP,SEED,LOG)
+four_state_simulation = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1; \
+                        status=$$?; tail -3 $(4); exit $$status
