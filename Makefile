@@ -10,7 +10,7 @@ THREADS    ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help model bench lock-check ci signoff-early signoff-quick signoff
+.PHONY: help model bench ci signoff-quick xcheck
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -64,4 +64,16 @@ ci:
 	  "floorplan-csc_bank=$(MAKE) --no-print-directory check-floorplan-csc_bank" \
 	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def --out $(BUILD)/signoff/csc_bank.early" \
 	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/synth/csc_dir.v --out $(BUILD)/signoff/csc_dir.early" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/synth/csc_top.v --out $(BUILD)/signoff/csc_top.early"
+
+# ----------------------------------------------------------------------------
+# Four-state check of the control outputs after reset
+# ----------------------------------------------------------------------------
+XCHECK_SEEDS ?= 1 2 3
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@for seed in $(XCHECK_SEEDS); do \
+	  ( $(call four_state_simulation,tb/xcheck.f,csc_xcheck_tb,$$seed,$(BUILD)/xcheck/seed$$seed.log) ) || exit 1; \
+	done
