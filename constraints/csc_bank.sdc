@@ -108,7 +108,9 @@ port_budget scan_out $budget_max $budget_min
 
 # In function mode scan_en holds every scan mux on D, so nothing that enters
 # at scan_in or leaves at scan_out is data there; setup is cut, hold kept.
-if {$mode ne "shift"} {
+# Before the scan flip-flops are swapped in, no path reaches these ports.
+set scan_cells [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {$mode ne "shift" && [llength $scan_cells]} {
   set_false_path -setup -from [get_ports scan_in*]  ;# scan input unused in function mode
   set_false_path -setup -to   [get_ports scan_out*] ;# scan output unused in function mode
 }
