@@ -8,6 +8,10 @@
 # tree, since with ideal clocks it would only pad the scan paths.
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The constraints again: their scan exceptions apply once the scan
+# flip-flops are in, which is after the flow first read them
+read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100

@@ -22,6 +22,7 @@ export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
+export PROJECT_SDC          = $(SDC_FILE)
 
 # ============================================================================
 # Floorplan
