@@ -101,7 +101,7 @@ $(VIEWS_DIR)/$(1)_%.lib: $$($(1)_PLACED_DEF)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $$($(1)_RESULTS)/2_floorplan.sdc > $(VIEWS_DIR)/$(1)_$$*.sdc
 	PLACED_ODB=$$(abspath $$($(1)_RESULTS))/3_5_place_dp.odb VIEW_SDC=$(abspath $(VIEWS_DIR))/$(1)_$$*.sdc \
-	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(1).lef VIEW_LIB=$(abspath $$@) VIEW_NAME=$(1) VIEW_CORNER=$$* \
+	  VIEW_LEF=$(abspath $(VIEWS_DIR))/$(1).lef VIEW_LIB=$$(abspath $$@) VIEW_NAME=$(1) VIEW_CORNER=$$* \
 	  $$(call router_script,flow/write_abstract.tcl,$(VIEWS_DIR)/$(1)_$$*.log)
 
 $(VIEWS_DIR)/$(1).lef: $(VIEWS_DIR)/$(1)_slow.lib
