@@ -7,7 +7,7 @@ Placement of every level at SS
 
 Every level was taken through floorplan, power grid, scan swap, global
 placement, scan stitching, port buffering and design repair, detailed
-placement and setup repair, at commit 4513c00 (a clean export of that
+placement and setup repair, at commit 11b834f (a clean export of that
 commit), with the commands below on 6 threads.
 
 ::
@@ -16,31 +16,34 @@ commit), with the commands below on 6 threads.
    make place-csc_bank check-floorplan-csc_bank eqcheck-bank-placed
    make place-csc_dir  check-floorplan-csc_dir
    make place-csc_top  check-floorplan-csc_top
+   make views-csc_bank views-csc_dir
 
 The top places the partitions by a LEF and an SS timing view written from
 their placed layouts (``build/flow/views``). Timing is that of the legal
 placement at SS, with ideal clocks, wires estimated from placement, 5%
 derates early and late on cells and nets, 10% on the SRAMs and 28 ps of setup
-uncertainty, as the constraints set them. All of it, synthesis and both
-equivalence checks included, took 3 minutes 35 seconds.
+uncertainty, as the constraints set them. The constraints are read again
+before the repair, so that their scan exceptions, which need the scan
+flip-flops, apply. All of it, synthesis, both equivalence checks and the
+partitions' views at three corners included, took 4 minutes 53 seconds.
 
 2 Results
 =========
 
 The placed figures of each level are listed below. Utilization counts cells,
 taps and macros over the core; at the top the partitions count as macros by
-their outlines, and the top's own cells fill 9.6% of the core around them.
+their outlines, and the top's own cells fill 9.3% of the core around them.
 The SLVT share counts placed cells without taps and macros.
 
 ========== ============== ====== ======= ====== ========== ====== ==========
 Level      Outline (um)   Util.  Cells   SLVT   Scan       WNS    TNS
                                                 flip-flops (ps)   (ps)
 ========== ============== ====== ======= ====== ========== ====== ==========
-csc_bank   264.8 x 88.0   56.1%  42,508  12.9%  8,553 in   +40.7  0
+csc_bank   268.7 x 88.0   55.8%  42,473  11.4%  8,701 in   +30.1  0
                                                 2 chains
-csc_dir    61.8 x 190.0   55.2%  22,683  12.1%  4,643 in   +19.2  0
+csc_dir    62.3 x 190.0   55.3%  23,117  13.5%  4,643 in   +24.2  0
                                                 2 chains
-csc_top    354.6 x 531.9  60.4%  31,784  12.9%  5,207 in   -21.4  -21.4
+csc_top    358.9 x 538.7  59.7%  32,025  8.8%   5,207 in   -14.6  -387.8
                                                 2 chains
 ========== ============== ====== ======= ====== ========== ====== ==========
 
@@ -50,11 +53,11 @@ each proved equal to the RTL by ``make eqcheck-bank`` and ``make
 eqcheck-bank-placed`` (exit 0, from two ticks of rst_n low, with scan_en and
 test_mode held at 0 and the SRAMs compared at their pins).
 
-The outlines follow from the netlists. The bank is 265 um wide in place of the
+The outlines follow from the netlists. The bank is 269 um wide in place of the
 planned 185 um, because its cell area is twice the estimate (see the
 synthesis record), and the top's outline, which keeps 1.5:1 and holds a bank,
 the 10 um vertical channel, the directory and the east strip in its width,
-grows from 268 x 402 um to 354.6 x 531.9 um. The extra height goes to the
+grows from 268 x 402 um to 358.9 x 538.7 um. The extra height goes to the
 north band.
 
 3 Cause and fix
@@ -95,37 +98,45 @@ Fences and setup repair             +42.3 / 0                 ec539d4
 Fences and setup repair             +42.3 / 0    -31.3 / -75  5e3dc68
 Fences and setup repair             +40.7 / 0    -21.4 /      4513c00
                                                  -21.4
+Constraints read again before       +30.1 / 0    -14.6 /      11b834f
+repair                                           -387.8
 =================================== ============ ============ ===============
+
+The RTL of the bank and the top changed between the commits of the last three
+rows as well, so only the first three rows compare the flow's settings alone.
 
 4 What still fails
 ==================
 
-At the top one path misses:
+At the top endpoints miss by at most 14.6 ps, 387.8 ps in all. The worst are
+the fill link's select registers and a response output:
 
 ::
 
-   Startpoint: u_dir (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: fill_ready (output port clocked by clk)
-                 0.0  120.4  120.4 ^ u_dir/stg_rd_valid (csc_dir)
-                     -520.0  395.0   output external delay
-                              -21.4   slack (VIOLATED)
+   Startpoint: fill_valid (input port clocked by clk)
+   Endpoint: u_fill.in_select_q[26]$_DFFE_PP_
+                      520.0  520.0 v input external delay
+     22   13.2   22.9   30.8  873.5 v load_slew16552/Y (BUFx6f_ASAP7_75t_SL)
+                                -14.6   slack (VIOLATED)
+   u_response.rsp_hit[2] -> rsp2_hit                       -14.4 ps
 
-fill_ready is decided from the directory's staging read in the middle of the
-east spine and leaves at the north-west corner, about 250 um away, within the
-fill link's 395 ps. At commit 5e3dc68 rsp3_valid (-24.5 ps) and the core
-reset's one-period bound to its synchronizer (-9.6 ps) missed as well; both
-met at 4513c00. The top also reports three slew misses (up to 454 ps against
-320 ps), on the D pins of fenced response registers (rsp_valid[1],
-rsp_hit[1] and rsp_hit[2]), whose inputs cross from the banks into the east
+fill_valid enters at the north-west corner with 520 ps of its period gone and
+fans out to the select registers of the whole fill entry. At commit 4513c00
+the worst path was fill_ready (-21.4 ps), decided from the directory's staging
+read in the middle of the east spine and leaving at the north-west corner;
+at 5e3dc68 rsp3_valid (-24.5 ps) and the core reset's one-period bound to its
+synchronizer (-9.6 ps) missed as well. The top also reports slew misses of
+up to 620 ps against 320 ps around the fenced response registers
+(rsp_hit[1], rsp_hit[2]), whose inputs cross from the banks into the east
 strip. These are left to the top's RTL and to the next layout run.
 
 5 What was not run
 ==================
 
 No clock tree, hold repair or routing was run, so hold, skew and latency are
-not judged here, and the placed figures rest on ideal clocks. The partition
-views that the top reads are written at SS only, from placed (not routed)
-partitions. The placed bank's equivalence check first ran without the reset
+not judged here, and the placed figures rest on ideal clocks. The top's flow
+reads the partitions' slow views; typical and fast views are written too, each
+in a session of its own, all from placed (not routed) partitions. The placed bank's equivalence check first ran without the reset
 and without hints, and ended after 16 minutes with no answer (exit 2), having
 paired no registers, since the setup repair had rebuilt 670 cones of logic.
 With the reset named and the synthesis stages as hints it passes in under a

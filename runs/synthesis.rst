@@ -5,7 +5,7 @@ Synthesis of every level
 1 Run
 =====
 
-The full-size RTL was synthesized at commit 4513c00 (a clean export of that
+The full-size RTL was synthesized at commit 11b834f (a clean export of that
 commit, MISS_ENTRIES = 8), with the command below. Each level
 is synthesized at SS (0.63 V, 100 C) against its own constraints in function
 mode, with the settings that ``tools/README.rst`` lists. The top reads the
@@ -31,23 +31,23 @@ specification's estimates.
 Level      Cells    Registers  Macros    Cell area    Planned cells  Ratio
                                          (um2)
 ========== ======== ========== ========= ============ ============== ========
-csc_bank   36,508   8,553      5         5,315        19,000         1.92
-csc_dir    20,369   4,643      2         2,954        22,000         0.93
+csc_bank   37,085   8,701      5         5,486        19,000         1.95
+csc_dir    20,882   4,643      2         3,003        22,000         0.95
 csc_top    19,557   5,213      2 + 5     2,880        11,000         1.78
                                blocks
 ========== ======== ========== ========= ============ ============== ========
 
-The four banks, the directory and the top come to 185,958 cells, against
-about 109,000 planned. The bank's flip-flops alone (8,553, close to a quarter
+The four banks, the directory and the top come to 188,779 cells, against
+about 109,000 planned. The bank's flip-flops alone (8,701, close to a quarter
 of its cells) hold the miss table, the write buffer, the 256 x 4 dirty flags
 and the pipeline registers. MISS_ENTRIES was left at 8: the count is reported
 here, and the choice of size is the RTL's. Earlier bank revisions gave 38,454
-cells (commit d5dde48) and 37,139 (commit 5e3dc68), with the same directory
-and top.
+cells (commit d5dde48), 37,139 (commit 5e3dc68) and 36,508 (commit 4513c00),
+and the directory gave 20,369 before commit 11b834f, with the same top.
 
-At 54% utilization the bank's cell area gives a bank of 264.8 x 88 um in
+At 54% utilization the bank's cell area gives a bank of 268.7 x 88 um in
 place of the 185 x 88 um of the plan, and the top's outline grows with it to
-354.6 x 531.9 um (see the placement record).
+358.9 x 538.7 um (see the placement record).
 
 3 Timing estimate
 =================
@@ -58,9 +58,9 @@ with ideal clocks. The worst paths it names are listed below.
 ========== ============= ====================================================
 Level      Estimate      Latest path
 ========== ============= ====================================================
-csc_bank   missed by     u_outq.slots[0][70] to wb_data[70]; by ideal
-           135 ps        timing pend_valid[3] to rmw_busy, slack -28 ps
-csc_dir    missed by     u_engine.dch_way[0] to the dch_way[0] port
+csc_bank   missed by     u_outq.slots[0][62] to wb_data[62]; by ideal
+           135 ps        timing u_tags.u_macro to entry_retry[0], slack -8 ps
+csc_dir    missed by     u_engine.init_done to the cfg_init_done port
            83 ps
 csc_top    met, 4 ps     u_writeback.push_last_q[1] to u_east.fifo_q
            spare
