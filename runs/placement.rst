@@ -102,8 +102,9 @@ Constraints read again before       +30.1 / 0    -14.6 /      11b834f
 repair                                           -387.8
 =================================== ============ ============ ===============
 
-The RTL of the bank and the top changed between the commits of the last three
-rows as well, so only the first three rows compare the flow's settings alone.
+The RTL of the bank and the directory changed between the commits of the last
+three rows as well, so only the first three rows compare the flow's settings
+alone.
 
 4 What still fails
 ==================
