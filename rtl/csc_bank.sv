@@ -817,8 +817,14 @@ module csc_bank
           l2_tag_write_next     = 1'b1;
           l2_result.replace_word1 = is_reader && head_shared_valid;
           l2_result.word1         = head_shared_word;
-          l2_tag_word_next[TAG_FIELD_W*way +: TAG_FIELD_W] =
-            {1'b1, ^{1'b1, tag1}, 2'b00, tag1};
+          // Constant slices: a variable part-select on the left comes back
+          // from Yosys as a select from a negative index, which Verilator
+          // reads as zero
+          for (int w = 0; w < WAYS; w++) begin
+            if (way == WAY_W'(w)) begin
+              l2_tag_word_next[TAG_FIELD_W*w +: TAG_FIELD_W] = {1'b1, ^{1'b1, tag1}, 2'b00, tag1};
+            end
+          end
           l2_fill       = 1'b1;
           l2_cancel     = 1'b1;
           l2_cancel_way = way;
@@ -970,7 +976,11 @@ module csc_bank
     // Drop of a held line: the tag word loses the way
     if (drop) begin
       l2_tag_write_next = 1'b1;
-      l2_tag_word_next[TAG_FIELD_W*hit_way +: TAG_FIELD_W] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (hit_way == WAY_W'(w)) begin
+          l2_tag_word_next[TAG_FIELD_W*w +: TAG_FIELD_W] = '0;
+        end
+      end
       l2_result.cancel  = 1'b1;
       dirty_write       = 1'b1;
       dirty_way         = hit_way;
