@@ -234,9 +234,14 @@ module csc_dir_tracker
         end else if (beat_valid && (beat_index == TRACKER_W'(t)) && (state[t] == T_MEMORY)) begin
           state[t] <= T_BEAT;
         end
-        if (add_bank && select[t]) begin
-          mask[t][add_bank_index]           <= 1'b1;
-          way[t][2*add_bank_index +: WAY_W] <= add_bank_way;
+        // One compare per bank: synthesis writes a part-select at a
+        // variable base, on the left of an assignment, as a read at a
+        // negative base, which the simulator takes for zero.
+        for (int b = 0; b < NUM_STAGES; b++) begin
+          if (add_bank && select[t] && (add_bank_index == 2'(b))) begin
+            mask[t][b]           <= 1'b1;
+            way[t][2*b +: WAY_W] <= add_bank_way;
+          end
         end
         if (clear_flags && select[t]) begin
           dropped[t] <= 1'b0;
