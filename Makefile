@@ -56,16 +56,16 @@ ci:
 	  "sources-csc_top=signoff run signoff/csc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_top.ci" \
 	  "sources-csc_bank=signoff run signoff/csc_bank.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_bank.ci" \
 	  "sources-csc_dir=signoff run signoff/csc_dir.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_dir.ci" \
-	  "synthesis-csc_bank=$(MAKE) --no-print-directory synth-csc_bank" \
-	  "synthesis-csc_dir=$(MAKE) --no-print-directory synth-csc_dir" \
-	  "synthesis-csc_top=$(MAKE) --no-print-directory synth-csc_top" \
-	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
-	  "equivalence-csc_bank=$(MAKE) --no-print-directory eqcheck-bank-placed" \
-	  "floorplan-csc_bank=$(MAKE) --no-print-directory check-floorplan-csc_bank" \
-	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def --out $(BUILD)/signoff/csc_bank.early" \
-	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/synth/csc_dir.v --out $(BUILD)/signoff/csc_dir.early" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/synth/csc_top.v --out $(BUILD)/signoff/csc_top.early"
+	  "synthesis=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
+	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
+	  "placement-csc_dir=$(MAKE) --no-print-directory place-csc_dir" \
+	  "placement-csc_top=$(MAKE) --no-print-directory place-csc_top" \
+	  "equivalence-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
+	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def -j $(THREADS) --out $(BUILD)/signoff/csc_bank.early" \
+	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early" \
+	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early"
 
 # ----------------------------------------------------------------------------
 # Four-state check of the control outputs after reset

@@ -156,6 +156,6 @@ $(FLOW_BUILD)/csc_bank/equivalence/placed.pass: $(FLOW_BUILD)/csc_bank/equivalen
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/placed)
 	touch $@
 
-.PHONY: eqcheck-bank eqcheck-bank-placed
-eqcheck-bank: $(FLOW_BUILD)/csc_bank/equivalence/synth.pass
-eqcheck-bank-placed: $(FLOW_BUILD)/csc_bank/equivalence/placed.pass
+.PHONY: equivalence-bank equivalence-bank-placed
+equivalence-bank: $(FLOW_BUILD)/csc_bank/equivalence/synth.pass
+equivalence-bank-placed: $(FLOW_BUILD)/csc_bank/equivalence/placed.pass

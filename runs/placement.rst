@@ -12,8 +12,8 @@ commit), with the commands below on 6 threads.
 
 ::
 
-   make synth-csc_bank synth-csc_dir synth-csc_top eqcheck-bank
-   make place-csc_bank check-floorplan-csc_bank eqcheck-bank-placed
+   make synth-csc_bank synth-csc_dir synth-csc_top equivalence-bank
+   make place-csc_bank check-floorplan-csc_bank equivalence-bank-placed
    make place-csc_dir  check-floorplan-csc_dir
    make place-csc_top  check-floorplan-csc_top
    make views-csc_bank views-csc_dir
@@ -49,8 +49,8 @@ csc_top    358.9 x 538.7  59.7%  32,025  8.8%   5,207 in   -14.6  -387.8
 
 The floorplan check passed at every level with no miss. The synthesized bank
 and the placed bank (its chains stitched, scan_out taken off both sides) were
-each proved equal to the RTL by ``make eqcheck-bank`` and ``make
-eqcheck-bank-placed`` (exit 0, from two ticks of rst_n low, with scan_en and
+each proved equal to the RTL by ``make equivalence-bank`` and ``make
+equivalence-bank-placed`` (exit 0, from two ticks of rst_n low, with scan_en and
 test_mode held at 0 and the SRAMs compared at their pins).
 
 The outlines follow from the netlists. The bank is 269 um wide in place of the

@@ -14,6 +14,13 @@ synth = "build/flow/csc_top/synth/csc_top.v"
 def   = "build/flow/csc_top/final/csc_top.def"
 gds   = "build/flow/csc_top/final/csc_top.gds"
 
+# The partitions' scan chains keep their shift budget in function mode too
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Port budgets in scan shift, beyond the scan ports
 [[timing.port]]
 name      = "*"
