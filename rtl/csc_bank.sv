@@ -225,7 +225,7 @@ module csc_bank
   logic [WAYS-1:0]       data_ce;
   logic [WAYS-1:0]       data_we;
   logic [INDEX_W-1:0]    data_addr [WAYS];
-  logic [ENTRY_W-1:0]    data_wdata;
+  logic [ENTRY_W-1:0]    data_wdata [WAYS];
   logic [ENTRY_W-1:0]    data_rdata [WAYS];
 
   // Write buffer
@@ -425,7 +425,7 @@ module csc_bank
     .ce    (data_ce[0]),
     .we    (data_we[0]),
     .addr  (data_addr[0]),
-    .wdata (data_wdata),
+    .wdata (data_wdata[0]),
     .rdata (data_rdata[0])
   );
 
@@ -434,7 +434,7 @@ module csc_bank
     .ce    (data_ce[1]),
     .we    (data_we[1]),
     .addr  (data_addr[1]),
-    .wdata (data_wdata),
+    .wdata (data_wdata[1]),
     .rdata (data_rdata[1])
   );
 
@@ -443,7 +443,7 @@ module csc_bank
     .ce    (data_ce[2]),
     .we    (data_we[2]),
     .addr  (data_addr[2]),
-    .wdata (data_wdata),
+    .wdata (data_wdata[2]),
     .rdata (data_rdata[2])
   );
 
@@ -452,7 +452,7 @@ module csc_bank
     .ce    (data_ce[3]),
     .we    (data_we[3]),
     .addr  (data_addr[3]),
-    .wdata (data_wdata),
+    .wdata (data_wdata[3]),
     .rdata (data_rdata[3])
   );
 
@@ -1247,21 +1247,17 @@ module csc_bank
   // ==========================================================================
   // Data macro ports: L3 read, buffer drain, update read
   // ==========================================================================
-  logic                  drain_valid;
-  logic [WBUF_W-1:0]     drain_index;
-  logic                  drain_pick;
-  logic [WBUF_W-1:0]     drain_pick_index;
-  logic                  drain_a_valid;
-  logic [WBUF_W-1:0]     drain_a_index;
-  logic [INDEX_W-1:0]    drain_a_set;
-  logic [WAY_W-1:0]      drain_a_way;
-  logic [CTX_W-1:0]      drain_a_data;
-  logic                  drain_q_valid;
-  logic [WBUF_W-1:0]     drain_q_index;
-  logic [INDEX_W-1:0]    drain_q_set;
-  logic [WAY_W-1:0]      drain_q_way;
-  logic [ENTRY_W-1:0]    drain_q_data;
-  logic                  drain_a_move;
+  logic [WAYS-1:0]       drain_valid;
+  logic [WAYS-1:0]       drain_pick;
+  logic [WBUF_W-1:0]     drain_pick_index [WAYS];
+  logic [WAYS-1:0]       drain_a_valid;
+  logic [WBUF_W-1:0]     drain_a_index    [WAYS];
+  logic [WAYS-1:0]       drain_q_valid;
+  logic [WBUF_W-1:0]     drain_q_index    [WAYS];
+  logic [INDEX_W-1:0]    drain_q_set      [WAYS];
+  logic [ENTRY_W-1:0]    drain_q_data     [WAYS];
+  logic [WAYS-1:0]       drain_a_move;
+  logic [WAYS-1:0]       inject_way;
   logic [WBUF_ENTRIES-1:0] buf_changed;
   logic                  rmw_issue;
   logic [PEND_W-1:0]     rmw_issue_index;
@@ -1308,59 +1304,67 @@ module csc_bank
     end
   end
 
-  // Drain, first step: choose an entry
+  // Drain, first step: each macro chooses its lowest entry not on its way
   always_comb begin
-    drain_pick       = 1'b0;
-    drain_pick_index = '0;
-    for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
-      if (buf_valid[b] && !(drain_q_valid && (drain_q_index == WBUF_W'(b))) &&
-          !(drain_a_valid && (drain_a_index == WBUF_W'(b)))) begin
-        drain_pick       = 1'b1;
-        drain_pick_index = WBUF_W'(b);
+    for (int w = 0; w < WAYS; w++) begin
+      drain_pick[w]       = 1'b0;
+      drain_pick_index[w] = '0;
+      for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
+        if (buf_valid[b] && (buf_way[b] == WAY_W'(w)) &&
+            !(drain_q_valid[w] && (drain_q_index[w] == WBUF_W'(b))) &&
+            !(drain_a_valid[w] && (drain_a_index[w] == WBUF_W'(b)))) begin
+          drain_pick[w]       = 1'b1;
+          drain_pick_index[w] = WBUF_W'(b);
+        end
       end
     end
   end
 
   // Drain, last step: write when L3 leaves the macro idle and no update
   // read of the same set and way is on its way
-  assign drain_valid = drain_q_valid && !buf_changed[drain_q_index] &&
-                       !(read_candidate && (read_way == drain_q_way)) &&
-                       !(rmw_busy && (drain_q_set == rmw_set) && (drain_q_way == rmw_way));
-  assign drain_index = drain_q_index;
-
   always_comb begin
-    for (int b = 0; b < WBUF_ENTRIES; b++) begin
-      buf_live[b] = buf_valid[b] && !(drain_valid && (drain_index == WBUF_W'(b)));
+    for (int w = 0; w < WAYS; w++) begin
+      drain_valid[w] = drain_q_valid[w] && !buf_changed[drain_q_index[w]] &&
+                       !(read_candidate && (read_way == WAY_W'(w))) &&
+                       !(rmw_busy && (drain_q_set[w] == rmw_set) && (rmw_way == WAY_W'(w)));
+      drain_a_move[w] = !drain_q_valid[w] || drain_valid[w];
     end
   end
 
-  // Drain registers: chosen entry, then encoded entry; either is dropped
-  // when a writer changes its entry
-  assign drain_a_move = !drain_q_valid || drain_valid;
-
-  always_ff @(posedge clk) begin
-    if (!drain_a_valid || drain_a_move) begin
-      drain_a_valid <= drain_pick && !buf_changed[drain_pick_index];
-      drain_a_index <= drain_pick_index;
-      drain_a_set   <= buf_set[drain_pick_index];
-      drain_a_way   <= buf_way[drain_pick_index];
-      drain_a_data  <= buf_data[drain_pick_index];
-    end else if (buf_changed[drain_a_index]) begin
-      drain_a_valid <= 1'b0;
+  always_comb begin
+    for (int b = 0; b < WBUF_ENTRIES; b++) begin
+      buf_live[b] = buf_valid[b];
+      for (int w = 0; w < WAYS; w++) begin
+        if (drain_valid[w] && (drain_q_index[w] == WBUF_W'(b))) begin
+          buf_live[b] = 1'b0;
+        end
+      end
     end
-    if (drain_a_move) begin
-      drain_q_valid <= drain_a_valid && !buf_changed[drain_a_index];
-      drain_q_index <= drain_a_index;
-      drain_q_set   <= drain_a_set;
-      drain_q_way   <= drain_a_way;
-      drain_q_data  <= {1'b0, encode(drain_a_data[CTX_W-1:WORD_W]), drain_a_data[CTX_W-1:WORD_W],
-                        1'b0, encode(drain_a_data[WORD_W-1:0]), drain_a_data[WORD_W-1:0]};
-    end else if (buf_changed[drain_q_index]) begin
-      drain_q_valid <= 1'b0;
+  end
+
+  // Drain registers: the chosen index, then the encoded entry, which is
+  // dropped when a writer changes its entry in the cycle it is taken or later
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (!drain_a_valid[w] || drain_a_move[w]) begin
+        drain_a_valid[w] <= drain_pick[w];
+        drain_a_index[w] <= drain_pick_index[w];
+      end
+      if (drain_a_move[w]) begin
+        drain_q_valid[w] <= drain_a_valid[w] && !buf_changed[drain_a_index[w]];
+        drain_q_index[w] <= drain_a_index[w];
+        drain_q_set[w]   <= buf_set[drain_a_index[w]];
+        drain_q_data[w]  <= {1'b0, encode(buf_data[drain_a_index[w]][CTX_W-1:WORD_W]),
+                             buf_data[drain_a_index[w]][CTX_W-1:WORD_W],
+                             1'b0, encode(buf_data[drain_a_index[w]][WORD_W-1:0]),
+                             buf_data[drain_a_index[w]][WORD_W-1:0]};
+      end else if (buf_changed[drain_q_index[w]]) begin
+        drain_q_valid[w] <= 1'b0;
+      end
     end
     if (!rst_n_q) begin
-      drain_a_valid <= 1'b0;
-      drain_q_valid <= 1'b0;
+      drain_a_valid <= '0;
+      drain_q_valid <= '0;
     end
   end
 
@@ -1429,44 +1433,52 @@ module csc_bank
 
   assign rmw_issue = pend_found && !pend_hit[rmw_issue_index] &&
                      !(read_candidate && (read_way == pend_way[rmw_issue_index])) &&
-                     !(drain_q_valid && (drain_q_way == pend_way[rmw_issue_index])) &&
+                     !drain_q_valid[pend_way[rmw_issue_index]] &&
                      (buf_free >= writes_in_flight + 4'd2);
 
-  // Drain data; an armed injection flips chosen check bits
+  // Drain data; an armed injection flips chosen check bits of the
+  // lowest-numbered macro with an encoded entry, which keeps the choice off
+  // the drain decision's path
   always_comb begin
-    data_wdata = drain_q_data;
-    if (inject_armed) begin
-      data_wdata[62:56]   = drain_q_data[62:56] ^ inject_mask[6:0];
-      data_wdata[126:120] = drain_q_data[126:120] ^ inject_mask[13:7];
+    for (int w = 0; w < WAYS; w++) begin
+      inject_way[w] = drain_q_valid[w];
+      for (int v = 0; v < w; v++) begin
+        if (drain_q_valid[v]) begin
+          inject_way[w] = 1'b0;
+        end
+      end
+      data_wdata[w] = drain_q_data[w];
+      if (inject_armed && inject_way[w]) begin
+        data_wdata[w][62:56]   = drain_q_data[w][62:56] ^ inject_mask[6:0];
+        data_wdata[w][126:120] = drain_q_data[w][126:120] ^ inject_mask[13:7];
+      end
     end
   end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic reads;
-      logic drains;
       logic updates;
       reads        = read_valid && (read_way == WAY_W'(w));
-      drains       = drain_valid && (drain_q_way == WAY_W'(w));
       updates      = rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w));
-      data_ce[w]   = reads || drains || updates;
-      data_we[w]   = drains;
+      data_ce[w]   = reads || drain_valid[w] || updates;
+      data_we[w]   = drain_valid[w];
       data_addr[w] = pend_set[rmw_issue_index];
       if (read_candidate && (read_way == WAY_W'(w))) begin
         data_addr[w] = l2.conn[INDEX_W-1:0];
-      end else if (drain_q_valid && (drain_q_way == WAY_W'(w))) begin
-        data_addr[w] = drain_q_set;
+      end else if (drain_q_valid[w]) begin
+        data_addr[w] = drain_q_set[w];
       end
     end
   end
 
-  // ECC injection arms on the pulse and fires on the next macro write
+  // ECC injection arms on the pulse and fires on the chosen macro's write
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       inject_armed <= 1'b0;
     end else if (inject_valid_q) begin
       inject_armed <= 1'b1;
-    end else if (drain_valid) begin
+    end else if ((drain_valid & inject_way) != '0) begin
       inject_armed <= 1'b0;
     end
   end
@@ -1506,9 +1518,9 @@ module csc_bank
       if (!buf_valid[b]) begin
         rmw_free = WBUF_W'(b);
       end
-      insert_match[b] = buf_live[b] && (buf_set[b] == l4.conn[INDEX_W-1:0]) &&
+      insert_match[b] = buf_valid[b] && (buf_set[b] == l4.conn[INDEX_W-1:0]) &&
                         (buf_way[b] == l4.way);
-      rmw_match[b]    = buf_live[b] && (buf_set[b] == rmw_set) && (buf_way[b] == rmw_way);
+      rmw_match[b]    = buf_valid[b] && (buf_set[b] == rmw_set) && (buf_way[b] == rmw_way);
     end
   end
 
