@@ -1,0 +1,105 @@
+# ============================================================================
+# cts_repair.tcl : SRAM clocks on the tree, port budgets, timing repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+# Each SRAM gets a leaf buffer of its own, of the same cell as the leaf
+# buffer nearest to its clock pin and fed from the same net. A shared leaf
+# would carry the SRAM's 25 fF on top of its flip-flops and clock the SRAM
+# and them about 50 ps late.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set leaf_buffers [$driver getInst] [lrange [$driver getAvgXY] 1 2]
+  }
+}
+
+set count 0
+foreach iterm $::sram_clock_pins {
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  dict for {leaf location} $leaf_buffers {
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  set parent_net [[$nearest findITerm A] getNet]
+  set buffer     [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
+  set leaf_net   [odb::dbNet_create $block sram_clock_net_$count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+
+  puts [format "SRAM clock pin %s/%s on %s, beside leaf %s" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName]]
+}
+global_connect
+detailed_placement
+
+# ============================================================================
+# Port budgets against the built tree
+# ============================================================================
+# The constraints count port delays from the registers' mean clock arrival
+# once the tree exists. Shift mode is read first, only to repair hold on the
+# scan chains, whose paths function mode holds still.
+set ::clock_tree_built 1
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+
+# Shift mode: hold on the scan chains
+set ::SIGNOFF_MODE shift
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set area_before [cell_area]
+repair_timing_helper -hold
+set area_after  [cell_area]
+puts [format "Shift-mode hold repair: %.1f um2 added to %.1f um2" \
+        [expr {$area_after - $area_before}] $area_before]
+
+# Function mode: setup, then hold at both corners
+unset ::SIGNOFF_MODE
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set area_before [cell_area]
+repair_timing_helper
+set area_after  [cell_area]
+puts [format "Function-mode repair: %.1f um2 added" [expr {$area_after - $area_before}]]
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
