@@ -773,8 +773,7 @@ var from_buffer : boolean;
 var buffer_data : Context;
 var read_way : Way;
 var reading : boolean;
-var drained : boolean;
-var drain_way : Way;
+var drained : array [Way] of boolean;
 var o : Op;
 var taken : boolean;
 var writes : Count;
@@ -803,14 +802,15 @@ begin
     undefine read_way;
   end;
 
-  -- drain one buffer entry into a macro that L3 does not read
-  drained := false;
+  -- each macro that L3 does not read takes one buffer entry
+  for w : Way do
+    drained[w] := false;
+  end;
   for b : BufIdx do
-    if !drained & buffer[b].valid &
+    if buffer[b].valid & !drained[buffer[b].way] &
        !(reading & buffer[b].way = read_way) &
        !(rmw_valid & buffer[b].way = rmw_way) then
-      drained := true;
-      drain_way := buffer[b].way;
+      drained[buffer[b].way] := true;
       data_macro[buffer[b].way] := buffer[b].data;
       undefine buffer[b];
       buffer[b].valid := false;
@@ -933,7 +933,7 @@ begin
       for s : 1..4 do
         if may_insert(stage[s]) then writes := writes + 1; end;
       end;
-      if !(reading & read_way = pend_way) & !(drained & drain_way = pend_way) &
+      if !(reading & read_way = pend_way) & !drained[pend_way] &
          buffer_free() >= writes + 2 then
         rmw_valid := true;
         rmw_way := pend_way;
