@@ -129,13 +129,16 @@ buffer holds at most one entry for each set and way, and that entry is always
 the newest value of the line. Operations enter it at L5 (writes and fills) and
 from the update read of section 4.2.
 
-The drain takes three steps. The lowest-numbered entry not already on its way
-is chosen into a first register, its check bits are encoded into a second,
-and the second is written to its macro in a cycle in which L3 has no
-candidate read of that macro (a lookup that will read the macro or the
-buffer), no update read of the same set and way is under way, and no writer
-changes that entry. Otherwise the register is held, or dropped and chosen
-again when its entry changed. The entry leaves the buffer in the cycle of its
+Each data macro has a drain of its own, so the four macros can each take one
+entry in the same cycle. A drain takes three steps. The lowest-numbered entry
+of its way not already on its way is chosen into a first register, which
+holds only the entry's number. In the next step the entry is read from the
+buffer and its check bits are encoded into a second register, and the second
+is written to the macro in a cycle in which L3 has no candidate read of that
+macro (a lookup that will read the macro or the buffer), no update read of
+the same set and way is under way, and no writer changes that entry.
+Otherwise the second register is held, or dropped when its entry changed, and
+the entry is chosen again. The entry leaves the buffer in the cycle of its
 write.
 
 3.2 Forwarding
@@ -203,8 +206,8 @@ head of the queue while the table is full.
 
 A pending update completes by patching a buffer entry of its set and way when
 one exists. Otherwise the lowest entry other than the one being read reads its
-data macro in a cycle in which L3 and the drain leave that macro idle, one read
-per cycle, and in the next cycle the corrected word 0 and the pending word 1
+data macro in a cycle in which L3 leaves that macro idle and the macro's drain
+holds no encoded entry, one read per cycle, and in the next cycle the corrected word 0 and the pending word 1
 enter the buffer. If an entry of that set and way entered the buffer in the
 meantime, only its word 1 is replaced, and if L5 enters such an entry in the
 same cycle, that entry already carries the word. Drains of that set and way
@@ -370,8 +373,10 @@ cfg_ecc_detected pulse once for each word, from a 3-bit count that sends one
 pulse per cycle. The update read corrects its word 0 in the same way.
 
 A pulse of cfg_inject_valid arms an injection with cfg_inject_mask. The next
-drain, which is the next data macro write, flips the chosen check bits (6:0 of
-word 0, 13:7 of word 1) and disarms it.
+write of the lowest-numbered macro whose drain holds an encoded entry flips
+the chosen check bits (6:0 of word 0, 13:7 of word 1) and disarms it. In an
+otherwise idle bank that is the next data macro write. The choice is made
+from registers alone, which keeps it off the drain decision's path.
 
 9 Port-cycle budget and throughput
 ==================================
@@ -400,14 +405,21 @@ Update, otherwise                 0        none         1 read and 1 drain
 
 A hit stream runs at one lookup per cycle. The smoke simulation of section 12
 took 100 lookups in 100 cycles for five resident connections. Writes and
-update reads need a drain each, the buffer drains one entry per cycle, and a
-drain waits while L3 may read its macro, so write and update traffic fills
-the buffer and then slows the lookup port through the buffer condition of
-section 2.2. In the top-level testbench's workload run, which mixes reads,
-writes, misses and the owner's updates, that condition held the lookup port of
-a reader bank low for about 1,700 of 6,000 cycles and the miss-table
-condition for about 900, and the bench measured 0.596 lookups per cycle
-against the specification's 1.0 (section 12).
+update reads need a drain each, and each macro drains one entry in any cycle
+in which L3 does not read it.
+
+Writing banks are limited by the buffer condition of section 2.2 instead. It
+keeps an entry for every write from the promised slot to L4, for the update
+read in flight and three more, which at one lookup per cycle is about seven
+of the eight entries. An entry stays at least three cycles (chosen, encoded,
+written), so a bank that enters about one entry per cycle, as a reader bank
+does with its own writes and the owner's updates, keeps the lookup port low
+often. In the 2,000-cycle window of the top-level testbench's workload run
+that condition held the lookup port low for about 720 cycles in each reader
+bank, 240 in the owner and 106 in stage 0, and no other condition held it.
+The bench measured 0.639 lookups per cycle against the specification's 1.0
+(section 12). The same run measured 1.000 with 16 buffer entries, which the
+RTL does not build.
 
 10 Decisions
 ============
@@ -464,11 +476,12 @@ section 11.3 show why the alternatives fail where they were checked.
        takes the pins or that register through one multiplexer.
      - Every input must reach a flip-flop through one gate.
    * - B10
-     - The drain chooses an entry, encodes it in the next cycle and writes it
-       in a later one, and the macro port is kept for every L3 candidate
-       read.
+     - Each macro has its own drain, which chooses an entry, encodes it in
+       the next cycle and writes it in a later one, and the macro port is
+       kept for every L3 candidate read.
      - The drain decision, the entry multiplexer and the encoder together
-       missed the macro's setup time by about 190 ps.
+       missed the macro's setup time by about 190 ps. A single drain for all
+       four macros held reader banks to 0.596 lookups per cycle.
    * - B11
      - The REFRESH answer of a pending connection carries the head's shared
        word, which every chained write of the owner sets.
@@ -550,7 +563,9 @@ The model was compiled with Rumur 2025.02.02 and ``cc -O2 -mcx16``. The
 committed constants give the first row, run with two threads. The other rows
 change only the budgets and were run once with one thread each. A run with
 five lookups, two owner writes and one invalidation ran past five minutes and
-was cut down to these three.
+was cut down to these three. After the drain became one entry per macro, the
+first row was run again and gave the same count with no error. The other
+rows and the runs with a constant at 0 were not run again.
 
 =========================================== ========== ======= ===========
 Budget per run                              States     Time    Result
@@ -665,7 +680,8 @@ and the top-level testbench must cover:
 * the lookup port's conditions on free entries, which are modelled, but at
   the model's sizes, and the request queue's one request per two cycles;
 * the three-step drain and the L3 read kept for a candidate read, which the
-  RTL adds to the model's one-cycle drain, the one-cycle delay of the patch
+  RTL adds to the model's one-cycle drain of one entry per macro, the
+  one-cycle delay of the patch
   of the operation in L2, and the update reads issued one per cycle;
 * the rules of section 5.3 for a replayed evict, the protected way and the
   closed lookup port during a replay, which need more lookups than the model
@@ -692,7 +708,7 @@ PASS. The workload run printed the figures below.
 ============================ ======== ============= ==========================
 Figure                       Measured Limit         Result
 ============================ ======== ============= ==========================
-lookups_per_cycle            0.596    at least 1.0  missed (section 9)
+lookups_per_cycle            0.639    at least 1.0  missed (section 9)
 hit_latency_max              6        at most 9     met
 update_latency_max           8        at most 11    met
 ============================ ======== ============= ==========================
@@ -706,3 +722,12 @@ inbound queue (about 1,230), the dirty flags (1,024) and the write buffer
 kit's flip-flops have an inverted output only, and the synthesis estimate of
 the layout puts those outputs about 135 ps over the partition budget of 754
 ps outside the bank.
+
+With a drain for each macro, synthesis gives 41,127 cells, of which 9,009 are
+flip-flops. Its estimate of the layout meets the period inside the bank, with
+the latest path (from a drain's entry number through the buffer multiplexer
+and the encoder) at 0 ps of slack. The netlist's own timing, without the
+buffers on nets of high fan-out that it leaves to layout, puts paths from the
+inbound queue's head through the update logic to the queue and the buffer
+about 190 ps over the period, against 8 ps before. This has not been checked
+after layout.
