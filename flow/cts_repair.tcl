@@ -56,6 +56,24 @@ global_connect
 detailed_placement
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Timing repair removes buffers that it finds of no use, the port buffers of
+# placement among them, and leaves a port wired straight to a register, where
+# it can't pad hold. Every port keeps its buffer.
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr count
+  }
+}
+puts "Port buffers kept: $count"
+
+# ============================================================================
 # Port budgets against the built tree
 # ============================================================================
 # The constraints count port delays from the registers' mean clock arrival
