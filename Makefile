@@ -65,6 +65,7 @@ ci:
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
 	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def -j $(THREADS) --out $(BUILD)/signoff/csc_bank.early" \
 	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early" \
+	  "views=$(MAKE) --no-print-directory views-csc_bank views-csc_dir" \
 	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early"
 
 # ----------------------------------------------------------------------------

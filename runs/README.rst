@@ -1,0 +1,49 @@
+==================
+Hillock-CSC runs
+==================
+
+1 Table of runs
+===============
+
+Every layout run that decided something is listed below, with the furthest
+stage it reached. Timing is at SS with 5% derates, 10% on the SRAMs and 28 ps
+of setup uncertainty. Placement timing rests on ideal clocks. The cell area is synthesis's, without scan and repair. Hold,
+overflow and DRC stay empty until a run reaches the clock tree or routing.
+The record of each run is named in the last column.
+
+======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
+Commit   Level     Stage reached  WNS (ps)     TNS (ps)      Hold   Overflow  DRC   Cell area    Record
+                                                             (ps)                   (um2)
+======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
+11b834f  all       synthesis      see record   see record                           5,486 bank   synthesis.rst
+                                                                                    3,003 dir
+                                                                                    2,880 top
+ec539d4  csc_bank  placement      -122.9       -17,290                                           placement.rst
+ec539d4  csc_bank  placement      -165.4       -49,507                                           placement.rst
+                   (fences)
+ec539d4  csc_bank  placement      +42.3        0                                                 placement.rst
+                   (fences,
+                   repair)
+5e3dc68  csc_top   placement      -31.3        -75                                               placement.rst
+4513c00  csc_bank  placement      +40.7        0                                                 placement.rst
+4513c00  csc_top   placement      -21.4        -21.4                                             placement.rst
+11b834f  csc_bank  placement      +30.1        0                                    see record   placement.rst
+11b834f  csc_dir   placement      +24.2        0                                    see record   placement.rst
+11b834f  csc_top   placement      -14.6        -387.8                               see record   placement.rst
+======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
+
+2 Records
+=========
+
+The records below hold the commands, the report lines, the cause and fix of
+each change, and what failed or was not run.
+
+====================== ======================================================
+Record                 Contents
+====================== ======================================================
+synthesis.rst          cell counts of every level at the first synthesis
+placement.rst          floorplan to detailed placement of every level
+floorplan_check.rst    the floorplan check, passing and failing on a bad input
+early_signoff.rst      sign-off's early constraint checks of every placed level
+xcheck.rst             the four-state reset check, passing and failing
+====================== ======================================================
