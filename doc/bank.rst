@@ -123,7 +123,7 @@ allocated.
 3.1 Write buffer
 ----------------
 
-The buffer holds 8 whole entries (set, way and 112 bits of context). It is the
+The buffer holds 16 whole entries (set, way and 112 bits of context). It is the
 only writer of the data macros. Entries of the same set and way merge, so the
 buffer holds at most one entry for each set and way, and that entry is always
 the newest value of the line. Operations enter it at L5 (writes and fills) and
@@ -411,15 +411,17 @@ in which L3 does not read it.
 Writing banks are limited by the buffer condition of section 2.2 instead. It
 keeps an entry for every write from the promised slot to L4, for the update
 read in flight and three more, which at one lookup per cycle is about seven
-of the eight entries. An entry stays at least three cycles (chosen, encoded,
-written), so a bank that enters about one entry per cycle, as a reader bank
-does with its own writes and the owner's updates, keeps the lookup port low
-often. In the 2,000-cycle window of the top-level testbench's workload run
-that condition held the lookup port low for about 720 cycles in each reader
-bank, 240 in the owner and 106 in stage 0, and no other condition held it.
-The bench measured 0.639 lookups per cycle against the specification's 1.0
-(section 12). The same run measured 1.000 with 16 buffer entries, which the
-RTL does not build.
+entries. An entry stays at least three cycles (chosen, encoded, written), so a
+bank that enters about one entry per cycle, as a reader bank does with its own
+writes and the owner's updates, needs more than eight entries. With eight, the
+condition held a reader's lookup port low for about 720 of 2,000 cycles of the
+top-level testbench's workload window, and the bench measured 0.639 lookups
+per cycle against the specification's 1.0. The buffer therefore holds 16
+entries, and an update read may take its macro ahead of a waiting drain, so
+that updates keep pace with an owner writing every cycle. The workload run
+then measures 1.000 lookups per cycle with every run passing (section 12).
+The larger buffer costs about 7,200 cells, and the drain's multiplexer and
+encoder became the bank's slowest placed path (section 12).
 
 10 Decisions
 ============

@@ -116,7 +116,7 @@ Edge  Stage  Work
 6     E6     Top response register at the east pins
 ===== ====== ===================================================================
 
-The write buffer (8 whole entries) is the only writer of the data macros.
+The write buffer (16 whole entries) is the only writer of the data macros.
 Entries for the same set and way merge, so the buffer holds the newest value
 of each line it holds. A drain is chosen and encoded in one cycle and written
 in the next, in a cycle in which L3 does not read that entry's macro. A lookup

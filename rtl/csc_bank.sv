@@ -74,7 +74,7 @@ module csc_bank
   localparam int DCH_ENTRIES  = 8;
   localparam int PEND_ENTRIES = 4;
   localparam int PEND_W       = 2;
-  localparam int WBUF_W       = 3;
+  localparam int WBUF_W       = $clog2(WBUF_ENTRIES);
 
   // --------------------------------------------------------------------------
   // Operation kinds in the pipeline
@@ -238,7 +238,7 @@ module csc_bank
   logic [WAY_W-1:0]      buf_way_next   [WBUF_ENTRIES];
   logic [CTX_W-1:0]      buf_data_next  [WBUF_ENTRIES];
   logic [WBUF_ENTRIES-1:0] buf_live;
-  logic [3:0]            buf_free;
+  logic [4:0]            buf_free;
   logic [WBUF_W-1:0]     insert_free;
   logic [WBUF_W-1:0]     rmw_free;
   logic [WBUF_ENTRIES-1:0] insert_match;
@@ -1267,7 +1267,7 @@ module csc_bank
   logic [PEND_ENTRIES-1:0] pend_hit;
   logic [WBUF_ENTRIES-1:0] pend_done_match;
   logic [PEND_W-1:0]     pend_done_index;
-  logic [3:0]            writes_in_flight;
+  logic [4:0]            writes_in_flight;
 
   // L3 takes a buffer entry of its set and way, else reads the macro
   always_comb begin
@@ -1326,7 +1326,8 @@ module csc_bank
     for (int w = 0; w < WAYS; w++) begin
       drain_valid[w] = drain_q_valid[w] && !buf_changed[drain_q_index[w]] &&
                        !(read_candidate && (read_way == WAY_W'(w))) &&
-                       !(rmw_busy && (drain_q_set[w] == rmw_set) && (rmw_way == WAY_W'(w)));
+                       !(rmw_busy && (drain_q_set[w] == rmw_set) && (rmw_way == WAY_W'(w))) &&
+                       !(rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w)));
       drain_a_move[w] = !drain_q_valid[w] || drain_valid[w];
     end
   end
@@ -1433,8 +1434,7 @@ module csc_bank
 
   assign rmw_issue = pend_found && !pend_hit[rmw_issue_index] &&
                      !(read_candidate && (read_way == pend_way[rmw_issue_index])) &&
-                     !drain_q_valid[pend_way[rmw_issue_index]] &&
-                     (buf_free >= writes_in_flight + 4'd2);
+                     (buf_free >= writes_in_flight + 5'd2);
 
   // Drain data; an armed injection flips chosen check bits of the
   // lowest-numbered macro with an encoded entry, which keeps the choice off
@@ -1466,7 +1466,7 @@ module csc_bank
       data_addr[w] = pend_set[rmw_issue_index];
       if (read_candidate && (read_way == WAY_W'(w))) begin
         data_addr[w] = l2.conn[INDEX_W-1:0];
-      end else if (drain_q_valid[w]) begin
+      end else if (drain_q_valid[w] && !(rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w)))) begin
         data_addr[w] = drain_q_set[w];
       end
     end
@@ -1730,7 +1730,7 @@ module csc_bank
     allocs_in_flight = 3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
                        3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
                        3'(l1.valid && (l1.kind == KIND_LOOKUP));
-    room_next        = (buf_free >= writes_in_flight + 4'd3) &&
+    room_next        = (buf_free >= writes_in_flight + 5'd3) &&
                        (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd2);
     miss_room_next   = ((MISS_W + 1)'(entry_free) >= (MISS_W + 1)'(allocs_in_flight) + (MISS_W + 1)'(2));
     lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room;

@@ -24,7 +24,7 @@ package csc_pkg;
   // Miss entries per bank; accepted range 4 to 12
   localparam int MISS_ENTRIES    = 8;
   localparam int MISS_W          = $clog2(MISS_ENTRIES);
-  localparam int WBUF_ENTRIES    = 8;
+  localparam int WBUF_ENTRIES    = 16;
 
   localparam int DIR_WAYS        = 8;
   localparam int DIR_WAY_W       = 3;
