@@ -9,6 +9,7 @@ THREADS    ?= 4
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 .PHONY: help model bench ci signoff-quick xcheck
 
