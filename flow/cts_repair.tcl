@@ -52,6 +52,28 @@ foreach iterm $::sram_clock_pins {
   puts [format "SRAM clock pin %s/%s on %s, beside leaf %s" \
           [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName]]
 }
+# ============================================================================
+# Root delay
+# ============================================================================
+# The tree alone reaches its sinks too early for the latency budget. A chain
+# of buffers at the clock pin adds the difference to every sink alike.
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set count 0
+foreach cell $::env(CLOCK_ROOT_DELAY) {
+  set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_buffer_$count]
+  set tree_net [odb::dbNet_create $block clock_delay_net_$count]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+
 global_connect
 detailed_placement
 
@@ -98,7 +120,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set area_before [cell_area]
-repair_timing_helper -hold
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 set area_after  [cell_area]
 puts [format "Shift-mode hold repair: %.1f um2 added to %.1f um2" \
         [expr {$area_after - $area_before}] $area_before]
