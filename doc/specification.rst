@@ -207,10 +207,13 @@ over four ways this is 0.53 per macro. A reader stage whose lookups and
 updates all fall in one way exceeds that macro's port, and its lookup port then
 slows through the bank's write-buffer condition on its L0 slots.
 
-The workload run measures this case (section 14.2). At commit 5bde96a its
-slowest stages are the readers, with 1,191 and 1,195 hit lookups accepted in
-2,000 cycles (0.596 per cycle), against 1,758 for the owner and 1,894 for
-stage 0. The limit of 1.0 per stage is therefore not met, and this is open.
+The write buffer, not the macros, set the measured rate at first. Each entry
+stays at least three cycles (chosen, encoded, written), and the buffer keeps
+room for every write in flight and for an update read, so a reader bank that
+enters about one entry per cycle needs more than eight entries. With eight,
+the workload run (section 14.2) measured 0.596 lookups per cycle on the reader
+stages. With sixteen entries, and an update read allowed ahead of a waiting
+drain of the same macro, it measures 1.000 on every stage (commit 8ef89ce).
 
 The directory serves one set access per cycle. An update costs one read, and
 a fill, an eviction, a dirty notice or an invalidation step costs a read and a
@@ -817,12 +820,12 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of the run on commit 5bde96a.
+measured values are those of the run on commit 8ef89ce.
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
 ==================== ======= ======== ============================================
-lookups_per_cycle    >= 1.0  0.596    hit lookups accepted per cycle, the lowest
+lookups_per_cycle    >= 1.0  1.000    hit lookups accepted per cycle, the lowest
                                       of the four stages, over a 2,000-cycle
                                       window in which every lookup hits and
                                       every held line is already dirty
