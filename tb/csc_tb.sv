@@ -1062,17 +1062,19 @@ module csc_tb;
       axi_ticks = 0;
     end
 
+    // Address and data are free to change once transferred, so they then
+    // carry other values and a port that samples them late reads those
     if (axi_active && axi_current.write) begin
-      s_axi_awaddr <= axi_current.address;
-      s_axi_wdata <= axi_current.value;
-      s_axi_wstrb <= axi_current.strobe;
+      s_axi_awaddr <= axi_address_done ? (axi_current.address ^ 8'h84) : axi_current.address;
+      s_axi_wdata <= axi_data_done ? ~axi_current.value : axi_current.value;
+      s_axi_wstrb <= axi_data_done ? ~axi_current.strobe : axi_current.strobe;
       s_axi_awvalid <= !axi_address_done && axi_ticks >= axi_current.address_delay;
       s_axi_wvalid <= !axi_data_done && axi_ticks >= axi_current.data_delay;
       s_axi_bready <= axi_ticks >= axi_current.response_delay;
       s_axi_arvalid <= 1'b0;
       s_axi_rready <= 1'b0;
     end else if (axi_active) begin
-      s_axi_araddr <= axi_current.address;
+      s_axi_araddr <= axi_address_done ? (axi_current.address ^ 8'h84) : axi_current.address;
       s_axi_arvalid <= !axi_address_done && axi_ticks >= axi_current.address_delay;
       s_axi_rready <= axi_ticks >= axi_current.response_delay;
       s_axi_awvalid <= 1'b0;
@@ -1902,6 +1904,7 @@ module csc_tb;
     conn_inval(conn, 1'b0);
     drain("CONN_INVAL under traffic");
     check_counters("evict_inclusion");
+    run_directory();
   endtask
 
   // ==========================================================================
@@ -2139,6 +2142,7 @@ module csc_tb;
       drain("DR-17");
     end
     check_counters("shared_race");
+    run_fill_races();
   endtask
 
   // ==========================================================================
@@ -2292,6 +2296,121 @@ module csc_tb;
     send_read(0, conn);
     drain("ecc victim detected read-back");
     expect_err("ecc victim detected read-back", 0, 1'b0);
+
+    // every check bit alone, read twice from the macro: each read corrects
+    // the word and counts it, and the data is the stored context
+    for (int index = 0; index < 14 && !finished; index++) begin
+      int stage;
+      stage = index % NUM_STAGES;
+      conn = conn_at(60 + index, 1);
+      send_read(stage, conn);
+      drain("ecc check bit warm-up");
+      ecc_counts(corrected, detected);
+      inject(stage, 14'd1 << index);
+      send_write(stage, conn);
+      drain("ecc check bit write");
+      send_read(stage, conn);
+      drain("ecc check bit first read");
+      expect_err($sformatf("ecc check bit %0d first read", index), stage, 1'b0);
+      send_read(stage, conn);
+      drain("ecc check bit second read");
+      expect_err($sformatf("ecc check bit %0d second read", index), stage, 1'b0);
+      expect_counts($sformatf("ecc check bit %0d", index), corrected, detected, 2, 2, 0, 0);
+    end
+
+    // pairs of check bits of one word whose Hamming bits name a data bit:
+    // detected, and the data bits are returned as stored
+    for (int index = 0; index < 6 && !finished; index++) begin
+      int          stage;
+      logic [13:0] mask;
+      stage = (index + 1) % NUM_STAGES;
+      mask = (index < 3) ? (14'b11 << (2 * index)) : (14'b101 << (7 + index - 3));
+      conn = conn_at(76 + index, 1);
+      send_read(stage, conn);
+      drain("ecc pair warm-up");
+      ecc_counts(corrected, detected);
+      inject(stage, mask);
+      ecc_key = key_of(stage, conn);
+      ecc_may_detect = 1'b1;
+      send_write(stage, conn);
+      drain("ecc pair write");
+      send_read(stage, conn);
+      drain("ecc pair read");
+      expect_err($sformatf("ecc pair %b", mask), stage, 1'b1);
+      expect_counts($sformatf("ecc pair %b", mask), corrected, detected, 0, 0, 1, 1);
+      send_write(stage, conn);
+      drain("ecc pair rewrite");
+      ecc_may_detect = 1'b0;
+    end
+
+    // a reader's stored entry with one flipped check bit takes an owner
+    // update: the update reads the macro, corrects and counts word 0, and
+    // writes the entry anew, so the reader then reads it clean
+    for (int index = 0; index < 14 && !finished; index++) begin
+      int stage;
+      stage = 2 + index % 2;
+      conn = conn_at(84 + index, 1);
+      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
+        send_read(other, conn);
+      end
+      drain("ecc update warm-up");
+      ecc_counts(corrected, detected);
+      inject(stage, 14'd1 << index);
+      send_write(stage, conn);
+      drain("ecc update reader write");
+      send_write(1, conn);
+      drain("ecc update owner write");
+      send_read(stage, conn);
+      send_read(5 - stage, conn);
+      drain("ecc update read");
+      expect_err($sformatf("ecc update check bit %0d", index), stage, 1'b0);
+      expect_counts($sformatf("ecc update check bit %0d", index), corrected, detected,
+                    (index < 7) ? 1 : 0, 1, 0, 0);
+    end
+
+    // the same with two flipped check bits of word 0: word 0 keeps its data
+    for (int index = 0; index < 3 && !finished; index++) begin
+      int stage;
+      stage = 2 + index % 2;
+      conn = conn_at(98 + index, 1);
+      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
+        send_read(other, conn);
+      end
+      drain("ecc update pair warm-up");
+      ecc_counts(corrected, detected);
+      inject(stage, 14'b11 << (2 * index));
+      ecc_key = key_of(stage, conn);
+      ecc_may_detect = 1'b1;
+      send_write(stage, conn);
+      drain("ecc update pair reader write");
+      send_write(1, conn);
+      drain("ecc update pair owner write");
+      send_read(stage, conn);
+      drain("ecc update pair read");
+      send_write(stage, conn);
+      drain("ecc update pair rewrite");
+      ecc_may_detect = 1'b0;
+      expect_counts($sformatf("ecc update pair %0d", index), corrected, detected, 0, 0, 0, 2);
+    end
+
+    // a victim's read for its write-back corrects every single flipped bit
+    for (int index = 0; index < 14 && !finished; index += 3) begin
+      conn = conn_at(104 + index, 1);
+      send_read(1, conn);
+      drain("ecc victim bit warm-up");
+      ecc_counts(corrected, detected);
+      inject(1, 14'd1 << index);
+      send_write(1, conn);
+      drain("ecc victim bit write");
+      for (int way = 0; way < 4 && !finished; way++) begin
+        send_read(1, conn_at(104 + index, 2 + way));
+      end
+      drain("ecc victim bit");
+      expect_counts($sformatf("ecc victim check bit %0d", index), corrected, detected, 1, 1, 0, 0);
+      send_read(1, conn);
+      drain("ecc victim bit read-back");
+      expect_err($sformatf("ecc victim check bit %0d read-back", index), 1, 1'b0);
+    end
 
     // the counters clear on a write
     write_register(REG_ECC_CORR, 32'd0, AXI_OKAY);
@@ -2637,6 +2756,26 @@ module csc_tb;
       write_register(unmapped[index], 32'hFFFF_FFFF, AXI_SLVERR);
     end
     check_register(8'h0B, 32'h0000_00C1, 32'hFFFF_FFFF);
+
+    // late read responses, the address changing after its transfer
+    for (int index = 0; index < 8 && !finished; index++) begin
+      logic [7:0] address;
+      logic [31:0] expected;
+      bit          mapped;
+      bit          abandoned;
+      mapped = (index % 2 == 0);
+      address = (index % 4 < 2) ? REG_SHARE : REG_CTRL;
+      expected = (index % 4 < 2) ? 32'h0000_00C1 : 32'h0000_0001;
+      if (!mapped) begin
+        address = address ^ 8'h84;
+        expected = 32'd0;
+      end
+      axi_access(1'b0, address, 32'd0, 4'b0000, index / 4, 0, 2 + index, value, response, abandoned);
+      if (response !== (mapped ? AXI_OKAY : AXI_SLVERR) || value !== expected) begin
+        fail($sformatf("late read of %02h: %08h response %b, expected %08h response %b",
+                       address, value, response, expected, mapped ? AXI_OKAY : AXI_SLVERR));
+      end
+    end
     check_register(8'h01, 32'h0000_0001, 32'hFFFF_FFFF);
 
     // read-only STATUS ignores writes
@@ -2718,12 +2857,277 @@ module csc_tb;
   endtask
 
   // ==========================================================================
+  // Run: evict_inclusion, continued (joined fills, full directory sets,
+  // updates against fills)
+  // ==========================================================================
+  task automatic use_fixed_links(int delay);
+    beat_delay_min = delay;
+    beat_delay_max = delay;
+    mem_ready_percent = 100;
+    fill_idle_percent = 0;
+  endtask
+
+  task automatic use_random_links();
+    beat_delay_min = 4;
+    beat_delay_max = 40;
+    mem_ready_percent = 80;
+    fill_idle_percent = 10;
+    refetch_percent = 50;
+  endtask
+
+  task automatic run_directory();
+    logic [19:0] conn;
+    logic [19:0] members [9];
+    int          holds [NUM_STAGES][$];
+
+    // every stage joins one fill, each bank with another number of ways in
+    // use, so that the directory records a different way for each bank;
+    // the owner's updates, reads of the neighbours and CONN_INVAL of an
+    // absent and then of the joined connection must reach the right way
+    beat_delay_min = 30;
+    beat_delay_max = 60;
+    for (int variant = 0; variant < 12 && !finished; variant++) begin
+      int set;
+      set = 150 + variant;
+      conn = conn_at(set, 1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+          send_write(stage, conn_at(set, 2 + index));
+        end
+      end
+      drain("join warm-up");
+      for (int turn = 0; turn < NUM_STAGES && !finished; turn++) begin
+        send_read((turn + variant) % NUM_STAGES, conn);
+        cycles(variant % 3);
+      end
+      send_write(variant % 2, conn);
+      drain("join fill");
+      send_write(1, conn);
+      send_write(0, conn);
+      for (int index = 0; index < 3 && !finished; index++) begin
+        send_write(1, conn_at(set, 2 + index));
+      end
+      cycles(12);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+          send_read(stage, conn_at(set, 2 + index));
+        end
+      end
+      drain("join updates");
+      conn_inval(conn_at(set, 9), 1'b1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+          send_read(stage, conn_at(set, 2 + index));
+        end
+      end
+      drain("join absent CONN_INVAL");
+      conn_inval(conn, 1'b1);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+          send_read(stage, conn_at(set, 2 + index));
+        end
+      end
+      drain("join CONN_INVAL");
+    end
+
+    // eight connections fill a directory set without an eviction, and a
+    // ninth and tenth evict others from every bank that holds them; the
+    // owner then writes what it held and the readers read it back
+    for (int round = 0; round < 8 && !finished; round++) begin
+      int set;
+      int free_stage;
+      set = 170 + round;
+      free_stage = round % NUM_STAGES;
+      for (int index = 0; index < 9; index++) begin
+        members[index] = conn_at(set, 1 + index);
+      end
+      for (int stage = 0; stage < NUM_STAGES; stage++) begin
+        holds[stage].delete();
+      end
+      holds[0] = '{0, 1, 2};
+      holds[1] = '{3, 4, 5, 6};
+      holds[2] = '{7, 3, 4, 5};
+      holds[3] = '{3, 4, 5, 6};
+      if (free_stage != 0) begin
+        void'(holds[free_stage].pop_back());
+      end
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        foreach (holds[stage][index]) begin
+          if (stage == 1 || (stage == 0 && index == 0)) begin
+            send_write(stage, members[holds[stage][index]]);
+          end else begin
+            send_read(stage, members[holds[stage][index]]);
+          end
+        end
+      end
+      drain("directory set warm-up");
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        foreach (holds[stage][index]) begin
+          send_read(stage, members[holds[stage][index]]);
+        end
+      end
+      drain("directory set of eight");
+      beat_delay_min = 20 + 10 * (round % 3);
+      beat_delay_max = beat_delay_min + 40;
+      if (free_stage == 1) begin
+        send_write(1, members[8]);
+      end else begin
+        send_read(free_stage, members[8]);
+      end
+      if (free_stage != 0) begin
+        send_read(0, conn_at(set, 10));
+      end
+      cycles(round % 4);
+      for (int index = 0; index < NUM_STAGES && !finished; index++) begin
+        send_write(1, members[3 + index]);
+      end
+      cycles(14);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        foreach (holds[stage][index]) begin
+          send_read(stage, members[holds[stage][index]]);
+        end
+      end
+      drain("directory eviction");
+      for (int index = 0; index < 9 && !finished; index++) begin
+        send_write(1, members[index]);
+      end
+      cycles(14);
+      for (int index = 0; index < 9 && !finished; index++) begin
+        send_read(2, members[index]);
+        send_read(3, members[8 - index]);
+      end
+      drain("directory evictions, read-back");
+    end
+    use_random_links();
+
+    // a write of a held line, then its evict 1 to 5 cycles later, so that
+    // the dirty flag is read just after it was set; then a full set whose
+    // lines are all written just before two misses choose victims
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < 6 && !finished; index++) begin
+        send_read(stage, conn_at(190 + index, 1 + stage));
+      end
+      send_read(stage, conn_at(197, 1 + stage));
+    end
+    drain("dirty warm-up");
+    for (int interval = 1; interval <= 5 && !finished; interval++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(189 + interval, 1 + stage);
+        send_write(stage, conn);
+        for (int step = 1; step < interval && !finished; step++) begin
+          send_read(stage, conn_at(197, 1 + stage));
+        end
+        send_evict(stage, conn);
+        send_read(stage, conn);
+      end
+      drain("write then evict");
+    end
+    for (int round = 0; round < 4 && !finished; round++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int way = 0; way < 4 && !finished; way++) begin
+          send_read(stage, conn_at(200 + round, 1 + 8 * stage + way));
+        end
+      end
+      drain("victim warm-up");
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int way = 0; way < 4 && !finished; way++) begin
+          send_write(stage, conn_at(200 + round, 1 + 8 * stage + (way + round) % 4));
+        end
+        send_read(stage, conn_at(200 + round, 5 + 8 * stage));
+        send_read(stage, conn_at(200 + round, 6 + 8 * stage));
+        for (int way = 0; way < 6 && !finished; way++) begin
+          send_read(stage, conn_at(200 + round, 1 + 8 * stage + way));
+        end
+      end
+      drain("victims just written");
+    end
+
+    use_random_links();
+    check_counters("directory");
+  endtask
+
+  // ==========================================================================
+  // Run: shared_race, continued (owner updates and drops against fills)
+  // ==========================================================================
+  task automatic run_fill_races();
+    logic [19:0] conn;
+
+    // the owner holds a connection and writes it at every offset from the
+    // readers' misses until after their fills, with fixed link timing
+    for (int offset = 0; offset < 48 && !finished; offset++) begin
+      send_read(1, conn_at(210 + offset % 40, 1 + offset / 40));
+    end
+    for (int offset = 0; offset < 40 && !finished; offset += 3) begin
+      send_read(1, conn_at(250, 1 + offset));
+    end
+    for (int offset = 0; offset < 26 && !finished; offset += 2) begin
+      send_write(1, conn_at(230 + offset / 2, 3));
+    end
+    drain("fill races warm-up");
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int offset = 0; offset < 48 && !finished; offset++) begin
+      conn = conn_at(210 + offset % 40, 1 + offset / 40);
+      send_read(2, conn);
+      send_read(3, conn);
+      cycles(offset);
+      send_write(1, conn);
+      cycles(14);
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("update against a fill");
+    end
+
+    // the same while a reader's miss waits for a way of a fully reserved set
+    for (int offset = 0; offset < 40 && !finished; offset += 3) begin
+      conn = conn_at(250, 1 + offset);
+      for (int way = 0; way < 4 && !finished; way++) begin
+        send_read(2, conn_at(250, 60 + 4 * offset + way));
+      end
+      send_read(2, conn);
+      send_read(3, conn);
+      cycles(offset);
+      send_write(1, conn);
+      cycles(14);
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("update against a waiting miss");
+    end
+
+    // the owner drops a dirty line at every offset after a reader's miss,
+    // and reads it again, while the reader's fill is due (a refill behind the
+    // write-back)
+    use_fixed_links(50);
+    for (int offset = 0; offset < 26 && !finished; offset += 2) begin
+      conn = conn_at(230 + offset / 2, 3);
+      send_read(2 + (offset / 2) % 2, conn);
+      cycles(offset);
+      send_evict(1, conn);
+      send_read(1, conn);
+      cycles(14);
+      send_read(2, conn);
+      send_read(3, conn);
+      drain("owner drop against a fill");
+    end
+    use_random_links();
+    check_counters("fill races");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   bit started = 1'b0;
 
   task automatic complete_run();
     drain("end of run");
+    // no run but ecc injects, so no word is ever corrected or detected
+    if (test_name != "ecc") begin
+      check_register(REG_ECC_CORR, 32'd0, 32'hFFFF_FFFF);
+      check_register(REG_ECC_DET, 32'd0, 32'hFFFF_FFFF);
+    end
     finish_run("");
   endtask
 
