@@ -131,15 +131,20 @@ from the update read of section 4.2.
 
 Each data macro has a drain of its own, so the four macros can each take one
 entry in the same cycle. A drain takes three steps. The lowest-numbered entry
-of its way not already on its way is chosen into a first register, which
-holds only the entry's number. In the next step the entry is read from the
-buffer and its check bits are encoded into a second register, and the second
-is written to the macro in a cycle in which L3 has no candidate read of that
-macro (a lookup that will read the macro or the buffer), no update read of
-the same set and way is under way, and no writer changes that entry.
-Otherwise the second register is held, or dropped when its entry changed, and
-the entry is chosen again. The entry leaves the buffer in the cycle of its
-write.
+of its way not already on its way is chosen and read from the buffer, through
+a one-hot select, into a first register with its number and set. In the next
+step its check bits are encoded into a second register, and the second is
+written to the macro in a cycle in which L3 has no candidate read of that
+macro (a lookup that will read the macro or the buffer) and no update read of
+the same set and way is under way. Otherwise the second register is held.
+Either register is dropped when a writer changes its entry in the cycle it is
+loaded or while it waits, and the entry is chosen again.
+
+The entry leaves the buffer in the cycle of its write. If a writer changes
+the entry in that same cycle, the write still goes ahead with the older data
+and the entry stays in the buffer, to be chosen again. Every reader takes a
+buffered entry ahead of the macro, so the older data is never read, and the
+change stays off the macro's write enable.
 
 3.2 Forwarding
 --------------
@@ -376,7 +381,9 @@ A pulse of cfg_inject_valid arms an injection with cfg_inject_mask. The next
 write of the lowest-numbered macro whose drain holds an encoded entry flips
 the chosen check bits (6:0 of word 0, 13:7 of word 1) and disarms it. In an
 otherwise idle bank that is the next data macro write. The choice is made
-from registers alone, which keeps it off the drain decision's path.
+from registers alone, which keeps it off the drain decision's path. Note that
+when a writer changes the entry in the cycle of that write, the entry's later
+drain (section 3.1) rewrites the word without the flipped bits.
 
 9 Port-cycle budget and throughput
 ==================================
@@ -411,7 +418,7 @@ in which L3 does not read it.
 Writing banks are limited by the buffer condition of section 2.2 instead. It
 keeps an entry for every write from the promised slot to L4, for the update
 read in flight and three more, which at one lookup per cycle is about seven
-entries. An entry stays at least three cycles (chosen, encoded, written), so a
+entries. An entry stays at least three cycles (read, encoded, written), so a
 bank that enters about one entry per cycle, as a reader bank does with its own
 writes and the owner's updates, needs more than eight entries. With eight, the
 condition held a reader's lookup port low for about 720 of 2,000 cycles of the
@@ -420,8 +427,8 @@ per cycle against the specification's 1.0. The buffer therefore holds 16
 entries, and an update read may take its macro ahead of a waiting drain, so
 that updates keep pace with an owner writing every cycle. The workload run
 then measures 1.000 lookups per cycle with every run passing (section 12).
-The larger buffer costs about 7,200 cells, and the drain's multiplexer and
-encoder became the bank's slowest placed path (section 12).
+The larger buffer costs about 7,200 cells, and its 16-way multiplexer moved
+into the drain's first step to keep the drain within the period (section 12).
 
 10 Decisions
 ============
@@ -478,11 +485,15 @@ section 11.3 show why the alternatives fail where they were checked.
        takes the pins or that register through one multiplexer.
      - Every input must reach a flip-flop through one gate.
    * - B10
-     - Each macro has its own drain, which chooses an entry, encodes it in
-       the next cycle and writes it in a later one, and the macro port is
-       kept for every L3 candidate read.
+     - Each macro has its own drain, which chooses and reads an entry,
+       encodes it in the next cycle and writes it in a later one, and the
+       macro port is kept for every L3 candidate read. A write whose entry
+       changes in the same cycle goes ahead and leaves the entry buffered.
      - The drain decision, the entry multiplexer and the encoder together
-       missed the macro's setup time by about 190 ps. A single drain for all
+       missed the macro's setup time by about 190 ps. With 16 entries the
+       multiplexer and the encoder in one cycle missed by 42 ps after
+       placement, and a write enable that waited on the entry's changes
+       reached back to the inbound queue's head. A single drain for all
        four macros held reader banks to 0.596 lookups per cycle.
    * - B11
      - The REFRESH answer of a pending connection carries the head's shared
@@ -710,7 +721,7 @@ PASS. The workload run printed the figures below.
 ============================ ======== ============= ==========================
 Figure                       Measured Limit         Result
 ============================ ======== ============= ==========================
-lookups_per_cycle            0.639    at least 1.0  missed (section 9)
+lookups_per_cycle            1.000    at least 1.0  met
 hit_latency_max              6        at most 9     met
 update_latency_max           8        at most 11    met
 ============================ ======== ============= ==========================
@@ -733,3 +744,25 @@ buffers on nets of high fan-out that it leaves to layout, puts paths from the
 inbound queue's head through the update logic to the queue and the buffer
 about 190 ps over the period, against 8 ps before. This has not been checked
 after layout.
+
+With the 16-entry buffer, placement at SS (5% derates, 10% on the SRAMs,
+28 ps of uncertainty, ideal clocks) missed the period by 42.0 ps (TNS
+-573.5 ps) from a drain's entry number through the buffer multiplexer and the
+encoder to its second register. The multiplexer now sits in the drain's first
+step, the encoder takes check bit 6 straight from the data bits, and a change
+of the entry no longer holds the write. Synthesis gives 48,797 cells, of which
+10,481 are flip-flops, and placement results are listed below.
+
+================================ ================ ================
+Figure                           16 entries       Drain split
+================================ ================ ================
+Worst slack                      -42.0 ps         +28.6 ps
+Total negative slack             -573.5 ps        0 ps
+Worst slack between registers    -42.0 ps         +65.6 ps
+Utilization after placement      56.8%            56.4%
+================================ ================ ================
+
+The worst paths left are output ports (wb_data, rsp_conn_id) at about 29 ps
+and lookup inputs at about 45 ps. Before the timing repair at placement, the
+paths from L3 to the syndrome registers and from the inbound queue's head to
+the buffer and both queues miss by up to 174 ps, and the repair closes them.

@@ -1250,8 +1250,14 @@ module csc_bank
   logic [WAYS-1:0]       drain_valid;
   logic [WAYS-1:0]       drain_pick;
   logic [WBUF_W-1:0]     drain_pick_index [WAYS];
+  logic [WBUF_ENTRIES-1:0] drain_pick_one [WAYS];
+  logic [INDEX_W-1:0]    drain_pick_set   [WAYS];
+  logic [CTX_W-1:0]      drain_pick_data  [WAYS];
+  logic [WAYS-1:0]       drain_pick_changed;
   logic [WAYS-1:0]       drain_a_valid;
   logic [WBUF_W-1:0]     drain_a_index    [WAYS];
+  logic [INDEX_W-1:0]    drain_a_set      [WAYS];
+  logic [CTX_W-1:0]      drain_a_data     [WAYS];
   logic [WAYS-1:0]       drain_q_valid;
   logic [WBUF_W-1:0]     drain_q_index    [WAYS];
   logic [INDEX_W-1:0]    drain_q_set      [WAYS];
@@ -1286,8 +1292,10 @@ module csc_bank
   assign read_valid     = read_candidate && !l3_buffer_hit;
   assign read_way       = l2.way;
 
-  // Entries that a writer changes in this cycle; a drain of such an entry
-  // would write old data, so it is dropped and chosen again later
+  // Entries that a writer changes in this cycle. A drain that writes such an
+  // entry writes its old data and leaves it in the buffer, to be chosen
+  // again; keeping the change off the write enable keeps the inbound queue's
+  // head off the macro ports.
   always_comb begin
     for (int b = 0; b < WBUF_ENTRIES; b++) begin
       logic same_upd;
@@ -1305,18 +1313,34 @@ module csc_bank
   end
 
   // Drain, first step: each macro chooses its lowest entry not on its way
+  // and reads it through a one-hot select, which keeps a priority chain off
+  // the 112-bit multiplexer
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      drain_pick[w]       = 1'b0;
-      drain_pick_index[w] = '0;
-      for (int b = WBUF_ENTRIES - 1; b >= 0; b--) begin
-        if (buf_valid[b] && (buf_way[b] == WAY_W'(w)) &&
-            !(drain_q_valid[w] && (drain_q_index[w] == WBUF_W'(b))) &&
-            !(drain_a_valid[w] && (drain_a_index[w] == WBUF_W'(b)))) begin
-          drain_pick[w]       = 1'b1;
-          drain_pick_index[w] = WBUF_W'(b);
+      logic [WBUF_ENTRIES-1:0] eligible;
+      logic                    lower;
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        eligible[b] = buf_valid[b] && (buf_way[b] == WAY_W'(w)) &&
+                      !(drain_q_valid[w] && (drain_q_index[w] == WBUF_W'(b))) &&
+                      !(drain_a_valid[w] && (drain_a_index[w] == WBUF_W'(b)));
+      end
+      lower                 = 1'b0;
+      drain_pick[w]         = 1'b0;
+      drain_pick_index[w]   = '0;
+      drain_pick_set[w]     = '0;
+      drain_pick_data[w]    = '0;
+      drain_pick_changed[w] = 1'b0;
+      for (int b = 0; b < WBUF_ENTRIES; b++) begin
+        drain_pick_one[w][b] = eligible[b] && !lower;
+        lower                = lower || eligible[b];
+        if (drain_pick_one[w][b]) begin
+          drain_pick_index[w] = drain_pick_index[w] | WBUF_W'(b);
+          drain_pick_set[w]   = drain_pick_set[w] | buf_set[b];
+          drain_pick_data[w]  = drain_pick_data[w] | buf_data[b];
         end
       end
+      drain_pick[w]         = lower;
+      drain_pick_changed[w] = (drain_pick_one[w] & buf_changed) != '0;
     end
   end
 
@@ -1324,7 +1348,7 @@ module csc_bank
   // read of the same set and way is on its way
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      drain_valid[w] = drain_q_valid[w] && !buf_changed[drain_q_index[w]] &&
+      drain_valid[w] = drain_q_valid[w] &&
                        !(read_candidate && (read_way == WAY_W'(w))) &&
                        !(rmw_busy && (drain_q_set[w] == rmw_set) && (rmw_way == WAY_W'(w))) &&
                        !(rmw_issue && (pend_way[rmw_issue_index] == WAY_W'(w)));
@@ -1336,29 +1360,33 @@ module csc_bank
     for (int b = 0; b < WBUF_ENTRIES; b++) begin
       buf_live[b] = buf_valid[b];
       for (int w = 0; w < WAYS; w++) begin
-        if (drain_valid[w] && (drain_q_index[w] == WBUF_W'(b))) begin
+        if (drain_valid[w] && (drain_q_index[w] == WBUF_W'(b)) && !buf_changed[b]) begin
           buf_live[b] = 1'b0;
         end
       end
     end
   end
 
-  // Drain registers: the chosen index, then the encoded entry, which is
-  // dropped when a writer changes its entry in the cycle it is taken or later
+  // Drain registers: the chosen entry, then the encoded entry. Either is
+  // dropped when a writer changes its entry in the cycle it is taken or later.
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
       if (!drain_a_valid[w] || drain_a_move[w]) begin
-        drain_a_valid[w] <= drain_pick[w];
+        drain_a_valid[w] <= drain_pick[w] && !drain_pick_changed[w];
         drain_a_index[w] <= drain_pick_index[w];
+        drain_a_set[w]   <= drain_pick_set[w];
+        drain_a_data[w]  <= drain_pick_data[w];
+      end else if (buf_changed[drain_a_index[w]]) begin
+        drain_a_valid[w] <= 1'b0;
       end
       if (drain_a_move[w]) begin
         drain_q_valid[w] <= drain_a_valid[w] && !buf_changed[drain_a_index[w]];
         drain_q_index[w] <= drain_a_index[w];
-        drain_q_set[w]   <= buf_set[drain_a_index[w]];
-        drain_q_data[w]  <= {1'b0, encode(buf_data[drain_a_index[w]][CTX_W-1:WORD_W]),
-                             buf_data[drain_a_index[w]][CTX_W-1:WORD_W],
-                             1'b0, encode(buf_data[drain_a_index[w]][WORD_W-1:0]),
-                             buf_data[drain_a_index[w]][WORD_W-1:0]};
+        drain_q_set[w]   <= drain_a_set[w];
+        drain_q_data[w]  <= {1'b0, encode(drain_a_data[w][CTX_W-1:WORD_W]),
+                             drain_a_data[w][CTX_W-1:WORD_W],
+                             1'b0, encode(drain_a_data[w][WORD_W-1:0]),
+                             drain_a_data[w][WORD_W-1:0]};
       end else if (buf_changed[drain_q_index[w]]) begin
         drain_q_valid[w] <= 1'b0;
       end

@@ -48,10 +48,19 @@ package csc_secded_pkg;
     return result;
   endfunction
 
+  // The overall parity is taken straight from the data bits whose position
+  // has an even number of bits set, which are the bits it covers once the
+  // Hamming bits are expanded. A parity over the Hamming bits would put it
+  // behind them, two levels deeper.
   function automatic logic [SECDED_CHECK_W-1:0] encode(input logic [SECDED_DATA_W-1:0] data);
-    logic [5:0] bits;
-    bits = hamming(data);
-    return {^{data, bits}, bits};
+    logic overall;
+    overall = 1'b0;
+    for (int d = 0; d < SECDED_DATA_W; d++) begin
+      if (!(^position(d))) begin
+        overall = overall ^ data[d];
+      end
+    end
+    return {overall, hamming(data)};
   endfunction
 
   // ---------------------------------------------------------------------------
