@@ -1324,12 +1324,10 @@ module csc_bank
                       !(drain_q_valid[w] && (drain_q_index[w] == WBUF_W'(b))) &&
                       !(drain_a_valid[w] && (drain_a_index[w] == WBUF_W'(b)));
       end
-      lower                 = 1'b0;
-      drain_pick[w]         = 1'b0;
-      drain_pick_index[w]   = '0;
-      drain_pick_set[w]     = '0;
-      drain_pick_data[w]    = '0;
-      drain_pick_changed[w] = 1'b0;
+      lower               = 1'b0;
+      drain_pick_index[w] = '0;
+      drain_pick_set[w]   = '0;
+      drain_pick_data[w]  = '0;
       for (int b = 0; b < WBUF_ENTRIES; b++) begin
         drain_pick_one[w][b] = eligible[b] && !lower;
         lower                = lower || eligible[b];
