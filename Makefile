@@ -39,7 +39,7 @@ model: $(MODELS)
 # ----------------------------------------------------------------------------
 # Sign-off checks of the sources
 # ----------------------------------------------------------------------------
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
 
 signoff-quick:
 	@for level in $(LEVELS); do \
