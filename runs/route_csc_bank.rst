@@ -187,11 +187,16 @@ the west port registers, the same paths in both modes.
 ::
 
    PASS  electrical   13 of 13 items passed, 363 s
+   PASS  clocks       10 of 10 items passed, 1452 s
    FAIL  slack        30 of 36 items passed, 364 s
      fail hold/func/SS: -0.005232 ns (at least 0), lk_wdata[70] to l0[75]$_DFF_P_/D; 11 of 18027 endpoints miss
      fail hold/func/TT: -0.009752 ns (at least 0), lk_wdata[70] to l0[75]$_DFF_P_/D; 67 of 18027 endpoints miss
      fail hold/func/FF: -0.012004 ns (at least 0), lk_wdata[57] to l0[62]$_DFF_P_/D; 119 of 18027 endpoints miss
      fail hold/shift/FF: -0.012004 ns (at least 0), lk_wdata[57] to l0[62]$_DFF_P_/D; 118 of 18027 endpoints miss
+
+Sign-off's clock figures are a mean arrival of 267.4 ps at SS (199.3 ps at
+TT, 160.5 ps at FF), a clock skew of 27.7 ps, a port skew of 5.3 ps and a
+clock slew of 46 ps at TT against the limit of 60 ps.
 
 Each of the 119 endpoints that miss hold at FF has 17 to 44 ps of setup
 slack at SS in sign-off (``l0[62]``: hold -12.0 ps, setup +35.3 ps), at
@@ -214,3 +219,29 @@ What is open:
 - Shift-mode hold is repaired after the tree; the routed report of the
   flow times function mode only, and sign-off covers both.
 - No metal fill: the platform has no fill rules for it.
+
+7 The bank at commit 6501ad6
+============================
+
+The same flow was run from a clean export of commit 6501ad6, whose bank has
+one drain per data macro and sixteen write-buffer entries. Synthesis gave
+48,797 cells and 10,481 registers (37,085 and 8,701 before), placement met
+setup (+28.6 ps) at 57.3% utilization, and the tree built as before, but
+global routing stopped with 35,312 tracks over and wires of 827,258 um
+(532,108 um before):
+
+::
+
+   [WARNING GRT-1285] 1674 nets must cross the edge of the area from (0.0, 0.0)
+   to (194.4, 88.0) um, but at these settings the router counts 1154 tracks
+   across it, so the route can't finish. Macros there: u_data0.u_macro,
+   u_data1.u_macro, u_data2.u_macro and 2 more.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Nets that cross the SRAM band east to west have M6 and the 4 um of rows
+above and below the SRAMs, about 1,150 tracks, and the new bank needs 1,674.
+No layout setting after placement adds tracks there: the floorplan (core
+height, macro order, where the drains sit) or the RTL must take about 520
+nets off that cut. That run stopped at the clock tree, its furthest clean
+stage.
+
