@@ -209,6 +209,21 @@ In sign-off's path the west branch of the tree (``clkbuf_2_0_0_clk``) takes
 its input wire crosses the SRAMs, and wire delay does not shrink with the
 cells at FF.
 
+A routed hold repair that may take setup slack confirms that the window is
+too narrow. With ``repair_timing -hold -hold_margin 4
+-allow_setup_violations`` after the global-route repairs (86 more hold
+buffers), sign-off gave:
+
+::
+
+   fail setup/func/SS: -0.013467 ns (at least 0), lk_wdata[6] to l0[11]$_DFF_P_/D; 23 of 18025 endpoints miss
+   fail hold/func/FF: -0.00575 ns (at least 0), lk_wdata[71] to l0[76]$_DFF_P_/D; 20 of 18027 endpoints miss
+
+Hold at FF improved from -12.0 ps on 119 endpoints to -5.8 ps on 20, and
+setup at SS then failed on 23 others of the same inputs, so that repair is
+not part of the flow. The lookup inputs can't meet both until the west port
+registers are clocked at the mean arrival at both corners.
+
 What is open:
 
 - Hold into the west port registers at SS, TT and FF. The sign-off slack
