@@ -20,10 +20,8 @@ was given both files.
    signoff run signoff/csc_bank.toml --only slack,electrical,clocks -j 6 \
      --out build/flow/csc_bank/signoff_timing
 
-From the placed database to the final DEF took 4 minutes 47 seconds:
-1 minute for the tree and its repairs, 3 for global routing with its repairs,
-17 seconds for detailed routing and 50 seconds for the GDS and the timing of
-the routed layout. The flow is deterministic: the same commit gave the same
+From the placed database to the final DEF took under 5 minutes, most of
+it in global routing and its repairs; detailed routing took 17 seconds. The flow is deterministic: the same commit gave the same
 figures twice.
 
 The routed layout is timed by ``flow/route_report.tcl`` in one session per
@@ -79,15 +77,16 @@ M6.
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the register tree after it. On a shared leaf, the SRAM's 25 fF clock
 pin slowed the leaf, and the SRAMs were clocked at 334 to 374 ps against
-311 ps for the earliest flip-flop (estimated after placement). Each SRAM now gets a
-leaf buffer of its own, of the same cell and fed from the same net as the
-leaf nearest to its clock pin, and its clock pin lies inside the registers'
-spread.
+311 ps for the earliest flip-flop (estimated after placement). Each SRAM now
+gets a leaf buffer of its own, of the same cell and fed from the same net as
+the leaf nearest to its clock pin, and its clock pin lies inside the
+registers' spread.
 
 The tree builder reports 13 ps of skew on its own estimate, but the routed
-tree spreads over 40 ps. The trunks to the west half cross the SRAMs on M6, and
-at FF the west port registers (``l0``) are among the latest sinks. Wide-spaced trunks (the builder's non-default rule on half
-the levels) made it 48 ps at global route, so they are off.
+tree spreads over 40 ps. The trunks to the west half cross the SRAMs on M6,
+and at FF the west port registers (``l0``) are among the latest sinks.
+Wide-spaced trunks (the builder's non-default rule on half the levels) made
+the spread 48 ps at global route, so they are off.
 
 4 Cause and fix
 ===============
@@ -226,10 +225,10 @@ registers are clocked at the mean arrival at both corners.
 
 What is open:
 
-- Hold into the west port registers at SS, TT and FF. The sign-off slack
-  leaves room for a routed hold repair on extracted parasitics (an ECO
-  round), or for a tree whose west branch has the same share of wire as the
-  rest, so that the port registers lie at the mean arrival at both corners.
+- Hold into the west port registers at SS, TT and FF. Padding alone trades
+  it for setup (above); the tree's west branch needs the same share of wire
+  as the rest, or the port registers a branch of their own, so that they
+  lie at the mean arrival at both corners.
 - The latency budget of 280 +/- 10 ps with a spread of 40 ps.
 - Shift-mode hold is repaired after the tree; the routed report of the
   flow times function mode only, and sign-off covers both.
