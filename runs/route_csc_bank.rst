@@ -21,8 +21,8 @@ was given both files.
      --out build/flow/csc_bank/signoff_timing
 
 From the placed database to the final DEF took under 5 minutes, most of
-it in global routing and its repairs; detailed routing took 17 seconds. The flow is deterministic: the same commit gave the same
-figures twice.
+it in global routing and its repairs; detailed routing took 17 seconds. The
+flow is deterministic: the same commit gave the same figures twice.
 
 The routed layout is timed by ``flow/route_report.tcl`` in one session per
 corner, on parasitics extracted from the routed wires, with the constraints
