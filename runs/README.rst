@@ -7,7 +7,8 @@ Hillock-CSC runs
 
 Every layout run that decided something is listed below, with the furthest
 stage it reached. Timing is at SS with 5% derates, 10% on the SRAMs and 28 ps
-of setup uncertainty. Placement timing rests on ideal clocks. The cell area is synthesis's, without scan and repair. Hold,
+of setup uncertainty. Placement timing rests on ideal clocks. The cell area is synthesis's, without scan and repair, except for routed runs.
+"s/o" marks sign-off's timing of the routed layout, and "flow" the flow's own. Hold,
 overflow and DRC stay empty until a run reaches the clock tree or routing.
 The record of each run is named in the last column.
 
@@ -30,6 +31,12 @@ ec539d4  csc_bank  placement      +42.3        0                                
 11b834f  csc_bank  placement      +30.1        0                                    see record   placement.rst
 11b834f  csc_dir   placement      +24.2        0                                    see record   placement.rst
 11b834f  csc_top   placement      -14.6        -387.8                               see record   placement.rst
+c675dd4  csc_bank  GDS            +7.9 (s/o)   0 (s/o)       -12.0  2 (free)  0     6,752.8      route_csc_bank.rst
+                                  -8.1 (flow)  -27.6 (flow)  at FF
+5f6ef18  csc_bank  placement      +28.6        0                                                 bank.rst, section 12
+6501ad6  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)         35,312                       route_csc_bank.rst
+                   (global route
+                   fails)
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -41,6 +48,7 @@ each change, and what failed or was not run.
 ====================== ======================================================
 Record                 Contents
 ====================== ======================================================
+route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
