@@ -322,6 +322,7 @@ module csc_tb;
   int           miss_responses [NUM_STAGES];
 
   // ECC expectation
+  logic [111:0] ecc_flip [int];
   int           ecc_key = -1;
   bit           ecc_may_detect = 1'b0;
   bit           last_err [NUM_STAGES];
@@ -565,6 +566,10 @@ module csc_tb;
 
     conn = rsp_conn_id[stage];
     data = rsp_data[stage];
+    if (ecc_flip.exists(key_of(stage, conn))) begin
+      data = data ^ ecc_flip[key_of(stage, conn)];
+      ecc_flip.delete(key_of(stage, conn));
+    end
     hit = rsp_hit[stage];
     err = rsp_err[stage];
     last_err[stage] = err;
@@ -2148,6 +2153,29 @@ module csc_tb;
   // ==========================================================================
   // Run: ecc (ECC_INJECT on a hit, a fill and a victim)
   // ==========================================================================
+  // Codeword position of data bit d: the d-th position from 3 up that is
+  // not a power of two (bank document, SEC-DED)
+  function automatic logic [5:0] secded_position(int index);
+    int count;
+    count = 0;
+    for (int place = 3; place < 64; place++) begin
+      if ((place & (place - 1)) != 0) begin
+        if (count == index) begin
+          return 6'(place);
+        end
+        count++;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Check bits whose syndrome has odd overall parity and names data bit d
+  function automatic logic [6:0] miscorrect_mask(int index);
+    logic [5:0] place;
+    place = secded_position(index);
+    return {~^place, place};
+  endfunction
+
   task automatic inject(int stage, logic [13:0] mask);
     write_register(REG_ECC_INJECT, {14'd0, 2'(stage), 2'd0, mask}, AXI_OKAY);
   endtask
@@ -2412,6 +2440,81 @@ module csc_tb;
       expect_err($sformatf("ecc victim check bit %0d read-back", index), 1, 1'b0);
     end
 
+    // three or more flipped check bits whose syndrome has odd parity and
+    // names a data bit: the code corrects that bit, so a read from the macro
+    // returns it inverted, for every data bit of both words. Word 1 is
+    // tried in stages 0 and 1 only, because a reader's write keeps the
+    // stored word 1 and so would store the inverted bit.
+    for (int round = 0; round < 28 && !finished; round++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(120 + round, 1));
+      end
+    end
+    drain("ecc miscorrection warm-up");
+    for (int round = 0; round < 28 && !finished; round++) begin
+      conn = conn_at(120 + round, 1);
+      ecc_counts(corrected, detected);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        int data_bit;
+        data_bit = 2 * round + stage % 2;
+        inject(stage, (stage < 2) ? {miscorrect_mask(data_bit), 7'd0} : {7'd0, miscorrect_mask(data_bit)});
+        send_write(stage, conn);
+        cycles(10);
+      end
+      cycles(20);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        ecc_flip[key_of(stage, conn)] = 112'd1 << ((stage < 2) ? 56 : 0) << (2 * round + stage % 2);
+        send_read(stage, conn);
+      end
+      cycles(20);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        if (ecc_flip.exists(key_of(stage, conn))) begin
+          fail($sformatf("ecc miscorrection in stage %0d: no read answered", stage));
+          ecc_flip.delete(key_of(stage, conn));
+        end
+        if (stage != 1) begin
+          send_write(stage, conn);
+        end
+      end
+      cycles(12);
+      send_write(1, conn);
+      // the owner's rewrite may meet a reader's row before its rewrite, and
+      // that update read counts too
+      expect_counts($sformatf("ecc miscorrection round %0d", round), corrected, detected, 4, 6, 0, 0);
+    end
+
+    // the same in a reader's word 0 at an owner update: the update read
+    // corrects the named data bit and writes the entry anew with it
+    for (int index = 0; index < 8 && !finished; index++) begin
+      int          stage;
+      int          bit_index;
+      int          key;
+      logic [111:0] stored;
+      int          picks [8] = '{50, 0, 27, 55, 13, 41, 6, 34};
+      stage = 2 + index % 2;
+      bit_index = picks[index];
+      conn = conn_at(150 + index, 1);
+      key = key_of(stage, conn);
+      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
+        send_read(other, conn);
+      end
+      drain("ecc update miscorrection warm-up");
+      ecc_counts(corrected, detected);
+      inject(stage, {7'd0, miscorrect_mask(bit_index)});
+      send_write(stage, conn);
+      drain("ecc update miscorrection reader write");
+      send_write(1, conn);
+      drain("ecc update miscorrection owner write");
+      stored = context_of[key];
+      stored[bit_index] = ~stored[bit_index];
+      context_of[key] = stored;
+      versions[key].push_back(stored);
+      send_read(stage, conn);
+      drain("ecc update miscorrection read");
+      expect_err($sformatf("ecc update miscorrection of bit %0d", bit_index), stage, 1'b0);
+      expect_counts($sformatf("ecc update miscorrection of bit %0d", bit_index), corrected, detected, 1, 1, 0, 0);
+    end
+
     // the counters clear on a write
     write_register(REG_ECC_CORR, 32'd0, AXI_OKAY);
     write_register(REG_ECC_DET, 32'd0, AXI_OKAY);
@@ -2595,6 +2698,30 @@ module csc_tb;
       send_read(0, conn_at(220 + index, 1));
     end
     drain("armed core reset reads");
+
+    // every staging entry waits for a beat at the core reset, and the beats
+    // return only after new misses were made, which must wait for them
+    beat_delay_min = 500;
+    beat_delay_max = 600;
+    mem_ready_percent = 100;
+    for (int index = 0; index < MISS_ENTRIES && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(230 + index, 1 + stage));
+      end
+    end
+    cycles(60);
+    stale_release_edge = edge_count + 200;
+    core_reset_and_check("core reset with every staging entry due", RESET_MINIMUM);
+    beat_delay_min = 4;
+    beat_delay_max = 40;
+    mem_ready_percent = 80;
+    for (int index = 0; index < 3 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(240 + index, 1 + stage));
+      end
+    end
+    drain("misses behind every staging entry");
+    stale_release_edge = edge_count;
 
     // one more reset with a request waiting, then the counters
     random_traffic(20, 32, 0, 0);
