@@ -3002,6 +3002,19 @@ module csc_tb;
     refetch_percent = 50;
   endtask
 
+  // The bank that starts a joined fill, a reader from variant 6 on, and the
+  // number of other lines each bank holds in the set
+  function automatic int join_first(int variant);
+    return (variant < 6) ? variant % NUM_STAGES : 2 + variant % 2;
+  endfunction
+
+  function automatic int join_holds(int stage, int variant);
+    if (variant >= 6 && stage == join_first(variant)) begin
+      return (variant / 2) % 4;
+    end
+    return (stage + variant) % 4;
+  endfunction
+
   task automatic run_directory();
     logic [19:0] conn;
     logic [19:0] members [9];
@@ -3018,13 +3031,17 @@ module csc_tb;
       set = 150 + variant;
       conn = conn_at(set, 1);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+        for (int index = 0; index < join_holds(stage, variant) && !finished; index++) begin
           send_write(stage, conn_at(set, 2 + index));
         end
       end
       drain("join warm-up");
+      send_read(join_first(variant), conn);
+      cycles(3);
       for (int turn = 0; turn < NUM_STAGES && !finished; turn++) begin
-        send_read((turn + variant) % NUM_STAGES, conn);
+        if ((turn + variant) % NUM_STAGES != join_first(variant)) begin
+          send_read((turn + variant) % NUM_STAGES, conn);
+        end
         cycles(variant % 3);
       end
       send_write(variant % 2, conn);
@@ -3037,7 +3054,7 @@ module csc_tb;
       cycles(12);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         send_read(stage, conn);
-        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+        for (int index = 0; index < join_holds(stage, variant) && !finished; index++) begin
           send_read(stage, conn_at(set, 2 + index));
         end
       end
@@ -3045,7 +3062,7 @@ module csc_tb;
       conn_inval(conn_at(set, 9), 1'b1);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         send_read(stage, conn);
-        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+        for (int index = 0; index < join_holds(stage, variant) && !finished; index++) begin
           send_read(stage, conn_at(set, 2 + index));
         end
       end
@@ -3053,7 +3070,7 @@ module csc_tb;
       conn_inval(conn, 1'b1);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
         send_read(stage, conn);
-        for (int index = 0; index < (stage + variant) % 4 && !finished; index++) begin
+        for (int index = 0; index < join_holds(stage, variant) && !finished; index++) begin
           send_read(stage, conn_at(set, 2 + index));
         end
       end
