@@ -439,8 +439,8 @@ csr_phase           out   1       high in the clk cycle that ends with a rising
 9 Wrappers
 ==========
 
-Every SRAM, clock gate, clock divider, clock mux and synchronizer is behind one
-of these modules, in rtl/.
+Every SRAM, clock divider, clock mux and synchronizer is behind one of these
+modules, in rtl/. The design has no clock gate.
 
 ==================== ==========================================================
 Module               Contents
@@ -448,7 +448,6 @@ Module               Contents
 csc_sram_256x64      fakeram_256x64, ports clk, ce, we, addr, wdata, rdata
 csc_sram_256x128     fakeram_256x128, same ports
 csc_sram_64x256      fakeram7_64x256, same ports
-csc_clock_gate       ICGx1_ASAP7_75t_R: clk, enable, test_enable, gated_clk
 csc_clock_divider    clk divided by two, held while its reset is asserted
 csc_clock_mux        clk_reg in function mode, clk when test_mode is 1
 csc_sync             two-stage synchronizer of one bit

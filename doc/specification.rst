@@ -85,8 +85,9 @@ The top holds the port registers, the routing between the partitions, the
 staging buffer (64 entries of 512 bits in two fakeram7_64x256 at one address),
 its free lists, the east FIFO of fill requests and write-backs, the clock
 divider, the shift-mode clock mux, the reset synchronizers and the control
-registers on the register clock. Every SRAM, clock gate, divider, clock mux
-and synchronizer is instantiated through a wrapper module.
+registers on the register clock. Every SRAM, divider, clock mux and
+synchronizer is instantiated through a wrapper module. The design has no
+clock gate.
 
 2 Pipeline and latency
 ======================
@@ -728,8 +729,8 @@ one level. The chains' ports at the top are listed in the partition interface
 document, section 8. The scan flip-flops are SDFH cells, whose QN output
 inverts the chain. Chains are stitched by location after the first global
 placement, and the two chains of a level differ in length by at most one
-flip-flop. No chain ends on a synchronizer's first stage. Clock gates are ICG
-cells with their test enable on scan_en, and scan_en has its own buffer tree.
+flip-flop. No chain ends on a synchronizer's first stage, and scan_en has its
+own buffer tree.
 Both reset pins are held high during shift.
 
 13 Sizing parameter

@@ -6,7 +6,6 @@ rtl/csc_secded_pkg.sv
 rtl/csc_sram_256x64.sv
 rtl/csc_sram_256x128.sv
 rtl/csc_sram_64x256.sv
-rtl/csc_clock_gate.sv
 rtl/csc_clock_divider.sv
 rtl/csc_clock_mux.sv
 rtl/csc_sync.sv

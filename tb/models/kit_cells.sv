@@ -2,26 +2,6 @@
 // kit_cells.sv : simulation models of kit cells used in the RTL
 // ============================================================================
 
-// The latch opens while CLK is low, so the enable is sampled at the rising edge.
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
-
-endmodule
-
 module BUFx4_ASAP7_75t_L (
   input  logic A,
   output logic Y
