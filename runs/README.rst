@@ -34,6 +34,10 @@ ec539d4  csc_bank  placement      +42.3        0                                
 c675dd4  csc_bank  GDS            +7.9 (s/o)   0 (s/o)       -12.0  2 (free)  0     6,752.8      route_csc_bank.rst
                                   -8.1 (flow)  -27.6 (flow)  at FF
 5f6ef18  csc_bank  placement      +28.6        0                                                 bank.rst, section 12
+f59faea  csc_dir   placement      +28.0        0                                                 CI placement
+f59faea  csc_top   placement      -121.7       -6,695.8                                          CI placement
+                   (die 399.7 x
+                   599.7 um)
 6501ad6  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)         35,312                       route_csc_bank.rst
                    (global route
                    fails)
