@@ -142,3 +142,38 @@ and without hints, and ended after 16 minutes with no answer (exit 2), having
 paired no registers, since the setup repair had rebuilt 670 cones of logic.
 With the reset named and the synthesis stages as hints it passes in under a
 minute (the check's own lines are in ``tools/log_excerpts.rst``). Sign-off's early run is in its own record.
+
+6 Placement after the bank's buffer grew
+========================================
+
+The 16-entry write buffer and the two-step drain (commits 8ef89ce to
+5f6ef18) made the bank 48,797 cells and 309.4 um wide, and the top's outline
+grew to 399.7 x 599.7 um. The flow of commit f59faea, run as CI runs it,
+placed the levels as listed below.
+
+========== ======== ========== ================================================
+Level      WNS (ps) TNS (ps)   Worst path
+========== ======== ========== ================================================
+csc_bank   +28.6    0          output ports (wb_data, rsp_conn_id)
+csc_dir    +28.0    0
+csc_top    -121.7   -6,695.8   fill_tag[1] to u_fill.in_select_q[13]
+========== ======== ========== ================================================
+
+The fill link's input registers sit by the staging SRAMs in the north-east
+corner, about 350 um from their pins at the north end of the west edge, and
+the 423 ps left after the outside budget do not cover the wire:
+
+::
+
+   Startpoint: fill_tag[1] (input port clocked by clk)
+   Endpoint: u_fill.in_select_q[13]$_DFFE_PP_
+     520.0  520.0 v input external delay
+     ...    eight buffers along the north band
+                              1008.2   data arrival time
+                               886.5   data required time
+
+A fence that held u_fill.in_* within 30 um of the west edge was tried once.
+The top then missed by 170.0 ps (TNS -11,551.2 ps) on the register copies'
+logic in u_config, which the placer spread over the wider die, so the fence
+was not kept. The next fix is in the top's RTL: a register stage on the fill
+link next to its pins, and the register copies placed as a group.
