@@ -289,7 +289,12 @@ WAIT_WAY, marked for a retry, which chooses a victim and sends MISS. An evict
 that leads such a chain finds nothing to drop: it answers zero data with
 rsp_hit clear, sends nothing, and hands the chain on to its next entry in the
 same way. In the owner bank the new head keeps the newest chained word of the
-whole chain for REFRESH answers.
+whole chain for REFRESH answers. In a reader bank the retry drops any word
+the new head carries when it sends MISS, because the directory stops
+forwarding updates once the evict is seen, and the fill that the new miss
+brings is built from a newer word. Without this, a word carried across the
+evict replaced word 1 of a newer fill (conflict run, found once fill_ready
+became a register).
 
 6 Invalidation, REFRESH and evict
 =================================

@@ -1888,9 +1888,14 @@ module csc_bank
         end
       end
     end
+    // A reader's word from before its new miss is older than the fill that
+    // the miss brings, so it is dropped. The owner keeps its own newest write.
     if (l2_retry_found) begin
       entry_state_next[l1.entry] = ENTRY_WAIT_FILL;
       entry_way_next[l1.entry]   = victim_way;
+      if (!is_owner) begin
+        entry_shared_valid_next[l1.entry] = 1'b0;
+      end
     end
     if (l2_retry_evict) begin
       entry_valid_next[l1.entry] = 1'b0;
