@@ -1,8 +1,8 @@
 # ============================================================================
-# checks.mk : layout metrics of every level
+# checks.mk : layout metrics and scan shift simulation
 # ============================================================================
 
-.PHONY: layout-metrics layout-metrics-cases
+.PHONY: layout-metrics layout-metrics-cases scan-shift scan-shift-cut
 
 # ============================================================================
 # Layout metrics
@@ -39,3 +39,36 @@ layout-metrics-cases:
 	  echo; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# The placed netlists come from make place-LEVEL. The top is simulated with
+# the partitions' netlists, so its run shifts all twelve chains.
+SCAN_SHIFT_DIR          := $(BUILD)/scan_shift
+SCAN_NETLIST_csc_bank   := $(BUILD)/flow/csc_bank/place/csc_bank.v
+SCAN_NETLIST_csc_dir    := $(BUILD)/flow/csc_dir/place/csc_dir.v
+SCAN_NETLIST_csc_top    := $(BUILD)/flow/csc_top/place/csc_top.v
+SCAN_BLOCKS_csc_top     := $(SCAN_NETLIST_csc_bank) $(SCAN_NETLIST_csc_dir)
+SCAN_SHIFT_SEED         ?= 1
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	python3 scripts/scan_shift.py --top $* --netlist $(SCAN_NETLIST_$*) \
+	  $(foreach block,$(SCAN_BLOCKS_$*),--block $(block)) --out $(SCAN_SHIFT_DIR)/$*
+	( $(call four_state_simulation,$(SCAN_SHIFT_DIR)/$*/files.f,scan_shift_tb,$(SCAN_SHIFT_SEED),$(SCAN_SHIFT_DIR)/$*/simulation.log) )
+	@grep -E "^chain " $(SCAN_SHIFT_DIR)/$*/simulation.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/$*/simulation.log
+
+# A copy of the directory's netlist with one scan input tied low must fail
+scan-shift-cut:
+	python3 scripts/scan_shift.py --top csc_dir --netlist $(SCAN_NETLIST_csc_dir) --cut \
+	  --out $(SCAN_SHIFT_DIR)/csc_dir_cut
+	@if ( $(call four_state_simulation,$(SCAN_SHIFT_DIR)/csc_dir_cut/files.f,scan_shift_tb,$(SCAN_SHIFT_SEED),$(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log) ); then \
+	  echo "the cut chain passed"; exit 1; \
+	fi
+	@grep -E "^chain " $(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log
+	@echo "the cut chain failed, as it must"
