@@ -26,6 +26,7 @@ layout-metrics:
 LAYOUT_CASES := layout_bad_partition.def:csc_dir:1 \
                 layout_bad_top.def:csc_top:1 \
                 layout_unparsed.def:csc_dir:2 \
+                layout_no_components.def:csc_dir:2 \
                 layout_missing.def:csc_dir:2
 
 layout-metrics-cases:

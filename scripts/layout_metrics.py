@@ -358,8 +358,8 @@ def check_hold_buffers(report, masters, groups):
     hold_area = area(holds, masters)
     share = hold_area / cell_area if cell_area else 0.0
     report.judge(share < MAX_HOLD_AREA_SHARE,
-                 "hold buffers %.2f%% of cell area (%d cells, %.1f of %.1f um2), bar under %.0f%%"
-                 % (100 * share, len(holds), hold_area, cell_area, 100 * MAX_HOLD_AREA_SHARE))
+                 "hold buffers %.2f%% of cell area (%.2f of %.2f um2 in %d buffers), bar under %.0f%%"
+                 % (100 * share, hold_area, cell_area, len(holds), 100 * MAX_HOLD_AREA_SHARE))
 
 
 def check_slvt(report, masters, groups):
