@@ -41,6 +41,14 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
 6501ad6  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)         35,312                       route_csc_bank.rst
                    (global route
                    fails)
+2970c42  csc_bank  placement      +28.6        0                                                 layout_checks.rst,
+                                                                                                 scan_shift.rst
+2970c42  csc_dir   placement      +28.0        0                                                 layout_checks.rst,
+                                                                                                 scan_shift.rst
+2970c42  csc_top   placement      -121.7       -6,695.8                                          layout_checks.rst,
+                                                                                                 scan_shift.rst
+2970c42  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)  -6.7                                layout_checks.rst,
+                                                             (cts)                               scan_shift.rst
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -58,4 +66,7 @@ placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
 early_signoff.rst      sign-off's early constraint checks of every placed level
 xcheck.rst             the four-state reset check, passing and failing
+layout_checks.rst      utilization, channels, hold-buffer area, SLVT share
+                       and outline of every level, and the bad inputs
+scan_shift.rst         scan shift simulation of every chain, and a cut chain
 ====================== ======================================================

@@ -2,7 +2,7 @@
 # checks.mk : layout metrics and scan shift simulation
 # ============================================================================
 
-.PHONY: layout-metrics layout-metrics-cases scan-shift scan-shift-cut
+.PHONY: layout-metrics layout-metrics-cases scan-shift scan-shift-cut cts-def-csc_bank
 
 # ============================================================================
 # Layout metrics
@@ -13,6 +13,15 @@ LAYOUT_DEF_csc_bank ?= $(BUILD)/flow/csc_bank/place/csc_bank.def
 LAYOUT_DEF_csc_dir  ?= $(BUILD)/flow/csc_dir/place/csc_dir.def
 LAYOUT_DEF_csc_top  ?= $(BUILD)/flow/csc_top/place/csc_top.def
 LAYOUT_LEFS_csc_top := $(BUILD)/flow/views/csc_bank.lef $(BUILD)/flow/views/csc_dir.lef
+
+# The bank after its clock tree and hold repair, for the hold-buffer area
+# and a scan shift run with the hold buffers in the chains
+CTS_OUT_csc_bank := $(BUILD)/flow/csc_bank/route/cts/csc_bank
+
+cts-def-csc_bank: $(csc_bank_ROUTE_RESULTS)/4_cts.odb
+	mkdir -p $(dir $(CTS_OUT_csc_bank))
+	PLACED_ODB=$(abspath $<) PLACED_OUT=$(abspath $(CTS_OUT_csc_bank)) \
+	  $(call router_script,flow/write_placed.tcl,$(CTS_OUT_csc_bank).log)
 
 # Every level runs, and a missing DEF counts as a failure
 layout-metrics:
