@@ -32,8 +32,8 @@ unknown without the specify blocks. The SRAMs use the testbench models in
 ``tb/models``.
 
 The netlists were placed in this build from commit 2970c42 with 2 threads,
-and the scripts are those of commit 8d1eba1, which changes no design or
-layout file.
+and simulated with the scripts of commit 70caa80. No commit since 2970c42 changes
+a design or layout file.
 
 ::
 
@@ -68,7 +68,7 @@ csc_top    12: the top's own 2 (2,603    51,774     5,308         0
    chain 11: 2322 flip-flops, 5308 bits compared, 0 wrong
    SCAN SHIFT PASS
 
-The three runs took 69 seconds together on 2 cores, most of it in reading
+The three runs took 66 seconds together on 2 cores, most of it in reading
 the netlists. The top's simulation itself took 9 seconds.
 
 The bank was also simulated after its clock tree and hold repair, with the
@@ -86,8 +86,8 @@ that run, and both chains passed on all 5,308 bits:
 
 ``make scan-shift-cut`` writes a copy of the directory's netlist in which the
 scan input of one flip-flop in the middle of the netlist is tied low, and
-simulates it. The run failed on the chain that holds the flip-flop and exited
-1, as it must:
+simulates it. The run failed on the chain that holds the flip-flop, and the
+simulator exited 1 on the testbench's error, as it must:
 
 ::
 
@@ -95,7 +95,6 @@ simulates it. The run failed on the chain that holds the flip-flop and exited
    MISMATCH chain 1 bit 0: scan_out[1] = 0, expected 1
    chain 0: 2321 flip-flops, 2388 bits compared, 0 wrong
    chain 1: 2322 flip-flops, 2388 bits compared, 1209 wrong
-   ERROR: build/scan_shift/csc_dir_cut/scan_shift_tb.sv:176: chain 1 failed
    SCAN SHIFT FAIL
 
 A missing netlist ends the script with exit 2 before any simulation
