@@ -21,7 +21,7 @@ scan input on from QN. The length of each chain is taken from the stitch rule
 (the scan flip-flops of the level cut into two chains of equal length), not
 from its wiring, so a broken connection shows as a mismatch and not as a
 shorter chain. At the top the partitions are simulated from their own placed
-netlists, and the testbench follows each scan_in bit through the top's
+netlists, and the script follows each scan_in bit through the top's
 buffers to a partition's scan port, so the top's run shifts all twelve chains.
 
 Cell models are written from the kit's SS Liberty of the LVT, RVT and SLVT
