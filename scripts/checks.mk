@@ -1,0 +1,84 @@
+# ============================================================================
+# checks.mk : layout metrics and scan shift simulation
+# ============================================================================
+
+.PHONY: layout-metrics layout-metrics-cases scan-shift scan-shift-cut cts-def-csc_bank
+
+# ============================================================================
+# Layout metrics
+# ============================================================================
+# Placed DEFs by default. A routed one is given by LAYOUT_DEF_LEVEL, such as
+# LAYOUT_DEF_csc_bank=build/flow/csc_bank/final/csc_bank.def.
+LAYOUT_DEF_csc_bank ?= $(BUILD)/flow/csc_bank/place/csc_bank.def
+LAYOUT_DEF_csc_dir  ?= $(BUILD)/flow/csc_dir/place/csc_dir.def
+LAYOUT_DEF_csc_top  ?= $(BUILD)/flow/csc_top/place/csc_top.def
+LAYOUT_LEFS_csc_top := $(BUILD)/flow/views/csc_bank.lef $(BUILD)/flow/views/csc_dir.lef
+
+# The bank after its clock tree and hold repair, for the hold-buffer area
+# and a scan shift run with the hold buffers in the chains
+CTS_OUT_csc_bank := $(BUILD)/flow/csc_bank/route/cts/csc_bank
+
+cts-def-csc_bank: $(csc_bank_ROUTE_RESULTS)/4_cts.odb
+	mkdir -p $(dir $(CTS_OUT_csc_bank))
+	PLACED_ODB=$(abspath $<) PLACED_OUT=$(abspath $(CTS_OUT_csc_bank)) \
+	  $(call router_script,flow/write_placed.tcl,$(CTS_OUT_csc_bank).log)
+
+# Every level runs, and a missing DEF counts as a failure
+layout-metrics:
+	@status=0; \
+	$(foreach level,$(LEVELS), \
+	  python3 scripts/layout_metrics.py --level $(level) --def $(LAYOUT_DEF_$(level)) \
+	    $(foreach lef,$(LAYOUT_LEFS_$(level)),--lef $(lef)) || status=1; echo;) \
+	exit $$status
+
+# Hand-written bad inputs, each of which must fail with its exit code
+LAYOUT_CASES := layout_bad_partition.def:csc_dir:1 \
+                layout_bad_top.def:csc_top:1 \
+                layout_unparsed.def:csc_dir:2 \
+                layout_no_components.def:csc_dir:2 \
+                layout_missing.def:csc_dir:2
+
+layout-metrics-cases:
+	@status=0; \
+	for entry in $(LAYOUT_CASES); do \
+	  IFS=: read -r file level expected <<< "$$entry"; \
+	  python3 scripts/layout_metrics.py --level $$level --def tests/cases/$$file; \
+	  result=$$?; \
+	  if [ $$result -eq $$expected ]; then echo "case $$file: exit $$result as expected"; \
+	  else echo "case $$file: exit $$result, expected $$expected"; status=1; fi; \
+	  echo; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# The placed netlists come from make place-LEVEL. The top is simulated with
+# the partitions' netlists, so its run shifts all twelve chains.
+SCAN_SHIFT_DIR          := $(BUILD)/scan_shift
+SCAN_NETLIST_csc_bank   := $(BUILD)/flow/csc_bank/place/csc_bank.v
+SCAN_NETLIST_csc_dir    := $(BUILD)/flow/csc_dir/place/csc_dir.v
+SCAN_NETLIST_csc_top    := $(BUILD)/flow/csc_top/place/csc_top.v
+SCAN_BLOCKS_csc_top     := $(SCAN_NETLIST_csc_bank) $(SCAN_NETLIST_csc_dir)
+SCAN_SHIFT_SEED         ?= 1
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	python3 scripts/scan_shift.py --top $* --netlist $(SCAN_NETLIST_$*) \
+	  $(foreach block,$(SCAN_BLOCKS_$*),--block $(block)) --out $(SCAN_SHIFT_DIR)/$*
+	( $(call four_state_simulation,$(SCAN_SHIFT_DIR)/$*/files.f,scan_shift_tb,$(SCAN_SHIFT_SEED),$(SCAN_SHIFT_DIR)/$*/simulation.log) )
+	@grep -E "^chain " $(SCAN_SHIFT_DIR)/$*/simulation.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/$*/simulation.log
+
+# A copy of the directory's netlist with one scan input tied low must fail
+scan-shift-cut:
+	python3 scripts/scan_shift.py --top csc_dir --netlist $(SCAN_NETLIST_csc_dir) --cut \
+	  --out $(SCAN_SHIFT_DIR)/csc_dir_cut
+	@if ( $(call four_state_simulation,$(SCAN_SHIFT_DIR)/csc_dir_cut/files.f,scan_shift_tb,$(SCAN_SHIFT_SEED),$(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log) ); then \
+	  echo "the cut chain passed"; exit 1; \
+	fi
+	@grep -E "^chain " $(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN_SHIFT_DIR)/csc_dir_cut/simulation.log
+	@echo "the cut chain failed, as it must"
