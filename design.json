@@ -27,6 +27,7 @@
   "rtl/csc_top_writeback.sv",
   "rtl/csc_top_east.sv",
   "rtl/csc_top_hop.sv",
+  "rtl/csc_top_lookup.sv",
   "rtl/csc_top_response.sv",
   "rtl/csc_top.sv"
  ],

@@ -185,8 +185,12 @@ bits. The upper 16 bits of a slot are sent as zero and ignored on reception.
 The memory link follows the valid/ready rule. The cache keeps mem_valid and
 the request stable until mem_ready, except that a core reset withdraws the
 request (section 7.1). The fill link follows the same rule in the other
-direction. fill_ready is high except during a core reset and for the cycles in
-which the staging buffer is busy with reads for the banks.
+direction. fill_ready is driven by a register beside the pins. It is high
+except during a core reset and after two beats wait inside the cache (one in
+the port register, one in the hold register behind it) while the staging
+buffer is busy with reads for the banks. A beat transferred in any cycle with
+fill_ready high is taken, and beats can transfer in every cycle while the
+staging buffer has a free cycle for each.
 
 4.2 Tags and epoch
 ------------------
@@ -279,8 +283,8 @@ updates and responses, and CONN_INVAL and both links keep working.
 A SHARE write while ENABLE is 1 is ignored with SLVERR. While ENABLE is 0 it
 answers OKAY and is taken into the core's copy. The top applies it to the
 banks and the directory only when the core is quiet, which means that every
-accepted lookup has had its response, INVAL_BUSY is 0, and 16 cycles have
-passed since the last response. A later write that sets ENABLE takes effect
+accepted lookup has had its response, INVAL_BUSY is 0, and the lookup ports
+have been closed for 16 cycles with no response in them. A later write that sets ENABLE takes effect
 only after that. Changing SHARE moves no data. A reader keeps the word 1 it
 holds until its next update or fill, so software changes SHARE on an empty
 cache (after a core reset, or after invalidating what it cached) where word 1

@@ -222,6 +222,15 @@ write. The staging buffer serves one 512-bit access per cycle: one read per
 FILL cycle (shared by every bank that waits for that beat), one write per fill
 beat, and one write and one read per write-back.
 
+A fill beat is taken into a port register beside the west pins, with one mux
+ahead of it, and written to the staging buffer from there in the next cycle.
+When a FILL read takes the staging buffer in that cycle, the beat moves to a
+hold register behind the port register, and the port register can take the
+next beat. fill_ready is a register too. It is set for the next cycle only if
+both registers could still take a beat when the head waits two more cycles,
+so a beat is never refused once transferred, and the link runs at one beat per
+cycle while the staging buffer has a free cycle for each.
+
 4 Misses and fills
 ==================
 
@@ -492,8 +501,13 @@ Spine north          279.7 to 354.6 360.9 to 531.9 staging macros at x 298.3 to
 Spine south          279.7 to 341.5 0 to 170.9     top logic
 ==================== ============== ============== ===============================
 
-Only the response registers are fenced (into the east strip, south of the
-directory's north edge). The rest of the top's logic is placed freely in the
+Three kinds of port register are fenced beside their pins: the response
+registers into the east strip, south of the directory's north edge, the fill
+link's port register into a 16 x 40 um fence at the north end of the west
+edge, and each lookup port's open flag and gates into the strip between the
+west edge and its bank. Ports are not buffered, and the gates between a pin
+and its register (the inverter behind an SDFH, the fill port register's load
+mux) join the fence. The rest of the top's logic is placed freely in the
 regions around the partitions, and the contents listed for the north band and
 the spine are where its connections draw it.
 

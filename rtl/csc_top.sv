@@ -164,23 +164,58 @@ module csc_top
   logic [NUM_STAGES-1:0]        rsp_hit;
   logic [NUM_STAGES-1:0]        rsp_err;
   logic [NUM_STAGES*CTX_W-1:0]  rsp_data;
-  logic                         core_open;
-  logic                         lookup_open;
+  logic                         core_open_next;
+  logic                         lookup_open_next;
 
   // The lookup ports open after the core's reset and register reload, while
-  // the cache is enabled. Valid is gated as well as ready, so that a bank
-  // never takes a request that its port did not transfer.
-  assign lk_valid   = {lk3_valid, lk2_valid, lk1_valid, lk0_valid} & {NUM_STAGES{lookup_open}};
+  // the cache is enabled
   assign lk_conn_id = {lk3_conn_id, lk2_conn_id, lk1_conn_id, lk0_conn_id};
   assign lk_opcode  = {lk3_opcode, lk2_opcode, lk1_opcode, lk0_opcode};
   assign lk_wdata   = {lk3_wdata, lk2_wdata, lk1_wdata, lk0_wdata};
 
-  assign lk0_ready = lk_ready[0] & lookup_open;
-  assign lk1_ready = lk_ready[1] & lookup_open;
-  assign lk2_ready = lk_ready[2] & lookup_open;
-  assign lk3_ready = lk_ready[3] & lookup_open;
+  csc_top_lookup u_lookup0 (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .open_next  (lookup_open_next),
+    .pin_valid  (lk0_valid),
+    .pin_ready  (lk0_ready),
+    .bank_valid (lk_valid[0]),
+    .bank_ready (lk_ready[0]),
+    .accepted   (lookup_accepted[0])
+  );
 
-  assign lookup_accepted = lk_valid & lk_ready;
+  csc_top_lookup u_lookup1 (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .open_next  (lookup_open_next),
+    .pin_valid  (lk1_valid),
+    .pin_ready  (lk1_ready),
+    .bank_valid (lk_valid[1]),
+    .bank_ready (lk_ready[1]),
+    .accepted   (lookup_accepted[1])
+  );
+
+  csc_top_lookup u_lookup2 (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .open_next  (lookup_open_next),
+    .pin_valid  (lk2_valid),
+    .pin_ready  (lk2_ready),
+    .bank_valid (lk_valid[2]),
+    .bank_ready (lk_ready[2]),
+    .accepted   (lookup_accepted[2])
+  );
+
+  csc_top_lookup u_lookup3 (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .open_next  (lookup_open_next),
+    .pin_valid  (lk3_valid),
+    .pin_ready  (lk3_ready),
+    .bank_valid (lk_valid[3]),
+    .bank_ready (lk_ready[3]),
+    .accepted   (lookup_accepted[3])
+  );
 
   assign rsp0_valid   = rsp_valid[0];
   assign rsp0_conn_id = rsp_conn_id[CONN_W*0 +: CONN_W];
@@ -560,14 +595,14 @@ module csc_top
   logic [BEAT_W-1:0]      staging_wdata;
   logic [BEAT_W-1:0]      staging_rdata;
 
+  logic                   fill_write_present;
   logic                   fill_write_request;
   logic [TRACKER_W-1:0]   fill_write_index;
   logic [BEAT_W-1:0]      fill_write_data;
   logic                   fill_write_done;
   logic                   writeback_write_request;
   logic [WRITEBACK_W-1:0] writeback_write_index;
-  logic [1:0]             writeback_write_slot;
-  logic [CTX_W-1:0]       writeback_write_data;
+  logic [BEAT_W-1:0]      writeback_write_beat;
   logic                   writeback_write_done;
   logic                   link_read_request;
   logic [WRITEBACK_W-1:0] link_read_index;
@@ -576,14 +611,14 @@ module csc_top
   csc_top_staging_port u_staging_port (
     .dir_read_valid    (stg_rd_valid),
     .dir_read_index    (stg_rd_index),
+    .fill_present      (fill_write_present),
     .fill_request      (fill_write_request),
     .fill_index        (fill_write_index),
     .fill_data         (fill_write_data),
     .fill_done         (fill_write_done),
     .writeback_request (writeback_write_request),
     .writeback_index   (writeback_write_index),
-    .writeback_slot    (writeback_write_slot),
-    .writeback_data    (writeback_write_data),
+    .writeback_beat    (writeback_write_beat),
     .writeback_done    (writeback_write_done),
     .link_request      (link_read_request),
     .link_index        (link_read_index),
@@ -645,16 +680,16 @@ module csc_top
     .reset_n         (core_reset_n),
     .both_reset      (both_reset),
     .clear_start     (core_clear_start),
-    .core_open       (core_open),
+    .open_next       (core_open_next),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_tag        (fill_tag),
     .fill_data       (fill_data),
+    .staging_present (fill_write_present),
     .staging_request (fill_write_request),
     .staging_index   (fill_write_index),
     .staging_data    (fill_write_data),
     .staging_done    (fill_write_done),
-    .staging_busy    (stg_rd_valid),
     .sent_valid      (sent_valid),
     .sent_index      (sent_index),
     .fbeat_valid     (fbeat_valid),
@@ -691,8 +726,7 @@ module csc_top
     .wb_data          (wb_data),
     .staging_request  (writeback_write_request),
     .staging_index    (writeback_write_index),
-    .staging_slot     (writeback_write_slot),
-    .staging_data     (writeback_write_data),
+    .staging_beat     (writeback_write_beat),
     .staging_done     (writeback_write_done),
     .reserve          (reserve),
     .reserve_position (reserve_position),
@@ -860,8 +894,8 @@ module csc_top
     .cfg_inject_mask     (cfg_inject_mask),
     .cfg_inval_valid     (cfg_inval_valid),
     .cfg_inval_conn_id   (cfg_inval_conn_id),
-    .core_open           (core_open),
-    .lookup_open         (lookup_open),
+    .core_open_next      (core_open_next),
+    .lookup_open_next    (lookup_open_next),
     .view_core_request_n (view_core_request_n),
     .view_enable         (view_enable),
     .view_owner          (view_owner),

@@ -43,8 +43,8 @@ module csc_top_config
   output logic [13:0] cfg_inject_mask,
   output logic        cfg_inval_valid,
   output logic [19:0] cfg_inval_conn_id,
-  output logic        core_open,
-  output logic        lookup_open,
+  output logic        core_open_next,
+  output logic        lookup_open_next,
 
   // Register-side views, steady at every rising edge of clk_reg
   output logic        view_core_request_n,
@@ -82,12 +82,16 @@ module csc_top_config
   // ==========================================================================
   // Quiet core
   // ==========================================================================
-  // No lookup outstanding, no invalidation, 16 cycles without a response
+  // No lookup outstanding, no invalidation, and 16 cycles with the lookup
+  // ports closed and without a response. The accepted flags come from the
+  // ports a cycle late and are registered here once more, so the count starts
+  // only once the ports are closed, which covers a lookup still on its way.
   localparam int QUIET_CYCLES = 16;
 
   logic       status_inval_busy;
 
   logic [3:0] accepted_q;
+  logic       lookups_closed_q;
   logic [6:0] outstanding_q;
   logic [4:0] quiet_count_q;
   logic       quiet;
@@ -103,13 +107,15 @@ module csc_top_config
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      accepted_q    <= '0;
-      outstanding_q <= '0;
-      quiet_count_q <= '0;
+      accepted_q       <= '0;
+      lookups_closed_q <= 1'b1;
+      outstanding_q    <= '0;
+      quiet_count_q    <= '0;
     end else begin
-      accepted_q    <= lookup_accepted;
-      outstanding_q <= outstanding_q + count_ones(accepted_q) - count_ones(response_valid);
-      if (|response_valid) begin
+      accepted_q       <= lookup_accepted;
+      lookups_closed_q <= ~lookup_open_next;
+      outstanding_q    <= outstanding_q + count_ones(accepted_q) - count_ones(response_valid);
+      if ((|response_valid) || !lookups_closed_q) begin
         quiet_count_q <= '0;
       end else if (quiet_count_q != 5'(QUIET_CYCLES)) begin
         quiet_count_q <= quiet_count_q + 5'd1;
@@ -178,7 +184,9 @@ module csc_top_config
   end
 
   logic open_q;
-  logic lookup_open_q;
+
+  assign core_open_next   = core_request_n & reset_n & ~reload_pending_q;
+  assign lookup_open_next = core_open_next & enable_next;
 
   always_ff @(posedge clk) begin
     written_enable   <= written_enable_next;
@@ -190,12 +198,9 @@ module csc_top_config
     cfg_readers      <= readers_next;
     owner_select     <= 4'b0001 << owner_next;
     reload_pending_q <= ~reset_n;
-    open_q           <= core_request_n & reset_n & ~reload_pending_q;
-    lookup_open_q    <= core_request_n & reset_n & ~reload_pending_q & enable_next;
+    open_q           <= core_open_next;
   end
 
-  assign core_open   = open_q;
-  assign lookup_open = lookup_open_q;
 
   // ==========================================================================
   // Pulses

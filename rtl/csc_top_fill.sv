@@ -16,7 +16,7 @@ module csc_top_fill
   input  logic                       reset_n,
   input  logic                       both_reset,
   input  logic                       clear_start,
-  input  logic                       core_open,
+  input  logic                       open_next,
 
   // Fill link
   input  logic                       fill_valid,
@@ -25,11 +25,11 @@ module csc_top_fill
   input  logic [BEAT_W-1:0]          fill_data,
 
   // Staging write
+  output logic                       staging_present,
   output logic                       staging_request,
   output logic [TRACKER_W-1:0]       staging_index,
   output logic [BEAT_W-1:0]          staging_data,
   input  logic                       staging_done,
-  input  logic                       staging_busy,
 
   // Requests sent on the memory link
   input  logic                       sent_valid,
@@ -43,72 +43,102 @@ module csc_top_fill
 );
 
   // ==========================================================================
-  // Input register
+  // Port and hold registers
   // ==========================================================================
-  logic                  in_valid_q;
-  logic [TRACKER_W-1:0]  in_index_q;
-  logic [BEAT_W-1:0]     in_data_q;
-  logic                  accept;
-  logic                  in_valid_next;
+  // The port register takes the pins with one mux in front, and the hold
+  // register behind it keeps a beat while the directory reads the staging
+  // buffer. The older beat is the head, and only the head leaves. fill_ready
+  // is registered, so it is high only when both registers could take the beat
+  // of that cycle even if the head is held for the next two.
+  logic                   port_valid_q;
+  logic [LINK_TAG_W-1:0]  port_tag_q;
+  logic [BEAT_W-1:0]      port_data_q;
+  logic                   hold_valid_q;
+  logic [LINK_TAG_W-1:0]  hold_tag_q;
+  logic [BEAT_W-1:0]      hold_data_q;
+  logic                   ready_q;
 
-  logic                       in_fill_entry_q;
-  logic [TRACKER_ENTRIES-1:0] in_select_q;
-  logic                       in_current;
-  logic                       keep;
-  logic                       drop;
-  logic                       drain;
-
-  logic                       epoch_q;
+  logic                   epoch_q;
   logic [TRACKER_ENTRIES-1:0] mark_q;
   logic [TRACKER_ENTRIES-1:0] stale_q;
+  logic [TRACKER_ENTRIES-1:0] current_q;
 
-  // The tag is decoded as the beat arrives, and checked against the marks
-  // while it is held. A second beat for an entry arrives after the first has
-  // cleared the mark, so it is dropped like any beat without a mark.
-  logic [TRACKER_W-1:0]       arriving_index;
-  logic                       arriving_fill_entry;
-  logic [TRACKER_ENTRIES-1:0] arriving_select;
+  logic                   accept;
+  logic                   head_valid;
+  logic [LINK_TAG_W-1:0]  head_tag;
+  logic [TRACKER_W-1:0]   head_index;
+  logic                   head_fill_entry;
+  logic                   head_current;
+  logic                   keep;
+  logic                   drop;
+  logic                   head_leaves;
+  logic                   port_to_hold;
+  logic                   port_free;
+  logic                   port_valid_next;
+  logic                   hold_valid_next;
 
-  assign arriving_index      = fill_tag[TRACKER_W-1:0];
-  assign arriving_fill_entry = (fill_tag[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
+  // Head
+  assign head_valid      = hold_valid_q | port_valid_q;
+  assign head_tag        = hold_valid_q ? hold_tag_q : port_tag_q;
+  assign head_index      = head_tag[TRACKER_W-1:0];
+  assign head_fill_entry = (head_tag[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
+  assign head_current    = head_fill_entry & (head_tag[LINK_TAG_W-1] == epoch_q)
+                         & current_q[head_index];
 
-  always_comb begin
-    arriving_select = '0;
-    arriving_select[arriving_index] = arriving_fill_entry & (fill_tag[LINK_TAG_W-1] == epoch_q);
-  end
+  assign keep        = head_valid & head_current;
+  assign drop        = head_valid & ~head_current;
+  assign head_leaves = drop | staging_done;
 
-  assign in_current = |(in_select_q & mark_q & ~stale_q);
-  assign keep       = in_valid_q & in_current;
-  assign drop       = in_valid_q & ~in_current;
-  assign drain      = drop | staging_done;
+  assign staging_present = head_valid;
+  assign staging_request = keep;
+  assign staging_index   = head_index;
+  assign staging_data    = hold_valid_q ? hold_data_q : port_data_q;
 
-  assign accept        = fill_valid & fill_ready;
-  assign in_valid_next = accept | (in_valid_q & ~drain);
+  // Moves
+  // The port register moves to the hold register only when that is empty,
+  // and both load enables come from the valid flags alone, so the mark
+  // lookup never reaches the 520 enables.
+  assign accept          = fill_valid & ready_q;
+  assign port_to_hold    = ~hold_valid_q & port_valid_q & ~head_leaves;
+  assign port_free       = ~port_valid_q | ~hold_valid_q;
+  assign port_valid_next = port_free ? accept : 1'b1;
+  assign hold_valid_next = port_to_hold | (hold_valid_q & ~head_leaves);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
+      hold_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= in_valid_next;
+      port_valid_q <= port_valid_next;
+      hold_valid_q <= hold_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_index_q      <= arriving_index;
-      in_data_q       <= fill_data;
-      in_fill_entry_q <= arriving_fill_entry;
-      in_select_q     <= arriving_select;
+    if (port_free) begin
+      port_tag_q  <= fill_tag;
+      port_data_q <= fill_data;
     end
   end
 
-  // A held beat leaves in every cycle without a directory read, kept or
-  // dropped, so the link stops only while a directory read takes the staging
-  // buffer and a beat is held.
-  assign fill_ready      = core_open & ~(in_valid_q & staging_busy);
-  assign staging_request = keep;
-  assign staging_index   = in_index_q;
-  assign staging_data    = in_data_q;
+  always_ff @(posedge clk) begin
+    if (!hold_valid_q) begin
+      hold_tag_q  <= port_tag_q;
+      hold_data_q <= port_data_q;
+    end
+  end
+
+  // Ready counts a beat in the port register whenever ready was high, offered
+  // or not, so that fill_valid stays out of the register's input cone
+  logic port_busy_next;
+
+  assign port_busy_next = port_free ? ready_q : 1'b1;
+
+  always_ff @(posedge clk) begin
+    ready_q <= open_next & ~(port_busy_next & hold_valid_next);
+  end
+
+  assign fill_ready = ready_q;
 
   // ==========================================================================
   // Beat notice
@@ -122,27 +152,36 @@ module csc_top_fill
   end
 
   always_ff @(posedge clk) begin
-    fbeat_index <= in_index_q;
+    fbeat_index <= head_index;
   end
 
   // ==========================================================================
   // Epoch and marks
   // ==========================================================================
-  // A beat that the core reset discards from the input register has arrived
-  // all the same, so it clears its mark too.
+  // A beat that the core reset discards from either register has arrived all
+  // the same, so it clears its mark too.
   logic [TRACKER_ENTRIES-1:0] set_mask;
   logic [TRACKER_ENTRIES-1:0] clear_mask;
   logic [TRACKER_ENTRIES-1:0] mark_next;
   logic [TRACKER_ENTRIES-1:0] stale_next;
-  logic                       beat_gone;
+  logic                       head_gone;
+  logic                       second_gone;
+  logic [TRACKER_W-1:0]       second_index;
+  logic                       second_fill_entry;
 
-  assign beat_gone = in_valid_q & in_fill_entry_q & (drain | ~reset_n);
+  assign second_index      = port_tag_q[TRACKER_W-1:0];
+  assign second_fill_entry = (port_tag_q[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
+  assign head_gone         = head_valid & head_fill_entry & (head_leaves | ~reset_n);
+  assign second_gone       = hold_valid_q & port_valid_q & second_fill_entry & ~reset_n;
 
   always_comb begin
     set_mask   = '0;
     clear_mask = '0;
     set_mask[sent_index]   = sent_valid;
-    clear_mask[in_index_q] = beat_gone;
+    clear_mask[head_index]   = head_gone;
+    if (second_gone) begin
+      clear_mask[second_index] = 1'b1;
+    end
     mark_next  = (mark_q & ~clear_mask) | set_mask;
     stale_next = stale_q & ~clear_mask;
     if (clear_start) begin
@@ -150,15 +189,19 @@ module csc_top_fill
     end
   end
 
+  // current_q is mark and not stale, kept as a register of its own for the
+  // head's check
   always_ff @(posedge clk) begin
     if (both_reset) begin
-      epoch_q <= 1'b0;
-      mark_q  <= '0;
-      stale_q <= '0;
+      epoch_q   <= 1'b0;
+      mark_q    <= '0;
+      stale_q   <= '0;
+      current_q <= '0;
     end else begin
-      epoch_q <= epoch_q ^ clear_start;
-      mark_q  <= mark_next;
-      stale_q <= stale_next;
+      epoch_q   <= epoch_q ^ clear_start;
+      mark_q    <= mark_next;
+      stale_q   <= stale_next;
+      current_q <= mark_next & ~stale_next;
     end
   end
 

@@ -5,7 +5,9 @@
 // The directory's FILL read comes straight from its output register and always
 // takes the port. The other requests come from registers and use the cycles
 // that the directory leaves free, fill beats first, then write-back slots,
-// then memory link reads.
+// then memory link reads. Address and write data follow fill_present, which
+// comes from registers alone, so write-backs and link reads also wait while a
+// beat that is about to be dropped stands at the head.
 module csc_top_staging_port
   import csc_pkg::*;
 #(
@@ -18,6 +20,7 @@ module csc_top_staging_port
   input  logic [TRACKER_W-1:0]  dir_read_index,
 
   // Fill beat write
+  input  logic                  fill_present,
   input  logic                  fill_request,
   input  logic [TRACKER_W-1:0]  fill_index,
   input  logic [BEAT_W-1:0]     fill_data,
@@ -26,8 +29,7 @@ module csc_top_staging_port
   // Write-back slot write
   input  logic                  writeback_request,
   input  logic [WRITEBACK_W-1:0] writeback_index,
-  input  logic [1:0]            writeback_slot,
-  input  logic [CTX_W-1:0]      writeback_data,
+  input  logic [BEAT_W-1:0]     writeback_beat,
   output logic                  writeback_done,
 
   // Memory link read of a write-back entry
@@ -47,15 +49,14 @@ module csc_top_staging_port
   logic                 pick_link;
   logic                 local_valid;
   logic [STAGING_W-1:0] local_addr;
-  logic [BEAT_W-1:0]    writeback_beat;
 
   assign pick_fill      = fill_request;
-  assign pick_writeback = ~fill_request & writeback_request;
-  assign pick_link      = ~fill_request & ~writeback_request & link_request;
-  assign local_valid    = fill_request | writeback_request | link_request;
+  assign pick_writeback = ~fill_present & writeback_request;
+  assign pick_link      = ~fill_present & ~writeback_request & link_request;
+  assign local_valid    = pick_fill | pick_writeback | pick_link;
 
   always_comb begin
-    if (pick_fill) begin
+    if (fill_present) begin
       local_addr = STAGING_W'(fill_index);
     end else if (pick_writeback) begin
       local_addr = STAGING_W'(TRACKER_ENTRIES) + STAGING_W'(writeback_index);
@@ -64,21 +65,11 @@ module csc_top_staging_port
     end
   end
 
-  // A write-back entry carries one slot and zero in the others
-  always_comb begin
-    writeback_beat = '0;
-    for (int s = 0; s < NUM_STAGES; s++) begin
-      if (writeback_slot == 2'(s)) begin
-        writeback_beat[SLOT_W*s +: CTX_W] = writeback_data;
-      end
-    end
-  end
-
   // Port
   assign sram_ce    = dir_read_valid | local_valid;
   assign sram_we    = ~dir_read_valid & (pick_fill | pick_writeback);
   assign sram_addr  = dir_read_valid ? STAGING_W'(dir_read_index) : local_addr;
-  assign sram_wdata = pick_fill ? fill_data : writeback_beat;
+  assign sram_wdata = fill_present ? fill_data : writeback_beat;
 
   assign fill_done      = pick_fill & ~dir_read_valid;
   assign writeback_done = pick_writeback & ~dir_read_valid;

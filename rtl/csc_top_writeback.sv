@@ -28,8 +28,7 @@ module csc_top_writeback
   // Staging write
   output logic                            staging_request,
   output logic [WRITEBACK_W-1:0]          staging_index,
-  output logic [1:0]                      staging_slot,
-  output logic [CTX_W-1:0]                staging_data,
+  output logic [BEAT_W-1:0]               staging_beat,
   input  logic                            staging_done,
 
   // East FIFO
@@ -229,8 +228,15 @@ module csc_top_writeback
   assign push_index      = index_q[push_slot];
   assign push_conn_id    = conn_id_q[push_slot];
   assign staging_request = |write_pick;
-  assign staging_slot    = encode(write_pick);
-  assign staging_index   = index_q[staging_slot];
-  assign staging_data    = data_q[staging_slot];
+  assign staging_index   = index_q[encode(write_pick)];
+
+  // A write-back entry carries its bank's slot and zero in the others, so
+  // each slot is its holder gated by the pick, with no mux between holders
+  always_comb begin
+    staging_beat = '0;
+    for (int s = 0; s < NUM_STAGES; s++) begin
+      staging_beat[SLOT_W*s +: CTX_W] = write_pick[s] ? data_q[s] : '0;
+    end
+  end
 
 endmodule

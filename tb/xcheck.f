@@ -27,6 +27,7 @@ rtl/csc_top_fill.sv
 rtl/csc_top_writeback.sv
 rtl/csc_top_east.sv
 rtl/csc_top_hop.sv
+rtl/csc_top_lookup.sv
 rtl/csc_top_response.sv
 rtl/csc_top.sv
 tb/models/fakeram_256x64.sv
