@@ -70,6 +70,24 @@ proc serpentine {flops pin band middle_x} {
   lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lrange $flop 2 end }
 }
 
+# Flip-flops in a fence are stitched as one run after the others of their
+# chain, so that the chain enters and leaves each fence once. A chain that
+# wove in and out of a narrow fence left nets from fenced outputs to buffers
+# that could only stand outside it.
+proc fenced_order {flops pin band middle_x} {
+  set groups [dict create]
+  foreach flop $flops {
+    set group [[lindex $flop 3] getGroup]
+    set name  [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict lappend groups $name $flop
+  }
+  set order {}
+  foreach name [lsort [dict keys $groups]] {
+    lappend order {*}[serpentine [dict get $groups $name] $pin $band $middle_x]
+  }
+  return $order
+}
+
 # Chains
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
@@ -77,7 +95,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set pin_box [$in_term getBBox]
-  set order   [serpentine [lrange $flops $first $last] [list [$pin_box xMin] [$pin_box yMin]] $band $middle_x]
+  set order   [fenced_order [lrange $flops $first $last] [list [$pin_box xMin] [$pin_box yMin]] $band $middle_x]
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach entry $order {

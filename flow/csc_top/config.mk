@@ -43,6 +43,10 @@ export PDN_TCL              = $(FLOW_DIR)/csc_top/pdn.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY         = 0.64
+
+# Port registers sit in fences beside their pins, which port buffers could
+# not enter, so ports drive and are driven by the fenced gates directly.
+export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
 export SCAN_CHAINS           = 2

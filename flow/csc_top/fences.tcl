@@ -1,29 +1,118 @@
 # ============================================================================
-# fences.tcl : top port-register strip along the east edge
+# fences.tcl : top port-register fences beside their pins
 # ============================================================================
 
-# The response registers drive the east pins with 490 ps left after the
-# outside budget, so they are fenced into the strip between the directory
-# and the east edge, south of the memory link pins.
+# The port registers of the fill link, the responses and the lookup gates
+# are fenced beside their pins. Port buffers are off, so the gates between a
+# pin and its register (the inverter after an SDFH, the load mux of the fill
+# port register) join the fence too, since nothing else may be placed inside.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set east_strip 13.0
-set strip_x    [expr {[$core xMax] - round($east_strip * $dbu)}]
-set strip_top  [[[$block findInst u_dir] getBBox] yMax]
-
-set region [odb::dbRegion_create $block response_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $strip_x [$core yMin] [$core xMax] $strip_top
-
-set group [odb::dbGroup_create $region response_registers]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[string match u_response.* [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
-  }
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
-puts "Fence: $fenced response cells in the east strip"
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Region and group, filled from instance patterns and the gates on the nets
+# of the matching ports
+proc port_fence {name box patterns ports} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+
+  set members 0
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      error "fence $name: no instance matches $pattern"
+    }
+    incr members $matched
+  }
+
+  set gates 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $ports [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $inst
+      incr gates
+    }
+  }
+
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "Fence %-16s %4d cells and %3d pin gates, %6.1f um2 in %6.1f um2 (%.0f%%)" \
+          $name $members $gates $area $region_area [expr {100.0 * $area / $region_area}]]
+  return $area
+}
+
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+
+# ============================================================================
+# Responses
+# ============================================================================
+# The strip runs between the directory and the east edge, south of the
+# memory link pins. Outputs have 490 ps left after the outside budget.
+set east_strip 13.0
+set strip_top  [microns [[[$block findInst u_dir] getBBox] yMax]]
+port_fence response_strip [list [expr {$core_ux - $east_strip}] $core_ly $core_ux $strip_top] \
+  u_response.* rsp*
+
+# ============================================================================
+# Fill link
+# ============================================================================
+# The port register takes the pins on the north 35 um of the west edge with
+# 423 ps left after the outside budget. The fence is 40 um high and as wide
+# as the port register needs at half density.
+set fill_height  40.0
+set fill_density 0.5
+set fill_width   16.0
+set fill_area [port_fence fill_port \
+  [list $core_lx [expr {$core_uy - $fill_height}] [expr {$core_lx + $fill_width}] $core_uy] \
+  {u_fill.port_* u_fill.ready_q*} fill_*]
+if {$fill_area > $fill_density * $fill_width * $fill_height} {
+  error [format "fence fill_port: %.1f um2 of cells exceeds %.0f%% of the fence" $fill_area [expr {100 * $fill_density}]]
+}
+
+# ============================================================================
+# Lookup gates
+# ============================================================================
+# Each port's open flag and gates sit in the strip between the west edge
+# and its bank.
+foreach stage {0 1 2 3} {
+  set bank [[$block findInst u_bank$stage] getBBox]
+  port_fence lookup$stage \
+    [list $core_lx [microns [$bank yMin]] [expr {[microns [$bank xMin]] - 2.0}] [microns [$bank yMax]]] \
+    u_lookup$stage.* lk${stage}_*
+}
