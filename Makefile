@@ -65,6 +65,8 @@ ci:
 	  "placement-csc_top=$(MAKE) --no-print-directory place-csc_top" \
 	  "equivalence-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
+	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics layout-metrics-cases" \
+	  "scan-shift=$(MAKE) --no-print-directory scan-shift scan-shift-cut" \
 	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def -j $(THREADS) --out $(BUILD)/signoff/csc_bank.early" \
 	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early" \
 	  "views=$(MAKE) --no-print-directory views-csc_bank views-csc_dir" \
