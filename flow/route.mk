@@ -1,84 +1,84 @@
 # ============================================================================
-# route.mk : clock tree, routing and finish of the stage bank
+# route.mk : clock tree, routing and finish of every level
 # ============================================================================
 
-# The router works on a copy of the placed database in a folder of its own,
-# so that a new placement never removes a routed run half way.
-csc_bank_ROUTE_DIR     := $(FLOW_BUILD)/csc_bank/route
-csc_bank_ROUTE_ORFS    := $(csc_bank_ROUTE_DIR)/orfs
-csc_bank_ROUTE_RESULTS := $(csc_bank_ROUTE_ORFS)/results/asap7/csc_bank/base
-csc_bank_ROUTE_REPORTS := $(csc_bank_ROUTE_ORFS)/reports/asap7/csc_bank/base
-csc_bank_FINAL_DIR     := $(FLOW_BUILD)/csc_bank/final
+ROUTE_SCRIPTS := flow/route.mk flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/route_layers.tcl \
+                 flow/route_report.tcl
 
-ROUTE_COMMON := flow/route.mk flow/csc_bank/route.mk flow/csc_bank/config.mk \
-                flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/route_layers.tcl flow/route_report.tcl
-
-# $(call route_stages,STAGES,LOG)
+# $(call route_stages,LEVEL,STAGES,LOG)
 route_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/csc_bank/route.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-                 WORK_HOME=$(abspath $(csc_bank_ROUTE_ORFS)) NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
-                 $(1) > $(csc_bank_ROUTE_DIR)/$(2) 2>&1 \
-               || { tail -30 $(csc_bank_ROUTE_DIR)/$(2); exit 1; }
+                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/route.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+                 WORK_HOME=$(abspath $($(1)_ROUTE_ORFS)) NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
+                 $(2) > $($(1)_ROUTE_DIR)/$(3) 2>&1 \
+               || { tail -30 $($(1)_ROUTE_DIR)/$(3); exit 1; }
 
 # ============================================================================
-# Placed database
+# Rules of one level
 # ============================================================================
+# The router works on a copy of the placed database in a folder of its own,
+# so that a new placement never removes a routed run half way. Every file of
+# the level's own folder counts as an input, its route hooks among them.
+define route_rules
+
+$(1)_ROUTE_DIR     := $(FLOW_BUILD)/$(1)/route
+$(1)_ROUTE_ORFS    := $$($(1)_ROUTE_DIR)/orfs
+$(1)_ROUTE_RESULTS := $$($(1)_ROUTE_ORFS)/results/asap7/$(1)/base
+$(1)_ROUTE_REPORTS := $$($(1)_ROUTE_ORFS)/reports/asap7/$(1)/base
+$(1)_FINAL_DIR     := $(FLOW_BUILD)/$(1)/final
+
+# Placed database
 # The constraints themselves stand in for the placement's written copy, so
 # that their scan exceptions hold from the first step on.
-$(csc_bank_ROUTE_DIR)/inputs.sha: $(csc_bank_PLACED_DEF) FORCE
-	@$(call content_stamp,$@,$(csc_bank_RESULTS)/3_5_place_dp.odb constraints/csc_bank.sdc $(ROUTE_COMMON) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
+$$($(1)_ROUTE_DIR)/inputs.sha: $$($(1)_PLACED_DEF) FORCE
+	@$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_5_place_dp.odb constraints/$(1).sdc $$(sort $$(wildcard flow/$(1)/*)) $(ROUTE_SCRIPTS) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
-$(csc_bank_ROUTE_RESULTS)/3_place.odb: $(csc_bank_ROUTE_DIR)/inputs.sha
-	rm -rf $(csc_bank_ROUTE_ORFS) $(csc_bank_FINAL_DIR)
-	mkdir -p $(csc_bank_ROUTE_RESULTS)
-	cp constraints/csc_bank.sdc $(csc_bank_ROUTE_RESULTS)/3_place.sdc
-	cp $(csc_bank_RESULTS)/3_5_place_dp.odb $@
+$$($(1)_ROUTE_RESULTS)/3_place.odb: $$($(1)_ROUTE_DIR)/inputs.sha
+	rm -rf $$($(1)_ROUTE_ORFS) $$($(1)_FINAL_DIR)
+	mkdir -p $$($(1)_ROUTE_RESULTS)
+	cp constraints/$(1).sdc $$($(1)_ROUTE_RESULTS)/3_place.sdc
+	cp $$($(1)_RESULTS)/3_5_place_dp.odb $$@
 
-# ============================================================================
 # Clock tree, timing repair and hold
-# ============================================================================
-$(csc_bank_ROUTE_RESULTS)/4_cts.odb: $(csc_bank_ROUTE_RESULTS)/3_place.odb
-	$(call route_stages,do-4_1_cts do-4_cts,cts.log)
-	@grep -E "^(SRAM clock pin|Shift-mode|Function-mode|tns|worst slack)" $(csc_bank_ROUTE_DIR)/cts.log
+$$($(1)_ROUTE_RESULTS)/4_cts.odb: $$($(1)_ROUTE_RESULTS)/3_place.odb
+	$$(call route_stages,$(1),do-4_1_cts do-4_cts,cts.log)
+	@grep -E "^(SRAM clock pin|Shift-mode|Function-mode|tns|worst slack)" $$($(1)_ROUTE_DIR)/cts.log
 
-.PHONY: cts-csc_bank
-cts-csc_bank: $(csc_bank_ROUTE_RESULTS)/4_cts.odb
+.PHONY: cts-$(1)
+cts-$(1): $$($(1)_ROUTE_RESULTS)/4_cts.odb
 
-# ============================================================================
 # Global route
-# ============================================================================
-$(csc_bank_ROUTE_RESULTS)/5_1_grt.odb: $(csc_bank_ROUTE_RESULTS)/4_cts.odb
-	$(call route_stages,do-5_1_grt,grt.log)
-	@grep -E "^(Total|\[INFO GRT-0096\]|tns|wns|worst slack)" $(csc_bank_ROUTE_DIR)/grt.log | tail -12
+$$($(1)_ROUTE_RESULTS)/5_1_grt.odb: $$($(1)_ROUTE_RESULTS)/4_cts.odb
+	$$(call route_stages,$(1),do-5_1_grt,grt.log)
+	@grep -E "^(Total|\[INFO GRT-0096\]|tns|wns|worst slack)" $$($(1)_ROUTE_DIR)/grt.log | tail -12
 
-.PHONY: grt-csc_bank
-grt-csc_bank: $(csc_bank_ROUTE_RESULTS)/5_1_grt.odb
+.PHONY: grt-$(1)
+grt-$(1): $$($(1)_ROUTE_RESULTS)/5_1_grt.odb
 
-# ============================================================================
 # Detailed route, antennas and filler cells
-# ============================================================================
-$(csc_bank_ROUTE_RESULTS)/5_route.odb: $(csc_bank_ROUTE_RESULTS)/5_1_grt.odb
-	$(call route_stages,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.log)
-	@grep -E "violations|antenna" $(csc_bank_ROUTE_DIR)/route.log | tail -6
+$$($(1)_ROUTE_RESULTS)/5_route.odb: $$($(1)_ROUTE_RESULTS)/5_1_grt.odb
+	$$(call route_stages,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.log)
+	@grep -E "violations|antenna" $$($(1)_ROUTE_DIR)/route.log | tail -6
 
-.PHONY: route-csc_bank
-route-csc_bank: $(csc_bank_ROUTE_RESULTS)/5_route.odb
+.PHONY: route-$(1)
+route-$(1): $$($(1)_ROUTE_RESULTS)/5_route.odb
 
-# ============================================================================
 # Final database, GDS and sign-off files
-# ============================================================================
-$(csc_bank_ROUTE_RESULTS)/6_final.gds: $(csc_bank_ROUTE_RESULTS)/5_route.odb
-	$(call route_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final.log)
+$$($(1)_ROUTE_RESULTS)/6_final.gds: $$($(1)_ROUTE_RESULTS)/5_route.odb
+	$$(call route_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final.log)
 
-$(csc_bank_FINAL_DIR)/csc_bank.def: $(csc_bank_ROUTE_RESULTS)/6_final.gds
-	mkdir -p $(csc_bank_FINAL_DIR)
-	cp $(csc_bank_ROUTE_RESULTS)/6_final.gds $(csc_bank_FINAL_DIR)/csc_bank.gds
+$$($(1)_FINAL_DIR)/$(1).def: $$($(1)_ROUTE_RESULTS)/6_final.gds
+	mkdir -p $$($(1)_FINAL_DIR)
+	cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$($(1)_FINAL_DIR)/$(1).gds
 	for corner in slow fast; do \
-	  REPORT_CORNER=$$corner FINAL_ODB=$(abspath $(csc_bank_ROUTE_RESULTS))/6_final.odb \
-	    FINAL_OUT=$(abspath $(csc_bank_FINAL_DIR))/csc_bank PROJECT_SDC=$(PROJECT_ROOT)/constraints/csc_bank.sdc \
-	    $(call router_script,flow/route_report.tcl,$(csc_bank_FINAL_DIR)/report_$$corner.log); \
+	  REPORT_CORNER=$$$$corner FINAL_ODB=$$(abspath $$($(1)_ROUTE_RESULTS))/6_final.odb \
+	    FINAL_OUT=$$(abspath $$($(1)_FINAL_DIR))/$(1) PROJECT_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	    $$(call router_script,flow/route_report.tcl,$$($(1)_FINAL_DIR)/report_$$$$corner.log); \
 	done
-	@grep -hE "^(slow|fast) (setup|hold)" $(csc_bank_FINAL_DIR)/report_slow.log $(csc_bank_FINAL_DIR)/report_fast.log
+	@grep -hE "^(slow|fast) (setup|hold)" $$($(1)_FINAL_DIR)/report_slow.log $$($(1)_FINAL_DIR)/report_fast.log
 
-.PHONY: final-csc_bank
-final-csc_bank: $(csc_bank_FINAL_DIR)/csc_bank.def
+.PHONY: final-$(1)
+final-$(1): $$($(1)_FINAL_DIR)/$(1).def
+
+endef
+
+$(foreach level,csc_bank csc_dir,$(eval $(call route_rules,$(level))))
