@@ -1,0 +1,58 @@
+# ============================================================================
+# route.mk : directory clock tree, routing and finish settings
+# ============================================================================
+
+include $(PROJECT_ROOT)/flow/csc_dir/config.mk
+
+# The platform resets the list after this file; keep the directory's own,
+# which holds the flip-flops on LVT so that every clock pin sees one library.
+override export DONT_USE_CELLS := $(DONT_USE_CELLS)
+
+# ============================================================================
+# Corners
+# ============================================================================
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have a typical
+# view only, which stands in both corners.
+export CORNERS                      = slow fast
+export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Hold keeps 10 ps at both corners, since the directory's hold reads 4 to
+# 6 ps worse in flat timing with the top than alone.
+export HOLD_SLACK_MARGIN            = 10
+export SCAN_HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN           = 0
+export TNS_END_PERCENT              = 100
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+export CLOCK_WIRE_LAYER             = M5
+export CLOCK_PORT                   = clk
+export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
+export CLOCK_MAX_SKEW               = 20
+export CLOCK_MAX_SLEW               = 60
+export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                      -root_buf BUFx6f_ASAP7_75t_L \
+                                      -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW) \
+                                      -apply_ndr none
+export PRE_CTS_TCL                  = $(FLOW_DIR)/cts_sram_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING       = 1
+export POST_CTS_TCL                 = $(FLOW_DIR)/cts_repair.tcl
+
+# ============================================================================
+# Global and detailed routing
+# ============================================================================
+export MIN_CLK_ROUTING_LAYER        = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+# The platform has no metal fill rules; filler and decap cells close the rows.
+export USE_FILL                     = 0
+
+# The SRAMs are abstracts with no layout of their own
+export GDS_ALLOW_EMPTY              = fakeram_.*
