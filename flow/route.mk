@@ -25,6 +25,7 @@ $(1)_ROUTE_ORFS    := $$($(1)_ROUTE_DIR)/orfs
 $(1)_ROUTE_RESULTS := $$($(1)_ROUTE_ORFS)/results/asap7/$(1)/base
 $(1)_ROUTE_REPORTS := $$($(1)_ROUTE_ORFS)/reports/asap7/$(1)/base
 $(1)_FINAL_DIR     := $(FLOW_BUILD)/$(1)/final
+$(1)_ROUTED_VIEWS  := $$($(1)_FINAL_DIR)/views
 
 # Placed database
 # The constraints themselves stand in for the placement's written copy, so
@@ -78,6 +79,24 @@ $$($(1)_FINAL_DIR)/$(1).def: $$($(1)_ROUTE_RESULTS)/6_final.gds
 
 .PHONY: final-$(1)
 final-$(1): $$($(1)_FINAL_DIR)/$(1).def
+
+# LEF and timing views of the routed layout, one corner a session, from the
+# extracted parasitics and the constraints without their driving cells
+$$($(1)_ROUTED_VIEWS)/inputs.sha: $$($(1)_FINAL_DIR)/$(1).def FORCE
+	@$$(call content_stamp,$$@,$$($(1)_FINAL_DIR)/$(1).def $$($(1)_FINAL_DIR)/$(1).spef constraints/$(1).sdc flow/write_routed_abstract.tcl,$(TOOL_VERSIONS))
+
+$$($(1)_ROUTED_VIEWS)/$(1)_%.lib: $$($(1)_ROUTED_VIEWS)/inputs.sha
+	grep -v '^set_driving_cell' constraints/$(1).sdc > $$($(1)_ROUTED_VIEWS)/$(1)_$$*.sdc
+	FINAL_ODB=$$(abspath $$($(1)_ROUTE_RESULTS))/6_final.odb FINAL_SPEF=$$(abspath $$($(1)_FINAL_DIR))/$(1).spef \
+	  VIEW_SDC=$$(abspath $$($(1)_ROUTED_VIEWS))/$(1)_$$*.sdc VIEW_LEF=$$(abspath $$($(1)_ROUTED_VIEWS))/$(1).lef \
+	  VIEW_LIB=$$(abspath $$@) VIEW_NAME=$(1) VIEW_CORNER=$$* \
+	  $$(call router_script,flow/write_routed_abstract.tcl,$$($(1)_ROUTED_VIEWS)/$(1)_$$*.log)
+
+$$($(1)_ROUTED_VIEWS)/$(1).lef: $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib
+
+.PHONY: routed-views-$(1)
+routed-views-$(1): $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib $$($(1)_ROUTED_VIEWS)/$(1)_typical.lib \
+                   $$($(1)_ROUTED_VIEWS)/$(1)_fast.lib
 
 endef
 
