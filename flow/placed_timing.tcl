@@ -15,10 +15,6 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
-
-# Setup repair can leave long nets behind: at the top, nets into fenced port
-# registers kept their buffers outside the fence and broke the slew limit
-repair_design
 detailed_placement
 check_placement
 

@@ -113,6 +113,7 @@ module csc_top
   logic divider_running;
   logic core_request_n;
   logic core_reset_n;
+  logic core_reset_n_next;
   logic core_clear_start;
   logic register_request_n;
   logic register_reset_n;
@@ -127,6 +128,7 @@ module csc_top
     .divider_running    (divider_running),
     .core_request_n     (core_request_n),
     .core_reset_n       (core_reset_n),
+    .core_reset_n_next  (core_reset_n_next),
     .core_clear_start   (core_clear_start),
     .register_request_n (register_request_n),
     .register_reset_n   (register_reset_n),
@@ -780,7 +782,7 @@ module csc_top
   // ==========================================================================
   csc_top_response u_response (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n_next (core_reset_n_next),
     .bank_valid   (bank_rsp_valid),
     .bank_conn_id (bank_rsp_conn_id),
     .bank_hit     (bank_rsp_hit),

@@ -27,6 +27,7 @@ module csc_top_reset (
   input  logic divider_running,
   output logic core_request_n,
   output logic core_reset_n,
+  output logic core_reset_n_next,
   output logic core_clear_start,
   output logic register_request_n,
   output logic register_reset_n,
@@ -63,7 +64,8 @@ module csc_top_reset (
     core_reset_delay_q <= core_reset_n_q;
   end
 
-  assign core_reset_n     = core_reset_n_q;
+  assign core_reset_n      = core_reset_n_q;
+  assign core_reset_n_next = core_block_q;
   assign core_clear_start = core_reset_delay_q & ~core_reset_n_q;
 
   // ==========================================================================

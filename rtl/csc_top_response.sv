@@ -6,7 +6,7 @@ module csc_top_response
   import csc_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         reset_n,
+  input  logic                         reset_n_next,
 
   // Banks
   input  logic [NUM_STAGES-1:0]        bank_valid,
@@ -23,8 +23,16 @@ module csc_top_response
   output logic [NUM_STAGES*CTX_W-1:0]  rsp_data
 );
 
+  // The strip keeps its own copy of the core reset, loaded from the same
+  // stage as the core's, so that the reset net stays inside the fence.
+  logic reset_n_q;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_n_q <= reset_n_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
       rsp_valid <= '0;
       rsp_hit   <= '0;
       rsp_err   <= '0;

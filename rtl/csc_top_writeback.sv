@@ -94,7 +94,7 @@ module csc_top_writeback
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_STAGES; s++) begin
-      if (accept[s]) begin
+      if (!valid_q[s]) begin
         conn_id_q[s] <= wb_conn_id[CONN_W*s +: CONN_W];
         data_q[s]    <= wb_data[CTX_W*s +: CTX_W];
       end
@@ -107,6 +107,8 @@ module csc_top_writeback
     end
   end
 
+  // wb_ready is high only while the holder is empty, so an empty holder
+  // takes the bank's lines in every cycle and keeps the one it accepts
   assign wb_ready = ready_q;
 
   // ==========================================================================
