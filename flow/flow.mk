@@ -74,7 +74,7 @@ synth-$(1): $$($(1)_NETLIST)
 
 # Floorplan and global placement
 $$($(1)_PLACE_DIR)/inputs.sha: $$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) constraints/$(1).sdc $$(filter-out flow/$(1)/route.mk,$$(wildcard flow/$(1)/*)) $(LAYOUT_COMMON) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
+	@$$(call content_stamp,$$@,$$($(1)_NETLIST) $(PLACE_INPUTS_$(1)) constraints/$(1).sdc $$(filter-out flow/$(1)/route%,$$(wildcard flow/$(1)/*)) $(LAYOUT_COMMON) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
 $$($(1)_PLACED_DEF): $$($(1)_PLACE_DIR)/inputs.sha
 	rm -rf $$($(1)_ORFS_DIR) $$($(1)_PLACE_DIR)/$(1).*

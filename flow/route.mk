@@ -30,8 +30,8 @@ $(1)_ROUTED_VIEWS  := $$($(1)_FINAL_DIR)/views
 # Placed database
 # The constraints themselves stand in for the placement's written copy, so
 # that their scan exceptions hold from the first step on.
-$$($(1)_ROUTE_DIR)/inputs.sha: $$($(1)_PLACED_DEF) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_5_place_dp.odb constraints/$(1).sdc $$(sort $$(wildcard flow/$(1)/*)) $(ROUTE_SCRIPTS) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
+$$($(1)_ROUTE_DIR)/inputs.sha: $$($(1)_PLACED_DEF) $(ROUTE_INPUTS_$(1)) FORCE
+	@$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_5_place_dp.odb constraints/$(1).sdc $$(sort $$(wildcard flow/$(1)/*)) $(ROUTE_INPUTS_$(1)) $(ROUTE_SCRIPTS) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
 $$($(1)_ROUTE_RESULTS)/3_place.odb: $$($(1)_ROUTE_DIR)/inputs.sha
 	rm -rf $$($(1)_ROUTE_ORFS) $$($(1)_FINAL_DIR)
@@ -73,7 +73,7 @@ $$($(1)_FINAL_DIR)/$(1).def: $$($(1)_ROUTE_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  REPORT_CORNER=$$$$corner FINAL_ODB=$$(abspath $$($(1)_ROUTE_RESULTS))/6_final.odb \
 	    FINAL_OUT=$$(abspath $$($(1)_FINAL_DIR))/$(1) PROJECT_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
-	    $$(call router_script,flow/route_report.tcl,$$($(1)_FINAL_DIR)/report_$$$$corner.log); \
+	    $$(call router_script,$$(or $$(wildcard flow/$(1)/route_report.tcl),flow/route_report.tcl),$$($(1)_FINAL_DIR)/report_$$$$corner.log); \
 	done
 	@grep -hE "^(slow|fast) (setup|hold)" $$($(1)_FINAL_DIR)/report_slow.log $$($(1)_FINAL_DIR)/report_fast.log
 
@@ -100,4 +100,13 @@ routed-views-$(1): $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib $$($(1)_ROUTED_VIEWS)/$(1
 
 endef
 
-$(foreach level,csc_bank csc_dir,$(eval $(call route_rules,$(level))))
+# The top's route stages read the partitions' views at both corners, each
+# with the load of the partition's clock root (a BUFx4) on its clock pin
+TOP_ROUTE_VIEWS      := $(FLOW_BUILD)/csc_top/route/views
+ROUTE_INPUTS_csc_top := $(foreach view,csc_bank_slow csc_bank_fast csc_dir_slow csc_dir_fast,$(TOP_ROUTE_VIEWS)/$(view).lib)
+
+$(TOP_ROUTE_VIEWS)/%.lib: $(VIEWS_DIR)/%.lib flow/csc_top/route_tree_view.py
+	mkdir -p $(TOP_ROUTE_VIEWS)
+	python3 flow/csc_top/route_tree_view.py $< $@ --clock-pin-load 0.53
+
+$(foreach level,csc_bank csc_dir csc_top,$(eval $(call route_rules,$(level))))

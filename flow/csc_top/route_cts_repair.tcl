@@ -1,0 +1,217 @@
+# ============================================================================
+# route_cts_repair.tcl : top tree finish, port budgets and timing repair
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) csc_top route_clock_groups.tcl]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fences closed again
+# ============================================================================
+# The tree builder still leaves the leaf buffers of fenced flip-flops
+# outside their fence, at its ends, up to 100 um from their loads. Each leaf
+# buffer whose loads all belong to one fence joins that fence's group and
+# moves to the middle of its loads, so that only its input wire is long.
+foreach region $::fence_regions {
+  $region setRegionType EXCLUSIVE
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getGroup] ne "NULL"} continue
+  set groups {}
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set group [[$iterm getInst] getGroup]
+    dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+    lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    incr loads
+  }
+  if {$loads == 0 || [dict size $groups] != 1 || [dict exists $groups none]} continue
+  set group [lindex [dict values $groups] 0]
+  set inst  [$driver getInst]
+  $group addInst $inst
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  incr moved
+  puts [format "Clock buffer %s into fence %s beside its %d loads" [$inst getName] [$group getName] $loads]
+}
+puts "Clock buffers moved into fences: $moved"
+detailed_placement
+
+# ============================================================================
+# Staging SRAM clock pins onto the register tree
+# ============================================================================
+# Each SRAM gets a leaf buffer of its own, of the cell of the clk leaf buffer
+# nearest to its clock pin and fed from the same net, so that the SRAM's
+# clock pin load does not slow the flip-flops of a shared leaf.
+set leaf_buffers {}
+foreach pin [dict get [clock_sink_groups] clk] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict set leaf_buffers [$driver getInst] [lrange [$driver getAvgXY] 1 2]
+}
+
+set count 0
+foreach iterm $::staging_clock_pins {
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  dict for {leaf location} $leaf_buffers {
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  set parent_net [[$nearest findITerm A] getNet]
+  set buffer     [odb::dbInst_create $block [$nearest getMaster] staging_clock_buffer_$count]
+  set leaf_net   [odb::dbNet_create $block staging_clock_net_$count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+
+  puts [format "SRAM clock pin %s/%s on %s, beside leaf %s" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName]]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Root delay
+# ============================================================================
+# The tree is balanced but may reach the flip-flops before the latency
+# target. A chain of buffers between the clock port and the tree's root adds
+# the difference to every sink alike, partition pins and divider included.
+set scene       [corner_scene slow]
+set clock_pins  [dict get [clock_sink_groups] clk]
+set mean        [lindex [arrival_range $clock_pins $scene] 1]
+set shortfall   [expr {$::env(CLOCK_LATENCY_TARGET) - $mean}]
+puts [format "Mean clk arrival before root delay: %.1f ps, target %s ps" $mean $::env(CLOCK_LATENCY_TARGET)]
+
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] port_x port_y
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set count 0
+set step 0.0
+while {$shortfall > $step / 2} {
+  set buffer   [odb::dbInst_create $block $delay_master clock_delay_buffer_$count]
+  set tree_net [odb::dbNet_create $block clock_delay_net_$count]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  $buffer setLocation $port_x [expr {$port_y + 2000 * $count}]
+  $buffer setPlacementStatus PLACED
+  incr count
+
+  estimate_parasitics -placement
+  set before $mean
+  set mean   [lindex [arrival_range $clock_pins $scene] 1]
+  set step   [expr {$mean - $before}]
+  set shortfall [expr {$::env(CLOCK_LATENCY_TARGET) - $mean}]
+  if {$step <= 0} {
+    error "root delay: a buffer at the clock port added no latency"
+  }
+}
+puts [format "Root delay: %d x %s, mean clk arrival %.1f ps" $count $::env(CLOCK_DELAY_CELL) $mean]
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_groups slow
+report_clock_groups fast
+
+# ============================================================================
+# Port budgets against the built tree
+# ============================================================================
+# The constraints count port delays from the registers' mean clock arrival
+# once the tree exists. Shift mode is read first, only to repair hold on the
+# scan chains, whose paths function mode holds still.
+set ::clock_tree_built 1
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+
+# Shift mode: hold on the scan chains
+set ::SIGNOFF_MODE shift
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set area_before [cell_area]
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+set area_after  [cell_area]
+puts [format "Shift-mode hold repair: %.1f um2 added to %.1f um2" \
+        [expr {$area_after - $area_before}] $area_before]
+
+# Scan link out of the divider
+# The divider's flip-flop is clocked on an early tap, about 230 ps before
+# the next flip-flop of its chain, and hold repair leaves the link as it is
+# because the same net carries the register clock. Buffers in front of the
+# scan input alone give it the delay, and are kept from later repairs.
+foreach clock_pin [dict get [clock_sink_groups] divider] {
+  set output [get_pins -of_objects [$clock_pin instance] -filter "direction == output"]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[lindex [split [get_full_name $load] /] end] ne "SI"} continue
+    set count 0
+    while {[get_property $load slack_min] < $::env(SCAN_HOLD_SLACK_MARGIN)} {
+      if {$count == 30} {
+        error "scan link [get_full_name $load]: hold still [get_property $load slack_min] ps after $count buffers"
+      }
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
+                    -buffer_name divider_scan_delay -net_name divider_scan_net]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      incr count
+    }
+    puts [format "Scan link to %s: %d buffers, hold slack %.1f ps" [get_full_name $load] $count \
+            [get_property $load slack_min]]
+  }
+}
+
+# Function mode: setup, then hold at both corners
+unset ::SIGNOFF_MODE
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set area_before [cell_area]
+repair_timing_helper
+set area_after  [cell_area]
+puts [format "Function-mode repair: %.1f um2 added" [expr {$area_after - $area_before}]]
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_groups slow
+report_clock_groups fast
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
