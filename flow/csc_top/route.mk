@@ -35,17 +35,19 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # The tree builder balances the partition clock pins against the top's own
 # flip-flops by the internal latency in the partitions' views. The hooks
-# then hang the staging SRAMs on the register tree, delay the whole tree at
-# its root to the latency target, and move the divider to the tap that puts
-# the clk_reg sinks beside the clk sinks.
+# then hang the staging SRAMs on the register tree, give the divider a
+# branch of its own, and delay the whole tree at its root if it reaches the
+# flip-flops before the latency target. SLVT buffers took the mean clk
+# arrival from 588 to 526 ps at SS (estimated), where LVT buffers left it
+# near the specification's limit of 595 ps.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
 export CLOCK_LATENCY_TARGET         = 520
 export CLOCK_DELAY_CELL             = BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
-export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                                      -root_buf BUFx6f_ASAP7_75t_L \
+export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                                      -root_buf BUFx6f_ASAP7_75t_SL \
                                       -max_skew $(CLOCK_MAX_SKEW) -max_slew $(CLOCK_MAX_SLEW) \
                                       -apply_ndr none
 export PRE_CTS_TCL                  = $(FLOW_DIR)/csc_top/route_cts_clocks.tcl

@@ -94,6 +94,89 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Divider tap
+# ============================================================================
+# The tree builder clocks the divider on a leaf of the clk tree, so that the
+# clk_reg sinks come about 120 ps after the clk sinks. The divider gets a
+# branch of its own instead: a chain of buffers, one every 60 um or less,
+# from the driver of a net on its old path to the divider, so that the trunk
+# carries no long wire. The branch moves up the path one net at a time and
+# stays where the clk_reg sinks' mean arrival is nearest the clk sinks'.
+# Buffers of the old path left with no load are removed.
+set scene       [corner_scene slow]
+set groups      [clock_sink_groups]
+set divider_pin [$block findITerm [get_full_name [lindex [dict get $groups divider] 0]]]
+set leaf_master [[[[$divider_pin getNet] getFirstOutput] getInst] getMaster]
+set spacing     [expr {60 * [$block getDbUnitsPerMicron]}]
+
+proc register_offset {groups scene} {
+  estimate_parasitics -placement
+  expr {[lindex [arrival_range [dict get $groups clk_reg] $scene] 1] -
+        [lindex [arrival_range [dict get $groups clk] $scene] 1]}
+}
+
+# Buffers from the driver of a net to a pin, along x first, then y
+proc divider_branch {net pin master spacing} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match divider_branch_* [$inst getName]]} {
+      odb::dbNet_destroy [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+    }
+  }
+  lassign [lrange [[$net getFirstOutput] getAvgXY] 1 2] x0 y0
+  lassign [lrange [$pin getAvgXY] 1 2] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count  [expr {max(1, int(ceil($length / double($spacing))))}]
+  set input  $net
+  for {set index 0} {$index < $count} {incr index} {
+    set step [expr {$length * $index / double($count)}]
+    set dx   [expr {min($step, abs($x1 - $x0))}]
+    set dy   [expr {$step - $dx}]
+    set x    [expr {round($x0 + ($x1 >= $x0 ? $dx : -$dx))}]
+    set y    [expr {round($y0 + ($y1 >= $y0 ? $dy : -$dy))}]
+    set buffer [odb::dbInst_create $block $master divider_branch_$index]
+    set output [odb::dbNet_create $block divider_branch_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $pin disconnect
+  $pin connect $input
+  return $count
+}
+
+set first_net   [$divider_pin getNet]
+set best_net    ""
+set best_offset 0
+set net         $first_net
+while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+  set count  [divider_branch $net $divider_pin $leaf_master $spacing]
+  set offset [register_offset $groups $scene]
+  puts [format "Divider branch from %s, %d buffers: clk_reg %+.1f ps from clk" [$net getName] $count $offset]
+  if {$best_net eq "" || abs($offset) < abs($best_offset)} {
+    set best_net    $net
+    set best_offset $offset
+  }
+  if {$offset < 0} break
+  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+}
+divider_branch $best_net $divider_pin $leaf_master $spacing
+
+set net $first_net
+while {$net ne $best_net && [llength [$net getITerms]] == 1} {
+  set unused [[$net getFirstOutput] getInst]
+  set net    [[$unused findITerm A] getNet]
+  odb::dbNet_destroy [[$unused findITerm Y] getNet]
+  odb::dbInst_destroy $unused
+}
+detailed_placement
+puts [format "Divider tap: %s, clk_reg %+.1f ps from clk" [$best_net getName] [register_offset $groups $scene]]
+
+# ============================================================================
 # Root delay
 # ============================================================================
 # The tree is balanced but may reach the flip-flops before the latency
