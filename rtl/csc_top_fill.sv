@@ -30,6 +30,7 @@ module csc_top_fill
   output logic [TRACKER_W-1:0]       staging_index,
   output logic [BEAT_W-1:0]          staging_data,
   input  logic                       staging_done,
+  input  logic                       staging_busy,
 
   // Requests sent on the memory link
   input  logic                       sent_valid,
@@ -129,13 +130,17 @@ module csc_top_fill
   end
 
   // Ready counts a beat in the port register whenever ready was high, offered
-  // or not, so that fill_valid stays out of the register's input cone
+  // or not, and takes the head as staying whenever the directory reads, kept
+  // or dropped. Both are pessimistic, and keep fill_valid and the marks out of
+  // the register's input cone.
   logic port_busy_next;
+  logic hold_busy_next;
 
   assign port_busy_next = port_free ? ready_q : 1'b1;
+  assign hold_busy_next = head_valid & staging_busy;
 
   always_ff @(posedge clk) begin
-    ready_q <= open_next & ~(port_busy_next & hold_valid_next);
+    ready_q <= open_next & ~(port_busy_next & hold_busy_next);
   end
 
   assign fill_ready = ready_q;
