@@ -58,6 +58,7 @@ export POST_CTS_TCL                 = $(FLOW_DIR)/csc_top/route_cts_repair.tcl
 # Global and detailed routing
 # ============================================================================
 export MIN_CLK_ROUTING_LAYER        = M4
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/csc_top/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -41,7 +41,6 @@ foreach net [$block getNets] {
   $group addInst $inst
   $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   incr moved
-  puts [format "Clock buffer %s into fence %s beside its %d loads" [$inst getName] [$group getName] $loads]
 }
 puts "Clock buffers moved into fences: $moved"
 detailed_placement
@@ -288,6 +287,71 @@ set area_before [cell_area]
 repair_timing_helper
 set area_after  [cell_area]
 puts [format "Function-mode repair: %.1f um2 added" [expr {$area_after - $area_before}]]
+
+# ============================================================================
+# Port hold buffers into the fences
+# ============================================================================
+# Hold repair pads the lookup and fill inputs by about 80 ps at SS, since the
+# port budgets count from one reference register and the 5% derates apply to
+# the whole clock latency. The lookup inputs run from the west pins straight
+# into the banks, and their buffers had been placed in the 5 um channels
+# between the banks, up to 40 um from their pins, where they crowded global
+# routing. Hold buffers next to a port join the fence nearest to its pin,
+# within 10 um. The move shortens their wires, so hold is repaired once more
+# and the new buffers moved too.
+proc box_distance {box x y} {
+  set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+  set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+  expr {$dx + $dy}
+}
+
+proc port_hold_buffers_into_fences {} {
+  set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [lrange [$bterm getFirstPinLocation] 1 2] pin_x pin_y
+
+    set fence ""
+    set nearest $reach
+    foreach region $::fence_regions {
+      foreach box [$region getBoundaries] {
+        set distance [box_distance $box $pin_x $pin_y]
+        if {$distance <= $nearest} {
+          set fence     [lindex [$region getGroups] 0]
+          set fence_box $box
+          set nearest   $distance
+        }
+      }
+    }
+    if {$fence eq ""} continue
+
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match hold* [$inst getName]]} continue
+        if {[$inst getGroup] eq "NULL"} {
+          $fence addInst $inst
+          $inst setLocation [expr {([$fence_box xMin] + [$fence_box xMax]) / 2}] \
+                            [expr {min(max($pin_y, [$fence_box yMin]), [$fence_box yMax])}]
+          incr moved
+        }
+        set next [[$inst findITerm [expr {[$iterm isInputSignal] ? "Y" : "A"}]] getNet]
+      }
+      set net $next
+    }
+  }
+  detailed_placement
+  puts "Port hold buffers moved into fences: $moved"
+}
+
+port_hold_buffers_into_fences
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+port_hold_buffers_into_fences
 
 detailed_placement
 check_placement -verbose
