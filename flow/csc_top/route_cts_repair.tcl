@@ -328,11 +328,13 @@ proc port_hold_buffers_into_fences {} {
     }
     if {$fence eq ""} continue
 
+    set visited {}
     while {$net ne "NULL"} {
       set next "NULL"
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![string match hold* [$inst getName]]} continue
+        if {![string match hold* [$inst getName]] || [dict exists $visited [$inst getName]]} continue
+        dict set visited [$inst getName] 1
         if {[$inst getGroup] eq "NULL"} {
           $fence addInst $inst
           $inst setLocation [expr {([$fence_box xMin] + [$fence_box xMax]) / 2}] \
