@@ -49,6 +49,17 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                                                                                  scan_shift.rst
 2970c42  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)  -6.7                                layout_checks.rst,
                                                              (cts)                               scan_shift.rst
+7d2ac28  csc_top   placement      -67.6        -1,335.7                                          route_csc_top.rst
+                   (4 threads)
+f0b772b  csc_top   placement      +31.1        0                                                 route_csc_top.rst
+                   (4 threads)
+83a03cb  csc_top   clock tree     +7.1 (cts)   0 (cts)       +6.9   124,825         5,127.4      route_csc_top.rst
+                   (global route                             at FF
+                   fails)
+f131ed5  csc_top   GDS, test      +43.1 (flow) 0 (flow)      +7.7   63 (free) 0     6,717.8      route_csc_top.rst
+                   floorplan with                            at FF
+                   a 30 um
+                   channel
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -61,6 +72,7 @@ each change, and what failed or was not run.
 Record                 Contents
 ====================== ======================================================
 route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
+route_csc_top.rst      clock tree and global routing of the top
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
