@@ -177,7 +177,6 @@ module csc_top
 
   csc_top_lookup u_lookup0 (
     .clk        (clk),
-    .reset_n    (core_reset_n),
     .open_next  (lookup_open_next),
     .pin_valid  (lk0_valid),
     .pin_ready  (lk0_ready),
@@ -188,7 +187,6 @@ module csc_top
 
   csc_top_lookup u_lookup1 (
     .clk        (clk),
-    .reset_n    (core_reset_n),
     .open_next  (lookup_open_next),
     .pin_valid  (lk1_valid),
     .pin_ready  (lk1_ready),
@@ -199,7 +197,6 @@ module csc_top
 
   csc_top_lookup u_lookup2 (
     .clk        (clk),
-    .reset_n    (core_reset_n),
     .open_next  (lookup_open_next),
     .pin_valid  (lk2_valid),
     .pin_ready  (lk2_ready),
@@ -210,7 +207,6 @@ module csc_top
 
   csc_top_lookup u_lookup3 (
     .clk        (clk),
-    .reset_n    (core_reset_n),
     .open_next  (lookup_open_next),
     .pin_valid  (lk3_valid),
     .pin_ready  (lk3_ready),

@@ -6,7 +6,6 @@
 // two gates and the accepted flag sit at their own port's pins.
 module csc_top_lookup (
   input  logic clk,
-  input  logic reset_n,
   input  logic open_next,
 
   // Pins
@@ -33,12 +32,10 @@ module csc_top_lookup (
   assign bank_valid = pin_valid & open_q;
   assign pin_ready  = bank_ready & open_q;
 
+  // No reset: the open flag closes before the core reset falls,
+  // and a closed port accepts nothing
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      accepted_q <= 1'b0;
-    end else begin
-      accepted_q <= bank_valid & bank_ready;
-    end
+    accepted_q <= bank_valid & bank_ready;
   end
 
   assign accepted = accepted_q;

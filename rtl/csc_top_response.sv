@@ -23,23 +23,26 @@ module csc_top_response
   output logic [NUM_STAGES*CTX_W-1:0]  rsp_data
 );
 
-  // The strip keeps its own copy of the core reset, loaded from the same
-  // stage as the core's, so that the reset net stays inside the fence.
-  logic reset_n_q;
+  // Each port keeps its own copy of the core reset, loaded from the same
+  // stage as the core's, so that the reset stays beside the port's pins
+  // inside the fenced strip.
+  logic [NUM_STAGES-1:0] reset_n_q;
 
   always_ff @(posedge clk) begin
-    reset_n_q <= reset_n_next;
+    reset_n_q <= {NUM_STAGES{reset_n_next}};
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      rsp_valid <= '0;
-      rsp_hit   <= '0;
-      rsp_err   <= '0;
-    end else begin
-      rsp_valid <= bank_valid;
-      rsp_hit   <= bank_hit;
-      rsp_err   <= bank_err;
+    for (int s = 0; s < NUM_STAGES; s++) begin
+      if (!reset_n_q[s]) begin
+        rsp_valid[s] <= 1'b0;
+        rsp_hit[s]   <= 1'b0;
+        rsp_err[s]   <= 1'b0;
+      end else begin
+        rsp_valid[s] <= bank_valid[s];
+        rsp_hit[s]   <= bank_hit[s];
+        rsp_err[s]   <= bank_err[s];
+      end
     end
   end
 
