@@ -11,6 +11,8 @@ export FLOW_DIR            ?= $(PROJECT_ROOT)/flow
 # Libraries, partition views and corner
 # ============================================================================
 # The partitions come as the LEF and SS timing views of their placed layouts.
+# BUFx2 is left out: design repair strung it along the top's long nets at
+# 90 to 100 ps a stage.
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -19,7 +21,8 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                               $(BLOCK_VIEWS_DIR)/csc_bank_slow.lib \
                               $(BLOCK_VIEWS_DIR)/csc_dir_slow.lib
-export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
+                              BUFx2_ASAP7_75t_*
 
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
 export PROJECT_SDC          = $(SDC_FILE)

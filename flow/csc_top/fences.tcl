@@ -5,7 +5,8 @@
 # The port registers of the fill link, the responses and the lookup gates
 # are fenced beside their pins. Port buffers are off, so the gates between a
 # pin and its register (the inverter after an SDFH, the load mux of the fill
-# port register) join the fence too, since nothing else may be placed inside.
+# port register) and the gates that feed only fenced registers join the
+# fence too, since nothing else may be placed inside.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -63,13 +64,44 @@ proc port_fence {name box patterns ports} {
     }
   }
 
+  # The gate that drives a fenced flip-flop's D pin joins as well when it
+  # feeds nothing outside the fence, such as the AND of a synchronous reset
+  set members_now [$group getInsts]
+  foreach inst $members_now {
+    set data_pin [$inst findITerm D]
+    if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net    [$data_pin getNet]
+    set driver ""
+    set inside 1
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $other
+      } elseif {[$other getGroup] eq "NULL" || [[$other getGroup] getName] ne $name} {
+        set inside 0
+      }
+    }
+    if {$driver eq "" || !$inside || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isBlock] || [$driver getGroup] ne "NULL" ||
+        [string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    $group addInst $driver
+    incr gates
+  }
+
   set area 0.0
   foreach inst [$group getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  puts [format "Fence %-16s %4d cells and %3d pin gates, %6.1f um2 in %6.1f um2 (%.0f%%)" \
+  puts [format "Fence %-16s %4d cells and %3d gates, %6.1f um2 in %6.1f um2 (%.0f%%)" \
           $name $members $gates $area $region_area [expr {100.0 * $area / $region_area}]]
   return $area
 }

@@ -5,8 +5,11 @@
 # Banks stack north to south in stage order (bank 0 north), 5 um from the
 # west edge with 5 um channels between them. The directory sits at
 # mid-height east of the 10 um vertical channel. The staging macros stand
-# upright and stacked at the north edge of the spine, pins east towards a
-# 10 um logic channel beside the memory link pins.
+# upright and stacked just north of the directory, pins east towards a 10 um
+# logic channel beside the memory link pins. Their read data goes straight to
+# every bank's FILL input, and from the die's north edge it missed the
+# southern bank by up to 54.5 ps at placement. The 12 um channel below them
+# carries the responses of banks 0 and 1 around the directory.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -41,6 +44,7 @@ set bank_channel     5.0
 set vertical_channel 10.0
 set east_strip       13.0
 set logic_channel    10.0
+set staging_channel  12.0
 set site_width       0.054
 set row_height       0.27
 
@@ -72,8 +76,8 @@ if {[llength $staging] != 2} {
 }
 lassign [size_of [lindex $staging 0]] staging_width staging_height
 set staging_x [snap_down [expr {$die_width - $east_strip - $logic_channel - $staging_width}] $site_width]
-set north_y   [snap_down [expr {$core_uy - 2.0 - $staging_height}] $row_height]
-set south_y   [snap_down [expr {$north_y - $staging_height}] $row_height]
+set south_y   [snap_down [expr {$directory_y + $directory_height + $staging_channel}] $row_height]
+set north_y   [snap_down [expr {$south_y + $staging_height + $row_height}] $row_height]
 place_macro -macro_name [[lindex $staging 0] getName] -location [list $staging_x $south_y] -orientation MY
 place_macro -macro_name [[lindex $staging 1] getName] -location [list $staging_x $north_y] -orientation MY
 
