@@ -49,6 +49,16 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                                                                                  scan_shift.rst
 2970c42  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)  -6.7                                layout_checks.rst,
                                                              (cts)                               scan_shift.rst
+299c786  csc_top   placement      +37.2        0                                                 placement.rst,
+                                                                                                 section 7
+7d2ac28  csc_top   placement      -67.6        -1,335.7                                          placement.rst,
+                                                                                                 section 7
+574fc18  csc_bank  placement      -1.8         -2.8                                              placement.rst,
+                                                                                                 section 7
+574fc18  csc_dir   placement      +28.2        0                                                 placement.rst,
+                                                                                                 section 7
+574fc18  csc_top   placement      +45.5        0                                                 placement.rst,
+                                                                                                 section 7
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

@@ -177,3 +177,75 @@ The top then missed by 170.0 ps (TNS -11,551.2 ps) on the register copies'
 logic in u_config, which the placer spread over the wider die, so the fence
 was not kept. The next fix is in the top's RTL: a register stage on the fill
 link next to its pins, and the register copies placed as a group.
+
+7 Top port registers at their pins
+==================================
+
+The top was placed seven times while its port logic was rebuilt, each run
+with ``make place-csc_top`` (6 threads) on the working tree of the commit
+named below, at SS with ideal clocks. The table lists the worst paths that
+decided the next change.
+
+======= ======== =========== =================================================
+Commit  WNS (ps) TNS (ps)    Worst path and change that followed
+======= ======== =========== =================================================
+f59faea -121.7   -6,695.8    fill_tag to u_fill.in_select_q: the fill input
+                             registers sat by the staging macros, 350 um from
+                             their pins
+(run 1) -300.4   -7,114.2    port and hold registers on the fill link, ready
+                             registered: rsp0_data from the fenced strip
+                             (702 ps of slew), fill_ready (-134.8 ps), the
+                             lookup ready (-70.6 ps), core reset into
+                             u_config.accepted_q (-110.3 ps)
+(run 2) -248.7   -34,111.5   port buffers off, pin gates in the fences, a fill
+                             port fence and lookup gates per port: the
+                             lookup accepted flags into the open flags through
+                             u_config and back (-248.7 ps), write-back beat
+                             into the staging macros (-204.7 ps)
+(run 3) -28.0    -731.4      accepted flags registered again in u_config, quiet
+                             count only with the ports closed, write-back beat
+                             gated per slot, staging selects from registers:
+                             port tag through the marks to the staging
+                             address and to the port register's enables
+299c786 +37.2    0           current flags per fill entry, enables from valid
+                             flags only, fenced flip-flops stitched as one run
+                             (bank -1.8 ps, directory +28.2 ps)
+c3ef1d6 -149.3   -597.6      with repair_design after setup repair: chains of
+                             BUFx2 on the core reset into the strip, write-back
+                             holders' enables on wb_valid (-81.5 ps)
+7d2ac28 -67.6    -1,335.7    repair_design dropped, strip reset copy, holders
+                             loading while empty: port tag to fill_ready
+                             (-67.6 ps), staging macro to u_bank3's FILL
+                             inputs (-54.5 ps), rsp3_valid (-42.2 ps)
+4df69d8 -96.3    -153.2      pessimistic fill_ready, responses counted from
+                             the banks, staging macros moved next to the
+                             directory: the strip's reset copy through an AND
+                             left outside the fence (-96.3 ps), core reset to
+                             the lookup accepted flags (-37.4 ps)
+(run 8) -110.8   -892.3      D-side gates fenced, lookup flags without reset:
+                             one reset copy along 390 um of fence (-110.8 ps)
+3d96f5d -108.3   -577.5      a reset copy per response port: responses of
+                             banks 0 and 1 blocked by the staging macros above
+                             the directory (-108.3 ps), u_bank3 cfg_inject_valid
+                             through BUFx2 chains (-75.1 ps)
+574fc18 +45.5    0           12 um channel under the staging macros, BUFx2 left
+                             out of repair; two slew misses left
+======= ======== =========== =================================================
+
+Runs 1 to 3 were made on the working tree between commits 2970c42 and
+299c786, and run 8 on that between 4df69d8 and 3d96f5d, before the changes
+were committed. The same commit placed the
+bank at -1.8 ps and the directory at +28.2 ps in every run after the stitch
+change, so the spread in the top's figures between runs is the top's own.
+
+The fill link's port register (520 flip-flops and their load muxes) stands in
+a 16 x 40 um fence at the north end of the west edge (33% of the fence's
+area), each lookup port's open flag and gates in the strip between the west
+edge and its bank, and the response registers, with their output inverters,
+in the east strip. A second register stage between the staging macros and the
+banks was tried on the working tree after 7d2ac28: it made update_latency_max
+9 in workload, and shared_race then failed (a reader answered the owner's
+previous word 11 cycles after a write, against the requirement of 11), so it
+was not kept. The staging macros were moved instead from the north edge to
+12 um north of the directory. The layout picture (doc/figures/csc_top_placed.png)
+is of commit 574fc18.
