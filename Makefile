@@ -10,6 +10,7 @@ THREADS    ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/flat.mk
 -include scripts/checks.mk
 
 .PHONY: help model bench ci signoff-quick xcheck

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_summary.py : flat timing figures against the specification
+# ============================================================================
+# Usage: flat_summary.py SLOW_LOG FAST_LOG [--latency-clk PS] [--latency-reg PS]
+#                        [--skew PS]
+#
+# Setup is judged at SS, hold at both corners, insertion delay and skew at SS
+# on the late (derated) arrivals. A missing log, a missing figure or a line
+# that cannot be read fails the check (exit 2); a figure past its bar fails
+# it too (exit 1).
+
+import argparse
+import re
+import sys
+
+
+class InputError(Exception):
+    pass
+
+
+def parse(path, corner):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error}")
+    if f"FLAT corner {corner}" not in lines or "FLAT end" not in lines:
+        raise InputError(f"{path}: no complete {corner} report")
+
+    figures = {"latency": {}}
+    clock = None
+    edge = None
+    for line in lines:
+        words = line.split()
+        if line.startswith("worst slack max"):
+            figures["setup"] = float(words[3])
+        elif line.startswith("worst slack min"):
+            figures["hold"] = float(words[3])
+        elif line.startswith("tns max"):
+            figures["tns"] = float(words[2])
+        elif line.startswith("Clock ") and len(words) == 2:
+            clock = words[1]
+            edge = None
+        elif line in ("rise -> rise", "fall -> fall"):
+            edge = line.split()[0]
+        elif clock and edge and len(words) == 3 and words[2] == "latency":
+            try:
+                low, high = float(words[0]), float(words[1])
+            except ValueError:
+                raise InputError(f"{path}: unreadable latency line: {line}")
+            entry = figures["latency"].setdefault(clock, [low, high])
+            entry[0] = min(entry[0], low)
+            entry[1] = max(entry[1], high)
+    for key in ("setup", "hold", "tns"):
+        if key not in figures:
+            raise InputError(f"{path}: no '{key}' figure")
+    if "clk" not in figures["latency"]:
+        raise InputError(f"{path}: no clock latency of clk")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("slow")
+    parser.add_argument("fast")
+    parser.add_argument("--latency-clk", type=float, default=595.0)
+    parser.add_argument("--latency-reg", type=float, default=714.0)
+    parser.add_argument("--skew", type=float, default=100.0)
+    arguments = parser.parse_args()
+
+    try:
+        slow = parse(arguments.slow, "slow")
+        fast = parse(arguments.fast, "fast")
+    except InputError as error:
+        print(f"FLAT ERROR {error}")
+        return 2
+
+    checks = []
+    checks.append(("setup WNS at SS", slow["setup"], ">=", 0.0))
+    checks.append(("hold WNS at SS", slow["hold"], ">=", 0.0))
+    checks.append(("hold WNS at FF", fast["hold"], ">=", 0.0))
+    low, high = slow["latency"]["clk"]
+    checks.append(("clk insertion delay at SS (latest)", high, "<=", arguments.latency_clk))
+    checks.append(("clk skew at SS (latest - earliest)", high - low, "<=", arguments.skew))
+    if "clk_reg" in slow["latency"]:
+        checks.append(("clk_reg insertion delay at SS (latest)", slow["latency"]["clk_reg"][1], "<=",
+                       arguments.latency_reg))
+    else:
+        print("FLAT ERROR no clock latency of clk_reg")
+        return 2
+
+    failed = 0
+    print(f"setup TNS at SS {slow['tns']:.1f} ps; clk latency at SS {low:.1f} to {high:.1f} ps")
+    for name, value, relation, bar in checks:
+        good = value >= bar if relation == ">=" else value <= bar
+        failed += not good
+        print(f"{'PASS' if good else 'FAIL'}  {name:40s} {value:9.1f} ps  ({relation} {bar:.1f})")
+    print(f"FLAT {'PASS' if failed == 0 else 'FAIL'}: {len(checks) - failed} of {len(checks)} figures within their bars")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
