@@ -50,6 +50,14 @@ signoff-quick:
 	done
 
 # ----------------------------------------------------------------------------
+# Bump feed points of the top, for sign-off's drop check
+# ----------------------------------------------------------------------------
+# The specification's pitch of 38 um per rail, on the top's M9 straps
+.PHONY: bumps
+bumps: $(BUILD)/flow/csc_top/place/csc_top.def
+	python3 scripts/bumps.py $< signoff/csc_top.bumps.toml --pitch 38
+
+# ----------------------------------------------------------------------------
 # Checks run on every landing
 # ----------------------------------------------------------------------------
 CI_DIR := $(BUILD)/ci

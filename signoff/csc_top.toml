@@ -2,7 +2,7 @@
 # csc_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/csc_top.limits.toml"
+include  = ["signoff/csc_top.limits.toml", "signoff/csc_top.bumps.toml"]
 design   = "design.json"
 patience = 4
 
