@@ -82,6 +82,34 @@ ci:
 	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early"
 
 # ----------------------------------------------------------------------------
+# Every level to GDS, sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+# The partitions are routed first, the top reads their routed views, and the
+# whole sign-off runs one level at a time. Each step runs even after a
+# failure, and the last line counts them.
+SIGNOFF_DIR   := $(BUILD)/signoff_all
+ROUTED_DEFS    = LAYOUT_DEF_csc_bank=$(csc_bank_FINAL_DIR)/csc_bank.def \
+                 LAYOUT_DEF_csc_dir=$(csc_dir_FINAL_DIR)/csc_dir.def \
+                 LAYOUT_DEF_csc_top=$(csc_top_FINAL_DIR)/csc_top.def
+ROUTED_NETLISTS = SCAN_NETLIST_csc_bank=$(csc_bank_ROUTE_RESULTS)/6_final.v \
+                  SCAN_NETLIST_csc_dir=$(csc_dir_ROUTE_RESULTS)/6_final.v \
+                  SCAN_NETLIST_csc_top=$(csc_top_ROUTE_RESULTS)/6_final.v
+
+.PHONY: signoff
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_DIR) \
+	  "layout-csc_bank=$(MAKE) --no-print-directory final-csc_bank routed-views-csc_bank" \
+	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
+	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad" \
+	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
+	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
+	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
+	  "signoff-csc_top=signoff run signoff/csc_top.toml -j $(THREADS) --out $(BUILD)/signoff/csc_top"
+
+# ----------------------------------------------------------------------------
 # Four-state check of the control outputs after reset
 # ----------------------------------------------------------------------------
 XCHECK_SEEDS ?= 1 2 3
