@@ -155,9 +155,11 @@ DR-12  open    No bump array has been placed and no drop check has run. The
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on every level.
 DR-14  open    The early sign-off passed the top's constraint checks (sdc 20 of
-               20) on the placed top (early sign-off run record). The slack check
-               needs a routed top and has not run, and the placed top misses its
-               fill_ready budget by 21.4 ps (placement run record).
+               20) on the placed top (early sign-off run record). The top now
+               places at +45.5 ps with every port register fenced beside its pins
+               and fill_ready from a register (commit 574fc18, placement run
+               record, section 7). The slack check needs a routed top and has
+               not run.
 DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
                reader misses, then the owner or stage 0 evicts its dirty line and
                a stage looks it up again), and the protocol model (REJOIN_FIX,
@@ -178,6 +180,14 @@ DR-20  open    core_reset and reg_reset pass for SHARE (owner 0 kept across a
                core reset). No run resets the core while CTRL.ENABLE is 0, so the
                reload of CTRL is not yet shown.
 ====== ======= ===================================================================
+
+One case outside the reviews was found and fixed. A reader bank's chain
+that follows a replayed evict carried the evicted line's shared word into its
+new head, and the retry's newer fill then took that old word as word 1. The
+conflict run showed it once the fill link's timing changed (a stage-3 read
+answered owner write 4 of 6), and the retry now drops the word in reader
+banks (commit 719abf2, bank micro-architecture, section 5.3). The conflict
+run passes with the fix.
 
 One case outside the reviews is open. An update waits while any reader bank's
 dch_ready is low, which the directory does not bound, and no run measures the
