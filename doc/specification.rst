@@ -419,10 +419,10 @@ specification, section 7.
 7.1 Partition areas
 -------------------
 
-The outline is recomputed from the first synthesis (commit 4513c00, in the
-synthesis run record). The plan's first estimate, from the estimated cell
-counts at a mean of 0.13 um2 per cell, gave banks of 185 x 88 um, a directory
-of 55 x 190 um and a die of 268 x 402 um.
+The outline is derived from the measured partition areas of the synthesis at
+commit 574fc18 (16-entry write buffer, MISS_ENTRIES = 8). The plan's first
+estimate, from the estimated cell counts at a mean of 0.13 um2 per cell, gave
+banks of 185 x 88 um, a directory of 55 x 190 um and a die of 268 x 402 um.
 
 The macro areas are listed below.
 
@@ -439,66 +439,65 @@ macros are 84 um high, and 190 um for the directory, whose two data macros are
 stacked. Its width follows from its netlist at 54% utilization, counted as
 cell area plus macro area over the core area. The cell area adds to the
 synthesized cells the scan flip-flops, which replace the plain ones after the
-floorplan (0.073 um2 more each), and the tap cells. The core is the outline
-less 0.54 um on each side, and its width is rounded up to the 0.054 um site.
-The partition scripts make this computation from the netlist, and its figures
-for the first synthesis are listed below (areas in um2, lengths in um).
+floorplan, and the tap cells. The core is the outline less 0.54 um on each
+side, and its width is rounded up to the 0.054 um site. The partition scripts
+make this computation from the netlist, and its figures are listed below
+(areas in um2, lengths in um).
 
 ========== ======== ====== ====== ======== ======== ======== ======== ============
 Level      Cells    Scan   Taps   Macros   Sum      At 54%   Core     Outline
                                                              height
 ========== ======== ====== ====== ======== ======== ======== ======== ============
-csc_bank   5,314.7  623.5  116.5  6,320.2  12,374.9 22,916   86.92    264.8 x 88.0
-csc_dir    2,953.6  338.5  89.5   2,809.0  6,190.6  11,464   188.92   61.8 x 190.0
+csc_bank   7,244.6  764.1  133.0  6,320.2  14,461.9 26,781   86.92    309.2 x 88.0
+csc_dir    3,004.3  338.5  89.9   2,809.0  6,241.7  11,559   188.92   62.3 x 190.0
 ========== ======== ====== ====== ======== ======== ======== ======== ============
 
-For the bank, 22,916 um2 over a core height of 86.92 um is a core width of
-263.7 um, and the margins make the outline 264.8 um wide. For the directory,
-11,464 um2 over 188.92 um is 60.7 um, and the outline is 61.8 um wide. The
-bank is 1.43 times as wide as the first estimate, because its synthesized cell
-area is more than twice the estimate (a quarter of its cells are flip-flops).
-Placement adds port buffers and repair, and the placed utilization is 56.1% in
-the bank and 55.2% in the directory, within the 3 points that the floorplan
-check allows. The top's own cells (2,880 um2 synthesized) and the staging
-macros sit in the regions around the partitions, and fill 9.6% of the top's
-core when placed.
+For the bank, 26,781 um2 over a core height of 86.92 um is a core width of
+308.1 um, and the margins make the outline 309.2 um wide. For the directory,
+11,559 um2 over 188.92 um is 61.2 um, and the outline is 62.3 um wide. The
+bank is 1.67 times as wide as the first estimate, because its synthesized cell
+area is nearly three times the estimate (the 16-entry write buffer and a
+quarter of its cells being flip-flops). The top's own cells and the staging
+macros sit in the regions around the partitions.
 
 7.2 Outline
 -----------
 
 The outline is 1.5:1 with the long side north-south. Its width holds the 5 um
-west margin, a 264.8 um bank, the 10 um vertical channel, the 61.8 um directory
-and a 13 um strip of port registers, 354.5 um in all, which the site grid
-makes 354.6 um. The ratio then sets the height at 531.9 um. The bank stack (a
-5 um south margin, four 88 um banks with a 5 um channel above each, and a
-25 um band) needs only 402 um, so the width sets the outline, and the north
-band takes the rest of the height and is about 155 um high. The die is
-188,593 um2. The cells and macros of every level, as synthesized, cover about
-31% of it, less than the partitions' 54%, because the bank row sets the width
-and the ratio then sets the height.
+west margin, a 309.2 um bank, the 10 um vertical channel, the 62.3 um directory
+and a 13 um strip of port registers, 399.52 um in all, which the site grid
+makes 399.546 um. The ratio then sets the height at 599.4 um on the row grid.
+The bank stack (a 5 um south margin, four 88 um banks with a 5 um channel
+above each, and a 25 um band) needs only 402 um, so the width sets the
+outline, and the north band takes the rest of the height and is about 228 um
+high. The die is 239,488 um2. The cells and macros of every level cover about
+a third of it, less than the partitions' 54%, because the bank row sets the
+width and the ratio then sets the height.
 
 The regions of the die are listed below, with the origin at the south-west
-corner, as the floorplan scripts place them for the first synthesis (rounded
-to 0.1 um).
+corner, as the floorplan scripts place them at commit 574fc18 (rounded to
+0.1 um).
 
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
 ==================== ============== ============== ===============================
-Bank 3 (u_bank3)     5.0 to 269.8   4.9 to 92.9    stage 3
-Bank 2 (u_bank2)     5.0 to 269.8   97.8 to 185.8  stage 2
-Bank 1 (u_bank1)     5.0 to 269.8   190.9 to 278.9 stage 1
-Bank 0 (u_bank0)     5.0 to 269.8   283.8 to 371.8 stage 0
-North band           0 to 269.8     376.8 to 531.9 fill link entry, AXI4-Lite
+Bank 3 (u_bank3)     5.0 to 314.2   4.9 to 92.9    stage 3
+Bank 2 (u_bank2)     5.0 to 314.2   97.8 to 185.8  stage 2
+Bank 1 (u_bank1)     5.0 to 314.2   190.9 to 278.9 stage 1
+Bank 0 (u_bank0)     5.0 to 314.2   283.8 to 371.8 stage 0
+North band           0 to 314.2     376.8 to 599.4 fill link port register at
+                                                   the west edge, AXI4-Lite
                                                    logic, registers, clock
                                                    divider
-Vertical channel     269.8 to 279.7 0 to 531.9     top routing and clock branches
-Directory (u_dir)    279.7 to 341.5 170.9 to 360.9 directory partition
-East strip           341.5 to 354.6 0 to 360.9     response registers, fenced
-Spine north          279.7 to 354.6 360.9 to 531.9 staging macros at x 298.3 to
-                                                   331.5 and y 435.0 to 528.8,
-                                                   their 10 um logic channel on
-                                                   the east, memory link logic
-Spine south          279.7 to 341.5 0 to 170.9     top logic
+Vertical channel     314.2 to 324.2 0 to 599.4     top routing and clock branches
+Directory (u_dir)    324.2 to 386.5 204.7 to 394.7 directory partition
+East strip           386.5 to 399.5 0 to 394.7     response registers, fenced
+Spine north          324.2 to 399.5 394.7 to 599.4 12 um channel, then the staging
+                                                   macros at x 343.3 to 376.5 and
+                                                   y 406.7 to 500.3, their 10 um
+                                                   logic channel on the east,
+                                                   memory link logic
+Spine south          324.2 to 386.5 0 to 204.7     top logic
 ==================== ============== ============== ===============================
 
 Three kinds of port register are fenced beside their pins: the response
@@ -515,8 +514,11 @@ Inside a bank the data macros stand upright in mirrored pairs whose pins face
 a shared logic channel, the tag macro lies on the west (input) side, and the
 ECC and output logic on the east side. The directory's two macros are stacked
 with their pins facing its logic. The staging macros stand upright and stacked
-in the spine north region, which reaches the die's north edge, with their pins
-facing a logic channel of 10 um next to the memory link pins. The north band
+in the spine north region, 12 um north of the directory, with their pins
+facing a logic channel of 10 um next to the memory link pins. Their read data
+goes straight to every bank's FILL input, so they stand as near the middle of
+the bank stack as the directory allows, and the 12 um channel below them
+carries the responses of banks 0 and 1 around the directory. The north band
 spans the bank column only, so that the staging macros (93.6 um stacked) fit
 beside it. Plain channels are at most 12 um wide.
 
