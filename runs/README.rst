@@ -49,8 +49,16 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                                                                                  scan_shift.rst
 2970c42  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)  -6.7                                layout_checks.rst,
                                                              (cts)                               scan_shift.rst
-7d2ac28  csc_top   placement      -67.6        -1,335.7                                          route_csc_top.rst
-                   (4 threads)
+299c786  csc_top   placement      +37.2        0                                                 placement.rst,
+                                                                                                 section 7
+7d2ac28  csc_top   placement      -67.6        -1,335.7                                          placement.rst,
+                                                                                                 section 7
+574fc18  csc_bank  placement      -1.8         -2.8                                              placement.rst,
+                                                                                                 section 7
+574fc18  csc_dir   placement      +28.2        0                                                 placement.rst,
+                                                                                                 section 7
+574fc18  csc_top   placement      +45.5        0                                                 placement.rst,
+                                                                                                 section 7
 f0b772b  csc_top   placement      +31.1        0                                                 route_csc_top.rst
                    (4 threads)
 83a03cb  csc_top   clock tree     +7.1 (cts)   0 (cts)       +6.9   124,825         5,127.4      route_csc_top.rst
