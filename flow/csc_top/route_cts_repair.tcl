@@ -266,7 +266,7 @@ foreach clock_pin [dict get [clock_sink_groups] divider] {
       if {$count == 30} {
         error "scan link [get_full_name $load]: hold still [get_property $load slack_min] ps after $count buffers"
       }
-      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
+      set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -load_pins $load \
                     -buffer_name divider_scan_delay -net_name divider_scan_net]
       set_dont_touch $buffer
       estimate_parasitics -placement
