@@ -298,7 +298,7 @@ puts [format "Function-mode repair: %.1f um2 added" [expr {$area_after - $area_b
 # between the banks, up to 40 um from their pins, where they crowded global
 # routing. Hold buffers next to a port join the fence nearest to its pin,
 # within 10 um. The move shortens their wires, so hold is repaired once more
-# and the new buffers moved too.
+# in both modes and the new buffers moved too.
 proc box_distance {box x y} {
   set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
   set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
@@ -351,8 +351,19 @@ proc port_hold_buffers_into_fences {} {
 }
 
 port_hold_buffers_into_fences
+
+set ::SIGNOFF_MODE shift
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+
+unset ::SIGNOFF_MODE
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 port_hold_buffers_into_fences
 
 detailed_placement
