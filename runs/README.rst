@@ -68,6 +68,9 @@ f131ed5  csc_top   GDS, test      +43.1 (flow) 0 (flow)      +7.7   63 (free) 0 
                    floorplan with                            at FF
                    a 30 um
                    channel
+8115797  csc_top   clock tree     +37.6 (cts)  0 (cts)       -1.7   120,233         5,113.5      route_csc_top.rst
+                   (global route                             at SS,
+                   fails)                                    shift
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

@@ -6,10 +6,10 @@ Clock tree and global routing of the top
 =====
 
 The placed top was taken through clock tree synthesis, timing repair, hold
-repair at SS and FF, and global routing, with the route settings of commit
-83a03cb on the RTL and placement of commit f0b772b, and the commands below on
-4 threads. Every figure in this record comes from 4 threads. The top placed
-at +31.1 ps, TNS 0 (SS, ideal clocks).
+repair at SS and FF, and global routing at commit 8115797 (the RTL and
+floorplan of main at 65c7434, staging macros north of the directory), with
+the commands below on 4 threads. Every figure in this record comes from 4
+threads. The top placed at +45.5 ps, TNS 0 (SS, ideal clocks).
 
 ::
 
@@ -42,27 +42,28 @@ after it was run.
 Figure                          Value
 =============================== ==============================================
 Stage reached                   global route, failed (GRT-0116)
-Setup WNS / TNS at SS           +7.1 ps / 0 (after the tree)
-Hold WNS at SS                  +28.4 ps in function and shift mode
-Hold WNS at FF                  +7.7 ps function, +6.9 ps shift
-Global route overflow           393,467 tracks after the first routes,
-                                124,825 after 13 passes
+Setup WNS / TNS at SS           +37.6 ps / 0 (after the tree)
+Hold WNS at SS                  +28.7 ps function, -1.7 ps shift (TNS
+                                -4.1 ps, lookup inputs into bank 0)
+Hold WNS at FF                  +8.9 ps function, +10.0 ps shift
+Global route overflow           351,069 tracks after the first routes,
+                                120,233 after 13 passes
 Detailed route violations       not run
-clk sinks at SS / FF            495.1 to 563.7 ps (mean 513.5) /
-                                331.1 to 386.7 ps (mean 345.1)
-Partition clock pins at SS / FF 518.5 to 532.1 ps / 351.0 to 367.0 ps
+clk sinks at SS / FF            545.7 to 587.0 ps (mean 554.8) /
+                                359.1 to 385.8 ps (mean 369.4)
+Partition clock pins at SS / FF 555.1 to 563.2 ps / 366.5 to 375.0 ps
                                 (views without internal latency)
-clk_reg sinks at SS / FF        640.8 to 648.7 ps / 383.9 to 392.3 ps
-Spread of the clk sinks         68.6 ps at SS, 55.6 ps at FF
-Clock pin slew at SS            under 60 ps at all but 3 register clock
-                                pins, under 80 ps at those
-Hold buffers                    5,522 cells, 470.0 um2, 9.2% of the
-                                5,127.4 um2 of standard cells
+clk_reg sinks at SS / FF        555.3 to 561.1 ps / 349.1 to 357.8 ps
+Spread of the clk sinks         41.3 ps at SS, 26.7 ps at FF
+Clock pin slew at SS            under 60 ps at every register clock pin
+Hold buffers                    4,432 cells, 430.0 um2, 8.4% of the
+                                5,113.5 um2 of standard cells
 =============================== ==============================================
 
 Every clk sink lies below the specification's limit of 595 ps and every
-clk_reg sink below 714 ps. The latest clk sinks are 24 ps and the clk_reg
-sinks about 105 ps past the budget's window of 500 to 540 ps.
+clk_reg sink below 714 ps, but the mean lies 15 ps and the latest sinks
+47 ps past the budget's window of 500 to 540 ps, and no root delay was
+added.
 
 3 Clock tree
 ============
@@ -83,22 +84,21 @@ the tree in four steps:
 
 - The port-register fences admit other cells while the tree is built, and
   every leaf buffer whose loads all lie in one fence joins that fence at the
-  middle of its loads afterwards. The response strip lies between the
-  directory and the east edge, and its leaves had stood west of the
-  directory or at the strip's ends, up to 100 um from their flip-flops, with
-  clock slews of 436 ps (834 ps on the placement of 7d2ac28).
+  middle of its loads afterwards (28 in this run). The response strip lies
+  between the directory and the east edge, and its leaves had stood west of
+  the directory or at the strip's ends, up to 100 um from their flip-flops,
+  with clock slews of 436 ps (834 ps on the placement of 7d2ac28).
 - The staging SRAMs' clock pins are taken off the clock net before the tree
   and each gets a leaf buffer of its own on the register tree afterwards.
 - The divider's flip-flop, which the tree builder puts on a leaf, gets a
   branch of its own: a chain of buffers, one every 60 um or less, from a net
   on its old path, moved up the path one net at a time. The clk_reg sinks
-  came 162.7 ps after the clk sinks on the leaf and 129.4 ps on the best net
-  (``clknet_3_0_0_clk``). Nets nearer the root gave more, because the
-  divider is placed far from the clock port (557 um on the placement of
-  7d2ac28) and the branch then carries the whole distance.
-- A chain of BUFx4 at the clock port adds the shortfall to the latency
-  target of 520 ps: one buffer took the mean clk arrival from 490.4 to
-  512.9 ps.
+  came 36.1 ps after the clk sinks on the leaf and 1.6 ps after them on the
+  best net (``clknet_3_0__f_clk``). On the placement of 7d2ac28, where the
+  divider stood 557 um from the clock port, the best net still left 129 ps.
+- A chain of BUFx4 at the clock port adds any shortfall to the latency
+  target of 520 ps. Here the mean was already 555.1 ps; on the placement of
+  f0b772b one buffer took it from 490.4 to 512.9 ps.
 
 SLVT buffers make the tree. With LVT buffers the placement of 7d2ac28 gave
 clk sinks at 566 to 677 ps (mean 588.2), at the limit, and clk_reg sinks at
@@ -107,7 +107,7 @@ clk sinks at 566 to 677 ps (mean 588.2), at the limit, and clk_reg sinks at
 Hold repair leaves the scan link out of the divider alone, because the same
 net carries the register clock, and that link missed hold by 210.7 ps at SS
 on the placement of f997a7f. Buffers in front of the scan input alone now
-give it the delay (11 BUFx2, +10.3 ps).
+give it the delay (16 BUFx3, +12.1 ps).
 
 The port budgets count from one reference register, and the 5% derates
 apply to the whole clock latency of an input path, so hold repair pads the
@@ -115,8 +115,8 @@ lookup and fill inputs by about 80 ps at SS, four to five buffers an input.
 The lookup inputs run from the west pins straight into the banks, and their
 buffers had been placed in the 5 um channels between the banks, up to 40 um
 from their pins. Hold buffers next to a port now join the fence nearest to
-its pin (1,578 and then 254 of them in this run), and hold is repaired once
-more after the move.
+its pin (851 and then 276 of them in this run), and hold is repaired once
+more in both modes after the move.
 
 4 Global route
 ==============
@@ -125,7 +125,7 @@ Global routing stops with the report below.
 
 ::
 
-   [WARNING GRT-1285] 2648 nets must cross the edge of the area from
+   [WARNING GRT-1285] 2635 nets must cross the edge of the area from
    (313.5, 283.9) to (324.3, 371.1) um, but at these settings the router
    counts 986 tracks across it, so the route can't finish. Macros there:
    u_bank0, u_dir.
@@ -136,10 +136,10 @@ its east edge and the directory 909 on its west edge, all on M4, so 3,381
 partition pins face the 10 um channel. The directory blocks M2 to M6 and M7
 runs north-south, so no wire crosses the directory east to west, and every
 net between a bank and the directory runs north or south in the channel on
-M3, M5 and M7. The hot spot is at the banks' east pins at (311.2, 323.8) um,
-at 1,182% of what detailed routing can fill, and 5.4% of the die is over
+M3, M5 and M7. The hot spot is at the banks' east pins at (311.2, 334.0) um,
+at 1,096% of what detailed routing can fill, and 5.2% of the die is over
 100%. No setting after placement adds tracks across that edge: the channel
-needs about 2.7 times its width (2,648 / 986), or the pins and the
+needs about 2.7 times its width (2,635 / 986), or the pins and the
 partitions' placement must change. The global routing reserve of 15%
 (``route_layers.tcl``) took the count of tracks from 892 to 986.
 
@@ -179,14 +179,45 @@ Wire                            1,097,419 um, 595,243 vias
 Routed, the clk sinks came 58 ps earlier than estimated after the tree
 (mean 559.5 ps). From the floorplan to the GDS took about 10 minutes.
 
+Sign-off's timing of that layout ran with a copy of ``signoff/csc_top.toml``
+whose files are the test layout's DEF and GDS and whose partition views are
+the route stages' copies, since with the placed views as given the bank
+clock pins see slews of 32 ns and every check on them fails. Run as
+``signoff run COPY --only slack,electrical,clocks -j 4 --out
+build/signoff/top_timing_wide``, it gave the lines below.
+
+::
+
+   FAIL  electrical   6 of 13 items passed, 522 s
+     fail slew/func/SS: 4 pins over; worst u_response.rsp_data[28]$_DFF_P_/SE
+       0.4193 ns (at most 0.32)
+     fail port_buffers: 450 ports meet logic with no buffer or pad between:
+       fill_data[0], fill_data[101], ... and 445 more
+   FAIL  slack        39 of 42 items passed, 523 s
+     fail min_period/func/SS: -0.001845 ns (at least 0), u_bank0/clk
+     fail hold/func/FF: -0.010964 ns (at least 0), lk1_valid to
+       u_lookup1.accepted_q$_DFF_P_/D; 3 of 13744 endpoints miss
+     fail hold/shift/FF: -0.011988 ns (at least 0), lk1_valid to
+       u_lookup1.accepted_q$_DFF_P_/D; 3 of 13744 endpoints miss
+
+Setup is met in every mode and corner. The slews are on scan_en in the
+response strip, whose buffers stand outside the fence. The ports without a
+buffer follow from the placement's choice of no port buffers beside the
+fenced port registers, which sign-off does not accept. The minimum period
+fails on the placed bank view's own arc (877.4 ps at SS), and the three hold
+misses end at the lookup valid flag's register in its fence.
+
 6 What fails
 ============
 
 - Global routing, above.
-- The clk_reg sinks lie 129 ps after the clk sinks at SS (41 ps at FF).
-  Placing the divider, its output buffer and the clock mux beside an early
-  trunk net, before the tree is built, would take this off.
-- Hold buffers take 9.2% of the standard-cell area against the
+- The clk sinks lie 15 ps past the budget's window on average at SS, and
+  the latest 47 ps. With routed partition views, whose internal latency
+  the tree must add on top, they will lie near 580 ps.
+- Hold in shift mode at SS, -1.7 ps on lookup inputs into bank 0. The
+  flow repairs hold with both corners in one session, which chose another
+  reference register for the port budgets than one corner alone does.
+- Hold buffers take 8.4% of the standard-cell area against the
   specification's 10%, most of them on the fill and lookup inputs (the port
   budgets' reference register above) and on the scan chains.
 
