@@ -14,16 +14,19 @@ instances of the stage bank (csc_bank), one directory (csc_dir) and the top
 
 ![Placed top level](doc/figures/csc_top_placed.png)
 
-The picture shows the placed top (commit f59faea): the four banks stacked on the
-west side in stage order, the directory on the east spine, the two staging
-SRAMs in the north-east corner and the top's own cells in blue.
+The picture shows the placed top (commit 574fc18): the four banks stacked on the
+west side in stage order, the directory on the east spine with the two staging
+SRAMs 12 um north of it, and the top's own cells in blue, with the fill link's
+port register at the north end of the west edge and the response registers in
+the east strip.
 
-**The design is not signed off.** Every level has been synthesized and placed
-at full size. The stage bank has been taken once through clock tree, routing
-and GDS on an earlier RTL (commit c675dd4), where sign-off's timing met setup
-and missed hold by 12 ps; the directory and the top end at placement. Sign-off
-has otherwise run its source and early constraint checks. Open items are
-listed in `signoff/pending` and in the table below.
+**The design is not signed off.** Every level is synthesized and placed at full
+size within 5% of the period (placement at SS with ideal clocks). The stage bank
+and the directory are taken through clock tree, routing and GDS, and the top's
+clock tree and routing are under way on their views. Sign-off has run its
+source checks at every level and its timing, electrical and clock checks on the
+routed partitions. Open items are listed in `signoff/pending` and in the table
+below.
 
 ## Targets and results
 
