@@ -17,19 +17,24 @@ export CORNERS                      = slow fast
 export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold keeps 10 ps at both corners, since the directory's hold reads 4 to
-# 6 ps worse in flat timing with the top than alone.
-export HOLD_SLACK_MARGIN            = 10
-export SCAN_HOLD_SLACK_MARGIN       = 10
+# Hold keeps 6 ps at both corners, which covers the 4 to 6 ps that flat
+# timing with the top takes off hold inside a block. Shift mode pads the same
+# port inputs, so it keeps the same margin.
+export HOLD_SLACK_MARGIN            = 6
+export SCAN_HOLD_SLACK_MARGIN       = 6
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
 
 # ============================================================================
 # Clock tree
 # ============================================================================
+# Routed, the tree with one BUFx4 at the clock pin reached the registers 265
+# to 276 ps after it at SS (halfway between early and late arrival), against
+# the budget of 280 +/- 10 ps. Four RVT buffers at the pin (cts_repair.tcl)
+# bring them to 276 to 288 ps.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_DELAY             = BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -44,6 +49,7 @@ export POST_CTS_TCL                 = $(FLOW_DIR)/cts_repair.tcl
 # Global and detailed routing
 # ============================================================================
 export MIN_CLK_ROUTING_LAYER        = M4
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/csc_dir/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
