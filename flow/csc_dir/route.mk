@@ -19,9 +19,10 @@ export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Hold keeps 6 ps at both corners, which covers the 4 to 6 ps that flat
 # timing with the top takes off hold inside a block. Shift mode pads the same
-# port inputs, so it keeps the same margin.
+# port inputs, so it keeps the same margin, and so do the sizing hooks.
 export HOLD_SLACK_MARGIN            = 6
 export SCAN_HOLD_SLACK_MARGIN       = 6
+export PORT_HOLD_MARGIN             = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
 
@@ -50,6 +51,7 @@ export POST_CTS_TCL                 = $(FLOW_DIR)/cts_repair.tcl
 # ============================================================================
 export MIN_CLK_ROUTING_LAYER        = M4
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/csc_dir/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/csc_dir/grt_sizing.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
@@ -58,7 +60,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Finish
 # ============================================================================
 # The platform has no metal fill rules; filler and decap cells close the rows.
+# The fill step, which then only copies the routed database, carries the
+# threshold swaps on the last port misses.
 export USE_FILL                     = 0
+export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_dir/eco_threshold.tcl
 
 # The SRAMs are abstracts with no layout of their own
 export GDS_ALLOW_EMPTY              = fakeram_.*
