@@ -41,6 +41,11 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
 6501ad6  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)         35,312                       route_csc_bank.rst
                    (global route
                    fails)
+419b3ba  csc_dir   placement      +33.9        0                                                 route_csc_dir.rst
+                   (fence 8.42
+                   um)
+419b3ba  csc_dir   GDS            -5.9 (s/o)   -72.7 (s/o)   -1.6   0         0     3,695.0      route_csc_dir.rst
+                                  -7.5 (flow)  -113.4 (flow) at FF
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -53,6 +58,7 @@ each change, and what failed or was not run.
 Record                 Contents
 ====================== ======================================================
 route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
+route_csc_dir.rst      clock tree, routing, GDS, routed views and sign-off timing of the directory
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
