@@ -92,8 +92,9 @@ proc size_on_misses {margin same_size} {
 }
 
 # Hold misses: each logic cell on the worst hold path takes the cell of its
-# kind with the most hold slack behind it that keeps setup met, or no worse
-proc size_on_hold_misses {margin same_size} {
+# kind with the most hold slack behind it that keeps setup at the floor, or
+# no worse where it is below the floor already
+proc size_on_hold_misses {margin same_size setup_floor} {
   set block [ord::get_db_block]
   set changed 0
   set misses [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
@@ -103,7 +104,7 @@ proc size_on_hold_misses {margin same_size} {
     set original   [get_property [get_cells $name] ref_name]
     set best       $original
     set best_hold  [get_property $output slack_min]
-    set floor      [expr {min(0.0, [get_property $output slack_max])}]
+    set floor      [expr {min($setup_floor, [get_property $output slack_max])}]
     set kept       [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     foreach cell [kind_cells $original $same_size] {
@@ -124,4 +125,69 @@ proc size_on_hold_misses {margin same_size} {
   puts [format "Hold sizing: %d misses, setup %.1f ps, hold %.1f ps" [llength $misses] \
           [sta::worst_slack -max] [sta::worst_slack -min]]
   return $changed
+}
+
+# Delay of a buffer and the worst hold slack through it, at one corner
+proc hold_through {buffer corner} {
+  with_output_to_variable text {
+    report_checks -path_delay min -corner $corner -through [get_pins $buffer/Y] -fields {input_pins} -digits 3
+  }
+  if {![regexp -line "^\\s+(\\S+)\\s+\\S+ \[v^\] $buffer/Y \\(" $text -> delay] ||
+      ![regexp -line {^\s+(\S+)\s+slack} $text -> slack]} {
+    error "no hold path through $buffer at $corner"
+  }
+  list $slack $delay
+}
+
+# Hold buffers right at an input port, on setup misses, are taken out where
+# hold behind them keeps the floor at every corner without them. The buffer
+# tools keep every buffer on a port net, so the loads are moved by hand.
+proc remove_port_hold_buffers {floor} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach end [setup_misses] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set name [get_name $inst]
+      if {[string match hold* $name] && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+  }
+
+  set removed 0
+  foreach name $candidates {
+    set buffer [$block findInst $name]
+    set input  [[$buffer findITerm A] getNet]
+    if {![llength [$input getBTerms]]} continue
+    set keep 0
+    foreach corner $::env(CORNERS) {
+      lassign [hold_through $name $corner] slack delay
+      if {$slack - $delay < $floor} {
+        set keep 1
+      }
+    }
+    if {$keep} continue
+
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $buffer} continue
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts [format "Port hold buffers removed: %d of %d, setup %.1f ps, hold %.1f ps" $removed [llength $candidates] \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $removed
 }

@@ -61,9 +61,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ============================================================================
 # The platform has no metal fill rules; filler and decap cells close the rows.
 # The fill step, which then only copies the routed database, carries the
-# threshold swaps on the last port misses.
+# routed ECO on the last port misses.
 export USE_FILL                     = 0
-export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_dir/eco_threshold.tcl
+export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_dir/eco_ports.tcl
 
 # The SRAMs are abstracts with no layout of their own
 export GDS_ALLOW_EMPTY              = fakeram_.*
