@@ -46,6 +46,8 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                    um)
 419b3ba  csc_dir   GDS            -5.9 (s/o)   -72.7 (s/o)   -1.6   0         0     3,695.0      route_csc_dir.rst
                                   -7.5 (flow)  -113.4 (flow) at FF
+23ee7e9  csc_dir   GDS (port      -1.2 (s/o)   -2.6 (s/o)    -0.4   0         0     3,725.0      route_csc_dir.rst
+                   ECO)           -3.1 (flow)  -32.5 (flow)  at FF
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

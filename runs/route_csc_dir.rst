@@ -7,11 +7,10 @@ Clock tree, routing and GDS of the directory
 
 The placed directory was taken through clock tree synthesis, timing repair,
 hold repair at SS and FF, global routing with port path sizing, detailed
-routing, antenna check, filler cells, threshold swaps on the last port misses
-and GDS, with the commands below. Every run used 4 threads
-(``FLOW_THREADS=4``, pinned to four cores), from commit 2970c42 with the
-changes that commits 9bbba37 to 419b3ba hold. The final figures are those of
-commit 419b3ba.
+routing, antenna check, filler cells, an ECO on the last port misses and GDS,
+with the commands below. Every run used 4 threads (``FLOW_THREADS=4``, pinned
+to four cores), from commit 2970c42 with the changes that commits 9bbba37 to
+23ee7e9 hold. The final figures are those of commit 23ee7e9.
 
 ::
 
@@ -23,7 +22,7 @@ commit 419b3ba.
 
 From the placed database to the final DEF took about 5 minutes: 70 seconds
 for the clock tree, 119 for global routing with its repairs and sizing, 20
-for detailed routing and 14 for the threshold swaps. The routed layout is timed by
+for detailed routing and 34 for the ECO. The routed layout is timed by
 ``flow/route_report.tcl`` in one session per corner, on parasitics extracted
 from the routed wires. Latency is read without derates, and slack with them.
 
@@ -42,27 +41,27 @@ Figure                          Flow                    Sign-off
 Stage reached                   GDS (``6_final.gds``),
                                 final DEF, routed views
 Placement WNS at SS             +33.9 ps
-Setup WNS / TNS at SS           -7.5 / -113.4 ps        -5.9 / -72.7 ps,
-                                                        39 endpoints
-Hold WNS / TNS at SS            +4.3 ps / 0             met
-Hold WNS / TNS at FF            -1.8 / -8.1 ps          -1.6 / -19.2 ps,
-                                                        29 endpoints
+Setup WNS / TNS at SS           -3.1 / -32.5 ps         -1.2 / -2.6 ps,
+                                                        4 endpoints
+Hold WNS / TNS at SS            +5.0 ps / 0             met
+Hold WNS / TNS at FF            +1.0 ps / 0             -0.4 / -0.6 ps,
+                                                        3 endpoints
 Global route overflow           0
 Detailed route violations       0 (antennas 0)
-Cell area                       3,695.0 um2 in
-                                24,582 cells
+Cell area                       3,725.0 um2 in
+                                24,576 cells
 Utilization                     57%
-Clock arrival at SS             275.6 to 287.8 ps
-                                (269.6 to 294.1)
-Clock arrival at FF             148.3 to 159.1 ps
-Hold buffers                    1,314 cells, 127.8 um2,
-                                3.46% of cell area
+Clock arrival at SS             275.9 to 287.9 ps
+                                (269.9 to 294.3)
+Clock arrival at FF             148.5 to 159.1 ps
+Hold buffers                    1,308 cells, 143.4 um2,
+                                3.85% of cell area
 SLVT share                      14.4% of cells
 =============================== ======================= ====================
 
-Setup misses only on the update inputs (``dupd_word``) into the sixteen slots
-of the update queue, and hold only at FF on the request inputs
-(``dreq_*``) into the request queues. Both are port paths (section 5).
+Setup misses only on an update input (``dupd_word[55]``) into the slots of
+the update queue, and hold only at FF on request inputs (``dreq_conn_id``)
+into a request queue. Both are port paths (section 5).
 
 3 Clock tree
 ============
@@ -79,7 +78,7 @@ A register's early arrival at SS lies about 12 ps ahead of its late arrival,
 because the early analysis reads less load on the clock nets (a leaf net
 22.6 fF against 28.3 fF in run 2). The spacing rule below did not narrow it,
 so it is not coupling to signal wires. The early and late extremes therefore
-span 24.5 ps, and no chain puts both inside the 20 ps window. The arrivals
+span 24.4 ps, and no chain puts both inside the 20 ps window. The arrivals
 that sign-off counts (halfway) lie inside it.
 
 The clock nets are routed at twice the spacing on M4 to M6. With the rule the
@@ -131,22 +130,38 @@ credits no common clock path to that reference (0.0 ps of reconvergence
 pessimism). The early and late arrivals take about 12 ps more, and the scan
 flip-flop's setup 13 to 23 ps. At FF the same derates and the uncertainty ask
 for about 35 ps of delay on each input for hold, so each input path has a
-window of a few ps. The clock spacing rule, the wider fence and two sizing
-steps closed most of it (table below). After global routing, every cell on a setup miss takes the
-size and threshold that meet setup with the most hold slack left, while hold
-keeps 6 ps at both corners (``flow/csc_dir/grt_sizing.tcl``). Port buffers,
+window of a few ps. The clock spacing rule, the wider fence, sizing after
+global routing and an ECO in the fill step closed most of it (table below).
+
+After global routing, every cell on a setup miss takes the size and
+threshold that meet setup with the most hold slack left, while hold keeps
+6 ps at both corners (``flow/csc_dir/grt_sizing.tcl``). Port buffers,
 which repair keeps as they are, are sized too. In the fill step, which only
-copies the routed database, cells on the last setup and hold misses change
-threshold only, so that no wire moves (``flow/csc_dir/eco_threshold.tcl``).
-In run 10 the swaps changed 380 cells and took hold from -3.1 to +0.1 ps in
-their own timing with both corners, and left setup as it was.
+copies the routed database, an ECO works on the last misses
+(``flow/csc_dir/eco_ports.tcl``). Cells first change threshold only, which
+moves no wire. Hold buffers right at an input port are then taken out where
+hold keeps 2 ps without them, cells on the misses are sized, the 172 nets
+that this touches are routed again once, and a last round of threshold swaps
+reads the new wires. Its own log, in timing with both corners:
+
+::
+
+   Extracted: setup -8.9 ps, hold -3.1 ps
+   Hold sizing: 411 misses, setup -8.9 ps, hold 0.1 ps
+   Port hold buffers removed: 6 of 11, setup -2.5 ps, hold 0.1 ps
+   Hold sizing: 48 misses, setup -2.3 ps, hold 3.0 ps
+   Nets routed again: 172
+   Extracted: setup -7.5 ps, hold 2.7 ps
+   Sizing pass 2: 38 misses, setup -4.5 ps, hold 2.7 ps
 
 The runs that decided the settings are listed below, all from the same
 netlist. Runs 5 and 7 were stopped before their figures: run 5 for a change
 of the clock chain, and run 7 ended once in global routing, when its router
 process was terminated from outside, and once in the fill step, which erases
 ``HOLD_SLACK_MARGIN`` and now reads ``PORT_HOLD_MARGIN``. Run 8 had the
-settings of run 10 with older comments, and gave the same database. Slack is
+settings of run 10 with older comments, and gave the same database. A run
+after 11 with a floor of 1 ps for taking out port hold buffers and the last
+swaps aimed at 4 ps of hold gave the same database as run 11. Slack is
 the flow's own, routed and extracted. Arrival is halfway between early and
 late. Runs 0 to 3 used the 6.32 um fence.
 
@@ -170,88 +185,87 @@ Run Change                                Overflow Setup WNS /    Hold WNS  Arri
     after global routing                                          -2.2
 9   15% on M3 and M5, threshold swaps,    0        -10.6 / -288.0 +6.7 /
     no sizing after global routing                                -1.5
-10  as 9 with the sizing (final)          0        -7.5 / -113.4  +4.3 /    275.6 to 287.8
+10  as 9 with the sizing                  0        -7.5 / -113.4  +4.3 /    275.6 to 287.8
                                                                   -1.8
+11  ECO with port hold buffers and sizes  0        -3.1 / -32.5   +5.0 /    275.9 to 287.9
+    in the fill step (final)                                      +1.0
 === ===================================== ======== ============== ========= ==============
 
-A routed ECO was tried on the databases of runs 2 and 4 and is not part of
-the flow. It sized the same cells, added hold buffers and routed the touched
-nets again (100 to 700 nets a round), in a session with both corners. On
-run 4 setup went from -10.1 to -3.3 ps before routing, and the new wires took
-it to -9.0, -17.6 and -12.4 ps after three rounds. Runs 1 and 2, with hold
-margins of 10 and 6 ps, missed setup alike.
+A wider routed ECO was tried on the databases of runs 2 and 4 and is not
+part of the flow. It sized every cell on the misses, added hold buffers and
+routed the touched nets again (100 to 700 nets a round) over three rounds.
+On run 4 setup went from -10.1 to -3.3 ps before routing, and the new wires
+took it to -9.0, -17.6 and -12.4 ps. The ECO of the flow therefore routes
+once, and ends on threshold swaps. Runs 1 and 2, with hold margins of 10 and
+6 ps, missed setup alike.
 
 5 What fails
 ============
 
-Setup at SS misses on 39 endpoints in sign-off, by up to 5.9 ps, all in
-the update queue's slots behind a few update word inputs, with a hold buffer
-at the pin that the hold margin keeps. The flow's worst path:
+Setup at SS misses on 4 endpoints in sign-off, by up to 1.2 ps, in the
+update queue's slots behind one update word input, where a hold buffer after
+the port buffer feeds four of the sixteen slots:
 
 ::
 
-   dupd_word[5] (in)                                 1065.7
-   hold3520/Y (BUFx6f_ASAP7_75t_SL)          19.1    1084.8
-   input494/Y (BUFx12f_ASAP7_75t_SL)         17.7    1102.5
-   rebuffer4561/Y (INVx8_ASAP7_75t_SL)       18.1    1133.7   (16 loads)
-   _34971_/Y (AO32x1_ASAP7_75t_SL)           27.3    1161.1
-                                                     -7.5    slack (VIOLATED)
+   dupd_word[55] (in)                                   1.0647
+   input493/Y (BUFx12_ASAP7_75t_SL)           0.0296    1.0944   (13 loads)
+   hold8091/Y (BUFx5_ASAP7_75t_SL)            0.0314    1.1258   (4 loads)
+   _34063_/Y (AO32x2_ASAP7_75t_SL)            0.0395    1.1652
+                                                       -0.0012   slack (VIOLATED)
 
-Hold at FF misses on 29 endpoints, by up to 1.6 ps, on request inputs into
-the request queues (``dreq_type[2]`` to ``g_request[0].u_queue.input_data[2]``),
-whose paths already hold an RVT hold buffer and an RVT port buffer. Both
-misses are port windows of a few ps. What is open:
+Hold at FF misses on 3 endpoints, by up to 0.4 ps, on request inputs into
+the first request queue (``dreq_conn_id[1]`` to
+``g_request[0].u_queue.input_data[4]``). Both misses are port windows of a
+few ps. What is open:
 
-- The port windows. The sizing hooks time each path in one session with both
-  corners, and sign-off one corner a session, and the two read the same path
-  1 to 3 ps apart, so sizing to zero in one leaves misses of that size in the
-  other. Clocking the update queue's slots a few ps later and the request
-  queues' input registers a few ps earlier than the mean arrival, or a budget
-  that credits the common clock path, would open the windows. Neither is in
-  the flow.
-- The early and late extremes of the clock arrival span 24.5 ps against the
+- The port windows. The ECO times each path in one session with both
+  corners, and sign-off one corner a session. They read the same path 1 to
+  3 ps apart (sign-off reads setup better and hold worse), so sizing to zero
+  in one leaves misses of that size in the other. Clocking the update
+  queue's slots a few ps later and the request queues' input registers a few
+  ps earlier than the mean arrival, or a budget that credits the common
+  clock path, would open the windows. Neither is in the flow.
+- The early and late extremes of the clock arrival span 24.4 ps against the
   20 ps window of the budget (section 3).
-- The hold margin of 6 ps holds inside the block except on these port
-  paths, where it is lower.
+- The hold margin of 6 ps holds inside the block. On the port paths it is
+  down to 1 to 3 ps where the ECO took hold buffers out or sized cells.
 
 6 Sign-off timing
 =================
 
 ``signoff run signoff/csc_dir.toml --only slack,electrical,clocks -j 4`` on
-the final DEF gave the lines below. It ran on the layout of run 8, whose
-final database is identical (same SHA-1) to that of run 10 at commit
-419b3ba, which differs from it in comments only.
+the final DEF of commit 23ee7e9 gave the lines below (the open rows quoted at
+the end of each line are left out).
 
 ::
 
-   PASS  electrical   13 of 13 items passed, 307 s
-   FAIL  slack        33 of 36 items passed, 307 s
-     fail setup/func/SS: -0.005893 ns (at least 0), dupd_word[5] to u_updates.slot_word[15][5]$_DFFE_PP_/D; 39 of 9560 endpoints miss, by 0.07267 ns in all
-     fail hold/func/FF: -0.001593 ns (at least 0), dreq_type[2] to g_request[0].u_queue.input_data[2]$_DFF_P_/D; 29 of 9562 endpoints miss, by 0.01915 ns in all
-     fail hold/shift/FF: -0.001593 ns (at least 0), dreq_type[2] to g_request[0].u_queue.input_data[2]$_DFF_P_/D; 29 of 9562 endpoints miss, by 0.01915 ns in all
-   PASS  clocks       10 of 10 items passed, 1080 s
+   PASS  electrical   13 of 13 items passed, 366 s
+   OPEN  slack        33 of 36 items passed, 367 s
+     fail setup/func/SS: -0.001219 ns (at least 0), dupd_word[55] to u_updates.slot_word[6][55]$_DFFE_PP_/D; 4 of 9560 endpoints miss, by 0.002569 ns in all
+     fail hold/func/FF: -0.000427 ns (at least 0), dreq_conn_id[1] to g_request[0].u_queue.input_data[4]$_DFF_P_/D; 3 of 9562 endpoints miss, by 0.000633 ns in all
+     fail hold/shift/FF: -0.000427 ns (at least 0), dreq_conn_id[1] to g_request[0].u_queue.input_data[4]$_DFF_P_/D; 3 of 9562 endpoints miss, by 0.000633 ns in all
+   PASS  clocks       10 of 10 items passed, 1135 s
 
-Setup and hold are met at TT, and hold at SS. The clock figures are listed
-below, for run 1 and the final layout.
+Setup and hold are met at TT, and hold at SS. The same command on the layout
+of run 10 (commit 419b3ba, the same database as run 8) gave setup -5.9 ps on
+39 endpoints and hold -1.6 ps at FF on 29. The clock figures are listed below
+for runs 1, 10 and 11.
 
-======================== ============= =============
-Figure                   Run 1         Final
-======================== ============= =============
-Mean arrival at SS       268.1 ps      279.6 ps
-Mean arrival at TT       196.3 ps      198.6 ps
-Mean arrival at FF       154.9 ps      152.7 ps
-Clock skew               11.7 ps       10.6 ps
-Port skew                6.9 ps        5.3 ps
-Clock slew at TT         43.4 ps       47.8 ps
-Setup WNS at SS          -14.1 ps      -5.9 ps
-                         (115 ends)    (39 ends)
-Hold WNS                 -5.0 ps at SS -1.6 ps at FF
-                         (1 end)       (29 ends)
-======================== ============= =============
-
-The request inputs that miss hold at FF have 14 to 21 ps of setup slack at
-SS in the flow's own timing, but their paths already hold RVT cells only,
-and the smallest buffer that could be added takes about 15 ps at SS.
+======================== ============= ============= ==============
+Figure                   Run 1         Run 10        Run 11 (final)
+======================== ============= ============= ==============
+Mean arrival at SS       268.1 ps      279.6 ps      279.8 ps
+Mean arrival at TT       196.3 ps      198.6 ps      198.7 ps
+Mean arrival at FF       154.9 ps      152.7 ps      152.8 ps
+Clock skew               11.7 ps       10.6 ps       10.4 ps
+Port skew                6.9 ps        5.3 ps        5.3 ps
+Clock slew at TT         43.4 ps       47.8 ps       47.7 ps
+Setup WNS at SS          -14.1 ps      -5.9 ps       -1.2 ps
+                         (115 ends)    (39 ends)     (4 ends)
+Hold WNS                 -5.0 ps at SS -1.6 ps at FF -0.4 ps at FF
+                         (1 end)       (29 ends)     (3 ends)
+======================== ============= ============= ==============
 
 7 Views and what was not run
 ============================
@@ -265,5 +279,8 @@ of ``build/flow/views``.
 
 Sign-off's layout checks (placement, macros, grid, routing, antenna, drc and
 lvs) were not run, because the timing run did not pass. The placement record
-and CI still describe the placement with the 6.32 um fence, and the placement
-of these runs reaches +33.9 ps at SS. No flat timing with the top was run.
+describes the placement with the 6.32 um fence. With the fence of 8.42 um the
+placement reaches +33.9 ps at SS, the floorplan check (``make
+check-floorplan-csc_dir``) passes with no miss, and sign-off's early run on
+the placed DEF passes lock, placement, exceptions, constrained and sdc. No
+flat timing with the top was run.
