@@ -161,7 +161,10 @@ process was terminated from outside, and once in the fill step, which erases
 ``HOLD_SLACK_MARGIN`` and now reads ``PORT_HOLD_MARGIN``. Run 8 had the
 settings of run 10 with older comments, and gave the same database. A run
 after 11 with a floor of 1 ps for taking out port hold buffers and the last
-swaps aimed at 4 ps of hold gave the same database as run 11. Slack is
+swaps aimed at 4 ps of hold gave the same database as run 11. Another, which
+also took out hold buffers behind the port buffers and aimed the sizing at
+5 ps of hold, routed 486 nets again and read setup -3.9 ps (TNS -60.4 ps) and
+hold +2.6 ps at FF, against -3.1 ps and +1.0 ps, so it was not kept. Slack is
 the flow's own, routed and extracted. Arrival is halfway between early and
 late. Runs 0 to 3 used the 6.32 um fence.
 
