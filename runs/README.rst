@@ -59,6 +59,13 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                                                                                  section 7
 574fc18  csc_top   placement      +45.5        0                                                 placement.rst,
                                                                                                  section 7
+419b3ba  csc_dir   placement      +33.9        0                                                 route_csc_dir.rst
+                   (fence 8.42
+                   um)
+419b3ba  csc_dir   GDS            -5.9 (s/o)   -72.7 (s/o)   -1.6   0         0     3,695.0      route_csc_dir.rst
+                                  -7.5 (flow)  -113.4 (flow) at FF
+23ee7e9  csc_dir   GDS (port      -1.2 (s/o)   -2.6 (s/o)    -0.4   0         0     3,725.0      route_csc_dir.rst
+                   ECO)           -3.1 (flow)  -32.5 (flow)  at FF
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -71,6 +78,7 @@ each change, and what failed or was not run.
 Record                 Contents
 ====================== ======================================================
 route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
+route_csc_dir.rst      clock tree, routing, GDS, routed views and sign-off timing of the directory
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
