@@ -100,13 +100,18 @@ routed-views-$(1): $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib $$($(1)_ROUTED_VIEWS)/$(1
 
 endef
 
-# The top's route stages read the partitions' views at both corners, each
-# with the load of the partition's clock root (a BUFx4) on its clock pin
+# The top's route stages read each partition's routed views where they have
+# been built, and its placed views otherwise, at both corners. A placed view
+# gets the load of the partition's clock root (a BUFx4) on its clock pin.
 TOP_ROUTE_VIEWS      := $(FLOW_BUILD)/csc_top/route/views
 ROUTE_INPUTS_csc_top := $(foreach view,csc_bank_slow csc_bank_fast csc_dir_slow csc_dir_fast,$(TOP_ROUTE_VIEWS)/$(view).lib)
 
-$(TOP_ROUTE_VIEWS)/%.lib: $(VIEWS_DIR)/%.lib flow/csc_top/route_tree_view.py
-	mkdir -p $(TOP_ROUTE_VIEWS)
-	python3 flow/csc_top/route_tree_view.py $< $@ --clock-pin-load 0.53
-
 $(foreach level,csc_bank csc_dir csc_top,$(eval $(call route_rules,$(level))))
+
+$(foreach level,csc_bank csc_dir,$(foreach corner,slow fast,$(eval \
+  $(TOP_ROUTE_VIEWS)/$(level)_$(corner).lib: \
+    $(firstword $(wildcard $($(level)_ROUTED_VIEWS)/$(level)_$(corner).lib) $(VIEWS_DIR)/$(level)_$(corner).lib))))
+
+$(ROUTE_INPUTS_csc_top): flow/csc_top/route_tree_view.py
+	mkdir -p $(TOP_ROUTE_VIEWS)
+	python3 flow/csc_top/route_tree_view.py $(filter %.lib,$^) $@ --clock-pin-load 0.53
