@@ -10,21 +10,18 @@ set block [ord::get_db_block]
 # Fences closed again
 # ============================================================================
 # The tree builder still leaves the leaf buffers of fenced flip-flops
-# outside their fence, at its ends, up to 100 um from their loads, and
-# placement's repair did the same with the buffers of scan_en in the response
-# strip (0.42 ns of slew at SS). Each clock or signal buffer whose loads all
-# belong to one fence joins that fence's group and moves to the middle of its
-# loads, so that only its input wire is long.
+# outside their fence, at its ends, up to 100 um from their loads. Each leaf
+# buffer whose loads all belong to one fence joins that fence's group and
+# moves to the middle of its loads, so that only its input wire is long.
 foreach region $::fence_regions {
   $region setRegionType EXCLUSIVE
 }
 
 set moved 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {CLOCK SIGNAL}} continue
+  if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] getGroup] ne "NULL"} continue
-  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set groups {}
   set sum_x 0
   set sum_y 0
@@ -45,7 +42,7 @@ foreach net [$block getNets] {
   $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   incr moved
 }
-puts "Buffers moved into fences: $moved"
+puts "Clock buffers moved into fences: $moved"
 detailed_placement
 
 # ============================================================================
