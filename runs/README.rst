@@ -71,6 +71,11 @@ f131ed5  csc_top   GDS, test      +43.1 (flow) 0 (flow)      +7.7   63 (free) 0 
 8115797  csc_top   clock tree     +37.6 (cts)  0 (cts)       -1.7   120,233         5,113.5      route_csc_top.rst
                    (global route                             at SS,
                    fails)                                    shift
+4482a0d  csc_top   clock tree     +29.0 (cts)  0 (cts)       +9.0   114,965         5,124.8      route_csc_top.rst
+                   (global route                             at FF
+                   fails; routed
+                   directory
+                   view)
 419b3ba  csc_dir   placement      +33.9        0                                                 route_csc_dir.rst
                    (fence 8.42
                    um)
