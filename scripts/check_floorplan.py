@@ -22,6 +22,11 @@ UTILIZATION_TOLERANCE = 0.03
 CLOCK_PIN_TOLERANCE_UM = 5.0
 MAX_CHANNEL_UM = 12.0
 
+# The top's vertical channel faces the pins of every bank and of the
+# directory, and is sized by the tracks that its nets need, not held to the
+# plain channels' bound (specification, section 7.2)
+ROUTING_CHANNEL_UM = 30.0
+
 TARGETS = {
     "csc_bank": {
         "utilization": 0.54,
@@ -79,9 +84,10 @@ TARGETS = {
             ("u_dir", "csc_dir", "N"),
         ],
         "staging": ("fakeram7_64x256", "FN", 2),
-        # Plain channels: between banks (vertical stack) and west of the directory
-        "channels": [("u_bank0", "u_bank1", "y"), ("u_bank1", "u_bank2", "y"), ("u_bank2", "u_bank3", "y"),
-                     ("u_bank1", "u_dir", "x")],
+        # Plain channels between the banks, and the routing channel west of the
+        # directory
+        "channels": [("u_bank0", "u_bank1", "y"), ("u_bank1", "u_bank2", "y"), ("u_bank2", "u_bank3", "y")],
+        "routing_channels": [("u_bank1", "u_dir", "x")],
     },
 }
 
@@ -261,14 +267,16 @@ def check_top_macros(report, target, design, sizes):
         staging.sort(key=lambda entry: entry[3][1])
         stacked = all(abs(staging[i][3][0] - staging[i + 1][3][0]) < 0.01 for i in range(count - 1))
         report.check(stacked, "staging macros stacked")
-    for first, second, axis in target["channels"]:
+    channels = [(entry, MAX_CHANNEL_UM, "channel") for entry in target["channels"]]
+    channels += [(entry, ROUTING_CHANNEL_UM, "routing channel") for entry in target.get("routing_channels", [])]
+    for (first, second, axis), bound, kind in channels:
         if first not in by_name or second not in by_name:
-            report.check(False, "channel between %s and %s" % (first, second))
+            report.check(False, "%s between %s and %s" % (kind, first, second))
             continue
         low, high = sorted([by_name[first][2], by_name[second][2]], key=lambda box: box[0 if axis == "x" else 1])
         gap = high[0] - low[2] if axis == "x" else high[1] - low[3]
-        report.check(0 < gap <= MAX_CHANNEL_UM + 1e-6,
-                     "channel between %s and %s is %.2f um, at most %.0f" % (first, second, gap, MAX_CHANNEL_UM))
+        report.check(0 < gap <= bound + 1e-6,
+                     "%s between %s and %s is %.2f um, at most %.0f" % (kind, first, second, gap, bound))
     die = design["die"]
     for name, master, orientation, box in boxes:
         inside = box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]

@@ -47,8 +47,10 @@ export PDN_TCL              = $(FLOW_DIR)/csc_top/pdn.tcl
 # ============================================================================
 export PLACE_DENSITY         = 0.64
 
-# Port registers sit in fences beside their pins, which port buffers could
-# not enter, so ports drive and are driven by the fenced gates directly.
+# Port registers sit in fences beside their pins. The ports are buffered by
+# the placement's first hook, which puts each buffer into the fence of the
+# gate it meets, so the flow's own port buffering is off.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/csc_top/port_buffers.tcl
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl

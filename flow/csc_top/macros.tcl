@@ -4,7 +4,7 @@
 
 # Banks stack north to south in stage order (bank 0 north), 5 um from the
 # west edge with 5 um channels between them. The directory sits at
-# mid-height east of the 10 um vertical channel. The staging macros stand
+# mid-height east of the 30 um vertical channel. The staging macros stand
 # upright and stacked just north of the directory, pins east towards a 10 um
 # logic channel beside the memory link pins. Their read data goes straight to
 # every bank's FILL input, and from the die's north edge it missed the
@@ -41,7 +41,10 @@ proc size_of {inst} {
 
 set margin           5.0
 set bank_channel     5.0
-set vertical_channel 10.0
+# The vertical channel takes every net between the banks' east pins and
+# the directory's west pins, all on M4, north or south on M3, M5 and M7: 2,635
+# nets beside bank 0 against 986 tracks in 10 um, so it is 30 um wide.
+set vertical_channel 30.0
 set east_strip       13.0
 set logic_channel    10.0
 set staging_channel  12.0

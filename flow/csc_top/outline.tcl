@@ -25,7 +25,7 @@ lassign [master_size csc_dir]  directory_width directory_height
 set margin           5.0
 set bank_channel     5.0
 set band_height      25.0
-set vertical_channel 10.0
+set vertical_channel 30.0
 set east_strip       13.0
 set core_margin      1.08
 set ratio            1.5

@@ -1,0 +1,42 @@
+# ============================================================================
+# port_buffers.tcl : top port buffers inside the port-register fences
+# ============================================================================
+
+# Every port gets a buffer, and a buffer that meets a fenced gate joins that
+# gate's fence, since nothing outside a fence may be placed in it. The flow's
+# own port buffering is off, because it runs after this hook would.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+buffer_ports
+
+set joined 0
+set free   0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set group NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour getGroup] ne "NULL"} {
+        set group [$neighbour getGroup]
+      }
+    }
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    incr joined
+  } else {
+    incr free
+  }
+}
+puts "Port buffers: $joined in fences, $free free"
