@@ -2,11 +2,13 @@
 # macros.tcl : stage bank macro placement
 # ============================================================================
 
-# The tag macro stands at the west side next to the lookup pins, pins east.
-# The four data macros stand upright in two mirrored pairs (MY then R0), so
-# that each pair's pins face one shared logic channel. The pairs stand back
-# to back across a plain channel, and the ECC and output logic takes the
-# east side.
+# The data macros fill 84 of the 88 um of height, so every net that passes
+# one runs on M6 over it, and the logic must not lie on both sides of them.
+# They stand upright in a column along the west edge with their pins east,
+# and the tag macro and the lookup port registers start the logic east of
+# them. Only the lookup pins and the macros' own nets then cross the
+# column, about 930 nets at the last macro against 1,154 tracks. With the
+# pairs back to back in the middle of the logic, 1,669 nets crossed.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -44,47 +46,66 @@ if {[llength $tag_macros] != 1 || [llength $data_macros] != 4} {
 }
 
 # Channels
-set halo           2.0
-set pin_channel    12.0
-set plain_channel  4.0
-set site_width     0.054
-set row_height     0.27
+# A back-to-back channel is twice the halo, so that it holds no rows and
+# keeps its tracks for the outer macro's pins.
+set halo         2.0
+set site_width   0.054
+set row_height   0.27
+set back_channel [expr {floor(2 * $halo / $site_width) * $site_width}]
 
 lassign [macro_size [lindex $data_macros 0]] data_width data_height
 lassign [macro_size [lindex $tag_macros 0]]  tag_width  tag_height
 
-# The port register fences along the edges stay clear of the macros
-set west_limit $core_lx
-set east_limit $core_ux
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  switch [$region getName] {
-    west_port_registers { set west_limit [expr {[$box xMax] / double($dbu)}] }
-    east_port_registers { set east_limit [expr {[$box xMin] / double($dbu)}] }
-  }
+# Data macros from the west edge of the core, pins east. The halo there
+# leaves no rows too short for a tap, and room for the lookup pins' vias
+# from M4 to M6.
+set data_y [snap [expr {($core_ly + $core_uy - $data_height) / 2}] $row_height]
+set x      [expr {$core_lx + $halo}]
+foreach inst $data_macros {
+  place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $data_y] -orientation MY
+  set x [expr {$x + $data_width + $back_channel}]
+}
+set logic_x [snap [expr {$x - $back_channel + $halo}] $site_width]
+
+# Lookup port registers
+# The pins' wires cross the data macros either way, so the fence moves
+# from the west edge to the west side of the logic. Left at the edge, the
+# one gate in front of each register was placed in the logic, and both the
+# pin's wire and the gate's output crossed the macros. The band is half
+# again as wide, since every net of the data macros comes down from M6
+# beside it.
+set region  [$block findRegion west_port_registers]
+set group   [$block findGroup west_port_registers]
+set box     [lindex [$region getBoundaries] 0]
+set width   [expr {round(1.5 * ([$box xMax] - [$box xMin]) / 54.0) * 54}]
+set box_y   [list [$box yMin] [$box yMax]]
+set members [$group getInsts]
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+set west_x [expr {round($logic_x * $dbu)}]
+set region [odb::dbRegion_create $block west_port_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $west_x [lindex $box_y 0] [expr {$west_x + $width}] [lindex $box_y 1]
+set group [odb::dbGroup_create $region west_port_registers]
+foreach inst $members {
+  $group addInst $inst
 }
 
-# Tag macro, west, at mid-height
-set tag_x [snap [expr {$west_limit + $halo}] $site_width]
+# Tag macro at mid-height east of the lookup port registers, pins east
+# A logic channel between them keeps a way east for the registers behind
+# the macro, which otherwise crowded the rows above and below it.
+set tag_channel 12.0
+set tag_x [snap [expr {($west_x + $width) / double($dbu) + $tag_channel}] $site_width]
 set tag_y [snap [expr {($core_ly + $core_uy - $tag_height) / 2}] $row_height]
 place_macro -macro_name [[lindex $tag_macros 0] getName] -location [list $tag_x $tag_y] -orientation MY
 
-# Data pairs: the logic left over is shared evenly between the lookup side
-# (west of the pairs) and the ECC and output side (east of them)
-set pairs_width [expr {4 * $data_width + 2 * $pin_channel + $plain_channel}]
-set free_width  [expr {$east_limit - ($tag_x + $tag_width) - $pairs_width}]
-set data_x      [expr {$tag_x + $tag_width + $free_width / 2}]
-set data_y      [snap [expr {($core_ly + $core_uy - $data_height) / 2}] $row_height]
-
-# Each macro follows the one before across a channel no wider than given
-set gaps         [list 0 $pin_channel $plain_channel $pin_channel]
-set orientations {MY R0 MY R0}
-set x            $data_x
-foreach inst $data_macros gap $gaps orientation $orientations {
-  set x [snap_down [expr {$x + $gap}] $site_width]
-  place_macro -macro_name [$inst getName] -location [list $x $data_y] -orientation $orientation
-  set x [expr {$x + $data_width}]
-}
+# Every net of the data macros and the lookup pins comes down from M6 at the
+# east side of the port registers, so global placement leaves the rows
+# there empty.
+set mouth [odb::dbBlockage_create $block [expr {$west_x + $width}] [$core yMin] \
+             [expr {round(($tag_x - $halo) * $dbu)}] [$core yMax]]
+$mouth setSoft
 
 foreach inst [concat $tag_macros $data_macros] {
   $inst setPlacementStatus FIRM

@@ -18,8 +18,16 @@ proc port_names {pattern} {
 # Clock at the middle of the east edge
 place_pin -pin_name clk -layer M4 -location [list $width [expr {$height / 2}]] -force_to_die_boundary
 
-# Lookup port, west
-set_io_pin_constraint -region left:* -pin_names [port_names lk_*]
+# Lookup port, west, spread evenly over the height
+# Their wires cross the data macros on M6 to the port registers. Left to the
+# pin placer, they gathered at the corners and crowded the rows there.
+set lookup_pins [lsort -dictionary [port_names lk_*]]
+set pin_pitch   [expr {($height - 2.0) / [llength $lookup_pins]}]
+set y           [expr {1.0 + $pin_pitch / 2}]
+foreach name $lookup_pins {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $pin_pitch}]
+}
 
 # East interfaces, south to north, each in a band sized by its pin count
 set east_groups {
