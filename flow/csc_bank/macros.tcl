@@ -22,10 +22,6 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
-proc snap_down {value grid} {
-  expr {floor($value / $grid + 1e-6) * $grid}
-}
-
 proc macro_size {inst} {
   set master [$inst getMaster]
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
@@ -56,11 +52,17 @@ set back_channel [expr {floor(2 * $halo / $site_width) * $site_width}]
 lassign [macro_size [lindex $data_macros 0]] data_width data_height
 lassign [macro_size [lindex $tag_macros 0]]  tag_width  tag_height
 
-# Data macros from the west edge of the core, pins east. The halo there
-# leaves no rows too short for a tap, and room for the lookup pins' vias
-# from M4 to M6.
-set data_y [snap [expr {($core_ly + $core_uy - $data_height) / 2}] $row_height]
-set x      [expr {$core_lx + $halo}]
+# Data macros from the west edge, pins east
+# A strip of rows along the edge holds the lookup pins' input buffers, so
+# that a buffer and not the outside driver takes the wire over the macros.
+# Global placement keeps out of it, and the buffers, which are made at the
+# pins after it, are legalized into it.
+set data_y    [snap [expr {($core_ly + $core_uy - $data_height) / 2}] $row_height]
+set pin_strip 6.0
+set strip     [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+                 [expr {round(($core_lx + $pin_strip) * $dbu)}] [$core yMax]]
+$strip setSoft
+set x         [expr {$core_lx + $pin_strip + $halo}]
 foreach inst $data_macros {
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $data_y] -orientation MY
   set x [expr {$x + $data_width + $back_channel}]
