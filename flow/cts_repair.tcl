@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 # ============================================================================
 # SRAM clock pins onto the register tree
 # ============================================================================
-# Each SRAM gets a leaf buffer of its own, of the same cell as the leaf
-# buffer nearest to its clock pin and fed from the same net. A shared leaf
-# would carry the SRAM's 25 fF on top of its flip-flops and clock the SRAM
-# and them about 50 ps late.
+# Each SRAM gets a buffer of its own, of the same cell as the leaf buffer
+# nearest to its clock pin, standing beside that leaf and fed one level
+# above it. A shared leaf would carry the SRAM's 25 fF on top of its
+# flip-flops. The buffer stays among the logic, so that the net above the
+# leaf keeps its length, and drives the wire to the pin, which can be 80 um
+# long over the other macros and costs about the delay of the level skipped.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -39,24 +41,30 @@ foreach iterm $::sram_clock_pins {
   }
 
   set parent_net [[$nearest findITerm A] getNet]
-  set buffer     [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
-  set leaf_net   [odb::dbNet_create $block sram_clock_net_$count]
+  set parent     [[$parent_net getFirstOutput] getInst]
+  if {[$parent findITerm A] ne "NULL" && [[$parent findITerm A] getNet] ne "NULL"} {
+    set parent_net [[$parent findITerm A] getNet]
+  }
+  set buffer   [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
+  set leaf_net [odb::dbNet_create $block sram_clock_net_$count]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $parent_net
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   incr count
 
-  puts [format "SRAM clock pin %s/%s on %s, beside leaf %s" \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName]]
+  puts [format "SRAM clock pin %s/%s on %s, beside leaf %s, fed from %s" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$nearest getName] [$parent_net getName]]
 }
+
 # ============================================================================
 # Root delay
 # ============================================================================
-# The tree alone reaches its sinks too early for the latency budget. A chain
-# of buffers at the clock pin adds the difference to every sink alike.
+# Where the tree alone reaches its sinks too early for the latency budget, a
+# chain of buffers at the clock pin (none in the list for a tree that is
+# late enough) adds the difference to every sink alike.
 set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set count 0
 foreach cell $::env(CLOCK_ROOT_DELAY) {
@@ -73,6 +81,30 @@ foreach cell $::env(CLOCK_ROOT_DELAY) {
   $buffer setPlacementStatus PLACED
   incr count
 }
+
+# Input ports without a buffer
+# Repair at placement turns some port buffers of long nets into inverter
+# pairs, and a lookup pin then drives the wire over the data macros from
+# the outside driver. Each such port gets a buffer at its pin again.
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+  set buffer    [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] port_buffer_$count]
+  set input_net [odb::dbNet_create $block port_buffer_net_$count]
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $input_net
+  $buffer setLocation {*}[lrange [$bterm getFirstPinLocation] 1 2]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+puts "Input port buffers restored: $count"
 
 global_connect
 detailed_placement

@@ -17,10 +17,11 @@ export CORNERS                      = slow fast
 export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold keeps 10 ps at both corners, in function mode and on the scan chains.
-# 20 ps took 6.5% of the cell area in hold buffers, most of it on the
-# chains, and left the worst port hold no better.
-export HOLD_SLACK_MARGIN            = 10
+# Hold keeps 15 ps in function mode at both corners, 5 ps more than the
+# port budgets need, since flat timing across the levels reads hold inside a
+# partition 4 to 6 ps worse. The scan chains keep 10 ps: 20 ps took 6.5% of
+# the cell area in hold buffers, most of it on the chains.
+export HOLD_SLACK_MARGIN            = 15
 export SCAN_HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
@@ -28,15 +29,15 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Routed, a tree with BUFx6f at its root reached the sinks 231 to 271 ps
-# after the clock pin at SS, against the budget of 280 +/- 10 ps; one BUFx4
-# at the pin adds 20 ps to all of them (cts_repair.tcl). Without wide-spaced
-# trunks the spread at global route fell from 48 to 39 ps, since the trunks
-# that cross the SRAMs share M6 with the busiest signal tracks. Repeaters
-# every 40 um on the trunks left the spread as it was and added 70 ps.
+# The tree reaches the flip-flops 303 to 339 ps after the clock pin at SS
+# (global route, with one BUFx4 at the pin), against the budget of
+# 280 +/- 10 ps, so the pin drives the tree's root directly. The budget
+# counts the SRAM clock pins too (cts_repair.tcl). Without wide-spaced trunks
+# the spread at global route fell from 48 to 39 ps, since the trunks share
+# M6 with the busiest signal tracks.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_DELAY             =
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
