@@ -8,11 +8,11 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ============================================================================
 # Each SRAM gets a buffer of its own, of the same cell as the leaf buffer
-# nearest to its clock pin, standing beside that leaf and fed one level
-# above it. A shared leaf would carry the SRAM's 25 fF on top of its
-# flip-flops. The buffer stays among the logic, so that the net above the
-# leaf keeps its length, and drives the wire to the pin, which can be 80 um
-# long over the other macros and costs about the delay of the level skipped.
+# nearest to its clock pin, standing beside that leaf and fed from the same
+# net. A shared leaf would carry the SRAM's 25 fF on top of its flip-flops.
+# The buffer stays among the logic and drives the wire to the pin, up to
+# 80 um over the other macros. Placed at the pin, it was legalized into the
+# lookup pin strip, and the wire to it loaded the net above the west leaves.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -41,10 +41,6 @@ foreach iterm $::sram_clock_pins {
   }
 
   set parent_net [[$nearest findITerm A] getNet]
-  set parent     [[$parent_net getFirstOutput] getInst]
-  if {[$parent findITerm A] ne "NULL" && [[$parent findITerm A] getNet] ne "NULL"} {
-    set parent_net [[$parent findITerm A] getNet]
-  }
   set buffer   [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
   set leaf_net [odb::dbNet_create $block sram_clock_net_$count]
   $leaf_net setSigType CLOCK
@@ -157,8 +153,18 @@ set area_after  [cell_area]
 puts [format "Shift-mode hold repair: %.1f um2 added to %.1f um2" \
         [expr {$area_after - $area_before}] $area_before]
 
-# Function mode: setup, then hold at both corners
+# Scan enable and test mode trees
+# Both modes hold these ports constant, so repair sees no slew on their
+# trees, while sign-off checks it (up to 453 ps against 320 ps). They are
+# repaired once with the case analysis lifted.
 unset ::SIGNOFF_MODE
+read_sdc $::env(PROJECT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Function mode: setup, then hold at both corners
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

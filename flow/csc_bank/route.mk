@@ -29,15 +29,15 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The tree reaches the flip-flops 303 to 339 ps after the clock pin at SS
-# (global route, with one BUFx4 at the pin), against the budget of
-# 280 +/- 10 ps, so the pin drives the tree's root directly. The budget
-# counts the SRAM clock pins too (cts_repair.tcl). Without wide-spaced trunks
-# the spread at global route fell from 48 to 39 ps, since the trunks share
-# M6 with the busiest signal tracks.
+# Routed, the tree reached the flip-flops 252 to 277 ps after the clock pin
+# at SS, against the budget of 280 +/- 10 ps; one BUFx4 at the pin adds
+# about 20 ps to all of them (cts_repair.tcl). The latency at global route
+# read 30 ps higher than routed. Without wide-spaced trunks the spread at
+# global route fell from 48 to 39 ps, since the trunks share M6 with the
+# busiest signal tracks.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_ROOT_DELAY             =
+export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -56,6 +56,10 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Hold is repaired again on the extracted routes, with 5 ps in hand
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_hold.tcl
+export ROUTED_HOLD_SLACK_MARGIN     = 5
 
 # ============================================================================
 # Finish
