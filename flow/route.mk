@@ -11,7 +11,8 @@ csc_bank_ROUTE_REPORTS := $(csc_bank_ROUTE_ORFS)/reports/asap7/csc_bank/base
 csc_bank_FINAL_DIR     := $(FLOW_BUILD)/csc_bank/final
 
 ROUTE_COMMON := flow/route.mk flow/csc_bank/route.mk flow/csc_bank/config.mk \
-                flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/route_layers.tcl flow/route_report.tcl
+                flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/route_layers.tcl flow/route_report.tcl \
+                flow/route_hold.tcl
 
 # $(call route_stages,STAGES,LOG)
 route_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -82,3 +83,25 @@ $(csc_bank_FINAL_DIR)/csc_bank.def: $(csc_bank_ROUTE_RESULTS)/6_final.gds
 
 .PHONY: final-csc_bank
 final-csc_bank: $(csc_bank_FINAL_DIR)/csc_bank.def
+
+# ============================================================================
+# Views of the routed bank
+# ============================================================================
+# The top reads these once it takes the routed bank; the placed views stay
+# the flow's default until then. The constraints lose their driving cells,
+# which the top's own cells replace.
+csc_bank_ROUTED_VIEWS := $(csc_bank_FINAL_DIR)/views
+
+$(csc_bank_ROUTED_VIEWS)/csc_bank_%.lib: $(csc_bank_FINAL_DIR)/csc_bank.def flow/route_views.tcl
+	mkdir -p $(csc_bank_ROUTED_VIEWS)
+	grep -v '^set_driving_cell' constraints/csc_bank.sdc > $(csc_bank_ROUTED_VIEWS)/csc_bank_$*.sdc
+	FINAL_ODB=$(abspath $(csc_bank_ROUTE_RESULTS))/6_final.odb FINAL_SPEF=$(abspath $(csc_bank_FINAL_DIR))/csc_bank.spef \
+	  VIEW_SDC=$(abspath $(csc_bank_ROUTED_VIEWS))/csc_bank_$*.sdc VIEW_LEF=$(abspath $(csc_bank_ROUTED_VIEWS))/csc_bank.lef \
+	  VIEW_LIB=$(abspath $@) VIEW_NAME=csc_bank VIEW_CORNER=$* \
+	  $(call router_script,flow/route_views.tcl,$(csc_bank_ROUTED_VIEWS)/csc_bank_$*.log)
+
+$(csc_bank_ROUTED_VIEWS)/csc_bank.lef: $(csc_bank_ROUTED_VIEWS)/csc_bank_slow.lib
+
+.PHONY: views-routed-csc_bank
+views-routed-csc_bank: $(csc_bank_ROUTED_VIEWS)/csc_bank_slow.lib $(csc_bank_ROUTED_VIEWS)/csc_bank_typical.lib \
+                       $(csc_bank_ROUTED_VIEWS)/csc_bank_fast.lib
