@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 # The buffer stays among the logic and drives the wire to the pin, up to
 # 80 um over the other macros. Placed at the pin, it was legalized into the
 # lookup pin strip, and the wire to it loaded the net above the west leaves.
+# A pin more than 40 um away is fed one level higher, since its wire alone
+# clocked ways 0 and 1 11 to 20 ps after the latency budget's end.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -41,6 +43,9 @@ foreach iterm $::sram_clock_pins {
   }
 
   set parent_net [[$nearest findITerm A] getNet]
+  if {$nearest_distance > 40000} {
+    set parent_net [[[[$parent_net getFirstOutput] getInst] findITerm A] getNet]
+  }
   set buffer   [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$count]
   set leaf_net [odb::dbNet_create $block sram_clock_net_$count]
   $leaf_net setSigType CLOCK
@@ -116,10 +121,9 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
   set inst [[lindex [$net getITerms] 0] getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr count
-  }
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr count
 }
 puts "Port buffers kept: $count"
 
@@ -163,6 +167,30 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Timing repair later removes buffers that lie on no timed path, so the
+# trees' buffers are kept.
+proc keep_tree {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr count
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [keep_tree [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+set count 0
+foreach port {scan_en test_mode} {
+  incr count [keep_tree [[$block findBTerm $port] getNet]]
+}
+puts "Scan enable and test mode buffers kept: $count"
 
 # Function mode: setup, then hold at both corners
 read_sdc $::env(PROJECT_SDC)
