@@ -766,3 +766,89 @@ The worst paths left are output ports (wb_data, rsp_conn_id) at about 29 ps
 and lookup inputs at about 45 ps. Before the timing repair at placement, the
 paths from L3 to the syndrome registers and from the inbound queue's head to
 the buffer and both queues miss by up to 174 ps, and the repair closes them.
+
+13 Floorplan
+============
+
+13.1 Arrangement
+----------------
+
+The bank is 309.4 x 88.0 um, with the lookup pins on the west edge and every
+other port and the clock on the east edge. The data macros (16.72 x 84.0 um)
+fill 84 of the 88 um of height and block M1 to M4, so a net that passes one
+has only M6 over it, about 1,150 tracks at the global router's settings. The
+floorplan therefore keeps every data macro out of the way between logic and
+logic.
+
+The four data macros stand upright in a column along the west edge, ways 0
+to 3 from west to east, each turned MY so that its pins face east. They
+stand back to back 4 um apart, which is twice the halo, so the gaps hold no
+rows and keep their tracks for the pins of the macro behind. The lookup
+port registers and the tag macro start the logic east of the column, and
+the rest of the logic, ECC and output registers included, fills the 220 um
+to the east port registers.
+
+The elements from west to east are listed below.
+
+=================================== ============= =================================
+Element                             x (um)        Content
+=================================== ============= =================================
+Pin strip                           0.5 to 6.5    input buffers of the lookup pins
+Data macros, ways 0 to 3            8.5 to 87.4   four fakeram_256x128, MY
+Lookup port registers               89.4 to 93.9  fence of 136 flip-flops
+Mouth                               93.9 to 103.9 soft blockage
+Tag macro                           105.9 to      fakeram_256x64, MY, at
+                                    122.7         mid-height
+Logic                               to 305.1
+East port registers                 305.1 to      fence of 555 flip-flops
+                                    308.8
+=================================== ============= =================================
+
+13.2 Crossings
+--------------
+
+Only the lookup pins and the macros' own nets cross the column. Each data
+macro has 265 signal pins (128 data in, 128 data out, 8 address, chip enable
+and write enable), so the cut grows by one macro's nets at each macro and
+is largest at way 3. A cut through a macro was counted on the placed design
+(every net whose pins lie on both sides of it), and global routing was run
+on the placed design alone, as listed below. The first row is the floorplan
+of commit 2970c42, the last that of commit c02d767, and the others are
+trials between them (``make place-csc_bank`` each time, with the netlist of
+commit 5f6ef18). The run record "Clock tree, routing and GDS of the stage
+bank", section 8, has the commands.
+
+=============================================== ================ ===========
+Arrangement                                     Largest cut      Overflow
+                                                (nets)           (tracks)
+=============================================== ================ ===========
+Pairs back to back in the middle (plan)         1,669            34,484
+Pairs apart, logic between them                 1,659            28,583
+Pairs against the west and east edges           2,132            51,669
+Column on the west edge, lookup fence at edge   1,228            2,223
+Column on the west edge, lookup fence east      929              26
+As above, pin strip, tag channel and mouth      929              0
+=============================================== ================ ===========
+
+Pairs whose pins face a shared channel send both macros' nets across the
+inner macro of the pair, and the logic then lies on both sides of the band.
+A macro against the east port registers carries their fan-in and fan-out,
+about 1,700 nets, since the registers sit at the pins while their logic does
+not. With the lookup fence at the west edge, the one gate in front of each
+lookup register was placed in the logic, and both the pin's wire and the
+gate's output crossed the column.
+
+13.3 Clock and pins
+-------------------
+
+The clock pin is at the middle of the east edge, and the tree covers the
+logic east of the column only. The SRAM clock pins face east at the top of
+each macro, so each SRAM's clock buffer stands among the logic beside the
+nearest leaf buffer and drives the wire over the column. It is fed from
+that leaf's input net, or a level higher where the pin lies more than 40 um
+away, since that wire alone delays the clock by about 20 ps.
+
+The lookup pins are spread evenly over the west edge, since the pin placer
+gathered them at the corners. Each lookup pin has an input buffer in the pin
+strip, so that the wire over the column is driven from inside the bank
+rather than by the outside driver.

@@ -41,6 +41,15 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
 6501ad6  csc_bank  clock tree     -11.5 (cts)  -1,142 (cts)         35,312                       route_csc_bank.rst
                    (global route
                    fails)
+c02d767  csc_bank  placement      +23.6        0                    0                            route_csc_bank.rst,
+                   (macro column,                                    (placed)                     section 8
+                   global route)
+9801a04  csc_bank  GDS            +5.6 (s/o)   0 (s/o)       -5.9   1 (M6)    0     8,697.2      route_csc_bank.rst,
+                                  +2.9 (flow)  0 (flow)      at TT                               section 8
+69e7095  csc_bank  GDS            -2.7 (s/o)   -2.7 (s/o)    -0.8   0         0     8,796.2      route_csc_bank.rst,
+                                  -0.7 (flow)  -1.4 (flow)   at FF                               section 8
+cecb262  csc_bank  GDS            -1.8 (s/o)   -2.4 (s/o)    -1.0   0         0     8,746.5      route_csc_bank.rst,
+                                  -0.1 (flow)  -0.1 (flow)   at FF                               section 8
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

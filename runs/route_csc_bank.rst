@@ -259,3 +259,278 @@ height, macro order, where the drains sit) or the RTL must take about 520
 nets off that cut. That run stopped at the clock tree, its furthest clean
 stage.
 
+
+8 The bank with the macros in a column
+======================================
+
+8.1 Run
+-------
+
+The bank of commit 5f6ef18 and later (48,797 synthesized cells) was placed,
+routed and taken to GDS with the floorplan of commits 9ab225e to c02d767,
+first with the clock tree settings of commit 9801a04 and last with those of
+commit cecb262, on 6 threads:
+
+::
+
+   make place-csc_bank
+   make final-csc_bank
+   signoff run signoff/csc_bank.toml --only slack,electrical,clocks -j 6 \
+     --out build/signoff/bank_timing3
+   make views-routed-csc_bank
+
+(``bank_timing`` for 9801a04, ``bank_timing2`` for 69e7095.) From the placed
+database to GDS took under 5 minutes: 73 s for the clock
+tree and its repairs, 51 s for global routing and its repairs, 22 s for
+detailed routing. The floorplan was chosen at global route, on the placed
+design alone (``global_route -allow_congestion`` with the flow's layer
+settings), before any clock tree was built.
+
+8.2 Cause and fix
+-----------------
+
+The data macros block M1 to M4 over 84 of the core's 88 um, so a net that
+passes one has M6 alone. A count of the nets whose pins lie on both sides of
+each macro showed where the tracks went. With the pairs back to back in the
+middle, both pairs' pin channels sent their drains and read data east over
+the inner macros, the write buffer's data registers sat east while their
+set, way and valid registers sat west, and the inbound queue's registers sat
+west of its input registers. The cut was 1,463 nets inside way 1 and 1,669
+inside way 3, and the overflow lay only over ways 1 to 3.
+
+Each macro has 265 signal pins, and the logic that reads and writes them is
+shared by all four, so every arrangement that puts logic on both sides of a
+macro pays the whole interface between the two sides. A macro against the
+east port registers carried about 1,700 nets, the fan-in and fan-out of
+registers that sit at the pins. The macros therefore stand in a column along
+the west edge with their pins east, where only the 136 lookup pins lie
+outside them ("Hillock-CSC stage bank micro-architecture", section 13). The
+lookup port registers then move from the west edge to the east side of the
+column. At the edge, the one gate in front of each register was placed in
+the logic, so both the pin's wire and the gate's output crossed the column.
+
+Three local faults followed, each seen in the congestion report or the
+timing after global routing:
+
+- The pin placer gathered the lookup pins at the corners, and the rows there
+  overflowed. The pins are now spread evenly over the west edge.
+- The registers behind the tag macro had to leave around it, which crowded
+  the rows above and below it. A 12 um channel now separates the tag macro
+  from the lookup fence, and a soft blockage keeps global placement out of
+  the 10 um where the column's nets come down from M6.
+- Every lookup pin drove 85 um of wire from the outside driver, and the
+  lookup inputs missed setup by 26.7 ps at global route (``lk_wdata[1]``,
+  67.5 ps on the pin's own net). A row strip along the west edge, free of
+  other cells, now holds an input buffer for each pin, and the clock tree
+  step gives back a buffer to every input port that placement's repair left
+  without one (64 ports).
+
+The tree's latency read 303 to 339 ps at global route with one BUFx4 at the
+clock pin, so that buffer was removed. The SRAM clock buffers were
+legalized into the pin strip, where the wire to them loaded the net above
+the west leaves. They now stand beside their leaf among the logic, fed one
+level higher, and drive the wire over the column themselves.
+
+The placed and global-route figures of the steps are listed below, each
+from the commit named (the global-route figure of a placed design comes from
+the router on the placed design alone). A trial is a working copy between
+2970c42 and 9ab225e that was not committed.
+
+======================================== ======== ========== ======= ===========
+Step                                     Commit   Placed WNS Largest Overflow
+                                                  (ps)       cut     (tracks)
+======================================== ======== ========== ======= ===========
+Pairs back to back in the middle         2970c42  +28.6      1,669   34,484
+Column on the west edge, fence at edge   trial    -96.1      1,228   2,223
+Fence east of the column                 trial    +23.2      929     26
+Pins spread, tag channel, mouth          9ab225e  +12.8      929     2
+Pin strip for the input buffers          c02d767  +23.6      929     0
+======================================== ======== ========== ======= ===========
+
+8.3 Results
+-----------
+
+The routed figures of commit 9801a04 are listed below, timed by the flow's
+own extraction in one session per corner (``flow/route_report.tcl``) and by
+sign-off.
+
+=============================== ==================== ====================
+Figure                          Flow                 Sign-off
+=============================== ==================== ====================
+Stage reached                   GDS and final DEF
+Setup WNS / TNS at SS           +2.9 / 0 ps          +5.6 ps / 0
+Hold WNS / TNS at SS            -5.8 / -15.7 ps      -5.8 ps, 6 endpoints
+Hold WNS at TT                                       -5.9 ps, 9 endpoints
+Hold WNS / TNS at FF            -5.8 / -44.8 ps      -4.6 ps, 18 endpoints
+Global route overflow           1 track on M6, 3
+                                after the repairs'
+                                incremental routes
+Detailed route violations       0 (antennas 0)
+Cell area                       8,697.2 um2 in
+                                58,004 cells
+Utilization                     57%
+Clock latency at SS             252.4 to 276.5 ps
+(flip-flops)                    (mean 261.9)
+Clock latency at SS (SRAMs)     223.6 to 251.5 ps
+Hold buffers                    2,883 cells,
+                                215.7 um2, 2.48% of
+                                cell area
+SLVT share                      9.9% of cells
+=============================== ==================== ====================
+
+Cell area counts the standard cells without filler, decap and tap cells.
+The latencies were read without derates from the routed database and the
+flow's SPEF. The flow's own latency report gives 251.1 to 291.1 ps, its
+maximum on the SRAM clock pin of way 1.
+
+Sign-off gave these lines:
+
+::
+
+   PASS  clocks       10 of 10 items passed, 1852 s
+   FAIL  electrical   11 of 13 items passed, 531 s
+     fail slew/func/SS: 31 pins over; worst load_slew15358/A 0.4535 ns (at most 0.32)
+     fail hold/func/TT: -0.005947 ns (at least 0), lk_wdata[4] to l0[9]$_DFF_P_/D; 9 of 21587 endpoints miss
+     fail hold/func/FF: -0.004615 ns (at least 0), lk_wdata[4] to l0[9]$_DFF_P_/D; 18 of 21587 endpoints miss
+
+Its clock figures are a mean arrival of 260.1 ps at SS (151.6 ps at FF), a
+clock skew of 22.7 ps, a port skew of 14.4 ps and a clock slew of 42.1 ps.
+Setup in shift mode is met by 1.5 ns, and hold in shift mode misses on the
+same lookup inputs as in function mode. The 31 pins over the slew limit all
+lie on the scan enable tree (``load_slew15358`` drives the SE pins of
+``drain_a_data[2]``), which both modes hold constant, so the flow's repair
+never saw their slew.
+
+The latency at global route was 30 ps higher than routed, so removing the
+buffer at the clock pin overshot: the flip-flops now lie 14 to 38 ps under
+the 280 ps of the budget, and the SRAMs up to 56 ps. Setup at SS is met in
+the flow's timing. The hold misses are all lookup inputs into the west port
+registers (``lk_wdata[101]`` to ``l0[106]``), which are clocked 31.6 ps after
+the mean arrival at FF, derates included:
+
+::
+
+   Startpoint: lk_wdata[101] (input port clocked by clk)
+   Endpoint: l0[106]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    138.9  138.9   clock network delay (propagated)
+     14.3  154.6 v rebuffer8407/Y (BUFx3_ASAP7_75t_SL)
+     25.2  179.8 v remap9356/Y (AO22x1_ASAP7_75t_SL)
+    170.5  170.5   clock network delay (propagated)
+                    -5.8   slack (VIOLATED)
+
+8.4 Hold on the routed wires
+----------------------------
+
+The runs after 9801a04 kept the placement and the commands and changed the
+clock tree step and the end of detailed routing:
+
+- One BUFx4 is back at the clock pin.
+- The scan enable and test mode trees are repaired once with their case
+  analysis lifted, and their buffers are kept, since later timing repair
+  took them out again (47 pins over the slew limit at 69e7095).
+- Hold is repaired again after detailed routing, on parasitics extracted
+  from the routes (``flow/route_hold.tcl``), with 5 ps in hand. The repair
+  left some lookup inputs under the margin (RSZ-0064) although they kept
+  over 25 ps of setup, so each of those gets a BUFx2 of LVT at its pin. The
+  changed nets lose their wires and are routed again, and detailed routing
+  ends with no violation.
+- An SRAM clock pin more than 40 um from its leaf is fed a level higher
+  (from cecb262 on).
+
+The figures of the three committed runs are listed below (flow's timing,
+routed and extracted, one session per corner, and sign-off's where run).
+
+=============================== ================ ================ ================
+Figure                          9801a04          69e7095          cecb262
+=============================== ================ ================ ================
+Setup WNS at SS, flow           +2.9 ps          -0.7 ps          -0.1 ps
+Hold WNS at FF, flow            -5.8 ps          +0.6 ps          -0.8 ps
+Setup WNS at SS, sign-off       +5.6 ps          -2.7 ps (1       -1.8 ps (2
+                                                 endpoint)        endpoints)
+Hold WNS, sign-off              -5.9 ps (TT),    -0.8 ps (FF, 1   -1.0 ps (FF, 2
+                                18 endpoints at  endpoint)        endpoints)
+                                FF
+Slew, sign-off                  31 pins over     47 pins over     none over
+Flip-flop latency at SS         252.4 to 276.5   275.2 to 289.4   273.1 to 295.9
+                                (mean 261.9)     (mean 281.3)     (mean 281.6)
+SRAM clock pins at SS           223.6 to 251.5   280.7 to 310.3   258.6 to 301.4
+Hold buffers (share of area)    2,883 (2.48%)    3,738 (3.31%)    3,469 (3.09%)
+Cell area                       8,697.2 um2      8,796.2 um2      8,746.5 um2
+SLVT share                      9.9%             10.3%            9.9%
+Detailed route violations       0 (antennas 0)   0 (antennas 0)   0 (antennas 0)
+=============================== ================ ================ ================
+
+Five trials between 69e7095 and cecb262 were run and dropped, each from the
+same placement:
+
+- A buffer of RVT at the pin cost 33 to 36 ps at SS for the 8 ps that FF
+  needed, and setup then missed by 12.7 ps (``dch_conn_id[0]``).
+- BUFx6f for the lookup pins' buffers, 8 ps of margin on the routed wires
+  and 10 ps before them moved the misses to other port paths (setup -4.2
+  and -6.5 ps) that two hold repairs had padded twice.
+- A setup repair on the routed wires ahead of the hold repair changed
+  nothing on those paths (RSZ-0062).
+- Keeping the port paths out of the scan chains' hold repair left them
+  unrepaired at FF (-22.3 ps), because the next constraints read in that
+  session add to the earlier ones.
+- After cecb262, a second round of the routed-wire repair that first made
+  the RVT hold buffers on late paths LVT gave setup -0.3 ps at SS and hold
+  -0.8 ps at FF in the flow's timing, against -0.1 and -0.8 ps, so it was
+  dropped (``l0[115]`` keeps under 1 ps of setup and misses hold by 1.0 ps).
+
+The port paths keep only a few ps between setup at SS and hold at FF, so
+each change moved the worst path by 2 to 6 ps either way.
+
+Sign-off of cecb262 (``--out build/signoff/bank_timing3``) gave these lines:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 556 s
+   FAIL  slack        33 of 36 items passed, 558 s
+     fail setup/func/SS: -0.001755 ns (at least 0), lk_wdata[79] to l0[84]$_DFF_P_/D; 2 of 21585 endpoints miss
+     fail hold/func/FF: -0.001033 ns (at least 0), cfg_inject_mask[9] to inject_mask_q[9]$_DFF_P_/D; 2 of 21587 endpoints miss
+     fail hold/shift/FF: -0.001033 ns (at least 0), cfg_inject_mask[9] to inject_mask_q[9]$_DFF_P_/D; 2 of 21587 endpoints miss
+   PASS  clocks       10 of 10 items passed, 2177 s
+
+Its clock figures are a mean arrival of 279.7 ps at SS (163.8 ps at FF), a
+clock skew of 21.6 ps, a port skew of 14.2 ps and a clock slew of 42.0 ps.
+For 69e7095 they were 277.3 ps, 14.8 ps, 8.9 ps and 41.1 ps, with clocks
+passing as well.
+
+The setup miss carries a BUFx4 of RVT (41 ps at SS) on the pin's own net,
+placed there by the hold repair after the tree, ahead of the port buffer:
+
+::
+
+   Startpoint: lk_wdata[79] (input port clocked by clk)
+   Endpoint: l0[84]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+     0.0409    1.0976 v hold18970/Y (BUFx4_ASAP7_75t_R)
+     0.0220    1.1197 v rebuffer1463/Y (BUFx6f_ASAP7_75t_SL)
+     0.0566    1.1762 v _077829_/Y (AO32x1_ASAP7_75t_L)
+                      -0.0018   slack (VIOLATED)
+
+
+8.5 What failed or was not run
+------------------------------
+
+- Sign-off's slack check fails by 1.8 ps of setup at SS on two lookup
+  inputs and by 1.0 ps of hold at FF on two configuration inputs
+  (cecb262). The hold repairs before routing read the port paths with
+  estimated wires and pad them with cells that later cost setup; the repair
+  on the routed wires then has too little setup left to pad the rest with
+  5 ps in hand. No further ECO was run on the routed database.
+- The latency budget of 280 +/- 10 ps: the flip-flops lie at 273.1 to
+  295.9 ps at SS, and the SRAM clock pins at 258.6 to 301.4 ps, so ways 2
+  and 3 and the latest flip-flops are up to 11 ps late and way 1 is 11 ps
+  early.
+- The floorplan check fails on one item, the macro order and orientations,
+  which it holds to the mirrored pairs of the plan (tag FN, then FN, N, FN,
+  N). Its targets, and the plan's description of the bank floorplan, need
+  the column arrangement.
+- Sign-off's layout checks (placement, macros, grid, routing, antenna, drc,
+  lvs) were not run, since the timing checks do not pass yet.
+- The routed views of cecb262 were written by ``make views-routed-csc_bank``
+  (LEF of 309.366 x 88 um, and slow, typical and fast Liberty, each in a
+  session of its own; the clock to ``rsp_valid`` reads 356.8, 259.3 and
+  203.6 ps at the smallest load). The top's flow still reads the placed
+  views.
