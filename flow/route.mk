@@ -3,7 +3,7 @@
 # ============================================================================
 
 ROUTE_SCRIPTS := flow/route.mk flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/route_layers.tcl \
-                 flow/route_report.tcl
+                 flow/route_report.tcl flow/route_hold.tcl
 
 # $(call route_stages,LEVEL,STAGES,LOG)
 route_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
