@@ -510,9 +510,12 @@ mux) join the fence. The rest of the top's logic is placed freely in the
 regions around the partitions, and the contents listed for the north band and
 the spine are where its connections draw it.
 
-Inside a bank the data macros stand upright in mirrored pairs whose pins face
-a shared logic channel, the tag macro lies on the west (input) side, and the
-ECC and output logic on the east side. The directory's two macros are stacked
+Inside a bank the four data macros stand upright in a column along the west
+edge with their pins east, and the tag macro, the lookup port registers and
+the rest of the logic lie east of them. The plan's mirrored pairs in the middle
+of the logic did not route: every net between the logic on their two sides
+crossed a macro on M6, 1,669 nets at the worst against about 1,154 tracks
+(bank micro-architecture, section 13). The directory's two macros are stacked
 with their pins facing its logic. The staging macros stand upright and stacked
 in the spine north region, 12 um north of the directory, with their pins
 facing a logic channel of 10 um next to the memory link pins. Their read data

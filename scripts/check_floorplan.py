@@ -36,18 +36,19 @@ TARGETS = {
         "chains": 2,
         "sides": [("lk_*", "west"), ("*", "east")],
         "clock_edge": "east",
-        # Macros from west to east: tag, then two mirrored data pairs
+        # Macros from west to east: the four data macros in a column with their
+        # pins east, then the tag macro
         "macros": [
+            ("fakeram_256x128", "FN"),
+            ("fakeram_256x128", "FN"),
+            ("fakeram_256x128", "FN"),
+            ("fakeram_256x128", "FN"),
             ("fakeram_256x64", "FN"),
-            ("fakeram_256x128", "FN"),
-            ("fakeram_256x128", "N"),
-            ("fakeram_256x128", "FN"),
-            ("fakeram_256x128", "N"),
         ],
         "macro_order": "x",
-        # Pairs whose pins face a shared logic channel, by position above
-        "pin_channels": [(1, 2), (3, 4)],
-        "plain_channels": [(2, 3)],
+        # Channels by position above; no two macros' pins face each other
+        "pin_channels": [],
+        "plain_channels": [(0, 1), (1, 2), (2, 3), (3, 4)],
     },
     "csc_dir": {
         "utilization": 0.54,
