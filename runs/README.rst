@@ -83,6 +83,15 @@ f131ed5  csc_top   GDS, test      +43.1 (flow) 0 (flow)      +7.7   63 (free) 0 
                                   -7.5 (flow)  -113.4 (flow) at FF
 23ee7e9  csc_dir   GDS (port      -1.2 (s/o)   -2.6 (s/o)    -0.4   0         0     3,725.0      route_csc_dir.rst
                    ECO)           -3.1 (flow)  -32.5 (flow)  at FF
+c02d767  csc_bank  placement      +23.6        0                    0                            route_csc_bank.rst,
+                   (macro column,                                    (placed)                     section 8
+                   global route)
+9801a04  csc_bank  GDS            +5.6 (s/o)   0 (s/o)       -5.9   1 (M6)    0     8,697.2      route_csc_bank.rst,
+                                  +2.9 (flow)  0 (flow)      at TT                               section 8
+69e7095  csc_bank  GDS            -2.7 (s/o)   -2.7 (s/o)    -0.8   0         0     8,796.2      route_csc_bank.rst,
+                                  -0.7 (flow)  -1.4 (flow)   at FF                               section 8
+cecb262  csc_bank  GDS            -1.8 (s/o)   -2.4 (s/o)    -1.0   0         0     8,746.5      route_csc_bank.rst,
+                                  -0.1 (flow)  -0.1 (flow)   at FF                               section 8
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

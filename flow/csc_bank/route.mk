@@ -17,10 +17,11 @@ export CORNERS                      = slow fast
 export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold keeps 10 ps at both corners, in function mode and on the scan chains.
-# 20 ps took 6.5% of the cell area in hold buffers, most of it on the
-# chains, and left the worst port hold no better.
-export HOLD_SLACK_MARGIN            = 10
+# Hold keeps 15 ps in function mode at both corners, 5 ps more than the
+# port budgets need, since flat timing across the levels reads hold inside a
+# partition 4 to 6 ps worse. The scan chains keep 10 ps: 20 ps took 6.5% of
+# the cell area in hold buffers, most of it on the chains.
+export HOLD_SLACK_MARGIN            = 15
 export SCAN_HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
@@ -28,12 +29,12 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Routed, a tree with BUFx6f at its root reached the sinks 231 to 271 ps
-# after the clock pin at SS, against the budget of 280 +/- 10 ps; one BUFx4
-# at the pin adds 20 ps to all of them (cts_repair.tcl). Without wide-spaced
-# trunks the spread at global route fell from 48 to 39 ps, since the trunks
-# that cross the SRAMs share M6 with the busiest signal tracks. Repeaters
-# every 40 um on the trunks left the spread as it was and added 70 ps.
+# Routed, the tree reached the flip-flops 252 to 277 ps after the clock pin
+# at SS, against the budget of 280 +/- 10 ps; one BUFx4 at the pin adds
+# about 20 ps to all of them (cts_repair.tcl). The latency at global route
+# read 30 ps higher than routed. Without wide-spaced trunks the spread at
+# global route fell from 48 to 39 ps, since the trunks share M6 with the
+# busiest signal tracks.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
 export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
@@ -55,6 +56,10 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Hold is repaired again on the extracted routes, with 5 ps in hand
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/route_hold.tcl
+export ROUTED_HOLD_SLACK_MARGIN     = 5
 
 # ============================================================================
 # Finish
