@@ -296,8 +296,8 @@ puts [format "Function-mode repair: %.1f um2 added" [expr {$area_after - $area_b
 # the whole clock latency. The lookup inputs run from the west pins straight
 # into the banks, and their buffers had been placed in the 5 um channels
 # between the banks, up to 40 um from their pins, where they crowded global
-# routing. Hold buffers next to a port join the fence nearest to its pin,
-# within 10 um. The move shortens their wires, so hold is repaired once more
+# routing. Hold buffers next to a port, or behind its fenced port buffer,
+# join the fence nearest to its pin, within 10 um. The move shortens their wires, so hold is repaired once more
 # in both modes and the new buffers moved too.
 proc box_distance {box x y} {
   set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
@@ -333,7 +333,9 @@ proc port_hold_buffers_into_fences {} {
       set next "NULL"
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![string match hold* [$inst getName]] || [dict exists $visited [$inst getName]]} continue
+        set port_buffer [expr {[$inst getGroup] eq $fence && [string match BUF* [[$inst getMaster] getName]]}]
+        if {!([string match hold* [$inst getName]] || $port_buffer)} continue
+        if {[dict exists $visited [$inst getName]]} continue
         dict set visited [$inst getName] 1
         if {[$inst getGroup] eq "NULL"} {
           $fence addInst $inst
