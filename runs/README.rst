@@ -76,9 +76,9 @@ f131ed5  csc_top   GDS, test      +43.1 (flow) 0 (flow)      +7.7   63 (free) 0 
                    fails; routed
                    directory
                    view)
-998ce0b  csc_top   GDS (routed    -117.6       -6,586.6      -10.9  219       0     6,937.0      route_csc_top.rst
-                   partition      (flow)       (flow)        at SS  (free)
-                   views, 30 um
+998ce0b  csc_top   GDS (routed    -100.6 (s/o) -5,187 (s/o)  -13.9  219       0     6,937.0      route_csc_top.rst
+                   partition      -117.6       -6,586.6      at SS  (free)
+                   views, 30 um   (flow)       (flow)        (s/o)
                    channel)
 419b3ba  csc_dir   placement      +33.9        0                                                 route_csc_dir.rst
                    (fence 8.42

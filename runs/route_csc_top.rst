@@ -75,7 +75,51 @@ misses are lookup inputs into the same banks (``lk3_wdata[92]`` to
 ``u_bank3``, -10.9 ps at SS).
 
 
-3 Clock tree
+3 Sign-off timing
+=================
+
+``signoff run signoff/csc_top.toml --only slack,electrical,clocks -j 4 --out
+build/signoff/top_timing`` reads the partitions by the placed views that
+the configuration names, whose clock pins carry loads of 2.2 to 4.8 pF. Every
+clock tree leaf at a partition pin then drives 9.7 pF, and the slews at the
+bank pins reach 24 ns, so its checks say nothing about the top:
+
+::
+
+   FAIL  electrical   0 of 13 items passed, 816 s
+     fail slew/func/SS: 39 pins over; worst u_bank3/clk 23.92 ns (at most 0.32)
+   FAIL  slack        21 of 42 items passed, 819 s
+     fail setup/func/SS: -8.9423 ns (at least 0), u_bank3/wb_data[3] to
+       u_writeback.data_q[3][3]$_DFFE_PP_/D; 2169 of 13738 endpoints miss
+
+A copy of the configuration that names the partitions' routed views and
+LEFs (``build/flow/csc_bank/final/views`` and ``build/flow/csc_dir/final/views``)
+and is otherwise the same was run the same way, with ``--out
+build/signoff/top_timing_routed_views``:
+
+::
+
+   FAIL  electrical   6 of 13 items passed, 823 s
+     fail slew/func/SS: 31 pins over; worst u_response.rsp_hit[0]$_DFF_P_/SE
+       0.5061 ns (at most 0.32)
+     fail port_buffers: 503 ports meet logic with no buffer or pad between:
+       fill_data[0], fill_data[100], ... and 498 more
+   FAIL  slack        35 of 42 items passed, 824 s
+     fail setup/func/SS: -0.10059 ns (at least 0), u_bank2/wb_data[20] to
+       u_writeback.data_q[2][20]$_DFFE_PP_/D; 266 of 13738 endpoints miss
+     fail hold/func/SS: -0.013877 ns (at least 0), lk3_wdata[92] to
+       u_bank3/lk_wdata[92]; 199 of 13750 endpoints miss
+     fail hold/func/FF: -0.006643 ns (at least 0), u_hop.conn_id_q[42]$_DFF_P_/QN
+       to u_hop.conn_id_q[35]$_DFF_P_/SI; 25 of 13750 endpoints miss
+
+Sign-off reads setup 17 ps better than the flow (-100.6 against -117.6 ps)
+and agrees on the paths. The ports without a buffer are those that
+placement buffers into the fences: the route stages' timing repair removes
+buffers that it finds of no use, and the top's hooks, unlike the partitions',
+do not keep the port buffers, which are needed. The scan_en slews are in
+the response strip, whose scan_en buffers stand west of the directory.
+
+4 Clock tree
 ============
 
 The tree builder balances the partition clock pins against the top's own
@@ -130,7 +174,7 @@ Moving every signal buffer whose loads lie in one fence as well (762 of
 them) strung the lookup inputs through long chains and cost 269 ps of setup
 at SS, so that was taken back.
 
-4 Global route on a 10 um channel
+5 Global route on a 10 um channel
 =================================
 
 Until main widened it, the channel west of the directory was 10 um wide,
@@ -159,7 +203,7 @@ and the partitions' placement must change. The global routing reserve of
 same failure, with 2,635 to 2,689 nets across 892 to 986 tracks, came at
 every placement of this record.
 
-5 A wider channel
+6 A wider channel
 =================
 
 A test copy of the floorplan with a 30 um channel west of the directory
@@ -186,11 +230,11 @@ Hold buffers                    7,090 cells, 579.5 um2, 8.6% of the
                                 6,717.8 um2 of standard cells
 =============================== ==============================================
 
-6 What fails
+7 What fails
 ============
 
 - Setup at SS, -117.6 ps, TNS -6,586.6 ps, and hold, -10.9 ps at SS and
-  -4.0 ps at FF, on the paths of banks 2 and 3 (section 2). The flow's
+  -4.0 ps at FF, on the paths of banks 2 and 3 (sections 2 and 3). The flow's
   estimate after the tree read both met.
 - The sinks of banks 2 and 3 lie past the limit of 595 ps (598.6 and
   603.1 ps), every sink past the budget's window of 500 to 540 ps, since
@@ -200,15 +244,21 @@ Hold buffers                    7,090 cells, 579.5 um2, 8.6% of the
   under their limit of 714 ps. The divider's own branch left 76.5 ps after
   the tree; placing the divider, its output buffer and the clock mux beside
   an early trunk net before the tree is built would take the rest off.
+- Sign-off (routed views): setup -100.6 ps on 266 endpoints, hold -13.9 ps
+  at SS and -6.6 ps at FF, 503 ports without a buffer and 31 scan_en pins in
+  the response strip over the slew limit (section 3). The port buffers must
+  be kept through the route stages' repairs, as the partitions' hooks keep
+  theirs.
 - Port hold at the lookup inputs: the port budgets count from one reference
   register, and the 5% derates apply to the whole clock latency, which costs
   about 80 ps of hold padding an input at SS.
 
-7 What was not run
+8 What was not run
 ==================
 
 No metal fill (the platform has no fill rules). The flow's routed report
 times function mode only; sign-off's timing covers both modes. The staging
 SRAMs have a typical view only, which stands in both corners, so their
-figures are estimates. The figures of sections 4 and 5 rest on placed
-partition views.
+figures are estimates. The figures of sections 5 and 6 rest on placed
+partition views. The clocks check of both sign-off runs had not ended
+when this record was written.
