@@ -46,9 +46,12 @@ TARGETS = {
             ("fakeram_256x64", "FN"),
         ],
         "macro_order": "x",
-        # Channels by position above; no two macros' pins face each other
+        # Channels by position above; no two macros' pins face each other. The
+        # last data macro's pins face the lookup port registers and the logic
+        # beside the tag macro, a logic region and not a channel.
         "pin_channels": [],
-        "plain_channels": [(0, 1), (1, 2), (2, 3), (3, 4)],
+        "plain_channels": [(0, 1), (1, 2), (2, 3)],
+        "logic_regions": [(3, 4)],
     },
     "csc_dir": {
         "utilization": 0.54,
@@ -305,6 +308,10 @@ def check_macros(report, target, design, sizes):
         report.check(0 < gap <= MAX_CHANNEL_UM + 1e-6,
                      "channel between %s and %s is %.2f um, at most %.0f"
                      % (boxes[first][0], boxes[second][0], gap, MAX_CHANNEL_UM))
+    for first, second in target.get("logic_regions", []):
+        gap = boxes[second][3][axis] - boxes[first][3][axis + 2]
+        report.check(gap > 0, "logic region between %s and %s is %.2f um, no bar"
+                     % (boxes[first][0], boxes[second][0], gap))
     for first, second in target["pin_channels"]:
         facing = boxes[first][2] == "FN" and boxes[second][2] == "N"
         report.check(facing, "pins of %s and %s face their shared channel" % (boxes[first][0], boxes[second][0]))

@@ -35,8 +35,8 @@ LOGIC_REGIONS = {
     "csc_bank": [
         ("u_tag*", "north", "lookup logic beside the half-height tag macro"),
         ("u_tag*", "south", "lookup logic beside the half-height tag macro"),
-        ("u_data0*", "west", "lookup logic"),
-        ("u_data3*", "east", "ECC and output logic"),
+        ("u_data0*", "west", "the lookup pins' buffer strip"),
+        ("u_data3*", "east", "lookup port registers and logic"),
     ],
     "csc_dir": [],
     "csc_top": [
@@ -44,6 +44,7 @@ LOGIC_REGIONS = {
         ("u_dir", "north", "spine north, memory link logic"),
         ("u_dir", "south", "spine south"),
         ("u_staging*", "west", "north band"),
+        ("u_staging*", "north", "spine north, memory link logic"),
     ],
 }
 
