@@ -717,7 +717,9 @@ module csc_tb;
   longint stale_release_edge = 0;
   int     mem_ready_percent = 80;
   bit     mem_ready_forced_low = 1'b0;
+  int     beat_hold_conn = -1;
   longint fill_requests = 0;
+  int     fill_requests_of [int];
   longint write_backs = 0;
   longint stale_beats_returned = 0;
   int     epoch_seen = -1;
@@ -759,6 +761,10 @@ module csc_tb;
         fail($sformatf("fill request tag %02h: reset epoch changed without a core reset", mem_tag));
       end
       index_outstanding[mem_tag[5:0]] = 1'b1;
+      if (!fill_requests_of.exists(int'(mem_conn_id))) begin
+        fill_requests_of[int'(mem_conn_id)] = 0;
+      end
+      fill_requests_of[int'(mem_conn_id)]++;
       entry.tag = mem_tag;
       entry.conn = mem_conn_id;
       entry.data = memory_beat(mem_conn_id);
@@ -867,7 +873,7 @@ module csc_tb;
     end
 
     // every lk_ready rises within INIT_LIMIT cycles of the core release
-    if (core_release_edge >= 0 && judging) begin
+    if (core_release_edge >= 0 && judging && core_enable) begin
       for (int stage = 0; stage < NUM_STAGES; stage++) begin
         if (!ready_seen[stage] && lk_ready[stage] === 1'b1) begin
           ready_seen[stage] = 1'b1;
@@ -968,7 +974,8 @@ module csc_tb;
         candidates.delete();
         for (int index = 0; index < beats.size(); index++) begin
           if (beats[index].due <= edge_count
-              && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)) begin
+              && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)
+              && !(!beats[index].stale && int'(beats[index].conn) == beat_hold_conn)) begin
             candidates.push_back(index);
           end
         end
@@ -1706,6 +1713,7 @@ module csc_tb;
       end
     end
     drain("miss_chain owner burst");
+    run_fill_count();
     check_counters("miss_chain");
   endtask
 
@@ -1771,6 +1779,7 @@ module csc_tb;
       end
     end
     drain("conflict random");
+    run_directory_victims();
     check_counters("conflict");
   endtask
 
@@ -1783,10 +1792,9 @@ module csc_tb;
     end
   endtask
 
-  task automatic conn_inval(logic [19:0] conn, bit quiet);
+  task automatic wait_inval(logic [19:0] conn);
     logic [31:0] status;
     int          polls;
-    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
     polls = 0;
     do begin
       read_register(REG_STATUS, status);
@@ -1795,6 +1803,11 @@ module csc_tb;
     if (status[1] !== 1'b0) begin
       fail($sformatf("STATUS.INVAL_BUSY stays set after CONN_INVAL of %05h", conn));
     end
+  endtask
+
+  task automatic conn_inval(logic [19:0] conn, bit quiet);
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    wait_inval(conn);
     if (quiet) begin
       forget_everywhere(conn);
     end
@@ -1908,6 +1921,7 @@ module csc_tb;
     cycles(10);
     conn_inval(conn, 1'b0);
     drain("CONN_INVAL under traffic");
+    run_inval_against_fills();
     check_counters("evict_inclusion");
     run_directory();
   endtask
@@ -2733,6 +2747,45 @@ module csc_tb;
     drain("after resets");
     check_counters("core_reset");
     shared_owner_check("owner after resets");
+    core_reset_disabled();
+  endtask
+
+  // A core reset while CTRL.ENABLE is 0 (DR-20): the core's copy reloads
+  // from the register, so the lookup ports stay closed after the sets are
+  // cleared, with requests waiting, until ENABLE is written again
+  task automatic core_reset_disabled();
+    logic [31:0] status;
+    int          polls;
+    write_register(REG_CTRL, 32'd0, AXI_OKAY);
+    reg_enable = 1'b0;
+    core_enable = 1'b0;
+    lookups_blocked_after = edge_count + 7;
+    random_traffic(20, 32, 0, 0);
+    core_reset(RESET_MINIMUM);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      send_read(stage, conn_at(250, 1 + stage));
+    end
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 100);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0) begin
+      fail($sformatf("disabled core reset: STATUS %08h, expected INIT_DONE and the core out of reset", status));
+    end
+    cycles(100);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      if (lk_ready[stage] !== 1'b0) begin
+        fail($sformatf("lk%0d_ready is high after a core reset while ENABLE is 0", stage));
+      end
+    end
+    check_register(REG_CTRL, 32'd0, 32'hFFFF_FFFF);
+    write_register(REG_CTRL, 32'd1, AXI_OKAY);
+    reg_enable = 1'b1;
+    core_enable = 1'b1;
+    lookups_blocked_after = -1;
+    drain("disabled core reset");
+    shared_owner_check("owner after a disabled core reset");
   endtask
 
   // ==========================================================================
@@ -3257,7 +3310,245 @@ module csc_tb;
       drain("owner drop against a fill");
     end
     use_random_links();
+    run_reader_fills();
     check_counters("fill races");
+  endtask
+
+  // ==========================================================================
+  // Run: conflict, continued (directory victims behind outstanding fills)
+  // ==========================================================================
+  // Directory ways 0 to k-1 wait for fills when a ninth connection needs a
+  // way, so the directory's victim is way k. The owner and both readers hold
+  // the victim, whose tag is odd, and must drop it, so the owner's next write
+  // and the readers' reads of it miss and return the owner's word.
+  function automatic int victim_holder(int way);
+    return (way < WAYS) ? 0 : 3;
+  endfunction
+
+  task automatic run_directory_victims();
+    logic [19:0] victim;
+    int          set;
+
+    for (int victim_way = WAYS; victim_way < DIR_WAYS && !finished; victim_way++) begin
+      set = 60 + victim_way;
+      victim = conn_at(set, 1);
+
+      // ways 0 to k-1, then the victim, then the rest of the set
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_read(victim_holder(way), conn_at(set, 2 + way));
+      end
+      drain("directory victim ways below");
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, victim);
+      end
+      drain("directory victim held");
+      for (int way = victim_way + 1; way < DIR_WAYS && !finished; way++) begin
+        send_read(2, conn_at(set, 2 + way));
+      end
+      drain("directory victim ways above");
+
+      // free ways 0 to k-1 and refill them with fills held outstanding
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_evict(victim_holder(way), conn_at(set, 2 + way));
+      end
+      drain("directory victim ways freed");
+      use_fixed_links(150);
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_read(victim_holder(way), conn_at(set, 10 + way));
+      end
+      cycles(30);
+      send_read(1, conn_at(set, 20));
+      drain("directory victim evicted");
+      use_random_links();
+
+      send_write(1, victim);
+      cycles(12);
+      send_read(2, victim);
+      send_read(3, victim);
+      drain("directory victim read-back");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: evict_inclusion, continued (CONN_INVAL against fills)
+  // ==========================================================================
+  task automatic run_inval_against_fills();
+    logic [31:0] status;
+    logic [19:0] conn;
+    logic [19:0] neighbour;
+    logic [19:0] filling;
+
+    // CONN_INVAL waits while a fill of its connection is outstanding; the DMA
+    // engine holds the reader's beat back for 100 cycles after the write
+    conn = conn_at(56, 1);
+    send_read(1, conn);
+    send_read(3, conn);
+    drain("CONN_INVAL against a fill warm-up");
+    beat_hold_conn = int'(conn);
+    send_read(2, conn);
+    cycles(40);
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    cycles(100);
+    read_register(REG_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("CONN_INVAL of %05h finished while a fill of it was outstanding", conn));
+    end
+    beat_hold_conn = -1;
+    wait_inval(conn);
+    drain("CONN_INVAL against a fill");
+    forget_everywhere(conn);
+    send_write(1, conn);
+    cycles(12);
+    send_read(2, conn);
+    send_read(3, conn);
+    drain("CONN_INVAL against a fill read-back");
+
+    // but not for a fill of another connection of the set, which holds
+    // directory way 0 while the invalidated one holds way 1
+    conn = conn_at(57, 1);
+    neighbour = conn_at(57, 2);
+    filling = conn_at(57, 3);
+    send_read(0, neighbour);
+    drain("CONN_INVAL beside a fill, way 0");
+    send_read(0, conn);
+    drain("CONN_INVAL beside a fill, way 1");
+    send_evict(0, neighbour);
+    drain("CONN_INVAL beside a fill, way 0 freed");
+    beat_hold_conn = int'(filling);
+    send_read(3, filling);
+    cycles(40);
+    conn_inval(conn, 1'b1);
+    beat_hold_conn = -1;
+    drain("CONN_INVAL beside a fill");
+    send_read(0, conn);
+    drain("CONN_INVAL beside a fill read-back");
+  endtask
+
+  // ==========================================================================
+  // Run: shared_race, continued (ways of reader fills, joins around REFRESH)
+  // ==========================================================================
+  task automatic run_reader_fills();
+    logic [19:0] conn;
+    int          first;
+    int          second;
+
+    // a reader's own fill records the reader's way, so that the owner's
+    // later updates reach the line; each reader fills all four ways of a set
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(stage, conn_at(60 + stage, 20 + index));
+      end
+    end
+    drain("reader fills");
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_write(1, conn_at(60 + stage, 20 + index));
+      end
+    end
+    cycles(12);
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(stage, conn_at(60 + stage, 20 + index));
+      end
+    end
+    drain("reader fills, updates");
+
+    // stage 0 and reader 2 share a fill while reader 3 holds every way of
+    // the set; only the waiting banks become present, so the owner's next
+    // write changes none of reader 3's lines
+    use_fixed_links(30);
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      conn = conn_at(64 + variant, 1);
+      first = (variant == 0) ? 0 : 2;
+      second = (variant == 0) ? 2 : 0;
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(3, conn_at(64 + variant, 20 + index));
+      end
+      drain("partial join warm-up");
+      send_read(first, conn);
+      cycles(4);
+      send_read(second, conn);
+      drain("partial join");
+      send_write(1, conn);
+      cycles(12);
+      send_read(2, conn);
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(3, conn_at(64 + variant, 20 + index));
+      end
+      drain("partial join, updates");
+    end
+
+    // the owner holds a dirty word; reader 2 misses, and reader 3 joins the
+    // fill at every offset around its REFRESH, the answer and the FILL, in
+    // the second pass just after another owner write
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      for (int offset = 24; offset < 58 && !finished; offset++) begin
+        send_write(1, conn_at(offset, 9 + variant));
+      end
+    end
+    drain("reader join warm-up");
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      for (int offset = 24; offset < 58 && !finished; offset++) begin
+        conn = conn_at(offset, 9 + variant);
+        send_read(2, conn);
+        if (variant == 1) begin
+          cycles(offset - 3);
+          send_write(1, conn);
+          cycles(3);
+        end else begin
+          cycles(offset);
+        end
+        send_read(3, conn);
+        cycles(16);
+        send_read(2, conn);
+        send_read(3, conn);
+        drain("reader join around the REFRESH");
+      end
+    end
+    use_random_links();
+  endtask
+
+  // ==========================================================================
+  // Run: miss_chain, continued (one fill per miss, CONN_INVAL in a burst)
+  // ==========================================================================
+  task automatic run_fill_count();
+    int requests_before [8];
+    int count;
+
+    // a lone miss without a dirty drop makes exactly one fill request
+    for (int index = 0; index < 8 && !finished; index++) begin
+      requests_before[index] = fill_requests_of.exists(int'(conn_at(220 + index, 1)))
+                    ? fill_requests_of[int'(conn_at(220 + index, 1))] : 0;
+      send_read(index % NUM_STAGES, conn_at(220 + index, 1));
+    end
+    drain("lone misses");
+    for (int index = 0; index < 8 && !finished; index++) begin
+      count = fill_requests_of.exists(int'(conn_at(220 + index, 1)))
+            ? fill_requests_of[int'(conn_at(220 + index, 1))] : 0;
+      if (count - requests_before[index] != 1) begin
+        fail($sformatf("a lone miss of conn %05h made %0d fill requests", conn_at(220 + index, 1),
+                       count - requests_before[index]));
+      end
+    end
+
+    // other directory work gets its turn after eight updates, so a CONN_INVAL
+    // ends while the owner still writes every cycle (lines that only the
+    // owner holds, already dirty)
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_write(1, conn_at(230 + index, 2));
+    end
+    drain("owner burst warm-up");
+    for (int round = 0; round < 25 && !finished; round++) begin
+      for (int index = 0; index < 16 && !finished; index++) begin
+        send_write(1, conn_at(230 + index, 2));
+      end
+    end
+    cycles(40);
+    conn_inval(conn_at(229, 1), 1'b1);
+    if (send_queue[1].size() == 0) begin
+      fail("CONN_INVAL ended only after the owner's burst of writes");
+    end
+    drain("CONN_INVAL in an owner burst");
   endtask
 
   // ==========================================================================
