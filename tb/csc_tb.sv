@@ -300,6 +300,7 @@ module csc_tb;
   bit           present [int];
   int           open_requests [int];
   bit           noisy [int];
+  bit           reader_context [int];
   bit           conn_touched [int];
   bit           stage_touched [int];
   int           set_conns [SETS];
@@ -405,6 +406,7 @@ module csc_tb;
     present.delete();
     open_requests.delete();
     noisy.delete();
+    reader_context.delete();
     conn_touched.delete();
     stage_touched.delete();
     shared_edge.delete();
@@ -443,6 +445,9 @@ module csc_tb;
     entry.opcode = opcode;
     entry.accepted = edge_count;
     entry.reader = is_reader(stage);
+    if (entry.reader) begin
+      reader_context[key] = 1'b1;
+    end
     entry.serial = serial_count++;
     entry.data_rule = DATA_CONTEXT;
     entry.version = -1;
@@ -785,7 +790,9 @@ module csc_tb;
             fail($sformatf("write-back of conn %05h slot %0d: bits above the context are not zero",
                            mem_conn_id, stage));
           end
-          version = version_index(key, slot, is_reader(stage));
+          // a line cached while the stage was a reader keeps that word 1
+          // after a change of SHARE
+          version = version_index(key, slot, is_reader(stage) || reader_context.exists(key));
           if (version < 0) begin
             fail($sformatf("write-back of conn %05h slot %0d: %028h is no context this stage held since the core reset",
                            mem_conn_id, stage, slot));
@@ -1436,9 +1443,11 @@ module csc_tb;
   // ==========================================================================
   // Run: workload
   // ==========================================================================
+  int workload_tag = 1;
+
   function automatic logic [19:0] workload_conn(int index);
     // sixteen sets, four connections each, so that every way is in use
-    return conn_at(16 + 9 * (index % 16), 1 + index / 16);
+    return conn_at(16 + 9 * (index % 16), workload_tag + index / 16);
   endfunction
 
   function automatic logic [19:0] workload_pick();
@@ -1534,6 +1543,96 @@ module csc_tb;
     $display("FIGURE lookups_per_cycle %0.3f", lowest);
     $display("FIGURE hit_latency_max %0d", hit_latency_max);
     $display("FIGURE update_latency_max %0d", update_latency_max);
+  endtask
+
+  // The same mix with the owner at stage 3 and then at stage 2, so that banks
+  // 0 and 1 take updates as readers. The connections are fresh, because a
+  // change of SHARE moves no data.
+  task automatic workload_owner(logic [1:0] owner, logic [3:0] readers, int tag, int window);
+    logic [19:0] probe;
+    logic [19:0] conn;
+    logic [19:0] neighbour;
+    set_share(owner, readers);
+    workload_tag = tag;
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, workload_conn(index));
+      end
+    end
+    drain("workload owner fill");
+
+    // fills that only the owner and one reader wait for, in sets whose every
+    // way the other readers hold
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(int'(owner), conn_at(16 + 9 * index, tag + 4));
+      send_read((int'(owner) + 2) % NUM_STAGES, conn_at(16 + 9 * index, tag + 4));
+    end
+    drain("workload owner partial fills");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_write(int'(owner), conn_at(16 + 9 * index, tag + 4));
+    end
+    cycles(12);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, workload_conn(index));
+      end
+    end
+    drain("workload owner partial fills, read-back");
+
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      workload_stage_ops(stage, window);
+    end
+    drain("workload owner window");
+
+    // every reader writes a line of an odd set 0 to 12 cycles after the
+    // owner's write, so that the update meets the write in the buffer, in
+    // the pending-update table and in the read-modify-write
+    for (int offset = 0; offset <= 12 && window > 0 && !finished; offset++) begin
+      conn = conn_at(161 + 2 * offset, tag + 5);
+      neighbour = conn_at(161 + 2 * offset, tag + 6);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+        send_read(stage, neighbour);
+      end
+      drain("workload owner reader writes warm-up");
+      send_write(int'(owner), conn);
+      for (int step = 0; step < 16 && !finished; step++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          if (readers[stage] && stage != int'(owner)) begin
+            if (step == offset) begin
+              send_write(stage, conn);
+            end else begin
+              send_read(stage, neighbour);
+            end
+          end
+        end
+      end
+      cycles(30);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+      end
+      drain("workload owner reader writes");
+    end
+
+    for (int probe_index = 0; probe_index < window / 50 && !finished; probe_index++) begin
+      probe = workload_conn($urandom_range(63));
+      for (int step = 0; step < 24 && !finished; step++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          if (stage == int'(owner)) begin
+            if (step == 4) begin
+              send_write(stage, probe);
+            end else begin
+              send_read(stage, workload_pick());
+            end
+          end else if (readers[stage]) begin
+            send_read(stage, probe);
+          end else begin
+            send_read(stage, workload_pick());
+          end
+        end
+      end
+    end
+    drain("workload owner probes");
   endtask
 
   // ==========================================================================
@@ -3588,6 +3687,8 @@ module csc_tb;
     wait (started);
     if (test_name == "workload") begin
       run_workload();
+      workload_owner(2'd3, 4'b0111, 9, 600);
+      workload_owner(2'd2, 4'b1011, 17, 0);
       complete_run();
     end
   end
