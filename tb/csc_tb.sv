@@ -722,7 +722,7 @@ module csc_tb;
   longint stale_release_edge = 0;
   int     mem_ready_percent = 80;
   bit     mem_ready_forced_low = 1'b0;
-  int     beat_hold_conn = -1;
+  bit     beat_held [int];
   longint fill_requests = 0;
   int     fill_requests_of [int];
   longint write_backs = 0;
@@ -982,7 +982,7 @@ module csc_tb;
         for (int index = 0; index < beats.size(); index++) begin
           if (beats[index].due <= edge_count
               && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)
-              && !(!beats[index].stale && int'(beats[index].conn) == beat_hold_conn)) begin
+              && !(!beats[index].stale && beat_held.exists(int'(beats[index].conn)))) begin
             candidates.push_back(index);
           end
         end
@@ -3483,7 +3483,7 @@ module csc_tb;
     send_read(1, conn);
     send_read(3, conn);
     drain("CONN_INVAL against a fill warm-up");
-    beat_hold_conn = int'(conn);
+    beat_held[int'(conn)] = 1'b1;
     send_read(2, conn);
     cycles(40);
     write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
@@ -3492,7 +3492,7 @@ module csc_tb;
     if (status[1] !== 1'b1) begin
       fail($sformatf("CONN_INVAL of %05h finished while a fill of it was outstanding", conn));
     end
-    beat_hold_conn = -1;
+    beat_held.delete();
     wait_inval(conn);
     drain("CONN_INVAL against a fill");
     forget_everywhere(conn);
@@ -3513,11 +3513,11 @@ module csc_tb;
     drain("CONN_INVAL beside a fill, way 1");
     send_evict(0, neighbour);
     drain("CONN_INVAL beside a fill, way 0 freed");
-    beat_hold_conn = int'(filling);
+    beat_held[int'(filling)] = 1'b1;
     send_read(3, filling);
     cycles(40);
     conn_inval(conn, 1'b1);
-    beat_hold_conn = -1;
+    beat_held.delete();
     drain("CONN_INVAL beside a fill");
     send_read(0, conn);
     drain("CONN_INVAL beside a fill read-back");
@@ -3579,13 +3579,19 @@ module csc_tb;
 
     // the owner holds a dirty word; reader 2 misses, and reader 3 joins the
     // fill at every offset around its REFRESH, the answer and the FILL, in
-    // the second pass just after another owner write
+    // the second pass just after another owner write. Nine fills held back
+    // by the DMA engine keep tracker entries 0 to 8 busy meanwhile.
     for (int variant = 0; variant < 2 && !finished; variant++) begin
       for (int offset = 24; offset < 58 && !finished; offset++) begin
         send_write(1, conn_at(offset, 9 + variant));
       end
     end
     drain("reader join warm-up");
+    for (int index = 0; index < 9 && !finished; index++) begin
+      beat_held[int'(conn_at(70 + index, 12))] = 1'b1;
+      send_read((index < MISS_ENTRIES) ? 0 : 1, conn_at(70 + index, 12));
+    end
+    cycles(40);
     for (int variant = 0; variant < 2 && !finished; variant++) begin
       for (int offset = 24; offset < 58 && !finished; offset++) begin
         conn = conn_at(offset, 9 + variant);
@@ -3601,9 +3607,11 @@ module csc_tb;
         cycles(16);
         send_read(2, conn);
         send_read(3, conn);
-        drain("reader join around the REFRESH");
+        cycles(60);
       end
     end
+    beat_held.delete();
+    drain("reader joins around the REFRESH");
     use_random_links();
   endtask
 
