@@ -2885,6 +2885,7 @@ module csc_tb;
     lookups_blocked_after = -1;
     drain("disabled core reset");
     shared_owner_check("owner after a disabled core reset");
+    tracker_entry_cases();
   endtask
 
   // ==========================================================================
@@ -3428,8 +3429,8 @@ module csc_tb;
     logic [19:0] victim;
     int          set;
 
-    for (int victim_way = WAYS; victim_way < DIR_WAYS && !finished; victim_way++) begin
-      set = 60 + victim_way;
+    for (int victim_way = 2; victim_way < DIR_WAYS && !finished; victim_way++) begin
+      set = 56 + victim_way;
       victim = conn_at(set, 1);
 
       // ways 0 to k-1, then the victim, then the rest of the set
@@ -3442,7 +3443,7 @@ module csc_tb;
       end
       drain("directory victim held");
       for (int way = victim_way + 1; way < DIR_WAYS && !finished; way++) begin
-        send_read(2, conn_at(set, 2 + way));
+        send_read((way <= victim_way + 3) ? 2 : 0, conn_at(set, 2 + way));
       end
       drain("directory victim ways above");
 
@@ -3618,22 +3619,31 @@ module csc_tb;
   // ==========================================================================
   // Run: miss_chain, continued (one fill per miss, CONN_INVAL in a burst)
   // ==========================================================================
+  function automatic logic [19:0] lone_conn(int index);
+    // the last one is the highest connection ID
+    return (index == 4 * MISS_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
+  endfunction
+
   task automatic run_fill_count();
-    int requests_before [8];
+    int requests_before [4 * MISS_ENTRIES + 1];
     int count;
 
-    // a lone miss without a dirty drop makes exactly one fill request
-    for (int index = 0; index < 8 && !finished; index++) begin
-      requests_before[index] = fill_requests_of.exists(int'(conn_at(220 + index, 1)))
-                    ? fill_requests_of[int'(conn_at(220 + index, 1))] : 0;
-      send_read(index % NUM_STAGES, conn_at(220 + index, 1));
+    // a lone miss without a dirty drop makes exactly one fill request; every
+    // miss entry of every stage waits at once, so every tracker entry is used
+    beat_delay_min = 60;
+    beat_delay_max = 80;
+    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+      requests_before[index] = fill_requests_of.exists(int'(lone_conn(index)))
+                             ? fill_requests_of[int'(lone_conn(index))] : 0;
+      send_read(index % NUM_STAGES, lone_conn(index));
     end
     drain("lone misses");
-    for (int index = 0; index < 8 && !finished; index++) begin
-      count = fill_requests_of.exists(int'(conn_at(220 + index, 1)))
-            ? fill_requests_of[int'(conn_at(220 + index, 1))] : 0;
+    beat_delay_min = 4;
+    beat_delay_max = 120;
+    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+      count = fill_requests_of.exists(int'(lone_conn(index))) ? fill_requests_of[int'(lone_conn(index))] : 0;
       if (count - requests_before[index] != 1) begin
-        fail($sformatf("a lone miss of conn %05h made %0d fill requests", conn_at(220 + index, 1),
+        fail($sformatf("a lone miss of conn %05h made %0d fill requests", lone_conn(index),
                        count - requests_before[index]));
       end
     end
@@ -3656,6 +3666,177 @@ module csc_tb;
       fail("CONN_INVAL ended only after the owner's burst of writes");
     end
     drain("CONN_INVAL in an owner burst");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset, continued (cases at chosen fill tracker entries)
+  // ==========================================================================
+  // A fill takes the lowest free tracker entry, and an entry whose beat of
+  // the last epoch is still due stays reserved after a core reset. Misses
+  // made just before a core reset, with their beats held back, therefore
+  // move the next fill to the entry chosen.
+  int reserve_round = 0;
+
+  task automatic reserve_entries(int count);
+    int polls;
+    beat_delay_min = 200;
+    beat_delay_max = 300;
+    mem_ready_percent = 100;
+    reserve_round++;
+    for (int index = 0; index < count && !finished; index++) begin
+      send_read(index % NUM_STAGES, conn_at(index, 3000 + reserve_round));
+    end
+    polls = 0;
+    while (beats.size() < count && polls < 200) begin
+      cycles(1);
+      polls++;
+    end
+    if (beats.size() < count) begin
+      fail($sformatf("reserve_entries: %0d of %0d fill requests made", beats.size(), count));
+    end
+    hold_stale_beats = 1'b1;
+    stale_release_edge = edge_count + 1000000;
+    core_reset_and_check($sformatf("core reset with %0d tracker entries reserved", count), RESET_MINIMUM);
+    use_fixed_links(30);
+    refetch_percent = 0;
+  endtask
+
+  task automatic release_entries(string where);
+    stale_release_edge = edge_count;
+    use_random_links();
+    drain(where);
+  endtask
+
+  // drain() would wait for the held beats, so wait for the answers alone
+  task automatic wait_answers(string where);
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < 2000 && !finished) begin
+      cycles(1);
+      waited++;
+    end
+    if (outstanding() > 0) begin
+      fail($sformatf("%s: %0d requests got no response", where, outstanding()));
+    end
+    cycles(20);
+  endtask
+
+  // Reader 2 misses, reader 3 joins at every offset around the REFRESH, just
+  // after another owner write
+  task automatic reader_join_sweep(int owner, int tag);
+    logic [19:0] conn;
+    for (int offset = 30; offset < 58 && !finished; offset++) begin
+      send_write(owner, conn_at(offset, tag));
+    end
+    wait_answers("reader join sweep warm-up");
+    for (int offset = 30; offset < 58 && !finished; offset++) begin
+      conn = conn_at(offset, tag);
+      send_read(2, conn);
+      cycles(offset - 3);
+      send_write(owner, conn);
+      cycles(3);
+      send_read(3, conn);
+      cycles(16);
+      send_read(2, conn);
+      send_read(3, conn);
+      wait_answers("reader join sweep");
+    end
+  endtask
+
+  task automatic tracker_entry_cases();
+    logic [19:0] conn;
+
+    // entry 10: reader 3 joins the fill of reader 2 in way 2, after two
+    // misses elsewhere moved its victim choice on from way 0
+    reserve_entries(10);
+    send_read(3, conn_at(200, 201));
+    send_read(3, conn_at(201, 201));
+    wait_answers("join way warm-up");
+    conn = conn_at(202, 201);
+    send_read(2, conn);
+    cycles(4);
+    send_read(3, conn);
+    wait_answers("join way");
+    send_write(0, conn);
+    cycles(12);
+    send_read(2, conn);
+    send_read(3, conn);
+    wait_answers("join way, update");
+    release_entries("join way");
+
+    // entries 11 and 22: joins around the REFRESH
+    reserve_entries(11);
+    reader_join_sweep(0, 202);
+    release_entries("reader joins at entry 11");
+    reserve_entries(22);
+    reader_join_sweep(0, 203);
+    release_entries("reader joins at entry 22");
+
+    // entry 12: reader 2 drops a line while stage 1's fill of it is due and
+    // puts another line in its way; the owner's next write must not reach it
+    reserve_entries(12);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(2, conn_at(210, 201 + index));
+    end
+    wait_answers("drop during a fill warm-up");
+    conn = conn_at(210, 201);
+    use_fixed_links(80);
+    send_read(1, conn);
+    cycles(15);
+    send_evict(2, conn);
+    cycles(5);
+    send_read(2, conn_at(210, 205));
+    wait_answers("drop during a fill");
+    send_write(0, conn);
+    cycles(12);
+    for (int index = 1; index <= WAYS && !finished; index++) begin
+      send_read(2, conn_at(210, 201 + index));
+    end
+    wait_answers("drop during a fill, update");
+    release_entries("drop during a fill");
+
+    // entry 29: stage 0 drops its dirty line while reader 3's fill request
+    // waits on the memory link, and rejoins the fill (DR-15)
+    reserve_entries(29);
+    conn = conn_at(220, 201);
+    send_write(0, conn);
+    wait_answers("rejoin warm-up");
+    mem_ready_forced_low = 1'b1;
+    cycles(2);
+    send_read(3, conn);
+    cycles(10);
+    send_evict(0, conn);
+    cycles(10);
+    send_read(0, conn);
+    cycles(30);
+    mem_ready_forced_low = 1'b0;
+    wait_answers("rejoin");
+    send_read(3, conn);
+    send_read(0, conn);
+    wait_answers("rejoin, read-back");
+    release_entries("rejoin");
+
+    // entry 22 with stage 1 as a reader: stage 0 and reader 2 share a fill
+    // while reader 1 holds every way of the set
+    set_share(2'd3, 4'b0111);
+    reserve_entries(22);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(1, conn_at(230, 201 + index));
+    end
+    wait_answers("partial join warm-up");
+    conn = conn_at(230, 210);
+    send_read(0, conn);
+    cycles(4);
+    send_read(2, conn);
+    wait_answers("partial join");
+    send_write(3, conn);
+    cycles(12);
+    send_read(2, conn);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(1, conn_at(230, 201 + index));
+    end
+    wait_answers("partial join, update");
+    release_entries("partial join");
   endtask
 
   // ==========================================================================
