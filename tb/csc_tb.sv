@@ -3837,6 +3837,44 @@ module csc_tb;
     end
     wait_answers("partial join, update");
     release_entries("partial join");
+    if ($test$plusargs("bank_update_pressure") || $test$plusargs("bank_write_race")) begin
+      buffer_pressure();
+    end
+  endtask
+
+  // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
+  // fourth miss of reader bank 0 lands in way 0. Its reads of those lines
+  // leave the macro few idle cycles, so the owner's updates wait in the
+  // pending-update table and their read-modify-writes fill the write buffer
+  // with way-0 entries, which later updates patch. With +bank_write_race
+  // bank 0 also writes the lines. Both variants fail on the current RTL
+  // (listed misses), so only those plusargs select them.
+  task automatic buffer_pressure();
+    logic [19:0] line;
+    bit          with_writes;
+    with_writes = $test$plusargs("bank_write_race");
+    core_reset_and_check("buffer pressure core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 300));
+    end
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(3, conn_at(4 * index, 300));
+    end
+    drain("buffer pressure fill");
+    for (int step = 0; step < 800 && !finished; step++) begin
+      line = conn_at(4 * $urandom_range(15), 300);
+      if (with_writes && step % 4 != 3) begin
+        send_write(0, line);
+      end else begin
+        send_read(0, line);
+      end
+      send_write(3, conn_at(4 * $urandom_range(15), 300));
+    end
+    drain("buffer pressure");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 300));
+    end
+    drain("buffer pressure read-back");
   endtask
 
   // ==========================================================================
