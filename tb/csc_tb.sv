@@ -3816,6 +3816,8 @@ module csc_tb;
     wait_answers("rejoin, read-back");
     release_entries("rejoin");
 
+    write_pressure();
+
     // entry 22 with stage 1 as a reader: stage 0 and reader 2 share a fill
     // while reader 1 holds every way of the set
     set_share(2'd3, 4'b0111);
@@ -3840,6 +3842,32 @@ module csc_tb;
     if ($test$plusargs("bank_update_pressure") || $test$plusargs("bank_write_race")) begin
       buffer_pressure();
     end
+  endtask
+
+  // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
+  // fourth miss of bank 0 lands in way 0. Bank 0, the owner here, then reads
+  // and writes those lines alone, so its write buffer stays full of way-0
+  // entries and writes merge into entries that are being drained.
+  task automatic write_pressure();
+    logic [19:0] line;
+    core_reset_and_check("write pressure core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 310));
+    end
+    drain("write pressure fill");
+    for (int step = 0; step < 800 && !finished; step++) begin
+      line = conn_at(4 * $urandom_range(15), 310);
+      if (step % 2 == 1) begin
+        send_read(0, line);
+      end else begin
+        send_write(0, line);
+      end
+    end
+    drain("write pressure");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 310));
+    end
+    drain("write pressure read-back");
   endtask
 
   // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
@@ -3914,7 +3942,7 @@ module csc_tb;
     wait (started);
     if (test_name == "workload") begin
       run_workload();
-      workload_owner(2'd3, 4'b0111, 9, 600);
+      workload_owner(2'd3, 4'b0111, 9, 2000);
       workload_owner(2'd2, 4'b1011, 17, 0);
       complete_run();
     end
