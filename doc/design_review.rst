@@ -104,10 +104,10 @@ DR-19  Two core resets toggle the one-bit epoch high     Outstanding marks of fi
        back, so an old beat matches a new                cleared only while both resets are         with beats of both epochs due)
        request with the same staging index.              asserted, and an entry is reused only
                                                          after its old beat arrives.
-DR-20  After a core reset alone the core's      high     The core's copies are reloaded from the    +test=core_reset and             open
-       copies of CTRL and SHARE return to reset          registers after the release, before any    +test=reg_reset (SHARE and CTRL
-       values while the registers still show             lookup port opens.                         changed before the reset)
-       the values software wrote.
+DR-20  After a core reset alone the core's      high     The core's copies are reloaded from the    +test=core_reset (a core reset   closed
+       copies of CTRL and SHARE return to reset          registers after the release, before any    while CTRL.ENABLE is 0) and
+       values while the registers still show             lookup port opens.                         +test=reg_reset (SHARE changed
+       the values software wrote.                                                                   before the reset)
 ====== ======================================== ======== ========================================== ================================ ======
 
 2 Status
@@ -174,9 +174,12 @@ DR-18  open    reg_reset passes the SHARE write racing the register reset at eig
                both resets together, and the sign-off crossing check has not run.
 DR-19  closed  core_reset passes two core resets in a row with beats of both
                earlier epochs held back.
-DR-20  open    core_reset and reg_reset pass for SHARE (owner 0 kept across a
-               core reset). No run resets the core while CTRL.ENABLE is 0, so the
-               reload of CTRL is not yet shown.
+DR-20  closed  core_reset and reg_reset pass for SHARE (owner 0 kept across a
+               core reset). core_reset also resets the core while CTRL.ENABLE is
+               0: with requests waiting, every lk_ready stays low for 100 cycles
+               after INIT_DONE, CTRL reads 0, and lookups resume once ENABLE is
+               written. The case came with commit 931c4fa and passed in
+               sign-off's mutant runs of commit e28026e (mutant run record).
 ====== ======= ===================================================================
 
 One case outside the reviews is open. An update waits while any reader bank's
