@@ -58,4 +58,6 @@ placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
 early_signoff.rst      sign-off's early constraint checks of every placed level
 xcheck.rst             the four-state reset check, passing and failing
+mutants.rst            sign-off's mutant and coverage checks against the
+                       testbench, and the misses its new cases found
 ====================== ======================================================
