@@ -96,4 +96,6 @@ xcheck.rst             the four-state reset check, passing and failing
 layout_checks.rst      utilization, channels, hold-buffer area, SLVT share
                        and outline of every level, and the bad inputs
 scan_shift.rst         scan shift simulation of every chain, and a cut chain
+mutants.rst            sign-off's mutant and coverage checks against the
+                       testbench, and the misses its new cases found
 ====================== ======================================================
