@@ -167,7 +167,7 @@ module csc_top
   logic [NUM_STAGES-1:0]        rsp_err;
   logic [NUM_STAGES*CTX_W-1:0]  rsp_data;
   logic                         core_open_next;
-  logic                         lookup_open_next;
+  logic                         lookup_open;
 
   // The lookup ports open after the core's reset and register reload, while
   // the cache is enabled
@@ -177,7 +177,7 @@ module csc_top
 
   csc_top_lookup u_lookup0 (
     .clk        (clk),
-    .open_next  (lookup_open_next),
+    .open_next  (lookup_open),
     .pin_valid  (lk0_valid),
     .pin_ready  (lk0_ready),
     .bank_valid (lk_valid[0]),
@@ -187,7 +187,7 @@ module csc_top
 
   csc_top_lookup u_lookup1 (
     .clk        (clk),
-    .open_next  (lookup_open_next),
+    .open_next  (lookup_open),
     .pin_valid  (lk1_valid),
     .pin_ready  (lk1_ready),
     .bank_valid (lk_valid[1]),
@@ -197,7 +197,7 @@ module csc_top
 
   csc_top_lookup u_lookup2 (
     .clk        (clk),
-    .open_next  (lookup_open_next),
+    .open_next  (lookup_open),
     .pin_valid  (lk2_valid),
     .pin_ready  (lk2_ready),
     .bank_valid (lk_valid[2]),
@@ -207,7 +207,7 @@ module csc_top
 
   csc_top_lookup u_lookup3 (
     .clk        (clk),
-    .open_next  (lookup_open_next),
+    .open_next  (lookup_open),
     .pin_valid  (lk3_valid),
     .pin_ready  (lk3_ready),
     .bank_valid (lk_valid[3]),
@@ -894,7 +894,7 @@ module csc_top
     .cfg_inval_valid     (cfg_inval_valid),
     .cfg_inval_conn_id   (cfg_inval_conn_id),
     .core_open_next      (core_open_next),
-    .lookup_open_next    (lookup_open_next),
+    .lookup_open         (lookup_open),
     .view_core_request_n (view_core_request_n),
     .view_enable         (view_enable),
     .view_owner          (view_owner),

@@ -44,7 +44,7 @@ module csc_top_config
   output logic        cfg_inval_valid,
   output logic [19:0] cfg_inval_conn_id,
   output logic        core_open_next,
-  output logic        lookup_open_next,
+  output logic        lookup_open,
 
   // Register-side views, steady at every rising edge of clk_reg
   output logic        view_core_request_n,
@@ -91,6 +91,7 @@ module csc_top_config
   logic       status_inval_busy;
 
   logic [3:0] accepted_q;
+  logic       lookup_open_q;
   logic       lookups_closed_q;
   logic [6:0] outstanding_q;
   logic [4:0] quiet_count_q;
@@ -113,7 +114,7 @@ module csc_top_config
       quiet_count_q    <= '0;
     end else begin
       accepted_q       <= lookup_accepted;
-      lookups_closed_q <= ~lookup_open_next;
+      lookups_closed_q <= ~lookup_open_q;
       outstanding_q    <= outstanding_q + count_ones(accepted_q) - count_ones(response_valid);
       if ((|response_valid) || !lookups_closed_q) begin
         quiet_count_q <= '0;
@@ -186,7 +187,13 @@ module csc_top_config
   logic open_q;
 
   assign core_open_next   = core_request_n & reset_n & ~reload_pending_q;
-  assign lookup_open_next = core_open_next & enable_next;
+  // The lookup ports load this flag once more beside their pins, so it
+  // reaches them a cycle later than the core's own open flag
+  always_ff @(posedge clk) begin
+    lookup_open_q <= core_open_next & enable_next;
+  end
+
+  assign lookup_open = lookup_open_q;
 
   always_ff @(posedge clk) begin
     written_enable   <= written_enable_next;

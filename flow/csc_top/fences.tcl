@@ -138,6 +138,17 @@ if {$fill_area > $fill_density * $fill_width * $fill_height} {
 }
 
 # ============================================================================
+# Reset synchronizers
+# ============================================================================
+# Both resets enter at the middle of the south edge, and their assertion is
+# bounded to one core cycle up to each synchronizer's first stage.
+set reset_pin [[$block findBTerm rst_n] getBBox]
+set reset_x   [microns [$reset_pin xMin]]
+port_fence reset_synchronizers \
+  [list [expr {$reset_x - 10.0}] $core_ly [expr {$reset_x + 10.0}] [expr {$core_ly + 6.0}]] \
+  {u_reset.u_core_reset_sync.* u_reset.u_register_reset_sync.*} {rst_n s_axi_aresetn}
+
+# ============================================================================
 # Lookup gates
 # ============================================================================
 # Each port's open flag and gates sit in the strip between the west edge
