@@ -192,6 +192,13 @@ answered owner write 4 of 6), and the retry now drops the word in reader
 banks (commit 719abf2, bank micro-architecture, section 5.3). The conflict
 run passes with the fix.
 
+A second case was found by the testbench's write race on a busy reader
+(core_reset run). An owner update that patched a reader's write-buffer entry
+left an older update of the same line in the pending-update table, and that
+older word later completed over the newer one. The update now replaces a
+pending word of its line as well, and the buffer takes the update after any
+pending word in the same cycle (the core_reset run passes).
+
 One case outside the reviews is open. An update waits while any reader bank's
 dch_ready is low, which the directory does not bound, and no run measures the
 update latency while a reader's inbound queue is full (specification, section

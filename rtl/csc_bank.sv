@@ -1564,17 +1564,17 @@ module csc_bank
       buf_way_next[b]   = buf_way[b];
       buf_data_next[b]  = buf_data[b];
 
-      // update patch, then a pending update completed by the entry
-      if (upd_patch && buf_valid[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
-        buf_data_next[b][CTX_W-1:WORD_W] = upd_word;
-      end
+      // a pending update completed by the entry, then the read-modify-write
+      // result where the entry exists, then an update patch, which is newer
+      // than any word the pending table holds for the same set and way
       if (pend_done && pend_done_match[b]) begin
         buf_data_next[b][CTX_W-1:WORD_W] = pend_word[pend_done_index];
       end
-
-      // read-modify-write result: word 1 where the entry exists
       if (rmw_complete && !rmw_same && rmw_match[b]) begin
         buf_data_next[b][CTX_W-1:WORD_W] = pend_word[rmw_index];
+      end
+      if (upd_patch && buf_valid[b] && (buf_set[b] == upd_set) && (buf_way[b] == upd_way)) begin
+        buf_data_next[b][CTX_W-1:WORD_W] = upd_word;
       end
       if (rmw_new && (rmw_free == WBUF_W'(b))) begin
         buf_valid_next[b] = 1'b1;
@@ -1652,18 +1652,18 @@ module csc_bank
       end
     end
 
-    // a new update, merged with one for the same set and way
-    if (upd_patch && !upd_in_buffer) begin
-      if (upd_pend_match) begin
-        // merged, or made valid again where the entry completes in this cycle
-        pend_valid_next[upd_pend_index] = 1'b1;
-        pend_word_next[upd_pend_index]  = upd_word;
-      end else begin
-        pend_valid_next[upd_pend_free_index] = 1'b1;
-        pend_set_next[upd_pend_free_index]   = upd_set;
-        pend_way_next[upd_pend_free_index]   = upd_way;
-        pend_word_next[upd_pend_free_index]  = upd_word;
-      end
+    // a new update, merged with one for the same set and way; an update that
+    // patches a buffer entry also replaces an older word still pending for
+    // the line, which would otherwise complete over it later
+    if (upd_patch && upd_pend_match) begin
+      // merged, or made valid again where the entry completes in this cycle
+      pend_valid_next[upd_pend_index] = 1'b1;
+      pend_word_next[upd_pend_index]  = upd_word;
+    end else if (upd_patch && !upd_in_buffer) begin
+      pend_valid_next[upd_pend_free_index] = 1'b1;
+      pend_set_next[upd_pend_free_index]   = upd_set;
+      pend_way_next[upd_pend_free_index]   = upd_way;
+      pend_word_next[upd_pend_free_index]  = upd_word;
     end
   end
 

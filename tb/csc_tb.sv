@@ -3839,9 +3839,7 @@ module csc_tb;
     end
     wait_answers("partial join, update");
     release_entries("partial join");
-    if ($test$plusargs("bank_update_pressure") || $test$plusargs("bank_write_race")) begin
-      buffer_pressure();
-    end
+    buffer_pressure();
   endtask
 
   // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
@@ -3874,13 +3872,15 @@ module csc_tb;
   // fourth miss of reader bank 0 lands in way 0. Its reads of those lines
   // leave the macro few idle cycles, so the owner's updates wait in the
   // pending-update table and their read-modify-writes fill the write buffer
-  // with way-0 entries, which later updates patch. With +bank_write_race
-  // bank 0 also writes the lines. Both variants fail on the current RTL
-  // (listed misses), so only those plusargs select them.
+  // with way-0 entries, which later updates patch. Bank 0 also writes the
+  // lines, which once lost an update behind an older pending one. With
+  // +bank_update_pressure it only reads, and the updates then wait longer
+  // than the interface specification allows (a listed miss), so only that
+  // plusarg selects it.
   task automatic buffer_pressure();
     logic [19:0] line;
     bit          with_writes;
-    with_writes = $test$plusargs("bank_write_race");
+    with_writes = !$test$plusargs("bank_update_pressure");
     core_reset_and_check("buffer pressure core reset", RESET_MINIMUM);
     for (int index = 0; index < 64 && !finished; index++) begin
       send_read(0, conn_at(index, 300));
