@@ -362,6 +362,12 @@ r. Its word 1 obeys three rules.
 3. Successive responses of one reader stage to C never return an older owner
    word than an earlier response did.
 
+Rule 1 holds while the reader bank takes its inbound messages as they arrive.
+A reader whose own lookups keep a data macro busy (three cycles in four, for
+example) or whose dch_ready is low delays the updates queued for it, and the
+cache puts no bound on that delay (specification, section 2.2). One such case
+measured 17 cycles.
+
 Between these bounds the order is free. A reader's own write and the owner's
 write can meet in any order. The reader's stored context then has word 0 from
 the reader's write and word 1 from the owner's write, and the reader's write

@@ -158,8 +158,13 @@ An update does wait while a reader bank's dch_ready is low, and the updates
 queued behind it wait with it. A bank lowers dch_ready when its inbound queue
 fills, for example with FILL messages that wait while a chain replays, since
 an UPD behind them cannot pass. The directory puts no bound on that wait, so
-the 11-cycle limit then rests on how soon the reader's queue drains, and no
-testbench run has yet measured the update latency with a reader's queue full.
+the 11-cycle limit then rests on how soon the reader's queue drains. An
+update also waits at the head of a reader's queue while its data macro is
+taken by the reader's own lookups. The testbench's read-only pressure case
+(core_reset with +bank_update_pressure), in which reader bank 0 reads one data
+macro three cycles in four, measured 17 cycles from an owner write to a lookup
+that still returned the older word. It stays out of the listed runs and is an
+open item.
 
 How soon a lookup at a reader's west pin returns the new word follows from
 these counts and is stated in the interface specification, section 6.4.
