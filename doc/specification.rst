@@ -814,7 +814,8 @@ and runs each case as a plusarg run. The runs are listed below.
 Run                Cases
 ================== ==========================================================
 workload           all four stages at one lookup per cycle, owner writes at
-                   the line-rate share, a same-way mix, power activity
+                   the line-rate share, a same-way mix, power activity, and
+                   the mix again with the owner at stage 3 and at stage 2
 write_read         back-to-back requests to one connection, write then read at
                    1 to 4 cycles on every stage
 miss_chain         misses, chaining, hit under miss, more misses than miss
@@ -836,7 +837,11 @@ backpressure       fill_ready and mem_ready held low while misses and dirty
 core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
                    armed ECC injection cancelled, an access in the first cycle
-                   after it
+                   after it, a reset while CTRL.ENABLE is 0, chosen fill
+                   tracker entries and all 32 in use, directory victims in
+                   every way, CONN_INVAL against fills, reader joins around
+                   REFRESH, and owner updates racing a reader's writes while
+                   its data macro is busy
 reg_reset          s_axi_aresetn alone in mid-traffic after SHARE was changed,
                    an AXI access in the first cycle after it, a SHARE write
                    racing the reset's assertion at eight offsets, a core reset
@@ -845,7 +850,7 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of the run on commit 8ef89ce.
+measured values are those of the run on commit 4982345.
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
