@@ -35,19 +35,21 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | bank +28.6 ps, directory +28.0 ps, top -121.7 ps at placement (ideal clocks); routed bank +7.9 ps at sign-off | f59faea, placement in CI; c675dd4, runs/route_csc_bank.rst |
-| Hold at SS and FF | >= 0 ps | routed bank -5.2 ps at SS, -12.0 ps at FF on lookup inputs; other levels not routed | c675dd4, runs/route_csc_bank.rst |
-| Hit latency | <= 9 cycles | 6 | 5f6ef18, testbench workload run |
-| Shared-word update latency | <= 11 cycles | 8 | 5f6ef18, testbench workload run |
-| Hit lookups per stage per cycle | >= 1.0 | 1.000 | 5f6ef18, testbench workload run |
-| Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | bank alone 251 to 291 ps at SS; top not built | c675dd4, runs/route_csc_bank.rst |
-| Skew, flat over the core domain | <= 100 ps | bank alone 40 ps at SS; flat run not written | c675dd4, runs/route_csc_bank.rst |
-| Hold-buffer area | < 10% of cell area | bank 1.70% | c675dd4, runs/route_csc_bank.rst |
-| SLVT share | <= 32% of cells | bank 16.4% routed; 8.8 to 13.5% placed | c675dd4 and 11b834f, runs/ |
-| Outline | 1.5:1, long side north-south | 399.7 x 599.7 um | f59faea, placement in CI |
-| Utilization per partition | 54% | bank 56.4%, directory 55.3% | 5f6ef18 and 11b834f, floorplan check |
-| Static IR drop | 0.5% per partition, 2.5% top | not run |  |
-| Cells | about 109,000 placed | synthesized bank 48,797 (x4), directory 20,882, top 19,557 | 5f6ef18 and 11b834f, synthesis |
+| Core clock, setup at SS | 943 ps | placed, ideal clocks: bank +6.8 ps, directory +28.2 ps, top +29.5 ps; routed at sign-off: bank -1.8 ps (cecb262), directory -1.2 ps (23ee7e9) | 38ab239, runs/placement.rst section 7; runs/route_csc_bank.rst section 8; runs/route_csc_dir.rst |
+| Hold at SS and FF | >= 0 ps | routed at sign-off: bank -1.0 ps at FF (cecb262), directory -0.4 ps at FF (23ee7e9); top not routed | runs/route_csc_bank.rst, runs/route_csc_dir.rst |
+| Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run |
+| Shared-word update latency | <= 11 cycles | 8 (workload); 17 with a reader's data macro busy three cycles in four (listed miss) | 4982345, workload run; fcf688e, core_reset +bank_update_pressure |
+| Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
+| Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | bank alone 273 to 296 ps, directory alone 276 to 288 ps at SS; top not routed | cecb262 and 23ee7e9, route records |
+| Skew, flat over the core domain | <= 100 ps | flat run written (make flat-timing), not run: top not routed | 641f210 |
+| Hold-buffer area | < 10% of cell area | bank 3.09%, directory 3.85% | cecb262 and 23ee7e9, route records |
+| SLVT share | <= 32% of cells | bank 9.9%, directory 14.4% routed; top 14.0% placed | route records; runs/layout_checks.rst |
+| Outline | 1.5:1, long side north-south | 419.5 x 629.4 um (ratio 1.500) | 96bd67f, make layout-metrics |
+| Utilization per partition | 54% | placed: bank 56.4%, directory 55.2% | runs/layout_checks.rst |
+| Static IR drop | 0.5% per partition, 2.5% top | not run; bump points generated (38 um per rail) | c054387, make bumps |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 16, bank 23 / 17, top 24 / 16 | e28026e and fcf688e, runs/mutants.rst |
+| Coverage, lines / branches | 90% | directory 97.2 / 96.4%, bank 100 / 99.7%, top 99.2 / 98.5% | fcf688e, runs/mutants.rst |
+| Cells | about 109,000 placed | synthesized bank 48,835 (x4), directory 20,933, top 21,489 | 574fc18, synthesis |
 | Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 73 to 99 s; 3,614,896 states in 65 s | 5bde96a, make model |
 
 ## Building and checking
@@ -55,19 +57,24 @@ in `runs/` (table of runs in `runs/README.rst`).
 The test command of continuous integration is `make ci` (run by `.ci/run`).
 It runs the sign-off command's source checks (lock, design, bench and mutants)
 at every level, the four-state reset check, synthesis and placement of every
-level, the equivalence check of the placed stage bank, the floorplan check of
-every level and sign-off's early constraint checks on every placed level, and
-ends with a `N passed, N failed` line.
+level, the equivalence check of the placed stage bank, the floorplan check,
+the layout metrics and the scan shift simulation of every level (each with its
+failing inputs), sign-off's early constraint checks on every placed level and
+the partitions' placed views, and ends with a `N passed, N failed` line.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
+| `make signoff` | every level routed to GDS, flat timing, the project's checks on the routed layouts and the whole sign-off of each level |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
 | `make xcheck` | four-state simulation: every control output known after reset |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of csc_bank, csc_dir or csc_top |
-| `make check-floorplan-LEVEL` | the placed design held to the floorplan and scan targets |
+| `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route and the final layout with its GDS |
+| `make routed-views-LEVEL` | a routed partition's LEF and timing views at SS, TT and FF, one corner a session |
+| `make flat-timing` | the top timed flat with every partition's routed netlist and parasitics |
+| `make check-floorplan-LEVEL`, `make layout-metrics`, `make scan-shift` | the project's own layout and scan checks |
+| `make bumps` | the top's bump feed points for sign-off's drop check |
 | `make equivalence-bank-placed` | the placed stage bank proved equal to its RTL |
-| `make views-csc_bank`, `make views-csc_dir` | the partitions' LEF and timing views at SS, TT and FF |
 
 `build/` holds every result and is rebuilt from committed files; it may be a
 link to a cache folder. Stages are redone when the content of their inputs
