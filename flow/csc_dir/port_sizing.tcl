@@ -139,10 +139,11 @@ proc hold_through {buffer corner} {
   list $slack $delay
 }
 
-# Hold buffers right at an input port, on setup misses, are taken out where
-# hold behind them keeps the floor at every corner without them. The buffer
-# tools keep every buffer on a port net, so the loads are moved by hand.
-proc remove_port_hold_buffers {floor} {
+# Hold buffers on setup misses are taken out where hold behind them keeps the
+# floor at every corner without them, with ports_only those right at an input
+# port. The buffer tools keep every buffer on a port net, so the loads are
+# moved by hand.
+proc remove_port_hold_buffers {floor {ports_only 1}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach end [setup_misses] {
@@ -160,7 +161,7 @@ proc remove_port_hold_buffers {floor} {
   foreach name $candidates {
     set buffer [$block findInst $name]
     set input  [[$buffer findITerm A] getNet]
-    if {![llength [$input getBTerms]]} continue
+    if {$ports_only && ![llength [$input getBTerms]]} continue
     set keep 0
     foreach corner $::env(CORNERS) {
       lassign [hold_through $name $corner] slack delay
@@ -190,4 +191,79 @@ proc remove_port_hold_buffers {floor} {
   puts [format "Port hold buffers removed: %d of %d, setup %.1f ps, hold %.1f ps" $removed [llength $candidates] \
           [sta::worst_slack -max] [sta::worst_slack -min]]
   return $removed
+}
+
+# ============================================================================
+# Port references of each corner
+# ============================================================================
+# Sign-off times each corner in a session of its own, where the port delays
+# count from the register nearest that corner's mean clock arrival. With both
+# corners loaded the constraints pick one register for both, and the port
+# windows read 1 to 3 ps off. Setup delays therefore count from the slow
+# corner's register and hold delays from the fast corner's.
+proc corner_references {clock} {
+  set nearest [dict create]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set ranked {}
+    dict for {pin time} $pins {
+      lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin]]
+    }
+    dict set nearest $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  }
+
+  set written [file join $::env(RESULTS_DIR) eco_port_delays.sdc]
+  write_sdc $written
+  set channel [open $written]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay .* -(max|min) } $line -> kind bound]} continue
+    set corner [expr {$bound eq "max" ? "slow" : "fast"}]
+    regsub { -add_delay} $line {} line
+    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line \
+      "-reference_pin \[get_pins \{[dict get $nearest $corner]\}\]" line
+    eval $line
+  }
+  return $nearest
+}
+
+# ============================================================================
+# Later capture clocks
+# ============================================================================
+# A register on a setup miss that has hold to spare at every corner is
+# clocked later, from a buffer of its own on its leaf net. The slot
+# registers of the update queue have 550 ps of setup slack behind them, so
+# only the hold of their own inputs limits the shift. A BUFx3 in SLVT moved
+# the edge by 9 to 13 ps at SS and took up to 17 ps of hold at SS and 11 ps
+# at FF, hence the spare asked for.
+proc delay_capture_clocks {cell hold_spare} {
+  set groups [dict create]
+  foreach end [setup_misses] {
+    set data [$end pin]
+    set register [$data instance]
+    if {$register eq "NULL"} continue
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {![llength $clock_pin]} continue
+    set spare 1
+    dict for {corner floor} $hold_spare {
+      set path [lindex [find_timing_paths -path_delay min -to $data -corner $corner] 0]
+      if {[$path slack] * 1e12 < $floor} {
+        set spare 0
+      }
+    }
+    if {$spare} {
+      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+
+  set count 0
+  dict for {net pins} $groups {
+    insert_buffer -load_pins $pins -buffer_cell $cell \
+      -buffer_name capture_clock_buffer_$count -net_name capture_clock_net_$count
+    incr count [llength $pins]
+  }
+  puts [format "Later capture clocks: %d registers on %d leaf nets, setup %.1f ps, hold %.1f ps" $count \
+          [dict size $groups] [sta::worst_slack -max] [sta::worst_slack -min]]
+  return $count
 }
