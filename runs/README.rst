@@ -66,6 +66,11 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                   -7.5 (flow)  -113.4 (flow) at FF
 23ee7e9  csc_dir   GDS (port      -1.2 (s/o)   -2.6 (s/o)    -0.4   0         0     3,725.0      route_csc_dir.rst
                    ECO)           -3.1 (flow)  -32.5 (flow)  at FF
+713a6ce  csc_dir   GDS (port      -6.0 (s/o)   -68.5 (s/o)   +1.7   0         0                  route_csc_dir.rst,
+                   ECO, new       -8.1 (flow)  -99.8 (flow)  at FF                                  section 8
+                   chains)
+7ebd06f  csc_dir   GDS (port ECO  -2.3 (s/o)   -6.0 (s/o)    +1.3   0         0     3,765.6      route_csc_dir.rst,
+                   per corner)    -1.8 (flow)  -2.7 (flow)   at FF                                  sections 8 and 9
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -78,7 +83,8 @@ each change, and what failed or was not run.
 Record                 Contents
 ====================== ======================================================
 route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
-route_csc_dir.rst      clock tree, routing, GDS, routed views and sign-off timing of the directory
+route_csc_dir.rst      clock tree, routing, GDS, routed views, sign-off timing and layout
+                       checks of the directory
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input

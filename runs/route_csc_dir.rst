@@ -281,9 +281,117 @@ the extracted parasitics and the constraints without ``set_driving_cell``
 of ``build/flow/views``.
 
 Sign-off's layout checks (placement, macros, grid, routing, antenna, drc and
-lvs) were not run, because the timing run did not pass. The placement record
+lvs) were not run on this layout. They were run on the layout of section 8
+(section 9). The placement record
 describes the placement with the 6.32 um fence. With the fence of 8.42 um the
 placement reaches +33.9 ps at SS, the floorplan check (``make
 check-floorplan-csc_dir``) passes with no miss, and sign-off's early run on
 the placed DEF passes lock, placement, exceptions, constrained and sdc. No
 flat timing with the top was run.
+
+8 Port ECO timed per corner
+===========================
+
+The directory was routed again from commit 713a6ce, with the scan chains
+that now enter and leave each fence once. Placement read +36.2 ps at SS. With
+the port ECO of section 4 the routed layout read setup -8.1 ps at SS (TNS
+-99.8 ps) and hold +1.5 ps at FF in the flow's timing, and sign-off's slack
+check gave setup -6.0 ps on 59 endpoints (68.5 ps in all) with hold met
+(+1.7 ps at FF). The ECO was then changed in three ways, all in the fill step
+(``flow/csc_dir/eco_ports.tcl``, ``flow/csc_dir/port_sizing.tcl``).
+
+The port budgets count from the register nearest the mean clock arrival.
+With both corners in one session the constraints pick one register for both
+corners, and sign-off picks one at each corner. After the first routing pass
+the ECO therefore writes its constraints out and reads the port delays back
+with the slow corner's register for setup and the fast corner's for hold.
+The flow's slack then equals that of a session with one corner loaded.
+
+The ECO took out hold buffers only where they sat right at a port. The
+worst miss had 17.1 ps of hold at FF behind a buffer between the logic and
+the register, which took 21 ps of setup at SS:
+
+::
+
+   dupd_conn_id[13] (in)                             1068.6
+   input426/Y (BUFx6f_ASAP7_75t_SL)          27.4    1096.0   (16 loads)
+   _27542_/Y (AO32x2_ASAP7_75t_SL)           59.6    1155.6
+   hold8681/Y (BUFx3_ASAP7_75t_SL)           21.4    1177.0
+                                                       -8.1   slack (VIOLATED)
+
+Hold buffers anywhere on a miss now come out where hold keeps 4 ps at both
+corners without them. Cells are not sized in that pass, because sizing also
+routes the port nets again, and their new wires cost about 4 ps of setup in
+a trial.
+
+The slot registers of the update queue have about 550 ps of setup slack
+behind them. A slot register on a miss with at least 20 ps of hold at SS and
+14 ps at FF gets its clock from a BUFx3 in SLVT of its own on its leaf net.
+Four registers qualified (``slot_conn_id[11][8]``, ``[0][8]``, ``[2][17]``
+and ``slot_word[12][48]``). Their clock arrives up to 314.4 ps at SS without
+derates, 26 ps after the latest of the other registers and outside the
+budget of 280 +/- 10 ps. The ECO's own log of commit 7ebd06f:
+
+::
+
+   Nets routed again: 129
+   Extracted: setup -9.8 ps, hold 2.2 ps
+   Port hold buffers removed: 4 of 100, setup -9.8 ps, hold 2.2 ps
+   Sizing pass 1: 126 misses, setup -4.7 ps, hold 2.0 ps
+   Later capture clocks: 4 registers on 4 leaf nets, setup -2.0 ps, hold 2.0 ps
+   Nets routed again: 8
+   Extracted: setup -1.8 ps, hold 2.1 ps
+   Hold sizing: 0 misses, setup -1.8 ps, hold 2.1 ps
+
+The figures before and after are listed below. "Before" is the route of
+commit 713a6ce with the ECO of section 4, "after" that of commit 7ebd06f.
+The flow's figures come from ``make final-csc_dir FLOW_THREADS=4``, and
+sign-off's from ``signoff run signoff/csc_dir.toml --only slack -j 4`` before
+and ``--only slack,electrical,clocks -j 4`` after.
+
+============================ ================== ==================
+Figure                       Before             After
+============================ ================== ==================
+Flow setup WNS / TNS at SS   -8.1 / -99.8 ps    -1.8 / -2.7 ps
+Flow hold WNS at SS / FF     +7.4 / +1.5 ps     +6.4 / +2.1 ps
+Sign-off setup WNS at SS     -6.0 ps            -2.3 ps
+                             (59 endpoints)     (9 endpoints)
+Sign-off setup TNS at SS     -68.5 ps           -6.0 ps
+Sign-off hold WNS at FF      +1.7 ps            +1.3 ps
+Sign-off hold WNS at SS      +5.0 ps            +4.5 ps
+Mean arrival at SS / FF      not read           284.2 / 155.4 ps
+Clock skew / port skew       not read           25.5 / 20.3 ps
+Clock slew at TT             not read           50.7 ps
+============================ ================== ==================
+
+Four trials were not kept. Per-corner references from the first pass on
+routed 229 nets and read -10.7 ps after them, against -9.8 ps. A setup aim
+of 2 ps in the last passes put five registers on later clocks and ended at
+-2.7 ps in the flow. Swapping a leaf buffer to RVT (``clkbuf_leaf_71_clk``)
+moved all 45 of its registers, 7.9 ps later at FF, and took hold to -4.0 ps.
+Last swaps that aim at 2 ps of setup and take port hold down to 1.5 ps read
+-0.4 ps on 3 endpoints and hold +1.5 ps at both corners in the flow. They
+were not run through sign-off, and were not kept because they narrow every
+port hold margin while one endpoint (``slot_conn_id[3][11]``) still has no
+cell that meets both checks (RVT -0.4 ps setup and +4.0 ps hold at FF, LVT
++14.1 ps and +0.5 ps). The cut layers' resistance, which sign-off sets
+before its extraction, changed none of the flow's figures when the ECO set
+it too.
+
+Setup at SS still misses on 9 endpoints in sign-off, by up to 2.3 ps, all
+on port inputs: four update-queue slots (``dupd_conn_id[0]``, ``[11]``,
+``dupd_word[31]``, ``[24]``), two request-queue inputs and three
+configuration registers (``cfg_inval_conn_id[10]``, ``[4]``,
+``cfg_readers[0]``). Sign-off extracts a database read back from the DEF, and
+reads the same paths up to 2 ps apart from the flow in either direction
+(the net of ``clkbuf_2_1__f_clk`` is 34.5 fF there and 39.6 fF in the flow).
+The worst is ``dupd_conn_id[0]`` into ``slot_conn_id[8][0]``, whose AND-OR
+cell reads setup -1.8 ps and hold +5.2 ps at FF in RVT but +11.6 ps and
++1.6 ps in LVT, so no single swap keeps the hold margin of 2 ps:
+
+::
+
+   dupd_conn_id[0] (in)                                   1.0758
+   input422/Y (BUFx24_ASAP7_75t_SL)          0.0293    1.1051   (16 loads)
+   _27729_/Y (AO32x1_ASAP7_75t_R)            0.0569    1.1620
+                                                      -0.0023   slack (VIOLATED)
