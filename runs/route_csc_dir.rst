@@ -395,3 +395,42 @@ cell reads setup -1.8 ps and hold +5.2 ps at FF in RVT but +11.6 ps and
    input422/Y (BUFx24_ASAP7_75t_SL)          0.0293    1.1051   (16 loads)
    _27729_/Y (AO32x1_ASAP7_75t_R)            0.0569    1.1620
                                                       -0.0023   slack (VIOLATED)
+
+9 Layout checks
+===============
+
+Sign-off's layout and deck checks were run on the final DEF and GDS of
+commit 7ebd06f, each with its own output folder, after
+``make routed-views-csc_dir FLOW_THREADS=4``:
+
+::
+
+   signoff run signoff/csc_dir.toml --only placement,macros,grid,routing,antenna -j 4 \
+     --out build/signoff/dir_layout
+   signoff run signoff/csc_dir.toml --only drc,lvs -j 4 --out build/signoff/dir_decks
+
+Every check that applies passes, as listed below.
+
+========== ========= ============================================================
+Check      Result    Lines of the report
+========== ========= ============================================================
+placement  pass      0 cells unplaced or outside the die, check_placement clean,
+                     every cell within 12.42 um of a tap (at most 30)
+macros     pass      0 overlaps, 0 macros off the 0.001 um grid, the SRAM's LEF,
+                     Liberty and model agree
+grid       pass      VDD and VSS fed, 0 pins or shapes cut off
+routing    pass      0 of 25,838 signal nets open, 0 shorts, 0 router markers,
+                     no net above M6
+antenna    n/a       the kit has no antenna rules
+drc        pass      36 of the die's 133 windows (748 s); 16,585 markers in 9
+                     rules that stock blocks also break are not judged
+lvs        pass      7 of 7 items (103 s); metal and vias traced to the cells'
+                     pins, the SRAM taken as its LEF pins
+========== ========= ============================================================
+
+The placed cells number 24,960 with 3,765.6 um2 of cell area, and
+utilization is 57.3% of the 11,557 um2 core. The signal wires are 204,323 um
+long with 292,275 vias. The routed views read the clock to ``dch_valid[0]``
+as 373, 264 and 202 ps at the three corners. The drc check reads only the
+windows it draws, so the other 97 windows of the die were not checked. The
+SRAM has no layout, so drc and lvs take it as its LEF pins only.
