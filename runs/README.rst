@@ -75,6 +75,11 @@ c02d767  csc_bank  placement      +23.6        0                    0           
                                   -0.7 (flow)  -1.4 (flow)   at FF                               section 8
 cecb262  csc_bank  GDS            -1.8 (s/o)   -2.4 (s/o)    -1.0   0         0     8,746.5      route_csc_bank.rst,
                                   -0.1 (flow)  -0.1 (flow)   at FF                               section 8
+713a6ce  csc_dir   GDS (port      -6.0 (s/o)   -68.5 (s/o)   +1.7   0         0                  route_csc_dir.rst,
+                   ECO, new       -8.1 (flow)  -99.8 (flow)  at FF                                  section 8
+                   chains)
+7ebd06f  csc_dir   GDS (port ECO  -2.3 (s/o)   -6.0 (s/o)    +1.3   0         0     3,765.6      route_csc_dir.rst,
+                   per corner)    -1.8 (flow)  -2.7 (flow)   at FF                                  sections 8 and 9
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -87,7 +92,8 @@ each change, and what failed or was not run.
 Record                 Contents
 ====================== ======================================================
 route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
-route_csc_dir.rst      clock tree, routing, GDS, routed views and sign-off timing of the directory
+route_csc_dir.rst      clock tree, routing, GDS, routed views, sign-off timing and layout
+                       checks of the directory
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
