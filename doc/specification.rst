@@ -158,8 +158,13 @@ An update does wait while a reader bank's dch_ready is low, and the updates
 queued behind it wait with it. A bank lowers dch_ready when its inbound queue
 fills, for example with FILL messages that wait while a chain replays, since
 an UPD behind them cannot pass. The directory puts no bound on that wait, so
-the 11-cycle limit then rests on how soon the reader's queue drains, and no
-testbench run has yet measured the update latency with a reader's queue full.
+the 11-cycle limit then rests on how soon the reader's queue drains. An
+update also waits at the head of a reader's queue while its data macro is
+taken by the reader's own lookups. The testbench's read-only pressure case
+(core_reset with +bank_update_pressure), in which reader bank 0 reads one data
+macro three cycles in four, measured 17 cycles from an owner write to a lookup
+that still returned the older word. It stays out of the listed runs and is an
+open item.
 
 How soon a lookup at a reader's west pin returns the new word follows from
 these counts and is stated in the interface specification, section 6.4.
@@ -809,7 +814,8 @@ and runs each case as a plusarg run. The runs are listed below.
 Run                Cases
 ================== ==========================================================
 workload           all four stages at one lookup per cycle, owner writes at
-                   the line-rate share, a same-way mix, power activity
+                   the line-rate share, a same-way mix, power activity, and
+                   the mix again with the owner at stage 3 and at stage 2
 write_read         back-to-back requests to one connection, write then read at
                    1 to 4 cycles on every stage
 miss_chain         misses, chaining, hit under miss, more misses than miss
@@ -831,7 +837,11 @@ backpressure       fill_ready and mem_ready held low while misses and dirty
 core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
                    armed ECC injection cancelled, an access in the first cycle
-                   after it
+                   after it, a reset while CTRL.ENABLE is 0, chosen fill
+                   tracker entries and all 32 in use, directory victims in
+                   every way, CONN_INVAL against fills, reader joins around
+                   REFRESH, and owner updates racing a reader's writes while
+                   its data macro is busy
 reg_reset          s_axi_aresetn alone in mid-traffic after SHARE was changed,
                    an AXI access in the first cycle after it, a SHARE write
                    racing the reset's assertion at eight offsets, a core reset
@@ -840,7 +850,7 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of the run on commit 8ef89ce.
+measured values are those of the run on commit 4982345.
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition

@@ -300,6 +300,7 @@ module csc_tb;
   bit           present [int];
   int           open_requests [int];
   bit           noisy [int];
+  bit           reader_context [int];
   bit           conn_touched [int];
   bit           stage_touched [int];
   int           set_conns [SETS];
@@ -405,6 +406,7 @@ module csc_tb;
     present.delete();
     open_requests.delete();
     noisy.delete();
+    reader_context.delete();
     conn_touched.delete();
     stage_touched.delete();
     shared_edge.delete();
@@ -443,6 +445,9 @@ module csc_tb;
     entry.opcode = opcode;
     entry.accepted = edge_count;
     entry.reader = is_reader(stage);
+    if (entry.reader) begin
+      reader_context[key] = 1'b1;
+    end
     entry.serial = serial_count++;
     entry.data_rule = DATA_CONTEXT;
     entry.version = -1;
@@ -717,7 +722,9 @@ module csc_tb;
   longint stale_release_edge = 0;
   int     mem_ready_percent = 80;
   bit     mem_ready_forced_low = 1'b0;
+  bit     beat_held [int];
   longint fill_requests = 0;
+  int     fill_requests_of [int];
   longint write_backs = 0;
   longint stale_beats_returned = 0;
   int     epoch_seen = -1;
@@ -759,6 +766,10 @@ module csc_tb;
         fail($sformatf("fill request tag %02h: reset epoch changed without a core reset", mem_tag));
       end
       index_outstanding[mem_tag[5:0]] = 1'b1;
+      if (!fill_requests_of.exists(int'(mem_conn_id))) begin
+        fill_requests_of[int'(mem_conn_id)] = 0;
+      end
+      fill_requests_of[int'(mem_conn_id)]++;
       entry.tag = mem_tag;
       entry.conn = mem_conn_id;
       entry.data = memory_beat(mem_conn_id);
@@ -779,7 +790,9 @@ module csc_tb;
             fail($sformatf("write-back of conn %05h slot %0d: bits above the context are not zero",
                            mem_conn_id, stage));
           end
-          version = version_index(key, slot, is_reader(stage));
+          // a line cached while the stage was a reader keeps that word 1
+          // after a change of SHARE
+          version = version_index(key, slot, is_reader(stage) || reader_context.exists(key));
           if (version < 0) begin
             fail($sformatf("write-back of conn %05h slot %0d: %028h is no context this stage held since the core reset",
                            mem_conn_id, stage, slot));
@@ -867,7 +880,7 @@ module csc_tb;
     end
 
     // every lk_ready rises within INIT_LIMIT cycles of the core release
-    if (core_release_edge >= 0 && judging) begin
+    if (core_release_edge >= 0 && judging && core_enable) begin
       for (int stage = 0; stage < NUM_STAGES; stage++) begin
         if (!ready_seen[stage] && lk_ready[stage] === 1'b1) begin
           ready_seen[stage] = 1'b1;
@@ -968,7 +981,8 @@ module csc_tb;
         candidates.delete();
         for (int index = 0; index < beats.size(); index++) begin
           if (beats[index].due <= edge_count
-              && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)) begin
+              && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)
+              && !(!beats[index].stale && beat_held.exists(int'(beats[index].conn)))) begin
             candidates.push_back(index);
           end
         end
@@ -1429,9 +1443,11 @@ module csc_tb;
   // ==========================================================================
   // Run: workload
   // ==========================================================================
+  int workload_tag = 1;
+
   function automatic logic [19:0] workload_conn(int index);
     // sixteen sets, four connections each, so that every way is in use
-    return conn_at(16 + 9 * (index % 16), 1 + index / 16);
+    return conn_at(16 + 9 * (index % 16), workload_tag + index / 16);
   endfunction
 
   function automatic logic [19:0] workload_pick();
@@ -1527,6 +1543,96 @@ module csc_tb;
     $display("FIGURE lookups_per_cycle %0.3f", lowest);
     $display("FIGURE hit_latency_max %0d", hit_latency_max);
     $display("FIGURE update_latency_max %0d", update_latency_max);
+  endtask
+
+  // The same mix with the owner at stage 3 and then at stage 2, so that banks
+  // 0 and 1 take updates as readers. The connections are fresh, because a
+  // change of SHARE moves no data.
+  task automatic workload_owner(logic [1:0] owner, logic [3:0] readers, int tag, int window);
+    logic [19:0] probe;
+    logic [19:0] conn;
+    logic [19:0] neighbour;
+    set_share(owner, readers);
+    workload_tag = tag;
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, workload_conn(index));
+      end
+    end
+    drain("workload owner fill");
+
+    // fills that only the owner and one reader wait for, in sets whose every
+    // way the other readers hold
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(int'(owner), conn_at(16 + 9 * index, tag + 4));
+      send_read((int'(owner) + 2) % NUM_STAGES, conn_at(16 + 9 * index, tag + 4));
+    end
+    drain("workload owner partial fills");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_write(int'(owner), conn_at(16 + 9 * index, tag + 4));
+    end
+    cycles(12);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, workload_conn(index));
+      end
+    end
+    drain("workload owner partial fills, read-back");
+
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      workload_stage_ops(stage, window);
+    end
+    drain("workload owner window");
+
+    // every reader writes a line of an odd set 0 to 12 cycles after the
+    // owner's write, so that the update meets the write in the buffer, in
+    // the pending-update table and in the read-modify-write
+    for (int offset = 0; offset <= 12 && window > 0 && !finished; offset++) begin
+      conn = conn_at(161 + 2 * offset, tag + 5);
+      neighbour = conn_at(161 + 2 * offset, tag + 6);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+        send_read(stage, neighbour);
+      end
+      drain("workload owner reader writes warm-up");
+      send_write(int'(owner), conn);
+      for (int step = 0; step < 16 && !finished; step++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          if (readers[stage] && stage != int'(owner)) begin
+            if (step == offset) begin
+              send_write(stage, conn);
+            end else begin
+              send_read(stage, neighbour);
+            end
+          end
+        end
+      end
+      cycles(30);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn);
+      end
+      drain("workload owner reader writes");
+    end
+
+    for (int probe_index = 0; probe_index < window / 50 && !finished; probe_index++) begin
+      probe = workload_conn($urandom_range(63));
+      for (int step = 0; step < 24 && !finished; step++) begin
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          if (stage == int'(owner)) begin
+            if (step == 4) begin
+              send_write(stage, probe);
+            end else begin
+              send_read(stage, workload_pick());
+            end
+          end else if (readers[stage]) begin
+            send_read(stage, probe);
+          end else begin
+            send_read(stage, workload_pick());
+          end
+        end
+      end
+    end
+    drain("workload owner probes");
   endtask
 
   // ==========================================================================
@@ -1706,6 +1812,7 @@ module csc_tb;
       end
     end
     drain("miss_chain owner burst");
+    run_fill_count();
     check_counters("miss_chain");
   endtask
 
@@ -1771,6 +1878,7 @@ module csc_tb;
       end
     end
     drain("conflict random");
+    run_directory_victims();
     check_counters("conflict");
   endtask
 
@@ -1783,10 +1891,9 @@ module csc_tb;
     end
   endtask
 
-  task automatic conn_inval(logic [19:0] conn, bit quiet);
+  task automatic wait_inval(logic [19:0] conn);
     logic [31:0] status;
     int          polls;
-    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
     polls = 0;
     do begin
       read_register(REG_STATUS, status);
@@ -1795,6 +1902,11 @@ module csc_tb;
     if (status[1] !== 1'b0) begin
       fail($sformatf("STATUS.INVAL_BUSY stays set after CONN_INVAL of %05h", conn));
     end
+  endtask
+
+  task automatic conn_inval(logic [19:0] conn, bit quiet);
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    wait_inval(conn);
     if (quiet) begin
       forget_everywhere(conn);
     end
@@ -1908,6 +2020,7 @@ module csc_tb;
     cycles(10);
     conn_inval(conn, 1'b0);
     drain("CONN_INVAL under traffic");
+    run_inval_against_fills();
     check_counters("evict_inclusion");
     run_directory();
   endtask
@@ -2733,6 +2846,46 @@ module csc_tb;
     drain("after resets");
     check_counters("core_reset");
     shared_owner_check("owner after resets");
+    core_reset_disabled();
+  endtask
+
+  // A core reset while CTRL.ENABLE is 0 (DR-20): the core's copy reloads
+  // from the register, so the lookup ports stay closed after the sets are
+  // cleared, with requests waiting, until ENABLE is written again
+  task automatic core_reset_disabled();
+    logic [31:0] status;
+    int          polls;
+    write_register(REG_CTRL, 32'd0, AXI_OKAY);
+    reg_enable = 1'b0;
+    core_enable = 1'b0;
+    lookups_blocked_after = edge_count + 7;
+    random_traffic(20, 32, 0, 0);
+    core_reset(RESET_MINIMUM);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      send_read(stage, conn_at(250, 1 + stage));
+    end
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 100);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0) begin
+      fail($sformatf("disabled core reset: STATUS %08h, expected INIT_DONE and the core out of reset", status));
+    end
+    cycles(100);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      if (lk_ready[stage] !== 1'b0) begin
+        fail($sformatf("lk%0d_ready is high after a core reset while ENABLE is 0", stage));
+      end
+    end
+    check_register(REG_CTRL, 32'd0, 32'hFFFF_FFFF);
+    write_register(REG_CTRL, 32'd1, AXI_OKAY);
+    reg_enable = 1'b1;
+    core_enable = 1'b1;
+    lookups_blocked_after = -1;
+    drain("disabled core reset");
+    shared_owner_check("owner after a disabled core reset");
+    tracker_entry_cases();
   endtask
 
   // ==========================================================================
@@ -3257,7 +3410,499 @@ module csc_tb;
       drain("owner drop against a fill");
     end
     use_random_links();
+    run_reader_fills();
     check_counters("fill races");
+  endtask
+
+  // ==========================================================================
+  // Run: conflict, continued (directory victims behind outstanding fills)
+  // ==========================================================================
+  // Directory ways 0 to k-1 wait for fills when a ninth connection needs a
+  // way, so the directory's victim is way k. The owner and both readers hold
+  // the victim, whose tag is odd, and must drop it, so the owner's next write
+  // and the readers' reads of it miss and return the owner's word.
+  function automatic int victim_holder(int way);
+    return (way < WAYS) ? 0 : 3;
+  endfunction
+
+  task automatic run_directory_victims();
+    logic [19:0] victim;
+    int          set;
+
+    for (int victim_way = 2; victim_way < DIR_WAYS && !finished; victim_way++) begin
+      set = 56 + victim_way;
+      victim = conn_at(set, 1);
+
+      // ways 0 to k-1, then the victim, then the rest of the set
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_read(victim_holder(way), conn_at(set, 2 + way));
+      end
+      drain("directory victim ways below");
+      for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, victim);
+      end
+      drain("directory victim held");
+      for (int way = victim_way + 1; way < DIR_WAYS && !finished; way++) begin
+        send_read((way <= victim_way + 3) ? 2 : 0, conn_at(set, 2 + way));
+      end
+      drain("directory victim ways above");
+
+      // free ways 0 to k-1 and refill them with fills held outstanding
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_evict(victim_holder(way), conn_at(set, 2 + way));
+      end
+      drain("directory victim ways freed");
+      use_fixed_links(150);
+      for (int way = 0; way < victim_way && !finished; way++) begin
+        send_read(victim_holder(way), conn_at(set, 10 + way));
+      end
+      cycles(30);
+      send_read(1, conn_at(set, 20));
+      drain("directory victim evicted");
+      use_random_links();
+
+      send_write(1, victim);
+      cycles(12);
+      send_read(2, victim);
+      send_read(3, victim);
+      drain("directory victim read-back");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: evict_inclusion, continued (CONN_INVAL against fills)
+  // ==========================================================================
+  task automatic run_inval_against_fills();
+    logic [31:0] status;
+    logic [19:0] conn;
+    logic [19:0] neighbour;
+    logic [19:0] filling;
+
+    // CONN_INVAL waits while a fill of its connection is outstanding; the DMA
+    // engine holds the reader's beat back for 100 cycles after the write
+    conn = conn_at(56, 1);
+    send_read(1, conn);
+    send_read(3, conn);
+    drain("CONN_INVAL against a fill warm-up");
+    beat_held[int'(conn)] = 1'b1;
+    send_read(2, conn);
+    cycles(40);
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    cycles(100);
+    read_register(REG_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("CONN_INVAL of %05h finished while a fill of it was outstanding", conn));
+    end
+    beat_held.delete();
+    wait_inval(conn);
+    drain("CONN_INVAL against a fill");
+    forget_everywhere(conn);
+    send_write(1, conn);
+    cycles(12);
+    send_read(2, conn);
+    send_read(3, conn);
+    drain("CONN_INVAL against a fill read-back");
+
+    // but not for a fill of another connection of the set, which holds
+    // directory way 0 while the invalidated one holds way 1
+    conn = conn_at(57, 1);
+    neighbour = conn_at(57, 2);
+    filling = conn_at(57, 3);
+    send_read(0, neighbour);
+    drain("CONN_INVAL beside a fill, way 0");
+    send_read(0, conn);
+    drain("CONN_INVAL beside a fill, way 1");
+    send_evict(0, neighbour);
+    drain("CONN_INVAL beside a fill, way 0 freed");
+    beat_held[int'(filling)] = 1'b1;
+    send_read(3, filling);
+    cycles(40);
+    conn_inval(conn, 1'b1);
+    beat_held.delete();
+    drain("CONN_INVAL beside a fill");
+    send_read(0, conn);
+    drain("CONN_INVAL beside a fill read-back");
+  endtask
+
+  // ==========================================================================
+  // Run: shared_race, continued (ways of reader fills, joins around REFRESH)
+  // ==========================================================================
+  task automatic run_reader_fills();
+    logic [19:0] conn;
+    int          first;
+    int          second;
+
+    // a reader's own fill records the reader's way, so that the owner's
+    // later updates reach the line; each reader fills all four ways of a set
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(stage, conn_at(60 + stage, 20 + index));
+      end
+    end
+    drain("reader fills");
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_write(1, conn_at(60 + stage, 20 + index));
+      end
+    end
+    cycles(12);
+    for (int stage = 2; stage < NUM_STAGES && !finished; stage++) begin
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(stage, conn_at(60 + stage, 20 + index));
+      end
+    end
+    drain("reader fills, updates");
+
+    // stage 0 and reader 2 share a fill while reader 3 holds every way of
+    // the set; only the waiting banks become present, so the owner's next
+    // write changes none of reader 3's lines
+    use_fixed_links(30);
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      conn = conn_at(64 + variant, 1);
+      first = (variant == 0) ? 0 : 2;
+      second = (variant == 0) ? 2 : 0;
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(3, conn_at(64 + variant, 20 + index));
+      end
+      drain("partial join warm-up");
+      send_read(first, conn);
+      cycles(4);
+      send_read(second, conn);
+      drain("partial join");
+      send_write(1, conn);
+      cycles(12);
+      send_read(2, conn);
+      for (int index = 0; index < WAYS && !finished; index++) begin
+        send_read(3, conn_at(64 + variant, 20 + index));
+      end
+      drain("partial join, updates");
+    end
+
+    // the owner holds a dirty word; reader 2 misses, and reader 3 joins the
+    // fill at every offset around its REFRESH, the answer and the FILL, in
+    // the second pass just after another owner write. Nine fills held back
+    // by the DMA engine keep tracker entries 0 to 8 busy meanwhile.
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      for (int offset = 24; offset < 58 && !finished; offset++) begin
+        send_write(1, conn_at(offset, 9 + variant));
+      end
+    end
+    drain("reader join warm-up");
+    for (int index = 0; index < 9 && !finished; index++) begin
+      beat_held[int'(conn_at(70 + index, 12))] = 1'b1;
+      send_read((index < MISS_ENTRIES) ? 0 : 1, conn_at(70 + index, 12));
+    end
+    cycles(40);
+    for (int variant = 0; variant < 2 && !finished; variant++) begin
+      for (int offset = 24; offset < 58 && !finished; offset++) begin
+        conn = conn_at(offset, 9 + variant);
+        send_read(2, conn);
+        if (variant == 1) begin
+          cycles(offset - 3);
+          send_write(1, conn);
+          cycles(3);
+        end else begin
+          cycles(offset);
+        end
+        send_read(3, conn);
+        cycles(16);
+        send_read(2, conn);
+        send_read(3, conn);
+        cycles(60);
+      end
+    end
+    beat_held.delete();
+    drain("reader joins around the REFRESH");
+    use_random_links();
+  endtask
+
+  // ==========================================================================
+  // Run: miss_chain, continued (one fill per miss, CONN_INVAL in a burst)
+  // ==========================================================================
+  function automatic logic [19:0] lone_conn(int index);
+    // the last one is the highest connection ID
+    return (index == 4 * MISS_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
+  endfunction
+
+  task automatic run_fill_count();
+    int requests_before [4 * MISS_ENTRIES + 1];
+    int count;
+
+    // a lone miss without a dirty drop makes exactly one fill request; every
+    // miss entry of every stage waits at once, so every tracker entry is used
+    beat_delay_min = 60;
+    beat_delay_max = 80;
+    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+      requests_before[index] = fill_requests_of.exists(int'(lone_conn(index)))
+                             ? fill_requests_of[int'(lone_conn(index))] : 0;
+      send_read(index % NUM_STAGES, lone_conn(index));
+    end
+    drain("lone misses");
+    beat_delay_min = 4;
+    beat_delay_max = 120;
+    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+      count = fill_requests_of.exists(int'(lone_conn(index))) ? fill_requests_of[int'(lone_conn(index))] : 0;
+      if (count - requests_before[index] != 1) begin
+        fail($sformatf("a lone miss of conn %05h made %0d fill requests", lone_conn(index),
+                       count - requests_before[index]));
+      end
+    end
+
+    // other directory work gets its turn after eight updates, so a CONN_INVAL
+    // ends while the owner still writes every cycle (lines that only the
+    // owner holds, already dirty)
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_write(1, conn_at(230 + index, 2));
+    end
+    drain("owner burst warm-up");
+    for (int round = 0; round < 25 && !finished; round++) begin
+      for (int index = 0; index < 16 && !finished; index++) begin
+        send_write(1, conn_at(230 + index, 2));
+      end
+    end
+    cycles(40);
+    conn_inval(conn_at(229, 1), 1'b1);
+    if (send_queue[1].size() == 0) begin
+      fail("CONN_INVAL ended only after the owner's burst of writes");
+    end
+    drain("CONN_INVAL in an owner burst");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset, continued (cases at chosen fill tracker entries)
+  // ==========================================================================
+  // A fill takes the lowest free tracker entry, and an entry whose beat of
+  // the last epoch is still due stays reserved after a core reset. Misses
+  // made just before a core reset, with their beats held back, therefore
+  // move the next fill to the entry chosen.
+  int reserve_round = 0;
+
+  task automatic reserve_entries(int count);
+    int polls;
+    beat_delay_min = 200;
+    beat_delay_max = 300;
+    mem_ready_percent = 100;
+    reserve_round++;
+    for (int index = 0; index < count && !finished; index++) begin
+      send_read(index % NUM_STAGES, conn_at(index, 3000 + reserve_round));
+    end
+    polls = 0;
+    while (beats.size() < count && polls < 200) begin
+      cycles(1);
+      polls++;
+    end
+    if (beats.size() < count) begin
+      fail($sformatf("reserve_entries: %0d of %0d fill requests made", beats.size(), count));
+    end
+    hold_stale_beats = 1'b1;
+    stale_release_edge = edge_count + 1000000;
+    core_reset_and_check($sformatf("core reset with %0d tracker entries reserved", count), RESET_MINIMUM);
+    use_fixed_links(30);
+    refetch_percent = 0;
+  endtask
+
+  task automatic release_entries(string where);
+    stale_release_edge = edge_count;
+    use_random_links();
+    drain(where);
+  endtask
+
+  // drain() would wait for the held beats, so wait for the answers alone
+  task automatic wait_answers(string where);
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < 2000 && !finished) begin
+      cycles(1);
+      waited++;
+    end
+    if (outstanding() > 0) begin
+      fail($sformatf("%s: %0d requests got no response", where, outstanding()));
+    end
+    cycles(20);
+  endtask
+
+  // Reader 2 misses, reader 3 joins at every offset around the REFRESH, just
+  // after another owner write
+  task automatic reader_join_sweep(int owner, int tag);
+    logic [19:0] conn;
+    for (int offset = 30; offset < 58 && !finished; offset++) begin
+      send_write(owner, conn_at(offset, tag));
+    end
+    wait_answers("reader join sweep warm-up");
+    for (int offset = 30; offset < 58 && !finished; offset++) begin
+      conn = conn_at(offset, tag);
+      send_read(2, conn);
+      cycles(offset - 3);
+      send_write(owner, conn);
+      cycles(3);
+      send_read(3, conn);
+      cycles(16);
+      send_read(2, conn);
+      send_read(3, conn);
+      wait_answers("reader join sweep");
+    end
+  endtask
+
+  task automatic tracker_entry_cases();
+    logic [19:0] conn;
+
+    // entry 10: reader 3 joins the fill of reader 2 in way 2, after two
+    // misses elsewhere moved its victim choice on from way 0
+    reserve_entries(10);
+    send_read(3, conn_at(200, 201));
+    send_read(3, conn_at(201, 201));
+    wait_answers("join way warm-up");
+    conn = conn_at(202, 201);
+    send_read(2, conn);
+    cycles(4);
+    send_read(3, conn);
+    wait_answers("join way");
+    send_write(0, conn);
+    cycles(12);
+    send_read(2, conn);
+    send_read(3, conn);
+    wait_answers("join way, update");
+    release_entries("join way");
+
+    // entries 11 and 22: joins around the REFRESH
+    reserve_entries(11);
+    reader_join_sweep(0, 202);
+    release_entries("reader joins at entry 11");
+    reserve_entries(22);
+    reader_join_sweep(0, 203);
+    release_entries("reader joins at entry 22");
+
+    // entry 12: reader 2 drops a line while stage 1's fill of it is due and
+    // puts another line in its way; the owner's next write must not reach it
+    reserve_entries(12);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(2, conn_at(210, 201 + index));
+    end
+    wait_answers("drop during a fill warm-up");
+    conn = conn_at(210, 201);
+    use_fixed_links(80);
+    send_read(1, conn);
+    cycles(15);
+    send_evict(2, conn);
+    cycles(5);
+    send_read(2, conn_at(210, 205));
+    wait_answers("drop during a fill");
+    send_write(0, conn);
+    cycles(12);
+    for (int index = 1; index <= WAYS && !finished; index++) begin
+      send_read(2, conn_at(210, 201 + index));
+    end
+    wait_answers("drop during a fill, update");
+    release_entries("drop during a fill");
+
+    // entry 29: stage 0 drops its dirty line while reader 3's fill request
+    // waits on the memory link, and rejoins the fill (DR-15)
+    reserve_entries(29);
+    conn = conn_at(220, 201);
+    send_write(0, conn);
+    wait_answers("rejoin warm-up");
+    mem_ready_forced_low = 1'b1;
+    cycles(2);
+    send_read(3, conn);
+    cycles(10);
+    send_evict(0, conn);
+    cycles(10);
+    send_read(0, conn);
+    cycles(30);
+    mem_ready_forced_low = 1'b0;
+    wait_answers("rejoin");
+    send_read(3, conn);
+    send_read(0, conn);
+    wait_answers("rejoin, read-back");
+    release_entries("rejoin");
+
+    write_pressure();
+
+    // entry 22 with stage 1 as a reader: stage 0 and reader 2 share a fill
+    // while reader 1 holds every way of the set
+    set_share(2'd3, 4'b0111);
+    reserve_entries(22);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(1, conn_at(230, 201 + index));
+    end
+    wait_answers("partial join warm-up");
+    conn = conn_at(230, 210);
+    send_read(0, conn);
+    cycles(4);
+    send_read(2, conn);
+    wait_answers("partial join");
+    send_write(3, conn);
+    cycles(12);
+    send_read(2, conn);
+    for (int index = 0; index < WAYS && !finished; index++) begin
+      send_read(1, conn_at(230, 201 + index));
+    end
+    wait_answers("partial join, update");
+    release_entries("partial join");
+    buffer_pressure();
+  endtask
+
+  // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
+  // fourth miss of bank 0 lands in way 0. Bank 0, the owner here, then reads
+  // and writes those lines alone, so its write buffer stays full of way-0
+  // entries and writes merge into entries that are being drained.
+  task automatic write_pressure();
+    logic [19:0] line;
+    core_reset_and_check("write pressure core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 310));
+    end
+    drain("write pressure fill");
+    for (int step = 0; step < 800 && !finished; step++) begin
+      line = conn_at(4 * $urandom_range(15), 310);
+      if (step % 2 == 1) begin
+        send_read(0, line);
+      end else begin
+        send_write(0, line);
+      end
+    end
+    drain("write pressure");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 310));
+    end
+    drain("write pressure read-back");
+  endtask
+
+  // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
+  // fourth miss of reader bank 0 lands in way 0. Its reads of those lines
+  // leave the macro few idle cycles, so the owner's updates wait in the
+  // pending-update table and their read-modify-writes fill the write buffer
+  // with way-0 entries, which later updates patch. Bank 0 also writes the
+  // lines, which once lost an update behind an older pending one. With
+  // +bank_update_pressure it only reads, and the updates then wait longer
+  // than the interface specification allows (a listed miss), so only that
+  // plusarg selects it.
+  task automatic buffer_pressure();
+    logic [19:0] line;
+    bit          with_writes;
+    with_writes = !$test$plusargs("bank_update_pressure");
+    core_reset_and_check("buffer pressure core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 300));
+    end
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(3, conn_at(4 * index, 300));
+    end
+    drain("buffer pressure fill");
+    for (int step = 0; step < 800 && !finished; step++) begin
+      line = conn_at(4 * $urandom_range(15), 300);
+      if (with_writes && step % 4 != 3) begin
+        send_write(0, line);
+      end else begin
+        send_read(0, line);
+      end
+      send_write(3, conn_at(4 * $urandom_range(15), 300));
+    end
+    drain("buffer pressure");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 300));
+    end
+    drain("buffer pressure read-back");
   endtask
 
   // ==========================================================================
@@ -3297,6 +3942,8 @@ module csc_tb;
     wait (started);
     if (test_name == "workload") begin
       run_workload();
+      workload_owner(2'd3, 4'b0111, 9, 2000);
+      workload_owner(2'd2, 4'b1011, 17, 0);
       complete_run();
     end
   end
