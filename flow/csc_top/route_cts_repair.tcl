@@ -223,6 +223,24 @@ report_clock_groups slow
 report_clock_groups fast
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Timing repair removes buffers that it finds of no use, the port buffers of
+# placement among them, and sign-off wants one at every port. Every port
+# keeps its buffer.
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr count
+  }
+}
+puts "Port buffers kept: $count"
+
+# ============================================================================
 # Port budgets against the built tree
 # ============================================================================
 # The constraints count port delays from the registers' mean clock arrival
