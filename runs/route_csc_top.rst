@@ -11,6 +11,8 @@ at commit 998ce0b (main at 7d12ba6: the 30 um vertical channel, ports
 buffered into their fences, the bank with its macros in a column), with the
 commands below on 4 threads. Every figure in this record comes from 4
 threads. The top placed at -40.4 ps, TNS -120.8 ps (SS, ideal clocks).
+Main's later changes to the bank's and the top's RTL and to the fences,
+merged at 9a42ce4, came after this run, and the flow was not run on them.
 
 ::
 
@@ -246,9 +248,9 @@ Hold buffers                    7,090 cells, 579.5 um2, 8.6% of the
   an early trunk net before the tree is built would take the rest off.
 - Sign-off (routed views): setup -100.6 ps on 266 endpoints, hold -13.9 ps
   at SS and -6.6 ps at FF, 503 ports without a buffer and 31 scan_en pins in
-  the response strip over the slew limit (section 3). The port buffers must
-  be kept through the route stages' repairs, as the partitions' hooks keep
-  theirs.
+  the response strip over the slew limit (section 3). The hooks now keep
+  the port buffers through the route stages' repairs (commit 681386c), but
+  that change has not been run.
 - Port hold at the lookup inputs: the port budgets count from one reference
   register, and the 5% derates apply to the whole clock latency, which costs
   about 80 ps of hold padding an input at SS.
