@@ -7,7 +7,7 @@ Clock tree, routing and GDS of the top
 
 The top was taken from placement through clock tree synthesis, timing and
 hold repair at SS and FF, global and detailed routing, filler cells and GDS
-at commit 998ce0b (main at 7d12ba6: the 30 um vertical channel, ports
+at commit 998ce0b (main merged at 7d12ba6: the 30 um vertical channel, ports
 buffered into their fences, the bank with its macros in a column), with the
 commands below on 4 threads. Every figure in this record comes from 4
 threads. The top placed at -40.4 ps, TNS -120.8 ps (SS, ideal clocks).
@@ -75,7 +75,6 @@ earlier. The setup misses start at those banks and end far north
 (``u_bank2`` to ``u_writeback.data_q[2][20]``, -117.6 ps), and the hold
 misses are lookup inputs into the same banks (``lk3_wdata[92]`` to
 ``u_bank3``, -10.9 ps at SS).
-
 
 3 Sign-off timing
 =================
@@ -203,7 +202,7 @@ edge: the channel needs about 2.7 times its width (2,667 / 986), or the pins
 and the partitions' placement must change. The global routing reserve of
 15% (``route_layers.tcl``) took the count of tracks from 892 to 986. The
 same failure, with 2,635 to 2,689 nets across 892 to 986 tracks, came at
-every placement of this record.
+every placement with the 10 um channel.
 
 6 A wider channel
 =================
@@ -239,9 +238,9 @@ Hold buffers                    7,090 cells, 579.5 um2, 8.6% of the
   -4.0 ps at FF, on the paths of banks 2 and 3 (sections 2 and 3). The flow's
   estimate after the tree read both met.
 - The sinks of banks 2 and 3 lie past the limit of 595 ps (598.6 and
-  603.1 ps), every sink past the budget's window of 500 to 540 ps, since
-  the trunk takes about 255 to 310 ps to the partition pins against the
-  budget's 230 ps.
+  603.1 ps), and most sinks past the budget's window of 500 to 540 ps,
+  since the trunk takes about 255 to 310 ps to the partition pins against
+  the budget's 230 ps.
 - The clk_reg sinks lie 142 ps after the clk sinks at SS (32 ps at FF),
   under their limit of 714 ps. The divider's own branch left 76.5 ps after
   the tree; placing the divider, its output buffer and the clock mux beside
