@@ -9,6 +9,11 @@ patience = 4
 # Clocks of one source
 related_clocks = [["clk", "clk_reg"]]
 
+# Partition views: placed by default, routed for the whole sign-off
+[vars]
+bank_views = "build/flow/views"
+dir_views  = "build/flow/views"
+
 [files]
 synth = "build/flow/csc_top/synth/csc_top.v"
 def   = "build/flow/csc_top/final/csc_top.def"
@@ -40,17 +45,19 @@ sdc  = ["constraints/csc_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Hardened partitions
+# The placed views serve the early checks; the whole sign-off takes the
+# routed views (make signoff sets bank_views and dir_views).
 [[macro]]
 name = "csc_bank"
-lef  = "build/flow/views/csc_bank.lef"
+lef  = "$bank_views/csc_bank.lef"
 gds  = "build/flow/csc_bank/final/csc_bank.gds"
-lib  = { slow = "build/flow/views/csc_bank_slow.lib", typical = "build/flow/views/csc_bank_typical.lib", fast = "build/flow/views/csc_bank_fast.lib" }
+lib  = { slow = "$bank_views/csc_bank_slow.lib", typical = "$bank_views/csc_bank_typical.lib", fast = "$bank_views/csc_bank_fast.lib" }
 
 [[macro]]
 name = "csc_dir"
-lef  = "build/flow/views/csc_dir.lef"
+lef  = "$dir_views/csc_dir.lef"
 gds  = "build/flow/csc_dir/final/csc_dir.gds"
-lib  = { slow = "build/flow/views/csc_dir_slow.lib", typical = "build/flow/views/csc_dir_typical.lib", fast = "build/flow/views/csc_dir_fast.lib" }
+lib  = { slow = "$dir_views/csc_dir_slow.lib", typical = "$dir_views/csc_dir_typical.lib", fast = "$dir_views/csc_dir_fast.lib" }
 
 # SRAMs, at this level and inside the partitions
 [[macro]]
