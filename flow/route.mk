@@ -29,9 +29,10 @@ $(1)_ROUTED_VIEWS  := $$($(1)_FINAL_DIR)/views
 
 # Placed database
 # The constraints themselves stand in for the placement's written copy, so
-# that their scan exceptions hold from the first step on.
+# that their scan exceptions hold from the first step on. The level's routed
+# ECO scripts (eco*) count for the finish alone.
 $$($(1)_ROUTE_DIR)/inputs.sha: $$($(1)_PLACED_DEF) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_5_place_dp.odb constraints/$(1).sdc $$(sort $$(wildcard flow/$(1)/*)) $(ROUTE_SCRIPTS) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
+	@$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_5_place_dp.odb constraints/$(1).sdc $$(sort $$(filter-out flow/$(1)/eco%,$$(wildcard flow/$(1)/*))) $(ROUTE_SCRIPTS) $(STOCK_FLOW),$(TOOL_VERSIONS) $(FLOW_THREADS))
 
 $$($(1)_ROUTE_RESULTS)/3_place.odb: $$($(1)_ROUTE_DIR)/inputs.sha
 	rm -rf $$($(1)_ROUTE_ORFS) $$($(1)_FINAL_DIR)
@@ -64,7 +65,10 @@ $$($(1)_ROUTE_RESULTS)/5_route.odb: $$($(1)_ROUTE_RESULTS)/5_1_grt.odb
 route-$(1): $$($(1)_ROUTE_RESULTS)/5_route.odb
 
 # Final database, GDS and sign-off files
-$$($(1)_ROUTE_RESULTS)/6_final.gds: $$($(1)_ROUTE_RESULTS)/5_route.odb
+$$($(1)_ROUTE_DIR)/eco.sha: $$($(1)_ROUTE_RESULTS)/5_route.odb FORCE
+	@$$(call content_stamp,$$@,flow/$(1)/route.mk $$(sort $$(wildcard flow/$(1)/eco*)),$(TOOL_VERSIONS))
+
+$$($(1)_ROUTE_RESULTS)/6_final.gds: $$($(1)_ROUTE_RESULTS)/5_route.odb $$($(1)_ROUTE_DIR)/eco.sha
 	$$(call route_stages,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final.log)
 
 $$($(1)_FINAL_DIR)/$(1).def: $$($(1)_ROUTE_RESULTS)/6_final.gds

@@ -67,5 +67,8 @@ export ROUTED_HOLD_SLACK_MARGIN     = 5
 # The platform has no metal fill rules; filler and decap cells close the rows.
 export USE_FILL                     = 0
 
+# The fill step only copies the routed database, and carries the routed ECO
+export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_bank/eco_slack.tcl
+
 # The SRAMs are abstracts with no layout of their own
 export GDS_ALLOW_EMPTY              = fakeram_.*
