@@ -7,12 +7,10 @@
 # alone. With both corners loaded, as here, another register is chosen and
 # the port paths read up to 11 ps away from sign-off. Every slack that this
 # ECO decides on therefore comes from a session of one corner
-# (eco_corner.tcl) on the routed wires extracted here. Threshold swaps change
-# no wire, since the three libraries share every cell's outline and pins.
-# Sign-off read the lookup paths' setup 1.7 ps below this extraction, since
-# it gives the vias the kit's resistance, and hold 0.2 ps below, so both
-# margins are 3 ps. The flow sources this file inside a procedure, so the
-# settings are global.
+# (eco_corner.tcl). Threshold swaps change no wire, since the three
+# libraries share every cell's outline and pins. Hold keeps 3 ps at FF, and
+# setup as much at SS. The flow sources this
+# file inside a procedure, so the settings are global.
 global setup_margin hold_margin work spef
 set setup_margin 3
 set hold_margin  3
@@ -22,10 +20,19 @@ set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 
 # Routed parasitics
+# The router's own extraction merges wire segments otherwise than
+# OpenROAD's, which sign-off runs, and read a lookup input with a long wire
+# 10 ps faster (lk_wdata[107] to l0[112]). The ECO times the parasitics that
+# OpenROAD extracts from the routed DEF, with the platform's via resistances
+# (eco_extract.tcl). Threshold swaps change no wire, so one extraction
+# serves every round.
 set spef $work/routed.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+write_def $work/routed.def
+set ::env(ECO_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(ECO_DEF)  $work/routed.def
+set ::env(ECO_SPEF) $spef
+exec openroad -no_init -threads $::env(NUM_CORES) -exit $::env(FLOW_DIR)/csc_bank/eco_extract.tcl \
+  > $work/extract.log 2>@1
 
 # Misses and trials of both corners, with the swaps so far applied
 proc corner_sessions {name swaps candidates} {
