@@ -59,6 +59,13 @@ f59faea  csc_top   placement      -121.7       -6,695.8                         
                                                                                                  section 7
 574fc18  csc_top   placement      +45.5        0                                                 placement.rst,
                                                                                                  section 7
+96bd67f  csc_top   placement      -26.9        -36.7                                             placement.rst,
+                   (30 um                                                                        section 7
+                   channel)
+38ab239  csc_bank  placement      +6.8         0                                                 placement.rst,
+                                                                                                 section 7
+38ab239  csc_top   placement      +29.5        0                                                 placement.rst,
+                                                                                                 section 7
 f0b772b  csc_top   placement      +31.1        0                                                 route_csc_top.rst
                    (4 threads)
 83a03cb  csc_top   clock tree     +7.1 (cts)   0 (cts)       +6.9   124,825         5,127.4      route_csc_top.rst

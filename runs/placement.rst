@@ -230,6 +230,16 @@ c3ef1d6 -149.3   -597.6      with repair_design after setup repair: chains of
                              through BUFx2 chains (-75.1 ps)
 574fc18 +45.5    0           12 um channel under the staging macros, BUFx2 left
                              out of repair; two slew misses left
+96bd67f -26.9    -36.7       30 um vertical channel for global routing, every
+                             port buffered into its gate's fence
+(run 13) -204.1  -2,488.9    with the bank's macro column, the staging macros
+                             turned to face west: the lookup open flags from
+                             the configuration logic (-204.1 ps), staging
+                             writes (-85.2 ps); not kept
+38ab239 +29.5    0           staging macros facing east again, the open flag
+                             registered in the configuration logic and at
+                             each port, reset synchronizers fenced at the
+                             reset pins (bank +6.8 ps, directory +28.2 ps)
 ======= ======== =========== =================================================
 
 Runs 1 to 3 were made on the working tree between commits 2970c42 and
@@ -248,4 +258,4 @@ banks was tried on the working tree after 7d2ac28: it made update_latency_max
 previous word 11 cycles after a write, against the requirement of 11), so it
 was not kept. The staging macros were moved instead from the north edge to
 12 um north of the directory. The layout picture (doc/figures/csc_top_placed.png)
-is of commit 574fc18.
+is of commit 38ab239.
