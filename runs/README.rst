@@ -75,6 +75,13 @@ c02d767  csc_bank  placement      +23.6        0                    0           
                                   -0.7 (flow)  -1.4 (flow)   at FF                               section 8
 cecb262  csc_bank  GDS            -1.8 (s/o)   -2.4 (s/o)    -1.0   0         0     8,746.5      route_csc_bank.rst,
                                   -0.1 (flow)  -0.1 (flow)   at FF                               section 8
+d704903  csc_bank  GDS (routed    -2.9 (flow)  -8.7 (flow)   +2.7   1 (M6)    0                  route_csc_bank.rst,
+                   ECO, RVT                                  at FF                               section 9
+                   flip-flops)
+629cfb5  csc_bank  GDS (routed    -0.3 (s/o)   -0.3 (s/o)    +2.7   1 (M6)    0     8,762.1      route_csc_bank.rst,
+                   ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
+d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0     8,762.1      route_csc_bank.rst,
+                   ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

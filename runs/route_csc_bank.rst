@@ -534,3 +534,213 @@ placed there by the hold repair after the tree, ahead of the port buffer:
   session of its own; the clock to ``rsp_valid`` reads 356.8, 259.3 and
   203.6 ps at the smallest load). The top's flow still reads the placed
   views.
+
+
+9 Routed ECO on the slack misses
+================================
+
+9.1 Run
+-------
+
+The bank of commit d704903 was synthesized, placed and routed again from an
+empty build, and a scripted ECO stage now follows detailed routing. It runs
+in the fill step (``flow/csc_bank/eco_slack.tcl``), which only copies the
+routed database, so make rebuilds it from the committed files. A change to
+an ``eco*`` script of a level redoes the finish alone. The commands, on 6
+threads, were:
+
+::
+
+   make final-csc_bank
+   signoff run signoff/csc_bank.toml --only slack,electrical,clocks -j 4 \
+     --out build/signoff/bank_eco_timing3
+   signoff run signoff/csc_bank.toml --only placement,macros,grid,routing,antenna -j 2 \
+     --out build/signoff/bank_eco_layout
+   signoff run signoff/csc_bank.toml --only drc,lvs -j 2 --out build/signoff/bank_eco_decks
+   make routed-views-csc_bank
+   make layout-metrics LAYOUT_DEF_csc_bank=build/flow/csc_bank/final/csc_bank.def
+   make check-floorplan-csc_bank
+
+Synthesis, placement and routing took about 10 minutes in all, and the ECO
+stage about 2 minutes of the 4 that the finish takes.
+
+9.2 Flip-flops on RVT
+---------------------
+
+The first routed run of d704903 had 8,970 of its 10,481 scan flip-flops on
+RVT, where every earlier run had them on LVT. The floorplan step repairs
+setup before any stage sets the cells to avoid, and the platform replaces
+the bank's list of such cells after the bank's settings are read. The RTL
+change of d704903 left 4 setup misses (-7.2 ps) at that point, and the
+repair swapped 28,796 cells, the flip-flops among them:
+
+::
+
+   [INFO RSZ-0051] Resized 37312 instances: 8516 up, 0 up match, 0 down, 28796 VT
+
+The launching flip-flops then took 103 ps from clock to output at SS, and
+after the ECO the responses still missed by 2.9 ps (``rsp_data_q[30]`` to
+``rsp_data[30]``), with no logic cell left to swap. The bank's list is now
+kept in every stage and set in the floorplan hook ahead of that repair
+(commit 60b0f97), and all flip-flops are on LVT again.
+
+9.3 Cause and fix
+-----------------
+
+The port paths keep only a few ps between setup at SS and hold at FF, and
+hold repair before routing pads them with RVT buffers against estimated
+wires. On the routed wires, 57 endpoints missed setup at SS (worst -15.8 ps,
+``readers_q[2]``), most of them behind such a buffer, and hold at FF kept
+1.2 ps (``l0[55]``).
+
+The ECO changes cell thresholds only. The three libraries share every
+cell's outline and pins, so no wire is touched and detailed routing is not
+run again. Each round lists the endpoints under a margin of 3 ps, setup at
+SS and hold at FF, tries every threshold of the same size for each cell on
+their worst paths, and keeps for each path the swap that gains most while
+the other check keeps its margin at both corners at every pin of the cell.
+A flip-flop is swapped only where no logic cell of its path has a swap
+left.
+
+Two effects put the flow's timing a few ps away from sign-off's, and both
+were met in the first runs:
+
+- With both corners loaded, the port budgets count from another register
+  than in a session of one corner, as sign-off times, and the port paths
+  read up to 11 ps apart. Every slack of the ECO therefore comes from a
+  session of one corner (``flow/csc_bank/eco_corner.tcl``).
+- The router's own extraction merges the segments of a long wire otherwise
+  than OpenROAD's, which sign-off runs. With the same wires, ``lk_wdata[107]``
+  to ``l0[112]`` read +5.4 ps in the flow and -0.2 ps at sign-off, the
+  difference lying in the wire into ``remap9903`` (53.6 against 63.4 ps).
+  Raising the margin to 5 ps left that endpoint untouched, since the flow
+  never saw it under 5 ps. The ECO now times the parasitics that OpenROAD
+  extracts from the routed DEF, with the platform's via resistances
+  (``flow/csc_bank/eco_extract.tcl``), and with them the router's timing
+  of that path equals sign-off's.
+
+The final ECO made 102 swaps: 92 hold buffers and 2 output buffers to a
+faster threshold for setup, 4 logic cells to a slower one for hold, and 3
+flip-flops to SLVT on port paths that had no other cell left
+(``u_outq.dreq_taken`` for ``dreq_valid``, ``slot_lookup_q`` for
+``lk_ready``, ``l0[101]``). The rounds read, in the ECO's own timing:
+
+::
+
+   Round 0, slow: setup -15.8 ps, hold 5.9 ps
+   Round 0, fast: setup 62.6 ps, hold 1.2 ps
+   Round 2, slow: setup 3.0 ps, hold 5.8 ps
+   Round 2, fast: setup 62.6 ps, hold 3.0 ps
+
+9.4 Results
+-----------
+
+The runs of the ECO are listed below. Flow figures are the ECO's own
+timing, one session a corner, and sign-off's come from its slack check
+(the runs on 629cfb5 and on the 5 ps margin were stopped once their slack
+figures were out).
+
+============================== ============ ============ ============ ============
+Figure                         Routed, no   629cfb5      Margin 5 ps  d1a9574
+                               ECO                       (not kept)
+============================== ============ ============ ============ ============
+Parasitics of the ECO                       router's     router's     OpenROAD's
+Threshold swaps                0            119          192          102
+Setup WNS at SS, flow          -15.8 ps     +3.0 ps      +5.0 ps      +3.0 ps
+Hold WNS at FF, flow           +1.2 ps      +3.1 ps      +3.1 ps      +3.0 ps
+Setup WNS at SS, sign-off                   -0.3 ps      -0.2 ps      +2.9 ps
+                                            (2 endpts)   (1 endpt)
+Hold WNS at FF, sign-off                    +2.7 ps      +2.7 ps      +3.0 ps
+============================== ============ ============ ============ ============
+
+The flow's final report (``flow/route_report.tcl``) still times the
+router's own extraction, and gives setup -0.5 ps at SS and hold +1.0 ps at
+FF for d1a9574. The layout figures of the final bank are listed below.
+
+=============================== ============================================
+Figure                          Value
+=============================== ============================================
+Cell area                       8,762.1 um2 (sign-off's placement figure)
+Utilization                     56.8% (cells, taps and macros over the core)
+Hold buffers                    3,436, 3.08% of cell area
+SLVT share                      9.5% of cells
+Global route overflow           1 track on M6, after the repairs' routes
+Detailed route violations       0 (antennas 0)
+Wire length                     546,470 um (signal nets)
+Routed LEF                      309.204 x 88 um, with slow, typical and fast
+                                Liberty
+=============================== ============================================
+
+Sign-off of d1a9574 (``--out build/signoff/bank_eco_timing3``) met every
+slack item, setup and hold in both modes at SS, TT and FF. Its two failing
+items only ask for the pending rows of the old misses to go, which this
+commit does:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 922 s
+   FAIL  slack        36 of 38 items passed, 924 s
+     fail pending/hold/*: nothing fails under the pending row csc_bank:slack:hold/*: remove the row
+     fail pending/setup/func/SS: nothing fails under the pending row csc_bank:slack:setup/func/SS: remove the row
+
+The worst paths are all lookup inputs: setup +2.9 ps at SS
+(``lk_conn_id[7]`` to ``l0[124]``), hold +3.0 ps at FF and +3.6 ps at TT
+(``lk_wdata[2]`` to ``l0[7]``), and hold +5.8 ps at SS. Setup in shift mode
+is met by 1.58 ns.
+
+9.5 Layout checks
+-----------------
+
+Sign-off's layout checks ran first on the final DEF of 629cfb5
+(``bank_eco_layout``), and its deck checks on the GDS of the 5 ps margin
+(``bank_eco_decks``). Both differ from the final layout only in the
+thresholds of some cells, since the ECO changes no wire or outline. The
+layout checks and lvs were then run again on the final layout of d1a9574
+(``bank_final_layout``, ``bank_final_lvs``). Their results are listed
+below.
+
+=================== ======================= ===================================
+Check               Outcome                 Figure
+=================== ======================= ===================================
+placement           pass                    4 of 4 items
+macros              pass                    11 of 11 items
+grid                pass                    7 of 7 items
+routing             pass                    6 of 6 items, 695 s
+antenna             not applicable          the kit has no antenna rules
+lvs                 pass                    7 of 7 items, 212 s
+drc                 pass (GDS of the 5 ps   0 markers beyond the stock ones
+                    margin only)            (28,282 stock markers), 2,332 s
+layout metrics      pass                    utilization, hold buffers, SLVT
+floorplan check     fails on one item       channel between ``u_data3`` and
+                                            ``u_tags`` 18.54 um, at most 12
+=================== ======================= ===================================
+
+The floorplan check counts the space between the last data macro and the
+tag macro as a plain channel, while the layout metrics count it as a pin
+channel, since the data macro's pins face it. The picture of the placed
+bank (doc/figures/csc_bank_placed.png) was drawn from the placement of
+d704903 with ``scripts/layout_picture.py`` at 600 pixels, and again from
+that of 60b0f97, which gave the same picture.
+
+9.6 What failed or was not run
+------------------------------
+
+- The clocks check of d1a9574 (run with the slack check) had not finished
+  when this record was written.
+- The drc check has not run on the final GDS of d1a9574, since it takes
+  about 40 minutes. It passed on the GDS of the 5 ps margin, which has the
+  same wires and cells of other thresholds.
+- The floorplan check fails on the 18.54 um between ``u_data3`` and
+  ``u_tags``, against 12 um for a plain channel.
+- Hold keeps 3.0 ps at FF inside the bank, short of the 4 to 6 ps by which
+  flat timing reads hold worse than the block alone. The lookup paths leave
+  no more between setup at SS and hold at FF.
+- Three flip-flops are on SLVT, where the bank otherwise keeps every
+  flip-flop on LVT.
+- The flow's final report and the hold repair after detailed routing still
+  time the router's own extraction, which reads long wires faster than
+  sign-off (setup -0.5 ps and hold +1.0 ps for d1a9574 in the final
+  report).
+- The clock latency of the flip-flops was not measured again on this
+  layout. The SRAM clock pins lie at 239.4 to 286.6 ps at SS in the final
+  report.
