@@ -568,16 +568,11 @@ stage about 2 minutes of the 4 that the finish takes.
 ---------------------
 
 The first routed run of d704903 had 8,970 of its 10,481 scan flip-flops on
-RVT, where every earlier run had them on LVT. The floorplan step repairs
-setup before any stage sets the cells to avoid, and the platform replaces
-the bank's list of such cells after the bank's settings are read. The RTL
-change of d704903 left 4 setup misses (-7.2 ps) at that point, and the
-repair swapped 28,796 cells, the flip-flops among them:
-
-::
-
-   [INFO RSZ-0051] Resized 37312 instances: 8516 up, 0 up match, 0 down, 28796 VT
-
+RVT, where the run of cecb262 had them all on LVT. The floorplan step
+repairs setup before any stage sets the cells to avoid, and the platform
+replaces the bank's list of such cells after the bank's settings are read.
+At d704903 that repair found 4 setup misses (-7.2 ps), where cecb262 had
+none, and swapped the threshold of 28,796 cells, the flip-flops among them.
 The launching flip-flops then took 103 ps from clock to output at SS, and
 after the ECO the responses still missed by 2.9 ps (``rsp_data_q[30]`` to
 ``rsp_data[30]``), with no logic cell left to swap. The bank's list is now
