@@ -697,12 +697,12 @@ below.
 =================== ======================= ===================================
 Check               Outcome                 Figure
 =================== ======================= ===================================
-placement           pass                    4 of 4 items
-macros              pass                    11 of 11 items
-grid                pass                    7 of 7 items
-routing             pass                    6 of 6 items, 695 s
+placement           pass                    4 of 4 items in both runs
+macros              pass                    11 of 11 items in both runs
+grid                pass                    7 of 7 items in both runs
+routing             pass                    6 of 6 items in both runs, 745 s
 antenna             not applicable          the kit has no antenna rules
-lvs                 pass                    7 of 7 items, 212 s
+lvs                 pass                    7 of 7 items in both runs, 178 s
 drc                 pass (GDS of the 5 ps   0 markers beyond the stock ones
                     margin only)            (28,282 stock markers), 2,332 s
 layout metrics      pass                    utilization, hold buffers, SLVT
