@@ -677,11 +677,14 @@ commit does:
    FAIL  slack        36 of 38 items passed, 924 s
      fail pending/hold/*: nothing fails under the pending row csc_bank:slack:hold/*: remove the row
      fail pending/setup/func/SS: nothing fails under the pending row csc_bank:slack:setup/func/SS: remove the row
+   PASS  clocks       10 of 10 items passed, 2673 s
 
 The worst paths are all lookup inputs: setup +2.9 ps at SS
 (``lk_conn_id[7]`` to ``l0[124]``), hold +3.0 ps at FF and +3.6 ps at TT
 (``lk_wdata[2]`` to ``l0[7]``), and hold +5.8 ps at SS. Setup in shift mode
-is met by 1.58 ns.
+is met by 1.58 ns. Its clock figures are a mean arrival of 266.9 ps at SS
+(158.6 ps at FF), a clock skew of 26.0 ps, a port skew of 16.5 ps and a
+clock slew of 44.7 ps.
 
 9.5 Layout checks
 -----------------
@@ -720,8 +723,6 @@ that of 60b0f97, which gave the same picture.
 9.6 What failed or was not run
 ------------------------------
 
-- The clocks check of d1a9574 (run with the slack check) had not finished
-  when this record was written.
 - The drc check has not run on the final GDS of d1a9574, since it takes
   about 40 minutes. It passed on the GDS of the 5 ps margin, which has the
   same wires and cells of other thresholds.
@@ -736,6 +737,7 @@ that of 60b0f97, which gave the same picture.
   time the router's own extraction, which reads long wires faster than
   sign-off (setup -0.5 ps and hold +1.0 ps for d1a9574 in the final
   report).
-- The clock latency of the flip-flops was not measured again on this
-  layout. The SRAM clock pins lie at 239.4 to 286.6 ps at SS in the final
-  report.
+- The range of the flip-flops' clock latency was not measured again on
+  this layout. Their mean arrival is 266.9 ps at SS, under the 280 +/- 10
+  ps of the budget, and the SRAM clock pins lie at 239.4 to 286.6 ps at SS
+  in the final report.
