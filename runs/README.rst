@@ -108,6 +108,13 @@ cecb262  csc_bank  GDS            -1.8 (s/o)   -2.4 (s/o)    -1.0   0         0 
                    chains)
 7ebd06f  csc_dir   GDS (port ECO  -2.3 (s/o)   -6.0 (s/o)    +1.3   0         0     3,765.6      route_csc_dir.rst,
                    per corner)    -1.8 (flow)  -2.7 (flow)   at FF                                  sections 8 and 9
+d704903  csc_bank  GDS (routed    -2.9 (flow)  -8.7 (flow)   +2.7   1 (M6)    0                  route_csc_bank.rst,
+                   ECO, RVT                                  at FF                               section 9
+                   flip-flops)
+629cfb5  csc_bank  GDS (routed    -0.3 (s/o)   -0.3 (s/o)    +2.7   1 (M6)    0     8,762.1      route_csc_bank.rst,
+                   ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
+d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0     8,762.1      route_csc_bank.rst,
+                   ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
