@@ -24,10 +24,11 @@ the response registers in the east strip.
 size within 5% of the period (placement at SS with ideal clocks), and every
 level has been taken through clock tree, routing and GDS. The directory passes
 sign-off's layout, DRC, LVS, electrical and clock checks and misses setup by
-2.3 ps on port inputs; the stage bank misses setup by 1.8 ps and hold by
-1.0 ps on its routed layout of commit cecb262, and an ECO stage on its routed
-database (d1a9574) has not yet been through sign-off; the top reaches GDS with
-the partitions' routed views but misses setup by about 100 ps. Open items are
+2.3 ps on port inputs; the stage bank, after a scripted ECO stage on its
+routed database (d1a9574), passes sign-off's setup and hold at every corner,
+electrical, clocks, layout checks and LVS, with DRC run on an earlier ECO of
+the same wires; the top reaches GDS with the partitions' routed views but
+misses setup by about 100 ps. Open items are
 listed in `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -37,19 +38,19 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | placed, ideal clocks: bank +6.8 ps, directory +28.2 ps, top +29.5 ps; routed at sign-off: bank -1.8 ps (cecb262), directory -2.3 ps (7ebd06f), top -100.6 ps (998ce0b) | 38ab239, runs/placement.rst section 7; route records of the bank (section 8), the directory (section 8) and the top |
-| Hold at SS and FF | >= 0 ps | routed at sign-off: bank -1.0 ps at FF (cecb262), directory met (+1.3 ps at FF, 7ebd06f), top -13.9 ps at SS (998ce0b) | route records |
+| Core clock, setup at SS | 943 ps | placed, ideal clocks: bank +6.8 ps, directory +28.2 ps, top +29.5 ps; routed at sign-off: bank +2.9 ps (d1a9574), directory -2.3 ps (7ebd06f), top -100.6 ps (998ce0b) | 38ab239, runs/placement.rst section 7; route records of the bank (section 8), the directory (section 8) and the top |
+| Hold at SS and FF | >= 0 ps | routed at sign-off: bank met (+3.0 ps at FF, d1a9574), directory met (+1.3 ps at FF, 7ebd06f), top -13.9 ps at SS (998ce0b) | route records |
 | Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run |
 | Shared-word update latency | <= 11 cycles | 8 (workload); 17 with a reader's data macro busy three cycles in four (listed miss) | 4982345, workload run; fcf688e, core_reset +bank_update_pressure |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
 | Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | bank alone 273 to 296 ps, directory alone 275 to 314 ps at SS; top: clk sinks 508 to 603 ps, clk_reg 675 to 684 ps at SS | cecb262, 7ebd06f and 998ce0b, route records |
 | Skew, flat over the core domain | <= 100 ps | top's own figure 74.7 ps at SS; the flat run (make flat-timing) has not run | 998ce0b, route record of the top |
-| Hold-buffer area | < 10% of cell area | bank 3.09%, directory 3.85%, top 7.4% | cecb262, 23ee7e9 and 998ce0b, route records |
-| SLVT share | <= 32% of cells | bank 9.9%, directory 14.4% routed; top 14.0% placed | route records; runs/layout_checks.rst |
+| Hold-buffer area | < 10% of cell area | bank 3.08%, directory 3.85%, top 7.4% | d1a9574, 23ee7e9 and 998ce0b, route records |
+| SLVT share | <= 32% of cells | bank 9.5%, directory 14.4% routed; top 14.0% placed | route records; runs/layout_checks.rst |
 | Outline | 1.5:1, long side north-south | 419.5 x 629.4 um (ratio 1.500), derived in the specification, section 7 | 96bd67f, make layout-metrics |
 | Utilization per partition | 54% | placed: bank 56.4%, directory 55.2% | runs/layout_checks.rst |
 | Static IR drop | 0.5% per partition, 2.5% top | not run; bump points generated (38 um per rail) | c054387, make bumps |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 16 (met, again at 4982345), bank 23 / 17, top 24 / 16 | e28026e and fcf688e, runs/mutants.rst |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 16 (met), bank 24, top 25 (control met at both) | CI at 6a9fd20; runs/mutants.rst |
 | Coverage, lines / branches | 90% | directory 97.2 / 96.4%, bank 100 / 99.7%, top 99.2 / 98.5% | fcf688e, runs/mutants.rst |
 | Cells | about 109,000 placed | synthesized bank 48,835 (x4), directory 20,933, top 21,489 | 574fc18, synthesis |
 | Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 73 to 99 s; 3,614,896 states in 65 s | 5bde96a, make model |
