@@ -30,6 +30,9 @@ SYNTHESIS_INPUTS := $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 # The router runs the stock flow's steps and the project's layout scripts.
 ROUTER_FLOW      = OPENROAD_EXE=$(ROUTER_EXE)
 
+# Router settings that a level's route hooks source, where a level has them
+ROUTER_SETTINGS_csc_top := $(abspath $(TOOLS_DIR)/router_top.tcl)
+
 # $(call router_script,SCRIPT,LOG)
 router_script = $(ROUTER_EXE) -no_init -threads $(FLOW_THREADS) -exit $(1) > $(2) 2>&1 \
                 || { tail -20 $(2); exit 1; }
