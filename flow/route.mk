@@ -9,7 +9,7 @@ ROUTE_SCRIPTS := flow/route.mk flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow
 route_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/route.mk PROJECT_ROOT=$(PROJECT_ROOT) \
                  WORK_HOME=$(abspath $($(1)_ROUTE_ORFS)) NUM_CORES=$(FLOW_THREADS) $(ROUTER_FLOW) \
-                 $(2) > $($(1)_ROUTE_DIR)/$(3) 2>&1 \
+                 ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS_$(1)) $(2) > $($(1)_ROUTE_DIR)/$(3) 2>&1 \
                || { tail -30 $($(1)_ROUTE_DIR)/$(3); exit 1; }
 
 # ============================================================================
@@ -104,11 +104,15 @@ routed-views-$(1): $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib $$($(1)_ROUTED_VIEWS)/$(1
 
 endef
 
+# A level's router settings (ROUTER_SETTINGS_LEVEL of the tools' make file)
+# reach its route hooks as ROUTER_SETTINGS_TCL, and count as its inputs.
+#
 # The top's route stages read each partition's routed views where they have
 # been built, and its placed views otherwise, at both corners. A placed view
 # gets the load of the partition's clock root (a BUFx4) on its clock pin.
 TOP_ROUTE_VIEWS      := $(FLOW_BUILD)/csc_top/route/views
-ROUTE_INPUTS_csc_top := $(foreach view,csc_bank_slow csc_bank_fast csc_dir_slow csc_dir_fast,$(TOP_ROUTE_VIEWS)/$(view).lib)
+TOP_ROUTE_VIEW_FILES := $(foreach view,csc_bank_slow csc_bank_fast csc_dir_slow csc_dir_fast,$(TOP_ROUTE_VIEWS)/$(view).lib)
+ROUTE_INPUTS_csc_top := $(TOP_ROUTE_VIEW_FILES) $(ROUTER_SETTINGS_csc_top)
 
 $(foreach level,csc_bank csc_dir csc_top,$(eval $(call route_rules,$(level))))
 
@@ -116,6 +120,6 @@ $(foreach level,csc_bank csc_dir,$(foreach corner,slow fast,$(eval \
   $(TOP_ROUTE_VIEWS)/$(level)_$(corner).lib: \
     $(firstword $(wildcard $($(level)_ROUTED_VIEWS)/$(level)_$(corner).lib) $(VIEWS_DIR)/$(level)_$(corner).lib))))
 
-$(ROUTE_INPUTS_csc_top): flow/csc_top/route_tree_view.py
+$(TOP_ROUTE_VIEW_FILES): flow/csc_top/route_tree_view.py
 	mkdir -p $(TOP_ROUTE_VIEWS)
 	python3 flow/csc_top/route_tree_view.py $(filter %.lib,$^) $@ --clock-pin-load 0.53

@@ -5,6 +5,12 @@
 # Clock wires are routed on M4 to M7, and M5's values are close to theirs
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# Router settings of the top, from the tools' folder (ROUTER_SETTINGS_TCL)
+if {![info exists ::env(ROUTER_SETTINGS_TCL)] || ![file exists $::env(ROUTER_SETTINGS_TCL)]} {
+  error "ROUTER_SETTINGS_TCL names no file: the top's router settings are missing"
+}
+source $::env(ROUTER_SETTINGS_TCL)
+
 # Staging SRAM clock pins off the clock net
 # The tree builder would give the staging SRAMs a macro tree of their own,
 # clocked well before the flip-flops, so they are hung on the register tree
