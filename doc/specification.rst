@@ -469,19 +469,27 @@ macros sit in the regions around the partitions.
 -----------
 
 The outline is 1.5:1 with the long side north-south. Its width holds the 5 um
-west margin, a 309.2 um bank, the 10 um vertical channel, the 62.3 um directory
-and a 13 um strip of port registers, 399.52 um in all, which the site grid
-makes 399.546 um. The ratio then sets the height at 599.4 um on the row grid.
-The bank stack (a 5 um south margin, four 88 um banks with a 5 um channel
-above each, and a 25 um band) needs only 402 um, so the width sets the
-outline, and the north band takes the rest of the height and is about 228 um
-high. The die is 239,488 um2. The cells and macros of every level cover about
-a third of it, less than the partitions' 54%, because the bank row sets the
-width and the ratio then sets the height.
+west margin, a 309.2 um bank, the 30 um vertical channel, the 62.3 um
+directory and a 13 um strip of port registers, 419.52 um in all, which the
+site grid makes 419.526 um. The ratio then sets the height at 629.370 um on
+the row grid (ratio 1.5002). The bank stack (a 5 um south margin, four 88 um
+banks with a 5 um channel above each, and a 25 um band) needs only 402 um, so
+the width sets the outline, and the north band takes the rest of the height
+and is about 253 um high. The die is 264,037 um2. The cells and macros of
+every level cover about a third of it, less than the partitions' 54%, because
+the bank row sets the width and the ratio then sets the height.
+
+The vertical channel is a routing channel, not a plain channel: each bank has
+618 pins on its east edge and the directory 909 on its west edge, all on M4,
+and the directory blocks M2 to M6, so every net between a bank and the
+directory runs north or south in the channel. With a 10 um channel global
+routing stopped at every placement, 2,635 to 2,689 nets against 892 to 986
+tracks beside bank 0 (route record of the top, section 5); the channel was
+widened to 30 um, and the floorplan check holds it to at most 30 um.
 
 The regions of the die are listed below, with the origin at the south-west
-corner, as the floorplan scripts place them at commit 574fc18 (rounded to
-0.1 um).
+corner, as the floorplan scripts place them (die 419.526 x 629.370 um,
+rounded to 0.1 um).
 
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
@@ -490,19 +498,20 @@ Bank 3 (u_bank3)     5.0 to 314.2   4.9 to 92.9    stage 3
 Bank 2 (u_bank2)     5.0 to 314.2   97.8 to 185.8  stage 2
 Bank 1 (u_bank1)     5.0 to 314.2   190.9 to 278.9 stage 1
 Bank 0 (u_bank0)     5.0 to 314.2   283.8 to 371.8 stage 0
-North band           0 to 314.2     376.8 to 599.4 fill link port register at
+North band           0 to 344.2     376.8 to 629.4 fill link port register at
                                                    the west edge, AXI4-Lite
                                                    logic, registers, clock
                                                    divider
-Vertical channel     314.2 to 324.2 0 to 599.4     top routing and clock branches
-Directory (u_dir)    324.2 to 386.5 204.7 to 394.7 directory partition
-East strip           386.5 to 399.5 0 to 394.7     response registers, fenced
-Spine north          324.2 to 399.5 394.7 to 599.4 12 um channel, then the staging
-                                                   macros at x 343.3 to 376.5 and
-                                                   y 406.7 to 500.3, their 10 um
+Vertical channel     314.2 to 344.2 0 to 376.8     top routing and clock branches
+Directory (u_dir)    344.2 to 406.5 219.6 to 409.6 directory partition
+East strip           406.5 to 419.5 0 to 409.6     response registers, fenced
+Spine north          344.2 to 419.5 409.6 to 629.4 12 um channel, then the staging
+                                                   macros at x 363.3 to 396.5 and
+                                                   y 421.5 to 515.3, their 10 um
                                                    logic channel on the east,
                                                    memory link logic
-Spine south          324.2 to 386.5 0 to 204.7     top logic
+Spine south          344.2 to 406.5 0 to 219.6     top logic, reset synchronizers
+                                                   at the reset pins
 ==================== ============== ============== ===============================
 
 Three kinds of port register are fenced beside their pins: the response
@@ -527,8 +536,9 @@ facing a logic channel of 10 um next to the memory link pins. Their read data
 goes straight to every bank's FILL input, so they stand as near the middle of
 the bank stack as the directory allows, and the 12 um channel below them
 carries the responses of banks 0 and 1 around the directory. The north band
-spans the bank column only, so that the staging macros (93.6 um stacked) fit
-beside it. Plain channels are at most 12 um wide.
+spans the bank column and the vertical channel, so that the staging macros
+(93.6 um stacked) fit beside it. Plain channels are at most 12 um wide; the
+vertical channel is the one routing channel.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7, with M7 over the partitions, and uses M8 and M9 for power.
@@ -550,16 +560,16 @@ Edge   Group                              Pins   Place
 West   lookups 0 to 3 (lkS\_)             544    each group at its bank's height
 West   fill link (fill\_)                 541    north 35 um, beside the band
 East   memory link (mem\_)                546    from the directory's north edge
-                                                 (y = 360.9 um) to the north
-                                                 edge, beside the staging
-                                                 macros' logic channel
+                                                 (y = 409.6 um) northward,
+                                                 beside the staging macros'
+                                                 logic channel
 East   responses 0 to 3 (rspS\_)          540    from y = 5 um to the directory's
                                                  north edge, four equal spans in
                                                  stage order, stage 0 northmost
 North  AXI4-Lite (s_axi\_), csr_phase     99     over the band (x = 0 to
-                                                 269.8 um)
+                                                 314.2 um)
 South  clk, rst_n, s_axi_aresetn,         29     clk at the middle
-       test_mode, scan_en, scan_in,              (x = 177.3 um), the rest within
+       test_mode, scan_en, scan_in,              (x = 209.8 um), the rest within
        scan_out                                  20 um of it
 ====== ================================== ====== ==================================
 
