@@ -78,3 +78,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# Crossings (specification, section 6; design review DR-18). Both resets are
+# asserted asynchronously and released through two-stage synchronizers on
+# clk; clk_reg is clk divided by two and timed with it (related_clocks).
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_reset_sync.stage1", "u_reset.u_core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "core reset: asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["s_axi_aresetn"]
+to     = ["u_reset.u_register_reset_sync.stage1", "u_reset.u_register_reset_sync.stage2"]
+modes  = ["func"]
+reason = "register reset: asserted asynchronously, released through the register reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_dir.scan_in"]
+modes  = ["func"]
+reason = "scan chain inputs: in function mode scan_en is held at 0, so each partition's scan input reaches only the scan-in pin of its chain's first flip-flop, whose data input is selected"
