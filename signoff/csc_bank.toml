@@ -59,3 +59,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# The partition has no clock gate, clock mux or reset bypass, so its
+# test_mode input, part of the partition interface (partition ports,
+# scan), is read by nothing once the scan flip-flops are stitched.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is a partition port with no load inside: no clock gate, clock mux or reset bypass in the partition"
