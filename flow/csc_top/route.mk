@@ -66,6 +66,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ============================================================================
 # Finish
 # ============================================================================
+# The fill step only copies the routed database, and carries the routed ECO
+# on the last setup misses (hold buffers with hold to spare taken out).
+export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_top/eco_ports.tcl
+
 # The platform has no metal fill rules; filler and decap cells close the rows.
 export USE_FILL                     = 0
 export PRE_FINAL_REPORT_TCL         = $(FLOW_DIR)/csc_top/route_final_layers.tcl

@@ -1,0 +1,200 @@
+# ============================================================================
+# eco_ports.tcl : routed ECO on the top's last setup misses
+# ============================================================================
+
+# The fill step only copies the routed database, and carries this ECO. Hold
+# repair pads the port paths against the timing of the clock tree stage, and
+# some of its buffers stand on paths that the routed layout reads as setup
+# misses with hold to spare (lk2_ready and lk3_ready on the top routed with
+# the router settings of 0f8236d: up to ten BUFx4 after the lookup gate,
+# -44.5 ps of setup, while hold to those ports had 145 ps or more at FF and
+# SS in both modes). A hold buffer on a setup miss is taken out where hold
+# through it keeps the floor without it at both corners, and only the nets
+# of removed buffers are routed again. With both corners loaded the port
+# budgets count from another register than sign-off's one corner a session
+# (hold to lk3_ready read 174.8 ps at FF here, 162.6 ps alone), so the floor
+# is 30 ps. hold_through is the directory's (eco_sizing.tcl links to its
+# port_sizing.tcl). The flow sources this file inside a procedure, so the
+# settings are global.
+source $::env(FLOW_DIR)/csc_top/eco_sizing.tcl
+
+global hold_floor
+set hold_floor 30
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract {} {
+  set spef $::env(RESULTS_DIR)/6_1_fill.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  puts [format "Extracted: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+proc placement_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+# Unchanged cells stay where they are; the nets of every cell that changed
+# lose their wires and are routed again
+proc route_changes {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  # The nets that lost a buffer join their loads to the buffer's input net
+  foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again: [dict size $touched]"
+
+  # As the route stage (DETAILED_ROUTE_END_ITERATION of route.mk)
+  global_route -end_incremental
+  set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+                    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  set repairs 0
+  while {[check_antennas] && $repairs < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr repairs
+  }
+
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+}
+
+# Hold buffers on the worst path of each setup miss, in path order. Each is
+# taken out where the hold slack through it, less its delay and the delays
+# of the buffers already taken out on the same path, keeps the floor at
+# both corners. All slacks are read before the first change.
+proc removable_hold_buffers {misses floor} {
+  set chosen {}
+  foreach end $misses {
+    set removed_delay [dict create]
+    foreach corner $::env(CORNERS) {
+      dict set removed_delay $corner 0.0
+    }
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set name [get_name $inst]
+      if {![string match hold* $name] || [get_name [$pin port]] ne "Y"} continue
+      if {$name in $chosen} continue
+      set keep 0
+      set delays [dict create]
+      foreach corner $::env(CORNERS) {
+        lassign [hold_through $name $corner] slack delay
+        dict set delays $corner $delay
+        if {$slack - [dict get $removed_delay $corner] - $delay < $floor} {
+          set keep 1
+        }
+      }
+      if {$keep} continue
+      lappend chosen $name
+      foreach corner $::env(CORNERS) {
+        dict set removed_delay $corner [expr {[dict get $removed_delay $corner] + [dict get $delays $corner]}]
+      }
+    }
+  }
+  return $chosen
+}
+
+# A buffer's loads move to its input net, and the buffer and its output net
+# go. The buffer tools keep every buffer on a port net, so this is by hand.
+proc remove_hold_buffer {name} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  $buffer setDoNotTouch 0
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+extract
+set misses [setup_misses]
+puts "Setup misses before the ECO: [llength $misses]"
+set buffers [removable_hold_buffers $misses $hold_floor]
+puts "Hold buffers to take out: [llength $buffers] ([join $buffers {, }])"
+if {[llength $buffers]} {
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(FLOW_DIR)/csc_top/route_layers.tcl
+  global_route -start_incremental
+  set before [placement_snapshot]
+  set ::eco_nets {}
+  foreach name $buffers {
+    lappend ::eco_nets [remove_hold_buffer $name]
+  }
+  route_changes $before
+  extract
+}
+puts [format "After the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

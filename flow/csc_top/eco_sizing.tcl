@@ -1,0 +1,1 @@
+../csc_dir/port_sizing.tcl
