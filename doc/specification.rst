@@ -907,3 +907,18 @@ hold-buffer area, the SLVT share (at most 32% of cells), utilization, channel
 widths and the outline ratio, and a CI check of the placed design against the
 floorplan and scan targets. Which of these have run, and with what result, is
 recorded in the design review table and in the run records.
+
+14.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 4982345, the last change to ``rtl/``: the bank's
+owner update that patches a buffer entry also replaces an older word pending
+for the line. The first full pass (every level routed to GDS with the
+partitions' routed views, and sign-off run whole at every level) called for
+no further RTL change: the top's setup misses at the first route were wires
+(global routing's repair had strung 18 buffers on a write-back data net) and
+hold buffers on the lookup ready outputs, and the directory's misses are port
+windows of a few ps, all mended or listed in the layout. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message. The outline that the floorplan scripts derive
+from the measured partition areas is given in section 7.
