@@ -4,7 +4,11 @@
 
 # Every port gets a buffer, and a buffer that meets a fenced gate joins that
 # gate's fence, since nothing outside a fence may be placed in it. The flow's
-# own port buffering is off, because it runs after this hook would.
+# own port buffering is off, because it runs after this hook would. Timed
+# global placement starts by removing every buffer that is not dont_touch,
+# and had taken all 2,256 port buffers out right after this hook, so that
+# sign-off found 513 ports with no buffer on the routed top; the buffers are
+# therefore dont_touch from here on.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -19,6 +23,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     continue
   }
+  $inst setDoNotTouch 1
   set group NULL
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -25,8 +25,14 @@ export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) \
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) \
                                       $(ROUTE_VIEWS_DIR)/csc_bank_fast.lib $(ROUTE_VIEWS_DIR)/csc_dir_fast.lib
 
+# Shift-mode hold is repaired at the tree stage alone, on estimated wires.
+# With a margin of 10 ps, sign-off read the lookup inputs of bank 0 at
+# -11.2 ps (SS) and -4.2 ps (FF) in shift mode on the routed top (router
+# settings of 0f8236d), so shift mode keeps 30 ps there. Padding only the
+# partitions' port inputs instead (462 buffers) overflowed global routing
+# in the 5 um strip west of the banks.
 export HOLD_SLACK_MARGIN            = 10
-export SCAN_HOLD_SLACK_MARGIN       = 10
+export SCAN_HOLD_SLACK_MARGIN       = 30
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
 

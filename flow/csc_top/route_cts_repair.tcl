@@ -18,6 +18,7 @@ foreach region $::fence_regions {
 }
 
 set moved 0
+set ::fenced_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -41,8 +42,31 @@ foreach net [$block getNets] {
   $group addInst $inst
   $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   incr moved
+  lappend ::fenced_leaves $inst
 }
 puts "Clock buffers moved into fences: $moved"
+
+# A leaf buffer moved into the response strip can stand 90 um or more from
+# its driver, past the directory (sign-off read 398 ps of slew at the input
+# of one, clkbuf_leaf_28_clk, fed by a BUFx4). Where a moved leaf buffer
+# stands more than 60 um from its driver, the driver becomes the tree's
+# largest buffer.
+set largest [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set upsized 0
+foreach inst $::fenced_leaves {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 60 && [[$driver_inst getMaster] getName] ne [$largest getName]} {
+    $driver_inst swapMaster $largest
+    incr upsized
+  }
+}
+puts "Drivers of far leaf buffers made BUFx12: $upsized"
 detailed_placement
 
 # ============================================================================
@@ -239,6 +263,69 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers kept: $count"
+
+# ============================================================================
+# Scan enable and test mode trees
+# ============================================================================
+# Both modes hold these ports constant, so repair sees no slew on their
+# trees, while sign-off checks it: on the top routed with the router
+# settings of 0f8236d, 23 scan_en pins in the response strip had slews of up
+# to 460 ps at SS against 320 ps. The trees are repaired once with the case
+# analysis lifted, as in the partitions. Each of their buffers whose loads
+# all lie in one fence joins that fence at the middle of its loads, and the
+# trees are kept from later repairs.
+unset -nocomplain ::SIGNOFF_MODE
+read_sdc $::env(PROJECT_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    lappend found $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_buffers [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set kept  0
+set moved 0
+foreach port {scan_en test_mode} {
+  foreach inst [tree_buffers [[$block findBTerm $port] getNet]] {
+    $inst setDoNotTouch 1
+    incr kept
+    if {[$inst getGroup] ne "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set group [[$iterm getInst] getGroup]
+      dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+      lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr loads
+    }
+    if {$loads == 0 || [dict size $groups] != 1 || [dict exists $groups none]} continue
+    [lindex [dict values $groups] 0] addInst $inst
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
+  }
+}
+detailed_placement
+puts "Scan enable and test mode buffers kept: $kept, moved into fences: $moved"
 
 # ============================================================================
 # Port budgets against the built tree
