@@ -30,13 +30,10 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design csc_top
 
 # ============================================================================
-# Constraints and parasitics
+# Parasitics and constraints
 # ============================================================================
-# The port budgets count from the mean clock arrival once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
+# The parasitics come first: the constraints count the port budgets from the
+# register nearest the mean clock arrival, which needs the wires.
 foreach {path spef} $::env(FLAT_SPEFS) {
   if {$path eq "-"} {
     read_spef $spef
@@ -44,6 +41,10 @@ foreach {path spef} $::env(FLAT_SPEFS) {
     read_spef -path $path $spef
   }
 }
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Reports
@@ -57,4 +58,41 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# ============================================================================
+# Insertion delay
+# ============================================================================
+# At every flip-flop and SRAM clock pin of each clock, the partitions' own
+# included, without derates, as the specification's budget counts it. The
+# divider's flip-flop (u_clock_divider.divided_q), whose output becomes
+# clk_reg behind a buffer and the clock mux, is clocked from an early tap by
+# design and is no sink of the core domain, so it is left out.
+set_timing_derate -early 1.0 -cell_delay -net_delay
+set_timing_derate -late  1.0 -cell_delay -net_delay
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.0 -cell_delay [get_lib_cells */fakeram*]
+foreach clock {clk clk_reg} {
+  set low  ""
+  set high ""
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match {u_clock_divider.divided_q*} [get_full_name [$pin instance]]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    if {$low eq "" || $arrival < [lindex $low 0]} {
+      set low [list $arrival [get_full_name $pin]]
+    }
+    if {$high eq "" || $arrival > [lindex $high 0]} {
+      set high [list $arrival [get_full_name $pin]]
+    }
+    incr count
+  }
+  if {!$count} {
+    error "no sink of $clock"
+  }
+  puts [format "FLAT sinks %s %d %.1f %.1f %s %s" $clock $count [lindex $low 0] [lindex $high 0] \
+          [lindex $low 1] [lindex $high 1]]
+}
 puts "FLAT end"

@@ -6,7 +6,9 @@
 #                        [--skew PS]
 #
 # Setup is judged at SS, hold at both corners, insertion delay and skew at SS
-# on the late (derated) arrivals. A missing log, a missing figure or a line
+# on the arrivals without derates at every flip-flop and SRAM clock pin
+# ("FLAT sinks" lines of the timing script; the divider's flip-flop is no
+# sink). A missing log, a missing figure or a line
 # that cannot be read fails the check (exit 2); a figure past its bar fails
 # it too (exit 1).
 
@@ -27,7 +29,7 @@ def parse(path, corner):
     if f"FLAT corner {corner}" not in lines or "FLAT end" not in lines:
         raise InputError(f"{path}: no complete {corner} report")
 
-    figures = {"latency": {}}
+    figures = {"latency": {}, "sinks": {}}
     clock = None
     edge = None
     for line in lines:
@@ -38,6 +40,12 @@ def parse(path, corner):
             figures["hold"] = float(words[3])
         elif line.startswith("tns max"):
             figures["tns"] = float(words[2])
+        elif line.startswith("FLAT sinks "):
+            try:
+                figures["sinks"][words[2]] = (int(words[3]), float(words[4]), float(words[5]),
+                                              words[6], words[7])
+            except (ValueError, IndexError):
+                raise InputError(f"{path}: unreadable sinks line: {line}")
         elif line.startswith("Clock ") and len(words) == 2:
             clock = words[1]
             edge = None
@@ -54,8 +62,9 @@ def parse(path, corner):
     for key in ("setup", "hold", "tns"):
         if key not in figures:
             raise InputError(f"{path}: no '{key}' figure")
-    if "clk" not in figures["latency"]:
-        raise InputError(f"{path}: no clock latency of clk")
+    for clock in ("clk", "clk_reg"):
+        if clock not in figures["sinks"]:
+            raise InputError(f"{path}: no sinks line of {clock}")
     return figures
 
 
@@ -79,18 +88,14 @@ def main():
     checks.append(("setup WNS at SS", slow["setup"], ">=", 0.0))
     checks.append(("hold WNS at SS", slow["hold"], ">=", 0.0))
     checks.append(("hold WNS at FF", fast["hold"], ">=", 0.0))
-    low, high = slow["latency"]["clk"]
+    count, low, high, low_pin, high_pin = slow["sinks"]["clk"]
     checks.append(("clk insertion delay at SS (latest)", high, "<=", arguments.latency_clk))
     checks.append(("clk skew at SS (latest - earliest)", high - low, "<=", arguments.skew))
-    if "clk_reg" in slow["latency"]:
-        checks.append(("clk_reg insertion delay at SS (latest)", slow["latency"]["clk_reg"][1], "<=",
-                       arguments.latency_reg))
-    else:
-        print("FLAT ERROR no clock latency of clk_reg")
-        return 2
-
+    checks.append(("clk_reg insertion delay at SS (latest)", slow["sinks"]["clk_reg"][2], "<=",
+                   arguments.latency_reg))
     failed = 0
-    print(f"setup TNS at SS {slow['tns']:.1f} ps; clk latency at SS {low:.1f} to {high:.1f} ps")
+    print(f"setup TNS at SS {slow['tns']:.1f} ps; clk at SS: {count} sinks, {low:.1f} ps ({low_pin}) "
+          f"to {high:.1f} ps ({high_pin})")
     for name, value, relation, bar in checks:
         good = value >= bar if relation == ">=" else value <= bar
         failed += not good
