@@ -4,8 +4,9 @@
 # Usage: layout_picture.py OUT.png WIDTH DEF LEF [LEF ...]
 #
 # Blocks and SRAMs are drawn as filled boxes and standard cells as small
-# boxes, so the picture shows the floorplan and the cell density. Supply
-# straps and wires are left out: at this size they would hide everything.
+# boxes, so the picture shows the floorplan and the cell density. Filler,
+# decap and tap cells, supply straps and wires are left out: at this size
+# they would hide everything.
 
 import re
 import sys
@@ -42,7 +43,8 @@ block_layer = picture.layer(2, 0)
 standard_layer = picture.layer(3, 0)
 cell.shapes(die_layer).insert(db.DBox(*die))
 for master, x, y, orientation in placed:
-    if master not in sizes:
+    # Filler, decap and tap cells of a routed layout would cover the rows
+    if master not in sizes or re.match(r"(FILLER|DECAP|TAPCELL)", master):
         continue
     cell_width, cell_height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
