@@ -115,6 +115,31 @@ d704903  csc_bank  GDS (routed    -2.9 (flow)  -8.7 (flow)   +2.7   1 (M6)    0 
                    ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
 d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0     8,762.1      route_csc_bank.rst,
                    ECO)           +3.0 (flow)  0 (flow)      at FF                               section 9
+0f8236d  csc_bank  GDS (routed    +0.4 (flow)  0 (flow)      +2.1   1 (M6)    0     8,910        full_pass.rst,
+                   ECO, RTL                                  at FF                  (cells and   section 2
+                   4982345)                                  (flow)                 taps)
+0f8236d  csc_dir   GDS (port ECO) -2.3 (s/o)   -7.5 (s/o)    -0.4   0         0     3,802        full_pass.rst,
+                                  -3.4 (flow)  -17.2 (flow)  at FF                  (cells and   section 2
+                                                             (s/o)                  taps)
+0f8236d  csc_top   GDS (run 1, no -44.5 (flow) -80.8 (flow)  +8.2   90                               full_pass.rst,
+                   crosstalk                                 at FF                               section 3
+                   buffering)
+8cd5a98  csc_top   GDS (run 2,    +6.5 (s/o)   0 (s/o)       -11.2  90              6,024.7      full_pass.rst,
+                   routed ECO)    +7.3 (flow)  0 (flow)      shift,                              section 3
+                                                             SS
+                                                             (s/o)
+8cd5a98  csc_top   GDS (run 3,    +10.4 (s/o)  0 (s/o)       +3.5   22                           full_pass.rst,
++ work             port buffers,  +0.7 (flow)  0 (flow)      (s/o)                               section 3
+                   scan_en tree)
+8cd5a98  csc_top   global route   -59.0 (cts)  -90.4 (cts)   +7.0   fails                        full_pass.rst,
++ work             fails (run 4)                             (cts)  (west                        section 3
+                                                                    strip)
+9c45f7c  csc_top   GDS (run 5)    +17.7 (s/o)  0 (s/o)       -3.7   25        0     6,241.9      full_pass.rst,
+                                  +8.8 (flow)  0 (flow)      at FF                               section 3
+                                                             (s/o)
+0f8236d  csc_top   GDS, test with clk sinks to 657.7 ps                                          full_pass.rst,
++ test             clock on M6                                                                   section 3
+                   and M7
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -130,6 +155,9 @@ route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
 route_csc_top.rst      clock tree, routing, GDS and sign-off timing of the top
 route_csc_dir.rst      clock tree, routing, GDS, routed views, sign-off timing and layout
                        checks of the directory
+full_pass.rst          every level to GDS at the RTL freeze, the top's five route
+                       runs, flat timing, the project's checks on the routed
+                       layouts and the whole sign-off of every level
 synthesis.rst          cell counts of every level at the first synthesis
 placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input

@@ -1,0 +1,136 @@
+==========================================
+First full pass: every level to sign-off
+==========================================
+
+1 Runs
+======
+
+Every level was taken from its netlist to GDS at the RTL of commit 4982345
+(the RTL freeze, specification section 14.4), with the flow's default of 6
+threads, in this order:
+
+::
+
+   make final-csc_bank routed-views-csc_bank
+   make final-csc_dir routed-views-csc_dir
+   make final-csc_top
+   make flat-timing flat-timing-bad
+   make layout-metrics LAYOUT_DEF_LEVEL=build/flow/LEVEL/final/LEVEL.def ...
+   make scan-shift SCAN_NETLIST_LEVEL=.../6_final.v ...
+   signoff run signoff/LEVEL.toml -j 4 --record --out build/signoff/LEVEL
+
+The partitions' figures below come from their final layouts at commit
+0f8236d, whose partition flow equals that of the later commits; the top's
+from the commit that each row names. Timing figures marked "flow" are the
+route stages' own (one corner a session, function mode); those marked "s/o"
+are sign-off's.
+
+2 Partitions
+============
+
+================================ ===================== =====================
+Figure                           csc_bank              csc_dir
+================================ ===================== =====================
+Setup at SS (flow)               +0.4 ps, TNS 0        -3.4 ps, TNS -17.2 ps
+Hold at SS / FF (flow)           +12.3 / +2.1 ps       +3.2 / +0.2 ps
+Global route overflow            1 (M6)                0
+Detailed route violations        0, antennas 0         0, antennas 0
+Utilization (layout metrics)     56.9%                 57.2% (bar 54 +/- 3)
+Hold buffers (layout metrics)    3.28% of cell area    4.98% of cell area
+SLVT share of cells              9.7%                  14.3%
+Scan shift simulation (routed)   2 chains, 5,240 and   2 chains, 2,321 and
+                                 5,241 flip-flops,     2,322 flip-flops,
+                                 0 wrong bits          0 wrong bits
+================================ ===================== =====================
+
+The bank's clock reaches its SRAM clock pins at 228.9 to 279.8 ps and the
+directory's registers at 276.3 to 318.5 ps at SS (the route stages' report,
+no derates), against the budget of 280 +/- 10 ps.
+
+3 Top
+=====
+
+The top was routed five times on the partitions' routed views, each run a
+change of the top's route hooks whose cause the run before showed. Figures
+are at SS unless marked, with the partitions of section 2.
+
+======= ====================================== ============ ============ ============== =================
+Run     Change                                 Setup (flow) Hold SS/FF   Sign-off       Outcome
+======= ====================================== ============ ============ ============== =================
+1       no buffering against crosstalk in the  -44.5 ps,    +10.3 /      not run        lk3_ready and
+        route stages (router settings,         TNS -80.8    +8.2 ps                     lk2_ready miss
+        0f8236d)
+2       routed ECO stage: hold buffers with    +7.3 ps,     +10.3 /      setup met; 2   kept
+        hold to spare taken off the setup      TNS 0        +1.2 ps      hold and 7
+        misses (8cd5a98)                                                 electrical
+                                                                         items fail
+3       port buffers dont_touch, scan_en tree, +0.7 ps,     +18.8 /      slack 42 of    kept
+        shift-mode hold margin 30 ps (working  TNS 0        +6.3 ps      42; 1 clock
+        copy of 8cd5a98)                                                 pin at 398 ps
+4       BUFx4 port buffers; shift-mode hold    global route -            not run        rejected
+        margin only at the partitions' port    fails
+        inputs, 10 ps elsewhere
+5       run 3 with the far leaf buffers'       +8.8 ps,     +15.6 /      setup +17.7    final of this
+        drivers made BUFx12 (9c45f7c)          TNS 0        -0.9 ps      ps; hold -3.7  pass
+                                                                         ps at FF; 1
+                                                                         clock pin at
+                                                                         322 ps
+======= ====================================== ============ ============ ============== =================
+
+Run 1: at commit 998ce0b global routing's repair_design had inserted 19,620
+buffers in 16,557 nets, because the router's repairs also buffer against
+crosstalk over the hardened partitions (14,430 nets "into or over blocks
+that need sharper edges", 4,332 long wires), which neither the
+specification nor sign-off asks for. The write-back data of bank 2 then ran
+through 18 BUFx3 17 um apart, 785 ps for 300 um, and set the top's worst
+path (-100.6 ps at sign-off). With those cures off (``tools/router_top.tcl``)
+the same repair inserted 59 buffers in 56 nets, and the write-back paths
+met. The misses left were two lookup ready outputs with up to ten hold
+buffers behind the lookup gate, where hold to the ports had 145 ps or more
+at FF and SS in both modes.
+
+Run 2: the finish's ECO (``flow/csc_top/eco_ports.tcl``) takes out a hold
+buffer on a setup miss where hold through it keeps 30 ps without it at both
+corners. It took out 32 and routed 5 nets again. Sign-off then found 513
+ports without a buffer, 23 scan_en pins in the response strip over the slew
+limit (up to 460 ps at SS) and shift-mode hold at -11.2 ps (SS) and -4.2 ps
+(FF) on bank 0's lookup inputs.
+
+Run 3: timed global placement starts by removing every buffer that is not
+dont_touch, and had taken all 2,256 port buffers out right after the hook
+that put them in; they are dont_touch now. The scan_en and test_mode trees
+are repaired with the case analysis lifted, as in the partitions, and their
+buffers whose loads lie in one fence join it. Shift-mode hold, repaired at
+the tree stage alone, keeps 30 ps. Sign-off's slack check passed at every
+corner and mode (setup +10.4 ps, hold +3.5 ps); one clock leaf buffer moved
+into the response strip stood 112 um from its driver, a BUFx4 west of the
+directory, with 398 ps of slew at its input.
+
+Run 4 is kept as a failed run: the port buffers as BUFx4 in SLVT, and a
+shift-mode hold margin of 10 ps with 462 buffers at the partitions' port
+inputs alone, overflowed global routing in the 5 um strip west of the banks.
+
+Run 5 makes the driver of every leaf buffer that moved more than 60 um from
+it a BUFx12 (4 of them). Sign-off's slack and electrical checks:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 582 s
+     fail slew/func/SS: 1 pins over; worst clkbuf_leaf_28_clk/A 0.3221 ns (at most 0.32)
+     fail slew/shift/SS: 1 pins over; worst clkbuf_leaf_28_clk/A 0.3221 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 583 s
+     fail hold/func/FF: -0.003685 ns (at least 0), mem_ready to u_east.valid_q$_DFF_P_/D;
+       1 of 13752 endpoints miss, by 0.003685 ns in all
+   figures: period_ns=0.943 setup_slack_ns=0.017745 hold_slack_ns=-0.003685
+
+The leaf buffer's driver is already the largest buffer, and its wire runs
+round the directory, whose area blocks M2 to M6; a repeater on that net or
+a leaf buffer at the strip's west edge would take the rest. The hold miss
+is a memory link input with no hold buffer, which the route stages'
+two-corner timing reads as met.
+
+A test with the clock nets on M6 and M7 alone (``set_routing_layers -clock
+M6-M7`` before the tree and global routing, in a scratch folder on run 1's
+placement) estimated the partition pins 20 ps earlier after the tree, but
+routed, the clk sinks reached 657.7 ps and 3,768 of 5,748 sinks lay past
+595 ps (3,109 with M4 to M7), so it was not kept.
