@@ -195,6 +195,97 @@ if {[llength $buffers]} {
   route_changes $before
   extract
 }
+
+# ============================================================================
+# Hold at each corner's port references, and heavy clock leaf inputs
+# ============================================================================
+# With both corners loaded the port budgets count from one register, while
+# sign-off, one corner a session, counts setup from the register nearest
+# the slow corner's mean arrival and hold from the fast one's. The port
+# delays are set again from those two registers, of clk and of clk_reg
+# (after the first step of the routed top of 9c45f7c this read setup 8.8 ps
+# and hold -0.9 ps, as the flow's one-corner reports did, where the two-corner
+# timing had read -23.0 ps of hold). Hold is then repaired to 5 ps, since
+# sign-off's own extraction read one memory link input 3.7 ps worse. A clock
+# leaf buffer in a fence whose input slew passes 300 ps (sign-off's limit is
+# 320 ps) becomes the next smaller buffer, which loads the long wire from its
+# driver less.
+proc top_corner_references {} {
+  set nearest [dict create]
+  foreach clock {clk clk_reg} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set mean [::clock_arrival::mean $pins]
+      set ranked {}
+      dict for {pin time} $pins {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin]]
+      }
+      dict set nearest $clock $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    }
+  }
+  set written [file join $::env(RESULTS_DIR) eco_port_delays.sdc]
+  write_sdc $written
+  set channel [open $written]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay .* -(max|min) } $line -> kind bound]} continue
+    if {![regexp {\-reference_pin } $line]} continue
+    if {![regexp {\-clock \[get_clocks \{?([A-Za-z_]+)\}?\]} $line -> clock]} continue
+    if {![dict exists $nearest $clock]} {
+      error "port delay on an unknown clock: $line"
+    }
+    set corner [expr {$bound eq "max" ? "slow" : "fast"}]
+    regsub { -add_delay} $line {} line
+    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{[dict get $nearest $clock $corner]\}\]" line
+    eval $line
+    incr count
+  }
+  if {$count == 0} {
+    error "no port delay with a reference register was found in $written"
+  }
+  puts [format "Port delays from each corner's reference register: %d, setup %.1f ps, hold %.1f ps" $count \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+proc heavy_leaf_inputs {limit} {
+  set smaller {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]] || [$inst getGroup] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew ne "" && $slew > $limit && [dict exists $smaller [[$inst getMaster] getName]]} {
+      lappend found $inst
+      puts [format "Clock leaf %s: input slew %.1f ps" [$inst getName] $slew]
+    }
+  }
+  return $found
+}
+
+top_corner_references
+set hold_margin 5
+set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+set leaves [heavy_leaf_inputs 300]
+puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], heavy clock leaf inputs: [llength $leaves]"
+if {[llength $hold_misses] || [llength $leaves]} {
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(FLOW_DIR)/csc_top/route_layers.tcl
+  global_route -start_incremental
+  set before [placement_snapshot]
+  set ::eco_nets {}
+  set smaller {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+  foreach inst $leaves {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $smaller [[$inst getMaster] getName]]]
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  route_changes $before
+  extract
+  top_corner_references
+  heavy_leaf_inputs 300
+}
+
 puts [format "After the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
