@@ -425,7 +425,8 @@ specification, section 7.
 -------------------
 
 The outline is derived from the measured partition areas of the synthesis at
-commit 574fc18 (16-entry write buffer, MISS_ENTRIES = 8). The plan's first
+the RTL freeze, commit 4982345 (16-entry write buffer, MISS_ENTRIES = 8), as
+the floorplan scripts compute them at the first full pass (commit 0f8236d). The plan's first
 estimate, from the estimated cell counts at a mean of 0.13 um2 per cell, gave
 banks of 185 x 88 um, a directory of 55 x 190 um and a die of 268 x 402 um.
 
@@ -453,12 +454,13 @@ make this computation from the netlist, and its figures are listed below
 Level      Cells    Scan   Taps   Macros   Sum      At 54%   Core     Outline
                                                              height
 ========== ======== ====== ====== ======== ======== ======== ======== ============
-csc_bank   7,244.6  764.1  133.0  6,320.2  14,461.9 26,781   86.92    309.2 x 88.0
+csc_bank   7,273.3  764.1  133.3  6,320.2  14,490.9 26,835   86.92    309.9 x 88.0
 csc_dir    3,004.3  338.5  89.9   2,809.0  6,241.7  11,559   188.92   62.3 x 190.0
 ========== ======== ====== ====== ======== ======== ======== ======== ============
 
-For the bank, 26,781 um2 over a core height of 86.92 um is a core width of
-308.1 um, and the margins make the outline 309.2 um wide. For the directory,
+For the bank, 26,835 um2 over a core height of 86.92 um is a core width of
+308.73 um, which the site grid makes 308.772 um, and the margins make the
+outline 309.852 um wide. For the directory,
 11,559 um2 over 188.92 um is 61.2 um, and the outline is 62.3 um wide. The
 bank is 1.67 times as wide as the first estimate, because its synthesized cell
 area is nearly three times the estimate (the 16-entry write buffer and a
@@ -469,13 +471,13 @@ macros sit in the regions around the partitions.
 -----------
 
 The outline is 1.5:1 with the long side north-south. Its width holds the 5 um
-west margin, a 309.2 um bank, the 30 um vertical channel, the 62.3 um
-directory and a 13 um strip of port registers, 419.52 um in all, which the
-site grid makes 419.526 um. The ratio then sets the height at 629.370 um on
-the row grid (ratio 1.5002). The bank stack (a 5 um south margin, four 88 um
+west margin, a 309.852 um bank, the 30 um vertical channel, the 62.316 um
+directory and a 13 um strip of port registers, 420.168 um in all, which the
+site grid makes 420.174 um. The ratio then sets the height at 630.450 um on
+the row grid (ratio 1.5004). The bank stack (a 5 um south margin, four 88 um
 banks with a 5 um channel above each, and a 25 um band) needs only 402 um, so
 the width sets the outline, and the north band takes the rest of the height
-and is about 253 um high. The die is 264,037 um2. The cells and macros of
+and is about 254 um high. The die is 264,899 um2. The cells and macros of
 every level cover about a third of it, less than the partitions' 54%, because
 the bank row sets the width and the ratio then sets the height.
 
@@ -488,29 +490,29 @@ tracks beside bank 0 (route record of the top, section 5); the channel was
 widened to 30 um, and the floorplan check holds it to at most 30 um.
 
 The regions of the die are listed below, with the origin at the south-west
-corner, as the floorplan scripts place them (die 419.526 x 629.370 um,
-rounded to 0.1 um).
+corner, as the floorplan scripts place them at commit 0f8236d (die
+420.174 x 630.450 um, rounded to 0.1 um).
 
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
 ==================== ============== ============== ===============================
-Bank 3 (u_bank3)     5.0 to 314.2   4.9 to 92.9    stage 3
-Bank 2 (u_bank2)     5.0 to 314.2   97.8 to 185.8  stage 2
-Bank 1 (u_bank1)     5.0 to 314.2   190.9 to 278.9 stage 1
-Bank 0 (u_bank0)     5.0 to 314.2   283.8 to 371.8 stage 0
-North band           0 to 344.2     376.8 to 629.4 fill link port register at
+Bank 3 (u_bank3)     5.0 to 314.9   4.9 to 92.9    stage 3
+Bank 2 (u_bank2)     5.0 to 314.9   97.8 to 185.8  stage 2
+Bank 1 (u_bank1)     5.0 to 314.9   190.9 to 278.9 stage 1
+Bank 0 (u_bank0)     5.0 to 314.9   283.8 to 371.8 stage 0
+North band           0 to 344.8     376.8 to 630.5 fill link port register at
                                                    the west edge, AXI4-Lite
                                                    logic, registers, clock
                                                    divider
-Vertical channel     314.2 to 344.2 0 to 376.8     top routing and clock branches
-Directory (u_dir)    344.2 to 406.5 219.6 to 409.6 directory partition
-East strip           406.5 to 419.5 0 to 409.6     response registers, fenced
-Spine north          344.2 to 419.5 409.6 to 629.4 12 um channel, then the staging
-                                                   macros at x 363.3 to 396.5 and
-                                                   y 421.5 to 515.3, their 10 um
+Vertical channel     314.9 to 344.8 0 to 376.8     top routing and clock branches
+Directory (u_dir)    344.8 to 407.2 220.1 to 410.1 directory partition
+East strip           407.2 to 420.2 0 to 410.1     response registers, fenced
+Spine north          344.8 to 420.2 410.1 to 630.5 12 um channel, then the staging
+                                                   macros at x 363.9 to 397.2 and
+                                                   y 422.0 to 515.8, their 10 um
                                                    logic channel on the east,
                                                    memory link logic
-Spine south          344.2 to 406.5 0 to 219.6     top logic, reset synchronizers
+Spine south          344.8 to 407.2 0 to 220.1     top logic, reset synchronizers
                                                    at the reset pins
 ==================== ============== ============== ===============================
 
@@ -560,16 +562,16 @@ Edge   Group                              Pins   Place
 West   lookups 0 to 3 (lkS\_)             544    each group at its bank's height
 West   fill link (fill\_)                 541    north 35 um, beside the band
 East   memory link (mem\_)                546    from the directory's north edge
-                                                 (y = 409.6 um) northward,
+                                                 (y = 410.1 um) northward,
                                                  beside the staging macros'
                                                  logic channel
 East   responses 0 to 3 (rspS\_)          540    from y = 5 um to the directory's
                                                  north edge, four equal spans in
                                                  stage order, stage 0 northmost
 North  AXI4-Lite (s_axi\_), csr_phase     99     over the band (x = 0 to
-                                                 314.2 um)
+                                                 314.9 um)
 South  clk, rst_n, s_axi_aresetn,         29     clk at the middle
-       test_mode, scan_en, scan_in,              (x = 209.8 um), the rest within
+       test_mode, scan_en, scan_in,              (x = 210.1 um), the rest within
        scan_out                                  20 um of it
 ====== ================================== ====== ==================================
 
