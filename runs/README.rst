@@ -137,6 +137,10 @@ d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0 
 9c45f7c  csc_top   GDS (run 5)    +17.7 (s/o)  0 (s/o)       -3.7   25        0     6,241.9      full_pass.rst,
                                   +8.8 (flow)  0 (flow)      at FF                               section 3
                                                              (s/o)
+75ba697  csc_top   GDS (run 6,    +8.8 (flow)  0 (flow)      +4.8   25        0     6,237.2      full_pass.rst,
+                   ECO at each                               at FF                               sections 3
+                   corner's                                  (flow)                              and 4
+                   references)
 0f8236d  csc_top   GDS, test with clk sinks to 657.7 ps                                          full_pass.rst,
 + test             clock on M6                                                                   section 3
                    and M7
@@ -155,7 +159,7 @@ route_csc_bank.rst     clock tree, routing, GDS and sign-off timing of the bank
 route_csc_top.rst      clock tree, routing, GDS and sign-off timing of the top
 route_csc_dir.rst      clock tree, routing, GDS, routed views, sign-off timing and layout
                        checks of the directory
-full_pass.rst          every level to GDS at the RTL freeze, the top's five route
+full_pass.rst          every level to GDS at the RTL freeze, the top's six route
                        runs, flat timing, the project's checks on the routed
                        layouts and the whole sign-off of every level
 synthesis.rst          cell counts of every level at the first synthesis

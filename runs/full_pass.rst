@@ -50,7 +50,7 @@ no derates), against the budget of 280 +/- 10 ps.
 3 Top
 =====
 
-The top was routed five times on the partitions' routed views, each run a
+The top was routed six times on the partitions' routed views, each run a
 change of the top's route hooks whose cause the run before showed. Figures
 are at SS unless marked, with the partitions of section 2.
 
@@ -70,11 +70,15 @@ Run     Change                                 Setup (flow) Hold SS/FF   Sign-of
 4       BUFx4 port buffers; shift-mode hold    global route -            not run        rejected
         margin only at the partitions' port    fails
         inputs, 10 ps elsewhere
-5       run 3 with the far leaf buffers'       +8.8 ps,     +15.6 /      setup +17.7    final of this
-        drivers made BUFx12 (9c45f7c)          TNS 0        -0.9 ps      ps; hold -3.7  pass
+5       run 3 with the far leaf buffers'       +8.8 ps,     +15.6 /      setup +17.7    kept
+        drivers made BUFx12 (9c45f7c)          TNS 0        -0.9 ps      ps; hold -3.7
                                                                          ps at FF; 1
                                                                          clock pin at
                                                                          322 ps
+6       the ECO sets the port delays from each +8.8 ps,     +23.4 /      section 4      final of this
+        corner's reference register, repairs   TNS 0        +4.8 ps                     pass
+        hold to 5 ps there and lightens a
+        heavy clock leaf (75ba697)
 ======= ====================================== ============ ============ ============== =================
 
 Run 1: at commit 998ce0b global routing's repair_design had inserted 19,620
@@ -128,6 +132,18 @@ round the directory, whose area blocks M2 to M6; a repeater on that net or
 a leaf buffer at the strip's west edge would take the rest. The hold miss
 is a memory link input with no hold buffer, which the route stages'
 two-corner timing reads as met.
+
+Run 6 keeps run 5's route and adds a second ECO step. With both corners
+loaded the port budgets count from one reference register, while sign-off,
+one corner a session, counts setup from the register nearest the slow
+corner's mean arrival and hold from the fast one's. The step sets every port
+delay again from those registers, of clk and of clk_reg: the ECO's timing
+then read setup +8.8 ps and hold -0.9 ps, as the flow's one-corner reports
+do, where its two-corner timing had read -23.0 ps of hold. It repairs hold
+to 5 ps (50 endpoints: 572 cells resized, 108 hold buffers) and makes the
+fenced leaf buffer with 320.6 ps of input slew one size smaller, and routes
+1,301 nets again (detailed route 0 violations). The flow's reports after it:
+setup +8.8 ps at SS, hold +23.4 ps at SS and +4.8 ps at FF.
 
 A test with the clock nets on M6 and M7 alone (``set_routing_layers -clock
 M6-M7`` before the tree and global routing, in a scratch folder on run 1's
