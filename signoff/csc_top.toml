@@ -102,3 +102,13 @@ from   = ["scan_in"]
 to     = ["u_bank*.scan_in", "u_dir.scan_in"]
 modes  = ["func"]
 reason = "scan chain inputs: in function mode scan_en is held at 0, so each partition's scan input reaches only the scan-in pin of its chain's first flip-flop, whose data input is selected"
+
+# Inputs that the design reads nowhere, as the interface specification has
+# it (sections 2.3 and 5.1)
+[[allow]]
+what   = "unread_input"
+names  = ["fill_conn_id", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+          "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+          "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "a fill beat's connection ID is returned for the DMA engine's own checks and not checked; address bits 1:0 are ignored; no register field lies in bits 31 to 20, and unlisted bits ignore writes"
