@@ -76,7 +76,7 @@ DR-12  The top's share of IR drop was 2.0%,     medium   The 3% is shared as 0.5
 DR-13  The staging macros (93.6 um stacked) do  medium   The north band spans the bank column only, floorplan check of the top       closed
        not fit in the spine's north region               and the spine reaches the north edge.      (macro orientation, stacking,
        under a band that spans the die.                                                             keep-outs, channels)
-DR-14  A response register clocked at about 550 none     No fault. Port budgets count from the mean sign-off constraint and slack    open
+DR-14  A response register clocked at about 550 none     No fault. Port budgets count from the mean sign-off constraint and slack    closed
        ps seemed unable to reach its pin by 490          clock arrival at the registers, which the  checks at the top
        ps after the clock port.                          plan now states.
 DR-15  Bank 0 writes dirty C back after a fill  high     A dirty drop during a fill marks the       +test=shared_race, protocol      closed
@@ -113,15 +113,17 @@ DR-20  After a core reset alone the core's      high     The core's copies are r
 2 Status
 ========
 
-The status was taken on commit 5bde96a. The top-level testbench ran with
+The status of DR-11, DR-12, DR-14 and DR-18 was taken at the first full pass
+(layouts of commits 0f8236d and 75ba697, the run record of the first full
+pass); the rest was taken on commit 5bde96a. The top-level testbench ran with
 ``signoff run signoff/csc_top.toml --only bench``, and all eleven runs passed
 in 87 s. Both models were compiled with Rumur 2025.02.02 and cc -O2 -mcx16
 and run with two threads, with no error: the protocol model in 99 s
 (2,262,679 states) and the pipeline model in 67 s (3,614,896 states), both
 within the five-minute limit.
-Flat timing, clock tree synthesis, routing and every sign-off check beyond the
-testbench have not been run. The covering result of each finding is listed
-below.
+At 5bde96a flat timing, clock tree synthesis, routing and every sign-off
+check beyond the testbench had not been run. The covering result of each
+finding is listed below.
 
 ====== ======= ===================================================================
 ID     Status  Result, or what is missing
@@ -149,17 +151,23 @@ DR-08  closed  backpressure passes (mem_ready low for 160 cycles while 64 dirty
 DR-09  closed  core_reset passes, with 41 stale beats returned after its resets.
 DR-10  closed  reg_reset passes, and the four-state reset check (make xcheck,
                runs/xcheck.rst) finds every control output known after reset.
-DR-11  open    No clock tree has been built and no flat timing run has been made.
-DR-12  open    No bump array has been placed and no drop check has run. The
-               specification (section 11) now derives a pitch of about 38 um.
+DR-11  open    The flat timing run (make flat-timing, every level's routed
+               netlist and parasitics) puts the clk sinks at 567.8 to 673.4 ps
+               at SS, skew 105.6 ps, and clk_reg at most 607.4 ps (714 ps).
+               The stock tree from the south pin reaches the partition pins
+               at 284 to 340 ps, against 230 +/- 10 ps, in 16 levels; the
+               trunk of the plan (to mid-height in the vertical channel, equal
+               north and south branches) has not been built.
+DR-12  open    Sign-off's drop check with the bumps as sources (38 um per
+               rail): the directory 0.23% (0.5%), the bank 0.68% (0.5%, worst
+               at its SRAM clock buffers, under M5 straps at 5.4 um); the top's
+               figure is in the run record of the first full pass.
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on every level.
-DR-14  open    The early sign-off passed the top's constraint checks (sdc 20 of
-               20) on the placed top (early sign-off run record). The top now
-               places at +45.5 ps with every port register fenced beside its pins
-               and fill_ready from a register (commit 574fc18, placement run
-               record, section 7). The slack check needs a routed top and has
-               not run.
+DR-14  closed  Sign-off's slack check of the routed top (commit 9c45f7c) meets
+               setup at every corner and mode, +17.7 ps at worst, every port
+               budget included; the only miss is a hold endpoint at FF
+               (listed in signoff/pending).
 DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
                reader misses, then the owner or stage 0 evicts its dirty line and
                a stage looks it up again), and the protocol model (REJOIN_FIX,
@@ -172,8 +180,9 @@ DR-17  closed  workload gives update_latency_max 8 against 11, and shared_race
                readers reading 11 and 12 cycles after each write.
 DR-18  open    reg_reset passes the SHARE write racing the register reset at eight
                offsets, but an RTL simulation clears every bit at once and cannot
-               show the fault. The four-state reset check covers only a release of
-               both resets together, and the sign-off crossing check has not run.
+               show the fault. Sign-off's crossing check of the routed top passes
+               (both resets reach only their synchronizers), but it does not
+               judge reset-domain crossings.
 DR-19  closed  core_reset passes two core resets in a row with beats of both
                earlier epochs held back.
 DR-20  closed  core_reset and reg_reset pass for SHARE (owner 0 kept across a
@@ -199,7 +208,18 @@ older word later completed over the newer one. The update now replaces a
 pending word of its line as well, and the buffer takes the update after any
 pending word in the same cycle (the core_reset run passes).
 
-One case outside the reviews is open. An update waits while any reader bank's
-dch_ready is low, which the directory does not bound, and no run measures the
-update latency while a reader's inbound queue is full (specification, section
-2.2).
+A third case outside the reviews is open, found by sign-off's netlist
+simulation from random starts and traced in the RTL. An owner update that
+reaches a reader bank in the cycle that the connection's fill is at L1
+patches the fill and also takes a pending-update entry. That entry's
+read-modify-write reads the row before the fill has written it, and a row
+whose random contents look like a single-bit error is counted as a
+corrected word (register ECC_CORR). The fill's own entry then overwrites the
+row, so the data stays correct; the count is wrong. The fix is to take no
+pending entry where the update patches an in-flight fill of the same set and
+way. It is listed in signoff/pending (csc_bank:gatesim).
+
+A fourth case outside the reviews is open. An update waits while any reader
+bank's dch_ready is low, which the directory does not bound, and no run
+measures the update latency while a reader's inbound queue is full
+(specification, section 2.2).

@@ -915,12 +915,16 @@ recorded in the design review table and in the run records.
 
 The RTL is frozen at commit 4982345, the last change to ``rtl/``: the bank's
 owner update that patches a buffer entry also replaces an older word pending
-for the line. The first full pass (every level routed to GDS with the
-partitions' routed views, and sign-off run whole at every level) called for
-no further RTL change: the top's setup misses at the first route were wires
-(global routing's repair had strung 18 buffers on a write-back data net) and
-hold buffers on the lookup ready outputs, and the directory's misses are port
-windows of a few ps, all mended or listed in the layout. A later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test,
-named in its commit message. The outline that the floorplan scripts derive
-from the measured partition areas is given in section 7.
+for the line. Every level was laid out from that RTL in the first full pass
+(run record of the first full pass). The top's setup misses at its first
+route were wires (global routing's repair had strung 18 buffers on a
+write-back data net) and hold buffers on the lookup ready outputs, and the
+directory's misses are port windows of a few ps; none of these called for an
+RTL change. The pass found one fault in the RTL: an owner update that meets
+its connection's fill at L1 in a reader bank is counted as a corrected ECC
+word when the row it reads has not been written yet (design review, section
+2; listed open at the bank's netlist simulation). Its fix is the first RTL change
+after the freeze, with the failing netlist simulation as its reason. Any
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit message. The outline that the floorplan
+scripts derive from the measured partition areas is given in section 7.

@@ -150,3 +150,77 @@ M6-M7`` before the tree and global routing, in a scratch folder on run 1's
 placement) estimated the partition pins 20 ps earlier after the tree, but
 routed, the clk sinks reached 657.7 ps and 3,768 of 5,748 sinks lay past
 595 ps (3,109 with M4 to M7), so it was not kept.
+
+4 Whole sign-off
+================
+
+Each level was run whole, one at a time, with ``--record`` (the figures are
+in ``runs/signoff.csv``): the directory and the bank on their layouts of
+0f8236d, the top on its layout of 75ba697 with the partitions' routed views
+(``-D bank_views=build/flow/csc_bank/final/views -D
+dir_views=build/flow/csc_dir/final/views``).
+
+Directory (2,516 s of mutants; the whole run took about 45 minutes):
+
+::
+
+   FAIL  structure    5 of 6 items passed
+     fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   FAIL  slack        33 of 36 items passed
+     fail hold/func/FF: -0.000404 ns, dreq_conn_id[34] to g_request[1].u_queue.input_data[17]$_DFF_P_/D
+     fail hold/shift/FF: -0.000395 ns, the same endpoint
+     fail setup/func/SS: -0.002288 ns, dupd_word[45] to u_updates.slot_word[2][45]$_DFFE_PP_/D;
+       7 of 9560 endpoints miss, by 0.007473 ns in all
+   FAIL  gatesim      20 of 22 items passed
+     fail synth/test=core_reset: fails from seed2, seed3, ones: BENCH FAIL AXI read of 40: 00000001,
+       expected 00000000
+     fail final/test=core_reset: the same
+   PASS  mutants      2 of 2 items passed (26 of 30, 17 of 20 in control logic)
+   PASS  ir           2 of 2 items passed (0.23%)
+   PASS  drc          3 of 3 items passed (0 markers; 36 of 133 windows)
+   SIGNOFF FAIL csc_dir (not signed off): 24 passed; failed: gatesim, structure, slack
+
+test_mode, a partition port with no load inside, was listed after this run
+(``[[allow]]`` in both partitions' configurations); the structure check was
+not run again at the directory. Coverage: 98.4% of lines and 97.6% of
+branches. Power 31.6 mW on the workload. Clock: mean arrival 285.6 ps at
+SS, skew 29.1 ps, port skew 23.7 ps.
+
+Bank (about 100 minutes):
+
+::
+
+   PASS  slack        36 of 36 items passed (setup +3.1 ps, hold +3.2 ps)
+   PASS  electrical   13 of 13 items passed
+   FAIL  ir           0 of 2 items passed
+     fail drop/VDD: 0.66086 % (at most 0.5), 4.63 mV at sram_clock_buffer_3 (95.094, 83.97)
+     fail drop/VSS: 0.68 % (at most 0.5), 4.76 mV at sram_clock_buffer_4 (95.094, 83.7)
+   FAIL  gatesim      20 of 22 items passed
+     fail synth/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL AXI read of 40:
+       00000001, expected 00000000
+     fail final/test=core_reset: the same
+   OPEN  mutants      1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed (0 markers beyond the stock ones; 56 of 279 windows)
+   PASS  lvs, rtl, equiv, crossings, clocks, coverage, power, routing, placement, grid, macros
+   SIGNOFF FAIL csc_bank (not signed off): 24 passed; failed: gatesim, ir; open: mutants
+
+Coverage: 100% of lines and 99.7% of branches; mutants 16 of 20 in control
+logic (bar 14). Power 73.7 mW. Clock: mean arrival 260.8 ps at SS, skew
+22.6 ps, port skew 14.7 ps. The DRC check passed on this final GDS, which
+closes the bank's earlier open item on DRC.
+
+The core_reset miss at every level is one bank behaviour, traced in the RTL
+under Verilator from an all-ones start (``+verilator+rand+reset+1``, the
+bank with ``$display`` lines in a scratch copy): an owner update for
+connection 0x00200 reaches reader banks 2 and 3 at 922 ns, in the cycle that
+the connection's fill is at L1. It patches the fill and also takes a
+pending-update entry; the entry's read-modify-write reads set 0 (ways 2 and
+1) at 923 ns, before the fill has written it, and at 924 ns counts the
+random row as a corrected word. The fill's own entry overwrites the row, so
+the data stays correct, but ECC_CORR reads 1 (2 from all ones). A first
+change that left the count out when the pending entry is cancelled in the
+completing cycle did not remove the miss (no cancel falls in that cycle) and
+was not kept; the fix the trace points to, no pending entry where the update
+patches an in-flight fill of the same set and way, needs every level laid
+out again and is listed.

@@ -12,24 +12,27 @@ implemented in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as four
 instances of the stage bank (csc_bank), one directory (csc_dir) and the top
 (csc_top), with 24 SRAM macros.
 
-![Placed top level](doc/figures/csc_top_placed.png)
+![Routed top level](doc/figures/csc_top_routed.png)
 
-The picture shows the placed top (commit 38ab239): the four banks stacked on the
-west side in stage order, the 30 um routing channel, the directory on the east
-spine with the two staging SRAMs 12 um north of it, and the top's own cells in
-blue, with the fill link's port register at the north end of the west edge and
-the response registers in the east strip.
+The picture shows the routed top (commit 9c45f7c, the route of the final
+layout; filler, decap and tap cells left out): the four banks stacked on the
+west side in stage order, the 30 um routing channel, the directory on the
+east spine with the two staging SRAMs 12 um north of it, and the top's own
+cells in blue, with the fill link's port register at the north end of the
+west edge and the response registers in the east strip.
 
-**The design is not signed off.** Every level is synthesized and placed at full
-size within 5% of the period (placement at SS with ideal clocks), and every
-level has been taken through clock tree, routing and GDS. The directory passes
-sign-off's layout, DRC, LVS, electrical and clock checks and misses setup by
-2.3 ps on port inputs; the stage bank, after a scripted ECO stage on its
-routed database (d1a9574), passes sign-off's setup and hold at every corner,
-electrical, clocks, layout checks and LVS, with DRC run on an earlier ECO of
-the same wires; the top reaches GDS with the partitions' routed views but
-misses setup by about 100 ps. Open items are
-listed in `signoff/pending` and in the table below.
+**The design is not signed off.** Every level has been taken from RTL to GDS
+at the RTL freeze (commit 4982345, specification section 14.4), and sign-off
+has run whole at every level: the directory and the bank on their layouts of
+commit 0f8236d, the top on its layout of commit 75ba697 with the partitions'
+routed views. The bank passes sign-off's timing (setup +3.1 ps, hold +3.2 ps
+at every corner and mode), electrical, clock, layout, DRC and LVS checks and
+misses IR drop (0.68% against 0.5%); the directory misses setup by 2.3 ps
+and hold by 0.4 ps on port inputs; TOP_SUMMARY At every level the netlist
+simulation from random starts fails one check of the core_reset run (a
+spurious corrected-ECC count, traced to the bank). Open items are listed in
+`signoff/pending` and in the table below; the run record of the first full
+pass (`runs/full_pass.rst`) holds the report excerpts.
 
 ## Targets and results
 
@@ -38,21 +41,22 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | placed, ideal clocks: bank +6.8 ps, directory +28.2 ps, top +29.5 ps; routed at sign-off: bank +2.9 ps (d1a9574), directory -2.3 ps (7ebd06f), top -100.6 ps (998ce0b) | 38ab239, runs/placement.rst section 7; route records of the bank (section 8), the directory (section 8) and the top |
-| Hold at SS and FF | >= 0 ps | routed at sign-off: bank met (+3.0 ps at FF, d1a9574), directory met (+1.3 ps at FF, 7ebd06f), top -13.9 ps at SS (998ce0b) | route records |
-| Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run |
+| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; TOP_SETUP; flat timing -12.9 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst sections 4 and 5 |
+| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; TOP_HOLD; flat timing -25.9 ps at FF (fill link inputs) | same |
+| Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run (sign-off bench at every level) |
 | Shared-word update latency | <= 11 cycles | 8 (workload); 17 with a reader's data macro busy three cycles in four (listed miss) | 4982345, workload run; fcf688e, core_reset +bank_update_pressure |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
-| Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | bank alone 273 to 296 ps, directory alone 275 to 314 ps at SS; top: clk sinks 508 to 603 ps, clk_reg 675 to 684 ps at SS | cecb262, 7ebd06f and 998ce0b, route records |
-| Skew, flat over the core domain | <= 100 ps | top's own figure 74.7 ps at SS; the flat run (make flat-timing) has not run | 998ce0b, route record of the top |
-| Hold-buffer area | < 10% of cell area | bank 3.08%, directory 3.85%, top 7.4% | d1a9574, 23ee7e9 and 998ce0b, route records |
-| SLVT share | <= 32% of cells | bank 9.5%, directory 14.4% routed; top 14.0% placed | route records; runs/layout_checks.rst |
-| Outline | 1.5:1, long side north-south | 419.5 x 629.4 um (ratio 1.500), derived in the specification, section 7 | 96bd67f, make layout-metrics |
-| Utilization per partition | 54% | placed: bank 56.4%, directory 55.2% | runs/layout_checks.rst |
-| Static IR drop | 0.5% per partition, 2.5% top | not run; bump points generated (38 um per rail) | c054387, make bumps |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 16 (met), bank 24, top 25 (control met at both) | CI at 6a9fd20; runs/mutants.rst |
-| Coverage, lines / branches | 90% | directory 97.2 / 96.4%, bank 100 / 99.7%, top 99.2 / 98.5% | fcf688e, runs/mutants.rst |
-| Cells | about 109,000 placed | synthesized bank 48,835 (x4), directory 20,933, top 21,489 | 574fc18, synthesis |
+| Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | flat timing at SS: clk sinks 567.8 to 673.4 ps, clk_reg at most 607.4 ps; partition pins 284 to 340 ps against 230 +/- 10 ps; inside the bank 228.9 to 279.8 ps, the directory 276.3 to 318.5 ps (280 +/- 10 ps) | 75ba697, make flat-timing; route stages' reports at 0f8236d and 75ba697 |
+| Skew, flat over the core domain | <= 100 ps | 105.6 ps at SS (make flat-timing) | 75ba697, runs/full_pass.rst section 5 |
+| Hold-buffer area | < 10% of cell area | bank 3.28%, directory 4.98%, top 23.35% (routed, make layout-metrics) | 0f8236d and 75ba697, runs/full_pass.rst section 6 |
+| SLVT share | <= 32% of cells | bank 9.7%, directory 14.3%, top 13.9% (routed) | same |
+| Outline | 1.5:1, long side north-south | 420.2 x 630.5 um (ratio 1.500), derived in the specification, section 7 | 88c6108, make layout-metrics |
+| Utilization per partition | 54 +/- 3% | routed: bank 56.9%, directory 57.2% (over by 0.2 points) | 0f8236d, make layout-metrics |
+| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; TOP_IR | whole sign-off runs |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, TOP_MUTANTS | whole sign-off runs |
+| Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, TOP_COVERAGE | whole sign-off runs |
+| Cells | about 109,000 placed | placed and routed: bank 58,730 (x4), directory 24,814, top TOP_CELLS; synthesized 49,073, 20,931 and TOP_SYNTH | whole sign-off runs |
+| Scan shift simulation | every chain flushed | 12 chains of the routed top with the routed partitions, 0 wrong bits | 75ba697, make scan-shift |
 | Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 73 to 99 s; 3,614,896 states in 65 s | 5bde96a, make model |
 
 ## Building and checking
@@ -81,7 +85,11 @@ the partitions' placed views, and ends with a `N passed, N failed` line.
 
 `build/` holds every result and is rebuilt from committed files; it may be a
 link to a cache folder. Stages are redone when the content of their inputs
-changes.
+changes, every file of a level's flow folder counting for its placement.
+The thread count of the layout tools (`FLOW_THREADS`, default 6) is part of
+every stage's inputs, since placement depends on it: the recorded layouts
+were made with the default, and a check target given another count lays
+every level out again.
 
 ## Tools
 
