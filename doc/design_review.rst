@@ -42,7 +42,7 @@ DR-05  The owner drops X while a reader misses  high     REFRESH and INVAL are a
        answer is sent, so the reader's fill and          dirty drop during the fill makes the
        chain hang.                                       directory request it again behind the
                                                          write-back.
-DR-06  Reads and writes cost macro port cycles, high     Writes without a shared copy skip the      +test=workload                 closed
+DR-06  Reads and writes cost macro port cycles, high     Writes without a shared copy skip the      +test=workload                   closed
        not L0 slots. Writes that read first,             read, forwarding skips reads, updates take (lookups_per_cycle with a same-
        updates in L0 slots and first fills all           no L0 slot, the invalid way rotates, and   way mix)
        in way 0 make a reader stage at line              the specification gives a port-cycle
@@ -61,7 +61,7 @@ DR-09  rst_n pulses with fills outstanding.     high     Requests and beats carr
        After the sweep a stale beat for X                staging index and an epoch bit, and beats
        answers a new request for Z and is                of the old epoch are dropped.
        installed under Z's tag.
-DR-10  A register reset alone returns SHARE to  high     The core keeps copies of CTRL and SHARE    +test=reg_reset, four-state    closed
+DR-10  A register reset alone returns SHARE to  high     The core keeps copies of CTRL and SHARE    +test=reg_reset, four-state      closed
        its reset value under traffic, and a              that only rst_n resets. The divider is     reset simulation
        divider released through a synchronizer           released through a synchronizer on clk,
        on clk_reg never restarts.                        the registers then through one on clk_reg.

@@ -232,7 +232,7 @@ Port                Dir   Width   Meaning
 =================== ===== ======= ==============================================
 clk, rst_n          in    1       as for the bank
 scan_en, test_mode  in    1
-scan_in, scan_out   in/out 2
+scan_in, scan_out   i/o   2       scan input in, scan output out
 cfg_owner           in    2       core copy of SHARE.OWNER
 cfg_readers         in    4       core copy of SHARE.READERS
 cfg_inval_valid     in    1       one-cycle pulse: invalidate a connection
@@ -356,7 +356,7 @@ never overtaken by the update of a write that its word includes.
 7 Control registers
 ===================
 
-The AXI4-Lite port (s_axi_) has byte addresses [7:0], 32-bit data and write
+The AXI4-Lite port (s_axi\_) has byte addresses [7:0], 32-bit data and write
 strobes. Unmapped addresses answer SLVERR and read zero. Writes to read-only
 registers are ignored with OKAY.
 

@@ -201,8 +201,8 @@ csc_bank   28     write merge into buffer entry 9 while it   not caught by the w
                   drains                                     case of commit fcf688e by hand
 csc_bank   29     owner's chained word for REFRESH answers   needs bank 0 as owner with a
                                                              chained write at a REFRESH
-csc_top    4      CONN_INVAL connection copy loaded outside  changes nothing at the ports: the
-                  the register clock edge                    copy equals the register when
+csc_top    4      CONN_INVAL connection copy loaded         changes nothing at the ports: the
+                  outside the register clock edge            copy equals the register when
                                                              the pulse is sampled
 csc_top    5      bank 1's syndrome at an update's           needs an ECC injection into bank
                   read-modify-write                          1 as a reader; the ecc run

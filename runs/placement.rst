@@ -232,7 +232,7 @@ c3ef1d6 -149.3   -597.6      with repair_design after setup repair: chains of
                              out of repair; two slew misses left
 96bd67f -26.9    -36.7       30 um vertical channel for global routing, every
                              port buffered into its gate's fence
-(run 13) -204.1  -2,488.9    with the bank's macro column, the staging macros
+run 13  -204.1   -2,488.9    with the bank's macro column, the staging macros
                              turned to face west: the lookup open flags from
                              the configuration logic (-204.1 ps), staging
                              writes (-85.2 ps); not kept

@@ -39,8 +39,7 @@ cells without filler, decap and tap cells; the five SRAMs add 6,456 um2.
 =============================== ==================== ====================
 Figure                          Flow                 Sign-off
 =============================== ==================== ====================
-Stage reached                   GDS (``6_final.gds``)
-                                and final DEF
+Stage reached                   GDS and final DEF
 Setup WNS / TNS at SS           -8.1 / -27.6 ps      +7.9 ps / 0
 Hold WNS / TNS at SS            -3.9 / -7.1 ps       -5.2 / -22.5 ps
 Hold WNS / TNS at FF            -11.1 / -447.7 ps    -12.0 / -560 ps
