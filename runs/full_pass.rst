@@ -224,3 +224,66 @@ completing cycle did not remove the miss (no cancel falls in that cycle) and
 was not kept; the fix the trace points to, no pending entry where the update
 patches an in-flight fill of the same set and way, needs every level laid
 out again and is listed.
+
+5 Flat timing
+=============
+
+``make flat-timing`` reads every level's routed netlist, the top's
+parasitics and each partition instance's own parasitics by path, and times
+the top flat, one corner a session (``flow/flat_timing.tcl``). Two faults of
+the script were found and mended on this pass: it read the constraints
+before the parasitics, so that the port budgets counted from a reference
+register chosen on unannotated wires (on the layout of 9c45f7c setup read
++4.6 ps instead of -13.6 ps), and its summary took insertion delay and skew from
+``report_clock_latency``, derated and with the divider's flip-flop (clocked
+early by design) as the earliest sink, which read a skew of 520.2 ps. It now
+lists every flip-flop and SRAM clock pin without derates, the divider's
+flip-flop left out. On the layouts of 75ba697 (top) and 0f8236d
+(partitions):
+
+::
+
+   setup TNS at SS -12.9 ps; clk at SS: 52338 sinks, 567.8 ps (u_fill.hold_data_q[339]$_DFF_P_/CLK)
+     to 673.4 ps (u_response.rsp_data[11]$_DFF_P_/CLK)
+   FAIL  setup WNS at SS                              -12.9 ps  (>= 0.0)
+   FAIL  hold WNS at SS                                -4.1 ps  (>= 0.0)
+   FAIL  hold WNS at FF                               -25.9 ps  (>= 0.0)
+   FAIL  clk insertion delay at SS (latest)           673.4 ps  (<= 595.0)
+   FAIL  clk skew at SS (latest - earliest)           105.6 ps  (<= 100.0)
+   PASS  clk_reg insertion delay at SS (latest)       607.4 ps  (<= 714.0)
+   FLAT FAIL: 1 of 6 figures within their bars
+
+``make flat-timing-bad`` holds the same reports to bars that no layout meets
+(100 ps of insertion delay, 1 ps of skew) and fails, as it must; a summary
+given a log without a sinks line or with an unreadable one stops with exit
+2.
+
+The worst setup path runs from ``u_east.tag_q[0]`` to ``mem_tag[0]``, whose
+register the flat run clocks at 674.1 ps; the hold misses are fill link
+inputs into the fill port register. The top's own sign-off, which reads the
+partitions by their views, meets setup and hold at every corner on the same
+layout (section 4). The flat clock arrivals in the north-east run about 50
+to 60 ps later than the route stages' report gives for the same registers;
+the cause has not been found, and the flat figures stand as listed misses.
+
+6 The project's checks on the routed layouts
+============================================
+
+``make layout-metrics`` with each level's final DEF (``LAYOUT_DEF_LEVEL``):
+
+============================ ============== ============== ==============
+Figure                       csc_bank       csc_dir        csc_top
+============================ ============== ============== ==============
+Utilization (54 +/- 3%)      56.9%          57.2% (fails)  49.7% (no bar)
+Hold buffers (under 10%)     3.28%          4.98%          23.35% (fails)
+SLVT share (at most 32%)     9.7%           14.3%          13.9%
+Outline (1.5 +/- 0.01)                                     420.2 x 630.5
+                                                           um, 1.500
+============================ ============== ============== ==============
+
+``make scan-shift`` with every level's routed netlist (``SCAN_NETLIST_LEVEL``)
+flushed a pattern through both chains of each partition alone and through
+all 12 chains of the routed top with its routed partitions, 0 wrong bits in
+each (the top: chains of 2,871, 5,240 or 5,241, and 2,321 or 2,322
+flip-flops, 5,308 bits compared a chain). ``make xcheck`` and the failing
+inputs of each check run in CI.
