@@ -160,14 +160,14 @@ DR-11  open    The flat timing run (make flat-timing, every level's routed
                north and south branches) has not been built.
 DR-12  open    Sign-off's drop check with the bumps as sources (38 um per
                rail): the directory 0.23% (0.5%), the bank 0.68% (0.5%, worst
-               at its SRAM clock buffers, under M5 straps at 5.4 um); the top's
-               figure is in the run record of the first full pass.
+               at its SRAM clock buffers, under M5 straps at 5.4 um), the top
+               12.8% on VDD and 14.0% on VSS (2.5%, worst inside bank 3), a
+               figure whose cause has not been found.
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on every level.
-DR-14  closed  Sign-off's slack check of the routed top (commit 9c45f7c) meets
-               setup at every corner and mode, +17.7 ps at worst, every port
-               budget included; the only miss is a hold endpoint at FF
-               (listed in signoff/pending).
+DR-14  closed  The whole sign-off of the routed top (commit 75ba697) meets
+               setup and hold at every corner and mode, every port budget
+               included: setup +17.7 ps at SS, hold +5.3 ps at worst.
 DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
                reader misses, then the owner or stage 0 evicts its dirty line and
                a stage looks it up again), and the protocol model (REJOIN_FIX,

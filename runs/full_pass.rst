@@ -210,6 +210,42 @@ logic (bar 14). Power 73.7 mW. Clock: mean arrival 260.8 ps at SS, skew
 22.6 ps, port skew 14.7 ps. The DRC check passed on this final GDS, which
 closes the bank's earlier open item on DRC.
 
+Top (layout of 75ba697, partitions by their routed views):
+
+::
+
+   PASS  crossings    5 of 5 items passed
+     note: listed with a reason, and not verified: static/scan_in
+   FAIL  structure    5 of 6 items passed
+     fail unread_input: 36 unread inputs not listed under [[allow]] what = "unread_input":
+       fill_conn_id[0], fill_conn_id[10], ... and 31 more
+   FAIL  slack        42 of 43 items passed
+     fail pending/hold/func/FF: nothing fails under the pending row csc_top:slack:hold/func/FF: remove the row
+   OPEN  electrical   11 of 13 items passed
+     fail slew/func/SS: 2 pins over; worst u_response.rsp_data[27]$_DFF_P_/D 0.4276 ns (at most 0.32),
+       hold56307/Y 0.4244 ns (at most 0.32)
+   FAIL  clocks       10 of 13 items passed
+     fail port_skew/func/SS/clk: 0.07789 ns (at most 0.04715), u_fill.port_data_q[257]$_DFFE_PP_/CLK
+       at 0.5662, mean 0.6441; 561 of 1782 port registers over
+   FAIL  ir           0 of 2 items passed
+     fail drop/VDD: 12.839 % (at most 2.5), 89.9 mV at u_bank3 (159.926, 46.833)
+     fail drop/VSS: 13.968 % (at most 2.5), 97.8 mV at u_bank3 (159.926, 46.449)
+   OPEN  gatesim      20 of 22 items passed (the core_reset miss)
+   OPEN  mutants      1 of 2 items passed
+     fail all: 83.333 % (at least 85), 25 of 30 caught
+   PASS  lvs, routing, rtl, equiv, bench, coverage, power, placement, grid, macros, corners,
+         parasitics, sdc, constrained, exceptions
+
+Every setup and hold check of the top passes: setup +17.7 ps at SS (function
+mode), hold +5.3 ps at worst (shift mode, FF), +9.4 ps in function mode at
+FF. The slack check fails only on the pending row of the hold miss that the
+ECO's second step mended; the row was removed after the run. The 36 unread
+inputs were listed after the run with the interface specification's
+reasons, and sign-off's structure check then passed alone (``--only
+structure``, 7 of 7). The slew misses are a hold buffer that the ECO's hold
+repair put on a response register's data input, driving a long wire; the
+clock leaf of the strip that had 322 ps at its input meets the limit.
+
 The core_reset miss at every level is one bank behaviour, traced in the RTL
 under Verilator from an all-ones start (``+verilator+rand+reset+1``, the
 bank with ``$display`` lines in a scratch copy): an owner update for
@@ -287,3 +323,31 @@ all 12 chains of the routed top with its routed partitions, 0 wrong bits in
 each (the top: chains of 2,871, 5,240 or 5,241, and 2,321 or 2,322
 flip-flops, 5,308 bits compared a chain). ``make xcheck`` and the failing
 inputs of each check run in CI.
+
+7 What was not run, and what is not understood
+==============================================
+
+- No level was run whole again after its configuration changed: test_mode
+  was listed at both partitions and the 36 unread inputs at the top after
+  their runs; only the top's structure check was run again alone.
+- The partitions' routed views that the top reads were written from their
+  layouts of 0f8236d, one corner a session; the flow's and sign-off's
+  figures of the top rest on them.
+- The clock tree of the top's runs 5 and 6 has 16 levels and 313 buffers,
+  against 13 levels and 216 buffers on the placement of 998ce0b; the
+  partition pins came 60 ps later (284 to 340 ps). The placement changed
+  with the kept port buffers; why the tree builder went deeper was not
+  analysed.
+- The top's static drop (12.8%) is not understood: the grid check passes,
+  448 V6 vias join the M7 straps to bank 3's M6 pins, and bank 3 alone
+  drops 0.68% from ideal pins.
+- The flat run's clock arrivals, 50 to 60 ps later in the north-east than
+  the route stages' report, are not reconciled.
+- The core_reset miss of the netlist simulations is traced but not mended
+  (section 4); the protocol and pipeline models were not run again (last at
+  5bde96a).
+- The top's tree hook repairs every net with the case analysis of scan_en
+  lifted, not the scan_en and test_mode trees alone.
+- The bump points (``make bumps``, commit d92037a) were generated from the
+  placed top of that commit, whose die is 420.174 x 630.450 um; that
+  commit's message gives the older die of 419.526 x 629.370 um by mistake.
