@@ -236,6 +236,12 @@ Top (layout of 75ba697, partitions by their routed views):
    PASS  lvs, routing, rtl, equiv, bench, coverage, power, placement, grid, macros, corners,
          parasitics, sdc, constrained, exceptions
 
+The top's DRC check had not finished when this stop landed: its deck runs
+on all 551 windows of the die, six at a time at about 80 s a window (210 of
+them done 134 minutes into the run), and the levels and record checks come
+after it, so the top's run wrote no report and no record line. The
+partitions' whole runs were complete.
+
 Every setup and hold check of the top passes: setup +17.7 ps at SS (function
 mode), hold +5.3 ps at worst (shift mode, FF), +9.4 ps in function mode at
 FF. The slack check fails only on the pending row of the hold miss that the
@@ -327,6 +333,8 @@ inputs of each check run in CI.
 7 What was not run, and what is not understood
 ==============================================
 
+- The top's whole run did not reach the end of its DRC check, nor the
+  levels and record checks (section 4).
 - No level was run whole again after its configuration changed: test_mode
   was listed at both partitions and the 36 unread inputs at the top after
   their runs; only the top's structure check was run again alone.

@@ -23,13 +23,19 @@ west edge and the response registers in the east strip.
 
 **The design is not signed off.** Every level has been taken from RTL to GDS
 at the RTL freeze (commit 4982345, specification section 14.4), and sign-off
-has run whole at every level: the directory and the bank on their layouts of
-commit 0f8236d, the top on its layout of commit 75ba697 with the partitions'
-routed views. The bank passes sign-off's timing (setup +3.1 ps, hold +3.2 ps
-at every corner and mode), electrical, clock, layout, DRC and LVS checks and
-misses IR drop (0.68% against 0.5%); the directory misses setup by 2.3 ps
-and hold by 0.4 ps on port inputs; TOP_SUMMARY At every level the netlist
-simulation from random starts fails one check of the core_reset run (a
+has run whole at every level, the top's DRC aside: the directory and the bank
+on their layouts of commit 0f8236d, the top on its layout of commit 75ba697
+with the partitions' routed views. The bank passes sign-off's timing (setup
++3.1 ps, hold +3.2 ps at every corner and mode), electrical, clock, layout,
+DRC and LVS checks and misses IR drop (0.68% against 0.5%); the directory
+misses setup by 2.3 ps and hold by 0.4 ps on port inputs; the top meets setup
+(+17.7 ps) and hold (+5.3 ps) at every corner and mode, and misses static IR
+drop (12.8%, cause not found), port-register clock skew (77.9 ps against 47.2
+ps) and slew at one response register (428 ps). The top's whole run had
+reported every check but DRC, the levels check and the record when this stop
+landed: its DRC deck runs on all 551 windows of the die, one after another six
+at a time, and had not finished (see the run record). At every level the
+netlist simulation from random starts fails one check of the core_reset run (a
 spurious corrected-ECC count, traced to the bank). Open items are listed in
 `signoff/pending` and in the table below; the run record of the first full
 pass (`runs/full_pass.rst`) holds the report excerpts.
@@ -41,8 +47,8 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; TOP_SETUP; flat timing -12.9 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst sections 4 and 5 |
-| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; TOP_HOLD; flat timing -25.9 ps at FF (fill link inputs) | same |
+| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; top +17.7 ps; flat timing -12.9 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst sections 4 and 5 |
+| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; top +5.3 ps (shift mode, FF); flat timing -25.9 ps at FF (fill link inputs) | same |
 | Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run (sign-off bench at every level) |
 | Shared-word update latency | <= 11 cycles | 8 (workload); 17 with a reader's data macro busy three cycles in four (listed miss) | 4982345, workload run; fcf688e, core_reset +bank_update_pressure |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
@@ -52,10 +58,10 @@ in `runs/` (table of runs in `runs/README.rst`).
 | SLVT share | <= 32% of cells | bank 9.7%, directory 14.3%, top 13.9% (routed) | same |
 | Outline | 1.5:1, long side north-south | 420.2 x 630.5 um (ratio 1.500), derived in the specification, section 7 | 88c6108, make layout-metrics |
 | Utilization per partition | 54 +/- 3% | routed: bank 56.9%, directory 57.2% (over by 0.2 points) | 0f8236d, make layout-metrics |
-| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; TOP_IR | whole sign-off runs |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, TOP_MUTANTS | whole sign-off runs |
-| Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, TOP_COVERAGE | whole sign-off runs |
-| Cells | about 109,000 placed | placed and routed: bank 58,730 (x4), directory 24,814, top TOP_CELLS; synthesized 49,073, 20,931 and TOP_SYNTH | whole sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; top 12.8% (VDD) and 14.0% (VSS), listed, cause not found | whole sign-off runs |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, top 25 (control met) | whole sign-off runs |
+| Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, top passes (at least 90%; 99.2 / 98.5% at fcf688e) | whole sign-off runs |
+| Cells | about 109,000 placed | placed and routed: bank 58,730 (x4), directory 24,814, top 51,722; synthesized 49,073, 20,931 and 20,977 (top, partitions as blocks) | whole sign-off runs |
 | Scan shift simulation | every chain flushed | 12 chains of the routed top with the routed partitions, 0 wrong bits | 75ba697, make scan-shift |
 | Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 73 to 99 s; 3,614,896 states in 65 s | 5bde96a, make model |
 
