@@ -236,11 +236,13 @@ Top (layout of 75ba697, partitions by their routed views):
    PASS  lvs, routing, rtl, equiv, bench, coverage, power, placement, grid, macros, corners,
          parasitics, sdc, constrained, exceptions
 
-The top's DRC check had not finished when this stop landed: its deck runs
-on all 551 windows of the die, six at a time at about 80 s a window (210 of
-them done 134 minutes into the run), and the levels and record checks come
-after it, so the top's run wrote no report and no record line. The
-partitions' whole runs were complete.
+The top's DRC check did not finish: its deck runs on all 551 windows of the
+die, six at a time at about 80 s a window, and the run was stopped 2 h 15
+min in, with 210 windows done, so that this stop could land. The levels and
+record checks come after DRC, so the top's run wrote no report and no
+record line. A DRC run alone (``--only drc -j 14``) was started then and
+stopped 13 minutes in, still preparing the layout, before its first window.
+The partitions' whole runs were complete.
 
 Every setup and hold check of the top passes: setup +17.7 ps at SS (function
 mode), hold +5.3 ps at worst (shift mode, FF), +9.4 ps in function mode at

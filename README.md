@@ -31,14 +31,15 @@ DRC and LVS checks and misses IR drop (0.68% against 0.5%); the directory
 misses setup by 2.3 ps and hold by 0.4 ps on port inputs; the top meets setup
 (+17.7 ps) and hold (+5.3 ps) at every corner and mode, and misses static IR
 drop (12.8%, cause not found), port-register clock skew (77.9 ps against 47.2
-ps) and slew at one response register (428 ps). The top's whole run had
-reported every check but DRC, the levels check and the record when this stop
-landed: its DRC deck runs on all 551 windows of the die, one after another six
-at a time, and had not finished (see the run record). At every level the
-netlist simulation from random starts fails one check of the core_reset run (a
-spurious corrected-ECC count, traced to the bank). Open items are listed in
-`signoff/pending` and in the table below; the run record of the first full
-pass (`runs/full_pass.rst`) holds the report excerpts.
+ps) and slew at one response register (428 ps). The top's whole run reported
+every check but DRC, the levels check and the record: its DRC deck runs on all
+551 windows of the die, six at a time at about 80 s a window, and the run was
+stopped 2 h 15 min in, with 210 windows done, to land this stop (see the run
+record). At every level the netlist simulation from random starts fails one
+check of the core_reset run (a spurious corrected-ECC count, traced to the
+bank). Open items are listed in `signoff/pending` and in the table below; the
+run record of the first full pass (`runs/full_pass.rst`) holds the report
+excerpts.
 
 ## Targets and results
 
