@@ -236,13 +236,38 @@ Top (layout of 75ba697, partitions by their routed views):
    PASS  lvs, routing, rtl, equiv, bench, coverage, power, placement, grid, macros, corners,
          parasitics, sdc, constrained, exceptions
 
-The top's DRC check did not finish: its deck runs on all 551 windows of the
-die, six at a time at about 80 s a window, and the run was stopped 2 h 15
-min in, with 210 windows done, so that this stop could land. The levels and
-record checks come after DRC, so the top's run wrote no report and no
-record line. A DRC run alone (``--only drc -j 14``) was started then and
-stopped 13 minutes in, still preparing the layout, before its first window.
-The partitions' whole runs were complete.
+The first whole run of the top did not finish its DRC check: the deck runs
+on all 551 windows of the die, six at a time at about 80 s a window, and the
+run was stopped 2 h 15 min in, with 210 windows done, so that the stop could
+land. The top was then run whole again on the same layout and views, with
+the configuration of ae9d6bd (the unread inputs listed), eleven jobs at a
+time (``-j 11 --record``). It ran to its end in 2 h 33 min, 1 h 15 min of it
+the DRC deck, and wrote its record line (``runs/signoff.csv``):
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed, 9163 s
+     note: the deck ran on 551 of the die's 2752 windows; --seed draws others
+     note: 318657 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 2 items passed
+     fail csc_bank: build/signoff/csc_bank/report.json says FAIL
+     fail csc_dir: build/signoff/csc_dir/report.json says FAIL, but changed since: rtl/csc_bank.sv
+   PASS  goals        3 of 3 items passed
+   SIGNOFF OPEN csc_top (not signed off): 23 passed; open: mutants, gatesim, ir,
+     clocks, electrical, levels
+
+Every other check gave the figures of the first run below (electrical,
+clocks, ir, gatesim and mutants open under their listed rows). The partitions'
+whole runs were complete. The levels check notes that rtl/csc_bank.sv
+differs from the copy that the directory's whole run read (its report holds
+another hash; the file in the work tree was rewritten seven minutes after
+that run ended and equals the committed file of the freeze). Which content
+the directory's run read was not traced; the directory's own netlist does
+not hold the bank.
 
 Every setup and hold check of the top passes: setup +17.7 ps at SS (function
 mode), hold +5.3 ps at worst (shift mode, FF), +9.4 ps in function mode at

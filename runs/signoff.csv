@@ -29,3 +29,19 @@ csc_dir,setup_slack_ns,-0.002288
 csc_dir,synth_cells,20931
 csc_dir,timed_endpoints,19858
 csc_dir,wire_length_um,200854
+csc_top,bench_hit_latency_max,6
+csc_top,bench_lookups_per_cycle,1
+csc_top,bench_update_latency_max,8
+csc_top,cell_area_um2,6237.22
+csc_top,core_area_um2,262634
+csc_top,die_area_um2,264899
+csc_top,excepted_endpoints,36
+csc_top,exceptions,8
+csc_top,hold_slack_ns,0.005337
+csc_top,max_delays_ns,0.943
+csc_top,period_ns,0.943
+csc_top,power_mw,361.937
+csc_top,setup_slack_ns,0.017745
+csc_top,synth_cells,20970
+csc_top,timed_endpoints,29766
+csc_top,wire_length_um,1.06859e+06
