@@ -63,7 +63,8 @@ foreach layer [$tech getLayers] {
     puts "top-ir: layer [$layer getName] has no resistance"
     exit 1
   }
-  puts "top-ir layer [$layer getName] [format %.4f [$layer getResistance]] ohm"
+  set unit [expr {[$layer getType] eq "CUT" ? "ohm a cut" : "ohm per square"}]
+  puts "top-ir layer [$layer getName] [format %.4f [$layer getResistance]] $unit"
 }
 
 # ============================================================================
