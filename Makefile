@@ -107,7 +107,8 @@ signoff:
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
 	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
 	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
-	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top"
+	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top" \
+	  "top-ir=$(MAKE) --no-print-directory top-ir top-ir-bad"
 
 # ----------------------------------------------------------------------------
 # Four-state check of the control outputs after reset

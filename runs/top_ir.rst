@@ -195,4 +195,6 @@ csc_bank``). A copy of the layout script with M9 left at zero stopped with
 - The power run and the partition reports are taken as of the same layouts
   as the top. Instance names are matched, but the reports' layout hashes are
   not compared.
-- The check runs in neither CI nor ``make signoff``.
+- The check does not run in CI. ``make signoff`` runs it, with its bad
+  input, after the top's whole sign-off, whose power run and partition
+  reports it reads.

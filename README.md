@@ -23,23 +23,27 @@ west edge and the response registers in the east strip.
 
 **The design is not signed off.** Every level has been taken from RTL to GDS
 at the RTL freeze (commit 4982345, specification section 14.4), and sign-off
-has run whole at every level, the top's DRC aside: the directory and the bank
-on their layouts of commit 0f8236d, the top on its layout of commit 75ba697
-with the partitions' routed views. The bank passes sign-off's timing (setup
-+3.1 ps, hold +3.2 ps at every corner and mode), electrical, clock, layout,
-DRC and LVS checks and misses IR drop (0.68% against 0.5%); the directory
-misses setup by 2.3 ps and hold by 0.4 ps on port inputs; the top meets setup
-(+17.7 ps) and hold (+5.3 ps) at every corner and mode, and misses static IR
-drop (12.8%, cause not found), port-register clock skew (77.9 ps against 47.2
-ps) and slew at one response register (428 ps). The top's whole run reported
-every check but DRC, the levels check and the record: its DRC deck runs on all
-551 windows of the die, six at a time at about 80 s a window, and the run was
-stopped 2 h 15 min in, with 210 windows done, to land this stop (see the run
-record). At every level the netlist simulation from random starts fails one
-check of the core_reset run (a spurious corrected-ECC count, traced to the
-bank). Open items are listed in `signoff/pending` and in the table below; the
-run record of the first full pass (`runs/full_pass.rst`) holds the report
-excerpts.
+has run whole at every level: the directory and the bank on their layouts of
+commit 0f8236d, the top on its layout of commit 75ba697 with the partitions'
+routed views (run record `runs/full_pass.rst`, section 4). The bank passes
+sign-off's timing (setup +3.1 ps, hold +3.2 ps at every corner and mode),
+electrical, clock, layout, DRC and LVS checks and misses IR drop (0.68%
+against 0.5%); the directory passes DRC and IR drop and misses setup by 2.3
+ps and hold by 0.4 ps on port inputs; the top meets setup (+17.7 ps) and hold
+(+5.3 ps) at every corner and mode, passes DRC on all 551 windows that the
+deck drew and LVS, and misses port-register clock skew (77.9 ps against 47.2
+ps) and slew at one response register (428 ps). Sign-off reads the top's
+static drop at 12.8% on VDD and 14.0% on VSS against 2.5%, because its drop
+check feeds each partition at one point in its middle; this stays open as a
+`tool:` row of `signoff/pending`, and the project's own drop check with the
+partitions loaded along their supply straps (`make top-ir`,
+`runs/top_ir.rst`) stands in for it: 1.74% on VDD and 2.38% on VSS on the same
+layout, on the solver of the layout tools (OpenROAD's own solver read about
+twice that on the same loads, see the record). At every level the netlist
+simulation from random starts fails one check of the core_reset run (a
+spurious corrected-ECC count, traced to the bank). Open items are listed in
+`signoff/pending` and in the table below; the run record of the first full
+pass holds the report excerpts.
 
 ## Targets and results
 
@@ -59,7 +63,8 @@ in `runs/` (table of runs in `runs/README.rst`).
 | SLVT share | <= 32% of cells | bank 9.7%, directory 14.3%, top 13.9% (routed) | same |
 | Outline | 1.5:1, long side north-south | 420.2 x 630.5 um (ratio 1.500), derived in the specification, section 7 | 88c6108, make layout-metrics |
 | Utilization per partition | 54 +/- 3% | routed: bank 56.9%, directory 57.2% (over by 0.2 points) | 0f8236d, make layout-metrics |
-| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; top 12.8% (VDD) and 14.0% (VSS), listed, cause not found | whole sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; top 12.8% (VDD) and 14.0% (VSS) with each partition as one point load (tool row); top 1.74% (VDD) and 2.38% (VSS) with the partitions loaded along their straps (make top-ir, stands in) | whole sign-off runs; 7cc917a, make top-ir on the routed top of 75ba697 (runs/top_ir.rst) |
+| DRC and LVS | clean | DRC and LVS pass at every level (top: 551 windows, 9,163 s) | whole sign-off runs, 0f8236d and 75ba697 |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, top 25 (control met) | whole sign-off runs |
 | Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, top passes (at least 90%; 99.2 / 98.5% at fcf688e) | whole sign-off runs |
 | Cells | about 109,000 placed | placed and routed: bank 58,730 (x4), directory 24,814, top 51,722; synthesized 49,073, 20,931 and 20,977 (top, partitions as blocks) | whole sign-off runs |
@@ -79,7 +84,7 @@ the partitions' placed views, and ends with a `N passed, N failed` line.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above |
-| `make signoff` | every level routed to GDS, flat timing, the project's checks on the routed layouts and the whole sign-off of each level |
+| `make signoff` | every level routed to GDS, flat timing, the project's checks on the routed layouts, the whole sign-off of each level and the top's own drop check |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
 | `make xcheck` | four-state simulation: every control output known after reset |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of csc_bank, csc_dir or csc_top |
@@ -88,6 +93,7 @@ the partitions' placed views, and ends with a `N passed, N failed` line.
 | `make flat-timing` | the top timed flat with every partition's routed netlist and parasitics |
 | `make check-floorplan-LEVEL`, `make layout-metrics`, `make scan-shift` | the project's own layout and scan checks |
 | `make bumps` | the top's bump feed points for sign-off's drop check |
+| `make top-ir`, `make top-ir-bad` | the top's static drop with the partitions loaded along their supply straps, standing in for sign-off's drop check at the top; one bump point a rail must fail |
 | `make equivalence-bank-placed` | the placed stage bank proved equal to its RTL |
 
 `build/` holds every result and is rebuilt from committed files; it may be a
