@@ -121,7 +121,7 @@ d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0 
 0f8236d  csc_dir   GDS (port ECO) -2.3 (s/o)   -7.5 (s/o)    -0.4   0         0     3,802        full_pass.rst,
                                   -3.4 (flow)  -17.2 (flow)  at FF                  (cells and   section 2
                                                              (s/o)                  taps)
-0f8236d  csc_top   GDS (run 1, no -44.5 (flow) -80.8 (flow)  +8.2   90                               full_pass.rst,
+0f8236d  csc_top   GDS (run 1, no -44.5 (flow) -80.8 (flow)  +8.2   90                           full_pass.rst,
                    crosstalk                                 at FF                               section 3
                    buffering)
 8cd5a98  csc_top   GDS (run 2,    +6.5 (s/o)   0 (s/o)       -11.2  90              6,024.7      full_pass.rst,
@@ -144,6 +144,20 @@ d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0 
 0f8236d  csc_top   GDS, test with clk sinks to 657.7 ps                                          full_pass.rst,
 + test             clock on M6                                                                   section 3
                    and M7
+7cc917a  csc_top   static drop    1.74% VDD,                                                     top_ir.rst
+                   with loads     2.38% VSS
+                   along the      (layout of
+                   partitions'    75ba697)
+                   straps
+1f86ac1  csc_bank  GDS, rebuilt   +0.4 (flow)  0 (flow)      +2.1   1 (M6)    0     8,910        full_pass.rst,
+                   (whole run                                at FF                               section 8
+                   again)
+1f86ac1  csc_dir   GDS, rebuilt   -2.3 (s/o)   -7.5 (s/o)    -0.4   0         0     3,802        full_pass.rst,
+                   (whole run                                at FF                               section 8
+                   again)                                    (s/o)
+1f86ac1  csc_top   GDS, rebuilt   +8.8 (flow)  0 (flow)      +4.8   25        0     6,237.2      full_pass.rst,
+                   (drop check                               at FF                               section 8
+                   again)                                    (flow)
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -172,4 +186,6 @@ layout_checks.rst      utilization, channels, hold-buffer area, SLVT share
 scan_shift.rst         scan shift simulation of every chain, and a cut chain
 mutants.rst            sign-off's mutant and coverage checks against the
                        testbench, and the misses its new cases found
+top_ir.rst             the top's static drop with the partitions loaded along
+                       their supply straps, against sign-off's point loads
 ====================== ======================================================
