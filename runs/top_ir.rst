@@ -99,6 +99,11 @@ VSS    14.0%                   2.38% (16.64 mV)                bank 3's loads at
                                                                (8.0, 11.3) um
 ====== ======================= =============================== ====================================
 
+The check was run again at commit 1f86ac1 on the top built again from the
+committed files, with the partitions' power and drop from their runs of that
+build, and gave the same figures to the last digit (``runs/full_pass.rst``,
+section 8).
+
 The worst drop at each partition's supply pins is listed below with the
 partition's own worst drop (bank 4.76 mV, 0.68%, directory 1.61 mV, 0.23%).
 

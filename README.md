@@ -24,7 +24,8 @@ west edge and the response registers in the east strip.
 **The design is not signed off.** Every level has been taken from RTL to GDS
 at the RTL freeze (commit 4982345, specification section 14.4), and sign-off
 has run whole at every level: the directory and the bank on their layouts of
-commit 0f8236d, the top on its layout of commit 75ba697 with the partitions'
+commit 0f8236d (and again, with the same figures, on those layouts rebuilt
+from the committed files at commit 1f86ac1), the top on its layout of commit 75ba697 with the partitions'
 routed views (run record `runs/full_pass.rst`, section 4). The bank passes
 sign-off's timing (setup +3.1 ps, hold +3.2 ps at every corner and mode),
 electrical, clock, layout, DRC and LVS checks and misses IR drop (0.68%
@@ -35,7 +36,8 @@ deck drew and LVS, and misses port-register clock skew (77.9 ps against 47.2
 ps) and slew at one response register (428 ps). Sign-off reads the top's
 static drop at 12.8% on VDD and 14.0% on VSS against 2.5%, because its drop
 check feeds each partition at one point in its middle; this stays open as a
-`tool:` row of `signoff/pending`, and the project's own drop check with the
+`tool:` row of `signoff/pending` (sign-off 1.6d, tried again on the top rebuilt
+at commit 1f86ac1, read the same figures), and the project's own drop check with the
 partitions loaded along their supply straps (`make top-ir`,
 `runs/top_ir.rst`) stands in for it: 1.74% on VDD and 2.38% on VSS on the same
 layout, on the solver of the layout tools (OpenROAD's own solver read about
