@@ -252,10 +252,13 @@ module csc_bank
   logic [INDEX_W-1:0]    pend_set   [PEND_ENTRIES];
   logic [WAY_W-1:0]      pend_way   [PEND_ENTRIES];
   logic [WORD_W-1:0]     pend_word  [PEND_ENTRIES];
+  logic                  pend_wait  [PEND_ENTRIES];
   logic                  pend_valid_next [PEND_ENTRIES];
   logic [INDEX_W-1:0]    pend_set_next   [PEND_ENTRIES];
   logic [WAY_W-1:0]      pend_way_next   [PEND_ENTRIES];
   logic [WORD_W-1:0]     pend_word_next  [PEND_ENTRIES];
+  logic                  pend_wait_next  [PEND_ENTRIES];
+  logic                  upd_line_coming;
   logic                  rmw_busy;
   logic [PEND_W-1:0]     rmw_index;
   logic                  rmw_busy_next;
@@ -1446,7 +1449,7 @@ module csc_bank
                            (buf_way[b] == pend_way[p]);
         pend_hit[p]      = pend_hit[p] || pend_match[p][b];
       end
-      if (pend_valid[p] && !(rmw_busy && (rmw_index == PEND_W'(p)))) begin
+      if (pend_valid[p] && !pend_wait[p] && !(rmw_busy && (rmw_index == PEND_W'(p)))) begin
         pend_found      = 1'b1;
         rmw_issue_index = PEND_W'(p);
       end
@@ -1619,12 +1622,23 @@ module csc_bank
   // ==========================================================================
   // Pending-update table
   // ==========================================================================
+  // An update that meets an operation in L1 to L3 that will enter the whole
+  // line in the buffer (a fill at L1, an insert at L2 or L3) takes an entry
+  // that waits for that buffer entry and never reads its macro: the row may
+  // still hold the line that the fill replaces, or no written entry at all,
+  // whose check bits would count as a corrected word.
+  assign upd_line_coming =
+      (l2_cancel && (set1 == upd_set) && (l2_cancel_way == upd_way)) ||
+      (l2.valid && l2.insert && (l2.conn[INDEX_W-1:0] == upd_set) && (l2.way == upd_way)) ||
+      (l3.valid && l3.insert && (l3.conn[INDEX_W-1:0] == upd_set) && (l3.way == upd_way));
+
   always_comb begin
     for (int p = 0; p < PEND_ENTRIES; p++) begin
       pend_valid_next[p] = pend_valid[p];
       pend_set_next[p]   = pend_set[p];
       pend_way_next[p]   = pend_way[p];
       pend_word_next[p]  = pend_word[p];
+      pend_wait_next[p]  = pend_wait[p];
     end
     rmw_busy_next  = rmw_issue;
     rmw_index_next = rmw_issue ? rmw_issue_index : rmw_index;
@@ -1659,11 +1673,13 @@ module csc_bank
       // merged, or made valid again where the entry completes in this cycle
       pend_valid_next[upd_pend_index] = 1'b1;
       pend_word_next[upd_pend_index]  = upd_word;
+      pend_wait_next[upd_pend_index]  = pend_wait[upd_pend_index] || upd_line_coming;
     end else if (upd_patch && !upd_in_buffer) begin
       pend_valid_next[upd_pend_free_index] = 1'b1;
       pend_set_next[upd_pend_free_index]   = upd_set;
       pend_way_next[upd_pend_free_index]   = upd_way;
       pend_word_next[upd_pend_free_index]  = upd_word;
+      pend_wait_next[upd_pend_free_index]  = upd_line_coming;
     end
   end
 
@@ -1686,6 +1702,7 @@ module csc_bank
       pend_set[p]  <= pend_set_next[p];
       pend_way[p]  <= pend_way_next[p];
       pend_word[p] <= pend_word_next[p];
+      pend_wait[p] <= pend_wait_next[p];
     end
     rmw_index <= rmw_index_next;
     if (rmw_issue) begin
