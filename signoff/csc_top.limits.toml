@@ -105,3 +105,8 @@ max = 9
 [[goal]]
 figure = "bench_update_latency_max"
 max = 11
+
+# Outline at RTL freeze: 1.5:1, 54% in each partition, plain channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 170000
