@@ -22,7 +22,7 @@ package csc_pkg;
   localparam int TAG_FIELD_W     = 16;
 
   // Miss entries per bank; accepted range 4 to 12
-  localparam int MISS_ENTRIES    = 8;
+  localparam int MISS_ENTRIES    = 4;
   localparam int MISS_W          = $clog2(MISS_ENTRIES);
   localparam int WBUF_ENTRIES    = 16;
 
