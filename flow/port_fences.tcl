@@ -11,7 +11,6 @@
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 proc is_flop {inst} {
   string match {DFF*} [[$inst getMaster] getName]
@@ -62,15 +61,29 @@ proc input_flops {net depth} {
   return $found
 }
 
-# Port flip-flops by edge; clock, scan and mode pins have none
-set members [dict create west {} east {}]
+# Port flip-flops by the die edge nearest their pin; clock, scan and mode
+# pins have none
+set die [$block getDieArea]
+set edges {west east south north}
+set members [dict create]
+foreach edge $edges {
+  dict set members $edge {}
+}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net  [$term getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk|scan_|test_mode)} $name]} {
     continue
   }
-  set edge [expr {[[$term getBBox] xMin] < $middle ? "west" : "east"}]
+  set box [$term getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [dict create \
+    west  [expr {$x - [$die xMin]}] \
+    south [expr {$y - [$die yMin]}] \
+    north [expr {[$die yMax] - $y}] \
+    east  [expr {[$die xMax] - $x}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
   if {[$term getIoType] eq "OUTPUT"} {
     set flops [output_flops $net 2]
   } else {
@@ -79,16 +92,23 @@ foreach term [$block getBTerms] {
   dict lappend members $edge {*}$flops
 }
 
-# A flip-flop that both edges reach stays in the west fence
-set west_flops [lsort -unique [dict get $members west]]
-dict set members west $west_flops
-dict set members east [lmap inst [lsort -unique [dict get $members east]] {
-  if {$inst in $west_flops} continue
-  set inst
-}]
+# A flip-flop that two edges reach stays in the first edge's fence of the list
+set taken {}
+foreach edge $edges {
+  set flops {}
+  foreach inst [lsort -unique [dict get $members $edge]] {
+    if {$inst ni $taken} {
+      lappend flops $inst
+      lappend taken $inst
+    }
+  }
+  dict set members $edge $flops
+}
 
-# One fence per edge, as wide as half density needs
+# One fence per edge, a band as deep as half density needs
 set density 0.5
+set core_width  [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 dict for {edge flops} $members {
   if {![llength $flops]} {
     continue
@@ -98,14 +118,28 @@ dict for {edge flops} $members {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-  set width  [expr {max(3.0, $area / $density / $height)}]
-  set width  [expr {round($width * $dbu / 54.0) * 54}]
-
-  if {$edge eq "west"} {
-    set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [$core yMax]]
+  set length [expr {$edge in {west east} ? $core_height : $core_width}]
+  set depth  [expr {max(3.0, $area / $density / $length)}]
+  if {$edge in {west east}} {
+    set depth [expr {round($depth * $dbu / 54.0) * 54}]
   } else {
-    set box [list [expr {[$core xMax] - $width}] [$core yMin] [$core xMax] [$core yMax]]
+    set depth [expr {round($depth * $dbu / 270.0) * 270}]
+  }
+
+  # South and north bands run between the west and east bands
+  set low  [$core xMin]
+  set high [$core xMax]
+  if {[set west [$block findRegion west_port_registers]] ne "NULL"} {
+    set low [[lindex [$west getBoundaries] 0] xMax]
+  }
+  if {[set east [$block findRegion east_port_registers]] ne "NULL"} {
+    set high [[lindex [$east getBoundaries] 0] xMin]
+  }
+  switch $edge {
+    west  { set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $depth}] [$core yMax]] }
+    east  { set box [list [expr {[$core xMax] - $depth}] [$core yMin] [$core xMax] [$core yMax]] }
+    south { set box [list $low [$core yMin] $high [expr {[$core yMin] + $depth}]] }
+    north { set box [list $low [expr {[$core yMax] - $depth}] $high [$core yMax]] }
   }
   set region [odb::dbRegion_create $block ${edge}_port_registers]
   $region setRegionType EXCLUSIVE
@@ -115,5 +149,5 @@ dict for {edge flops} $members {
     $group addInst $inst
   }
   puts [format "Fence: %d port flip-flops on the %s edge in a band of %.2f um" \
-          [llength $flops] $edge [expr {$width / double($dbu)}]]
+          [llength $flops] $edge [expr {$depth / double($dbu)}]]
 }

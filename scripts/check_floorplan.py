@@ -22,10 +22,11 @@ UTILIZATION_TOLERANCE = 0.03
 CLOCK_PIN_TOLERANCE_UM = 5.0
 MAX_CHANNEL_UM = 12.0
 
-# The top's vertical channel faces the pins of every bank and of the
-# directory, and is sized by the tracks that its nets need, not held to the
-# plain channels' bound (specification, section 7.2)
-ROUTING_CHANNEL_UM = 30.0
+# The middle band holds a logic row of 12 um above and below the directory,
+# which carries the fill beat past it (specification, section 7.2), so the
+# gap between bank 1 or bank 2 and the directory is a plain channel and a
+# logic row.
+LOGIC_ROW_UM = 12.0
 
 TARGETS = {
     "csc_bank": {
@@ -34,8 +35,9 @@ TARGETS = {
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": 2,
-        "sides": [("lk_*", "west"), ("*", "east")],
-        "clock_edge": "east",
+        "sides": [("lk_*", "west"), ("rsp_*", "east"), ("*", "south")],
+        "clock_edge": "south",
+        "clock_middle": False,
         # Macros from west to east: the four data macros in a column with their
         # pins east, then the tag macro
         "macros": [
@@ -59,16 +61,20 @@ TARGETS = {
         "max_layer": "M6",
         "supply_layer": "M6",
         "chains": 2,
-        "sides": [("*", "west")],
-        "clock_edge": "west",
-        # Two macros stacked on the east side, pins west towards the logic
+        # Stages 0 and 1 of the bank interfaces face north, 2 and 3 south
+        "sides": [("cfg_*", "north"), ("dupd_*", "north"), ("dreq_*", "north|south"),
+                  ("dch_*", "north|south"), ("*", "south")],
+        "clock_edge": "south",
+        "clock_middle": True,
+        # One macro at each end, pins facing the logic between them
         "macros": [
-            ("fakeram_256x128", "N"),
+            ("fakeram_256x128", "FN"),
             ("fakeram_256x128", "N"),
         ],
-        "macro_order": "y",
+        "macro_order": "x",
         "pin_channels": [],
         "plain_channels": [],
+        "logic_regions": [(0, 1)],
     },
     "csc_top": {
         "utilization": None,
@@ -79,19 +85,21 @@ TARGETS = {
         "sides": [("lk*", "west"), ("fill_*", "west"), ("mem_*", "east"), ("rsp*", "east"),
                   ("s_axi_aresetn", "south"), ("s_axi_*", "north"), ("csr_phase", "north"), ("*", "south")],
         "clock_edge": "south",
-        # Partitions and staging macros by instance
+        "clock_middle": True,
+        # Partitions and staging macros by instance; banks 2 and 3 mirrored
+        # about the x axis
         "placed": [
             ("u_bank0", "csc_bank", "N"),
             ("u_bank1", "csc_bank", "N"),
-            ("u_bank2", "csc_bank", "N"),
-            ("u_bank3", "csc_bank", "N"),
+            ("u_bank2", "csc_bank", "FS"),
+            ("u_bank3", "csc_bank", "FS"),
             ("u_dir", "csc_dir", "N"),
         ],
-        "staging": ("fakeram7_64x256", "FN", 2),
-        # Plain channels between the banks, and the routing channel west of the
-        # directory
-        "channels": [("u_bank0", "u_bank1", "y"), ("u_bank1", "u_bank2", "y"), ("u_bank2", "u_bank3", "y")],
-        "routing_channels": [("u_bank1", "u_dir", "x")],
+        "staging": ("fakeram7_64x256", "N", 2),
+        # Plain channels between the banks, and a plain channel with a logic
+        # row between the directory and banks 1 and 2
+        "channels": [("u_bank0", "u_bank1", "y"), ("u_bank2", "u_bank3", "y")],
+        "band_channels": [("u_bank1", "u_dir", "y"), ("u_dir", "u_bank2", "y")],
     },
 }
 
@@ -228,7 +236,11 @@ def check_utilization(report, target, design, sizes):
     if not target["utilization"]:
         return
     rows = design["rows"]
-    rows_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    # The core is the box of the rows and the macros, since rows stop at the
+    # macros' keep-out where a macro stands at the core's edge
+    extents = [tuple(r[:4]) for r in rows] + [box for _, _, _, box in macro_boxes(design, sizes)]
+    rows_box = (min(e[0] for e in extents), min(e[1] for e in extents),
+                max(e[2] for e in extents), max(e[3] for e in extents))
     core_box_area = (rows_box[2] - rows_box[0]) * (rows_box[3] - rows_box[1])
     used = 0.0
     for master, place in design["components"].values():
@@ -266,13 +278,14 @@ def check_top_macros(report, target, design, sizes):
     master, orientation, count = target["staging"]
     staging = [entry for entry in boxes if entry[1] == master]
     report.check(len(staging) == count and all(entry[2] == orientation for entry in staging),
-                 "%d %s at %s, pins towards the memory link" % (count, master, orientation))
+                 "%d %s at %s, pins towards the staging logic" % (count, master, orientation))
     if len(staging) == count:
         staging.sort(key=lambda entry: entry[3][1])
         stacked = all(abs(staging[i][3][0] - staging[i + 1][3][0]) < 0.01 for i in range(count - 1))
         report.check(stacked, "staging macros stacked")
     channels = [(entry, MAX_CHANNEL_UM, "channel") for entry in target["channels"]]
-    channels += [(entry, ROUTING_CHANNEL_UM, "routing channel") for entry in target.get("routing_channels", [])]
+    channels += [(entry, MAX_CHANNEL_UM + LOGIC_ROW_UM, "channel and logic row")
+                 for entry in target.get("band_channels", [])]
     for (first, second, axis), bound, kind in channels:
         if first not in by_name or second not in by_name:
             report.check(False, "%s between %s and %s" % (kind, first, second))
@@ -348,7 +361,7 @@ def check_pins(report, target, design):
         side = "west" if abs(x - die[0]) < 0.5 else "east" if abs(x - die[2]) < 0.5 else \
                "south" if abs(y - die[1]) < 0.5 else "north"
         wanted = next((edge for pattern, edge in target["sides"] if matches(name, [pattern])), None)
-        if wanted and side != wanted:
+        if wanted and side not in wanted.split("|"):
             wrong.append("%s on %s" % (name, side))
     report.check(not wrong, "pins on their edges (%d misplaced%s)"
                  % (len(wrong), ": " + ", ".join(wrong[:5]) if wrong else ""))
@@ -363,9 +376,12 @@ def check_pins(report, target, design):
         else:
             on_edge = abs(y - (die[3] if edge == "north" else die[1])) < 0.5
             off_middle = abs(x - (die[0] + die[2]) / 2)
-        report.check(on_edge and off_middle <= CLOCK_PIN_TOLERANCE_UM,
-                     "clk at (%.2f, %.2f), on the %s edge within %.0f um of its middle"
-                     % (x, y, edge, CLOCK_PIN_TOLERANCE_UM))
+        if target["clock_middle"]:
+            report.check(on_edge and off_middle <= CLOCK_PIN_TOLERANCE_UM,
+                         "clk at (%.2f, %.2f), on the %s edge within %.0f um of its middle"
+                         % (x, y, edge, CLOCK_PIN_TOLERANCE_UM))
+        else:
+            report.check(on_edge, "clk at (%.2f, %.2f), on the %s edge" % (x, y, edge))
     else:
         report.check(False, "clk pin placed")
 

@@ -29,6 +29,9 @@ export PROJECT_SDC          = $(SDC_FILE)
 # The outline is sized from the netlist's area in the floorplan's first hook.
 export OUTLINE_HEIGHT       = 88.0
 export OUTLINE_UTILIZATION  = 0.54
+# Cell area grew by about 10% from the netlist to the routed layout at the
+# first full pass (bank 54% to 56.9%, directory 54% to 57.2%)
+export OUTLINE_CELL_GROWTH  = 1.10
 export CORE_MARGIN_UM       = 0.54
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 

@@ -94,6 +94,25 @@ foreach inst $members {
   $group addInst $inst
 }
 
+# South port registers, east of the moved lookup band
+set region  [$block findRegion south_port_registers]
+if {$region eq "NULL"} {
+  error "macros: no south port register band"
+}
+set group   [$block findGroup south_port_registers]
+set box     [lindex [$region getBoundaries] 0]
+set south   [list [expr {$west_x + $width}] [$box yMin] [$box xMax] [$box yMax]]
+set members [$group getInsts]
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+set region [odb::dbRegion_create $block south_port_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$south
+set group [odb::dbGroup_create $region south_port_registers]
+foreach inst $members {
+  $group addInst $inst
+}
+
 # Tag macro at mid-height east of the lookup port registers, pins east
 # A logic channel between them keeps a way east for the registers behind
 # the macro, which otherwise crowded the rows above and below it.
