@@ -75,3 +75,7 @@ EQUIVALENCE_INPUTS := $(TOOLS_DIR)/eqcheck_job.yaml $(TOOLS_DIR)/tools.mk
 # $(call four_state_simulation,FILE_LIST,TOP,SEED,LOG)
 four_state_simulation = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1; \
                         status=$$?; tail -3 $(4); exit $$status
+
+# $(call four_state_run,FILE_LIST,TOP,SEED,LOG): the same on one simulation
+# thread and one build thread, leaving the judging to the caller
+four_state_run = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 1 --build-threads 1 > $(4) 2>&1
