@@ -120,3 +120,46 @@ xcheck:
 	@for seed in $(XCHECK_SEEDS); do \
 	  ( $(call four_state_simulation,tb/xcheck.f,csc_xcheck_tb,$$seed,$(BUILD)/xcheck/seed$$seed.log) ) || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Reset crossings: one domain reset alone while the other runs
+# ----------------------------------------------------------------------------
+RESET_CROSSING_DIR   := $(BUILD)/reset-crossing
+RESET_CROSSING_CASES := 40
+# Copies of the RTL without one block, each with the reset whose cases must fail
+RESET_CROSSING_BAD   := reset_crossing_no_core_block:rst_n \
+                        reset_crossing_no_register_block:s_axi_aresetn
+
+.PHONY: reset-crossing reset-crossing-bad
+
+reset-crossing:
+	@mkdir -p $(RESET_CROSSING_DIR)
+	@$(call four_state_run,tb/reset_crossing.f,csc_reset_crossing_tb,1,$(RESET_CROSSING_DIR)/design.log); \
+	status=$$?; log=$(RESET_CROSSING_DIR)/design.log; \
+	grep "^RESET-CROSSING case" $$log | grep -v "PASS$$"; \
+	grep "RESET-CROSSING PASS\|RESET-CROSSING FAIL" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^RESET-CROSSING PASS: $(RESET_CROSSING_CASES) cases" $$log; then \
+	  echo "reset-crossing: FAIL (exit $$status, log $$log)"; exit 1; \
+	fi; \
+	echo "reset-crossing: $(RESET_CROSSING_CASES) cases passed"
+
+# Passes only where every copy fails in its own reset's cases
+reset-crossing-bad:
+	@status=0; \
+	for entry in $(RESET_CROSSING_BAD); do \
+	  name=$${entry%%:*}; reset=$${entry#*:}; copy=$(RESET_CROSSING_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	  if ! patch -s -p1 -d $$copy < tests/cases/$$name.patch; then \
+	    echo "$$name: the patch did not apply"; status=1; continue; \
+	  fi; \
+	  ( cd $$copy && $(call four_state_run,tb/reset_crossing.f,csc_reset_crossing_tb,1,run.log) ); run=$$?; \
+	  failed=$$(grep -c "^RESET-CROSSING case .* $$reset .* FAIL" $$copy/run.log); \
+	  others=$$(grep "^RESET-CROSSING case" $$copy/run.log | grep -v " $$reset " | grep -c " FAIL"); \
+	  grep "RESET-CROSSING FAIL" $$copy/run.log; \
+	  if [ $$run -ne 0 ] && grep -q "RESET-CROSSING FAIL: " $$copy/run.log && [ $$failed -gt 0 ]; then \
+	    echo "$$name: $$failed cases of $$reset failed as they must ($$others of the other reset)"; \
+	  else \
+	    echo "$$name: FAIL, the test did not fail on this copy (exit $$run, log $$copy/run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
