@@ -94,12 +94,13 @@ DR-17  An owner write burst while other         high     The write of other work
        they reach readers at edge 13, and the            reaches them at edge k+8. The update       (update_latency_max)
        figure hides it because arriving updates          figure is taken at the reader's input
        patch lookups in L3 to L5.                        register.
-DR-18  A reset asserted shortly before a clock  high     A reset reaches a domain's flip-flops at a +test=reg_reset with the reset   open
+DR-18  A reset asserted shortly before a clock  high     A reset reaches a domain's flip-flops at a +test=reg_reset with the reset   closed
        edge clears the CTRL load strobe and its          clock edge, and a reset request first      asserted at eight offsets, the
-       data bits at different times, so the              blocks the signals that cross into the     four-state reset simulation and
-       core's copy loads a mix or goes                   other domain before its own domain clears. the sign-off crossing check
-       metastable. The same holds for event
-       pulses into the counters.
+       data bits at different times, so the              blocks the signals that cross into the     reset crossing test (each reset
+       core's copy loads a mix or goes                   other domain before its own domain clears. alone at ten offsets, crossing
+       metastable. The same holds for event                                                         registers forced to X or their
+       pulses into the counters.                                                                    complement), the sign-off
+                                                                                                    crossing check
 DR-19  Two core resets toggle the one-bit epoch high     Outstanding marks of fill entries are      +test=core_reset (two resets     closed
        back, so an old beat matches a new                cleared only while both resets are         with beats of both epochs due)
        request with the same staging index.              asserted, and an entry is reused only
@@ -113,9 +114,10 @@ DR-20  After a core reset alone the core's      high     The core's copies are r
 2 Status
 ========
 
-The status of DR-11, DR-12, DR-14 and DR-18 was taken at the first full pass
+The status of DR-11, DR-12 and DR-14 was taken at the first full pass
 (layouts of commits 0f8236d and 75ba697, the run record of the first full
-pass); the rest was taken on commit 5bde96a. The top-level testbench ran with
+pass), that of DR-18 on commit 2c1a77c (the reset crossing run record), and
+the rest on commit 5bde96a. The top-level testbench ran with
 ``signoff run signoff/csc_top.toml --only bench``, and all eleven runs passed
 in 87 s. Both models were compiled with Rumur 2025.02.02 and cc -O2 -mcx16
 and run with two threads, with no error: the protocol model in 99 s
@@ -178,11 +180,19 @@ DR-16  closed  shared_race passes updates against reads in flight and reader
 DR-17  closed  workload gives update_latency_max 8 against 11, and shared_race
                passes owner writes every cycle while stage 0 misses, with
                readers reading 11 and 12 cycles after each write.
-DR-18  open    reg_reset passes the SHARE write racing the register reset at eight
-               offsets, but an RTL simulation clears every bit at once and cannot
-               show the fault. Sign-off's crossing check of the routed top passes
-               (both resets reach only their synchronizers), but it does not
-               judge reset-domain crossings.
+DR-18  closed  The reset crossing test (make reset-crossing, commit 2c1a77c)
+               passes its 40 cases. rst_n alone and s_axi_aresetn alone are
+               asserted at ten offsets from one clk cycle before to three
+               quarters of a cycle after a clk_reg edge, and as the domain
+               clears, its registers that feed the other domain are forced to
+               X and, in a second set, to their complement. The running domain
+               stays known and equal to an undisturbed top in every cycle.
+               Copies without the counter block or the register sampling block
+               fail all 20 cases of their reset (make reset-crossing-bad).
+               reg_reset passes the SHARE write racing the register reset at
+               eight offsets. The test runs on the RTL only, and sign-off's
+               crossing check of the routed top does not judge reset-domain
+               crossings.
 DR-19  closed  core_reset passes two core resets in a row with beats of both
                earlier epochs held back.
 DR-20  closed  core_reset and reg_reset pass for SHARE (owner 0 kept across a

@@ -181,6 +181,8 @@ placement.rst          floorplan to detailed placement of every level
 floorplan_check.rst    the floorplan check, passing and failing on a bad input
 early_signoff.rst      sign-off's early constraint checks of every placed level
 xcheck.rst             the four-state reset check, passing and failing
+reset_crossing.rst     each reset alone against the running domain, passing
+                       and on copies of the RTL without one block
 layout_checks.rst      utilization, channels, hold-buffer area, SLVT share
                        and outline of every level, and the bad inputs
 scan_shift.rst         scan shift simulation of every chain, and a cut chain

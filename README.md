@@ -89,6 +89,8 @@ the partitions' placed views, and ends with a `N passed, N failed` line.
 | `make signoff` | every level routed to GDS, flat timing, the project's checks on the routed layouts, the whole sign-off of each level and the top's own drop check |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
 | `make xcheck` | four-state simulation: every control output known after reset |
+| `make reset-crossing` | four-state simulation of each reset alone at ten offsets around a clk_reg edge, the crossing registers of the domain being reset forced to X or their complement: the running domain must stay known and unchanged |
+| `make reset-crossing-bad` | the same test on copies of the RTL without one block each, every copy failing the cases of its reset |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of csc_bank, csc_dir or csc_top |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route and the final layout with its GDS |
 | `make routed-views-LEVEL` | a routed partition's LEF and timing views at SS, TT and FF, one corner a session |
