@@ -42,9 +42,34 @@ foreach {path spef} $::env(FLAT_SPEFS) {
   }
 }
 
+# The port budgets count from the top's own registers, as in the route
+# stages and sign-off, which read the partitions by their views. Flat, the
+# partitions' flip-flops would join the mean and move the reference register
+# into a bank (23.4 ps earlier at SS), so their clock roots are held off
+# while the constraints are read.
+set partition_clock_pins {}
+foreach {path spef} $::env(FLAT_SPEFS) {
+  if {$path eq "-"} continue
+  set roots [get_pins -quiet -of_objects [get_nets -quiet $path/clk] -filter "direction == input"]
+  if {![llength $roots]} {
+    error "no clock root inside $path"
+  }
+  lappend partition_clock_pins {*}$roots
+}
+set_disable_timing $partition_clock_pins
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+foreach clock {clk clk_reg} {
+  set reference [at_mean_arrival $clock]
+  if {[lsearch $reference -reference_pin] < 0} {
+    error "no port reference register of $clock"
+  }
+  puts "FLAT reference $clock [get_full_name [lindex $reference end]]"
+}
+
+unset_disable_timing $partition_clock_pins
 
 # ============================================================================
 # Reports
