@@ -68,6 +68,7 @@ ci:
 	  "sources-csc_bank=signoff run signoff/csc_bank.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_bank.ci" \
 	  "sources-csc_dir=signoff run signoff/csc_dir.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_dir.ci" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "flat-cases=$(MAKE) --no-print-directory flat-timing-cases" \
 	  "synthesis=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
 	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
 	  "placement-csc_dir=$(MAKE) --no-print-directory place-csc_dir" \
@@ -101,7 +102,7 @@ signoff:
 	  "layout-csc_bank=$(MAKE) --no-print-directory final-csc_bank routed-views-csc_bank" \
 	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
 	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad" \
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases" \
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck" \

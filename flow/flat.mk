@@ -29,3 +29,19 @@ flat-timing-bad: $(FLAT_DIR)/flat_slow.log $(FLAT_DIR)/flat_fast.log
 	  echo "the summary passed impossible bars"; exit 1; \
 	fi
 	@echo "the summary failed impossible bars, as it must"
+
+# Hand-written logs: the top's reference registers pass, a bank's flip-flop
+# as the SS reference fails, and a log without reference lines is unread
+FLAT_CASES := flat_slow_top_reference.log:0 flat_slow_bank_reference.log:1 flat_slow_no_reference.log:2
+
+.PHONY: flat-timing-cases
+flat-timing-cases:
+	@status=0; \
+	for entry in $(FLAT_CASES); do \
+	  IFS=: read -r file expected <<< "$$entry"; \
+	  python3 scripts/flat_summary.py tests/cases/$$file tests/cases/flat_fast_top_reference.log > /dev/null; \
+	  result=$$?; \
+	  if [ $$result -eq $$expected ]; then echo "case $$file: exit $$result as expected"; \
+	  else echo "case $$file: exit $$result, expected $$expected"; status=1; fi; \
+	done; \
+	exit $$status

@@ -8,9 +8,11 @@
 # Setup is judged at SS, hold at both corners, insertion delay and skew at SS
 # on the arrivals without derates at every flip-flop and SRAM clock pin
 # ("FLAT sinks" lines of the timing script; the divider's flip-flop is no
-# sink). A missing log, a missing figure or a line
-# that cannot be read fails the check (exit 2); a figure past its bar fails
-# it too (exit 1).
+# sink). The port budgets' reference register of each clock must be one of
+# the top's own ("FLAT reference" lines), as in the route stages and
+# sign-off. A missing log, a missing figure or a line that cannot be read
+# fails the check (exit 2); a figure past its bar or a reference register
+# inside a partition fails it too (exit 1).
 
 import argparse
 import re
@@ -29,7 +31,7 @@ def parse(path, corner):
     if f"FLAT corner {corner}" not in lines or "FLAT end" not in lines:
         raise InputError(f"{path}: no complete {corner} report")
 
-    figures = {"latency": {}, "sinks": {}}
+    figures = {"latency": {}, "sinks": {}, "reference": {}}
     clock = None
     edge = None
     for line in lines:
@@ -46,6 +48,10 @@ def parse(path, corner):
                                               words[6], words[7])
             except (ValueError, IndexError):
                 raise InputError(f"{path}: unreadable sinks line: {line}")
+        elif line.startswith("FLAT reference "):
+            if len(words) != 4:
+                raise InputError(f"{path}: unreadable reference line: {line}")
+            figures["reference"][words[2]] = words[3]
         elif line.startswith("Clock ") and len(words) == 2:
             clock = words[1]
             edge = None
@@ -65,6 +71,8 @@ def parse(path, corner):
     for clock in ("clk", "clk_reg"):
         if clock not in figures["sinks"]:
             raise InputError(f"{path}: no sinks line of {clock}")
+        if clock not in figures["reference"]:
+            raise InputError(f"{path}: no reference line of {clock}")
     return figures
 
 
@@ -93,6 +101,13 @@ def main():
     checks.append(("clk skew at SS (latest - earliest)", high - low, "<=", arguments.skew))
     checks.append(("clk_reg insertion delay at SS (latest)", slow["sinks"]["clk_reg"][2], "<=",
                    arguments.latency_reg))
+    # A partition's flip-flop sits one level down, behind its instance name
+    references = []
+    for corner, figures in (("SS", slow), ("FF", fast)):
+        for clock, pin in sorted(figures["reference"].items()):
+            instance = pin.rsplit("/", 1)[0]
+            references.append((f"{clock} port reference at {corner}", pin, "/" not in instance))
+
     failed = 0
     print(f"setup TNS at SS {slow['tns']:.1f} ps; clk at SS: {count} sinks, {low:.1f} ps ({low_pin}) "
           f"to {high:.1f} ps ({high_pin})")
@@ -100,7 +115,11 @@ def main():
         good = value >= bar if relation == ">=" else value <= bar
         failed += not good
         print(f"{'PASS' if good else 'FAIL'}  {name:40s} {value:9.1f} ps  ({relation} {bar:.1f})")
-    print(f"FLAT {'PASS' if failed == 0 else 'FAIL'}: {len(checks) - failed} of {len(checks)} figures within their bars")
+    for name, pin, good in references:
+        failed += not good
+        print(f"{'PASS' if good else 'FAIL'}  {name:40s} {pin} ({'top' if good else 'inside a partition'})")
+    total = len(checks) + len(references)
+    print(f"FLAT {'PASS' if failed == 0 else 'FAIL'}: {total - failed} of {total} checks passed")
     return 1 if failed else 0
 
 
