@@ -188,4 +188,7 @@ mutants.rst            sign-off's mutant and coverage checks against the
                        testbench, and the misses its new cases found
 top_ir.rst             the top's static drop with the partitions loaded along
                        their supply straps, against sign-off's point loads
+flat_clock.rst         flat timing against the route stages' reports: the
+                       same clock arrivals, and the port budgets' reference
+                       register mended
 ====================== ======================================================

@@ -335,6 +335,10 @@ layout (section 4). The flat clock arrivals in the north-east run about 50
 to 60 ps later than the route stages' report gives for the same registers;
 the cause has not been found, and the flat figures stand as listed misses.
 
+The run record "Flat timing against the route stages' reports" found the
+cause later. The clock arrivals agree, and the flat run's port budgets
+counted from a bank's flip-flop.
+
 6 The project's checks on the routed layouts
 ============================================
 
@@ -375,7 +379,8 @@ inputs of each check run in CI.
   loaded along their supply straps reads 1.74% and 2.38% and stands in for
   it (``runs/top_ir.rst``).
 - The flat run's clock arrivals, 50 to 60 ps later in the north-east than
-  the route stages' report, are not reconciled.
+  the route stages' report, were not reconciled on this pass (see the
+  closing note of section 5).
 - The core_reset miss of the netlist simulations is traced but not mended
   (section 4); the protocol and pipeline models were not run again (last at
   5bde96a).

@@ -54,8 +54,8 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; top +17.7 ps; flat timing -12.9 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst sections 4 and 5 |
-| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; top +5.3 ps (shift mode, FF); flat timing -25.9 ps at FF (fill link inputs) | same |
+| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; top +17.7 ps; flat timing +8.8 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst section 4; flat timing at c5c4d77 (flat timing against the route stages' reports, section 5) |
+| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; top +5.3 ps (shift mode, FF); flat timing +23.4 ps at SS, +4.8 ps at FF (fill link inputs) | same |
 | Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run (sign-off bench at every level) |
 | Shared-word update latency | <= 11 cycles | 8 (workload); 17 with a reader's data macro busy three cycles in four (listed miss) | 4982345, workload run; fcf688e, core_reset +bank_update_pressure |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
