@@ -102,8 +102,8 @@ launch and 614.7 ps as capture, in both sessions.
 The flat run's misses come from the port budgets. The constraints count them
 from the register nearest the mean clock arrival, and the helper that picks
 it leaves macros out. The route stages and sign-off read the partitions as
-macros, so the mean is that of the top's 5,749 clk registers (624.6 ps at SS,
-408.6 ps at FF). Flat, the partitions' 46,589 flip-flops are registers too,
+macros, so the mean is that of the 5,749 register clock pins of the top
+that clk reaches, clk_reg's 445 among them (624.6 ps at SS, 408.6 ps at FF). Flat, the partitions' 46,589 flip-flops are registers too,
 and the mean fell to 601.2 ps at SS (383.0 ps at FF), so the reference
 register became a bank's flip-flop, on a branch that leaves the east
 registers' path at ``clkbuf_3_0__f_clk``. The capture side of
