@@ -32,7 +32,7 @@ PLACE_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorpl
 
 LAYOUT_COMMON := flow/outline.tcl flow/pdn_partition.tcl flow/port_fences.tcl flow/scan_swap.tcl \
                  flow/scan_stitch.tcl flow/placed_timing.tcl flow/write_placed.tcl flow/write_abstract.tcl \
-                 flow/flow.mk
+                 flow/signal_wires.tcl flow/flow.mk
 
 # The stock flow's own scripts and platform settings count as inputs too
 STOCK_FLOW    := $(FLOW_HOME)/Makefile $(sort $(wildcard $(FLOW_HOME)/scripts/*.tcl)) \

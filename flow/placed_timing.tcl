@@ -8,6 +8,7 @@
 # tree, since with ideal clocks it would only pad the scan paths.
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/signal_wires.tcl
 
 # The constraints again: their scan exceptions apply once the scan
 # flip-flops are in, which is after the flow first read them

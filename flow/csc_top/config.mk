@@ -47,6 +47,14 @@ export PDN_TCL              = $(FLOW_DIR)/csc_top/pdn.tcl
 # ============================================================================
 export PLACE_DENSITY         = 0.64
 
+# The top's long nets run on M5 to M7, and over the partitions on M7 alone,
+# so placement estimates signal wires with M5's values. The platform's one
+# signal value (32 ohm/um, fitted on flat blocks that route low) made a
+# 200 um net over a bank 2.6 times slower than M7 and had repair string
+# buffers in the channels. Global routing then gives each net its layers.
+export SIGNAL_WIRE_LAYER     = M5
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/signal_wires.tcl
+
 # Port registers sit in fences beside their pins. The ports are buffered by
 # the placement's first hook, which puts each buffer into the fence of the
 # gate it meets, so the flow's own port buffering is off.

@@ -20,14 +20,21 @@ proc dbu {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Region and group, filled from instance patterns and the gates on the nets
-# of the matching ports
+# Region of one or more boxes and its group, filled from instance patterns
+# and the gates on the nets of the matching ports
 proc port_fence {name box patterns ports} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  if {[llength [lindex $box 0]] == 1} {
+    set box [list $box]
+  }
+  set region_area 0.0
+  foreach part $box {
+    lassign $part x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   set group [odb::dbGroup_create $region $name]
 
   set members 0
@@ -47,7 +54,13 @@ proc port_fence {name box patterns ports} {
 
   set gates 0
   foreach bterm [$block getBTerms] {
-    if {![string match $ports [$bterm getName]]} {
+    set matched 0
+    foreach pattern $ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
       continue
     }
     set net [$bterm getNet]
@@ -100,7 +113,6 @@ proc port_fence {name box patterns ports} {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
   puts [format "Fence %-16s %4d cells and %3d gates, %6.1f um2 in %6.1f um2 (%.0f%%)" \
           $name $members $gates $area $region_area [expr {100.0 * $area / $region_area}]]
   return $area
@@ -114,26 +126,34 @@ set core_uy [microns [$core yMax]]
 # ============================================================================
 # Responses
 # ============================================================================
-# The strip runs between the directory and the east edge, south of the
-# memory link pins. Outputs have 490 ps left after the outside budget.
-set east_strip 13.0
-set strip_top  [microns [[[$block findInst u_dir] getBBox] yMax]]
-port_fence response_strip [list [expr {$core_ux - $east_strip}] $core_ly $core_ux $strip_top] \
-  u_response.* rsp*
+# Each bank's response registers sit in the east strip at the bank's height,
+# beside its pins. Outputs have 490 ps left after the outside budget.
+proc bank_box {stage} {
+  set box [[[ord::get_db_block] findInst u_bank$stage] getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+set strip_x [expr {[lindex [bank_box 0] 2] + 2.0}]
+set strip   {}
+foreach stage {0 1 2 3} {
+  lassign [bank_box $stage] - low - high
+  lappend strip [list $strip_x $low $core_ux $high]
+}
+port_fence response_strip $strip u_response.* rsp*
 
 # ============================================================================
 # Fill link
 # ============================================================================
-# The port register takes the pins on the north 35 um of the west edge with
-# 423 ps left after the outside budget. The fence is 40 um high and as wide
-# as the port register needs at half density.
-set fill_height  40.0
+# The port register takes the pins on the west edge beside the middle band,
+# with 423 ps left after the outside budget. The fence is as high as the
+# band and as wide as the port register needs at half density.
+set band_low     [expr {[lindex [bank_box 2] 3] + 2.0}]
+set band_high    [expr {[lindex [bank_box 1] 1] - 2.0}]
 set fill_density 0.5
 set fill_width   16.0
-set fill_area [port_fence fill_port \
-  [list $core_lx [expr {$core_uy - $fill_height}] [expr {$core_lx + $fill_width}] $core_uy] \
+set fill_area [port_fence fill_port [list $core_lx $band_low [expr {$core_lx + $fill_width}] $band_high] \
   {u_fill.port_* u_fill.ready_q*} fill_*]
-if {$fill_area > $fill_density * $fill_width * $fill_height} {
+if {$fill_area > $fill_density * $fill_width * ($band_high - $band_low)} {
   error [format "fence fill_port: %.1f um2 of cells exceeds %.0f%% of the fence" $fill_area [expr {100 * $fill_density}]]
 }
 
@@ -141,11 +161,13 @@ if {$fill_area > $fill_density * $fill_width * $fill_height} {
 # Reset synchronizers
 # ============================================================================
 # Both resets enter at the middle of the south edge, and their assertion is
-# bounded to one core cycle up to each synchronizer's first stage.
+# bounded to one core cycle up to each synchronizer's first stage. The
+# fence fills the rows between the die edge and bank 3's halo.
 set reset_pin [[$block findBTerm rst_n] getBBox]
 set reset_x   [microns [$reset_pin xMin]]
+set reset_top [expr {[lindex [bank_box 3] 1] - 2.0}]
 port_fence reset_synchronizers \
-  [list [expr {$reset_x - 10.0}] $core_ly [expr {$reset_x + 10.0}] [expr {$core_ly + 6.0}]] \
+  [list [expr {$reset_x - 10.0}] $core_ly [expr {$reset_x + 10.0}] $reset_top] \
   {u_reset.u_core_reset_sync.* u_reset.u_register_reset_sync.*} {rst_n s_axi_aresetn}
 
 # ============================================================================
@@ -154,8 +176,7 @@ port_fence reset_synchronizers \
 # Each port's open flag and gates sit in the strip between the west edge
 # and its bank.
 foreach stage {0 1 2 3} {
-  set bank [[$block findInst u_bank$stage] getBBox]
-  port_fence lookup$stage \
-    [list $core_lx [microns [$bank yMin]] [expr {[microns [$bank xMin]] - 2.0}] [microns [$bank yMax]]] \
-    u_lookup$stage.* lk${stage}_*
+  lassign [bank_box $stage] bank_x low - high
+  port_fence lookup$stage [list $core_lx $low [expr {$bank_x - 2.0}] $high] u_lookup$stage.* lk${stage}_*
 }
+

@@ -9,10 +9,42 @@
 # and had taken all 2,256 port buffers out right after this hook, so that
 # sign-off found 513 ports with no buffer on the routed top; the buffers are
 # therefore dont_touch from here on.
+source $::env(FLOW_DIR)/signal_wires.tcl
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
+}
+
+# The fence whose box lies within 10 um of the port pin that the buffer
+# meets, or NULL
+proc fence_beside_pin {inst} {
+  set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [lrange [$bterm getFirstPinLocation] 1 2] pin_x pin_y
+      set nearest $reach
+      set found   NULL
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          set dx [expr {max([$box xMin] - $pin_x, 0, $pin_x - [$box xMax])}]
+          set dy [expr {max([$box yMin] - $pin_y, 0, $pin_y - [$box yMax])}]
+          if {$dx + $dy <= $nearest} {
+            set nearest [expr {$dx + $dy}]
+            set found   [lindex [$region getGroups] 0]
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return NULL
 }
 
 buffer_ports
@@ -36,6 +68,12 @@ foreach inst [$block getInsts] {
         set group [$neighbour getGroup]
       }
     }
+  }
+  # A buffer between a pin and a partition meets no fenced gate; it joins
+  # the fence beside its pin, since it can't be placed in the fenced strip
+  # between them and was otherwise put up to 150 um away
+  if {$group eq "NULL"} {
+    set group [fence_beside_pin $inst]
   }
   if {$group ne "NULL"} {
     $group addInst $inst
