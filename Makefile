@@ -12,6 +12,8 @@ THREADS    ?= 4
 -include flow/route.mk
 -include flow/flat.mk
 -include scripts/checks.mk
+-include tools/views.mk
+-include flow/views.mk
 
 .PHONY: help model bench ci signoff-quick xcheck
 
@@ -20,6 +22,7 @@ help:
 	@echo "make model         protocol and pipeline models (outside CI)"
 	@echo "make bench         every testbench run in the simulator"
 	@echo "make signoff       every level from a clean checkout to sign-off"
+	@echo "make views         hand-off views of the routed levels in build/views"
 
 # ----------------------------------------------------------------------------
 # Protocol models
