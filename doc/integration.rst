@@ -5,122 +5,376 @@ Hillock-CSC integration notes
 1 The block in the chip
 =======================
 
-Hillock-CSC is delivered as one hard block, csc_top, with four stage banks and
-a directory hardened inside it. The chip carries two instances, one for each
-400GbE port. Each instance is a rectangle of 354.6 x 531.9 um, recomputed from
-the first synthesis (specification, section 7), and its outline is fixed at
-RTL freeze. Its signal pins lie on all four edges and its supply is fed from
-above. Its ports, registers and behaviour are given in the interface
-specification (Hillock-CSC interface specification), and its budgets and
-floorplan in the specification (Hillock-CSC specification).
+Hillock-CSC is delivered as one hard block, csc_top, which holds four stage
+banks (csc_bank) and the directory (csc_dir) as hardened partitions and 24
+SRAM macros. The chip places two instances, one for each 400GbE port. Its
+ports, registers and behaviour at the pins are given in the Hillock-CSC
+interface specification, and its budgets, floorplan, clocking and power in
+the Hillock-CSC specification. This document gives what the chip needs
+beyond them to place, clock, time, reset, test and power the block.
+
+The views and every outline, pin and clock figure below come from the layout
+of commit 4746d64, as ``make views`` writes them. The floorplan is being
+redone, with the banks stacked north to south and a middle band that holds
+the directory and the staging buffer, for a die of at most 170,000 um2. The
+outline, the pin places and the clock and power figures will therefore change
+with the next layout. The tables that come from the views are generated
+(``make views-doc``), so that they can be written again from the new layout.
+Pin names, modes and port budgets do not depend on the floorplan.
+
+The design is not signed off. Section 10 lists the open items that reach the
+chip.
 
 2 Views
 =======
 
-The hand-off views are listed below. The Makefile is to build them from a
-clean checkout once the block is routed. At this revision it writes only the
-partitions' LEF and SS timing views from their placed layouts, which the top's
-placement reads, and no hand-off view has been built.
+2.1 Files
+---------
 
-================ ===============================================================
-View             Contents
-================ ===============================================================
-GDS              the top with the partitions' GDS merged in
-LEF              outline, pins, obstructions on every layer up to M9
-Liberty          SS, TT and FF, each written in a session of its own from
-                 constraints without a driving cell on the clock port
-Netlist          the final netlist of the top, with the partitions as
-                 instances of their own netlists
-SPEF             parasitics of the top and of each partition, per corner
-SDC              the functional and shift constraints, with the port budgets
-================ ===============================================================
+``make views`` builds the hand-off views from the committed files and the
+final layouts into ``build/views/LEVEL/``, for csc_top and for each partition.
+It never starts a layout stage. A level whose final layout is missing stops
+it, and ``make final-LEVEL`` builds that layout. The target ends with a check
+that every view is present, not empty and of its level (33 files), and
+``make views-check-bad`` shows that check failing on a copy of the
+directory's views with one file emptied and one taken away. The views are
+listed below.
 
-Timing figures that rest on the SRAM macros come from their typical view
-alone (clock-to-output 218 ps, setup and hold 50 ps) and are estimates. The
-design has not signed off.
+============== ===================== ==========================================
+View           Files                 Contents and source
+============== ===================== ==========================================
+GDS            LEVEL.gds             the level's final GDS. At the top the
+                                     partitions' own GDS is merged in, and
+                                     every SRAM cell carries the outline and
+                                     pins of its LEF, because the kit has no
+                                     SRAM layout.
+LEF            LEVEL.lef             outline, signal pins, supply pins, and
+                                     obstructions over the whole outline on
+                                     M1 to M7 (top) or M1 to M6 (partitions)
+Liberty        LEVEL_slow.lib,       timing model at SS, TT and FF, each
+               LEVEL_typical.lib,    written in a session with one corner
+               LEVEL_fast.lib        loaded, in function mode, from the
+                                     constraints without their driving cells
+Netlist        LEVEL.v               final Verilog netlist. The top's holds
+                                     the partitions and SRAMs as instances.
+SPEF           LEVEL_slow.spef,      parasitics extracted from the final
+               LEVEL_typical.spef,   layout
+               LEVEL_fast.spef
+SDC            LEVEL_func.sdc,       the constraints of each mode as the
+               LEVEL_shift.sdc       timing session read them, with the port
+                                     budgets resolved against the register
+                                     nearest the mean clock arrival at SS
+============== ===================== ==========================================
 
-3 Clock
+2.2 Corners and what the views rest on
+--------------------------------------
+
+The corners are those of the kit's libraries, listed below.
+
+====== ========= ============ ==========================================
+Corner Supply    Temperature  Use
+====== ========= ============ ==========================================
+SS     0.63 V    100 C        setup, hold and the port budgets of section 5
+TT     0.70 V    25 C         power and static drop
+FF     0.77 V    0 C          hold
+====== ========= ============ ==========================================
+
+The top's timing model includes the partitions by their own routed timing
+views of the same corner. The timing model of a level covers the paths
+between its pins and its registers. Paths inside a partition are covered by
+the partition's own sign-off and by flat timing of the netlists and
+parasitics (section 10).
+
+The SRAMs have one timing view each, at the typical corner (clock-to-output
+218 ps, setup and hold 50 ps, specification, section 9.2), and it stands in
+at every corner with a 10% derate instead of the 5% of the cells. Every arc that passes through an SRAM
+is therefore an estimate, at every level.
+
+ASAP7's extraction rules hold one corner, so the three SPEF files of a level
+hold the same extraction. The timing models leave out exceptions with
+-through or -to, so they keep a setup arc to scan_out that function mode cuts. That arc is
+tighter than the constraints, not looser. No timing model is written for
+shift mode, and shift is timed from the netlist, the parasitics and the shift
+constraints.
+
+The partitions' LEF and Liberty are the files that the top's sign-off reads.
+Sign-off's corners check of the top, which reads the partitions' views and
+judges that the files of every corner suit the corner that they claim, passed
+all 11 items on the views in ``build/views`` (sign-off 1.6d, layout of commit
+4746d64).
+The merged GDS has not been through DRC or LVS itself. Sign-off's DRC and
+LVS ran on the flow's GDS of the top, which holds the same distinct shapes
+in every cell, but each library cell's shapes two or three times over, once
+for each level's GDS that the flow merged.
+
+3 Outline and pins
+==================
+
+3.1 Outline and pin groups
+--------------------------
+
+.. include:: integration_views.rst
+   :start-after: .. part: outline
+   :end-before: .. part: supply
+
+The lookup ports stand on the west edge, each at its bank's height, with
+stage 3 southmost, and the fill link at the north end of that edge. The
+response ports and the memory link stand on the east edge, the AXI4-Lite port
+and csr_phase on the north edge over the bank column, and clock, resets and
+test pins on the south edge. West and east pins use M4 and M6, north and
+south pins M5 and M7. The lookup ports keep their bits in order, and the
+other groups are in the pin placer's order. Appendix A lists the order of
+every group, and the LEF gives each pin's place.
+
+3.2 Placement
+-------------
+
+The abstract declares no symmetry, and the views are written for the R0
+orientation alone. The pins end at the outline and leave on their own
+layers. A group whose wires all turn the same way beside the edge needs M5
+and M7 tracks (0.048 and 0.064 um pitch, about 36 tracks per um) for each of
+its pins, so the fill link and the memory link need about 15 um beside the
+edge and a lookup port about 4 um.
+
+Each instance's origin must lie on a multiple of 0.192 um, the common
+multiple of the M4 to M7 track pitches, so that every pin stays on a chip
+track when the chip counts its tracks from its own origin with the
+platform's definitions.
+
+3.3 Two instances side by side
+------------------------------
+
+The two instances stand side by side east to west, both in R0 and at the same
+height. The second instance's origin lies 432.0 um east of the first's, a
+gap of 11.826 um, or at a further multiple of 43.2 um. Offsets of 43.2 um, the
+common multiple of the track grid (0.192 um) and the strap pitch of each
+rail on M8 and M9 (21.6 um), keep both blocks on one grid, so that the
+chip's mesh runs on over both and the second instance's bump points are the
+first's moved by the offset. The gap holds the first instance's response and
+memory link pins and the second's lookup and fill pins, 1,086 and 1,085 in
+all. An 11.826 um gap has about 430 tracks on M5 and
+M7, so most of those wires must leave along the gap's ends. The next offset,
+475.2 um, gives a gap of 55.026 um with about 2,000 tracks.
+
+4 Clock
 =======
 
-The core clock enters at pin clk, at the middle of the south edge. From that
-pin every flip-flop and SRAM clock pin inside is to be reached in 500 to
-540 ps at SS, which the first clock tree run will check. The port budgets count from the mean of those arrivals, so the chip's tree
-must drive clk early by the block's mean insertion delay, which the Liberty
-view gives. The chip's skew against the block's port registers then stays
-within the budgets.
+The core clock enters at pin clk on M5, at x = 210.108 um on the south edge.
+The port budgets of section 5 count from the mean clock arrival at the top's
+own registers, because the chip balances its clock to that arrival. The
+figures of the views are listed below.
 
-The register clock clk_reg (clk divided by two) is made inside the block, and
-the AXI4-Lite port is timed on it. The chip's AXI master must run on a clock
-at half the core clock and in phase with clk_reg, which it finds from
-csr_phase, a clk output that is high in each clk cycle ending with a rising
-edge of clk_reg. In scan shift the block runs on clk alone at 100 MHz.
+.. include:: integration_views.rst
+   :start-after: .. part: clock
+   :end-before: .. part: order
 
-4 Boundary timing
-=================
+The chip's clock must therefore reach pin clk earlier, by the mean arrival of
+each corner, than at the chip's registers that exchange data with the block.
+The insertion delay lies past the specification's limit of 595 ps at SS
+(section 10). A chip
+register clocked at a time t after the mean arrival takes t out of the
+outside budget of an input and adds it to that of an output.
 
-The chip must meet the port budgets of the specification, section 10.2, which
-count from the mean clock arrival at the block's registers. Every input is
-assumed driven by BUFx2_ASAP7_75t_L and every output loaded with 4 fF. The
-lookup and response ports face the packet pipeline, the fill and memory links
-the context DMA engine, which is far away and gets 520 ps both ways.
+The register clock clk_reg is clk divided by two inside the block, and the
+AXI4-Lite port is timed on it. The chip's AXI master runs on a clock of half
+the core clock, in phase with clk_reg, and finds the phase from csr_phase
+(interface specification, section 2.4). In scan shift the block runs on clk
+alone, at 100 MHz.
 
-5 Duties of the context DMA engine
-==================================
+5 Port budgets
+==============
 
-The cache's correctness depends on the DMA engine in the following ways.
+Each port has an outside budget, which is the largest delay from the clock
+edge at the mean arrival to the pin for an input, and from the pin to the
+capturing edge for an output. The minimum outside delay of every port is
+0 ps. The budgets assume that a BUFx2_ASAP7_75t_L drives each input and that
+each output sees 4 fF. The views are written without the driving cell, so
+the chip's own driver and wire take its place in the chip's timing. The
+budgets of each mode are listed below.
 
-1. It serves the memory link in order, so that a fill request returns, for
-   each slot, the data of the last write-back transferred before it (interface
-   specification, section 4.3).
-2. It answers every transferred fill request with exactly one beat carrying
-   the request's tag, in any order, also across core resets of the cache.
-3. It keeps fill_valid and the beat stable until fill_ready, and takes a
-   request from the memory link only with mem_valid and mem_ready both high. A
-   core reset of the cache can withdraw mem_valid without a transfer.
-4. It is reset whenever both of the cache's resets are asserted together, and
-   returns no beat of a request made before such a reset.
-5. It keeps, for every connection and stage, the initial context that a fill
-   returns before the first write-back.
+================ ========== ============ ============
+Ports            Clock      Function     Shift
+================ ========== ============ ============
+lkS\_            clk        380 ps       4,000 ps
+rspS\_           clk        425 ps       4,000 ps
+csr_phase        clk        425 ps       4,000 ps
+fill\_           clk        520 ps       4,000 ps
+mem\_            clk        520 ps       4,000 ps
+s_axi\_          clk_reg    940 ps       4,000 ps
+scan_in,         clk        4,000 ps     4,000 ps
+scan_out                    (hold only)
+================ ========== ============ ============
+
+The function-mode period of clk is 943 ps and that of shift mode 10 ns, with
+28 ps of setup and 8 ps of hold uncertainty. In function mode scan_en holds
+every scan multiplexer on its data input, so setup from scan_in and to
+scan_out is not timed there and hold is. The derivation of the shares is in
+the specification, section 10.2.
+
+The two reset pins have no budget. Their assertion is asynchronous, and inside
+the block it must reach every reset synchronizer within one clk period
+(943 ps), which the block's own timing holds. Their release is synchronized
+inside.
 
 6 Resets
 ========
 
-The block has two reset pins, rst_n for the core and s_axi_aresetn for the
-registers, both low active and asserted asynchronously. Each must be held low
-for at least 16 clk cycles with clk running. At power-on both are asserted
-together with the DMA engine's reset, and they can be released in either
-order. After rst_n rises, the lookup ports open within 300 cycles, when
-STATUS.INIT_DONE is 1. After s_axi_aresetn rises, the AXI ready signals rise
-within 12 cycles.
+The block has two low-active resets, rst_n for the core and s_axi_aresetn for
+the registers. At power-on both are asserted together with clk running, and
+they can be released in either order. Whenever both are asserted together,
+the context DMA engine is reset with them (interface specification, section
+7.3). The AXI master is reset with s_axi_aresetn.
 
-Either reset can be pulsed alone in traffic. A core reset alone drops the
-cached contexts, and dirty data not yet written back is lost, while the
-registers keep their values and the core takes them again. A register reset
-alone leaves the traffic running. The AXI master must be reset with
-s_axi_aresetn.
+Either reset can be pulsed alone in traffic. A core reset alone stops the
+lookup, response, fill and memory link ports, drops the cached contexts and
+leaves the registers and the AXI4-Lite port working. A register reset alone
+stops the AXI4-Lite port and csr_phase and leaves the traffic running. The
+hold time of each reset, the cycle at which each port stops and opens again,
+and the state that each reset keeps are given in the interface
+specification, section 7.
 
 7 Scan
 ======
 
-The block has 12 scan chains, two in each bank, two in the directory and two
-in the top, each inside one level. They enter at scan_in and leave at
-scan_out, in the bit order given in the interface specification, section 2.4.
+The block has 12 scan chains, two inside each level. Their order at scan_in
+and scan_out is given in the interface specification, section 2.4. Shift
+runs with test_mode and scan_en at 1, both resets high and clk at 100 MHz. In
+function mode test_mode and scan_en must be 0.
 
-Shift runs with test_mode and scan_en at 1 and clk at 100 MHz, with 4.0 ns
-budgets on the scan ports. The chains use SDFH cells, whose QN output inverts,
-so a pattern leaves each chain inverted once per cell. The chain lengths, and
-therefore the polarity at each scan_out, are listed with the stitched netlist.
-In functional mode test_mode and scan_en must be 0.
+The chains are built of SDFH cells, whose QN output inverts, so a chain of
+odd length delivers its bits inverted. The chains of the final netlists are
+listed below, as the scan shift simulation of the hand-off netlists
+(``make scan-shift`` with ``SCAN_NETLIST_LEVEL`` set to the netlists in
+``build/views``, layout of commit 4746d64) flushed them with 0 wrong bits.
+
+=========== ======================== =============== ==================
+Chains      Level                    Flip-flops      At scan_out
+=========== ======================== =============== ==================
+0, 1        csc_top                  2,871 and 2,871 inverted, inverted
+2b, 2b+1    u_bank b (b = 0 to 3)    5,240 and 5,241 as sent, inverted
+10, 11      u_dir                    2,321 and 2,322 inverted, as sent
+=========== ======================== =============== ==================
+
+A pattern of the longest chain therefore takes 5,241 shift cycles, or
+52.4 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
+scan twin and are in no chain.
 
 8 Power
 =======
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh, and it uses
-every layer up to M9, so the chip routes nothing over it. The mesh is to be fed
-from bumps at about 38 um per rail over the block (specification, section 11),
-which the drop check of the block takes as its sources. The block's static IR
-drop must be within 3% per rail when it is fed at those points. No bump array
-has been placed yet, and the drop check has not run. The estimated power is about
-420 mW per instance at the workload (about 2.2 W/mm2, of which 180 mW is SRAM),
-scaled from the plan by the synthesized cell count, an estimate that the
-sign-off power check replaces.
+8.1 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS, fed from above. Its supply pins
+are the straps of its M8 and M9 mesh, listed below.
+
+.. include:: integration_views.rst
+   :start-after: .. part: supply
+   :end-before: .. part: clock
+
+Each rail has one 1.6 um strap in every 21.6 um of M8 and of M9. M1 to M7
+are the block's own and are obstructed. The abstract leaves M8 and M9 open
+between the straps. The chip should route no signal over the block, because
+such a wire couples to the block's M7 wires, which the block's parasitics
+and views do not include. A chip wire that must cross the block uses M8 or
+M9 between the straps and is then timed with the block's netlist and
+parasitics.
+
+8.2 Bump points and drop
+------------------------
+
+The static drop limit is 3% per rail for the whole hierarchy. It is shared as
+0.5% inside each partition and 2.5% at the top (17.5 mV at 0.7 V), counted
+from the bump points held at the supply voltage. The block's figures assume
+176 bump points a rail, 16 along each of 11 of its 20 M9 straps, 38 um apart
+along the strap, each fed as a 1.6 um square (``make bumps`` writes them).
+The chip must feed every one of these points, or a denser set, and hold them
+within its own supply budget, which lies outside the block's 3%. A block fed at one
+point a rail fails the project's drop check (``make top-ir-bad``).
+
+The drops of each level are listed below with the run that gave them.
+
+=========== ========================= ====== =====================================
+Level       Drop                      Limit  Source
+=========== ========================= ====== =====================================
+csc_top     1.74% VDD, 2.38% VSS      2.5%   make top-ir, partitions loaded along
+                                             their pins, layout of 75ba697 and its
+                                             rebuild at 1f86ac1
+csc_bank    0.66% VDD, 0.68% VSS      0.5%   whole sign-off, layout of 0f8236d
+csc_dir     0.23% on the worse rail   0.5%   whole sign-off, layout of 0f8236d
+=========== ========================= ====== =====================================
+
+The worst sum of a partition's own drop and the top's drop at its pins is
+3.06% on VSS at bank 3, against the 3% of the hierarchy. That sum is a bound,
+because the two worst points need not lie together. The run record "Static
+drop of the top with the partitions loaded" gives the method and each
+instance's figures.
+
+8.3 Power
+---------
+
+Sign-off's power check of the top reads 361.94 mW per instance on its
+workload at 943 ps and TT, with each bank at 73.65 mW and the directory at
+31.59 mW from their own runs (top rebuilt at commit 1f86ac1, run record "First
+full pass: every level to sign-off", section 8). The SRAMs are counted at the
+estimates of the specification, section 11, listed below, in place of what
+their views give.
+
+================= ======= ============== ============
+Macro             Count   Estimate each  Total
+================= ======= ============== ============
+fakeram_256x128   18      8 mW           144 mW
+fakeram_256x64    4       5 mW           20 mW
+fakeram7_64x256   2       8 mW           16 mW
+================= ======= ============== ============
+
+9 Keep-outs
+===========
+
+The abstract obstructs M1 to M7 over the whole outline, and the chip places
+no cell and routes no wire on those layers inside it. No placement halo is
+needed outside the outline, because the block's own rows stand 1.08 um
+inside it. The routing room beside the pin edges is given in section 3.2.
+
+10 Open items
+=============
+
+The items below are open at the top and reach the chip. Each names the run
+that gave its figure.
+
+===================== ============================================ ===================================
+Item                  Figure                                       Run
+===================== ============================================ ===================================
+Clock insertion       clk sinks at 567.8 to 673.4 ps at SS against flat timing (make flat-timing),
+delay                 595 ps; partition clock pins at 284 to       layouts of 75ba697 and 0f8236d
+                      340 ps against 230 +/- 10 ps
+Skew, flat            105.6 ps at SS against 100 ps                the same
+Flat timing           setup -12.9 ps at SS (u_east.tag_q[0] to     the same
+                      mem_tag[0]); hold -25.9 ps at FF (fill link
+                      inputs into the fill port register)
+Port register skew    77.9 ps at SS against 47.15 ps; 561 of 1,782 whole sign-off of the top, layout of
+                      port registers outside the window            75ba697
+Directory timing      setup -2.3 ps at SS and hold -0.4 ps at FF   whole sign-off of the directory,
+                      on port inputs                               layout of 0f8236d
+Response slew         427.6 ps against 320 ps at                   whole sign-off of the top, layout of
+                      u_response.rsp_data[27]/D                    75ba697
+Top drop, sign-off    12.84% (VDD) and 13.97% (VSS) against 2.5%,  sign-off 1.6d on the top rebuilt at
+                      with each partition fed at one point; the    1f86ac1
+                      project's check of section 8.2 stands in
+Bank drop             0.68% against 0.5%                           whole sign-off of the bank, layout of
+                                                                   0f8236d
+Corrected-ECC count   the counter at register 0x40 counts a word   netlist simulation of the core_reset
+                      that was not corrected when an owner update  run at every level, traced in the
+                      meets a fill of the same connection in a     bank's RTL
+                      reader bank; the data stays correct
+Hold buffers          23.35% of the top's cell area against 10%    make layout-metrics, layout of 75ba697
+SRAM timing           typical view only, 10% derate at every       every view
+                      corner
+===================== ============================================ ===================================
+
+Appendix A Pin order
+====================
+
+.. include:: integration_views.rst
+   :start-after: .. part: order
+   :end-before: .. part: end
