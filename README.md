@@ -92,6 +92,8 @@ the partitions' placed views, and ends with a `N passed, N failed` line.
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of csc_bank, csc_dir or csc_top |
 | `make cts-LEVEL`, `make grt-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, global route, detailed route and the final layout with its GDS |
 | `make routed-views-LEVEL` | a routed partition's LEF and timing views at SS, TT and FF, one corner a session |
+| `make views` | the hand-off views of every routed level in `build/views` (merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode), ending with a check that each is present and whole; `make views-check-bad` must fail |
+| `make views-doc` | the integration notes' outline, pin and clock tables, generated from the top's views |
 | `make flat-timing` | the top timed flat with every partition's routed netlist and parasitics |
 | `make check-floorplan-LEVEL`, `make layout-metrics`, `make scan-shift` | the project's own layout and scan checks |
 | `make bumps` | the top's bump feed points for sign-off's drop check |
