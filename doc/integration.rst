@@ -98,10 +98,11 @@ shift mode, and shift is timed from the netlist, the parasitics and the shift
 constraints.
 
 The partitions' LEF and Liberty are the files that the top's sign-off reads.
-Sign-off's corners check of the top, which reads the partitions' views and
-judges that the files of every corner suit the corner that they claim, passed
-all 11 items on the views in ``build/views`` (sign-off 1.6d, layout of commit
-4746d64).
+On the partitions' views in ``build/views``, sign-off's corners check of the
+top, which judges that the files of every corner suit the corner that they
+claim, passed all 11 items, and its macros check, which compares each
+partition's LEF, Liberty and model with the LEF that the top was laid out
+with, passed all 15 (sign-off 1.6d, layout of commit 4746d64).
 The merged GDS has not been through DRC or LVS itself. Sign-off's DRC and
 LVS ran on the flow's GDS of the top, which holds the same distinct shapes
 in every cell, but each library cell's shapes two or three times over, once
@@ -346,27 +347,27 @@ that gave its figure.
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
 Clock insertion       clk sinks at 567.8 to 673.4 ps at SS against flat timing (make flat-timing),
-delay                 595 ps; partition clock pins at 284 to       layouts of 75ba697 and 0f8236d
+delay                 595 ps, and partition clock pins at 284 to   layouts of 75ba697 and 0f8236d
                       340 ps against 230 +/- 10 ps
 Skew, flat            105.6 ps at SS against 100 ps                the same
 Flat timing           setup -12.9 ps at SS (u_east.tag_q[0] to     the same
-                      mem_tag[0]); hold -25.9 ps at FF (fill link
-                      inputs into the fill port register)
-Port register skew    77.9 ps at SS against 47.15 ps; 561 of 1,782 whole sign-off of the top, layout of
-                      port registers outside the window            75ba697
+                      mem_tag[0]), and hold -25.9 ps at FF (fill
+                      link inputs into the fill port register)
+Port register skew    77.9 ps at SS against 47.15 ps, with 561 of  whole sign-off of the top, layout of
+                      1,782 port registers outside the window      75ba697
 Directory timing      setup -2.3 ps at SS and hold -0.4 ps at FF   whole sign-off of the directory,
                       on port inputs                               layout of 0f8236d
 Response slew         427.6 ps against 320 ps at                   whole sign-off of the top, layout of
                       u_response.rsp_data[27]/D                    75ba697
 Top drop, sign-off    12.84% (VDD) and 13.97% (VSS) against 2.5%,  sign-off 1.6d on the top rebuilt at
-                      with each partition fed at one point; the    1f86ac1
-                      project's check of section 8.2 stands in
+                      with each partition fed at one point. The    1f86ac1
+                      project's check of section 8.2 stands in.
 Bank drop             0.68% against 0.5%                           whole sign-off of the bank, layout of
                                                                    0f8236d
 Corrected-ECC count   the counter at register 0x40 counts a word   netlist simulation of the core_reset
                       that was not corrected when an owner update  run at every level, traced in the
                       meets a fill of the same connection in a     bank's RTL
-                      reader bank; the data stays correct
+                      reader bank. The data stays correct.
 Hold buffers          23.35% of the top's cell area against 10%    make layout-metrics, layout of 75ba697
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
