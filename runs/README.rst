@@ -188,4 +188,6 @@ mutants.rst            sign-off's mutant and coverage checks against the
                        testbench, and the misses its new cases found
 top_ir.rst             the top's static drop with the partitions loaded along
                        their supply straps, against sign-off's point loads
+views.rst              the hand-off views of every level, their check failing
+                       on a bad input, and sign-off on the partitions' views
 ====================== ======================================================
