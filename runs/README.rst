@@ -193,4 +193,6 @@ top_ir.rst             the top's static drop with the partitions loaded along
 flat_clock.rst         flat timing against the route stages' reports: the
                        same clock arrivals, and the port budgets' reference
                        register mended
+views.rst              the hand-off views of every level, their check failing
+                       on a bad input, and sign-off on the partitions' views
 ====================== ======================================================
