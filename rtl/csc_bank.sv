@@ -1770,12 +1770,8 @@ module csc_bank
     ops_in_flight    = 4'(slot_lookup_q || internal_q.valid) + 4'(l0.valid) + 4'(l1.valid) +
                        4'(l2.valid && l2.has_out) + 4'(l3.valid && l3.has_out) +
                        4'(l4.valid && l4.has_out);
-    allocs_in_flight = 3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
-                       3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
-                       3'(l1.valid && (l1.kind == KIND_LOOKUP));
     room_next        = (buf_free >= writes_in_flight + 5'd3) &&
                        (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd2);
-    miss_room_next   = ((MISS_W + 1)'(entry_free) >= (MISS_W + 1)'(allocs_in_flight) + (MISS_W + 1)'(2));
     lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room;
     take_internal    = init_done && !tag_bubble && room &&
                        (job_ready || retry_ready || message_ready);
@@ -1830,8 +1826,20 @@ module csc_bank
     end
   end
 
-  // Room is judged a cycle early, with one more operation of margin, so
-  // that the free counts stay off the slot decision's path
+  // Miss table room, counted exactly: the operation at L2 only if it
+  // allocates, and the slot promised in this cycle only if it is a lookup.
+  // A worst-case count of both needed five free entries to keep one lookup
+  // per cycle with the table empty, which MISS_ENTRIES = 4 never has.
+  always_comb begin
+    allocs_in_flight = 3'(l2_alloc) +
+                       3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
+                       3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
+                       3'(slot_lookup_next || (internal_next.valid && (internal_next.kind == KIND_LOOKUP)));
+    miss_room_next   = (4'(entry_free) >= 4'(allocs_in_flight) + 4'd1);
+  end
+
+  // Room is judged a cycle early, so that the free counts stay off the slot
+  // decision's path; the buffer and queue counts carry one operation more
   always_ff @(posedge clk) begin
     room      <= room_next;
     miss_room <= miss_room_next;
