@@ -1063,7 +1063,8 @@ module csc_bank
         upd_pend_match = 1'b1;
         upd_pend_index = PEND_W'(p);
       end
-      if (!pend_valid[p]) begin
+      // an entry whose update read completes now takes the next update
+      if (!pend_valid[p] || (rmw_complete && (rmw_index == PEND_W'(p)))) begin
         upd_pend_free       = 1'b1;
         upd_pend_free_index = PEND_W'(p);
       end
@@ -1272,8 +1273,11 @@ module csc_bank
   logic [PEND_W-1:0]     rmw_issue_index;
   logic                  pend_done;
   logic                  pend_found;
+  logic [2:0]            pend_left;
+  logic                  update_hold;
   logic [WBUF_ENTRIES-1:0] pend_match [PEND_ENTRIES];
   logic [PEND_ENTRIES-1:0] pend_hit;
+  logic [PEND_ENTRIES-1:0] pend_queued;
   logic [WBUF_ENTRIES-1:0] pend_done_match;
   logic [PEND_W-1:0]     pend_done_index;
   logic [4:0]            writes_in_flight;
@@ -1435,8 +1439,8 @@ module csc_bank
   end
 
   // Pending update: an entry patches a buffer entry of its set and way when
-  // one exists; otherwise the lowest other than the one in flight reads its
-  // macro in a cycle that leaves the macro idle, one read per cycle
+  // one exists; otherwise the lowest other than the one in flight whose
+  // macro L3 leaves idle reads it, one read per cycle
   always_comb begin
     pend_found      = 1'b0;
     pend_done       = 1'b0;
@@ -1449,7 +1453,8 @@ module csc_bank
                            (buf_way[b] == pend_way[p]);
         pend_hit[p]      = pend_hit[p] || pend_match[p][b];
       end
-      if (pend_valid[p] && !pend_wait[p] && !(rmw_busy && (rmw_index == PEND_W'(p)))) begin
+      pend_queued[p] = pend_valid[p] && !pend_wait[p] && !(rmw_busy && (rmw_index == PEND_W'(p)));
+      if (pend_queued[p] && !(read_candidate && (read_way == pend_way[p]))) begin
         pend_found      = 1'b1;
         rmw_issue_index = PEND_W'(p);
       end
@@ -1462,8 +1467,28 @@ module csc_bank
   end
 
   assign rmw_issue = pend_found && !pend_hit[rmw_issue_index] &&
-                     !(read_candidate && (read_way == pend_way[rmw_issue_index])) &&
                      (buf_free >= writes_in_flight + 5'd2);
+
+  // The lookup port and chain replays are held while two entries would
+  // still wait for their update read after this cycle, so that L3 leaves
+  // every macro idle from the fourth cycle on. A later hold would keep an
+  // update at the inbound queue's head for longer than the spare cycles of
+  // the update latency. Entries that wait for their line or match a buffer
+  // entry need no macro cycle and leave on their own.
+  always_comb begin
+    pend_left = '0;
+    for (int p = 0; p < PEND_ENTRIES; p++) begin
+      if (pend_valid[p] && !pend_wait[p] && !pend_hit[p] &&
+          !(rmw_busy && (rmw_index == PEND_W'(p)))) begin
+        pend_left = pend_left + 1'b1;
+      end
+    end
+    if (rmw_issue) begin
+      pend_left = pend_left - 1'b1;
+    end
+  end
+
+  assign update_hold = (pend_left >= 3'd2);
 
   // Drain data; an armed injection flips chosen check bits of the
   // lowest-numbered macro with an encoded entry, which keeps the choice off
@@ -1729,6 +1754,7 @@ module csc_bank
   logic                  miss_room_next;
   logic                  lookup_allowed;
   logic                  take_internal;
+  logic                  replay_ready;
 
   assign job_ready = job_active &&
                      (!entry_head[job_next] || (entry_state[job_next] == ENTRY_REPLAY));
@@ -1772,9 +1798,10 @@ module csc_bank
                        4'(l4.valid && l4.has_out);
     room_next        = (buf_free >= writes_in_flight + 5'd3) &&
                        (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd2);
-    lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room;
+    lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room && !update_hold;
+    replay_ready     = job_ready && !update_hold;
     take_internal    = init_done && !tag_bubble && room &&
-                       (job_ready || retry_ready || message_ready);
+                       (replay_ready || retry_ready || message_ready);
     slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed &&
                        !job_active;
   end
@@ -1786,7 +1813,7 @@ module csc_bank
     internal_next.from_port = 1'b0;
     dch_pop                 = 1'b0;
     if (take_internal) begin
-      if (job_ready) begin
+      if (replay_ready) begin
         internal_next.valid  = 1'b1;
         internal_next.kind   = KIND_LOOKUP;
         internal_next.opcode = entry_opcode[job_next];
@@ -1934,7 +1961,7 @@ module csc_bank
 
     // Slot: a replay leaves its entry, a fill starts the job
     if (take_internal) begin
-      if (job_ready) begin
+      if (replay_ready) begin
         entry_valid_next[job_next] = 1'b0;
         job_next_next = following;
         if (!more) begin
@@ -1996,7 +2023,7 @@ module csc_bank
       entry_retry[e]        <= entry_retry_next[e];
     end
     job_next <= job_next_next;
-    if (take_internal && !job_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
+    if (take_internal && !replay_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
       job_set  <= dch_head_conn[INDEX_W-1:0];
       job_way  <= entry_way[fill_index];
       job_conn <= dch_head_conn;
