@@ -1752,6 +1752,7 @@ module csc_bank
   logic                  room_next;
   logic                  miss_room;
   logic                  miss_room_next;
+  logic [2:0]            miss_room_late;
   logic                  lookup_allowed;
   logic                  take_internal;
   logic                  replay_ready;
@@ -1858,11 +1859,16 @@ module csc_bank
   // A worst-case count of both needed five free entries to keep one lookup
   // per cycle with the table empty, which MISS_ENTRIES = 4 never has.
   always_comb begin
-    allocs_in_flight = 3'(l2_alloc) +
-                       3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
-                       3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP))) +
-                       3'(slot_lookup_next || (internal_next.valid && (internal_next.kind == KIND_LOOKUP)));
-    miss_room_next   = (4'(entry_free) >= 4'(allocs_in_flight) + 4'd1);
+    logic [1:0] late_allocs;
+    allocs_in_flight = 3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
+                       3'(slot_lookup_q || (internal_q.valid && (internal_q.kind == KIND_LOOKUP)));
+    late_allocs      = 2'(l2_alloc) +
+                       2'(slot_lookup_next || (internal_next.valid && (internal_next.kind == KIND_LOOKUP)));
+    miss_room_late   = '0;
+    for (int late = 0; late < 3; late++) begin
+      miss_room_late[late] = (4'(entry_free) >= 4'(allocs_in_flight) + 4'(late) + 4'd1);
+    end
+    miss_room_next   = miss_room_late[late_allocs];
   end
 
   // Room is judged a cycle early, so that the free counts stay off the slot
