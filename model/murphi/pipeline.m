@@ -33,6 +33,7 @@ const
   UPD_DONE_FIX : 1;   -- only a buffer entry completes an update
   CANCEL_FIX   : 1;   -- a drop or fill of a way cancels its pending update
   UPD_FLAG_FIX : 1;   -- only an update flagged for a waiting bank waits
+  HOLD_FIX     : 1;   -- a pending update that waits for its read holds the slot
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -1026,6 +1027,7 @@ var writes : Count;
 var inflight : Count;
 var allocs : Count;
 var internal_ready : boolean;
+var hold : boolean;
 begin
   -- promise the next slot
   writes := 0;
@@ -1039,7 +1041,11 @@ begin
   for s : 0..1 do
     if stage[s].valid & stage[s].kind = K_LOOKUP then allocs := allocs + 1; end;
   end;
-  internal_ready := (job_active & (miss[job_next].head -> miss[job_next].state = E_REPLAY)) |
+  -- the one pending entry stands for the bank's table: while it still waits
+  -- for its update read, lookups and replays are held, messages are not
+  hold := HOLD_FIX = 1 & pend_valid & !rmw_valid & !buffer_match(pend_way);
+  internal_ready := (job_active & !hold &
+                     (miss[job_next].head -> miss[job_next].state = E_REPLAY)) |
                     (!job_active & dch_count > 0 & dch[0].kind != M_UPD);
   if stage[1].valid & (stage[1].kind != K_LOOKUP | stage[1].opcode = OP_EVICT) then
     -- the tag write of the operation in L1 takes the next read slot
@@ -1049,7 +1055,7 @@ begin
   elsif internal_ready then
     -- a replay frees its own entry, and fills and invalidations take none
     next_slot := SLOT_INTERNAL;
-  elsif miss_free() < allocs + 1 then
+  elsif miss_free() < allocs + 1 | hold then
     next_slot := SLOT_EMPTY;
   else
     next_slot := SLOT_LOOKUP;
