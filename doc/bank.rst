@@ -77,8 +77,10 @@ An update (UPD) never takes a slot.
 
 A slot is given only while the write buffer, the request queue and the miss
 table can take what every operation in flight may still need. The free counts
-are judged a cycle early with one operation more of margin, which keeps them
-off the slot decision's path. The conditions are listed below. No lookup slot
+are judged a cycle early, which keeps them off the slot decision's path. The
+buffer and queue counts carry one operation more of margin for it, and the
+miss table's count is exact, because at MISS_ENTRIES = 4 a margin leaves no
+room for a lookup per cycle. The conditions are listed below. No lookup slot
 is given while a chain is being replayed (section 5.3).
 
 ============================== ================================================
@@ -90,8 +92,13 @@ Write buffer                   free entries are at least three more than the
 Request queue                  free entries are at least two more than the
                                operations from the promised slot to L1 and
                                those in L2 to L4 that will send a request
-Miss table (lookup slots only) free entries are at least two more than the
-                               lookups in the promised slot, L0 and L1
+Miss table (lookup slots only) free entries are at least one more than the
+                               lookups in the promised slot and L0, the
+                               slot being promised if it is a lookup, and
+                               the operation at L2 if it allocates
+Update hold (lookup and        fewer than two pending updates would still
+replay slots)                  wait for their read after this cycle
+                               (section 4.2)
 Owner hold                     dupd_ready was high at the last edge (owner
                                bank only)
 Enable                         cfg_enable is high (lookup slots only)
@@ -203,21 +210,30 @@ in the buffer entry. The operation in L2 is patched one cycle later, in L3,
 which keeps the late way select off the patch path. The update is complete
 only when a buffer entry took it. Otherwise it waits in the pending-update
 table (4 entries), where a later update of the same set and way replaces its
-word, also in the cycle in which that entry completes. An update waits at the
-head of the queue while the table is full.
+word, also in the cycle in which that entry completes. An entry whose read
+completes takes a new update in the same cycle. An update waits at the head
+of the queue while the table is full.
 
 4.2 Read-modify-write
 ---------------------
 
 A pending update completes by patching a buffer entry of its set and way when
-one exists. Otherwise the lowest entry other than the one being read reads its
-data macro in a cycle in which L3 leaves that macro idle and the macro's drain
-holds no encoded entry, one read per cycle, and in the next cycle the corrected word 0 and the pending word 1
-enter the buffer. If an entry of that set and way entered the buffer in the
+one exists. Otherwise the lowest entry, other than the one being read, whose
+data macro L3 leaves idle reads it, one read per cycle, and in the next cycle
+the corrected word 0 and the pending word 1 enter the buffer. If an entry of that set and way entered the buffer in the
 meantime, only its word 1 is replaced, and if L5 enters such an entry in the
 same cycle, that entry already carries the word. Drains of that set and way
 wait while the read is under way, because a drain would let the read's older
 word 0 follow a newer one into the macro.
+
+A reader's own lookups can keep a data macro busy for long stretches. While
+two or more entries would still wait for their read after the current cycle,
+the bank therefore holds its lookup port and gives chain replays no slot, and
+L3 leaves every macro idle from the fourth cycle on. Entries that wait for
+their line or match a buffer entry do not count, because they need no macro
+cycle. The hold keeps an update at the head of the inbound queue for at most
+three cycles, the spare of the update path (specification, section 2.3), and
+the reader's lookups pay for the pressure.
 
 A fill of a set and way cancels its pending update at L2, and a drop (an
 invalidation, an evict or a victim) at L3, after the dropping operation has
@@ -230,7 +246,7 @@ line that replaces it.
 5.1 Miss table
 --------------
 
-The miss table holds MISS_ENTRIES entries (8), each holding one request: the
+The miss table holds MISS_ENTRIES entries (4), each holding one request: the
 connection, the opcode and write data, a link to the next entry of the same
 connection, and for the first request (the head) the state, the reserved way
 and a shared word. The head states are listed below.
@@ -523,6 +539,23 @@ section 11.3 show why the alternatives fail where they were checked.
      - With one read every two cycles the table filled under the owner's
        line-rate writes and updates waited 85 to 450 cycles (case B-K), and
        an update merged into a completing entry was lost.
+   * - B15
+     - While two or more pending updates would still wait for their read,
+       lookups and chain replays get no slot. A read goes to the lowest entry
+       whose macro L3 leaves idle, and an entry takes a new update in the
+       cycle in which its read completes.
+     - A reader that read one data macro three cycles in four kept update
+       reads waiting for idle cycles, and updates stood at the inbound
+       queue's head for up to 12 cycles (17 cycles from the owner's write to
+       a stale lookup). The hold acts four cycles after it is decided, which
+       the table's four entries cover within the three spare cycles of the
+       update path.
+   * - B16
+     - The miss table's room counts the operation at L2 only if it allocates
+       and the slot being promised only if it is a lookup.
+     - A count with a margin of one entry asked for five free entries to keep
+       one lookup per cycle, which MISS_ENTRIES = 4 never has, and the
+       workload run measured 0.667 lookups per cycle.
 
 11 Pipeline model
 =================
@@ -539,7 +572,8 @@ any connection) as its parameter. It holds L0 to L5, the tag and data macros,
 the dirty flags, the buffer with its drain and merge, the pending update and
 its read, the miss table with reservation, chaining and replay, and the
 request queue with its write-backs, with only the stalls and bypasses of
-sections 2 to 6. The other rules are the directory side: it takes the bank's
+sections 2 to 6. The update hold of section 4.2 is scaled to the one pending
+update: lookups and replays get no slot while it waits for its read. The other rules are the directory side: it takes the bank's
 requests in order and applies write-backs to memory, and it sends FILL with
 the memory's word 0 and the newest shared word, held-copy and flagged updates
 of owner writes, and INVAL, all on one ordered channel of two places. A run

@@ -129,10 +129,11 @@ request stable from the cycle in which it raises valid until the transfer, and
 valid does not depend on ready. lkS_ready can fall in any cycle: for a fill,
 invalidation or evict step (two cycles), a REFRESH step or a retried miss (one
 cycle), while a chain of requests is replayed after its fill, while the miss
-table, the write buffer or the bank's request queue lacks room, on the owner's
-port for two cycles once other directory work has waited behind eight updates
-and while three or more updates wait in the directory, while the cache is
-disabled, and during and after a core reset (section 7).
+table, the write buffer or the bank's request queue lacks room, in a reader
+stage while two or more owner updates wait for a read of their data macro, on
+the owner's port for two cycles once other directory work has waited behind
+eight updates and while three or more updates wait in the directory, while the
+cache is disabled, and during and after a core reset (section 7).
 
 Every accepted request gets exactly one response, except when a core reset
 intervenes. A read returns the context. A write returns the context as stored
@@ -195,9 +196,9 @@ staging buffer has a free cycle for each.
 4.2 Tags and epoch
 ------------------
 
-The tag of a fill request is {epoch, 0, index}, where index (0 to 31) names
+The tag of a fill request is {epoch, index}, where index (0 to 15) names
 the staging entry that waits for the beat. A write-back's tag is {epoch,
-index} of the staging entry that held it (32 to 63) and needs no answer. The
+index} of the staging entry that held it (16 to 63) and needs no answer. The
 epoch bit toggles at every core reset.
 
 The DMA engine answers every fill request that was transferred on the memory
@@ -362,11 +363,17 @@ r. Its word 1 obeys three rules.
 3. Successive responses of one reader stage to C never return an older owner
    word than an earlier response did.
 
-Rule 1 holds while the reader bank takes its inbound messages as they arrive.
-A reader whose own lookups keep a data macro busy (three cycles in four, for
-example) or whose dch_ready is low delays the updates queued for it, and the
-cache puts no bound on that delay (specification, section 2.2). One such case
-measured 17 cycles.
+Rule 1 holds while the reader's own lookups keep its data macros busy. An
+owner update that must read a data macro takes it ahead of the reader's new
+lookups. While two or more updates wait for such a read, the reader's
+lkS_ready is held low (section 3.1), so the reader's lookup rate pays for the
+pressure. The specification derives this bound with its conditions (section
+2.3). Rule 1 can still fail for an update that reaches the reader's inbound
+queue behind FILL messages that wait while a chain is replayed, and when the
+owner writes lines of one reader data macro every cycle or every second cycle
+for a long stretch, so that the reader's waits add up in its inbound queue.
+In one such case a lookup transferred 9 cycles after the owner's write still
+returned the older word.
 
 Between these bounds the order is free. A reader's own write and the owner's
 write can meet in any order. The reader's stored context then has word 0 from

@@ -92,8 +92,9 @@ A staging entry and a memory beat are 512 bits. Slot s (bits 128s+127 down to
 are written as zero and ignored on reception. The staging buffer stores bits
 255:0 in macro 0 and bits 511:256 in macro 1 at the same address.
 
-Staging entries 0 to 31 are fill entries. Entry i belongs to directory tracker
-entry i. Entries 32 to 63 are write-back entries, allocated by the top.
+Staging entries 0 to 15 are fill entries (TRACKER_ENTRIES at MISS_ENTRIES =
+4). Entry i belongs to directory tracker entry i. Entries 16 to 63 are
+write-back entries, allocated by the top.
 
 A link tag is 7 bits: bit 6 is the core reset epoch and bits 5:0 the staging
 index.
@@ -262,13 +263,13 @@ dch_word            out   224     UPD word
 dch_owner_word      out   4       FILL: take word 1 from the owner's slot;
                                   UPD: sent to a waiting bank
 stg_rd_valid        out   1       FILL data read of a staging entry
-stg_rd_index        out   5
+stg_rd_index        out   4
 mreq_valid          out   1       memory fill request, never refused
-mreq_index          out   5       tracker entry, equal to the staging entry
+mreq_index          out   4       tracker entry, equal to the staging entry
 mreq_conn_id        out   20
 fbeat_valid         in    1       a beat was written to a fill entry
-fbeat_index         in    5
-stg_busy            in    32      entries with a beat of an old epoch due
+fbeat_index         in    4
+stg_busy            in    16      entries with a beat of an old epoch due
 =================== ===== ======= ==============================================
 
 The tracker has TRACKER_ENTRIES entries, one per connection with directory work
@@ -304,7 +305,7 @@ wb                   bank to the top's write-back holding register; the top
                      entry is queued within two cycles of the wb transfer,
                      even while the staging write waits, and the memory link
                      sends it only after that write (ordering rule 2)
-mreq                 pushes a fill request (link tag {epoch, 0, index}) onto
+mreq                 pushes a fill request (link tag {epoch, index}) onto
                      the east FIFO and marks the entry outstanding
 fill link            a beat of the current epoch is written to its staging
                      entry, then fbeat is pulsed; a beat of the other epoch is

@@ -18,24 +18,32 @@ registers. The design is implemented in ASAP7 and runs at 1.06 GHz (943 ps) at
 the SS corner (0.63 V, 100 C).
 
 The design has three levels, whose module and instance names below are used
-by the constraints and the sign-off configurations. The estimated cells are
-those of the plan, and the synthesized cells come from the first synthesis of
-every level (commit 4513c00, MISS_ENTRIES = 8, in the synthesis run record).
+by the constraints and the sign-off configurations. The planned cells of each
+level are those of its synthesis at commit 3db727b (MISS_ENTRIES = 4, at SS,
+macros included, scan flip-flops not yet swapped in), and the first estimates
+are those of the plan.
 
 ========== ================= ======================================= ========== ============
-Level      Instances         Macros                                  Estimated  Synthesized
-                                                                     cells      cells
+Level      Instances         Macros                                  First      Planned
+                                                                     estimate   cells
 ========== ================= ======================================= ========== ============
-csc_bank   u_bank0 to        1 fakeram_256x64 (tags) and             19,000     36,508 each
+csc_bank   u_bank0 to        1 fakeram_256x64 (tags) and             19,000     44,901 each
            u_bank3           4 fakeram_256x128 (data, one per way)
-csc_dir    u_dir             2 fakeram_256x128                       22,000     20,369
-csc_top    the top           2 fakeram7_64x256 (staging buffer)      11,000     19,557
+csc_dir    u_dir             2 fakeram_256x128                       22,000     16,188
+csc_top    the top           2 fakeram7_64x256 (staging buffer)      11,000     21,098
 ========== ================= ======================================= ========== ============
 
-The design holds 24 macros. The plan estimated about 109,000 placed cells.
-The first synthesis gives 185,958 cells for the four banks, the directory and
-the top, and placement 224,499 with taps and repair buffers, mainly because
-each bank holds about twice its estimate (section 7.1).
+The design holds 24 macros. The four banks, the directory and the top come to
+216,890 synthesized cells, against the plan's first estimate of about 109,000.
+The bank stays at 2.4 times its first estimate, because the estimate left out
+most of its storage, which is held in flip-flops (9,664 of its cells): the
+write buffer of 16 whole entries (about 2,000 bits), the request and inbound
+queues (about 1,250 bits each), the 256 x 4 dirty flags, the miss table and
+the pipeline registers, with the write buffer's drains and multiplexers. The
+smallest accepted MISS_ENTRIES leaves most of this in place (section 13). The
+directory is below its estimate with a fill tracker of 16 entries, and the top
+is about twice its estimate with the staging free lists, the east FIFO and
+the port registers.
 
 Every partition port and message, the stored formats, the routing in the top,
 the register map and the top ports are fixed in the partition interface
@@ -154,20 +162,92 @@ nor makes it wait (section 5.2). The 3 spare cycles of each path are kept for
 timing. If a stage is added, this table is changed with it. The workload run
 measures 6 and 8 cycles (section 14.2).
 
-An update does wait while a reader bank's dch_ready is low, and the updates
-queued behind it wait with it. A bank lowers dch_ready when its inbound queue
-fills, for example with FILL messages that wait while a chain replays, since
-an UPD behind them cannot pass. The directory puts no bound on that wait, so
-the 11-cycle limit then rests on how soon the reader's queue drains. An
-update also waits at the head of a reader's queue while its data macro is
-taken by the reader's own lookups. The testbench's read-only pressure case
-(core_reset with +bank_update_pressure), in which reader bank 0 reads one data
-macro three cycles in four, measured 17 cycles from an owner write to a lookup
-that still returned the older word. It stays out of the listed runs and is an
-open item.
+A reader bank can keep an update at the head of its inbound queue, with the
+updates queued behind it, while its pending-update table is full. The bank's
+update hold bounds that wait at the 3 spare cycles, as section 2.3 derives.
+An update also waits while a reader bank's dch_ready is low, and when it
+reaches the reader's queue behind FILL messages that wait while a chain
+replays, since an UPD cannot pass them. The directory puts no bound on that
+wait, so the 11-cycle limit then rests on how soon the reader's queue drains.
 
 How soon a lookup at a reader's west pin returns the new word follows from
 these counts and is stated in the interface specification, section 6.4.
+
+2.3 Update headroom at a busy reader
+------------------------------------
+
+A reader bank takes an update from the head of its inbound queue in the cycle
+after the update reaches the input register (edge 8 of the update path). From
+that cycle on every lookup sees the new word, because the operations in L2 to
+L5 are patched and later lookups take it from the pending-update table at L3
+or from the buffer entry. The 3 spare cycles of the update path are therefore
+the longest time that an update may wait in the inbound queue.
+
+An update whose line is in the write buffer patches the entry and needs
+nothing more. Any other update takes an entry of the pending-update table (4
+entries) until its read-modify-write. One read is issued per cycle, to the
+lowest entry whose data macro L3 leaves idle, and an entry takes a new update
+in the cycle in which its read completes. An update that meets its line's fill
+or insert in L1 to L3 waits for that buffer entry instead and leaves the table
+within four cycles without a read. An update waits at the head of the queue
+only while every entry is taken.
+
+A reader's own lookups can keep a data macro busy in every cycle. The bank
+therefore holds its lookup port and chain replays while two or more entries
+would still wait for their read after the current cycle. The hold acts four
+cycles after it is decided, because the last lookup promised before it reads
+its macro at L3 three cycles later. The worst case is listed below, counted
+from the first cycle c in which the hold is decided, with one update arriving
+in every cycle, each needing a read of the same busy macro.
+
+===== ==========================================================================
+Cycle Event
+===== ==========================================================================
+c     Two entries wait for their read, and the hold is decided, so lkS_ready
+      is low from c + 1. The arriving update takes the third entry.
+c + 1 The arriving update takes the fourth entry, and the table is full.
+c + 2 The next update reaches the head of the queue and waits.
+c + 3 The last lookup promised before the hold reads the macro at L3.
+c + 4 L3 leaves every macro idle, and the oldest entry's read is issued.
+c + 5 The read completes, and its entry takes the waiting update.
+===== ==========================================================================
+
+The update waits 3 cycles and reaches the reader's lookups at edge 11, which
+meets the limit with no cycle to spare. While the hold lasts one read is issued
+per cycle, so the updates behind it wait no longer. An entry that waits for its
+line frees itself within four cycles of its arrival, so such entries do not
+lengthen the wait. The hold uses the whole spare of the update path, so a
+stage added to that path needs the hold decided a cycle earlier.
+
+The derivation rests on two conditions, which the design does not enforce.
+
+1. The inbound queue is empty when the hold is decided. The bank takes at most
+   one update per cycle, so in an unbroken stream of one update per cycle the
+   wait of each episode stays in the queue and adds to the next. The stream
+   breaks only when the queue holds more than two messages, dch_ready falls
+   and the directory pauses, and the updates held in the directory then wait
+   there instead.
+2. Every read finds room in the write buffer (section 3). Each update of a line
+   outside the buffer costs its macro a read and a drain, so one macro serves
+   at most one such update every two cycles, and a longer stream fills the
+   buffer.
+
+The read-only pressure case of the testbench (core_reset with
++bank_update_pressure: reader bank 0 reads 16 lines of data macro 0 three
+cycles in four while the owner writes them) measures 8 cycles with the hold.
+Without it the case measured 17 cycles at commit fcf688e, and 22 once the
+exact count of the miss table's room let the reader take one lookup per cycle
+again. The case was run on a copy of the testbench whose tracker-entry cases
+are scaled to 16 entries, because the core_reset run stops at its 22-entry
+case at MISS_ENTRIES = 4 (section 14.2). A harsher case, run on the same copy
+and not in the repository, in which the owner writes 16 lines of reader bank
+0's data macro 0 in turn
+every cycle or every second cycle while bank 0 reads them every cycle, breaks
+condition 1 and measures 14 cycles. Every third cycle it measures 11 and
+every fourth 8, and with 64 lines, which the buffer cannot hold, it measures
+at most 10. Holding at one waiting entry instead of two brings the harsher
+case to 8 at every second cycle, but costs the reader stages 6% of their
+lookups in the workload run, below the rate of section 3.
 
 3 Throughput and port-cycle budget
 ==================================
@@ -211,7 +291,8 @@ one way. A reader stage that reads and then writes each connection needs 1.0
 access per cycle for its lookups and up to 1.12 for the owner's updates. Spread
 over four ways this is 0.53 per macro. A reader stage whose lookups and
 updates all fall in one way exceeds that macro's port, and its lookup port then
-slows through the bank's write-buffer condition on its L0 slots.
+slows through the bank's write-buffer condition and its update hold
+(section 2.3).
 
 The write buffer, not the macros, set the measured rate at first. Each entry
 stays at least three cycles (chosen, encoded, written), and the buffer keeps
@@ -466,6 +547,11 @@ bank is 1.67 times as wide as the first estimate, because its synthesized cell
 area is nearly three times the estimate (the 16-entry write buffer and a
 quarter of its cells being flip-flops). The top's own cells and the staging
 macros sit in the regions around the partitions.
+
+The synthesis at MISS_ENTRIES = 4 (commit 3db727b, section 1) gives cell areas
+of 6,560.9 um2 for the bank and 2,341.6 um2 for the directory, 2.7 and 0.8
+times the first estimate at 0.13 um2 per cell. The outline of section 7.2
+still rests on the figures of commit 4982345 listed above.
 
 7.2 Outline
 -----------
@@ -773,16 +859,19 @@ Both reset pins are held high during shift.
 ===================
 
 MISS_ENTRIES, the number of miss entries per bank, moves the size more than any
-other parameter. It is planned at 8 and accepted from 4 to 12. It sets how many
-misses each stage keeps in flight, the fill tracker size (4 x MISS_ENTRIES) and
-the number of staging entries kept for fills, the rest serving write-backs. It
-is a package constant, because a hardened block is instantiated without
-parameter overrides. It is 8 in the RTL. The first synthesis records the cells
-of each level at 8 (section 1), and MISS_ENTRIES is then to be set within its
-range to come nearest the planned sizes. No other value has been synthesized
-yet, so that choice is still open. The partition ports that carry a tracker or
-staging index are sized for 8 (32 fill entries), so any other value changes
-them too.
+other parameter. It was planned at 8 and is accepted from 4 to 12. It sets how
+many misses each stage keeps in flight, the fill tracker size (4 x
+MISS_ENTRIES) and the number of staging entries kept for fills, the rest
+serving write-backs. It is a package constant, because a hardened block is
+instantiated without parameter overrides.
+
+It is 4 in the RTL, the value of the range that comes nearest the first
+estimates. At 8 the bank synthesized to 48,835 cells (commit 574fc18), more
+than twice its estimate, and at 4 to 44,901 (section 1). At 4 each stage keeps
+four misses in flight, the tracker has 16 entries, staging entries 0 to 15
+serve fills and 16 to 63 write-backs, and the partition ports that carry a
+tracker index are 4 bits wide (stg_busy 16). A stage that hits still takes one
+lookup per cycle, because the bank counts the miss table's room exactly.
 
 14 Verification
 ===============
@@ -801,20 +890,22 @@ protocol document and in the bank micro-architecture document. A Python
 reference model follows this specification and the interface specification,
 and the testbench compares the design with it.
 
-Both models were last run on commit 5bde96a with Rumur 2025.02.02, two threads
-and cc -O2 -mcx16. Their results are listed below.
+Both models were last run on commit c6798cf with Rumur 2025.02.02, four
+threads and cc -O2 -mcx16 (make model). Their results are listed below.
 
 =============== ================ ============== ========= =========================
 Model           Last changed     States         Time      Result
 =============== ================ ============== ========= =========================
-protocol.m      commit 667a74c   2,262,679      99 s      no error
-pipeline.m      commit 2dafcc2   3,614,896      67 s      no error
+protocol.m      commit 667a74c   2,262,679      89 s      no error
+pipeline.m      commit c6798cf   3,820,237      49 s      no error
 =============== ================ ============== ========= =========================
 
-The pipeline model was last changed before the bank's later rules (one update
+The pipeline model holds the update hold of section 2.3, scaled to its one
+pending update. It was written before the bank's other later rules (one update
 read per cycle, no lookup slot while a chain replays, a replayed evict handing
-the rest of its chain to a retry, and an owner's chained word kept across a
-replayed evict), so those rules rest on the testbench alone.
+the rest of its chain to a retry, an owner's chained word kept across a
+replayed evict, and the exact count of the miss table's room), so those rules
+rest on the testbench alone.
 
 14.2 Testbench runs
 -------------------
@@ -850,7 +941,7 @@ core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
                    armed ECC injection cancelled, an access in the first cycle
                    after it, a reset while CTRL.ENABLE is 0, chosen fill
-                   tracker entries and all 32 in use, directory victims in
+                   tracker entries and every one in use, directory victims in
                    every way, CONN_INVAL against fills, reader joins around
                    REFRESH, and owner updates racing a reader's writes while
                    its data macro is busy
