@@ -19,7 +19,7 @@ the SS corner (0.63 V, 100 C).
 
 The design has three levels, whose module and instance names below are used
 by the constraints and the sign-off configurations. The planned cells of each
-level are those of its synthesis at commit 3db727b (MISS_ENTRIES = 4, at SS,
+level are those of its synthesis at commit 2b440bd (MISS_ENTRIES = 4, at SS,
 macros included, scan flip-flops not yet swapped in), and the first estimates
 are those of the plan.
 
@@ -548,7 +548,7 @@ area is nearly three times the estimate (the 16-entry write buffer and a
 quarter of its cells being flip-flops). The top's own cells and the staging
 macros sit in the regions around the partitions.
 
-The synthesis at MISS_ENTRIES = 4 (commit 3db727b, section 1) gives cell areas
+The synthesis at MISS_ENTRIES = 4 (commit 2b440bd, section 1) gives cell areas
 of 6,560.9 um2 for the bank and 2,341.6 um2 for the directory, 2.7 and 0.8
 times the first estimate at 0.13 um2 per cell. The outline of section 7.2
 still rests on the figures of commit 4982345 listed above.
@@ -890,14 +890,14 @@ protocol document and in the bank micro-architecture document. A Python
 reference model follows this specification and the interface specification,
 and the testbench compares the design with it.
 
-Both models were last run on commit c6798cf with Rumur 2025.02.02, four
+Both models were last run on commit 24cbfe5 with Rumur 2025.02.02, four
 threads and cc -O2 -mcx16 (make model). Their results are listed below.
 
 =============== ================ ============== ========= =========================
 Model           Last changed     States         Time      Result
 =============== ================ ============== ========= =========================
 protocol.m      commit 667a74c   2,262,679      89 s      no error
-pipeline.m      commit c6798cf   3,820,237      49 s      no error
+pipeline.m      commit 24cbfe5   3,820,237      49 s      no error
 =============== ================ ============== ========= =========================
 
 The pipeline model holds the update hold of section 2.3, scaled to its one

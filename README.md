@@ -57,7 +57,7 @@ in `runs/` (table of runs in `runs/README.rst`).
 | Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; top +17.7 ps; flat timing -12.9 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst sections 4 and 5 |
 | Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; top +5.3 ps (shift mode, FF); flat timing -25.9 ps at FF (fill link inputs) | same |
 | Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run (sign-off bench at every level) |
-| Shared-word update latency | <= 11 cycles | 8 (workload); 8 with a reader's data macro busy three cycles in four, under the bank's update hold; 14 with the owner writing one reader macro's lines every cycle (open item) | 4982345, workload run; 3db727b, core_reset +bank_update_pressure and a harsher case, on a testbench copy with 16 tracker entries (specification, section 2.3) |
+| Shared-word update latency | <= 11 cycles | 8 (workload); 8 with a reader's data macro busy three cycles in four, under the bank's update hold; 14 with the owner writing one reader macro's lines every cycle (open item) | 4982345, workload run; 2b440bd, core_reset +bank_update_pressure and a harsher case, on a testbench copy with 16 tracker entries (specification, section 2.3) |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
 | Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | flat timing at SS: clk sinks 567.8 to 673.4 ps, clk_reg at most 607.4 ps; partition pins 284 to 340 ps against 230 +/- 10 ps; inside the bank 228.9 to 279.8 ps, the directory 276.3 to 318.5 ps (280 +/- 10 ps) | 75ba697, make flat-timing; route stages' reports at 0f8236d and 75ba697 |
 | Skew, flat over the core domain | <= 100 ps | 105.6 ps at SS (make flat-timing) | 75ba697, runs/full_pass.rst section 5 |
@@ -69,9 +69,9 @@ in `runs/` (table of runs in `runs/README.rst`).
 | DRC and LVS | clean | DRC and LVS pass at every level (top: 551 windows, 9,163 s) | whole sign-off runs, 0f8236d and 75ba697 |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, top 25 (control met) | whole sign-off runs |
 | Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, top passes (at least 90%; 99.2 / 98.5% at fcf688e) | whole sign-off runs |
-| Cells | planned: bank 44,901 (x4), directory 16,188, top 21,098 (synthesis at 3db727b, MISS_ENTRIES = 4) | placed and routed: bank 58,730 (x4), directory 24,814, top 51,722; synthesized 49,073, 20,931 and 20,977 (top, partitions as blocks) | whole sign-off runs |
+| Cells | planned: bank 44,901 (x4), directory 16,188, top 21,098 (synthesis at 2b440bd, MISS_ENTRIES = 4) | placed and routed: bank 58,730 (x4), directory 24,814, top 51,722; synthesized 49,073, 20,931 and 20,977 (top, partitions as blocks) | whole sign-off runs |
 | Scan shift simulation | every chain flushed | 12 chains of the routed top with the routed partitions, 0 wrong bits | 75ba697, make scan-shift |
-| Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 89 s; 3,820,237 states in 49 s | c6798cf, make model |
+| Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 89 s; 3,820,237 states in 49 s | 24cbfe5, make model |
 
 ## Building and checking
 
