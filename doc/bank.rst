@@ -806,6 +806,17 @@ and lookup inputs at about 45 ps. Before the timing repair at placement, the
 paths from L3 to the syndrome registers and from the inbound queue's head to
 the buffer and both queues miss by up to 174 ps, and the repair closes them.
 
+At MISS_ENTRIES = 4, with the exact miss-room count and the update hold
+(commit 2b440bd), synthesis gives 44,901 cells, of which 9,664 are flip-flops.
+Its estimate of the layout misses the period by 138 ps on the write-back data
+port path, as at the branch point. The netlist's own timing without repair
+reads -181 ps (TNS -92 ns), from the tag macro to the miss table's state,
+against -207 ps at the branch point. The bank has not been placed at this
+commit. The top-level testbench, run on a copy whose tracker-entry cases are
+scaled to 16 entries, passes all eleven runs and the pressure case. A monitor
+outside the repository saw no miss allocation lost, and the workload run
+measures 1.000 lookups per cycle and 8 cycles of update latency.
+
 13 Floorplan
 ============
 

@@ -953,7 +953,8 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of the run on commit 4982345.
+measured values are those of the run on commit 103fe0c (RTL of commit
+2b440bd, MISS_ENTRIES = 4).
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
@@ -979,9 +980,13 @@ j + 5 without the update, so the update reached the input register after that
 edge. The workload's probes make both readers look the connection up in every
 cycle around the owner's write, so the figure is exact there.
 
-All eleven runs pass on commit 5bde96a (``signoff run signoff/csc_top.toml
---only bench``, 87 s). The lookup rate is below its limit, as section 3
-states.
+On commit 103fe0c ten of the eleven runs pass at every level (``signoff run
+signoff/LEVEL.toml --only lock,design,bench``, 86 to 97 s). core_reset fails
+at its case of 22 reserved tracker entries, because MISS_ENTRIES = 4 gives 16
+(reserve_entries: 16 of 22 fill requests made), and the run then finds every
+tracker entry held and makes no further progress, so its later cases, the
+pressure case among them, do not run. A copy of the testbench with those
+cases scaled to 16 entries passes core_reset (section 2.3).
 
 14.3 Sign-off and the project's checks
 --------------------------------------
