@@ -53,11 +53,18 @@ set_load         4                                  [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Partition budget: 80% of the period, the top keeps the wire
+# Partition budget: 80% of the period, the top keeps the wire. The bank
+# requests and owner updates keep 70% outside: each of those inputs fans out
+# to the 16 slots of the update queue or to a request queue's registers,
+# which the inside share of 20% could not reach in the stacked floorplan
+# (-48.5 ps at routing), while the top's longest wire to these pins crosses
+# one bank, about 110 um (specification, section 10.1).
 if {$mode eq "shift"} {
   set budget_max 8000
+  set request_max 8000
 } else {
   set budget_max 754
+  set request_max 660
 }
 set budget_min 0
 
@@ -79,8 +86,8 @@ proc port_budget {pattern max min} {
 # Interfaces on clk
 # ============================================================================
 # Bank requests and owner updates, from the banks
-port_budget dreq_*   $budget_max $budget_min
-port_budget dupd_*   $budget_max $budget_min
+port_budget dreq_*   $request_max $budget_min
+port_budget dupd_*   $request_max $budget_min
 
 # Directory channel, to the banks
 port_budget dch_*    $budget_max $budget_min

@@ -761,6 +761,15 @@ gate, or one gate and setup
 Input and output delay, minimum   0 ps        0 ps
 ================================= =========== ==============================
 
+The directory's request and update inputs (dreq\_ and dupd\_) are the
+exception. Each of them fans out to the 16 slots of the update queue or to a
+request queue's registers, which the inside share of 161 ps could not reach in
+the stacked floorplan (setup -48.5 ps at routing). They keep 660 ps (70%)
+outside and 283 ps inside. The top's longest wire to these pins runs from
+bank 0 over bank 1, about 110 um, so a path from a bank's output register to
+the directory still has 943 - 28 - 161 - 283 = 471 ps for the top's wire and
+repeaters.
+
 The top gets the wire. A path from one partition's output register to another
 partition's input register has 943 - 28 - 161 - 161 = 593 ps, of which up to
 40 ps go to the difference between the two partitions' clock arrivals under

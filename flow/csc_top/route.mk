@@ -25,31 +25,29 @@ export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) \
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) \
                                       $(ROUTE_VIEWS_DIR)/csc_bank_fast.lib $(ROUTE_VIEWS_DIR)/csc_dir_fast.lib
 
-# Shift-mode hold is repaired at the tree stage alone, on estimated wires.
-# With a margin of 10 ps, sign-off read the lookup inputs of bank 0 at
-# -11.2 ps (SS) and -4.2 ps (FF) in shift mode on the routed top (router
-# settings of 0f8236d), so shift mode keeps 30 ps there. Padding only the
-# partitions' port inputs instead (462 buffers) overflowed global routing
-# in the 5 um strip west of the banks.
+# Shift-mode hold is repaired at the tree stage alone, on estimated wires,
+# with the specification's 8 ps. The first pass kept 30 ps there, because
+# sign-off read the lookup inputs of bank 0 at -11.2 ps in shift mode where
+# their hold buffers stood up to 40 um from the pins; they now join the
+# fence beside their pin.
 export HOLD_SLACK_MARGIN            = 10
-export SCAN_HOLD_SLACK_MARGIN       = 30
+export SCAN_HOLD_SLACK_MARGIN       = 8
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
 
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The tree builder balances the partition clock pins against the top's own
-# flip-flops by the internal latency in the partitions' views. The hooks
-# then hang the staging SRAMs on the register tree, give the divider a
-# branch of its own, and delay the whole tree at its root if it reaches the
-# flip-flops before the latency target. SLVT buffers took the mean clk
-# arrival from 588 to 526 ps at SS (estimated), where LVT buffers left it
-# near the specification's limit of 595 ps.
+# A root buffer at the clock pin drives an M7 trunk to a hub buffer in the
+# middle band, and the tree builder works from the hub. It balances the
+# partition clock pins against the top's own flip-flops by the internal
+# latency in the partitions' views. The hooks then hang the staging SRAMs on
+# the register tree and give the divider a branch of its own. SLVT buffers
+# took the mean clk arrival from 588 to 526 ps at SS on the first
+# arrangement, where LVT buffers left it near the limit of 595 ps.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_LATENCY_TARGET         = 520
-export CLOCK_DELAY_CELL             = BUFx4_ASAP7_75t_L
+export CLOCK_TRUNK_CELL             = BUFx16f_ASAP7_75t_SL
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \

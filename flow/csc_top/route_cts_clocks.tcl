@@ -4,6 +4,7 @@
 
 # Clock wires are routed on M4 to M7, and M5's values are close to theirs
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source $::env(FLOW_DIR)/signal_wires.tcl
 
 # Router settings of the top, from the tools' folder (ROUTER_SETTINGS_TCL)
 if {![info exists ::env(ROUTER_SETTINGS_TCL)] || ![file exists $::env(ROUTER_SETTINGS_TCL)]} {
@@ -48,3 +49,79 @@ foreach group [$block getGroups] {
   $region setRegionType INCLUSIVE
 }
 puts "Fences opened to the tree: [llength $::fence_regions]"
+
+# ============================================================================
+# Clock trunk
+# ============================================================================
+# The clock enters at the middle of the south edge, but every partition pin
+# and nearly every top register lies in or beside the middle band, about
+# 190 um north. A root buffer at the pin drives one M7 trunk over banks 3
+# and 2 to a hub buffer in the band's south logic row under the directory's
+# middle, and the tree is built from the hub. Left to itself, the tree
+# builder started its own tree at the pin and reached the partition pins
+# through 16 levels.
+set dbu        [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm $::env(CLOCK_PORT)]
+set port_net   [$clock_port getNet]
+lassign [lrange [$clock_port getFirstPinLocation] 1 2] pin_x pin_y
+set directory  [[$block findInst u_dir] getBBox]
+set hub_x      [expr {([$directory xMin] + [$directory xMax]) / 2}]
+set hub_y      [expr {[$directory yMin] - round(6.0 * $dbu)}]
+set trunk_cell [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+if {$trunk_cell eq "NULL"} {
+  error "no clock trunk cell $::env(CLOCK_TRUNK_CELL)"
+}
+
+set root  [odb::dbInst_create $block $trunk_cell clock_trunk_root]
+set hub   [odb::dbInst_create $block $trunk_cell clock_hub]
+set trunk [odb::dbNet_create $block clock_trunk]
+set tree  [odb::dbNet_create $block clock_hub_net]
+$trunk setSigType CLOCK
+$tree  setSigType CLOCK
+
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $trunk
+[$hub findITerm A]  connect $trunk
+[$hub findITerm Y]  connect $tree
+
+$root setLocation [expr {round($pin_x)}] [expr {round($pin_y + 2.0 * $dbu)}]
+$hub  setLocation $hub_x $hub_y
+foreach inst [list $root $hub] {
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
+# The divider and the clock mux stand beside the hub, so that the divider
+# can be clocked from the trunk's end and clk_reg sinks come with the clk
+# sinks. Where placement left them, 240 um from the hub, clk_reg came
+# 141 ps after clk.
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_clock_divider.* [$inst getName]] || [string match u_clock_mux.* [$inst getName]]} {
+    $inst setLocation [expr {$hub_x + round((4.0 + 1.5 * $count) * $dbu)}] $hub_y
+    incr count
+  }
+}
+global_connect
+detailed_placement
+puts [format "Clock trunk: root at (%.1f, %.1f), hub at (%.1f, %.1f)" \
+        [expr {[lindex [$root getLocation] 0] / double($dbu)}] [expr {[lindex [$root getLocation] 1] / double($dbu)}] \
+        [expr {[lindex [$hub getLocation] 0] / double($dbu)}] [expr {[lindex [$hub getLocation] 1] / double($dbu)}]]
+
+# The tree is built from the hub's net and from the register clock, which
+# leaves the clock mux
+set register_clock ""
+foreach iterm [[$block findInst u_clock_mux.u_mux] getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    set register_clock [[$iterm getNet] getName]
+  }
+}
+if {$register_clock eq ""} {
+  error "no register clock net at the clock mux output"
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {clock_hub_net $register_clock}"
+puts "Tree roots: clock_hub_net $register_clock"

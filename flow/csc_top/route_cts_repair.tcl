@@ -147,8 +147,19 @@ proc divider_branch {net pin master spacing} {
       odb::dbInst_destroy $inst
     }
   }
-  lassign [lrange [[$net getFirstOutput] getAvgXY] 1 2] x0 y0
+  # The branch starts at the pin of the net nearest the divider, so that a
+  # branch from the trunk leaves it at the hub, not at the clock port
   lassign [lrange [$pin getAvgXY] 1 2] x1 y1
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set distance [expr {abs($x - $x1) + abs($y - $y1)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set x0 $x
+      set y0 $y
+    }
+  }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count  [expr {max(1, int(ceil($length / double($spacing))))}]
   set input  $net
@@ -200,45 +211,13 @@ detailed_placement
 puts [format "Divider tap: %s, clk_reg %+.1f ps from clk" [$best_net getName] [register_offset $groups $scene]]
 
 # ============================================================================
-# Root delay
+# Mean arrival
 # ============================================================================
-# The tree is balanced but may reach the flip-flops before the latency
-# target. A chain of buffers between the clock port and the tree's root adds
-# the difference to every sink alike, partition pins and divider included.
-set scene       [corner_scene slow]
-set clock_pins  [dict get [clock_sink_groups] clk]
-set mean        [lindex [arrival_range $clock_pins $scene] 1]
-set shortfall   [expr {$::env(CLOCK_LATENCY_TARGET) - $mean}]
-puts [format "Mean clk arrival before root delay: %.1f ps, target %s ps" $mean $::env(CLOCK_LATENCY_TARGET)]
-
-set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
-lassign [lrange [[lindex [$port_net getBTerms] 0] getFirstPinLocation] 1 2] port_x port_y
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
-set count 0
-set step 0.0
-while {$shortfall > $step / 2} {
-  set buffer   [odb::dbInst_create $block $delay_master clock_delay_buffer_$count]
-  set tree_net [odb::dbNet_create $block clock_delay_net_$count]
-  $tree_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm connect $tree_net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $tree_net
-  $buffer setLocation $port_x [expr {$port_y + 2000 * $count}]
-  $buffer setPlacementStatus PLACED
-  incr count
-
-  estimate_parasitics -placement
-  set before $mean
-  set mean   [lindex [arrival_range $clock_pins $scene] 1]
-  set step   [expr {$mean - $before}]
-  set shortfall [expr {$::env(CLOCK_LATENCY_TARGET) - $mean}]
-  if {$step <= 0} {
-    error "root delay: a buffer at the clock port added no latency"
-  }
-}
-puts [format "Root delay: %d x %s, mean clk arrival %.1f ps" $count $::env(CLOCK_DELAY_CELL) $mean]
+# The trunk and the tree set the latency; no delay is added at the root,
+# since a later clock only widens the derates' spread at hold.
+set scene      [corner_scene slow]
+set clock_pins [dict get [clock_sink_groups] clk]
+puts [format "Mean clk arrival: %.1f ps" [lindex [arrival_range $clock_pins $scene] 1]]
 
 global_connect
 detailed_placement
