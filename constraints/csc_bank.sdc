@@ -53,11 +53,18 @@ set_load         4                                  [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Partition budget: 80% of the period, the top keeps the wire
+# Partition budget: 80% of the period, the top keeps the wire. The lookup
+# port's ready keeps 70% outside: its register stands east of the data
+# macros, 90 um from its pin, and the top's gate that it meets lies 5 um
+# from that pin. The requests and owner updates to the directory keep 70%
+# outside too, as the directory's inputs do, so that link splits its period
+# evenly between its two ends (specification, section 10.1).
 if {$mode eq "shift"} {
   set budget_max 8000
+  set near_max   8000
 } else {
   set budget_max 754
+  set near_max   660
 }
 set budget_min 0
 
@@ -80,21 +87,22 @@ proc port_budget {pattern max min} {
 # ============================================================================
 # Lookup, west
 port_budget lk_*     $budget_max $budget_min
+port_budget lk_ready $near_max  $budget_min
 
 # Response, east
 port_budget rsp_*    $budget_max $budget_min
 
-# Directory requests and owner updates, east
-port_budget dreq_*   $budget_max $budget_min
-port_budget dupd_*   $budget_max $budget_min
+# Directory requests and owner updates, south
+port_budget dreq_*   $near_max  $budget_min
+port_budget dupd_*   $near_max  $budget_min
 
-# Directory channel, east
+# Directory channel, south
 port_budget dch_*    $budget_max $budget_min
 
-# Write-back, east
+# Write-back, south
 port_budget wb_*     $budget_max $budget_min
 
-# Configuration, east
+# Configuration, south
 port_budget cfg_*    $budget_max $budget_min
 
 # Core reset, synchronized by the top

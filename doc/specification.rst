@@ -766,9 +766,16 @@ exception. Each of them fans out to the 16 slots of the update queue or to a
 request queue's registers, which the inside share of 161 ps could not reach in
 the stacked floorplan (setup -48.5 ps at routing). They keep 660 ps (70%)
 outside and 283 ps inside. The top's longest wire to these pins runs from
-bank 0 over bank 1, about 110 um, so a path from a bank's output register to
-the directory still has 943 - 28 - 161 - 283 = 471 ps for the top's wire and
-repeaters.
+bank 0 over bank 1, about 110 um. The bank's request and update outputs (dreq\_ and dupd\_) keep
+660 ps outside as well, so this link splits its period evenly between its
+two ends: 943 - 28 - 283 - 283 = 349 ps are left for the top's wire, against
+about 60 ps for 110 um on M7.
+
+The bank's lk_ready output keeps 660 ps outside in the same way. Its
+register stands east of the bank's data macros, 90 um from the pin on the
+west edge, and the top's lookup gate that it meets lies 5 um from that pin,
+so the top needs about 100 ps of the 535 ps that its own port budget leaves
+between the bank's pin and the top's lkS_ready pin.
 
 The top gets the wire. A path from one partition's output register to another
 partition's input register has 943 - 28 - 161 - 161 = 593 ps, of which up to

@@ -13,12 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # ============================================================================
 # M1 and M2 rails, M5 and M6 straps; the M6 straps are the partition's
-# supply pins, which the top joins from M7.
+# supply pins, which the top joins from M7. The M5 pitch is the level's own
+# (PDN_M5_PITCH), since the bank's dense logic beside its data macros needs
+# straps twice as close as the directory's.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset 0.300 -spacing 0.072
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch $::env(PDN_M5_PITCH) -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4  -offset 0.513 -spacing 0.096
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -228,13 +228,20 @@ class Report:
         print("      %s" % text)
 
 
-def core_box(design):
-    """The rows' bounding box, which is the core."""
+def core_box(design, masters):
+    """The bounding box of the rows and the macros, which is the core: rows
+    stop at a macro's keep-out where the macro stands at the core's edge."""
     site_height = 0.27
     x1 = min(row[0] for row in design["rows"])
     y1 = min(row[1] for row in design["rows"])
     x2 = max(row[0] + row[2] * row[3] for row in design["rows"])
     y2 = max(row[1] for row in design["rows"]) + site_height
+    for component in design["components"]:
+        master = masters.get(component["master"])
+        if master and master["class"].startswith("BLOCK"):
+            box = macro_box(component, masters)
+            x1, y1 = min(x1, box[0]), min(y1, box[1])
+            x2, y2 = max(x2, box[2]), max(y2, box[3])
     return (x1, y1, x2, y2)
 
 
@@ -263,7 +270,7 @@ def area(components, masters):
 
 
 def check_utilization(report, level, design, masters, groups):
-    core = core_box(design)
+    core = core_box(design, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = area(groups["cell"], masters) + area(groups["tap"], masters)
     macros = area(groups["macro"], masters)
@@ -317,7 +324,7 @@ def region_of(level, name, side):
 
 
 def check_channels(report, level, design, masters, groups):
-    core = core_box(design)
+    core = core_box(design, masters)
     macros = [(c["name"], c, macro_box(c, masters)) for c in groups["macro"]]
     if not macros:
         report.note("no macros, so no channels")

@@ -42,6 +42,9 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export PDN_TCL              = $(FLOW_DIR)/pdn_partition.tcl
+# M5 straps every 2.7 um: at 5.4 um sign-off read 0.60% of static drop on VSS
+# at the SRAM clock buffers beside the data macros, against 0.5%
+export PDN_M5_PITCH         = 2.7
 
 # ============================================================================
 # Placement

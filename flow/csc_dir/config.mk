@@ -38,6 +38,8 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export PDN_TCL              = $(FLOW_DIR)/pdn_partition.tcl
+# M5 straps every 5.4 um (directory drop 0.23% at the first full pass)
+export PDN_M5_PITCH         = 5.4
 
 # ============================================================================
 # Placement
