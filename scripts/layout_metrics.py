@@ -40,11 +40,12 @@ LOGIC_REGIONS = {
     ],
     "csc_dir": [],
     "csc_top": [
-        ("u_bank0", "north", "north band"),
-        ("u_dir", "north", "spine north, memory link logic"),
-        ("u_dir", "south", "spine south"),
-        ("u_staging*", "west", "north band"),
-        ("u_staging*", "north", "spine north, memory link logic"),
+        ("u_bank*", "east", "east strip, response registers"),
+        ("u_dir", "west", "middle band, fill port and register logic"),
+        ("u_dir", "east", "middle band, staging logic"),
+        ("u_staging*", "north", "middle band's north logic row"),
+        ("u_staging*", "south", "middle band's south logic row"),
+        ("u_staging*", "east", "east strip, memory link registers"),
     ],
 }
 
