@@ -711,7 +711,7 @@ module csc_tb;
   } beat_t;
 
   beat_t  beats [$];
-  bit     index_outstanding [64];
+  bit     index_outstanding [STAGING_ENTRIES];
   int     refetch_percent = 50;
   bit     beat_presented = 1'b0;
   beat_t  beat_current;
@@ -749,7 +749,7 @@ module csc_tb;
         fail($sformatf("fill request for conn %05h with tag %02h reuses a staging entry whose beat is still due",
                        mem_conn_id, mem_tag));
       end
-      if (mem_tag[5]) begin
+      if (int'(mem_tag[5:0]) >= TRACKER_ENTRIES) begin
         fail($sformatf("fill request for conn %05h names staging entry %0d, not a fill entry",
                        mem_conn_id, mem_tag[5:0]));
       end
@@ -3580,15 +3580,16 @@ module csc_tb;
 
     // the owner holds a dirty word; reader 2 misses, and reader 3 joins the
     // fill at every offset around its REFRESH, the answer and the FILL, in
-    // the second pass just after another owner write. Nine fills held back
-    // by the DMA engine keep tracker entries 0 to 8 busy meanwhile.
+    // the second pass just after another owner write. Fills held back by
+    // the DMA engine keep tracker entries 0 to MISS_ENTRIES busy meanwhile,
+    // every miss entry of stage 0 and one of stage 1.
     for (int variant = 0; variant < 2 && !finished; variant++) begin
       for (int offset = 24; offset < 58 && !finished; offset++) begin
         send_write(1, conn_at(offset, 9 + variant));
       end
     end
     drain("reader join warm-up");
-    for (int index = 0; index < 9 && !finished; index++) begin
+    for (int index = 0; index <= MISS_ENTRIES && !finished; index++) begin
       beat_held[int'(conn_at(70 + index, 12))] = 1'b1;
       send_read((index < MISS_ENTRIES) ? 0 : 1, conn_at(70 + index, 12));
     end
@@ -3621,18 +3622,18 @@ module csc_tb;
   // ==========================================================================
   function automatic logic [19:0] lone_conn(int index);
     // the last one is the highest connection ID
-    return (index == 4 * MISS_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
+    return (index == TRACKER_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
   endfunction
 
   task automatic run_fill_count();
-    int requests_before [4 * MISS_ENTRIES + 1];
+    int requests_before [TRACKER_ENTRIES + 1];
     int count;
 
     // a lone miss without a dirty drop makes exactly one fill request; every
     // miss entry of every stage waits at once, so every tracker entry is used
     beat_delay_min = 60;
     beat_delay_max = 80;
-    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+    for (int index = 0; index <= TRACKER_ENTRIES && !finished; index++) begin
       requests_before[index] = fill_requests_of.exists(int'(lone_conn(index)))
                              ? fill_requests_of[int'(lone_conn(index))] : 0;
       send_read(index % NUM_STAGES, lone_conn(index));
@@ -3640,7 +3641,7 @@ module csc_tb;
     drain("lone misses");
     beat_delay_min = 4;
     beat_delay_max = 120;
-    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+    for (int index = 0; index <= TRACKER_ENTRIES && !finished; index++) begin
       count = fill_requests_of.exists(int'(lone_conn(index))) ? fill_requests_of[int'(lone_conn(index))] : 0;
       if (count - requests_before[index] != 1) begin
         fail($sformatf("a lone miss of conn %05h made %0d fill requests", lone_conn(index),
@@ -3676,6 +3677,13 @@ module csc_tb;
   // made just before a core reset, with their beats held back, therefore
   // move the next fill to the entry chosen.
   int reserve_round = 0;
+
+  // Chosen entries, spread over the tracker (10, 11, 12, 22 and 29 of 32)
+  localparam int ENTRY_JOIN_WAY     = TRACKER_ENTRIES / 4 + 2;
+  localparam int ENTRY_JOIN_EARLY   = TRACKER_ENTRIES / 4 + 3;
+  localparam int ENTRY_DROP         = TRACKER_ENTRIES / 4 + 4;
+  localparam int ENTRY_JOIN_LATE    = 3 * TRACKER_ENTRIES / 4 - 2;
+  localparam int ENTRY_REJOIN       = TRACKER_ENTRIES - 3;
 
   task automatic reserve_entries(int count);
     int polls;
@@ -3746,9 +3754,13 @@ module csc_tb;
   task automatic tracker_entry_cases();
     logic [19:0] conn;
 
-    // entry 10: reader 3 joins the fill of reader 2 in way 2, after two
-    // misses elsewhere moved its victim choice on from way 0
-    reserve_entries(10);
+    // every fill entry in flight at once
+    reserve_entries(TRACKER_ENTRIES);
+    release_entries("every fill entry in flight");
+
+    // reader 3 joins the fill of reader 2 in way 2, after two misses
+    // elsewhere moved its victim choice on from way 0
+    reserve_entries(ENTRY_JOIN_WAY);
     send_read(3, conn_at(200, 201));
     send_read(3, conn_at(201, 201));
     wait_answers("join way warm-up");
@@ -3764,17 +3776,17 @@ module csc_tb;
     wait_answers("join way, update");
     release_entries("join way");
 
-    // entries 11 and 22: joins around the REFRESH
-    reserve_entries(11);
+    // joins around the REFRESH
+    reserve_entries(ENTRY_JOIN_EARLY);
     reader_join_sweep(0, 202);
-    release_entries("reader joins at entry 11");
-    reserve_entries(22);
+    release_entries("reader joins, early entry");
+    reserve_entries(ENTRY_JOIN_LATE);
     reader_join_sweep(0, 203);
-    release_entries("reader joins at entry 22");
+    release_entries("reader joins, late entry");
 
-    // entry 12: reader 2 drops a line while stage 1's fill of it is due and
-    // puts another line in its way; the owner's next write must not reach it
-    reserve_entries(12);
+    // reader 2 drops a line while stage 1's fill of it is due and puts
+    // another line in its way; the owner's next write must not reach it
+    reserve_entries(ENTRY_DROP);
     for (int index = 0; index < WAYS && !finished; index++) begin
       send_read(2, conn_at(210, 201 + index));
     end
@@ -3795,9 +3807,9 @@ module csc_tb;
     wait_answers("drop during a fill, update");
     release_entries("drop during a fill");
 
-    // entry 29: stage 0 drops its dirty line while reader 3's fill request
-    // waits on the memory link, and rejoins the fill (DR-15)
-    reserve_entries(29);
+    // stage 0 drops its dirty line while reader 3's fill request waits on
+    // the memory link, and rejoins the fill (DR-15)
+    reserve_entries(ENTRY_REJOIN);
     conn = conn_at(220, 201);
     send_write(0, conn);
     wait_answers("rejoin warm-up");
@@ -3818,10 +3830,10 @@ module csc_tb;
 
     write_pressure();
 
-    // entry 22 with stage 1 as a reader: stage 0 and reader 2 share a fill
-    // while reader 1 holds every way of the set
+    // stage 1 as a reader: stage 0 and reader 2 share a fill while reader 1
+    // holds every way of the set
     set_share(2'd3, 4'b0111);
-    reserve_entries(22);
+    reserve_entries(ENTRY_JOIN_LATE);
     for (int index = 0; index < WAYS && !finished; index++) begin
       send_read(1, conn_at(230, 201 + index));
     end
