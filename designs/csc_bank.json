@@ -61,6 +61,7 @@
    "+test=ecc",
    "+test=backpressure",
    "+test=core_reset",
+   "+test=core_reset +bank_update_pressure",
    "+test=reg_reset",
    "+test=regmap"
   ],

@@ -17,6 +17,7 @@ module csc_tb;
   localparam int SHARED_SETTLE        = 7;
   localparam int SHARED_EARLIEST      = 10;
   localparam int PATCH_DEPTH          = 5;
+  localparam int UPDATE_LATENCY_LIMIT = 11;
   localparam int RUN_CYCLE_LIMIT      = 60000;
 
   // run limits
@@ -505,6 +506,7 @@ module csc_tb;
     int     size;
     bit     settled;
     longint answered;
+    string  rule_message;
 
     conn = int'(entry.conn);
     key = key_of(stage, entry.conn);
@@ -512,6 +514,7 @@ module csc_tb;
     size = shared_edge[conn].size();
     answered = edge_count - 1;
     chosen = -1;
+    rule_message = "";
     for (int index = size - 1; index >= 0; index--) begin
       settled = (index + 1 == size) || (shared_edge[conn][index + 1] > entry.accepted - SHARED_SETTLE);
       if (shared_word[conn][index] == word && shared_edge[conn][index] <= answered - SHARED_EARLIEST && settled) begin
@@ -530,9 +533,9 @@ module csc_tb;
           matched = index;
         end
       end
-      fail($sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
-                     stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
-                     shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0));
+      rule_message = $sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
+                               stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
+                               shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0);
       chosen = matched;
     end else begin
       if (shared_seen.exists(key) && chosen < shared_seen[key]) begin
@@ -550,11 +553,21 @@ module csc_tb;
     if (hit && chosen >= 0) begin
       for (int index = chosen + 1; index < size; index++) begin
         if (shared_edge[conn][index] <= entry.accepted) begin
-          if (int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH > update_latency_max) begin
-            update_latency_max = int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH;
+          int latency;
+          latency = int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH;
+          if (latency > update_latency_max) begin
+            update_latency_max = latency;
+          end
+          if (latency > UPDATE_LATENCY_LIMIT) begin
+            fail($sformatf("update latency: owner write %0d of conn %05h at edge %0d had not reached reader bank %0d after %0d cycles (limit %0d); its hit accepted at edge %0d returned owner write %0d",
+                           index, entry.conn, shared_edge[conn][index], stage, latency, UPDATE_LATENCY_LIMIT,
+                           entry.accepted, chosen));
           end
         end
       end
+    end
+    if (rule_message != "") begin
+      fail(rule_message);
     end
   endfunction
 
@@ -3892,6 +3905,7 @@ module csc_tb;
   task automatic buffer_pressure();
     logic [19:0] line;
     bit          with_writes;
+    longint      start;
     with_writes = !$test$plusargs("bank_update_pressure");
     core_reset_and_check("buffer pressure core reset", RESET_MINIMUM);
     for (int index = 0; index < 64 && !finished; index++) begin
@@ -3910,6 +3924,12 @@ module csc_tb;
       end
       send_write(3, conn_at(4 * $urandom_range(15), 300));
     end
+
+    // the pressure reached depends on how fast bank 0's port takes lookups
+    start = edge_count;
+    wait (send_queue[0].size() == 0 || finished);
+    $display("buffer pressure: bank 0 took 800 lookups in %0d cycles, update latency at most %0d",
+             edge_count - start, update_latency_max);
     drain("buffer pressure");
     for (int index = 0; index < 16 && !finished; index++) begin
       send_read(0, conn_at(4 * index, 300));
