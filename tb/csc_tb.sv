@@ -2337,6 +2337,33 @@ module csc_tb;
     end
   endtask
 
+  // A reader's stored entry with check bit index flipped takes an owner update
+  task automatic ecc_reader_update(int stage, int index, logic [19:0] conn);
+    int corrected;
+    int detected;
+    for (int other = 0; other < NUM_STAGES && !finished; other++) begin
+      if (other == int'(core_owner) || is_reader(other)) begin
+        send_read(other, conn);
+      end
+    end
+    drain("ecc update warm-up");
+    ecc_counts(corrected, detected);
+    inject(stage, 14'd1 << index);
+    send_write(stage, conn);
+    drain("ecc update reader write");
+    send_write(int'(core_owner), conn);
+    drain("ecc update owner write");
+    for (int other = 0; other < NUM_STAGES && !finished; other++) begin
+      if (is_reader(other)) begin
+        send_read(other, conn);
+      end
+    end
+    drain("ecc update read");
+    expect_err($sformatf("ecc update of stage %0d, check bit %0d", stage, index), stage, 1'b0);
+    expect_counts($sformatf("ecc update of stage %0d, check bit %0d", stage, index), corrected, detected,
+                  (index < 7) ? 1 : 0, 1, 0, 0);
+  endtask
+
   task automatic run_ecc();
     int          corrected;
     int          detected;
@@ -2501,25 +2528,7 @@ module csc_tb;
     // update: the update reads the macro, corrects and counts word 0, and
     // writes the entry anew, so the reader then reads it clean
     for (int index = 0; index < 14 && !finished; index++) begin
-      int stage;
-      stage = 2 + index % 2;
-      conn = conn_at(84 + index, 1);
-      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
-        send_read(other, conn);
-      end
-      drain("ecc update warm-up");
-      ecc_counts(corrected, detected);
-      inject(stage, 14'd1 << index);
-      send_write(stage, conn);
-      drain("ecc update reader write");
-      send_write(1, conn);
-      drain("ecc update owner write");
-      send_read(stage, conn);
-      send_read(5 - stage, conn);
-      drain("ecc update read");
-      expect_err($sformatf("ecc update check bit %0d", index), stage, 1'b0);
-      expect_counts($sformatf("ecc update check bit %0d", index), corrected, detected,
-                    (index < 7) ? 1 : 0, 1, 0, 0);
+      ecc_reader_update(2 + index % 2, index, conn_at(84 + index, 1));
     end
 
     // the same with two flipped check bits of word 0: word 0 keeps its data
@@ -2640,6 +2649,13 @@ module csc_tb;
       expect_err($sformatf("ecc update miscorrection of bit %0d", bit_index), stage, 1'b0);
       expect_counts($sformatf("ecc update miscorrection of bit %0d", bit_index), corrected, detected, 1, 1, 0, 0);
     end
+
+    // banks 0 and 1 as readers of owner 3 take the same updates
+    set_share(2'd3, 4'b0111);
+    for (int index = 0; index < 14 && !finished; index++) begin
+      ecc_reader_update(index % 2, index, conn_at(84 + index, 2));
+    end
+    set_share(SHARE_OWNER_RESET, SHARE_READERS_RESET);
 
     // the counters clear on a write
     write_register(REG_ECC_CORR, 32'd0, AXI_OKAY);
@@ -3865,6 +3881,7 @@ module csc_tb;
     wait_answers("partial join, update");
     release_entries("partial join");
     buffer_pressure();
+    buffer_sweep();
   endtask
 
   // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
@@ -3935,6 +3952,43 @@ module csc_tb;
       send_read(0, conn_at(4 * index, 300));
     end
     drain("buffer pressure read-back");
+  endtask
+
+  // Readers 0 and 1 each write 32 way-0 lines in turn, every line again
+  // only after the other 31, with a read of another way-0 line between
+  // writes. Reader writes read the macro, so the buffer of each bank fills
+  // with distinct lines, and the owner's writes of the same lines patch
+  // entries anywhere in the buffer, some of them on their way to the macro.
+  task automatic buffer_sweep();
+    logic [19:0] line;
+    core_reset_and_check("buffer sweep core reset", RESET_MINIMUM);
+    for (int index = 0; index < 128 && !finished; index++) begin
+      send_read(0, conn_at(index, 320));
+      send_read(1, conn_at(index, 320));
+    end
+    for (int index = 0; index < 32 && !finished; index++) begin
+      send_read(int'(core_owner), conn_at(4 * index, 320));
+    end
+    drain("buffer sweep fill");
+    for (int step = 0; step < 320 && !finished; step++) begin
+      for (int stage = 0; stage < 2 && !finished; stage++) begin
+        line = conn_at(4 * ((step + 8 * stage) % 32), 320);
+        send_write(stage, line);
+        send_read(stage, conn_at(4 * ((step + 16) % 32), 320));
+      end
+      if (step % 2 == 0) begin
+        send_write(int'(core_owner), conn_at(4 * ((step + 28) % 32), 320));
+      end else begin
+        send_read(int'(core_owner), conn_at(4 * ((step + 20) % 32), 320));
+      end
+      send_read(int'(core_owner), conn_at(4 * ((step + 12) % 32), 320));
+    end
+    drain("buffer sweep");
+    for (int index = 0; index < 32 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 320));
+      send_read(1, conn_at(4 * index, 320));
+    end
+    drain("buffer sweep read-back");
   endtask
 
   // ==========================================================================
