@@ -2792,6 +2792,12 @@ module csc_tb;
   endtask
 
   task automatic run_core_reset();
+    // the pressure case alone, since core_reset runs every other case
+    if ($test$plusargs("bank_update_pressure")) begin
+      set_share(2'd3, 4'b0111);
+      buffer_pressure();
+      return;
+    end
     set_share(2'd0, 4'b1100);
 
     // fills outstanding when the core reset arrives
