@@ -327,6 +327,7 @@ module csc_tb;
   logic [111:0] ecc_flip [int];
   int           ecc_key = -1;
   bit           ecc_may_detect = 1'b0;
+  bit           ecc_detect_keys [int];
   bit           last_err [NUM_STAGES];
 
   typedef struct {
@@ -649,7 +650,7 @@ module csc_tb;
                      stage, conn, entry.opcode, entry.accepted));
     end
 
-    if (err && !(ecc_may_detect && key == ecc_key)) begin
+    if (err && !(ecc_may_detect && key == ecc_key) && !ecc_detect_keys.exists(key)) begin
       fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: unexpected rsp_err",
                      stage, conn, entry.opcode, entry.accepted));
     end
@@ -2367,6 +2368,7 @@ module csc_tb;
   task automatic run_ecc();
     int          corrected;
     int          detected;
+    int          burst;
     logic [19:0] conn;
 
     for (int index = 0; index < 4 && !finished; index++) begin
@@ -2649,6 +2651,45 @@ module csc_tb;
       expect_err($sformatf("ecc update miscorrection of bit %0d", bit_index), stage, 1'b0);
       expect_counts($sformatf("ecc update miscorrection of bit %0d", bit_index), corrected, detected, 1, 1, 0, 0);
     end
+
+    // every bank reads lines with two flipped check bits in both words in a
+    // burst, two detected words a read, which the bank sends on one a cycle.
+    // Six reads stay within the bank's count of seven waiting words at any
+    // port rate. The twelve of +ecc_burst go past it (a known miss, kept out
+    // of the listed runs).
+    burst = $test$plusargs("ecc_burst") ? 12 : 6;
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst warm-up");
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        inject(stage, 14'b00011000011000);
+        send_write(stage, conn_at(200 + index, 4));
+        drain("ecc burst write");
+        ecc_detect_keys[key_of(stage, conn_at(200 + index, 4))] = 1'b1;
+      end
+    end
+    cycles(20);
+    ecc_counts(corrected, detected);
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst reads");
+    expect_err("ecc burst", 0, 1'b1);
+    expect_err("ecc burst", 3, 1'b1);
+    expect_counts("ecc burst", corrected, detected, 0, 0, 8 * burst, 8 * burst);
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_evict(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst drop");
+    ecc_detect_keys.delete();
 
     // banks 0 and 1 as readers of owner 3 take the same updates
     set_share(2'd3, 4'b0111);
