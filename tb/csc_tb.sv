@@ -3929,6 +3929,7 @@ module csc_tb;
     release_entries("partial join");
     buffer_pressure();
     buffer_sweep();
+    update_merge();
   endtask
 
   // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
@@ -4036,6 +4037,33 @@ module csc_tb;
       send_read(1, conn_at(4 * index, 320));
     end
     drain("buffer sweep read-back");
+  endtask
+
+  // Reader 0 reads its way-0 lines in every cycle it can, while owner 3
+  // writes each of them three times in a row. The updates find no buffer
+  // entry, wait in the pending-update table for idle cycles of the macro,
+  // and merge there, so the newest of the three must be the one stored.
+  task automatic update_merge();
+    logic [19:0] line;
+    core_reset_and_check("update merge core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 330));
+    end
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(int'(core_owner), conn_at(4 * index, 330));
+    end
+    drain("update merge fill");
+    for (int step = 0; step < 480 && !finished; step++) begin
+      send_read(0, conn_at(4 * $urandom_range(15), 330));
+      line = conn_at(4 * ((step / 3) % 16), 330);
+      send_write(int'(core_owner), line);
+    end
+    drain("update merge");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 330));
+      send_read(2, conn_at(4 * index, 330));
+    end
+    drain("update merge read-back");
   endtask
 
   // ==========================================================================
