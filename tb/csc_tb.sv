@@ -3754,12 +3754,11 @@ module csc_tb;
   // move the next fill to the entry chosen.
   int reserve_round = 0;
 
-  // Chosen entries, spread over the tracker (10, 11, 12, 22 and 29 of 32)
+  // Chosen entries, spread over the tracker (10, 11, 12 and 22 of 32)
   localparam int ENTRY_JOIN_WAY     = TRACKER_ENTRIES / 4 + 2;
   localparam int ENTRY_JOIN_EARLY   = TRACKER_ENTRIES / 4 + 3;
   localparam int ENTRY_DROP         = TRACKER_ENTRIES / 4 + 4;
   localparam int ENTRY_JOIN_LATE    = 3 * TRACKER_ENTRIES / 4 - 2;
-  localparam int ENTRY_REJOIN       = TRACKER_ENTRIES - 3;
 
   task automatic reserve_entries(int count);
     int polls;
@@ -3883,26 +3882,39 @@ module csc_tb;
     wait_answers("drop during a fill, update");
     release_entries("drop during a fill");
 
-    // stage 0 drops its dirty line while reader 3's fill request waits on
-    // the memory link, and rejoins the fill (DR-15)
-    reserve_entries(ENTRY_REJOIN);
-    conn = conn_at(220, 201);
-    send_write(0, conn);
-    wait_answers("rejoin warm-up");
-    mem_ready_forced_low = 1'b1;
-    cycles(2);
-    send_read(3, conn);
-    cycles(10);
-    send_evict(0, conn);
-    cycles(10);
-    send_read(0, conn);
-    cycles(30);
-    mem_ready_forced_low = 1'b0;
-    wait_answers("rejoin");
-    send_read(3, conn);
-    send_read(0, conn);
-    wait_answers("rejoin, read-back");
-    release_entries("rejoin");
+    // at every tracker entry, stage 0 drops its dirty line while reader 3's
+    // fill request waits on the memory link and rejoins the fill (DR-15);
+    // a lone miss then takes the same entry and makes one fill request
+    for (int entry = 0; entry < TRACKER_ENTRIES && !finished; entry++) begin
+      logic [19:0] lone;
+      int          earlier;
+      reserve_entries(entry);
+      conn = conn_at(220, 201 + entry);
+      send_write(0, conn);
+      wait_answers("rejoin warm-up");
+      mem_ready_forced_low = 1'b1;
+      cycles(2);
+      send_read(3, conn);
+      cycles(10);
+      send_evict(0, conn);
+      cycles(10);
+      send_read(0, conn);
+      cycles(30);
+      mem_ready_forced_low = 1'b0;
+      wait_answers("rejoin");
+      send_read(3, conn);
+      send_read(0, conn);
+      wait_answers("rejoin, read-back");
+      lone = conn_at(221, 201 + entry);
+      earlier = fill_requests_of.exists(int'(lone)) ? fill_requests_of[int'(lone)] : 0;
+      send_read(1, lone);
+      wait_answers("lone miss after a rejoin");
+      if (fill_requests_of[int'(lone)] - earlier != 1) begin
+        fail($sformatf("a lone miss at tracker entry %0d after a rejoin made %0d fill requests", entry,
+                       fill_requests_of[int'(lone)] - earlier));
+      end
+      release_entries("rejoin");
+    end
 
     write_pressure();
 
