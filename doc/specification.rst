@@ -852,8 +852,8 @@ core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
                    armed ECC injection cancelled, an access in the first cycle
                    after it, a reset while CTRL.ENABLE is 0, every fill
-                   tracker entry in flight at once and cases at chosen
-                   entries, directory victims in every way, CONN_INVAL
+                   tracker entry in flight at once, a rejoin at every entry
+                   and cases at chosen entries, directory victims in every way, CONN_INVAL
                    against fills, reader joins around REFRESH, owner updates
                    racing a reader's writes while its data macro is busy,
                    readers 0 and 1 writing more distinct lines of one data
@@ -912,10 +912,12 @@ rate.
 The runs take every count that follows from MISS_ENTRIES from the package
 (MISS_ENTRIES and TRACKER_ENTRIES), so that they test the same cases at any
 value in its accepted range. core_reset holds every fill tracker entry in
-flight at once and places its chosen cases at entries TRACKER_ENTRIES / 4 + 2,
-+ 3 and + 4, 3 x TRACKER_ENTRIES / 4 - 2 and TRACKER_ENTRIES - 3 (10, 11, 12,
-22 and 29 of 32; 6, 7, 8, 10 and 13 of 16). The DMA engine refuses a fill
-request that names a staging entry at or above TRACKER_ENTRIES.
+flight at once, runs a rejoin behind a write-back at every entry with a lone
+miss after it that must make one fill request, and places its other chosen
+cases at entries TRACKER_ENTRIES / 4 + 2, + 3 and + 4 and
+3 x TRACKER_ENTRIES / 4 - 2 (10, 11, 12 and 22 of 32; 6, 7, 8 and 10 of 16).
+The DMA engine refuses a fill request that names a staging entry at or above
+TRACKER_ENTRIES.
 
 Two cases are known to fail and are selected only by their plusargs, so they
 are not listed: +bank_write_race (core_reset), in which an update is lost
@@ -924,9 +926,10 @@ twelve lines with two detected words each in a burst and ECC_DET counts 64 of
 the 96 words. The listed ecc run reads six such lines a bank, which the banks
 count exactly.
 
-All twelve listed runs pass with MISS_ENTRIES at 4 on the testbench of commit
-f2b6792 (``signoff run signoff/csc_top.toml --only
-lock,design,bench,mutants``, bench item 108 s). The workload measures
+All twelve listed runs pass with MISS_ENTRIES at 4 in sign-off's bench check
+(``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``) at
+csc_top on the testbench of commit f2b6792, at csc_bank on that of commit
+0ec0f67 and at csc_dir on that of commit 5d0c75f. The workload measures
 lookups_per_cycle at 0.667 there, below its limit.
 
 14.3 Sign-off and the project's checks

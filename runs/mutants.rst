@@ -268,3 +268,179 @@ one entry or bank where the hand-made ones covered all of them. The update
 latency with a reader's inbound queue full is now shown to exceed the
 interface specification's 7 cycles, but its largest value was not measured.
 The gate-level runs of the testbench were not repeated.
+
+9 Runs at four miss entries
+===========================
+
+The RTL of commit 760f528 sets MISS_ENTRIES to 4, so the fill tracker has 16
+entries and the draws of every level moved. The core_reset run stopped there
+at ``reserve_entries: 16 of 22 fill requests made``, because its chosen
+tracker entries were literal numbers of the 32-entry tracker. The testbench
+now takes them from the package (specification, section 14.2), and the
+mutant check was run again at each level, each run with its own output
+folder, as below.
+
+::
+
+   signoff run signoff/csc_top.toml --only lock,design,bench,mutants -j 3 --out build/so_csc_top_mut1
+   signoff run signoff/csc_bank.toml --only lock,design,bench,mutants -j 3 --out build/so_csc_bank_mut
+   signoff run signoff/csc_top.toml --only lock,design,bench,mutants -j 3 --out build/so_csc_top_mut
+   signoff run signoff/csc_bank.toml --only lock,design,bench,mutants -j 1 --out build/so_csc_bank_mut2
+   signoff run signoff/csc_dir.toml --only lock,design,bench,mutants -j 3 --out build/so_csc_dir_mut
+   signoff run signoff/csc_dir.toml --only lock,design,bench,mutants -j 3 --out build/so_csc_dir_mut2
+
+The first two ran on the testbench of commits 6077316 and 62faae2 (entry
+counts from the package and core_reset +bank_update_pressure listed), the
+top's second on that of commit f2b6792 (ECC cases added), the bank's second
+and the directory's first on that of commit 0ec0f67 (pending-update merges
+added), and the directory's second on that of commit 5d0c75f (a rejoin at
+every tracker entry). The scores are listed
+below, with the CI figures of commit 6a9fd20 (eight miss entries) as the
+starting point.
+
+========== ========= ============== ============== ============== ====== ========
+Level      Draw      6a9fd20        First run      Last run       Bar    Result
+========== ========= ============== ============== ============== ====== ========
+csc_top    all       25 of 30       25 of 30       27 of 30       26     met
+csc_top    control   met            14 of 20       14 of 20       14     met
+csc_bank   all       24 of 30       23 of 30       23 of 30       26     missed
+csc_bank   control   16 of 20       10 of 20       10 of 20       14     missed
+csc_dir    all       26 of 30       23 of 30       24 of 30       26     missed
+csc_dir    control   17 of 20       16 of 20       17 of 20       14     met
+========== ========= ============== ============== ============== ====== ========
+
+With no mutant on, all twelve listed runs passed in each run.
+
+9.1 Cases added
+---------------
+
+The cases added are listed below. The mutants named were checked by running
+the listed runs of the last testbench on sign-off's mutated RTL of the first
+run, built again in a scratch folder with that testbench.
+
+================ ============================================== ==============
+Run              Case                                           Mutants caught
+================ ============================================== ==============
+core_reset       every fill tracker entry in flight at once     none drawn
+                 (reserve_entries of TRACKER_ENTRIES)
+ecc              the reader-update case of every check bit      top 5
+                 again with owner 3, so banks 0 and 1 correct
+                 and count at the update's read-modify-write
+ecc              every bank reads six lines with two flipped    top 29
+                 check bits in both words in a burst; ECC_DET
+                 must rise by exactly 48
+core_reset       readers 0 and 1 write 32 way-0 lines in turn   none drawn
+                 while owner 3 writes them (write buffer of
+                 bank 1 up to 14 entries, all 16 used)
+core_reset       the DR-15 rejoin at every tracker entry, with  dir 17, 92
+                 a lone miss after it at the same entry that
+                 must make one fill request
+core_reset       owner 3 writes each way-0 line of reader 0     none drawn
+                 three times in a row while reader 0 reads
+                 that macro (218 merges in the pending-update
+                 table)
+================ ============================================== ==============
+
+The directory's mutants 17 and 92 are those that its second run caught and
+its first did not. Top mutant 5 (data bit 11 left out of bank 1's syndrome at the
+read-modify-write) is caught only where that bit of the written context is
+1, which the random contexts give in about half of the cases. The buffer
+occupancies and merge counts were read with a monitor in a scratch copy of
+the testbench under build/, which is not committed.
+
+9.2 Misses found
+----------------
+
+The burst case fails with twelve lines a bank instead of six.
+
+::
+
+   build/sim/obj5/Vcsc_tb +test=ecc +ecc_burst
+   BENCH FAIL ecc burst: ECC_DET rose by 64, expected 96 to 96
+
+Each bank sends its detected words on one a cycle from a 3-bit count of words
+waiting, and two words a read at about one read a cycle fill it past seven.
+The 32 missing words are 8 a bank, which fits each count wrapping once. This
+was not traced inside the bank. The interface specification (section 5.3)
+counts every word exactly once, so this is a miss of the RTL. The case stays
+behind +ecc_burst, out of the listed runs, because the mutant check needs
+every listed run to pass.
+
+The pressure case of section 4 is now listed, as core_reset
++bank_update_pressure, and every run fails when a holding reader's hit shows
+an update later than 11 cycles at the reader bank. On a scratch copy of the
+RTL with MISS_ENTRIES at 8 the run fails as below.
+
+::
+
+   BENCH FAIL update latency: owner write 1 of conn 12c2c at edge 1505 had not
+   reached reader bank 0 after 13 cycles (limit 11); its hit accepted at edge
+   1513 returned owner write 0
+
+With MISS_ENTRIES at 4 it passes (update latency at most 8), because bank 0's
+port takes its 800 reads in 1,261 cycles instead of 1,018 and leaves the
+macro more idle cycles. The workload's lookups_per_cycle reads 0.667 on the
+same RTL.
+
+9.3 Survivors
+-------------
+
+The survivors of the top's and the directory's last runs and of the bank's
+first run are listed below. Where a reason is given it was read from the RTL
+and not run. The bank's two runs left the same survivors. Three of the directory's survivors name one tracker entry (9) or
+one bank's bit of an entry, which the cases at chosen entries of core_reset
+do not reach at 16 entries.
+
+========== ======= ======================================== ================================
+Level      Mutant  Place                                    Reason
+========== ======= ======================================== ================================
+csc_top    4       CONN_INVAL connection copy loaded        changes nothing at the ports, as
+                   outside the register clock edge          in section 5
+csc_top    21      dirty-flag write of bank 2 lost          not traced
+csc_top    31      bank 0's buffer set compare of an        not traced
+                   update, entry index bit 3
+csc_top    91      bank 2's victim may be a reserved way    needs every way of a set
+                                                            reserved at once
+csc_top    96      bank 3's protected way one off           needs a miss in the set of a
+                                                            chain being replayed
+csc_top    97      tracker join mask of one bank inverted   not traced
+csc_top    101     tracker way written at every allocation  not traced
+csc_top    104     bank 3's update take condition inverted  not traced
+csc_top    108     REFRESH answers counted as other work    not traced
+csc_dir    6, 32   tracker targets, one bank's bit          not traced
+csc_dir    13      CONN_INVAL of a way with no presence     not reached (as mutant 20 of
+                                                            section 5)
+csc_dir    16      CONN_INVAL left out of other work        not traced
+csc_dir    21      one bit of a way's pending word          not traced
+csc_dir    33      tracker targets outside the beat state   not traced
+csc_dir    95      bank added to a tracker mask             not traced
+csc_dir    97      REFRESH repeat flag at allocation        repeats a REFRESH (as mutant 98
+                                                            of section 5)
+csc_dir    100     newer-word flag of tracker entry 9       needs a newer owner word at
+                                                            entry 9
+csc_bank   7       drain pick of one entry always on its    not traced
+                   way
+csc_bank   18, 21  way reservation during a fill            not traced
+csc_bank   20      owner's chained word of another entry    not traced
+csc_bank   22, 27  buffer entry change during a drain       needs a writer on an entry in the
+                                                            cycle it drains
+csc_bank   30      chained entry's shared flag              not traced
+csc_bank   92      round-robin victim pointer bit 0         the victim order is not seen at
+                                                            the ports
+csc_bank   93, 99  pending-update match of one entry        not caught by the merge case
+                                                            either (scratch rebuild)
+csc_bank   94      pending entry found during its read      not caught by the merge case
+csc_bank   100     one pending entry never free             only delays updates
+csc_bank   105     update taken only into a free entry      only delays updates
+csc_bank   97, 98  drain data select, retry pick            not traced
+csc_bank   108     internal slot's connection               not traced
+csc_bank   109     reset of the pending-update table        not traced
+========== ======= ======================================== ================================
+
+9.4 Not checked
+---------------
+
+The bank's and the directory's last runs are the only runs of the last
+testbench at those levels. Coverage and the netlist runs were not repeated.
+The cases of section 9.1 were each checked against the drawn mutants named
+there only, and against no hand-made fault.
