@@ -17,6 +17,7 @@ module csc_tb;
   localparam int SHARED_SETTLE        = 7;
   localparam int SHARED_EARLIEST      = 10;
   localparam int PATCH_DEPTH          = 5;
+  localparam int UPDATE_LATENCY_LIMIT = 11;
   localparam int RUN_CYCLE_LIMIT      = 60000;
 
   // run limits
@@ -326,6 +327,7 @@ module csc_tb;
   logic [111:0] ecc_flip [int];
   int           ecc_key = -1;
   bit           ecc_may_detect = 1'b0;
+  bit           ecc_detect_keys [int];
   bit           last_err [NUM_STAGES];
 
   typedef struct {
@@ -505,6 +507,7 @@ module csc_tb;
     int     size;
     bit     settled;
     longint answered;
+    string  rule_message;
 
     conn = int'(entry.conn);
     key = key_of(stage, entry.conn);
@@ -512,6 +515,7 @@ module csc_tb;
     size = shared_edge[conn].size();
     answered = edge_count - 1;
     chosen = -1;
+    rule_message = "";
     for (int index = size - 1; index >= 0; index--) begin
       settled = (index + 1 == size) || (shared_edge[conn][index + 1] > entry.accepted - SHARED_SETTLE);
       if (shared_word[conn][index] == word && shared_edge[conn][index] <= answered - SHARED_EARLIEST && settled) begin
@@ -530,9 +534,9 @@ module csc_tb;
           matched = index;
         end
       end
-      fail($sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
-                     stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
-                     shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0));
+      rule_message = $sformatf("stage %0d conn %05h hit %0d lookup at edge %0d answered at edge %0d: shared word %014h is from %s; newest %014h at edge %0d, previous at edge %0d",
+                               stage, entry.conn, hit, entry.accepted, answered, word, found, shared_word[conn][size - 1],
+                               shared_edge[conn][size - 1], (size > 1) ? shared_edge[conn][size - 2] : 0);
       chosen = matched;
     end else begin
       if (shared_seen.exists(key) && chosen < shared_seen[key]) begin
@@ -550,11 +554,21 @@ module csc_tb;
     if (hit && chosen >= 0) begin
       for (int index = chosen + 1; index < size; index++) begin
         if (shared_edge[conn][index] <= entry.accepted) begin
-          if (int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH > update_latency_max) begin
-            update_latency_max = int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH;
+          int latency;
+          latency = int'(entry.accepted - shared_edge[conn][index]) + PATCH_DEPTH;
+          if (latency > update_latency_max) begin
+            update_latency_max = latency;
+          end
+          if (latency > UPDATE_LATENCY_LIMIT) begin
+            fail($sformatf("update latency: owner write %0d of conn %05h at edge %0d had not reached reader bank %0d after %0d cycles (limit %0d); its hit accepted at edge %0d returned owner write %0d",
+                           index, entry.conn, shared_edge[conn][index], stage, latency, UPDATE_LATENCY_LIMIT,
+                           entry.accepted, chosen));
           end
         end
       end
+    end
+    if (rule_message != "") begin
+      fail(rule_message);
     end
   endfunction
 
@@ -636,7 +650,7 @@ module csc_tb;
                      stage, conn, entry.opcode, entry.accepted));
     end
 
-    if (err && !(ecc_may_detect && key == ecc_key)) begin
+    if (err && !(ecc_may_detect && key == ecc_key) && !ecc_detect_keys.exists(key)) begin
       fail($sformatf("stage %0d conn %05h opcode %0d at edge %0d: unexpected rsp_err",
                      stage, conn, entry.opcode, entry.accepted));
     end
@@ -711,7 +725,7 @@ module csc_tb;
   } beat_t;
 
   beat_t  beats [$];
-  bit     index_outstanding [64];
+  bit     index_outstanding [STAGING_ENTRIES];
   int     refetch_percent = 50;
   bit     beat_presented = 1'b0;
   beat_t  beat_current;
@@ -749,7 +763,7 @@ module csc_tb;
         fail($sformatf("fill request for conn %05h with tag %02h reuses a staging entry whose beat is still due",
                        mem_conn_id, mem_tag));
       end
-      if (mem_tag[5]) begin
+      if (int'(mem_tag[5:0]) >= TRACKER_ENTRIES) begin
         fail($sformatf("fill request for conn %05h names staging entry %0d, not a fill entry",
                        mem_conn_id, mem_tag[5:0]));
       end
@@ -2324,9 +2338,37 @@ module csc_tb;
     end
   endtask
 
+  // A reader's stored entry with check bit index flipped takes an owner update
+  task automatic ecc_reader_update(int stage, int index, logic [19:0] conn);
+    int corrected;
+    int detected;
+    for (int other = 0; other < NUM_STAGES && !finished; other++) begin
+      if (other == int'(core_owner) || is_reader(other)) begin
+        send_read(other, conn);
+      end
+    end
+    drain("ecc update warm-up");
+    ecc_counts(corrected, detected);
+    inject(stage, 14'd1 << index);
+    send_write(stage, conn);
+    drain("ecc update reader write");
+    send_write(int'(core_owner), conn);
+    drain("ecc update owner write");
+    for (int other = 0; other < NUM_STAGES && !finished; other++) begin
+      if (is_reader(other)) begin
+        send_read(other, conn);
+      end
+    end
+    drain("ecc update read");
+    expect_err($sformatf("ecc update of stage %0d, check bit %0d", stage, index), stage, 1'b0);
+    expect_counts($sformatf("ecc update of stage %0d, check bit %0d", stage, index), corrected, detected,
+                  (index < 7) ? 1 : 0, 1, 0, 0);
+  endtask
+
   task automatic run_ecc();
     int          corrected;
     int          detected;
+    int          burst;
     logic [19:0] conn;
 
     for (int index = 0; index < 4 && !finished; index++) begin
@@ -2488,25 +2530,7 @@ module csc_tb;
     // update: the update reads the macro, corrects and counts word 0, and
     // writes the entry anew, so the reader then reads it clean
     for (int index = 0; index < 14 && !finished; index++) begin
-      int stage;
-      stage = 2 + index % 2;
-      conn = conn_at(84 + index, 1);
-      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
-        send_read(other, conn);
-      end
-      drain("ecc update warm-up");
-      ecc_counts(corrected, detected);
-      inject(stage, 14'd1 << index);
-      send_write(stage, conn);
-      drain("ecc update reader write");
-      send_write(1, conn);
-      drain("ecc update owner write");
-      send_read(stage, conn);
-      send_read(5 - stage, conn);
-      drain("ecc update read");
-      expect_err($sformatf("ecc update check bit %0d", index), stage, 1'b0);
-      expect_counts($sformatf("ecc update check bit %0d", index), corrected, detected,
-                    (index < 7) ? 1 : 0, 1, 0, 0);
+      ecc_reader_update(2 + index % 2, index, conn_at(84 + index, 1));
     end
 
     // the same with two flipped check bits of word 0: word 0 keeps its data
@@ -2627,6 +2651,52 @@ module csc_tb;
       expect_err($sformatf("ecc update miscorrection of bit %0d", bit_index), stage, 1'b0);
       expect_counts($sformatf("ecc update miscorrection of bit %0d", bit_index), corrected, detected, 1, 1, 0, 0);
     end
+
+    // every bank reads lines with two flipped check bits in both words in a
+    // burst, two detected words a read, which the bank sends on one a cycle.
+    // Six reads stay within the bank's count of seven waiting words at any
+    // port rate. The twelve of +ecc_burst go past it (a known miss, kept out
+    // of the listed runs).
+    burst = $test$plusargs("ecc_burst") ? 12 : 6;
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst warm-up");
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        inject(stage, 14'b00011000011000);
+        send_write(stage, conn_at(200 + index, 4));
+        drain("ecc burst write");
+        ecc_detect_keys[key_of(stage, conn_at(200 + index, 4))] = 1'b1;
+      end
+    end
+    cycles(20);
+    ecc_counts(corrected, detected);
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst reads");
+    expect_err("ecc burst", 0, 1'b1);
+    expect_err("ecc burst", 3, 1'b1);
+    expect_counts("ecc burst", corrected, detected, 0, 0, 8 * burst, 8 * burst);
+    for (int index = 0; index < burst && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_evict(stage, conn_at(200 + index, 4));
+      end
+    end
+    drain("ecc burst drop");
+    ecc_detect_keys.delete();
+
+    // banks 0 and 1 as readers of owner 3 take the same updates
+    set_share(2'd3, 4'b0111);
+    for (int index = 0; index < 14 && !finished; index++) begin
+      ecc_reader_update(index % 2, index, conn_at(84 + index, 2));
+    end
+    set_share(SHARE_OWNER_RESET, SHARE_READERS_RESET);
 
     // the counters clear on a write
     write_register(REG_ECC_CORR, 32'd0, AXI_OKAY);
@@ -2763,6 +2833,12 @@ module csc_tb;
   endtask
 
   task automatic run_core_reset();
+    // the pressure case alone, since core_reset runs every other case
+    if ($test$plusargs("bank_update_pressure")) begin
+      set_share(2'd3, 4'b0111);
+      buffer_pressure();
+      return;
+    end
     set_share(2'd0, 4'b1100);
 
     // fills outstanding when the core reset arrives
@@ -3580,15 +3656,16 @@ module csc_tb;
 
     // the owner holds a dirty word; reader 2 misses, and reader 3 joins the
     // fill at every offset around its REFRESH, the answer and the FILL, in
-    // the second pass just after another owner write. Nine fills held back
-    // by the DMA engine keep tracker entries 0 to 8 busy meanwhile.
+    // the second pass just after another owner write. Fills held back by
+    // the DMA engine keep tracker entries 0 to MISS_ENTRIES busy meanwhile,
+    // every miss entry of stage 0 and one of stage 1.
     for (int variant = 0; variant < 2 && !finished; variant++) begin
       for (int offset = 24; offset < 58 && !finished; offset++) begin
         send_write(1, conn_at(offset, 9 + variant));
       end
     end
     drain("reader join warm-up");
-    for (int index = 0; index < 9 && !finished; index++) begin
+    for (int index = 0; index <= MISS_ENTRIES && !finished; index++) begin
       beat_held[int'(conn_at(70 + index, 12))] = 1'b1;
       send_read((index < MISS_ENTRIES) ? 0 : 1, conn_at(70 + index, 12));
     end
@@ -3621,18 +3698,18 @@ module csc_tb;
   // ==========================================================================
   function automatic logic [19:0] lone_conn(int index);
     // the last one is the highest connection ID
-    return (index == 4 * MISS_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
+    return (index == TRACKER_ENTRIES) ? 20'hFFFFF : conn_at(220 + index % 32, 1 + index / 32);
   endfunction
 
   task automatic run_fill_count();
-    int requests_before [4 * MISS_ENTRIES + 1];
+    int requests_before [TRACKER_ENTRIES + 1];
     int count;
 
     // a lone miss without a dirty drop makes exactly one fill request; every
     // miss entry of every stage waits at once, so every tracker entry is used
     beat_delay_min = 60;
     beat_delay_max = 80;
-    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+    for (int index = 0; index <= TRACKER_ENTRIES && !finished; index++) begin
       requests_before[index] = fill_requests_of.exists(int'(lone_conn(index)))
                              ? fill_requests_of[int'(lone_conn(index))] : 0;
       send_read(index % NUM_STAGES, lone_conn(index));
@@ -3640,7 +3717,7 @@ module csc_tb;
     drain("lone misses");
     beat_delay_min = 4;
     beat_delay_max = 120;
-    for (int index = 0; index <= 4 * MISS_ENTRIES && !finished; index++) begin
+    for (int index = 0; index <= TRACKER_ENTRIES && !finished; index++) begin
       count = fill_requests_of.exists(int'(lone_conn(index))) ? fill_requests_of[int'(lone_conn(index))] : 0;
       if (count - requests_before[index] != 1) begin
         fail($sformatf("a lone miss of conn %05h made %0d fill requests", lone_conn(index),
@@ -3676,6 +3753,12 @@ module csc_tb;
   // made just before a core reset, with their beats held back, therefore
   // move the next fill to the entry chosen.
   int reserve_round = 0;
+
+  // Chosen entries, spread over the tracker (10, 11, 12 and 22 of 32)
+  localparam int ENTRY_JOIN_WAY     = TRACKER_ENTRIES / 4 + 2;
+  localparam int ENTRY_JOIN_EARLY   = TRACKER_ENTRIES / 4 + 3;
+  localparam int ENTRY_DROP         = TRACKER_ENTRIES / 4 + 4;
+  localparam int ENTRY_JOIN_LATE    = 3 * TRACKER_ENTRIES / 4 - 2;
 
   task automatic reserve_entries(int count);
     int polls;
@@ -3746,9 +3829,13 @@ module csc_tb;
   task automatic tracker_entry_cases();
     logic [19:0] conn;
 
-    // entry 10: reader 3 joins the fill of reader 2 in way 2, after two
-    // misses elsewhere moved its victim choice on from way 0
-    reserve_entries(10);
+    // every fill entry in flight at once
+    reserve_entries(TRACKER_ENTRIES);
+    release_entries("every fill entry in flight");
+
+    // reader 3 joins the fill of reader 2 in way 2, after two misses
+    // elsewhere moved its victim choice on from way 0
+    reserve_entries(ENTRY_JOIN_WAY);
     send_read(3, conn_at(200, 201));
     send_read(3, conn_at(201, 201));
     wait_answers("join way warm-up");
@@ -3764,17 +3851,17 @@ module csc_tb;
     wait_answers("join way, update");
     release_entries("join way");
 
-    // entries 11 and 22: joins around the REFRESH
-    reserve_entries(11);
+    // joins around the REFRESH
+    reserve_entries(ENTRY_JOIN_EARLY);
     reader_join_sweep(0, 202);
-    release_entries("reader joins at entry 11");
-    reserve_entries(22);
+    release_entries("reader joins, early entry");
+    reserve_entries(ENTRY_JOIN_LATE);
     reader_join_sweep(0, 203);
-    release_entries("reader joins at entry 22");
+    release_entries("reader joins, late entry");
 
-    // entry 12: reader 2 drops a line while stage 1's fill of it is due and
-    // puts another line in its way; the owner's next write must not reach it
-    reserve_entries(12);
+    // reader 2 drops a line while stage 1's fill of it is due and puts
+    // another line in its way; the owner's next write must not reach it
+    reserve_entries(ENTRY_DROP);
     for (int index = 0; index < WAYS && !finished; index++) begin
       send_read(2, conn_at(210, 201 + index));
     end
@@ -3795,33 +3882,46 @@ module csc_tb;
     wait_answers("drop during a fill, update");
     release_entries("drop during a fill");
 
-    // entry 29: stage 0 drops its dirty line while reader 3's fill request
-    // waits on the memory link, and rejoins the fill (DR-15)
-    reserve_entries(29);
-    conn = conn_at(220, 201);
-    send_write(0, conn);
-    wait_answers("rejoin warm-up");
-    mem_ready_forced_low = 1'b1;
-    cycles(2);
-    send_read(3, conn);
-    cycles(10);
-    send_evict(0, conn);
-    cycles(10);
-    send_read(0, conn);
-    cycles(30);
-    mem_ready_forced_low = 1'b0;
-    wait_answers("rejoin");
-    send_read(3, conn);
-    send_read(0, conn);
-    wait_answers("rejoin, read-back");
-    release_entries("rejoin");
+    // at every tracker entry, stage 0 drops its dirty line while reader 3's
+    // fill request waits on the memory link and rejoins the fill (DR-15);
+    // a lone miss then takes the same entry and makes one fill request
+    for (int entry = 0; entry < TRACKER_ENTRIES && !finished; entry++) begin
+      logic [19:0] lone;
+      int          earlier;
+      reserve_entries(entry);
+      conn = conn_at(220, 201 + entry);
+      send_write(0, conn);
+      wait_answers("rejoin warm-up");
+      mem_ready_forced_low = 1'b1;
+      cycles(2);
+      send_read(3, conn);
+      cycles(10);
+      send_evict(0, conn);
+      cycles(10);
+      send_read(0, conn);
+      cycles(30);
+      mem_ready_forced_low = 1'b0;
+      wait_answers("rejoin");
+      send_read(3, conn);
+      send_read(0, conn);
+      wait_answers("rejoin, read-back");
+      lone = conn_at(221, 201 + entry);
+      earlier = fill_requests_of.exists(int'(lone)) ? fill_requests_of[int'(lone)] : 0;
+      send_read(1, lone);
+      wait_answers("lone miss after a rejoin");
+      if (fill_requests_of[int'(lone)] - earlier != 1) begin
+        fail($sformatf("a lone miss at tracker entry %0d after a rejoin made %0d fill requests", entry,
+                       fill_requests_of[int'(lone)] - earlier));
+      end
+      release_entries("rejoin");
+    end
 
     write_pressure();
 
-    // entry 22 with stage 1 as a reader: stage 0 and reader 2 share a fill
-    // while reader 1 holds every way of the set
+    // stage 1 as a reader: stage 0 and reader 2 share a fill while reader 1
+    // holds every way of the set
     set_share(2'd3, 4'b0111);
-    reserve_entries(22);
+    reserve_entries(ENTRY_JOIN_LATE);
     for (int index = 0; index < WAYS && !finished; index++) begin
       send_read(1, conn_at(230, 201 + index));
     end
@@ -3840,6 +3940,8 @@ module csc_tb;
     wait_answers("partial join, update");
     release_entries("partial join");
     buffer_pressure();
+    buffer_sweep();
+    update_merge();
   endtask
 
   // After a core reset a bank fills ways 0, 1, 2 and 3 in turn, so every
@@ -3880,6 +3982,7 @@ module csc_tb;
   task automatic buffer_pressure();
     logic [19:0] line;
     bit          with_writes;
+    longint      start;
     with_writes = !$test$plusargs("bank_update_pressure");
     core_reset_and_check("buffer pressure core reset", RESET_MINIMUM);
     for (int index = 0; index < 64 && !finished; index++) begin
@@ -3898,11 +4001,81 @@ module csc_tb;
       end
       send_write(3, conn_at(4 * $urandom_range(15), 300));
     end
+
+    // the pressure reached depends on how fast bank 0's port takes lookups
+    start = edge_count;
+    wait (send_queue[0].size() == 0 || finished);
+    $display("buffer pressure: bank 0 took 800 lookups in %0d cycles, update latency at most %0d",
+             edge_count - start, update_latency_max);
     drain("buffer pressure");
     for (int index = 0; index < 16 && !finished; index++) begin
       send_read(0, conn_at(4 * index, 300));
     end
     drain("buffer pressure read-back");
+  endtask
+
+  // Readers 0 and 1 each write 32 way-0 lines in turn, every line again
+  // only after the other 31, with a read of another way-0 line between
+  // writes. Reader writes read the macro, so the buffer of each bank fills
+  // with distinct lines, and the owner's writes of the same lines patch
+  // entries anywhere in the buffer, some of them on their way to the macro.
+  task automatic buffer_sweep();
+    logic [19:0] line;
+    core_reset_and_check("buffer sweep core reset", RESET_MINIMUM);
+    for (int index = 0; index < 128 && !finished; index++) begin
+      send_read(0, conn_at(index, 320));
+      send_read(1, conn_at(index, 320));
+    end
+    for (int index = 0; index < 32 && !finished; index++) begin
+      send_read(int'(core_owner), conn_at(4 * index, 320));
+    end
+    drain("buffer sweep fill");
+    for (int step = 0; step < 320 && !finished; step++) begin
+      for (int stage = 0; stage < 2 && !finished; stage++) begin
+        line = conn_at(4 * ((step + 8 * stage) % 32), 320);
+        send_write(stage, line);
+        send_read(stage, conn_at(4 * ((step + 16) % 32), 320));
+      end
+      if (step % 2 == 0) begin
+        send_write(int'(core_owner), conn_at(4 * ((step + 28) % 32), 320));
+      end else begin
+        send_read(int'(core_owner), conn_at(4 * ((step + 20) % 32), 320));
+      end
+      send_read(int'(core_owner), conn_at(4 * ((step + 12) % 32), 320));
+    end
+    drain("buffer sweep");
+    for (int index = 0; index < 32 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 320));
+      send_read(1, conn_at(4 * index, 320));
+    end
+    drain("buffer sweep read-back");
+  endtask
+
+  // Reader 0 reads its way-0 lines in every cycle it can, while owner 3
+  // writes each of them three times in a row. The updates find no buffer
+  // entry, wait in the pending-update table for idle cycles of the macro,
+  // and merge there, so the newest of the three must be the one stored.
+  task automatic update_merge();
+    logic [19:0] line;
+    core_reset_and_check("update merge core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 330));
+    end
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(int'(core_owner), conn_at(4 * index, 330));
+    end
+    drain("update merge fill");
+    for (int step = 0; step < 480 && !finished; step++) begin
+      send_read(0, conn_at(4 * $urandom_range(15), 330));
+      line = conn_at(4 * ((step / 3) % 16), 330);
+      send_write(int'(core_owner), line);
+    end
+    drain("update merge");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 330));
+      send_read(2, conn_at(4 * index, 330));
+    end
+    drain("update merge read-back");
   endtask
 
   // ==========================================================================
