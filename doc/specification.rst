@@ -509,11 +509,10 @@ specification, section 7.
 7.1 Partition areas
 -------------------
 
-The outline is derived from the measured partition areas of the synthesis at
-the RTL freeze, commit 4982345 (16-entry write buffer, MISS_ENTRIES = 8), as
-the floorplan scripts compute them at the first full pass (commit 0f8236d). The plan's first
-estimate, from the estimated cell counts at a mean of 0.13 um2 per cell, gave
-banks of 185 x 88 um, a directory of 55 x 190 um and a die of 268 x 402 um.
+The outline is derived from the measured partition areas of the synthesis,
+as the floorplan scripts compute them. The plan's first estimate, from the
+estimated cell counts at a mean of 0.13 um2 per cell, gave banks of 185 x 88
+um and a die of 268 x 402 um.
 
 The macro areas are listed below.
 
@@ -525,118 +524,100 @@ fakeram_256x64    16.72 x 42.0     702.2      4       2,809.0
 fakeram7_64x256   33.25 x 46.8     1,556.1    2       3,112.2
 ================= ================ ========== ======= ============
 
-A partition's height is set by its macros: 88 um for a bank, whose data
-macros are 84 um high, and 190 um for the directory, whose two data macros are
-stacked. Its width follows from its netlist at 54% utilization, counted as
-cell area plus macro area over the core area. The cell area adds to the
-synthesized cells the scan flip-flops, which replace the plain ones after the
-floorplan, and the tap cells. The core is the outline less 0.54 um on each
-side, and its width is rounded up to the 0.054 um site. The partition scripts
-make this computation from the netlist, and its figures are listed below
-(areas in um2, lengths in um).
+A partition's height is set by its macros, which stand upright: 88 um for the
+bank and for the directory, whose data macros are 84 um high. Its width
+follows from its netlist at 54% utilization, counted as cell area plus macro
+area over the core area. The cell area adds to the synthesized cells the scan
+flip-flops, which replace the plain ones after the floorplan, and grows by
+10% for the buffers, sizing, clock tree and hold repair that the layout adds
+(the first full pass grew the bank from 54% to 56.9% and the directory to
+57.2% this way). The tap cells come on top. The core is the outline less
+0.54 um on each side, and its width is rounded up to the 0.054 um site. The
+partition scripts make this computation from the netlist, and its figures
+are listed below (areas in um2, lengths in um).
 
-========== ======== ====== ====== ======== ======== ======== ======== ============
-Level      Cells    Scan   Taps   Macros   Sum      At 54%   Core     Outline
-                                                             height
-========== ======== ====== ====== ======== ======== ======== ======== ============
-csc_bank   7,273.3  764.1  133.3  6,320.2  14,490.9 26,835   86.92    309.9 x 88.0
-csc_dir    3,004.3  338.5  89.9   2,809.0  6,241.7  11,559   188.92   62.3 x 190.0
-========== ======== ====== ====== ======== ======== ======== ======== ============
+========== ======== ====== ======== ====== ======== ======== ======== ============
+Level      Cells    Scan   Grown    Taps   Macros   Sum      At 54%   Outline
+========== ======== ====== ======== ====== ======== ======== ======== ============
+csc_bank   6,689.4  704.5  8,133.3  134.0  6,320.2  14,587.5 27,014   311.9 x 88.0
+csc_dir    2,403.7  288.1  2,961.0  64.7   2,809.0  5,834.7  10,805   125.4 x 88.0
+========== ======== ====== ======== ====== ======== ======== ======== ============
 
-For the bank, 26,835 um2 over a core height of 86.92 um is a core width of
-308.73 um, which the site grid makes 308.772 um, and the margins make the
-outline 309.852 um wide. For the directory,
-11,559 um2 over 188.92 um is 61.2 um, and the outline is 62.3 um wide. The
-bank is 1.67 times as wide as the first estimate, because its synthesized cell
-area is nearly three times the estimate (the 16-entry write buffer and a
-quarter of its cells being flip-flops). The top's own cells and the staging
-macros sit in the regions around the partitions.
-
-The synthesis at MISS_ENTRIES = 4 (commit 2b440bd, section 1) gives cell areas
-of 6,560.9 um2 for the bank and 2,341.6 um2 for the directory, 2.7 and 0.8
-times the first estimate at 0.13 um2 per cell. The outline of section 7.2
-still rests on the figures of commit 4982345 listed above.
+The core height is 86.92 um at both levels. In the bank the four data macros
+stand in a column along the west edge with their pins east, and the tag
+macro, the lookup port registers and the rest of the logic lie east of them.
+In the directory one macro stands at each end with its pins facing the logic
+between them.
 
 7.2 Outline
 -----------
 
-The outline is 1.5:1 with the long side north-south. Its width holds the 5 um
-west margin, a 309.852 um bank, the 30 um vertical channel, the 62.316 um
-directory and a 13 um strip of port registers, 420.168 um in all, which the
-site grid makes 420.174 um. The ratio then sets the height at 630.450 um on
-the row grid (ratio 1.5004). The bank stack (a 5 um south margin, four 88 um
-banks with a 5 um channel above each, and a 25 um band) needs only 402 um, so
-the width sets the outline, and the north band takes the rest of the height
-and is about 254 um high. The die is 264,899 um2. The cells and macros of
-every level cover about a third of it, less than the partitions' 54%, because
-the bank row sets the width and the ratio then sets the height.
+The die stacks, from north to south, bank 0, bank 1, the middle band, bank 2
+and bank 3, so that every net between a bank and the directory or the
+staging buffer runs north or south and none crosses a partition east-west.
+Banks 2 and 3 are the bank mirrored about the x axis, so the bank's south
+edge, which holds its pins to the directory, the staging buffer and its
+clock, faces the band in every instance. Bank 0's and bank 3's nets to the
+band run on M7 over banks 1 and 2, which route on M1 to M6 only. M7 over a
+bank has about 6,500 tracks at its 48 nm pitch, less the supply straps
+(about 10%), against about 480 nets.
 
-The vertical channel is a routing channel, not a plain channel: each bank has
-618 pins on its east edge and the directory 909 on its west edge, all on M4,
-and the directory blocks M2 to M6, so every net between a bank and the
-directory runs north or south in the channel. With a 10 um channel global
-routing stopped at every placement, 2,635 to 2,689 nets against 892 to 986
-tracks beside bank 0 (route record of the top, section 5); the channel was
-widened to 30 um, and the floorplan check holds it to at most 30 um.
+The band holds the directory with a 12 um logic row above and below it. The
+fill beat enters on the west edge and the staging macros stand at the band's
+east end, so the 512-bit fill flow (about 580 nets) passes the directory,
+which blocks M1 to M6. It runs east-west on M2, M4 and M6 in the two logic
+rows, each of which has about 250 tracks a layer, and global routing of the
+band decides whether that is enough (design review DR-21).
+
+The height is the sum of the stack: a 5 um margin at each edge, four banks of
+88 um, four plain channels of 5 um and the band of 88 + 2 x 12 = 112 um,
+494.0 um in all, which the row grid makes 494.1 um. The ratio of 1.5:1 then
+sets the width at 329.4 um, which the site grid makes 329.454 um. The width
+must hold the bank row: the 5 um west margin with the lookup gates, a bank,
+a 2 um gap and an east strip of at least 8 um for the response registers,
+326.9 um, so the ratio and not the row sets the width, and the east strip
+takes the remaining 11.5 um. The die is 329.454 x 494.100 um (162,783 um2),
+within the goal of 170,000 um2. The cells and macros of the partitions cover
+54% of their outlines, and the die as a whole 79% (partitions, staging macros and the top's placed cells over the die).
 
 The regions of the die are listed below, with the origin at the south-west
-corner, as the floorplan scripts place them at commit 0f8236d (die
-420.174 x 630.450 um, rounded to 0.1 um).
+corner, as the floorplan scripts place them (rounded to 0.1 um).
 
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
 ==================== ============== ============== ===============================
-Bank 3 (u_bank3)     5.0 to 314.9   4.9 to 92.9    stage 3
-Bank 2 (u_bank2)     5.0 to 314.9   97.8 to 185.8  stage 2
-Bank 1 (u_bank1)     5.0 to 314.9   190.9 to 278.9 stage 1
-Bank 0 (u_bank0)     5.0 to 314.9   283.8 to 371.8 stage 0
-North band           0 to 344.8     376.8 to 630.5 fill link port register at
-                                                   the west edge, AXI4-Lite
-                                                   logic, registers, clock
-                                                   divider
-Vertical channel     314.9 to 344.8 0 to 376.8     top routing and clock branches
-Directory (u_dir)    344.8 to 407.2 220.1 to 410.1 directory partition
-East strip           407.2 to 420.2 0 to 410.1     response registers, fenced
-Spine north          344.8 to 420.2 410.1 to 630.5 12 um channel, then the staging
-                                                   macros at x 363.9 to 397.2 and
-                                                   y 422.0 to 515.8, their 10 um
-                                                   logic channel on the east,
-                                                   memory link logic
-Spine south          344.8 to 407.2 0 to 220.1     top logic, reset synchronizers
-                                                   at the reset pins
+Bank 0 (u_bank0)     5.0 to 316.9   401.0 to 489.0 stage 0, R0
+Bank 1 (u_bank1)     5.0 to 316.9   308.0 to 396.0 stage 1, R0
+Middle band          0 to 329.5     191.0 to 303.0 fill port register at the west
+                                                   edge, register block, clock
+                                                   divider, directory, staging
+                                                   logic and macros, memory link
+Directory (u_dir)    98.3 to 223.7  203.0 to 291.0 directory partition, R0
+Staging macros       281.7 to 314.9 199.8 to 293.7 two fakeram7_64x256, stacked,
+                                                   pins west
+Bank 2 (u_bank2)     5.0 to 316.9   98.0 to 186.0  stage 2, MX
+Bank 3 (u_bank3)     5.0 to 316.9   5.0 to 93.0    stage 3, MX
+East strip           318.9 to 329.5 5.0 to 489.0   response registers, fenced at
+                                                   each bank's height
 ==================== ============== ============== ===============================
 
-Three kinds of port register are fenced beside their pins: the response
-registers into the east strip, south of the directory's north edge, the fill
-link's port register into a 16 x 40 um fence at the north end of the west
-edge, and each lookup port's open flag and gates into the strip between the
-west edge and its bank. Ports are not buffered, and the gates between a pin
-and its register (the inverter behind an SDFH, the fill port register's load
-mux) join the fence. The rest of the top's logic is placed freely in the
-regions around the partitions, and the contents listed for the north band and
-the spine are where its connections draw it.
+The banks' y positions are moved by up to 24 nm so that their M4 pins lie on
+the top's M4 tracks in either orientation, and their south-edge pins on M5
+tracks. The directory stands centred under the span of the banks' directory
+pins, and the staging macros inside the bank row's east edge.
 
-Inside a bank the four data macros stand upright in a column along the west
-edge with their pins east, and the tag macro, the lookup port registers and
-the rest of the logic lie east of them. The plan's mirrored pairs in the middle
-of the logic did not route: every net between the logic on their two sides
-crossed a macro on M6, 1,669 nets at the worst against about 1,154 tracks
-(bank micro-architecture, section 13). The directory's two macros are stacked
-with their pins facing its logic. The staging macros stand upright and stacked
-in the spine north region, 12 um north of the directory, with their pins
-facing a logic channel of 10 um next to the memory link pins. Their read data
-goes straight to every bank's FILL input, so they stand as near the middle of
-the bank stack as the directory allows, and the 12 um channel below them
-carries the responses of banks 0 and 1 around the directory. The north band
-spans the bank column and the vertical channel, so that the staging macros
-(93.6 um stacked) fit beside it. Plain channels are at most 12 um wide; the
-vertical channel is the one routing channel.
+Four kinds of port register are fenced beside their pins: the response
+registers into the east strip at each bank's height, the fill link's port
+register into a 16 um wide fence at the west edge over the band's height, each
+lookup port's open flag and gates into the strip between the west edge and its
+bank, and the reset synchronizers at the reset pins. Port buffers join the
+fence of the gate they meet, or the fence beside their pin. The rest of the
+top's logic is placed freely in the band and the channels.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
-signals on M1 to M7, with M7 over the partitions, and uses M8 and M9 for power.
-The response pins of banks 0 and 1 face the directory, so their wires pass
-it to the east strip on M7 or around it through the vertical channel. Those of
-banks 2 and 3 lie south of it and reach the strip through the spine south.
+signals on M1 to M7, with M7 over the partitions, and uses M8 and M9 for
+power. The top's placement estimates its signal wires with M5's resistance and
+capacitance, because its long nets run on M5 to M7.
 
 8 Pins
 ======
@@ -650,24 +631,30 @@ um.
 Edge   Group                              Pins   Place
 ====== ================================== ====== ==================================
 West   lookups 0 to 3 (lkS\_)             544    each group at its bank's height
-West   fill link (fill\_)                 541    north 35 um, beside the band
-East   memory link (mem\_)                546    from the directory's north edge
-                                                 (y = 410.1 um) northward,
-                                                 beside the staging macros'
-                                                 logic channel
-East   responses 0 to 3 (rspS\_)          540    from y = 5 um to the directory's
-                                                 north edge, four equal spans in
-                                                 stage order, stage 0 northmost
-North  AXI4-Lite (s_axi\_), csr_phase     99     over the band (x = 0 to
-                                                 314.9 um)
+West   fill link (fill\_)                 541    beside the middle band (y = 186.0
+                                                 to 308.0 um)
+East   memory link (mem\_)                546    beside the middle band, as the
+                                                 fill link
+East   responses 0 to 3 (rspS\_)          540    each group at its bank's height
+North  AXI4-Lite (s_axi\_), csr_phase     99     west of the directory's column
+                                                 (x = 10 to 98.3 um), over banks 0
+                                                 and 1 to the band on M7
 South  clk, rst_n, s_axi_aresetn,         29     clk at the middle
-       test_mode, scan_en, scan_in,              (x = 210.1 um), the rest within
+       test_mode, scan_en, scan_in,              (x = 164.7 um), the rest within
        scan_out                                  20 um of it
 ====== ================================== ====== ==================================
 
-Each bank has its lookup pins on its west edge, 5 um from the die's west pins,
-and its other pins and its clock pin on its east edge facing the vertical
-channel. The directory has its pins and its clock pin on its west edge.
+Each bank has its lookup pins on its west edge, 5 um from the die's west
+pins, its response pins on its east edge, and its other pins and its clock
+pin on its south edge facing the middle band. On the south edge the
+configuration, request, update and directory-channel pins lie over the
+directory, and the fill data and write-back pins east of them over the
+staging logic, with the clock pin between the two groups. The directory
+has the bank slices of stages 0 and 1, its configuration and the owner's
+update pins on its north edge, and those of stages 2 and 3, its clock pin
+(at the middle), resets, scan and the staging ports on its south edge. The
+two stages of one edge alternate bit by bit, since both banks' pins lie over
+the same span.
 
 9 Clocking
 ==========

@@ -97,12 +97,18 @@ def main():
         for corner_x, corner_y in ((0, 0), (width, 0), (0, height), (width, height)):
             if any(abs(x - corner_x) <= pitch / 2 and abs(y - corner_y) <= pitch / 2 for x, y in points):
                 continue
-            x = pitch / 4 if corner_x == 0 else width - pitch / 4
-            y = pitch / 4 if corner_y == 0 else height - pitch / 4
-            point = on_strap(x, y)
-            if point is None or abs(point[0] - corner_x) > pitch / 2:
+            # The point of the rail's straps nearest the corner; straps end
+            # a few um inside the core, where the mesh below them ends
+            best = None
+            for x0, y0, x1, y1 in boxes:
+                x = (x0 + x1) / 2
+                y = min(max(corner_y, y0), y1)
+                distance = max(abs(x - corner_x), abs(y - corner_y))
+                if best is None or distance < best[0]:
+                    best = (distance, (round(x, 3), round(y, 3)))
+            if best is None or best[0] > pitch / 2:
                 raise SystemExit(f"bumps: no {net} strap within half a pitch of corner ({corner_x}, {corner_y})")
-            points.append(point)
+            points.append(best[1])
         if not points:
             raise SystemExit(f"bumps: no feed point found on {net}")
         entries = ", ".join(f'["M9", {x}, {y}]' for x, y in sorted(set(points)))

@@ -29,15 +29,16 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Routed, the tree reached the flip-flops 252 to 277 ps after the clock pin
-# at SS, against the budget of 280 +/- 10 ps; one BUFx4 at the pin adds
-# about 20 ps to all of them (cts_repair.tcl). The latency at global route
-# read 30 ps higher than routed. Without wide-spaced trunks the spread at
+# No delay at the clock pin: the top's trunk reaches the middle band, and
+# the bank's internal latency sets how early the top must clock its pin. With
+# one BUFx4 at the pin for the first budget, the internal latency read
+# 255 ps, and the top clocked every sink late to meet it. The latency at
+# global route read 30 ps higher than routed. Without wide-spaced trunks the spread at
 # global route fell from 48 to 39 ps, since the trunks share M6 with the
 # busiest signal tracks.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_ROOT_DELAY             = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_DELAY             =
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

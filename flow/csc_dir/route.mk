@@ -29,13 +29,12 @@ export TNS_END_PERCENT              = 100
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Routed, the tree with one BUFx4 at the clock pin reached the registers 265
-# to 276 ps after it at SS (halfway between early and late arrival), against
-# the budget of 280 +/- 10 ps. Four RVT buffers at the pin (cts_repair.tcl)
-# bring them to 276 to 288 ps.
+# No delay at the clock pin. Four RVT buffers there had met the first
+# budget's 280 ps, and with them the internal latency read 306 ps, which the
+# top could only meet by clocking every other sink about 150 ps late.
 export CLOCK_WIRE_LAYER             = M5
 export CLOCK_PORT                   = clk
-export CLOCK_ROOT_DELAY             = BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CLOCK_ROOT_DELAY             =
 export CLOCK_MAX_SKEW               = 20
 export CLOCK_MAX_SLEW               = 60
 export CTS_ARGS                     = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

@@ -180,3 +180,19 @@ foreach stage {0 1 2 3} {
   port_fence lookup$stage [list $core_lx $low [expr {$bank_x - 2.0}] $high] u_lookup$stage.* lk${stage}_*
 }
 
+
+# ============================================================================
+# Clock divider
+# ============================================================================
+# The divider and the clock mux stand beside the clock hub, which the tree
+# step puts 6 um under the directory's middle, so that the divider can be
+# clocked from the trunk's end and clk_reg sinks come with the clk sinks.
+# Where placement left them, 240 um from the hub, clk_reg came 141 ps after
+# clk; moved there after placement, their unnamed gates stayed behind and
+# the divider's output took 320 ps.
+set directory [[$block findInst u_dir] getBBox]
+set hub_x     [microns [expr {([$directory xMin] + [$directory xMax]) / 2}]]
+set hub_y     [expr {[microns [$directory yMin]] - 6.0}]
+port_fence clock_divider \
+  [list [expr {$hub_x + 3.0}] [expr {$hub_y - 5.0}] [expr {$hub_x + 15.0}] [expr {$hub_y + 4.0}]] \
+  {u_clock_divider.* u_clock_mux.*} {}

@@ -88,6 +88,23 @@ foreach iterm [$port_net getITerms] {
 [$hub findITerm A]  connect $trunk
 [$hub findITerm Y]  connect $tree
 
+# The clock mux's clk input, which clocks the register block in shift mode,
+# takes clk from the trunk's end, as the divider does. As a sink of the hub's
+# tree it came at the tree's full latency, the register tree then added its
+# own, and shift mode padded every AXI4-Lite input by about 700 ps of hold
+# buffers.
+set mux_inputs 0
+foreach iterm [$tree getITerms] {
+  if {[[$iterm getInst] getName] eq "u_clock_mux.u_mux"} {
+    $iterm disconnect
+    $iterm connect $trunk
+    incr mux_inputs
+  }
+}
+if {$mux_inputs != 1} {
+  error "expected one clock mux input on clk, found $mux_inputs"
+}
+
 $root setLocation [expr {round($pin_x)}] [expr {round($pin_y + 2.0 * $dbu)}]
 $hub  setLocation $hub_x $hub_y
 foreach inst [list $root $hub] {
@@ -95,17 +112,6 @@ foreach inst [list $root $hub] {
   $inst setDoNotTouch 1
 }
 
-# The divider and the clock mux stand beside the hub, so that the divider
-# can be clocked from the trunk's end and clk_reg sinks come with the clk
-# sinks. Where placement left them, 240 um from the hub, clk_reg came
-# 141 ps after clk.
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match u_clock_divider.* [$inst getName]] || [string match u_clock_mux.* [$inst getName]]} {
-    $inst setLocation [expr {$hub_x + round((4.0 + 1.5 * $count) * $dbu)}] $hub_y
-    incr count
-  }
-}
 global_connect
 detailed_placement
 puts [format "Clock trunk: root at (%.1f, %.1f), hub at (%.1f, %.1f)" \

@@ -337,17 +337,18 @@ puts [format "Shift-mode hold repair: %.1f um2 added to %.1f um2" \
         [expr {$area_after - $area_before}] $area_before]
 
 # Scan link out of the divider
-# The divider's flip-flop is clocked on an early tap, about 230 ps before
-# the next flip-flop of its chain, and hold repair leaves the link as it is
-# because the same net carries the register clock. Buffers in front of the
-# scan input alone give it the delay, and are kept from later repairs.
+# The divider's flip-flop is clocked from the trunk, about 400 ps at SS
+# before the next flip-flop of its chain, and hold repair leaves the link as
+# it is because the same net carries the register clock. Buffers in front
+# of the scan input alone give it the delay (up to 60, about 13 ps each at
+# FF), and are kept from later repairs.
 foreach clock_pin [dict get [clock_sink_groups] divider] {
   set output [get_pins -of_objects [$clock_pin instance] -filter "direction == output"]
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
     if {[lindex [split [get_full_name $load] /] end] ne "SI"} continue
     set count 0
     while {[get_property $load slack_min] < $::env(SCAN_HOLD_SLACK_MARGIN)} {
-      if {$count == 30} {
+      if {$count == 60} {
         error "scan link [get_full_name $load]: hold still [get_property $load slack_min] ps after $count buffers"
       }
       set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -load_pins $load \
