@@ -105,7 +105,7 @@ signoff:
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases" \
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck xcheck-bad" \
 	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
 	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
 	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top" \
@@ -115,12 +115,36 @@ signoff:
 # Four-state check of the control outputs after reset
 # ----------------------------------------------------------------------------
 XCHECK_SEEDS ?= 1 2 3
+# A copy of the RTL whose memory link FIFO read pointer has no reset
+XCHECK_BAD   := xcheck_no_read_pointer_reset
+
+.PHONY: xcheck-bad
 
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	@for seed in $(XCHECK_SEEDS); do \
-	  ( $(call four_state_simulation,tb/xcheck.f,csc_xcheck_tb,$$seed,$(BUILD)/xcheck/seed$$seed.log) ) || exit 1; \
+	  log=$(BUILD)/xcheck/seed$$seed.log; \
+	  $(call four_state_run,tb/xcheck.f,csc_xcheck_tb,$$seed,$$log); status=$$?; \
+	  tail -3 $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $$log; then \
+	    echo "xcheck: FAIL on seed $$seed (exit $$status, log $$log)"; exit 1; \
+	  fi; \
 	done
+
+# Passes only where the copy fails with unknown control outputs
+xcheck-bad:
+	@copy=$(BUILD)/xcheck/$(XCHECK_BAD); \
+	rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	if ! patch -s -p1 -d $$copy < tests/cases/$(XCHECK_BAD).patch; then \
+	  echo "$(XCHECK_BAD): the patch did not apply"; exit 1; \
+	fi; \
+	( cd $$copy && $(call four_state_run,tb/xcheck.f,csc_xcheck_tb,1,run.log) ); status=$$?; \
+	grep "XCHECK FAIL" $$copy/run.log; \
+	if [ $$status -ne 0 ] && grep -q "XCHECK FAIL: control outputs unknown" $$copy/run.log; then \
+	  echo "$(XCHECK_BAD): failed as it must"; \
+	else \
+	  echo "$(XCHECK_BAD): FAIL, the check did not fail on this copy (exit $$status, log $$copy/run.log)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reset crossings: one domain reset alone while the other runs
