@@ -41,7 +41,7 @@ model: $(MODELS)
 # ----------------------------------------------------------------------------
 # Sign-off checks of the sources
 # ----------------------------------------------------------------------------
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-quick:
 	@for level in $(LEVELS); do \
@@ -60,34 +60,53 @@ bumps: $(BUILD)/flow/csc_top/place/csc_top.def
 # ----------------------------------------------------------------------------
 # Checks run on every landing
 # ----------------------------------------------------------------------------
-CI_DIR := $(BUILD)/ci
+# Steps run side by side on CI_CORES cores, each on the thread count after
+# its name. Synthesis, the bank's placement and its equivalence take the
+# layout tools' own count (FLOW_THREADS), which is part of the placement's
+# inputs: another count would lay the bank out anew and unlike the recorded
+# layouts. The placement of the directory and the top, their views and scan
+# shift on the placed netlists run in make signoff.
+CI_DIR           := $(BUILD)/ci
+CI_CORES         ?= 15
+CI_SOURCE_j_csc_top  ?= 6
+CI_SOURCE_j_csc_bank ?= 2
+CI_SOURCE_j_csc_dir  ?= 1
+CI_EARLY_j       ?= 2
+
+# $(call ci_sources,LEVEL)
+ci_sources = sources-$(1):$(CI_SOURCE_j_$(1))=signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) \
+               -j $(CI_SOURCE_j_$(1)) --out $(BUILD)/signoff/$(1).ci
+
+# $(call ci_early,LEVEL,DATABASE,AFTER)
+ci_early = early-$(1):$(CI_EARLY_j):$(3)=signoff run signoff/$(1).toml --early $(2) -j $(CI_EARLY_j) \
+             --out $(BUILD)/signoff/$(1).early
 
 ci:
-	scripts/run_checks.sh $(CI_DIR) \
-	  "sources-csc_top=signoff run signoff/csc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_top.ci" \
-	  "sources-csc_bank=signoff run signoff/csc_bank.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_bank.ci" \
-	  "sources-csc_dir=signoff run signoff/csc_dir.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_dir.ci" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "flat-cases=$(MAKE) --no-print-directory flat-timing-cases" \
-	  "synthesis=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
-	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
-	  "placement-csc_dir=$(MAKE) --no-print-directory place-csc_dir" \
-	  "placement-csc_top=$(MAKE) --no-print-directory place-csc_top" \
-	  "equivalence-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
-	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics layout-metrics-cases" \
-	  "scan-shift=$(MAKE) --no-print-directory scan-shift scan-shift-cut" \
-	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def -j $(THREADS) --out $(BUILD)/signoff/csc_bank.early" \
-	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early" \
-	  "views=$(MAKE) --no-print-directory views-csc_bank views-csc_dir" \
-	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early"
+	scripts/run_checks.sh --cores $(CI_CORES) $(CI_DIR) \
+	  "synthesis:$(FLOW_THREADS)=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
+	  "$(call ci_sources,csc_top)" \
+	  "$(call ci_sources,csc_bank)" \
+	  "$(call ci_sources,csc_dir)" \
+	  "placement-csc_bank:$(FLOW_THREADS):synthesis=$(MAKE) --no-print-directory place-csc_bank" \
+	  "xcheck:1=$(MAKE) --no-print-directory xcheck xcheck-bad" \
+	  "reset-crossing:1=$(MAKE) --no-print-directory reset-crossing" \
+	  "reset-crossing-bad:1=$(MAKE) --no-print-directory reset-crossing-bad" \
+	  "flat-timing-cases:1=$(MAKE) --no-print-directory flat-timing-cases" \
+	  "layout-metrics-cases:1=$(MAKE) --no-print-directory layout-metrics-cases" \
+	  "equivalence-csc_bank:$(FLOW_THREADS):placement-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
+	  "floorplan-csc_bank:1:placement-csc_bank=$(MAKE) --no-print-directory check-floorplan-csc_bank" \
+	  "layout-metrics-csc_bank:1:placement-csc_bank=$(MAKE) --no-print-directory layout-metrics LEVELS=csc_bank" \
+	  "$(call ci_early,csc_bank,$(BUILD)/flow/csc_bank/place/csc_bank.def,placement-csc_bank)" \
+	  "$(call ci_early,csc_dir,$(BUILD)/flow/csc_dir/synth/csc_dir.v,synthesis)" \
+	  "$(call ci_early,csc_top,$(BUILD)/flow/csc_top/synth/csc_top.v,synthesis)"
 
 # ----------------------------------------------------------------------------
 # Every level to GDS, sign-off and the project's own checks
 # ----------------------------------------------------------------------------
-# The partitions are routed first, the top reads their routed views, and the
-# whole sign-off runs one level at a time. Each step runs even after a
-# failure, and the last line counts them.
+# The placed levels come first, with the checks that make ci leaves to this
+# target. The partitions are then routed, the top reads their routed views,
+# and the whole sign-off runs one level at a time. Each step runs even after
+# a failure, and the last line counts them.
 SIGNOFF_DIR   := $(BUILD)/signoff_all
 ROUTED_DEFS    = LAYOUT_DEF_csc_bank=$(csc_bank_FINAL_DIR)/csc_bank.def \
                  LAYOUT_DEF_csc_dir=$(csc_dir_FINAL_DIR)/csc_dir.def \
@@ -99,6 +118,12 @@ ROUTED_NETLISTS = SCAN_NETLIST_csc_bank=$(csc_bank_ROUTE_RESULTS)/6_final.v \
 .PHONY: signoff
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_DIR) \
+	  "placement=$(MAKE) --no-print-directory place-csc_bank place-csc_dir views-csc_bank views-csc_dir place-csc_top" \
+	  "placed-floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
+	  "placed-layout-metrics=$(MAKE) --no-print-directory layout-metrics" \
+	  "placed-scan-shift=$(MAKE) --no-print-directory scan-shift scan-shift-cut" \
+	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early_placed" \
+	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early_placed" \
 	  "layout-csc_bank=$(MAKE) --no-print-directory final-csc_bank routed-views-csc_bank" \
 	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
 	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
