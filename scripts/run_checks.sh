@@ -5,10 +5,12 @@
 # Usage: run_checks.sh [--cores N] LOG_DIR STEP [STEP ...]
 # A step is NAME=COMMAND or NAME:THREADS[:AFTER,AFTER...]=COMMAND. Steps
 # start in the order given, each once the steps it comes after have passed
-# and its threads fit into the cores left. A step without a thread count
-# takes every core, so such steps run one at a time. A step that comes after
-# a failed one is not run and counts as failed. The last line is the usual
-# 'N passed, N failed' summary, and the exit code is 1 if any check failed.
+# and its threads fit into the cores left. A later step never starts ahead
+# of an earlier one that is ready and waits for cores. A step without a
+# thread count takes every core, so such steps run one at a time. A step
+# that comes after a failed one is not run and counts as failed. The last
+# line is the usual 'N passed, N failed' summary, and the exit code is 1 if
+# any check failed.
 
 cores=$(nproc)
 if [ "$1" = "--cores" ]; then
@@ -72,7 +74,11 @@ finish() {
     if [ "$result" = FAIL ]; then
       tail -25 "$log_dir/$name.log"
     fi
-    grep -E '^(SIGNOFF|PASS|FAIL|OPEN) ' "$log_dir/$name.log" | tail -8
+    if grep -q '^SIGNOFF ' "$log_dir/$name.log"; then
+      grep -E '^(SIGNOFF|PASS|FAIL|OPEN) ' "$log_dir/$name.log" | tail -8
+    elif [ "$result" = PASS ]; then
+      tail -2 "$log_dir/$name.log"
+    fi
   fi
   echo "=== $name: $result in $(( $(date +%s) - ${started[$name]:-$(date +%s)} )) s"
 }
@@ -89,7 +95,11 @@ while :; do
         *) ready=0 ;;
       esac
     done
-    if [ $ready -eq 1 ] && [ "${threads[$name]}" -le $free ]; then
+    # A ready step that does not fit holds back every step after it
+    if [ $ready -eq 1 ] && [ "${threads[$name]}" -gt $free ]; then
+      break
+    fi
+    if [ $ready -eq 1 ]; then
       free=$((free - threads[$name]))
       state[$name]=running
       started[$name]=$(date +%s)
