@@ -61,44 +61,52 @@ bumps: $(BUILD)/flow/csc_top/place/csc_top.def
 # Checks run on every landing
 # ----------------------------------------------------------------------------
 # Steps run side by side on CI_CORES cores, each on the thread count after
-# its name. Synthesis, the bank's placement and its equivalence take the
-# layout tools' own count (FLOW_THREADS), which is part of the placement's
-# inputs: another count would lay the bank out anew and unlike the recorded
-# layouts. The placement of the directory and the top, their views and scan
-# shift on the placed netlists run in make signoff.
-CI_DIR           := $(BUILD)/ci
-CI_CORES         ?= 15
-CI_SOURCE_j_csc_top  ?= 6
+# its name. The source checks of the top, which take longest, get the most
+# threads. The layout steps share four cores: synthesis, the bank's
+# placement and its equivalence, then the early checks and the quick checks.
+# The placement of the directory and the top, their views and scan shift on
+# the placed netlists run in make signoff.
+CI_DIR               := $(BUILD)/ci
+CI_CORES             ?= 15
+CI_SOURCE_j_csc_top  ?= 7
 CI_SOURCE_j_csc_bank ?= 2
-CI_SOURCE_j_csc_dir  ?= 1
-CI_EARLY_j       ?= 2
+CI_SOURCE_j_csc_dir  ?= 2
+CI_EARLY_j_csc_bank  ?= 4
+CI_EARLY_j_csc_dir   ?= 2
+CI_EARLY_j_csc_top   ?= 2
+
+# The layout tools' thread count is part of the placement's inputs, so every
+# step that reads the placed bank is given the same count. It differs from
+# the default of make place-csc_bank, whose layout is then made anew.
+CI_FLOW_THREADS      ?= 4
+CI_MAKE               = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS)
 
 # $(call ci_sources,LEVEL)
 ci_sources = sources-$(1):$(CI_SOURCE_j_$(1))=signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) \
                -j $(CI_SOURCE_j_$(1)) --out $(BUILD)/signoff/$(1).ci
 
 # $(call ci_early,LEVEL,DATABASE,AFTER)
-ci_early = early-$(1):$(CI_EARLY_j):$(3)=signoff run signoff/$(1).toml --early $(2) -j $(CI_EARLY_j) \
-             --out $(BUILD)/signoff/$(1).early
+ci_early = early-$(1):$(CI_EARLY_j_$(1)):$(3)=signoff run signoff/$(1).toml --early $(2) \
+             -j $(CI_EARLY_j_$(1)) --out $(BUILD)/signoff/$(1).early
 
 ci:
 	scripts/run_checks.sh --cores $(CI_CORES) $(CI_DIR) \
-	  "synthesis:$(FLOW_THREADS)=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
 	  "$(call ci_sources,csc_top)" \
 	  "$(call ci_sources,csc_bank)" \
 	  "$(call ci_sources,csc_dir)" \
-	  "placement-csc_bank:$(FLOW_THREADS):synthesis=$(MAKE) --no-print-directory place-csc_bank" \
-	  "xcheck:1=$(MAKE) --no-print-directory xcheck xcheck-bad" \
-	  "reset-crossing:1=$(MAKE) --no-print-directory reset-crossing" \
-	  "reset-crossing-bad:1=$(MAKE) --no-print-directory reset-crossing-bad" \
-	  "flat-timing-cases:1=$(MAKE) --no-print-directory flat-timing-cases" \
-	  "layout-metrics-cases:1=$(MAKE) --no-print-directory layout-metrics-cases" \
-	  "equivalence-csc_bank:$(FLOW_THREADS):placement-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
-	  "floorplan-csc_bank:1:placement-csc_bank=$(MAKE) --no-print-directory check-floorplan-csc_bank" \
-	  "layout-metrics-csc_bank:1:placement-csc_bank=$(MAKE) --no-print-directory layout-metrics LEVELS=csc_bank" \
+	  "synthesis:$(CI_FLOW_THREADS)=$(CI_MAKE) synth-csc_bank synth-csc_dir synth-csc_top" \
+	  "placement-csc_bank:$(CI_FLOW_THREADS):synthesis=$(CI_MAKE) place-csc_bank" \
+	  "equivalence-csc_bank:$(CI_FLOW_THREADS):placement-csc_bank=$(CI_MAKE) equivalence-bank-placed" \
 	  "$(call ci_early,csc_bank,$(BUILD)/flow/csc_bank/place/csc_bank.def,placement-csc_bank)" \
 	  "$(call ci_early,csc_dir,$(BUILD)/flow/csc_dir/synth/csc_dir.v,synthesis)" \
-	  "$(call ci_early,csc_top,$(BUILD)/flow/csc_top/synth/csc_top.v,synthesis)"
+	  "$(call ci_early,csc_top,$(BUILD)/flow/csc_top/synth/csc_top.v,synthesis)" \
+	  "floorplan-csc_bank:1:placement-csc_bank=$(CI_MAKE) check-floorplan-csc_bank" \
+	  "layout-metrics-csc_bank:1:placement-csc_bank=$(CI_MAKE) layout-metrics LEVELS=csc_bank" \
+	  "xcheck:1=$(CI_MAKE) xcheck xcheck-bad" \
+	  "reset-crossing:1=$(CI_MAKE) reset-crossing" \
+	  "reset-crossing-bad:1=$(CI_MAKE) reset-crossing-bad" \
+	  "flat-timing-cases:1=$(CI_MAKE) flat-timing-cases" \
+	  "layout-metrics-cases:1=$(CI_MAKE) layout-metrics-cases"
 
 # ----------------------------------------------------------------------------
 # Every level to GDS, sign-off and the project's own checks
