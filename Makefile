@@ -61,16 +61,18 @@ bumps: $(BUILD)/flow/csc_top/place/csc_top.def
 # Checks run on every landing
 # ----------------------------------------------------------------------------
 # Steps run side by side on CI_CORES cores, each on the thread count after
-# its name. The source checks of the top, which take longest, get the most
-# threads. The layout steps share four cores: synthesis, the bank's
-# placement and its equivalence, then the early checks and the quick checks.
+# its name. Every level's source checks build and run the whole testbench,
+# so the bank and the directory take nearly as long as the top, which gets
+# two threads more for its larger mutant proofs. The layout steps share four
+# cores: synthesis, the bank's placement and its equivalence, then the early
+# checks and the quick checks.
 # The placement of the directory and the top, their views and scan shift on
 # the placed netlists run in make signoff.
 CI_DIR               := $(BUILD)/ci
 CI_CORES             ?= 15
-CI_SOURCE_j_csc_top  ?= 7
-CI_SOURCE_j_csc_bank ?= 2
-CI_SOURCE_j_csc_dir  ?= 2
+CI_SOURCE_j_csc_top  ?= 5
+CI_SOURCE_j_csc_bank ?= 3
+CI_SOURCE_j_csc_dir  ?= 3
 CI_EARLY_j_csc_bank  ?= 4
 CI_EARLY_j_csc_dir   ?= 2
 CI_EARLY_j_csc_top   ?= 2
