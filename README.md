@@ -75,20 +75,49 @@ in `runs/` (table of runs in `runs/README.rst`).
 
 ## Building and checking
 
-The test command of continuous integration is `make ci` (run by `.ci/run`).
-It runs the sign-off command's source checks (lock, design, bench and mutants)
-at every level, the four-state reset check, synthesis and placement of every
-level, the equivalence check of the placed stage bank, the floorplan check,
-the layout metrics and the scan shift simulation of every level (each with its
-failing inputs), sign-off's early constraint checks on every placed level and
-the partitions' placed views, and ends with a `N passed, N failed` line.
+The test command of continuous integration is `make ci`, which `.ci/run`
+calls on a clean checkout. Its steps run side by side on the machine's 15
+cores, each on a fixed thread count, and the last line is `N passed, N
+failed`. A step whose input step failed is not run and counts as failed. The
+steps and their thread counts are listed in the table below.
+
+| Step | Threads | Checks |
+|---|---|---|
+| `sources-csc_top`, `-csc_bank`, `-csc_dir` | 5, 3, 3 | sign-off's lock, design, bench, mutants and coverage checks of each level |
+| `synthesis`, `placement-csc_bank` | 4 | synthesis of every level, then the stage bank's floorplan and placement |
+| `equivalence-csc_bank` | 4 | the placed stage bank proved equal to its RTL |
+| `early-csc_bank`, `-csc_dir`, `-csc_top` | 4, 2, 2 | sign-off's early constraint and tap checks, the bank on its placed DEF, the directory and the top on their synthesized netlists |
+| `floorplan-csc_bank`, `layout-metrics-csc_bank` | 1 each | the floorplan and scan targets and the layout metrics of the placed bank |
+| `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases` | 1 each | the four-state reset check, the reset crossing test and the flat timing and layout metrics summaries, each with the bad inputs that must fail |
+
+On commit 97f597f, `.ci/run` on a clean clone with an empty HOME took 1,344 s
+(22.4 minutes) and ended `13 passed, 3 failed`, while other layout and
+sign-off runs kept the machine's load between 7 and 28. The three failures
+are the source checks of every level. The testbench fails core_reset at four
+miss entries (16 of 22 fill requests made), so the mutant and coverage checks
+end in an error without a result. The testbench's fix (commit 26fd20e) is not
+merged here. With it merged into a clone of 731c24b (the top on 7 threads,
+the other levels on 2), the top's source checks passed in 1,682 s with the
+mutant bar open as listed, and the bank's and the directory's had not
+finished after 28 minutes, so a landing whose testbench passes takes longer
+than 22 minutes. Before these changes the steps ran one after another, and
+the logs of one `.ci/run` at commit 4746d64 span 36 minutes.
+
+The layout steps of `make ci` run on four threads (`CI_FLOW_THREADS`) instead
+of the default six, so the bank that it places is not the one that
+`make place-csc_bank` lays out. The top's early check reads the synthesized
+netlist without views of the partitions, so the paths into and out of them
+are not judged there. The placement of the directory and the top, the
+partitions' placed views, the floorplan checks and layout metrics of the
+placed directory and top, scan shift on the placed netlists and the early
+checks of the placed directory and top run in `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above |
-| `make signoff` | every level routed to GDS, flat timing, the project's checks on the routed layouts, the whole sign-off of each level and the top's own drop check |
+| `make ci` | the landing checks above, side by side on `CI_CORES` cores (15) |
+| `make signoff` | every level placed with the checks that `make ci` leaves out (placed views, floorplan checks, layout metrics, scan shift and the early checks of the placed directory and top), then every level routed to GDS, flat timing, the project's checks on the routed layouts, the whole sign-off of each level and the top's own drop check |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
-| `make xcheck` | four-state simulation: every control output known after reset |
+| `make xcheck`, `make xcheck-bad` | four-state simulation: every control output known after reset; the same on a copy whose memory link FIFO read pointer has no reset, which must fail |
 | `make reset-crossing` | four-state simulation of each reset alone at ten offsets around a clk_reg edge, the crossing registers of the domain being reset forced to X or their complement: the running domain must stay known and unchanged |
 | `make reset-crossing-bad` | the same test on copies of the RTL without one block each, every copy failing the cases of its reset |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of csc_bank, csc_dir or csc_top |
