@@ -44,7 +44,7 @@ model: $(MODELS)
 # ----------------------------------------------------------------------------
 # Sign-off checks of the sources
 # ----------------------------------------------------------------------------
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-quick:
 	@for level in $(LEVELS); do \
@@ -63,34 +63,63 @@ bumps: $(BUILD)/flow/csc_top/place/csc_top.def
 # ----------------------------------------------------------------------------
 # Checks run on every landing
 # ----------------------------------------------------------------------------
-CI_DIR := $(BUILD)/ci
+# Steps run side by side on CI_CORES cores, each on the thread count after
+# its name. Every level's source checks build and run the whole testbench,
+# so the bank and the directory take nearly as long as the top, which gets
+# two threads more for its larger mutant proofs. The layout steps share four
+# cores: synthesis, the bank's placement and its equivalence, then the early
+# checks and the quick checks.
+# The placement of the directory and the top, their views and scan shift on
+# the placed netlists run in make signoff.
+CI_DIR               := $(BUILD)/ci
+CI_CORES             ?= 15
+CI_SOURCE_j_csc_top  ?= 5
+CI_SOURCE_j_csc_bank ?= 3
+CI_SOURCE_j_csc_dir  ?= 3
+CI_EARLY_j_csc_bank  ?= 4
+CI_EARLY_j_csc_dir   ?= 2
+CI_EARLY_j_csc_top   ?= 2
+
+# The layout tools' thread count is part of the placement's inputs, so every
+# step that reads the placed bank is given the same count. It differs from
+# the default of make place-csc_bank, whose layout is then made anew.
+CI_FLOW_THREADS      ?= 4
+CI_MAKE               = $(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS)
+
+# $(call ci_sources,LEVEL)
+ci_sources = sources-$(1):$(CI_SOURCE_j_$(1))=signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) \
+               -j $(CI_SOURCE_j_$(1)) --out $(BUILD)/signoff/$(1).ci
+
+# $(call ci_early,LEVEL,DATABASE,AFTER)
+ci_early = early-$(1):$(CI_EARLY_j_$(1)):$(3)=signoff run signoff/$(1).toml --early $(2) \
+             -j $(CI_EARLY_j_$(1)) --out $(BUILD)/signoff/$(1).early
 
 ci:
-	scripts/run_checks.sh $(CI_DIR) \
-	  "sources-csc_top=signoff run signoff/csc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_top.ci" \
-	  "sources-csc_bank=signoff run signoff/csc_bank.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_bank.ci" \
-	  "sources-csc_dir=signoff run signoff/csc_dir.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/csc_dir.ci" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
-	  "flat-cases=$(MAKE) --no-print-directory flat-timing-cases" \
-	  "synthesis=$(MAKE) --no-print-directory synth-csc_bank synth-csc_dir synth-csc_top" \
-	  "placement-csc_bank=$(MAKE) --no-print-directory place-csc_bank" \
-	  "placement-csc_dir=$(MAKE) --no-print-directory place-csc_dir" \
-	  "placement-csc_top=$(MAKE) --no-print-directory place-csc_top" \
-	  "equivalence-csc_bank=$(MAKE) --no-print-directory equivalence-bank-placed" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
-	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics layout-metrics-cases" \
-	  "scan-shift=$(MAKE) --no-print-directory scan-shift scan-shift-cut" \
-	  "early-csc_bank=signoff run signoff/csc_bank.toml --early $(BUILD)/flow/csc_bank/place/csc_bank.def -j $(THREADS) --out $(BUILD)/signoff/csc_bank.early" \
-	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early" \
-	  "views=$(MAKE) --no-print-directory views-csc_bank views-csc_dir" \
-	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early"
+	scripts/run_checks.sh --cores $(CI_CORES) $(CI_DIR) \
+	  "$(call ci_sources,csc_top)" \
+	  "$(call ci_sources,csc_bank)" \
+	  "$(call ci_sources,csc_dir)" \
+	  "synthesis:$(CI_FLOW_THREADS)=$(CI_MAKE) synth-csc_bank synth-csc_dir synth-csc_top" \
+	  "placement-csc_bank:$(CI_FLOW_THREADS):synthesis=$(CI_MAKE) place-csc_bank" \
+	  "equivalence-csc_bank:$(CI_FLOW_THREADS):placement-csc_bank=$(CI_MAKE) equivalence-bank-placed" \
+	  "$(call ci_early,csc_bank,$(BUILD)/flow/csc_bank/place/csc_bank.def,placement-csc_bank)" \
+	  "$(call ci_early,csc_dir,$(BUILD)/flow/csc_dir/synth/csc_dir.v,synthesis)" \
+	  "$(call ci_early,csc_top,$(BUILD)/flow/csc_top/synth/csc_top.v,synthesis)" \
+	  "floorplan-csc_bank:1:placement-csc_bank=$(CI_MAKE) check-floorplan-csc_bank" \
+	  "layout-metrics-csc_bank:1:placement-csc_bank=$(CI_MAKE) layout-metrics LEVELS=csc_bank" \
+	  "xcheck:1=$(CI_MAKE) xcheck xcheck-bad" \
+	  "reset-crossing:1=$(CI_MAKE) reset-crossing" \
+	  "reset-crossing-bad:1=$(CI_MAKE) reset-crossing-bad" \
+	  "flat-timing-cases:1=$(CI_MAKE) flat-timing-cases" \
+	  "layout-metrics-cases:1=$(CI_MAKE) layout-metrics-cases"
 
 # ----------------------------------------------------------------------------
 # Every level to GDS, sign-off and the project's own checks
 # ----------------------------------------------------------------------------
-# The partitions are routed first, the top reads their routed views, and the
-# whole sign-off runs one level at a time. Each step runs even after a
-# failure, and the last line counts them.
+# The placed levels come first, with the checks that make ci leaves to this
+# target. The partitions are then routed, the top reads their routed views,
+# and the whole sign-off runs one level at a time. Each step runs even after
+# a failure, and the last line counts them.
 SIGNOFF_DIR   := $(BUILD)/signoff_all
 ROUTED_DEFS    = LAYOUT_DEF_csc_bank=$(csc_bank_FINAL_DIR)/csc_bank.def \
                  LAYOUT_DEF_csc_dir=$(csc_dir_FINAL_DIR)/csc_dir.def \
@@ -102,13 +131,19 @@ ROUTED_NETLISTS = SCAN_NETLIST_csc_bank=$(csc_bank_ROUTE_RESULTS)/6_final.v \
 .PHONY: signoff
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_DIR) \
+	  "placement=$(MAKE) --no-print-directory place-csc_bank place-csc_dir views-csc_bank views-csc_dir place-csc_top" \
+	  "placed-floorplan=$(MAKE) --no-print-directory check-floorplan-csc_bank check-floorplan-csc_dir check-floorplan-csc_top" \
+	  "placed-layout-metrics=$(MAKE) --no-print-directory layout-metrics" \
+	  "placed-scan-shift=$(MAKE) --no-print-directory scan-shift scan-shift-cut" \
+	  "early-csc_dir=signoff run signoff/csc_dir.toml --early $(BUILD)/flow/csc_dir/place/csc_dir.def -j $(THREADS) --out $(BUILD)/signoff/csc_dir.early_placed" \
+	  "early-csc_top=signoff run signoff/csc_top.toml --early $(BUILD)/flow/csc_top/place/csc_top.def -j $(THREADS) --out $(BUILD)/signoff/csc_top.early_placed" \
 	  "layout-csc_bank=$(MAKE) --no-print-directory final-csc_bank routed-views-csc_bank" \
 	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
 	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases" \
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
-	  "xcheck=$(MAKE) --no-print-directory xcheck" \
+	  "xcheck=$(MAKE) --no-print-directory xcheck xcheck-bad" \
 	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
 	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
 	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top" \
@@ -118,12 +153,36 @@ signoff:
 # Four-state check of the control outputs after reset
 # ----------------------------------------------------------------------------
 XCHECK_SEEDS ?= 1 2 3
+# A copy of the RTL whose memory link FIFO read pointer has no reset
+XCHECK_BAD   := xcheck_no_read_pointer_reset
+
+.PHONY: xcheck-bad
 
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	@for seed in $(XCHECK_SEEDS); do \
-	  ( $(call four_state_simulation,tb/xcheck.f,csc_xcheck_tb,$$seed,$(BUILD)/xcheck/seed$$seed.log) ) || exit 1; \
+	  log=$(BUILD)/xcheck/seed$$seed.log; \
+	  $(call four_state_run,tb/xcheck.f,csc_xcheck_tb,$$seed,$$log); status=$$?; \
+	  tail -3 $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $$log; then \
+	    echo "xcheck: FAIL on seed $$seed (exit $$status, log $$log)"; exit 1; \
+	  fi; \
 	done
+
+# Passes only where the copy fails with unknown control outputs
+xcheck-bad:
+	@copy=$(BUILD)/xcheck/$(XCHECK_BAD); \
+	rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	if ! patch -s -p1 -d $$copy < tests/cases/$(XCHECK_BAD).patch; then \
+	  echo "$(XCHECK_BAD): the patch did not apply"; exit 1; \
+	fi; \
+	( cd $$copy && $(call four_state_run,tb/xcheck.f,csc_xcheck_tb,1,run.log) ); status=$$?; \
+	grep "XCHECK FAIL" $$copy/run.log; \
+	if [ $$status -ne 0 ] && grep -q "XCHECK FAIL: control outputs unknown" $$copy/run.log; then \
+	  echo "$(XCHECK_BAD): failed as it must"; \
+	else \
+	  echo "$(XCHECK_BAD): FAIL, the check did not fail on this copy (exit $$status, log $$copy/run.log)"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reset crossings: one domain reset alone while the other runs
