@@ -144,6 +144,8 @@ signoff:
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck xcheck-bad" \
+	  "reset-crossing=$(MAKE) --no-print-directory reset-crossing reset-crossing-bad" \
+	  "views=$(MAKE) --no-print-directory views views-check-bad" \
 	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
 	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
 	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top" \
