@@ -7,8 +7,10 @@ Hillock-CSC design review
 
 The findings below come from two reviews of the plan, made before design work
 from the requirements and the plan alone, and each was shown with a failing
-case. DR-01 to DR-14 come from the first review and DR-15 to DR-20 from the
-second. The fix column gives the fix as built. A finding is closed only when
+case. DR-01 to DR-14 come from the first review, DR-15 to DR-20 from the
+second, and DR-21 to DR-23 from the review of the stacked floorplan, which a
+reviewer who had no part in it worked through with the requirements, the
+plan and the first full pass's measured floorplan. The fix column gives the fix as built. A finding is closed only when
 every test or run that covers it exists and passes, and it stays open
 otherwise. Bench runs are named by their plusarg (+test=NAME), and the models
 are the protocol and pipeline Murphi models.
@@ -109,6 +111,24 @@ DR-20  After a core reset alone the core's      high     The core's copies are r
        copies of CTRL and SHARE return to reset          registers after the release, before any    while CTRL.ENABLE is 0) and
        values while the registers still show             lookup port opens.                         +test=reg_reset (SHARE changed
        the values software wrote.                                                                   before the reset)
+DR-21  The fill beat enters west and the        high     The middle band holds a 12 um logic row    global route of the top with     @S21@
+       staging macros stand east of the                  above and below the directory, and the     overflow 0 before detailed
+       directory, which blocks M1 to M6, so              fill flow runs east-west there on M2, M4   routing, the floorplan check of
+       about 580 nets of one 512-bit flow must           and M6.                                    the channels
+       pass it. One 12 um channel has about 350
+       usable M4 and M6 tracks.
+DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock pin to a hub in the make layout-metrics on the       @S22@
+       inputs by about 80 ps (the 5% derates             band and no root delay at any level take   routed top: hold buffers under
+       over the whole latency) and keep 30 ps            the mean clk arrival from 626.7 to 521.5   10% of cell area
+       in shift mode, which the new outline              ps, shift mode keeps the specification's 8
+       does not move.                                    ps, the top's chains are ordered by clock
+                                                         leaf after the tree, and the clock mux's
+                                                         shift input takes the trunk's end.
+DR-23  The first pass's worst top drop was      medium   Bumps placed again for the new die with a  sign-off ir at the partitions,   @S23@
+       16.64 mV at bank 3's south-west end, a            bump of each rail within half a pitch of   the top's drop check at the
+       die corner, 3.06% with the bank's own.            every corner (M9 straps symmetric across   corners of the new die
+       The revision puts bank 0 into the other           the core), and the bank's M5 straps every
+       west corner.                                      2.7 um.
 ====== ======================================== ======== ========================================== ================================ ======
 
 2 Status
@@ -218,18 +238,31 @@ older word later completed over the newer one. The update now replaces a
 pending word of its line as well, and the buffer takes the update after any
 pending word in the same cycle (the core_reset run passes).
 
-A third case outside the reviews is open, found by sign-off's netlist
-simulation from random starts and traced in the RTL. An owner update that
-reaches a reader bank in the cycle that the connection's fill is at L1
-patches the fill and also takes a pending-update entry. That entry's
-read-modify-write reads the row before the fill has written it, and a row
-whose random contents look like a single-bit error is counted as a
-corrected word (register ECC_CORR). The fill's own entry then overwrites the
-row, so the data stays correct; the count is wrong. The fix is to take no
-pending entry where the update patches an in-flight fill of the same set and
-way. It is listed in signoff/pending (csc_bank:gatesim).
+A third case outside the reviews was found by sign-off's netlist simulation
+from random starts and traced in the RTL. An owner update that reached a
+reader bank in the cycle that the connection's fill was at L1 patched the
+fill and also took a pending-update entry. That entry's read-modify-write
+read the row before the fill had written it, and a row whose random contents
+looked like a single-bit error was counted as a corrected word (register
+ECC_CORR). An update that meets an operation in L1 to L3 that will enter the
+whole line in the write buffer now takes an entry that waits for that buffer
+entry and never reads its macro (commit b1ae7a3). The netlist runs of the
+whole sign-off judge it (section 2).
 
-A fourth case outside the reviews is open. An update waits while any reader
-bank's dch_ready is low, which the directory does not bound, and no run
-measures the update latency while a reader's inbound queue is full
-(specification, section 2.2).
+A fourth case outside the reviews is partly mended. An update waited at a
+reader bank while that bank's own lookups kept its data macro busy, 17
+cycles from the owner's write at eight miss entries. A reader now holds its
+lookup port while two pending updates wait for their data macro
+(specification, section 2.3), and the listed pressure run asserts the
+11-cycle bound in every cycle. The owner writing 16 lines of one reader
+macro every cycle or every second cycle still takes 14 cycles (signoff/pending,
+update_latency_owner_stream), and an update still waits while a reader's
+dch_ready is low, which the directory does not bound.
+
+A fifth case outside the reviews is open, found by the testbench
+(+test=ecc +ecc_burst). Each bank reading twelve lines with two detected
+words each in a burst counts 64 of the 96 words in ECC_DET: a bank's
+three-bit backlog of detected words wraps. The interface specification
+requires every word to be counted. The listed ecc run reads six such lines
+a bank, which the banks count exactly, and the RTL is not changed in this
+pass.

@@ -683,48 +683,50 @@ master can align to the divided clock.
 9.2 Clock latency budget
 ------------------------
 
-The clock enters at the middle of the south edge (x = 177.3 um). The top's
-trunk runs to the vertical channel at mid-height (y = 266 um) and splits there
-into a north and a south branch of equal length, with taps at each partition's clock pin (the
-banks' on their east edges, the directory's on its west edge) and at the top's
-own regions. SRAM clock pins hang on the register tree of their level and have
-no tree of their own. The latency budget at SS is listed below for each
-partition and macro class.
+The clock enters at the middle of the south edge (x = 164.7 um). A root
+buffer (BUFx16f) at the pin drives one M7 trunk north over banks 3 and 2 to a
+hub buffer of the same cell in the band's south logic row, 6 um under the
+directory's middle, about 195 um from the pin. The tree is built from the
+hub, and it balances each partition's clock pin against the top's own
+flip-flops by the internal latency that the partition's timing view gives.
+The clock divider and the clock mux stand in a fence beside the hub and take
+clk from the trunk's end, so that the register tree (clk_reg, and clk in
+scan shift) starts where the clk tree does. The staging SRAMs hang on leaves
+of the clk tree, and SRAM clock pins inside the partitions on leaves of
+their level's tree. No delay is added at any clock root.
 
-============================= ============================== ================
-Segment                       Sinks                          Latency at SS
-============================= ============================== ================
-Top, clk port to partition    csc_bank and csc_dir clock     230 ± 10 ps
-clock pins and to the top's   pins, top region taps
-region taps
-csc_bank, clock pin to sinks  flip-flops, fakeram_256x64,    280 ± 10 ps
+The budget at SS, and the figures of the route stages' reports of the
+stacked floorplan, are listed below (top after its tree at commit 4ecf11a,
+partitions routed at the same commit, latencies halfway between early and
+late arrival, no derates).
+
+============================= ============================== ============== ==================
+Segment                       Sinks                          Budget at SS   Route stages
+============================= ============================== ============== ==================
+Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
+Top, clk port to partition    csc_bank and csc_dir clock     270 to 370 ps  283.7 to 354.8 ps
+clock pins                    pins
+csc_bank, clock pin to sinks  flip-flops, fakeram_256x64,    170 to 240 ps  172.1 to 226.3 ps
                               fakeram_256x128
-csc_dir, clock pin to sinks   flip-flops, fakeram_256x128    280 ± 10 ps
-csc_top, region tap to sinks  flip-flops, fakeram7_64x256    280 ± 10 ps
-Every clk sink                                               500 to 540 ps
-clk_reg: early tap, divider   clk_reg flip-flops             500 to 540 ps
-and clock mux (at most
-370 ps), tree (at most
-170 ps)
-============================= ============================== ================
+csc_dir, clock pin to sinks   flip-flops, fakeram_256x128    140 to 190 ps  150.9 to 176.7 ps
+csc_top, clk port to sinks    flip-flops, fakeram7_64x256    500 to 560 ps  509.5 to 552.1 ps
+Every clk sink                                               500 to 580 ps  501.9 to 554.8 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 564.3 to 569.4 ps
+trunk's end, mux and tree
+============================= ============================== ============== ==================
 
-Every clk sink lies between 500 and 540 ps against the specification's limit
-of 595 ps, and every clk_reg sink against its limit of 714 ps. The budget was
-set for the first estimate of the outline. The recomputed outline lengthens
-the trunk from about 260 um to about 360 um (Manhattan, from the clock pin to
-the split), and no clock tree has been built yet, so the 230 ps share to the
-partition pins is still to be checked by the first clock tree run. The divider sits
-in the north band on an early tap. Keeping clk_reg sinks in the same window as
-clk sinks lets the register outputs be retimed into clk without skew of their
-own.
-
-The specification's skew limit is 100 ps, measured flat across the core domain
-with the port registers included. The budget's window is 40 ps, and the other
-60 ps are kept for the difference between a partition's timing model and its
-routed tree. The top's tree is balanced to the internal latency that each
-partition's timing model gives. The SRAM figures rest on the macros' typical
-timing view, their only one (clock-to-output 218 ps, setup and hold 50 ps),
-and are estimates.
+Every clk sink lies at most 580 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 600 ps
+against 714 ps. The 80 ps window of all clk sinks, together with the
+difference between a partition's timing view and its routed tree, stays
+within the specification's skew limit of 100 ps, which the flat timing run
+measures with both levels' parasitics. The partitions' internal latency is
+no longer padded to a common value: the first budget's 280 ps inside every
+level took one buffer at the bank's clock pin and four at the directory's,
+and the top then had to clock every other sink about 150 ps later to balance
+them. A lower latency also narrows the spread that the 5% derates give at
+hold. The SRAM figures rest on the macros' typical timing view, their only
+one, and are estimates.
 
 10 Timing budgets
 =================
@@ -1018,12 +1020,12 @@ cases at entries TRACKER_ENTRIES / 4 + 2, + 3 and + 4 and
 The DMA engine refuses a fill request that names a staging entry at or above
 TRACKER_ENTRIES.
 
-Two cases are known to fail and are selected only by their plusargs, so they
-are not listed: +bank_write_race (core_reset), in which an update is lost
-behind a reader's own write, and +ecc_burst (ecc), in which each bank reads
-twelve lines with two detected words each in a burst and ECC_DET counts 64 of
-the 96 words. The listed ecc run reads six such lines a bank, which the banks
-count exactly.
+One case is known to fail and is selected only by its plusarg, so it is not
+listed: +ecc_burst (ecc), in which each bank reads twelve lines with two
+detected words each in a burst and ECC_DET counts 64 of the 96 words, because
+a bank's three-bit backlog of detected words wraps (signoff/pending,
+ecc_burst_count). The listed ecc run reads six such lines a bank, which the
+banks count exactly.
 
 All twelve listed runs pass with MISS_ENTRIES at 4 in sign-off's bench check
 (``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``) at

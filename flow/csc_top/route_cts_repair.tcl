@@ -324,6 +324,14 @@ proc cell_area {} {
   expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
 }
 
+# Hold repair may take the kit's hold buffer, HB1xp67 (0.058 um2), which
+# the platform's list of cells to avoid bars with every *xp* cell. With
+# BUFx3 to BUFx6f alone, hold buffers took 17.3% of the top's cell area
+# (964.3 um2), against the specification's 10%. The list is set again at the
+# end of this step.
+set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+
 # Shift mode: hold on the scan chains
 set ::SIGNOFF_MODE shift
 read_sdc $::env(PROJECT_SDC)
@@ -462,3 +470,5 @@ report_clock_groups fast
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+set_dont_use $hold_cells
