@@ -329,6 +329,7 @@ module csc_tb;
   bit           ecc_may_detect = 1'b0;
   bit           ecc_detect_keys [int];
   bit           last_err [NUM_STAGES];
+  bit           last_hit [NUM_STAGES];
 
   typedef struct {
     logic [19:0]  conn;
@@ -592,6 +593,7 @@ module csc_tb;
     hit = rsp_hit[stage];
     err = rsp_err[stage];
     last_err[stage] = err;
+    last_hit[stage] = hit;
     if (hit) begin
       hit_responses[stage]++;
     end else begin
@@ -1729,6 +1731,13 @@ module csc_tb;
       drain("write_read all stages");
     end
     check_counters("write_read");
+
+    // write buffer at the full port rate, then reader buffers and pending
+    // updates of owner 3
+    drain_rate();
+    set_share(2'd3, 4'b0111);
+    buffer_sweep(3);
+    update_pairs();
   endtask
 
   // ==========================================================================
@@ -1827,7 +1836,139 @@ module csc_tb;
     end
     drain("miss_chain owner burst");
     run_fill_count();
+    victim_order();
+    victim_write_during_fill();
+    evict_in_chain();
     check_counters("miss_chain");
+  endtask
+
+  task automatic expect_hit(string where, int stage, logic [19:0] conn, bit expected);
+    send_read(stage, conn);
+    wait_answers(where);
+    if (last_hit[stage] !== expected) begin
+      fail($sformatf("%s: stage %0d conn %05h hit %b, expected %b", where, stage, conn,
+                     last_hit[stage], expected));
+    end
+  endtask
+
+  // Seven lines of one set, missed one at a time in a bank that makes no
+  // other miss: the rotating position moves on at every miss, so the
+  // first three lines are the victims of the last three
+  task automatic victim_order();
+    for (int line = 0; line < 7 && !finished; line++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(96 + stage, 40 + line));
+      end
+      wait_answers("victim order fill");
+    end
+    for (int line = 6; line >= 0 && !finished; line--) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        expect_hit("victim order", stage, conn_at(96 + stage, 40 + line), line >= 3);
+      end
+    end
+  endtask
+
+  // Every stage fills four lines of a set in turn, makes one miss in
+  // another set and misses on a fifth line of the first set. A full set
+  // takes its victims from the rotating position, so the fifth line's
+  // victim is the third line, whose way stays reserved until the fill has
+  // passed L2. Stage s writes the victim once, 12 - s cycles before the
+  // time at which the fifth miss was answered in a first round, which
+  // places the writes around the fill's entry into the pipeline, and the
+  // write must be found on read-back. A round makes nine misses, so the
+  // victim moves on by one way a round and four rounds reserve every way.
+  // The fifth miss takes miss entry 0 after a lone miss, and the last
+  // entry while a chain of three requests to the other connection holds
+  // the rest.
+  task automatic victim_write_during_fill();
+    longint start;
+    int     latency [NUM_STAGES];
+    int     tag;
+    use_fixed_links(20);
+    refetch_percent = 0;
+    tag = 60;
+    for (int chained = 0; chained < 2 && !finished; chained++) begin
+      for (int round = 0; round <= WAYS && !finished; round++) begin
+        for (int line = 0; line < WAYS && !finished; line++) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            send_read(stage, conn_at(100 + stage, tag + line));
+          end
+        end
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          send_read(stage, conn_at(104 + stage, tag));
+        end
+        wait_answers("victim write warm-up");
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          send_read(stage, conn_at(108 + stage, tag));
+          if (chained) begin
+            send_write(stage, conn_at(108 + stage, tag));
+            send_read(stage, conn_at(108 + stage, tag));
+          end
+        end
+        if (chained) begin
+          cycles(30);
+        end else begin
+          wait_answers("victim write, lone miss");
+        end
+        for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+          send_read(stage, conn_at(100 + stage, tag + WAYS));
+        end
+        start = edge_count;
+        if (round == 0) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            latency[stage] = 0;
+          end
+          for (int step = 0; step < 400 && !finished && outstanding() > 0; step++) begin
+            cycles(1);
+            for (int stage = 0; stage < NUM_STAGES; stage++) begin
+              if (latency[stage] == 0 && pending[stage].size() == 0 && send_queue[stage].size() == 0) begin
+                latency[stage] = int'(edge_count - start);
+              end
+            end
+          end
+          wait_answers("victim write, fill time");
+          tag += WAYS + 1;
+          continue;
+        end
+        for (int step = 0; step < 200 && !finished; step++) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            if (step == latency[stage] - 12 + stage) begin
+              send_write(stage, conn_at(100 + stage, tag + 2));
+            end
+          end
+          cycles(1);
+        end
+        wait_answers("victim write during a fill");
+        for (int line = 0; line <= WAYS && !finished; line++) begin
+          for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+            send_read(stage, conn_at(100 + stage, tag + line));
+          end
+        end
+        wait_answers("victim write read-back");
+        tag += WAYS + 1;
+      end
+    end
+    use_random_links();
+  endtask
+
+  // A read, an evict and a read of one missing connection chain in the
+  // miss table; after the evict's replay the last read leads the chain
+  // again and is retried from its own entry, behind none or one other
+  // misses that took the lowest entries first
+  task automatic evict_in_chain();
+    use_fixed_links(40);
+    for (int ahead = 0; ahead < MISS_ENTRIES - 2 && !finished; ahead++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        for (int index = 0; index < ahead && !finished; index++) begin
+          send_read(stage, conn_at(126 + stage, 80 + 4 * ahead + index));
+        end
+        send_read(stage, conn_at(130 + stage, 80 + ahead));
+        send_evict(stage, conn_at(130 + stage, 80 + ahead));
+        send_read(stage, conn_at(130 + stage, 80 + ahead));
+      end
+      wait_answers("evict in a chain");
+    end
+    use_random_links();
   endtask
 
   // ==========================================================================
@@ -2588,19 +2729,24 @@ module csc_tb;
       end
     end
     drain("ecc miscorrection warm-up");
-    for (int round = 0; round < 28 && !finished; round++) begin
-      conn = conn_at(120 + round, 1);
+    for (int round = 0; round < 56 && !finished; round++) begin
+      conn = conn_at(120 + round % 28, 1);
       ecc_counts(corrected, detected);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        int data_bit;
-        data_bit = 2 * round + stage % 2;
+        int           data_bit;
+        logic [111:0] value;
+        data_bit = 2 * (round % 28) + stage % 2;
         inject(stage, (stage < 2) ? {miscorrect_mask(data_bit), 7'd0} : {7'd0, miscorrect_mask(data_bit)});
-        send_write(stage, conn);
+        // the named bit is stored as 1 in the first pass and as 0 in the
+        // second, so the inverted bit is seen at both values
+        value = random_context();
+        value[((stage < 2) ? 56 : 0) + data_bit] = (round < 28);
+        send(stage, conn, OP_WRITE, value);
         cycles(10);
       end
       cycles(20);
       for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        ecc_flip[key_of(stage, conn)] = 112'd1 << ((stage < 2) ? 56 : 0) << (2 * round + stage % 2);
+        ecc_flip[key_of(stage, conn)] = 112'd1 << ((stage < 2) ? 56 : 0) << (2 * (round % 28) + stage % 2);
         send_read(stage, conn);
       end
       cycles(20);
@@ -3940,7 +4086,7 @@ module csc_tb;
     wait_answers("partial join, update");
     release_entries("partial join");
     buffer_pressure();
-    buffer_sweep();
+    buffer_sweep(0);
     update_merge();
   endtask
 
@@ -4014,12 +4160,14 @@ module csc_tb;
     drain("buffer pressure read-back");
   endtask
 
-  // Readers 0 and 1 each write 32 way-0 lines in turn, every line again
-  // only after the other 31, with a read of another way-0 line between
-  // writes. Reader writes read the macro, so the buffer of each bank fills
-  // with distinct lines, and the owner's writes of the same lines patch
-  // entries anywhere in the buffer, some of them on their way to the macro.
-  task automatic buffer_sweep();
+  // Readers 0 and 1 each write 32 lines of one way in turn, every line
+  // again only after the other 31, with a read of another line of that way
+  // between writes. Reader writes read the macro, so the buffer of each
+  // bank fills with distinct lines, and the owner's writes of the same
+  // lines patch entries anywhere in the buffer, some of them on their way
+  // to the macro. Offset 0 takes way 0 and sets 4k, offset 3 way 3 and
+  // sets 4k + 3, so that every set and way bit is seen at both values.
+  task automatic buffer_sweep(int offset);
     logic [19:0] line;
     core_reset_and_check("buffer sweep core reset", RESET_MINIMUM);
     for (int index = 0; index < 128 && !finished; index++) begin
@@ -4027,26 +4175,26 @@ module csc_tb;
       send_read(1, conn_at(index, 320));
     end
     for (int index = 0; index < 32 && !finished; index++) begin
-      send_read(int'(core_owner), conn_at(4 * index, 320));
+      send_read(int'(core_owner), conn_at(4 * index + offset, 320));
     end
     drain("buffer sweep fill");
     for (int step = 0; step < 320 && !finished; step++) begin
       for (int stage = 0; stage < 2 && !finished; stage++) begin
-        line = conn_at(4 * ((step + 8 * stage) % 32), 320);
+        line = conn_at(4 * ((step + 8 * stage) % 32) + offset, 320);
         send_write(stage, line);
-        send_read(stage, conn_at(4 * ((step + 16) % 32), 320));
+        send_read(stage, conn_at(4 * ((step + 16) % 32) + offset, 320));
       end
       if (step % 2 == 0) begin
-        send_write(int'(core_owner), conn_at(4 * ((step + 28) % 32), 320));
+        send_write(int'(core_owner), conn_at(4 * ((step + 28) % 32) + offset, 320));
       end else begin
-        send_read(int'(core_owner), conn_at(4 * ((step + 20) % 32), 320));
+        send_read(int'(core_owner), conn_at(4 * ((step + 20) % 32) + offset, 320));
       end
-      send_read(int'(core_owner), conn_at(4 * ((step + 12) % 32), 320));
+      send_read(int'(core_owner), conn_at(4 * ((step + 12) % 32) + offset, 320));
     end
     drain("buffer sweep");
     for (int index = 0; index < 32 && !finished; index++) begin
-      send_read(0, conn_at(4 * index, 320));
-      send_read(1, conn_at(4 * index, 320));
+      send_read(0, conn_at(4 * index + offset, 320));
+      send_read(1, conn_at(4 * index + offset, 320));
     end
     drain("buffer sweep read-back");
   endtask
@@ -4076,6 +4224,61 @@ module csc_tb;
       send_read(2, conn_at(4 * index, 330));
     end
     drain("update merge read-back");
+  endtask
+
+  // The same busy reader macro, with owner 3 writing two lines in turn,
+  // each twice (A, B, A, B): the second word of each line merges into the
+  // entry that its first took, while the other line's entry also waits
+  task automatic update_pairs();
+    logic [19:0] line;
+    core_reset_and_check("update pairs core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(0, conn_at(index, 350));
+    end
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(int'(core_owner), conn_at(4 * index, 350));
+    end
+    drain("update pairs fill");
+    for (int step = 0; step < 256 && !finished; step++) begin
+      send_read(0, conn_at(4 * $urandom_range(15), 350));
+      line = conn_at(4 * ((2 * (step / 4) + step % 2) % 16), 350);
+      send_write(int'(core_owner), line);
+    end
+    drain("update pairs");
+    for (int index = 0; index < 16 && !finished; index++) begin
+      send_read(0, conn_at(4 * index, 350));
+      send_read(2, conn_at(4 * index, 350));
+    end
+    drain("update pairs read-back");
+  endtask
+
+  // Bank 0, neither owner nor reader, writes 64 held lines of its data
+  // macro 0 in turn at the full port rate. Its writes read nothing, so the
+  // write buffer must drain one entry a cycle into the macro to keep the
+  // port open (specification, section 3).
+  task automatic drain_rate();
+    longint start;
+    int     took;
+    core_reset_and_check("drain rate core reset", RESET_MINIMUM);
+    for (int index = 0; index < 256 && !finished; index++) begin
+      send_read(0, conn_at(index, 360));
+    end
+    drain("drain rate fill");
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_write(0, conn_at(4 * index, 360));
+    end
+    drain("drain rate dirty");
+    for (int step = 0; step < 192 && !finished; step++) begin
+      send_write(0, conn_at(4 * (step % 64), 360));
+    end
+    start = edge_count;
+    wait (send_queue[0].size() == 0 || finished);
+    took = int'(edge_count - start);
+    $display("drain rate: bank 0 took 192 writes of one data macro in %0d cycles", took);
+    if (took > 200) begin
+      fail($sformatf("drain rate: bank 0 took 192 writes of one data macro in %0d cycles", took));
+    end
+    drain("drain rate");
   endtask
 
   // ==========================================================================
