@@ -11,14 +11,76 @@ synth = "build/flow/csc_bank/synth/csc_bank.v"
 def   = "build/flow/csc_bank/final/csc_bank.def"
 gds   = "build/flow/csc_bank/final/csc_bank.gds"
 
-# Port budgets: the specification's partition share of the period
+# Port budgets: the specification's partition share of the period (section
+# 10.1). Every port keeps 80% outside but the lookup ready and the requests
+# and updates to the directory, which keep 70%.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.754]
-output_ns = [0.0, 0.754]
+input_ns  = [0.0, 0.660]
+output_ns = [0.0, 0.660]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "lk_valid"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "lk_conn_id*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "lk_opcode*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "lk_wdata*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "dch_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "wb_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
 
 [[timing.port]]
 name      = "*"

@@ -11,14 +11,58 @@ synth = "build/flow/csc_dir/synth/csc_dir.v"
 def   = "build/flow/csc_dir/final/csc_dir.def"
 gds   = "build/flow/csc_dir/final/csc_dir.gds"
 
-# Port budgets: the specification's partition share of the period
+# Port budgets: the specification's partition share of the period (section
+# 10.1). Every port keeps 80% outside but the bank requests and owner updates,
+# which keep 70%.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.754]
-output_ns = [0.0, 0.754]
+input_ns  = [0.0, 0.660]
+output_ns = [0.0, 0.660]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "dch_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "stg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "mreq_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "fbeat_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.754]
+output_ns = [0.0, 0.754]
 
 [[timing.port]]
 name      = "*"
