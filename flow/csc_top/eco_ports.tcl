@@ -17,6 +17,7 @@
 # port_sizing.tcl). The flow sources this file inside a procedure, so the
 # settings are global.
 source $::env(FLOW_DIR)/csc_top/eco_sizing.tcl
+source $::env(FLOW_DIR)/csc_top/port_references.tcl
 
 global hold_floor
 set hold_floor 30
@@ -210,44 +211,6 @@ if {[llength $buffers]} {
 # leaf buffer in a fence whose input slew passes 300 ps (sign-off's limit is
 # 320 ps) becomes the next smaller buffer, which loads the long wire from its
 # driver less.
-proc top_corner_references {} {
-  set nearest [dict create]
-  foreach clock {clk clk_reg} {
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
-      set mean [::clock_arrival::mean $pins]
-      set ranked {}
-      dict for {pin time} $pins {
-        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin]]
-      }
-      dict set nearest $clock $corner [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
-    }
-  }
-  set written [file join $::env(RESULTS_DIR) eco_port_delays.sdc]
-  write_sdc $written
-  set channel [open $written]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set count 0
-  foreach line $lines {
-    if {![regexp {^set_(input|output)_delay .* -(max|min) } $line -> kind bound]} continue
-    if {![regexp {\-reference_pin } $line]} continue
-    if {![regexp {\-clock \[get_clocks \{?([A-Za-z_]+)\}?\]} $line -> clock]} continue
-    if {![dict exists $nearest $clock]} {
-      error "port delay on an unknown clock: $line"
-    }
-    set corner [expr {$bound eq "max" ? "slow" : "fast"}]
-    regsub { -add_delay} $line {} line
-    regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{[dict get $nearest $clock $corner]\}\]" line
-    eval $line
-    incr count
-  }
-  if {$count == 0} {
-    error "no port delay with a reference register was found in $written"
-  }
-  puts [format "Port delays from each corner's reference register: %d, setup %.1f ps, hold %.1f ps" $count \
-          [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
 proc heavy_leaf_inputs {limit} {
   set smaller {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
   set found {}
@@ -262,12 +225,85 @@ proc heavy_leaf_inputs {limit} {
   return $found
 }
 
-top_corner_references
-set hold_margin 5
+# Both modes are read. Shift mode's mean clock arrival at FF lies earlier
+# than function mode's (its registers are another set), so the port inputs
+# keep less hold there: on the routed top with shift-mode margins of 8 ps
+# and 5 ps here, sign-off read lk3_wdata[76] into bank 3 at -2.2 ps in
+# function mode and -7.8 ps in shift mode (reference registers 5.5 ps
+# apart) where the flow read +8.0 ps. Hold is repaired in function mode
+# alone, whose setup it must keep (a shift-mode repair padded paths that
+# function mode then missed by 263.8 ps), with each clock's hold reference
+# taken from the mode whose mean arrival at FF is the earlier, to 12 ps.
+# Shift mode then gets buffers of its own, to 5 ps, on the paths that only
+# it times (the register block's flip-flops run on clk in shift mode: hold
+# -4.1 ps on 8 of them after the function-mode repair alone), each at the
+# endpoint's pin and only where function mode's setup slack there exceeds
+# 60 ps; hold repair in shift mode itself had taken function mode's setup
+# to -41.6 ps.
+proc read_mode_constraints {mode {hold_nearest {}}} {
+  if {$mode eq "shift"} {
+    set ::SIGNOFF_MODE shift
+  } else {
+    unset -nocomplain ::SIGNOFF_MODE
+  }
+  read_sdc $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+  }
+  top_corner_references $hold_nearest
+}
+
+proc earliest_hold_references {} {
+  read_mode_constraints shift
+  set shift_references [fast_references]
+  read_mode_constraints func
+  return [earliest_references $shift_references]
+}
+
+set hold_margin 12
+set ::hold_nearest [earliest_hold_references]
+# Buffers at the shift-mode hold misses' endpoints, in function mode's
+# terms; about 10 ps each at FF
+proc shift_hold_buffers {margin setup_floor} {
+  read_mode_constraints shift
+  set needs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [$path pin]]
+    set count [expr {int(ceil(($margin - [$path slack]) / 10.0))}]
+    lappend needs [list $pin $count [$path slack]]
+  }
+  read_mode_constraints func $::hold_nearest
+  set added 0
+  set skipped 0
+  foreach need $needs {
+    lassign $need pin count slack
+    set load [get_pins -quiet $pin]
+    if {$load eq "" || [get_property $load direction] ne "input"} {
+      incr skipped
+      continue
+    }
+    if {[get_property $load slack_max] < $setup_floor + 10.0 * $count} {
+      puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $pin $slack [get_property $load slack_max]]
+      incr skipped
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name shift_hold -net_name shift_hold_net
+      incr added
+    }
+  }
+  puts "Shift-mode hold buffers: $added at [expr {[llength $needs] - $skipped}] endpoints, $skipped endpoints left"
+}
+
+set shift_margin 5
+read_mode_constraints shift
+set shift_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $shift_margin]
+read_mode_constraints func $::hold_nearest
 set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
 set leaves [heavy_leaf_inputs 300]
-puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], heavy clock leaf inputs: [llength $leaves]"
-if {[llength $hold_misses] || [llength $leaves]} {
+puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves]"
+if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   remove_fillers
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -280,10 +316,18 @@ if {[llength $hold_misses] || [llength $leaves]} {
     $inst swapMaster [[ord::get_db] findMaster [dict get $smaller [[$inst getMaster] getName]]]
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  shift_hold_buffers $shift_margin 60
+  read_mode_constraints func $::hold_nearest
+  puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
   route_changes $before
   extract
-  top_corner_references
   heavy_leaf_inputs 300
+}
+foreach mode {shift func} {
+  read_mode_constraints $mode
+  puts [format "After the ECO in %s mode: setup %.1f ps, hold %.1f ps" $mode \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 puts [format "After the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

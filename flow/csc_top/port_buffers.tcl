@@ -47,7 +47,12 @@ proc fence_beside_pin {inst} {
   return NULL
 }
 
-buffer_ports
+# Named cells: left to choose, the command takes the smallest buffer, the
+# kit's HB1xp67, whose 23 fF limit the AXI4-Lite outputs broke on the
+# stacked floorplan (read data registers in the middle band, about 200 um
+# from their pins on the north edge: 31.8 fF and 529 ps of slew at SS).
+buffer_ports -inputs  -buffer_cell BUFx2_ASAP7_75t_SL
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_SL
 
 set joined 0
 set free   0

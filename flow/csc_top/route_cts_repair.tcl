@@ -324,19 +324,34 @@ proc cell_area {} {
   expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
 }
 
-# Hold repair may take the kit's hold buffer, HB1xp67 (0.058 um2), which
-# the platform's list of cells to avoid bars with every *xp* cell. With
-# BUFx3 to BUFx6f alone, hold buffers took 17.3% of the top's cell area
-# (964.3 um2), against the specification's 10%. The list is set again at the
-# end of this step.
-set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
+# Each mode's port budgets count from each corner's register, as sign-off
+# reads them one corner a session, and function mode's hold from shift
+# mode's register where that one's mean arrival at FF is the earlier
+# (port_references.tcl). With one register for both corners, the tree
+# stage's repair left the lookup inputs into the banks 15 ps short of hold
+# at FF on the routed layout, and the routed ECO's 1,622 buffers on them
+# cost 64 ps of setup when their nets were routed again.
+source $::env(FLOW_DIR)/csc_top/port_references.tcl
+
+proc read_mode_constraints {mode} {
+  if {$mode eq "shift"} {
+    set ::SIGNOFF_MODE shift
+  } else {
+    unset -nocomplain ::SIGNOFF_MODE
+  }
+  read_sdc $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  if {$mode eq "shift"} {
+    top_corner_references
+    set ::shift_references [fast_references]
+  } else {
+    top_corner_references [earliest_references $::shift_references]
+  }
+}
 
 # Shift mode: hold on the scan chains
-set ::SIGNOFF_MODE shift
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_mode_constraints shift
 
 set area_before [cell_area]
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
@@ -371,10 +386,7 @@ foreach clock_pin [dict get [clock_sink_groups] divider] {
 }
 
 # Function mode: setup, then hold at both corners
-unset ::SIGNOFF_MODE
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_mode_constraints func
 
 set area_before [cell_area]
 repair_timing_helper
@@ -447,16 +459,10 @@ proc port_hold_buffers_into_fences {} {
 
 port_hold_buffers_into_fences
 
-set ::SIGNOFF_MODE shift
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_mode_constraints shift
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 
-unset ::SIGNOFF_MODE
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_mode_constraints func
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 port_hold_buffers_into_fences
@@ -470,5 +476,3 @@ report_clock_groups fast
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-set_dont_use $hold_cells
