@@ -232,15 +232,17 @@ proc heavy_leaf_inputs {limit} {
 # function mode and -7.8 ps in shift mode (reference registers 5.5 ps
 # apart) where the flow read +8.0 ps. Hold is repaired in function mode
 # alone, whose setup it must keep (a shift-mode repair padded paths that
-# function mode then missed by 263.8 ps), with each clock's hold reference
-# taken from the mode whose mean arrival at FF is the earlier, to 12 ps.
+# function mode then missed by 263.8 ps), to 12 ps. Function mode's hold
+# once counted from shift mode's earlier register: the flow then read -19.5
+# ps where sign-off, from function mode's own, read +9.7 ps, and the 1,895
+# buffers of that repair cost lk2_wdata[69] its setup.
 # Shift mode then gets buffers of its own, to 5 ps, on the paths that only
 # it times (the register block's flip-flops run on clk in shift mode: hold
 # -4.1 ps on 8 of them after the function-mode repair alone), each at the
 # endpoint's pin and only where function mode's setup slack there exceeds
 # 60 ps; hold repair in shift mode itself had taken function mode's setup
 # to -41.6 ps.
-proc read_mode_constraints {mode {hold_nearest {}}} {
+proc read_mode_constraints {mode} {
   if {$mode eq "shift"} {
     set ::SIGNOFF_MODE shift
   } else {
@@ -251,18 +253,10 @@ proc read_mode_constraints {mode {hold_nearest {}}} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
   }
-  top_corner_references $hold_nearest
-}
-
-proc earliest_hold_references {} {
-  read_mode_constraints shift
-  set shift_references [fast_references]
-  read_mode_constraints func
-  return [earliest_references $shift_references]
+  top_corner_references
 }
 
 set hold_margin 12
-set ::hold_nearest [earliest_hold_references]
 # Buffers at the shift-mode hold misses' endpoints, in function mode's
 # terms; about 10 ps each at FF
 proc shift_hold_buffers {margin setup_floor} {
@@ -273,7 +267,7 @@ proc shift_hold_buffers {margin setup_floor} {
     set count [expr {int(ceil(($margin - [$path slack]) / 10.0))}]
     lappend needs [list $pin $count [$path slack]]
   }
-  read_mode_constraints func $::hold_nearest
+  read_mode_constraints func
   set added 0
   set skipped 0
   foreach need $needs {
@@ -299,7 +293,7 @@ proc shift_hold_buffers {margin setup_floor} {
 set shift_margin 5
 read_mode_constraints shift
 set shift_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $shift_margin]
-read_mode_constraints func $::hold_nearest
+read_mode_constraints func
 set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
 set leaves [heavy_leaf_inputs 300]
 puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves]"
@@ -315,9 +309,12 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   foreach inst $leaves {
     $inst swapMaster [[ord::get_db] findMaster [dict get $smaller [[$inst getMaster] getName]]]
   }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  # Routing the new buffers' nets again cost lk2_wdata[69] into bank 2
+  # 22 ps of setup (flow +5.0 ps, sign-off -16.9 ps), so hold repair keeps
+  # 25 ps of setup
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
   shift_hold_buffers $shift_margin 60
-  read_mode_constraints func $::hold_nearest
+  read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
   route_changes $before

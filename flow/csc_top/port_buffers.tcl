@@ -88,3 +88,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Port buffers: $joined in fences, $free free"
+
+# Nets from one partition straight to another (the banks' directory
+# requests and updates, the directory's answers) run on M7 over the banks,
+# and their drivers are the partitions' own output buffers (92 fF each).
+# Repair had buffered them where only the channels beside the banks hold
+# rows, and legalizing moved those buffers up to 90 um, to the die's north
+# and south edges, so that the wire doubled back over a bank (slew up to
+# 412 ps at a bank's pin against 320 ps). Such nets keep no repeater.
+# Scan links between partitions stay free for hold repair.
+set kept_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2} continue
+  set between 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock] || [string match scan* [[$iterm getMTerm] getName]]} {
+      set between 0
+      break
+    }
+  }
+  if {$between} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+puts "Nets between partitions kept without repeaters: $kept_nets"

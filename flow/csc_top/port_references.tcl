@@ -6,11 +6,8 @@
 # clock arrival, one register for both corners of a session. Sign-off reads
 # one corner a session, so setup counts from the register nearest the slow
 # corner's mean and hold from the fast one's; these procedures set the port
-# delays again from those registers, of clk and of clk_reg. Shift mode's
-# mean at FF lies earlier than function mode's (its registers are another
-# set), so function mode may take its hold references from shift mode.
-# The layout tools source the hooks inside a procedure: nothing here is
-# kept in a variable between calls.
+# delays again from those registers, of clk and of clk_reg, in the mode
+# whose constraints were read last.
 
 proc corner_references {} {
   set nearest [dict create]
@@ -28,39 +25,8 @@ proc corner_references {} {
   return $nearest
 }
 
-# Each clock's register nearest the fast corner's mean, with that mean
-proc fast_references {} {
-  set references [corner_references]
-  set found [dict create]
-  foreach clock {clk clk_reg} {
-    # Shift mode clocks the register block by clk and has no clk_reg
-    if {![dict exists $references $clock mean_fast]} continue
-    dict set found $clock [list [dict get $references $clock mean_fast] [dict get $references $clock fast]]
-  }
-  return $found
-}
-
-# The hold register of each clock: this mode's, or the other mode's where
-# its mean at FF is the earlier
-proc earliest_references {other} {
-  set here [fast_references]
-  set nearest [dict create]
-  dict for {clock entry} $here {
-    lassign $entry mean pin
-    if {[dict exists $other $clock] && [lindex [dict get $other $clock] 0] < $mean} {
-      lassign [dict get $other $clock] mean pin
-    }
-    puts [format "Hold reference of %s: %s, mean arrival at FF %.1f ps" $clock $pin $mean]
-    dict set nearest $clock $pin
-  }
-  return $nearest
-}
-
-proc top_corner_references {{hold_nearest {}}} {
+proc top_corner_references {} {
   set nearest [corner_references]
-  dict for {clock pin} $hold_nearest {
-    dict set nearest $clock fast $pin
-  }
   set written [file join $::env(RESULTS_DIR) eco_port_delays.sdc]
   write_sdc $written
   set channel [open $written]

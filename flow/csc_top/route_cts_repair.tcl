@@ -325,12 +325,11 @@ proc cell_area {} {
 }
 
 # Each mode's port budgets count from each corner's register, as sign-off
-# reads them one corner a session, and function mode's hold from shift
-# mode's register where that one's mean arrival at FF is the earlier
-# (port_references.tcl). With one register for both corners, the tree
-# stage's repair left the lookup inputs into the banks 15 ps short of hold
-# at FF on the routed layout, and the routed ECO's 1,622 buffers on them
-# cost 64 ps of setup when their nets were routed again.
+# reads them one corner a session (port_references.tcl). With one register
+# for both corners, the tree stage's repair left the lookup inputs into the
+# banks 15 ps short of hold at FF on the routed layout, and the routed ECO's
+# 1,622 buffers on them cost 64 ps of setup when their nets were routed
+# again.
 source $::env(FLOW_DIR)/csc_top/port_references.tcl
 
 proc read_mode_constraints {mode} {
@@ -342,12 +341,7 @@ proc read_mode_constraints {mode} {
   read_sdc $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  if {$mode eq "shift"} {
-    top_corner_references
-    set ::shift_references [fast_references]
-  } else {
-    top_corner_references [earliest_references $::shift_references]
-  }
+  top_corner_references
 }
 
 # Shift mode: hold on the scan chains
