@@ -20,7 +20,7 @@ LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 SCAN_CELL = re.compile(r"SDFH")
 PASS_CELL = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERT_CELL = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+INVERT_CELL = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
 
 # The 64x256 staging SRAM model carries the kit's name for it
 SRAM_MODELS = {
