@@ -82,6 +82,18 @@ modes     = ["func"]
 input_ns  = [0.0, 0.754]
 output_ns = [0.0, 0.754]
 
+# The requests and updates to the directory carry the top's wire over the
+# next bank (specification, section 10.1)
+[[timing.port]]
+name      = "dreq_*"
+modes     = ["func", "shift"]
+load_ff   = 25.0
+
+[[timing.port]]
+name      = "dupd_*"
+modes     = ["func", "shift"]
+load_ff   = 25.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
