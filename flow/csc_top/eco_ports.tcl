@@ -236,7 +236,7 @@ proc heavy_leaf_inputs {limit} {
 # once counted from shift mode's earlier register: the flow then read -19.5
 # ps where sign-off, from function mode's own, read +9.7 ps, and the 1,895
 # buffers of that repair cost lk2_wdata[69] its setup.
-# Shift mode then gets buffers of its own, to 5 ps, on the paths that only
+# Shift mode then gets buffers of its own, to 20 ps, on the paths that only
 # it times (the register block's flip-flops run on clk in shift mode: hold
 # -4.1 ps on 8 of them after the function-mode repair alone), each at the
 # endpoint's pin and only where function mode's setup slack there exceeds
@@ -258,45 +258,91 @@ proc read_mode_constraints {mode} {
 
 set hold_margin 12
 # Buffers at the shift-mode hold misses' endpoints, in function mode's
-# terms; about 10 ps each at FF
-proc shift_hold_buffers {margin setup_floor} {
+# terms; about 10 ps each at FF. Every endpoint under the margin counts, and
+# under the register block's margin where the path starts in the register
+# block; an endpoint takes the larger count. A pin is kept as the timer's
+# object, since its name holds brackets that a pattern would read as a
+# class. An output port takes its buffers in front of its port buffer.
+proc shift_hold_buffers {margin register_margin setup_floor} {
   read_mode_constraints shift
-  set needs {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_full_name [$path pin]]
-    set count [expr {int(ceil(($margin - [$path slack]) / 10.0))}]
-    lappend needs [list $pin $count [$path slack]]
+  set needs [dict create]
+  set queries [list $margin {}]
+  set registers [get_pins -quiet -of_objects [get_cells -quiet u_registers.*] -filter "is_clock == 1"]
+  if {![llength $registers]} {
+    error "shift_hold_buffers: no clock pin in the register block (u_registers)"
+  }
+  lappend queries $register_margin $registers
+  foreach {limit from} $queries {
+    set args [list -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit]
+    if {[llength $from]} {
+      lappend args -from $from
+    }
+    foreach path [find_timing_paths {*}$args] {
+      set count [expr {int(ceil(($limit - [$path slack]) / 10.0))}]
+      set name [get_full_name [$path pin]]
+      if {![dict exists $needs $name] || [lindex [dict get $needs $name] 1] < $count} {
+        dict set needs $name [list [$path pin] $count [$path slack]]
+      }
+    }
   }
   read_mode_constraints func
   set added 0
   set skipped 0
-  foreach need $needs {
-    lassign $need pin count slack
-    set load [get_pins -quiet $pin]
-    if {$load eq "" || [get_property $load direction] ne "input"} {
+  dict for {name need} $needs {
+    lassign $need load count slack
+    if {[get_property $load direction] eq "output"} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts [format "Shift-mode hold at %s: %.1f ps, left (no single port buffer)" $name $slack]
+        incr skipped
+        continue
+      }
+      set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+    if {[llength $load] != 1 || [get_property $load direction] ne "input"} {
+      puts [format "Shift-mode hold at %s: %.1f ps, left (no input pin)" $name $slack]
       incr skipped
       continue
     }
     if {[get_property $load slack_max] < $setup_floor + 10.0 * $count} {
-      puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $pin $slack [get_property $load slack_max]]
+      puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack [get_property $load slack_max]]
       incr skipped
       continue
     }
+    # A port buffer is dont_touch from placement on; it stays so
+    set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name shift_hold -net_name shift_hold_net
       incr added
     }
+    $owner setDoNotTouch $kept
   }
-  puts "Shift-mode hold buffers: $added at [expr {[llength $needs] - $skipped}] endpoints, $skipped endpoints left"
+  puts "Shift-mode hold buffers: $added at [expr {[dict size $needs] - $skipped}] endpoints, $skipped endpoints left"
+  return $added
 }
 
+# Shift mode keeps 5 ps, and 20 ps on paths that start in the register
+# block. The flow reads both corners in one session, where the register
+# block's clock in shift mode (clk through the clock mux) takes some of the
+# slow corner's latency at FF too, so that its flip-flops launch late and
+# hold from them reads better than it is: sign-off read -7.5 ps on 45 paths
+# from u_registers into u_config where the flow read +4.9 ps. A path that
+# ends there is read the other way, pessimistically. With 20 ps on every
+# shift-mode path, the first two rounds found 1,000 endpoints each and took
+# 4,024 buffers.
 set shift_margin 5
+set register_shift_margin 20
 read_mode_constraints shift
-set shift_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $shift_margin]
+set shift_misses [concat \
+  [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $shift_margin] \
+  [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $register_shift_margin \
+     -from [get_pins -of_objects [get_cells u_registers.*] -filter "is_clock == 1"]]]
 read_mode_constraints func
 set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
 set leaves [heavy_leaf_inputs 300]
-puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves]"
+puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode or $register_shift_margin ps from the register block: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves]"
 if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   remove_fillers
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -313,7 +359,10 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   # 22 ps of setup (flow +5.0 ps, sign-off -16.9 ps), so hold repair keeps
   # 25 ps of setup
   repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
-  shift_hold_buffers $shift_margin 60
+  # Each round reads shift mode again, with the buffers of the last round
+  for {set round 0} {$round < 5} {incr round} {
+    if {[shift_hold_buffers $shift_margin $register_shift_margin 60] == 0} break
+  }
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]

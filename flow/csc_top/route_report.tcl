@@ -75,11 +75,13 @@ report_clock_skew -hold -digits 1
 # ============================================================================
 # Area
 # ============================================================================
+# Hold buffers of the flow's repair (holdN) and of the routed ECO in shift
+# mode (shift_holdN)
 set hold_cells 0
 set hold_area  0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![regexp {^(shift_)?hold[0-9]+$} [$inst getName]]} continue
   set master [$inst getMaster]
   incr hold_cells
   set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
