@@ -27,7 +27,9 @@ MAX_SLVT_SHARE        = 0.32
 OUTLINE_RATIO         = 1.5
 OUTLINE_TOLERANCE     = 0.01
 
-HOLD_BUFFER_NAME = re.compile(r"hold\d+$")
+# Hold buffers of the flow's repair (holdN) and of the top's routed ECO in
+# shift mode (shift_holdN)
+HOLD_BUFFER_NAME = re.compile(r"(shift_)?hold\d+$")
 
 # Plain sides of a macro (no pins) that face a logic region of the
 # floorplan rather than a channel: instance pattern, side and region.
