@@ -118,8 +118,10 @@ ci:
 # ----------------------------------------------------------------------------
 # The placed levels come first, with the checks that make ci leaves to this
 # target. The partitions are then routed, the top reads their routed views,
-# and the whole sign-off runs one level at a time. Each step runs even after
-# a failure, and the last line counts them.
+# and the whole sign-off runs one level at a time, each writing its figures
+# to runs/signoff.csv. The partitions' routed slack by port group is
+# reported against their budgets. Each step runs even after a failure, and
+# the last line counts them.
 SIGNOFF_DIR   := $(BUILD)/signoff_all
 ROUTED_DEFS    = LAYOUT_DEF_csc_bank=$(csc_bank_FINAL_DIR)/csc_bank.def \
                  LAYOUT_DEF_csc_dir=$(csc_dir_FINAL_DIR)/csc_dir.def \
@@ -141,14 +143,15 @@ signoff:
 	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
 	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
 	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases" \
+	  "port-slack=$(MAKE) --no-print-directory port-slack-csc_bank port-slack-csc_dir" \
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
 	  "xcheck=$(MAKE) --no-print-directory xcheck xcheck-bad" \
 	  "reset-crossing=$(MAKE) --no-print-directory reset-crossing reset-crossing-bad" \
 	  "views=$(MAKE) --no-print-directory views views-check-bad" \
-	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --out $(BUILD)/signoff/csc_bank" \
-	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --out $(BUILD)/signoff/csc_dir" \
-	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff/csc_top" \
+	  "signoff-csc_bank=signoff run signoff/csc_bank.toml -j $(THREADS) --record --out $(BUILD)/signoff/csc_bank" \
+	  "signoff-csc_dir=signoff run signoff/csc_dir.toml -j $(THREADS) --record --out $(BUILD)/signoff/csc_dir" \
+	  "signoff-csc_top=signoff run signoff/csc_top.toml -D bank_views=$(csc_bank_ROUTED_VIEWS) -D dir_views=$(csc_dir_ROUTED_VIEWS) -j $(THREADS) --record --out $(BUILD)/signoff/csc_top" \
 	  "top-ir=$(MAKE) --no-print-directory top-ir top-ir-bad"
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,12 @@ route_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router works on a copy of the placed database in a folder of its own,
 # so that a new placement never removes a routed run half way. Every file of
 # the level's own folder counts as an input, its route hooks among them.
+# Port groups of each level's budgets (constraints, port_budget), for the
+# routed slack report
+PORT_GROUPS_csc_bank := lk_valid lk_conn_id* lk_opcode* lk_wdata* lk_ready rsp_* dreq_* dupd_* dch_* wb_* cfg_*
+PORT_GROUPS_csc_dir  := dreq_* dupd_* dch_* stg_* mreq_* fbeat_* cfg_*
+PORT_GROUPS_csc_top  := lk* rsp* fill_* mem_* csr_phase s_axi_*
+
 define route_rules
 
 $(1)_ROUTE_DIR     := $(FLOW_BUILD)/$(1)/route
@@ -97,6 +103,23 @@ $$($(1)_ROUTED_VIEWS)/$(1)_%.lib: $$($(1)_ROUTED_VIEWS)/inputs.sha
 	  $$(call router_script,flow/write_routed_abstract.tcl,$$($(1)_ROUTED_VIEWS)/$(1)_$$*.log)
 
 $$($(1)_ROUTED_VIEWS)/$(1).lef: $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib
+
+# Routed slack of each port group against its budget (PORT_GROUPS_LEVEL),
+# one session a corner
+$$($(1)_FINAL_DIR)/port_slack.log: $$($(1)_FINAL_DIR)/$(1).def flow/port_slack.tcl
+	rm -f $$@ $$@.tmp
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$$$corner FINAL_ODB=$$(abspath $$($(1)_ROUTE_RESULTS))/6_final.odb \
+	    FINAL_SPEF=$$(abspath $$($(1)_FINAL_DIR))/$(1).spef PROJECT_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc \
+	    PORT_GROUPS="$$(PORT_GROUPS_$(1))" \
+	    $$(call router_script,flow/port_slack.tcl,$$($(1)_FINAL_DIR)/port_slack_$$$$corner.run); \
+	  grep "^PORT " $$($(1)_FINAL_DIR)/port_slack_$$$$corner.run >> $$@.tmp || { echo "no port slack lines at $$$$corner"; exit 1; }; \
+	done
+	mv $$@.tmp $$@
+	cat $$@
+
+.PHONY: port-slack-$(1)
+port-slack-$(1): $$($(1)_FINAL_DIR)/port_slack.log
 
 .PHONY: routed-views-$(1)
 routed-views-$(1): $$($(1)_ROUTED_VIEWS)/$(1)_slow.lib $$($(1)_ROUTED_VIEWS)/$(1)_typical.lib \
