@@ -45,3 +45,18 @@ flat-timing-cases:
 	  else echo "case $$file: exit $$result, expected $$expected"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Clock insertion delay by level and sink class at SS, for the latency
+# budget table of the specification
+$(FLAT_DIR)/clock_classes_%.log: $(csc_bank_FINAL_DIR)/csc_bank.def $(csc_dir_FINAL_DIR)/csc_dir.def \
+                                 $(csc_top_FINAL_DIR)/csc_top.def flow/flat_clock_classes.tcl constraints/csc_top.sdc
+	mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$* FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEFS="$(FLAT_SPEFS)" \
+	  FLAT_SDC=$(PROJECT_ROOT)/constraints/csc_top.sdc \
+	  $(call router_script,flow/flat_clock_classes.tcl,$@.tmp) || { tail -20 $@.tmp; exit 1; }
+	grep -q "^CLASS end" $@.tmp || { echo "no class report in $@.tmp"; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: flat-clock-classes
+flat-clock-classes: $(FLAT_DIR)/clock_classes_slow.log
+	grep "^CLASS" $<
