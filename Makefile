@@ -142,7 +142,7 @@ signoff:
 	  "layout-csc_bank=$(MAKE) --no-print-directory final-csc_bank routed-views-csc_bank" \
 	  "layout-csc_dir=$(MAKE) --no-print-directory final-csc_dir routed-views-csc_dir" \
 	  "layout-csc_top=$(MAKE) --no-print-directory final-csc_top" \
-	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases" \
+	  "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-bad flat-timing-cases flat-clock-classes" \
 	  "port-slack=$(MAKE) --no-print-directory port-slack-csc_bank port-slack-csc_dir" \
 	  "layout-metrics=$(MAKE) --no-print-directory layout-metrics $(ROUTED_DEFS)" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift $(ROUTED_NETLISTS)" \
