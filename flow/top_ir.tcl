@@ -150,6 +150,15 @@ set load_power {}
 foreach inst $partitions {
   set inst_name [$inst getName]
   set level     [[$inst getMaster] getName]
+  # The nets between partitions are dont_touch from the top's placement on,
+  # which forbids disconnecting the instance; this session only reads the
+  # grid and writes nothing back
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
   odb::dbInst_destroy $inst
 
   # Pins as stripes of the top's nets
