@@ -695,32 +695,44 @@ scan shift) starts where the clk tree does. The staging SRAMs hang on leaves
 of the clk tree, and SRAM clock pins inside the partitions on leaves of
 their level's tree. No delay is added at any clock root.
 
-The budget at SS, and the figures of the route stages' reports of the
-stacked floorplan, are listed below (top after its tree at commit 4ecf11a,
-partitions routed at the same commit, latencies halfway between early and
-late arrival, no derates).
+The budget at SS is listed below against the insertion delay of each
+level and sink class in the flat run, the top timed at SS with every
+partition's routed netlist and extracted parasitics and without derates
+(make flat-clock-classes in the make signoff of release 1.0, commit f2b556a;
+a partition's internal figure counts from the first cell on its clock
+pin's net). The trunk's figure is that of the route stages at commit
+d069d29, whose trunk is unchanged.
 
 ============================= ============================== ============== ==================
-Segment                       Sinks                          Budget at SS   Route stages
+Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank and csc_dir clock     270 to 370 ps  283.7 to 354.8 ps
-clock pins                    pins
-csc_bank, clock pin to sinks  flip-flops, fakeram_256x64,    170 to 240 ps  172.1 to 226.3 ps
-                              fakeram_256x128
-csc_dir, clock pin to sinks   flip-flops, fakeram_256x128    140 to 190 ps  150.9 to 176.7 ps
-csc_top, clk port to sinks    flip-flops, fakeram7_64x256    500 to 560 ps  509.5 to 552.1 ps
-Every clk sink                                               500 to 580 ps  501.9 to 554.8 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 564.3 to 569.4 ps
+Top, clk port to partition    csc_bank clock pins            270 to 370 ps  304.8 to 324.4 ps
+clock pins                    csc_dir clock pin                             366.3 ps
+csc_bank, clock pin to sinks  flip-flops                     170 to 240 ps  173.7 to 208.4 ps
+                              fakeram_256x128                               170.2 to 216.6 ps
+                              fakeram_256x64                                200.2 to 204.5 ps
+csc_dir, clock pin to sinks   flip-flops                     140 to 190 ps  140.9 to 158.0 ps
+                              fakeram_256x128                               146.7 to 155.2 ps
+csc_top, clk port to sinks    flip-flops                     500 to 560 ps  488.3 to 529.8 ps
+                              fakeram7_64x256                               492.3 to 502.4 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    477.0 to 538.6 ps
+                                                             ps, window at
+                                                             most 100 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 500.7 to 529.8 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 580 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 600 ps
-against 714 ps. The 80 ps window of all clk sinks, together with the
-difference between a partition's timing view and its routed tree, stays
-within the specification's skew limit of 100 ps, which the flat timing run
-measures with both levels' parasitics. The partitions' internal latency is
+Every clk sink lies at most 538.6 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 529.8 ps
+against 714 ps. The window of all 48,430 clk sinks is 61.6 ps against the
+specification's skew limit of 100 ps (make flat-timing, same run). The
+earliest sinks are SRAM clock pins inside bank 1 (477.0 ps). An earlier
+version of this table gave every clk sink 500 to 580 ps, which its own
+segment rows contradict (270 + 170 = 440 ps at the earliest); the bound
+that the specification sets is the 100 ps window. The top's own flip-flops
+reach 488.3 ps, 11.7 ps under their budget's lower bound, inside that
+window. The partitions' internal latency is
 no longer padded to a common value: the first budget's 280 ps inside every
 level took one buffer at the bank's clock pin and four at the directory's,
 and the top then had to clock every other sink about 150 ps later to balance
@@ -762,7 +774,11 @@ outside and 283 ps inside. The top's longest wire to these pins runs from
 bank 0 over bank 1, about 110 um. The bank's request and update outputs (dreq\_ and dupd\_) keep
 660 ps outside as well, so this link splits its period evenly between its
 two ends: 943 - 28 - 283 - 283 = 349 ps are left for the top's wire, against
-about 60 ps for 110 um on M7.
+about 60 ps for 110 um on M7. The bank's constraints load these outputs with
+25 fF, the top's wire over the next bank (about 20 fF) and the directory's
+pin, so that the bank drives them from buffers that hold the slew limit at
+the directory; with the common 4 fF the top read up to 455 ps of slew at
+the directory's pins from banks 0 and 3, against 317 ps.
 
 The bank's lk_ready output keeps 660 ps outside in the same way. Its
 register stands east of the bank's data macros, 90 um from the pin on the
@@ -811,6 +827,73 @@ mem\_            clk        520 ps       395 ps         both ways
 s_axi\_          clk_reg    940 ps       918 ps         both ways
 scan\_           shift clk  4,000 ps     5,972 ps       both ways
 ================ ========== ============ ============== ===========================
+
+10.3 Routed slack against the partition budgets
+-----------------------------------------------
+
+The worst slack of the paths from each input group and to each output group
+of the routed partitions is listed below, as each partition's own
+constraints time them with its extracted parasitics, one corner a session
+(make port-slack-csc_bank and make port-slack-csc_dir in the make signoff
+of release 1.0, commit f2b556a; function mode; slacks in ps). Outside is
+the group's maximum input or output delay. A group's inside path is met
+where its slack is positive; the outside share is the top's, and the top's
+own timing and the flat run judge it (section 10.1; the flat run of the run
+record "Release 1.0: make signoff from a clean checkout": setup +24.6 ps at
+SS, hold +17.0 ps at SS and +6.0 ps at FF over every path of the top and
+its partitions). The ready inputs and outputs of the request and update
+links share their group's budget.
+
+The stage bank:
+
+============ === ===== ======= ======== ======== ======= =======
+Ports        Dir Count Outside Setup SS Setup FF Hold SS Hold FF
+============ === ===== ======= ======== ======== ======= =======
+lk\_valid    in  1     754 ps  3.7      74.0     40.4    17.8
+lk\_conn\_id in  20    754 ps  3.6      70.7     18.0    8.2
+lk\_opcode   in  2     754 ps  5.4      70.7     37.7    16.5
+lk\_wdata    in  112   754 ps  3.2      67.1     15.4    5.8
+lk\_ready    out 1     660 ps  39.3     134.8    123.1   72.8
+rsp\_        out 135   754 ps  22.9     88.4     53.3    24.4
+dreq\_       in  1     660 ps  94.5     166.8    34.3    21.5
+dreq\_       out 97    660 ps  9.1      118.0    108.6   58.1
+dupd\_       in  1     660 ps  79.8     167.0    67.3    23.5
+dupd\_       out 77    660 ps  46.0     147.0    106.8   51.3
+dch\_        in  137   754 ps  1.4      76.7     29.3    8.2
+dch\_        out 1     754 ps  11.7     85.2     85.2    40.7
+wb\_         in  1     754 ps  20.6     84.7     28.1    10.0
+wb\_         out 133   754 ps  3.7      75.8     59.1    27.1
+cfg\_        in  24    754 ps  3.2      78.2     31.1    8.4
+cfg\_        out 3     754 ps  12.8     79.6     70.4    32.2
+============ === ===== ======= ======== ======== ======= =======
+
+The directory:
+
+======= === ===== ======= ======== ======== ======= =======
+Ports   Dir Count Outside Setup SS Setup FF Hold SS Hold FF
+======= === ===== ======= ======== ======== ======= =======
+dreq\_  in  388   660 ps  57.2     160.2    36.1    7.2
+dreq\_  out 4     660 ps  65.3     154.2    72.3    31.4
+dupd\_  in  77    660 ps  30.1     135.4    24.7    9.2
+dupd\_  out 1     660 ps  88.5     167.0    96.2    47.1
+dch\_   in  4     754 ps  3.9      81.0     43.9    12.7
+dch\_   out 328   754 ps  1.6      71.8     65.8    29.3
+stg\_   in  16    754 ps  24.1     88.3     32.6    11.2
+stg\_   out 5     754 ps  27.5     90.0     77.1    38.1
+mreq\_  out 25    754 ps  26.2     88.9     76.8    36.3
+fbeat\_ in  5     754 ps  19.4     90.1     32.5    10.4
+cfg\_   in  27    754 ps  0.7      81.1     33.8    9.7
+cfg\_   out 2     754 ps  12.0     77.8     76.8    39.7
+======= === ===== ======= ======== ======== ======= =======
+
+In shift mode every group's setup slack is at least 1,726 ps against the
+shift budget of 8,000 ps outside, and hold equals function mode's, since
+both modes count hold from 0 ps outside. The tightest groups are the
+directory-channel inputs of the bank (dch\_, +1.4 ps at SS) and the
+directory's configuration inputs (cfg\_, +0.7 ps at SS), which the
+flow's setup repair leaves at its margin of 0 ps; at FF the bank's lookup
+data inputs keep the least hold (+5.8 ps), short of the 15 ps that the
+bank's hold repair aims at.
 
 11 Power
 ========
@@ -929,9 +1012,18 @@ workload           all four stages at one lookup per cycle, owner writes at
                    the line-rate share, a same-way mix, power activity, and
                    the mix again with the owner at stage 3 and at stage 2
 write_read         back-to-back requests to one connection, write then read at
-                   1 to 4 cycles on every stage
+                   1 to 4 cycles on every stage, 192 writes of one data macro
+                   by a bank that is neither owner nor reader in at most 200
+                   cycles, the reader buffer sweep of core_reset on way 3 and
+                   sets 4k + 3, owner updates to two lines in turn (A, B, A,
+                   B) at a busy reader macro
 miss_chain         misses, chaining, hit under miss, more misses than miss
-                   entries, owner writes every cycle while other stages miss
+                   entries, owner writes every cycle while other stages miss,
+                   the victim order of a full set (seven lines missed one at a
+                   time leave the first three out), writes to a reserved
+                   victim's line around its fill with the miss at entry 0 and
+                   at the last entry, an evict inside a chain whose follower
+                   is retried from entries 2 and 3
 conflict           conflict misses in one set, writes and reads of victims
 evict_inclusion    evict opcodes of dirty, clean, absent and pending lines, the
                    owner dropping a line while a reader misses on it, directory
@@ -944,8 +1036,9 @@ shared_race        owner write against reader write at offsets -10 to 10,
                    miss
 ecc                ECC_INJECT, corrected and detected, on a hit, a fill and a
                    victim, at an owner update's read-modify-write in every
-                   bank as a reader, and a burst of detected words in every
-                   bank
+                   bank as a reader, a miscorrected data bit of each word
+                   stored as 1 and then as 0, and a burst of detected words
+                   in every bank
 backpressure       fill_ready and mem_ready held low while misses and dirty
                    evictions continue
 core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
@@ -1054,18 +1147,27 @@ recorded in the design review table and in the run records.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 4982345, the last change to ``rtl/``: the bank's
-owner update that patches a buffer entry also replaces an older word pending
-for the line. Every level was laid out from that RTL in the first full pass
-(run record of the first full pass). The top's setup misses at its first
-route were wires (global routing's repair had strung 18 buffers on a
-write-back data net) and hold buffers on the lookup ready outputs, and the
-directory's misses are port windows of a few ps; none of these called for an
-RTL change. The pass found one fault in the RTL: an owner update that meets
-its connection's fill at L1 in a reader bank is counted as a corrected ECC
-word when the row it reads has not been written yet (design review, section
-2; listed open at the bank's netlist simulation). Its fix is the first RTL change
-after the freeze, with the failing netlist simulation as its reason. Any
-later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, named in its commit message. The outline that the floorplan
+The RTL is frozen at commit 2b440bd, the last change to ``rtl/``. The first
+freeze (commit 4982345) was followed by four changes, each with its reason:
+
+- the owner update that meets its connection's fill at L1 in a reader bank
+  no longer counts a corrected ECC word in a row that has not been written
+  (failing test: core_reset on the netlist from random starts, design
+  review, section 2);
+- MISS_ENTRIES = 4, the value within its accepted range of 4 to 12 that comes
+  nearest the planned size (review finding: 188,779 cells at eight entries
+  against about 109,000 planned);
+- the miss table's room is counted exactly, so that four entries keep one
+  lookup per cycle (failing test: the workload run at four entries);
+- pending owner updates take a busy reader's data macro ahead of that
+  reader's lookups, so that the 11-cycle update bound holds with a reader
+  under pressure (failing test: the busy-reader case at 17 cycles; section
+  2.3).
+
+After these changes the testbench, the mutant checks and both models were
+run again (model figures in section 14.1, mutants in the run record of
+the mutant checks). Every level of
+the stacked floorplan is laid out from this RTL. Any later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message. The outline that the floorplan
 scripts derive from the measured partition areas is given in section 7.
