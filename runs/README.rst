@@ -158,6 +158,37 @@ d1a9574  csc_bank  GDS (routed    +2.9 (s/o)   0 (s/o)       +3.0   1 (M6)    0 
 1f86ac1  csc_top   GDS, rebuilt   +8.8 (flow)  0 (flow)      +4.8   25        0     6,237.2      full_pass.rst,
                    (drop check                               at FF                               section 8
                    again)                                    (flow)
+526e321  csc_bank  GDS (stacked   +3.0 (s/o)   0 (s/o)       +5.7             0     8,123.7      closure_floorplan.rst,
+                   floorplan,     +1.3 (flow)  0 (flow)      at FF                               section 6
+                   whole run)                                (s/o)
+526e321  csc_dir   GDS (stacked   +2.4 (s/o)   0 (s/o)       +5.9             0     2,990.6      closure_floorplan.rst,
+                   floorplan,     +0.7 (flow)  0 (flow)      at FF                               section 6
+                   whole run)                                (s/o)
+fb122bf  csc_top   GDS (HB1xp67   +8.2 (flow)  0 (flow)      +8.0             0     5,581.1      closure_floorplan.rst,
+                   freed, not                                at FF                               sections 4
+                   kept)                                     (flow)                              and 5
+efd8905  csc_top   GDS (port      +21.1 (flow) 0 (flow)      -6.3             0                  closure_floorplan.rst,
+                   buffers,                                  shift,                              section 5
+                   routed ECO in                             FF
+                   both modes)                               (s/o)
+d069d29  csc_top   GDS (each      pass (s/o)   0 (s/o)       pass             0     5,350.2      closure_floorplan.rst,
+                   corner's port  +23.6 (flow) 0 (flow)      (s/o)                               sections 5
+                   registers,                                                                    and 6
+                   nets between
+                   partitions
+                   bare)
+d069d29  all       flat timing    +23.4        0             +6.0                                closure_floorplan.rst,
+                                                             at FF                               section 6
+a57f156  csc_bank  GDS (dreq\_    +1.4 (flow)  0 (flow)      +5.8             0     8,140.1      closure_floorplan.rst,
+                   and dupd\_                                at FF                               section 5
+                   loaded 25 fF)                             (flow)
+c017a59  csc_top   GDS (register  +27.8 (s/o)  0 (s/o)       +3.2             0     5,691.0      closure_floorplan.rst,
+                   block's shift  +24.6 (flow) 0 (flow)      (s/o)                               section 5
+                   margin)
+f2b556a  all       make signoff   see record   see record    see                                 release.rst
+                   (release 1.0)                             record
+f2b556a  all       flat timing    +24.6        0             +6.0                                release.rst
+                                                             at FF
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -195,4 +226,10 @@ flat_clock.rst         flat timing against the route stages' reports: the
                        register mended
 views.rst              the hand-off views of every level, their check failing
                        on a bad input, and sign-off on the partitions' views
+closure_floorplan.rst  the stacked floorplan, the designed top clock, the top's
+                       hold buffers and routed ECO, and the layouts and
+                       sign-off of the closure
+release.rst            release 1.0: make signoff of commit f2b556a from a
+                       clean checkout, its steps, the whole sign-off of
+                       every level and the project's checks
 ====================== ======================================================

@@ -444,3 +444,151 @@ The bank's and the directory's last runs are the only runs of the last
 testbench at those levels. Coverage and the netlist runs were not repeated.
 The cases of section 9.1 were each checked against the drawn mutants named
 there only, and against no hand-made fault.
+
+10 Runs at the frozen RTL of commit 428456b
+===========================================
+
+The draws of section 9 were made at an earlier RTL, so the mutant check was
+run again at commit 428456b (MISS_ENTRIES = 4, the bank's exact miss-table
+room check and its update hold) on the testbench of that commit, and then on
+that of commit 58bc875 with the cases of section 10.1. Each run had its own
+output folder and four threads.
+
+::
+
+   signoff run signoff/csc_bank.toml --only lock,design,bench,mutants -j 4 --out build/so_bank_mut
+   signoff run signoff/csc_dir.toml --only lock,design,bench,mutants -j 4 --out build/so_dir_mut
+   signoff run signoff/csc_bank.toml --only lock,design,bench,mutants -j 4 --out build/so_bank_mut2
+   signoff run signoff/csc_dir.toml --only lock,design,bench,mutants -j 4 --out build/so_dir_mut2
+   signoff run signoff/csc_top.toml --only lock,design,bench,mutants -j 4 --out build/so_top_mut2
+
+The scores are listed below. The first two runs are the column of commit
+428456b, the last three that of commit 58bc875. The reports of the
+directory's and the top's runs on the testbench of commit 58bc875 were lost
+with their build folder before they were read, so the directory's and the
+top's figures in that column come from the source checks of make ci at
+commit 332b63c (``--only lock,design,bench,mutants,coverage``, three and
+five threads), whose RTL and testbench are those of commit 58bc875. The top
+was not run on the testbench of commit 428456b.
+
+========== ========= ============== ============== ====== ========
+Level      Draw      428456b        58bc875        Bar    Result
+========== ========= ============== ============== ====== ========
+csc_bank   all       22 of 30       24 of 30       26     missed
+csc_bank   control   14 of 20       15 of 20       14     met
+csc_dir    all       25 of 30       25 of 30       26     missed
+csc_dir    control   16 of 20       16 of 20       14     met
+csc_top    all       not run        29 of 30       26     met
+csc_top    control   not run        14 of 20       14     met
+========== ========= ============== ============== ====== ========
+
+With no mutant on, all twelve listed runs passed in each run. The bank's
+control draw already met its bar on the testbench of commit 428456b, and
+sign-off then asked for its pending row to be removed.
+
+10.1 Cases added
+----------------
+
+Each case was run on the bank's mutated RTL of the first bank run, rebuilt
+with the new testbench in a scratch folder under build/, against the
+survivors named below, and with no mutant on. Several of the bank's mutants
+sit in one unrolled entry of a loop, which was read from the mutated netlist:
+mutant 18 is the reservation of way 2 by miss entry 0 while that entry is
+FILLING, 20 the same for way 1 and entry 3, 21 and 26 buffer entries 6 and 9,
+7 buffer entry 12 on macro 2, 98 miss entry 0 and 99 pending entry 0.
+
+================ ============================================== ===============
+Run              Case                                           Mutants caught
+================ ============================================== ===============
+miss_chain       seven lines of one set missed one at a time:   bank 93
+                 the last four hit, the first three miss
+miss_chain       a write to the victim of a fifth miss 12 to 9  bank 18
+                 cycles before that miss's answer, every way,
+                 with the miss at entry 0 and at entry 3
+miss_chain       read, evict and read of one missing            none (98 in
+                 connection, the follower retried from entries  scratch run)
+                 2 and 3
+ecc              the miscorrected data bit stored as 1, then    bank 27
+                 as 0 (both words, every bit)
+write_read       bank 0, neither owner nor reader, writes 64    none (7 in
+                 lines of data macro 0 in turn: 192 writes in   scratch run)
+                 at most 200 cycles
+write_read       the reader buffer sweep on way 3, sets 4k + 3  none (21, 26
+                                                                in scratch run)
+write_read       owner writes A, B, A, B at a busy reader macro none (99 in
+                                                                scratch run)
+================ ============================================== ===============
+
+Bank mutant 27 inverts the corrected bit 55 of word 0 only where that bit is
+stored as 0, which the random contexts gave in about half of the runs. The
+drain-rate case took 193 cycles for its 192 writes with no mutant on, and
+also with mutant 7 on, because the buffer never holds 13 entries of macro 2
+at one drain a cycle.
+
+10.2 Survivors
+--------------
+
+The survivors of the last runs are listed below. The reasons were read from
+the RTL and the mutated netlist, and only the cases named were run.
+
+========== ======= ======================================== ================================
+Level      Mutant  Place                                    Reason
+========== ======= ======================================== ================================
+csc_bank   7       drain pick of buffer entry 12 on macro   entry 12 waits one cycle more
+                   2 while the first drain register holds   for its drain; no write is lost
+                   an entry
+csc_bank   20      way 1 reserved by miss entry 3 only      the victim writes at entry 3
+                   while it waits for its fill              did not meet the two cycles in
+                                                            which the entry is FILLING
+csc_bank   21, 26  buffer entries 6 (odd set) and 9 (odd    needs an update to that entry's
+                   way) changed by an update during a       line while it sits in a drain
+                   drain                                    register; drains take the lowest
+                                                            entry first, so the sweep keeps
+                                                            lower entries there
+csc_bank   29      shared flag cleared in the wrong entry   needs another connection's head
+                   after a retried evict                    with a pending word in the
+                                                            neighbouring entry
+csc_bank   30      reserved opcode counted as a write in    only an internal operation with
+                   flight                                   opcode 3 is counted, which makes
+                                                            the room check stricter
+csc_bank   97      first drain register loaded only when    delays a drain behind a blocked
+                   it moves                                 one by a cycle
+csc_bank   98      retry pick of miss entry 0               changes only the order of two
+                                                            retries that wait together
+csc_bank   99      match index of pending entry 0           differs only where entry 0 is
+                                                            free with the update's set and
+                                                            way while another entry holds
+                                                            that line, which merging never
+                                                            leaves
+csc_bank   104     update taken only into a free pending    delays an update while all four
+                   entry                                    entries are busy
+csc_bank   107     reset of the pending-update table        not traced
+csc_dir    6, 32   one bit of the fill tracker's per-bank   not traced
+                   target mask (bit 2 of mask, bit 0 of the
+                   mask and the reader mask)
+csc_dir    33      the target mask's beat state             not traced
+csc_dir    13      CONN_INVAL of a connection without       not traced
+                   presence
+csc_dir    21      bit 17 of a way's pending word stuck at  not traced
+                   1
+csc_dir    95, 97, control draw: the tracker's add_bank,    not traced; the control draw
+           100,    its again flag, select bit 9 of the      meets its bar
+           107     newer flag, the round robin after a
+                   squash
+csc_top    4       the register sample of CONN_INVAL        not traced
+                   inverted (u_config)
+csc_top    91, 96, control draw: bank victim choice (91,    not traced; the control draw
+           101,    96), the tracker's allocation (101), the meets its bar
+           104,    bank's update take (104) and room check
+           107,    (107), the directory's other-request
+           109     select (109)
+========== ======= ======================================== ================================
+
+10.3 Not checked
+----------------
+
+Coverage and the netlist runs were not repeated. Sign-off's simulation
+time of the twelve listed runs (rtl_simulation_s) read 22.8 s in the last
+bank run against the limit of 40 s, and 32.0 s in the first, whose unchanged
+runs took about 1.5 times as long on a busier machine. The new cases add
+about 1.5 s at the later rate.

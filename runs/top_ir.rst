@@ -203,3 +203,38 @@ csc_bank``). A copy of the layout script with M9 left at zero stopped with
 - The check does not run in CI. ``make signoff`` runs it, with its bad
   input, after the top's whole sign-off, whose power run and partition
   reports it reads.
+
+7 Release 1.0
+=============
+
+The make signoff of release 1.0 (commit f2b556a) runs this check after the
+top's whole sign-off. On that layout the layout script of the release
+stopped before it solved anything, with exit 1: since commit d069d29 the
+nets between partitions are dont_touch, and the script could not take the
+partitions out of its scratch session (first at u_bank0/dch_ready). Commit
+ed99169 clears that flag in the scratch session, before the partitions are
+taken out. Its check was run from the main checkout on the release's routed
+top and whole sign-off reports, while the release's own top DRC still ran::
+
+   make top-ir top-ir-bad TOP_IR_DIR=<scratch folder> \
+     TOP_IR_ODB=<release build>/flow/csc_top/route/orfs/results/asap7/csc_top/base/6_1_fill.odb \
+     TOP_IR_SIGNOFF=<release build>/signoff
+
+It took 14 s for both and printed:
+
+::
+
+   top-ir VDD worst 10.42 mV (1.49 %, limit 2.5 %) at u_staging_high.u_macro (298.289, 223.296) met
+   top-ir VSS worst 13.85 mV (1.98 %, limit 2.5 %) at clock_trunk_root (165.348, 2.160) met
+   top-ir VSS u_bank3 at its pins 13.10 mV (1.87 %) at (203.628, 16.347), own 2.58 mV, sum 15.68 mV (2.24 %, hierarchy 3 %)
+   TOP IR PASS
+   ...
+   TOP IR FAIL
+   one bump point a rail failed, as it must
+
+Every partition's drop at its pins plus its own worst drop stays under the
+hierarchy's 3%; the largest sum is bank 3's on VSS, 2.24%. Sign-off's drop
+check of the same layout, whose point loads this check stands in for, read
+10.641% on VDD and 13.3% on VSS at the middle of u_bank3 (row csc_top:ir:*
+of the open items). The bumps are those of ``signoff/csc_top.bumps.toml``,
+119 on VDD and 100 on VSS, 38 um apart along 9 M9 straps of each rail.
