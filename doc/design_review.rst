@@ -111,20 +111,20 @@ DR-20  After a core reset alone the core's      high     The core's copies are r
        copies of CTRL and SHARE return to reset          registers after the release, before any    while CTRL.ENABLE is 0) and
        values while the registers still show             lookup port opens.                         +test=reg_reset (SHARE changed
        the values software wrote.                                                                   before the reset)
-DR-21  The fill beat enters west and the        high     The middle band holds a 12 um logic row    global route of the top with     @S21@
+DR-21  The fill beat enters west and the        high     The middle band holds a 12 um logic row    global route of the top with     open
        staging macros stand east of the                  above and below the directory, and the     overflow 0 before detailed
        directory, which blocks M1 to M6, so              fill flow runs east-west there on M2, M4   routing, the floorplan check of
        about 580 nets of one 512-bit flow must           and M6.                                    the channels
        pass it. One 12 um channel has about 350
        usable M4 and M6 tracks.
-DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock pin to a hub in the make layout-metrics on the       @S22@
+DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock pin to a hub in the make layout-metrics on the       open
        inputs by about 80 ps (the 5% derates             band and no root delay at any level take   routed top: hold buffers under
        over the whole latency) and keep 30 ps            the mean clk arrival from 626.7 to 521.5   10% of cell area
        in shift mode, which the new outline              ps, shift mode keeps the specification's 8
        does not move.                                    ps, the top's chains are ordered by clock
                                                          leaf after the tree, and the clock mux's
                                                          shift input takes the trunk's end.
-DR-23  The first pass's worst top drop was      medium   Bumps placed again for the new die with a  sign-off ir at the partitions,   @S23@
+DR-23  The first pass's worst top drop was      medium   Bumps placed again for the new die with a  sign-off ir at the partitions,   closed
        16.64 mV at bank 3's south-west end, a            bump of each rail within half a pitch of   the top's drop check at the
        die corner, 3.06% with the bank's own.            every corner (M9 straps symmetric across   corners of the new die
        The revision puts bank 0 into the other           the core), and the bank's M5 straps every
@@ -134,10 +134,10 @@ DR-23  The first pass's worst top drop was      medium   Bumps placed again for 
 2 Status
 ========
 
-The status of DR-11, DR-12 and DR-14 was taken at the first full pass
-(layouts of commits 0f8236d and 75ba697, the run record of the first full
-pass), that of DR-18 on commit 2c1a77c (the reset crossing run record), and
-the rest on commit 5bde96a. The top-level testbench ran with
+The status of DR-11, DR-12, DR-14 and DR-21 to DR-23 was taken from the
+make signoff of release 1.0 (commit f2b556a, run record "Release 1.0: make
+signoff from a clean checkout"), that of DR-18 on commit 2c1a77c (the reset
+crossing run record), and the rest on commit 5bde96a. The top-level testbench ran with
 ``signoff run signoff/csc_top.toml --only bench``, and all eleven runs passed
 in 87 s. Both models were compiled with Rumur 2025.02.02 and cc -O2 -mcx16
 and run with two threads, with no error: the protocol model in 99 s
@@ -173,23 +173,26 @@ DR-08  closed  backpressure passes (mem_ready low for 160 cycles while 64 dirty
 DR-09  closed  core_reset passes, with 41 stale beats returned after its resets.
 DR-10  closed  reg_reset passes, and the four-state reset check (make xcheck,
                runs/xcheck.rst) finds every control output known after reset.
-DR-11  open    The flat timing run (make flat-timing, every level's routed
-               netlist and parasitics) puts the clk sinks at 567.8 to 673.4 ps
-               at SS, skew 105.6 ps, and clk_reg at most 607.4 ps (714 ps).
-               The stock tree from the south pin reaches the partition pins
-               at 284 to 340 ps, against 230 +/- 10 ps, in 16 levels; the
-               trunk of the plan (to mid-height in the vertical channel, equal
-               north and south branches) has not been built.
+DR-11  closed  The flat timing run (make flat-timing, every level's routed
+               netlist and parasitics) puts the 48,430 clk sinks at 477.0 to
+               538.6 ps at SS (595 ps), a window of 61.6 ps (100 ps), and
+               clk_reg at most 529.8 ps (714 ps), with the trunk to the hub
+               in the middle band. The top's own flip-flops reach 488.3 ps,
+               11.7 ps under the lower bound of their budget in the
+               specification, section 9.2 (signoff/pending,
+               top_clock_latency).
 DR-12  open    Sign-off's drop check with the bumps as sources (38 um per
-               rail): the directory 0.23% (0.5%), the bank 0.68% (0.5%, worst
-               at its SRAM clock buffers, under M5 straps at 5.4 um), the top
-               12.8% on VDD and 14.0% on VSS (2.5%, worst inside bank 3), a
-               figure whose cause has not been found.
+               rail): the directory 0.46% and the bank 0.37% (0.5%); the top
+               10.64% on VDD and 13.3% on VSS (2.5%) at the middle of bank 3,
+               since the check feeds each partition at one point (the tool
+               row csc_top:ir:* of the open items). The project's drop check
+               with the partitions loaded along their pins reads 1.49% and
+               1.98% (make top-ir at commit ed99169 on the release's layout).
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on every level.
-DR-14  closed  The whole sign-off of the routed top (commit 75ba697) meets
-               setup and hold at every corner and mode, every port budget
-               included: setup +17.7 ps at SS, hold +5.3 ps at worst.
+DR-14  closed  The whole sign-off of the routed top meets setup and hold at
+               every corner and mode, every port budget included: setup +27.8 ps at SS, hold +3.2 ps
+               at worst (shift mode, TT).
 DR-15  closed  shared_race passes its rejoin cases (with mem_ready held low, a
                reader misses, then the owner or stage 0 evicts its dirty line and
                a stage looks it up again), and the protocol model (REJOIN_FIX,
@@ -221,6 +224,20 @@ DR-20  closed  core_reset and reg_reset pass for SHARE (owner 0 kept across a
                after INIT_DONE, CTRL reads 0, and lookups resume once ENABLE is
                written. The case came with commit 931c4fa and passed in
                sign-off's mutant runs of commit e28026e (mutant run record).
+DR-21  open    The top's global route left no gcell edge over its track count,
+               but 86 edges, one track each on M2, M4 and M6, over the
+               capacity that the router's layer adjustments leave, so the
+               test's overflow of 0 is not met; detailed routing then ended
+               with 0 violations, and the floorplan check and the layout
+               metrics' channel checks pass.
+DR-22  open    Hold buffers are 21.93% of the top's cell area (13,730
+               buffers), against 10% (signoff/pending, top_hold_buffers).
+DR-23  closed  Sign-off's drop check passes at the bank (0.29% and 0.37%) and
+               the directory (0.46% and 0.47%). The top's drop check with
+               the bumps of the new die reads 1.49% on VDD and 1.98% on VSS,
+               and the worst sum with a partition's own drop is 2.24% (bank
+               3, VSS) against 3%; sign-off's own figure at the top stays a
+               tool row (DR-12).
 ====== ======= ===================================================================
 
 One case outside the reviews was found and fixed. A reader bank's chain

@@ -14,13 +14,13 @@ the Hillock-CSC specification. This document gives what the chip needs
 beyond them to place, clock, time, reset, test and power the block.
 
 The views and every outline, pin and clock figure below come from the layout
-of commit 4746d64, as ``make views`` writes them. The floorplan is being
-redone, with the banks stacked north to south and a middle band that holds
-the directory and the staging buffer, for a die of at most 170,000 um2. The
-outline, the pin places and the clock and power figures will therefore change
-with the next layout. The tables that come from the views are generated
-(``make views-doc``), so that they can be written again from the new layout.
-Pin names, modes and port budgets do not depend on the floorplan.
+of release 1.0 (commit f2b556a), as its ``make signoff`` wrote them (run
+record "Release 1.0: make signoff from a clean checkout"). The floorplan
+stacks the banks north to south, with a middle band that holds the
+directory, the staging buffer and the top's own logic (specification,
+section 7). The tables that come from the views are generated
+(``make views-doc``). Pin names, modes and port budgets do not depend on
+the floorplan.
 
 The design is not signed off. Section 10 lists the open items that reach the
 chip.
@@ -100,9 +100,13 @@ constraints.
 The partitions' LEF and Liberty are the files that the top's sign-off reads.
 On the partitions' views in ``build/views``, sign-off's corners check of the
 top, which judges that the files of every corner suit the corner that they
-claim, passed all 11 items, and its macros check, which compares each
-partition's LEF, Liberty and model with the LEF that the top was laid out
-with, passed all 15 (sign-off 1.6d, layout of commit 4746d64).
+claim, and its macros check, which compares each partition's LEF, Liberty
+and model with the LEF that the top was laid out with, were run with
+``signoff run signoff/csc_top.toml --only corners,macros`` and
+``-D bank_views=build/views/csc_bank -D dir_views=build/views/csc_dir`` on
+the views of release 1.0: corners passed 11 of 11 items and macros 15 of
+15 (sign-off 1.6d; the SRAM types placed only inside the partitions are not
+compared at the top).
 The merged GDS has not been through DRC or LVS itself. Sign-off's DRC and
 LVS ran on the flow's GDS of the top, which holds the same distinct shapes
 in every cell, but each library cell's shapes two or three times over, once
@@ -146,21 +150,22 @@ platform's definitions.
 ------------------------------
 
 The two instances stand side by side east to west, both in R0 and at the same
-height. The second instance's origin lies 432.0 um east of the first's, a
-gap of 11.826 um, or at a further multiple of 43.2 um. Offsets of 43.2 um, the
+height. The second instance's origin lies 345.6 um east of the first's, a
+gap of 16.146 um, or at a further multiple of 43.2 um. Offsets of 43.2 um, the
 common multiple of the track grid (0.192 um) and the strap pitch of each
 rail on M8 and M9 (21.6 um), keep both blocks on one grid, so that the
 chip's mesh runs on over both and the second instance's bump points are the
 first's moved by the offset. The gap holds the first instance's response and
 memory link pins and the second's lookup and fill pins, 1,086 and 1,085 in
-all. An 11.826 um gap has about 430 tracks on M5 and
+all. A 16.146 um gap has about 580 tracks on M5 and
 M7, so most of those wires must leave along the gap's ends. The next offset,
-475.2 um, gives a gap of 55.026 um with about 2,000 tracks.
+388.8 um, gives a gap of 59.346 um with about 2,130 tracks.
 
 4 Clock
 =======
 
-The core clock enters at pin clk on M5, at x = 210.108 um on the south edge.
+The core clock enters at pin clk on M5, at x = 164.748 um on the south edge,
+the middle of that edge.
 The port budgets of section 5 count from the mean clock arrival at the top's
 own registers, because the chip balances its clock to that arrival. The
 figures of the views are listed below.
@@ -171,8 +176,9 @@ figures of the views are listed below.
 
 The chip's clock must therefore reach pin clk earlier, by the mean arrival of
 each corner, than at the chip's registers that exchange data with the block.
-The insertion delay lies past the specification's limit of 595 ps at SS
-(section 10). A chip
+Flat timing puts every clk sink of the block at 477.0 to 538.6 ps at SS,
+against the specification's limit of 595 ps, and every clk_reg sink at most
+529.8 ps against 714 ps (specification, section 9.2). A chip
 register clocked at a time t after the mean arrival takes t out of the
 outside budget of an input and adds it to that of an output.
 
@@ -244,20 +250,20 @@ function mode test_mode and scan_en must be 0.
 
 The chains are built of SDFH cells, whose QN output inverts, so a chain of
 odd length delivers its bits inverted. The chains of the final netlists are
-listed below, as the scan shift simulation of the hand-off netlists
-(``make scan-shift`` with ``SCAN_NETLIST_LEVEL`` set to the netlists in
-``build/views``, layout of commit 4746d64) flushed them with 0 wrong bits.
+listed below, as the scan shift step of release 1.0's ``make signoff``
+(``make scan-shift`` on the routed netlists, which the netlists in
+``build/views`` equal byte for byte) flushed them with 0 wrong bits.
 
 =========== ======================== =============== ==================
 Chains      Level                    Flip-flops      At scan_out
 =========== ======================== =============== ==================
-0, 1        csc_top                  2,871 and 2,871 inverted, inverted
-2b, 2b+1    u_bank b (b = 0 to 3)    5,240 and 5,241 as sent, inverted
-10, 11      u_dir                    2,321 and 2,322 inverted, as sent
+0, 1        csc_top                  2,896 and 2,897 as sent, inverted
+2b, 2b+1    u_bank b (b = 0 to 3)    4,832 and 4,832 as sent, as sent
+10, 11      u_dir                    1,976 and 1,976 as sent, as sent
 =========== ======================== =============== ==================
 
-A pattern of the longest chain therefore takes 5,241 shift cycles, or
-52.4 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
+A pattern of the longest chain therefore takes 4,832 shift cycles, or
+48.3 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
 scan twin and are in no chain.
 
 8 Power
@@ -287,8 +293,9 @@ parasitics.
 The static drop limit is 3% per rail for the whole hierarchy. It is shared as
 0.5% inside each partition and 2.5% at the top (17.5 mV at 0.7 V), counted
 from the bump points held at the supply voltage. The block's figures assume
-176 bump points a rail, 16 along each of 11 of its 20 M9 straps, 38 um apart
-along the strap, each fed as a 1.6 um square (``make bumps`` writes them).
+119 bump points on VDD and 100 on VSS, along 9 of each rail's 15 M9 straps,
+38 um apart along the strap, each fed as a 1.6 um square (``make bumps``
+writes them into ``signoff/csc_top.bumps.toml``).
 The chip must feed every one of these points, or a denser set, and hold them
 within its own supply budget, which lies outside the block's 3%. A block fed at one
 point a rail fails the project's drop check (``make top-ir-bad``).
@@ -298,28 +305,30 @@ The drops of each level are listed below with the run that gave them.
 =========== ========================= ====== =====================================
 Level       Drop                      Limit  Source
 =========== ========================= ====== =====================================
-csc_top     1.74% VDD, 2.38% VSS      2.5%   make top-ir, partitions loaded along
-                                             their pins, layout of 75ba697 and its
-                                             rebuild at 1f86ac1
-csc_bank    0.66% VDD, 0.68% VSS      0.5%   whole sign-off, layout of 0f8236d
-csc_dir     0.23% on the worse rail   0.5%   whole sign-off, layout of 0f8236d
+csc_top     1.49% VDD, 1.98% VSS      2.5%   make top-ir (commit ed99169) on the
+                                             layout and reports of release 1.0,
+                                             partitions loaded along their pins
+csc_bank    0.29% VDD, 0.37% VSS      0.5%   whole sign-off in release 1.0's
+                                             make signoff
+csc_dir     0.46% VDD, 0.47% VSS      0.5%   the same
 =========== ========================= ====== =====================================
 
 The worst sum of a partition's own drop and the top's drop at its pins is
-3.06% on VSS at bank 3, against the 3% of the hierarchy. That sum is a bound,
-because the two worst points need not lie together. The run record "Static
-drop of the top with the partitions loaded" gives the method and each
-instance's figures.
+2.24% on VSS at bank 3, against the 3% of the hierarchy. That sum is a bound,
+because the two worst points need not lie together. Sign-off's own drop
+check of the top reads 10.64% on VDD and 13.3% on VSS at the middle of bank
+3, because it feeds each partition at one point (section 10). The run
+record "Static drop of the top with the partitions loaded" gives the method
+and each instance's figures.
 
 8.3 Power
 ---------
 
-Sign-off's power check of the top reads 361.94 mW per instance on its
-workload at 943 ps and TT, with each bank at 73.65 mW and the directory at
-31.59 mW from their own runs (top rebuilt at commit 1f86ac1, run record "First
-full pass: every level to sign-off", section 8). The SRAMs are counted at the
-estimates of the specification, section 11, listed below, in place of what
-their views give.
+Sign-off's power check of the top reads 354 mW per instance on its
+workload at 943 ps and TT, with each bank at 72.14 mW and the directory at
+30.19 mW from their own runs (whole sign-off of each level in release 1.0's
+make signoff). The SRAMs are counted at the estimates of the specification,
+section 11, listed below, in place of what their views give.
 
 ================= ======= ============== ============
 Macro             Count   Estimate each  Total
@@ -340,35 +349,32 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 10 Open items
 =============
 
-The items below are open at the top and reach the chip. Each names the run
-that gave its figure.
+The items below are open in release 1.0, which is not signed off; each names
+the run that gave its figure, and ``signoff/pending`` lists them with their
+causes and attempts. The release's ``make signoff`` is recorded in the run
+record "Release 1.0: make signoff from a clean checkout".
 
 ===================== ============================================ ===================================
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
-Clock insertion       clk sinks at 567.8 to 673.4 ps at SS against flat timing (make flat-timing),
-delay                 595 ps, and partition clock pins at 284 to   layouts of 75ba697 and 0f8236d
-                      340 ps against 230 +/- 10 ps
-Skew, flat            105.6 ps at SS against 100 ps                the same
-Flat timing           setup -12.9 ps at SS (u_east.tag_q[0] to     the same
-                      mem_tag[0]), and hold -25.9 ps at FF (fill
-                      link inputs into the fill port register)
-Port register skew    77.9 ps at SS against 47.15 ps, with 561 of  whole sign-off of the top, layout of
-                      1,782 port registers outside the window      75ba697
-Directory timing      setup -2.3 ps at SS and hold -0.4 ps at FF   whole sign-off of the directory,
-                      on port inputs                               layout of 0f8236d
-Response slew         427.6 ps against 320 ps at                   whole sign-off of the top, layout of
-                      u_response.rsp_data[27]/D                    75ba697
-Top drop, sign-off    12.84% (VDD) and 13.97% (VSS) against 2.5%,  sign-off 1.6d on the top rebuilt at
-                      with each partition fed at one point. The    1f86ac1
-                      project's check of section 8.2 stands in.
-Bank drop             0.68% against 0.5%                           whole sign-off of the bank, layout of
-                                                                   0f8236d
-Corrected-ECC count   the counter at register 0x40 counts a word   netlist simulation of the core_reset
-                      that was not corrected when an owner update  run at every level, traced in the
-                      meets a fill of the same connection in a     bank's RTL
-                      reader bank. The data stays correct.
-Hold buffers          23.35% of the top's cell area against 10%    make layout-metrics, layout of 75ba697
+Hold buffers          13,730 buffers, 21.93% of the top's cell     make layout-metrics in release
+                      area, against 10%                            1.0's make signoff
+Top clock latency     the top's own flip-flops at 488.3 to 529.8   make flat-clock-classes in the
+budget                ps at SS against their budget of 500 to 560  same run
+                      ps; every clk sink lies at 477.0 to 538.6
+                      ps with a window of 61.6 ps, inside the
+                      specification's limits
+Top drop, sign-off    10.64% (VDD) and 13.3% (VSS) against 2.5%,   whole sign-off of the top in the
+                      with each partition fed at one point; the    same run; make top-ir at commit
+                      project's check of section 8.2 stands in     ed99169
+                      (1.49% and 1.98%)
+Update latency        14 cycles against 11 with the owner writing  a testbench copy outside the
+                      16 lines of one reader macro every cycle     repository (commit 2b440bd)
+ECC_DET count         64 of 96 detected words counted in a burst   +test=ecc +ecc_burst (commit
+                      of twelve lines with two detected words      f2b6792), outside the listed runs
+                      each
+Mutants               bank 24 of 30 and directory 25 of 30         whole sign-off of the bank and the
+                      caught, against 26                           directory in the same run
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
 ===================== ============================================ ===================================

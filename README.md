@@ -14,64 +14,84 @@ instances of the stage bank (csc_bank), one directory (csc_dir) and the top
 
 ![Routed top level](doc/figures/csc_top_routed.png)
 
-The picture shows the routed top (commit 9c45f7c, the route of the final
-layout; filler, decap and tap cells left out): the four banks stacked on the
-west side in stage order, the 30 um routing channel, the directory on the
-east spine with the two staging SRAMs 12 um north of it, and the top's own
-cells in blue, with the fill link's port register at the north end of the
-west edge and the response registers in the east strip.
+The picture shows the routed top of release 1.0 (commit f2b556a, drawn by
+`scripts/layout_picture.py` from the final DEF; filler, decap and tap cells
+left out): from north to south bank 0 and bank 1, the middle band with the
+directory, the two staging SRAMs on its east side and the top's own cells
+in blue (fill link and register logic west of the directory, memory link
+east), then bank 2 and bank 3, mirrored. The die is 329.5 x 494.1 um
+(162,783 um2).
 
-**The design is not signed off.** Every level has been taken from RTL to GDS
-at the RTL freeze (commit 4982345, specification section 14.4), and sign-off
-has run whole at every level: the directory and the bank on their layouts of
-commit 0f8236d (and again, with the same figures, on those layouts rebuilt
-from the committed files at commit 1f86ac1), the top on its layout of commit 75ba697 with the partitions'
-routed views (run record `runs/full_pass.rst`, section 4). The bank passes
-sign-off's timing (setup +3.1 ps, hold +3.2 ps at every corner and mode),
-electrical, clock, layout, DRC and LVS checks and misses IR drop (0.68%
-against 0.5%); the directory passes DRC and IR drop and misses setup by 2.3
-ps and hold by 0.4 ps on port inputs; the top meets setup (+17.7 ps) and hold
-(+5.3 ps) at every corner and mode, passes DRC on all 551 windows that the
-deck drew and LVS, and misses port-register clock skew (77.9 ps against 47.2
-ps) and slew at one response register (428 ps). Sign-off reads the top's
-static drop at 12.8% on VDD and 14.0% on VSS against 2.5%, because its drop
-check feeds each partition at one point in its middle; this stays open as a
-`tool:` row of `signoff/pending` (sign-off 1.6d, tried again on the top rebuilt
-at commit 1f86ac1, read the same figures), and the project's own drop check with the
-partitions loaded along their supply straps (`make top-ir`,
-`runs/top_ir.rst`) stands in for it: 1.74% on VDD and 2.38% on VSS on the same
-layout, on the solver of the layout tools (OpenROAD's own solver read about
-twice that on the same loads, see the record). At every level the netlist
-simulation from random starts fails one check of the core_reset run (a
-spurious corrected-ECC count, traced to the bank). Open items are listed in
-`signoff/pending` and in the table below; the run record of the first full
-pass holds the report excerpts.
+**The design is not signed off.** Release 1.0 is commit f2b556a, whose
+`make signoff THREADS=8`, run once from a clean checkout into an empty build
+folder (run record `runs/release.rst`), gave the figures below, except
+where a row of the table names another run.
+Sign-off says SIGNOFF OPEN at every level: the bank (25 checks passed) and
+the directory (25 passed) miss only the mutant bar of 26 of 30 (24 and 25
+caught), and the top (26 passed) misses its drop check (a `tool:` row, below) and
+its levels check, which reads the partitions' OPEN verdicts. Every
+level meets setup and hold at every corner and mode, slew, capacitance, clock
+and port-register checks, netlist simulation, equivalence, LVS and DRC on the
+windows that sign-off's deck draws; the partitions pass their drop check.
+The top's drop check in sign-off feeds each partition at one point and
+reads 10.64% on VDD and 13.3% on VSS against 2.5%; this stays open as a
+`tool:` row of `signoff/pending`, and the project's own drop check with the
+partitions loaded along their supply straps (`make top-ir`) stands in for
+it: 1.49% and 1.98% on the release's layout. The release run's own top-ir
+step stopped on the nets between partitions, which the layout marks
+dont_touch; the script's fix (commit ed99169) gave those figures on the
+release's layout from another checkout. Hold buffers take 21.93% of the
+top's cell area against 10%, and the top's own flip-flops are clocked 11.7
+ps earlier than their budget in the specification allows, while every
+clock limit of the specification is met. The closed and open items are
+listed in the table below and in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Runs are recorded
-in `runs/` (table of runs in `runs/README.rst`).
+Each figure comes from the `make signoff` run of commit f2b556a (run record
+`runs/release.rst`), and names its step, unless the row names another
+commit and run. Runs are recorded in `runs/` (table of runs in
+`runs/README.rst`).
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Step of the release run, or commit and run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | sign-off, whole runs: bank +3.1 ps, directory -2.3 ps; top +17.7 ps; flat timing +8.8 ps | 0f8236d (partitions), 75ba697 (top); runs/full_pass.rst section 4; flat timing at c5c4d77 (flat timing against the route stages' reports, section 5) |
-| Hold at SS and FF | >= 0 ps | sign-off, whole runs: bank +3.2 ps, directory -0.4 ps at FF; top +5.3 ps (shift mode, FF); flat timing +23.4 ps at SS, +4.8 ps at FF (fill link inputs) | same |
-| Hit latency | <= 9 cycles | 6 | 4982345, testbench workload run (sign-off bench at every level) |
-| Shared-word update latency | <= 11 cycles | 8 (workload); 8 with a reader's data macro busy three cycles in four, under the bank's update hold; 14 with the owner writing one reader macro's lines every cycle (open item) | 4982345, workload run; 2b440bd, core_reset +bank_update_pressure and a harsher case, on a testbench copy with 16 tracker entries (specification, section 2.3) |
-| Hit lookups per stage per cycle | >= 1.0 | 1.000 | 4982345, testbench workload run |
-| Clock insertion delay (clk / clk_reg) | <= 595 / 714 ps | flat timing at SS: clk sinks 567.8 to 673.4 ps, clk_reg at most 607.4 ps; partition pins 284 to 340 ps against 230 +/- 10 ps; inside the bank 228.9 to 279.8 ps, the directory 276.3 to 318.5 ps (280 +/- 10 ps) | 75ba697, make flat-timing; route stages' reports at 0f8236d and 75ba697 |
-| Skew, flat over the core domain | <= 100 ps | 105.6 ps at SS (make flat-timing) | 75ba697, runs/full_pass.rst section 5 |
-| Hold-buffer area | < 10% of cell area | bank 3.28%, directory 4.98%, top 23.35% (routed, make layout-metrics) | 0f8236d and 75ba697, runs/full_pass.rst section 6 |
-| SLVT share | <= 32% of cells | bank 9.7%, directory 14.3%, top 13.9% (routed) | same |
-| Outline | 1.5:1, long side north-south | 420.2 x 630.5 um (ratio 1.500), derived in the specification, section 7 | 88c6108, make layout-metrics |
-| Utilization per partition | 54 +/- 3% | routed: bank 56.9%, directory 57.2% (over by 0.2 points) | 0f8236d, make layout-metrics |
-| Static IR drop | 0.5% per partition, 2.5% top | directory 0.23%, bank 0.68%; top 12.8% (VDD) and 14.0% (VSS) with each partition as one point load (tool row); top 1.74% (VDD) and 2.38% (VSS) with the partitions loaded along their straps (make top-ir, stands in) | whole sign-off runs; 7cc917a, make top-ir on the routed top of 75ba697 (runs/top_ir.rst) |
-| DRC and LVS | clean | DRC and LVS pass at every level (top: 551 windows, 9,163 s) | whole sign-off runs, 0f8236d and 75ba697 |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | directory 26 / 17, bank 24 / 16, top 25 (control met) | whole sign-off runs |
-| Coverage, lines / branches | 90% | directory 98.4 / 97.6%, bank 100 / 99.7%, top passes (at least 90%; 99.2 / 98.5% at fcf688e) | whole sign-off runs |
-| Cells | planned: bank 44,901 (x4), directory 16,188, top 21,098 (synthesis at 2b440bd, MISS_ENTRIES = 4) | placed and routed: bank 58,730 (x4), directory 24,814, top 51,722; synthesized 49,073, 20,931 and 20,977 (top, partitions as blocks) | whole sign-off runs |
-| Scan shift simulation | every chain flushed | 12 chains of the routed top with the routed partitions, 0 wrong bits | 75ba697, make scan-shift |
-| Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 89 s; 3,820,237 states in 49 s | 24cbfe5, make model |
+| Core clock, setup at SS | 943 ps | sign-off: bank +3.2 ps, directory +2.4 ps, top +27.8 ps (mem_ready into the memory link FIFO); flat timing +24.6 ps | signoff-csc_bank, -csc_dir, -csc_top; flat-timing |
+| Hold at SS and FF, both modes | >= 0 ps | sign-off: bank +8.4 ps, directory +5.9 ps, top +3.2 ps (lk2_wdata[21] into bank 2, shift mode, TT); flat timing +17.0 ps at SS, +6.0 ps at FF | same |
+| Partition port budgets | inside share met | worst routed slack of any port group: setup +0.7 ps (directory cfg inputs) and +1.4 ps (bank dch inputs) at SS, hold +5.8 ps at FF (bank lookup data); specification, section 10.3 | port-slack |
+| Hit latency | <= 9 cycles | 6 | sign-off bench at every level |
+| Shared-word update latency | <= 11 cycles | 8 (workload); 14 with the owner writing 16 lines of one reader macro every cycle (open, `update_latency_owner_stream`) | sign-off bench; 2b440bd, a testbench copy outside the repository |
+| Hit lookups per stage per cycle | >= 1.0 | 1.000 | sign-off bench |
+| Clock insertion delay, clk / clk_reg | <= 595 / 714 ps | every clk sink 477.0 to 538.6 ps at SS; clk_reg at most 529.8 ps | flat-timing |
+| Skew, flat over the clk domain | <= 100 ps | 61.6 ps over 48,430 sinks | flat-timing |
+| Clock latency budget by level and sink class | specification, section 9.2 | every class inside its budget but the top's own flip-flops, 488.3 ps against 500 to 560 ps (open, `top_clock_latency`) | flat-timing (make flat-clock-classes) |
+| Hold-buffer area | < 10% of cell area | bank 3.63%, directory 4.25%, top 21.93% (13,730 buffers; open, `top_hold_buffers`) | layout-metrics |
+| SLVT share | <= 32% of cells | bank 10.3%, directory 11.1%, top 9.9% | layout-metrics |
+| Die area | <= 170,000 um2 | 162,783 um2 (329.454 x 494.100 um, 1.500:1, long side north-south) | layout-metrics; signoff-csc_top goals |
+| Plain channels | <= 12 um | at most 3.98 um (top), 1.58 um (directory), 1.38 um (bank) | layout-metrics |
+| Utilization per partition | 54 +/- 3% | bank 54.0%, directory 55.9% | layout-metrics |
+| Static IR drop | 0.5% per partition, 2.5% top | bank 0.29% (VDD) and 0.37% (VSS), directory 0.46% and 0.47%; top 10.64% (VDD) and 13.3% (VSS) in sign-off, each partition fed at one point (open, `tool:` row `csc_top:ir:*`); 1.49% and 1.98% in the project's check with the partitions loaded along their straps, worst sum with a partition's own drop 2.24% against 3% | signoff-LEVEL ir; make top-ir at ed99169 on the release's layout |
+| DRC and LVS | clean | bank and directory pass (LVS traces metal to the cells' pins; no device extraction on this kit); top passes on 330 of its 1,650 windows (6,718 s) | signoff-LEVEL drc, lvs |
+| Mutants, all / control | 26 of 30 / 14 of 20 | bank 24 / 15, directory 25 / 16 (open), top 29 / 14 | signoff-LEVEL mutants |
+| Coverage, lines / branches | 90% | bank 99.5 / 98.8%, directory 97.2 / 96.4%, top 98.9 / 98.0% | signoff-LEVEL coverage |
+| Netlist simulation | every listed run from random starts | bank 24 of 24, directory 24 of 24, top 24 of 24 | signoff-LEVEL gatesim |
+| Cells | size ceilings 57,000 (bank), 66,000 (directory), 33,000 (top, partitions aside) | bank 44,486, directory 16,196, top 21,086 (buffers and ties aside) | signoff-LEVEL size |
+| Power at TT, workload | estimate | bank 72.14 mW, directory 30.19 mW, top 354 mW with the partitions | signoff-LEVEL power |
+| Scan shift | every chain flushed | 12 chains of the routed top with the routed partitions (2,896 to 4,832 flip-flops), 0 wrong bits | scan-shift |
+| Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 89 s; 3,820,237 states in 49 s | 24cbfe5, make model (not part of make signoff) |
+
+## Release 1.0
+
+Release 1.0 is commit f2b556a, tagged `v1.0`. It is not signed off: sign-off
+says SIGNOFF OPEN at every level (mutants at the bank and the directory; at
+the top its drop check, a `tool:` row, and the partitions' verdicts), and each miss is listed with its figure in the
+table above and in `signoff/pending`. The figures come from one
+`make signoff THREADS=8` of that commit from a clean checkout into an empty
+build folder (`runs/release.rst`), which ended `18 passed, 2 failed`: the
+layout metrics, on the top's hold buffers, and the top's drop check, whose
+script stopped on the dont_touch nets between partitions. The commits after
+it change documents and records, and mend that script (commit ed99169),
+whose figures on the release's layout the table gives. The tools' versions are listed in `tools/README.rst`, and the
+sign-off command was `signoff` 1.6d.
 
 ## Building and checking
 
@@ -90,18 +110,15 @@ steps and their thread counts are listed in the table below.
 | `floorplan-csc_bank`, `layout-metrics-csc_bank` | 1 each | the floorplan and scan targets and the layout metrics of the placed bank |
 | `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases` | 1 each | the four-state reset check, the reset crossing test and the flat timing and layout metrics summaries, each with the bad inputs that must fail |
 
-On commit 97f597f, `.ci/run` on a clean clone with an empty HOME took 1,344 s
-(22.4 minutes) and ended `13 passed, 3 failed`, while other layout and
-sign-off runs kept the machine's load between 7 and 28. The three failures
-are the source checks of every level. The testbench fails core_reset at four
-miss entries (16 of 22 fill requests made), so the mutant and coverage checks
-end in an error without a result. The testbench's fix (commit 26fd20e) is not
-merged here. With it merged into a clone of 731c24b (the top on 7 threads,
-the other levels on 2), the top's source checks passed in 1,682 s with the
-mutant bar open as listed, and the bank's and the directory's had not
-finished after 28 minutes, so a landing whose testbench passes takes longer
-than 22 minutes. Before these changes the steps ran one after another, and
-the logs of one `.ci/run` at commit 4746d64 span 36 minutes.
+On commit f2b556a, `.ci/run` on a clean clone with an empty HOME took
+1,909 s (31.8 minutes) and ended `16 passed, 0 failed`, while that commit's
+`make signoff` ran beside it on up to 8 more threads (machine load 14 to
+18). The source checks take most of it: the bank's 1,902 s, the directory's
+and the top's about 1,650 s each, mostly the mutant and coverage runs. That
+is over the aim of 20 minutes. On commit 332b63c, whose files differ only
+in `signoff/pending` and the Makefile, the same run ended `15 passed,
+1 failed`: the bank's source checks failed on an open-items row that
+sign-off no longer needed (csc_bank:mutants:control).
 
 The layout steps of `make ci` run on four threads (`CI_FLOW_THREADS`) instead
 of the default six, so the bank that it places is not the one that
@@ -115,7 +132,7 @@ checks of the placed directory and top run in `make signoff`.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above, side by side on `CI_CORES` cores (15) |
-| `make signoff` | every level placed with the checks that `make ci` leaves out (placed views, floorplan checks, layout metrics, scan shift and the early checks of the placed directory and top), then every level routed to GDS, flat timing, the project's checks on the routed layouts, the whole sign-off of each level and the top's own drop check |
+| `make signoff` | every level placed with the checks that `make ci` leaves out (placed views, floorplan checks, layout metrics, scan shift and the early checks of the placed directory and top), then every level routed to GDS, flat timing and its clock classes, the partitions' port slack, the project's checks on the routed layouts, the hand-off views, the whole sign-off of each level (recorded in `runs/signoff.csv`) and the top's own drop check; `THREADS` sets sign-off's thread count (default 4) |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
 | `make xcheck`, `make xcheck-bad` | four-state simulation: every control output known after reset; the same on a copy whose memory link FIFO read pointer has no reset, which must fail |
 | `make reset-crossing` | four-state simulation of each reset alone at ten offsets around a clk_reg edge, the crossing registers of the domain being reset forced to X or their complement: the running domain must stay known and unchanged |
@@ -126,6 +143,8 @@ checks of the placed directory and top run in `make signoff`.
 | `make views` | the hand-off views of every routed level in `build/views` (merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode), ending with a check that each is present and whole; `make views-check-bad` must fail |
 | `make views-doc` | the integration notes' outline, pin and clock tables, generated from the top's views |
 | `make flat-timing` | the top timed flat with every partition's routed netlist and parasitics |
+| `make flat-clock-classes` | the clock insertion delay of each level and sink class at SS, flat, for the specification's latency budget |
+| `make port-slack-LEVEL` | a routed partition's worst slack from and to each port group, one corner a session, against its budgets |
 | `make check-floorplan-LEVEL`, `make layout-metrics`, `make scan-shift` | the project's own layout and scan checks |
 | `make bumps` | the top's bump feed points for sign-off's drop check |
 | `make top-ir`, `make top-ir-bad` | the top's static drop with the partitions loaded along their supply straps, standing in for sign-off's drop check at the top; one bump point a rail must fail |
