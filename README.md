@@ -110,11 +110,11 @@ steps and their thread counts are listed in the table below.
 | `floorplan-csc_bank`, `layout-metrics-csc_bank` | 1 each | the floorplan and scan targets and the layout metrics of the placed bank |
 | `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases` | 1 each | the four-state reset check, the reset crossing test and the flat timing and layout metrics summaries, each with the bad inputs that must fail |
 
-On commit f2b556a, `.ci/run` on a clean clone with an empty HOME took
-1,909 s (31.8 minutes) and ended `16 passed, 0 failed`, while that commit's
-`make signoff` ran beside it on up to 8 more threads (machine load 14 to
-18). The source checks take most of it: the bank's 1,902 s, the directory's
-and the top's about 1,650 s each, mostly the mutant and coverage runs. That
+On commit e38cc6c, `.ci/run` on a clean clone with an empty HOME took
+1,674 s (27.9 minutes) on an otherwise idle machine and ended `16 passed,
+0 failed`; on commit f2b556a it took 1,909 s, with that commit's
+`make signoff` beside it on up to 8 more threads (machine load 14 to 18). The source checks take most of it (bank 1,669 s, directory 1,447 s and top
+1,486 s on commit e38cc6c), mostly the mutant and coverage runs. That
 is over the aim of 20 minutes. On commit 332b63c, whose files differ only
 in `signoff/pending` and the Makefile, the same run ended `15 passed,
 1 failed`: the bank's source checks failed on an open-items row that
