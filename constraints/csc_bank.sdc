@@ -49,13 +49,13 @@ if {$mode eq "shift"} {
 # ============================================================================
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load         4                                  [all_outputs]
-# The requests and owner updates to the directory leave the south edge and
-# cross the next bank on M7 at the top, about 110 um (about 20 fF) and the
-# directory's pin: the bank drives them as such a load (specification,
-# section 10.1). With 4 fF, banks 0 and 3 drove them from BUFx2 buffers up
-# to 104 um from their pins, and the top read 455 ps of slew at the
-# directory's pins against 317 ps.
-set_load         25 [get_ports -filter "direction == output" {dreq_* dupd_*}]
+# The requests, owner updates and channel ready to the directory leave the
+# south edge and cross the next bank on M7 at the top, about 110 um (about
+# 20 fF) and the directory's pin: the bank drives them as such a load
+# (specification, section 10.1). With 4 fF, banks 0 and 3 drove them from
+# BUFx2 buffers up to 104 um from their pins, and the top read 455 ps of
+# slew at the directory's pins against 317 ps.
+set_load         25 [get_ports -filter "direction == output" {dreq_* dupd_* dch_ready}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -774,11 +774,13 @@ outside and 283 ps inside. The top's longest wire to these pins runs from
 bank 0 over bank 1, about 110 um. The bank's request and update outputs (dreq\_ and dupd\_) keep
 660 ps outside as well, so this link splits its period evenly between its
 two ends: 943 - 28 - 283 - 283 = 349 ps are left for the top's wire, against
-about 60 ps for 110 um on M7. The bank's constraints load these outputs with
-25 fF, the top's wire over the next bank (about 20 fF) and the directory's
-pin, so that the bank drives them from buffers that hold the slew limit at
-the directory; with the common 4 fF the top read up to 455 ps of slew at
-the directory's pins from banks 0 and 3, against 317 ps.
+about 60 ps for 110 um on M7. The bank's constraints load these outputs and
+its channel ready (dch_ready), which takes the same route to the directory,
+with 25 fF, the top's wire over the next bank (about 20 fF) and the
+directory's pin, so that the bank drives them from buffers that hold the
+slew limit at the directory. With the common 4 fF the top read up to 455 ps
+of slew at the directory's request and update pins from banks 0 and 3,
+against 317 ps, and 317.0 ps at dch_ready[3] against the pin's 313.8 ps.
 
 The bank's lk_ready output keeps 660 ps outside in the same way. Its
 register stands east of the bank's data macros, 90 um from the pin on the

@@ -82,8 +82,8 @@ modes     = ["func"]
 input_ns  = [0.0, 0.754]
 output_ns = [0.0, 0.754]
 
-# The requests and updates to the directory carry the top's wire over the
-# next bank (specification, section 10.1)
+# The requests, updates and channel ready to the directory carry the top's
+# wire over the next bank (specification, section 10.1)
 [[timing.port]]
 name      = "dreq_*"
 modes     = ["func", "shift"]
@@ -91,6 +91,11 @@ load_ff   = 25.0
 
 [[timing.port]]
 name      = "dupd_*"
+modes     = ["func", "shift"]
+load_ff   = 25.0
+
+[[timing.port]]
+name      = "dch_ready"
 modes     = ["func", "shift"]
 load_ff   = 25.0
 
