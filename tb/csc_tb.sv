@@ -1839,6 +1839,7 @@ module csc_tb;
     victim_order();
     victim_write_during_fill();
     evict_in_chain();
+    bank_victim_fill_window();
     check_counters("miss_chain");
   endtask
 
@@ -4279,6 +4280,123 @@ module csc_tb;
       fail($sformatf("drain rate: bank 0 took 192 writes of one data macro in %0d cycles", took));
     end
     drain("drain rate");
+  endtask
+
+  // ==========================================================================
+  // Bank partition cases (csc_bank mutant survivors)
+  // ==========================================================================
+  // Kept apart from the directory cases so that parallel edits merge by hand.
+
+  // Waits until a stage has no request to a connection outstanding
+  task automatic bank_wait_conn(int stage, logic [19:0] conn, int limit);
+    int  waited;
+    bit  open;
+    waited = 0;
+    open = 1'b1;
+    while (open && waited < limit && !finished) begin
+      open = 1'b0;
+      foreach (send_queue[stage][index]) begin
+        if (send_queue[stage][index].conn == conn) open = 1'b1;
+      end
+      foreach (pending[stage][index]) begin
+        if (pending[stage][index].conn == conn) open = 1'b1;
+      end
+      if (open) begin
+        cycles(1);
+        waited++;
+      end
+    end
+  endtask
+
+  // Victim writes around the fill of the last miss entry. After a core
+  // reset every bank fills the four ways of a fresh set in turn (lines 0 to
+  // 3 at ways 0 to 3), makes a chain of three requests to a connection of
+  // another set (miss entries 0 to 2 and one victim), and 16 cycles later
+  // misses on a fifth line of the first set. That miss takes miss entry 3
+  // and the way of line 1 (way 1), which stays reserved until its fill has
+  // passed L2: a reserved way never hits, and a request to the victim
+  // accepted after the miss waits for a new fill (interface specification,
+  // section 6.2). No stage is a reader, so that every bank's fill takes the
+  // same path. The fifth miss's beat is held until the chain has been
+  // answered, then sent alone, and line 1 is written once, each round at
+  // another cycle after that beat around the fill's entry into the bank,
+  // and read back: the write must be stored whatever cycle it meets. Every
+  // round makes eight misses in each bank (four lines, the chain, the fifth
+  // line, line 1 again and a line of the other set), so each round starts
+  // at the same rotating position.
+  localparam int BANK_FILL_ROUNDS = 4;
+  localparam int BANK_FILL_FIRST  = 7;
+
+  function automatic bit bank_beat_due(logic [19:0] conn);
+    foreach (beats[index]) begin
+      if (!beats[index].stale && beats[index].conn == conn) return 1'b1;
+    end
+    return beat_presented && !beat_current.stale && beat_current.conn == conn;
+  endfunction
+
+  task automatic bank_victim_fill_window();
+    logic [19:0] line [NUM_STAGES];
+    logic [19:0] chain [NUM_STAGES];
+    logic [19:0] fifth [NUM_STAGES];
+    int          waited;
+    drain("bank victim window start");
+    set_share(2'd1, 4'b0000);
+    use_fixed_links(8);
+    refetch_percent = 0;
+    core_reset_and_check("bank victim window core reset", RESET_MINIMUM);
+    for (int round = 0; round < BANK_FILL_ROUNDS && !finished; round++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        line[stage] = conn_at(150 + 8 * round + stage, 501);
+        chain[stage] = conn_at(154 + 8 * round + stage, 600);
+        fifth[stage] = conn_at(150 + 8 * round + stage, 500 + WAYS);
+        for (int index = 0; index < WAYS; index++) begin
+          send_read(stage, conn_at(150 + 8 * round + stage, 500 + index));
+        end
+      end
+      wait_answers("bank victim window lines");
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, chain[stage]);
+        send_write(stage, chain[stage]);
+        send_read(stage, chain[stage]);
+        beat_held[int'(fifth[stage])] = 1'b1;
+      end
+      cycles(16);
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, fifth[stage]);
+      end
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        bank_wait_conn(stage, chain[stage], 1000);
+        waited = 0;
+        while (!bank_beat_due(fifth[stage]) && waited < 1000 && !finished) begin
+          cycles(1);
+          waited++;
+        end
+      end
+      cycles(8);
+      // one beat at a time; the write of line 1 follows its transfer
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        beat_held.delete(int'(fifth[stage]));
+        waited = 0;
+        while (bank_beat_due(fifth[stage]) && waited < 1000 && !finished) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(BANK_FILL_FIRST + round);
+        send_write(stage, line[stage]);
+        bank_wait_conn(stage, fifth[stage], 1000);
+        cycles(4);
+      end
+      wait_answers("bank victim window fill");
+      // line 1 read back and a line of the other set: eight misses a round
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(154 + 8 * round + stage, 601));
+        send_read(stage, line[stage]);
+      end
+      wait_answers("bank victim window read-back");
+    end
+    use_random_links();
+    drain("bank victim window end");
+    set_share(SHARE_OWNER_RESET, SHARE_READERS_RESET);
   endtask
 
   // ==========================================================================
