@@ -1738,6 +1738,7 @@ module csc_tb;
     set_share(2'd3, 4'b0111);
     buffer_sweep(3);
     update_pairs();
+    bank_merge_during_drain();
   endtask
 
   // ==========================================================================
@@ -4397,6 +4398,49 @@ module csc_tb;
     use_random_links();
     drain("bank victim window end");
     set_share(SHARE_OWNER_RESET, SHARE_READERS_RESET);
+  endtask
+
+  // Writes that merge into a buffer entry on its way to the macro. After a
+  // core reset a reader bank fills 64 lines, so that lines 4k sit in way 0
+  // and lines 4k + 1 in way 1. A reader's write reads its macro (or the
+  // buffer) at L3, so a burst of writes and reads of way-0 lines keeps data
+  // macro 0 busy in every cycle and its buffer entries wait, the lowest
+  // numbered first. The burst then writes a way-1 line, another way-0 line
+  // and the way-1 line again: the first write of the way-1 line takes the
+  // lowest free entry (entries 2 to 12, one a round, above the waiting
+  // way-0 ones) and is chosen at once for the drain of macro 1, and the
+  // second merges into that entry while it sits in the drain's first
+  // register (bank micro-architecture document, section 3.1: the drain is
+  // then dropped and the entry chosen again). The line is read back and
+  // must hold the second write (interface specification, section 6.1).
+  task automatic bank_merge_during_drain();
+    int          reader;
+    logic [19:0] line;
+    reader = 0;
+    while (reader < NUM_STAGES - 1 && !is_reader(reader)) reader++;
+    core_reset_and_check("bank merge during a drain core reset", RESET_MINIMUM);
+    for (int index = 0; index < 64 && !finished; index++) begin
+      send_read(reader, conn_at(index, 370));
+    end
+    drain("bank merge during a drain fill");
+    for (int count = 4; count <= 14 && !finished; count++) begin
+      line = conn_at(4 * count + 1, 370);
+      for (int index = 0; index < count - 1 && !finished; index++) begin
+        if (index > 0) begin
+          send_read(reader, conn_at(4 * ((index + 8) % 16), 370));
+        end
+        send_write(reader, conn_at(4 * index, 370));
+      end
+      send_write(reader, line);
+      send_write(reader, conn_at(4 * (count - 1), 370));
+      send_write(reader, line);
+      for (int index = 0; index < 12 && !finished; index++) begin
+        send_read(reader, conn_at(4 * (index % 16), 370));
+      end
+      wait_answers("bank merge during a drain");
+      send_read(reader, line);
+      wait_answers("bank merge during a drain read-back");
+    end
   endtask
 
   // ==========================================================================
