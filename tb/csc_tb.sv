@@ -3071,6 +3071,7 @@ module csc_tb;
     check_counters("core_reset");
     shared_owner_check("owner after resets");
     core_reset_disabled();
+    blocked_fill_cases();
   endtask
 
   // A core reset while CTRL.ENABLE is 0 (DR-20): the core's copy reloads
@@ -4284,9 +4285,8 @@ module csc_tb;
   endtask
 
   // ==========================================================================
-  // Bank partition cases (csc_bank mutant survivors)
+  // Bank cases
   // ==========================================================================
-  // Kept apart from the directory cases so that parallel edits merge by hand.
 
   // Waits until a stage has no request to a connection outstanding
   task automatic bank_wait_conn(int stage, logic [19:0] conn, int limit);
@@ -4441,6 +4441,110 @@ module csc_tb;
       send_read(reader, line);
       wait_answers("bank merge during a drain read-back");
     end
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset, continued (a fill waiting for a blocked bank)
+  // ==========================================================================
+  // The DMA engine holds the memory link, so the write-back entries run out
+  // and the blocked bank, neither owner nor reader, stops with two FILLs and
+  // an INVAL in its inbound queue. The fill at the chosen tracker entry,
+  // which that bank shares with a reader, must then wait for the bank
+  // without counting as other work behind the updates: nothing else is left
+  // for the directory, so the owner's port takes its write hits in
+  // consecutive cycles, with no owner hold (specification, section 5.2).
+  localparam int BLOCKED_DIRTY_LINES  = 60;
+  localparam int BLOCKED_OWNER_WRITES = 64;
+
+  task automatic blocked_fill(int blocked, int joining, int holding, int entry, int tag);
+    logic [19:0] shared_line;
+    logic [19:0] waiting;
+    logic [19:0] first;
+    logic [19:0] second;
+    logic [19:0] dropped;
+    int          owner;
+    longint      start;
+    int          took;
+
+    owner = int'(core_owner);
+    shared_line = conn_at(200, tag);
+    waiting = conn_at(201, tag);
+    first = conn_at(202, tag);
+    second = conn_at(203, tag);
+    dropped = conn_at(204, tag);
+
+    // Lines held. The owner writes its line now, so that its later writes
+    // send no dirty notice, which would wait behind their updates.
+    reserve_entries(entry - 2);
+    send_write(owner, shared_line);
+    cycles(12);
+    send_read(holding, shared_line);
+    send_read(blocked, dropped);
+    for (int index = 0; index < BLOCKED_DIRTY_LINES && !finished; index++) begin
+      send_write(blocked, conn_at(index, tag));
+    end
+    wait_answers("blocked fill warm-up");
+
+    // two fills of the blocked bank just below the chosen entry
+    beat_held[int'(first)] = 1'b1;
+    beat_held[int'(second)] = 1'b1;
+    beat_held[int'(waiting)] = 1'b1;
+    send_read(blocked, first);
+    cycles(6);
+    send_read(blocked, second);
+    cycles(6);
+    send_read(blocked, waiting);
+    send_read(joining, waiting);
+    cycles(40);
+
+    // write-backs take every write-back entry and stop the bank
+    mem_ready_forced_low = 1'b1;
+    for (int index = 0; index < BLOCKED_DIRTY_LINES && !finished; index++) begin
+      send_evict(blocked, conn_at(index, tag));
+    end
+    cycles(300);
+
+    // its inbound queue fills
+    beat_held.delete(int'(first));
+    cycles(20);
+    write_register(REG_CONN_INVAL, {12'd0, dropped}, AXI_OKAY);
+    cycles(20);
+    beat_held.delete(int'(second));
+    cycles(20);
+
+    // owner write hits while the shared fill waits
+    beat_held.delete(int'(waiting));
+    cycles(40);
+    for (int step = 0; step < BLOCKED_OWNER_WRITES && !finished; step++) begin
+      send_write(owner, shared_line);
+    end
+    start = edge_count;
+    wait (send_queue[owner].size() == 0 || finished);
+    took = int'(edge_count - start);
+    if (took > BLOCKED_OWNER_WRITES) begin
+      fail($sformatf("blocked fill: owner %0d took %0d write hits in %0d cycles while the only other directory work was a fill waiting for bank %0d",
+                     owner, BLOCKED_OWNER_WRITES, took, blocked));
+    end
+    cycles(20);
+    for (int step = 0; step < 4 && !finished; step++) begin
+      send_read(holding, shared_line);
+    end
+    cycles(20);
+
+    // memory link released
+    mem_ready_forced_low = 1'b0;
+    wait_answers("blocked fill");
+    wait_inval(dropped);
+    forget_everywhere(dropped);
+    release_entries("blocked fill");
+  endtask
+
+  task automatic blocked_fill_cases();
+    // entry 3 waits for bank 1, entry 12 for bank 2
+    set_share(2'd0, 4'b1100);
+    blocked_fill(1, 2, 3, 3, 410);
+    set_share(2'd0, 4'b1010);
+    blocked_fill(2, 1, 3, 12, 411);
   endtask
 
   // ==========================================================================
