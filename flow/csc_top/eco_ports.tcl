@@ -28,9 +28,11 @@ set_propagated_clock [all_clocks]
 
 proc extract {} {
   set spef $::env(RESULTS_DIR)/6_1_fill.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  set ::env(EXTRACT_DEF)  $::env(RESULTS_DIR)/6_1_fill_extract.def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/csc_top/route_extract.tcl \
+    > $::env(LOG_DIR)/6_1_extract.log 2>@1
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -225,6 +227,65 @@ proc heavy_leaf_inputs {limit} {
   return $found
 }
 
+# A standard cell's input whose slew passes 300 ps at SS gets a stronger
+# driver: the cell of the same kind and threshold with the next drive of at
+# least two and a half times its own. Such inputs sit at the end of a long
+# wire over a partition, where no repeater can stand (the port buffer
+# output2236, 187 um north of its INVx4 driver, read 377.0 ps; an INVx6
+# left 332.8 ps, and sign-off read 332.7 ps against 320 ps). The SRAMs'
+# inputs are left out, since sign-off's electrical check did not flag them
+# at up to 364.6 ps.
+proc drive_strength {cell} {
+  if {![regexp {x([0-9]+)(p([0-9]+))?f?_ASAP7} $cell -> whole - fraction]} {
+    return 0
+  }
+  expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}
+}
+
+proc slow_inputs {limit} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[sta::is_clock $pin]} continue
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$load eq "NULL" || [[$load getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    dict set drivers [$inst getName] $inst
+    puts [format "Slow input %s: %.1f ps from %s" [get_full_name $pin] $slew [$inst getName]]
+  }
+  return [dict values $drivers]
+}
+
+proc stronger_drivers {drivers} {
+  set changed 0
+  foreach inst $drivers {
+    set cell [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(L|R|SL)$} $cell -> threshold
+    set own [drive_strength $cell]
+    set best ""
+    foreach name [kind_cells $cell 0] {
+      if {![string match *_ASAP7_75t_$threshold $name]} continue
+      set drive [drive_strength $name]
+      if {$drive >= 2.5 * $own && ($best eq "" || $drive < [drive_strength $best])} {
+        set best $name
+      }
+    }
+    if {$best eq ""} {
+      puts "Slow input driver [$inst getName] ($cell): no stronger cell"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts "Slow input driver [$inst getName]: $cell to $best"
+    incr changed
+  }
+  return $changed
+}
+
 # Both modes are read. Shift mode's mean clock arrival at FF lies earlier
 # than function mode's (its registers are another set), so the port inputs
 # keep less hold there: on the routed top with shift-mode margins of 8 ps
@@ -232,7 +293,11 @@ proc heavy_leaf_inputs {limit} {
 # function mode and -7.8 ps in shift mode (reference registers 5.5 ps
 # apart) where the flow read +8.0 ps. Hold is repaired in function mode
 # alone, whose setup it must keep (a shift-mode repair padded paths that
-# function mode then missed by 263.8 ps), to 12 ps. Function mode's hold
+# function mode then missed by 263.8 ps), to 3 ps. The 12 ps kept before
+# covered the router's own extraction, which read such paths up to 14 ps
+# better than sign-off, where the parasitics now come from sign-off's
+# extractor (route_extract.tcl). Ends that the repair leaves (RSZ-0064)
+# get buffers at their pins, as in shift mode. Function mode's hold
 # once counted from shift mode's earlier register: the flow then read -19.5
 # ps where sign-off, from function mode's own, read +9.7 ps, and the 1,895
 # buffers of that repair cost lk2_wdata[69] its setup.
@@ -256,7 +321,7 @@ proc read_mode_constraints {mode} {
   top_corner_references
 }
 
-set hold_margin 12
+set hold_margin 3
 # Buffers at the shift-mode hold misses' endpoints, in function mode's
 # terms; about 10 ps each at FF. Every endpoint under the margin counts, and
 # under the register block's margin where the path starts in the register
@@ -304,6 +369,11 @@ proc shift_hold_buffers {margin register_margin setup_floor} {
       incr skipped
       continue
     }
+    if {[[[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $load]]] isDoNotTouch]} {
+      puts [format "Shift-mode hold at %s: %.1f ps, left (net without repeaters)" $name $slack]
+      incr skipped
+      continue
+    }
     if {[get_property $load slack_max] < $setup_floor + 10.0 * $count} {
       puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack [get_property $load slack_max]]
       incr skipped
@@ -323,8 +393,11 @@ proc shift_hold_buffers {margin register_margin setup_floor} {
   return $added
 }
 
-# Shift mode keeps 5 ps, and 20 ps on paths that start in the register
-# block. The flow reads both corners in one session, where the register
+# Shift mode keeps 2 ps, and 20 ps on paths that start in the register
+# block. With sign-off's extractor (route_extract.tcl) this session reads
+# what sign-off reads to about 0.1 ps (-2.6 ps against -2.5 ps on the path
+# from the directory into u_hop), so 2 ps serve beside the 8 ps of hold
+# uncertainty; with 5 ps the ECO took 1,049 shift-mode buffers. The flow reads both corners in one session, where the register
 # block's clock in shift mode (clk through the clock mux) takes some of the
 # slow corner's latency at FF too, so that its flip-flops launch late and
 # hold from them reads better than it is: sign-off read -7.5 ps on 45 paths
@@ -332,7 +405,29 @@ proc shift_hold_buffers {margin register_margin setup_floor} {
 # ends there is read the other way, pessimistically. With 20 ps on every
 # shift-mode path, the first two rounds found 1,000 endpoints each and took
 # 4,024 buffers.
-set shift_margin 5
+# Buffers at the function-mode hold misses that the repair leaves, in the
+# same way
+proc function_hold_buffers {margin setup_floor} {
+  read_mode_constraints func
+  set added 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    set load  [$path pin]
+    set name  [get_full_name $load]
+    set count [expr {int(ceil(($margin + 1.0 - [$path slack]) / 10.0))}]
+    if {[get_property $load direction] ne "input" || [get_property $load slack_max] < $setup_floor + 10.0 * $count} {
+      puts [format "Function-mode hold at %s: %.1f ps, left" $name [$path slack]]
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name hold -net_name hold_net
+      incr added
+    }
+  }
+  puts "Function-mode hold buffers at pins: $added"
+  return $added
+}
+
+set shift_margin 2
 set register_shift_margin 20
 read_mode_constraints shift
 set shift_misses [concat \
@@ -342,8 +437,9 @@ set shift_misses [concat \
 read_mode_constraints func
 set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
 set leaves [heavy_leaf_inputs 300]
-puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode or $register_shift_margin ps from the register block: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves]"
-if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
+set slow_drivers [slow_inputs 300]
+puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode or $register_shift_margin ps from the register block: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves], drivers of slow inputs: [llength $slow_drivers]"
+if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [llength $slow_drivers]} {
   remove_fillers
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -359,6 +455,9 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   # 22 ps of setup (flow +5.0 ps, sign-off -16.9 ps), so hold repair keeps
   # 25 ps of setup
   repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
+  for {set round 0} {$round < 5} {incr round} {
+    if {[function_hold_buffers 0 60] == 0} break
+  }
   # Each round reads shift mode again, with the buffers of the last round
   for {set round 0} {$round < 5} {incr round} {
     if {[shift_hold_buffers $shift_margin $register_shift_margin 60] == 0} break
@@ -366,9 +465,11 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves]} {
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
+  stronger_drivers [slow_inputs 300]
   route_changes $before
   extract
   heavy_leaf_inputs 300
+  slow_inputs 300
 }
 foreach mode {shift func} {
   read_mode_constraints $mode

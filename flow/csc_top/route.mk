@@ -25,13 +25,16 @@ export SLOW_LIB_FILES               = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) \
 export FAST_LIB_FILES               = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) \
                                       $(ROUTE_VIEWS_DIR)/csc_bank_fast.lib $(ROUTE_VIEWS_DIR)/csc_dir_fast.lib
 
-# Shift-mode hold is repaired at the tree stage alone, on estimated wires,
-# with the specification's 8 ps. The first pass kept 30 ps there, because
-# sign-off read the lookup inputs of bank 0 at -11.2 ps in shift mode where
-# their hold buffers stood up to 40 um from the pins; they now join the
-# fence beside their pin.
-export HOLD_SLACK_MARGIN            = 10
-export SCAN_HOLD_SLACK_MARGIN       = 8
+# Hold is repaired on estimated wires at the tree stage and after global
+# routing with 4 ps beyond the 8 ps of hold uncertainty, and the routed ECO
+# repairs what the extracted layout still misses. The first pass kept 30 ps
+# in shift mode, because sign-off read the lookup inputs of bank 0 at -11.2
+# ps where their hold buffers stood up to 40 um from the pins; they now join
+# the fence beside their pin. With the estimates taken from the extraction
+# rules, margins of 10 ps and 8 ps left the routed top's hold buffers at
+# 11.55% of its cell area, against the specification's 10%.
+export HOLD_SLACK_MARGIN            = 4
+export SCAN_HOLD_SLACK_MARGIN       = 4
 export SETUP_SLACK_MARGIN           = 0
 export TNS_END_PERCENT              = 100
 

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Each corner is timed in a session of its own, as sign-off does. The slow
-# session writes the final DEF and the extracted parasitics, which the fast
-# one reads. The partitions come in by the views that the route stages read.
+# session writes the final DEF and copies the routed ECO's parasitics, which
+# the fast one reads. The partitions come in by the views that the route
+# stages read.
 
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
@@ -31,12 +32,11 @@ read_db $::env(FINAL_ODB)
 # ============================================================================
 # Final DEF and parasitics
 # ============================================================================
-# The DEF is written ahead of extraction, which drops the router's patches.
+# The parasitics are those that the routed ECO extracted from the final
+# layout (route_extract.tcl).
 if {$corner eq "slow"} {
   write_def $::env(FINAL_OUT).def
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(FINAL_OUT).spef
+  file copy -force [file join [file dirname $::env(FINAL_ODB)] 6_1_fill.spef] $::env(FINAL_OUT).spef
 }
 read_spef $::env(FINAL_OUT).spef
 
