@@ -189,6 +189,19 @@ f2b556a  all       make signoff   see record   see record    see                
                    (release 1.0)                             record
 f2b556a  all       flat timing    +24.6        0             +6.0                                release.rst
                                                              at FF
+0d04079  csc_top   GDS (estimates +41.5 (flow) 0 (flow)      +11.8                  4,825.1      closure_floorplan.rst,
+                   from the                                  at FF                               section 7
+                   extraction                                (flow)
+                   rules, no hold
+                   reserve)
+5d67f39  csc_bank  GDS (dch_ready +3.0 (s/o)   0 (s/o)       +5.8             0     8,153.4      closure_floorplan.rst,
+                   at 25 fF,      +1.8 (flow)  0 (flow)      at FF                               section 7
+                   whole run)                                (s/o)
+5549e35  csc_top   GDS (sign-off  +35.8 (s/o)  0 (s/o)       +1.7   65 (free) 0     4,842.1      closure_floorplan.rst,
+                   extraction in  +31.6 (flow) 0 (flow)      at FF                               section 7
+                   the ECO)                                  (s/o)
+5549e35  all       flat timing    +31.6        0             +3.1                                closure_floorplan.rst,
+                                                             at FF                               section 7
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records

@@ -22,6 +22,19 @@ in blue (fill link and register logic west of the directory, memory link
 east), then bank 2 and bank 3, mirrored. The die is 329.5 x 494.1 um
 (162,783 um2).
 
+**State at commit 6024473.** One `make signoff THREADS=8` of that commit
+from a clean checkout into an empty build folder (run record
+`runs/make_signoff_6024473.rst`, 5,238 s) ended `19 passed, 1 failed`:
+the stage bank and the directory are SIGNOFF PASS (26 passed each), and
+the top is SIGNOFF FAIL on one clock slew figure, 70.9 ps against 60 ps at
+TT on two lookup-port flip-flops that the tree builder hung on a leaf
+buffer 106 um away, with its drop check open as a `tool:` row (the project's
+`make top-ir` reads 1.50% and passes). Top hold buffers are 8.25% of its
+cell area, flat timing passes at SS and FF (setup +31.6 ps, hold +3.1 ps at
+FF, skew 67.3 ps), and `.ci/run` on that commit took 15.9 minutes and
+ended `16 passed, 0 failed`. The table below still gives release 1.0's
+figures where it names that release.
+
 **The design is not signed off.** Release 1.0 is commit f2b556a, whose
 `make signoff THREADS=8`, run once from a clean checkout into an empty build
 folder (run record `runs/release.rst`), gave the figures below, except
