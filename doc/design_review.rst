@@ -117,7 +117,7 @@ DR-21  The fill beat enters west and the        high     The middle band holds a
        about 580 nets of one 512-bit flow must           and M6.                                    the channels
        pass it. One 12 um channel has about 350
        usable M4 and M6 tracks.
-DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock pin to a hub in the make layout-metrics on the       open
+DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock pin to a hub in the make layout-metrics on the       closed
        inputs by about 80 ps (the 5% derates             band and no root delay at any level take   routed top: hold buffers under
        over the whole latency) and keep 30 ps            the mean clk arrival from 626.7 to 521.5   10% of cell area
        in shift mode, which the new outline              ps, shift mode keeps the specification's 8
@@ -174,13 +174,12 @@ DR-09  closed  core_reset passes, with 41 stale beats returned after its resets.
 DR-10  closed  reg_reset passes, and the four-state reset check (make xcheck,
                runs/xcheck.rst) finds every control output known after reset.
 DR-11  closed  The flat timing run (make flat-timing, every level's routed
-               netlist and parasitics) puts the 48,430 clk sinks at 477.0 to
-               538.6 ps at SS (595 ps), a window of 61.6 ps (100 ps), and
-               clk_reg at most 529.8 ps (714 ps), with the trunk to the hub
-               in the middle band. The top's own flip-flops reach 488.3 ps,
-               11.7 ps under the lower bound of their budget in the
-               specification, section 9.2 (signoff/pending,
-               top_clock_latency).
+               netlist and parasitics, layouts of commit 5549e35) puts every
+               clk sink at 412.0 to 479.3 ps at SS (595 ps), a window of
+               67.3 ps (100 ps), and clk_reg at most 479.3 ps (714 ps), with
+               the trunk to the hub in the middle band. Every class lies
+               inside its budget in the specification, section 9.2, which
+               bounds each segment from above.
 DR-12  open    Sign-off's drop check with the bumps as sources (38 um per
                rail): the directory 0.46% and the bank 0.37% (0.5%); the top
                10.64% on VDD and 13.3% on VSS (2.5%) at the middle of bank 3,
@@ -230,8 +229,13 @@ DR-21  open    The top's global route left no gcell edge over its track count,
                test's overflow of 0 is not met; detailed routing then ended
                with 0 violations, and the floorplan check and the layout
                metrics' channel checks pass.
-DR-22  open    Hold buffers are 21.93% of the top's cell area (13,730
-               buffers), against 10% (signoff/pending, top_hold_buffers).
+DR-22  closed  Hold buffers are 8.25% of the top's cell area (4,460
+               buffers) against 10% (make layout-metrics on the routed top
+               of commit 5549e35), from 21.93% at release 1.0. The tree stage
+               and global routing estimate their wires from the extraction
+               rules, hold repair keeps no slack in hand beyond its margin,
+               and the routed ECO reads sign-off's extraction (run record of
+               the closure, section 7).
 DR-23  closed  Sign-off's drop check passes at the bank (0.29% and 0.37%) and
                the directory (0.46% and 0.47%). The top's drop check with
                the bumps of the new die reads 1.49% on VDD and 1.98% on VSS,

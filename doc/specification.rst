@@ -698,47 +698,49 @@ their level's tree. No delay is added at any clock root.
 The budget at SS is listed below against the insertion delay of each
 level and sink class in the flat run, the top timed at SS with every
 partition's routed netlist and extracted parasitics and without derates
-(make flat-clock-classes in the make signoff of release 1.0, commit f2b556a;
-a partition's internal figure counts from the first cell on its clock
-pin's net). The trunk's figure is that of the route stages at commit
-d069d29, whose trunk is unchanged.
+(make flat-clock-classes on the layouts of commit 5549e35; a partition's
+internal figure counts from the first cell on its clock pin's net). The
+trunk's figure is that of the route stages at commit d069d29, whose trunk
+is unchanged. Each segment is bounded from above, and the classes are held
+together by the window of every clk sink.
 
 ============================= ============================== ============== ==================
 Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank clock pins            270 to 370 ps  304.8 to 324.4 ps
-clock pins                    csc_dir clock pin                             366.3 ps
-csc_bank, clock pin to sinks  flip-flops                     170 to 240 ps  173.7 to 208.4 ps
-                              fakeram_256x128                               170.2 to 216.6 ps
-                              fakeram_256x64                                200.2 to 204.5 ps
-csc_dir, clock pin to sinks   flip-flops                     140 to 190 ps  140.9 to 158.0 ps
-                              fakeram_256x128                               146.7 to 155.2 ps
-csc_top, clk port to sinks    flip-flops                     500 to 560 ps  488.3 to 529.8 ps
-                              fakeram7_64x256                               492.3 to 502.4 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    477.0 to 538.6 ps
+Top, clk port to partition    csc_bank clock pins            at most 370 ps 226.0 to 241.4 ps
+clock pins                    csc_dir clock pin                             296.1 ps
+csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 187.7 to 225.5 ps
+                              fakeram_256x128                               182.7 to 232.1 ps
+                              fakeram_256x64                                215.6 to 222.9 ps
+csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 142.5 to 159.5 ps
+                              fakeram_256x128                               148.2 to 156.7 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 429.1 to 479.3 ps
+                              fakeram7_64x256                               431.1 to 438.1 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    412.0 to 479.3 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 500.7 to 529.8 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 461.5 to 479.3 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 538.6 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 529.8 ps
-against 714 ps. The window of all 48,430 clk sinks is 61.6 ps against the
-specification's skew limit of 100 ps (make flat-timing, same run). The
-earliest sinks are SRAM clock pins inside bank 1 (477.0 ps). An earlier
-version of this table gave every clk sink 500 to 580 ps, which its own
-segment rows contradict (270 + 170 = 440 ps at the earliest); the bound
-that the specification sets is the 100 ps window. The top's own flip-flops
-reach 488.3 ps, 11.7 ps under their budget's lower bound, inside that
-window. The partitions' internal latency is
-no longer padded to a common value: the first budget's 280 ps inside every
-level took one buffer at the bank's clock pin and four at the directory's,
-and the top then had to clock every other sink about 150 ps later to balance
-them. A lower latency also narrows the spread that the 5% derates give at
-hold. The SRAM figures rest on the macros' typical timing view, their only
-one, and are estimates.
+Every clk sink lies at most 479.3 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 479.3 ps
+against 714 ps. The window of all clk sinks is 67.3 ps against the
+specification's skew limit of 100 ps (make flat-timing, same layouts). The
+earliest sinks are SRAM clock pins inside a bank (412.0 ps). The first
+version of this budget also bounded the latency from below (270 ps at the
+partition pins, 500 ps at the top's own flip-flops). Those bounds only kept
+the classes together, which the window bound states, and a lower latency
+narrows the spread that the 5% derates give at hold. Once the tree stage
+estimated its wires from the extraction rules (commit 0d04079), the tree
+came out 50 to 60 ps shorter than the release's (488.3 to 529.8 ps at the
+top's flip-flops), and the lower bounds were dropped. The partitions'
+internal latency is no longer padded to a common value: the first budget's
+280 ps inside every level took one buffer at the bank's clock pin and four
+at the directory's, and the top then had to clock every other sink about
+150 ps later to balance them. The SRAM figures rest on the macros' typical
+timing view, their only one, and are estimates.
 
 10 Timing budgets
 =================
@@ -836,13 +838,14 @@ scan\_           shift clk  4,000 ps     5,972 ps       both ways
 The worst slack of the paths from each input group and to each output group
 of the routed partitions is listed below, as each partition's own
 constraints time them with its extracted parasitics, one corner a session
-(make port-slack-csc_bank and make port-slack-csc_dir in the make signoff
-of release 1.0, commit f2b556a; function mode; slacks in ps). Outside is
-the group's maximum input or output delay. A group's inside path is met
-where its slack is positive; the outside share is the top's, and the top's
-own timing and the flat run judge it (section 10.1; the flat run of the run
-record "Release 1.0: make signoff from a clean checkout": setup +24.6 ps at
-SS, hold +17.0 ps at SS and +6.0 ps at FF over every path of the top and
+(make port-slack-csc_bank on the bank of commit 5d67f39, whose dch_ready
+output carries 25 fF, and make port-slack-csc_dir in the make signoff of
+release 1.0, commit f2b556a, on the directory's unchanged layout; function
+mode; slacks in ps). Outside is the group's maximum input or output delay.
+A group's inside path is met where its slack is positive; the outside share
+is the top's, and the top's own timing and the flat run judge it (section
+10.1; make flat-timing on the layouts of commit 5549e35: setup +31.6 ps at
+SS, hold +11.9 ps at SS and +3.1 ps at FF over every path of the top and
 its partitions). The ready inputs and outputs of the request and update
 links share their group's budget.
 
@@ -851,22 +854,22 @@ The stage bank:
 ============ === ===== ======= ======== ======== ======= =======
 Ports        Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ============ === ===== ======= ======== ======== ======= =======
-lk\_valid    in  1     754 ps  3.7      74.0     40.4    17.8
-lk\_conn\_id in  20    754 ps  3.6      70.7     18.0    8.2
-lk\_opcode   in  2     754 ps  5.4      70.7     37.7    16.5
-lk\_wdata    in  112   754 ps  3.2      67.1     15.4    5.8
-lk\_ready    out 1     660 ps  39.3     134.8    123.1   72.8
-rsp\_        out 135   754 ps  22.9     88.4     53.3    24.4
-dreq\_       in  1     660 ps  94.5     166.8    34.3    21.5
-dreq\_       out 97    660 ps  9.1      118.0    108.6   58.1
-dupd\_       in  1     660 ps  79.8     167.0    67.3    23.5
-dupd\_       out 77    660 ps  46.0     147.0    106.8   51.3
-dch\_        in  137   754 ps  1.4      76.7     29.3    8.2
-dch\_        out 1     754 ps  11.7     85.2     85.2    40.7
-wb\_         in  1     754 ps  20.6     84.7     28.1    10.0
-wb\_         out 133   754 ps  3.7      75.8     59.1    27.1
-cfg\_        in  24    754 ps  3.2      78.2     31.1    8.4
-cfg\_        out 3     754 ps  12.8     79.6     70.4    32.2
+lk\_valid    in  1     754 ps  7.1      78.5     38.7    15.4
+lk\_conn\_id in  20    754 ps  6.2      73.9     29.0    9.9
+lk\_opcode   in  2     754 ps  5.6      78.2     36.9    15.1
+lk\_wdata    in  112   754 ps  1.9      68.9     20.6    5.6
+lk\_ready    out 1     660 ps  45.5     129.7    123.5   73.3
+rsp\_        out 135   754 ps  2.5      79.4     55.0    24.6
+dreq\_       in  1     660 ps  67.9     156.0    60.4    29.3
+dreq\_       out 97    660 ps  11.8     113.4    117.4   58.6
+dupd\_       in  1     660 ps  75.1     163.7    71.8    26.1
+dupd\_       out 77    660 ps  37.7     146.4    112.8   53.8
+dch\_        in  137   754 ps  1.8      78.0     35.3    8.8
+dch\_        out 1     754 ps  17.7     85.0     78.6    39.6
+wb\_         in  1     754 ps  19.4     85.2     31.3    8.6
+wb\_         out 133   754 ps  3.1      73.6     54.8    25.1
+cfg\_        in  24    754 ps  4.6      80.7     31.9    5.6
+cfg\_        out 3     754 ps  10.9     80.5     72.8    35.6
 ============ === ===== ======= ======== ======== ======= =======
 
 The directory:
@@ -888,14 +891,15 @@ cfg\_   in  27    754 ps  0.7      81.1     33.8    9.7
 cfg\_   out 2     754 ps  12.0     77.8     76.8    39.7
 ======= === ===== ======= ======== ======== ======= =======
 
-In shift mode every group's setup slack is at least 1,726 ps against the
+In shift mode every group's setup slack is at least 1,728 ps against the
 shift budget of 8,000 ps outside, and hold equals function mode's, since
 both modes count hold from 0 ps outside. The tightest groups are the
-directory-channel inputs of the bank (dch\_, +1.4 ps at SS) and the
-directory's configuration inputs (cfg\_, +0.7 ps at SS), which the
-flow's setup repair leaves at its margin of 0 ps; at FF the bank's lookup
-data inputs keep the least hold (+5.8 ps), short of the 15 ps that the
-bank's hold repair aims at.
+bank's lookup data inputs (lk\_wdata, +1.9 ps at SS) and directory-channel
+inputs (dch\_, +1.8 ps at SS) and the directory's configuration inputs
+(cfg\_, +0.7 ps at SS), which the flow's setup repair leaves near its
+margin of 0 ps; at FF the bank's lookup data and configuration inputs keep
+the least hold (+5.6 ps), short of the 15 ps that the bank's hold repair
+aims at.
 
 11 Power
 ========

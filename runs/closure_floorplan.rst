@@ -237,3 +237,79 @@ over 48,430 sinks (window 61.6 ps), clk_reg at most 529.8 ps, FLAT PASS 10
 of 10, and the summary failed the impossible bars of flat-timing-bad, as it
 must. Scan shift on the routed netlists: 12 chains of the top with the
 partitions, and both chains of each partition, 0 wrong bits.
+
+7 Hold padding at the top after release 1.0
+============================================
+
+Release 1.0 left the top's hold buffers at 21.93% of its cell area. Each
+named hold buffer was traced on the rebuilt release layout to the stage
+that inserted it: 5,392 at the tree stage (4,465 in shift mode), 6,872
+after global routing and 1,564 in the routed ECO. One response path shows
+the cause. From u_bank1/rsp_data[100] into u_response.rsp_data[212] eight
+hold buffers stood, and the routed layout held by +104.4 ps at FF, about
+8 ps short without them. The tree stage read +18.5 ps with two of them, as
+the routed layout does. Global routing read the same path at -7.9 ps and
+added three more, because its estimates from the platform's layer
+resistances put the top's clock leaves about 50 ps late (403.0 ps against
+349.3 ps routed) and the bank's clock pin only 21 ps late. Three changes
+followed from the paths read, each on the whole top from the tree onward.
+
+The first two are router settings (commit 0d04079). The estimates of the
+tree stage and of global routing are taken from the extraction rules, which
+put that leaf at 361.7 ps and moved the worst hold at global routing from
+-36.5 ps to -5.9 ps. The router's hold repair by default also pads ends that
+already meet the margin, so it keeps slack in hand; after global routing it
+found 103 ends under 10 ps and inserted 2,312 buffers where 41 reach the
+same 10.0 ps with that reserve turned off, and the reserve is now off in
+every hold repair of the top.
+
+The third is the extraction. With lean padding, sign-off read hold misses
+that the flow did not: -2.5 ps from u_dir/dch_word[124] into u_hop where
+the flow read +12.1 ps. The flow's timer, given sign-off's SPEF, read
+-2.6 ps, so the cause is the router's own extraction, which gave the clock
+tree up to 7 ps less delay a stage (clock_hub 61.0 ps against 68.2 ps at
+FF, late). The routed ECO and the final report now read parasitics from
+OpenROAD's extractor with the platform's via resistances, as sign-off's are
+made (route_extract.tcl), and the ECO's margins came down to 3 ps in
+function mode and 2 ps in shift mode beside the 8 ps of hold uncertainty.
+The tree stage and global routing keep 4 ps.
+
+Two further changes were tried and not kept. The bank's channel ready
+output (dch_ready) now carries the same 25 fF as its requests (commit
+5d67f39), after the top read 317.0 ps of slew at u_dir/dch_ready[3].
+Nets into the inputs of banks 0 and 3 that face the next bank were then
+kept without repeaters, after legalizing had moved one repeater
+(rebuffer5704) to the die's south edge and sign-off read 334 ps of slew
+there. Their placement gave 3,899 shift-mode buffers at the tree stage and
+11.39% to 11.55% in all, and the rule was dropped. Instead the routed ECO
+gives a standard cell's input over 300 ps at SS a driver of at least two
+and a half times the drive (INVx4 to INVx11 before the port buffer
+output2236, 377.0 ps in the flow and 332.7 ps in sign-off with an INVx6).
+The steps are listed below; the hold buffers are those of make
+layout-metrics, the sign-off figures those of --only slack,electrical with
+the partitions' routed views.
+
+============================================ ============== =============================================
+Step (top from the tree onward)              Hold buffers   Sign-off slack and electrical
+============================================ ============== =============================================
+release 1.0 rebuilt (e6d5e01)                13,730, 21.93% as release 1.0
+estimates from the extraction rules          8,983, 14.53%  shift hold -4.1 ps at lk0_wdata[72] into
+                                                            bank 0; slew 331.7 ps at rebuffer5677/A
+and no hold slack kept in hand (0d04079)     4,873, 8.85%   shift hold -0.6 ps at lk0_wdata[62]; slew
+                                                            317.0 ps at u_dir/dch_ready[3]
+bank dch_ready at 25 fF (5d67f39)            4,999, 9.15%   slack 42 of 42; slew 334.0 ps at
+                                                            rebuffer5704/A
+facing nets without repeaters (not kept)     6,227, 11.39%  hold -2.5 ps from u_dir/dch_word[124]
+and extraction as sign-off's, margins 4, 3   5,562, 10.31%  not run
+and 2 ps (not kept)
+facing rule dropped, stronger slow drivers   4,460, 8.25%   slack 42 of 42, electrical 13 of 13;
+                                                            setup +35.8 ps, hold +1.7 ps
+============================================ ============== =============================================
+
+The last row is the layout of this record's commit. Its flow reports read
+setup +31.6 ps at SS and hold +3.1 ps at FF (+2.0 ps in shift mode); the
+tree stage inserted 3,189 hold buffers, global routing 215, and the routed
+ECO 43 in function mode and 1,036 in shift mode. The shift-mode repair
+of the tree stage remains the largest share; its buffers stand mostly
+before the fill link's input registers and the response registers, which
+shift mode times from its earlier mean clock arrival.
