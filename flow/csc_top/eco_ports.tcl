@@ -227,6 +227,122 @@ proc heavy_leaf_inputs {limit} {
   return $found
 }
 
+# A clock leaf sink far from its leaf buffer gets a buffer of its own,
+# halfway along the wire. The tree builder clusters the lookup ports' two
+# flip-flops in their fence at the die's west edge with sinks about 100 um
+# away, and the long wire gives the far end a slow clock edge: on the top
+# of 6024473 sign-off read 70.9 ps of clock slew at TT against 60 ps at
+# u_lookup0.open_q (1.6, 411.8 um), on clknet_leaf_15 whose BUFx12 stands
+# at (17.1, 305.6 um); u_lookup3's pair, 95 um from its leaf buffer, passed.
+# A BUFx4 beside the sinks cleared the slew but put 48 ps on their clock
+# arrival (0.4877 ns at SS against a mean of 0.4398 ns, over the 5% port
+# skew limit of 47.15 ps): the whole wire's delay stayed and the buffer's
+# was added. Halfway, each half of the wire has about a quarter of the
+# whole one's delay, which pays for the buffer. Sinks more than the given
+# Manhattan distance from their leaf buffer's output are listed by leaf
+# net; the partitions' clock pins are left out, since their latency is
+# budgeted (specification, section 9.2).
+proc far_clock_sinks {distance} {
+  set block [ord::get_db_block]
+  set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set found {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} {
+      lassign [[$driver getInst] getLocation] dx dy
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [$inst getLocation] x y
+      }
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $limit} {
+        lappend far $iterm
+        puts [format "Far clock sink %s/%s on %s: %.1f um from %s" [$inst getName] [[$iterm getMTerm] getName] \
+                [$net getName] [expr {double($d) / [$block getDbUnitsPerMicron]}] [[$driver getInst] getName]]
+      }
+    }
+    if {[llength $far]} {
+      lappend found [list $net $far $dx $dy]
+    }
+  }
+  return $found
+}
+
+# One BUFx8 for each leaf net's far sinks. It stands halfway along the
+# longer leg of the wire from the leaf buffer to the sinks' centroid, in
+# line with the sinks (the wire to a west-edge fence runs north-south in
+# the channel beside the banks), and joins the fence that holds that point,
+# if any. The new net is a clock net.
+proc far_sink_buffers {found} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach entry $found {
+    lassign $entry net sinks dx dy
+    set pins {}
+    set cx 0
+    set cy 0
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      # Brackets in a register's name would read as a class in a pattern
+      set name [string map {[ \\[ ] \\]} [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend pins [get_pins $name]
+      lassign [$inst getLocation] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $sinks]}]
+    set cy [expr {$cy / [llength $sinks]}]
+    if {abs($cy - $dy) >= abs($cx - $dx)} {
+      set bx $cx
+      set by [expr {($cy + $dy) / 2}]
+    } else {
+      set bx [expr {($cx + $dx) / 2}]
+      set by $cy
+    }
+    set group NULL
+    foreach candidate [$block getGroups] {
+      set region [$candidate getRegion]
+      if {$region eq "NULL"} continue
+      foreach box [$region getBoundaries] {
+        if {$bx >= [$box xMin] && $bx < [$box xMax] && $by >= [$box yMin] && $by < [$box yMax]} {
+          set group $candidate
+        }
+      }
+    }
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
+                  -buffer_name clkbuf_far -net_name clknet_far]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setLocation $bx $by
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    foreach iterm [$inst getITerms] {
+      set new [$iterm getNet]
+      if {$new ne "NULL" && [$new getSigType] ni {POWER GROUND}} {
+        $new setSigType CLOCK
+      }
+    }
+    puts [format "Far clock sinks of %s: %d on %s at (%.1f, %.1f) um in fence %s" [$net getName] [llength $sinks] \
+            [$inst getName] [expr {double($bx) / [$block getDbUnitsPerMicron]}] [expr {double($by) / [$block getDbUnitsPerMicron]}] [expr {$group eq "NULL" ? "none" : [$group getName]}]]
+    incr added
+  }
+  return $added
+}
+
 # A standard cell's input whose slew passes 300 ps at SS gets a stronger
 # driver: the cell of the same kind and threshold with the next drive of at
 # least two and a half times its own. Such inputs sit at the end of a long
@@ -438,8 +554,9 @@ read_mode_constraints func
 set hold_misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
 set leaves [heavy_leaf_inputs 300]
 set slow_drivers [slow_inputs 300]
-puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode or $register_shift_margin ps from the register block: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves], drivers of slow inputs: [llength $slow_drivers]"
-if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [llength $slow_drivers]} {
+set far_sinks [far_clock_sinks 80]
+puts "Hold endpoints under $hold_margin ps: [llength $hold_misses], under $shift_margin ps in shift mode or $register_shift_margin ps from the register block: [llength $shift_misses], heavy clock leaf inputs: [llength $leaves], drivers of slow inputs: [llength $slow_drivers], leaf nets with far sinks: [llength $far_sinks]"
+if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [llength $slow_drivers] || [llength $far_sinks]} {
   remove_fillers
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -451,6 +568,10 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   foreach inst $leaves {
     $inst swapMaster [[ord::get_db] findMaster [dict get $smaller [[$inst getMaster] getName]]]
   }
+  # Before hold repair, which then pads the paths that the new buffers'
+  # delay changes
+  far_sink_buffers $far_sinks
+  set_propagated_clock [all_clocks]
   # Routing the new buffers' nets again cost lk2_wdata[69] into bank 2
   # 22 ps of setup (flow +5.0 ps, sign-off -16.9 ps), so hold repair keeps
   # 25 ps of setup
@@ -470,6 +591,7 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   extract
   heavy_leaf_inputs 300
   slow_inputs 300
+  far_clock_sinks 80
 }
 foreach mode {shift func} {
   read_mode_constraints $mode
