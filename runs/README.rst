@@ -202,6 +202,12 @@ f2b556a  all       flat timing    +24.6        0             +6.0               
                    the ECO)                                  (s/o)
 5549e35  all       flat timing    +31.6        0             +3.1                                closure_floorplan.rst,
                                                              at FF                               section 7
+2754db6  csc_top   GDS (a buffer  +35.8 (s/o)  0 (s/o)       +1.7             0     4,842.5      make_signoff_2754db6.rst
+                   halfway to far +31.5 (flow) 0 (flow)      shift,
+                   clock sinks,                              TT
+                   whole run)                                (s/o)
+2754db6  all       flat timing    +31.5        0             +3.1                                make_signoff_2754db6.rst
+                                                             at FF
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -245,4 +251,10 @@ closure_floorplan.rst  the stacked floorplan, the designed top clock, the top's
 release.rst            release 1.0: make signoff of commit f2b556a from a
                        clean checkout, its steps, the whole sign-off of
                        every level and the project's checks
+make_signoff_6024473   make signoff of commit 6024473 from a clean
+.rst                   checkout: the top's clock slew miss and its cause
+make_signoff_2754db6   make signoff of commit 2754db6 from a clean
+.rst                   checkout: every check passes, the top open only on
+                       its drop check's tool row; the per-cycle ECC count
+                       attempt that was not kept
 ====================== ======================================================

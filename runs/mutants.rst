@@ -592,3 +592,59 @@ time of the twelve listed runs (rtl_simulation_s) read 22.8 s in the last
 bank run against the limit of 40 s, and 32.0 s in the first, whose unchanged
 runs took about 1.5 times as long on a busier machine. The new cases add
 about 1.5 s at the later rate.
+
+11 Cases after commit 58bc875
+=============================
+
+Three cases were added for survivors of section 10, each first seen to catch
+its mutant in a scratch run under build/ with ``+signoff_mutant=N`` and to
+pass with no mutant on (commits fa90f2e, 832a2fc and 5f98def):
+
+================ ============================================== ==============
+Run              Case                                           Mutants caught
+================ ============================================== ==============
+miss_chain       after a core reset with no reader stage, every   bank 20
+                 bank fills four ways of a fresh set, chains
+                 three requests to another connection (miss
+                 entries 0 to 2) and misses on a fifth line
+                 (entry 3, way 1); the victim line is written
+                 8 to 11 cycles after the fifth miss's beat
+                 and read back
+write_read       a reader bank keeps data macro 0 busy, then     bank 26
+                 writes a way-1 line, another way-0 line and
+                 the way-1 line again, so that the second
+                 write merges into the entry while it sits in
+                 the drain's first register (entries 2 to 12,
+                 one a round); the line is read back
+core_reset       a fill that waits for a blocked bank (memory   dir 33, 6
+                 link held until the write-back entries run
+                 out, two FILLs and an INVAL queued) at
+                 tracker entries 3 and 12; the owner's port
+                 must then take 64 write hits in 64 cycles
+================ ============================================== ==============
+
+Bank mutant 21 (the same compare as 26 for the read-modify-write) is not
+caught by the write_read case.
+
+The whole sign-off of each partition in the ``make signoff`` of commit
+2754db6 (run record ``runs/make_signoff_2754db6.rst``) gave:
+
+========== ========= =============== ====== ======
+Level      Draw      Caught          Bar    Result
+========== ========= =============== ====== ======
+csc_bank   all       26 of 30        85%    met
+csc_bank   control   15 of 20        70%    met
+csc_dir    all       27 of 30        85%    met
+csc_dir    control   16 of 20        70%    met
+========== ========= =============== ====== ======
+
+The bank's survivors are mutants 7 (drain pick of one entry), 21 (the
+read-modify-write compare of section 10), 29 (a chained entry's shared
+flag), 30 (a reserved opcode counted as a write), and in the control draw
+97, 98, 99, 104 and 107, each as in section 10 (mutant 14 was proved
+equivalent). The directory's are 13 (CONN_INVAL of a connection without
+presence), 21 (bit 17 of a way's pending word), 32 (one bit of the tracker's
+reader mask), and in the control draw 95, 97, 100 and 107; mutant 5 was set
+aside by sign-off (an SRAM's enable stuck at 1 while idle). No survivor of
+this draw was traced further. Coverage in the same runs: bank 1,032 of
+1,037 lines and 321 of 325 branches, directory 617 of 635 and 242 of 251.

@@ -32,16 +32,16 @@ csc_dir,wire_length_um,185513
 csc_top,bench_hit_latency_max,6
 csc_top,bench_lookups_per_cycle,1
 csc_top,bench_update_latency_max,8
-csc_top,cell_area_um2,4842.06
+csc_top,cell_area_um2,4842.47
 csc_top,core_area_um2,161009
 csc_top,die_area_um2,162783
 csc_top,excepted_endpoints,36
 csc_top,exceptions,8
-csc_top,hold_slack_ns,0.001662
+csc_top,hold_slack_ns,0.001661
 csc_top,max_delays_ns,0.943
 csc_top,period_ns,0.943
-csc_top,power_mw,353.003
-csc_top,setup_slack_ns,0.035826
+csc_top,power_mw,353.015
+csc_top,setup_slack_ns,0.035838
 csc_top,synth_cells,21091
 csc_top,timed_endpoints,29936
-csc_top,wire_length_um,662594
+csc_top,wire_length_um,662596
