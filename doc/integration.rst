@@ -349,34 +349,31 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 10 Open items
 =============
 
-The items below are open in release 1.0, which is not signed off; each names
-the run that gave its figure, and ``signoff/pending`` lists them with their
-causes and attempts. The release's ``make signoff`` is recorded in the run
-record "Release 1.0: make signoff from a clean checkout".
+The items below are open at commit 2754db6, whose ``make signoff`` from a
+clean checkout is recorded in the run record "make signoff of commit
+2754db6 from a clean checkout". The stage bank and the directory are
+SIGNOFF PASS there; the top is SIGNOFF OPEN on its drop check alone.
+``signoff/pending`` lists each item with its cause and attempts.
 
 ===================== ============================================ ===================================
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
-Hold buffers          13,730 buffers, 21.93% of the top's cell     make layout-metrics in release
-                      area, against 10%                            1.0's make signoff
-Top clock latency     the top's own flip-flops at 488.3 to 529.8   make flat-clock-classes in the
-budget                ps at SS against their budget of 500 to 560  same run
-                      ps; every clk sink lies at 477.0 to 538.6
-                      ps with a window of 61.6 ps, inside the
-                      specification's limits
-Top drop, sign-off    10.64% (VDD) and 13.3% (VSS) against 2.5%,   whole sign-off of the top in the
-                      with each partition fed at one point; the    same run; make top-ir at commit
-                      project's check of section 8.2 stands in     ed99169
-                      (1.49% and 1.98%)
+Top drop, sign-off    10.64% (VDD) and 13.30% (VSS) against 2.5%,  whole sign-off of the top in that
+                      with each partition fed at one point (a      run; make top-ir in the same run
+                      ``tool:`` row); the project's check of
+                      section 8.2 stands in (1.50% and 1.97%,
+                      worst sum with a partition's own drop 1.79%
+                      against 3%)
 Update latency        14 cycles against 11 with the owner writing  a testbench copy outside the
                       16 lines of one reader macro every cycle     repository (commit 2b440bd)
 ECC_DET count         64 of 96 detected words counted in a burst   +test=ecc +ecc_burst (commit
-                      of twelve lines with two detected words      f2b6792), outside the listed runs
-                      each
-Mutants               bank 24 of 30 and directory 25 of 30         whole sign-off of the bank and the
-                      caught, against 26                           directory in the same run
+                      of twelve lines with two detected words      f2b6792), outside the listed runs;
+                      each; a fix with per-cycle counts was tried  the attempt in the last section of
+                      and not kept                                 the run record
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
+Directory clock slew  59.8 ps at TT against 60 ps, 0.2 ps inside   whole sign-off of the directory in
+                      the limit                                    that run
 ===================== ============================================ ===================================
 
 Appendix A Pin order

@@ -698,7 +698,8 @@ their level's tree. No delay is added at any clock root.
 The budget at SS is listed below against the insertion delay of each
 level and sink class in the flat run, the top timed at SS with every
 partition's routed netlist and extracted parasitics and without derates
-(make flat-clock-classes on the layouts of commit 5549e35; a partition's
+(make flat-clock-classes on the layouts of commit 2754db6, in the make
+signoff run of that commit; a partition's
 internal figure counts from the first cell on its clock pin's net). The
 trunk's figure is that of the route stages at commit d069d29, whose trunk
 is unchanged. Each segment is bounded from above, and the classes are held
@@ -715,18 +716,20 @@ csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 187.
                               fakeram_256x64                                215.6 to 222.9 ps
 csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 142.5 to 159.5 ps
                               fakeram_256x128                               148.2 to 156.7 ps
-csc_top, clk port to sinks    flip-flops                     at most 560 ps 429.1 to 479.3 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 429.1 to 485.8 ps
                               fakeram7_64x256                               431.1 to 438.1 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    412.0 to 479.3 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    412.0 to 485.8 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 461.5 to 479.3 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 461.5 to 479.4 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 479.3 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 479.3 ps
-against 714 ps. The window of all clk sinks is 67.3 ps against the
+Every clk sink lies at most 485.8 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 479.4 ps
+against 714 ps. The latest clk sink is u_lookup0.open_q, whose far-sink
+buffer of the top's routed ECO adds its delay. The window of all clk
+sinks is 73.8 ps against the
 specification's skew limit of 100 ps (make flat-timing, same layouts). The
 earliest sinks are SRAM clock pins inside a bank (412.0 ps). The first
 version of this budget also bounded the latency from below (270 ps at the
