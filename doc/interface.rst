@@ -199,7 +199,7 @@ staging buffer has a free cycle for each.
 The tag of a fill request is {epoch, index}, where index (0 to 15) names
 the staging entry that waits for the beat. A write-back's tag is {epoch,
 index} of the staging entry that held it (16 to 63) and needs no answer. The
-epoch bit toggles at every core reset.
+epoch bit toggles at every core reset alone and is 0 after both resets.
 
 The DMA engine answers every fill request that was transferred on the memory
 link with exactly one beat carrying the request's tag, in any order and after
@@ -233,7 +233,8 @@ Offset    Name          Reset      Access Fields
 ========= ============= ========== ====== ==========================================
 0x00      CTRL          0x1        RW     0 ENABLE
 0x04      STATUS        see below  RO     0 INIT_DONE, 1 INVAL_BUSY, 2 CORE_IN_RESET
-0x08      SHARE         0xC1       RW     1:0 OWNER, 7:4 READERS
+0x08      SHARE         0xC1       RW     1:0 OWNER, 7:4 READERS, which must
+                                          not include OWNER
 0x0C      CONN_INVAL    0x0        RW     19:0 connection, and a write starts an
                                           invalidation
 0x10      ECC_INJECT    0x0        RW     13:0 check-bit mask (6:0 word 0, 13:7
@@ -248,7 +249,7 @@ Offset    Name          Reset      Access Fields
 RW registers read back the last value that a write set in them (for CTRL and
 SHARE after a register reset, see section 7.2). RO registers ignore writes and
 answer OKAY. An RC register is a 32-bit counter that wraps, and any write with
-at least one strobe set clears it. A write changes only the bytes whose strobe
+at least one strobe set clears it, while a read leaves it unchanged. A write changes only the bytes whose strobe
 is set, and a write that starts an action (CONN_INVAL, ECC_INJECT) acts with
 the register's value after the write. An unmapped address answers SLVERR and
 reads zero.
@@ -263,9 +264,10 @@ most 4 clk cycles.
 -------------
 
 The port takes one write and one read at a time. A write is performed when both
-its address and its data have been transferred, and its response follows. When
-a read and a write of the same register are performed at the same clk_reg
-edge, the read returns the value before the write. The AXI master drives and
+its address and its data have been transferred, and its response follows. The
+register takes the written value at the next clk_reg edge, at which the
+response is raised. A read performed at or before that edge returns the value
+before the write. The AXI master drives and
 samples the port on clk_reg, whose rising edges are the clk edges that end the
 cycles in which csr_phase is high.
 
@@ -296,8 +298,9 @@ INIT_DONE is 0 is ignored with SLVERR.
 
 An ECC_INJECT write arms one injection in the bank of the chosen stage. The
 next data-macro write of that bank, whether from a write, a fill or an update,
-is stored with the chosen check bits inverted, and the arm is then spent. A
-later ECC_INJECT write before that replaces the arm. A lookup that takes the
+is stored with the chosen check bits inverted, and the arm is then spent. Each
+bank keeps its own arm, and a later ECC_INJECT write for the same stage before
+that replaces it. A lookup that takes the
 entry by forwarding sees no error. The first read of the entry from its macro
 sees one. A read transferred at least 16 cycles after the write, with no other
 traffic to that bank in between, reads the macro. One inverted bit in a word is
@@ -309,7 +312,8 @@ from its macro counts again, a victim's read for its write-back included, until
 the entry is written anew.
 
 The counters are on clk_reg. A response that leaves within 4 clk cycles of a
-clearing write may be counted before or after the clear. All others are
+clearing write may be counted before or after the clear, and one that leaves
+at the 4th or 5th edge after rst_n falls may go uncounted. All others are
 counted exactly once.
 
 6 Where requests meet
