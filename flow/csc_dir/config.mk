@@ -14,7 +14,9 @@ export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+# The platform sets its own list after this file. The override keeps the
+# flip-flops on LVT in every stage, so that each clock pin sees one library.
+override export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_dir.sdc
 export PROJECT_SDC          = $(SDC_FILE)

@@ -4,10 +4,6 @@
 
 include $(PROJECT_ROOT)/flow/csc_dir/config.mk
 
-# The platform resets the list after this file; keep the directory's own,
-# which holds the flip-flops on LVT so that every clock pin sees one library.
-override export DONT_USE_CELLS := $(DONT_USE_CELLS)
-
 # ============================================================================
 # Corners
 # ============================================================================

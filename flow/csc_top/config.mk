@@ -21,8 +21,10 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                               $(BLOCK_VIEWS_DIR)/csc_bank_slow.lib \
                               $(BLOCK_VIEWS_DIR)/csc_dir_slow.lib
-export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
-                              BUFx2_ASAP7_75t_*
+# The platform sets its own list after this file, and the override keeps
+# the top's own in every stage.
+override export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
+                                  BUFx2_ASAP7_75t_*
 
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/csc_top.sdc
 export PROJECT_SDC          = $(SDC_FILE)

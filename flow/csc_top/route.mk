@@ -4,9 +4,6 @@
 
 include $(PROJECT_ROOT)/flow/csc_top/config.mk
 
-# The platform resets the list after this file; keep the top's own
-override export DONT_USE_CELLS := $(DONT_USE_CELLS)
-
 # The route stages get no views folder from make. The timing views are the
 # copies that the route rules make, with the partitions' clock pin loads.
 export BLOCK_VIEWS_DIR ?= $(PROJECT_ROOT)/build/flow/views
