@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : placed design against floorplan and scan targets
+# check_floorplan.py : placed design against floorplan, scan and dont-use list
 # ============================================================================
 """Hold a placed DEF and the level's layout settings to the floorplan targets.
 
@@ -196,6 +196,31 @@ def read_config(path):
             if match:
                 settings[match.group(1)] = match.group(2).strip()
     return settings
+
+
+def read_dont_use(path):
+    """The level's DONT_USE_CELLS patterns, and whether override sets them."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    found = re.findall(r"^[ \t]*(override[ \t]+)?(?:export[ \t]+)?DONT_USE_CELLS[ \t]*([?:+]?)=(.*)$", text, re.M)
+    if len(found) != 1:
+        raise ValueError("%d assignments of DONT_USE_CELLS in %s, expected one" % (len(found), path))
+    override, operator, value = found[0]
+    patterns = value.split("#")[0].split()
+    if operator in ("+", "?") or not patterns or "$" in value:
+        raise ValueError("DONT_USE_CELLS in %s is not a plain list of cell patterns" % path)
+    return patterns, bool(override)
+
+
+def read_rtl_cells(directory):
+    """Library cells that the RTL instantiates by name, as (cell, instance)."""
+    if not os.path.isdir(directory):
+        raise OSError("no RTL folder %s" % directory)
+    cells = set()
+    for path in sorted(glob.glob(os.path.join(directory, "*.sv"))):
+        with open(path) as handle:
+            cells |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\(", handle.read(), re.M))
+    return cells
 
 
 # ----------------------------------------------------------------------------
@@ -396,6 +421,59 @@ def check_pins(report, target, design):
         report.check(supply_ok, "supply pins %s on %s only" % (sorted(supplies), target["supply_layer"]))
 
 
+def cell_pattern(pattern):
+    """A dont-use pattern as the router reads it, where * and ? are wildcards."""
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char)
+                              for char in pattern))
+
+
+def check_dont_use(report, design, patterns, override, rtl_cells):
+    report.check(override, "DONT_USE_CELLS set with override, so the platform's list does not replace it")
+    compiled = [cell_pattern(pattern) for pattern in patterns]
+
+    def listed(master):
+        return any(pattern.fullmatch(master) for pattern in compiled)
+
+    # Listed cells that the layout scripts and the RTL put in on purpose:
+    # the list bars them so that synthesis and repair never choose one.
+    # A scan flip-flop is allowed where the flip-flop it replaced is, so
+    # an RVT or SLVT twin is still a miss. A port buffer is known by the
+    # name that its hook gives it and must keep the cell that the hook names.
+    port_cells = [(r"scan_out_buffer_\d+", "BUFx2_ASAP7_75t_L", "scan chain ends, inserted by the scan stitch"),
+                  (r"input\d+", "BUFx2_ASAP7_75t_SL", "input port buffers, inserted by the top's placement hook")]
+
+    def reason(name, master):
+        twin = re.fullmatch(r"SDFHx([123])_ASAP7_75t_(\w+)", master)
+        if twin and not listed("DFFHQNx%s_ASAP7_75t_%s" % twin.groups()):
+            return "scan flip-flops swapped in for allowed flip-flops after the floorplan"
+        for instance, cell, why in port_cells:
+            if master == cell and re.fullmatch(instance, name):
+                return why
+        if any(master == cell and re.search(r"(^|[./])%s$" % re.escape(instance), name)
+               for cell, instance in rtl_cells):
+            return "cells instantiated by name in the RTL"
+        return None
+
+    barred = {}
+    allowed = {}
+    for name, (master, _) in design["components"].items():
+        if not listed(master):
+            continue
+        why = reason(name, master)
+        if why:
+            allowed.setdefault((why, master), []).append(name)
+        else:
+            barred.setdefault(master, []).append(name)
+
+    for (why, master), names in sorted(allowed.items()):
+        print("      %d %s allowed: %s" % (len(names), master, why))
+    count = sum(len(names) for names in barred.values())
+    report.check(not barred, "no placed cell of the dont-use list %s (%d found)" % (" ".join(patterns), count))
+    for master, names in sorted(barred.items()):
+        print("      %6d %-28s %s%s" % (len(names), master, ", ".join(sorted(names)[:3]),
+                                        ", ..." if len(names) > 3 else ""))
+
+
 def check_chains(report, target, design):
     components = design["components"]
     plain = [name for name, (master, _) in components.items() if re.match(r"DFFHQN", master)]
@@ -462,6 +540,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as partition views")
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL, for the cells it instantiates by name")
     args = parser.parse_args()
 
     try:
@@ -471,6 +550,8 @@ def main():
         sizes = read_lef_sizes(lefs)
         design = read_def(args.def_file)
         settings = read_config(args.config)
+        dont_use, override = read_dont_use(args.config)
+        rtl_cells = read_rtl_cells(args.rtl)
     except (OSError, AttributeError, ValueError, IndexError) as error:
         print("ERROR  can't read the inputs: %s" % error)
         return 2
@@ -484,6 +565,7 @@ def main():
     check_keepouts(report, target, design, sizes, boxes)
     check_pins(report, target, design)
     check_chains(report, target, design)
+    check_dont_use(report, design, dont_use, override, rtl_cells)
 
     print("FLOORPLAN %s: %d misses" % ("PASS" if report.misses == 0 else "FAIL", report.misses))
     return 0 if report.misses == 0 else 1
