@@ -111,7 +111,8 @@ ci:
 	  "reset-crossing:1=$(CI_MAKE) reset-crossing" \
 	  "reset-crossing-bad:1=$(CI_MAKE) reset-crossing-bad" \
 	  "flat-timing-cases:1=$(CI_MAKE) flat-timing-cases" \
-	  "layout-metrics-cases:1=$(CI_MAKE) layout-metrics-cases"
+	  "layout-metrics-cases:1=$(CI_MAKE) layout-metrics-cases" \
+	  "floorplan-cases:1=$(CI_MAKE) floorplan-cases"
 
 # ----------------------------------------------------------------------------
 # Every level to GDS, sign-off and the project's own checks

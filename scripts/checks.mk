@@ -2,7 +2,7 @@
 # checks.mk : layout metrics and scan shift simulation
 # ============================================================================
 
-.PHONY: layout-metrics layout-metrics-cases scan-shift scan-shift-cut cts-def-csc_bank
+.PHONY: layout-metrics layout-metrics-cases floorplan-cases scan-shift scan-shift-cut cts-def-csc_bank
 
 # ============================================================================
 # Layout metrics
@@ -47,6 +47,33 @@ layout-metrics-cases:
 	  if [ $$result -eq $$expected ]; then echo "case $$file: exit $$result as expected"; \
 	  else echo "case $$file: exit $$result, expected $$expected"; status=1; fi; \
 	  echo; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Floorplan check cases
+# ============================================================================
+# Hand-written bad inputs at the top, each with its exit code and the lines
+# that the check must print for it (tests/cases/NAME.expected)
+FLOORPLAN_CASES := floorplan_dont_use:floorplan_dont_use.def:flow/csc_top/config.mk:1 \
+                   floorplan_plain_list:floorplan_dont_use.def:tests/cases/floorplan_plain_list.mk:1 \
+                   floorplan_no_list:floorplan_dont_use.def:tests/cases/floorplan_no_list.mk:2
+
+floorplan-cases:
+	@status=0; \
+	for entry in $(FLOORPLAN_CASES); do \
+	  IFS=: read -r name file config expected <<< "$$entry"; \
+	  lines=tests/cases/$$name.expected; \
+	  if [ ! -s $$lines ]; then echo "case $$name: no $$lines"; status=1; continue; fi; \
+	  output=$$(python3 scripts/check_floorplan.py --level csc_top --def tests/cases/$$file --config $$config); \
+	  result=$$?; \
+	  missing=$$(grep -v '^#' $$lines | grep -Fxv -f <(echo "$$output")); \
+	  if [ $$result -eq $$expected ] && [ -z "$$missing" ]; then echo "case $$name: exit $$result as expected"; \
+	  else \
+	    echo "case $$name: exit $$result, expected $$expected"; \
+	    [ -z "$$missing" ] || echo "$$missing" | sed 's/^/  not printed: /'; \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

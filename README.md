@@ -105,7 +105,7 @@ steps and their thread counts are listed in the table below.
 | `equivalence-csc_bank` | 4 | the placed stage bank proved equal to its RTL |
 | `early-csc_bank`, `-csc_dir`, `-csc_top` | 4, 2, 2 | sign-off's early constraint and tap checks, the bank on its placed DEF, the directory and the top on their synthesized netlists |
 | `floorplan-csc_bank`, `layout-metrics-csc_bank` | 1 each | the floorplan and scan targets and the layout metrics of the placed bank |
-| `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases` | 1 each | the four-state reset check, the reset crossing test and the flat timing and layout metrics summaries, each with the bad inputs that must fail |
+| `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases`, `floorplan-cases` | 1 each | the four-state reset check, the reset crossing test, the flat timing and layout metrics summaries and the floorplan check, each with the bad inputs that must fail |
 
 On commit 6024473, `.ci/run` on a clean clone with an empty HOME took
 953 s (15.9 minutes) on an otherwise idle machine and ended `16 passed,
