@@ -4,13 +4,12 @@
 
 # Each partition instance is taken out of a scratch copy of the routed top.
 # Its supply pins stay behind as plain stripes of the top's supply nets, and
-# its power is drawn evenly along them by small load cells, because the
-# partition's cells draw their current along the whole length of those
-# straps. The partition's own grid, between its pins and its cells, is left
-# to its own sign-off. The database is never written back.
+# small load cells on them draw the power of the partition's cells nearest
+# each one (scripts/top_ir.py places them). The partition's own grid, between
+# its pins and its cells, is left to its own sign-off. The database is never
+# written back.
 
-set out_dir    $::env(TOP_IR_OUT)
-set load_pitch $::env(TOP_IR_LOAD_PITCH)
+set out_dir $::env(TOP_IR_OUT)
 source $out_dir/inputs.tcl
 
 read_db $::env(TOP_IR_ODB)
@@ -145,11 +144,45 @@ read_lef -library $lef_file
 # ============================================================================
 # Partitions replaced by their pins and loads
 # ============================================================================
+# Loads of each level in the partition's own microns
+set partition_loads {}
+set handle [open $partition_loads_file]
+while {[gets $handle line] >= 0} {
+  if {[llength $line] != 6} {
+    puts "top-ir: unreadable load line: $line"
+    exit 1
+  }
+  lassign $line level net_name layer_name x y watts
+  dict lappend partition_loads $level [list $net_name $layer_name $x $y $watts]
+}
+close $handle
+
+# Point of a partition in die coordinates, by the instance's orientation
+proc die_point {transform x y} {
+  lassign [$transform getOffset] offset_x offset_y
+  switch [$transform getOrient] {
+    R0    { set point [list $x $y] }
+    MX    { set point [list $x [expr {-$y}]] }
+    MY    { set point [list [expr {-$x}] $y] }
+    R180  { set point [list [expr {-$x}] [expr {-$y}]] }
+    default {
+      puts "top-ir: partition orientation [$transform getOrient] is not handled"
+      exit 1
+    }
+  }
+  list [expr {[lindex $point 0] + $offset_x}] [expr {[lindex $point 1] + $offset_y}]
+}
+
 set loads_file [open $out_dir/loads.txt w]
 set load_power {}
 foreach inst $partitions {
   set inst_name [$inst getName]
   set level     [[$inst getMaster] getName]
+  set transform [$inst getTransform]
+  if {![dict exists $partition_loads $level]} {
+    puts "top-ir: no loads of $level"
+    exit 1
+  }
   # The nets between partitions are dont_touch from the top's placement on,
   # which forbids disconnecting the instance; this session only reads the
   # grid and writes nothing back
@@ -162,49 +195,45 @@ foreach inst $partitions {
   odb::dbInst_destroy $inst
 
   # Pins as stripes of the top's nets
-  set length {VDD 0 VSS 0}
   foreach shape [dict get $shapes $inst_name] {
     lassign $shape net_name layer_name x0 y0 x1 y1
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 STRIPE
-    dict incr length $net_name [expr {max($x1 - $x0, $y1 - $y0)}]
   }
 
-  # Loads evenly along every strap, each with its length's share of power
-  set power [dict get $partition_power $level]
-  foreach net_name {VDD VSS} {
-    set count 0
+  # Loads, each on a copied pin shape of its rail
+  set count {VDD 0 VSS 0}
+  set power {VDD 0.0 VSS 0.0}
+  foreach load_entry [dict get $partition_loads $level] {
+    lassign $load_entry net_name layer_name x y watts
+    lassign [die_point $transform [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] x y
+    set on_pin 0
     foreach shape [dict get $shapes $inst_name] {
-      lassign $shape rail layer_name x0 y0 x1 y1
-      if {$rail ne $net_name} {
-        continue
-      }
-      set master [[ord::get_db] findMaster top_ir_load_${net_name}_$layer_name]
-      set side   [dict get $strap_width $layer_name]
-      set along  [expr {$x1 - $x0 >= $y1 - $y0}]
-      set span   [expr {$along ? $x1 - $x0 : $y1 - $y0}]
-      set pieces [expr {max(1, round(double($span) / $dbu / $load_pitch))}]
-      set share  [expr {$power * $span / $pieces / [dict get $length $net_name]}]
-      for {set piece 0} {$piece < $pieces} {incr piece} {
-        set middle [expr {round(($piece + 0.5) * $span / $pieces)}]
-        if {$along} {
-          set x [expr {$x0 + $middle - $side / 2}]
-          set y [expr {($y0 + $y1) / 2 - $side / 2}]
-        } else {
-          set x [expr {($x0 + $x1) / 2 - $side / 2}]
-          set y [expr {$y0 + $middle - $side / 2}]
-        }
-        set name top_ir_load_${inst_name}_${net_name}_$count
-        set load [odb::dbInst_create $block $master $name]
-        $load setLocation $x $y
-        $load setPlacementStatus FIRM
-        [$load findITerm $net_name] connect [$block findNet $net_name]
-        dict set load_power $name $share
-        incr count
+      lassign $shape rail layer x0 y0 x1 y1
+      if {$rail eq $net_name && $layer eq $layer_name && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set on_pin 1
+        break
       }
     }
-    puts $loads_file "load $inst_name $level $net_name $count"
-    puts "top-ir $inst_name ($level): $count loads on $net_name, [format %.3f [expr {$power * 1000}]] mW"
+    if {!$on_pin} {
+      puts "top-ir: load of $inst_name on $net_name at ($x, $y) lies on none of its pins"
+      exit 1
+    }
+    set master [[ord::get_db] findMaster top_ir_load_${net_name}_$layer_name]
+    set side   [dict get $strap_width $layer_name]
+    set name   top_ir_load_${inst_name}_${net_name}_[dict get $count $net_name]
+    set load   [odb::dbInst_create $block $master $name]
+    $load setLocation [expr {$x - $side / 2}] [expr {$y - $side / 2}]
+    $load setPlacementStatus FIRM
+    [$load findITerm $net_name] connect [$block findNet $net_name]
+    dict set load_power $name $watts
+    dict incr count $net_name
+    dict set power $net_name [expr {[dict get $power $net_name] + $watts}]
+  }
+  foreach net_name {VDD VSS} {
+    puts $loads_file "load $inst_name $level $net_name [dict get $count $net_name]"
+    puts "top-ir $inst_name ($level): [dict get $count $net_name] loads on $net_name,\
+      [format %.3f [expr {[dict get $power $net_name] * 1000}]] mW"
   }
 }
 close $loads_file
@@ -212,8 +241,9 @@ close $loads_file
 # ============================================================================
 # Cell power
 # ============================================================================
-# Every instance of the top's power run. The macros take at least the power
-# that the specification counts them at (section 11).
+# Every instance of the top's power run. A macro gets the figure that the
+# specification counts it at (section 11) on top of its own, as sign-off's
+# power run adds it.
 set listed {}
 set missing 0
 set total 0.0
@@ -240,7 +270,7 @@ while {[gets $power_file line] >= 0} {
     continue
   }
   if {[dict exists $macro_power $master]} {
-    set power [expr {max($power, [dict get $macro_power $master])}]
+    set power [expr {$power + [dict get $macro_power $master]}]
   }
   if {$power > 0} {
     set_pdnsim_inst_power -inst $name -power $power
@@ -263,14 +293,20 @@ if {$missing > 0 || $unlisted > 0} {
 }
 puts "top-ir top cells: [dict size $listed] listed, [format %.3f [expr {$total * 1000}]] mW"
 
+set rail_total [dict create VDD $total VSS $total]
 dict for {name power} $load_power {
   set_pdnsim_inst_power -inst $name -power $power
+  set net_name [expr {[string match *_VDD_* $name] ? "VDD" : "VSS"}]
+  dict set rail_total $net_name [expr {[dict get $rail_total $net_name] + $power}]
 }
+puts "top-ir router power: [format %.3f [expr {[dict get $rail_total VDD] * 1000}]] mW on VDD,\
+  [format %.3f [expr {[dict get $rail_total VSS] * 1000}]] mW on VSS"
 
 # ============================================================================
 # Solution
 # ============================================================================
 # The top has no supply ports, so the grid is checked without terminals.
+file mkdir $out_dir/router
 foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   if {![check_power_grid -net $net_name -dont_require_terminals]} {
@@ -278,6 +314,6 @@ foreach {net_name volts} [list VDD $supply_voltage VSS 0.0] {
     exit 1
   }
   analyze_power_grid -net $net_name -vsrc $out_dir/$net_name.vsrc \
-    -voltage_file $out_dir/$net_name.voltage.csv
+    -voltage_file $out_dir/router/$net_name.voltage.csv
 }
-puts "top-ir solved"
+puts "top-ir router solved"

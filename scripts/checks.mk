@@ -87,22 +87,28 @@ scan-shift-cut:
 # Static drop of the top with the partitions loaded at their pins
 # ============================================================================
 # Stands in for sign-off's drop check at the top, which feeds each partition
-# at one node in its middle. The routed top, the top's power run and the
-# partitions' sign-off reports are read from the build.
+# at one node in its middle. The routed top and partitions, the partitions'
+# views and the power runs and reports of the whole sign-off are read from
+# the build. TOP_IR_FIGURES names a file of partition power and own drop
+# figures that replaces their reports, for a build without their sign-off.
 TOP_IR_DIR        := $(FLOW_BUILD)/top_ir
 TOP_IR_ODB        ?= $(csc_top_ROUTE_RESULTS)/6_1_fill.odb
 TOP_IR_SIGNOFF    ?= $(BUILD)/signoff
 TOP_IR_BUMPS      ?= signoff/csc_top.bumps.toml
+TOP_IR_FIGURES    ?=
 TOP_IR_LOAD_PITCH ?= 5
+TOP_IR_PARTITIONS := csc_bank csc_dir
+TOP_IR_LEFS       := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
 # $(call top_ir_solve,OUT_DIR,BUMPS)
 define top_ir_solve
-	mkdir -p $(1)
+	rm -rf $(1) && mkdir -p $(1)
 	python3 scripts/top_ir.py inputs --bumps $(2) --limits signoff/csc_top.limits.toml \
-	  --partition csc_bank=$(TOP_IR_SIGNOFF)/csc_bank/report.json \
-	  --partition csc_dir=$(TOP_IR_SIGNOFF)/csc_dir/report.json \
-	  --cell-power $(TOP_IR_SIGNOFF)/csc_top/power/instances.tsv --out $(1)
-	TOP_IR_OUT=$(abspath $(1)) TOP_IR_ODB=$(abspath $(TOP_IR_ODB)) TOP_IR_LOAD_PITCH=$(TOP_IR_LOAD_PITCH) \
+	  $(foreach level,$(TOP_IR_PARTITIONS),--partition $(level)=$(TOP_IR_SIGNOFF)/$(level) \
+	    --layout $(level)=$($(level)_FINAL_DIR)/$(level).def --view $(level)=$(VIEWS_DIR)/$(level).lef) \
+	  $(foreach lef,$(TOP_IR_LEFS),--lef $(lef)) $(if $(TOP_IR_FIGURES),--figures $(TOP_IR_FIGURES)) \
+	  --cell-power $(TOP_IR_SIGNOFF)/csc_top/power/instances.tsv --load-pitch $(TOP_IR_LOAD_PITCH) --out $(1)
+	TOP_IR_OUT=$(abspath $(1)) TOP_IR_ODB=$(abspath $(TOP_IR_ODB)) \
 	  $(call router_script,flow/top_ir.tcl,$(1)/top_ir.log)
 	@grep -E "^top-ir " $(1)/top_ir.log
 endef
@@ -112,9 +118,14 @@ top-ir:
 	$(call top_ir_solve,$(TOP_IR_DIR),$(TOP_IR_BUMPS))
 	python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)
 
-# One bump point a rail must miss the limit (exit 1), not stop on its inputs
+# One bump point a rail must miss the limit (exit 1), and a solution without
+# its VSS file must stop on its inputs (exit 2)
 top-ir-bad:
 	$(call top_ir_solve,$(TOP_IR_DIR)_bad,tests/cases/top_ir_one_bump.toml)
 	@python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)_bad; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "one bump point a rail: exit $$status, expected 1"; exit 1; fi; \
 	echo "one bump point a rail failed, as it must"
+	@rm $(TOP_IR_DIR)_bad/router/VSS.voltage.csv
+	@python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)_bad; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "no VSS solution: exit $$status, expected 2"; exit 1; fi; \
+	echo "no VSS solution failed, as it must"
