@@ -6,7 +6,8 @@
 # Its supply pins stay behind as plain stripes of the top's supply nets, and
 # small load cells on them draw the power of the partition's cells nearest
 # each one (scripts/top_ir.py places them). The partition's own grid, between
-# its pins and its cells, is left to its own sign-off. The database is never
+# its pins and its cells, is left to its own sign-off. The scratch layout is
+# written as DEF and LEF for the second solver, and the database is never
 # written back.
 
 set out_dir $::env(TOP_IR_OUT)
@@ -20,51 +21,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 # ============================================================================
 # Layer resistance
 # ============================================================================
-# The platform gives M8 and M9 no resistance. Its extraction rules give
-# 8.447 and 8.895 ohm/um at their 40 nm minimum width, which is 0.338 and
-# 0.356 ohm per square.
-foreach {name ohms} {M8 0.3379 M9 0.3558} {
-  set layer [$tech findLayer $name]
-  if {[$layer getResistance] == 0} {
-    $layer setResistance $ohms
-  }
-}
-
-# Highest routing layer of the supply nets
-set top_level 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
-      }
-    }
-  }
-}
-
-# A layer or cut of the grid without a resistance stops the check, rather
-# than leaving the value to the solver.
-set level 0
-foreach layer [$tech getLayers] {
-  switch [$layer getType] {
-    ROUTING { set level [$layer getRoutingLevel] }
-    CUT {
-      if {$level < 1 || $level >= $top_level} {
-        continue
-      }
-    }
-    default { continue }
-  }
-  if {$level > $top_level} {
-    break
-  }
-  if {[$layer getResistance] <= 0} {
-    puts "top-ir: layer [$layer getName] has no resistance"
-    exit 1
-  }
-  set unit [expr {[$layer getType] eq "CUT" ? "ohm a cut" : "ohm per square"}]
-  puts "top-ir layer [$layer getName] [format %.4f [$layer getResistance]] $unit"
-}
+source [file join [file dirname [info script]] top_ir_layers.tcl]
 
 # ============================================================================
 # Partition pins
@@ -247,6 +204,7 @@ close $loads_file
 set listed {}
 set missing 0
 set total 0.0
+set power_list [open $out_dir/power.txt w]
 set power_file [open $cell_power_file]
 gets $power_file header
 if {[lindex [split $header "\t"] 0] ne "instance" || [lindex [split $header "\t"] 5] ne "total_w"} {
@@ -274,6 +232,7 @@ while {[gets $power_file line] >= 0} {
   }
   if {$power > 0} {
     set_pdnsim_inst_power -inst $name -power $power
+    puts $power_list [list $name $power]
     set total [expr {$total + $power}]
   }
 }
@@ -296,11 +255,17 @@ puts "top-ir top cells: [dict size $listed] listed, [format %.3f [expr {$total *
 set rail_total [dict create VDD $total VSS $total]
 dict for {name power} $load_power {
   set_pdnsim_inst_power -inst $name -power $power
+  puts $power_list [list $name $power]
   set net_name [expr {[string match *_VDD_* $name] ? "VDD" : "VSS"}]
   dict set rail_total $net_name [expr {[dict get $rail_total $net_name] + $power}]
 }
+close $power_list
 puts "top-ir router power: [format %.3f [expr {[dict get $rail_total VDD] * 1000}]] mW on VDD,\
   [format %.3f [expr {[dict get $rail_total VSS] * 1000}]] mW on VSS"
+
+# Scratch layout for the second solver, which can't read this database
+write_lef $out_dir/scratch.lef
+write_def $out_dir/scratch.def
 
 # ============================================================================
 # Solution

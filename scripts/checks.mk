@@ -99,6 +99,7 @@ TOP_IR_FIGURES    ?=
 TOP_IR_LOAD_PITCH ?= 5
 TOP_IR_PARTITIONS := csc_bank csc_dir
 TOP_IR_LEFS       := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
+TOP_IR_OPENROAD   ?= openroad
 
 # $(call top_ir_solve,OUT_DIR,BUMPS)
 define top_ir_solve
@@ -111,6 +112,9 @@ define top_ir_solve
 	TOP_IR_OUT=$(abspath $(1)) TOP_IR_ODB=$(abspath $(TOP_IR_ODB)) \
 	  $(call router_script,flow/top_ir.tcl,$(1)/top_ir.log)
 	@grep -E "^top-ir " $(1)/top_ir.log
+	TOP_IR_OUT=$(abspath $(1)) $(TOP_IR_OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/top_ir_openroad.tcl \
+	  > $(1)/top_ir_openroad.log 2>&1 || { tail -20 $(1)/top_ir_openroad.log; exit 1; }
+	@grep -E "^top-ir " $(1)/top_ir_openroad.log
 endef
 
 .PHONY: top-ir top-ir-bad
@@ -119,13 +123,13 @@ top-ir:
 	python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)
 
 # One bump point a rail must miss the limit (exit 1), and a solution without
-# its VSS file must stop on its inputs (exit 2)
+# the second solver's VSS file must stop on its inputs (exit 2)
 top-ir-bad:
 	$(call top_ir_solve,$(TOP_IR_DIR)_bad,tests/cases/top_ir_one_bump.toml)
 	@python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)_bad; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "one bump point a rail: exit $$status, expected 1"; exit 1; fi; \
 	echo "one bump point a rail failed, as it must"
-	@rm $(TOP_IR_DIR)_bad/router/VSS.voltage.csv
+	@rm $(TOP_IR_DIR)_bad/openroad/VSS.voltage.csv
 	@python3 scripts/top_ir.py summary --out $(TOP_IR_DIR)_bad; status=$$?; \
-	if [ $$status -ne 2 ]; then echo "no VSS solution: exit $$status, expected 2"; exit 1; fi; \
-	echo "no VSS solution failed, as it must"
+	if [ $$status -ne 2 ]; then echo "no VSS solution of the second solver: exit $$status, expected 2"; exit 1; fi; \
+	echo "no VSS solution of the second solver failed, as it must"

@@ -8,7 +8,7 @@
 #        top_ir.py summary --out DIR
 #
 # A missing or unreadable input fails the check (exit 2), and so does a drop
-# past its limit (exit 1).
+# past its limit under either solver (exit 1).
 
 import argparse
 import csv
@@ -20,7 +20,7 @@ import sys
 import tomllib
 
 NETS = ("VDD", "VSS")
-SOLVERS = ("router",)
+SOLVERS = ("router", "openroad")
 
 # Drop check at the typical corner (specification, section 11)
 SUPPLY_V = 0.7
