@@ -2,239 +2,217 @@
 Static drop of the top with the partitions loaded
 ==================================================
 
-1 Cause
-=======
+Sign-off's drop check at the top gives each partition instance one node at
+the middle of the instance, and every M6 supply strap of the partition feeds
+that node at its middle column. A bank's whole power then flows along its pin
+straps to one column, which read 10.641% on VDD and 13.3% on VSS at the
+middle of u_bank3 on the layout of release 1.0. A partition's cells draw
+their current where they stand, through the partition's own grid, whose drop
+the partition's own sign-off measures. ``make top-ir`` stands in for the
+top's check. It solves the top's grid with each partition's cells loaded at
+the nearest points of its supply pins, once in the router's solver and once
+in OpenROAD's, which sign-off runs.
 
-The whole sign-off of the top on the layout of 75ba697 read a static drop of
-12.84% on VDD and 14.0% on VSS against the specification's 2.5% (section 11).
-Its solver gives each partition instance one node at the middle of the
-instance, and every M6 supply strap of the partition feeds that node at its
-middle column. The whole power of a bank (73.65 mW) or of the directory
-(31.59 mW) therefore flows along the pin straps to one column. Its voltage
-file shows it:
-
-::
-
-   u_bank3,VDD,M1,159.9260,46.8330,0.610126
-   u_bank0,VDD,M1,159.9260,325.7130,0.620717
-   u_dir,VDD,M1,376.0020,313.3170,0.683544
-
-The average drop over the die is 1.87 mV. A partition's cells draw their
-current along the whole length of those straps, through the partition's own
-grid, whose drop the partition's own sign-off measures. The check below
-stands in for the top's drop check for as long as sign-off models a partition
-as one point load.
-
-2 Method
+1 Method
 ========
 
 ``make top-ir`` runs ``scripts/top_ir.py``, then ``flow/top_ir.tcl`` in the
-router, then the script's summary. The layout script reads the routed top
-into a scratch session and never writes it back. Its inputs are listed below.
+router, then ``flow/top_ir_openroad.tcl`` in OpenROAD, then the script's
+summary. Its inputs are listed below.
 
 ==================== =========================================== ================================
 Input                Source                                      Make variable
 ==================== =========================================== ================================
 Routed top           6_1_fill.odb of the top's route stages      TOP_IR_ODB
-Partition power      figure power_mw of each partition's         TOP_IR_SIGNOFF
-                     whole sign-off (report.json)
-Partition own drop   figures ir_drop_mv and ir_drop_pct there    TOP_IR_SIGNOFF
+Partition layouts    final DEF of each partition                 (the build's final folders)
+Partition pins       LEF view of each partition, as the top      (the build's views folder)
+                     was laid out with it
+Partition cell power column total_w of each partition's          TOP_IR_SIGNOFF
+                     sign-off power run (power/instances.tsv)
+Partition power      figure power_mw of each partition's whole   TOP_IR_SIGNOFF, or
+                     sign-off (report.json)                      TOP_IR_FIGURES
+Partition own drop   figures ir_drop_mv and ir_drop_pct there    TOP_IR_SIGNOFF, or
+                                                                 TOP_IR_FIGURES
 Top cell power       column total_w of the top's sign-off power  TOP_IR_SIGNOFF
                      run (power/instances.tsv)
 Sources              sources.VDD and sources.VSS of              TOP_IR_BUMPS
                      signoff/csc_top.bumps.toml
-Limits               ir_drop_pct and macro_mw of the levels'
-                     limits files
+Limits and macro     ir_drop_pct and macro_mw of the levels'
+power                limits files
 ==================== =========================================== ================================
 
 The steps are these:
 
-1. Layer resistances are those of the technology in the database. M8 and M9
-   carry none in the platform, so they are set to the extraction rules'
-   8.447 and 8.895 ohm/um at their 40 nm minimum width (0.338 and 0.356 ohm
-   per square). A layer or cut of the grid left without a resistance stops
-   the check.
-2. Each instance of csc_bank and csc_dir is removed. Its VDD and VSS pin
-   shapes are first copied, in die coordinates, onto the top's VDD and VSS
-   nets as stripes, so that the top's V6 vias still land on them.
-3. Along every copied strap a load cell with one M6 supply pin stands every
-   5 um, each carrying its length's share of the partition's power. A bank
-   gets 992 loads a rail (16 straps of 308.8 um) and the directory 420 (35
-   straps of 61.2 um).
-4. Every instance of the power run gets its power. The two staging macros
-   take the 8 mW a macro that the specification counts them at, in place of
-   the power run's 3.1 mW. A listed instance that is not placed, or a placed
-   one that is not listed, stops the check.
-5. Each rail is fed at its 176 bump points by 1.6 um squares on M9, checked
-   for connection and solved at 0.7 V. The drop is read at every instance
-   pin of the voltage files in build/flow/top_ir/.
+1. Each rail's M6 pin straps of a partition are cut into pieces of about
+   5 um (TOP_IR_LOAD_PITCH). Every cell's power from the partition's power
+   run goes to the piece of each rail nearest the cell's middle. An SRAM
+   gets the figure of its limits file on top of its own, as sign-off's power
+   run adds it (8 mW a fakeram_256x128, 5 mW a fakeram_256x64), and its
+   power is spread over its outline in 1 um squares, because its M4 supply
+   rails cover the macro and reach every pin strap that crosses it. The
+   loads are scaled to the partition's power figure. Each bank carries
+   52.04 of its 72.12 mW in its SRAMs, and the directory 22.06 of 30.20 mW.
+2. In the router, M8 and M9 get the extraction rules' 8.447 and 8.895 ohm/um
+   at their 40 nm minimum width (0.338 and 0.356 ohm per square), which the
+   platform leaves at zero. Every other layer and cut of the grid keeps the
+   database's value, and one without a resistance stops the check.
+3. Each partition instance is removed. Its supply pin shapes are copied onto
+   the top's VDD and VSS nets as stripes, and a load cell with one M6 supply
+   pin stands at each piece, checked to lie on a copied shape of its rail.
+   A bank gets 904 loads a rail and the directory 368.
+4. Every instance of the top's power run gets its power, and the two staging
+   macros get 8 mW each on top of theirs. A listed instance that is not
+   placed, or a placed one that is not listed, stops the check.
+5. The router writes this scratch layout as DEF and LEF, with a list of
+   every instance's power, and solves each rail at 0.7 V from its bump
+   points, each a 1.6 um square on M9. OpenROAD reads the DEF and LEF, which
+   carry the same layer resistances, takes the same powers and sources, and
+   solves again. Both sessions print the same layer table and load
+   352.99 mW a rail.
 
-The worst drop of each rail is judged against the 2.5% share of the top. The
-worst drop at each partition's loads is also added to the partition's own
-worst drop and shown against the 3% of the whole hierarchy. That sum is a
-bound, because the two levels' worst points need not lie together, and it is
-not judged, since each level is held to its own share. The summary exits 1
-on a miss and 2 on an input that is missing or can't be read.
+The worst drop at any instance pin of each rail is judged against the top's
+2.5%. The worst drop at each partition's loads plus the partition's own
+worst drop is judged against the 3% of the whole hierarchy. That sum is a
+bound, because the two levels' worst points need not lie together. Each
+solver's figures are judged alike. The summary exits 1 on a miss and 2 on an
+input that is missing or can't be read, and ``TOP IR PASS`` needs both
+solvers within every limit.
 
-3 Results
+2 Results
 =========
 
-The check of commit 7cc917a ran on the routed top of 75ba697 with the whole
-sign-off's reports of that build:
+The check of commit 2834e00 ran on a build of commit 0a85f63. The partitions
+of that build had no whole sign-off, so their power and own drop were taken
+from the make signoff of commit 2754db6 (``tests/cases/top_ir_figures.toml``:
+bank 72.12 mW and 0.30%, directory 30.20 mW and 0.47%). Sign-off's power
+check alone, run on that build's bank, directory and top, gave the cells'
+power. It read 72.124 and 30.195 mW for the partitions, the same figures,
+and 34.3 mW for the top's own cells::
 
-::
+   make top-ir top-ir-bad FLOW_THREADS=3 TOP_IR_ODB=<routed top>/6_1_fill.odb \
+     TOP_IR_SIGNOFF=<power runs of that build> TOP_IR_FIGURES=tests/cases/top_ir_figures.toml
 
-   make top-ir FLOW_THREADS=2 \
-     TOP_IR_ODB=<routed top of 75ba697>/6_1_fill.odb TOP_IR_SIGNOFF=<sign-off folder of that build>
+``make top-ir`` took 101 s on 3 threads, most of it in OpenROAD, and failed
+on both solvers. The worst drop of each rail is listed below.
 
-It took 20 s on 2 threads and passed. The drops of each rail are listed below
-against sign-off's point-load figures of the same layout.
+====== ========== ==================== ================== ===========================
+Rail   Solver     Worst drop           Limit              Worst point
+====== ========== ==================== ================== ===========================
+VDD    router     18.57 mV (2.65%)     17.5 mV (2.5%)     u_bank3 loads (43.18, 42.96)
+VDD    OpenROAD   34.81 mV (4.97%)     17.5 mV (2.5%)     u_bank3 loads (43.18, 15.96)
+VSS    router     23.11 mV (3.30%)     17.5 mV (2.5%)     u_bank3 loads (63.24, 16.35)
+VSS    OpenROAD   38.95 mV (5.56%)     17.5 mV (2.5%)     u_bank3 loads (63.24, 16.35)
+====== ========== ==================== ================== ===========================
 
-====== ======================= =============================== ====================================
-Rail   Sign-off (point loads)  This check                      Worst point
-====== ======================= =============================== ====================================
-VDD    12.84% (89.9 mV)        1.74% (12.15 mV)                u_staging_high.u_macro
-                                                               (380.5, 445.5) um
-VSS    14.0%                   2.38% (16.64 mV)                bank 3's loads at its west end
-                                                               (8.0, 11.3) um
-====== ======================= =============================== ====================================
+The worst drop at each partition's pins is listed below with its sum with
+the partition's own drop (bank 2.10 mV, directory 3.29 mV), against the
+hierarchy's 21 mV (3%).
 
-The check was run again at commit 1f86ac1 on the top built again from the
-committed files, with the partitions' power and drop from their runs of that
-build, and gave the same figures to the last digit (``runs/full_pass.rst``,
-section 8).
+========= ===== ================ ================= ================= =================
+Instance  Rail  Router at pins   Router sum        OpenROAD at pins  OpenROAD sum
+========= ===== ================ ================= ================= =================
+u_bank0   VDD   17.12 mV         19.22 mV (2.75%)  19.96 mV          22.06 mV (3.15%)
+u_bank1   VDD   18.29 mV         20.39 mV (2.91%)  25.70 mV          27.80 mV (3.97%)
+u_bank2   VDD   17.78 mV         19.88 mV (2.84%)  23.22 mV          25.32 mV (3.62%)
+u_bank3   VDD   18.57 mV         20.67 mV (2.95%)  34.81 mV          36.91 mV (5.27%)
+u_dir     VDD   9.29 mV          12.58 mV (1.80%)  11.93 mV          15.22 mV (2.17%)
+u_bank0   VSS   19.48 mV         21.58 mV (3.08%)  20.64 mV          22.75 mV (3.25%)
+u_bank1   VSS   20.60 mV         22.70 mV (3.24%)  29.55 mV          31.65 mV (4.52%)
+u_bank2   VSS   18.21 mV         20.31 mV (2.90%)  22.38 mV          24.48 mV (3.50%)
+u_bank3   VSS   23.11 mV         25.21 mV (3.60%)  38.95 mV          41.05 mV (5.86%)
+u_dir     VSS   11.68 mV         14.97 mV (2.14%)  15.10 mV          18.39 mV (2.63%)
+========= ===== ================ ================= ================= =================
 
-The worst drop at each partition's supply pins is listed below with the
-partition's own worst drop (bank 4.76 mV, 0.68%, directory 1.61 mV, 0.23%).
+Every bank's worst point lies in its SRAM column, which stands along the
+die's west side (x of 18 to 63 um), and the worst of all at bank 3's end of
+that column in the south-west.
 
-========= ============== ============== ============== ==============
-Instance  VDD at pins    VDD sum        VSS at pins    VSS sum
-========= ============== ============== ============== ==============
-u_bank0   9.88 mV        14.64 mV       9.76 mV        14.52 mV
-                         (2.09%)                       (2.07%)
-u_bank1   9.27 mV        14.03 mV       10.43 mV       15.19 mV
-                         (2.00%)                       (2.17%)
-u_bank2   10.04 mV       14.80 mV       10.24 mV       15.00 mV
-                         (2.11%)                       (2.14%)
-u_bank3   10.25 mV       15.01 mV       16.64 mV       21.40 mV
-                         (2.14%)                       (3.06%)
-u_dir     8.51 mV        10.12 mV       7.71 mV        9.32 mV
-                         (1.45%)                       (1.33%)
-========= ============== ============== ============== ==============
+3 Cause of the miss
+===================
 
-Bank 3's VSS sum exceeds the hierarchy's 3% by 0.06 points because the bank
-exceeds its own 0.5% share, which stands as a miss of the bank's sign-off.
-Its top-level drop is worst at the die's south-west corner. The VSS bump
-lattice lies half a pitch off the VDD one, which leaves that corner 33 um from
-its nearest VSS bump and 8 um from its nearest VDD bump. With a load every 2.5 um instead of 5 um the VSS worst drop
-read 16.66 mV.
+The bumps stand on a 38 um lattice, and each point is moved only onto the
+nearest M9 strap of its rail, while the M8 straps that cross those M9 straps
+lie 21.6 um apart. A bump therefore feeds its M9 strap up to 10.8 um from
+the nearest via array to M8. For example, the VSS bump at (77.027, 38.0)
+nearest bank 3's worst point lies 10.32 um from the VSS M8 strap at
+y = 27.68 um. Each bump's current runs along that length of one 1.6 um strap
+before it reaches the mesh. With about 5 mA a VSS bump (353 mW over 100
+bumps at 0.7 V) and M9 at 0.356 ohm per square, a point midway between
+crossings sees 1.2 ohm, about 6 mV, where the specification gives the whole
+M8 and M9 mesh 4.4 mV (section 11). The bumps along the SRAM columns carry
+more than the average.
 
-4 Agreement with sign-off's model
-=================================
+OpenROAD's solver reads far more of that length than the router's. With the
+same bumps moved onto crossings, the two solvers agree to within 0.1 mV at
+every partition's pins, so their difference lies in how a source between two
+crossings feeds the strap, and not in the mesh itself.
 
-With one load a strap at the strap's middle (``make top-ir
-TOP_IR_LOAD_PITCH=1000 TOP_IR_DIR=build/flow/top_ir_centre``, commit 7cc917a),
-the check puts each partition's power at the middle column as sign-off does.
-It then read 10.80% on VDD and 11.67% on VSS, worst at the banks' middle
-column, against sign-off's 12.84% and 14.0%. The cause of sign-off's figure
-is thereby reproduced, and its size to within 2.3 points. Two differences
-remain. Sign-off ties the 16 straps of a bank together at its node, and its
-solver is OpenROAD's, which reports 362 mW where this check sets 356 mW.
+A bumps file was made with the change that this points to: each lattice
+point moves onto the nearest crossing of its M9 strap with an M8 strap of
+its rail, by at most 10.8 um in y. That gives 117 VDD points (two at the
+north edge merge) and 100 VSS points, and leaves the grid as it is. It was
+tried with ``TOP_IR_BUMPS`` on the same layout and inputs, and it is not
+committed. The figures are listed below.
 
-The solvers were compared on the same inputs in one-off sessions that are
-not kept (OpenROAD 26Q2 on a DEF written from this check's scratch session).
-With the partitions left in place as point loads, OpenROAD read 12.02% on
-VDD, which is near sign-off's 12.84%. With the distributed loads it read
-2.97% on VDD and 4.76% on VSS, about twice the router's figures, and the gap
-lies in the M8 and M9 mesh: at an M9 point 22 um from the nearest VDD bump
-OpenROAD read 17.6 mV and the router 8.3 mV. A mesh of 9 by 9 straps of
-1.6 um on M8 and M9 at 21.6 um, joined by 196-cut vias, with 72 loads of
-0.1 mA and one source, was then solved by both and by direct nodal analysis
-in a one-off script. The results are listed below.
+========================== ================== ==================
+Figure                     Bumps as committed Bumps on crossings
+========================== ================== ==================
+VDD worst, router          2.65%              2.10%
+VDD worst, OpenROAD        4.97%              2.11%
+VSS worst, router          3.30%              2.26%
+VSS worst, OpenROAD        5.56%              2.19%
+Largest sum, router        3.60% (u_bank3)    2.48% (u_bank0)
+Largest sum, OpenROAD      5.86% (u_bank3)    2.49% (u_bank0)
+========================== ================== ==================
 
-============================== ============ ============ ============
-Source                         Nodal        Router       OpenROAD
-============================== ============ ============ ============
-on a strap between crossings   20.4 mV      19.1 mV      51.4 mV
-on a crossing                  15.1 mV      14.5 mV      21.7 mV
-============================== ============ ============ ============
+With the bumps on crossings, the worst VDD point lies at bank 2's SRAM
+column (43.18, 125.19) under both solvers. The worst VSS point lies at
+u_staging_low under the router and at bank 0's SRAM column under OpenROAD.
 
-Single straps and stacks of via arrays from M9 to M6 agreed in all three,
-but a single-cut via from M8 to M9 read 13 ohm more in the router than its
-6.3 ohm. The top's grid has arrays there, and its M2 to M5 vias have two or
-three cuts, where such an excess would raise the router's figures. The
-router's solver is therefore taken for the check. Note that a solver like sign-off's would
-still read this layout over 2.5% with the partitions loaded at their pins.
+4 Sign-off's point loads
+========================
+
+With one load a strap at the strap's middle (``TOP_IR_LOAD_PITCH=1000``),
+the check puts each partition's power at its middle column, as sign-off
+does. On the same layout it read 10.37% on VDD and 11.97% on VSS under the
+router and 13.33% and 15.20% under OpenROAD, worst at the banks' middle
+column. Sign-off itself was not run on this layout.
 
 5 Bad inputs
 ============
 
-``make top-ir-bad`` runs the check with only the middle bump point of each
-rail (tests/cases/top_ir_one_bump.toml) and requires the summary to exit 1.
-At commit 7cc917a it read 1,491.65 mV on VDD and 1,311.64 mV on VSS (the
-solver is linear, so the figures are meaningless beyond the miss) and
-printed:
+``make top-ir-bad`` runs the check with only one bump point a rail
+(``tests/cases/top_ir_one_bump.toml``) and requires the summary to exit 1.
+It then removes OpenROAD's VSS voltage file and requires exit 2. On the
+same layout it took 110 s and printed, among other lines:
 
 ::
 
-   top-ir VDD worst 1491.65 mV (213.09 %, limit 2.5 %) at top_ir_load_u_bank3_VDD_806 (8.030, 17.133) MISSED
+   top-ir router VDD worst 993.77 mV (141.97 %, limit 2.5 %) at top_ir_load_u_bank0_VDD_52 (18.113, 478.077) MISSED
+   top-ir openroad VSS worst 2640.39 mV (377.20 %, limit 2.5 %) at top_ir_load_u_bank0_VSS_102 (18.115, 472.293) MISSED
    TOP IR FAIL
    one bump point a rail failed, as it must
+   top-ir: build/flow/top_ir_bad/openroad/VSS.voltage.csv: [Errno 2] No such file or directory: ...
+   TOP IR FAIL
+   no VSS solution of the second solver failed, as it must
 
-Without the whole sign-off's reports in this build, ``make top-ir`` stopped
-with exit 2 (``build/signoff/csc_bank/report.json: no sign-off report of
-csc_bank``). A copy of the layout script with M9 left at zero stopped with
-``top-ir: layer M9 has no resistance`` and exit 1.
+The solvers are linear, so these figures mean nothing beyond the miss. Without
+TOP_IR_FIGURES and without the partitions' whole sign-off, ``make top-ir``
+stopped with exit 2 (``build/signoff/csc_bank/report.json: no sign-off report
+of csc_bank``).
 
 6 Not modelled
 ==============
 
 - The partitions' own grids, between their pins and their cells, are not
-  solved here. Their drops come from the partitions' own sign-off.
-- A partition's power is spread evenly by strap length, so the SRAMs (52 mW
-  of a bank's 73.65 mW) are not placed where they stand.
-- Part of each staging macro's supply pin (4.9% of its area) has no wire or
-  via of the top's grid, and the solver joins it to the pin's nearest metal.
-  The top's worst VDD point lies at that macro.
+  solved here. Their drops come from the partitions' own sign-off, and in
+  the run above from that of commit 2754db6.
+- A cell's current is taken to the nearest point of the pin straps, so the
+  spreading through the partition's M5 straps is left out.
 - The drop is read at instance pins, not at every node of the grid.
-- The power run and the partition reports are taken as of the same layouts
-  as the top. Instance names are matched, but the reports' layout hashes are
-  not compared.
+- The power runs and reports are taken as of the same layouts as the top.
+  Instance names are matched, but the reports' layout hashes are not
+  compared.
 - The check does not run in CI. ``make signoff`` runs it, with its bad
-  input, after the top's whole sign-off, whose power run and partition
+  inputs, after the top's whole sign-off, whose power runs and partition
   reports it reads.
-
-7 Release 1.0
-=============
-
-The make signoff of release 1.0 (commit f2b556a) runs this check after the
-top's whole sign-off. On that layout the layout script of the release
-stopped before it solved anything, with exit 1: since commit d069d29 the
-nets between partitions are dont_touch, and the script could not take the
-partitions out of its scratch session (first at u_bank0/dch_ready). Commit
-ed99169 clears that flag in the scratch session, before the partitions are
-taken out. Its check was run from the main checkout on the release's routed
-top and whole sign-off reports, while the release's own top DRC still ran::
-
-   make top-ir top-ir-bad TOP_IR_DIR=<scratch folder> \
-     TOP_IR_ODB=<release build>/flow/csc_top/route/orfs/results/asap7/csc_top/base/6_1_fill.odb \
-     TOP_IR_SIGNOFF=<release build>/signoff
-
-It took 14 s for both and printed:
-
-::
-
-   top-ir VDD worst 10.42 mV (1.49 %, limit 2.5 %) at u_staging_high.u_macro (298.289, 223.296) met
-   top-ir VSS worst 13.85 mV (1.98 %, limit 2.5 %) at clock_trunk_root (165.348, 2.160) met
-   top-ir VSS u_bank3 at its pins 13.10 mV (1.87 %) at (203.628, 16.347), own 2.58 mV, sum 15.68 mV (2.24 %, hierarchy 3 %)
-   TOP IR PASS
-   ...
-   TOP IR FAIL
-   one bump point a rail failed, as it must
-
-Every partition's drop at its pins plus its own worst drop stays under the
-hierarchy's 3%; the largest sum is bank 3's on VSS, 2.24%. Sign-off's drop
-check of the same layout, whose point loads this check stands in for, read
-10.641% on VDD and 13.3% on VSS at the middle of u_bank3 (row csc_top:ir:*
-of the open items). The bumps are those of ``signoff/csc_top.bumps.toml``,
-119 on VDD and 100 on VSS, 38 um apart along 9 M9 straps of each rail.
