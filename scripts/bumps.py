@@ -6,9 +6,10 @@
 #
 # The bumps of each rail stand on a square lattice of the specification's
 # pitch, the VSS lattice shifted by half a pitch in both directions. Each
-# lattice point moves to the middle of the nearest M9 strap of its net, so
-# that sign-off finds it on the net's wires. The output is a sign-off
-# configuration file holding only [power] sources.
+# lattice point moves to the nearest crossing of an M9 strap and an M8 strap
+# of its net, so that sign-off finds it on the net's wires and its solver
+# feeds the mesh at a via array. The output is a sign-off configuration file
+# holding only [power] sources.
 
 import argparse
 import re
@@ -17,8 +18,8 @@ import sys
 NETS = ("VDD", "VSS")
 
 
-def straps(text, net):
-    """M9 rectangles of a special net, as (x0, y0, x1, y1) in um."""
+def straps(text, net, layer="M9"):
+    """Stripe rectangles of a special net on one layer, as (x0, y0, x1, y1) in um."""
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     if not section:
@@ -30,7 +31,7 @@ def straps(text, net):
     if body is None:
         raise ValueError(f"no special net {net}")
     found = []
-    for match in re.finditer(r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)",
+    for match in re.finditer(rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)",
                              body):
         width, x0, y0, x1, y1 = match.groups()
         x0, y0 = int(x0), int(y0)
@@ -43,7 +44,7 @@ def straps(text, net):
             box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
         found.append(tuple(value / units for value in box))
     if not found:
-        raise ValueError(f"no M9 stripe of {net}")
+        raise ValueError(f"no {layer} stripe of {net}")
     return found
 
 
@@ -68,6 +69,13 @@ def main():
     pitch = arguments.pitch
     for index, net in enumerate(NETS):
         boxes = straps(text, net)
+        rows = sorted((y0 + y1) / 2 for x0, y0, x1, y1 in straps(text, net, "M8"))
+
+        # A point between two crossings sends its whole current along up to
+        # half the M8 pitch of one M9 strap before it reaches a via array.
+        def on_crossing(point):
+            x, y = point
+            return (x, round(min(rows, key=lambda row: abs(row - y)), 3))
 
         def on_strap(x, y):
             best = None
@@ -88,7 +96,7 @@ def main():
             while x < width:
                 point = on_strap(x, y)
                 if point:
-                    points.append(point)
+                    points.append(on_crossing(point))
                 x += pitch
             y += pitch
 
@@ -108,7 +116,7 @@ def main():
                     best = (distance, (round(x, 3), round(y, 3)))
             if best is None or best[0] > pitch / 2:
                 raise SystemExit(f"bumps: no {net} strap within half a pitch of corner ({corner_x}, {corner_y})")
-            points.append(best[1])
+            points.append(on_crossing(best[1]))
         if not points:
             raise SystemExit(f"bumps: no feed point found on {net}")
         entries = ", ".join(f'["M9", {x}, {y}]' for x, y in sorted(set(points)))
