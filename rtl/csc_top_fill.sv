@@ -164,7 +164,10 @@ module csc_top_fill
   // Epoch and marks
   // ==========================================================================
   // A beat that the core reset discards from either register has arrived all
-  // the same, so it clears its mark too.
+  // the same, so it clears its mark too. Only a beat that can answer the
+  // entry clears it: one of the current epoch for a current entry, any epoch
+  // for a stale one. A fault beat of the other epoch that names a current
+  // entry leaves that entry waiting for its own beat.
   logic [TRACKER_ENTRIES-1:0] set_mask;
   logic [TRACKER_ENTRIES-1:0] clear_mask;
   logic [TRACKER_ENTRIES-1:0] mark_next;
@@ -173,11 +176,17 @@ module csc_top_fill
   logic                       second_gone;
   logic [TRACKER_W-1:0]       second_index;
   logic                       second_fill_entry;
+  logic                       head_answers;
+  logic                       second_answers;
 
   assign second_index      = port_tag_q[TRACKER_W-1:0];
   assign second_fill_entry = (port_tag_q[STAGING_W-1:0] < STAGING_W'(TRACKER_ENTRIES));
-  assign head_gone         = head_valid & head_fill_entry & (head_leaves | ~reset_n);
-  assign second_gone       = hold_valid_q & port_valid_q & second_fill_entry & ~reset_n;
+  assign head_answers      = head_fill_entry
+                           & ((head_tag[LINK_TAG_W-1] == epoch_q) | stale_q[head_index]);
+  assign second_answers    = second_fill_entry
+                           & ((port_tag_q[LINK_TAG_W-1] == epoch_q) | stale_q[second_index]);
+  assign head_gone         = head_valid & head_answers & (head_leaves | ~reset_n);
+  assign second_gone       = hold_valid_q & port_valid_q & second_answers & ~reset_n;
 
   always_comb begin
     set_mask   = '0;
