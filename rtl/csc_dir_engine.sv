@@ -282,8 +282,11 @@ module csc_dir_engine
   // --------------------------------------------------------------------------
   // Grant stage
   // --------------------------------------------------------------------------
-  // Updates go first while their readers are ready. Other work waits for a
-  // cycle without a grantable update and is taken round-robin. Other work
+  // Updates go first. An update is granted without a look at the channels,
+  // and one that fails because a bank it goes to is full is granted again
+  // only once those banks are ready, so a reader that the update does not
+  // go to never delays it. Other work waits for a cycle without a
+  // grantable update and is taken round-robin. Other work
   // is not granted behind an operation that may change tracker state, so it
   // sees the state its predecessor left. An operation's macro write is held
   // in the pending register from the cycle after its decision until a cycle
@@ -295,6 +298,7 @@ module csc_dir_engine
   logic [INDEX_W-1:0]       pending_index;
   logic [DIR_FIELD_W-2:0]   pending_way [DIR_WAYS];
   logic                     update_ready;
+  logic [NUM_STAGES-1:0]    update_blocked;
   logic [REQUESTERS-1:0]    other_request;
   logic [REQUESTERS-1:0]    other_grant;
   logic [2:0]               round_robin;
@@ -309,7 +313,7 @@ module csc_dir_engine
   assign grant_allowed = init_done;
   assign other_allowed = grant_allowed & ~pending_valid & ~(op_valid & (op_code != WORK_UPDATE));
   assign squash        = op_valid & ~op_commit;
-  assign update_ready  = update_valid & ((reader_mask & ~channel_ready) == '0);
+  assign update_ready  = update_valid & ((update_blocked & ~channel_ready) == '0);
 
   // A REFRESH_ACK also waits until no update is queued, so every update
   // that arrived before it is forwarded first.
@@ -867,6 +871,16 @@ module csc_dir_engine
 
     for (int w = 0; w < DIR_WAYS; w++) begin
       way_new[w][30] = 1'b0;
+    end
+  end
+
+  // Banks that the update at the queue's head waits for. Every decision of
+  // an update writes them, so they clear when it is forwarded.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_blocked <= '0;
+    end else if (op_valid && (op_code == WORK_UPDATE)) begin
+      update_blocked <= targets & ~channel_ready;
     end
   end
 
