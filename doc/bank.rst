@@ -320,6 +320,12 @@ it drops it (tag field cleared, dirty flag cleared, pending update cancelled),
 writes it back if dirty and answers INVAL_ACK with held set and the dirty
 flag. Otherwise it answers INVAL_ACK with held clear.
 
+cfg_inval_pending is high while any valid miss entry, in any state, holds the
+connection on cfg_inval_conn_id. The input and the flag are both registered,
+so the flag follows the table one edge late and a new connection two edges
+late. The top uses it to hold a CONN_INVAL back until the connection's misses
+have been filled and replayed.
+
 A REFRESH step, in the owner bank, answers REFRESH_ACK in pipeline order. If
 the connection has miss entries, the answer carries the newest word 1 of a
 chained write, or held clear if none of the chained requests is a write. Every

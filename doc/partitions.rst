@@ -119,6 +119,8 @@ cfg_owner           in    2       core copy of SHARE.OWNER
 cfg_readers         in    4       core copy of SHARE.READERS
 cfg_inject_valid    in    1       one-cycle pulse: arm ECC injection
 cfg_inject_mask     in    14      check bits to flip: 6:0 word 0, 13:7 word 1
+cfg_inval_conn_id   in    20      core copy of the CONN_INVAL connection
+cfg_inval_pending   out   1       a miss entry holds cfg_inval_conn_id
 cfg_init_done       out   1       tag sweep after reset finished
 cfg_ecc_corrected   out   1       one-cycle pulse per corrected word
 cfg_ecc_detected    out   1       one-cycle pulse per uncorrectable word

@@ -458,10 +458,13 @@ that rate is slowed by lk_ready on the owner's port.
 Allocating into a full directory set evicts a way that has no fill outstanding
 and sends INVAL to each bank that holds it. The bank drops the connection,
 writes it back if dirty, and answers. The register CONN_INVAL uses the same
-path for one connection. An evict opcode at a lookup port drops that stage's
-entry, writes it back if dirty and reports the drop to the directory. An evict
-of a connection that is neither held nor pending changes nothing and sends
-nothing.
+path for one connection. The top passes a CONN_INVAL write to the directory
+only when no bank has a miss entry of the connection, checked from the fourth
+cycle after the write, so every miss accepted up to the write is filled and
+replayed before the connection is dropped. INVAL_BUSY is set while it waits.
+An evict opcode at a lookup port drops that stage's entry, writes it back if
+dirty and reports the drop to the directory. An evict of a connection that is
+neither held nor pending changes nothing and sends nothing.
 
 6 Resets
 ========

@@ -19,6 +19,8 @@ module csc_bank
   input  logic [3:0]           cfg_readers,
   input  logic                 cfg_inject_valid,
   input  logic [13:0]          cfg_inject_mask,
+  input  logic [CONN_W-1:0]    cfg_inval_conn_id,
+  output logic                 cfg_inval_pending,
   output logic                 cfg_init_done,
   output logic                 cfg_ecc_corrected,
   output logic                 cfg_ecc_detected,
@@ -2077,6 +2079,33 @@ module csc_bank
       cfg_ecc_detected  <= (detected_sum != '0);
       corrected_count   <= (corrected_sum != '0) ? (corrected_sum - 1'b1) : '0;
       detected_count    <= (detected_sum != '0) ? (detected_sum - 1'b1) : '0;
+    end
+  end
+
+  // ==========================================================================
+  // Misses of the connection that CONN_INVAL names
+  // ==========================================================================
+  logic [CONN_W-1:0] inval_conn_q;
+  logic              inval_match;
+
+  always_ff @(posedge clk) begin
+    inval_conn_q <= cfg_inval_conn_id;
+  end
+
+  always_comb begin
+    inval_match = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (entry_valid[e] && (entry_conn[e] == inval_conn_q)) begin
+        inval_match = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      cfg_inval_pending <= 1'b0;
+    end else begin
+      cfg_inval_pending <= inval_match;
     end
   end
 

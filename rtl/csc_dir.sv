@@ -118,8 +118,6 @@ module csc_dir
   logic [NUM_STAGES-1:0]           request_valid;
   logic [NUM_STAGES*REQUEST_W-1:0] request_data;
   logic [NUM_STAGES-1:0]           request_pop;
-  logic [CONN_W-1:0]               inval_target;
-  logic [NUM_STAGES-1:0]           inval_miss;
 
   for (genvar b = 0; b < NUM_STAGES; b++) begin : g_request
     logic [REQUEST_W-1:0] packed_request;
@@ -134,17 +132,15 @@ module csc_dir
                              dreq_type[3*b +: 3]};
 
     csc_dir_request_queue u_queue (
-      .clk           (clk),
-      .rst_n         (reset_n),
-      .enable        (init_done),
-      .in_valid      (dreq_valid[b]),
-      .in_data       (packed_request),
-      .in_ready      (dreq_ready[b]),
-      .head_valid    (request_valid[b]),
-      .head_data     (request_data[REQUEST_W*b +: REQUEST_W]),
-      .pop           (request_pop[b]),
-      .inval_conn_id (inval_target),
-      .inval_miss    (inval_miss[b])
+      .clk        (clk),
+      .rst_n      (reset_n),
+      .enable     (init_done),
+      .in_valid   (dreq_valid[b]),
+      .in_data    (packed_request),
+      .in_ready   (dreq_ready[b]),
+      .head_valid (request_valid[b]),
+      .head_data  (request_data[REQUEST_W*b +: REQUEST_W]),
+      .pop        (request_pop[b])
     );
   end
 
@@ -193,8 +189,6 @@ module csc_dir
     .inval_valid    (inval_valid_q),
     .inval_conn_id  (inval_conn_id_q),
     .inval_busy     (cfg_inval_busy),
-    .inval_target   (inval_target),
-    .inval_queued   (inval_miss != '0),
     .init_done      (init_done),
     .request_valid  (request_valid),
     .request_data   (request_data),

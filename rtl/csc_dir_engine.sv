@@ -16,8 +16,6 @@ module csc_dir_engine
   input  logic                           inval_valid,
   input  logic [CONN_W-1:0]              inval_conn_id,
   output logic                           inval_busy,
-  output logic [CONN_W-1:0]              inval_target,
-  input  logic                           inval_queued,
   output logic                           init_done,
 
   // Bank requests
@@ -182,7 +180,6 @@ module csc_dir_engine
   logic                    evictor_cfg;
   logic                    cfg_pending;
   logic [CONN_W-1:0]       cfg_conn_id;
-  logic                    inval_queued_q;
 
   // --------------------------------------------------------------------------
   // Tracker
@@ -837,12 +834,10 @@ module csc_dir_engine
         end
       end
 
-      // CONN_INVAL waits while the connection has a fill outstanding, a
-      // tracker entry (one that waits for a way included) or a MISS in a
-      // request queue, so every MISS that reached the directory before it
-      // is filled first and then dropped
+      // CONN_INVAL waits while the connection has a fill outstanding or a
+      // tracker entry, one that waits for a way included
       default: begin
-        if (!evictor_busy && !entry_valid && !inval_queued_q) begin
+        if (!evictor_busy && !entry_valid) begin
           if (!conn_found) begin
             cfg_done = 1'b1;
           end else if (!conn_fill) begin
@@ -982,19 +977,6 @@ module csc_dir_engine
                     | (evictor_busy_next & (evictor_start ? (op_code == WORK_CONN_INVAL) : evictor_cfg));
     end
   end
-
-  // The queues' compare is registered, and is one cycle old at the step.
-  // No MISS leaves a queue in that cycle, since other work is granted only
-  // behind an update or an idle cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inval_queued_q <= 1'b0;
-    end else begin
-      inval_queued_q <= inval_queued;
-    end
-  end
-
-  assign inval_target = cfg_conn_id;
 
   always_ff @(posedge clk) begin
     if (inval_valid && !cfg_pending) begin

@@ -19,11 +19,7 @@ module csc_dir_request_queue
   // Engine side
   output logic                 head_valid,
   output logic [REQUEST_W-1:0] head_data,
-  input  logic                 pop,
-
-  // MISS of the connection that CONN_INVAL names
-  input  logic [CONN_W-1:0]    inval_conn_id,
-  output logic                 inval_miss
+  input  logic                 pop
 );
 
   logic                 input_valid;
@@ -103,15 +99,5 @@ module csc_dir_request_queue
 
   assign head_valid = (count != 2'd0);
   assign head_data  = slot[read_ptr];
-
-  // Queued MISS of the invalidated connection, the input register included
-  function automatic logic miss_of(input logic [REQUEST_W-1:0] request,
-                                   input logic [CONN_W-1:0]    conn_id);
-    return (request[2:0] == DREQ_MISS) && (request[3 +: CONN_W] == conn_id);
-  endfunction
-
-  assign inval_miss = (input_valid && miss_of(input_data, inval_conn_id))
-                    || ((count != 2'd0) && miss_of(slot[read_ptr], inval_conn_id))
-                    || ((count == 2'd2) && miss_of(slot[~read_ptr], inval_conn_id));
 
 endmodule

@@ -240,6 +240,7 @@ module csc_top
   // Partition wires
   // ==========================================================================
   // Bank outputs
+  logic [NUM_STAGES-1:0]          bank_inval_pending;
   logic [NUM_STAGES-1:0]          bank_init_done;
   logic [NUM_STAGES-1:0]          bank_ecc_corrected;
   logic [NUM_STAGES-1:0]          bank_ecc_detected;
@@ -320,6 +321,8 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[0]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_conn_id (cfg_inval_conn_id),
+    .cfg_inval_pending (bank_inval_pending[0]),
     .cfg_init_done     (bank_init_done[0]),
     .cfg_ecc_corrected (bank_ecc_corrected[0]),
     .cfg_ecc_detected  (bank_ecc_detected[0]),
@@ -372,6 +375,8 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[1]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_conn_id (cfg_inval_conn_id),
+    .cfg_inval_pending (bank_inval_pending[1]),
     .cfg_init_done     (bank_init_done[1]),
     .cfg_ecc_corrected (bank_ecc_corrected[1]),
     .cfg_ecc_detected  (bank_ecc_detected[1]),
@@ -424,6 +429,8 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[2]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_conn_id (cfg_inval_conn_id),
+    .cfg_inval_pending (bank_inval_pending[2]),
     .cfg_init_done     (bank_init_done[2]),
     .cfg_ecc_corrected (bank_ecc_corrected[2]),
     .cfg_ecc_detected  (bank_ecc_detected[2]),
@@ -476,6 +483,8 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[3]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_conn_id (cfg_inval_conn_id),
+    .cfg_inval_pending (bank_inval_pending[3]),
     .cfg_init_done     (bank_init_done[3]),
     .cfg_ecc_corrected (bank_ecc_corrected[3]),
     .cfg_ecc_detected  (bank_ecc_detected[3]),
@@ -878,6 +887,7 @@ module csc_top
     .inval_written       (inval_written),
     .inject_written      (inject_written),
     .bank_init_done      (bank_init_done),
+    .bank_inval_pending  (bank_inval_pending),
     .dir_init_done       (dir_init_done),
     .dir_inval_busy      (dir_inval_busy),
     .bank_ecc_corrected  (bank_ecc_corrected),

@@ -26,6 +26,7 @@ module csc_top_config
 
   // Partition status, traffic and events
   input  logic [3:0]  bank_init_done,
+  input  logic [3:0]  bank_inval_pending,
   input  logic        dir_init_done,
   input  logic        dir_inval_busy,
   input  logic [3:0]  bank_ecc_corrected,
@@ -212,15 +213,49 @@ module csc_top_config
   // ==========================================================================
   // Pulses
   // ==========================================================================
+  // A CONN_INVAL write is held here until no bank has a miss entry of the
+  // connection, so that every miss accepted up to the write is filled first.
+  // The OR register is read from the fourth edge after the write. A lookup
+  // accepted at the write's edge allocates its entry at L2 two edges later,
+  // and the bank's output register and the OR register add two more. The
+  // connection itself takes three (bank input, bank output, OR register).
+  localparam logic [2:0] INVAL_SETTLE = 3'd4;
+
+  logic       inval_start;
+  logic       inval_waiting_q;
+  logic [2:0] inval_settle_q;
+  logic       inval_pending_q;
+  logic       inval_release;
+
+  assign inval_start   = register_sample & inval_written;
+  assign inval_release = inval_waiting_q & (inval_settle_q == '0) & ~inval_pending_q;
+
+  always_ff @(posedge clk) begin
+    inval_pending_q <= |bank_inval_pending;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_inject_valid <= '0;
       cfg_inval_valid  <= 1'b0;
+      inval_waiting_q  <= 1'b0;
+      inval_settle_q   <= '0;
     end else begin
       for (int s = 0; s < NUM_STAGES; s++) begin
         cfg_inject_valid[s] <= register_sample & inject_written & (inject_stage == 2'(s));
       end
-      cfg_inval_valid <= register_sample & inval_written;
+      cfg_inval_valid <= inval_release;
+      if (inval_start) begin
+        inval_waiting_q <= 1'b1;
+        inval_settle_q  <= INVAL_SETTLE;
+      end else begin
+        if (inval_release) begin
+          inval_waiting_q <= 1'b0;
+        end
+        if (inval_settle_q != '0) begin
+          inval_settle_q <= inval_settle_q - 3'd1;
+        end
+      end
     end
   end
 
@@ -228,7 +263,7 @@ module csc_top_config
     if (register_sample && inject_written) begin
       cfg_inject_mask <= inject_mask;
     end
-    if (register_sample && inval_written) begin
+    if (inval_start) begin
       cfg_inval_conn_id <= inval_conn_id;
     end
   end
@@ -236,8 +271,8 @@ module csc_top_config
   // ==========================================================================
   // Status and events
   // ==========================================================================
-  // INVAL_BUSY covers the cycles between the pulse and the directory's own
-  // busy flag.
+  // INVAL_BUSY is held while the write waits, and then covers the cycles
+  // between the pulse and the directory's own busy flag.
   localparam logic [2:0] INVAL_COVER = 3'd4;
 
   logic [2:0] inval_cover_q;
@@ -260,7 +295,7 @@ module csc_top_config
       corrected_q   <= '0;
       detected_q    <= '0;
     end else begin
-      if (register_sample && inval_written) begin
+      if (inval_start || inval_waiting_q) begin
         inval_cover_q <= INVAL_COVER;
       end else if (inval_cover_q != '0) begin
         inval_cover_q <= inval_cover_q - 3'd1;

@@ -227,7 +227,8 @@ module csc_reset_crossing_tb;
     assign core_value[unit][9]  = {rsp_valid[unit][3] ? {rsp_hit[unit][3], rsp_err[unit][3], rsp_conn_id[unit][3]} : 22'd0};
     assign core_value[unit][10] = {mem_valid[unit] ? {mem_op[unit], mem_tag[unit], mem_mask[unit], mem_conn_id[unit]} : 32'd0};
     assign core_value[unit][11] = {dut.core_request_n, dut.core_reset_n};
-    assign core_value[unit][12] = '0;
+    assign core_value[unit][12] = {dut.u_config.inval_waiting_q, dut.u_config.inval_settle_q,
+                                   dut.u_config.inval_pending_q};
     assign core_value[unit][13] = '0;
     assign core_value[unit][14] = '0;
     assign core_value[unit][15] = '0;
