@@ -19,6 +19,7 @@ module csc_bank
   input  logic [3:0]           cfg_readers,
   input  logic                 cfg_inject_valid,
   input  logic [13:0]          cfg_inject_mask,
+  input  logic                 cfg_inval_start,
   input  logic [CONN_W-1:0]    cfg_inval_conn_id,
   output logic                 cfg_inval_pending,
   output logic                 cfg_init_done,
@@ -2085,27 +2086,41 @@ module csc_bank
   // ==========================================================================
   // Misses of the connection that CONN_INVAL names
   // ==========================================================================
-  logic [CONN_W-1:0] inval_conn_q;
-  logic              inval_match;
+  // Entries of the connection join the wait only in the four cycles after
+  // the start, which cover every lookup accepted up to the write. Later
+  // misses of the connection never join, so traffic on it cannot hold the
+  // invalidation back.
+  localparam logic [2:0] INVAL_WINDOW = 3'd4;
+
+  logic [CONN_W-1:0]       inval_conn_q;
+  logic [2:0]              inval_window_q;
+  logic [MISS_ENTRIES-1:0] inval_wait_q;
+  logic [MISS_ENTRIES-1:0] inval_wait_next;
 
   always_ff @(posedge clk) begin
     inval_conn_q <= cfg_inval_conn_id;
   end
 
   always_comb begin
-    inval_match = 1'b0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (entry_valid[e] && (entry_conn[e] == inval_conn_q)) begin
-        inval_match = 1'b1;
-      end
+      inval_wait_next[e] = entry_valid[e] && (entry_conn[e] == inval_conn_q) &&
+                           (inval_wait_q[e] || (inval_window_q != '0));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
+      inval_window_q    <= '0;
+      inval_wait_q      <= '0;
       cfg_inval_pending <= 1'b0;
     end else begin
-      cfg_inval_pending <= inval_match;
+      if (cfg_inval_start) begin
+        inval_window_q <= INVAL_WINDOW;
+      end else if (inval_window_q != '0) begin
+        inval_window_q <= inval_window_q - 3'd1;
+      end
+      inval_wait_q      <= inval_wait_next;
+      cfg_inval_pending <= |inval_wait_next;
     end
   end
 

@@ -303,6 +303,7 @@ module csc_top
   logic [NUM_STAGES-1:0]          cfg_inject_valid;
   logic [13:0]                    cfg_inject_mask;
   logic                           cfg_inval_valid;
+  logic                           cfg_inval_start;
   logic [CONN_W-1:0]              cfg_inval_conn_id;
 
   // ==========================================================================
@@ -321,6 +322,7 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[0]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_start   (cfg_inval_start),
     .cfg_inval_conn_id (cfg_inval_conn_id),
     .cfg_inval_pending (bank_inval_pending[0]),
     .cfg_init_done     (bank_init_done[0]),
@@ -375,6 +377,7 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[1]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_start   (cfg_inval_start),
     .cfg_inval_conn_id (cfg_inval_conn_id),
     .cfg_inval_pending (bank_inval_pending[1]),
     .cfg_init_done     (bank_init_done[1]),
@@ -429,6 +432,7 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[2]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_start   (cfg_inval_start),
     .cfg_inval_conn_id (cfg_inval_conn_id),
     .cfg_inval_pending (bank_inval_pending[2]),
     .cfg_init_done     (bank_init_done[2]),
@@ -483,6 +487,7 @@ module csc_top
     .cfg_readers       (cfg_readers),
     .cfg_inject_valid  (cfg_inject_valid[3]),
     .cfg_inject_mask   (cfg_inject_mask),
+    .cfg_inval_start   (cfg_inval_start),
     .cfg_inval_conn_id (cfg_inval_conn_id),
     .cfg_inval_pending (bank_inval_pending[3]),
     .cfg_init_done     (bank_init_done[3]),
@@ -902,6 +907,7 @@ module csc_top
     .cfg_inject_valid    (cfg_inject_valid),
     .cfg_inject_mask     (cfg_inject_mask),
     .cfg_inval_valid     (cfg_inval_valid),
+    .cfg_inval_start     (cfg_inval_start),
     .cfg_inval_conn_id   (cfg_inval_conn_id),
     .core_open_next      (core_open_next),
     .lookup_open         (lookup_open),

@@ -43,6 +43,7 @@ module csc_top_config
   output logic [3:0]  cfg_inject_valid,
   output logic [13:0] cfg_inject_mask,
   output logic        cfg_inval_valid,
+  output logic        cfg_inval_start,
   output logic [19:0] cfg_inval_conn_id,
   output logic        core_open_next,
   output logic        lookup_open,
@@ -213,13 +214,13 @@ module csc_top_config
   // ==========================================================================
   // Pulses
   // ==========================================================================
-  // A CONN_INVAL write is held here until no bank has a miss entry of the
-  // connection, so that every miss accepted up to the write is filled first.
-  // The OR register is read from the fourth edge after the write. A lookup
-  // accepted at the write's edge allocates its entry at L2 two edges later,
-  // and the bank's output register and the OR register add two more. The
-  // connection itself takes three (bank input, bank output, OR register).
-  localparam logic [2:0] INVAL_SETTLE = 3'd4;
+  // A CONN_INVAL write is held here until no bank has a miss of the
+  // connection that was accepted up to the write, so that each is filled
+  // first. The banks take the start and the connection at the next edge and
+  // gather such misses for four cycles, and their output registers and the
+  // OR register add one edge each, so the OR register is read from the
+  // sixth edge after the write.
+  localparam logic [2:0] INVAL_SETTLE = 3'd6;
 
   logic       inval_start;
   logic       inval_waiting_q;
@@ -238,6 +239,7 @@ module csc_top_config
     if (!reset_n) begin
       cfg_inject_valid <= '0;
       cfg_inval_valid  <= 1'b0;
+      cfg_inval_start  <= 1'b0;
       inval_waiting_q  <= 1'b0;
       inval_settle_q   <= '0;
     end else begin
@@ -245,6 +247,7 @@ module csc_top_config
         cfg_inject_valid[s] <= register_sample & inject_written & (inject_stage == 2'(s));
       end
       cfg_inval_valid <= inval_release;
+      cfg_inval_start <= inval_start;
       if (inval_start) begin
         inval_waiting_q <= 1'b1;
         inval_settle_q  <= INVAL_SETTLE;

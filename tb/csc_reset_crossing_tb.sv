@@ -216,7 +216,8 @@ module csc_reset_crossing_tb;
                                    dut.u_config.written_owner, dut.u_config.share_pending_q,
                                    dut.u_config.reload_pending_q};
     assign core_value[unit][2]  = {dut.u_config.cfg_inject_valid, dut.u_config.cfg_inject_mask};
-    assign core_value[unit][3]  = {dut.u_config.cfg_inval_valid, dut.u_config.cfg_inval_conn_id};
+    assign core_value[unit][3]  = {dut.u_config.cfg_inval_valid, dut.u_config.cfg_inval_start,
+                                   dut.u_config.cfg_inval_conn_id};
     assign core_value[unit][4]  = {dut.u_config.init_done_q, dut.u_config.inval_busy_q,
                                    dut.u_config.inval_cover_q, dut.u_config.lookup_open,
                                    dut.u_config.outstanding_q, dut.u_config.quiet_count_q};
