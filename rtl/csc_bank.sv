@@ -19,6 +19,9 @@ module csc_bank
   input  logic [3:0]           cfg_readers,
   input  logic                 cfg_inject_valid,
   input  logic [13:0]          cfg_inject_mask,
+  input  logic                 cfg_inval_start,
+  input  logic [CONN_W-1:0]    cfg_inval_conn_id,
+  output logic                 cfg_inval_pending,
   output logic                 cfg_init_done,
   output logic                 cfg_ecc_corrected,
   output logic                 cfg_ecc_detected,
@@ -2077,6 +2080,47 @@ module csc_bank
       cfg_ecc_detected  <= (detected_sum != '0);
       corrected_count   <= (corrected_sum != '0) ? (corrected_sum - 1'b1) : '0;
       detected_count    <= (detected_sum != '0) ? (detected_sum - 1'b1) : '0;
+    end
+  end
+
+  // ==========================================================================
+  // Misses of the connection that CONN_INVAL names
+  // ==========================================================================
+  // Entries of the connection join the wait only in the four cycles after
+  // the start, which cover every lookup accepted up to the write. Later
+  // misses of the connection never join, so traffic on it cannot hold the
+  // invalidation back.
+  localparam logic [2:0] INVAL_WINDOW = 3'd4;
+
+  logic [CONN_W-1:0]       inval_conn_q;
+  logic [2:0]              inval_window_q;
+  logic [MISS_ENTRIES-1:0] inval_wait_q;
+  logic [MISS_ENTRIES-1:0] inval_wait_next;
+
+  always_ff @(posedge clk) begin
+    inval_conn_q <= cfg_inval_conn_id;
+  end
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      inval_wait_next[e] = entry_valid[e] && (entry_conn[e] == inval_conn_q) &&
+                           (inval_wait_q[e] || (inval_window_q != '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      inval_window_q    <= '0;
+      inval_wait_q      <= '0;
+      cfg_inval_pending <= 1'b0;
+    end else begin
+      if (cfg_inval_start) begin
+        inval_window_q <= INVAL_WINDOW;
+      end else if (inval_window_q != '0) begin
+        inval_window_q <= inval_window_q - 3'd1;
+      end
+      inval_wait_q      <= inval_wait_next;
+      cfg_inval_pending <= |inval_wait_next;
     end
   end
 

@@ -26,6 +26,7 @@ module csc_top_config
 
   // Partition status, traffic and events
   input  logic [3:0]  bank_init_done,
+  input  logic [3:0]  bank_inval_pending,
   input  logic        dir_init_done,
   input  logic        dir_inval_busy,
   input  logic [3:0]  bank_ecc_corrected,
@@ -42,6 +43,7 @@ module csc_top_config
   output logic [3:0]  cfg_inject_valid,
   output logic [13:0] cfg_inject_mask,
   output logic        cfg_inval_valid,
+  output logic        cfg_inval_start,
   output logic [19:0] cfg_inval_conn_id,
   output logic        core_open_next,
   output logic        lookup_open,
@@ -212,15 +214,51 @@ module csc_top_config
   // ==========================================================================
   // Pulses
   // ==========================================================================
+  // A CONN_INVAL write is held here until no bank has a miss of the
+  // connection that was accepted up to the write, so that each is filled
+  // first. The banks take the start and the connection at the next edge and
+  // gather such misses for four cycles, and their output registers and the
+  // OR register add one edge each, so the OR register is read from the
+  // sixth edge after the write.
+  localparam logic [2:0] INVAL_SETTLE = 3'd6;
+
+  logic       inval_start;
+  logic       inval_waiting_q;
+  logic [2:0] inval_settle_q;
+  logic       inval_pending_q;
+  logic       inval_release;
+
+  assign inval_start   = register_sample & inval_written;
+  assign inval_release = inval_waiting_q & (inval_settle_q == '0) & ~inval_pending_q;
+
+  always_ff @(posedge clk) begin
+    inval_pending_q <= |bank_inval_pending;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_inject_valid <= '0;
       cfg_inval_valid  <= 1'b0;
+      cfg_inval_start  <= 1'b0;
+      inval_waiting_q  <= 1'b0;
+      inval_settle_q   <= '0;
     end else begin
       for (int s = 0; s < NUM_STAGES; s++) begin
         cfg_inject_valid[s] <= register_sample & inject_written & (inject_stage == 2'(s));
       end
-      cfg_inval_valid <= register_sample & inval_written;
+      cfg_inval_valid <= inval_release;
+      cfg_inval_start <= inval_start;
+      if (inval_start) begin
+        inval_waiting_q <= 1'b1;
+        inval_settle_q  <= INVAL_SETTLE;
+      end else begin
+        if (inval_release) begin
+          inval_waiting_q <= 1'b0;
+        end
+        if (inval_settle_q != '0) begin
+          inval_settle_q <= inval_settle_q - 3'd1;
+        end
+      end
     end
   end
 
@@ -228,7 +266,7 @@ module csc_top_config
     if (register_sample && inject_written) begin
       cfg_inject_mask <= inject_mask;
     end
-    if (register_sample && inval_written) begin
+    if (inval_start) begin
       cfg_inval_conn_id <= inval_conn_id;
     end
   end
@@ -236,8 +274,8 @@ module csc_top_config
   // ==========================================================================
   // Status and events
   // ==========================================================================
-  // INVAL_BUSY covers the cycles between the pulse and the directory's own
-  // busy flag.
+  // INVAL_BUSY is held while the write waits, and then covers the cycles
+  // between the pulse and the directory's own busy flag.
   localparam logic [2:0] INVAL_COVER = 3'd4;
 
   logic [2:0] inval_cover_q;
@@ -260,7 +298,7 @@ module csc_top_config
       corrected_q   <= '0;
       detected_q    <= '0;
     end else begin
-      if (register_sample && inval_written) begin
+      if (inval_start || inval_waiting_q) begin
         inval_cover_q <= INVAL_COVER;
       end else if (inval_cover_q != '0) begin
         inval_cover_q <= inval_cover_q - 3'd1;
