@@ -1955,13 +1955,16 @@ module csc_bank
         entry_shared_valid_next[l1.entry] = 1'b0;
       end
     end
+    // The new head keeps the shared word that the evict held, with an owner
+    // word landing in this cycle
     if (l2_retry_evict) begin
       entry_valid_next[l1.entry] = 1'b0;
       if (entry_has_next[l1.entry]) begin
         entry_head_next[entry_next[l1.entry]]         = 1'b1;
         entry_state_next[entry_next[l1.entry]]        = ENTRY_WAIT_WAY;
         entry_retry_next[entry_next[l1.entry]]        = 1'b1;
-        entry_shared_valid_next[entry_next[l1.entry]] = 1'b0;
+        entry_shared_valid_next[entry_next[l1.entry]] = head_shared_valid;
+        entry_shared_word_next[entry_next[l1.entry]]  = head_shared_word;
       end
     end
 
