@@ -20,8 +20,8 @@ module csc_bank
   input  logic                 cfg_inject_valid,
   input  logic [13:0]          cfg_inject_mask,
   output logic                 cfg_init_done,
-  output logic                 cfg_ecc_corrected,
-  output logic                 cfg_ecc_detected,
+  output logic [1:0]           cfg_ecc_corrected,
+  output logic [1:0]           cfg_ecc_detected,
 
   input  logic                 lk_valid,
   output logic                 lk_ready,
@@ -337,8 +337,6 @@ module csc_bank
   logic                  dirty_value;
 
   // ECC events and injection
-  logic [2:0]            corrected_count;
-  logic [2:0]            detected_count;
   logic                  inject_armed;
   logic [13:0]           inject_mask;
 
@@ -2062,24 +2060,15 @@ module csc_bank
   end
 
   // ==========================================================================
-  // ECC event pulses, one per word
+  // ECC word counts of each cycle
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      corrected_count   <= '0;
-      detected_count    <= '0;
-      cfg_ecc_corrected <= 1'b0;
-      cfg_ecc_detected  <= 1'b0;
+      cfg_ecc_corrected <= '0;
+      cfg_ecc_detected  <= '0;
     end else begin
-      logic [2:0] corrected_sum;
-      logic [2:0] detected_sum;
-      corrected_sum = corrected_count + 3'(l4.valid && l5_fix0) + 3'(l4.valid && l5_fix1) +
-                      3'(rmw_fix);
-      detected_sum  = detected_count + 3'(l4.valid && l5_bad0) + 3'(l4.valid && l5_bad1);
-      cfg_ecc_corrected <= (corrected_sum != '0);
-      cfg_ecc_detected  <= (detected_sum != '0);
-      corrected_count   <= (corrected_sum != '0) ? (corrected_sum - 1'b1) : '0;
-      detected_count    <= (detected_sum != '0) ? (detected_sum - 1'b1) : '0;
+      cfg_ecc_corrected <= 2'(l4.valid && l5_fix0) + 2'(l4.valid && l5_fix1) + 2'(rmw_fix);
+      cfg_ecc_detected  <= 2'(l4.valid && l5_bad0) + 2'(l4.valid && l5_bad1);
     end
   end
 

@@ -241,8 +241,8 @@ module csc_top
   // ==========================================================================
   // Bank outputs
   logic [NUM_STAGES-1:0]          bank_init_done;
-  logic [NUM_STAGES-1:0]          bank_ecc_corrected;
-  logic [NUM_STAGES-1:0]          bank_ecc_detected;
+  logic [2*NUM_STAGES-1:0]        bank_ecc_corrected;
+  logic [2*NUM_STAGES-1:0]        bank_ecc_detected;
   logic [NUM_STAGES-1:0]          bank_rsp_valid;
   logic [NUM_STAGES*CONN_W-1:0]   bank_rsp_conn_id;
   logic [NUM_STAGES-1:0]          bank_rsp_hit;
@@ -321,8 +321,8 @@ module csc_top
     .cfg_inject_valid  (cfg_inject_valid[0]),
     .cfg_inject_mask   (cfg_inject_mask),
     .cfg_init_done     (bank_init_done[0]),
-    .cfg_ecc_corrected (bank_ecc_corrected[0]),
-    .cfg_ecc_detected  (bank_ecc_detected[0]),
+    .cfg_ecc_corrected (bank_ecc_corrected[1:0]),
+    .cfg_ecc_detected  (bank_ecc_detected[1:0]),
     .lk_valid          (lk_valid[0]),
     .lk_ready          (lk_ready[0]),
     .lk_conn_id        (lk_conn_id[CONN_W*0 +: CONN_W]),
@@ -373,8 +373,8 @@ module csc_top
     .cfg_inject_valid  (cfg_inject_valid[1]),
     .cfg_inject_mask   (cfg_inject_mask),
     .cfg_init_done     (bank_init_done[1]),
-    .cfg_ecc_corrected (bank_ecc_corrected[1]),
-    .cfg_ecc_detected  (bank_ecc_detected[1]),
+    .cfg_ecc_corrected (bank_ecc_corrected[3:2]),
+    .cfg_ecc_detected  (bank_ecc_detected[3:2]),
     .lk_valid          (lk_valid[1]),
     .lk_ready          (lk_ready[1]),
     .lk_conn_id        (lk_conn_id[CONN_W*1 +: CONN_W]),
@@ -425,8 +425,8 @@ module csc_top
     .cfg_inject_valid  (cfg_inject_valid[2]),
     .cfg_inject_mask   (cfg_inject_mask),
     .cfg_init_done     (bank_init_done[2]),
-    .cfg_ecc_corrected (bank_ecc_corrected[2]),
-    .cfg_ecc_detected  (bank_ecc_detected[2]),
+    .cfg_ecc_corrected (bank_ecc_corrected[5:4]),
+    .cfg_ecc_detected  (bank_ecc_detected[5:4]),
     .lk_valid          (lk_valid[2]),
     .lk_ready          (lk_ready[2]),
     .lk_conn_id        (lk_conn_id[CONN_W*2 +: CONN_W]),
@@ -477,8 +477,8 @@ module csc_top
     .cfg_inject_valid  (cfg_inject_valid[3]),
     .cfg_inject_mask   (cfg_inject_mask),
     .cfg_init_done     (bank_init_done[3]),
-    .cfg_ecc_corrected (bank_ecc_corrected[3]),
-    .cfg_ecc_detected  (bank_ecc_detected[3]),
+    .cfg_ecc_corrected (bank_ecc_corrected[7:6]),
+    .cfg_ecc_detected  (bank_ecc_detected[7:6]),
     .lk_valid          (lk_valid[3]),
     .lk_ready          (lk_ready[3]),
     .lk_conn_id        (lk_conn_id[CONN_W*3 +: CONN_W]),
@@ -814,8 +814,8 @@ module csc_top
   logic        view_core_in_reset;
   logic [7:0]  view_hits;
   logic [7:0]  view_misses;
-  logic [3:0]  view_corrected;
-  logic [3:0]  view_detected;
+  logic [4:0]  view_corrected;
+  logic [4:0]  view_detected;
 
   csc_top_registers u_registers (
     .clk_reg              (clk_reg),

@@ -28,8 +28,8 @@ module csc_top_config
   input  logic [3:0]  bank_init_done,
   input  logic        dir_init_done,
   input  logic        dir_inval_busy,
-  input  logic [3:0]  bank_ecc_corrected,
-  input  logic [3:0]  bank_ecc_detected,
+  input  logic [7:0]  bank_ecc_corrected,
+  input  logic [7:0]  bank_ecc_detected,
   input  logic [3:0]  lookup_accepted,
   input  logic [3:0]  response_valid,
   input  logic [3:0]  response_hit,
@@ -56,8 +56,8 @@ module csc_top_config
   output logic        view_core_in_reset,
   output logic [7:0]  view_hits,
   output logic [7:0]  view_misses,
-  output logic [3:0]  view_corrected,
-  output logic [3:0]  view_detected
+  output logic [4:0]  view_corrected,
+  output logic [4:0]  view_detected
 );
 
   // ==========================================================================
@@ -243,8 +243,10 @@ module csc_top_config
   logic [2:0] inval_cover_q;
   logic       init_done_q;
   logic       inval_busy_q;
-  logic [3:0] corrected_q;
-  logic [3:0] detected_q;
+  logic [7:0] corrected_q;
+  logic [7:0] detected_q;
+  logic [3:0] corrected_total;
+  logic [3:0] detected_total;
   logic [3:0] hit_event;
   logic [3:0] miss_event;
   logic [3:0] hit_previous_q;
@@ -276,11 +278,21 @@ module csc_top_config
   assign hit_event         = response_valid & response_hit;
   assign miss_event        = response_valid & ~response_hit;
 
+  // Word counts of the four banks in this cycle, 0 to 12 and 0 to 8
+  always_comb begin
+    corrected_total = '0;
+    detected_total  = '0;
+    for (int s = 0; s < NUM_STAGES; s++) begin
+      corrected_total = corrected_total + 4'(corrected_q[2*s +: 2]);
+      detected_total  = detected_total + 4'(detected_q[2*s +: 2]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     hit_previous_q       <= hit_event;
     miss_previous_q      <= miss_event;
-    corrected_previous_q <= corrected_q;
-    detected_previous_q  <= detected_q;
+    corrected_previous_q <= corrected_total;
+    detected_previous_q  <= detected_total;
   end
 
   // ==========================================================================
@@ -290,14 +302,6 @@ module csc_top_config
   // are not clk_reg edges, so the clk_reg logic never meets a value launched
   // at its own edge, in simulation as in the cells. The event counts sum the
   // two clk cycles that end at each such edge, so every cycle is counted once.
-  function automatic logic [3:0] count_four(input logic [3:0] bits);
-    logic [3:0] total;
-    total = '0;
-    for (int b = 0; b < 4; b++) begin
-      total = total + 4'(bits[b]);
-    end
-    return total;
-  endfunction
 
   always_ff @(posedge clk) begin
     if (!phase) begin
@@ -312,8 +316,8 @@ module csc_top_config
         view_hits[2*s +: 2]   <= 2'(hit_event[s]) + 2'(hit_previous_q[s]);
         view_misses[2*s +: 2] <= 2'(miss_event[s]) + 2'(miss_previous_q[s]);
       end
-      view_corrected <= count_four(corrected_q) + count_four(corrected_previous_q);
-      view_detected  <= count_four(detected_q) + count_four(detected_previous_q);
+      view_corrected <= 5'(corrected_total) + 5'(corrected_previous_q);
+      view_detected  <= 5'(detected_total) + 5'(detected_previous_q);
     end
   end
 

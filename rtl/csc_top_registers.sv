@@ -39,8 +39,8 @@ module csc_top_registers
   input  logic        status_core_in_reset,
   input  logic [7:0]  hit_events,
   input  logic [7:0]  miss_events,
-  input  logic [3:0]  corrected_events,
-  input  logic [3:0]  detected_events,
+  input  logic [4:0]  corrected_events,
+  input  logic [4:0]  detected_events,
 
   // Register values and write strobes
   output logic        ctrl_enable,
@@ -296,8 +296,8 @@ module csc_top_registers
   logic [31:0] det_count_q;
   logic [1:0]  hit_increment  [NUM_STAGES];
   logic [1:0]  miss_increment [NUM_STAGES];
-  logic [3:0]  corr_increment;
-  logic [3:0]  det_increment;
+  logic [4:0]  corr_increment;
+  logic [4:0]  det_increment;
 
   always_ff @(posedge clk_reg) begin
     core_seen_q <= ~core_request_n;
@@ -314,13 +314,23 @@ module csc_top_registers
     return {high, low[3:0]};
   endfunction
 
+  // The ECC increments reach 24, so their counters take them in five bits
+  function automatic logic [31:0] count_up_wide(input logic [31:0] count,
+                                                input logic [4:0]  increment);
+    logic [5:0]  low;
+    logic [26:0] high;
+    low  = {1'b0, count[4:0]} + {1'b0, increment};
+    high = low[5] ? (count[31:5] + 27'd1) : count[31:5];
+    return {high, low[4:0]};
+  endfunction
+
   always_comb begin
     for (int s = 0; s < NUM_STAGES; s++) begin
       hit_increment[s]  = core_seen_q ? 2'd0 : hit_events[2*s +: 2];
       miss_increment[s] = core_seen_q ? 2'd0 : miss_events[2*s +: 2];
     end
-    corr_increment = core_seen_q ? 4'd0 : corrected_events;
-    det_increment  = core_seen_q ? 4'd0 : detected_events;
+    corr_increment = core_seen_q ? 5'd0 : corrected_events;
+    det_increment  = core_seen_q ? 5'd0 : detected_events;
   end
 
   always_ff @(posedge clk_reg) begin
@@ -339,12 +349,12 @@ module csc_top_registers
     if (!reset_n || write_corr) begin
       corr_count_q <= '0;
     end else begin
-      corr_count_q <= count_up(corr_count_q, corr_increment);
+      corr_count_q <= count_up_wide(corr_count_q, corr_increment);
     end
     if (!reset_n || write_det) begin
       det_count_q <= '0;
     end else begin
-      det_count_q <= count_up(det_count_q, det_increment);
+      det_count_q <= count_up_wide(det_count_q, det_increment);
     end
   end
 
