@@ -74,6 +74,7 @@ module csc_bank
   localparam int DCH_ENTRIES  = 8;
   localparam int PEND_ENTRIES = 4;
   localparam int PEND_W       = 2;
+  localparam int HOLD_ENTRIES = 3;
   localparam int WBUF_W       = $clog2(WBUF_ENTRIES);
 
   // --------------------------------------------------------------------------
@@ -314,6 +315,18 @@ module csc_bank
   logic                  more;
   logic [MISS_W-1:0]     following;
   logic [WAY_W-1:0]      job_way;
+
+  // Lookups held for want of a miss entry, oldest first
+  logic                  hold_valid  [HOLD_ENTRIES];
+  logic [CONN_W-1:0]     hold_conn   [HOLD_ENTRIES];
+  logic [1:0]            hold_opcode [HOLD_ENTRIES];
+  logic [CTX_W-1:0]      hold_wdata  [HOLD_ENTRIES];
+  logic                  hold_issued;
+  logic                  hold_match;
+  logic                  hold_write_found;
+  logic [WORD_W-1:0]     hold_write_word;
+  logic                  l1_reentry;
+  logic                  l2_hold;
 
   // Victim rotation
   logic [WAY_W-1:0]      rotate;
@@ -708,6 +721,24 @@ module csc_bank
     end
   end
 
+  // Held lookups of the connection, and the newest held write's word 1
+  assign l1_reentry = (l1.kind == KIND_LOOKUP) && !l1.replay && !l1.from_port;
+
+  always_comb begin
+    hold_match       = 1'b0;
+    hold_write_found = 1'b0;
+    hold_write_word  = '0;
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      if (hold_valid[h] && (hold_conn[h] == l1.conn)) begin
+        hold_match = 1'b1;
+        if (hold_opcode[h] == OP_WRITE) begin
+          hold_write_found = 1'b1;
+          hold_write_word  = hold_wdata[h][CTX_W-1:WORD_W];
+        end
+      end
+    end
+  end
+
   // The way whose chain is being replayed is not a victim until the chain
   // has left the table, so that no replay misses on it
   always_comb begin
@@ -796,6 +827,7 @@ module csc_bank
     l2_cancel      = 1'b0;
     l2_cancel_way  = hit_way;
     l2_rotate      = 1'b0;
+    l2_hold        = 1'b0;
     dirty_write    = 1'b0;
     dirty_way      = hit_way;
     dirty_value    = 1'b0;
@@ -851,7 +883,11 @@ module csc_bank
         KIND_REFRESH: begin
           l2_result.has_out  = 1'b1;
           l2_result.out_type = DREQ_REFRESH_ACK;
-          if (pending) begin
+          if (hold_write_found) begin
+            l2_result.out_held = 1'b1;
+            l2_result.source   = SOURCE_KNOWN;
+            l2_result.data     = {hold_write_word, WORD_W'(0)};
+          end else if (pending) begin
             l2_result.out_held = pending_shared_valid;
             l2_result.source   = SOURCE_KNOWN;
             l2_result.data     = {pending_shared_word, WORD_W'(0)};
@@ -889,15 +925,20 @@ module csc_bank
         end
 
         default: begin
-          if (pending && !l1.replay) begin
+          if (l1.from_port && (hold_match || (pending && !alloc_found))) begin
+            // held behind a held lookup of the connection, or for an entry
+            l2_result.valid = 1'b0;
+            l2_hold         = 1'b1;
+          end else if (pending && !l1.replay) begin
             // chain behind the connection's last entry
             l2_result.valid = 1'b0;
             allocate      = 1'b1;
             l2_link       = 1'b1;
             l2_owner_word = is_owner && (l1.opcode == OP_WRITE);
           end else if (hit) begin
+            // a replay or a lookup entering again answers with rsp_hit clear
             l2_result.respond = 1'b1;
-            l2_result.hit     = !l1.replay;
+            l2_result.hit     = l1.from_port;
             needs_data      = 1'b1;
             if (l1.opcode == OP_WRITE) begin
               l2_result.insert = 1'b1;
@@ -925,6 +966,9 @@ module csc_bank
             l2_result.respond = 1'b1;
             l2_result.source  = SOURCE_KNOWN;
             l2_result.data    = '0;
+          end else if (l1.from_port && !alloc_found) begin
+            l2_result.valid = 1'b0;
+            l2_hold         = 1'b1;
           end else begin
             // first miss: reserve a victim, or wait for a way
             l2_result.valid  = 1'b0;
@@ -1751,6 +1795,9 @@ module csc_bank
   logic                  miss_room;
   logic                  miss_room_next;
   logic [2:0]            miss_room_late;
+  logic                  reentry_room;
+  logic                  reentry_room_next;
+  logic                  reentry_ready;
   logic                  lookup_allowed;
   logic                  take_internal;
   logic                  replay_ready;
@@ -1799,8 +1846,9 @@ module csc_bank
                        (4'(OUT_ENTRIES) - out_count >= ops_in_flight + 4'd2);
     lookup_allowed   = enable_q && (dupd_ready_q || !is_owner) && miss_room && !update_hold;
     replay_ready     = job_ready && !update_hold;
+    reentry_ready    = hold_valid[0] && !hold_issued && !job_active && reentry_room && !update_hold;
     take_internal    = init_done && !tag_bubble && room &&
-                       (replay_ready || retry_ready || message_ready);
+                       (replay_ready || retry_ready || reentry_ready || message_ready);
     slot_lookup_next = init_done && !tag_bubble && room && !take_internal && lookup_allowed &&
                        !job_active;
   end
@@ -1826,6 +1874,12 @@ module csc_bank
         internal_next.opcode = entry_opcode[retry_index];
         internal_next.conn   = entry_conn[retry_index];
         internal_next.entry  = retry_index;
+      end else if (reentry_ready) begin
+        internal_next.valid  = 1'b1;
+        internal_next.kind   = KIND_LOOKUP;
+        internal_next.opcode = hold_opcode[0];
+        internal_next.conn   = hold_conn[0];
+        internal_next.wdata  = hold_wdata[0];
       end else begin
         dch_pop              = 1'b1;
         internal_next.conn   = dch_head_conn;
@@ -1852,10 +1906,15 @@ module csc_bank
     end
   end
 
-  // Miss table room, counted exactly: the operation at L2 only if it
-  // allocates, and the slot promised in this cycle only if it is a lookup.
-  // A worst-case count of both needed five free entries to keep one lookup
-  // per cycle with the table empty, which MISS_ENTRIES = 4 never has.
+  // Miss table room. A lookup slot needs a free entry beyond the one the
+  // operation at L2 takes, and no held lookup. Lookups in flight may then
+  // find the table full at L2: such a lookup, and every later one of its
+  // connection, is held and enters again from the internal register once
+  // the exact count below leaves it an entry. The count that let a lookup
+  // in only with an entry for every lookup in flight held hits to a quarter
+  // of the slots per free entry.
+  // Lookups held in one episode: those promised in the two cycles before
+  // the table fills and the one at L2 then, so HOLD_ENTRIES is 3.
   always_comb begin
     logic [1:0] late_allocs;
     allocs_in_flight = 3'(l0.valid && (l0.kind == KIND_LOOKUP)) +
@@ -1866,17 +1925,20 @@ module csc_bank
     for (int late = 0; late < 3; late++) begin
       miss_room_late[late] = (4'(entry_free) >= 4'(allocs_in_flight) + 4'(late) + 4'd1);
     end
-    miss_room_next   = miss_room_late[late_allocs];
+    reentry_room_next = miss_room_late[late_allocs];
+    miss_room_next    = !hold_valid[0] && (entry_free > (MISS_W + 1)'(l2_alloc));
   end
 
   // Room is judged a cycle early, so that the free counts stay off the slot
   // decision's path; the buffer and queue counts carry one operation more
   always_ff @(posedge clk) begin
-    room      <= room_next;
-    miss_room <= miss_room_next;
+    room         <= room_next;
+    miss_room    <= miss_room_next;
+    reentry_room <= reentry_room_next;
     if (!rst_n_q) begin
-      room      <= 1'b0;
-      miss_room <= 1'b0;
+      room         <= 1'b0;
+      miss_room    <= 1'b0;
+      reentry_room <= 1'b0;
     end
   end
 
@@ -1890,6 +1952,62 @@ module csc_bank
   end
 
   assign lk_ready = slot_lookup_q;
+
+  // Held lookups: a lookup from the port that is held joins the end, and
+  // the one entering again leaves at L2. The exact count gives that one an
+  // entry, so it is never held again. The data is written into the first
+  // free entry for every lookup at L2, which keeps the late hold decision
+  // on the three valid bits alone.
+  logic                    hold_push;
+  logic                    hold_pop;
+  logic [HOLD_ENTRIES-1:0] hold_first_free;
+
+  assign hold_push = l1.valid && l2_hold;
+  assign hold_pop  = l1.valid && l1_reentry;
+
+  always_comb begin
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      hold_first_free[h] = !hold_valid[h] && ((h == 0) || hold_valid[(h == 0) ? 0 : h - 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      for (int h = 0; h < HOLD_ENTRIES; h++) begin
+        hold_valid[h] <= 1'b0;
+      end
+      hold_issued <= 1'b0;
+    end else begin
+      for (int h = 0; h < HOLD_ENTRIES; h++) begin
+        if (hold_pop) begin
+          hold_valid[h] <= (h < HOLD_ENTRIES - 1) && hold_valid[(h < HOLD_ENTRIES - 1) ? h + 1 : h];
+        end else if (hold_push && hold_first_free[h]) begin
+          hold_valid[h] <= 1'b1;
+        end
+      end
+      if (take_internal && !replay_ready && !retry_ready && reentry_ready) begin
+        hold_issued <= 1'b1;
+      end else if (hold_pop) begin
+        hold_issued <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      if (hold_pop) begin
+        if (h < HOLD_ENTRIES - 1) begin
+          hold_conn[h]   <= hold_conn[(h < HOLD_ENTRIES - 1) ? h + 1 : h];
+          hold_opcode[h] <= hold_opcode[(h < HOLD_ENTRIES - 1) ? h + 1 : h];
+          hold_wdata[h]  <= hold_wdata[(h < HOLD_ENTRIES - 1) ? h + 1 : h];
+        end
+      end else if (l1.valid && l1.from_port && hold_first_free[h]) begin
+        hold_conn[h]   <= l1.conn;
+        hold_opcode[h] <= l1.opcode;
+        hold_wdata[h]  <= l1.wdata;
+      end
+    end
+  end
 
   // Miss table next state: L2 first, then the slot, then updates
   always_comb begin
@@ -1985,7 +2103,7 @@ module csc_bank
         end
       end else if (retry_ready) begin
         entry_retry_next[retry_index] = 1'b0;
-      end else if ((dch_head_type == DCH_FILL) && fill_found) begin
+      end else if (!reentry_ready && (dch_head_type == DCH_FILL) && fill_found) begin
         entry_state_next[fill_index] = ENTRY_FILLING;
         job_active_next              = 1'b1;
         job_next_next                = fill_index;
@@ -2030,7 +2148,8 @@ module csc_bank
       entry_retry[e]        <= entry_retry_next[e];
     end
     job_next <= job_next_next;
-    if (take_internal && !replay_ready && !retry_ready && (dch_head_type == DCH_FILL)) begin
+    if (take_internal && !replay_ready && !retry_ready && !reentry_ready &&
+        (dch_head_type == DCH_FILL)) begin
       job_set  <= dch_head_conn[INDEX_W-1:0];
       job_way  <= entry_way[fill_index];
       job_conn <= dch_head_conn;
