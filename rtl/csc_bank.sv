@@ -2200,13 +2200,21 @@ module csc_bank
   // Entries of the connection join the wait only in the four cycles after
   // the start, which cover every lookup accepted up to the write. Later
   // misses of the connection never join, so traffic on it cannot hold the
-  // invalidation back.
+  // invalidation back. A held lookup present in those cycles is marked, and
+  // waits as well, and the entry that it allocates when it enters again
+  // joins the wait at that L2.
   localparam logic [2:0] INVAL_WINDOW = 3'd4;
 
   logic [CONN_W-1:0]       inval_conn_q;
   logic [2:0]              inval_window_q;
+  logic                    inval_window;
   logic [MISS_ENTRIES-1:0] inval_wait_q;
   logic [MISS_ENTRIES-1:0] inval_wait_next;
+  logic [MISS_ENTRIES-1:0] inval_join_q;
+  logic [HOLD_ENTRIES-1:0] inval_held_q;
+  logic                    inval_held_wait;
+
+  assign inval_window = (inval_window_q != '0);
 
   always_ff @(posedge clk) begin
     inval_conn_q <= cfg_inval_conn_id;
@@ -2215,7 +2223,13 @@ module csc_bank
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       inval_wait_next[e] = entry_valid[e] && (entry_conn[e] == inval_conn_q) &&
-                           (inval_wait_q[e] || (inval_window_q != '0));
+                           (inval_wait_q[e] || inval_join_q[e] || inval_window);
+    end
+    inval_held_wait = 1'b0;
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      if (hold_valid[h] && inval_held_q[h] && (hold_conn[h] == inval_conn_q)) begin
+        inval_held_wait = 1'b1;
+      end
     end
   end
 
@@ -2223,15 +2237,31 @@ module csc_bank
     if (!rst_n_q) begin
       inval_window_q    <= '0;
       inval_wait_q      <= '0;
+      inval_join_q      <= '0;
+      inval_held_q      <= '0;
       cfg_inval_pending <= 1'b0;
     end else begin
       if (cfg_inval_start) begin
         inval_window_q <= INVAL_WINDOW;
-      end else if (inval_window_q != '0) begin
+      end else if (inval_window) begin
         inval_window_q <= inval_window_q - 3'd1;
       end
+      for (int h = 0; h < HOLD_ENTRIES; h++) begin
+        if (hold_pop) begin
+          inval_held_q[h] <= ((h < HOLD_ENTRIES - 1) && inval_held_q[(h < HOLD_ENTRIES - 1) ? h + 1 : h]) ||
+                             inval_window;
+        end else if (hold_push && hold_first_free[h]) begin
+          inval_held_q[h] <= inval_window;
+        end else begin
+          inval_held_q[h] <= inval_held_q[h] || inval_window;
+        end
+      end
+      inval_join_q <= '0;
+      if (hold_pop && l2_alloc && inval_held_q[0]) begin
+        inval_join_q[alloc_index] <= 1'b1;
+      end
       inval_wait_q      <= inval_wait_next;
-      cfg_inval_pending <= |inval_wait_next;
+      cfg_inval_pending <= |inval_wait_next || inval_held_wait;
     end
   end
 
