@@ -27,7 +27,9 @@ export PROJECT_SDC          = $(SDC_FILE)
 # Floorplan
 # ============================================================================
 # The outline is sized from the netlist's area in the floorplan's first hook.
-export OUTLINE_HEIGHT       = 88.0
+# The height is 332 rows, so that the top's bank row fits the width that its
+# 1.5:1 outline gives (section 7 of the specification).
+export OUTLINE_HEIGHT       = 89.64
 export OUTLINE_UTILIZATION  = 0.54
 # Cell area grew by about 10% from the netlist to the routed layout at the
 # first full pass (bank 54% to 56.9%, directory 54% to 57.2%)

@@ -2,7 +2,7 @@
 # macros.tcl : stage bank macro placement
 # ============================================================================
 
-# The data macros fill 84 of the 88 um of height, so every net that passes
+# The data macros fill 84 of the 89.6 um of height, so every net that passes
 # one runs on M6 over it, and the logic must not lie on both sides of them.
 # They stand upright in a column along the west edge with their pins east,
 # and the tag macro and the lookup port registers start the logic east of
