@@ -273,6 +273,7 @@ module csc_bank
   logic [CHECK_W-1:0]    rmw_syndrome;
   logic [WORD_W-1:0]     rmw_word0;
   logic                  rmw_fix;
+  logic                  rmw_bad;
   logic                  rmw_complete;
 
   // Miss table
@@ -1595,6 +1596,7 @@ module csc_bank
   assign rmw_syndrome = syndrome(rmw_entry[WORD_W-1:0], rmw_entry[62:56]);
   assign rmw_word0    = correct(rmw_entry[WORD_W-1:0], rmw_syndrome);
   assign rmw_fix      = rmw_complete && rmw_syndrome[6];
+  assign rmw_bad      = rmw_complete && detected(rmw_syndrome);
   // A cancel in this same cycle leaves an entry for a line that a fill or a
   // drop has replaced; the fill's own entry later overwrites it whole.
   assign rmw_complete = rmw_busy && pend_valid[rmw_index];
@@ -2190,7 +2192,7 @@ module csc_bank
       cfg_ecc_detected  <= '0;
     end else begin
       cfg_ecc_corrected <= 2'(l4.valid && l5_fix0) + 2'(l4.valid && l5_fix1) + 2'(rmw_fix);
-      cfg_ecc_detected  <= 2'(l4.valid && l5_bad0) + 2'(l4.valid && l5_bad1);
+      cfg_ecc_detected  <= 2'(l4.valid && l5_bad0) + 2'(l4.valid && l5_bad1) + 2'(rmw_bad);
     end
   end
 

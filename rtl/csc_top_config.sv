@@ -316,7 +316,7 @@ module csc_top_config
   assign hit_event         = response_valid & response_hit;
   assign miss_event        = response_valid & ~response_hit;
 
-  // Word counts of the four banks in this cycle, 0 to 12 and 0 to 8
+  // Word counts of the four banks in this cycle, 0 to 12 each
   always_comb begin
     corrected_total = '0;
     detected_total  = '0;
