@@ -129,8 +129,9 @@ request stable from the cycle in which it raises valid until the transfer, and
 valid does not depend on ready. lkS_ready can fall in any cycle: for a fill,
 invalidation or evict step (two cycles), a REFRESH step or a retried miss (one
 cycle), while a chain of requests is replayed after its fill, while the miss
-table, the write buffer or the bank's request queue lacks room, in a reader
-stage while two or more owner updates wait for a read of their data macro, on
+table, the write buffer or the bank's request queue lacks room, while a
+request is held for want of a miss entry (section 6.2), in a reader stage
+while two or more owner updates wait for a read of their data macro, on
 the owner's port for two cycles once other directory work has waited behind
 eight updates and while three or more updates wait in the directory, while the
 cache is disabled, and during and after a core reset (section 7).
@@ -144,8 +145,9 @@ evict of the same connection, returns zero data with rspS_hit clear and has no
 other effect. Opcode 3 is treated as a read.
 
 rspS_hit is 1 exactly when the request found its connection held at its tag
-compare and did not wait behind a fill. A request that misses, and every
-request chained behind a miss, returns with rspS_hit clear. rspS_conn_id
+compare and did not wait behind a fill or for a miss entry. A request that
+misses, every request chained behind a miss and every request held for want
+of a miss entry (section 6.2) return with rspS_hit clear. rspS_conn_id
 returns the request's connection ID.
 
 A hit transferred at edge k leaves at the east pins after the hit latency of
@@ -309,7 +311,8 @@ word are detected (rspS_err set, ECC_DET counts the word). The data bits are
 not changed, so the data returned is the stored context in both cases. Masks of
 three or more bits in a word give what the code gives. Every read of the entry
 from its macro counts again, a victim's read for its write-back included, until
-the entry is written anew.
+the entry is written anew. ECC_CORR and ECC_DET count every such word once,
+however many words the banks read in one cycle.
 
 The counters are on clk_reg. A response that leaves within 4 clk cycles of a
 clearing write may be counted before or after the clear, and one that leaves
@@ -333,11 +336,13 @@ any order.
 6.2 Hit under miss
 ------------------
 
-A miss does not block other connections. A hit to another connection,
-including one in the same set, is answered with the hit latency while the miss
-waits, and may leave before the miss's response. Every request to the
-connection that missed, hits included, waits behind the fill, is answered in
-order after it, and returns with rspS_hit clear.
+A miss does not block other connections while the miss table has a free
+entry. A hit to another connection, including one in the same set, is
+answered with the hit latency while the miss waits, and may leave before the
+miss's response, so a stage that hits takes one lookup per cycle while misses
+are outstanding. Every request to the connection that missed, hits included,
+waits behind the fill, is answered in order after it, and returns with
+rspS_hit clear.
 
 The first miss to a connection drops a victim from the same set, written back
 if dirty. A request to the victim accepted after the miss misses, waits for a
@@ -345,6 +350,15 @@ new fill behind the write-back, and returns the victim's last context. A way
 reserved for a pending fill never hits. When every way of a set is reserved, a
 further miss in that set waits for one of the fills, and when the miss table
 is full lkS_ready stays low until an entry frees.
+
+A request that needs a miss entry (a miss, or a request to a connection that
+waits for its fill) and reaches its tag compare when every entry is taken is
+held, and so is every later request to its connection. At most three
+requests are held, and lkS_ready stays low until every held request has
+entered again, oldest first, once an entry is free for it. A held request is
+answered in order with the other requests to its connection and returns with
+rspS_hit clear. An owner write that is held is forwarded to the readers as if
+it had not been held (section 6.4).
 
 6.3 Different stages on one connection
 --------------------------------------
@@ -406,11 +420,15 @@ data of that fill.
 ------------------------------------------------------
 
 CONN_INVAL of C drops C from every bank that holds it, each writing it back if
-dirty. It waits for outstanding fills of C to be installed first. Each stage's
-requests to C are then split at one point. Requests accepted before it are
-answered as if C were still held. Requests after it miss and are filled from
-memory, which holds the written-back contexts, so no write is lost. Where that
-point lies within the few cycles around the invalidation is free. A directory
+dirty. It first waits until the fills of the requests of C accepted up to the
+write have been installed, so INVAL_BUSY stays 1 while such a request waits
+for its fill, also for a fill entry that a beat of an earlier epoch holds
+after a core reset. Each stage's requests to C are then split at one point.
+Requests accepted before it are answered as if C were still held. Requests
+after it miss and are filled from memory, which holds the written-back
+contexts, so no write is lost. Every request transferred no later than the
+clk_reg edge at which the write is performed lies before that point. Where it
+lies between that edge and the fall of INVAL_BUSY is free. A directory
 eviction, which happens when a fill needs a way in a full directory set,
 drops another connection from the banks in the same way, without a register
 access.

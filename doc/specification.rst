@@ -110,8 +110,8 @@ which a request is transferred at the west pins.
 Edge  Stage  Work
 ===== ====== ===================================================================
 0     L0     Bank input register, loaded from the lookup port or from the
-             internal register (a replay, a retry, or a fill, invalidation or
-             REFRESH step)
+             internal register (a replay, a retry, a held lookup, or a fill,
+             invalidation or REFRESH step)
 1     L1     Tag macro read, dirty flags of the set
 2     L2     Tag compare and way select, miss table compare and allocation,
              victim choice, compare with L3 to L5, pending-update word, owner
@@ -156,10 +156,10 @@ register (dch)                                  directory read 5, directory
                                                 reader bank input 8
 ================================= ====== ====== =================================
 
-The directory never delays an update while every reader bank's dch_ready is
-high, because other directory work neither takes the macro port from an update
-nor makes it wait (section 5.2). The 3 spare cycles of each path are kept for
-timing. If a stage is added, this table is changed with it. The workload run
+The directory never delays an update while every bank that it goes to has
+dch_ready high, because other directory work neither takes the macro port from
+an update nor makes it wait (section 5.2). The 3 spare cycles of each path are
+kept for timing. If a stage is added, this table is changed with it. The workload run
 measures 6 and 8 cycles (section 14.2).
 
 A reader bank can keep an update at the head of its inbound queue, with the
@@ -256,10 +256,11 @@ lookups in the workload run, below the rate of section 3.
 3 Throughput and port-cycle budget
 ==================================
 
-A stage accepts one lookup per cycle while it hits, which is 1.06 G lookups/s
-per stage. Minimum-size frames on a 400GbE port arrive at 595 Mpps
-(400 Gb/s over 84 bytes of frame, preamble and gap), which is 0.56 per cycle,
-so each stage has 1.78 times the line rate.
+A stage accepts one lookup per cycle while it hits and its miss table has a
+free entry (section 4), which is 1.06 G lookups/s per stage. Minimum-size
+frames on a 400GbE port arrive at 595 Mpps (400 Gb/s over 84 bytes of frame,
+preamble and gap), which is 0.56 per cycle, so each stage has 1.78 times the
+line rate.
 
 The lookup rate is limited by the single port of each macro, not by the L0
 slots. The cost of each operation in L0 slots and macro port cycles is listed
@@ -337,9 +338,22 @@ a request never hits a reserved way. Every later request to the pending
 connection, hits included, is chained behind the first until the chain drains,
 so one connection's requests complete in order. The compare is made at L2 with
 the table as it stands, which includes the entry allocated by the operation one
-ahead. The lookup port stalls while the miss table lacks room for the lookups
-in flight. A miss that finds every way of its set reserved waits in its miss
+ahead. A miss that finds every way of its set reserved waits in its miss
 entry and is retried in an L0 slot after a fill of that set.
+
+The lookup port takes a lookup while the miss table has a free entry beyond
+the one that the operation at L2 allocates and no lookup is held. Lookups already
+in flight can then find the table full at L2. A lookup that reaches L2
+needing an entry (a first miss or a chained request) when none is free is
+held, with its opcode and write data, in a table of three entries, and so is
+every later lookup of its connection. A held lookup has no effect at L2, and
+an owner's held write sends its update from that L2 all the same. The port
+stays closed while a lookup is held. The oldest held lookup enters L0 again
+from the internal register, after replays and retries and ahead of inbound
+messages, once an exact count of the table's room, with every lookup in
+flight counted as an allocation, leaves it an entry. It then goes on as a
+lookup from the port would, except that it answers with rsp_hit clear. The
+bank micro-architecture document derives the table's three entries.
 
 The directory keeps the fill tracker (TRACKER_ENTRIES = 4 x MISS_ENTRIES
 entries). An incoming connection ID is compared with every tracker entry in one
@@ -431,10 +445,15 @@ read, and other work (fills, evictions, dirty notices, REFRESH and INVAL
 answers, CONN_INVAL steps) a read and a write. Other work is granted its read
 only in a cycle in which no update is ready. Its write is held in a register
 and is performed in the first cycle without an update read, and an update
-that reads the held set takes the entry from that register. An update whose
-reader banks' dch_ready is high is therefore granted in the cycle after it
-arrives and never waits for other work. Updates are forwarded one per cycle in
-the order they arrived, and none are merged.
+that reads the held set takes the entry from that register. An update is
+therefore granted in the cycle after it reaches the head of the update queue
+and never waits for other work. Its destinations are the readers that hold
+the connection and those that wait for its fill, which the directory learns
+from the set it reads. An update that finds one of them with dch_ready low is
+not forwarded, and it is granted again in the first cycle after all of those
+banks are ready, whatever the state of banks that it does not go to. Updates
+are forwarded one per cycle in the order they arrived, so an update also
+waits behind an earlier one, and none are merged.
 
 Other work would then wait without bound behind a continuous stream of owner
 writes. When other work, a held write included, has waited behind eight
@@ -443,8 +462,8 @@ registers dupd_ready, and its lk_ready register is low in the two cycles that
 follow, so two writes, and their updates, are missing from the stream. The two
 free cycles give the waiting work its read and its write. The directory also
 keeps dupd_ready low while three or more updates wait in its queue of sixteen,
-as they do when updates cannot be forwarded while a reader's dch_ready is low. The partition interface
-document (section 6) gives the cycle counts.
+as they do while an update waits for the dch_ready of a bank that it goes to.
+The partition interface document (section 6) gives the cycle counts.
 
 Under a continuous backlog of other work the owner's lookup port therefore
 loses two cycles for every eight updates, and accepts 8 writes in 10 cycles
@@ -458,10 +477,30 @@ that rate is slowed by lk_ready on the owner's port.
 Allocating into a full directory set evicts a way that has no fill outstanding
 and sends INVAL to each bank that holds it. The bank drops the connection,
 writes it back if dirty, and answers. The register CONN_INVAL uses the same
-path for one connection. The top passes a CONN_INVAL write to the directory
-only when no bank has a miss entry of the connection, checked from the fourth
-cycle after the write, so every miss accepted up to the write is filled and
-replayed before the connection is dropped. INVAL_BUSY is set while it waits.
+path for one connection, after two waits, and INVAL_BUSY is set from the write
+until the step completes.
+
+The top first holds the write back until no bank has a miss entry or a held
+lookup of the connection that was accepted up to the write. It sends every
+bank a start pulse with the connection. For the four cycles after the pulse,
+each bank adds every miss entry of the connection to a wait mask and marks
+every held lookup of it (section 4). An entry leaves the mask when it is
+freed, after its fill has been installed and its chain replayed. A lookup
+accepted at the edge at which the core takes the write allocates at L2 within
+those cycles, and the entry that a marked lookup allocates when it enters
+again joins the mask. No entry joins later, so traffic on the connection
+cannot hold the invalidation back. Each bank reports the OR of its mask and
+its marked held lookups, and the top passes the write to the directory once
+the OR of the four reports, read from the sixth edge after the write, is
+clear.
+
+The directory's step then waits while the connection has a fill outstanding
+or a tracker entry in any state, one that waits for a directory way
+included, so every MISS of the connection that has reached the directory is
+filled first. A MISS of the connection that reaches the directory after the
+step belongs to a request after the split point of the interface
+specification, section 6.6, and is filled from memory behind the write-back.
+
 An evict opcode at a lookup port drops that stage's entry, writes it back if
 dirty and reports the drop to the directory. An evict of a connection that is
 neither held nor pending changes nothing and sends nothing.
@@ -974,8 +1013,9 @@ estimates. At 8 the bank synthesized to 48,835 cells (commit 574fc18), more
 than twice its estimate, and at 4 to 44,901 (section 1). At 4 each stage keeps
 four misses in flight, the tracker has 16 entries, staging entries 0 to 15
 serve fills and 16 to 63 write-backs, and the partition ports that carry a
-tracker index are 4 bits wide (stg_busy 16). A stage that hits still takes one
-lookup per cycle, because the bank counts the miss table's room exactly.
+tracker index are 4 bits wide (stg_busy 16). A stage that hits takes one
+lookup per cycle while its miss table has a free entry, because a lookup that
+finds the table full at L2 is held and enters again (section 4).
 
 14 Verification
 ===============
@@ -1007,9 +1047,9 @@ pipeline.m      commit 24cbfe5   3,820,237      49 s      no error
 The pipeline model holds the update hold of section 2.3, scaled to its one
 pending update. It was written before the bank's other later rules (one update
 read per cycle, no lookup slot while a chain replays, a replayed evict handing
-the rest of its chain to a retry, an owner's chained word kept across a
-replayed evict, and the exact count of the miss table's room), so those rules
-rest on the testbench alone.
+the rest of its chain to a retry, an owner's chained word kept across replayed
+and retried evicts, the miss table's room and the held lookups), so those
+rules rest on the testbench alone.
 
 14.2 Testbench runs
 -------------------
@@ -1021,8 +1061,10 @@ and runs each case as a plusarg run. The runs are listed below.
 Run                Cases
 ================== ==========================================================
 workload           all four stages at one lookup per cycle, owner writes at
-                   the line-rate share, a same-way mix, power activity, and
-                   the mix again with the owner at stage 3 and at stage 2
+                   the line-rate share, a same-way mix, power activity, the
+                   mix again with the owner at stage 3 and at stage 2, and
+                   the hit rate of a reader hitting held lines while 0 to 3
+                   of its misses wait for held beats
 write_read         back-to-back requests to one connection, write then read at
                    1 to 4 cycles on every stage, 192 writes of one data macro
                    by a bank that is neither owner nor reader in at most 200
@@ -1035,24 +1077,29 @@ miss_chain         misses, chaining, hit under miss, more misses than miss
                    time leave the first three out), writes to a reserved
                    victim's line around its fill with the miss at entry 0 and
                    at the last entry, an evict inside a chain whose follower
-                   is retried from entries 2 and 3
+                   is retried from entries 2 and 3, owner updates to a
+                   holding reader while another reader replays a chain
 conflict           conflict misses in one set, writes and reads of victims
 evict_inclusion    evict opcodes of dirty, clean, absent and pending lines, the
                    owner dropping a line while a reader misses on it, directory
-                   evictions, CONN_INVAL alone and against traffic
+                   evictions, CONN_INVAL alone and against traffic, and
+                   against misses that wait for a directory way or, after a
+                   core reset, for a tracker entry
 shared_race        owner write against reader write at offsets -10 to 10,
                    update against pending fill, an owner write miss while the
                    readers hold the line, a bank rejoining a fill older than
                    its own write-back, updates against reads in flight and
                    reader writes, sustained owner bursts while other stages
-                   miss
+                   miss, an owner write chained behind two evicts
 ecc                ECC_INJECT, corrected and detected, on a hit, a fill and a
                    victim, at an owner update's read-modify-write in every
                    bank as a reader, a miscorrected data bit of each word
-                   stored as 1 and then as 0, and a burst of detected words
-                   in every bank
+                   stored as 1 and then as 0, and every bank reading twelve
+                   lines on consecutive cycles with two inverted check bits
+                   in each word and then with one
 backpressure       fill_ready and mem_ready held low while misses and dirty
-                   evictions continue
+                   evictions continue, a fault beat of the other epoch ahead
+                   of a held beat
 core_reset         rst_n alone in mid-traffic with fills outstanding, twice in
                    a row, stale beats after it, SHARE changed before it, an
                    armed ECC injection cancelled, an access in the first cycle
@@ -1125,13 +1172,6 @@ cases at entries TRACKER_ENTRIES / 4 + 2, + 3 and + 4 and
 The DMA engine refuses a fill request that names a staging entry at or above
 TRACKER_ENTRIES.
 
-One case is known to fail and is selected only by its plusarg, so it is not
-listed: +ecc_burst (ecc), in which each bank reads twelve lines with two
-detected words each in a burst and ECC_DET counts 64 of the 96 words, because
-a bank's three-bit backlog of detected words wraps (signoff/pending,
-ecc_burst_count). The listed ecc run reads six such lines a bank, which the
-banks count exactly.
-
 All twelve listed runs pass with MISS_ENTRIES at 4 in sign-off's bench check
 (``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``) at
 csc_top on the testbench of commit f2b6792, at csc_bank on that of commit
@@ -1159,27 +1199,8 @@ recorded in the design review table and in the run records.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 2b440bd, the last change to ``rtl/``. The first
-freeze (commit 4982345) was followed by four changes, each with its reason:
-
-- the owner update that meets its connection's fill at L1 in a reader bank
-  no longer counts a corrected ECC word in a row that has not been written
-  (failing test: core_reset on the netlist from random starts, design
-  review, section 2);
-- MISS_ENTRIES = 4, the value within its accepted range of 4 to 12 that comes
-  nearest the planned size (review finding: 188,779 cells at eight entries
-  against about 109,000 planned);
-- the miss table's room is counted exactly, so that four entries keep one
-  lookup per cycle (failing test: the workload run at four entries);
-- pending owner updates take a busy reader's data macro ahead of that
-  reader's lookups, so that the 11-cycle update bound holds with a reader
-  under pressure (failing test: the busy-reader case at 17 cycles; section
-  2.3).
-
-After these changes the testbench, the mutant checks and both models were
-run again (model figures in section 14.1, mutants in the run record of
-the mutant checks). Every level of
-the stacked floorplan is laid out from this RTL. Any later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test,
-named in its commit message. The outline that the floorplan
+The RTL is frozen at commit COMMIT, the last change to ``rtl/`` before the
+layout. Every level of the stacked floorplan is laid out from this RTL. Any
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit message. The outline that the floorplan
 scripts derive from the measured partition areas is given in section 7.
