@@ -24,8 +24,9 @@ contents are listed below.
 Module               Contents
 ==================== ==========================================================
 csc_bank             port registers, pipeline L0 to L5, tag and data macro
-                     ports, write buffer, pending updates, miss table, replay,
-                     ECC correction and injection
+                     ports, write buffer, pending updates, miss table, held
+                     lookups, replay, ECC correction and injection, CONN_INVAL
+                     wait
 csc_bank_dirty       256 x 4 dirty flags in flip-flops, read for L1
 csc_bank_dchq        input register and 8-entry queue of directory messages
 csc_bank_outq        8-entry queue of directory requests with their
@@ -47,7 +48,8 @@ transferred at the lookup port. The stages are listed below.
 Edge  Stage  Work
 ===== ====== =================================================================
 0     L0     Input register, loaded from the lookup pins or from the internal
-             register (replay, fill, invalidation, REFRESH or a miss retry)
+             register (replay, held lookup, fill, invalidation, REFRESH or a
+             miss retry)
 1     L1     Tag macro read, dirty flags of the set
 2     L2     Tag compare with the tag word of the operation ahead, way
              select, miss table compare and allocation, victim choice,
@@ -61,7 +63,8 @@ Edge  Stage  Work
 
 A hit is transferred at edge 0 and held in the bank's response register at
 edge 5, and the top's register at the east pins takes it at edge 6. The
-lookup port takes one request per cycle while requests hit.
+lookup port takes one request per cycle while requests hit and the miss table
+has a free entry.
 
 2.2 The L0 slot
 ---------------
@@ -72,16 +75,17 @@ loaded into the internal register in the cycle in which lk_ready would have
 been raised, and L0 then takes either the pins or that register through one
 multiplexer. Internal operations are chosen in this order: the next replay of
 the chain being replayed, a retry of a miss that found every way reserved,
-then the message at the head of the inbound queue (FILL, INVAL or REFRESH).
-An update (UPD) never takes a slot.
+the oldest held lookup (section 5.4), then the message at the head of the
+inbound queue (FILL, INVAL or REFRESH). An update (UPD) never takes a slot.
 
-A slot is given only while the write buffer, the request queue and the miss
-table can take what every operation in flight may still need. The free counts
-are judged a cycle early, which keeps them off the slot decision's path. The
-buffer and queue counts carry one operation more of margin for it, and the
-miss table's count is exact, because at MISS_ENTRIES = 4 a margin leaves no
-room for a lookup per cycle. The conditions are listed below. No lookup slot
-is given while a chain is being replayed (section 5.3).
+A slot is given only while the write buffer and the request queue can take
+what every operation in flight may still need, and a lookup slot only while
+the miss table has an entry to spare. The free counts are judged a cycle
+early, which keeps them off the slot decision's path. The buffer and queue
+counts carry one operation more of margin for it. The miss table's count for
+a lookup slot does not cover the lookups in flight, which are held at L2 when
+they find no entry (section 5.4). The conditions are listed below. No lookup
+slot is given while a chain is being replayed (section 5.3).
 
 ============================== ================================================
 Resource                       A slot is given while
@@ -92,12 +96,15 @@ Write buffer                   free entries are at least three more than the
 Request queue                  free entries are at least two more than the
                                operations from the promised slot to L1 and
                                those in L2 to L4 that will send a request
-Miss table (lookup slots only) free entries are at least one more than the
+Miss table (lookup slots)      an entry is free beyond the one that the
+                               operation at L2 allocates, if it does, and no
+                               lookup is held
+Miss table (held lookup slots) free entries are at least one more than the
                                lookups in the promised slot and L0, the
                                slot being promised if it is a lookup, and
                                the operation at L2 if it allocates
-Update hold (lookup and        fewer than two pending updates would still
-replay slots)                  wait for their read after this cycle
+Update hold (lookup, held      fewer than two pending updates would still
+lookup and replay slots)       wait for their read after this cycle
                                (section 4.2)
 Owner hold                     dupd_ready was high at the last edge (owner
                                bank only)
@@ -261,10 +268,11 @@ REPLAY       fill passed L2; the chain replays from this entry
 ============ =================================================================
 
 A lookup to a connection that has entries is chained behind its last entry,
-hits included, so one connection's requests complete in request order. Its
-compare is made at L2 with the table as it stands, which includes the entry
-allocated by the operation one ahead and excludes an entry that a replay left
-in the same cycle.
+hits included, so one connection's requests complete in request order. When
+no entry is free it is held instead (section 5.4). Its compare is made at L2
+with the table as it stands, which includes the entry allocated by the
+operation one ahead and excludes an entry that a replay left in the same
+cycle.
 
 5.2 First miss
 --------------
@@ -304,13 +312,39 @@ replay therefore stops after an evict, and the next entry becomes a head in
 WAIT_WAY, marked for a retry, which chooses a victim and sends MISS. An evict
 that leads such a chain finds nothing to drop: it answers zero data with
 rsp_hit clear, sends nothing, and hands the chain on to its next entry in the
-same way. In the owner bank the new head keeps the newest chained word of the
-whole chain for REFRESH answers. In a reader bank the retry drops any word
+same way. Each hand-on passes the head's shared word to the new head, with an
+owner word written in the same cycle, so in the owner bank the new head keeps
+the newest chained word of the whole chain for REFRESH answers, however many
+evicts lead it. In a reader bank the retry that finds a victim drops any word
 the new head carries when it sends MISS, because the directory stops
 forwarding updates once the evict is seen, and the fill that the new miss
-brings is built from a newer word. Without this, a word carried across the
-evict replaced word 1 of a newer fill (conflict run, found once fill_ready
-became a register).
+brings is built from a newer word.
+
+5.4 Held lookups
+----------------
+
+A lookup from the port that reaches L2 needing an entry (a first miss or a
+chained request) when none is free, or whose connection already has a held
+lookup, is held. It has no effect at L2 and is kept, with its opcode and
+write data, at the end of a table of three entries in arrival order. In the
+owner bank a held write still sets its update flag at that L2 (section 7.2),
+so the update latency does not depend on the wait. While the table holds a
+lookup no lookup slot is given. The oldest held lookup is loaded into the
+internal register when the exact count of the miss table's room (section 2.2)
+leaves it an entry, and no replay is under way and no update hold applies. It
+then passes L0 to L5 like a lookup from the port, leaves the table at its L2,
+and answers with rsp_hit clear, as every request that waited behind a miss
+does. It is never held again, because the count gives it an entry and no
+lookup from the port enters until the table is empty.
+
+The table's three entries cover one episode. Once a lookup is held at L2,
+the count, judged a cycle early, has already refused the two slots after that
+one, and the slots promised in the two cycles before bring at most two more
+held lookups. The lookup port is then closed by the held lookup itself. The
+held decision at L2 is late, so it reaches only the three valid bits. The
+lookup's connection, opcode and write data are written into the first free
+entry for every lookup from the port at L2, and shifted when a held lookup
+passes L2 again.
 
 6 Invalidation, REFRESH and evict
 =================================
@@ -320,17 +354,26 @@ it drops it (tag field cleared, dirty flag cleared, pending update cancelled),
 writes it back if dirty and answers INVAL_ACK with held set and the dirty
 flag. Otherwise it answers INVAL_ACK with held clear.
 
-cfg_inval_pending is high while any valid miss entry, in any state, holds the
-connection on cfg_inval_conn_id. The input and the flag are both registered,
-so the flag follows the table one edge late and a new connection two edges
-late. The top uses it to hold a CONN_INVAL back until the connection's misses
-have been filled and replayed.
+A CONN_INVAL write reaches the bank as a pulse of cfg_inval_start with the
+connection on cfg_inval_conn_id, both taken at the next edge. For the four
+cycles that follow, every valid miss entry of the connection, in any state,
+joins a wait mask, and every held lookup of it is marked. An entry leaves the
+mask when it is freed, and the entry that a marked lookup allocates when it
+enters again joins the mask at that L2. No entry joins after the four cycles,
+so later misses of the connection never hold the invalidation back. A lookup
+accepted at the edge at which the top takes the write allocates at L2
+within the window.
+cfg_inval_pending is the registered OR of the mask and the marked held
+lookups. The top holds the write back until no bank's flag is set, so the
+connection's misses accepted up to the write are filled and replayed first
+(specification, section 5.3).
 
 A REFRESH step, in the owner bank, answers REFRESH_ACK in pipeline order. If
-the connection has miss entries, the answer carries the newest word 1 of a
-chained write, or held clear if none of the chained requests is a write. Every
-write of the owner that is allocated in the table writes the head's shared word
-one cycle after its L2, and a REFRESH in L2 in that cycle takes the word
+a write of the connection is held (section 5.4), the answer carries word 1 of
+the newest held write. Otherwise, if the connection has miss entries, the
+answer carries the newest word 1 of a chained write, or held clear if none of
+the chained requests is a write. Every write of the owner that is allocated in
+the table writes the head's shared word one cycle after its L2, and a REFRESH in L2 in that cycle takes the word
 through a bypass. If the connection is held, the answer carries word 1 as a
 read would see it, with forwarding. Otherwise held is clear. A REFRESH step is
 taken only between replays, so a connection whose fill is being replayed has no
@@ -362,11 +405,12 @@ of a chained write, makes a clean line dirty.
 -----------------
 
 In the owner bank every write accepted at the lookup port, hit or miss,
-chained or not, sets an update flag at L2, and the update register drives
-dupd at edge 3 with the connection and word 1 of the write data. A replay
-sends none. A dupd_ready low after edge e is registered at edge e+1, and the
-lk_ready register is low after edge e+2, so no write is transferred at edge
-e+3 (Hillock-CSC partition interfaces, section 6).
+chained, held or not, sets an update flag at L2, and the update register
+drives dupd at edge 3 with the connection and word 1 of the write data. A
+replay, and a held write that enters again, send none. A dupd_ready low
+after edge e is registered at edge e+1, and the lk_ready register is low after
+edge e+2, so no write is transferred at edge e+3 (Hillock-CSC partition
+interfaces, section 6).
 
 7.3 Port registers
 ------------------
@@ -400,9 +444,12 @@ bit 6 is the parity of the whole word and the six Hamming bits. The
 syndromes are registered at L4 and the correction is made at L5. A single
 error (overall parity fails) is corrected, and two errors (a Hamming syndrome
 with good overall parity) are reported as uncorrectable with rsp_err. The
-macro is not rewritten after a correction. cfg_ecc_corrected and
-cfg_ecc_detected pulse once for each word, from a 3-bit count that sends one
-pulse per cycle. The update read corrects its word 0 in the same way.
+macro is not rewritten after a correction. The update read corrects its
+word 0 in the same way. cfg_ecc_corrected and cfg_ecc_detected carry, from
+registers at the bank's output, the number of words of each cycle: 0 to 3
+corrected (both words at L5 and the update read's word 0) and 0 to 2
+detected (both words at L5). Nothing is kept from one cycle to the next, and
+the top adds the four banks' counts.
 
 A pulse of cfg_inject_valid arms an injection with cfg_inject_mask. The next
 write of the lowest-numbered macro whose drain holds an encoded entry flips
@@ -557,11 +604,17 @@ section 11.3 show why the alternatives fail where they were checked.
        the table's four entries cover within the three spare cycles of the
        update path.
    * - B16
-     - The miss table's room counts the operation at L2 only if it allocates
-       and the slot being promised only if it is a lookup.
-     - A count with a margin of one entry asked for five free entries to keep
-       one lookup per cycle, which MISS_ENTRIES = 4 never has, and the
-       workload run measured 0.667 lookups per cycle.
+     - A lookup slot needs only an entry beyond the one that the operation at
+       L2 allocates. A lookup that finds no entry at L2 is held and enters
+       again when the exact count (the operation at L2 only if it allocates,
+       every lookup in flight, the slot being promised only if it is a
+       lookup) leaves it an entry.
+     - The exact count alone, applied to every lookup slot, let at most f
+       lookups be in flight ahead of L2 with f free entries, so a stage that
+       hit ran at f/4 lookups per cycle: 0.75, 0.50 and 0.25 with one, two
+       and three misses outstanding at MISS_ENTRIES = 4. A count with a
+       margin of one entry needed five free entries for one lookup per
+       cycle.
 
 11 Pipeline model
 =================
@@ -736,7 +789,8 @@ and the top-level testbench must cover:
   (WAIT_WAY and the retry), more than two miss entries or buffer entries, and
   a second pending update;
 * the lookup port's conditions on free entries, which are modelled, but at
-  the model's sizes, and the request queue's one request per two cycles;
+  the model's sizes, the held lookups of section 5.4, and the request
+  queue's one request per two cycles;
 * the three-step drain and the L3 read kept for a candidate read, which the
   RTL adds to the model's one-cycle drain of one entry per macro, the
   one-cycle delay of the patch

@@ -119,11 +119,15 @@ cfg_owner           in    2       core copy of SHARE.OWNER
 cfg_readers         in    4       core copy of SHARE.READERS
 cfg_inject_valid    in    1       one-cycle pulse: arm ECC injection
 cfg_inject_mask     in    14      check bits to flip: 6:0 word 0, 13:7 word 1
+cfg_inval_start     in    1       one-cycle pulse: the core took a CONN_INVAL
+                                  write
 cfg_inval_conn_id   in    20      core copy of the CONN_INVAL connection
-cfg_inval_pending   out   1       a miss entry holds cfg_inval_conn_id
+cfg_inval_pending   out   1       a miss entry or held lookup of
+                                  cfg_inval_conn_id from the four cycles
+                                  after cfg_inval_start waits
 cfg_init_done       out   1       tag sweep after reset finished
-cfg_ecc_corrected   out   1       one-cycle pulse per corrected word
-cfg_ecc_detected    out   1       one-cycle pulse per uncorrectable word
+cfg_ecc_corrected   out   2       corrected words of the cycle, 0 to 3
+cfg_ecc_detected    out   2       uncorrectable words of the cycle, 0 to 2
 lk_valid            in    1       lookup request
 lk_ready            out   1       lookup accepted when high with lk_valid
 lk_conn_id          in    20
@@ -170,8 +174,8 @@ is the kept shared copy). An evict of a held connection returns the dropped
 context with rsp_hit set. An evict of a connection that is neither held nor
 pending returns zero data with rsp_hit clear and sends nothing to the
 directory. The reserved opcode is treated as a read. rsp_hit is clear for every
-request that waited for a fill. Responses to one connection leave in request
-order.
+request that waited for a fill or was held for want of a miss entry.
+Responses to one connection leave in request order.
 
 3.2 Requests to the directory
 -----------------------------
@@ -311,8 +315,18 @@ mreq                 pushes a fill request (link tag {epoch, index}) onto
                      the east FIFO and marks the entry outstanding
 fill link            a beat of the current epoch is written to its staging
                      entry, then fbeat is pulsed; a beat of the other epoch is
-                     accepted and dropped; either clears the entry's
-                     outstanding mark
+                     accepted and dropped; a beat clears the entry's
+                     outstanding mark only if it can answer the entry: one of
+                     the current epoch for a current entry, one of either
+                     epoch for an entry with a beat of the previous epoch due
+CONN_INVAL           the core's CONN_INVAL register and a start pulse to every
+                     bank; the OR of the banks' cfg_inval_pending in one
+                     register, read from the sixth edge after the write; the
+                     directory's cfg_inval_valid once that register is low
+ECC counts           the banks' word counts registered and added into one sum
+                     a cycle (at most 12 corrected and 8 detected); the sums
+                     of the two clk cycles of each clk_reg edge are added to
+                     ECC_CORR and ECC_DET
 east FIFO            64 entries, so it never refuses; the memory link sends its
                      head, reading the staging entry of a write-back
 ==================== ==========================================================
@@ -340,11 +354,12 @@ The directory's macros are single-port. An update costs one read, and any other
 work a read and a write. Other work starts only in a cycle without a waiting
 update. Its write is held in a register from the cycle after its decision and
 is performed in the first cycle without an update read, and an update that
-reads the held set takes the entry from that register. An update whose reader
-banks are ready therefore never waits and reaches them at edge k+8. It waits
-only while a reader's dch_ready is low, and the updates queued behind it wait
-with it. A reader bank takes one UPD per cycle from its inbound queue, so that
-updates alone never lower its dch_ready. When other work, a held write
+reads the held set takes the entry from that register. An update whose
+destination banks are ready therefore never waits and reaches them at edge
+k+8. Its destinations are the readers that hold the connection and those that
+wait for its fill. It waits only while one of them has dch_ready low, and the
+updates queued behind it wait with it. A reader bank takes one UPD per cycle
+from its inbound queue, so that updates alone never lower its dch_ready. When other work, a held write
 included, has waited behind eight update grants, the directory lowers
 dupd_ready for two cycles. The bank registers dupd_ready at edge e+1 when it was
 low after edge e, and its lk_ready register is then low after edge e+2, so no

@@ -75,6 +75,21 @@ CONN_INVAL uses the same sequence for one connection. A way whose last presence
 bit clears while it has no tracker entry is freed at once. A MISS for a
 connection that is being invalidated waits until the way is freed.
 
+2.6 CONN_INVAL
+--------------
+
+A CONN_INVAL write of C is held in the top until the misses and held lookups
+of C that the banks accepted up to the write have been filled. The top sends every bank the
+connection with a start pulse. Each bank collects its miss entries of C, and
+marks its held lookups of C, in the four cycles that follow, and reports
+while any of them waits. The top sends the step to the directory once no bank
+reports. The directory's step waits while C has a tracker entry, whatever its
+state, one that waits for a directory way included, and while an eviction
+runs. It then completes at once if no way holds C, frees the way if no bank
+holds C, or runs the eviction sequence of section 2.5 on C's way. A MISS of
+C that reaches the directory after the step belongs to a request after the
+split point and is filled behind the write-backs of the invalidation.
+
 3 Decisions
 ===========
 
@@ -159,9 +174,10 @@ D13 when the top-level testbench first ran with every partition.
      - This carries D7 into the directory's update queue, in which updates
        that arrive after the answer may be forwarded before it.
    * - D13
-     - An owner's write that waits behind a chained evict keeps its shared
-       word for REFRESH answers after the evict has dropped the line and the
-       write has missed again.
+     - An owner's write that waits behind one or more chained evicts keeps
+       its shared word for REFRESH answers after the first evict has dropped
+       the line and the write has missed again. An evict that then leads the
+       chain and finds nothing to drop hands the word on to the next entry.
      - The evict's write-back carries the older word, and the readers' fill
        is requested again behind it (D3). The write's update found no reader
        to forward to, so only the REFRESH answer can bring its word to the
@@ -289,7 +305,7 @@ testbench must include, with the outcome given.
      - Stage 1 misses X, and an evict and then a write of X are chained
        behind the miss. When the fill replays the chain, the evict writes X
        back and drops it, and the write misses again. Stage 2 misses X after
-       that write-back.
+       that write-back. The same with two evicts chained ahead of the write.
      - Stage 2 returns stage 1's written shared word, not the written-back
        one.
 
@@ -301,15 +317,17 @@ bank's pipeline model, the directory RTL and the top-level testbench must
 cover:
 
 * cycle timing, the update arbitration of the directory (an update whose
-  readers are ready never waits, other work is granted after waiting eight)
+  destination banks are ready never waits, other work is granted after
+  waiting eight)
   and the owner hold of dupd_ready, so starvation is checked only as
   reachability of a drained state, not under the stated arbitration;
 * more than two banks (no second reader and no stage without a shared word),
   more than one way or miss entry per bank, and chains longer than one read
   and one write;
 * the evict opcode on a connection with a pending fill, CONN_INVAL together
-  with two owner writes (run once, section 4.2), and tracker or staging
-  entries running out;
+  with two owner writes (run once, section 4.2), the top's wait for the
+  banks' misses before a CONN_INVAL step, and tracker or staging entries
+  running out;
 * core reset, the link tag epoch and stg_busy, ECC, and the write buffer and
   forwarding inside a bank.
 
