@@ -127,8 +127,9 @@ DR-22  Most of the top's hold buffers pad port  medium   A trunk from the clock 
 DR-23  The first pass's worst top drop was      medium   Bumps placed again for the new die with a  sign-off ir at the partitions,   closed
        16.64 mV at bank 3's south-west end, a            bump of each rail within half a pitch of   the top's drop check at the
        die corner, 3.06% with the bank's own.            every corner (M9 straps symmetric across   corners of the new die
-       The revision puts bank 0 into the other           the core), and the bank's M5 straps every
-       west corner.                                      2.7 um.
+       The revision puts bank 0 into the other           the core), every bump on a crossing of its
+       west corner.                                      rail's M9 and M8 straps, and the bank's M5
+                                                         straps every 2.7 um.
 ====== ======================================== ======== ========================================== ================================ ======
 
 2 Status
@@ -181,12 +182,17 @@ DR-11  closed  The flat timing run (make flat-timing, every level's routed
                inside its budget in the specification, section 9.2, which
                bounds each segment from above.
 DR-12  open    Sign-off's drop check with the bumps as sources (38 um per
-               rail): the directory 0.46% and the bank 0.37% (0.5%); the top
-               10.64% on VDD and 13.3% on VSS (2.5%) at the middle of bank 3,
-               since the check feeds each partition at one point (the tool
-               row csc_top:ir:* of the open items). The project's drop check
-               with the partitions loaded along their pins reads 1.49% and
-               1.98% (make top-ir at commit ed99169 on the release's layout).
+               rail) judges the bank and the directory against 0.5%. At the
+               top it feeds each partition at one point, so a bank's whole
+               current flows along its pin straps to one column (the tool row
+               csc_top:ir:* of the open items). The project's drop check of
+               the top (make top-ir) stands in. It loads each partition's
+               cells at the nearest points of its supply pins and its SRAMs
+               over their outlines, solves the top's grid from the bump points
+               on the crossings of each rail's M9 and M8 straps in the
+               router's solver and in OpenROAD's, and judges each solver's
+               worst drop against 2.5% and each partition's sum with its own
+               drop against 3%.
 DR-13  closed  The floorplan check of the top passed at commit 4513c00 (placement
                run record). CI runs the check on every level.
 DR-14  closed  The whole sign-off of the routed top meets setup and hold at
@@ -236,12 +242,13 @@ DR-22  closed  Hold buffers are 8.25% of the top's cell area (4,460
                rules, hold repair keeps no slack in hand beyond its margin,
                and the routed ECO reads sign-off's extraction (run record of
                the closure, section 7).
-DR-23  closed  Sign-off's drop check passes at the bank (0.29% and 0.37%) and
-               the directory (0.46% and 0.47%). The top's drop check with
-               the bumps of the new die reads 1.49% on VDD and 1.98% on VSS,
-               and the worst sum with a partition's own drop is 2.24% (bank
-               3, VSS) against 3%; sign-off's own figure at the top stays a
-               tool row (DR-12).
+DR-23  closed  Sign-off's drop check passes at the bank and the directory.
+               The top's drop check of DR-12, with the bump points on strap
+               crossings, is within 2.5% at the top and within 3% with each
+               partition's own drop under both solvers on the layout of
+               commit 0a85f63 (run record "Static drop of the top with the
+               partitions loaded", section 3).
+               Sign-off's own figure at the top stays a tool row (DR-12).
 ====== ======= ===================================================================
 
 One case outside the reviews was found and fixed. A reader bank's chain
@@ -277,13 +284,15 @@ lookup port while two pending updates wait for their data macro
 (specification, section 2.3), and the listed pressure run asserts the
 11-cycle bound in every cycle. The owner writing 16 lines of one reader
 macro every cycle or every second cycle still takes 14 cycles (signoff/pending,
-update_latency_owner_stream), and an update still waits while a reader's
-dch_ready is low, which the directory does not bound.
+update_latency_owner_stream), and an update still waits while a reader bank
+that it goes to has dch_ready low, which the directory does not bound.
 
-A fifth case outside the reviews is open, found by the testbench
-(+test=ecc +ecc_burst). Each bank reading twelve lines with two detected
-words each in a burst counts 64 of the 96 words in ECC_DET: a bank's
-three-bit backlog of detected words wraps. The interface specification
-requires every word to be counted. The listed ecc run reads six such lines
-a bank, which the banks count exactly, and the RTL is not changed in this
-pass.
+A fifth case outside the reviews was found by the testbench. Each bank
+reading twelve lines with two detected words each in a burst counted 64 of
+the 96 words in ECC_DET, because a bank's three-bit backlog of detected words
+wrapped. The interface specification requires every word to be counted. Each
+bank now sends the number of corrected and detected words of every cycle,
+and the top adds the four banks' counts, so no backlog is kept. The listed
+ecc run reads twelve lines a bank on consecutive cycles, with two inverted
+check bits in each word and then with one, and requires ECC_DET and ECC_CORR
+to grow by exactly 96.

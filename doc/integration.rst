@@ -293,33 +293,38 @@ parasitics.
 The static drop limit is 3% per rail for the whole hierarchy. It is shared as
 0.5% inside each partition and 2.5% at the top (17.5 mV at 0.7 V), counted
 from the bump points held at the supply voltage. The block's figures assume
-119 bump points on VDD and 100 on VSS, along 9 of each rail's 15 M9 straps,
-38 um apart along the strap, each fed as a 1.6 um square (``make bumps``
-writes them into ``signoff/csc_top.bumps.toml``).
-The chip must feed every one of these points, or a denser set, and hold them
-within its own supply budget, which lies outside the block's 3%. A block fed at one
-point a rail fails the project's drop check (``make top-ir-bad``).
+117 bump points on VDD and 100 on VSS. Each rail's points start from a
+38 um lattice, the VSS lattice shifted by half a pitch, with a point within
+half a pitch of every die corner. Each point is moved to the nearest crossing
+of an M9 strap and an M8 strap of its rail, so that it feeds the mesh at a
+via array, and is fed as a 1.6 um square (``make bumps`` writes them into
+``signoff/csc_top.bumps.toml``). The chip must feed every one of these
+points, or a denser set, and hold them within its own supply budget, which
+lies outside the block's 3%. A block fed at one point a rail fails the
+project's drop check (``make top-ir-bad``).
 
-The drops of each level are listed below with the run that gave them.
+The drop of each level is judged as listed below.
 
-=========== ========================= ====== =====================================
-Level       Drop                      Limit  Source
-=========== ========================= ====== =====================================
-csc_top     1.49% VDD, 1.98% VSS      2.5%   make top-ir (commit ed99169) on the
-                                             layout and reports of release 1.0,
-                                             partitions loaded along their pins
-csc_bank    0.29% VDD, 0.37% VSS      0.5%   whole sign-off in release 1.0's
-                                             make signoff
-csc_dir     0.46% VDD, 0.47% VSS      0.5%   the same
-=========== ========================= ====== =====================================
+=========== ====== ===========================================================
+Level       Limit  Check
+=========== ====== ===========================================================
+csc_top     2.5%   the project's drop check (``make top-ir``): each
+                   partition's cells loaded at the nearest points of its
+                   supply pins and its SRAMs over their outlines, solved by
+                   the router's solver and by OpenROAD's, each within the
+                   limit
+csc_bank    0.5%   sign-off's drop check of the level
+csc_dir     0.5%   the same
+=========== ====== ===========================================================
 
-The worst sum of a partition's own drop and the top's drop at its pins is
-2.24% on VSS at bank 3, against the 3% of the hierarchy. That sum is a bound,
-because the two worst points need not lie together. Sign-off's own drop
-check of the top reads 10.64% on VDD and 13.3% on VSS at the middle of bank
-3, because it feeds each partition at one point (section 10). The run
-record "Static drop of the top with the partitions loaded" gives the method
-and each instance's figures.
+The project's check also adds each partition's own worst drop to the top's
+worst drop at that partition's loads and judges the sum against the 3% of the
+hierarchy. That sum is a bound, because the two worst points need not lie
+together. Sign-off's own drop check of the top feeds each partition at one
+point, so that a bank's whole current flows along its pin straps to one
+column, and its figure is listed among the open items (section 10). The run record
+"Static drop of the top with the partitions loaded" gives the method and each
+instance's figures.
 
 8.3 Power
 ---------
@@ -349,8 +354,8 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 10 Open items
 =============
 
-The items below are open at commit 2754db6, whose ``make signoff`` from a
-clean checkout is recorded in the run record "make signoff of commit
+The items below are open. The last ``make signoff`` from a clean checkout,
+of commit 2754db6, is recorded in the run record "make signoff of commit
 2754db6 from a clean checkout". The stage bank and the directory are
 SIGNOFF PASS there; the top is SIGNOFF OPEN on its drop check alone.
 ``signoff/pending`` lists each item with its cause and attempts.
@@ -359,17 +364,11 @@ SIGNOFF PASS there; the top is SIGNOFF OPEN on its drop check alone.
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
 Top drop, sign-off    10.64% (VDD) and 13.30% (VSS) against 2.5%,  whole sign-off of the top in that
-                      with each partition fed at one point (a      run; make top-ir in the same run
+                      with each partition fed at one point (a      run
                       ``tool:`` row); the project's check of
-                      section 8.2 stands in (1.50% and 1.97%,
-                      worst sum with a partition's own drop 1.79%
-                      against 3%)
+                      section 8.2, under both solvers, stands in
 Update latency        14 cycles against 11 with the owner writing  a testbench copy outside the
                       16 lines of one reader macro every cycle     repository (commit 2b440bd)
-ECC_DET count         64 of 96 detected words counted in a burst   +test=ecc +ecc_burst (commit
-                      of twelve lines with two detected words      f2b6792), outside the listed runs;
-                      each; a fix with per-cycle counts was tried  the attempt in the last section of
-                      and not kept                                 the run record
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
 Directory clock slew  59.8 ps at TT against 60 ps, 0.2 ps inside   whole sign-off of the directory in
