@@ -444,12 +444,12 @@ bit 6 is the parity of the whole word and the six Hamming bits. The
 syndromes are registered at L4 and the correction is made at L5. A single
 error (overall parity fails) is corrected, and two errors (a Hamming syndrome
 with good overall parity) are reported as uncorrectable with rsp_err. The
-macro is not rewritten after a correction. The update read corrects its
-word 0 in the same way. cfg_ecc_corrected and cfg_ecc_detected carry, from
-registers at the bank's output, the number of words of each cycle: 0 to 3
-corrected (both words at L5 and the update read's word 0) and 0 to 2
-detected (both words at L5). Nothing is kept from one cycle to the next, and
-the top adds the four banks' counts.
+macro is not rewritten after a correction. The update read checks its
+word 0 in the same way, and corrects a single error. cfg_ecc_corrected and
+cfg_ecc_detected carry, from registers at the bank's output, the number of
+words of each cycle: 0 to 3 corrected and 0 to 3 detected (both words at L5
+and the update read's word 0). Nothing is kept from one cycle to the next,
+and the top adds the four banks' counts.
 
 A pulse of cfg_inject_valid arms an injection with cfg_inject_mask. The next
 write of the lowest-numbered macro whose drain holds an encoded entry flips

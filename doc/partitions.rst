@@ -127,7 +127,7 @@ cfg_inval_pending   out   1       a miss entry or held lookup of
                                   after cfg_inval_start waits
 cfg_init_done       out   1       tag sweep after reset finished
 cfg_ecc_corrected   out   2       corrected words of the cycle, 0 to 3
-cfg_ecc_detected    out   2       uncorrectable words of the cycle, 0 to 2
+cfg_ecc_detected    out   2       uncorrectable words of the cycle, 0 to 3
 lk_valid            in    1       lookup request
 lk_ready            out   1       lookup accepted when high with lk_valid
 lk_conn_id          in    20
