@@ -312,6 +312,10 @@ module csc_tb;
   logic [55:0]  shared_word [int][$];
   int           shared_seen [int];
 
+  // reader lookups held to the owner write a set distance before them
+  int           shared_watch_distance [int];
+  int           shared_watch_newest [int];
+
   // figures
   longint       window_start = -1;
   longint       window_end = -1;
@@ -415,6 +419,8 @@ module csc_tb;
     shared_edge.delete();
     shared_word.delete();
     shared_seen.delete();
+    shared_watch_distance.delete();
+    shared_watch_newest.delete();
     for (int set = 0; set < SETS; set++) begin
       set_conns[set] = 0;
       for (int stage = 0; stage < NUM_STAGES; stage++) begin
@@ -568,6 +574,36 @@ module csc_tb;
         end
       end
     end
+
+    // A watched reader returns the newest owner write made at least the
+    // watched distance before its lookup, or a later one, and never goes
+    // back to an older word, whatever the other rules allowed.
+    if (shared_watch_distance.exists(key)) begin
+      int required;
+      int returned;
+      required = 0;
+      returned = -1;
+      for (int index = 0; index < size; index++) begin
+        if (shared_edge[conn][index] <= entry.accepted - shared_watch_distance[key]) begin
+          required = index;
+        end
+        if (shared_word[conn][index] == word) begin
+          returned = index;
+        end
+      end
+      if (returned < required) begin
+        fail($sformatf("stage %0d conn %05h lookup at edge %0d returned owner write %0d, but owner write %0d was transferred at edge %0d, %0d cycles before the lookup (at most %0d allowed)",
+                       stage, entry.conn, entry.accepted, returned, required, shared_edge[conn][required],
+                       entry.accepted - shared_edge[conn][required], shared_watch_distance[key] - 1));
+      end else if (shared_watch_newest.exists(key) && returned < shared_watch_newest[key]) begin
+        fail($sformatf("stage %0d conn %05h lookup at edge %0d returned owner write %0d after a response with owner write %0d",
+                       stage, entry.conn, entry.accepted, returned, shared_watch_newest[key]));
+      end
+      if (!shared_watch_newest.exists(key) || returned > shared_watch_newest[key]) begin
+        shared_watch_newest[key] = returned;
+      end
+    end
+
     if (rule_message != "") begin
       fail(rule_message);
     end
@@ -724,6 +760,7 @@ module csc_tb;
     logic [511:0] data;
     longint       due;
     bit           stale;
+    bit           fault;
   } beat_t;
 
   beat_t  beats [$];
@@ -742,6 +779,9 @@ module csc_tb;
   longint fill_requests = 0;
   int     fill_requests_of [int];
   longint write_backs = 0;
+  int     write_backs_of [int];
+  longint beat_edge [int];
+  int     fault_beats_returned = 0;
   longint stale_beats_returned = 0;
   int     epoch_seen = -1;
   int     epoch_before_reset = -1;
@@ -791,6 +831,7 @@ module csc_tb;
       entry.data = memory_beat(mem_conn_id);
       entry.due = edge_count + beat_delay_min + $urandom_range(beat_delay_max - beat_delay_min);
       entry.stale = 1'b0;
+      entry.fault = 1'b0;
       beats.push_back(entry);
     end else begin
       write_backs++;
@@ -802,6 +843,7 @@ module csc_tb;
         if (mem_mask[stage]) begin
           slot = mem_data[SLOT_W*stage +: CTX_W];
           key = key_of(stage, mem_conn_id);
+          write_backs_of[key] = write_backs_of.exists(key) ? write_backs_of[key] + 1 : 1;
           if (mem_data[SLOT_W*stage + CTX_W +: 16] != '0) begin
             fail($sformatf("write-back of conn %05h slot %0d: bits above the context are not zero",
                            mem_conn_id, stage));
@@ -937,7 +979,12 @@ module csc_tb;
 
     // fill link
     if (beat_presented && fill_valid && fill_ready === 1'b1 && judging) begin
-      index_outstanding[beat_current.tag[5:0]] = 1'b0;
+      if (beat_current.fault) begin
+        fault_beats_returned++;
+      end else begin
+        index_outstanding[beat_current.tag[5:0]] = 1'b0;
+        beat_edge[int'(beat_current.conn)] = edge_count;
+      end
       if (beat_current.stale) begin
         stale_beats_returned++;
       end
@@ -998,7 +1045,7 @@ module csc_tb;
         for (int index = 0; index < beats.size(); index++) begin
           if (beats[index].due <= edge_count
               && !(beats[index].stale && hold_stale_beats && edge_count < stale_release_edge)
-              && !(!beats[index].stale && beat_held.exists(int'(beats[index].conn)))) begin
+              && !(!beats[index].stale && !beats[index].fault && beat_held.exists(int'(beats[index].conn)))) begin
             candidates.push_back(index);
           end
         end
@@ -1008,7 +1055,7 @@ module csc_tb;
           beat_current = beats[pick];
           beats.delete(pick);
           // a write-back transferred after the request may or may not be seen
-          if (!beat_current.stale && $urandom_range(99) < refetch_percent) begin
+          if (!beat_current.stale && !beat_current.fault && $urandom_range(99) < refetch_percent) begin
             beat_current.data = memory_beat(beat_current.conn);
           end
           beat_presented = 1'b1;
@@ -1412,6 +1459,8 @@ module csc_tb;
     shared_edge.delete();
     shared_word.delete();
     shared_seen.delete();
+    shared_watch_distance.delete();
+    shared_watch_newest.delete();
     write_register(REG_CTRL, 32'd1, AXI_OKAY);
     reg_enable = 1'b1;
     core_enable = 1'b1;
@@ -1501,6 +1550,8 @@ module csc_tb;
   task automatic run_workload();
     int     window;
     real    lowest;
+    real    lowest_held;
+    real    held_rate [MISS_ENTRIES];
     logic [19:0] probe;
 
     // warm-up: every stage fills and dirties the working set
@@ -1546,6 +1597,7 @@ module csc_tb;
     end
     drain("workload probes");
     check_counters("workload");
+    hits_under_held_misses(held_rate);
 
     lowest = 1000.0;
     for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
@@ -1556,9 +1608,63 @@ module csc_tb;
         lowest = rate;
       end
     end
+    $display("hit rate without misses outstanding: %0.3f lookups per cycle", held_rate[0]);
+    lowest_held = 1000.0;
+    for (int held = 1; held < MISS_ENTRIES; held++) begin
+      if (held_rate[held] < lowest_held) lowest_held = held_rate[held];
+    end
+    $display("hit rate with misses outstanding: %0.3f lookups per cycle, the lowest with 1 to %0d held",
+             lowest_held, MISS_ENTRIES - 1);
     $display("FIGURE lookups_per_cycle %0.3f", lowest);
     $display("FIGURE hit_latency_max %0d", hit_latency_max);
     $display("FIGURE update_latency_max %0d", update_latency_max);
+  endtask
+
+  // Reader 2 hits eight held lines in every cycle while 0 to 3 of its misses
+  // wait for beats that the DMA engine holds. A free miss entry must leave
+  // the port at one lookup per cycle, with at most two cycles of ramp.
+  localparam int HELD_MISS_HITS = 200;
+  localparam int HELD_MISS_RAMP = 2;
+
+  task automatic hits_under_held_misses(output real rate [MISS_ENTRIES]);
+    logic [19:0] miss;
+    longint      start;
+    int          took;
+    int          polls;
+    bit          due;
+    for (int held = 0; held < MISS_ENTRIES && !finished; held++) begin
+      for (int index = 0; index < held && !finished; index++) begin
+        miss = conn_at(1 + index, 900 + held);
+        beat_held[int'(miss)] = 1'b1;
+        send_read(2, miss);
+      end
+      polls = 0;
+      do begin
+        cycles(1);
+        polls++;
+        due = 1'b1;
+        for (int index = 0; index < held; index++) begin
+          if (!bank_beat_due(conn_at(1 + index, 900 + held))) due = 1'b0;
+        end
+      end while (!due && polls < 200 && !finished);
+      cycles(10);
+      for (int step = 0; step < HELD_MISS_HITS && !finished; step++) begin
+        send_read(2, workload_conn(step % 8));
+      end
+      wait (send_queue[2].size() < HELD_MISS_HITS || finished);
+      start = edge_count;
+      wait (send_queue[2].size() == 0 || finished);
+      took = int'(edge_count - start) + 1;
+      rate[held] = real'(HELD_MISS_HITS) / real'(took);
+      $display("hit rate with %0d misses outstanding: %0d hits in %0d cycles, %0.3f lookups per cycle",
+               held, HELD_MISS_HITS, took, rate[held]);
+      if (took > HELD_MISS_HITS + HELD_MISS_RAMP) begin
+        fail($sformatf("hit rate: stage 2 took %0d hits in %0d cycles with %0d misses outstanding, %0.3f lookups per cycle",
+                       HELD_MISS_HITS, took, held, rate[held]));
+      end
+      beat_held.delete();
+      wait_answers("hits under held misses");
+    end
   endtask
 
   // The same mix with the owner at stage 3 and then at stage 2, so that banks
@@ -1841,7 +1947,96 @@ module csc_tb;
     victim_write_during_fill();
     evict_in_chain();
     bank_victim_fill_window();
+    update_behind_chain_replay();
     check_counters("miss_chain");
+  endtask
+
+  // Owner updates while reader 2 replays a chain. Stages 1 to 3 hold eight
+  // lines and stages 1 and 3 a ninth, which reader 2 does not hold. Reader 2
+  // makes a chain of three requests to one connection and a lone miss to
+  // another, whose beats arrive on consecutive cycles, so the second FILL
+  // waits in its inbound queue while the chain replays. The owner then
+  // writes the eight lines and the ninth, at another offset from the first
+  // beat each round, while reader 3 reads the ninth in every cycle. Every
+  // reader lookup 10 or more cycles after an owner write must return it,
+  // which holds the update to 11 cycles from the owner's pin.
+  localparam int REPLAY_FIRST_OFFSET = 24;
+  localparam int REPLAY_LAST_OFFSET  = 40;
+
+  task automatic update_behind_chain_replay();
+    logic [19:0] lines [8];
+    logic [19:0] ninth;
+    logic [19:0] chained;
+    logic [19:0] lone;
+    int          polls;
+    longint      first_beat;
+    foreach (lines[index]) begin
+      lines[index] = conn_at(1 + index, 800);
+    end
+    ninth = conn_at(9, 800);
+    for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+      foreach (lines[index]) begin
+        send_read(stage, lines[index]);
+      end
+      if (stage != 2) begin
+        send_read(stage, ninth);
+      end
+    end
+    wait_answers("update behind a replay warm-up");
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int offset = REPLAY_FIRST_OFFSET; offset <= REPLAY_LAST_OFFSET && !finished; offset++) begin
+      chained = conn_at(10 + offset, 810);
+      lone = conn_at(60 + offset, 810);
+      beat_held[int'(chained)] = 1'b1;
+      beat_held[int'(lone)] = 1'b1;
+      for (int step = 0; step < 3 && !finished; step++) begin
+        send_read(2, chained);
+      end
+      send_read(2, lone);
+      polls = 0;
+      while (!(bank_beat_due(chained) && bank_beat_due(lone)) && polls < 200 && !finished) begin
+        cycles(1);
+        polls++;
+      end
+      // the beats are due on consecutive edges, the chain's first
+      foreach (beats[index]) begin
+        if (beats[index].conn == chained) beats[index].due = edge_count + 4;
+        if (beats[index].conn == lone) beats[index].due = edge_count + 5;
+      end
+      beat_held.delete();
+      while (!beat_edge.exists(int'(chained)) && !finished) begin
+        cycles(1);
+      end
+      first_beat = beat_edge[int'(chained)];
+      while (edge_count < first_beat + offset - 9 && !finished) begin
+        cycles(1);
+      end
+      for (int stage = 2; stage < NUM_STAGES; stage++) begin
+        foreach (lines[index]) begin
+          shared_watch_distance[key_of(stage, lines[index])] = UPDATE_LATENCY_LIMIT - 1;
+        end
+        shared_watch_distance[key_of(stage, ninth)] = UPDATE_LATENCY_LIMIT - 1;
+      end
+      foreach (lines[index]) begin
+        send_write(1, lines[index]);
+      end
+      send_write(1, ninth);
+      for (int step = 0; step < 38 && !finished; step++) begin
+        send_read(3, ninth);
+      end
+      for (int round = 0; round < 3 && !finished; round++) begin
+        foreach (lines[index]) begin
+          send_read(2, lines[index]);
+        end
+      end
+      wait_answers("update behind a replay");
+      shared_watch_distance.delete();
+      shared_watch_newest.delete();
+    end
+    $display("update behind a replay: update latency at most %0d cycles in this run", update_latency_max);
+    use_random_links();
+    drain("update behind a replay");
   endtask
 
   task automatic expect_hit(string where, int stage, logic [19:0] conn, bit expected);
@@ -2180,6 +2375,7 @@ module csc_tb;
     run_inval_against_fills();
     check_counters("evict_inclusion");
     run_directory();
+    run_inval_against_waiting_misses();
   endtask
 
   // ==========================================================================
@@ -2418,6 +2614,7 @@ module csc_tb;
     end
     check_counters("shared_race");
     run_fill_races();
+    owner_write_after_chained_evicts();
   endtask
 
   // ==========================================================================
@@ -2508,10 +2705,55 @@ module csc_tb;
                   (index < 7) ? 1 : 0, 1, 0, 0);
   endtask
 
+  localparam int ECC_BURST_LINES = 12;
+
+  // Every bank holds lines stored with the mask, read in one burst
+  task automatic ecc_burst(int lines, logic [13:0] mask, int tag, int corrected_words, int detected_words);
+    int          corrected;
+    int          detected;
+    logic [19:0] conn;
+    for (int index = 0; index < lines && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, tag));
+      end
+    end
+    drain("ecc burst warm-up");
+    for (int index = 0; index < lines && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        conn = conn_at(200 + index, tag);
+        inject(stage, mask);
+        send_write(stage, conn);
+        wait_answers("ecc burst write");
+        if (detected_words > 0) begin
+          ecc_detect_keys[key_of(stage, conn)] = 1'b1;
+        end
+      end
+    end
+    ecc_counts(corrected, detected);
+    for (int index = 0; index < lines && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_read(stage, conn_at(200 + index, tag));
+      end
+    end
+    drain("ecc burst reads");
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      expect_err($sformatf("ecc burst %04h", mask), stage, detected_words > 0);
+    end
+    expect_counts($sformatf("ecc burst of %0d lines a bank, mask %04h", lines, mask), corrected, detected,
+                  NUM_STAGES * lines * corrected_words, NUM_STAGES * lines * corrected_words,
+                  NUM_STAGES * lines * detected_words, NUM_STAGES * lines * detected_words);
+    for (int index = 0; index < lines && !finished; index++) begin
+      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+        send_evict(stage, conn_at(200 + index, tag));
+      end
+    end
+    drain("ecc burst drop");
+    ecc_detect_keys.delete();
+  endtask
+
   task automatic run_ecc();
     int          corrected;
     int          detected;
-    int          burst;
     logic [19:0] conn;
 
     for (int index = 0; index < 4 && !finished; index++) begin
@@ -2800,44 +3042,11 @@ module csc_tb;
       expect_counts($sformatf("ecc update miscorrection of bit %0d", bit_index), corrected, detected, 1, 1, 0, 0);
     end
 
-    // every bank reads lines with two flipped check bits in both words in a
-    // burst, two detected words a read, which the bank sends on one a cycle.
-    // Six reads stay within the bank's count of seven waiting words at any
-    // port rate. The twelve of +ecc_burst go past it (a known miss, kept out
-    // of the listed runs).
-    burst = $test$plusargs("ecc_burst") ? 12 : 6;
-    for (int index = 0; index < burst && !finished; index++) begin
-      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        send_read(stage, conn_at(200 + index, 4));
-      end
-    end
-    drain("ecc burst warm-up");
-    for (int index = 0; index < burst && !finished; index++) begin
-      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        inject(stage, 14'b00011000011000);
-        send_write(stage, conn_at(200 + index, 4));
-        drain("ecc burst write");
-        ecc_detect_keys[key_of(stage, conn_at(200 + index, 4))] = 1'b1;
-      end
-    end
-    cycles(20);
-    ecc_counts(corrected, detected);
-    for (int index = 0; index < burst && !finished; index++) begin
-      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        send_read(stage, conn_at(200 + index, 4));
-      end
-    end
-    drain("ecc burst reads");
-    expect_err("ecc burst", 0, 1'b1);
-    expect_err("ecc burst", 3, 1'b1);
-    expect_counts("ecc burst", corrected, detected, 0, 0, 8 * burst, 8 * burst);
-    for (int index = 0; index < burst && !finished; index++) begin
-      for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
-        send_evict(stage, conn_at(200 + index, 4));
-      end
-    end
-    drain("ecc burst drop");
-    ecc_detect_keys.delete();
+    // every bank reads twelve lines on consecutive cycles, two detected
+    // words a read and then two corrected words a read, and each word
+    // counts once
+    ecc_burst(ECC_BURST_LINES, 14'h0183, 5, 0, 2);
+    ecc_burst(ECC_BURST_LINES, 14'h0081, 6, 2, 0);
 
     // banks 0 and 1 as readers of owner 3 take the same updates
     set_share(2'd3, 4'b0111);
@@ -2874,6 +3083,52 @@ module csc_tb;
         end
       end
     end
+  endtask
+
+  // A beat of the other epoch that names the staging entry of an outstanding
+  // fill is a fault of the DMA engine: it must be dropped, and the fill's own
+  // beat must still be installed and the request answered
+  task automatic fault_beat_of_other_epoch();
+    logic [19:0] conn;
+    beat_t       fault;
+    int          polls;
+    int          returned;
+    conn = conn_at(250, 40);
+    use_fixed_links(30);
+    refetch_percent = 0;
+    beat_held[int'(conn)] = 1'b1;
+    send_read(0, conn);
+    polls = 0;
+    while (!bank_beat_due(conn) && polls < 200 && !finished) begin
+      cycles(1);
+      polls++;
+    end
+    fault.tag = 7'h00;
+    foreach (beats[index]) begin
+      if (beats[index].conn == conn) fault.tag = beats[index].tag ^ 7'h40;
+    end
+    fault.conn = conn;
+    fault.data = ~memory_beat(conn);
+    fault.due = edge_count;
+    fault.stale = 1'b0;
+    fault.fault = 1'b1;
+    returned = fault_beats_returned;
+    beats.push_back(fault);
+    $display("fault beat: tag %02h sent while the fill of %05h with tag %02h waits", fault.tag, conn,
+             fault.tag ^ 7'h40);
+    polls = 0;
+    while (fault_beats_returned == returned && polls < 200 && !finished) begin
+      cycles(1);
+      polls++;
+    end
+    if (fault_beats_returned == returned) begin
+      fail($sformatf("fault beat: tag %02h was not taken on the fill link", fault.tag));
+    end
+    cycles(4);
+    beat_held.delete();
+    wait_answers("fault beat of the other epoch");
+    use_random_links();
+    drain("fault beat of the other epoch");
   endtask
 
   task automatic run_backpressure();
@@ -2925,6 +3180,7 @@ module csc_tb;
     cycles(120);
     mem_ready_forced_low = 1'b0;
     drain("backpressure pause");
+    fault_beat_of_other_epoch();
     check_counters("backpressure");
   endtask
 
@@ -3639,6 +3895,53 @@ module csc_tb;
     check_counters("fill races");
   endtask
 
+  // The owner writes a connection that no stage holds, evicts it twice and
+  // writes it again, all chained behind the miss. The replayed first evict
+  // writes the first word back and the second finds nothing, so the last
+  // write misses again and its word must still reach the readers from 7
+  // cycles after it on, with no return to the first word.
+  task automatic owner_write_after_chained_evicts();
+    logic [19:0] conn;
+    logic [19:0] filler;
+    int          size;
+    conn = conn_at(244, 30);
+    filler = conn_at(245, 30);
+    send_read(1, filler);
+    drain("chained evicts warm-up");
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int stage = 2; stage < NUM_STAGES; stage++) begin
+      shared_watch_distance[key_of(stage, conn)] = SHARED_SETTLE;
+    end
+    send_write(1, conn);
+    send_read(1, filler);
+    send_evict(1, conn);
+    send_evict(1, conn);
+    for (int step = 0; step < 3 && !finished; step++) begin
+      send_read(1, filler);
+    end
+    send_write(1, conn);
+    wait (send_queue[1].size() == 0 || finished);
+    cycles(32);
+    for (int step = 0; step < 64 && !finished; step++) begin
+      send_read(2, conn);
+      send_read(3, conn);
+    end
+    wait_answers("chained evicts, reads");
+    cycles(150);
+    send_read(2, conn);
+    send_read(3, conn);
+    wait_answers("chained evicts, later reads");
+    size = shared_edge[int'(conn)].size();
+    $display("chained evicts: owner writes at edges %0d and %0d", shared_edge[int'(conn)][size - 2],
+             shared_edge[int'(conn)][size - 1]);
+    for (int stage = 2; stage < NUM_STAGES; stage++) begin
+      shared_watch_distance.delete(key_of(stage, conn));
+    end
+    use_random_links();
+    drain("chained evicts");
+  endtask
+
   // ==========================================================================
   // Run: conflict, continued (directory victims behind outstanding fills)
   // ==========================================================================
@@ -3747,6 +4050,75 @@ module csc_tb;
     drain("CONN_INVAL beside a fill");
     send_read(0, conn);
     drain("CONN_INVAL beside a fill read-back");
+  endtask
+
+  // CONN_INVAL of a connection whose requests wait for a fill that has not
+  // begun: it must wait for that fill, then drop the connection everywhere
+  // and write the dirty context back, so the next request of every stage
+  // misses
+  task automatic inval_check_waiting(string where, logic [19:0] conn, int writer);
+    logic [31:0] status;
+    int          key;
+    int          earlier;
+    key = key_of(writer, conn);
+    earlier = write_backs_of.exists(key) ? write_backs_of[key] : 0;
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    cycles(40);
+    read_register(REG_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("%s: INVAL_BUSY clear 40 cycles after CONN_INVAL of %05h, whose requests still wait for their fill (STATUS %08h)",
+                     where, conn, status));
+    end
+    beat_held.delete();
+    stale_release_edge = edge_count;
+    wait_answers(where);
+    wait_inval(conn);
+    cycles(20);
+    if ((write_backs_of.exists(key) ? write_backs_of[key] : 0) == earlier) begin
+      fail($sformatf("%s: no write-back of stage %0d's dirty context of %05h after CONN_INVAL", where, writer, conn));
+    end
+    forget_everywhere(conn);
+    for (int stage = 0; stage < NUM_STAGES && !finished; stage++) begin
+      send_read(stage, conn);
+    end
+    wait_answers(where);
+  endtask
+
+  task automatic run_inval_against_waiting_misses();
+    logic [19:0] conn;
+
+    // a tracker entry that waits for a directory way: eight fills of one
+    // directory set are held in stages 0 and 1, and stages 2 and 3 then
+    // write and read a ninth connection of the set
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int index = 0; index < DIR_WAYS && !finished; index++) begin
+      conn = conn_at(62, 700 + index);
+      beat_held[int'(conn)] = 1'b1;
+      send_read((index < DIR_WAYS / 2) ? 0 : 1, conn);
+    end
+    cycles(40);
+    conn = conn_at(62, 720);
+    send_write(2, conn);
+    cycles(1);
+    send_read(3, conn);
+    cycles(30);
+    inval_check_waiting("CONN_INVAL against a miss waiting for a directory way", conn, 2);
+    use_random_links();
+    drain("CONN_INVAL against a miss waiting for a directory way");
+
+    // misses queued at the banks behind a tracker full of entries whose beats
+    // of the earlier epoch are still due
+    conn = conn_at(63, 720);
+    reserve_entries(TRACKER_ENTRIES);
+    send_read(0, conn);
+    cycles(1);
+    send_write(1, conn);
+    cycles(1);
+    send_read(3, conn);
+    cycles(20);
+    inval_check_waiting("CONN_INVAL against misses waiting for a tracker entry", conn, 1);
+    release_entries("CONN_INVAL against misses waiting for a tracker entry");
   endtask
 
   // ==========================================================================
