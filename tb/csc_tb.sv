@@ -1095,6 +1095,7 @@ module csc_tb;
   logic [31:0]  axi_values [int];
   logic [1:0]   axi_responses [int];
   bit           axi_abandoned [int];
+  longint       axi_write_edge = -1;
 
   always @(negedge clk) begin
     if (axi_active && !s_axi_aresetn) begin
@@ -1105,11 +1106,14 @@ module csc_tb;
     end else if (axi_active && register_rose) begin
       axi_ticks++;
       if (axi_current.write) begin
+        // the later of the two channels sets the write's edge
         if (s_axi_awvalid && snap_awready === 1'b1) begin
           axi_address_done = 1'b1;
+          axi_write_edge = edge_count;
         end
         if (s_axi_wvalid && snap_wready === 1'b1) begin
           axi_data_done = 1'b1;
+          axi_write_edge = edge_count;
         end
         if (s_axi_bready && snap_bvalid === 1'b1) begin
           if (!(axi_address_done && axi_data_done)) begin
@@ -2243,21 +2247,28 @@ module csc_tb;
     end
   endtask
 
+  longint inval_edge = -1;
+  int     inval_polls = 0;
+
+  task automatic write_conn_inval(logic [19:0] conn);
+    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    inval_edge = axi_write_edge;
+  endtask
+
   task automatic wait_inval(logic [19:0] conn);
     logic [31:0] status;
-    int          polls;
-    polls = 0;
+    inval_polls = 0;
     do begin
       read_register(REG_STATUS, status);
-      polls++;
-    end while (status[1] === 1'b1 && polls < 100);
+      inval_polls++;
+    end while (status[1] === 1'b1 && inval_polls < 100);
     if (status[1] !== 1'b0) begin
       fail($sformatf("STATUS.INVAL_BUSY stays set after CONN_INVAL of %05h", conn));
     end
   endtask
 
   task automatic conn_inval(logic [19:0] conn, bit quiet);
-    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
+    write_conn_inval(conn);
     wait_inval(conn);
     if (quiet) begin
       forget_everywhere(conn);
@@ -2371,6 +2382,8 @@ module csc_tb;
     end
     cycles(10);
     conn_inval(conn, 1'b0);
+    $display("CONN_INVAL under traffic: INVAL_BUSY clear at STATUS read %0d, edge %0d, %0d cycles after the write, with %0d requests outstanding",
+             inval_polls, edge_count, edge_count - inval_edge, outstanding());
     drain("CONN_INVAL under traffic");
     run_inval_against_fills();
     check_counters("evict_inclusion");
@@ -4054,27 +4067,29 @@ module csc_tb;
 
   // CONN_INVAL of a connection whose requests wait for a fill that has not
   // begun: it must wait for that fill, then drop the connection everywhere
-  // and write the dirty context back, so the next request of every stage
-  // misses
-  task automatic inval_check_waiting(string where, logic [19:0] conn, int writer);
+  // and write the writer's dirty context back, so the next request of every
+  // stage misses. The held beats return hold cycles after the write, and a
+  // writer of -1 means that no stage wrote the connection.
+  task automatic inval_check_waiting(string where, logic [19:0] conn, int writer, int hold);
     logic [31:0] status;
     int          key;
     int          earlier;
-    key = key_of(writer, conn);
+    key = key_of((writer < 0) ? 0 : writer, conn);
     earlier = write_backs_of.exists(key) ? write_backs_of[key] : 0;
-    write_register(REG_CONN_INVAL, {12'd0, conn}, AXI_OKAY);
-    cycles(40);
+    write_conn_inval(conn);
+    $display("%s: CONN_INVAL of %05h written at edge %0d", where, conn, inval_edge);
+    cycles(hold);
     read_register(REG_STATUS, status);
     if (status[1] !== 1'b1) begin
-      fail($sformatf("%s: INVAL_BUSY clear 40 cycles after CONN_INVAL of %05h, whose requests still wait for their fill (STATUS %08h)",
-                     where, conn, status));
+      fail($sformatf("%s: INVAL_BUSY clear %0d cycles after CONN_INVAL of %05h, whose requests still wait for their fill (STATUS %08h)",
+                     where, hold, conn, status));
     end
     beat_held.delete();
     stale_release_edge = edge_count;
     wait_answers(where);
     wait_inval(conn);
     cycles(20);
-    if ((write_backs_of.exists(key) ? write_backs_of[key] : 0) == earlier) begin
+    if (writer >= 0 && (write_backs_of.exists(key) ? write_backs_of[key] : 0) == earlier) begin
       fail($sformatf("%s: no write-back of stage %0d's dirty context of %05h after CONN_INVAL", where, writer, conn));
     end
     forget_everywhere(conn);
@@ -4082,6 +4097,92 @@ module csc_tb;
       send_read(stage, conn);
     end
     wait_answers(where);
+  endtask
+
+  function automatic longint accepted_edge(int stage, logic [19:0] conn);
+    for (int index = pending[stage].size() - 1; index >= 0; index--) begin
+      if (pending[stage][index].conn == conn) begin
+        return pending[stage][index].accepted;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A lookup that reaches L2 with no free miss entry waits in its bank and
+  // enters again once an entry frees. Stage 0 keeps three misses and looks
+  // up a fourth connection and then the invalidated one on the next edge,
+  // so the fourth takes the last entry and the invalidated one waits in the
+  // bank until the held beats return, 100 cycles after the CONN_INVAL write.
+  task automatic inval_against_held_lookup(bit write);
+    logic [19:0] conn;
+    logic [19:0] last_entry;
+    longint      last_edge;
+    longint      conn_edge;
+    longint      closed_edge;
+    int          waited;
+    string       where;
+
+    where = write ? "CONN_INVAL against a held write" : "CONN_INVAL against a held read";
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int index = 0; index < MISS_ENTRIES - 1 && !finished; index++) begin
+      conn = conn_at(65 + index, 730 + write);
+      beat_held[int'(conn)] = 1'b1;
+      send_read(0, conn);
+    end
+    waited = 0;
+    while (beats.size() < MISS_ENTRIES - 1 && waited < 200 && !finished) begin
+      cycles(1);
+      waited++;
+    end
+
+    // the lookup edges, and the cycle in which lk0_ready fell
+    last_entry = conn_at(68, 730 + write);
+    conn = conn_at(69, 730 + write);
+    beat_held[int'(last_entry)] = 1'b1;
+    send_read(0, last_entry);
+    if (write) begin
+      send_write(0, conn);
+    end else begin
+      send_read(0, conn);
+    end
+    waited = 0;
+    while (send_queue[0].size() > 0 && waited < 20 && !finished) begin
+      cycles(1);
+      waited++;
+    end
+    if (send_queue[0].size() > 0) begin
+      fail($sformatf("%s: stage 0's lookup of %05h not accepted within 20 cycles of the lookup of %05h (lk0_ready %b), so it cannot wait in the bank",
+                     where, conn, last_entry, lk_ready[0]));
+      beat_held.delete();
+      wait_answers(where);
+      use_random_links();
+      drain(where);
+      return;
+    end
+    last_edge = accepted_edge(0, last_entry);
+    conn_edge = accepted_edge(0, conn);
+    closed_edge = -1;
+    for (int step = 0; step < 3 && !finished; step++) begin
+      if (closed_edge < 0 && lk_ready[0] === 1'b0) begin
+        closed_edge = edge_count + 1;
+      end
+      cycles(1);
+    end
+    $display("%s: stage 0 lookups of %05h and %05h accepted at edges %0d and %0d, lk0_ready low from edge %0d",
+             where, last_entry, conn, last_edge, conn_edge, closed_edge);
+    if (conn_edge != last_edge + 1) begin
+      fail($sformatf("%s: the lookups of %05h and %05h were accepted at edges %0d and %0d, not on consecutive edges",
+                     where, last_entry, conn, last_edge, conn_edge));
+    end
+
+    inval_check_waiting(where, conn, write ? 0 : -1, 100);
+    if (conn_edge >= inval_edge) begin
+      fail($sformatf("%s: the lookup of %05h at edge %0d was not accepted before the CONN_INVAL write at edge %0d",
+                     where, conn, conn_edge, inval_edge));
+    end
+    use_random_links();
+    drain(where);
   endtask
 
   task automatic run_inval_against_waiting_misses();
@@ -4103,7 +4204,7 @@ module csc_tb;
     cycles(1);
     send_read(3, conn);
     cycles(30);
-    inval_check_waiting("CONN_INVAL against a miss waiting for a directory way", conn, 2);
+    inval_check_waiting("CONN_INVAL against a miss waiting for a directory way", conn, 2, 40);
     use_random_links();
     drain("CONN_INVAL against a miss waiting for a directory way");
 
@@ -4117,8 +4218,22 @@ module csc_tb;
     cycles(1);
     send_read(3, conn);
     cycles(20);
-    inval_check_waiting("CONN_INVAL against misses waiting for a tracker entry", conn, 1);
+    inval_check_waiting("CONN_INVAL against misses waiting for a tracker entry", conn, 1, 40);
     release_entries("CONN_INVAL against misses waiting for a tracker entry");
+
+    // the same with C's MISS in bank 0's out queue, behind three others
+    conn = conn_at(64, 720);
+    reserve_entries(TRACKER_ENTRIES);
+    for (int index = 1; index <= 3 && !finished; index++) begin
+      send_read(0, conn_at(64 + index, 720));
+    end
+    send_write(0, conn);
+    cycles(22);
+    inval_check_waiting("CONN_INVAL against a MISS queued behind three in its bank", conn, 0, 40);
+    release_entries("CONN_INVAL against a MISS queued behind three in its bank");
+
+    inval_against_held_lookup(1'b0);
+    inval_against_held_lookup(1'b1);
   endtask
 
   // ==========================================================================
