@@ -2718,6 +2718,37 @@ module csc_tb;
                   (index < 7) ? 1 : 0, 1, 0, 0);
   endtask
 
+  // The same with two flipped check bits of word 0, which the update's read
+  // detects once and then writes anew with the stored data bits
+  task automatic ecc_reader_update_detected(int stage, logic [6:0] mask, logic [19:0] conn);
+    int    corrected;
+    int    detected;
+    string where;
+    where = $sformatf("ecc update of stage %0d, word 0 check bits %07b", stage, mask);
+    for (int other = 0; other < NUM_STAGES && !finished; other++) begin
+      if (other == int'(core_owner) || is_reader(other)) begin
+        send_read(other, conn);
+      end
+    end
+    drain("ecc detected update warm-up");
+    inject(stage, {7'd0, mask});
+    send_write(stage, conn);
+    drain("ecc detected update reader write");
+    ecc_counts(corrected, detected);
+    send_write(int'(core_owner), conn);
+    drain("ecc detected update owner write");
+    expect_counts(where, corrected, detected, 0, 0, 1, 1);
+
+    // the entry was written anew, so neither read counts
+    ecc_counts(corrected, detected);
+    for (int round = 0; round < 2 && !finished; round++) begin
+      send_read(stage, conn);
+      drain("ecc detected update read");
+      expect_err($sformatf("%s, read %0d", where, round), stage, 1'b0);
+    end
+    expect_counts($sformatf("%s, reads after the update", where), corrected, detected, 0, 0, 0, 0);
+  endtask
+
   localparam int ECC_BURST_LINES = 12;
 
   // Every bank holds lines stored with the mask, read in one burst
@@ -2931,29 +2962,10 @@ module csc_tb;
       ecc_reader_update(2 + index % 2, index, conn_at(84 + index, 1));
     end
 
-    // the same with two flipped check bits of word 0: word 0 keeps its data
-    for (int index = 0; index < 3 && !finished; index++) begin
-      int stage;
-      stage = 2 + index % 2;
-      conn = conn_at(98 + index, 1);
-      for (int other = 1; other < NUM_STAGES && !finished; other++) begin
-        send_read(other, conn);
-      end
-      drain("ecc update pair warm-up");
-      ecc_counts(corrected, detected);
-      inject(stage, 14'b11 << (2 * index));
-      ecc_key = key_of(stage, conn);
-      ecc_may_detect = 1'b1;
-      send_write(stage, conn);
-      drain("ecc update pair reader write");
-      send_write(1, conn);
-      drain("ecc update pair owner write");
-      send_read(stage, conn);
-      drain("ecc update pair read");
-      send_write(stage, conn);
-      drain("ecc update pair rewrite");
-      ecc_may_detect = 1'b0;
-      expect_counts($sformatf("ecc update pair %0d", index), corrected, detected, 0, 0, 0, 2);
+    // the same with two flipped check bits of word 0: the update read counts
+    // one detected word and no corrected one
+    for (int index = 0; index < 4 && !finished; index++) begin
+      ecc_reader_update_detected(2 + index % 2, (index < 2) ? 7'b0000011 : 7'b1000100, conn_at(98 + index, 1));
     end
 
     // a victim's read for its write-back corrects every single flipped bit
@@ -3065,6 +3077,9 @@ module csc_tb;
     set_share(2'd3, 4'b0111);
     for (int index = 0; index < 14 && !finished; index++) begin
       ecc_reader_update(index % 2, index, conn_at(84 + index, 2));
+    end
+    for (int index = 0; index < 4 && !finished; index++) begin
+      ecc_reader_update_detected(index % 2, (index < 2) ? 7'b0011000 : 7'b1100000, conn_at(98 + index, 2));
     end
     set_share(SHARE_OWNER_RESET, SHARE_READERS_RESET);
 
