@@ -284,14 +284,18 @@ lookup port while two pending updates wait for their data macro
 (specification, section 2.3), and the listed pressure run asserts the
 11-cycle bound in every cycle. The owner writing 16 lines of one reader
 macro every cycle or every second cycle still takes 14 cycles (signoff/pending,
-update_latency_owner_stream), and an update still waits while a reader bank
-that it goes to has dch_ready low, which the directory does not bound.
+update_latency_owner_stream), and an update that meets a reader's queue
+behind a FILL held by that reader's chain replay takes up to 15 cycles, for
+other readers too, because the directory keeps its updates in order
+(update_latency_reader_chain).
 
 A fifth case outside the reviews was found by the testbench. Each bank
 reading twelve lines with two detected words each in a burst counted 64 of
 the 96 words in ECC_DET, because a bank's three-bit backlog of detected words
-wrapped. The interface specification requires every word to be counted. Each
+wrapped, and an update's read-modify-write did not count an uncorrectable
+word 0. The interface specification requires every word to be counted. Each
 bank now sends the number of corrected and detected words of every cycle,
+the update read's included,
 and the top adds the four banks' counts, so no backlog is kept. The listed
 ecc run reads twelve lines a bank on consecutive cycles, with two inverted
 check bits in each word and then with one, and requires ECC_DET and ECC_CORR

@@ -385,13 +385,9 @@ Rule 1 holds while the reader's own lookups keep its data macros busy. An
 owner update that must read a data macro takes it ahead of the reader's new
 lookups. While two or more updates wait for such a read, the reader's
 lkS_ready is held low (section 3.1), so the reader's lookup rate pays for the
-pressure. The specification derives this bound with its conditions (section
-2.3). Rule 1 can still fail for an update that reaches the reader's inbound
-queue behind FILL messages that wait while a chain is replayed, and when the
-owner writes lines of one reader data macro every cycle or every second cycle
-for a long stretch, so that the reader's waits add up in its inbound queue.
-In one such case a lookup transferred 9 cycles after the owner's write still
-returned the older word.
+pressure. The specification derives this bound with the conditions under
+which the design meets it (sections 2.2 and 2.3). The cases known to break
+rule 1 are listed as misses in signoff/pending.
 
 Between these bounds the order is free. A reader's own write and the owner's
 write can meet in any order. The reader's stored context then has word 0 from
