@@ -559,8 +559,10 @@ fakeram_256x64    16.72 x 42.0     702.2      4       2,809.0
 fakeram7_64x256   33.25 x 46.8     1,556.1    2       3,112.2
 ================= ================ ========== ======= ============
 
-A partition's height is set by its macros, which stand upright: 88 um for the
-bank and for the directory, whose data macros are 84 um high. Its width
+A partition's height is set by its macros, which stand upright, and whose
+data macros are 84 um high: 88 um for the directory, and 89.64 um (332 rows)
+for the bank, so that the top's bank row fits the width that the top's ratio
+gives (section 7.2). Its width
 follows from its netlist at 54% utilization, counted as cell area plus macro
 area over the core area. The cell area adds to the synthesized cells the scan
 flip-flops, which replace the plain ones after the floorplan, and grows by
@@ -574,11 +576,11 @@ are listed below (areas in um2, lengths in um).
 ========== ======== ====== ======== ====== ======== ======== ======== ============
 Level      Cells    Scan   Grown    Taps   Macros   Sum      At 54%   Outline
 ========== ======== ====== ======== ====== ======== ======== ======== ============
-csc_bank   6,689.4  704.5  8,133.3  134.0  6,320.2  14,587.5 27,014   311.9 x 88.0
-csc_dir    2,403.7  288.1  2,961.0  64.7   2,809.0  5,834.7  10,805   125.4 x 88.0
+csc_bank   7,007.0  736.4  8,517.7  137.8  6,320.2  14,975.7 27,733   314.3 x 89.64
+csc_dir    2,414.9  288.4  2,973.6  64.8   2,809.0  5,847.4  10,829   125.7 x 88.0
 ========== ======== ====== ======== ====== ======== ======== ======== ============
 
-The core height is 86.92 um at both levels. In the bank the four data macros
+The core height is 88.56 um in the bank and 86.92 um in the directory. In the bank the four data macros
 stand in a column along the west edge with their pins east, and the tag
 macro, the lookup port registers and the rest of the logic lie east of them.
 In the directory one macro stands at each end with its pins facing the logic
@@ -605,14 +607,16 @@ rows, each of which has about 250 tracks a layer, and global routing of the
 band decides whether that is enough (design review DR-21).
 
 The height is the sum of the stack: a 5 um margin at each edge, four banks of
-88 um, four plain channels of 5 um and the band of 88 + 2 x 12 = 112 um,
-494.0 um in all, which the row grid makes 494.1 um. The ratio of 1.5:1 then
-sets the width at 329.4 um, which the site grid makes 329.454 um. The width
+89.64 um, four plain channels of 5 um and the band of 88 + 2 x 12 = 112 um,
+500.56 um in all, which the row grid makes 500.58 um. The ratio of 1.5:1 then
+sets the width at 333.72 um, which the site grid makes 333.774 um. The width
 must hold the bank row: the 5 um west margin with the lookup gates, a bank,
 a 2 um gap and an east strip of at least 8 um for the response registers,
-326.9 um, so the ratio and not the row sets the width, and the east strip
-takes the remaining 11.5 um. The die is 329.454 x 494.100 um (162,783 um2),
-within the goal of 170,000 um2. The cells and macros of the partitions cover
+329.3 um, so the ratio and not the row sets the width, and the east strip
+takes the remaining 12.5 um. At a bank height of 88 um the row (334.8 um)
+would exceed the width that the ratio gives (329.5 um), which is why the bank
+is 89.64 um high. The die is 333.774 x 500.580 um (167,081 um2), within the
+goal of 170,000 um2. The cells and macros of the partitions cover
 54% of their outlines, and the die as a whole 79% (partitions, staging macros and the top's placed cells over the die).
 
 The regions of the die are listed below, with the origin at the south-west
@@ -621,18 +625,18 @@ corner, as the floorplan scripts place them (rounded to 0.1 um).
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
 ==================== ============== ============== ===============================
-Bank 0 (u_bank0)     5.0 to 316.9   401.0 to 489.0 stage 0, R0
-Bank 1 (u_bank1)     5.0 to 316.9   308.0 to 396.0 stage 1, R0
-Middle band          0 to 329.5     191.0 to 303.0 fill port register at the west
+Bank 0 (u_bank0)     5.0 to 319.3   405.9 to 495.6 stage 0, R0
+Bank 1 (u_bank1)     5.0 to 319.3   311.3 to 400.9 stage 1, R0
+Middle band          0 to 333.8     194.3 to 306.3 fill port register at the west
                                                    edge, register block, clock
                                                    divider, directory, staging
                                                    logic and macros, memory link
-Directory (u_dir)    98.3 to 223.7  203.0 to 291.0 directory partition, R0
-Staging macros       281.7 to 314.9 199.8 to 293.7 two fakeram7_64x256, stacked,
+Directory (u_dir)    101.7 to 227.4 206.3 to 294.3 directory partition, R0
+Staging macros       284.0 to 317.3 203.3 to 297.2 two fakeram7_64x256, stacked,
                                                    pins west
-Bank 2 (u_bank2)     5.0 to 316.9   98.0 to 186.0  stage 2, MX
-Bank 3 (u_bank3)     5.0 to 316.9   5.0 to 93.0    stage 3, MX
-East strip           318.9 to 329.5 5.0 to 489.0   response registers, fenced at
+Bank 2 (u_bank2)     5.0 to 319.3   99.6 to 189.3  stage 2, MX
+Bank 3 (u_bank3)     5.0 to 319.3   5.0 to 94.7    stage 3, MX
+East strip           321.3 to 333.8 5.0 to 495.6   response registers, fenced at
                                                    each bank's height
 ==================== ============== ============== ===============================
 
