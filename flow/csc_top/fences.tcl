@@ -182,6 +182,22 @@ foreach stage {0 1 2 3} {
 
 
 # ============================================================================
+# Register block
+# ============================================================================
+# The AXI wires run on M7 over banks 0 and 1 to the register block, which
+# stands beside the directory's west edge at the band's middle. Left free,
+# its registers followed the pins along the north edge and the channels,
+# over about 100 x 220 um, and their clk_reg clock came up to 530 ps at SS,
+# 142 ps after the earliest clk sinks. The fence holds them in 26 x 16 um,
+# at about 40% density.
+set directory      [[$block findInst u_dir] getBBox]
+set register_right [expr {[microns [$directory xMin]] - 2.0}]
+set band_middle    [expr {([microns [$directory yMin]] + [microns [$directory yMax]]) / 2}]
+port_fence register_block \
+  [list [expr {$register_right - 26.0}] [expr {$band_middle - 8.0}] $register_right [expr {$band_middle + 8.0}]] \
+  u_registers.* {s_axi_araddr* s_axi_arvalid s_axi_arready s_axi_aw* s_axi_w* s_axi_b* s_axi_r*}
+
+# ============================================================================
 # Clock divider
 # ============================================================================
 # The divider and the clock mux stand beside the clock hub, which the tree
@@ -190,7 +206,6 @@ foreach stage {0 1 2 3} {
 # Where placement left them, 240 um from the hub, clk_reg came 141 ps after
 # clk; moved there after placement, their unnamed gates stayed behind and
 # the divider's output took 320 ps.
-set directory [[$block findInst u_dir] getBBox]
 set hub_x     [microns [expr {([$directory xMin] + [$directory xMax]) / 2}]]
 set hub_y     [expr {[microns [$directory yMin]] - 6.0}]
 port_fence clock_divider \
