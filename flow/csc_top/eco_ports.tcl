@@ -437,6 +437,50 @@ proc read_mode_constraints {mode} {
   top_corner_references
 }
 
+# A buffer that the repair adds behind a fenced cell joins that cell's
+# fence, so that it is legalized beside its driver. A lookup port's hold
+# buffers otherwise found no row in the strip west of the bank, which the
+# fence holds, and stood in the channel 70 um from the pin: HB1xp67 cells
+# driving that wire read up to 560 ps of slew into bank 1 and cost 77 ps of
+# setup. New buffers are taken in the order of their chains, so that each
+# follows the one that drives it.
+proc fence_new_buffers {before} {
+  set block [ord::get_db_block]
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" &&
+        [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend fresh $inst
+    }
+  }
+  set joined 1
+  set count 0
+  while {$joined} {
+    set joined 0
+    set left {}
+    foreach inst $fresh {
+      set group NULL
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+          set group [[$driver getInst] getGroup]
+        }
+      }
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr count
+        set joined 1
+      } else {
+        lappend left $inst
+      }
+    }
+    set fresh $left
+  }
+  puts "New buffers joined to their driver's fence: $count"
+  return $count
+}
+
 set hold_margin 3
 # Buffers at the shift-mode hold misses' endpoints, in function mode's
 # terms; about 10 ps each at FF. Every endpoint under the margin counts, and
@@ -586,6 +630,7 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
+  fence_new_buffers $before
   stronger_drivers [slow_inputs 300]
   route_changes $before
   extract
