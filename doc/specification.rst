@@ -649,8 +649,12 @@ Four kinds of port register are fenced beside their pins: the response
 registers into the east strip at each bank's height, the fill link's port
 register into a 16 um wide fence at the west edge over the band's height, each
 lookup port's open flag and gates into the strip between the west edge and its
-bank, and the reset synchronizers at the reset pins. Port buffers join the
-fence of the gate they meet, or the fence beside their pin. The rest of the
+bank, and the reset synchronizers at the reset pins. The register block's
+flip-flops and AXI input gates are fenced in 26 x 16 um beside the
+directory's west edge at the band's middle, so that the clk_reg tree stays
+compact. Port buffers join the fence of the gate they meet, or the fence
+beside their pin, and a buffer that the routed ECO adds joins the fence of
+the cell that drives it. The rest of the
 top's logic is placed freely in the band and the channels.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
