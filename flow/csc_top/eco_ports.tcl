@@ -18,6 +18,7 @@
 # settings are global.
 source $::env(FLOW_DIR)/csc_top/eco_sizing.tcl
 source $::env(FLOW_DIR)/csc_top/port_references.tcl
+source $::env(FLOW_DIR)/csc_top/port_hold_fences.tcl
 
 global hold_floor
 set hold_floor 30
@@ -47,14 +48,14 @@ proc placement_snapshot {} {
   return $before
 }
 
-# Unchanged cells stay where they are; the nets of every cell that changed
-# lose their wires and are routed again
+# Unchanged cells stay where they are (a moved one counts as changed); the
+# nets of every cell that changed lose their wires and are routed again
 proc route_changes {before} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -286,7 +287,10 @@ proc far_clock_sinks {distance} {
 # longer leg of the wire from the leaf buffer to the sinks' centroid, in
 # line with the sinks (the wire to a west-edge fence runs north-south in
 # the channel beside the banks), and joins the fence that holds that point,
-# if any. The new net is a clock net.
+# if any. It is driven from the leaf buffer's input net, in the leaf
+# buffer's place: driven from the leaf net it put u_lookup0.open_q at
+# 479.3 ps at SS against a port-register mean of 431.5 ps, 0.7 ps over the
+# port skew limit. The new net is a clock net.
 proc far_sink_buffers {found} {
   set block [ord::get_db_block]
   set added 0
@@ -327,6 +331,14 @@ proc far_sink_buffers {found} {
                   -buffer_name clkbuf_far -net_name clknet_far]
     set inst [$block findInst [get_full_name $buffer]]
     $inst setLocation $bx $by
+    # Its input takes the leaf buffer's input net, and the leaf net, which
+    # lost its wire to the sinks, is routed again
+    set leaf   [[$net getFirstOutput] getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set input  [get_pins [get_full_name $buffer]/A]
+    disconnect_pin [$net getName] $input
+    connect_pin [$parent getName] $input
+    lappend ::eco_nets [$net getName]
     if {$group ne "NULL"} {
       $group addInst $inst
     }
@@ -350,7 +362,8 @@ proc far_sink_buffers {found} {
 # output2236, 187 um north of its INVx4 driver, read 377.0 ps; an INVx6
 # left 332.8 ps, and sign-off read 332.7 ps against 320 ps). The SRAMs'
 # inputs are left out, since sign-off's electrical check did not flag them
-# at up to 364.6 ps.
+# at up to 364.6 ps; the partitions' inputs are not. A hold buffer (HB)
+# takes the larger HB of its threshold, which keeps its delay.
 proc drive_strength {cell} {
   if {![regexp {x([0-9]+)(p([0-9]+))?f?_ASAP7} $cell -> whole - fraction]} {
     return 0
@@ -364,7 +377,7 @@ proc slow_inputs {limit} {
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     if {[sta::is_clock $pin]} continue
     set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$load eq "NULL" || [[$load getMaster] isBlock]} continue
+    if {$load eq "NULL" || ([[$load getMaster] isBlock] && [[$load getMaster] getName] ni {csc_bank csc_dir})} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
@@ -384,7 +397,14 @@ proc stronger_drivers {drivers} {
     regexp {_ASAP7_75t_(L|R|SL)$} $cell -> threshold
     set own [drive_strength $cell]
     set best ""
-    foreach name [kind_cells $cell 0] {
+    set kinds [kind_cells $cell 0]
+    if {[regexp {^HB([0-9])xp67_} $cell -> size]} {
+      set kinds {}
+      if {$size < 4} {
+        set best HB4xp67_ASAP7_75t_$threshold
+      }
+    }
+    foreach name $kinds {
       if {![string match *_ASAP7_75t_$threshold $name]} continue
       set drive [drive_strength $name]
       if {$drive >= 2.5 * $own && ($best eq "" || $drive < [drive_strength $best])} {
@@ -437,48 +457,73 @@ proc read_mode_constraints {mode} {
   top_corner_references
 }
 
-# A buffer that the repair adds behind a fenced cell joins that cell's
-# fence, so that it is legalized beside its driver. A lookup port's hold
-# buffers otherwise found no row in the strip west of the bank, which the
-# fence holds, and stood in the channel 70 um from the pin: HB1xp67 cells
-# driving that wire read up to 560 ps of slew into bank 1 and cost 77 ps of
-# setup. New buffers are taken in the order of their chains, so that each
-# follows the one that drives it.
-proc fence_new_buffers {before} {
+# A buffer that the repair adds joins the fence of the cell that drives it,
+# or else of a cell that it drives, so that it is legalized beside that
+# cell, and the hold buffers behind a port join the fence beside the port
+# (port_hold_fences.tcl), as at the clock tree stage. The route stages'
+# hold buffers of the lookup ports otherwise stood in the channel 70 um
+# from their pins, where HB1xp67 cells driving that wire read up to 560 ps
+# of slew into bank 1 and cost 77 ps of setup. Buffers are taken in the
+# order of their chains, so that each follows the cell that it joins.
+proc fence_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] && [[$driver getInst] getGroup] ne "NULL"} {
+      return [$driver getInst]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other ne $inst && ![[$other getMaster] isBlock] && [$other getGroup] ne "NULL"} {
+        return $other
+      }
+    }
+  }
+  return NULL
+}
+
+proc fence_buffers {before} {
   set block [ord::get_db_block]
-  set fresh {}
+  set candidates {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" &&
         [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend fresh $inst
+      lappend candidates $inst
     }
   }
   set joined 1
-  set count 0
+  set added 0
   while {$joined} {
     set joined 0
     set left {}
-    foreach inst $fresh {
-      set group NULL
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-          set group [[$driver getInst] getGroup]
-        }
-      }
-      if {$group ne "NULL"} {
-        $group addInst $inst
-        incr count
-        set joined 1
-      } else {
+    foreach inst $candidates {
+      set member [fence_of $inst]
+      if {$member eq "NULL"} {
         lappend left $inst
+        continue
       }
+      [$member getGroup] addInst $inst
+      incr added
+      set joined 1
     }
-    set fresh $left
+    set candidates $left
   }
-  puts "New buffers joined to their driver's fence: $count"
-  return $count
+  puts "New buffers joined to a fence: $added"
+  return $added
+}
+
+# A second round of hold buffers takes the misses that the new wires of the
+# first leave (lk0_valid to u_lookup0.accepted_q read -5.4 ps in shift mode
+# at FF after the first round's routing).
+proc late_hold_misses {} {
+  read_mode_constraints shift
+  set misses [llength [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]]
+  read_mode_constraints func
+  incr misses [llength [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]]
+  return $misses
 }
 
 set hold_margin 3
@@ -630,13 +675,30 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
           [sta::worst_slack -max] [sta::worst_slack -min]]
-  fence_new_buffers $before
+  set ::fence_regions [[ord::get_db_block] getRegions]
+  port_hold_buffers_into_fences 0
+  fence_buffers $before
   stronger_drivers [slow_inputs 300]
   route_changes $before
   extract
   heavy_leaf_inputs 300
   slow_inputs 300
   far_clock_sinks 80
+}
+if {[late_hold_misses]} {
+  remove_fillers
+  global_route -start_incremental
+  set before [placement_snapshot]
+  set ::eco_nets {}
+  function_hold_buffers $hold_margin 60
+  shift_hold_buffers $shift_margin $register_shift_margin 60
+  read_mode_constraints func
+  port_hold_buffers_into_fences 0
+  fence_buffers $before
+  stronger_drivers [slow_inputs 300]
+  route_changes $before
+  extract
+  slow_inputs 300
 }
 foreach mode {shift func} {
   read_mode_constraints $mode
