@@ -14,8 +14,7 @@ the Hillock-CSC specification. This document gives what the chip needs
 beyond them to place, clock, time, reset, test and power the block.
 
 The views and every outline, pin and clock figure below come from the layout
-of release 1.0 (commit f2b556a), as its ``make signoff`` wrote them (run
-record "Release 1.0: make signoff from a clean checkout"). The floorplan
+of the ``make signoff`` run that the README's table of targets names. The floorplan
 stacks the banks north to south, with a middle band that holds the
 directory, the staging buffer and the top's own logic (specification,
 section 7). The tables that come from the views are generated
@@ -176,9 +175,9 @@ figures of the views are listed below.
 
 The chip's clock must therefore reach pin clk earlier, by the mean arrival of
 each corner, than at the chip's registers that exchange data with the block.
-Flat timing puts every clk sink of the block at 477.0 to 538.6 ps at SS,
+Flat timing puts every clk sink of the block at 406.3 to 476.3 ps at SS,
 against the specification's limit of 595 ps, and every clk_reg sink at most
-529.8 ps against 714 ps (specification, section 9.2). A chip
+427.6 ps against 714 ps (specification, section 9.2). A chip
 register clocked at a time t after the mean arrival takes t out of the
 outside budget of an input and adds it to that of an output.
 
@@ -293,7 +292,7 @@ parasitics.
 The static drop limit is 3% per rail for the whole hierarchy. It is shared as
 0.5% inside each partition and 2.5% at the top (17.5 mV at 0.7 V), counted
 from the bump points held at the supply voltage. The block's figures assume
-117 bump points on VDD and 100 on VSS. Each rail's points start from a
+119 bump points on VDD and 100 on VSS. Each rail's points start from a
 38 um lattice, the VSS lattice shifted by half a pitch, with a point within
 half a pitch of every die corner. Each point is moved to the nearest crossing
 of an M9 strap and an M8 strap of its rail, so that it feeds the mesh at a

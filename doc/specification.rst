@@ -741,52 +741,43 @@ their level's tree. No delay is added at any clock root.
 The budget at SS is listed below against the insertion delay of each
 level and sink class in the flat run, the top timed at SS with every
 partition's routed netlist and extracted parasitics and without derates
-(make flat-clock-classes on the layouts of commit 2754db6, in the make
-signoff run of that commit; a partition's
-internal figure counts from the first cell on its clock pin's net). The
-trunk's figure is that of the route stages at commit d069d29, whose trunk
-is unchanged. Each segment is bounded from above, and the classes are held
-together by the window of every clk sink.
+(make flat-clock-classes in the make signoff run named in the README; a
+partition's internal figure counts from the first cell on its clock pin's
+net). The trunk's figure is that of the route stages at commit d069d29,
+whose trunk is unchanged. Each segment is bounded from above, and the
+classes are held together by the window of every clk sink.
 
 ============================= ============================== ============== ==================
 Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank clock pins            at most 370 ps 226.0 to 241.4 ps
-clock pins                    csc_dir clock pin                             296.1 ps
-csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 187.7 to 225.5 ps
-                              fakeram_256x128                               182.7 to 232.1 ps
-                              fakeram_256x64                                215.6 to 222.9 ps
-csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 142.5 to 159.5 ps
-                              fakeram_256x128                               148.2 to 156.7 ps
-csc_top, clk port to sinks    flip-flops                     at most 560 ps 429.1 to 485.8 ps
-                              fakeram7_64x256                               431.1 to 438.1 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    412.0 to 485.8 ps
+Top, clk port to partition    csc_bank clock pins            at most 370 ps 230.4 to 248.2 ps
+clock pins                    csc_dir clock pin                             287.9 ps
+csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 183.2 to 219.4 ps
+                              fakeram_256x128                               175.8 to 228.1 ps
+                              fakeram_256x64                                203.8 to 212.7 ps
+csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 151.1 to 167.3 ps
+                              fakeram_256x128                               161.7 to 165.3 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 413.5 to 467.5 ps
+                              fakeram7_64x256                               432.8 to 435.1 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    406.3 to 476.3 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 461.5 to 479.4 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 422.8 to 427.6 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 485.8 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 479.4 ps
-against 714 ps. The latest clk sink is u_lookup0.open_q, whose far-sink
-buffer of the top's routed ECO adds its delay. The window of all clk
-sinks is 73.8 ps against the
+Every clk sink lies at most 476.3 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 427.6 ps
+against 714 ps. The window of all clk sinks is 70.0 ps against the
 specification's skew limit of 100 ps (make flat-timing, same layouts). The
-earliest sinks are SRAM clock pins inside a bank (412.0 ps). The first
-version of this budget also bounded the latency from below (270 ps at the
-partition pins, 500 ps at the top's own flip-flops). Those bounds only kept
-the classes together, which the window bound states, and a lower latency
-narrows the spread that the 5% derates give at hold. Once the tree stage
-estimated its wires from the extraction rules (commit 0d04079), the tree
-came out 50 to 60 ps shorter than the release's (488.3 to 529.8 ps at the
-top's flip-flops), and the lower bounds were dropped. The partitions'
-internal latency is no longer padded to a common value: the first budget's
-280 ps inside every level took one buffer at the bank's clock pin and four
-at the directory's, and the top then had to clock every other sink about
-150 ps later to balance them. The SRAM figures rest on the macros' typical
-timing view, their only one, and are estimates.
+earliest and the latest sinks are SRAM clock pins inside a bank (406.3 and
+476.3 ps). The register block's fence (section 7.2) keeps the clk_reg sinks
+within 5 ps of each other. The bounds are upper bounds only, because a
+lower latency narrows the spread that the 5% derates give at hold, and the
+partitions' internal latency is not padded to a common value. The SRAM
+figures rest on the macros' typical timing view, their only one, and are
+estimates.
 
 10 Timing budgets
 =================
@@ -883,39 +874,44 @@ scan\_           shift clk  4,000 ps     5,972 ps       both ways
 
 The worst slack of the paths from each input group and to each output group
 of the routed partitions is listed below, as each partition's own
-constraints time them with its extracted parasitics, one corner a session
-(make port-slack-csc_bank on the bank of commit 5d67f39, whose dch_ready
-output carries 25 fF, and make port-slack-csc_dir in the make signoff of
-release 1.0, commit f2b556a, on the directory's unchanged layout; function
-mode; slacks in ps). Outside is the group's maximum input or output delay.
-A group's inside path is met where its slack is positive; the outside share
-is the top's, and the top's own timing and the flat run judge it (section
-10.1; make flat-timing on the layouts of commit 5549e35: setup +31.6 ps at
-SS, hold +11.9 ps at SS and +3.1 ps at FF over every path of the top and
-its partitions). The ready inputs and outputs of the request and update
-links share their group's budget.
+constraints time them with the router's extracted parasitics, one corner a
+session (make port-slack-csc_bank and make port-slack-csc_dir in the make
+signoff run named in the README; function mode; slacks in ps). Outside is
+the group's maximum input or output delay. A group's inside path is met
+where its slack is positive; the outside share is the top's, and the top's
+own timing and the flat run judge it (section 10.1). The ready inputs and
+outputs of the request and update links share their group's budget.
+
+Two output groups read negative here: the bank's dch_ready (-10.7 ps, its
+flip-flop on a leaf 34 ps after the mean clock arrival, driving the 25 fF
+that the constraints give that output) and the directory's dch outputs
+(-2.7 ps). Sign-off's slack check, with its own extraction and reference
+register, passes both partitions on the same layouts (setup +3.4 ps at the
+bank and +5.1 ps at the directory), and the top and the flat run meet every
+path through these pins, so the inside share is missed only by this
+report's reading.
 
 The stage bank:
 
 ============ === ===== ======= ======== ======== ======= =======
 Ports        Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ============ === ===== ======= ======== ======== ======= =======
-lk\_valid    in  1     754 ps  7.1      78.5     38.7    15.4
-lk\_conn\_id in  20    754 ps  6.2      73.9     29.0    9.9
-lk\_opcode   in  2     754 ps  5.6      78.2     36.9    15.1
-lk\_wdata    in  112   754 ps  1.9      68.9     20.6    5.6
-lk\_ready    out 1     660 ps  45.5     129.7    123.5   73.3
-rsp\_        out 135   754 ps  2.5      79.4     55.0    24.6
-dreq\_       in  1     660 ps  67.9     156.0    60.4    29.3
-dreq\_       out 97    660 ps  11.8     113.4    117.4   58.6
-dupd\_       in  1     660 ps  75.1     163.7    71.8    26.1
-dupd\_       out 77    660 ps  37.7     146.4    112.8   53.8
-dch\_        in  137   754 ps  1.8      78.0     35.3    8.8
-dch\_        out 1     754 ps  17.7     85.0     78.6    39.6
-wb\_         in  1     754 ps  19.4     85.2     31.3    8.6
-wb\_         out 133   754 ps  3.1      73.6     54.8    25.1
-cfg\_        in  24    754 ps  4.6      80.7     31.9    5.6
-cfg\_        out 3     754 ps  10.9     80.5     72.8    35.6
+lk\_valid    in  1     754 ps  5.0      74.0     44.0    19.0
+lk\_conn\_id in  20    754 ps  4.6      74.9     16.2    8.1
+lk\_opcode   in  2     754 ps  5.4      70.5     37.1    16.6
+lk\_wdata    in  112   754 ps  2.0      64.4     20.0    4.7
+lk\_ready    out 1     660 ps  50.7     137.9    123.8   68.9
+rsp\_        out 135   754 ps  23.1     88.9     53.3    24.5
+dreq\_       in  1     660 ps  48.9     151.7    69.4    30.6
+dreq\_       out 97    660 ps  9.6      112.8    116.6   61.3
+dupd\_       in  1     660 ps  57.4     155.8    84.5    31.5
+dupd\_       out 77    660 ps  16.8     136.0    112.0   55.8
+dch\_        in  137   754 ps  4.3      77.8     26.9    8.0
+dch\_        out 1     754 ps  -10.7    71.9     88.8    43.8
+wb\_         in  1     754 ps  6.7      79.7     39.5    13.1
+wb\_         out 133   754 ps  4.7      76.6     59.5    26.7
+cfg\_        in  45    754 ps  3.2      77.5     22.2    7.1
+cfg\_        out 6     754 ps  13.5     82.9     70.0    33.1
 ============ === ===== ======= ======== ======== ======= =======
 
 The directory:
@@ -923,29 +919,29 @@ The directory:
 ======= === ===== ======= ======== ======== ======= =======
 Ports   Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ======= === ===== ======= ======== ======== ======= =======
-dreq\_  in  388   660 ps  57.2     160.2    36.1    7.2
-dreq\_  out 4     660 ps  65.3     154.2    72.3    31.4
-dupd\_  in  77    660 ps  30.1     135.4    24.7    9.2
-dupd\_  out 1     660 ps  88.5     167.0    96.2    47.1
-dch\_   in  4     754 ps  3.9      81.0     43.9    12.7
-dch\_   out 328   754 ps  1.6      71.8     65.8    29.3
-stg\_   in  16    754 ps  24.1     88.3     32.6    11.2
-stg\_   out 5     754 ps  27.5     90.0     77.1    38.1
-mreq\_  out 25    754 ps  26.2     88.9     76.8    36.3
-fbeat\_ in  5     754 ps  19.4     90.1     32.5    10.4
-cfg\_   in  27    754 ps  0.7      81.1     33.8    9.7
-cfg\_   out 2     754 ps  12.0     77.8     76.8    39.7
+dreq\_  in  388   660 ps  43.6     152.1    39.7    9.9
+dreq\_  out 4     660 ps  58.3     152.3    106.1   50.9
+dupd\_  in  77    660 ps  15.6     124.8    25.7    11.7
+dupd\_  out 1     660 ps  91.6     169.4    96.3    46.6
+dch\_   in  4     754 ps  7.7      82.5     34.1    11.8
+dch\_   out 328   754 ps  -2.7     64.3     62.9    29.0
+stg\_   in  16    754 ps  16.7     84.4     33.8    12.8
+stg\_   out 5     754 ps  23.0     88.7     71.5    33.9
+mreq\_  out 25    754 ps  21.6     88.2     68.6    32.4
+fbeat\_ in  5     754 ps  12.2     86.2     41.5    13.0
+cfg\_   in  27    754 ps  4.8      78.2     32.2    10.6
+cfg\_   out 2     754 ps  7.5      75.3     77.2    42.5
 ======= === ===== ======= ======== ======== ======= =======
 
-In shift mode every group's setup slack is at least 1,728 ps against the
+In shift mode every group's setup slack is at least 1,726 ps against the
 shift budget of 8,000 ps outside, and hold equals function mode's, since
-both modes count hold from 0 ps outside. The tightest groups are the
-bank's lookup data inputs (lk\_wdata, +1.9 ps at SS) and directory-channel
-inputs (dch\_, +1.8 ps at SS) and the directory's configuration inputs
-(cfg\_, +0.7 ps at SS), which the flow's setup repair leaves near its
-margin of 0 ps; at FF the bank's lookup data and configuration inputs keep
-the least hold (+5.6 ps), short of the 15 ps that the bank's hold repair
-aims at.
+both modes count hold from 0 ps outside. Apart from the two outputs above,
+the tightest groups are the bank's lookup data inputs (lk\_wdata, +2.0 ps
+at SS) and configuration inputs (cfg\_, +3.2 ps at SS) and the directory's
+configuration inputs (cfg\_, +4.8 ps at SS), which the flow's setup repair
+leaves near its margin of 0 ps; at FF the bank's lookup data inputs keep the
+least hold (+4.7 ps), short of the 15 ps that the bank's hold repair aims
+at.
 
 11 Power
 ========
