@@ -40,8 +40,10 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export PDN_TCL              = $(FLOW_DIR)/pdn_partition.tcl
-# M5 straps every 5.4 um (directory drop 0.23% at the first full pass)
-export PDN_M5_PITCH         = 5.4
+# M5 straps every 2.7 um, as in the bank. At 5.4 um the row that held two
+# leaf clock buffers and an SRAM clock buffer side by side read 0.586% on
+# VDD against 0.5%.
+export PDN_M5_PITCH         = 2.7
 
 # ============================================================================
 # Placement
