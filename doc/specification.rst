@@ -947,7 +947,8 @@ at.
 ========
 
 There is one supply pair, VDD and VSS. Partitions have M1 and M2 rails, M5
-and M6 straps, grids over their macros and supply pins on M6. The top adds M7
+straps every 2.7 um and M6 straps every 5.4 um, grids over their macros and
+supply pins on M6. The top adds M7
 straps and an M8 and M9 mesh fed from a bump array, which sign-off takes as the
 power sources.
 
@@ -978,10 +979,14 @@ current density J drops by J p² R / 8 at the middle. With J = 5.2 uA/um2
 
     p = sqrt(8 x 4.4 mV / (5.2 uA/um2 x 4.7 ohms)) = 38 um,
 
-so the bumps of each rail are to be placed at about 38 um. The first estimate
-of the outline, with straps covering 10% and 3.8 W/mm2, gave 45 um. No bump
-array has been placed yet, and the sign-off drop check at every level, which
-has not run, judges the pitch and the power behind it.
+so the bumps of each rail are placed at about 38 um. Each bump point stands on
+a crossing of an M9 and an M8 strap of its rail (``make bumps``), because a
+point between crossings sends its current along up to 10.8 um of one M9
+strap before it reaches a via array. Sign-off's drop check judges each
+partition, and the project's check (``make top-ir``) the top, with each
+partition's cells and SRAMs loaded where they stand, under the router's and
+OpenROAD's solvers (run record "Static drop of the top with the partitions
+loaded").
 
 12 Scan
 =======

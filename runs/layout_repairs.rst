@@ -121,7 +121,8 @@ Sign-off slack                 not run      hold -5.4 ps +43.2 ps,
                                             (shift, FF)  +1.95 ps
 Sign-off electrical            not run      2 slew       13 of 13
                                             misses
-Sign-off port skew             not run      47.8 ps      see below
+Sign-off clocks                not run      port skew    13 of 13
+                                            47.8 ps
 Flat clk skew                  81.4 ps      79.3 ps      70.0 ps
 ============================== ============ ============ ============
 
@@ -136,3 +137,21 @@ allow for the directory's own clock tree, and flat timing read hold
 were removed and the top routed again. ``make signoff`` builds each
 partition's routed views in a make call of its own before the top's layout,
 so it is not exposed to this.
+
+6 Directory grid
+================
+
+The ``make signoff`` of commit eef1d59 (bank SIGNOFF PASS, 27 passed) failed
+the directory on its drop check, and was stopped during the top's sign-off:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 456 s
+           fail drop/VDD: 0.58614 % (at most 0.5), 4.1 mV at clkbuf_leaf_63_clk (99.792, 75.33)
+
+The worst row holds two leaf clock buffers and an SRAM clock buffer side by
+side, between M5 straps 5.4 um apart. The directory now has M5 straps every
+2.7 um, as the bank has. Sign-off's checks of the directory laid out with
+them (``--only ir,slack,electrical,clocks,drc,routing``) passed: setup
++8.4 ps, hold +4.0 ps, and the drop within 0.5%. The flow's own report of
+that layout reads setup -5.9 ps at the dch outputs.
