@@ -700,6 +700,24 @@ if {[late_hold_misses]} {
   extract
   slow_inputs 300
 }
+# Setup misses that the route stages leave (the staging macros' reads into
+# bank 0, -17.9 ps at SS on the top of bf1d86d, through an INVx2 driving the
+# wire north over bank 1) are sized on their worst paths, hold keeping 3 ps,
+# in up to four rounds, each routed and extracted again, since the new
+# wires of a round read worse than its estimate (+1.0 ps estimated, -16.1 ps
+# extracted in the first round there)
+for {set round 0} {$round < 4} {incr round} {
+  read_mode_constraints func
+  if {![llength [setup_misses]]} break
+  remove_fillers
+  global_route -start_incremental
+  set before [placement_snapshot]
+  set ::eco_nets {}
+  size_on_misses 3 0
+  route_changes $before
+  extract
+}
+
 foreach mode {shift func} {
   read_mode_constraints $mode
   puts [format "After the ECO in %s mode: setup %.1f ps, hold %.1f ps" $mode \
