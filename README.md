@@ -14,33 +14,35 @@ instances of the stage bank (csc_bank), one directory (csc_dir) and the top
 
 ![Routed top level](doc/figures/csc_top_routed.png)
 
-The picture shows the routed top of commit 2754db6 (drawn by
-`scripts/layout_picture.py` at 420 pixels from the final DEF of the run
-below; filler, decap and tap cells, wires and straps left out): from north
-to south bank 0 and bank 1, the middle band with the directory, the two
-staging SRAMs on its east side and the top's own cells in blue (fill link
-and register logic west of the directory, memory link east), then bank 2
-and bank 3, mirrored. The die is 329.5 x 494.1 um (162,783 um2).
+The picture shows the routed top of commit eef1d59 (drawn by
+`scripts/layout_picture.py` at 420 pixels from its final DEF; filler, decap
+and tap cells, wires and straps left out): from north to south bank 0 and
+bank 1, the middle band with the directory, the staging SRAMs on its east
+side, the top's own cells in blue with the fenced register block beside the
+directory's west edge, then bank 2 and bank 3, mirrored. The die is
+333.774 x 500.580 um (167,081 um2).
 
-**Sign-off state at commit 2754db6.** One `make signoff THREADS=8` of that
-commit from a clean checkout into an empty build folder (run record
-`runs/make_signoff_2754db6.rst`, 5,718 s) ended `20 passed, 0 failed`. The
-stage bank (csc_bank) and the directory (csc_dir) are **SIGNOFF PASS**,
-26 checks passed each. The top (csc_top) is **SIGNOFF OPEN**, not signed
-off: 27 checks passed, and its drop check stays open as a `tool:` row of
-`signoff/pending`. That check feeds each hardened partition at one node in
-its middle and reads 10.64% on VDD and 13.30% on VSS against 2.5%; it was
-tried again in this run. The project's own drop check with the partitions
-loaded along their supply straps (`make top-ir`) stands in for it and
-passes: 1.50% on VDD and 1.97% on VSS, every partition's sum with its own
-drop at most 1.79% against 3%. Every level meets setup and hold at every
-corner and mode, the clock, electrical, DRC, LVS, equivalence, netlist
-simulation, mutant and coverage checks, and flat timing passes at SS and
-FF. Two functional items stay open in `signoff/pending`: the update
-latency with the owner writing one reader macro's lines every cycle
-(`update_latency_owner_stream`, 14 cycles against 11) and the count of
-detected ECC words in a long burst (`ecc_burst_count`, 64 of 96), whose
-fix was tried and not kept (last section of the run record).
+**Sign-off state at commit 4b32cea: not signed off.** One `make signoff
+THREADS=8` of commit bf1d86d from a clean checkout (run record
+`runs/layout_repairs.rst`, section 6, and the first lines of section 7 of
+that record) ended the stage bank (csc_bank) **SIGNOFF PASS** (27 passed)
+and the directory (csc_dir) **SIGNOFF PASS** (27 passed). Its flat timing
+failed at -17.8 ps of setup (the staging macros' reads into bank 0), and
+the run was stopped during the top's sign-off. Commit 0d56a7a adds setup
+sizing rounds to the top's routed ECO. On that layout, in a scratch checkout,
+sign-off's slack and electrical checks of the top passed (42 of 42 and 13 of
+13; setup +0.24 ps, hold +2.6 ps) and flat timing passed 10 of 10 (setup
++0.6 ps, hold +11.7 ps at SS and +3.0 ps at FF, clk skew 81.1 ps). The top's
+layout and whole sign-off at 4b32cea were started in the same clone and had
+not ended when this was written, so the top has no verdict on this RTL.
+The table below gives the figures of commit 2754db6, the last layout with a
+whole sign-off at every level, and does not describe the present RTL, whose
+repairs (held lookups, per-cycle ECC counts, the CONN_INVAL wait, the chained
+evict's word, the fill link's epoch check, the directory's update grant)
+change every level. The open items of `signoff/pending` are those of the
+present RTL: the top's drop check (`tool:` row), the update latency with the
+owner streaming one reader macro's lines, and the update behind a reader's
+chain replay (`update_latency_reader_chain`, 15 cycles against 11).
 
 ## Targets and results
 
