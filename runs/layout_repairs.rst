@@ -155,3 +155,27 @@ side, between M5 straps 5.4 um apart. The directory now has M5 straps every
 them (``--only ir,slack,electrical,clocks,drc,routing``) passed: setup
 +8.4 ps, hold +4.0 ps, and the drop within 0.5%. The flow's own report of
 that layout reads setup -5.9 ps at the dch outputs.
+
+7 make signoff of commit bf1d86d
+================================
+
+``make signoff THREADS=8`` of commit bf1d86d ran from a clean clone into an
+empty build folder from 11:01 UTC. Its steps up to the top's sign-off:
+
+::
+
+   === signoff-csc_bank: PASS in 1020 s
+   SIGNOFF PASS csc_dir: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   === flat-timing: FAIL in 15 s
+   FAIL  setup WNS at SS                              -17.8 ps  (>= 0.0)
+
+The layout, placed views, floorplan checks, layout metrics, scan shift,
+port slack, xcheck, reset crossing and views steps passed. The top's route
+stages left the staging macros' reads into bank 0 at -17.9 ps (an INVx2
+driving the wire north over bank 1). Commit 0d56a7a sizes the cells of such
+paths in the routed ECO, in up to four rounds: -16.1, -7.9, -0.2 and +0.5 ps
+extracted. On that layout in a scratch checkout sign-off's slack and
+electrical checks passed (setup +0.24 ps, hold +2.6 ps) and flat timing
+passed (setup +0.6 ps). The run was stopped during the top's sign-off, and
+the top's steps were started again in the same clone at commit 4b32cea;
+their result is not recorded here.
