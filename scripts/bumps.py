@@ -5,7 +5,8 @@
 # Usage: bumps.py TOP.def OUT.toml [--pitch UM]
 #
 # The bumps of each rail stand on a square lattice of the specification's
-# pitch, the VSS lattice shifted by half a pitch in both directions. Each
+# pitch, the VSS lattice shifted by half a pitch in both directions, which
+# runs on to half a pitch beyond each edge of the die. Each
 # lattice point moves to the nearest crossing of an M9 strap and an M8 strap
 # of its net, so that sign-off finds it on the net's wires and its solver
 # feeds the mesh at a via array. The output is a sign-off configuration file
@@ -77,24 +78,34 @@ def main():
             x, y = point
             return (x, round(min(rows, key=lambda row: abs(row - y)), 3))
 
+        # A point beyond a strap's end is taken along the strap to its end
         def on_strap(x, y):
             best = None
             for x0, y0, x1, y1 in boxes:
-                if y0 <= y <= y1:
-                    distance = abs((x0 + x1) / 2 - x)
+                along = min(max(y, y0), y1)
+                if abs(along - y) <= pitch / 2:
+                    distance = max(abs((x0 + x1) / 2 - x), abs(along - y))
                     if best is None or distance < best[0]:
-                        best = (distance, (x0 + x1) / 2)
+                        best = (distance, ((x0 + x1) / 2, along))
             if best is not None and best[0] <= pitch / 2:
-                return (round(best[1], 3), round(y, 3))
+                return (round(best[1][0], 3), round(best[1][1], 3))
             return None
 
+        # The lattice runs on to half a pitch beyond every edge of the die,
+        # so that each rail has a bump within about half a pitch of each
+        # edge, the VSS lattice included, whose shift would otherwise leave
+        # a whole pitch between the die's west and south edges and its
+        # first column and row
         shift = pitch / 2 * index
+        start = (pitch / 2 + shift) % pitch
+        if start > pitch / 2:
+            start -= pitch
         points = []
-        y = pitch / 2 + shift
-        while y < height:
-            x = pitch / 2 + shift
-            while x < width:
-                point = on_strap(x, y)
+        y = start
+        while y <= height + pitch / 2:
+            x = start
+            while x <= width + pitch / 2:
+                point = on_strap(min(max(x, 0.0), width), min(max(y, 0.0), height))
                 if point:
                     points.append(on_crossing(point))
                 x += pitch
