@@ -751,31 +751,32 @@ classes are held together by the window of every clk sink.
 Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank clock pins            at most 370 ps 230.4 to 248.2 ps
-clock pins                    csc_dir clock pin                             287.9 ps
-csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 183.2 to 219.4 ps
-                              fakeram_256x128                               175.8 to 228.1 ps
-                              fakeram_256x64                                203.8 to 212.7 ps
-csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 151.1 to 167.3 ps
-                              fakeram_256x128                               161.7 to 165.3 ps
-csc_top, clk port to sinks    flip-flops                     at most 560 ps 413.5 to 467.5 ps
-                              fakeram7_64x256                               432.8 to 435.1 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    406.3 to 476.3 ps
+Top, clk port to partition    csc_bank clock pins            at most 370 ps 220.0 to 241.2 ps
+clock pins                    csc_dir clock pin                             281.7 ps
+csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 184.8 to 219.5 ps
+                              fakeram_256x128                               177.5 to 228.2 ps
+                              fakeram_256x64                                205.4 to 212.9 ps
+csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 153.9 to 165.6 ps
+                              fakeram_256x128                               163.2 to 166.6 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 395.0 to 476.1 ps
+                              fakeram7_64x256                               454.6 to 456.0 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    395.0 to 476.1 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 422.8 to 427.6 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 395.0 to 399.5 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 476.3 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 427.6 ps
-against 714 ps. The window of all clk sinks is 70.0 ps against the
+Every clk sink lies at most 476.1 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 399.5 ps
+against 714 ps. The window of all 50,202 clk sinks is 81.1 ps against the
 specification's skew limit of 100 ps (make flat-timing, same layouts). The
-earliest and the latest sinks are SRAM clock pins inside a bank (406.3 and
-476.3 ps). The register block's fence (section 7.2) keeps the clk_reg sinks
-within 5 ps of each other. The bounds are upper bounds only, because a
-lower latency narrows the spread that the 5% derates give at hold, and the
-partitions' internal latency is not padded to a common value. The SRAM
+earliest and the latest sinks are top flip-flops: a hit counter of the
+register block (395.0 ps) and a valid flag of the directory-to-bank hop
+register (476.1 ps). The register block's fence (section 7.2) keeps the
+clk_reg sinks within 5 ps of each other. The bounds are upper bounds only,
+because a lower latency narrows the spread that the 5% derates give at hold,
+and the partitions' internal latency is not padded to a common value. The SRAM
 figures rest on the macros' typical timing view, their only one, and are
 estimates.
 
@@ -885,9 +886,9 @@ outputs of the request and update links share their group's budget.
 Two output groups read negative here: the bank's dch_ready (-10.7 ps, its
 flip-flop on a leaf 34 ps after the mean clock arrival, driving the 25 fF
 that the constraints give that output) and the directory's dch outputs
-(-2.7 ps). Sign-off's slack check, with its own extraction and reference
+(-5.9 ps). Sign-off's slack check, with its own extraction and reference
 register, passes both partitions on the same layouts (setup +3.4 ps at the
-bank and +5.1 ps at the directory), and the top and the flat run meet every
+bank and +8.4 ps at the directory), and the top and the flat run meet every
 path through these pins, so the inside share is missed only by this
 report's reading.
 
@@ -919,29 +920,29 @@ The directory:
 ======= === ===== ======= ======== ======== ======= =======
 Ports   Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ======= === ===== ======= ======== ======== ======= =======
-dreq\_  in  388   660 ps  43.6     152.1    39.7    9.9
-dreq\_  out 4     660 ps  58.3     152.3    106.1   50.9
-dupd\_  in  77    660 ps  15.6     124.8    25.7    11.7
-dupd\_  out 1     660 ps  91.6     169.4    96.3    46.6
-dch\_   in  4     754 ps  7.7      82.5     34.1    11.8
-dch\_   out 328   754 ps  -2.7     64.3     62.9    29.0
-stg\_   in  16    754 ps  16.7     84.4     33.8    12.8
-stg\_   out 5     754 ps  23.0     88.7     71.5    33.9
-mreq\_  out 25    754 ps  21.6     88.2     68.6    32.4
-fbeat\_ in  5     754 ps  12.2     86.2     41.5    13.0
-cfg\_   in  27    754 ps  4.8      78.2     32.2    10.6
-cfg\_   out 2     754 ps  7.5      75.3     77.2    42.5
+dreq\_  in  388   660 ps  25.6     136.6    29.2    6.9
+dreq\_  out 4     660 ps  46.9     147.6    104.7   55.3
+dupd\_  in  77    660 ps  5.0      118.2    21.4    12.7
+dupd\_  out 1     660 ps  80.6     165.9    105.1   50.0
+dch\_   in  4     754 ps  10.8     83.3     38.9    11.9
+dch\_   out 328   754 ps  -5.9     63.8     65.3    36.0
+stg\_   in  16    754 ps  19.1     87.0     32.5    11.6
+stg\_   out 5     754 ps  21.4     87.4     66.9    33.7
+mreq\_  out 25    754 ps  21.0     87.3     67.2    33.5
+fbeat\_ in  5     754 ps  11.5     86.3     33.9    10.8
+cfg\_   in  27    754 ps  7.9      78.2     21.4    4.5
+cfg\_   out 2     754 ps  8.1      77.1     82.3    44.6
 ======= === ===== ======= ======== ======== ======= =======
 
-In shift mode every group's setup slack is at least 1,726 ps against the
+In shift mode every group's setup slack is at least 1,722 ps against the
 shift budget of 8,000 ps outside, and hold equals function mode's, since
 both modes count hold from 0 ps outside. Apart from the two outputs above,
 the tightest groups are the bank's lookup data inputs (lk\_wdata, +2.0 ps
 at SS) and configuration inputs (cfg\_, +3.2 ps at SS) and the directory's
-configuration inputs (cfg\_, +4.8 ps at SS), which the flow's setup repair
-leaves near its margin of 0 ps; at FF the bank's lookup data inputs keep the
-least hold (+4.7 ps), short of the 15 ps that the bank's hold repair aims
-at.
+update inputs (dupd\_, +5.0 ps at SS), which the flow's setup repair leaves
+near its margin of 0 ps; at FF the directory's configuration inputs (+4.5 ps)
+and the bank's lookup data inputs (+4.7 ps) keep the least hold, short of the
+6 ps and 15 ps that the directory's and the bank's hold repair aim at.
 
 11 Power
 ========
@@ -979,10 +980,14 @@ current density J drops by J p² R / 8 at the middle. With J = 5.2 uA/um2
 
     p = sqrt(8 x 4.4 mV / (5.2 uA/um2 x 4.7 ohms)) = 38 um,
 
-so the bumps of each rail are placed at about 38 um. Each bump point stands on
-a crossing of an M9 and an M8 strap of its rail (``make bumps``), because a
-point between crossings sends its current along up to 10.8 um of one M9
-strap before it reaches a via array. Sign-off's drop check judges each
+so the bumps of each rail are placed at about 38 um. The VSS lattice is
+shifted by half a pitch in both directions, and both lattices run on to half a
+pitch beyond each edge of the die, so that each rail has a column or row of
+bumps within about half a pitch of every edge: 121 VDD and 140 VSS points on
+the outline of section 7. Each bump point stands on a crossing of an M9 and an
+M8 strap of its rail (``make bumps``), because a point between crossings
+sends its current along up to 10.8 um of one M9 strap before it reaches a via
+array. Sign-off's drop check judges each
 partition, and the project's check (``make top-ir``) the top, with each
 partition's cells and SRAMs loaded where they stand, under the router's and
 OpenROAD's solvers (run record "Static drop of the top with the partitions
@@ -1202,7 +1207,7 @@ recorded in the design review table and in the run records.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit COMMIT, the last change to ``rtl/`` before the
+The RTL is frozen at commit 4867a78, the last change to ``rtl/`` before the
 layout. Every level of the stacked floorplan is laid out from this RTL. Any
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit message. The outline that the floorplan
