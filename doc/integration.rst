@@ -175,9 +175,9 @@ figures of the views are listed below.
 
 The chip's clock must therefore reach pin clk earlier, by the mean arrival of
 each corner, than at the chip's registers that exchange data with the block.
-Flat timing puts every clk sink of the block at 406.3 to 476.3 ps at SS,
+Flat timing puts every clk sink of the block at 395.0 to 476.1 ps at SS,
 against the specification's limit of 595 ps, and every clk_reg sink at most
-427.6 ps against 714 ps (specification, section 9.2). A chip
+399.5 ps against 714 ps (specification, section 9.2). A chip
 register clocked at a time t after the mean arrival takes t out of the
 outside budget of an input and adds it to that of an output.
 
@@ -249,20 +249,20 @@ function mode test_mode and scan_en must be 0.
 
 The chains are built of SDFH cells, whose QN output inverts, so a chain of
 odd length delivers its bits inverted. The chains of the final netlists are
-listed below, as the scan shift step of release 1.0's ``make signoff``
+listed below, as the scan shift step of the ``make signoff`` of 03b0df8
 (``make scan-shift`` on the routed netlists, which the netlists in
 ``build/views`` equal byte for byte) flushed them with 0 wrong bits.
 
 =========== ======================== =============== ==================
 Chains      Level                    Flip-flops      At scan_out
 =========== ======================== =============== ==================
-0, 1        csc_top                  2,896 and 2,897 as sent, inverted
-2b, 2b+1    u_bank b (b = 0 to 3)    4,832 and 4,832 as sent, as sent
-10, 11      u_dir                    1,976 and 1,976 as sent, as sent
+0, 1        csc_top                  2,904 and 2,905 as sent, inverted
+2b, 2b+1    u_bank b (b = 0 to 3)    5,051 and 5,051 inverted, inverted
+10, 11      u_dir                    1,978 and 1,978 as sent, as sent
 =========== ======================== =============== ==================
 
-A pattern of the longest chain therefore takes 4,832 shift cycles, or
-48.3 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
+A pattern of the longest chain therefore takes 5,051 shift cycles, or
+50.5 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
 scan twin and are in no chain.
 
 8 Power
@@ -292,9 +292,10 @@ parasitics.
 The static drop limit is 3% per rail for the whole hierarchy. It is shared as
 0.5% inside each partition and 2.5% at the top (17.5 mV at 0.7 V), counted
 from the bump points held at the supply voltage. The block's figures assume
-119 bump points on VDD and 100 on VSS. Each rail's points start from a
-38 um lattice, the VSS lattice shifted by half a pitch, with a point within
-half a pitch of every die corner. Each point is moved to the nearest crossing
+121 bump points on VDD and 140 on VSS. Each rail's points start from a
+38 um lattice, the VSS lattice shifted by half a pitch, which runs on to
+half a pitch beyond each edge of the die, with a point within half a pitch
+of every die corner. Each point is moved to the nearest crossing
 of an M9 strap and an M8 strap of its rail, so that it feeds the mesh at a
 via array, and is fed as a 1.6 um square (``make bumps`` writes them into
 ``signoff/csc_top.bumps.toml``). The chip must feed every one of these
@@ -328,10 +329,10 @@ instance's figures.
 8.3 Power
 ---------
 
-Sign-off's power check of the top reads 354 mW per instance on its
-workload at 943 ps and TT, with each bank at 72.14 mW and the directory at
-30.19 mW from their own runs (whole sign-off of each level in release 1.0's
-make signoff). The SRAMs are counted at the estimates of the specification,
+Sign-off's power check of the top reads 355.65 mW per instance on its
+workload at 943 ps and TT, with each bank at 72.80 mW and the directory at
+30.15 mW from their own runs (whole sign-off of each level in the make
+signoff of commit 03b0df8). The SRAMs are counted at the estimates of the specification,
 section 11, listed below, in place of what their views give.
 
 ================= ======= ============== ============
@@ -354,24 +355,30 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 =============
 
 The items below are open. The last ``make signoff`` from a clean checkout,
-of commit 2754db6, is recorded in the run record "make signoff of commit
-2754db6 from a clean checkout". The stage bank and the directory are
-SIGNOFF PASS there; the top is SIGNOFF OPEN on its drop check alone.
-``signoff/pending`` lists each item with its cause and attempts.
+of commit 03b0df8, and the make signoff after the bump change of commit
+228254c are recorded in the run record "make signoff of commit 03b0df8 from
+a clean checkout". The stage bank and the directory are SIGNOFF PASS there;
+the top is SIGNOFF OPEN on its drop check alone. ``signoff/pending`` lists
+each item with its cause and attempts.
 
 ===================== ============================================ ===================================
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
-Top drop, sign-off    10.64% (VDD) and 13.30% (VSS) against 2.5%,  whole sign-off of the top in that
-                      with each partition fed at one point (a      run
+Top drop, sign-off    8.57% (VDD) and 7.64% (VSS) against 2.5%,    whole sign-off of the top in the
+                      with each partition fed at one node (a       make signoff of 03b0df8
                       ``tool:`` row); the project's check of
                       section 8.2, under both solvers, stands in
-Update latency        14 cycles against 11 with the owner writing  a testbench copy outside the
-                      16 lines of one reader macro every cycle     repository (commit 2b440bd)
+Update latency        up to 12 cycles against 11 with the owner    seed sweep on the RTL of 4867a78
+                      streaming 16 lines of one reader macro       (``signoff/pending``)
+                      (``update_latency_owner_stream``)
+Update latency        15 cycles against 11 for an update behind    testbench of e3b60a1,
+                      another reader's chain replay                ``+test=miss_chain
+                      (``update_latency_reader_chain``)            +update_behind_chain``
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
-Directory clock slew  59.8 ps at TT against 60 ps, 0.2 ps inside   whole sign-off of the directory in
-                      the limit                                    that run
+Top setup margin      +0.24 ps at SS (a staging macro's read into  whole sign-off of the top in the
+                      bank 0), which rests on the macro's typical  make signoff of 03b0df8
+                      view
 ===================== ============================================ ===================================
 
 Appendix A Pin order

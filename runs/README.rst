@@ -208,6 +208,25 @@ f2b556a  all       flat timing    +24.6        0             +6.0               
                    whole run)                                (s/o)
 2754db6  all       flat timing    +31.5        0             +3.1                                make_signoff_2754db6.rst
                                                              at FF
+03b0df8  csc_bank  GDS (repaired  +3.4 (s/o)   0 (s/o)       +4.8             0     8,503.8      make_signoff_03b0df8.rst
+                   RTL, whole     -10.7 (flow)  -10.7 (flow) at FF
+                   run)                                      (s/o)
+03b0df8  csc_dir   GDS (repaired  +8.4 (s/o)   0 (s/o)       +4.0             0     3,004.2      make_signoff_03b0df8.rst
+                   RTL, whole     -5.9 (flow)  -5.9 (flow)   at FF
+                   run)                                      (s/o)
+03b0df8  csc_top   GDS (repaired  +0.24 (s/o)  0 (s/o)       +2.6             0     4,918.1      make_signoff_03b0df8.rst
+                   RTL, whole     +0.5 (flow)  0 (flow)      shift,
+                   run)                                      FF
+                                                             (s/o)
+03b0df8  all       flat timing    +0.6         0             +3.0                                make_signoff_03b0df8.rst
+                                                             at FF
+03b0df8  csc_top   static drop    VSS 3.01%,                                                     top_ir.rst,
+                   with loads     VDD 1.99%                                                      section 4
+                   where the      (router)
+                   cells stand
+228254c  csc_top   static drop    VSS 2.08%,                                                     top_ir.rst,
+                   (bumps along   VDD 1.99%                                                      section 4
+                   every edge)    (router)
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -257,4 +276,8 @@ make_signoff_2754db6   make signoff of commit 2754db6 from a clean
 .rst                   checkout: every check passes, the top open only on
                        its drop check's tool row; the per-cycle ECC count
                        attempt that was not kept
+make_signoff_03b0df8   make signoff of commit 03b0df8 from a clean
+.rst                   checkout, the repaired RTL: bank and directory
+                       SIGNOFF PASS, the top open on its drop check's tool
+                       row; the make signoff after the bump change
 ====================== ======================================================

@@ -81,7 +81,7 @@ clk_reg sinks then came at 412.4 to 416.8 ps at SS, and flat skew read
 81.4 ps.
 
 4 Hold buffers and far clock sinks of the lookup ports
-=====================================================
+======================================================
 
 The same layout with the fence read setup -77.3 ps at SS into bank 1, and
 max slew up to 560.8 ps against 320 ps on six of bank 1's lk_wdata pins:
@@ -177,5 +177,7 @@ paths in the routed ECO, in up to four rounds: -16.1, -7.9, -0.2 and +0.5 ps
 extracted. On that layout in a scratch checkout sign-off's slack and
 electrical checks passed (setup +0.24 ps, hold +2.6 ps) and flat timing
 passed (setup +0.6 ps). The run was stopped during the top's sign-off, and
-the top's steps were started again in the same clone at commit 4b32cea;
-their result is not recorded here.
+the top's steps started again in the same clone at commit 4b32cea did not
+end before that build folder was lost. The make signoff of commit 03b0df8
+(run record "make signoff of commit 03b0df8 from a clean checkout") laid
+out and signed off every level of the same RTL and flow.

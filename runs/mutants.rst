@@ -648,3 +648,65 @@ reader mask), and in the control draw 95, 97, 100 and 107; mutant 5 was set
 aside by sign-off (an SRAM's enable stuck at 1 while idle). No survivor of
 this draw was traced further. Coverage in the same runs: bank 1,032 of
 1,037 lines and 321 of 325 branches, directory 617 of 635 and 242 of 251.
+
+12 The make signoff of commit 03b0df8
+=====================================
+
+The whole sign-off of each level in the ``make signoff`` of commit 03b0df8
+(run record ``runs/make_signoff_03b0df8.rst``, section 1; RTL of commit
+4867a78, testbench of commit e3b60a1) gave:
+
+========== ========= =============== ====== ======
+Level      Draw      Caught          Bar    Result
+========== ========= =============== ====== ======
+csc_bank   all       28 of 30        85%    met
+csc_bank   control   19 of 20        70%    met
+csc_dir    all       27 of 30        85%    met
+csc_dir    control   15 of 20        70%    met
+csc_top    all       29 of 30        85%    met
+csc_top    control   14 of 20        70%    met
+========== ========= =============== ====== ======
+
+The survivors, as sign-off names them, are listed below. None of them was
+traced further or given a new case in this session: each is an open item of
+the testbench, not a reason to change the design.
+
+========== ====== ============================================================
+Level      Mutant Place
+========== ====== ============================================================
+csc_bank   7      rtl/csc_bank.sv:1378, a drain pick's index compare stuck at 1
+csc_bank   21     rtl/csc_bank.sv:1361, bit 0 of a write buffer entry's set
+                  stuck at 0 in the buffer's change compare
+csc_bank   100    rtl/csc_bank.sv:1425, '!drain_a_valid[w]' stuck at 0 in the
+                  drain's data select
+csc_dir    12     rtl/csc_dir_engine.sv:845, CONN_INVAL of a way without
+                  presence ('conn_presence == 0' stuck at 0)
+csc_dir    20     rtl/csc_dir_engine.sv:921, bit 17 of a way's pending word
+                  stuck at 1
+csc_dir    31     rtl/csc_dir_tracker.sv:182, bit 0 of an entry's reader mask
+                  stuck at 0 in its targets
+csc_dir    94     rtl/csc_dir_engine.sv:539, a way's fill match stuck at 0
+csc_dir    95     rtl/csc_dir_tracker.sv:241, add_bank stuck at 1
+csc_dir    97     rtl/csc_dir_tracker.sv:223, the free-index compare of the
+                  tracker's allocation
+csc_dir    100    rtl/csc_dir_tracker.sv:253, the newer mark of entry 9
+csc_dir    107    rtl/csc_dir_engine.sv:383, the round-robin pointer of other
+                  work
+csc_top    21     rtl/csc_bank_dirty.sv:43, bank 2's held dirty flag stuck at 0
+csc_top    91     rtl/csc_bank.sv:761, bank 2's victim choice ignoring reserved
+                  and protected ways
+csc_top    96     rtl/csc_bank.sv:761, bank 3's victim rotation bit 0 inverted
+csc_top    98     rtl/csc_dir_tracker.sv:241, the tracker's bank-index compare
+                  for bank 2 inverted
+csc_top    102    rtl/csc_dir_tracker.sv:223, allocation of every free tracker
+                  entry at once
+csc_top    105    rtl/csc_bank.sv:1121, bank 3's update take condition inverted
+csc_top    109    rtl/csc_bank.sv:1515, bank 2's read-modify-write issue
+                  ignoring the buffer's room
+========== ====== ============================================================
+
+The bank's mutant 7 (a drain pick) and the directory's mutants 12
+(CONN_INVAL of a connection without presence) and 20 (bit 17 of a way's
+pending word) sit where survivors of section 11 sat. Coverage in the same runs: bank 1,118 of
+1,123 lines and 349 of 354 branches, directory 622 of 640 and 244 of 254,
+top 2,318 of 2,343 and 787 of 804.

@@ -151,8 +151,8 @@ A bumps file was made with the change that this points to: each lattice
 point moves onto the nearest crossing of its M9 strap with an M8 strap of
 its rail, by at most 10.8 um in y. That gives 117 VDD points (two at the
 north edge merge) and 100 VSS points, and leaves the grid as it is. It was
-tried with ``TOP_IR_BUMPS`` on the same layout and inputs, and it is not
-committed. The figures are listed below.
+tried with ``TOP_IR_BUMPS`` on the same layout and inputs, and then taken
+into ``scripts/bumps.py`` (commit ce55ff3). The figures are listed below.
 
 ========================== ================== ==================
 Figure                     Bumps as committed Bumps on crossings
@@ -169,16 +169,65 @@ With the bumps on crossings, the worst VDD point lies at bank 2's SRAM
 column (43.18, 125.19) under both solvers. The worst VSS point lies at
 u_staging_low under the router and at bank 0's SRAM column under OpenROAD.
 
-4 Sign-off's point loads
+4 The layout of the make signoff of 03b0df8
+===========================================
+
+``make signoff THREADS=8`` of commit 03b0df8 from a clean checkout (run
+record ``runs/make_signoff_03b0df8.rst``) ran ``make top-ir top-ir-bad`` on
+its routed top, with the power runs and figures of that run's whole sign-off
+of every level (bank 72.80 mW and 2.20 mV of its own drop, directory
+30.15 mW and 1.40 mV). The bumps were those of the outline of section 7 of
+the specification on crossings, 119 VDD and 100 VSS points. VDD met 2.5%
+under both solvers (1.99% and 1.98%), and VSS did not: 21.06 mV (3.01%)
+under the router and 21.01 mV (3.00%) under OpenROAD, at bank 2's loads at
+(18.009, 123.435), and every bank's sum with its own drop was 3.11% to
+3.32% against 3%. The two solvers now agree to within 0.1 mV at every
+partition.
+
+The VSS lattice is shifted by half a pitch in both directions, and each
+lattice point stood inside the die, so its first column stood at x = 38 um
+and moved to the VSS M9 strap at 46.787 um, while the banks' SRAM columns
+begin at x = 18 um and their VSS pins at 18.009 um. The VDD lattice's first
+column stood at 19 um and moved to 27.787 um. The VSS loads along the west
+side were therefore fed from 29 um away, the VDD loads from 10 um.
+
+Commit 228254c lets both lattices run on to half a pitch beyond each edge
+of the die, each point beyond an edge taken to the edge and then to the
+nearest crossing of its rail. VSS then has a column at 3.587 um and at
+327.587 um and a row at 6.08 um and at 481.28 um: 140 VSS points, and
+121 VDD points (two more along the north edge). The layout is unchanged.
+On the same layout and inputs (``TOP_IR_BUMPS`` pointing at the new file,
+``FLOW_THREADS=8``, 148 s) the check passed under both solvers:
+
+========================== ================ ================
+Figure                     Router           OpenROAD
+========================== ================ ================
+VDD worst                  13.95 mV (1.99%) 13.89 mV (1.98%)
+                           u_bank3 loads    u_bank3 loads
+                           (62.751, 66.243) (62.751, 66.243)
+VSS worst                  14.54 mV (2.08%) 13.11 mV (1.87%)
+                           u_staging_low    u_bank0 loads
+                           (300.665,        (27.951, 444.789)
+                           273.504)
+Largest sum with a         16.15 mV (2.31%) 16.09 mV (2.30%)
+partition's own drop       u_bank3, VDD     u_bank3, VDD
+========================== ================ ================
+
+The make signoff of the commits that follow runs the check with these
+bumps (run record ``runs/make_signoff_03b0df8.rst``, section 2).
+
+5 Sign-off's point loads
 ========================
 
 With one load a strap at the strap's middle (``TOP_IR_LOAD_PITCH=1000``),
 the check puts each partition's power at its middle column, as sign-off
-does. On the same layout it read 10.37% on VDD and 11.97% on VSS under the
-router and 13.33% and 15.20% under OpenROAD, worst at the banks' middle
-column. Sign-off itself was not run on this layout.
+does. On the layout of section 2 it read 10.37% on VDD and 11.97% on VSS
+under the router and 13.33% and 15.20% under OpenROAD, worst at the banks'
+middle column. Sign-off itself was not run on that layout. On the layout of
+section 4, with the bumps of commit ce55ff3, sign-off read 8.570% on VDD and
+7.638% on VSS at the middle of u_bank0 (162.18, 450.573).
 
-5 Bad inputs
+6 Bad inputs
 ============
 
 ``make top-ir-bad`` runs the check with only one bump point a rail
@@ -201,12 +250,12 @@ TOP_IR_FIGURES and without the partitions' whole sign-off, ``make top-ir``
 stopped with exit 2 (``build/signoff/csc_bank/report.json: no sign-off report
 of csc_bank``).
 
-6 Not modelled
+7 Not modelled
 ==============
 
 - The partitions' own grids, between their pins and their cells, are not
-  solved here. Their drops come from the partitions' own sign-off, and in
-  the run above from that of commit 2754db6.
+  solved here. Their drops come from the partitions' own sign-off (in the
+  run of section 2 from that of commit 2754db6).
 - A cell's current is taken to the nearest point of the pin straps, so the
   spreading through the partition's M5 straps is left out.
 - The drop is read at instance pins, not at every node of the grid.
