@@ -221,11 +221,11 @@ f2b556a  all       flat timing    +24.6        0             +6.0               
 03b0df8  all       flat timing    +0.6         0             +3.0                                make_signoff_03b0df8.rst
                                                              at FF
 03b0df8  csc_top   static drop    VSS 3.01%,                                                     top_ir.rst,
-                   with loads     VDD 1.99%                                                      section 4
+                   with loads     VDD 2.08%                                                      section 4
                    where the      (router)
                    cells stand
 228254c  csc_top   static drop    VSS 2.08%,                                                     top_ir.rst,
-                   (bumps along   VDD 1.99%                                                      section 4
+                   (bumps along   VDD 2.08%                                                      section 4
                    every edge)    (router)
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 

@@ -178,7 +178,8 @@ its routed top, with the power runs and figures of that run's whole sign-off
 of every level (bank 72.80 mW and 2.20 mV of its own drop, directory
 30.15 mW and 1.40 mV). The bumps were those of the outline of section 7 of
 the specification on crossings, 119 VDD and 100 VSS points. VDD met 2.5%
-under both solvers (1.99% and 1.98%), and VSS did not: 21.06 mV (3.01%)
+under both solvers (2.08% under the router at the staging macro
+u_staging_low, 1.98% under OpenROAD at bank 3's loads), and VSS did not: 21.06 mV (3.01%)
 under the router and 21.01 mV (3.00%) under OpenROAD, at bank 2's loads at
 (18.009, 123.435), and every bank's sum with its own drop was 3.11% to
 3.32% against 3%. The two solvers now agree to within 0.1 mV at every
@@ -202,9 +203,10 @@ On the same layout and inputs (``TOP_IR_BUMPS`` pointing at the new file,
 ========================== ================ ================
 Figure                     Router           OpenROAD
 ========================== ================ ================
-VDD worst                  13.95 mV (1.99%) 13.89 mV (1.98%)
-                           u_bank3 loads    u_bank3 loads
-                           (62.751, 66.243) (62.751, 66.243)
+VDD worst                  14.56 mV (2.08%) 13.89 mV (1.98%)
+                           u_staging_low    u_bank3 loads
+                           (300.665,        (62.751, 66.243)
+                           273.888)
 VSS worst                  14.54 mV (2.08%) 13.11 mV (1.87%)
                            u_staging_low    u_bank0 loads
                            (300.665,        (27.951, 444.789)
@@ -213,8 +215,11 @@ Largest sum with a         16.15 mV (2.31%) 16.09 mV (2.30%)
 partition's own drop       u_bank3, VDD     u_bank3, VDD
 ========================== ================ ================
 
-The make signoff of the commits that follow runs the check with these
-bumps (run record ``runs/make_signoff_03b0df8.rst``, section 2).
+The make signoff of commit 6c626c5 ran the check with these bumps in the
+same clone and on the same layouts (run record
+``runs/make_signoff_03b0df8.rst``, section 2), and read the same figures
+under both solvers; its one-bump copy and its missing OpenROAD solution
+failed as they must.
 
 5 Sign-off's point loads
 ========================
@@ -225,7 +230,9 @@ does. On the layout of section 2 it read 10.37% on VDD and 11.97% on VSS
 under the router and 13.33% and 15.20% under OpenROAD, worst at the banks'
 middle column. Sign-off itself was not run on that layout. On the layout of
 section 4, with the bumps of commit ce55ff3, sign-off read 8.570% on VDD and
-7.638% on VSS at the middle of u_bank0 (162.18, 450.573).
+7.638% on VSS at the middle of u_bank0 (162.18, 450.573), and with those of
+commit 228254c 8.569% on VDD there and 6.887% on VSS at the middle of
+u_bank2 (162.18, 145.035), in the make signoff of commit 6c626c5.
 
 6 Bad inputs
 ============
