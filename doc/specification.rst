@@ -1129,8 +1129,9 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of the run on commit 103fe0c (RTL of commit
-2b440bd, MISS_ENTRIES = 4).
+measured values are those of sign-off's bench check at every level in the
+make signoff of commit 6c626c5 (RTL of commit 4867a78, testbench of commit
+e3b60a1, MISS_ENTRIES = 4).
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
@@ -1181,10 +1182,11 @@ The DMA engine refuses a fill request that names a staging entry at or above
 TRACKER_ENTRIES.
 
 All twelve listed runs pass with MISS_ENTRIES at 4 in sign-off's bench check
-(``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants``) at
-csc_top on the testbench of commit f2b6792, at csc_bank on that of commit
-0ec0f67 and at csc_dir on that of commit 5d0c75f. The workload measures
-lookups_per_cycle at 0.667 there, below its limit.
+of every level in that make signoff, and in its netlist simulation of each
+level's synthesized and final netlists from three random starts and all
+ones. The workload also measures the hit rate of a reader whose misses wait
+for held beats: 1.000 lookups per cycle with 0, 1, 2 and 3 misses
+outstanding.
 
 14.3 Sign-off and the project's checks
 --------------------------------------
