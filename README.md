@@ -115,7 +115,8 @@ On commit 6024473, `.ci/run` on a clean clone with an empty HOME took
 0 failed`, within the aim of 20 minutes; the source checks, mostly the
 mutant and coverage runs, take most of it. On commit 6c626c5 the same run,
 at the lowest priority beside a running sign-off on eight threads, took
-1,576 s and ended `17 passed, 0 failed`.
+1,576 s and ended `17 passed, 0 failed`; on commit ff3f4e7, on an otherwise
+idle machine, it took 1,056 s (17.6 minutes) and ended `17 passed, 0 failed`.
 
 The layout steps of `make ci` run on four threads (`CI_FLOW_THREADS`) instead
 of the default six, so the bank that it places is not the one that
