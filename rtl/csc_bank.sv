@@ -337,12 +337,17 @@ module csc_bank
   logic [WAY_W-1:0]      rotate_next;
 
   // Inbound messages
-  logic                  dch_head_valid;
-  logic [1:0]            dch_head_type;
-  logic [CONN_W-1:0]     dch_head_conn;
-  logic [WAY_W-1:0]      dch_head_way;
-  logic [CTX_W-1:0]      dch_head_data;
-  logic                  dch_pop;
+  logic                  msg_head_valid;
+  logic [1:0]            msg_head_type;
+  logic [CONN_W-1:0]     msg_head_conn;
+  logic [CTX_W-1:0]      msg_head_data;
+  logic                  msg_pop;
+  logic                  upd_head_valid;
+  logic [CONN_W-1:0]     upd_head_conn;
+  logic [WAY_W-1:0]      upd_head_way;
+  logic [WORD_W-1:0]     upd_head_word;
+  logic                  upd_head_flag;
+  logic                  upd_pop;
 
   // Outbound requests
   logic                  out_push;
@@ -518,12 +523,17 @@ module csc_bank
     .dch_way     (dch_way),
     .dch_data    (dch_data),
     .dch_ready   (dch_ready),
-    .head_valid  (dch_head_valid),
-    .head_type   (dch_head_type),
-    .head_conn   (dch_head_conn),
-    .head_way    (dch_head_way),
-    .head_data   (dch_head_data),
-    .pop         (dch_pop)
+    .msg_valid   (msg_head_valid),
+    .msg_type    (msg_head_type),
+    .msg_conn    (msg_head_conn),
+    .msg_data    (msg_head_data),
+    .msg_pop     (msg_pop),
+    .upd_valid   (upd_head_valid),
+    .upd_conn    (upd_head_conn),
+    .upd_way     (upd_head_way),
+    .upd_word    (upd_head_word),
+    .upd_flag    (upd_head_flag),
+    .upd_pop     (upd_pop)
   );
 
   csc_bank_outq u_outq (
@@ -1062,11 +1072,11 @@ module csc_bank
   logic [WAY_W-1:0]      upd_late_way;
   logic [WORD_W-1:0]     upd_late_word;
 
-  assign upd_active = init_done && dch_head_valid && (dch_head_type == DCH_UPD);
-  assign upd_set    = dch_head_conn[INDEX_W-1:0];
-  assign upd_way    = dch_head_way;
-  assign upd_word   = dch_head_data[CTX_W-1:WORD_W];
-  assign upd_flag   = dch_head_data[0];
+  assign upd_active = init_done && upd_head_valid;
+  assign upd_set    = upd_head_conn[INDEX_W-1:0];
+  assign upd_way    = upd_head_way;
+  assign upd_word   = upd_head_word;
+  assign upd_flag   = upd_head_flag;
 
   // A flagged word waits in the miss entry, and so does any word once the
   // connection's FILL has left the queue; a reserved way's victim is gone
@@ -1081,7 +1091,7 @@ module csc_bank
           ((entry_state[e] == ENTRY_WAIT_WAY) || (entry_state[e] == ENTRY_WAIT_FILL) ||
            (entry_state[e] == ENTRY_FILLING))) begin
         if ((upd_flag || (entry_state[e] == ENTRY_FILLING)) &&
-            (entry_conn[e] == dch_head_conn)) begin
+            (entry_conn[e] == upd_head_conn)) begin
           upd_waiting = 1'b1;
           upd_entry   = MISS_W'(e);
         end
@@ -1121,6 +1131,7 @@ module csc_bank
                      (upd_waiting || upd_reserved || upd_in_buffer || upd_pend_match ||
                       upd_pend_free);
   assign upd_patch = upd_take && !upd_waiting && !upd_reserved;
+  assign upd_pop   = upd_take;
 
   // Patch of an operation that carries the same set and way
   function automatic logic upd_hits(input logic valid, input logic carries,
@@ -1823,7 +1834,7 @@ module csc_bank
         retry_index = MISS_W'(e);
       end
       if (entry_valid[e] && entry_head[e] && (entry_state[e] == ENTRY_WAIT_FILL) &&
-          (entry_conn[e] == dch_head_conn)) begin
+          (entry_conn[e] == msg_head_conn)) begin
         fill_found = 1'b1;
         fill_index = MISS_W'(e);
       end
@@ -1835,7 +1846,7 @@ module csc_bank
     end
   end
 
-  assign message_ready = !job_active && dch_head_valid && (dch_head_type != DCH_UPD);
+  assign message_ready = !job_active && msg_head_valid;
 
   // Next slot: an empty one after a tag write, replays and messages first.
   // No lookup enters while a chain is replayed, since a lookup that reached
@@ -1863,7 +1874,7 @@ module csc_bank
     internal_next           = '0;
     internal_next.kind      = KIND_LOOKUP;
     internal_next.from_port = 1'b0;
-    dch_pop                 = 1'b0;
+    msg_pop                 = 1'b0;
     if (take_internal) begin
       if (replay_ready) begin
         internal_next.valid  = 1'b1;
@@ -1886,11 +1897,11 @@ module csc_bank
         internal_next.conn   = hold_conn[0];
         internal_next.wdata  = hold_wdata[0];
       end else begin
-        dch_pop              = 1'b1;
-        internal_next.conn   = dch_head_conn;
-        internal_next.wdata  = dch_head_data;
+        msg_pop              = 1'b1;
+        internal_next.conn   = msg_head_conn;
+        internal_next.wdata  = msg_head_data;
         internal_next.entry  = fill_index;
-        case (dch_head_type)
+        case (msg_head_type)
           DCH_FILL: begin
             internal_next.valid = fill_found;
             internal_next.kind  = KIND_FILL;
@@ -1905,9 +1916,6 @@ module csc_bank
           end
         endcase
       end
-    end
-    if (upd_take) begin
-      dch_pop = 1'b1;
     end
   end
 
@@ -2108,7 +2116,7 @@ module csc_bank
         end
       end else if (retry_ready) begin
         entry_retry_next[retry_index] = 1'b0;
-      end else if (!reentry_ready && (dch_head_type == DCH_FILL) && fill_found) begin
+      end else if (!reentry_ready && (msg_head_type == DCH_FILL) && fill_found) begin
         entry_state_next[fill_index] = ENTRY_FILLING;
         job_active_next              = 1'b1;
         job_next_next                = fill_index;
@@ -2154,10 +2162,10 @@ module csc_bank
     end
     job_next <= job_next_next;
     if (take_internal && !replay_ready && !retry_ready && !reentry_ready &&
-        (dch_head_type == DCH_FILL)) begin
-      job_set  <= dch_head_conn[INDEX_W-1:0];
+        (msg_head_type == DCH_FILL)) begin
+      job_set  <= msg_head_conn[INDEX_W-1:0];
       job_way  <= entry_way[fill_index];
-      job_conn <= dch_head_conn;
+      job_conn <= msg_head_conn;
     end
     // the head's newest word is taken when its fill passes L2, then each
     // newer chained word of the owner while the chain is replayed
