@@ -63,7 +63,9 @@
    "+test=core_reset",
    "+test=core_reset +bank_update_pressure",
    "+test=reg_reset",
-   "+test=regmap"
+   "+test=regmap",
+   "+test=miss_chain +update_behind_chain",
+   "+test=miss_chain +update_behind_fill"
   ]
  },
  "spec": "doc/specification.rst",

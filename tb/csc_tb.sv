@@ -1859,10 +1859,16 @@ module csc_tb;
     beat_delay_min = 20;
     beat_delay_max = 200;
 
-    // the replay case alone, a listed miss of the bank
+    // update order cases alone
     if ($test$plusargs("update_behind_chain")) begin
       $display("miss_chain +update_behind_chain: updates behind a chain replay alone, the other miss_chain cases not run");
       update_behind_chain_replay();
+      check_counters("miss_chain");
+      return;
+    end
+    if ($test$plusargs("update_behind_fill")) begin
+      $display("miss_chain +update_behind_fill: updates behind their own FILL alone, the other miss_chain cases not run");
+      update_behind_fill();
       check_counters("miss_chain");
       return;
     end
@@ -1971,9 +1977,9 @@ module csc_tb;
   // beat each round, while reader 3 reads the ninth in every cycle. Every
   // reader lookup 10 or more cycles after an owner write must return it,
   // which holds the update to 11 cycles from the owner's pin. The eight
-  // updates that reader 2 takes wait for its replay and hold back the
-  // ninth behind them, which overruns that limit (a listed miss), so only
-  // +update_behind_chain selects the case.
+  // updates that reader 2 takes leave its inbound queue ahead of the lone
+  // FILL, which waits for the replay, so the ninth behind them reaches
+  // reader 3 within 8 cycles. +update_behind_chain selects the case.
   localparam int REPLAY_FIRST_OFFSET = 24;
   localparam int REPLAY_LAST_OFFSET  = 40;
 
@@ -2051,6 +2057,75 @@ module csc_tb;
     $display("update behind a replay: update latency at most %0d cycles in this run", update_latency_max);
     use_random_links();
     drain("update behind a replay");
+  endtask
+
+  // Owner updates of a line whose FILL waits in reader 2's inbound queue.
+  // The owner holds each lone connection, so its writes are hits. Reader 2
+  // makes a chain of three requests to one connection and a lone miss to
+  // another, whose beats arrive on consecutive cycles, so the lone FILL
+  // waits while the chain replays. The owner writes the lone line once, at
+  // another offset from its beat each round, and reader 2 then reads it in
+  // every cycle; every lookup 10 or more cycles after the write must
+  // return it. Writes up to offset 21 reach reader 2 as flagged updates,
+  // sent while the directory still tracks the fill. Later ones are sent
+  // after the FILL, unflagged: at offsets 22 to 24 they reach the inbound
+  // queue while the FILL still waits there, and from 25 on after it has
+  // left. An unflagged update that passed its FILL would find the way
+  // reserved and be dropped. +update_behind_fill selects the case.
+  localparam int FILL_FIRST_OFFSET = -4;
+  localparam int FILL_LAST_OFFSET  = 30;
+
+  task automatic update_behind_fill();
+    logic [19:0] chained;
+    logic [19:0] lone;
+    int          polls;
+    longint      lone_due;
+
+    // owner copies of the lone lines
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int offset = FILL_FIRST_OFFSET; offset <= FILL_LAST_OFFSET && !finished; offset++) begin
+      send_read(1, conn_at(60 + offset, 830));
+    end
+    wait_answers("update behind a fill warm-up");
+
+    for (int offset = FILL_FIRST_OFFSET; offset <= FILL_LAST_OFFSET && !finished; offset++) begin
+      chained = conn_at(20 + offset, 840);
+      lone = conn_at(60 + offset, 830);
+      beat_held[int'(chained)] = 1'b1;
+      beat_held[int'(lone)] = 1'b1;
+      for (int step = 0; step < 3 && !finished; step++) begin
+        send_read(2, chained);
+      end
+      send_read(2, lone);
+      polls = 0;
+      while (!(bank_beat_due(chained) && bank_beat_due(lone)) && polls < 200 && !finished) begin
+        cycles(1);
+        polls++;
+      end
+      // the beats are due on consecutive edges, the chain's first
+      lone_due = edge_count + 5;
+      foreach (beats[index]) begin
+        if (beats[index].conn == chained) beats[index].due = lone_due - 1;
+        if (beats[index].conn == lone) beats[index].due = lone_due;
+      end
+      beat_held.delete();
+      while (edge_count < lone_due + offset && !finished) begin
+        cycles(1);
+      end
+
+      shared_watch_distance[key_of(2, lone)] = UPDATE_LATENCY_LIMIT - 1;
+      send_write(1, lone);
+      for (int step = 0; step < 48 && !finished; step++) begin
+        send_read(2, lone);
+      end
+      wait_answers("update behind a fill");
+      shared_watch_distance.delete();
+      shared_watch_newest.delete();
+    end
+    $display("update behind a fill: update latency at most %0d cycles in this run", update_latency_max);
+    use_random_links();
+    drain("update behind a fill");
   endtask
 
   task automatic expect_hit(string where, int stage, logic [19:0] conn, bit expected);
