@@ -63,9 +63,7 @@
    "+test=core_reset",
    "+test=core_reset +bank_update_pressure",
    "+test=reg_reset",
-   "+test=regmap",
-   "+test=miss_chain +update_behind_chain",
-   "+test=miss_chain +update_behind_fill"
+   "+test=regmap"
   ]
  },
  "spec": "doc/specification.rst",

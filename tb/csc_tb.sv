@@ -1859,7 +1859,7 @@ module csc_tb;
     beat_delay_min = 20;
     beat_delay_max = 200;
 
-    // update order cases alone
+    // update order cases alone, also run at the end
     if ($test$plusargs("update_behind_chain")) begin
       $display("miss_chain +update_behind_chain: updates behind a chain replay alone, the other miss_chain cases not run");
       update_behind_chain_replay();
@@ -1965,6 +1965,8 @@ module csc_tb;
     victim_write_during_fill();
     evict_in_chain();
     bank_victim_fill_window();
+    update_behind_chain_replay();
+    update_behind_fill();
     check_counters("miss_chain");
   endtask
 
