@@ -75,8 +75,9 @@ loaded into the internal register in the cycle in which lk_ready would have
 been raised, and L0 then takes either the pins or that register through one
 multiplexer. Internal operations are chosen in this order: the next replay of
 the chain being replayed, a retry of a miss that found every way reserved,
-the oldest held lookup (section 5.4), then the message at the head of the
-inbound queue (FILL, INVAL or REFRESH). An update (UPD) never takes a slot.
+the oldest held lookup (section 5.4), then the oldest message of the inbound
+queue (FILL, INVAL or REFRESH, section 4.1). An update (UPD) never takes a
+slot.
 
 A slot is given only while the write buffer and the request queue can take
 what every operation in flight may still need, and a lookup slot only while
@@ -193,12 +194,23 @@ in that cycle reaches the lookup through the patch of section 4.1.
 4.1 Arrival
 -----------
 
-Updates are taken from the head of the inbound queue beside the pipeline, one
-per cycle. With the queue empty the input register itself is the head, so an
-update held in the input register at edge k+8 (Hillock-CSC partition
-interfaces, section 6) is applied at edge k+9. The flag in dch_data bit 0
-(Hillock-CSC coherence protocol, decision D4) decides what an update means. The
-cases are listed below.
+The inbound queue holds up to eight messages in slots, with two lists that
+keep their arrival order: one of FILL, INVAL and REFRESH messages, taken one
+at a time between chain replays, and one of updates, taken beside the
+pipeline, one per cycle. An update may leave ahead of older messages of other
+connections, so it does not wait while a FILL waits for a chain replay
+(section 5.3). It never leaves ahead of an older message of its own
+connection, because an update that passed its own FILL would find the way
+reserved and be ignored. A message never leaves ahead of an older update.
+Each slot records the older slots that must leave before it, and its list
+takes it once they have gone. dch_ready counts the slots of both lists.
+
+With both lists empty the input register itself is the head, so an update
+held in the input register at edge k+8 (Hillock-CSC partition interfaces,
+section 6) is applied at edge k+9. An update that arrives while a message is
+queued enters a slot and is taken a cycle later at the earliest. The flag in
+dch_data bit 0 (Hillock-CSC coherence protocol, decision D4) decides what an
+update means. The cases are listed below.
 
 ============================================ ===================================
 Update                                       Action
@@ -219,7 +231,7 @@ only when a buffer entry took it. Otherwise it waits in the pending-update
 table (4 entries), where a later update of the same set and way replaces its
 word, also in the cycle in which that entry completes. An entry whose read
 completes takes a new update in the same cycle. An update waits at the head
-of the queue while the table is full.
+of its list while the table is full.
 
 4.2 Read-modify-write
 ---------------------
@@ -238,7 +250,7 @@ two or more entries would still wait for their read after the current cycle,
 the bank therefore holds its lookup port and gives chain replays no slot, and
 L3 leaves every macro idle from the fourth cycle on. Entries that wait for
 their line or match a buffer entry do not count, because they need no macro
-cycle. The hold keeps an update at the head of the inbound queue for at most
+cycle. The hold keeps an update at the head of its list for at most
 three cycles, the spare of the update path (specification, section 2.3), and
 the reader's lookups pay for the pressure.
 

@@ -163,19 +163,24 @@ kept for timing. If a stage is added, this table is changed with it. The workloa
 measures 6 and 8 cycles (section 14.2).
 
 A reader bank takes an update from its inbound queue in the cycle after the
-update reaches its input register, unless the message at the head of the
-queue must wait. An update waits there while the bank's pending-update table
-is full, and the bank's update hold bounds that wait at the 3 spare cycles
-(section 2.3). A FILL, INVAL or REFRESH at the head waits while the bank
-replays a chain, and the updates behind it wait with it. Once the queue holds
-more than two messages the bank lowers dch_ready, and the directory then holds
-the updates for that bank, and every later update behind them in its update
-queue, for other readers too. The 11-cycle limit is met while every wait at a
-reader's queue head stays within the 3 spare cycles. The cases in which it
-does not are listed as misses, with their figures, in signoff/pending and in
-the README's table of targets. Every run of the testbench fails when an
-update reaches a holding reader later than 11 cycles after the owner's write
-(section 14.2).
+update reaches its input register. The update leaves ahead of older FILL,
+INVAL and REFRESH messages of other connections, so a message that waits
+while the bank replays a chain does not hold it. It waits while an older
+message of its own connection is queued, and while the bank's pending-update
+table is full. The bank's update hold bounds the second wait at the 3 spare
+cycles (section 2.3). Once the queue holds more than two messages the bank
+lowers dch_ready, and the directory then holds the updates for that bank, and
+every later update behind them in its update queue, for other readers too.
+
+The 11-cycle limit is met while every wait at a reader's queue stays within
+the 3 spare cycles. It can be exceeded in two cases, which no listed run
+produces: an update whose own connection's FILL waits behind a long chain
+replay, with later updates queued behind it, and three or more messages
+waiting behind a replay, which lowers dch_ready. The cases in which it is
+exceeded by a listed or a measured run are listed as misses, with their
+figures, in signoff/pending and in the README's table of targets. Every run
+of the testbench fails when an update reaches a holding reader later than 11
+cycles after the owner's write (section 14.2).
 
 How soon a lookup at a reader's west pin returns the new word follows from
 these counts and is stated in the interface specification, section 6.4.
@@ -563,8 +568,8 @@ A partition's height is set by its macros, which stand upright, and whose
 data macros are 84 um high: 88 um for the directory, and 89.64 um (332 rows)
 for the bank, so that the top's bank row fits the width that the top's ratio
 gives (section 7.2). Its width
-follows from its netlist at 54% utilization, counted as cell area plus macro
-area over the core area. The cell area adds to the synthesized cells the scan
+follows from its netlist at 54% utilization (54.5% for the bank, section
+7.2), counted as cell area plus macro area over the core area. The cell area adds to the synthesized cells the scan
 flip-flops, which replace the plain ones after the floorplan, and grows by
 10% for the buffers, sizing, clock tree and hold repair that the layout adds
 (the first full pass grew the bank from 54% to 56.9% and the directory to
@@ -574,9 +579,9 @@ partition scripts make this computation from the netlist, and its figures
 are listed below (areas in um2, lengths in um).
 
 ========== ======== ====== ======== ====== ======== ======== ======== ============
-Level      Cells    Scan   Grown    Taps   Macros   Sum      At 54%   Outline
+Level      Cells    Scan   Grown    Taps   Macros   Sum      Core     Outline
 ========== ======== ====== ======== ====== ======== ======== ======== ============
-csc_bank   7,007.0  736.4  8,517.7  137.8  6,320.2  14,975.7 27,733   314.3 x 89.64
+csc_bank   7,199.5  745.6  8,739.6  138.5  6,320.2  15,198.3 27,887   316.0 x 89.64
 csc_dir    2,414.9  288.4  2,973.6  64.8   2,809.0  5,847.4  10,829   125.7 x 88.0
 ========== ======== ====== ======== ====== ======== ======== ======== ============
 
@@ -612,10 +617,11 @@ The height is the sum of the stack: a 5 um margin at each edge, four banks of
 sets the width at 333.72 um, which the site grid makes 333.774 um. The width
 must hold the bank row: the 5 um west margin with the lookup gates, a bank,
 a 2 um gap and an east strip of at least 8 um for the response registers,
-329.3 um, so the ratio and not the row sets the width, and the east strip
-takes the remaining 12.5 um. At a bank height of 88 um the row (334.8 um)
-would exceed the width that the ratio gives (329.5 um), which is why the bank
-is 89.64 um high. The die is 333.774 x 500.580 um (167,081 um2), within the
+331.0 um, so the ratio and not the row sets the width, and the east strip
+takes the remaining 10.8 um. At a bank height of 88 um the row would exceed
+the width that the ratio gives (329.5 um), which is why the bank is 89.64 um
+high. At 54% utilization the bank would be 318.9 um wide and the row
+333.9 um, 0.15 um more than the width, so the bank is sized at 54.5%. The die is 333.774 x 500.580 um (167,081 um2), within the
 goal of 170,000 um2. The cells and macros of the partitions cover
 54% of their outlines, and the die as a whole 79% (partitions, staging macros and the top's placed cells over the die).
 
@@ -625,18 +631,18 @@ corner, as the floorplan scripts place them (rounded to 0.1 um).
 ==================== ============== ============== ===============================
 Region               x (um)         y (um)         Contents
 ==================== ============== ============== ===============================
-Bank 0 (u_bank0)     5.0 to 319.3   405.9 to 495.6 stage 0, R0
-Bank 1 (u_bank1)     5.0 to 319.3   311.3 to 400.9 stage 1, R0
+Bank 0 (u_bank0)     5.0 to 321.0   405.9 to 495.6 stage 0, R0
+Bank 1 (u_bank1)     5.0 to 321.0   311.3 to 400.9 stage 1, R0
 Middle band          0 to 333.8     194.3 to 306.3 fill port register at the west
                                                    edge, register block, clock
                                                    divider, directory, staging
                                                    logic and macros, memory link
-Directory (u_dir)    101.7 to 227.4 206.3 to 294.3 directory partition, R0
-Staging macros       284.0 to 317.3 203.3 to 297.2 two fakeram7_64x256, stacked,
+Directory (u_dir)    101.5 to 227.2 206.3 to 294.3 directory partition, R0
+Staging macros       285.8 to 319.0 203.3 to 297.2 two fakeram7_64x256, stacked,
                                                    pins west
-Bank 2 (u_bank2)     5.0 to 319.3   99.6 to 189.3  stage 2, MX
-Bank 3 (u_bank3)     5.0 to 319.3   5.0 to 94.7    stage 3, MX
-East strip           321.3 to 333.8 5.0 to 495.6   response registers, fenced at
+Bank 2 (u_bank2)     5.0 to 321.0   99.6 to 189.3  stage 2, MX
+Bank 3 (u_bank3)     5.0 to 321.0   5.0 to 94.7    stage 3, MX
+East strip           323.0 to 333.8 5.0 to 495.6   response registers, fenced at
                                                    each bank's height
 ==================== ============== ============== ===============================
 
@@ -1084,7 +1090,12 @@ miss_chain         misses, chaining, hit under miss, more misses than miss
                    time leave the first three out), writes to a reserved
                    victim's line around its fill with the miss at entry 0 and
                    at the last entry, an evict inside a chain whose follower
-                   is retried from entries 2 and 3
+                   is retried from entries 2 and 3, owner updates while
+                   reader 2 replays a chain with another connection's FILL
+                   queued behind it (+update_behind_chain alone), and owner
+                   writes of a line whose FILL waits in reader 2's inbound
+                   queue behind a replay, at offsets -4 to 30 cycles from its
+                   beat (+update_behind_fill alone)
 conflict           conflict misses in one set, writes and reads of victims
 evict_inclusion    evict opcodes of dirty, clean, absent and pending lines, the
                    owner dropping a line while a reader misses on it, directory
@@ -1163,13 +1174,16 @@ cycles after the owner's write fails the run, whichever run it is. The
 core_reset run with +bank_update_pressure applies this while reader bank 0
 reads lines of one data macro and owner 3 writes them.
 
-One case is known to fail and is selected only by its plusarg, so it is not
-listed: +update_behind_chain (miss_chain), in which reader 2 replays a chain
-of reads on one connection with a FILL queued behind it while the owner
-writes eight lines that readers 2 and 3 hold and then one that only reader 3
-holds. The updates wait in reader 2's queue and then in the directory, and
-reader 3 sees the last update up to 15 cycles after the owner's write
-(signoff/pending, update_latency_reader_chain).
+The two update order cases at the end of miss_chain check the inbound queue
+of section 2.2. In the first, the updates for reader 2 leave ahead of the
+waiting FILL, and reader 3 sees the last update within 8 cycles of the
+owner's write. In the second, an unflagged update that reaches the queue
+while its own FILL still waits (offsets 22 to 24) must leave after it. A
+copy of the RTL in which updates ignore the order of their own connection
+fails that case, as it must. A copy in which messages ignore older updates
+passes every listed run: no legal input found so far leaves an update in
+the queue long enough for a later message to pass it, so that rule has no
+failing case.
 
 The runs take every count that follows from MISS_ENTRIES from the package
 (MISS_ENTRIES and TRACKER_ENTRIES), so that they test the same cases at any
