@@ -31,6 +31,9 @@ LOGIC_ROW_UM = 12.0
 TARGETS = {
     "csc_bank": {
         "utilization": 0.54,
+        # Sized a little denser, so that the top's bank row fits its width
+        # (specification, section 7.2)
+        "outline_utilization": 0.545,
         "halo_um": 2.0,
         "max_layer": "M6",
         "supply_layer": "M6",
@@ -245,10 +248,11 @@ def check_settings(report, target, settings):
                  "routing layers end at %s (MAX_ROUTING_LAYER = %s)"
                  % (target["max_layer"], settings.get("MAX_ROUTING_LAYER")))
     if target["utilization"]:
+        sizing = target.get("outline_utilization", target["utilization"])
         utilization = float(settings.get("OUTLINE_UTILIZATION", "nan"))
-        report.check(abs(utilization - target["utilization"]) < 1e-6,
-                     "outline sized for %.0f%% utilization (OUTLINE_UTILIZATION = %s)"
-                     % (100 * target["utilization"], settings.get("OUTLINE_UTILIZATION")))
+        report.check(abs(utilization - sizing) < 1e-6,
+                     "outline sized for %.1f%% utilization (OUTLINE_UTILIZATION = %s)"
+                     % (100 * sizing, settings.get("OUTLINE_UTILIZATION")))
     for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
         value = float(settings.get(key, "0"))
         report.check(value >= target["halo_um"], "macro keep-out %s = %s um, at least %.1f"
