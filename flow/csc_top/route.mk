@@ -71,8 +71,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Finish
 # ============================================================================
 # The fill step only copies the routed database, and carries the routed ECO
-# on the last setup misses (hold buffers with hold to spare taken out).
-export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_top/eco_ports.tcl
+# on the last setup misses (hold buffers with hold to spare taken out) and
+# the repeaters on slow nets between partitions.
+export POST_DENSITY_FILL_TCL        = $(FLOW_DIR)/csc_top/route_eco.tcl
 
 # The platform has no metal fill rules; filler and decap cells close the rows.
 export USE_FILL                     = 0
