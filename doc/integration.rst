@@ -175,9 +175,9 @@ figures of the views are listed below.
 
 The chip's clock must therefore reach pin clk earlier, by the mean arrival of
 each corner, than at the chip's registers that exchange data with the block.
-Flat timing puts every clk sink of the block at 395.0 to 476.1 ps at SS,
+Flat timing puts every clk sink of the block at 394.7 to 458.5 ps at SS,
 against the specification's limit of 595 ps, and every clk_reg sink at most
-399.5 ps against 714 ps (specification, section 9.2). A chip
+410.0 ps against 714 ps (specification, section 9.2). A chip
 register clocked at a time t after the mean arrival takes t out of the
 outside budget of an input and adds it to that of an output.
 
@@ -249,20 +249,20 @@ function mode test_mode and scan_en must be 0.
 
 The chains are built of SDFH cells, whose QN output inverts, so a chain of
 odd length delivers its bits inverted. The chains of the final netlists are
-listed below, as the scan shift step of the ``make signoff`` of 03b0df8
-(``make scan-shift`` on the routed netlists, which the netlists in
+listed below, as the scan shift step on the routed netlists of commit
+644ac37 (``make scan-shift`` on the routed netlists, which the netlists in
 ``build/views`` equal byte for byte) flushed them with 0 wrong bits.
 
 =========== ======================== =============== ==================
 Chains      Level                    Flip-flops      At scan_out
 =========== ======================== =============== ==================
 0, 1        csc_top                  2,904 and 2,905 as sent, inverted
-2b, 2b+1    u_bank b (b = 0 to 3)    5,051 and 5,051 inverted, inverted
+2b, 2b+1    u_bank b (b = 0 to 3)    5,114 and 5,114 as sent, as sent
 10, 11      u_dir                    1,978 and 1,978 as sent, as sent
 =========== ======================== =============== ==================
 
-A pattern of the longest chain therefore takes 5,051 shift cycles, or
-50.5 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
+A pattern of the longest chain therefore takes 5,114 shift cycles, or
+51.1 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
 scan twin and are in no chain.
 
 8 Power
@@ -329,10 +329,10 @@ instance's figures.
 8.3 Power
 ---------
 
-Sign-off's power check of the top reads 355.65 mW per instance on its
-workload at 943 ps and TT, with each bank at 72.80 mW and the directory at
-30.15 mW from their own runs (whole sign-off of each level in the make
-signoff of commit 03b0df8). The SRAMs are counted at the estimates of the specification,
+Sign-off's power check of the top reads 357.30 mW per instance on its
+workload at 943 ps and TT, with each bank at 73.18 mW and the directory at
+30.15 mW from their own runs (whole sign-off of the bank and the directory
+in the make signoff of commit ee45d15, and of the top at commit 644ac37). The SRAMs are counted at the estimates of the specification,
 section 11, listed below, in place of what their views give.
 
 ================= ======= ============== ============
@@ -354,31 +354,28 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 10 Open items
 =============
 
-The items below are open. The last ``make signoff`` from a clean checkout,
-of commit 03b0df8, and the make signoff after the bump change of commit
-228254c are recorded in the run record "make signoff of commit 03b0df8 from
-a clean checkout". The stage bank and the directory are SIGNOFF PASS there;
-the top is SIGNOFF OPEN on its drop check alone. ``signoff/pending`` lists
-each item with its cause and attempts.
+The items below are open. The last layout and sign-off of every level are
+recorded in the run record "make signoff of commit ee45d15, two-list queue":
+the stage bank and the directory are SIGNOFF PASS there, and the top is
+SIGNOFF OPEN on its drop check alone. ``signoff/pending`` lists each item
+with its cause and attempts.
 
 ===================== ============================================ ===================================
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
-Top drop, sign-off    8.57% (VDD) and 7.64% (VSS) against 2.5%,    whole sign-off of the top in the
-                      with each partition fed at one node (a       make signoff of 03b0df8
+Top drop, sign-off    8.33% (VDD) and 6.75% (VSS) against 2.5%,    whole sign-off of the top at
+                      with each partition fed at one node (a       commit 644ac37
                       ``tool:`` row); the project's check of
                       section 8.2, under both solvers, stands in
 Update latency        up to 12 cycles against 11 with the owner    seed sweep on the RTL of 4867a78
                       streaming 16 lines of one reader macro       (``signoff/pending``)
                       (``update_latency_owner_stream``)
-Update latency        15 cycles against 11 for an update behind    testbench of e3b60a1,
-                      another reader's chain replay                ``+test=miss_chain
-                      (``update_latency_reader_chain``)            +update_behind_chain``
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
-Top setup margin      +0.24 ps at SS (a staging macro's read into  whole sign-off of the top in the
-                      bank 0), which rests on the macro's typical  make signoff of 03b0df8
-                      view
+Update order          no failing case for the rule that no         testbench of d7b7493
+                      message passes an older update in the
+                      bank's inbound queue; queue mutants in
+                      banks 0 and 1 survive
 ===================== ============================================ ===================================
 
 Appendix A Pin order

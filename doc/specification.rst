@@ -602,7 +602,11 @@ edge, which holds its pins to the directory, the staging buffer and its
 clock, faces the band in every instance. Bank 0's and bank 3's nets to the
 band run on M7 over banks 1 and 2, which route on M1 to M6 only. M7 over a
 bank has about 6,500 tracks at its 48 nm pitch, less the supply straps
-(about 10%), against about 480 nets.
+(about 10%), against about 480 nets. Nets from one partition to another keep
+no repeater, since repair placed them only where rows stand beside the
+banks. The routed ECO puts a BUFx4 3 um outside the partition's edge beside
+any partition input whose slew at SS comes within 20 ps of that pin's limit
+(one, at the directory's dreq_conn_id[1] from bank 0).
 
 The band holds the directory with a 12 um logic row above and below it. The
 fill beat enters on the west edge and the staging macros stand at the band's
@@ -757,30 +761,29 @@ classes are held together by the window of every clk sink.
 Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank clock pins            at most 370 ps 220.0 to 241.2 ps
-clock pins                    csc_dir clock pin                             281.7 ps
-csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 184.8 to 219.5 ps
-                              fakeram_256x128                               177.5 to 228.2 ps
-                              fakeram_256x64                                205.4 to 212.9 ps
-csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 153.9 to 165.6 ps
-                              fakeram_256x128                               163.2 to 166.6 ps
-csc_top, clk port to sinks    flip-flops                     at most 560 ps 395.0 to 476.1 ps
-                              fakeram7_64x256                               454.6 to 456.0 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    395.0 to 476.1 ps
+Top, clk port to partition    csc_bank clock pins            at most 370 ps 199.3 to 219.7 ps
+clock pins                    csc_dir clock pin                             250.5 ps
+csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 203.0 to 237.5 ps
+                              fakeram_256x128                               195.1 to 238.8 ps
+                              fakeram_256x64                                223.3 to 229.2 ps
+csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 147.4 to 159.1 ps
+                              fakeram_256x128                               156.7 to 160.1 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 406.4 to 439.4 ps
+                              fakeram7_64x256                               412.7 to 415.9 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    394.7 to 458.5 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 395.0 to 399.5 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 406.4 to 410.0 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 476.1 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 399.5 ps
-against 714 ps. The window of all 50,202 clk sinks is 81.1 ps against the
+Every clk sink lies at most 458.5 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 410.0 ps
+against 714 ps. The window of all 50,706 clk sinks is 63.8 ps against the
 specification's skew limit of 100 ps (make flat-timing, same layouts). The
-earliest and the latest sinks are top flip-flops: a hit counter of the
-register block (395.0 ps) and a valid flag of the directory-to-bank hop
-register (476.1 ps). The register block's fence (section 7.2) keeps the
-clk_reg sinks within 5 ps of each other. The bounds are upper bounds only,
+earliest and the latest sinks are bank data macros: bank 3's data macro 2
+(394.7 ps) and bank 1's data macro 3 (458.5 ps). The register block's fence
+(section 7.2) keeps the clk_reg sinks within 5 ps of each other. The bounds are upper bounds only,
 because a lower latency narrows the spread that the 5% derates give at hold,
 and the partitions' internal latency is not padded to a common value. The SRAM
 figures rest on the macros' typical timing view, their only one, and are
@@ -889,11 +892,9 @@ where its slack is positive; the outside share is the top's, and the top's
 own timing and the flat run judge it (section 10.1). The ready inputs and
 outputs of the request and update links share their group's budget.
 
-Two output groups read negative here: the bank's dch_ready (-10.7 ps, its
-flip-flop on a leaf 34 ps after the mean clock arrival, driving the 25 fF
-that the constraints give that output) and the directory's dch outputs
+One output group reads negative here: the directory's dch outputs
 (-5.9 ps). Sign-off's slack check, with its own extraction and reference
-register, passes both partitions on the same layouts (setup +3.4 ps at the
+register, passes both partitions on the same layouts (setup +3.1 ps at the
 bank and +8.4 ps at the directory), and the top and the flat run meet every
 path through these pins, so the inside share is missed only by this
 report's reading.
@@ -903,22 +904,22 @@ The stage bank:
 ============ === ===== ======= ======== ======== ======= =======
 Ports        Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ============ === ===== ======= ======== ======== ======= =======
-lk\_valid    in  1     754 ps  5.0      74.0     44.0    19.0
-lk\_conn\_id in  20    754 ps  4.6      74.9     16.2    8.1
-lk\_opcode   in  2     754 ps  5.4      70.5     37.1    16.6
-lk\_wdata    in  112   754 ps  2.0      64.4     20.0    4.7
-lk\_ready    out 1     660 ps  50.7     137.9    123.8   68.9
-rsp\_        out 135   754 ps  23.1     88.9     53.3    24.5
-dreq\_       in  1     660 ps  48.9     151.7    69.4    30.6
-dreq\_       out 97    660 ps  9.6      112.8    116.6   61.3
-dupd\_       in  1     660 ps  57.4     155.8    84.5    31.5
-dupd\_       out 77    660 ps  16.8     136.0    112.0   55.8
-dch\_        in  137   754 ps  4.3      77.8     26.9    8.0
-dch\_        out 1     754 ps  -10.7    71.9     88.8    43.8
-wb\_         in  1     754 ps  6.7      79.7     39.5    13.1
-wb\_         out 133   754 ps  4.7      76.6     59.5    26.7
-cfg\_        in  45    754 ps  3.2      77.5     22.2    7.1
-cfg\_        out 6     754 ps  13.5     82.9     70.0    33.1
+lk\_valid    in  1     754 ps  16.3     78.9     28.8    10.9
+lk\_conn\_id in  20    754 ps  1.6      68.7     12.1    7.2
+lk\_opcode   in  2     754 ps  4.2      68.9     35.3    16.9
+lk\_wdata    in  112   754 ps  1.1      64.9     17.1    5.4
+lk\_ready    out 1     660 ps  28.8     134.0    125.6   68.6
+rsp\_        out 135   754 ps  13.5     82.9     52.6    22.8
+dreq\_       in  1     660 ps  56.1     147.9    61.5    32.9
+dreq\_       out 97    660 ps  5.0      115.4    114.3   63.8
+dupd\_       in  1     660 ps  69.1     160.4    73.2    26.3
+dupd\_       out 77    660 ps  44.2     139.7    106.7   54.1
+dch\_        in  137   754 ps  1.0      75.1     25.1    8.3
+dch\_        out 1     754 ps  1.0      72.4     74.7    40.6
+wb\_         in  1     754 ps  3.8      74.9     44.0    15.2
+wb\_         out 133   754 ps  2.5      76.4     53.1    25.0
+cfg\_        in  45    754 ps  1.4      73.6     18.2    7.7
+cfg\_        out 6     754 ps  6.7      80.4     67.9    30.9
 ============ === ===== ======= ======== ======== ======= =======
 
 The directory:
@@ -1140,9 +1141,10 @@ regmap             every register, reset values and access rules
 ================== ==========================================================
 
 The workload run prints three figures, which the top's limits hold. The
-measured values are those of sign-off's bench check at every level in the
-make signoff of commit 6c626c5 (RTL of commit 4867a78, testbench of commit
-e3b60a1, MISS_ENTRIES = 4).
+measured values are those of sign-off's bench check at the bank and the
+directory in the make signoff of commit ee45d15 and at the top in its
+sign-off at commit 644ac37 (RTL of commit a15a39b, testbench of commit
+d7b7493, MISS_ENTRIES = 4).
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
@@ -1196,7 +1198,7 @@ The DMA engine refuses a fill request that names a staging entry at or above
 TRACKER_ENTRIES.
 
 All twelve listed runs pass with MISS_ENTRIES at 4 in sign-off's bench check
-of every level in that make signoff, and in its netlist simulation of each
+of every level in those runs, and in its netlist simulation of each
 level's synthesized and final netlists from three random starts and all
 ones. The workload also measures the hit rate of a reader whose misses wait
 for held beats: 1.000 lookups per cycle with 0, 1, 2 and 3 misses
@@ -1223,7 +1225,7 @@ recorded in the design review table and in the run records.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 4867a78, the last change to ``rtl/`` before the
+The RTL is frozen at commit a15a39b, the last change to ``rtl/`` before the
 layout. Every level of the stacked floorplan is laid out from this RTL. Any
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit message. The outline that the floorplan
