@@ -280,4 +280,9 @@ make_signoff_03b0df8   make signoff of commit 03b0df8 from a clean
 .rst                   checkout, the repaired RTL: bank and directory
                        SIGNOFF PASS, the top open on its drop check's tool
                        row; the make signoff after the bump change
+make_signoff_ee45d15   the two-list inbound queue laid out: the bank's
+.rst                   outline at 54.5%, make signoff of commit ee45d15
+                       (bank and directory SIGNOFF PASS), the top's slew
+                       miss between partitions and its routed ECO, and the
+                       top's steps and sign-off at commit 644ac37
 ====================== ======================================================

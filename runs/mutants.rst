@@ -710,3 +710,35 @@ The bank's mutant 7 (a drain pick) and the directory's mutants 12
 pending word) sit where survivors of section 11 sat. Coverage in the same runs: bank 1,118 of
 1,123 lines and 349 of 354 branches, directory 622 of 640 and 244 of 254,
 top 2,318 of 2,343 and 787 of 804.
+
+13 The two-list inbound queue
+=============================
+
+The whole sign-off of the bank and the directory in the make signoff of
+commit ee45d15, and of the top at commit 644ac37 (run record
+``runs/make_signoff_ee45d15.rst``, sections 4 and 5; RTL of commit a15a39b,
+testbench of commit d7b7493), gave:
+
+========== ========= =============== ====== ======
+Level      Draw      Caught          Bar    Result
+========== ========= =============== ====== ======
+csc_bank   all       27 of 30        85%    met
+csc_bank   control   19 of 20        70%    met
+csc_dir    all       27 of 30        85%    met
+csc_dir    control   15 of 20        70%    met
+csc_top    all       28 of 30        85%    met
+csc_top    control   14 of 20        70%    met
+========== ========= =============== ====== ======
+
+Three survivors sit in the new queue: the bank's mutant 2 (a slot's update
+mark) and the top's mutants 31 (bank 1's update list shift) and 101 (bank
+0's push into a slot's wait set). A copy of the RTL whose queue ignores an
+update's own connection fails miss_chain, and so does one that marks every
+pushed slot as an update; sign-off's mutants, which the top draws in one
+bank instance, pass, which fits the update order cases running in reader
+bank 2 alone. A copy in which messages ignore older updates passes every
+listed run. None of these was given a new case here. The other survivors
+are listed in the run record. Coverage in the same runs: bank 1,161 of
+1,166 lines and 357 of 362 branches, directory 622 of 640 and 244 of 254,
+top 2,361 of 2,386 and 795 of 812.
+
