@@ -188,6 +188,12 @@ update list shift, csc_bank_dchq.sv:202), 91 and 96 (victim choice in banks
 alone, which may be why the queue's mutants in banks 0 and 1 survive; none
 of them was traced or given a new case here.
 
+A copy of the RTL of commit a15a39b with MISS_ENTRIES at 12, run on the
+testbench of commit d7b7493 in the simulator at seed 1, passed miss_chain
+(both update order cases at 8 cycles), workload and core_reset with
++bank_update_pressure (8 cycles). The chain of the replay case has three
+requests at any MISS_ENTRIES; longer chains were not run.
+
 6 Not run or not checked
 ========================
 
