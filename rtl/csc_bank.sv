@@ -347,6 +347,7 @@ module csc_bank
   logic [WAY_W-1:0]      upd_head_way;
   logic [WORD_W-1:0]     upd_head_word;
   logic                  upd_head_flag;
+  logic                  upd_head_keep;
   logic                  upd_pop;
 
   // Outbound requests
@@ -533,6 +534,7 @@ module csc_bank
     .upd_way     (upd_head_way),
     .upd_word    (upd_head_word),
     .upd_flag    (upd_head_flag),
+    .upd_keep    (upd_head_keep),
     .upd_pop     (upd_pop)
   );
 
@@ -1078,8 +1080,9 @@ module csc_bank
   assign upd_word   = upd_head_word;
   assign upd_flag   = upd_head_flag;
 
-  // A flagged word waits in the miss entry, and so does any word once the
-  // connection's FILL has left the queue; a reserved way's victim is gone
+  // A flagged word waits in the miss entry, and so does any word while the
+  // connection's FILL is queued or on its way to L2; a reserved way's victim
+  // is gone
   always_comb begin
     upd_waiting  = 1'b0;
     upd_reserved = 1'b0;
@@ -1090,7 +1093,7 @@ module csc_bank
       if (entry_valid[e] && entry_head[e] && !filling_now &&
           ((entry_state[e] == ENTRY_WAIT_WAY) || (entry_state[e] == ENTRY_WAIT_FILL) ||
            (entry_state[e] == ENTRY_FILLING))) begin
-        if ((upd_flag || (entry_state[e] == ENTRY_FILLING)) &&
+        if ((upd_flag || upd_head_keep || (entry_state[e] == ENTRY_FILLING)) &&
             (entry_conn[e] == upd_head_conn)) begin
           upd_waiting = 1'b1;
           upd_entry   = MISS_W'(e);

@@ -22,7 +22,11 @@ package csc_pkg;
   localparam int TAG_FIELD_W     = 16;
 
   // Miss entries per bank; accepted range 4 to 12
+`ifdef CSC_MISS_ENTRIES
+  localparam int MISS_ENTRIES    = `CSC_MISS_ENTRIES;
+`else
   localparam int MISS_ENTRIES    = 4;
+`endif
   localparam int MISS_W          = $clog2(MISS_ENTRIES);
   localparam int WBUF_ENTRIES    = 16;
 
