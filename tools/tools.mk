@@ -79,3 +79,7 @@ four_state_simulation = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) > $(
 # $(call four_state_run,FILE_LIST,TOP,SEED,LOG): the same on one simulation
 # thread and one build thread, leaving the judging to the caller
 four_state_run = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 1 --build-threads 1 > $(4) 2>&1
+
+# $(call simulation_run,FILE_LIST,TOP,SEED,LOG,WORDS): as four_state_run, with
+# defines (-D NAME=VALUE) and plusargs given in WORDS
+simulation_run = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 1 --build-threads 1 $(5) > $(4) 2>&1
