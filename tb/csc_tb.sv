@@ -1872,6 +1872,18 @@ module csc_tb;
       check_counters("miss_chain");
       return;
     end
+    if ($test$plusargs("update_behind_own_fill")) begin
+      $display("miss_chain +update_behind_own_fill: updates behind a reader's own FILL and its chain alone, the other miss_chain cases not run");
+      update_behind_own_fill();
+      check_counters("miss_chain");
+      return;
+    end
+    if ($test$plusargs("messages_behind_replay")) begin
+      $display("miss_chain +messages_behind_replay: updates while FILLs wait behind a chain replay alone, the other miss_chain cases not run");
+      messages_behind_replay();
+      check_counters("miss_chain");
+      return;
+    end
 
     // chains of five requests to each missing connection
     for (int index = 0; index < 10 && !finished; index++) begin
@@ -1967,6 +1979,8 @@ module csc_tb;
     bank_victim_fill_window();
     update_behind_chain_replay();
     update_behind_fill();
+    update_behind_own_fill();
+    messages_behind_replay();
     check_counters("miss_chain");
   endtask
 
@@ -2128,6 +2142,245 @@ module csc_tb;
     $display("update behind a fill: update latency at most %0d cycles in this run", update_latency_max);
     use_random_links();
     drain("update behind a fill");
+  endtask
+
+  // Beats of the given connections, held by the DMA engine, are sent on
+  // consecutive edges in list order once every one has been requested
+  task automatic release_beats(string where, logic [19:0] conns [$], output longint first);
+    int polls;
+    bit due;
+    polls = 0;
+    do begin
+      cycles(1);
+      polls++;
+      due = 1'b1;
+      foreach (conns[order]) begin
+        if (!bank_beat_due(conns[order])) due = 1'b0;
+      end
+    end while (!due && polls < 200 && !finished);
+    if (!due) begin
+      fail($sformatf("%s: the fill requests of %0d connections were not all made", where, conns.size()));
+    end
+
+    // a connection filled before keeps the edge of its last beat
+    foreach (conns[order]) begin
+      beat_edge.delete(int'(conns[order]));
+    end
+    foreach (beats[index]) begin
+      foreach (conns[order]) begin
+        if (beats[index].conn == conns[order]) beats[index].due = edge_count + 4 + order;
+      end
+    end
+    beat_held.delete();
+    polls = 0;
+    while (!beat_edge.exists(int'(conns[conns.size() - 1])) && polls < 200 && !finished) begin
+      cycles(1);
+      polls++;
+    end
+    first = beat_edge.exists(int'(conns[0])) ? beat_edge[int'(conns[0])] : edge_count;
+    foreach (conns[order]) begin
+      if (!beat_edge.exists(int'(conns[order])) || beat_edge[int'(conns[order])] != first + order) begin
+        fail($sformatf("%s: beat %0d of %0d did not arrive %0d edges after the first, at edge %0d",
+                       where, order, conns.size(), order, first));
+      end
+    end
+  endtask
+
+  // A request queued on return is transferred at the target edge if its
+  // port is ready. The wait ends after the falling edge, so that the lookup
+  // driver has already run in that cycle whichever process the simulator
+  // wakes first.
+  task automatic wait_edge(longint target);
+    while (edge_count < target - 2 && !finished) begin
+      cycles(1);
+    end
+    #(period_ns * 0.25);
+  endtask
+
+  // Owner updates behind a reader's own FILL. Stages 1 to 3 hold eight
+  // lines, each in a set of its own, and stages 1 and 3 hold one more line
+  // for each round, which reader 2 does not. Reader 2 fills its miss table
+  // with a chain of reads and writes to one connection and a miss of that
+  // line, whose beats arrive on consecutive edges, so the line's FILL waits
+  // in the inbound queue while the chain replays. The owner writes the line
+  // at another offset from the chain's beat each round, and the eight lines
+  // on the next eight edges, while reader 3 reads the eight lines in turn in
+  // every cycle. The line's update must not pass its FILL at reader 2, nor
+  // hold back the updates of the eight lines: every lookup of reader 3 made
+  // 10 or more cycles after an owner write must return it. The FILL waits
+  // longer behind a longer chain, so the last offset grows with
+  // MISS_ENTRIES. +update_behind_own_fill selects the case.
+  localparam int OWN_FILL_FIRST_OFFSET = 20;
+  localparam int OWN_FILL_LAST_OFFSET  = 22 + MISS_ENTRIES;
+
+  task automatic update_behind_own_fill();
+    logic [19:0] lines [8];
+    logic [19:0] chained;
+    logic [19:0] line;
+    logic [19:0] order [$];
+    longint      first_beat;
+    int          latency_before;
+
+    // lines of reader 3's lookups, and the owner's copies of each round's line
+    foreach (lines[index]) begin
+      lines[index] = conn_at(240 + index, 850);
+    end
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+      foreach (lines[index]) begin
+        send_read(stage, lines[index]);
+      end
+    end
+    for (int offset = OWN_FILL_FIRST_OFFSET; offset <= OWN_FILL_LAST_OFFSET && !finished; offset++) begin
+      send_read(1, conn_at(101 + offset - OWN_FILL_FIRST_OFFSET, 852));
+      send_read(3, conn_at(101 + offset - OWN_FILL_FIRST_OFFSET, 852));
+    end
+    wait_answers("update behind its own fill warm-up");
+    foreach (lines[index]) begin
+      if (!residency_exact(3, lines[index])) begin
+        fail($sformatf("update behind its own fill: conn %05h is not known to be held by stage 3", lines[index]));
+      end
+    end
+
+    latency_before = update_latency_max;
+    update_latency_max = 0;
+    for (int offset = OWN_FILL_FIRST_OFFSET; offset <= OWN_FILL_LAST_OFFSET && !finished; offset++) begin
+      chained = conn_at(120 + offset - OWN_FILL_FIRST_OFFSET, 851);
+      line = conn_at(101 + offset - OWN_FILL_FIRST_OFFSET, 852);
+      beat_held[int'(chained)] = 1'b1;
+      beat_held[int'(line)] = 1'b1;
+      for (int step = 0; step < MISS_ENTRIES - 1 && !finished; step++) begin
+        if (step % 2 == 0) begin
+          send_read(2, chained);
+        end else begin
+          send_write(2, chained);
+        end
+      end
+      send_read(2, line);
+      order = '{chained, line};
+      release_beats("update behind its own fill", order, first_beat);
+
+      wait_edge(first_beat + offset);
+      foreach (lines[index]) begin
+        shared_watch_distance[key_of(3, lines[index])] = UPDATE_LATENCY_LIMIT - 1;
+      end
+      send_write(1, line);
+      foreach (lines[index]) begin
+        send_write(1, lines[index]);
+      end
+      wait_edge(first_beat + offset + 2);
+      for (int step = 0; step < 40 && !finished; step++) begin
+        send_read(3, lines[step % 8]);
+      end
+      wait_answers("update behind its own fill");
+      shared_watch_distance.delete();
+      shared_watch_newest.delete();
+    end
+    $display("update behind its own fill: owner writes %0d to %0d cycles after the chain's beat, update latency at most %0d cycles in this case",
+             OWN_FILL_FIRST_OFFSET, OWN_FILL_LAST_OFFSET, update_latency_max);
+    if (latency_before > update_latency_max) begin
+      update_latency_max = latency_before;
+    end
+    use_random_links();
+    drain("update behind its own fill");
+  endtask
+
+  // Owner updates while FILLs of other connections wait behind a replay.
+  // Stages 1 to 3 hold eight lines, each in a set of its own. Reader 2 fills
+  // its miss table with a chain of reads and writes to one connection and
+  // two or three misses of others, whose beats arrive on the edges after the
+  // chain's, so their FILLs wait in the inbound queue while the chain
+  // replays. The owner writes the eight lines on consecutive edges, at
+  // another offset from the chain's beat each round, so that the updates
+  // reach reader 2 while two or three FILLs wait there. Reader 3's updates
+  // must not be held back by the messages queued at reader 2. Reader 3 reads
+  // the last line, which any hold delays most, in every cycle, so that its
+  // latency is measured exactly, and then each line once; every lookup 10 or
+  // more cycles after an owner write must return it. +messages_behind_replay
+  // selects the case.
+  localparam int MESSAGES_FIRST_OFFSET = 14 + MISS_ENTRIES;
+  localparam int MESSAGES_LAST_OFFSET  = 26 + MISS_ENTRIES;
+
+  task automatic messages_behind_replay();
+    logic [19:0] lines [8];
+    logic [19:0] chained;
+    logic [19:0] order [$];
+    longint      first_beat;
+    int          round;
+    int          latency_before;
+
+    foreach (lines[index]) begin
+      lines[index] = conn_at(248 + index, 860);
+    end
+    use_fixed_links(30);
+    refetch_percent = 0;
+    for (int stage = 1; stage < NUM_STAGES && !finished; stage++) begin
+      foreach (lines[index]) begin
+        send_read(stage, lines[index]);
+      end
+    end
+    wait_answers("messages behind a replay warm-up");
+    foreach (lines[index]) begin
+      if (!residency_exact(3, lines[index])) begin
+        fail($sformatf("messages behind a replay: conn %05h is not known to be held by stage 3", lines[index]));
+      end
+    end
+
+    // The other misses reuse three sets, whose clean lines reader 2 drops
+    // as victims in later rounds
+    latency_before = update_latency_max;
+    update_latency_max = 0;
+    round = 0;
+    for (int misses = 2; misses <= 3 && !finished; misses++) begin
+      for (int offset = MESSAGES_FIRST_OFFSET; offset <= MESSAGES_LAST_OFFSET && !finished; offset++) begin
+        chained = conn_at(186 + round, 861);
+        order = '{chained};
+        for (int index = 0; index < misses; index++) begin
+          order.push_back(conn_at(212 + index, 861 + round));
+        end
+        foreach (order[index]) begin
+          beat_held[int'(order[index])] = 1'b1;
+        end
+        for (int step = 0; step < MISS_ENTRIES - misses && !finished; step++) begin
+          if (step % 2 == 0) begin
+            send_read(2, chained);
+          end else begin
+            send_write(2, chained);
+          end
+        end
+        for (int index = 1; index <= misses; index++) begin
+          send_read(2, order[index]);
+        end
+        release_beats("messages behind a replay", order, first_beat);
+
+        wait_edge(first_beat + offset);
+        foreach (lines[index]) begin
+          shared_watch_distance[key_of(3, lines[index])] = UPDATE_LATENCY_LIMIT - 1;
+        end
+        foreach (lines[index]) begin
+          send_write(1, lines[index]);
+        end
+        wait_edge(first_beat + offset + 2);
+        for (int step = 0; step < 24 && !finished; step++) begin
+          send_read(3, lines[7]);
+        end
+        foreach (lines[index]) begin
+          send_read(3, lines[index]);
+        end
+        wait_answers("messages behind a replay");
+        shared_watch_distance.delete();
+        shared_watch_newest.delete();
+        round++;
+      end
+    end
+    $display("messages behind a replay: owner writes %0d to %0d cycles after the chain's beat, update latency at most %0d cycles in this case",
+             MESSAGES_FIRST_OFFSET, MESSAGES_LAST_OFFSET, update_latency_max);
+    if (latency_before > update_latency_max) begin
+      update_latency_max = latency_before;
+    end
+    use_random_links();
+    drain("messages behind a replay");
   endtask
 
   task automatic expect_hit(string where, int stage, logic [19:0] conn, bit expected);
