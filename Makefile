@@ -108,6 +108,7 @@ ci:
 	  "floorplan-csc_bank:1:placement-csc_bank=$(CI_MAKE) check-floorplan-csc_bank" \
 	  "layout-metrics-csc_bank:1:placement-csc_bank=$(CI_MAKE) layout-metrics LEVELS=csc_bank" \
 	  "xcheck:1=$(CI_MAKE) xcheck xcheck-bad" \
+	  "bench-miss-table:1=$(CI_MAKE) bench-miss-table" \
 	  "reset-crossing:1=$(CI_MAKE) reset-crossing" \
 	  "reset-crossing-bad:1=$(CI_MAKE) reset-crossing-bad" \
 	  "flat-timing-cases:1=$(CI_MAKE) flat-timing-cases" \
@@ -189,6 +190,24 @@ xcheck-bad:
 	else \
 	  echo "$(XCHECK_BAD): FAIL, the check did not fail on this copy (exit $$status, log $$copy/run.log)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# miss_chain at the largest miss table
+# ----------------------------------------------------------------------------
+MISS_TABLE_ENTRIES ?= 12
+MISS_TABLE_SEED    ?= 1
+
+.PHONY: bench-miss-table
+
+bench-miss-table:
+	@mkdir -p $(BUILD)/bench-miss-table
+	@log=$(BUILD)/bench-miss-table/miss_chain.log; \
+	$(call simulation_run,tb/bench.f,csc_tb,$(MISS_TABLE_SEED),$$log,-D CSC_MISS_ENTRIES=$(MISS_TABLE_ENTRIES) +test=miss_chain); status=$$?; \
+	grep "latency at most\|^BENCH PASS\|^BENCH FAIL" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log; then \
+	  echo "bench-miss-table: FAIL at MISS_ENTRIES = $(MISS_TABLE_ENTRIES) (exit $$status, log $$log)"; exit 1; \
+	fi; \
+	echo "bench-miss-table: miss_chain passed at MISS_ENTRIES = $(MISS_TABLE_ENTRIES)"
 
 # ----------------------------------------------------------------------------
 # Reset crossings: one domain reset alone while the other runs

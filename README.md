@@ -107,6 +107,7 @@ steps and their thread counts are listed in the table below.
 | `equivalence-csc_bank` | 4 | the placed stage bank proved equal to its RTL |
 | `early-csc_bank`, `-csc_dir`, `-csc_top` | 4, 2, 2 | sign-off's early constraint and tap checks, the bank on its placed DEF, the directory and the top on their synthesized netlists |
 | `floorplan-csc_bank`, `layout-metrics-csc_bank` | 1 each | the floorplan and scan targets and the layout metrics of the placed bank |
+| `bench-miss-table` | 1 | the testbench's miss_chain run at twelve miss entries, the largest accepted size |
 | `xcheck`, `reset-crossing`, `reset-crossing-bad`, `flat-timing-cases`, `layout-metrics-cases`, `floorplan-cases` | 1 each | the four-state reset check, the reset crossing test, the flat timing and layout metrics summaries and the floorplan check, each with the bad inputs that must fail |
 
 On commit 6024473, `.ci/run` on a clean clone with an empty HOME took
@@ -134,6 +135,7 @@ checks of the placed directory and top run in `make signoff`.
 | `make ci` | the landing checks above, side by side on `CI_CORES` cores (15) |
 | `make signoff` | every level placed with the checks that `make ci` leaves out (placed views, floorplan checks, layout metrics, scan shift and the early checks of the placed directory and top), then every level routed to GDS, flat timing and its clock classes, the partitions' port slack, the project's checks on the routed layouts, the hand-off views, the whole sign-off of each level (recorded in `runs/signoff.csv`) and the top's own drop check; `THREADS` sets sign-off's thread count (default 4) |
 | `make model` | both Murphi models of the protocol and of the bank pipeline (outside CI) |
+| `make bench-miss-table` | miss_chain in the simulator at `MISS_TABLE_ENTRIES` miss entries (default 12) |
 | `make xcheck`, `make xcheck-bad` | four-state simulation: every control output known after reset; the same on a copy whose memory link FIFO read pointer has no reset, which must fail |
 | `make reset-crossing` | four-state simulation of each reset alone at ten offsets around a clk_reg edge, the crossing registers of the domain being reset forced to X or their complement: the running domain must stay known and unchanged |
 | `make reset-crossing-bad` | the same test on copies of the RTL without one block each, every copy failing the cases of its reset |
