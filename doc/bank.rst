@@ -194,21 +194,27 @@ in that cycle reaches the lookup through the patch of section 4.1.
 4.1 Arrival
 -----------
 
-The inbound queue holds up to eight messages in slots, with two lists that
-keep their arrival order: one of FILL, INVAL and REFRESH messages, taken one
-at a time between chain replays, and one of updates, taken beside the
-pipeline, one per cycle. An update may leave ahead of older messages of other
-connections, so it does not wait while a FILL waits for a chain replay
-(section 5.3). It never leaves ahead of an older message of its own
-connection, because an update that passed its own FILL would find the way
-reserved and be ignored. A message never leaves ahead of an older update.
-Each slot records the older slots that must leave before it, and its list
-takes it once they have gone. dch_ready counts the slots of both lists.
+The inbound queue keeps three lists in arrival order: FILL, INVAL and
+REFRESH messages (MISS_ENTRIES + 7 entries of type and connection), the data
+of the queued FILLs (MISS_ENTRIES entries, one for each head miss entry) and
+updates (8 entries). Messages are taken one at a time between chain replays
+(section 5.3), and a message never leaves ahead of an older update. Updates
+are taken beside the pipeline, one per cycle, and never wait for a message.
+An update of a connection whose FILL is still queued is marked keep and waits
+in the head miss entry like a flagged word, since the FILL's data is older. A
+held-copy update of a connection whose INVAL is still queued, with no FILL of
+it queued, is dropped at the queue's input, because the INVAL removes the
+line before the update could patch it. dch_ready is high while each of the
+message and update lists has six free entries. A reader never queues more
+than MISS_ENTRIES FILLs and one INVAL, so only the update list can lower its
+dch_ready.
 
-With both lists empty the input register itself is the head, so an update
+With its list empty the input register itself is the head, so an update
 held in the input register at edge k+8 (Hillock-CSC partition interfaces,
-section 6) is applied at edge k+9. An update that arrives while a message is
-queued enters a slot and is taken a cycle later at the earliest. The flag in
+section 6) is applied at edge k+9. An update that arrives while another
+update is queued enters the list and is taken a cycle later at the earliest.
+A message is taken from the input register only while both lists are empty.
+The flag in
 dch_data bit 0 (Hillock-CSC coherence protocol, decision D4) decides what an
 update means. The cases are listed below.
 
@@ -216,8 +222,9 @@ update means. The cases are listed below.
 Update                                       Action
 ============================================ ===================================
 Flagged, the connection waits for its fill   word kept in the head miss entry
-Either kind, the connection's FILL has left  word kept in the head miss entry,
-the queue but not reached L2                 which the fill takes at L2
+Either kind, the connection's FILL is queued word kept in the head miss entry,
+(keep), or has left the queue but not        which the fill takes at L2
+reached L2
 Held copy, its way reserved by a waiting     ignored: it was sent before the
 fill                                         directory saw the drop of the
                                              victim
@@ -432,8 +439,8 @@ reach L0 through the slot multiplexer, dch_* reaches the inbound queue's input
 register directly, rst_n is registered once and the register resets the bank,
 and dreq_ready and wb_ready are each ANDed with their valid into a register.
 Every output comes from a flip-flop, or from two through one gate (dreq_valid,
-wb_valid). dch_ready is high while the inbound queue has room for the message
-in its input register and four more in flight.
+wb_valid). dch_ready is high while each list of the inbound queue has room
+for the message in its input register and four more in flight.
 
 8 Reset and ECC
 ===============

@@ -284,10 +284,12 @@ lookup port while two pending updates wait for their data macro
 (specification, section 2.3), and the listed pressure run asserts the
 11-cycle bound in every cycle. The owner writing 16 lines of one reader
 macro every cycle or every second cycle still takes 14 cycles (signoff/pending,
-update_latency_owner_stream), and an update that meets a reader's queue
-behind a FILL held by that reader's chain replay takes up to 15 cycles, for
-other readers too, because the directory keeps its updates in order
-(update_latency_reader_chain).
+update_latency_owner_stream). Updates that met a reader's inbound queue
+behind FILLs held by that reader's chain replay waited for them, lowered its
+dch_ready, and held the updates of the other reader too, because the
+directory keeps its updates in order. The queue now keeps updates in a list
+that no message holds, and a reader's messages never lower its dch_ready
+(Hillock-CSC stage bank micro-architecture, section 4.1).
 
 A fifth case outside the reviews was found by the testbench. Each bank
 reading twelve lines with two detected words each in a burst counted 64 of

@@ -153,7 +153,7 @@ dupd_ready          in    1       owner hold, see section 6
 dupd_conn_id        out   20
 dupd_word           out   56
 dch_valid           in    1       message from the directory side
-dch_ready           out   1       room for four more messages
+dch_ready           out   1       room in both inbound lists
 dch_type            in    2       FILL, UPD, INVAL, REFRESH
 dch_conn_id         in    20
 dch_way             in    2       UPD, INVAL: the bank's way for the connection
@@ -200,11 +200,14 @@ INVAL_ACK        answer to every INVAL: held or not, and whether it was dirty
 ------------------------------------
 
 All messages to one bank travel one ordered channel. The bank accepts a message
-in every cycle in which dch_valid is high. It keeps dch_ready high while at
-least four entries of its inbound queue are free, and the directory side sends
-to a bank only after a cycle in which that bank's dch_ready was high. Up to
-four messages can be in flight when dch_ready falls, since the directory
-registers dch_ready before it decides to send.
+in every cycle in which dch_valid is high. It keeps dch_ready high while each
+of its two inbound lists, one of FILL, INVAL and REFRESH messages and one of
+updates, has at least six free entries, and the directory side sends to a bank
+only after a cycle in which that bank's dch_ready was high. Up to four messages
+can be in flight when dch_ready falls, since the directory registers dch_ready
+before it decides to send. A reader queues at most MISS_ENTRIES FILLs and one
+INVAL, which its message list always holds, so only updates can lower its
+dch_ready.
 
 ================ ==============================================================
 Type             Action
@@ -359,8 +362,9 @@ destination banks are ready therefore never waits and reaches them at edge
 k+8. Its destinations are the readers that hold the connection and those that
 wait for its fill. It waits only while one of them has dch_ready low, and the
 updates queued behind it wait with it. A reader bank takes one UPD per cycle
-from its inbound queue, so that updates alone never lower its dch_ready. When other work, a held write
-included, has waited behind eight update grants, the directory lowers
+from its inbound queue, behind no other message, so that its dch_ready falls
+only while the pending-update table holds its updates back. When other work, a
+held write included, has waited behind eight update grants, the directory lowers
 dupd_ready for two cycles. The bank registers dupd_ready at edge e+1 when it was
 low after edge e, and its lk_ready register is then low after edge e+2, so no
 write is transferred at the owner's port at edge e+3, and the two missing

@@ -372,4 +372,5 @@ smallest that carries one decision of section 3.
        update read, so an update whose reader banks are ready never waits and
        reaches them at edge k+8 (it waited up to one cycle, which made a
        reader lookup at k+7 miss the word). A reader bank must take one UPD
-       per cycle, so that updates alone never lower its dch_ready.
+       per cycle, behind no FILL, INVAL or REFRESH, so that its dch_ready
+       falls only while its pending-update table holds updates back.

@@ -163,24 +163,33 @@ kept for timing. If a stage is added, this table is changed with it. The workloa
 measures 6 and 8 cycles (section 14.2).
 
 A reader bank takes an update from its inbound queue in the cycle after the
-update reaches its input register. The update leaves ahead of older FILL,
-INVAL and REFRESH messages of other connections, so a message that waits
-while the bank replays a chain does not hold it. It waits while an older
-message of its own connection is queued, and while the bank's pending-update
-table is full. The bank's update hold bounds the second wait at the 3 spare
-cycles (section 2.3). Once the queue holds more than two messages the bank
-lowers dch_ready, and the directory then holds the updates for that bank, and
-every later update behind them in its update queue, for other readers too.
+update reaches its input register. Updates wait in a list of their own and
+leave in order, one per cycle, behind no FILL, INVAL or REFRESH message. An
+update of a connection whose FILL is still queued keeps its word in the head
+miss entry, which the fill takes at L2 (Hillock-CSC stage bank
+micro-architecture, section 4.1). The one wait left at a reader's queue is
+for a free entry of the pending-update table, which the bank's update hold
+bounds at the 3 spare cycles (section 2.3).
 
-The 11-cycle limit is met while every wait at a reader's queue stays within
-the 3 spare cycles. It can be exceeded in two cases, which no listed run
-produces: an update whose own connection's FILL waits behind a long chain
-replay, with later updates queued behind it, and three or more messages
-waiting behind a replay, which lowers dch_ready. The cases in which it is
-exceeded by a listed or a measured run are listed as misses, with their
-figures, in signoff/pending and in the README's table of targets. Every run
-of the testbench fails when an update reaches a holding reader later than 11
-cycles after the owner's write (section 14.2).
+The bank lowers dch_ready when either of its two lists, one of FILL, INVAL
+and REFRESH messages and one of updates, has fewer than six free entries,
+which the messages in flight need. A reader never has more than MISS_ENTRIES
+FILLs queued, one for each head miss entry, and never more than one INVAL,
+because the directory runs one eviction at a time and waits for every
+answer. Its message list of MISS_ENTRIES + 7 entries therefore never lowers
+dch_ready, however long a chain replay holds its messages. Its update list of
+8 entries lowers dch_ready only while three or more updates wait, which needs
+the pending-update table to stay full.
+
+The 11-cycle limit is therefore met at every accepted miss-table size (4 to
+12 entries) while each update finds a free entry of the pending-update table
+within the 3 spare cycles, which section 2.3 derives under two conditions.
+The owner streaming the lines of one reader data macro breaks the first of
+them and exceeds the limit. It is listed as a miss, with its figure and the
+miss-table size at which it was measured, in signoff/pending and in the
+README's table of targets. Every run of the testbench fails when an update
+reaches a holding reader later than 11 cycles after the owner's write
+(section 14.2).
 
 How soon a lookup at a reader's west pin returns the new word follows from
 these counts and is stated in the interface specification, section 6.4.
@@ -236,7 +245,7 @@ The derivation holds under two conditions.
 1. The inbound queue is empty when the hold is decided. The bank takes at most
    one update per cycle, so in an unbroken stream of one update per cycle the
    wait of each episode stays in the queue and adds to the next. The stream
-   breaks only when the queue holds more than two messages, dch_ready falls
+   breaks only when three or more updates wait in the queue, dch_ready falls
    and the directory pauses, and the updates held in the directory then wait
    there instead.
 2. Every read finds room in the write buffer (section 3). Each update of a line
@@ -1176,16 +1185,29 @@ cycles after the owner's write fails the run, whichever run it is. The
 core_reset run with +bank_update_pressure applies this while reader bank 0
 reads lines of one data macro and owner 3 writes them.
 
-The two update order cases at the end of miss_chain check the inbound queue
-of section 2.2. In the first, the updates for reader 2 leave ahead of the
-waiting FILL, and reader 3 sees the last update within 8 cycles of the
-owner's write. In the second, an unflagged update that reaches the queue
-while its own FILL still waits (offsets 22 to 24) must leave after it. A
-copy of the RTL in which updates ignore the order of their own connection
-fails that case, as it must. A copy in which messages ignore older updates
-passes every listed run: no legal input found so far leaves an update in
-the queue long enough for a later message to pass it, so that rule has no
-failing case.
+The four update cases at the end of miss_chain check the inbound queue of
+section 2.2. In the first, the updates for reader 2 leave ahead of a FILL
+that waits for a chain replay, and reader 3 sees the last update within 8
+cycles of the owner's write. In the second, an unflagged update that reaches
+the queue while its own FILL still waits (offsets 22 to 24) must reach the
+line after the fill. In the third (+update_behind_own_fill), reader 2 holds
+MISS_ENTRIES - 1 requests to one connection and a miss of a line that
+readers 1 and 3 hold, both beats arrive on consecutive edges, and the owner
+writes that line 20 to 22 + MISS_ENTRIES cycles after the first beat and
+eight lines held by readers 2 and 3 on the next eight edges, while reader 3
+reads the eight lines every cycle. The fourth (+messages_behind_replay) has
+two or three FILLs wait behind reader 2's replay while the owner writes the
+eight lines. make bench-miss-table runs miss_chain at 12 miss entries, where
+the replays are longest.
+
+The inbound queue of commit 997984a, which held an update behind its own
+FILL and lowered dch_ready for three queued messages, fails the third case at
+4 miss entries (14 cycles) and at 12 (22 cycles), and the fourth at 12 (14
+cycles). A copy of the RTL without the keep mark fails the second case at 4
+and 12 entries. Two rules of the queue have no failing case: a copy in which
+messages ignore older updates, and a copy that keeps a held-copy update
+behind an INVAL of its connection instead of dropping it, pass miss_chain at
+4 and 12 entries.
 
 The runs take every count that follows from MISS_ENTRIES from the package
 (MISS_ENTRIES and TRACKER_ENTRIES), so that they test the same cases at any
