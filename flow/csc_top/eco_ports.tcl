@@ -440,9 +440,9 @@ proc stronger_drivers {drivers} {
 # Shift mode then gets buffers of its own, to 20 ps, on the paths that only
 # it times (the register block's flip-flops run on clk in shift mode: hold
 # -4.1 ps on 8 of them after the function-mode repair alone), each at the
-# endpoint's pin and only where function mode's setup slack there exceeds
-# 60 ps; hold repair in shift mode itself had taken function mode's setup
-# to -41.6 ps.
+# endpoint's pin and only where function mode's setup slack there keeps
+# 10 ps after 12 ps a buffer; hold repair in shift mode itself had taken
+# function mode's setup to -41.6 ps.
 proc read_mode_constraints {mode} {
   if {$mode eq "shift"} {
     set ::SIGNOFF_MODE shift
@@ -533,7 +533,7 @@ set hold_margin 3
 # block; an endpoint takes the larger count. A pin is kept as the timer's
 # object, since its name holds brackets that a pattern would read as a
 # class. An output port takes its buffers in front of its port buffer.
-proc shift_hold_buffers {margin register_margin setup_floor} {
+proc shift_hold_buffers {margin register_margin setup_floor {setup_cost 10.0}} {
   read_mode_constraints shift
   set needs [dict create]
   set queries [list $margin {}]
@@ -579,7 +579,7 @@ proc shift_hold_buffers {margin register_margin setup_floor} {
       incr skipped
       continue
     }
-    if {[get_property $load slack_max] < $setup_floor + 10.0 * $count} {
+    if {[get_property $load slack_max] < $setup_floor + $setup_cost * $count} {
       puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack [get_property $load slack_max]]
       incr skipped
       continue
@@ -612,14 +612,14 @@ proc shift_hold_buffers {margin register_margin setup_floor} {
 # 4,024 buffers.
 # Buffers at the function-mode hold misses that the repair leaves, in the
 # same way
-proc function_hold_buffers {margin setup_floor} {
+proc function_hold_buffers {margin setup_floor {setup_cost 10.0}} {
   read_mode_constraints func
   set added 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
     set load  [$path pin]
     set name  [get_full_name $load]
     set count [expr {int(ceil(($margin + 1.0 - [$path slack]) / 10.0))}]
-    if {[get_property $load direction] ne "input" || [get_property $load slack_max] < $setup_floor + 10.0 * $count} {
+    if {[get_property $load direction] ne "input" || [get_property $load slack_max] < $setup_floor + $setup_cost * $count} {
       puts [format "Function-mode hold at %s: %.1f ps, left" $name [$path slack]]
       continue
     }
@@ -670,7 +670,7 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   }
   # Each round reads shift mode again, with the buffers of the last round
   for {set round 0} {$round < 5} {incr round} {
-    if {[shift_hold_buffers $shift_margin $register_shift_margin 60] == 0} break
+    if {[shift_hold_buffers $shift_margin $register_shift_margin 10 12.0] == 0} break
   }
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
@@ -685,13 +685,23 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   slow_inputs 300
   far_clock_sinks 80
 }
-if {[late_hold_misses]} {
+# The late rounds repeat while misses remain. Shift-mode buffers, and the
+# late rounds' function-mode buffers, need only keep 10 ps of function setup
+# at 12 ps each (about a BUFx2's delay at SS). On the top of 2322f38, with a
+# 60 ps floor at 10 ps a buffer and one late round, 31 register block
+# endpoints were left, u_registers.ctrl_written to u_config.lookup_open_q
+# at -17.3 ps in shift mode (function setup 83.3 ps, three buffers wanted),
+# and the late round's own routing left lk3_wdata[42] into bank 3 at -0.8 ps
+# in function mode. Sign-off read 16 shift-mode misses at FF, down to -17.5
+# ps, and that one.
+for {set round 0} {$round < 4} {incr round} {
+  if {![late_hold_misses]} break
   remove_fillers
   global_route -start_incremental
   set before [placement_snapshot]
   set ::eco_nets {}
-  function_hold_buffers $hold_margin 60
-  shift_hold_buffers $shift_margin $register_shift_margin 60
+  function_hold_buffers $hold_margin 10 12.0
+  shift_hold_buffers $shift_margin $register_shift_margin 10 12.0
   read_mode_constraints func
   port_hold_buffers_into_fences 0
   fence_buffers $before
