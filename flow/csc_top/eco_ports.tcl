@@ -579,10 +579,17 @@ proc shift_hold_buffers {margin register_margin setup_floor {setup_cost 10.0}} {
       incr skipped
       continue
     }
-    if {[get_property $load slack_max] < $setup_floor + $setup_cost * $count} {
+    # An endpoint takes as many of its buffers as its function setup pays for
+    set fit [expr {int(floor(([get_property $load slack_max] - $setup_floor) / $setup_cost))}]
+    if {$fit < 1} {
       puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack [get_property $load slack_max]]
       incr skipped
       continue
+    }
+    if {$fit < $count} {
+      puts [format "Shift-mode hold at %s: %.1f ps, %d of %d buffers (function setup %.1f ps)" $name $slack $fit $count \
+              [get_property $load slack_max]]
+      set count $fit
     }
     # A port buffer is dont_touch from placement on; it stays so
     set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
@@ -693,7 +700,11 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
 # at -17.3 ps in shift mode (function setup 83.3 ps, three buffers wanted),
 # and the late round's own routing left lk3_wdata[42] into bank 3 at -0.8 ps
 # in function mode. Sign-off read 16 shift-mode misses at FF, down to -17.5
-# ps, and that one.
+# ps, and that one. With the lower floor, endpoints whose function setup
+# paid for fewer buffers than wanted were still left, and sign-off read
+# u_config.cfg_inject_mask[12] and [9] at -3.5 ps and -2.4 ps (function
+# setup 36.7 ps and 38.7 ps, three buffers wanted), so such an endpoint now
+# takes as many as fit.
 for {set round 0} {$round < 4} {incr round} {
   if {![late_hold_misses]} break
   remove_fillers
