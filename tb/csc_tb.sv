@@ -5290,11 +5290,13 @@ module csc_tb;
   // ==========================================================================
   // The DMA engine holds the memory link, so the write-back entries run out
   // and the blocked bank, neither owner nor reader, stops with two FILLs and
-  // an INVAL in its inbound queue. The fill at the chosen tracker entry,
-  // which that bank shares with a reader, must then wait for the bank
-  // without counting as other work behind the updates: nothing else is left
-  // for the directory, so the owner's port takes its write hits in
-  // consecutive cycles, with no owner hold (specification, section 5.2).
+  // an INVAL in its inbound queue. Its message list holds them with
+  // dch_ready high, since such a bank never queues more than MISS_ENTRIES
+  // FILLs and one INVAL, so the fill at the chosen tracker entry, which that
+  // bank shares with a reader, is sent and waits in the bank. Nothing else
+  // is left for the directory, so the owner's port takes its write hits in
+  // consecutive cycles, with no owner hold (specification, section 5.2). The
+  // case no longer makes a tracker action wait for a bank's dch_ready.
   localparam int BLOCKED_DIRTY_LINES  = 60;
   localparam int BLOCKED_OWNER_WRITES = 64;
 
