@@ -580,15 +580,18 @@ proc shift_hold_buffers {margin register_margin setup_floor {setup_cost 10.0}} {
       continue
     }
     # An endpoint takes as many of its buffers as its function setup pays for
-    set fit [expr {int(floor(([get_property $load slack_max] - $setup_floor) / $setup_cost))}]
+    set setup [get_property $load slack_max]
+    set fit $count
+    if {$setup < $setup_floor + $setup_cost * $count} {
+      set fit [expr {int(floor(($setup - $setup_floor) / $setup_cost))}]
+    }
     if {$fit < 1} {
-      puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack [get_property $load slack_max]]
+      puts [format "Shift-mode hold at %s: %.1f ps, left (function setup %.1f ps)" $name $slack $setup]
       incr skipped
       continue
     }
     if {$fit < $count} {
-      puts [format "Shift-mode hold at %s: %.1f ps, %d of %d buffers (function setup %.1f ps)" $name $slack $fit $count \
-              [get_property $load slack_max]]
+      puts [format "Shift-mode hold at %s: %.1f ps, %d of %d buffers (function setup %.1f ps)" $name $slack $fit $count $setup]
       set count $fit
     }
     # A port buffer is dont_touch from placement on; it stays so
