@@ -127,6 +127,33 @@ module csc_bank_dchq
   assign input_keep = fill_ahead;
   assign input_drop = input_upd && inval_ahead && !fill_ahead && !input_data[0];
 
+  // Entries at the read pointers. The lists need not be a power of two
+  // long, so each is selected by comparing the pointer with every entry
+  // number, which leaves no index out of range.
+  logic [1:0]           head_type;
+  logic [CONN_W-1:0]    head_conn;
+  logic [UPD_CNT_W-1:0] head_older;
+  logic [CTX_W-1:0]     head_data;
+
+  always_comb begin
+    head_type  = '0;
+    head_conn  = '0;
+    head_older = '0;
+    head_data  = '0;
+    for (int s = 0; s < MSG_SLOTS; s++) begin
+      if (msg_read == MSG_PTR_W'(s)) begin
+        head_type  = msg_type_q[s];
+        head_conn  = msg_conn_q[s];
+        head_older = msg_older_q[s];
+      end
+    end
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      if (fill_read == FILL_PTR_W'(s)) begin
+        head_data = fill_data_q[s];
+      end
+    end
+  end
+
   // Heads. With its list empty the input register is the head itself, so
   // that a message or update is taken in the cycle after it arrives.
   logic msg_fast;
@@ -135,15 +162,15 @@ module csc_bank_dchq
   assign msg_fast = input_valid && !input_upd && (msg_count == '0) && (upd_count == '0);
   assign upd_fast = input_valid && input_upd && !input_drop && (upd_count == '0);
 
-  assign msg_valid = ((msg_count != '0) && (msg_older_q[msg_read] == '0)) || msg_fast;
+  assign msg_valid = ((msg_count != '0) && (head_older == '0)) || msg_fast;
   assign upd_valid = (upd_count != '0) || upd_fast;
 
   always_comb begin
     logic [UPD_W-1:0] head;
     if (msg_count != '0) begin
-      msg_type = msg_type_q[msg_read];
-      msg_conn = msg_conn_q[msg_read];
-      msg_data = fill_data_q[fill_read];
+      msg_type = head_type;
+      msg_conn = head_conn;
+      msg_data = head_data;
     end else begin
       msg_type = input_type;
       msg_conn = input_conn;
@@ -169,7 +196,7 @@ module csc_bank_dchq
 
   assign msg_pop_slot  = msg_pop && (msg_count != '0);
   assign upd_pop_slot  = upd_pop && (upd_count != '0);
-  assign fill_pop_slot = msg_pop_slot && (msg_type_q[msg_read] == DCH_FILL);
+  assign fill_pop_slot = msg_pop_slot && (head_type == DCH_FILL);
   assign msg_push      = input_valid && !input_upd && !(msg_pop && (msg_count == '0));
   assign upd_push      = input_valid && input_upd && !input_drop && !(upd_pop && (upd_count == '0));
   assign fill_push     = msg_push && input_fill;
@@ -194,13 +221,19 @@ module csc_bank_dchq
       msg_write <= '0;
       msg_count <= '0;
     end else begin
+      for (int s = 0; s < MSG_SLOTS; s++) begin
+        if (msg_pop_slot && (msg_read == MSG_PTR_W'(s))) begin
+          msg_used[s] <= 1'b0;
+        end
+        if (msg_push && (msg_write == MSG_PTR_W'(s))) begin
+          msg_used[s] <= 1'b1;
+        end
+      end
       if (msg_pop_slot) begin
-        msg_used[msg_read] <= 1'b0;
-        msg_read           <= (msg_read == MSG_PTR_W'(MSG_SLOTS - 1)) ? '0 : msg_read + 1'b1;
+        msg_read <= (msg_read == MSG_PTR_W'(MSG_SLOTS - 1)) ? '0 : msg_read + 1'b1;
       end
       if (msg_push) begin
-        msg_used[msg_write] <= 1'b1;
-        msg_write           <= (msg_write == MSG_PTR_W'(MSG_SLOTS - 1)) ? '0 : msg_write + 1'b1;
+        msg_write <= (msg_write == MSG_PTR_W'(MSG_SLOTS - 1)) ? '0 : msg_write + 1'b1;
       end
       msg_count <= msg_count - MSG_CNT_W'(msg_pop_slot) + MSG_CNT_W'(msg_push);
     end
@@ -208,8 +241,10 @@ module csc_bank_dchq
 
   // FILL data
   always_ff @(posedge clk) begin
-    if (fill_push) begin
-      fill_data_q[fill_write] <= input_data;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      if (fill_push && (fill_write == FILL_PTR_W'(s))) begin
+        fill_data_q[s] <= input_data;
+      end
     end
   end
 
