@@ -441,7 +441,7 @@ proc stronger_drivers {drivers} {
 # it times (the register block's flip-flops run on clk in shift mode: hold
 # -4.1 ps on 8 of them after the function-mode repair alone), each at the
 # endpoint's pin and only where function mode's setup slack there keeps
-# 10 ps after 12 ps a buffer; hold repair in shift mode itself had taken
+# 20 ps after 12 ps a buffer; hold repair in shift mode itself had taken
 # function mode's setup to -41.6 ps.
 proc read_mode_constraints {mode} {
   if {$mode eq "shift"} {
@@ -680,7 +680,7 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   }
   # Each round reads shift mode again, with the buffers of the last round
   for {set round 0} {$round < 5} {incr round} {
-    if {[shift_hold_buffers $shift_margin $register_shift_margin 10 12.0] == 0} break
+    if {[shift_hold_buffers $shift_margin $register_shift_margin 20 12.0] == 0} break
   }
   read_mode_constraints func
   puts [format "Function mode after both repairs: setup %.1f ps, hold %.1f ps" \
@@ -696,8 +696,9 @@ if {[llength $hold_misses] || [llength $shift_misses] || [llength $leaves] || [l
   far_clock_sinks 80
 }
 # The late rounds repeat while misses remain. Shift-mode buffers, and the
-# late rounds' function-mode buffers, need only keep 10 ps of function setup
-# at 12 ps each (about a BUFx2's delay at SS). On the top of 2322f38, with a
+# late rounds' function-mode buffers, need only keep 20 ps of function setup
+# at 12 ps each (about a BUFx2's delay at SS); with 10 ps, sign-off read
+# -0.1 ps of setup into u_config.cfg_inject_mask[0] after its buffer. On the top of 2322f38, with a
 # 60 ps floor at 10 ps a buffer and one late round, 31 register block
 # endpoints were left, u_registers.ctrl_written to u_config.lookup_open_q
 # at -17.3 ps in shift mode (function setup 83.3 ps, three buffers wanted),
@@ -714,8 +715,8 @@ for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   set before [placement_snapshot]
   set ::eco_nets {}
-  function_hold_buffers $hold_margin 10 12.0
-  shift_hold_buffers $shift_margin $register_shift_margin 10 12.0
+  function_hold_buffers $hold_margin 20 12.0
+  shift_hold_buffers $shift_margin $register_shift_margin 20 12.0
   read_mode_constraints func
   port_hold_buffers_into_fences 0
   fence_buffers $before
