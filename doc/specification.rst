@@ -577,7 +577,7 @@ A partition's height is set by its macros, which stand upright, and whose
 data macros are 84 um high: 88 um for the directory, and 89.64 um (332 rows)
 for the bank, so that the top's bank row fits the width that the top's ratio
 gives (section 7.2). Its width
-follows from its netlist at 54% utilization (54.5% for the bank, section
+follows from its netlist at 54% utilization (55% for the bank, section
 7.2), counted as cell area plus macro area over the core area. The cell area adds to the synthesized cells the scan
 flip-flops, which replace the plain ones after the floorplan, and grows by
 10% for the buffers, sizing, clock tree and hold repair that the layout adds
@@ -633,8 +633,8 @@ a 2 um gap and an east strip of at least 8 um for the response registers,
 331.0 um, so the ratio and not the row sets the width, and the east strip
 takes the remaining 10.8 um. At a bank height of 88 um the row would exceed
 the width that the ratio gives (329.5 um), which is why the bank is 89.64 um
-high. At 54% utilization the bank would be 318.9 um wide and the row
-333.9 um, 0.15 um more than the width, so the bank is sized at 54.5%. The die is 333.774 x 500.580 um (167,081 um2), within the
+high. At 54.5% utilization the bank would be 319.4 um wide and the row
+334.4 um, 0.64 um more than the width, so the bank is sized at 55%. The die is 333.774 x 500.580 um (167,081 um2), within the
 goal of 170,000 um2. The cells and macros of the partitions cover
 54% of their outlines, and the die as a whole 79% (partitions, staging macros and the top's placed cells over the die).
 

@@ -33,7 +33,7 @@ TARGETS = {
         "utilization": 0.54,
         # Sized a little denser, so that the top's bank row fits its width
         # (specification, section 7.2)
-        "outline_utilization": 0.545,
+        "outline_utilization": 0.55,
         "halo_um": 2.0,
         "max_layer": "M6",
         "supply_layer": "M6",

@@ -28,10 +28,10 @@ export PROJECT_SDC          = $(SDC_FILE)
 # ============================================================================
 # The outline is sized from the netlist's area in the floorplan's first hook.
 # The height is 332 rows, so that the top's bank row fits the width that its
-# 1.5:1 outline gives (section 7 of the specification). At 54% the bank row
-# would be 0.15 um too wide for it, so the bank is sized at 54.5%.
+# 1.5:1 outline gives (section 7 of the specification). At 54.5% the bank
+# row would be 0.64 um too wide for it, so the bank is sized at 55%.
 export OUTLINE_HEIGHT       = 89.64
-export OUTLINE_UTILIZATION  = 0.545
+export OUTLINE_UTILIZATION  = 0.55
 # Cell area grew by about 10% from the netlist to the routed layout at the
 # first full pass (bank 54% to 56.9%, directory 54% to 57.2%)
 export OUTLINE_CELL_GROWTH  = 1.10
