@@ -291,11 +291,32 @@ proc far_clock_sinks {distance} {
 # buffer's place: driven from the leaf net it put u_lookup0.open_q at
 # 479.3 ps at SS against a port-register mean of 431.5 ps, 0.7 ps over the
 # port skew limit. The new net is a clock net.
+# Far sinks outside every fence move beside their leaf buffer instead, and
+# the routed ECO legalizes them and routes their nets again. On the top of
+# 49207b0 the first stage of the register request synchronizer stood at the
+# die's south edge, 163 um from its leaf buffer in the west channel, and the
+# buffer's halfway point fell inside bank 3: legalized beside the sink, the
+# buffer gave it 506.7 ps of clock arrival at SS, and the flat skew over the
+# clk sinks read 128.0 ps against 100 ps.
 proc far_sink_buffers {found} {
   set block [ord::get_db_block]
   set added 0
   foreach entry $found {
     lassign $entry net sinks dx dy
+    set fenced 0
+    foreach iterm $sinks {
+      if {[[$iterm getInst] getGroup] ne "NULL"} {
+        set fenced 1
+      }
+    }
+    if {!$fenced} {
+      foreach iterm $sinks {
+        [$iterm getInst] setLocation $dx $dy
+      }
+      puts [format "Far clock sinks of %s: %d moved beside %s" [$net getName] [llength $sinks] \
+              [[[$net getFirstOutput] getInst] getName]]
+      continue
+    }
     set pins {}
     set cx 0
     set cy 0
