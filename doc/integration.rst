@@ -175,9 +175,10 @@ figures of the views are listed below.
 
 The chip's clock must therefore reach pin clk earlier, by the mean arrival of
 each corner, than at the chip's registers that exchange data with the block.
-Flat timing puts every clk sink of the block at 394.7 to 458.5 ps at SS,
+Flat timing puts every clk sink of the block at 378.7 to 492.5 ps at SS,
 against the specification's limit of 595 ps, and every clk_reg sink at most
-410.0 ps against 714 ps (specification, section 9.2). A chip
+405.6 ps against 714 ps (specification, section 9.2). The window of 113.8 ps
+misses the specification's skew limit of 100 ps (section 10). A chip
 register clocked at a time t after the mean arrival takes t out of the
 outside budget of an input and adds it to that of an output.
 
@@ -250,19 +251,19 @@ function mode test_mode and scan_en must be 0.
 The chains are built of SDFH cells, whose QN output inverts, so a chain of
 odd length delivers its bits inverted. The chains of the final netlists are
 listed below, as the scan shift step on the routed netlists of commit
-644ac37 (``make scan-shift`` on the routed netlists, which the netlists in
+ad8e262 (``make scan-shift`` on the routed netlists, which the netlists in
 ``build/views`` equal byte for byte) flushed them with 0 wrong bits.
 
 =========== ======================== =============== ==================
 Chains      Level                    Flip-flops      At scan_out
 =========== ======================== =============== ==================
 0, 1        csc_top                  2,904 and 2,905 as sent, inverted
-2b, 2b+1    u_bank b (b = 0 to 3)    5,114 and 5,114 as sent, as sent
+2b, 2b+1    u_bank b (b = 0 to 3)    5,207 and 5,208 inverted, as sent
 10, 11      u_dir                    1,978 and 1,978 as sent, as sent
 =========== ======================== =============== ==================
 
-A pattern of the longest chain therefore takes 5,114 shift cycles, or
-51.1 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
+A pattern of the longest chain therefore takes 5,208 shift cycles, or
+52.1 us at 100 MHz. The six reset synchronizer flip-flops of the top have no
 scan twin and are in no chain.
 
 8 Power

@@ -770,28 +770,32 @@ classes are held together by the window of every clk sink.
 Segment                       Sinks                          Budget at SS   Flat run
 ============================= ============================== ============== ==================
 Trunk, clk port to the hub    hub buffer input               at most 110 ps about 100 ps
-Top, clk port to partition    csc_bank clock pins            at most 370 ps 199.3 to 219.7 ps
-clock pins                    csc_dir clock pin                             250.5 ps
-csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 203.0 to 237.5 ps
-                              fakeram_256x128                               195.1 to 238.8 ps
-                              fakeram_256x64                                223.3 to 229.2 ps
-csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 147.4 to 159.1 ps
-                              fakeram_256x128                               156.7 to 160.1 ps
-csc_top, clk port to sinks    flip-flops                     at most 560 ps 406.4 to 439.4 ps
-                              fakeram7_64x256                               412.7 to 415.9 ps
-Every clk sink, flat          all clk sinks of every level   at most 580    394.7 to 458.5 ps
+Top, clk port to partition    csc_bank clock pins            at most 370 ps 200.9 to 222.9 ps
+clock pins                    csc_dir clock pin                             296.2 ps
+csc_bank, clock pin to sinks  flip-flops                     at most 240 ps 190.3 to 228.7 ps
+                              fakeram_256x128                               177.8 to 234.5 ps
+                              fakeram_256x64                                213.0 to 224.6 ps
+csc_dir, clock pin to sinks   flip-flops                     at most 190 ps 154.6 to 166.3 ps
+                              fakeram_256x128                               163.9 to 167.3 ps
+csc_top, clk port to sinks    flip-flops                     at most 560 ps 402.1 to 489.4 ps
+                              fakeram7_64x256                               491.5 to 492.5 ps
+Every clk sink, flat          all clk sinks of every level   at most 580    378.7 to 492.5 ps
                                                              ps, window at
                                                              most 100 ps
-clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 406.4 to 410.0 ps
+clk_reg: divider on the       clk_reg flip-flops             at most 600 ps 402.1 to 405.6 ps
 trunk's end, mux and tree
 ============================= ============================== ============== ==================
 
-Every clk sink lies at most 458.5 ps after the port against the
-specification's limit of 595 ps, and every clk_reg sink at most 410.0 ps
-against 714 ps. The window of all 50,706 clk sinks is 63.8 ps against the
-specification's skew limit of 100 ps (make flat-timing, same layouts). The
-earliest and the latest sinks are bank data macros: bank 3's data macro 2
-(394.7 ps) and bank 1's data macro 3 (458.5 ps). The register block's fence
+Every clk sink lies at most 492.5 ps after the port against the
+specification's limit of 595 ps, and every clk_reg sink at most 405.6 ps
+against 714 ps. The window of all 51,454 clk sinks is 113.8 ps, which misses
+the specification's skew limit of 100 ps (make flat-timing, same layouts).
+The earliest sink is bank 1's data macro 1 (378.7 ps), and the latest are
+the staging SRAMs (492.5 ps) and the top's own flip-flops (up to 489.4 ps).
+The top's tree reaches its east side late: the staging SRAMs' buffer takes
+its input at 436.7 ps, after nine buffers and wires of up to 41 ps between
+levels. This miss is listed in the README's table of targets. The register
+block's fence
 (section 7.2) keeps the clk_reg sinks within 5 ps of each other. The bounds are upper bounds only,
 because a lower latency narrows the spread that the 5% derates give at hold,
 and the partitions' internal latency is not padded to a common value. The SRAM
@@ -901,34 +905,35 @@ where its slack is positive; the outside share is the top's, and the top's
 own timing and the flat run judge it (section 10.1). The ready inputs and
 outputs of the request and update links share their group's budget.
 
-One output group reads negative here: the directory's dch outputs
-(-5.9 ps). Sign-off's slack check, with its own extraction and reference
-register, passes both partitions on the same layouts (setup +3.1 ps at the
-bank and +8.4 ps at the directory), and the top and the flat run meet every
-path through these pins, so the inside share is missed only by this
-report's reading.
+Two output groups read negative here: the bank's dch_ready (-4.7 ps), whose
+register's clock arrives 31 ps after the mean that the budget counts from,
+and the directory's dch outputs (-5.9 ps). Sign-off's slack check, with its
+own extraction and reference register, passes both partitions on the same
+layouts (setup +3.5 ps at the bank and +8.4 ps at the directory), and the
+top and the flat run meet every path through these pins, so the inside
+share is missed only by this report's reading.
 
 The stage bank:
 
 ============ === ===== ======= ======== ======== ======= =======
 Ports        Dir Count Outside Setup SS Setup FF Hold SS Hold FF
 ============ === ===== ======= ======== ======== ======= =======
-lk\_valid    in  1     754 ps  16.3     78.9     28.8    10.9
-lk\_conn\_id in  20    754 ps  1.6      68.7     12.1    7.2
-lk\_opcode   in  2     754 ps  4.2      68.9     35.3    16.9
-lk\_wdata    in  112   754 ps  1.1      64.9     17.1    5.4
-lk\_ready    out 1     660 ps  28.8     134.0    125.6   68.6
-rsp\_        out 135   754 ps  13.5     82.9     52.6    22.8
-dreq\_       in  1     660 ps  56.1     147.9    61.5    32.9
-dreq\_       out 97    660 ps  5.0      115.4    114.3   63.8
-dupd\_       in  1     660 ps  69.1     160.4    73.2    26.3
-dupd\_       out 77    660 ps  44.2     139.7    106.7   54.1
-dch\_        in  137   754 ps  1.0      75.1     25.1    8.3
-dch\_        out 1     754 ps  1.0      72.4     74.7    40.6
-wb\_         in  1     754 ps  3.8      74.9     44.0    15.2
-wb\_         out 133   754 ps  2.5      76.4     53.1    25.0
-cfg\_        in  45    754 ps  1.4      73.6     18.2    7.7
-cfg\_        out 6     754 ps  6.7      80.4     67.9    30.9
+lk\_valid    in  1     754 ps  7.2      77.8     44.7    19.5
+lk\_conn\_id in  20    754 ps  2.2      70.5     28.6    12.4
+lk\_opcode   in  2     754 ps  24.1     81.8     15.2    7.9
+lk\_wdata    in  112   754 ps  2.7      66.3     16.6    5.7
+lk\_ready    out 1     660 ps  45.1     139.5    113.5   65.1
+rsp\_        out 135   754 ps  3.6      79.5     56.2    24.0
+dreq\_       in  1     660 ps  70.4     151.3    56.6    33.8
+dreq\_       out 97    660 ps  4.5      108.0    120.4   71.0
+dupd\_       in  1     660 ps  74.9     165.1    68.4    22.3
+dupd\_       out 77    660 ps  37.5     140.3    106.8   51.9
+dch\_        in  137   754 ps  2.0      76.8     22.0    5.9
+dch\_        out 1     754 ps  -4.7     79.4     82.3    52.1
+wb\_         in  1     754 ps  5.5      78.4     39.7    12.1
+wb\_         out 133   754 ps  0.1      75.0     59.4    25.8
+cfg\_        in  45    754 ps  4.9      72.8     16.3    6.8
+cfg\_        out 6     754 ps  12.4     81.8     67.6    29.4
 ============ === ===== ======= ======== ======== ======= =======
 
 The directory:
@@ -950,15 +955,16 @@ cfg\_   in  27    754 ps  7.9      78.2     21.4    4.5
 cfg\_   out 2     754 ps  8.1      77.1     82.3    44.6
 ======= === ===== ======= ======== ======== ======= =======
 
-In shift mode every group's setup slack is at least 1,722 ps against the
+In shift mode every group's setup slack is at least 1,721 ps against the
 shift budget of 8,000 ps outside, and hold equals function mode's, since
 both modes count hold from 0 ps outside. Apart from the two outputs above,
-the tightest groups are the bank's lookup data inputs (lk\_wdata, +2.0 ps
-at SS) and configuration inputs (cfg\_, +3.2 ps at SS) and the directory's
-update inputs (dupd\_, +5.0 ps at SS), which the flow's setup repair leaves
-near its margin of 0 ps; at FF the directory's configuration inputs (+4.5 ps)
-and the bank's lookup data inputs (+4.7 ps) keep the least hold, short of the
-6 ps and 15 ps that the directory's and the bank's hold repair aim at.
+the tightest groups are the bank's write-back outputs (wb\_, +0.1 ps at SS),
+lookup inputs (lk\_conn\_id, +2.2 ps; lk\_wdata, +2.7 ps) and dch inputs
+(+2.0 ps), and the directory's update inputs (dupd\_, +5.0 ps at SS), which
+the flow's setup repair leaves near its margin of 0 ps; at FF the
+directory's configuration inputs (+4.5 ps) and the bank's lookup data and
+dch inputs (+5.7 ps and +5.9 ps) keep the least hold, short of the 6 ps and
+15 ps that the directory's and the bank's hold repair aim at.
 
 11 Power
 ========
@@ -1105,7 +1111,12 @@ miss_chain         misses, chaining, hit under miss, more misses than miss
                    queued behind it (+update_behind_chain alone), and owner
                    writes of a line whose FILL waits in reader 2's inbound
                    queue behind a replay, at offsets -4 to 30 cycles from its
-                   beat (+update_behind_fill alone)
+                   beat (+update_behind_fill alone), owner updates of a line
+                   whose FILL waits behind reader 2's replay of
+                   MISS_ENTRIES - 1 chained requests, with eight held lines
+                   written behind it (+update_behind_own_fill alone), and
+                   owner updates while two or three FILLs wait behind that
+                   replay (+messages_behind_replay alone)
 conflict           conflict misses in one set, writes and reads of victims
 evict_inclusion    evict opcodes of dirty, clean, absent and pending lines, the
                    owner dropping a line while a reader misses on it, directory
@@ -1151,9 +1162,8 @@ regmap             every register, reset values and access rules
 
 The workload run prints three figures, which the top's limits hold. The
 measured values are those of sign-off's bench check at the bank and the
-directory in the make signoff of commit ee45d15 and at the top in its
-sign-off at commit 644ac37 (RTL of commit a15a39b, testbench of commit
-d7b7493, MISS_ENTRIES = 4).
+directory and at the top in the make signoff of commit ad8e262 (RTL of
+commit 086cc96, testbench of commit 0951539, MISS_ENTRIES = 4).
 
 ==================== ======= ======== ============================================
 Figure               Limit   Measured Definition
@@ -1247,7 +1257,7 @@ recorded in the design review table and in the run records.
 14.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit a15a39b, the last change to ``rtl/`` before the
+The RTL is frozen at commit 086cc96, the last change to ``rtl/`` before the
 layout. Every level of the stacked floorplan is laid out from this RTL. Any
 later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit message. The outline that the floorplan
