@@ -227,6 +227,17 @@ f2b556a  all       flat timing    +24.6        0             +6.0               
 228254c  csc_top   static drop    VSS 2.08%,                                                     top_ir.rst,
                    (bumps along   VDD 2.08%                                                      section 4
                    every edge)    (router)
+ad8e262  csc_bank  GDS (three-   +3.5 (s/o)   0 (s/o)       +6.1             0     8,889.8      make_signoff_ad8e262.rst
+                   list queue,    -4.7 (flow)  -4.7 (flow)   at FF
+                   55%, whole                                (s/o)
+                   run)
+ad8e262  csc_top   GDS (three-   +3.5 (s/o)   0 (s/o)       +2.2             0     5,008.0      make_signoff_ad8e262.rst
+                   list queue,    +3.3 (flow)  0 (flow)      shift,
+                   whole run)                                FF
+                                                             (s/o)
+ad8e262  all       flat timing    +3.4         0             +3.2                                make_signoff_ad8e262.rst
+                   (skew 113.8                               at FF
+                   ps, missed)
 ======== ========= ============== ============ ============= ====== ========= ===== ============ ===================
 
 2 Records
@@ -285,4 +296,9 @@ make_signoff_ee45d15   the two-list inbound queue laid out: the bank's
                        (bank and directory SIGNOFF PASS), the top's slew
                        miss between partitions and its routed ECO, and the
                        top's steps and sign-off at commit 644ac37
+make_signoff_ad8e262   the three-list inbound queue: the repair and its
+.rst                   cases, the layouts from 2322f38 to ad8e262 and the
+                       top's routed ECO changes, make signoff of commit
+                       ad8e262 (bank SIGNOFF PASS, directory and top OPEN,
+                       flat skew and top hold buffers missed)
 ====================== ======================================================

@@ -742,3 +742,35 @@ are listed in the run record. Coverage in the same runs: bank 1,161 of
 1,166 lines and 357 of 362 branches, directory 622 of 640 and 244 of 254,
 top 2,361 of 2,386 and 795 of 812.
 
+14 The three-list inbound queue
+===============================
+
+The whole sign-off of every level in the make signoff of commit ad8e262
+(run record ``runs/make_signoff_ad8e262.rst``, sections 4 and 5; RTL of
+commit 086cc96, testbench of commit 0951539) gave:
+
+========== ========= =============== ====== ======
+Level      Draw      Caught          Bar    Result
+========== ========= =============== ====== ======
+csc_bank   all       28 of 30        85%    met
+csc_bank   control   19 of 20        70%    met
+csc_dir    all       25 of 30        85%    open
+csc_dir    control   15 of 20        70%    met
+csc_top    all       28 of 30        85%    met
+csc_top    control   14 of 20        70%    met
+========== ========= =============== ====== ======
+
+The directory's mutants 6 and 32 let a tracker action ask for its turn while
+a bank that it sends to has dch_ready low. core_reset's blocked fill caught
+both while a blocked bank, neither owner nor reader, lowered dch_ready with
+three queued messages; such a bank now never lowers it for messages, and no
+other input found makes the directory wait for a bank while the owner
+streams writes (``csc_dir:mutants:all``). The top's mutants 31 and 107 sit
+in bank 3's and bank 2's update list, which an update enters only while an
+older one waits. Copies of the RTL run on miss_chain at 4 and 12 miss
+entries: without the keep mark the second update case fails; without the
+rule that no message passes an older update, or without the drop of a
+held-copy update behind its connection's INVAL, every case passes. No new
+case was written for these. Coverage in the same runs: bank 99.4% of lines
+and 98.5% of branches, directory 97.2% and 96.1%, top 2,389 of 2,416 lines
+and 821 of 839 branches.
