@@ -330,11 +330,11 @@ instance's figures.
 8.3 Power
 ---------
 
-Sign-off's power check of the top reads 357.30 mW per instance on its
-workload at 943 ps and TT, with each bank at 73.18 mW and the directory at
-30.15 mW from their own runs (whole sign-off of the bank and the directory
-in the make signoff of commit ee45d15, and of the top at commit 644ac37). The SRAMs are counted at the estimates of the specification,
-section 11, listed below, in place of what their views give.
+Sign-off's power check of the top reads 358.83 mW per instance on its
+workload at 943 ps and TT, with each bank at 73.52 mW and the directory at
+30.15 mW from their own runs (whole sign-off of every level in the make
+signoff of commit ad8e262). The SRAMs are counted at the estimates of the
+specification, section 11, listed below, in place of what their views give.
 
 ================= ======= ============== ============
 Macro             Count   Estimate each  Total
@@ -356,27 +356,38 @@ inside it. The routing room beside the pin edges is given in section 3.2.
 =============
 
 The items below are open. The last layout and sign-off of every level are
-recorded in the run record "make signoff of commit ee45d15, two-list queue":
-the stage bank and the directory are SIGNOFF PASS there, and the top is
-SIGNOFF OPEN on its drop check alone. ``signoff/pending`` lists each item
-with its cause and attempts.
+recorded in the run record "make signoff of commit ad8e262, three-list
+queue": the stage bank is SIGNOFF PASS there, the directory SIGNOFF OPEN on
+its mutant score, and the top SIGNOFF OPEN on its drop check and on the
+directory's verdict. ``signoff/pending`` lists the sign-off items with
+their cause and attempts.
 
 ===================== ============================================ ===================================
 Item                  Figure                                       Run
 ===================== ============================================ ===================================
-Top drop, sign-off    8.33% (VDD) and 6.75% (VSS) against 2.5%,    whole sign-off of the top at
-                      with each partition fed at one node (a       commit 644ac37
+Top drop, sign-off    8.27% (VDD) and 6.72% (VSS) against 2.5%,    make signoff of commit ad8e262
+                      with each partition fed at one node (a
                       ``tool:`` row); the project's check of
                       section 8.2, under both solvers, stands in
-Update latency        up to 12 cycles against 11 with the owner    seed sweep on the RTL of 4867a78
-                      streaming 16 lines of one reader macro       (``signoff/pending``)
+Clock skew            113.8 ps against 100 ps over every clk sink, make signoff of commit ad8e262
+                      the staging SRAMs and the top's east side    (flat timing)
+                      latest
+Top hold buffers      11.22% of the top's cell area against 10%    make signoff of commit ad8e262
+                                                                   (layout metrics)
+Directory mutants     25 of 30 against 85%; two tracker mutants    make signoff of commit ad8e262
+                      need a bank with dch_ready low while the     (``csc_dir:mutants:all``)
+                      owner streams writes, which no input gives
+Update latency        up to 12 cycles against 11 at four miss      seed sweep on the RTL of 2322f38
+                      entries and 14 at twelve, with the owner     (``signoff/pending``)
+                      streaming one reader macro's lines
                       (``update_latency_owner_stream``)
 SRAM timing           typical view only, 10% derate at every       every view
                       corner
-Update order          no failing case for the rule that no         testbench of d7b7493
-                      message passes an older update in the
-                      bank's inbound queue; queue mutants in
-                      banks 0 and 1 survive
+Update order          no failing case for the rules that no        testbench of 0951539
+                      message passes an older update and that a
+                      held-copy update behind its connection's
+                      INVAL is dropped; top mutants 31 and 107 in
+                      the update list survive
 ===================== ============================================ ===================================
 
 Appendix A Pin order

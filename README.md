@@ -14,7 +14,7 @@ instances of the stage bank (csc_bank), one directory (csc_dir) and the top
 
 ![Routed top level](doc/figures/csc_top_routed.png)
 
-The picture shows the routed top of commit 644ac37 (drawn by
+The picture shows the routed top of commit ad8e262 (drawn by
 `scripts/layout_picture.py` at 420 pixels from its final DEF; filler,
 decap and tap cells, wires and straps left out): from north to south
 bank 0 and bank 1, the middle band with the directory, the staging SRAMs on
@@ -22,61 +22,59 @@ its east side, the top's own cells in blue with the fenced register block
 beside the directory's west edge, then bank 2 and bank 3, mirrored. The die
 is 333.774 x 500.580 um (167,081 um2).
 
-**Sign-off state at commit 644ac37: the stage bank (csc_bank) and the
-directory (csc_dir) SIGNOFF PASS; the top (csc_top) SIGNOFF OPEN, not signed
-off.** The RTL is that of commit a15a39b, whose bank inbound queue lets an
-update pass older messages of other connections. `make signoff THREADS=8`
-of commit ee45d15 (run record `runs/make_signoff_ee45d15.rst`) ended
-SIGNOFF PASS at the bank (27 passed) and at the directory (27 passed). It
-was stopped in the top's sign-off, whose electrical check had failed on one
-slew between partitions. Commit 644ac37 adds a routed ECO step for such
-nets, which changes the top alone, and the steps of make signoff that
-follow the top's layout were run again at that commit in a copy of the
-same build, with the partitions' sign-off results beside it: flat timing,
-port slack, layout metrics, scan shift, views, the top's whole sign-off and
-`make top-ir`. Every step passed, and the top's whole sign-off ended
-SIGNOFF OPEN (28 passed); its one open check
-is the drop check, which feeds each partition at one node, a fault of the
-sign-off command listed as the `tool:` row `csc_top:ir:*` of
-`signoff/pending`. `make top-ir`, the project's own drop check of the top,
-passes under both solvers. The other open item of `signoff/pending` is one
-miss of the 11-cycle update limit, the owner streaming one reader macro's
-lines (`update_latency_owner_stream`, up to 12 cycles over a seed sweep).
+**Sign-off state at commit ad8e262: the stage bank (csc_bank) SIGNOFF PASS;
+the directory (csc_dir) and the top (csc_top) SIGNOFF OPEN, not signed
+off.** The RTL is that of commit 086cc96, whose bank inbound queue keeps
+messages, FILL data and updates in three lists, so that no update waits for
+a message and a reader's messages never lower its dch_ready. `make signoff
+THREADS=8` of commit ad8e262 (run record `runs/make_signoff_ad8e262.rst`)
+ended `18 passed, 2 failed`. The bank's whole sign-off passed (27 passed).
+The directory's is open on its mutant score (25 of 30 against 85%): two
+directory mutants that core_reset's blocked fill caught while a blocked
+bank lowered dch_ready now survive, since no such input remains
+(`csc_dir:mutants:all` in `signoff/pending`). The top's is open on the drop
+check, which feeds each partition at one node, a fault of the sign-off
+command listed as the `tool:` row `csc_top:ir:*`, and on its levels check,
+which reads the directory's open verdict. `make top-ir`, the project's own
+drop check of the top, passes under both solvers. Two project checks of the
+top fail and are listed as misses below: the flat clock skew (113.8 ps
+against 100 ps) and the top's hold-buffer area (11.22% against 10%). The
+other open item of `signoff/pending` is one miss of the 11-cycle update
+limit, the owner streaming one reader macro's lines
+(`update_latency_owner_stream`).
 
 ## Targets and results
 
-The bank's and the directory's figures come from the `make signoff` run of
-commit ee45d15 and the top's and the flat run's from the steps run at
-commit 644ac37 (both in `runs/make_signoff_ee45d15.rst`), unless the row
-names another commit and run. Runs are recorded in `runs/` (table of runs
-in `runs/README.rst`).
+Every figure comes from the `make signoff` run of commit ad8e262
+(`runs/make_signoff_ad8e262.rst`), unless the row names another commit and
+run. Runs are recorded in `runs/` (table of runs in `runs/README.rst`).
 
 | Target | Limit | Measured | Step of the run, or commit and run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | sign-off: bank +3.1 ps (cfg_inject_mask[11]), directory +8.4 ps, top +66.4 ps (mem_ready into the fill port); flat timing +19.6 ps | signoff-csc_bank, -csc_dir (ee45d15); signoff-csc_top, flat-timing (644ac37) |
-| Hold at SS and FF, both modes | >= 0 ps | sign-off: bank +5.3 ps, directory +4.0 ps, top +1.5 ps (lk0_wdata[83] into bank 0, shift mode, TT); flat timing +12.1 ps at SS, +2.8 ps at FF | same |
-| Partition port budgets | inside share met | sign-off's slack, with each partition's budgets, passes both partitions. The router's port report reads the directory's dch outputs at -5.9 ps at SS and every other group of both partitions at +1.0 ps or more (the bank's dch_ready +1.0 ps); hold at FF +4.5 ps or more (specification, section 10.3) | signoff-LEVEL slack; port-slack |
+| Core clock, setup at SS | 943 ps | sign-off: bank +3.5 ps, directory +8.4 ps, top +3.5 ps (a staging SRAM read into bank 3's dch_data); flat timing +3.4 ps | signoff-LEVEL slack; flat-timing |
+| Hold at SS and FF, both modes | >= 0 ps | sign-off: bank +6.1 ps, directory +4.0 ps, top +2.2 ps (fill_data[111] into the fill port, shift mode, FF); flat timing +19.8 ps at SS, +3.2 ps at FF | same |
+| Partition port budgets | inside share met | sign-off's slack, with each partition's budgets, passes both partitions. The router's port report reads the bank's dch_ready at -4.7 ps and the directory's dch outputs at -5.9 ps at SS, and every other group of both partitions at +0.1 ps or more; hold at FF +4.5 ps or more (specification, section 10.3) | signoff-LEVEL slack; port-slack |
 | Hit latency | <= 9 cycles | 6 | sign-off bench at every level |
-| Shared-word update latency | <= 11 cycles | 8 (workload); 8 with updates behind a reader's chain replay (miss_chain). Missed, listed in `signoff/pending`: up to 12 with the owner streaming 16 lines of one reader macro (`update_latency_owner_stream`, seed sweep on 4867a78; 14 on a testbench copy of 2b440bd) | sign-off bench; the runs named in `signoff/pending` |
+| Shared-word update latency | <= 11 cycles | 8 (workload); 8, 8, 6 and 8 in miss_chain's update cases behind a reader's chain replay, 6 and 8 at twelve miss entries (`make bench-miss-table`). Missed, listed in `signoff/pending`: the owner streaming one reader macro's lines, up to 12 cycles at four miss entries and 14 at twelve (`update_latency_owner_stream`, pressure run seed sweep on 2322f38) | sign-off bench; bench-miss-table; the runs named in `signoff/pending` |
 | Hit lookups per stage per cycle | >= 1.0 | 1.000; 1.000 with 1, 2 or 3 misses outstanding at four miss entries | sign-off bench (workload) |
 | ECC words counted | every word | every word in every listed run, 96 of 96 detected words in a burst of twelve lines a bank | sign-off bench (ecc) |
-| Clock insertion delay, clk / clk_reg | <= 595 / 714 ps | every clk sink 394.7 to 458.5 ps at SS; clk_reg at most 410.0 ps | flat-timing |
-| Skew, flat over the clk domain | <= 100 ps | 63.8 ps over 50,706 sinks | flat-timing |
-| Clock latency budget by level and sink class | specification, section 9.2 | every class inside its budget; the top's own flip-flops 406.4 to 439.4 ps against at most 560 ps | flat-timing (make flat-clock-classes) |
-| Clock slew, port skew | 60 ps at TT; 5% of the period | top 44.7 ps, bank 40.9 ps, directory 44.7 ps; top port registers 14.6 ps from their mean at SS against 47.15 ps | signoff-LEVEL clocks |
-| Hold-buffer area | < 10% of cell area | bank 3.52%, directory 3.77%, top 7.14% (3,810 buffers) | layout-metrics |
-| SLVT share | <= 32% of cells | bank 10.9%, directory 11.4%, top 11.7% | layout-metrics |
+| Clock insertion delay, clk / clk_reg | <= 595 / 714 ps | every clk sink 378.7 to 492.5 ps at SS; clk_reg at most 405.6 ps | flat-timing |
+| Skew, flat over the clk domain | <= 100 ps | **missed**: 113.8 ps over 51,454 sinks, from bank 1's data macro 1 (378.7 ps) to the staging SRAMs (492.5 ps) | flat-timing |
+| Clock latency budget by level and sink class | specification, section 9.2 | every class inside its budget; the top's own flip-flops 402.1 to 489.4 ps against at most 560 ps | flat-timing (make flat-clock-classes) |
+| Clock slew, port skew | 60 ps at TT; 5% of the period | top 43.7 ps, bank 40.2 ps, directory 44.7 ps; top port registers 37.8 ps from their mean at SS against 47.15 ps | signoff-LEVEL clocks |
+| Hold-buffer area | < 10% of cell area | bank 3.56%, directory 3.77%; top **missed**: 11.22% (6,243 buffers; 7.14% at commit 644ac37) | layout-metrics |
+| SLVT share | <= 32% of cells | bank 10.3%, directory 11.4%, top 11.7% | layout-metrics |
 | Die area | <= 170,000 um2 | 167,081 um2 (333.774 x 500.580 um, 1.500:1, long side north-south) | layout-metrics; signoff-csc_top goals |
 | Plain channels | <= 12 um | at most 3.96 um (top), 1.58 um (directory), 2.36 um (bank) | layout-metrics |
-| Utilization per partition | 54 +/- 3% | bank 54.3% (sized at 54.5%), directory 55.9% | layout-metrics |
-| Static IR drop | 0.5% per partition, 2.5% top | bank 0.38% (2.67 mV), directory 0.20% (1.40 mV); top 8.33% (VDD) and 6.75% (VSS) in sign-off, each partition fed at one node (open, `tool:` row `csc_top:ir:*`); the project's check with the partitions' cells and SRAMs loaded where they stand: VDD 2.10% under the router's solver and 2.00% under OpenROAD's, VSS 2.03% and 1.88%, worst sum with a partition's own drop 2.36% and 2.35% against 3% | signoff-LEVEL ir; top-ir |
+| Utilization per partition | 54 +/- 3% | bank 54.8% (sized at 55%), directory 55.9% | layout-metrics |
+| Static IR drop | 0.5% per partition, 2.5% top | bank 0.30% (2.12 mV), directory 0.20% (1.40 mV); top 8.27% (VDD) and 6.72% (VSS) in sign-off, each partition fed at one node (open, `tool:` row `csc_top:ir:*`); the project's check with the partitions' cells and SRAMs loaded where they stand: VDD 2.10% under the router's solver and 1.96% under OpenROAD's, VSS 2.04% and 1.89%, worst sum with a partition's own drop 2.27% under both against 3% | signoff-LEVEL ir; top-ir |
 | DRC and LVS | clean | every level passes (258 rules; LVS traces metal to the cells' pins, with no device extraction on this kit) | signoff-LEVEL drc, lvs |
-| Mutants, all / control | 85% / 70% | bank 27 of 30 / 19 of 20, directory 27 / 15, top 28 / 14 | signoff-LEVEL mutants |
-| Coverage, lines / branches | 90% | bank 99.6 / 98.6%, directory 97.2 / 96.1%, top 99.0 / 97.9% | signoff-LEVEL coverage |
+| Mutants, all / control | 85% / 70% | bank 28 of 30 / 19 of 20, top 28 / 14; directory **open**: 25 of 30 / 15 of 20 (`csc_dir:mutants:all`) | signoff-LEVEL mutants |
+| Coverage, lines / branches | 90% | bank 99.4 / 98.5%, directory 97.2 / 96.1%, top 98.9 / 97.9% | signoff-LEVEL coverage |
 | Netlist simulation | every listed run from random starts | every listed run at every level, from three random starts and all ones | signoff-LEVEL gatesim |
-| Cells | size ceilings 57,000 (bank), 66,000 (directory), 33,000 (top, partitions aside) | bank 48,572, directory 16,328, top 21,236 (buffers and ties aside) | signoff-LEVEL size |
-| Power at TT, workload | estimate | bank 73.18 mW, directory 30.15 mW, top 357.30 mW with the partitions | signoff-LEVEL power |
-| Scan shift | every chain flushed | 12 chains of the routed top with the routed partitions (1,978 to 5,114 flip-flops), 0 wrong bits | scan-shift |
+| Cells | size ceilings 57,000 (bank), 66,000 (directory), 33,000 (top, partitions aside) | bank 50,402, directory 16,328, top 21,236 (buffers and ties aside) | signoff-LEVEL size |
+| Power at TT, workload | estimate | bank 73.52 mW, directory 30.15 mW, top 358.83 mW with the partitions | signoff-LEVEL power |
+| Scan shift | every chain flushed | 12 chains of the routed top with the routed partitions (1,978 to 5,208 flip-flops), 0 wrong bits | scan-shift |
 | Protocol and pipeline models | under 5 minutes, no error | 2,262,679 states in 89 s; 3,820,237 states in 49 s | 24cbfe5, make model (not part of make signoff) |
 
 ## Release 1.0
@@ -115,11 +113,13 @@ On commit 6024473, `.ci/run` on a clean clone with an empty HOME took
 0 failed`, within the aim of 20 minutes; the source checks, mostly the
 mutant and coverage runs, take most of it. On commit ff3f4e7, on an
 otherwise idle machine, it took 1,056 s (17.6 minutes) and ended `17 passed,
-0 failed`. On commit 16d31d6, at the lowest priority beside a running
-sign-off, it ended `16 passed, 1 failed`: the floorplan check held the
-bank's outline setting to 54% (mended in commit ee45d15). On commits
-ee45d15 and 644ac37, in the same way, it took 1,574 s and 1,599 s and ended
-`17 passed, 0 failed`.
+0 failed`. The runs below were made at the lowest priority beside layout and
+sign-off runs. On commit 7cf4786 it ended `16 passed, 2 failed`: the
+directory's mutant score (now the pending row `csc_dir:mutants:all`) and
+the placed bank's equivalence, which ran out of its budget (mended in
+commit 086cc96). On commit 9da9e07 it took 1,141 s and on commit cb15f53
+1,755 s, each ending `18 passed, 0 failed`; the later commits change only
+documents, records and `signoff/pending`.
 
 The layout steps of `make ci` run on four threads (`CI_FLOW_THREADS`) instead
 of the default six, so the bank that it places is not the one that
