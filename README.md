@@ -118,8 +118,9 @@ sign-off runs. On commit 7cf4786 it ended `16 passed, 2 failed`: the
 directory's mutant score (now the pending row `csc_dir:mutants:all`) and
 the placed bank's equivalence, which ran out of its budget (mended in
 commit 086cc96). On commit 9da9e07 it took 1,141 s and on commit cb15f53
-1,755 s, each ending `18 passed, 0 failed`; the later commits change only
-documents, records and `signoff/pending`.
+1,755 s, each ending `18 passed, 0 failed`. On commit 6847941, on an
+otherwise idle machine, it took 1,023 s (17.1 minutes) and ended `18 passed,
+0 failed`.
 
 The layout steps of `make ci` run on four threads (`CI_FLOW_THREADS`) instead
 of the default six, so the bank that it places is not the one that
